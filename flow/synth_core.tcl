@@ -1,0 +1,11 @@
+# Core netlist of one variant
+yosys -import
+set out $::env(FLOW_OUT)
+set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
+
+read_slang -v $cells -v flow/ecp5_bb.sv -G VARIANT=\"$::env(VARIANT)\" --top ocote_core {*}$::env(SOURCES)
+synth_ecp5 -nowidelut -top ocote_core
+tee -o $out/utilization.txt stat
+
+delete =A:blackbox
+write_json $out/core.json

@@ -1,0 +1,17 @@
+// Edge clock bridge, simulation model
+
+`timescale 1ns / 1ps
+`default_nettype none
+
+module ECLKBRIDGECS (
+  input  wire CLK0,
+  input  wire CLK1,
+  input  wire SEL,
+  output wire ECSOUT
+);
+
+  assign ECSOUT = SEL ? CLK1 : CLK0;
+
+endmodule
+
+`default_nettype wire
