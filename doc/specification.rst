@@ -22,7 +22,9 @@ B         7        finder, circle fit               2 MHz     12 bytes
 The variant is chosen by the top-level parameter ``VARIANT`` (``"A"`` or
 ``"B"``), which sets ``N_ENGINES`` and ``PHIZ_ENABLE`` in the core. Nothing in
 the shell depends on it. The shell gets the track entry size from the core's
-``TRACK_WORDS`` output, a constant tied in the core.
+``track_words`` output, a constant tied in the core. The core gets ``VARIANT``
+at synthesis, and the shell's instance of it passes no parameter, so the shell
+netlist is the same for both variants.
 
 The fixed-point arithmetic of both fitters is given in the arithmetic document
 (doc/arithmetic.rst), the straw layout in doc/geometry.rst, the pins in
@@ -36,8 +38,8 @@ Clock       Freq.     Source                                      Logic
 ==========  ========  ==========================================  ==============================================
 clk_exp     125 MHz   PLL T from the timing-link clock pair       timing receiver, T0 scheduler, window builder,
                                                                   engine hit-buffer write side
-eclk_l/r    250 MHz   PLL T through ECLKSYNCB on each side        IDDRX2F of the hit lanes only
-sclk_l/r    125 MHz   CLKDIVF /2 of eclk_l/r                      lane gearbox, 8b/10b decode, lane FIFO write
+eclk_lanes  250 MHz   PLL T through ECLKBRIDGECS and ECLKSYNCB    IDDRX2F of the hit lanes only
+sclk_l/r    125 MHz   one CLKDIVF /2 of eclk_lanes                lane gearbox, 8b/10b decode, lane FIFO write
 eclk_out    250 MHz   PLL S through ECLKSYNCB, right side         ODDRX2F of the output lanes only
 sclk_out    125 MHz   CLKDIVF /2 of eclk_out                      output framer
 clk_eng     90 MHz    PLL E from the 25 MHz oscillator            engines, record merger, deadline timers
@@ -48,6 +50,13 @@ clk_sdram   100 MHz   PLL S                                       SDRAM controll
 
 A port on a divided clock is clocked by that clock at the module boundary,
 never by its edge clock with an enable.
+
+The right side's edge clocks take only the right-corner PLLs and the fabric,
+so PLL T reaches them through the edge clock bridge. The bridge drives ECLK1 of
+banks 3 and 6, and PLL S's output clock takes ECLK0 of bank 2. Two dividers on
+the bridged clock do not route, so sclk_l and sclk_r are one clock net. They
+keep separate resets, and a reset of one side alone still retrains only that
+side's lanes. The fourth PLL is free.
 
 Clock crossings
 ---------------
