@@ -227,7 +227,9 @@ time-sync. A later one that agrees within 8 ns is counted as in sync. One that
 disagrees would move a running counter, so it is held, and adopted only when the
 next time-sync agrees with it (both moved by the same amount). A disagreeing
 time-sync that the next does not confirm is dropped and counted. T0 marks
-arrive in T0 order, at most one every 160 ns.
+arrive in T0 order, at most one every 160 ns. The timing system delivers each
+mark within 1 µs of its T0, queueing on the link included (assumed). The T0
+hold (1.5 µs) and the deadline both rest on that figure.
 
 Window life cycle
 =================
@@ -254,9 +256,11 @@ itself, so it holds up to 128 entries and needs no other ordering.
 
 A window collects hits with ``0 <= t - T0 < 200`` ns. It closes in band once
 the release point of every trained lane has passed T0 + 200 ns and the lookup
-pipeline holds no older hit. The release point of a lane is its head stamp
-less the hold when its FIFO holds a word, or its last time mark otherwise. The
-collect limit (a register, default 10 µs after T0) closes it anyway, with the
+pipeline holds no older hit. The release point of a lane is the stamp of its
+head word when its FIFO holds one, and otherwise the stamp of the last word
+taken from it, hit or time mark. A lane is in time order, so no later word is
+older. A busy lane sends no time marks, and counting only marks would stall its
+release point until the collect limit. The collect limit (a register, default 10 µs after T0) closes it anyway, with the
 COLLECT_LIMIT flag. Closing frees the slot at once.
 
 The merger starts a window's deadline when its T0 event arrives in clk_eng.
@@ -325,9 +329,12 @@ Engines
 =======
 
 The core gives each opened window to one engine. It takes the engine with the
-most free pages among those that hold no collecting window whose T0 is within
-200 ns of the new one. If no engine qualifies, the window shares the engine
-with the most free pages, its record carries SHARED, and the core stalls the
+fewest unfinished windows (ties to the most free pages, then the lowest index)
+among those that hold no collecting window whose T0 is within 200 ns of the new
+one. Free pages alone would stack windows on one engine, because a window takes
+its pages only when its hits arrive, a hold after its T0. If no engine
+qualifies, the window shares the engine with the fewest unfinished windows, its
+record carries SHARED, and the core stalls the
 window bus (``wb_hold``) for the extra writes. Each engine holds a paged hit
 buffer of 2,048 hits in 32 pages of 64, written in clk_exp and read in clk_eng,
 and up to 8 windows. A window that finds no free page keeps its hits so far,
@@ -412,15 +419,18 @@ Word    Variant A                                       Variant B
 3       ``{phi0[15:0], residual[15:0]}``                (none)
 ======  ==============================================  ==============================
 
-The formats of a, b, pt, k and phi0 are those of the arithmetic document. The
-residual field is zero in this release and is kept for the per-track residual
+The formats are those of the arithmetic document: a and b in 2^-8 cm, pt in
+MeV/c, k in 2^-16 rad/cm and phi0 in 2^-12 rad, all two's complement except pt.
+``axial_hits`` and ``stereo_hits`` saturate at 15. The residual field is zero in this release and is kept for the per-track residual
 sum. Track flag bit 0 is FIT_FAIL (determinant too small), bit 1 PHIZ_FAIL,
 bit 2 PASS (the track counts toward the decision). The phase phi is measured
 around the circle centre from the origin, so ``phi0 = -k * z0`` for a track
 from the vertex at z0.
 
-The decision counts tracks with ``pt >= pt_threshold`` and, in variant A,
-``|phi0| <= z_window * |k|`` (that is ``|z0| <= z_window``), both registers.
+The decision counts tracks with ``pt >= pt_threshold`` (MeV/c) and, in variant
+A, ``16 * |phi0| <= z_window * |k|`` with ``z_window`` in cm (that is
+``|z0| <= z_window``). Tracks with FIT_FAIL never count, and in A neither do
+tracks with PHIZ_FAIL. All three thresholds are registers.
 The record's decision bit is set when that count reaches ``pass_threshold``.
 
 Deadline rule
