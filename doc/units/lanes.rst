@@ -1,0 +1,245 @@
+==================
+Hit lane receivers
+==================
+
+Each of the sixteen hit lanes has its own receiver, ``lane_rx``. Its lane side
+runs on the sclk of its board side (sclk_l for lanes 0 to 7, sclk_r for lanes
+8 to 15). It turns the 4-bit samples from the lane's I/O cell into 10-bit
+symbols, finds the eye of the input delay, aligns on commas, decodes 8b/10b,
+and writes every hit word and time mark into an elastic FIFO of 512 entries of
+34 bits, one EBR. The FIFO's read side, the lane's registers and its trained
+flag are in clk_exp.
+
+=================  ==================================================================
+Module             Contents
+=================  ==================================================================
+``lane_rx``        top of one lane, elastic FIFO, crossings into clk_exp
+``lane_gearbox``   4-to-10 gearbox, comma search, symbol alignment
+``lane_symbols``   8b/10b decode, slot position, slot assembly, one-slot hold
+``lane_control``   eye sweep, training, error limit, drift tracking, delay steps
+``lane_counter``   4-bit gray event count in sclk
+``lane_registers`` control and status registers, 16-bit counter totals in clk_exp
+=================  ==================================================================
+
+The shared cells ``async_fifo``, ``sync_bits`` and ``dec8b10b`` come from
+``rtl/common``.
+
+Operation
+=========
+
+Samples and symbols
+-------------------
+
+``sample[0]`` is the first bit in time of the four, ``sample[3]`` the last.
+The gearbox shifts the samples into a 20-bit history and cuts a symbol out of
+it whenever ten bits of the next symbol are there, which is twice every five
+cycles. Symbol bit 0 is bit a of the code group, the first on the line.
+
+Every bit position of the history passes a comma window once. A comma
+(``0011111`` or ``1100000``, a first) that does not start where the current
+alignment expects a symbol is registered, and while alignment is enabled the
+next symbol is cut at the comma. While the lane is trained alignment is
+frozen, and such a comma is reported as misaligned instead.
+
+The decoder keeps the running disparity across symbols. A symbol that is a
+valid code group only for the other running disparity counts as a disparity
+error, anything else invalid as a code error, and the running disparity
+follows the sub-block rule of the standard in both cases.
+
+Slots and entries
+-----------------
+
+Slots are four symbols. Before training, every comma character (K28.1, K28.5
+or K28.7) restarts the slot count, so the comma is symbol 0. Once trained the
+count runs on freely. A slot is written into the FIFO when it is complete and
+clean, as ``{kind[1:0], data[31:0]}``:
+
+=====================  ========  ==================================================
+Slot                   kind      data
+=====================  ========  ==================================================
+four data characters   0         the four bytes, first received most significant
+K28.1 and three bytes  1         ``{8'h00, byte1, byte2, byte3}``
+K28.5 (idle)           none      not written
+=====================  ========  ==================================================
+
+A slot is not clean when any of its symbols has a code or disparity error,
+when a control character other than K28.1 or K28.5 stands first, or when any
+control character stands in symbols 1 to 3. A bit error can turn one valid code
+group into another and show as a disparity error only at a later character, so
+each entry is held for one slot and dropped if the following slot is not
+clean. Entries are written only while the lane is trained.
+
+A slot reaches ``fifo_rd_valid`` about 18 sclk cycles after the last bit of the
+slot entered ``sample``, with the FIFO empty and ``fifo_rd_ready`` high. Ten of
+these cycles are the one-slot hold.
+
+Eye search and training
+-----------------------
+
+After reset, when ``ENABLE`` is set, and after ``RETRAIN``, the lane sweeps the
+input delay. It pulses ``delay_loadn`` low for one cycle, which returns DELAYF
+to tap 0, and then steps one tap at a time up to tap 127, or until
+``delay_cflag`` is high. At each tap it waits 16 cycles, aligns on the first
+comma (it gives up after 4,096 cycles), and then watches for 4,096 cycles. A tap
+is clean when no code error, disparity error, misaligned comma or comma out of
+slot position is seen. The longest run of clean taps is the eye. If it is
+shorter than 4 taps the sweep starts again. Otherwise the delay moves back to
+the middle of the run.
+
+A tap with errors is left as soon as the first error shows, and a clean tap
+takes about 4,120 cycles plus the wait for a comma. A sweep therefore takes at
+most 128 x 8,250 cycles (8.5 ms), and about 3 ms when commas are frequent.
+
+At the eye centre the lane counts commas. Each comma in slot position 0 adds
+one, a comma in another position restarts the count at 1, and an error or a
+misaligned comma sets it to 0. At 64 the lane is trained. If it does not train
+within 2^18 cycles (2.1 ms) the sweep runs again. With only the concentrator's
+idle every 256 slots, 64 commas take at most 163,840 cycles (1.3 ms).
+
+Training drops
+--------------
+
+A trained lane drops training on any of these:
+
+* a comma character outside slot position 0,
+* a comma found off the symbol alignment,
+* eight code or disparity errors counted in one error block.
+
+Errors are counted in two sets of blocks of 256 slots, the second set offset by
+128 slots from the first, and a block that reaches eight errors drops training.
+So eight errors within any 128 slots always drop the lane, and no drop happens
+unless eight errors fell within 256 slots. After a drop the lane goes back to
+counting commas at the same delay, and sweeps again if that fails.
+
+Drift tracking
+--------------
+
+A lane is mesochronous with clk_exp, so only its phase wanders, slowly, with
+temperature. With one sample per bit there is no edge sampler to show which way
+the eye moves, so we look at the eye edges with the one sampler we have. Every
+2^17 cycles (1 ms) the delay moves out by a quarter of the eye width found at
+training (at least one tap), alternately later and earlier, stays there for
+4,096 cycles, and moves back. A probe that sees an error or a comma off place
+ends at once. It means that the edge on that side has moved to within a
+quarter eye of the centre, so after moving back the delay takes one more step
+away from that edge, and ``DRIFT_STEPS`` counts it. A probe that would leave
+the tap range is skipped.
+
+A probe inside a healthy eye costs nothing. A probe that fails loses the few
+slots in which errors were seen, and the one-slot hold catches most words that
+an error turned into another valid word. Probes fail only while the eye is
+moving, at most once per probe period. Errors during a probe do not count
+towards the error limit, but they are counted in the error counters. The
+tracking follows up to one tap per two probe periods, about 12 ps/ms for 25 ps
+taps, which is far faster than thermal drift. ``TRACK`` turns it off.
+
+Delay control
+-------------
+
+``delay_move`` is a one-cycle pulse, at most one every 8 cycles, and
+``delay_direction`` is set at least one cycle before it and held. Direction 0
+adds one tap of delay, 1 removes one, as DELAYF counts them. ``delay_loadn`` is
+a one-cycle low pulse at the start of each sweep. ``delay_cflag`` is only used
+to end a sweep early.
+
+Elastic FIFO
+------------
+
+The FIFO is written from sclk and read in clk_exp, first word fall through.
+An entry that finds it full or flushing is dropped and counted in
+``FIFO_DROPS``. A reset of
+either domain flushes it, and ``fifo_rd_valid`` stays low until both sides are
+out of reset and the flush is done. The window builder can empty it at any
+rate; an entry arrives at most once every 10 sclk cycles.
+
+Resets
+------
+
+``rst_sclk`` returns the lane to its reset state: untrained, delay control idle,
+all sclk counts at zero and the FIFO flushed. ``rst_exp`` resets
+the registers and the counter totals and flushes the FIFO. It does not stop
+training. After ``rst_sclk`` the sweep starts within a few cycles, once the
+synchronized ``ENABLE`` is seen. ``lane_trained_exp`` and the status bits are the sclk values two
+clk_exp cycles late.
+
+Ports
+=====
+
+===================  =====  =======  =========================================================
+Port                 Bits   Clock    Meaning
+===================  =====  =======  =========================================================
+``sclk``             1               lane side clock, sclk_l or sclk_r
+``rst_sclk``         1      sclk     reset of the lane side
+``sample``           4      sclk     bits from the IDDRX2F, bit 0 first in time
+``delay_loadn``      1      sclk     DELAYF LOADN, low for one cycle at each sweep
+``delay_move``       1      sclk     DELAYF MOVE, one-cycle pulse per tap
+``delay_direction``  1      sclk     DELAYF DIRECTION, 0 adds delay
+``delay_cflag``      1      sclk     DELAYF CFLAG
+``clk_exp``          1               experiment clock
+``rst_exp``          1      clk_exp  reset of the read side and the registers
+``fifo_rd_valid``    1      clk_exp  FIFO head valid
+``fifo_rd_data``     34     clk_exp  ``{kind[1:0], data[31:0]}``
+``fifo_rd_ready``    1      clk_exp  head taken when valid and ready
+``lane_trained_exp`` 1      clk_exp  lane trained
+``csr_*``            various clk_exp  register port
+===================  =====  =======  =========================================================
+
+Parameters ``TAPS`` (128), ``ACQUIRE_LOG2`` (18) and ``TRACK_LOG2`` (17) set
+the tap range, the training time-out and the probe period. A testbench can
+shorten the last two.
+
+Registers
+=========
+
+Each lane has a block of 0x100 bytes at 0x020000 + 0x100 x lane. The register
+port answers with ``csr_ready`` high for one cycle, the cycle after a cycle in
+which ``csr_valid`` is high and ``csr_ready`` is low. A write to a read-only
+register or an unused address answers with ``csr_error``. Counters are 16 bits,
+wrap around, and are cleared only by ``rst_exp``.
+
+======  ==================  ======  ==========  ==================================================
+Offset  Name                Access  Reset       Fields
+======  ==================  ======  ==========  ==================================================
+0x00    CONTROL             RW      0x00000003  0 ENABLE, 1 TRACK, 8 RETRAIN (write 1 to start a
+                                                sweep, reads 0)
+0x04    STATUS              RO      0           0 TRAINED, 1 SWEEPING, 14:8 current tap
+0x20    CODE_ERRORS         RO      0           code errors and misplaced control characters
+                                                while trained
+0x24    DISPARITY_ERRORS    RO      0           disparity errors while trained
+0x28    COMMA_ERRORS        RO      0           commas off the alignment or out of slot
+                                                position while trained
+0x2C    TRAINING_DROPS      RO      0           drops from trained
+0x30    FIFO_DROPS          RO      0           entries lost to a full FIFO
+0x34    DRIFT_STEPS         RO      0           failed probes that moved the delay
+======  ==================  ======  ==========  ==================================================
+
+The events are counted in sclk as 4-bit gray codes, and one adder in clk_exp
+visits the six counters in turn and adds what each gained. A counter register
+therefore trails its events by up to 12 clk_exp cycles. This works while sclk
+and clk_exp run at the same frequency, as they do from PLL T.
+
+Observable behaviour
+====================
+
+* The FIFO receives hit words and time marks in lane order with nothing
+  reordered. Idle slots never appear.
+* While untrained, nothing is written and ``lane_trained_exp`` is low.
+* Every event counter in the table above can be checked against injected
+  errors, counting only while trained.
+* ``STATUS`` shows the tap, so a testbench with a delay model can check that
+  the tap lies in the middle of its eye after training.
+
+Out of context
+==============
+
+nextpnr-ecp5 ``--85k --package CABGA554 --speed 8``, 166 MHz on both clocks,
+seed 1:
+
+=========  =====  =====  ======  =====  ======  ==================================
+Unit       LUT4   CCU2C  DPR16   FF     DP16KD  Fmax
+=========  =====  =====  ======  =====  ======  ==================================
+lane_rx    711    68     8       598    1       sclk 172.9 MHz, clk_exp 208.8 MHz
+=========  =====  =====  ======  =====  ======  ==================================
+
+The sclk limit is in the delay control (tap step count to the timer) and in
+the 8b/10b decoder, the clk_exp limit in the counter adder.
