@@ -1,0 +1,109 @@
+=============
+Output framer
+=============
+
+The output framer (``output_framer``, sclk_out) sends the records from X10 on
+the four data lanes of the output link. Each record word is striped over the
+lanes, byte 3 on lane 0 through byte 0 on lane 3, so one symbol time carries
+one word. Every lane sends K27.7 before a record and K29.7 after it in the
+same symbol time, and K28.5 between records. A record of n words takes n + 2
+symbol times of 20 ns. When the next record's first word is ready, its K27.7
+follows the K29.7 directly.
+
+Operation
+=========
+
+A symbol per lane takes 2.5 sclk_out cycles (4 bits per cycle at 125 MHz for
+500 Mb/s). The symbols go through three registered steps before the gearboxes:
+
+1. choice: K28.5, K27.7, the four bytes of the word at the head of X10, or
+   K29.7, from a small state machine (idle, data, end);
+2. encoding: every lane's byte is encoded by two ``enc8b10b`` cells, one for
+   each running disparity;
+3. selection: the code that matches the lane's running disparity is kept and
+   the disparity advances.
+
+Each step moves on when the next one is empty or empties in the same cycle,
+so the choice for symbol k+2 can be made while symbol k is still going out. A
+word is taken from X10 (``rec_ready``) in the cycle its bytes are chosen.
+
+One bit count, shared by the lanes, decides when a symbol enters the
+gearboxes: whenever fewer than four bits are left. The count runs 0, 6, 2, 8,
+4 and repeats, so a symbol always lands on 0 or 2 held bits, and every lane
+loads its symbol in the same cycle. Each gearbox hands 4 bits per cycle to the
+ODDRX2F cell of its lane (``out_io``), bit 0 first in time. After a reset the
+lanes send zeros for a few cycles until the first K28.5 is ready; the
+receiver then aligns on K28.5.
+
+The forwarded clock output is the constant ``4'b0101``: high in bit times 0 and
+2 of every cycle, so it has the data's bit rate pattern and its edges line up
+with the data transitions. The receiver's own delay then centres them on the
+data eyes. The clock goes through the same kind of cell as the data.
+
+Special cases
+-------------
+
+* A word that is missing inside a record (X10 empty) is replaced by K28.5 on
+  every lane and counted as filler. The receiver must skip K28.5 inside a
+  record. The merger writes a record at up to 90 M words/s and the lanes take
+  50 M words/s, so filler appears only when the merger stalls in mid-record.
+* A first word that arrives while a record is open cuts that record: the
+  framer goes back to idle without K29.7 and counts a cut record. This happens
+  when clk_eng resets and X10 is flushed in mid-record.
+* A word without its first word at the start of a record is dropped and
+  counted. This happens after X10 has been flushed.
+* The framer runs from PLL S and is reset only by ``rst_out``, never by the
+  timing-clock-loss reset. A reset cuts the record being sent.
+
+Ports
+=====
+
+=================  =======  ===  ==============================================
+Port               Bits     Dir  Meaning
+=================  =======  ===  ==============================================
+sclk_out, rst_out  1        in   clock and synchronous reset
+rec_valid          1        in   X10 read side, word present
+rec_data           32       in   record word
+rec_first          1        in   first word of a record
+rec_last           1        in   last word of a record
+rec_ready          1        out  word taken
+lane_bits          4 x 4    out  lane i in ``lane_bits[i]``, bit 0 first in time
+clock_bits         4        out  forwarded clock, ``4'b0101``
+csr_*              -        -    local register port
+=================  =======  ===  ==============================================
+
+Registers
+=========
+
+Offsets are inside the framer block (0x110000), in sclk_out. A write to a
+counter clears it, and an unknown offset answers ``csr_error``.
+
+======  ========  ============================================  ======  =====
+Offset  Name      Fields                                        Access  Reset
+======  ========  ============================================  ======  =====
+0x00    RECORDS   records completed with K29.7 (32 bits)        RO/C    0
+0x04    CUT       records cut by a new first word (16 bits)     RO/C    0
+0x08    FILL      K28.5 fillers inside records (16 bits)        RO/C    0
+0x0C    DISCARDS  words dropped while idle (16 bits)            RO/C    0
+======  ========  ============================================  ======  =====
+
+Observables
+===========
+
+* Every lane carries K28.5 while X10 is empty and no record is open.
+* The four lanes always carry the same kind of symbol (K28.5, K27.7, data or
+  K29.7) in the same symbol time, and every lane's code stream has correct
+  running disparity.
+* A record's words appear in order, one per 20 ns symbol time, byte 3 of each
+  word on lane 0.
+* The first symbol of a record leaves some cycles after its first word is
+  offered: three registered steps, then up to 2.5 cycles in the gearbox.
+
+Resources and timing
+====================
+
+Out of context (``make ooc UNIT=output_framer FREQ=166``, nextpnr-ecp5 0.11.1,
+seed 1) the unit uses 734 LUT4 and 349 flip-flops, no RAM and no multiplier,
+and reaches 126 MHz against the 166 MHz target (sclk_out runs at 125 MHz). The
+worst path lies inside ``enc8b10b``, from the chosen byte to the encoded
+running disparity (7.9 ns, 23 logic steps).

@@ -1,0 +1,122 @@
+// Track decision of the record merger. A track passes when pt >= pt_threshold
+// and, with four track words (variant A), |phi0| <= (z_window * |k|) >> Z_SHIFT.
+// The product is formed four bits of |k| per cycle, most significant first,
+// from the multiples 0, 1, 2 and 3 of z_window, so it takes no multiplier
+// block. A track takes at least as many cycles as it has words, so one
+// product finishes before the next starts.
+
+`default_nettype none
+
+module merger_decision #(
+  parameter int Z_SHIFT = 16
+) (
+  input  wire logic        clk_eng,
+  input  wire logic        rst_eng,
+
+  input  wire logic        four_words,      // variant A track format
+  input  wire logic [15:0] pt_threshold,
+  input  wire logic [15:0] z_window,
+
+  input  wire logic        track_valid,     // one track word
+  input  wire logic [1:0]  track_word,      // its index inside the track
+  input  wire logic [31:0] track_data,
+
+  output logic             pass_valid,      // one pulse per track, in order
+  output logic             pass,
+  output logic             busy
+);
+
+  logic [17:0] z1, z3;
+  logic        pt_ok, pt_ok_product;
+  logic [15:0] k_abs;
+  logic [15:0] phi_abs;
+  logic [31:0] product;
+  logic [19:0] partial;
+  logic [2:0]  step;          // 4..1 while forming, 0 idle
+  logic        compare;
+  logic        pass_b;
+
+  logic [15:0] k_word, phi_word;
+
+  assign k_word   = track_data[15:0];
+  assign phi_word = track_data[31:16];
+
+  // multiples of z_window
+  always_ff @(posedge clk_eng) begin
+    z1 <= {2'b00, z_window};
+    z3 <= {2'b00, z_window} + {1'b0, z_window, 1'b0};
+  end
+
+  function automatic logic [17:0] multiple(input logic [1:0] digit,
+                                           input logic [17:0] one,
+                                           input logic [17:0] three);
+    case (digit)
+      2'd0:    return '0;
+      2'd1:    return one;
+      2'd2:    return {one[16:0], 1'b0};
+      default: return three;
+    endcase
+  endfunction
+
+  logic [3:0] nibble;
+  always_comb begin
+    case (step)
+      3'd4:    nibble = k_abs[15:12];
+      3'd3:    nibble = k_abs[11:8];
+      3'd2:    nibble = k_abs[7:4];
+      default: nibble = k_abs[3:0];
+    endcase
+    partial = {2'b00, multiple(nibble[1:0], z1, z3)}
+            + {multiple(nibble[3:2], z1, z3), 2'b00};
+  end
+
+  // word 2 brings pt and k, word 3 brings phi0. A new track's word 2 can
+  // come in the cycle of the last product step, so the start is written last
+  // and pt_ok is kept with the product.
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      step       <= '0;
+      compare    <= 1'b0;
+      pass_b     <= 1'b0;
+      pass_valid <= 1'b0;
+      pass       <= 1'b0;
+    end else begin
+      pass_valid <= 1'b0;
+      pass_b     <= 1'b0;
+      compare    <= 1'b0;
+
+      // product, one nibble per cycle
+      if (step != 3'd0) begin
+        product <= (step == 3'd4) ? 32'(partial) : {product[27:0], 4'b0000} + 32'(partial);
+        step    <= step - 3'd1;
+        compare <= step == 3'd1;
+        if (step == 3'd4)
+          pt_ok_product <= pt_ok;
+      end
+
+      if (track_valid && track_word == 2'd2) begin
+        pt_ok <= track_data[31:16] >= pt_threshold;
+        k_abs <= k_word[15] ? 16'(-k_word) : k_word;
+        if (four_words)
+          step <= 3'd4;
+        else
+          pass_b <= 1'b1;
+      end
+      if (track_valid && track_word == 2'd3)
+        phi_abs <= phi_word[15] ? 16'(-phi_word) : phi_word;
+
+      if (pass_b) begin
+        pass_valid <= 1'b1;
+        pass       <= pt_ok;
+      end else if (compare) begin
+        pass_valid <= 1'b1;
+        pass       <= pt_ok_product && ({16'b0, phi_abs} <= (product >> Z_SHIFT));
+      end
+    end
+  end
+
+  assign busy = step != 3'd0 || compare || pass_b;
+
+endmodule
+
+`default_nettype wire
