@@ -226,7 +226,10 @@ with its counter when the message is decoded. After reset it adopts the first
 time-sync. A later one that agrees within 8 ns is counted as in sync. One that
 disagrees would move a running counter, so it is held, and adopted only when the
 next time-sync agrees with it (both moved by the same amount). A disagreeing
-time-sync that the next does not confirm is dropped and counted. T0 marks
+time-sync that the next does not confirm is dropped and counted. The receiver
+adds its own decode latency (192 ns) to ``tsync_latency``, which covers only
+the link outside the board. A T0 mark that arrives before the first time-sync
+is counted as lost and sets T0_LOST. T0 marks
 arrive in T0 order, at most one every 160 ns. The timing system delivers each
 mark within 1 µs of its T0, queueing on the link included (assumed). The T0
 hold (1.5 µs) and the deadline both rest on that figure.
@@ -291,6 +294,47 @@ Inside clk_exp the T0 scheduler and the window builder exchange an open
 (``slot[4:0], tag[6:0], t0[17:0]``) and a close (``slot[4:0]``, flags), one
 each per cycle at most, and the scheduler counts live windows from its opens
 and the retires.
+
+Rules settled by the protocol models
+-----------------------------------
+
+The two protocol models (doc/protocol.rst) needed these rules. Each has a
+counterexample without it, and each counterexample is a directed testbench
+case.
+
+===  ==========================================================================
+#    Rule
+===  ==========================================================================
+D1   The core answers the abort of a window that is still collecting only at
+     its close.
+D2   The merger retires a tag only after the core has taken its abort.
+D3   The core ignores an abort for a tag it holds no window for. That window
+     answers later with its result, which the merger drops as late.
+D4   ``core_flush`` ends when ``flush_ack`` rises.
+D5   After every flush the merger takes its ring position from the first T0
+     event.
+D6   The core's exp side drops window-bus traffic for as long as
+     ``flush_active`` is high.
+D7   A result header waits (``rb_ready`` low) until its tag's T0 event has
+     arrived.
+D8   clk_exp sees a clk_eng reset, and restarts its side of the handshake,
+     before clk_eng leaves reset. A clk_exp reset lasts until clk_eng has seen
+     ``flush_req`` low. ``rst_eng`` is held for at least 3 clk_exp cycles.
+D9   An engine's page release names pages, never a tag.
+D10  The first T0 event after any flush carries RESYNC.
+D11  ``resume_sequence`` follows only T0 events without ENG_RESET.
+D12  A result is accepted only if the slack left after counting its full size
+     is at least the 8-cycle expiry margin. A rejected result gets no abort,
+     because the core has already answered.
+===  ==========================================================================
+
+T0 events that arrive while the oldest entry is near its limit can take the
+slack below zero. That expires the oldest entry at most 9 cycles early per
+event and never makes a record late, because each new entry's deadline is
+later by at least its own gap. Records in X10 whose tags have already retired
+are lost at a clk_eng reset, and the next record carries RESYNC. A record may
+then repeat with ENG_RESET. A sclk_out reset loses the records in X10 in the
+same way.
 
 Window bus
 ==========
