@@ -1,0 +1,62 @@
+`default_nettype none
+
+// Round-robin grant of one releasable lane head per cycle
+module window_select #(
+  parameter int LANES = 8
+) (
+  input  wire logic             clk_exp,
+  input  wire logic             rst_exp,
+  input  wire logic             enable,
+  input  wire logic [LANES-1:0] request,
+  output logic      [LANES-1:0] grant
+);
+
+  // The last grant is kept one-hot, so the mask of lanes after it comes from
+  // flops and stays off the request-to-grant path.
+  logic [LANES-1:0] last;
+  logic [LANES-1:0] after_last;
+  logic [LANES-1:0] upper_request;
+  logic             found_upper;
+  logic             found_any;
+
+  always_comb begin
+    after_last = '0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      after_last[lane] = after_last[lane-1] | last[lane-1];
+    end
+  end
+
+  assign upper_request = request & after_last;
+
+  always_comb begin
+    grant       = '0;
+    found_upper = 1'b0;
+    found_any   = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (upper_request[lane] && !found_upper) begin
+        grant[lane] = 1'b1;
+        found_upper = 1'b1;
+      end
+    end
+    if (!found_upper) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (request[lane] && !found_any) begin
+          grant[lane] = 1'b1;
+          found_any   = 1'b1;
+        end
+      end
+    end
+    if (!enable) grant = '0;
+  end
+
+  always_ff @(posedge clk_exp) begin
+    if (rst_exp) begin
+      last <= LANES'(1) << (LANES - 1);
+    end else if (enable && |request) begin
+      last <= grant;
+    end
+  end
+
+endmodule
+
+`default_nettype wire
