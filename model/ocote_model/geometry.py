@@ -147,6 +147,16 @@ class Geometry:
             table[sector * LAYER_SLOTS + layer] = base
         return table
 
+    def base_words(self):
+        # Base-table RAM word: {row length mod 64, dense base}. A length of 0
+        # stands for 64 tubes, and an absent row keeps length 0.
+        words = []
+        for index, base in enumerate(self.base_table()):
+            sector, layer = divmod(index, LAYER_SLOTS)
+            length = 0 if base == ABSENT_BASE else self.n_tubes(sector, layer) % 64
+            words.append((length << 12) | base)
+        return words
+
 
 @lru_cache(maxsize=1)
 def default_geometry():

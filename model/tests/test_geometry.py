@@ -115,4 +115,9 @@ def test_writer(tmp_path, g):
     data = [int(line, 16) for line in lines if not line.startswith('//')]
     assert data == g.table_words()
     lines = (tmp_path / 'geometry_base.hex').read_text().splitlines()
-    assert [int(line, 16) for line in lines if not line.startswith('//')] == g.base_table()
+    words = [int(line, 16) for line in lines if not line.startswith('//')]
+    assert [word & 0xFFF for word in words] == g.base_table()
+    for index, word in enumerate(words):
+        sector, layer = divmod(index, 32)
+        if word & 0xFFF != 0xFFF:
+            assert (word >> 12) == g.n_tubes(sector, layer) % 64

@@ -26,9 +26,9 @@ def main():
 
     with open(os.path.join(args.outdir, 'geometry_base.hex'), 'w') as out:
         out.write(header)
-        out.write('// dense base per sector*32+layer, fff for an absent row\n')
-        for base in geometry.base_table():
-            out.write(f'{base:03x}\n')
+        out.write('// {row length mod 64, dense base} per sector*32+layer, base fff for an absent row\n')
+        for word in geometry.base_words():
+            out.write(f'{word:05x}\n')
 
 
 if __name__ == '__main__':
