@@ -1,0 +1,67 @@
+// Fans one local register port out to the units of a domain by block number.
+// A block that no unit has is answered with an error.
+
+`default_nettype none
+
+module csr_split #(
+  parameter int                      PORTS  = 2,
+  parameter logic [PORTS-1:0][7:0]   BLOCKS = '0
+) (
+  input  wire logic        clk,
+  input  wire logic        rst,
+
+  input  wire logic        csr_valid,
+  input  wire logic        csr_write,
+  input  wire logic [7:0]  csr_block,
+  input  wire logic [15:0] csr_addr,
+  input  wire logic [31:0] csr_wdata,
+  output logic             csr_ready,
+  output logic      [31:0] csr_rdata,
+  output logic             csr_error,
+
+  output logic      [PORTS-1:0]       port_valid,
+  output logic                        port_write,
+  output logic      [15:0]            port_addr,
+  output logic      [31:0]            port_wdata,
+  input  wire logic [PORTS-1:0]       port_ready,
+  input  wire logic [PORTS-1:0][31:0] port_rdata,
+  input  wire logic [PORTS-1:0]       port_error
+);
+
+  logic [PORTS-1:0] match;
+  logic             unknown;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++)
+      match[port] = csr_block == BLOCKS[port];
+  end
+
+  assign port_valid = csr_valid ? match : '0;
+  assign port_write = csr_write;
+  assign port_addr  = csr_addr;
+  assign port_wdata = csr_wdata;
+
+  // Answers. Only the addressed unit answers, and only once.
+  always_comb begin
+    csr_ready = unknown;
+    csr_error = unknown;
+    csr_rdata = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_ready[port]) begin
+        csr_ready = 1'b1;
+        csr_error = port_error[port];
+        csr_rdata = port_rdata[port];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      unknown <= 1'b0;
+    else
+      unknown <= csr_valid && match == '0;
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,390 @@
+// Spy buffer control in clk_sdram: registers, the circular write pointer, the
+// readout and the choice of the next SDRAM burst. A burst never crosses a
+// 256-byte block. A write burst goes first whenever the selected source FIFO
+// can fill the rest of the current block, or has held a part of it for
+// FLUSH_CYCLES, or the source is disabled. A read burst for the readout goes
+// when the readout FIFO has room for it. One burst runs at a time.
+
+`default_nettype none
+
+module spy_control #(
+  parameter int RECORD_FIFO_LOG2   = 10,
+  parameter int LANE_FIFO_LOG2     = 9,
+  parameter int READOUT_LOG2       = 9,
+  parameter int ADDRESS_WORDS_LOG2 = 23,
+  parameter int FLUSH_CYCLES       = 1024
+) (
+  input  wire logic        clk_sdram,
+  input  wire logic        rst_sdram,
+
+  input  wire logic        csr_valid,
+  input  wire logic        csr_write,
+  input  wire logic [15:0] csr_addr,
+  input  wire logic [31:0] csr_wdata,
+  output logic             csr_ready,
+  output logic      [31:0] csr_rdata,
+  output logic             csr_error,
+
+  output logic             records_enable,
+  output logic             lanes_enable,
+  output logic      [3:0]  lane_select,
+  input  wire logic [7:0]  dropped_gray,
+  input  wire logic [7:0]  overrun_gray,
+
+  input  wire logic                        record_valid,
+  input  wire logic [31:0]                 record_data,
+  output logic                             record_ready,
+  input  wire logic [RECORD_FIFO_LOG2:0]   record_count,
+  input  wire logic                        lane_valid,
+  input  wire logic [31:0]                 lane_data,
+  output logic                             lane_ready,
+  input  wire logic [LANE_FIFO_LOG2:0]     lane_count,
+
+  input  wire logic        init_done,
+  output logic             burst_valid,
+  input  wire logic        burst_ready,
+  output logic             burst_write,
+  output logic      [22:0] burst_address,
+  output logic      [6:0]  burst_words,
+  input  wire logic        burst_done,
+  output logic             write_valid,
+  output logic      [31:0] write_data,
+  input  wire logic        write_ready,
+  input  wire logic        read_valid,
+  input  wire logic [31:0] read_data,
+
+  output logic                      readout_valid,
+  output logic      [35:0]          readout_data,
+  input  wire logic                 readout_ready,
+  input  wire logic [READOUT_LOG2:0] readout_count
+);
+
+  localparam int BlockWords = 64;
+  localparam int Margin     = 4;
+
+  localparam logic [15:0] AddrControl        = 16'h0000;
+  localparam logic [15:0] AddrStatus         = 16'h0004;
+  localparam logic [15:0] AddrWritePointer   = 16'h0008;
+  localparam logic [15:0] AddrWrapCount      = 16'h000C;
+  localparam logic [15:0] AddrDropped        = 16'h0010;
+  localparam logic [15:0] AddrOverruns       = 16'h0014;
+  localparam logic [15:0] AddrReadoutAddress = 16'h0018;
+  localparam logic [15:0] AddrReadoutLength  = 16'h001C;
+  localparam logic [15:0] AddrWordsWritten   = 16'h0020;
+
+  wire unused_bits = &{1'b0, readout_ready};
+
+  // Control. The source used by the bursts follows the register only between
+  // bursts, and the choice settles after every change.
+  logic enable, source, restart, active_source;
+
+  // The lane number is set in the same write as the enable, so the lane
+  // enable follows it by a few cycles. That way the lane input has taken
+  // the new number before its copy of the enable rises.
+  logic [2:0] enable_age;
+
+  always_ff @(posedge clk_sdram) begin
+    if (rst_sdram || !enable)
+      enable_age <= '0;
+    else if (enable_age != 3'd7)
+      enable_age <= enable_age + 1'b1;
+  end
+
+  // Registered, because both go straight into synchronizers
+  always_ff @(posedge clk_sdram) begin
+    if (rst_sdram) begin
+      records_enable <= 1'b0;
+      lanes_enable   <= 1'b0;
+    end else begin
+      records_enable <= enable && !source;
+      lanes_enable   <= enable && source && enable_age == 3'd7;
+    end
+  end
+
+  // Selected source. The other FIFO is emptied and its words are thrown away.
+  wire        selected_valid = active_source ? lane_valid : record_valid;
+  wire [31:0] selected_data  = active_source ? lane_data : record_data;
+  wire [10:0] selected_count = active_source ? 11'(lane_count) : 11'(record_count);
+
+  assign write_valid  = selected_valid;
+  assign write_data   = selected_data;
+  assign record_ready = active_source ? record_valid : write_ready;
+  assign lane_ready   = active_source ? write_ready : lane_valid;
+
+  // Counters from the source domains
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--)
+      binary[i] = binary[i+1] ^ gray[i];
+    return binary;
+  endfunction
+
+  logic [7:0]  dropped_seen, overruns_seen, dropped_now, overruns_now;
+  logic [31:0] dropped_records, overruns, words_written;
+
+  always_ff @(posedge clk_sdram) begin
+    dropped_now  <= gray_to_binary(dropped_gray);
+    overruns_now <= gray_to_binary(overrun_gray);
+  end
+
+  wire clear_dropped  = csr_valid && csr_write && {csr_addr[15:2], 2'b00} == AddrDropped;
+  wire clear_overruns = csr_valid && csr_write && {csr_addr[15:2], 2'b00} == AddrOverruns;
+  wire clear_words    = csr_valid && csr_write && {csr_addr[15:2], 2'b00} == AddrWordsWritten;
+  wire [7:0] dropped_step  = dropped_now - dropped_seen;
+  wire [7:0] overruns_step = overruns_now - overruns_seen;
+
+  // A write to a counter clears it, and a step in the same cycle is lost
+  always_ff @(posedge clk_sdram) begin
+    dropped_seen  <= dropped_now;
+    overruns_seen <= overruns_now;
+    if (rst_sdram || clear_dropped)
+      dropped_records <= '0;
+    else
+      dropped_records <= dropped_records + {24'b0, dropped_step};
+    if (rst_sdram || clear_overruns)
+      overruns <= '0;
+    else
+      overruns <= overruns + {24'b0, overruns_step};
+  end
+
+  // Write side
+  logic [ADDRESS_WORDS_LOG2-1:0] write_pointer;
+  logic [31:0]                   wrap_count;
+  logic [$clog2(FLUSH_CYCLES):0] age;
+
+  // The burst choice is computed in two registered steps from the pointers
+  // and levels, so a burst is only chosen once they have settled after the
+  // last one (Settle below).
+  logic [6:0]  block_left, write_words;
+  logic [10:0] count_seen;
+  logic        write_due;
+
+  always_ff @(posedge clk_sdram) begin
+    block_left  <= 7'(BlockWords) - {1'b0, write_pointer[5:0]};
+    count_seen  <= selected_count;
+    write_words <= count_seen >= 11'(block_left) ? block_left : 7'(count_seen);
+    write_due   <= count_seen != '0
+                   && (count_seen >= 11'(block_left) || age[$clog2(FLUSH_CYCLES)] || !enable);
+  end
+
+  // A write burst can end early (see sdram_controller), so the pointer moves
+  // by the words actually taken
+  logic [6:0] words_taken;
+
+  wire [ADDRESS_WORDS_LOG2:0] pointer_sum = {1'b0, write_pointer} + (ADDRESS_WORDS_LOG2 + 1)'(words_taken);
+
+  // Readout
+  logic [ADDRESS_WORDS_LOG2-1:0] readout_address, readout_next;
+  logic [ADDRESS_WORDS_LOG2:0]   readout_left;
+  logic [3:0]                    readout_tag, readout_tag_next;
+  logic                          readout_start;
+  logic [ADDRESS_WORDS_LOG2:0]   readout_length_words;
+  logic [7:0]                    in_flight;
+  logic [31:0]                   readout_address_register;
+
+  // A read burst waits until the readout FIFO has room for a whole block
+  logic [6:0]            read_block_left, read_words;
+  logic [READOUT_LOG2:0] readout_used;
+  logic                  read_due;
+
+  always_ff @(posedge clk_sdram) begin
+    read_block_left <= 7'(BlockWords) - {1'b0, readout_address[5:0]};
+    readout_used    <= readout_count + (READOUT_LOG2 + 1)'(in_flight);
+    read_words      <= (readout_left[ADDRESS_WORDS_LOG2:6] == '0 && 7'(readout_left) < read_block_left)
+                       ? 7'(readout_left) : read_block_left;
+    read_due        <= readout_left != '0
+                       && readout_used <= (READOUT_LOG2 + 1)'(2 ** READOUT_LOG2 - BlockWords - Margin);
+  end
+
+  // Burst choice
+  typedef enum logic [1:0] {Free, Issue, Busy, Settle} burst_state_t;
+
+  burst_state_t burst_state;
+  logic [1:0]   settle;
+
+  always_ff @(posedge clk_sdram) begin
+    if (rst_sdram) begin
+      burst_state   <= Free;
+      burst_valid   <= 1'b0;
+      active_source <= 1'b0;
+      write_pointer <= '0;
+      wrap_count    <= '0;
+      age           <= '0;
+      readout_left  <= '0;
+      readout_tag   <= '0;
+      in_flight     <= '0;
+      words_written <= '0;
+    end else begin
+      if (selected_count == '0 || (burst_state == Issue && burst_ready && burst_write))
+        age <= '0;
+      else if (!age[$clog2(FLUSH_CYCLES)])
+        age <= age + 1'b1;
+
+      in_flight <= in_flight + ((burst_state == Issue && burst_ready && !burst_write) ? 8'(burst_words) : 8'd0)
+                   - 8'(read_valid);
+
+      if (clear_words)
+        words_written <= '0;
+
+      case (burst_state)
+        Free: begin
+          settle      <= '0;
+          words_taken <= '0;
+          if (active_source != source) begin
+            active_source <= source;
+            burst_state   <= Settle;
+          end else if (restart) begin
+            write_pointer <= '0;
+            wrap_count    <= '0;
+            burst_state   <= Settle;
+          end else if (readout_start && in_flight == '0) begin
+            readout_address <= readout_next;
+            readout_left    <= readout_length_words;
+            readout_tag     <= readout_tag_next;
+            burst_state     <= Settle;
+          end else if (init_done && write_due) begin
+            burst_valid   <= 1'b1;
+            burst_write   <= 1'b1;
+            burst_address <= 23'(write_pointer);
+            burst_words   <= write_words;
+            burst_state   <= Issue;
+          end else if (init_done && read_due && !readout_start) begin
+            burst_valid   <= 1'b1;
+            burst_write   <= 1'b0;
+            burst_address <= 23'(readout_address);
+            burst_words   <= read_words;
+            burst_state   <= Issue;
+          end
+        end
+
+        Issue: begin
+          if (burst_ready) begin
+            burst_valid <= 1'b0;
+            burst_state <= Busy;
+          end
+        end
+
+        Busy: begin
+          settle <= '0;
+          if (write_ready)
+            words_taken <= words_taken + 1'b1;
+          if (burst_done) begin
+            burst_state <= Settle;
+            if (burst_write) begin
+              write_pointer <= pointer_sum[ADDRESS_WORDS_LOG2-1:0];
+              if (pointer_sum[ADDRESS_WORDS_LOG2])
+                wrap_count <= wrap_count + 1'b1;
+              if (!clear_words)
+                words_written <= words_written + 32'(words_taken);
+            end else begin
+              readout_address <= readout_address + ADDRESS_WORDS_LOG2'(burst_words);
+              readout_left    <= readout_left - (ADDRESS_WORDS_LOG2 + 1)'(burst_words);
+            end
+          end
+        end
+
+        // The levels trail the pops by two cycles and the choice by two more
+        Settle: begin
+          settle <= settle + 1'b1;
+          if (&settle)
+            burst_state <= Free;
+        end
+
+        default: burst_state <= Free;
+      endcase
+    end
+  end
+
+  // Readout data, tagged with the request it belongs to
+  assign readout_valid = read_valid;
+  assign readout_data  = {readout_tag, read_data};
+
+  // Registers
+
+  // A length of 1 to the buffer size, in whole words
+  wire [ADDRESS_WORDS_LOG2+2:0] length_bytes = csr_wdata[ADDRESS_WORDS_LOG2+2:0];
+  wire [ADDRESS_WORDS_LOG2+2:0] buffer_bytes = {1'b1, (ADDRESS_WORDS_LOG2 + 2)'(0)};
+  wire        length_usable = length_bytes != '0 && length_bytes[1:0] == 2'b00
+                              && (!length_bytes[ADDRESS_WORDS_LOG2+2] || length_bytes == buffer_bytes)
+                              && csr_wdata[27:ADDRESS_WORDS_LOG2+3] == '0;
+  wire unused_address = &{1'b0, csr_addr[1:0]};
+
+  always_ff @(posedge clk_sdram) begin
+    if (rst_sdram) begin
+      enable                   <= 1'b0;
+      source                   <= 1'b0;
+      lane_select              <= '0;
+      restart                  <= 1'b0;
+      readout_start            <= 1'b0;
+      readout_address_register <= '0;
+      csr_ready                <= 1'b0;
+      csr_error                <= 1'b0;
+      csr_rdata                <= '0;
+    end else begin
+      if (burst_state == Free && restart)
+        restart <= 1'b0;
+      if (burst_state == Free && !restart && readout_start && in_flight == '0)
+        readout_start <= 1'b0;
+
+      csr_ready <= csr_valid;
+      if (csr_valid) begin
+        csr_error <= 1'b0;
+        csr_rdata <= '0;
+        case ({csr_addr[15:2], 2'b00})
+          AddrControl: begin
+            if (csr_write) begin
+              enable <= csr_wdata[0];
+              if (!enable || !csr_wdata[0]) begin
+                source      <= csr_wdata[1];
+                lane_select <= csr_wdata[7:4];
+              end
+              if (csr_wdata[8])
+                restart <= 1'b1;
+            end else begin
+              csr_rdata <= {23'b0, restart, lane_select, 2'b00, source, enable};
+            end
+          end
+          AddrStatus: begin
+            if (csr_write) csr_error <= 1'b1;
+            else csr_rdata <= {23'b0, readout_left != '0 || in_flight != '0 || readout_start,
+                               7'b0, init_done};
+          end
+          AddrWritePointer: begin
+            if (csr_write) csr_error <= 1'b1;
+            else csr_rdata <= {wrap_count[6:0], 25'(write_pointer) << 2};
+          end
+          AddrWrapCount: begin
+            if (csr_write) csr_error <= 1'b1;
+            else csr_rdata <= wrap_count;
+          end
+          AddrDropped:      if (!csr_write) csr_rdata <= dropped_records;
+          AddrOverruns:     if (!csr_write) csr_rdata <= overruns;
+          AddrWordsWritten: if (!csr_write) csr_rdata <= words_written;
+          AddrReadoutAddress: begin
+            if (csr_write) readout_address_register <= csr_wdata;
+            else csr_rdata <= readout_address_register;
+          end
+          AddrReadoutLength: begin
+            if (csr_write) begin
+              if (length_usable) begin
+                readout_start        <= 1'b1;
+                readout_next         <= ADDRESS_WORDS_LOG2'(readout_address_register >> 2);
+                readout_length_words <= length_bytes[ADDRESS_WORDS_LOG2+2:2];
+                readout_tag_next     <= csr_wdata[31:28];
+              end else begin
+                csr_error <= 1'b1;
+              end
+            end else begin
+              csr_rdata <= {readout_tag, 2'b00, 26'(readout_left) << 2};
+            end
+          end
+          default: csr_error <= 1'b1;
+        endcase
+      end
+    end
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,60 @@
+// Spy source in clk_exp: the words of one selected lane. The lane is taken
+// while the source is disabled and held while it runs. A word that finds the
+// FIFO full is lost and counted as an overrun.
+
+`default_nettype none
+
+module spy_lane_input (
+  input  wire logic              clk_exp,
+  input  wire logic              rst_exp,
+
+  input  wire logic [15:0]       lane_valid,
+  input  wire logic [15:0][33:0] lane_data,
+
+  input  wire logic              enable,
+  input  wire logic [3:0]        lane_select,
+
+  output logic                   fifo_valid,
+  output logic      [31:0]       fifo_data,
+  input  wire logic              fifo_ready,
+
+  output logic      [7:0]        overrun_gray
+);
+
+  logic [3:0] lane;
+
+  always_ff @(posedge clk_exp) begin
+    if (!enable)
+      lane <= lane_select;
+  end
+
+  // A hit word is kept as it is. Other entries get sector 7, which no hit
+  // uses, with the kind in bits 19:18 and the stamp in bits 17:0.
+  wire [33:0] entry = lane_data[lane];
+
+  always_ff @(posedge clk_exp) begin
+    if (rst_exp) begin
+      fifo_valid <= 1'b0;
+    end else begin
+      fifo_valid <= enable && lane_valid[lane];
+      fifo_data  <= entry[33:32] == 2'd0 ? entry[31:0] : {3'b111, 9'b0, entry[33:32], entry[17:0]};
+    end
+  end
+
+  // Overruns, a free-running gray count for the crossing
+  logic [7:0] overruns;
+
+  initial begin
+    overruns     = '0;
+    overrun_gray = '0;
+  end
+
+  always_ff @(posedge clk_exp) begin
+    if (fifo_valid && !fifo_ready)
+      overruns <= overruns + 1'b1;
+    overrun_gray <= overruns ^ (overruns >> 1);
+  end
+
+endmodule
+
+`default_nettype wire
