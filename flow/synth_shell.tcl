@@ -3,7 +3,10 @@ yosys -import
 set out $::env(FLOW_OUT)
 set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
 
-read_slang -v $cells -v flow/ecp5_bb.sv -v flow/core_ports.sv --top ocote_top {*}$::env(SOURCES)
+set gen $::env(GEN)
+read_slang -v $cells -v flow/ecp5_bb.sv -v flow/core_ports.sv -D OCOTE_SHELL_SYNTH \
+  -G GEOMETRY_TABLE_FILE=\"$gen/geometry_table.hex\" -G GEOMETRY_BASE_FILE=\"$gen/geometry_base.hex\" \
+  --top ocote_top {*}$::env(SOURCES)
 synth_ecp5 -nowidelut -top ocote_top
 tee -o $out/utilization.txt stat
 

@@ -100,6 +100,9 @@ package ocote_pkg;
   localparam int TRACK_WORDS_A = 4;
   localparam int TRACK_WORDS_B = 3;
 
+  // Circle result fields beyond a and b that the phi-z fitter takes
+  localparam int CIRCLE_EXTRA_W = 48;
+
   // CRC-16/CCITT-FALSE
   localparam logic [15:0] CRC16_POLY = 16'h1021;
   localparam logic [15:0] CRC16_INIT = 16'hFFFF;

@@ -1,10 +1,16 @@
-// Provisional top level: pins, clocks, I/O cells and placeholders for the shell units
-// The placeholder blocks only tie off and loop back what the I/O cells need so
-// that synthesis keeps them. Each one is replaced by its unit at integration.
+// Top level: pins, clocks, the shell units and the core
+// The core is a separate netlist. The shell's synthesis sees only its port list
+// (flow/core_ports.sv) and defines OCOTE_SHELL_SYNTH, so the instance below
+// carries no parameter there and the shell netlist is the same in both variants.
 
 `default_nettype none
 
-module ocote_top (
+module ocote_top #(
+  parameter string VARIANT             = "A",
+  parameter string GEOMETRY_TABLE_FILE = "",
+  parameter string GEOMETRY_BASE_FILE  = "",
+  parameter string DRIFT_TABLE_FILE    = ""
+) (
   input  wire  [15:0] lane_p,
   input  wire         tlink_clk_p,
   input  wire         tlink_dat_p,
@@ -42,18 +48,18 @@ module ocote_top (
   logic gear_reset_lanes, gear_reset_out;
   logic rst_exp_n, rst_sclk_l_n, rst_sclk_r_n, rst_out_n, rst_eng_n;
   logic rst_eth_n, rst_eth_rx_n, rst_sdram_n;
-  logic lock_t;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic lock_s, lock_e;  // status for the register bus
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic lock_t, lock_s, lock_e;
   logic tclk_lost;
+  logic soft_reset_exp, soft_reset_sclk_l, soft_reset_sclk_r, soft_reset_out;
+  logic soft_reset_eng, soft_reset_eth, soft_reset_eth_rx, soft_reset_sdram;
 
   clocks clocks (
     .tlink_clk(tlink_clk_p), .osc_25m(osc_25m), .clk_eth_rx(clk_eth_rx),
     .tclk_lost(tclk_lost),
-    .soft_reset_exp(1'b0), .soft_reset_sclk_l(1'b0), .soft_reset_sclk_r(1'b0),
-    .soft_reset_out(1'b0), .soft_reset_eng(1'b0), .soft_reset_eth(1'b0),
-    .soft_reset_eth_rx(1'b0), .soft_reset_sdram(1'b0),
+    .soft_reset_exp(soft_reset_exp), .soft_reset_sclk_l(soft_reset_sclk_l),
+    .soft_reset_sclk_r(soft_reset_sclk_r), .soft_reset_out(soft_reset_out),
+    .soft_reset_eng(soft_reset_eng), .soft_reset_eth(soft_reset_eth),
+    .soft_reset_eth_rx(soft_reset_eth_rx), .soft_reset_sdram(soft_reset_sdram),
     .clk_exp(clk_exp), .eclk_lanes(eclk_lanes), .sclk_l(sclk_l), .sclk_r(sclk_r),
     .eclk_out(eclk_out), .sclk_out(sclk_out), .clk_eng(clk_eng), .clk_eth(clk_eth),
     .clk_sdram(clk_sdram),
@@ -64,62 +70,300 @@ module ocote_top (
     .lock_t(lock_t), .lock_s(lock_s), .lock_e(lock_e)
   );
 
+  logic rst_exp, rst_sclk_l, rst_sclk_r, rst_out, rst_eng, rst_eth, rst_eth_rx, rst_sdram;
+
+  assign rst_exp    = !rst_exp_n;
+  assign rst_sclk_l = !rst_sclk_l_n;
+  assign rst_sclk_r = !rst_sclk_r_n;
+  assign rst_out    = !rst_out_n;
+  assign rst_eng    = !rst_eng_n;
+  assign rst_eth    = !rst_eth_n;
+  assign rst_eth_rx = !rst_eth_rx_n;
+  assign rst_sdram  = !rst_sdram_n;
+
+  tclk_monitor tclk_monitor (
+    .clk_exp(clk_exp), .clk_eng(clk_eng), .rst_eng(rst_eng), .lock_t(lock_t),
+    .tclk_lost(tclk_lost)
+  );
+
+  // Register bus, clk_eth side
+  localparam int BUS_PORTS = 6;
+
+  logic                          bus_start, bus_write;
+  logic [23:0]                   bus_address;
+  logic [31:0]                   bus_wdata;
+  logic [BUS_PORTS-1:0]          bus_claim, bus_done, bus_error;
+  logic [BUS_PORTS-1:0][31:0]    bus_rdata;
+  logic                          request_valid, request_ready, request_write;
+  logic [23:0]                   request_address;
+  logic [31:0]                   request_wdata;
+  logic                          answer_valid, answer_error;
+  logic [31:0]                   answer_rdata;
+
+  csr_master #(.PORTS(BUS_PORTS)) csr_master (
+    .clk_eth(clk_eth), .rst_eth(rst_eth),
+    .request_valid(request_valid), .request_ready(request_ready),
+    .request_write(request_write), .request_address(request_address),
+    .request_wdata(request_wdata),
+    .answer_valid(answer_valid), .answer_error(answer_error), .answer_rdata(answer_rdata),
+    .bus_start(bus_start), .bus_write(bus_write), .bus_address(bus_address),
+    .bus_wdata(bus_wdata), .port_claim(bus_claim), .port_done(bus_done),
+    .port_error(bus_error), .port_rdata(bus_rdata)
+  );
+
+  // Local register ports, one per block
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+  } csr_request_t;
+
+  typedef struct packed {
+    logic        ready;
+    logic [31:0] rdata;
+    logic        error;
+  } csr_answer_t;
+
+  csr_request_t system_req, mac_req, framer_req, spy_req;
+  csr_answer_t  system_ans, mac_ans, framer_ans, spy_ans;
+
+  csr_port #(.BLOCK(8'h00)) port_system (
+    .clk_eth(clk_eth), .rst_eth(rst_eth),
+    .bus_start(bus_start), .bus_write(bus_write), .bus_address(bus_address),
+    .bus_wdata(bus_wdata), .bus_claim(bus_claim[0]), .bus_done(bus_done[0]),
+    .bus_error(bus_error[0]), .bus_rdata(bus_rdata[0]),
+    .csr_valid(system_req.valid), .csr_write(system_req.write), .csr_addr(system_req.addr),
+    .csr_wdata(system_req.wdata), .csr_ready(system_ans.ready), .csr_rdata(system_ans.rdata),
+    .csr_error(system_ans.error)
+  );
+
+  csr_port #(.BLOCK(8'h13)) port_mac (
+    .clk_eth(clk_eth), .rst_eth(rst_eth),
+    .bus_start(bus_start), .bus_write(bus_write), .bus_address(bus_address),
+    .bus_wdata(bus_wdata), .bus_claim(bus_claim[1]), .bus_done(bus_done[1]),
+    .bus_error(bus_error[1]), .bus_rdata(bus_rdata[1]),
+    .csr_valid(mac_req.valid), .csr_write(mac_req.write), .csr_addr(mac_req.addr),
+    .csr_wdata(mac_req.wdata), .csr_ready(mac_ans.ready), .csr_rdata(mac_ans.rdata),
+    .csr_error(mac_ans.error)
+  );
+
+  // Bridge into clk_exp: blocks 0x01 to 0x05
+  logic        exp_csr_valid, exp_csr_write, exp_csr_ready, exp_csr_error;
+  logic [7:0]  exp_csr_block;
+  logic [15:0] exp_csr_addr;
+  logic [31:0] exp_csr_wdata, exp_csr_rdata;
+
+  csr_bridge #(.BLOCK_FIRST(8'h01), .BLOCK_LAST(8'h05)) bridge_exp (
+    .clk_eth(clk_eth), .rst_eth(rst_eth),
+    .bus_start(bus_start), .bus_write(bus_write), .bus_address(bus_address),
+    .bus_wdata(bus_wdata), .bus_claim(bus_claim[2]), .bus_done(bus_done[2]),
+    .bus_error(bus_error[2]), .bus_rdata(bus_rdata[2]),
+    .clk_block(clk_exp), .rst_block(rst_exp),
+    .csr_valid(exp_csr_valid), .csr_write(exp_csr_write), .csr_block(exp_csr_block),
+    .csr_addr(exp_csr_addr), .csr_wdata(exp_csr_wdata), .csr_ready(exp_csr_ready),
+    .csr_rdata(exp_csr_rdata), .csr_error(exp_csr_error)
+  );
+
+  localparam int EXP_PORTS = 5;
+
+  logic [EXP_PORTS-1:0]       exp_port_valid, exp_port_ready, exp_port_error;
+  logic                       exp_port_write;
+  logic [15:0]                exp_port_addr;
+  logic [31:0]                exp_port_wdata;
+  logic [EXP_PORTS-1:0][31:0] exp_port_rdata;
+
+  csr_split #(.PORTS(EXP_PORTS), .BLOCKS({8'h05, 8'h04, 8'h03, 8'h02, 8'h01})) split_exp (
+    .clk(clk_exp), .rst(rst_exp),
+    .csr_valid(exp_csr_valid), .csr_write(exp_csr_write), .csr_block(exp_csr_block),
+    .csr_addr(exp_csr_addr), .csr_wdata(exp_csr_wdata), .csr_ready(exp_csr_ready),
+    .csr_rdata(exp_csr_rdata), .csr_error(exp_csr_error),
+    .port_valid(exp_port_valid), .port_write(exp_port_write), .port_addr(exp_port_addr),
+    .port_wdata(exp_port_wdata), .port_ready(exp_port_ready), .port_rdata(exp_port_rdata),
+    .port_error(exp_port_error)
+  );
+
+  // Block 0x01 holds the timing receiver (offsets below 0x100) and the scheduler
+  logic [1:0]       timing_port_valid, timing_port_ready, timing_port_error;
+  logic             timing_port_write;
+  logic [15:0]      timing_port_addr;
+  logic [31:0]      timing_port_wdata;
+  logic [1:0][31:0] timing_port_rdata;
+
+  csr_split #(.PORTS(2), .BLOCKS({8'h01, 8'h00})) split_timing (
+    .clk(clk_exp), .rst(rst_exp),
+    .csr_valid(exp_port_valid[0]), .csr_write(exp_port_write),
+    .csr_block({7'b0, exp_port_addr[8]}), .csr_addr(exp_port_addr),
+    .csr_wdata(exp_port_wdata), .csr_ready(exp_port_ready[0]), .csr_rdata(exp_port_rdata[0]),
+    .csr_error(exp_port_error[0]),
+    .port_valid(timing_port_valid), .port_write(timing_port_write), .port_addr(timing_port_addr),
+    .port_wdata(timing_port_wdata), .port_ready(timing_port_ready),
+    .port_rdata(timing_port_rdata), .port_error(timing_port_error)
+  );
+
+  // Block 0x02 holds the lanes, 0x100 each
+  logic [15:0]       lane_port_valid, lane_port_ready, lane_port_error;
+  logic              lane_port_write;
+  logic [15:0]       lane_port_addr;
+  logic [31:0]       lane_port_wdata;
+  logic [15:0][31:0] lane_port_rdata;
+
+  localparam logic [15:0][7:0] LANE_BLOCKS = {
+    8'd15, 8'd14, 8'd13, 8'd12, 8'd11, 8'd10, 8'd9, 8'd8,
+    8'd7,  8'd6,  8'd5,  8'd4,  8'd3,  8'd2,  8'd1, 8'd0
+  };
+
+  csr_split #(.PORTS(16), .BLOCKS(LANE_BLOCKS)) split_lanes (
+    .clk(clk_exp), .rst(rst_exp),
+    .csr_valid(exp_port_valid[1]), .csr_write(exp_port_write),
+    .csr_block({4'b0, exp_port_addr[11:8]}), .csr_addr({8'b0, exp_port_addr[7:0]}),
+    .csr_wdata(exp_port_wdata), .csr_ready(exp_port_ready[1]), .csr_rdata(exp_port_rdata[1]),
+    .csr_error(exp_port_error[1]),
+    .port_valid(lane_port_valid), .port_write(lane_port_write), .port_addr(lane_port_addr),
+    .port_wdata(lane_port_wdata), .port_ready(lane_port_ready),
+    .port_rdata(lane_port_rdata), .port_error(lane_port_error)
+  );
+
+  // Bridge into clk_eng: blocks 0x08 to 0x10
+  logic        eng_csr_valid, eng_csr_write, eng_csr_ready, eng_csr_error;
+  logic [7:0]  eng_csr_block;
+  logic [15:0] eng_csr_addr;
+  logic [31:0] eng_csr_wdata, eng_csr_rdata;
+
+  csr_bridge #(.BLOCK_FIRST(8'h08), .BLOCK_LAST(8'h10)) bridge_eng (
+    .clk_eth(clk_eth), .rst_eth(rst_eth),
+    .bus_start(bus_start), .bus_write(bus_write), .bus_address(bus_address),
+    .bus_wdata(bus_wdata), .bus_claim(bus_claim[3]), .bus_done(bus_done[3]),
+    .bus_error(bus_error[3]), .bus_rdata(bus_rdata[3]),
+    .clk_block(clk_eng), .rst_block(rst_eng),
+    .csr_valid(eng_csr_valid), .csr_write(eng_csr_write), .csr_block(eng_csr_block),
+    .csr_addr(eng_csr_addr), .csr_wdata(eng_csr_wdata), .csr_ready(eng_csr_ready),
+    .csr_rdata(eng_csr_rdata), .csr_error(eng_csr_error)
+  );
+
+  localparam int ENG_PORTS = 3;
+
+  logic [ENG_PORTS-1:0]       eng_port_valid, eng_port_ready, eng_port_error;
+  logic                       eng_port_write;
+  logic [15:0]                eng_port_addr;
+  logic [31:0]                eng_port_wdata;
+  logic [ENG_PORTS-1:0][31:0] eng_port_rdata;
+
+  csr_split #(.PORTS(ENG_PORTS), .BLOCKS({8'h10, 8'h0F, 8'h08})) split_eng (
+    .clk(clk_eng), .rst(rst_eng),
+    .csr_valid(eng_csr_valid), .csr_write(eng_csr_write), .csr_block(eng_csr_block),
+    .csr_addr(eng_csr_addr), .csr_wdata(eng_csr_wdata), .csr_ready(eng_csr_ready),
+    .csr_rdata(eng_csr_rdata), .csr_error(eng_csr_error),
+    .port_valid(eng_port_valid), .port_write(eng_port_write), .port_addr(eng_port_addr),
+    .port_wdata(eng_port_wdata), .port_ready(eng_port_ready), .port_rdata(eng_port_rdata),
+    .port_error(eng_port_error)
+  );
+
+  // Bridges into sclk_out and clk_sdram
+  logic [7:0] framer_block, spy_block;
+
+  csr_bridge #(.BLOCK_FIRST(8'h11)) bridge_out (
+    .clk_eth(clk_eth), .rst_eth(rst_eth),
+    .bus_start(bus_start), .bus_write(bus_write), .bus_address(bus_address),
+    .bus_wdata(bus_wdata), .bus_claim(bus_claim[4]), .bus_done(bus_done[4]),
+    .bus_error(bus_error[4]), .bus_rdata(bus_rdata[4]),
+    .clk_block(sclk_out), .rst_block(rst_out),
+    .csr_valid(framer_req.valid), .csr_write(framer_req.write), .csr_block(framer_block),
+    .csr_addr(framer_req.addr), .csr_wdata(framer_req.wdata), .csr_ready(framer_ans.ready),
+    .csr_rdata(framer_ans.rdata), .csr_error(framer_ans.error)
+  );
+
+  csr_bridge #(.BLOCK_FIRST(8'h12)) bridge_sdram (
+    .clk_eth(clk_eth), .rst_eth(rst_eth),
+    .bus_start(bus_start), .bus_write(bus_write), .bus_address(bus_address),
+    .bus_wdata(bus_wdata), .bus_claim(bus_claim[5]), .bus_done(bus_done[5]),
+    .bus_error(bus_error[5]), .bus_rdata(bus_rdata[5]),
+    .clk_block(clk_sdram), .rst_block(rst_sdram),
+    .csr_valid(spy_req.valid), .csr_write(spy_req.write), .csr_block(spy_block),
+    .csr_addr(spy_req.addr), .csr_wdata(spy_req.wdata), .csr_ready(spy_ans.ready),
+    .csr_rdata(spy_ans.rdata), .csr_error(spy_ans.error)
+  );
+
   // Hit lanes
-  logic [15:0][3:0] lane_sample;
-  logic [15:0]      lane_cflag;
+  logic [15:0]       lane_fifo_valid, lane_fifo_ready, lane_trained;
+  logic [15:0][33:0] lane_fifo_data;
 
   for (genvar lane = 0; lane < 16; lane++) begin : gen_lane
     localparam bit LEFT = lane < 8;
 
+    logic [3:0] sample;
+    logic       delay_loadn, delay_move, delay_direction, delay_cflag;
+
     lane_io lane_cell (
-      .pad(lane_p[lane]),
-      .eclk(eclk_lanes),
-      .sclk(LEFT ? sclk_l : sclk_r),
+      .pad(lane_p[lane]), .eclk(eclk_lanes), .sclk(LEFT ? sclk_l : sclk_r),
       .gear_reset(gear_reset_lanes),
-      .delay_loadn(LEFT ? rst_sclk_l_n : rst_sclk_r_n),
-      .delay_move(1'b0),
-      .delay_direction(1'b0),
-      .delay_cflag(lane_cflag[lane]),
-      .sample(lane_sample[lane])
+      .delay_loadn(delay_loadn), .delay_move(delay_move),
+      .delay_direction(delay_direction), .delay_cflag(delay_cflag),
+      .sample(sample)
+    );
+
+    lane_rx lane_rx (
+      .sclk(LEFT ? sclk_l : sclk_r), .rst_sclk(LEFT ? rst_sclk_l : rst_sclk_r),
+      .sample(sample),
+      .delay_loadn(delay_loadn), .delay_move(delay_move),
+      .delay_direction(delay_direction), .delay_cflag(delay_cflag),
+      .clk_exp(clk_exp), .rst_exp(rst_exp),
+      .fifo_rd_valid(lane_fifo_valid[lane]), .fifo_rd_data(lane_fifo_data[lane]),
+      .fifo_rd_ready(lane_fifo_ready[lane]), .lane_trained_exp(lane_trained[lane]),
+      .csr_valid(lane_port_valid[lane]), .csr_write(lane_port_write),
+      .csr_addr(lane_port_addr), .csr_wdata(lane_port_wdata),
+      .csr_ready(lane_port_ready[lane]), .csr_rdata(lane_port_rdata[lane]),
+      .csr_error(lane_port_error[lane])
     );
   end
 
-  // Placeholder for the lane receivers: fold each side into one nibble
-  logic [3:0] lane_fold_l, lane_fold_r;
-
-  always_ff @(posedge sclk_l or negedge rst_sclk_l_n)
-    if (!rst_sclk_l_n) lane_fold_l <= '0;
-    else               lane_fold_l <= lane_sample[0] ^ lane_sample[1] ^ lane_sample[2] ^
-                                      lane_sample[3] ^ lane_sample[4] ^ lane_sample[5] ^
-                                      lane_sample[6] ^ lane_sample[7] ^ {3'b0, ^lane_cflag[7:0]};
-
-  always_ff @(posedge sclk_r or negedge rst_sclk_r_n)
-    if (!rst_sclk_r_n) lane_fold_r <= '0;
-    else               lane_fold_r <= lane_sample[8] ^ lane_sample[9] ^ lane_sample[10] ^
-                                      lane_sample[11] ^ lane_sample[12] ^ lane_sample[13] ^
-                                      lane_sample[14] ^ lane_sample[15] ^ {3'b0, ^lane_cflag[15:8]};
-
-  // Timing link
-  logic [1:0] tlink_bits;
+  // Timing link, T0 scheduler and window builder
+  logic [1:0]  tlink_bits;
+  logic [17:0] exp_time;
+  logic        exp_time_valid;
+  logic        t0_valid;
+  logic [17:0] t0_time;
 
   tlink_io tlink_cell (.pad(tlink_dat_p), .clk_exp(clk_exp), .bits(tlink_bits));
 
-  // Placeholder for the lane FIFOs, timing receiver and window builder
-  (* async_reg = "true" *) logic [7:0] lane_meta, lane_sync;
-  logic [15:0] window_state;
+  timing_rx timing_rx (
+    .clk_exp(clk_exp), .rst_exp(rst_exp), .tlink_bits(tlink_bits),
+    .exp_time(exp_time), .exp_time_valid(exp_time_valid),
+    .t0_valid(t0_valid), .t0_time(t0_time),
+    .csr_valid(timing_port_valid[0]), .csr_write(timing_port_write),
+    .csr_addr(timing_port_addr), .csr_wdata(timing_port_wdata),
+    .csr_ready(timing_port_ready[0]), .csr_rdata(timing_port_rdata[0]),
+    .csr_error(timing_port_error[0])
+  );
 
-  always_ff @(posedge clk_exp or negedge rst_exp_n)
-    if (!rst_exp_n) begin
-      lane_meta    <= '0;
-      lane_sync    <= '0;
-      window_state <= '0;
-    end else begin
-      lane_meta    <= {lane_fold_r, lane_fold_l};
-      lane_sync    <= lane_meta;
-      window_state <= {window_state[13:0], tlink_bits} ^ {8'b0, lane_sync};
-    end
+  logic        open_valid, close_valid, flush_active;
+  logic [4:0]  open_slot, close_slot;
+  logic [6:0]  open_tag;
+  logic [17:0] open_t0;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  close_flags;  // the close flags reach the core on the window bus
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        t0evt_valid, t0evt_ready;
+  logic [44:0] t0evt_data;
+  logic        retire_valid, retire_ready;
+  logic [6:0]  retire_tag;
+  logic        flush_req, flush_ack;
+  logic [15:0] resume_sequence;
 
-  // Core
+  t0_scheduler t0_scheduler (
+    .clk_exp(clk_exp), .rst_exp(rst_exp), .clk_eng(clk_eng), .rst_eng(rst_eng),
+    .exp_time_valid(exp_time_valid), .t0_valid(t0_valid), .t0_time(t0_time),
+    .open_valid(open_valid), .open_slot(open_slot), .open_tag(open_tag), .open_t0(open_t0),
+    .close_valid(close_valid), .close_slot(close_slot), .flush_active(flush_active),
+    .t0evt_valid(t0evt_valid), .t0evt_data(t0evt_data), .t0evt_ready(t0evt_ready),
+    .retire_valid(retire_valid), .retire_tag(retire_tag), .retire_ready(retire_ready),
+    .flush_req(flush_req), .flush_ack(flush_ack), .resume_sequence(resume_sequence),
+    .csr_valid(timing_port_valid[1]), .csr_write(timing_port_write),
+    .csr_addr(timing_port_addr), .csr_wdata(timing_port_wdata),
+    .csr_ready(timing_port_ready[1]), .csr_rdata(timing_port_rdata[1]),
+    .csr_error(timing_port_error[1])
+  );
+
   logic [1:0]        wb_hit_valid;
   logic [1:0][13:0]  wb_hit_id;
   logic [1:0][17:0]  wb_hit_time;
@@ -134,34 +378,48 @@ module ocote_top (
   logic [17:0]       wb_evt_t0;
   logic [3:0]        wb_evt_flags;
   logic              wb_hold;
-  logic              rb_valid;
-  logic              rb_ready;
-  logic [31:0]       rb_data;
-  logic              rb_last;
-  logic              ab_valid;
-  logic [6:0]        ab_tag;
-  logic              ab_ready;
-  logic [2:0]        track_words;
-  logic              core_idle;
-  logic              csr_ready, csr_error, drift_csr_ready, drift_csr_error;
-  logic [31:0]       csr_rdata, drift_csr_rdata;
 
-  assign wb_hit_valid  = window_state[1:0] & {2{!wb_hold}};
-  assign wb_hit_id     = {2{window_state[13:0]}};
-  assign wb_hit_time   = {2{window_state[15:0], window_state[1:0]}};
-  assign wb_hit_x      = {2{window_state[11:0], window_state[15:4]}};
-  assign wb_hit_y      = {2{window_state[15:4], window_state[11:0]}};
-  assign wb_hit_stereo = {2{window_state[3:2]}};
-  assign wb_hit_mask   = {2{window_state, window_state}};
-  assign wb_evt_valid  = window_state[15];
-  assign wb_evt_kind   = window_state[14];
-  assign wb_evt_slot   = window_state[4:0];
-  assign wb_evt_tag    = window_state[11:5];
-  assign wb_evt_t0     = {window_state, window_state[15:14]};
-  assign wb_evt_flags  = window_state[15:12];
+  window_builder #(
+    .GEOMETRY_TABLE_FILE(GEOMETRY_TABLE_FILE), .GEOMETRY_BASE_FILE(GEOMETRY_BASE_FILE)
+  ) window_builder (
+    .clk_exp(clk_exp), .rst_exp(rst_exp),
+    .fifo_rd_valid(lane_fifo_valid), .fifo_rd_data(lane_fifo_data),
+    .fifo_rd_ready(lane_fifo_ready), .lane_trained(lane_trained),
+    .exp_time(exp_time), .exp_time_valid(exp_time_valid), .flush_active(flush_active),
+    .open_valid(open_valid), .open_slot(open_slot), .open_tag(open_tag), .open_t0(open_t0),
+    .close_valid(close_valid), .close_slot(close_slot), .close_flags(close_flags),
+    .wb_hit_valid(wb_hit_valid), .wb_hit_id(wb_hit_id), .wb_hit_time(wb_hit_time),
+    .wb_hit_x(wb_hit_x), .wb_hit_y(wb_hit_y), .wb_hit_stereo(wb_hit_stereo),
+    .wb_hit_mask(wb_hit_mask), .wb_evt_valid(wb_evt_valid), .wb_evt_kind(wb_evt_kind),
+    .wb_evt_slot(wb_evt_slot), .wb_evt_tag(wb_evt_tag), .wb_evt_t0(wb_evt_t0),
+    .wb_evt_flags(wb_evt_flags), .wb_hold(wb_hold),
+    .csr_valid(exp_port_valid[2]), .csr_write(exp_port_write), .csr_addr(exp_port_addr),
+    .csr_wdata(exp_port_wdata), .csr_ready(exp_port_ready[2]),
+    .csr_rdata(exp_port_rdata[2]), .csr_error(exp_port_error[2]),
+    .geometry_csr_valid(exp_port_valid[3]), .geometry_csr_write(exp_port_write),
+    .geometry_csr_addr(exp_port_addr), .geometry_csr_wdata(exp_port_wdata),
+    .geometry_csr_ready(exp_port_ready[3]), .geometry_csr_rdata(exp_port_rdata[3]),
+    .geometry_csr_error(exp_port_error[3]),
+    .base_csr_valid(exp_port_valid[4]), .base_csr_write(exp_port_write),
+    .base_csr_addr(exp_port_addr), .base_csr_wdata(exp_port_wdata),
+    .base_csr_ready(exp_port_ready[4]), .base_csr_rdata(exp_port_rdata[4]),
+    .base_csr_error(exp_port_error[4])
+  );
 
+  // Core
+  logic        rb_valid, rb_ready, rb_last;
+  logic [31:0] rb_data;
+  logic        ab_valid, ab_ready;
+  logic [6:0]  ab_tag;
+  logic [2:0]  track_words;
+  logic        core_flush, core_idle;
+
+`ifdef OCOTE_SHELL_SYNTH
   ocote_core core (
-    .clk_exp(clk_exp), .rst_exp(!rst_exp_n), .clk_eng(clk_eng), .rst_eng(!rst_eng_n),
+`else
+  ocote_core #(.VARIANT(VARIANT), .DRIFT_TABLE_FILE(DRIFT_TABLE_FILE)) core (
+`endif
+    .clk_exp(clk_exp), .rst_exp(rst_exp), .clk_eng(clk_eng), .rst_eng(rst_eng),
     .wb_hit_valid(wb_hit_valid), .wb_hit_id(wb_hit_id), .wb_hit_time(wb_hit_time),
     .wb_hit_x(wb_hit_x), .wb_hit_y(wb_hit_y), .wb_hit_stereo(wb_hit_stereo),
     .wb_hit_mask(wb_hit_mask), .wb_evt_valid(wb_evt_valid), .wb_evt_kind(wb_evt_kind),
@@ -169,110 +427,181 @@ module ocote_top (
     .wb_evt_flags(wb_evt_flags), .wb_hold(wb_hold),
     .rb_valid(rb_valid), .rb_ready(rb_ready), .rb_data(rb_data), .rb_last(rb_last),
     .ab_valid(ab_valid), .ab_tag(ab_tag), .ab_ready(ab_ready),
-    .flush_active(1'b0), .core_flush(1'b0), .core_idle(core_idle),
+    .flush_active(flush_active), .core_flush(core_flush), .core_idle(core_idle),
     .track_words(track_words),
-    .csr_valid(1'b0), .csr_write(1'b0), .csr_addr(16'b0), .csr_wdata(32'b0),
-    .csr_ready(csr_ready), .csr_rdata(csr_rdata), .csr_error(csr_error),
-    .drift_csr_valid(1'b0), .drift_csr_write(1'b0), .drift_csr_addr(16'b0),
-    .drift_csr_wdata(32'b0), .drift_csr_ready(drift_csr_ready),
-    .drift_csr_rdata(drift_csr_rdata), .drift_csr_error(drift_csr_error)
+    .csr_valid(eng_port_valid[0]), .csr_write(eng_port_write), .csr_addr(eng_port_addr),
+    .csr_wdata(eng_port_wdata), .csr_ready(eng_port_ready[0]),
+    .csr_rdata(eng_port_rdata[0]), .csr_error(eng_port_error[0]),
+    .drift_csr_valid(eng_port_valid[1]), .drift_csr_write(eng_port_write),
+    .drift_csr_addr(eng_port_addr), .drift_csr_wdata(eng_port_wdata),
+    .drift_csr_ready(eng_port_ready[1]), .drift_csr_rdata(eng_port_rdata[1]),
+    .drift_csr_error(eng_port_error[1])
   );
 
-  // Placeholder for the timing-clock monitor, record merger and output FIFO
-  (* async_reg = "true" *) logic lock_t_meta, lock_t_sync;
-  logic [15:0] record_state;
+  // Record merger
+  logic        rec_valid, rec_ready, rec_first, rec_last;
+  logic [31:0] rec_data;
 
-  always_ff @(posedge clk_eng or negedge rst_eng_n)
-    if (!rst_eng_n) begin
-      lock_t_meta  <= 1'b0;
-      lock_t_sync  <= 1'b0;
-      record_state <= '0;
-    end else begin
-      lock_t_meta  <= lock_t;
-      lock_t_sync  <= lock_t_meta;
-      if (rb_valid)
-        record_state <= rb_data[31:16] ^ rb_data[15:0] ^
-                        {11'b0, rb_last, ab_ready, track_words} ^
-                        csr_rdata[15:0] ^ csr_rdata[31:16] ^ drift_csr_rdata[15:0] ^ drift_csr_rdata[31:16] ^
-                        {11'b0, core_idle, csr_ready, csr_error, drift_csr_ready, drift_csr_error};
-    end
+  record_merger record_merger (
+    .clk_eng(clk_eng), .rst_eng(rst_eng),
+    .t0evt_valid(t0evt_valid), .t0evt_data(t0evt_data), .t0evt_ready(t0evt_ready),
+    .retire_valid(retire_valid), .retire_tag(retire_tag), .retire_ready(retire_ready),
+    .rb_valid(rb_valid), .rb_data(rb_data), .rb_last(rb_last), .rb_ready(rb_ready),
+    .ab_valid(ab_valid), .ab_tag(ab_tag), .ab_ready(ab_ready),
+    .core_flush(core_flush), .core_idle(core_idle), .track_words(track_words),
+    .flush_req(flush_req), .flush_ack(flush_ack), .resume_sequence(resume_sequence),
+    .tclk_lost(tclk_lost),
+    .rec_valid(rec_valid), .rec_data(rec_data), .rec_first(rec_first), .rec_last(rec_last),
+    .rec_ready(rec_ready),
+    .csr_valid(eng_port_valid[2]), .csr_write(eng_port_write), .csr_addr(eng_port_addr),
+    .csr_wdata(eng_port_wdata), .csr_ready(eng_port_ready[2]),
+    .csr_rdata(eng_port_rdata[2]), .csr_error(eng_port_error[2])
+  );
 
-  assign tclk_lost = !lock_t_sync;
-  assign rb_ready  = 1'b1;
-  assign ab_valid  = 1'b0;
-  assign ab_tag    = '0;
+  // Record words to the output framer (X10)
+  logic        out_valid, out_ready, out_first, out_last;
+  logic [31:0] out_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]  record_fifo_wr_count, record_fifo_rd_count;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // Placeholder for the output framer
-  (* async_reg = "true" *) logic [15:0] record_meta, record_sync;
+  async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) record_fifo (
+    .wr_clk(clk_eng), .wr_rst(rst_eng), .wr_valid(rec_valid),
+    .wr_data({rec_first, rec_last, rec_data}), .wr_ready(rec_ready),
+    .wr_count(record_fifo_wr_count),
+    .rd_clk(sclk_out), .rd_rst(rst_out), .rd_valid(out_valid),
+    .rd_data({out_first, out_last, out_data}), .rd_ready(out_ready),
+    .rd_count(record_fifo_rd_count)
+  );
 
-  always_ff @(posedge sclk_out or negedge rst_out_n)
-    if (!rst_out_n) begin
-      record_meta <= '0;
-      record_sync <= '0;
-    end else begin
-      record_meta <= record_state;
-      record_sync <= record_meta;
-    end
+  logic [3:0][3:0] out_lane_bits;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]      out_clock_bits;  // the I/O cell makes the forwarded clock itself
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output_framer output_framer (
+    .sclk_out(sclk_out), .rst_out(rst_out),
+    .rec_valid(out_valid), .rec_data(out_data), .rec_first(out_first), .rec_last(out_last),
+    .rec_ready(out_ready),
+    .lane_bits(out_lane_bits), .clock_bits(out_clock_bits),
+    .csr_valid(framer_req.valid), .csr_write(framer_req.write), .csr_addr(framer_req.addr),
+    .csr_wdata(framer_req.wdata), .csr_ready(framer_ans.ready),
+    .csr_rdata(framer_ans.rdata), .csr_error(framer_ans.error)
+  );
 
   out_io out_cell (
     .eclk(eclk_out), .sclk(sclk_out), .gear_reset(gear_reset_out),
-    .data(record_sync), .data_pad(out_dat_p), .clock_pad(out_clk_p)
+    .data(out_lane_bits), .data_pad(out_dat_p), .clock_pad(out_clk_p)
   );
 
-  // Ethernet pins
-  logic [7:0] rx_data;
-  logic       rx_valid, rx_error;
+  // Ethernet
+  logic [7:0] gmii_rx_data, gmii_tx_data;
+  logic       gmii_rx_dv, gmii_rx_er, gmii_tx_en, gmii_tx_er;
   logic       mdio_in, phy_interrupt;
-  logic [7:0] tx_data;
-  logic       tx_enable, tx_error;
 
   rgmii_io rgmii_cell (
-    .clk_eth(clk_eth), .tx_data(tx_data), .tx_enable(tx_enable), .tx_error(tx_error),
-    .clk_eth_rx(clk_eth_rx), .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
+    .clk_eth(clk_eth), .tx_data(gmii_tx_data), .tx_enable(gmii_tx_en), .tx_error(gmii_tx_er),
+    .clk_eth_rx(clk_eth_rx), .rx_data(gmii_rx_data), .rx_valid(gmii_rx_dv),
+    .rx_error(gmii_rx_er),
     .mdc_out(1'b0), .mdio_out(1'b0), .mdio_enable(1'b0), .mdio_in(mdio_in),
-    .phy_reset(!rst_eth_n), .phy_interrupt(phy_interrupt),
+    .phy_reset(rst_eth), .phy_interrupt(phy_interrupt),
     .txc_pad(rgmii_txc), .tx_ctl_pad(rgmii_tx_ctl), .txd_pad(rgmii_txd),
     .rxc_pad(rgmii_rxc), .rx_ctl_pad(rgmii_rx_ctl), .rxd_pad(rgmii_rxd),
     .mdc_pad(mdc), .mdio_pad(mdio), .phy_rst_n_pad(phy_rst_n), .phy_int_n_pad(phy_int_n)
   );
 
-  // Placeholder for the MAC: receive loops back to transmit
-  logic [9:0] rx_word;
-  (* async_reg = "true" *) logic [9:0] rx_meta, rx_sync;
+  logic        readout_valid, readout_ready;
+  logic [35:0] readout_data;
+  logic [9:0]  readout_count;
+  logic event_frame_in, event_frame_out, event_fcs_error, event_dropped, event_arp;
+  logic event_echo, event_request, event_repeat, event_bad_request, event_readout_frame;
+  logic event_underrun;
 
-  always_ff @(posedge clk_eth_rx or negedge rst_eth_rx_n)
-    if (!rst_eth_rx_n) rx_word <= '0;
-    else               rx_word <= {rx_error, rx_valid, rx_data};
+  eth_mac eth_mac (
+    .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx),
+    .gmii_rx_data(gmii_rx_data), .gmii_rx_dv(gmii_rx_dv), .gmii_rx_er(gmii_rx_er),
+    .clk_eth(clk_eth), .rst_eth(rst_eth),
+    .gmii_tx_data(gmii_tx_data), .gmii_tx_en(gmii_tx_en), .gmii_tx_er(gmii_tx_er),
+    .csr_valid(mac_req.valid), .csr_write(mac_req.write), .csr_addr(mac_req.addr),
+    .csr_wdata(mac_req.wdata), .csr_ready(mac_ans.ready), .csr_rdata(mac_ans.rdata),
+    .csr_error(mac_ans.error),
+    .request_valid(request_valid), .request_ready(request_ready),
+    .request_write(request_write), .request_address(request_address),
+    .request_wdata(request_wdata),
+    .answer_valid(answer_valid), .answer_error(answer_error), .answer_rdata(answer_rdata),
+    .readout_valid(readout_valid), .readout_data(readout_data),
+    .readout_ready(readout_ready), .readout_count(readout_count),
+    .event_frame_in(event_frame_in), .event_frame_out(event_frame_out),
+    .event_fcs_error(event_fcs_error), .event_dropped(event_dropped),
+    .event_arp(event_arp), .event_echo(event_echo), .event_request(event_request),
+    .event_repeat(event_repeat), .event_bad_request(event_bad_request),
+    .event_readout_frame(event_readout_frame), .event_underrun(event_underrun)
+  );
 
-  always_ff @(posedge clk_eth or negedge rst_eth_n)
-    if (!rst_eth_n) begin
-      rx_meta <= '0;
-      rx_sync <= '0;
-    end else begin
-      rx_meta <= rx_word;
-      rx_sync <= rx_meta ^ {8'b0, mdio_in, phy_interrupt};
-    end
+  // The phy interrupt and MDIO are wired to pins for later use
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic phy_unused;
+  assign phy_unused = mdio_in ^ phy_interrupt;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign {tx_error, tx_enable, tx_data} = rx_sync;
+  csr_system csr_system (
+    .clk_eth(clk_eth), .rst_eth(rst_eth),
+    .csr_valid(system_req.valid), .csr_write(system_req.write), .csr_addr(system_req.addr),
+    .csr_wdata(system_req.wdata), .csr_ready(system_ans.ready),
+    .csr_rdata(system_ans.rdata), .csr_error(system_ans.error),
+    .variant(track_words == 3'd3),
+    .lock_t(lock_t), .lock_s(lock_s), .lock_e(lock_e), .tclk_lost(tclk_lost),
+    .rst_exp(rst_exp), .rst_sclk_l(rst_sclk_l), .rst_sclk_r(rst_sclk_r),
+    .rst_eng(rst_eng), .rst_out(rst_out), .rst_sdram(rst_sdram),
+    .soft_reset_exp(soft_reset_exp), .soft_reset_sclk_l(soft_reset_sclk_l),
+    .soft_reset_sclk_r(soft_reset_sclk_r), .soft_reset_eng(soft_reset_eng),
+    .soft_reset_out(soft_reset_out), .soft_reset_sdram(soft_reset_sdram),
+    .soft_reset_eth(soft_reset_eth), .soft_reset_eth_rx(soft_reset_eth_rx),
+    .event_frame_in(event_frame_in), .event_frame_out(event_frame_out),
+    .event_fcs_error(event_fcs_error), .event_dropped(event_dropped),
+    .event_arp(event_arp), .event_echo(event_echo), .event_request(event_request),
+    .event_repeat(event_repeat), .event_bad_request(event_bad_request),
+    .event_readout_frame(event_readout_frame), .event_underrun(event_underrun)
+  );
 
-  // SDRAM pins
-  logic [15:0] dq_in;
-  logic [15:0] sdram_loop;
+  // Spy buffer and SDRAM
+  logic        sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_dq_oe;
+  logic [1:0]  sd_ba, sd_dqm;
+  logic [12:0] sd_a;
+  logic [15:0] sd_dq_out, sd_dq_in;
+
+  spy_buffer spy_buffer (
+    .clk_eng(clk_eng), .rst_eng(rst_eng),
+    .record_valid(rec_valid && rec_ready), .record_data(rec_data), .record_last(rec_last),
+    .clk_exp(clk_exp), .rst_exp(rst_exp),
+    .lane_valid(lane_fifo_valid & lane_fifo_ready), .lane_data(lane_fifo_data),
+    .clk_sdram(clk_sdram), .rst_sdram(rst_sdram),
+    .csr_valid(spy_req.valid), .csr_write(spy_req.write), .csr_addr(spy_req.addr),
+    .csr_wdata(spy_req.wdata), .csr_ready(spy_ans.ready), .csr_rdata(spy_ans.rdata),
+    .csr_error(spy_ans.error),
+    .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n),
+    .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm),
+    .sd_dq_out(sd_dq_out), .sd_dq_oe(sd_dq_oe), .sd_dq_in(sd_dq_in),
+    .clk_eth(clk_eth), .rst_eth(rst_eth),
+    .readout_valid(readout_valid), .readout_data(readout_data),
+    .readout_ready(readout_ready), .readout_count(readout_count)
+  );
 
   sdram_io sdram_cell (
     .clk(clk_sdram),
-    .cke(1'b1), .cs_n(1'b1), .ras_n(1'b1), .cas_n(1'b1), .we_n(1'b1),
-    .ba(sdram_loop[14:13]), .addr(sdram_loop[12:0]), .dqm({sdram_loop[15], sdram_loop[0]}),
-    .dq_out(sdram_loop), .dq_enable(1'b0), .dq_in(dq_in),
+    .cke(sd_cke), .cs_n(sd_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
+    .ba(sd_ba), .addr(sd_a), .dqm(sd_dqm),
+    .dq_out(sd_dq_out), .dq_enable(sd_dq_oe), .dq_in(sd_dq_in),
     .clk_pad(sdram_clk), .cke_pad(sdram_cke), .cs_n_pad(sdram_cs_n), .ras_n_pad(sdram_ras_n),
     .cas_n_pad(sdram_cas_n), .we_n_pad(sdram_we_n), .ba_pad(sdram_ba), .addr_pad(sdram_a),
     .dqm_pad(sdram_dqm), .dq_pad(sdram_dq)
   );
 
-  // Placeholder for the SDRAM controller: read data loops back to the address pins
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n)
-    if (!rst_sdram_n) sdram_loop <= '0;
-    else              sdram_loop <= dq_in;
+  // Block codes are decoded in the bridges
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] block_unused;
+  assign block_unused = {framer_block, spy_block};
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
 
