@@ -61,3 +61,41 @@ S5  Six T0s within 175 ns leave no engine in A free of            medium    The 
 S6  The record stream (92 MB/s in A) exceeds a spy write path     medium    Spy write path sized for 92 MB/s. A full input FIFO drops and   spy buffer testbench at record rate (not yet
     built for 50 MB/s, and the plan said nothing of a full FIFO       counts whole records and never stalls the merger                run)
 ==  ============================================================  ========  ==============================================================  ==============================================
+
+Review of the changed architecture
+==================================
+
+The specification changed the plan (tags, the tag ring, the deadline rule, the
+flush handshake, engine sharing), so it was reviewed again against the
+requirements, by reading it alone. Twelve faults were shown with cases.
+
+===  ============================================================  ========  ==============================================================  ==============================================
+ID   Failing case                                                  Severity  Fix                                                             Test or run
+===  ============================================================  ========  ==============================================================  ==============================================
+C1   41 T0s 160 ns apart with long fits: the scheduler opens a     high      The core ties ``window_capacity`` (8 an engine), and the        testbench burst of long windows (not yet run)
+     41st window while all five A engines hold 8 (limit was 64)        scheduler overflows at it
+C2   Eight 16-track records fill X10 faster than the lanes drain   high      X10 is 16 words deep and its backlog is in the deadline         merger testbench with back-pressure (not yet
+     it; 238 words wait unseen by ``queued`` and a record leaves       allowance (default 1,638 cycles)                                run)
+     3.9 µs late
+C3   A 16-track result accepted at its header takes 64 more        high      The acceptance check is made at the result's last word; until   merger testbench T12 and T13 (not yet run)
+     cycles to arrive, and the records behind it leave 0.63 µs         then the entry counts as unfinished
+     late
+C4   The clock-loss toggle sat under the reset it drives, so       high      The toggle's counter has no reset                               testbench clock stop and restart (not yet run)
+     clk_exp stayed in reset after the clock returned
+C5   After a clk_eng reset the exp side restarted its ring from    high      Only a clk_exp reset restarts the ring; after a clk_eng reset   life-cycle protocol model (to be extended);
+     a stale ``resume_sequence``, stalling or doubling records         exp keeps its ring and the replays retire normally              testbench clk_eng reset (not yet run)
+C6   Retires of entries completed in a flush arrive after          medium    No retire for entries completed in a flush after a clk_exp      testbench clk_exp reset with live windows (not
+     ``flush_ack`` and free the tags of new windows                    reset; exp drops a retire that is not its oldest tag            yet run)
+C7   Holding ``rst_eng`` for 3 clk_exp cycles does not make        medium    ``rst_eng`` is released only after its copy has come back      testbench short clk_eng reset (not yet run)
+     clk_exp see it before release                                     from clk_exp, or at once while the timing clock is lost
+C8   The circle fitter schedule needs more than the 12             medium    None: the plan and review R3 settled 16 multipliers a fitter;   circle fitter out-of-context run
+     multipliers of the requirements' table                            the requirements' figure is an estimate
+C9   The engine's RAM (hits, two maps, a straw index per map)      medium    The engine's RAM count is derived in the core document and      full synthesis per variant
+     does not fit the requirements' 12 EBRs                            kept as derived
+C10  STORE_FULL cannot be reached with the default deadline        low       The store depth and the range of ``deadline_cycles`` are        merger testbench with a long deadline (not yet
+                                                                       stated, so a testbench can reach it                             run)
+C11  Idles between records would add 2 µs to 100 queued           low       Records leave back to back; no idle is required between them    framer testbench (not yet run)
+     timeout records
+C12  The deadline text, D12 and the RESYNC flag contradicted      low       One rule each in the specification; ``resume_sequence``         review of the text
+     each other; ``resume_sequence`` could be torn                     crosses in a ``handshake_word``
+===  ============================================================  ========  ==============================================================  ==============================================

@@ -60,7 +60,7 @@ with its one-cycle delayed add, the record-bus intake, the store slots, the
 abort queue, the emitter and retire. Times are scaled: ``deadline_cycles`` is
 10 (18 in the store configuration), a record without tracks costs 3 line
 cycles and one with a track 7, and T0 events are at least 3 cycles apart. Those
-figures play the parts of 1,656, 9 to 125 and 14.4 cycles in the design. Only
+figures play the parts of 1,638, 9 to 125 and 14.4 cycles in the design. Only
 the longer deadline lets a result with tracks be accepted, so the rules about
 acceptance are checked there.
 

@@ -141,11 +141,25 @@ drops ``flush_req``. The eng side drops ``flush_ack`` when ``flush_req``
 falls. A T0 that arrives during the flush is counted as lost, and the first
 record after the flush carries T0_LOST.
 
+Only a clk_exp reset restarts the tag ring from ``resume_sequence``, which
+crosses X9 in a ``handshake_word`` so that it is never torn. After a clk_eng
+reset alone the exp side keeps its ring and its next sequence number, replays
+every outstanding tag as an ENG_RESET entry, and those tags retire in the
+normal way. Entries that the merger completes in a flush after a clk_exp reset
+send no retire, and the exp side drops any retire whose tag is not its oldest
+outstanding tag and counts it.
+
+The release of ``rst_eng`` waits until clk_exp has seen it asserted: a copy of
+the reset goes through a synchronizer into clk_exp and back, and the reset is
+released only when that copy has returned, or at once while the timing clock
+is lost. That gives rule D8 without counting cycles.
+
 Timing-clock loss
 -----------------
 
 A monitor in clk_eng watches a toggle from clk_exp and the lock of PLL T. The
-clock counts as lost when the toggle has not changed for 16 clk_eng cycles
+toggle's counter has no reset, because the monitor holds clk_exp in reset and
+a toggle under that reset would never restart. The clock counts as lost when the toggle has not changed for 16 clk_eng cycles
 (178 ns) or PLL T is unlocked. On loss:
 
 1. clk_exp, sclk_l and sclk_r are held in reset, so ingest stops.
@@ -246,8 +260,10 @@ next record carries T0_LOST.
 
 An accepted T0 either opens a window or overflows:
 
-* It opens a window when one of the 32 collecting slots is free and fewer than
-  64 windows are in the core. The lowest free slot is taken. The slot only
+* It opens a window when one of the 32 collecting slots is free and fewer
+  windows are in the core than it can hold. The core ties its capacity on
+  ``window_capacity`` (8 windows an engine: 40 in A, 56 in B), and the
+  scheduler's ``live_limit`` register (default 64) can only lower it. The lowest free slot is taken. The slot only
   selects the window's bit in the hit mask. The tag names the window
   everywhere else.
 * Otherwise it overflows. No window is opened, and the T0 goes to the merger as
@@ -443,7 +459,7 @@ Flag   Meaning
 2      COLLECT_LIMIT: closed by the collect limit
 3      PAGE_FULL: hits lost for lack of pages
 4      CLOCK_LOSS: the timing clock was lost while the window was live
-5      RESYNC: first record after the timing clock returned or clk_exp reset
+5      RESYNC: first record after any flush (clock return, clk_exp or clk_eng reset)
 6      TRACK_LIMIT: more than 16 candidates, the rest dropped
 7      ENG_RESET: the window was lost to a clk_eng reset
 8      T0_LOST: at least one T0 before this one got no record
@@ -483,19 +499,25 @@ Deadline rule
 The output lanes move one record word every 20 ns. A record of ``n`` words
 takes ``n + 2`` word times, counting its start and end symbols. The merger
 keeps ``queued``, the word times of every entry not yet sent, counting each
-unfinished entry as a 3-word timeout record. Each entry's deadline is its
-arrival in clk_eng plus ``deadline_cycles`` (a register, default 1,656 clk_eng
+unfinished entry as a 3-word timeout record. Records leave back to back, with
+no idle symbol required between them. X10 is 16 words deep, so the words
+already in it, which ``queued`` no longer counts, never hold more than 16 word
+times (29 cycles), and the allowance below covers them. Each entry's deadline is its
+arrival in clk_eng plus ``deadline_cycles`` (a register, default 1,638 clk_eng
 cycles). That is 20 µs less the assumed 1 µs T0-mark latency, less 0.4 µs for
-the X3 crossing and the scheduler, less 0.2 µs for the X10 crossing and the
-framer. The merger keeps the invariant
+the X3 crossing and the scheduler, and less 0.4 µs for the X10 crossing, the
+16 words it can hold and the framer. The merger keeps the invariant
 
     now + queued * 20 ns <= deadline of the oldest entry
 
 and, because deadlines rise in T0 order, every queued record then leaves in
 time. It expires the oldest entry when the invariant would otherwise break
-within the next 8 cycles. A result is accepted only if the invariant still
-holds with its full size counted. Otherwise it is replaced by a timeout record,
-and the core is told to abort. The check is conservative when many complete
+within the next 8 cycles. A result is accepted only if, with its full size
+counted, the slack left is at least that 8-cycle margin (rule D12). The check
+is made when the result's last word has been taken, and until then the entry
+counts as unfinished, so the time spent receiving a result never delays a
+record that was already counted. A rejected result becomes a timeout record and
+gets no abort, because the core has already answered. The check is conservative when many complete
 records wait behind an unfinished one, and simple: one sum, one comparison.
 Time is counted in clk_eng cycles, and one word time is 9/5 of a cycle, rounded
 up per record.
