@@ -121,7 +121,7 @@ circle fitter's three-sweep schedule of the arithmetic document, and the
 phi-z fit of a candidate overlaps the next candidate's circle fit.
 
 The merger keeps the entries in T0 order with the deadline rule of the
-specification (1,656 cycles after the T0 event reaches clk_eng, 0.4 µs after
+specification (1,638 cycles after the T0 event reaches clk_eng, 0.4 µs after
 it reaches the scheduler, and the ``now + queued * 20 ns`` invariant with
 unfinished entries counted as timeout records). An abort does not give the
 engine its time back, which makes the timeout count slightly pessimistic.

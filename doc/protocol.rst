@@ -211,13 +211,13 @@ T10  Records lost in X10 (D10)                   clk_eng reset while X10 holds r
                                                  retired tags
 T11  Partial replay then clk_exp reset (D11)     clk_eng reset, clk_exp reset after half the   resume_sequence equals the last new sequence
                                                  replay                                        plus one; no number reused without RESYNC
-T12  Large result at the limit (Merger, D12,     variant A, one T0, a 16-track result whose    rejected: TIMEOUT record started 1,640 cycles
+T12  Large result at the limit (Merger, D12,     variant A, one T0, a 16-track result whose    rejected: TIMEOUT record started 1,622 cycles
      case 1)                                     last word comes 30 cycles before the entry    after the event, first word in X10 4 cycles
                                                  would expire                                  later; late counter +1
 T13  Large result with margin (Merger, D12)      as T12, last word 200 cycles earlier          accepted: record with 16 tracks, no TIMEOUT
 T14  Large result behind an older window         T0 A (no result), T0 B 160 ns later with a    A expires, B's record follows; B leaves by its
      (Merger, case 1)                            16-track result early                         own deadline (line counter)
-T15  No early timeout after an expiry (Merger,   two T0s 14 cycles apart, no results           the second expires at its own limit, 1,640
+T15  No early timeout after an expiry (Merger,   two T0s 14 cycles apart, no results           the second expires at its own limit, 1,622
      D13, D14)                                                                                 cycles after its event, not right after the
                                                                                                first
 T16  Overflow T0s keep their place (case 3)      32 windows collecting, then 40 T0s 160 ns     overflow records in T0 order between the

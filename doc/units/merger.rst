@@ -141,7 +141,7 @@ it; a write to STATUS or to an unknown offset answers ``csr_error``.
 ======  ==============  ==========================================  ======  =========
 Offset  Name            Fields                                      Access  Reset
 ======  ==============  ==========================================  ======  =========
-0x00    DEADLINE        [11:0] deadline_cycles                      RW      1656
+0x00    DEADLINE        [11:0] deadline_cycles                      RW      1638
 0x04    PT_THRESHOLD    [15:0] pt_threshold                         RW      0
 0x08    Z_WINDOW        [15:0] z_window                             RW      0xFFFF
 0x0C    PASS_THRESHOLD  [4:0] pass_threshold                        RW      1
@@ -163,7 +163,7 @@ for a handshake. Counters other than RECORDS are 16 bits and wrap.
 Latencies and observables
 =========================
 
-* A lone T0 event with no result: its TIMEOUT record starts 1,640 cycles
+* A lone T0 event with no result: its TIMEOUT record starts 1,622 cycles
   (``deadline_cycles`` - 16) after the event is taken, ``ab_valid`` rises the
   next cycle and the record's first word is offered to X10 four cycles after
   the start.

@@ -23,7 +23,7 @@ class CoreConfig:
     page_hits: int = 64
     windows_per_engine: int = 8
     engine_rule: str = 'pages'       # or 'windows', fewest unfinished first
-    deadline_cycles: int = 1656
+    deadline_cycles: int = 1638
     t0_crossing_ns: int = 400        # X3 and the scheduler
     close_crossing_ns: int = 100     # X6
     retire_crossing_ns: int = 200    # X4

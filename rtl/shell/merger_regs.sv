@@ -66,7 +66,7 @@ module merger_regs (
   // settings
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      deadline_cycles <= 12'd1656;
+      deadline_cycles <= 12'd1638;
       pt_threshold    <= 16'h0000;
       z_window        <= 16'hFFFF;
       pass_threshold  <= 5'd1;

@@ -195,9 +195,29 @@ module clocks (
   reset_sync sync_out (
     .clk(sclk_out), .arst_n(ready_out && !soft_reset_out), .rst_n(rst_out_n)
   );
+  // The eng reset is released only after clk_exp has seen it, so the exp side
+  // always restarts its half of the flush handshake (rule D8). Without PLL T
+  // there is no clk_exp to wait for.
+  logic rst_eng_raw_n, eng_reset_exp, eng_reset_back, lock_t_eng;
+  // eng_hold is the eng reset itself, so it is also sampled as data by clk_exp
+  /* verilator lint_off SYNCASYNCNET */
+  logic eng_hold;
+  /* verilator lint_on SYNCASYNCNET */
+
   reset_sync sync_eng (
-    .clk(clk_eng), .arst_n(lock_e && !soft_reset_eng), .rst_n(rst_eng_n)
+    .clk(clk_eng), .arst_n(lock_e && !soft_reset_eng), .rst_n(rst_eng_raw_n)
   );
+
+  sync_bits #(.WIDTH(1)) sync_eng_to_exp (.clk(clk_exp), .d(eng_hold), .q(eng_reset_exp));
+  sync_bits #(.WIDTH(2)) sync_eng_back (
+    .clk(clk_eng), .d({eng_reset_exp, lock_t}), .q({eng_reset_back, lock_t_eng})
+  );
+
+  always_ff @(posedge clk_eng or negedge rst_eng_raw_n)
+    if (!rst_eng_raw_n)                     eng_hold <= 1'b1;
+    else if (eng_reset_back || !lock_t_eng) eng_hold <= 1'b0;
+
+  assign rst_eng_n = !eng_hold;
   reset_sync sync_eth (
     .clk(clk_eth), .arst_n(lock_s && !soft_reset_eth), .rst_n(rst_eth_n)
   );

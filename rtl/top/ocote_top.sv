@@ -462,10 +462,12 @@ module ocote_top #(
   logic        out_valid, out_ready, out_first, out_last;
   logic [31:0] out_data;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]  record_fifo_wr_count, record_fifo_rd_count;
+  logic [4:0]  record_fifo_wr_count, record_fifo_rd_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) record_fifo (
+  // X10 is kept at 16 words, because the deadline rule does not count the
+  // words already in it
+  async_fifo #(.WIDTH(34), .DEPTH_LOG2(4)) record_fifo (
     .wr_clk(clk_eng), .wr_rst(rst_eng), .wr_valid(rec_valid),
     .wr_data({rec_first, rec_last, rec_data}), .wr_ready(rec_ready),
     .wr_count(record_fifo_wr_count),
