@@ -13,7 +13,7 @@ MODELS = HERE.parent
 ROOT = MODELS.parent.parent
 
 # Design sources that a testbench needs besides the models
-EXTRA_SOURCES = {"tb_clocks": ["rtl/top/clocks.sv"]}
+EXTRA_SOURCES = {"tb_clocks": ["rtl/top/clocks.sv", "rtl/common/sync_bits.sv"]}
 
 
 def run(command, log):
