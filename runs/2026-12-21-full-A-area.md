@@ -1,8 +1,8 @@
 # Variant A, first full synthesis and placement attempt: does not fit
 
 The whole of variant A was synthesized for the first time with the real
-units (shell from commit 8d0b2c1 and later top-level fixes, the core from the
-working tree of the same hour, fitters still being finished), through
+units: the shell as of commit 2ce5fee and the core RTL from the working tree
+of the same hour, with the fitters still being finished, through
 `make synth VARIANT=A` (Yosys 0.69, `synth_ecp5 -nowidelut`), and handed to
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed 1`.
 nextpnr was stopped in the placer's spreading step, because the design needs
