@@ -13,6 +13,11 @@ module fit_mult18 (
   // Yosys leaves fabric flops around an inferred multiply and nextpnr does not
   // absorb them, so the block is instantiated with its own input and output
   // registers.
+  // Unused clock, enable, reset and cascade pins stay open, as the Yosys DSP
+  // map leaves them. Tying them to constants made the router fail.
+  `pragma diagnostic push
+  `pragma diagnostic ignore="-Wunconnected-input-port"
+  `pragma diagnostic ignore="-Wunconnected-output-port"
   MULT18X18D #(
     .REG_INPUTA_CLK   ("CLK0"),
     .REG_INPUTB_CLK   ("CLK0"),
@@ -42,6 +47,7 @@ module fit_mult18 (
     .P28(product[28]), .P29(product[29]), .P30(product[30]), .P31(product[31]),
     .P32(product[32]), .P33(product[33]), .P34(product[34]), .P35(product[35])
   );
+  `pragma diagnostic pop
 `else
   logic signed [17:0] a_reg, b_reg;
 

@@ -109,6 +109,9 @@ module clocks (
 
   // Unused PLL outputs stay unconnected
   /* verilator lint_off PINMISSING */
+  `pragma diagnostic push
+  `pragma diagnostic ignore="-Wunconnected-output-port"
+  `pragma diagnostic ignore="-Wunconnected-input-port"
 
   // PLL T: timing-link clock on its dedicated input, VCO 500 MHz
   EHXPLLL #(
@@ -152,6 +155,7 @@ module clocks (
     .LOCK(lock_e)
   );
 
+  `pragma diagnostic pop
   /* verilator lint_on PINMISSING */
 
   // Lane edge clock. PLL T has no dedicated path to the right-side edge
