@@ -24,8 +24,8 @@ Module               Contents
 ``eth_registers``    MAC block: station MAC and IP address, UDP port
 ===================  ==============================================================
 
-The register bus is made of these modules, which the integrator places next
-to ``eth_mac`` and in the other domains:
+The register bus is made of these modules, placed next to ``eth_mac`` and in
+the other domains by the top level:
 
 ===================  ==============================================================
 Module               Contents
