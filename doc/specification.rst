@@ -532,6 +532,50 @@ K28.5. The forwarded clock is a 1010 pattern at 500 Mb/s, so its edges are
 centred on the data eyes of the receiver after its own delay. The framer runs
 from PLL S, outside the timing-clock-loss reset.
 
+Rated load and budgets
+======================
+
+Rated load is 150 M hits/s with every hit inside a window, at the variant's T0
+rate, with Poisson T0s. That is about 150 hits (5 tracks) per A event and 75
+per B event. A window also holds the hits of neighbours within 200 ns, a
+factor of 1 + rate x 200 ns, so an A window holds about 180 hits and a B window
+about 105. The model's rated-load runs (runs/, 2,000 windows each) give the
+figures marked "model" below.
+
+=========================  ===========================  ====================================  ==========
+Quantity                   Capacity                     Load                                  Margin
+=========================  ===========================  ====================================  ==========
+Lane payload               199.2 M hits/s (16 lanes,    150 M hits/s                          25%
+                           idle slot every 256)
+Window-bus beats           250 M hits/s (2 a cycle)     150 M hits/s; overlap copies ride     40%
+                                                        in the masks
+Stamp-to-board delay       (closed in band)             model: median 1.35 µs (A), 1.0 µs
+                                                        (B); 99.9th percentile 8.0 and 7.5 µs
+Close time after T0        collect limit 10 µs          model: median 2.8 µs (A), 2.3 µs (B);
+                                                        99th percentile 8.5 and 7.8 µs
+Collecting windows         32 slots                     model peak 11 (A), 21 (B)             34%
+Windows in the core        40 (A), 56 (B)               model peak 24 (A), 41 (B)             27%
+Tags awaiting records      128                          at most 125 marks in 20 µs            2%
+Hit pages                  32 pages of 64 an engine     3 (A) or 2 (B) pages a window,
+                                                        up to 8 windows
+Engine cycles per window   450 (A), 315 (B)             model estimate: mean 333 (A), 179     26%, 43%
+                                                        (B)
+Deadline                   1,638 clk_eng cycles         see the deadline rule
+Output lanes               200 MB/s (word every 20 ns)  A 100, B 100 MB/s with start and      2x
+                                                        end symbols
+SDRAM                      about 185 MB/s with          100 MB/s, 142 MB/s with records as    1.3x
+                           256-byte bursts              the spy source in A
+Ethernet readout           about 118 MB/s UDP payload   50 MB/s                               2.4x
+=========================  ===========================  ====================================  ==========
+
+The output figures count a record's bytes plus two word times for its start
+and end symbols: an A record with 5 tracks is 23 words (92 bytes) plus 2, at
+1 M records/s, and a B record with 2.5 tracks is 10.5 words plus 2, at
+2 M records/s. The engine figures come from the model's estimate of the
+engine's cycles, not from the RTL. The logic budget is not met: the first full
+synthesis of variant A needs 213% of the device's LUT positions
+(runs/2026-12-21-full-A-area.md).
+
 Register bus
 ============
 

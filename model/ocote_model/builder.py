@@ -27,7 +27,7 @@ class BuilderConfig:
     open_cycles: int = 2
     # 'mark': an empty FIFO releases to the last time mark, as specified.
     # 'word': to the last word taken, mark or hit, since a lane is in time order.
-    release_rule: str = 'mark'
+    release_rule: str = 'word'    # or 'mark', the first draft's rule
 
 
 @dataclass

@@ -302,7 +302,7 @@ MESSAGE_K = {MSG_IDLE: K28_5, MSG_T0: K28_1, MSG_SYNC: K28_3}
 
 @dataclass
 class TimingConfig:
-    mark_latency_ns: int = 1000
+    mark_latency_ns: int = 600     # before queueing; the specification bounds the total at 1 µs
     sync_first_ns: int = 1000
     sync_every_ns: int = 16000
 

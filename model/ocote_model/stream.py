@@ -22,7 +22,7 @@ class CoreConfig:
     pages: int = 32
     page_hits: int = 64
     windows_per_engine: int = 8
-    engine_rule: str = 'pages'       # or 'windows', fewest unfinished first
+    engine_rule: str = 'windows'     # fewest unfinished first, or 'pages'
     deadline_cycles: int = 1638
     t0_crossing_ns: int = 400        # X3 and the scheduler
     close_crossing_ns: int = 100     # X6

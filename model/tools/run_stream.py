@@ -89,9 +89,9 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--out', default=None,
                         help='output folder, default build/model/<variant>-s<seed>')
-    parser.add_argument('--release-rule', choices=('mark', 'word'), default='mark')
-    parser.add_argument('--engine-rule', choices=('pages', 'windows'), default='pages')
-    parser.add_argument('--mark-latency', type=int, default=1000, help='T0 mark latency, ns')
+    parser.add_argument('--release-rule', choices=('mark', 'word'), default='word')
+    parser.add_argument('--engine-rule', choices=('pages', 'windows'), default='windows')
+    parser.add_argument('--mark-latency', type=int, default=600, help='T0 mark latency before link queueing, ns')
     parser.add_argument('--no-stimulus', action='store_true')
     args = parser.parse_args()
 
