@@ -1,0 +1,136 @@
+============================
+T0 scheduler unit testbench
+============================
+
+The testbench ``tb/unit/t0_scheduler/tb_t0_scheduler.sv`` runs one
+``t0_scheduler`` between a model of the window builder in clk_exp (125 MHz)
+and a model of the record merger in clk_eng (90 MHz, unrelated phase).
+
+T0 marks come at random, at least 20 cycles apart. The builder model keeps
+every window it is told to open and closes it after a random collect time,
+one close per cycle at most. The merger model takes T0 events with a random
+ready, keeps its entries in arrival order, and retires them in tag order once
+their window has closed and a random time has passed. It answers the flush
+handshake as the specification says: on ``flush_req`` it completes every
+entry, raises ``flush_ack`` with its next sequence number on
+``resume_sequence``, and drops ``flush_ack`` after ``flush_req`` falls.
+
+A model of the exp side follows the unit document cycle by cycle. A close in
+cycle c frees its slot for a T0 mark in cycle c, a retired tag that leaves
+X4 in cycle r frees its tag at once and its live window from cycle r + 3,
+and a T0 mark in cycle a is taken or lost by the rules of the document. For
+every mark taken the model expects an open in cycle a + 2 in the lowest free
+slot below ``SLOT_LIMIT``, or an overflow, and a T0 event with its flags,
+tag, sequence number and time. After an eng reset it expects a replay of
+every outstanding tag. Every open and every event is compared with the model
+as it arrives, and at quiet points ``STATUS``, ``SEQUENCE``, ``SLOTS`` and
+the seven counters are read and compared.
+
+The cycle in which a retired tag leaves X4 is taken from the read port of
+the X4 FIFO inside the unit, because no port of the unit shows it. A T0 mark
+placed right at an eng reset edge may be taken or lost; the bench then reads
+the counters to see which, requires exactly one of them, and follows the
+outcome.
+
+Running
+=======
+
+``tb/unit/t0_scheduler/run.sh`` builds and runs the cases like the lane
+bench (``RTL_DIR``, ``BUILD_DIR``, ``JOBS``, ``CASES``, ``SEED``) in about
+90 s, build included. ``tb/unit/lane_rx/mutate.py tb/unit/t0_scheduler``
+runs the planted faults of ``mutants.txt``.
+
+Cases
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 38 12
+
+   * - Case
+     - Stimulus
+     - Checked
+     - Result
+   * - normal
+     - 1,200 random T0 marks, then 400 at the maximum rate (one per 160 ns)
+     - every open and event, registers and counters, no overflow and no loss
+     - pass
+   * - slot_overflow
+     - 100 marks at the maximum rate with windows collecting for 12 to 20 µs, then SLOT_LIMIT 5, then a write of 40
+     - overflow events keep T0 order, one event per mark (design review S3), lowest free slot reused, SLOT_LIMIT stored as 32
+     - pass
+   * - live_overflow
+     - windows close fast but retire 28 to 39 µs late, then LIVE_LIMIT 7, 100 and 0
+     - overflow at 64 live windows and at the limit, LIVE_LIMIT stored as 64, every mark overflows at 0
+     - pass
+   * - ring_full
+     - nothing retires until 128 tags are outstanding, then one retire with a mark in the cycle after its tag leaves X4
+     - marks lost and counted, T0_LOST on the next event, the mark after the retire taken
+     - fail (miss 1)
+   * - x3_full
+     - the merger stops reading
+     - 16 events held, later marks lost, T0_LOST on the next event after reading resumes
+     - pass
+   * - flush_exp
+     - three rst_exp in traffic with windows open and tags outstanding, a T0 mark and a register read in the first cycle after each
+     - STATUS 0x3 and the limits read in the first cycle after, the mark lost, the ring restarted at resume_sequence, RESYNC and T0_LOST on the first event
+     - pass
+   * - flush_eng
+     - four rst_eng of 3 to 6 clk_eng cycles with 30 to 50 tags outstanding, some overflowed, a mark during each flush, a retire sent while ``flush_ack`` is high
+     - replay of every outstanding tag oldest first (design review S4) with ENG_RESET, its own sequence and time, OVERFLOW where it had no window, REPLAYED, ENG_FLUSHES, ``t0evt_valid`` and ``retire_ready`` low in and right after the reset, the stray retire dropped
+     - pass
+   * - eng_reset_sweep
+     - a T0 mark 1 to 9 cycles after rst_eng rises, 16 times
+     - the mark counted once, replayed if taken, flagged T0_LOST on the next event if lost
+     - pass
+   * - boundaries
+     - SLOT_LIMIT 1 with a close and a mark in one cycle, a close of a free slot, LIVE_LIMIT 1 with a mark in r + 3, T0_ENABLE clear, exp_time_valid low, writes to every register, a retire out of tag order
+     - the slot reused at once, the free close ignored, the mark at r + 3 opens, marks lost while disabled or invalid, errors on read-only and unused addresses, RETIRE_ERRORS, the retire handled as the oldest tag
+     - fail (miss 2)
+
+Coverage
+========
+
+``t0_scheduler.sv``: 195 of 195 lines (100%) from one run of every case.
+
+Misses
+======
+
+1. **A retired tag is free two cycles late.** With 128 tags outstanding, a
+   T0 mark in the cycle after a tag leaves X4 is lost and counted in
+   T0_LOST. The unit document says the tag is freed at once. The unit
+   counts the retire a cycle after the FIFO read and updates the outstanding
+   count a cycle later, so the tag is free from cycle r + 2.
+2. **An out-of-order retire moves the live count by the wrong tag.** The
+   document says a retire that is not the oldest outstanding tag is counted
+   and handled as if it were. The unit counts it and advances the ring, but
+   lowers the live count by the window flag of the tag it received. With the
+   oldest tag overflowed and the retired one holding a window, one window
+   stays counted as live with nothing outstanding, so every later live limit
+   is one lower.
+
+Planted faults
+==============
+
+All 16 faults of ``mutants.txt`` were caught.
+
+===========================================  ===============  ====================================================
+Fault                                        Case             First failing check
+===========================================  ===============  ====================================================
+next slot instead of the lowest free         normal           open slot against the model
+closes ignored                               normal           open slot against the model
+OVERFLOW flag never set                      slot_overflow    T0 event flags
+live limit taken as inclusive                live_overflow    open not expected
+RESYNC flag never set                        flush_exp        first T0 event flags
+T0_LOST flag never set                       x3_full          T0 event flags
+ring of 127 tags                             ring_full        a T0 event never arrived
+X3 room not checked                          x3_full          open not expected
+T0_ENABLE ignored                            boundaries       open not expected
+replay without OVERFLOW                      flush_eng        replayed event flags
+replay sequence one too high                 flush_eng        replayed event sequence
+resume sequence one too high                 flush_exp        open tag against the model
+OVERFLOWS counts every accepted mark         slot_overflow    OVERFLOWS against the model
+ENG_FLUSHES not counted                      flush_eng        ENG_FLUSHES against the model
+RETIRE_ERRORS not counted                    boundaries       RETIRE_ERRORS against the model
+retires taken during the flush               flush_eng        replayed events against the model
+===========================================  ===============  ====================================================

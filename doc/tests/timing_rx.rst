@@ -1,0 +1,133 @@
+===============================
+Timing receiver unit testbench
+===============================
+
+The testbench ``tb/unit/timing_rx/tb_timing_rx.sv`` drives ``tlink_bits``
+of one ``timing_rx`` with a coded message stream and follows
+``exp_time``, ``t0_valid`` and the registers in every clk_exp cycle.
+
+The transmitter sends four-symbol messages back to back, idles whenever a
+case has nothing queued, and codes them with the lane bench's 8b/10b coder
+(``tb/unit/lane_rx/tb_line_code.sv``). It keeps a true experiment time that
+advances 8 ns per cycle. A time-sync whose K character starts on
+``tlink_bits`` in cycle k carries the true time of cycle k less the link
+delay, plus any error the case adds, so by the unit document ``exp_time``
+in cycle k + n must equal the true time of that cycle. A case can move the
+true time (a real move of the timing system), send a time-sync that is
+simply wrong, insert a bit, put a control character into symbol 2, or fault
+a symbol with the code faults of the lane bench.
+
+The checks run every cycle: ``exp_time`` steps by exactly 8 except where a
+time-sync may set it, and equals the expected time once valid. Every T0 mark
+sent while locked must give one ``t0_valid`` pulse with its time, in order,
+24 to 26 cycles after its first bit, and no other pulse may come. After each
+time-sync the ``SYNC_HELD`` bit of ``STATUS`` shows whether it was held, and
+the counters are compared with the model at the end of a case.
+
+The adoption case checks the counter against the document's formula and the
+time at which it becomes valid. The other cases take the counter offset and
+delay that their own adoption showed as the reference for ``exp_time``, so
+that a fault there shows in one case only. Time-sync offsets are always
+given against the true time.
+
+Running
+=======
+
+``tb/unit/timing_rx/run.sh`` builds and runs the cases like the lane bench
+(``RTL_DIR``, ``BUILD_DIR``, ``JOBS``, ``CASES``, ``SEED``) in about 70 s,
+build included. ``tb/unit/lane_rx/mutate.py tb/unit/timing_rx`` runs the
+planted faults of ``mutants.txt``.
+
+Cases
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 38 12
+
+   * - Case
+     - Stimulus
+     - Checked
+     - Result
+   * - adopt
+     - reset, idles, a time-sync, then time-syncs 0, +8, -8, +16 and 0 ns off, T0 marks, TSYNC_LATENCY 100
+     - registers read from the first cycle after reset, adoption time and value, in sync within 8 ns, +16 held and dropped by the next good one, EXP_TIME in the cycle of the read
+     - fail (miss 3)
+   * - move
+     - a time-sync 5 µs off, moves of the true time by +400, +1000 and -5000 ns, two bad ones that disagree
+     - single bad time-sync rejected, a move held then taken by the next (design review R7), counter moves as the model, SYNC_IN, SYNC_MOVED and SYNC_REJECTED
+     - fail (miss 2)
+   * - max_rate
+     - 2,000 T0 marks back to back (one per 160 ns)
+     - every mark once, in order, 24 to 26 cycles (24 seen), T0_MARKS
+     - pass
+   * - wrap
+     - adoption 4 µs before the counter wraps, T0 marks across the wrap, 10 time-syncs around the next wrap, a move across it
+     - counter and marks across the wrap, in-sync time-syncs across it, the move
+     - fail (miss 2)
+   * - lock
+     - T0 marks right after reset, a one-bit slip, an odd bit phase, K28.0 in symbol 2
+     - the first three marks after reset ignored and the next 20 passed on, relock, in sync within 4 ns at the odd phase, LOCK_LOSSES
+     - fail (miss 1)
+   * - errors
+     - T0 marks with a code fault, a disparity fault, a set bit above the time field, a data first symbol, K28.0 first
+     - none of them acts, CODE_ERRORS, a faulted time-sync holds nothing
+     - fail (miss 1)
+   * - reset
+     - rst_exp in the middle of a train of T0 marks
+     - no t0_valid in reset, TSYNC_LATENCY and counters reset, read from the first cycle after, adoption and marks again
+     - pass
+   * - registers
+     - reset values, writes to every register, 65,600 T0 marks and 65,600 time-syncs
+     - errors on read-only and unused addresses, counters unchanged by writes, T0_MARKS past 2^16, SYNC_IN wraps at 2^16
+     - fail (miss 1)
+
+Coverage
+========
+
+``timing_rx.sv``: 157 of 160 lines (98.1%) from one run of every case. The
+three lines missed are the confirmed move, which no case reaches because of
+miss 2.
+
+Misses
+======
+
+1. **CODE_ERRORS and LOCK_LOSSES cannot be read.** Reads of 0x20 and 0x24
+   answer ``csr_error`` with data 0. The counter decode requires address bits
+   15:5 to be zero, which excludes both. Cases lock, errors and registers.
+2. **A moving time-sync is never confirmed.** Two time-syncs with the same
+   offset from the counter leave the second one held and count the first in
+   SYNC_REJECTED, so the counter never moves and SYNC_MOVED stays 0. A
+   second offset anywhere from -32 to +32 ns of the first gave the same
+   result. The comparison with the held offset seems to be one pipeline stage
+   late. This is the confirmation that the design review's fix R7 asks for.
+   Cases move and wrap.
+3. **The first setting is 8 ns high and late.** A time-sync of value V whose
+   K character starts in cycle k gives ``exp_time`` = V + TSYNC_LATENCY +
+   8n + 8 in cycle k + n, and ``exp_time_valid`` rises in cycle k + 27. The
+   unit document gives V + TSYNC_LATENCY + 8n, set four cycles after the
+   message ends (k + 23). In-sync checks behave as if the counter were
+   right, so a time-sync 8 ns early against the counter still counts as in
+   sync.
+
+Planted faults
+==============
+
+All 12 faults of ``mutants.txt`` were caught.
+
+=====================================  =========  ====================================================
+Fault                                  Case       First failing check
+=====================================  =========  ====================================================
+t0_time one too high                   max_rate   t0_time against the mark sent
+time-sync passed on as a T0 mark       adopt      t0_valid with no mark expected
+tolerance 12 ns                        adopt      +16 ns time-sync not held
+tolerance 4 ns                         adopt      +8 ns time-sync held
+adoption one step further off          adopt      exp_time off the time-sync's time
+lock after three commas                lock       a mark right after reset passed on
+top bits of byte 1 ignored             errors     mark with a bit above the time field passed on
+symbol errors ignored in a message     errors     faulted mark passed on
+TSYNC_LATENCY resets to 40             adopt      TSYNC_LATENCY reset value
+T0_MARKS carry one mark early          registers  T0_MARKS after 65,600 marks
+counter skips at the wrap              wrap       exp_time step
+held time-sync kept by a good one      move       a time-sync held after an in-sync one
+=====================================  =========  ====================================================
