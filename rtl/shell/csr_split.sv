@@ -29,37 +29,50 @@ module csr_split #(
 );
 
   logic [PORTS-1:0] match;
-  logic             unknown;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++)
       match[port] = csr_block == BLOCKS[port];
   end
 
-  assign port_valid = csr_valid ? match : '0;
-  assign port_write = csr_write;
-  assign port_addr  = csr_addr;
-  assign port_wdata = csr_wdata;
+  // Both directions are registered, because the units of a domain sit far
+  // apart on the die and a combinational answer crossed it twice.
+  always_ff @(posedge clk) begin
+    if (rst)
+      port_valid <= '0;
+    else
+      port_valid <= csr_valid ? match : '0;
+    port_write <= csr_write;
+    port_addr  <= csr_addr;
+    port_wdata <= csr_wdata;
+  end
 
   // Answers. Only the addressed unit answers, and only once.
+  logic             answer_ready, answer_error;
+  logic [31:0]      answer_rdata;
+
   always_comb begin
-    csr_ready = unknown;
-    csr_error = unknown;
-    csr_rdata = '0;
+    answer_ready = csr_valid && match == '0;
+    answer_error = answer_ready;
+    answer_rdata = '0;
     for (int port = 0; port < PORTS; port++) begin
       if (port_ready[port]) begin
-        csr_ready = 1'b1;
-        csr_error = port_error[port];
-        csr_rdata = port_rdata[port];
+        answer_ready = 1'b1;
+        answer_error = port_error[port];
+        answer_rdata = port_rdata[port];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
-      unknown <= 1'b0;
-    else
-      unknown <= csr_valid && match == '0;
+    if (rst) begin
+      csr_ready <= 1'b0;
+      csr_error <= 1'b0;
+    end else begin
+      csr_ready <= answer_ready;
+      csr_error <= answer_error;
+    end
+    csr_rdata <= answer_rdata;
   end
 
 endmodule

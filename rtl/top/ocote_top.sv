@@ -294,8 +294,21 @@ module ocote_top #(
     logic [3:0] sample;
     logic       delay_loadn, delay_move, delay_direction, delay_cflag;
 
+    // Each lane gets its own copy of the side's reset, so one net no longer
+    // reaches every lane's synchronous resets across the die. The copy is
+    // asserted at once and released one cycle after the side's reset.
+    logic lane_clk, side_rst;
+    (* keep *) logic rst_lane;
+
+    assign lane_clk = LEFT ? sclk_l : sclk_r;
+    assign side_rst = LEFT ? rst_sclk_l : rst_sclk_r;
+
+    always_ff @(posedge lane_clk or posedge side_rst)
+      if (side_rst) rst_lane <= 1'b1;
+      else          rst_lane <= 1'b0;
+
     lane_io lane_cell (
-      .pad(lane_p[lane]), .eclk(eclk_lanes), .sclk(LEFT ? sclk_l : sclk_r),
+      .pad(lane_p[lane]), .eclk(eclk_lanes), .sclk(lane_clk),
       .gear_reset(gear_reset_lanes),
       .delay_loadn(delay_loadn), .delay_move(delay_move),
       .delay_direction(delay_direction), .delay_cflag(delay_cflag),
@@ -303,7 +316,7 @@ module ocote_top #(
     );
 
     lane_rx lane_rx (
-      .sclk(LEFT ? sclk_l : sclk_r), .rst_sclk(LEFT ? rst_sclk_l : rst_sclk_r),
+      .sclk(lane_clk), .rst_sclk(rst_lane),
       .sample(sample),
       .delay_loadn(delay_loadn), .delay_move(delay_move),
       .delay_direction(delay_direction), .delay_cflag(delay_cflag),
@@ -515,6 +528,24 @@ module ocote_top #(
   logic        readout_valid, readout_ready;
   logic [35:0] readout_data;
   logic [9:0]  readout_count;
+  logic        spy_valid, spy_ready;
+  logic [35:0] spy_data;
+  logic [9:0]  spy_count;
+
+  // One register between the readout FIFO's block RAM and the MAC, because
+  // the RAM's output reached the MAC's state logic in the same cycle. The
+  // word held here still counts toward the words ready for a frame.
+  assign spy_ready     = !readout_valid || readout_ready;
+  assign readout_count = spy_count + 10'(readout_valid);
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth)
+      readout_valid <= 1'b0;
+    else if (spy_ready)
+      readout_valid <= spy_valid;
+    if (spy_ready)
+      readout_data <= spy_data;
+  end
   logic event_frame_in, event_frame_out, event_fcs_error, event_dropped, event_arp;
   logic event_echo, event_request, event_repeat, event_bad_request, event_readout_frame;
   logic event_underrun;
@@ -585,8 +616,8 @@ module ocote_top #(
     .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm),
     .sd_dq_out(sd_dq_out), .sd_dq_oe(sd_dq_oe), .sd_dq_in(sd_dq_in),
     .clk_eth(clk_eth), .rst_eth(rst_eth),
-    .readout_valid(readout_valid), .readout_data(readout_data),
-    .readout_ready(readout_ready), .readout_count(readout_count)
+    .readout_valid(spy_valid), .readout_data(spy_data),
+    .readout_ready(spy_ready), .readout_count(spy_count)
   );
 
   sdram_io sdram_cell (
