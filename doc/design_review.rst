@@ -14,23 +14,23 @@ First review
 ID  Failing case                                                  Severity  Fix                                                             Test or run
 ==  ============================================================  ========  ==============================================================  ==============================================
 R1  Windows closed at a fixed time after T0 lost 67% of an        high      Close in band once every trained lane's release point has       model rated-load runs (late hits, close times,
-    isolated A window's hits, and 72% to 87% of hit copies            passed T0 + 200 ns and no older hit is in the lookup pipeline;  peak collecting windows); testbench rated-load
-    under Poisson T0s, because hits wait behind the previous          10 µs collect limit as a backstop; 32 collecting windows        frame (not yet run)
+    isolated A window's hits, and 72% to 87% of hit copies                  passed T0 + 200 ns and no older hit is in the lookup pipeline;  peak collecting windows); testbench rated-load
+    under Poisson T0s, because hits wait behind the previous                10 µs collect limit as a backstop; 32 collecting windows        frame (not yet run)
     window on the lanes
 R2  With a 1 µs T0 hold and a 1 µs T0-mark latency, the first     high      T0 hold (1.5 µs default) exceeds the mark latency plus the      testbench case with a T0 mark at 1 µs latency
-    hits of a late-marked window were released before it opened       open path                                                       (not yet run)
-R3  18-bit fitter operands put 27% to 79% of 1 and 2 GeV/c       high      Wider chained and solve operands, formats fixed in the model    model pT-bar test; circle fitter out-of-context
-    tracks beyond 1% in pT                                            first, 16 multipliers per circle fitter                         run
+    hits of a late-marked window were released before it opened             open path                                                       (not yet run)
+R3  18-bit fitter operands put 27% to 79% of 1 and 2 GeV/c        high      Wider chained and solve operands, formats fixed in the model    model pT-bar test; circle fitter out-of-context
+    tracks beyond 1% in pT                                                  first, 16 multipliers per circle fitter                         run
 R4  The engine budget left out overlap copies (180 and 105 hits   high      Paged hit buffer (2,048 hits in pages of 64, up to 8 windows    full-length Verilator run per variant (not yet
-    per window, not 150 and 75), and fixed banks ran out              per engine); cycle targets 300 (A) and 220 (B)                  run)
+    per window, not 150 and 75), and fixed banks ran out                    per engine); cycle targets 300 (A) and 220 (B)                  run)
 R5  Two overlapping windows on one engine needed four writes per  medium    Overlapping windows go to different engines (see S5 for the     testbench directed case (not yet run)
-    cycle against two                                                 case where none is free)
+    cycle against two                                                       case where none is free)
 R6  Losing the timing clock stopped the output lanes, so the      medium    Output lanes on PLL S and eclk_out, outside the loss reset      testbench clock loss and return in mid-traffic
-    flagged records never left                                                                                                        (not yet run)
+    flagged records never left                                                                                                              (not yet run)
 R7  A future stamp or a bad time-sync blocked a lane for up to    medium    Drop future stamps, flush lanes until the first time-sync,      testbench stamp and time-sync corruption cases
-    131 µs                                                            confirm a time-sync that moves a running counter                (not yet run)
+    131 µs                                                                  confirm a time-sync that moves a running counter                (not yet run)
 R8  A fixed drain allowance let records queued behind a timeout   medium    Deadline rule on the sum of queued word times (see S1)          merger protocol model; testbench stalled window
-    leave after 20 µs                                                                                                                 followed by large records (not yet run)
+    leave after 20 µs                                                                                                                       followed by large records (not yet run)
 ==  ============================================================  ========  ==============================================================  ==============================================
 
 Second review
@@ -43,23 +43,23 @@ for the plan as written, and the specification was changed.
 ID  Failing case                                                  Severity  Fix                                                             Test or run
 ==  ============================================================  ========  ==============================================================  ==============================================
 S1  A 16-track result (268 bytes, 1.34 µs) accepted one cycle     high      One invariant: now plus the word times of everything queued,    merger protocol model; testbench result one
-    before its window expired left near T0 + 21.3 µs, and a           unfinished entries counted as timeout records, stays within     cycle before expiry (not yet run)
-    large result behind an unfinished older window did the same       the oldest entry's deadline. A result is accepted only if the
-                                                                      invariant holds with its full size
+    before its window expired left near T0 + 21.3 µs, and a                 unfinished entries counted as timeout records, stays within     cycle before expiry (not yet run)
+    large result behind an unfinished older window did the same             the oldest entry's deadline. A result is accepted only if the
+                                                                            invariant holds with its full size
 S2  32 slots cannot name 64 live windows: in B a slot is reused   high      A 7-bit tag, separate from the slot, names the window on open,  life-cycle protocol model; testbench abort of a
-    while its first window is still fitting, so an abort or a         close, result and abort. Tags come from a ring of 128 and are   long fit after slot reuse (not yet run)
-    late result lands on the wrong window                             reused only after the record left and the core answered
+    while its first window is still fitting, so an abort or a               close, result and abort. Tags come from a ring of 128 and are   long fit after slot reuse (not yet run)
+    late result lands on the wrong window                                   reused only after the record left and the core answered
 S3  An overflow T0 must get an immediate record, yet records      medium    The tag ring is the T0-order queue. An overflow T0 takes a      life-cycle protocol model; testbench silent
-    leave in T0 order and a 65th live window has no entry             tag, enters complete, and its record leaves in turn. The 32     lane with a T0 burst (not yet run)
-                                                                      and 64 limits apply only to windows given to the core
+    leave in T0 order and a 65th live window has no entry                   tag, enters complete, and its record leaves in turn. The 32     lane with a T0 burst (not yet run)
+                                                                            and 64 limits apply only to windows given to the core
 S4  Resetting clk_eng alone left the exp side's pages taken and   medium    Flush handshake between clk_exp and clk_eng after either        life-cycle protocol model; testbench clk_eng
-    the live windows without records                                  reset: pages and slots cleared, outstanding tags replayed as    reset in mid-traffic, three times (not yet run)
-                                                                      records with ENG_RESET
+    the live windows without records                                        reset: pages and slots cleared, outstanding tags replayed as    reset in mid-traffic, three times (not yet run)
+                                                                            records with ENG_RESET
 S5  Six T0s within 175 ns leave no engine in A free of            medium    The window shares the least-loaded engine, its record carries   testbench directed case (not yet run)
-    overlapping windows (about twice a second at 1 MHz), and          SHARED, and the core holds the window bus for the extra writes
+    overlapping windows (about twice a second at 1 MHz), and                SHARED, and the core holds the window bus for the extra writes
     the extra writes were lost without a flag
 S6  The record stream (92 MB/s in A) exceeds a spy write path     medium    Spy write path sized for 92 MB/s. A full input FIFO drops and   spy buffer testbench at record rate (not yet
-    built for 50 MB/s, and the plan said nothing of a full FIFO       counts whole records and never stalls the merger                run)
+    built for 50 MB/s, and the plan said nothing of a full FIFO             counts whole records and never stalls the merger                run)
 ==  ============================================================  ========  ==============================================================  ==============================================
 
 Review of the changed architecture
@@ -73,29 +73,29 @@ requirements, by reading it alone. Twelve faults were shown with cases.
 ID   Failing case                                                  Severity  Fix                                                             Test or run
 ===  ============================================================  ========  ==============================================================  ==============================================
 C1   41 T0s 160 ns apart with long fits: the scheduler opens a     high      The core ties ``window_capacity`` (8 an engine), and the        testbench burst of long windows (not yet run)
-     41st window while all five A engines hold 8 (limit was 64)        scheduler overflows at it
+     41st window while all five A engines hold 8 (limit was 64)              scheduler overflows at it
 C2   Eight 16-track records fill X10 faster than the lanes drain   high      X10 is 16 words deep and its backlog is in the deadline         merger testbench with back-pressure (not yet
-     it; 238 words wait unseen by ``queued`` and a record leaves       allowance (default 1,638 cycles)                                run)
+     it; 238 words wait unseen by ``queued`` and a record leaves             allowance (default 1,638 cycles)                                run)
      3.9 µs late
 C3   A 16-track result accepted at its header takes 64 more        high      The acceptance check is made at the result's last word; until   merger testbench T12 and T13 (not yet run)
-     cycles to arrive, and the records behind it leave 0.63 µs         then the entry counts as unfinished
+     cycles to arrive, and the records behind it leave 0.63 µs               then the entry counts as unfinished
      late
 C4   The clock-loss toggle sat under the reset it drives, so       high      The toggle's counter has no reset                               testbench clock stop and restart (not yet run)
      clk_exp stayed in reset after the clock returned
 C5   After a clk_eng reset the exp side restarted its ring from    high      Only a clk_exp reset restarts the ring; after a clk_eng reset   life-cycle protocol model (to be extended);
-     a stale ``resume_sequence``, stalling or doubling records         exp keeps its ring and the replays retire normally              testbench clk_eng reset (not yet run)
+     a stale ``resume_sequence``, stalling or doubling records               exp keeps its ring and the replays retire normally              testbench clk_eng reset (not yet run)
 C6   Retires of entries completed in a flush arrive after          medium    No retire for entries completed in a flush after a clk_exp      testbench clk_exp reset with live windows (not
-     ``flush_ack`` and free the tags of new windows                    reset; exp drops a retire that is not its oldest tag            yet run)
-C7   Holding ``rst_eng`` for 3 clk_exp cycles does not make        medium    ``rst_eng`` is released only after its copy has come back      testbench short clk_eng reset (not yet run)
-     clk_exp see it before release                                     from clk_exp, or at once while the timing clock is lost
+     ``flush_ack`` and free the tags of new windows                          reset; exp drops a retire that is not its oldest tag            yet run)
+C7   Holding ``rst_eng`` for 3 clk_exp cycles does not make        medium    ``rst_eng`` is released only after its copy has come back       testbench short clk_eng reset (not yet run)
+     clk_exp see it before release                                           from clk_exp, or at once while the timing clock is lost
 C8   The circle fitter schedule needs more than the 12             medium    None: the plan and review R3 settled 16 multipliers a fitter;   circle fitter out-of-context run
-     multipliers of the requirements' table                            the requirements' figure is an estimate
+     multipliers of the requirements' table                                  the requirements' figure is an estimate
 C9   The engine's RAM (hits, two maps, a straw index per map)      medium    The engine's RAM count is derived in the core document and      full synthesis per variant
-     does not fit the requirements' 12 EBRs                            kept as derived
+     does not fit the requirements' 12 EBRs                                  kept as derived
 C10  STORE_FULL cannot be reached with the default deadline        low       The store depth and the range of ``deadline_cycles`` are        merger testbench with a long deadline (not yet
-                                                                       stated, so a testbench can reach it                             run)
-C11  Idles between records would add 2 µs to 100 queued           low       Records leave back to back; no idle is required between them    framer testbench (not yet run)
+                                                                             stated, so a testbench can reach it                             run)
+C11  Idles between records would add 2 µs to 100 queued            low       Records leave back to back; no idle is required between them    framer testbench (not yet run)
      timeout records
-C12  The deadline text, D12 and the RESYNC flag contradicted      low       One rule each in the specification; ``resume_sequence``         review of the text
-     each other; ``resume_sequence`` could be torn                     crosses in a ``handshake_word``
+C12  The deadline text, D12 and the RESYNC flag contradicted       low       One rule each in the specification; ``resume_sequence``         review of the text
+     each other; ``resume_sequence`` could be torn                           crosses in a ``handshake_word``
 ===  ============================================================  ========  ==============================================================  ==============================================

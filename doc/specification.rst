@@ -1,6 +1,6 @@
-=====================================
+======================================
 ocote-trig trigger board specification
-=====================================
+======================================
 
 The board takes straw hits from sixteen front-end lanes and T0 marks from the
 timing link. It cuts the hit stream into 200 ns windows, finds and fits the
@@ -12,12 +12,12 @@ Both variants are built from one SystemVerilog source for the LFE5U-85F-8BG554.
 The design is split into a shell, which holds every pin, clock and interface and
 is placed once, and a core, which holds the engines.
 
-========  =======  ===============================  ========  ===========
-Variant   Engines  Chain                            T0 rate   Track entry
-========  =======  ===============================  ========  ===========
-A helix   5        finder, circle fit, phi-z fit    1 MHz     16 bytes
-B         7        finder, circle fit               2 MHz     12 bytes
-========  =======  ===============================  ========  ===========
+=======  =======  =============================  =======  ===========
+Variant  Engines  Chain                          T0 rate  Track entry
+=======  =======  =============================  =======  ===========
+A helix  5        finder, circle fit, phi-z fit  1 MHz    16 bytes
+B        7        finder, circle fit             2 MHz    12 bytes
+=======  =======  =============================  =======  ===========
 
 The variant is chosen by the top-level parameter ``VARIANT`` (``"A"`` or
 ``"B"``), which sets ``N_ENGINES`` and ``PHIZ_ENABLE`` in the core. Nothing in
@@ -33,20 +33,20 @@ doc/pin_plan.rst and the registers in doc/interface.rst.
 Clocks
 ======
 
-==========  ========  ==========================================  ==============================================
-Clock       Freq.     Source                                      Logic
-==========  ========  ==========================================  ==============================================
-clk_exp     125 MHz   PLL T from the timing-link clock pair       timing receiver, T0 scheduler, window builder,
-                                                                  engine hit-buffer write side
-eclk_lanes  250 MHz   PLL T through ECLKBRIDGECS and ECLKSYNCB    IDDRX2F of the hit lanes only
-sclk_l/r    125 MHz   one CLKDIVF /2 of eclk_lanes                lane gearbox, 8b/10b decode, lane FIFO write
-eclk_out    250 MHz   PLL S through ECLKSYNCB, right side         ODDRX2F of the output lanes only
-sclk_out    125 MHz   CLKDIVF /2 of eclk_out                      output framer
-clk_eng     90 MHz    PLL E from the 25 MHz oscillator            engines, record merger, deadline timers
-clk_eth     125 MHz   PLL S                                       RGMII transmit, MAC, register bus master
-clk_eth_rx  125 MHz   PHY receive clock                           RGMII receive capture
-clk_sdram   100 MHz   PLL S                                       SDRAM controller, spy buffer
-==========  ========  ==========================================  ==============================================
+==========  =======  ========================================  ==============================================
+Clock       Freq.    Source                                    Logic
+==========  =======  ========================================  ==============================================
+clk_exp     125 MHz  PLL T from the timing-link clock pair     timing receiver, T0 scheduler, window builder,
+                                                               engine hit-buffer write side
+eclk_lanes  250 MHz  PLL T through ECLKBRIDGECS and ECLKSYNCB  IDDRX2F of the hit lanes only
+sclk_l/r    125 MHz  one CLKDIVF /2 of eclk_lanes              lane gearbox, 8b/10b decode, lane FIFO write
+eclk_out    250 MHz  PLL S through ECLKSYNCB, right side       ODDRX2F of the output lanes only
+sclk_out    125 MHz  CLKDIVF /2 of eclk_out                    output framer
+clk_eng     90 MHz   PLL E from the 25 MHz oscillator          engines, record merger, deadline timers
+clk_eth     125 MHz  PLL S                                     RGMII transmit, MAC, register bus master
+clk_eth_rx  125 MHz  PHY receive clock                         RGMII receive capture
+clk_sdram   100 MHz  PLL S                                     SDRAM controller, spy buffer
+==========  =======  ========================================  ==============================================
 
 A port on a divided clock is clocked by that clock at the module boundary,
 never by its edge clock with an enable.
@@ -68,25 +68,25 @@ handshake that moves a word (``handshake_word``). A crossing path's routed
 delay must stay below the faster of its two periods. That bound is read from
 nextpnr's cross-domain report, because nextpnr ignores ``set_false_path``.
 
-===  =====================  ===============  ==================================  =====================
-#    From                   To               What                                Cell
-===  =====================  ===============  ==================================  =====================
-X1   sclk_l, sclk_r         clk_exp          lane words (16 FIFOs, one EBR each)  async_fifo
-X2   sclk_l, sclk_r         clk_exp          lane error and state counts          sync_bits (gray)
-X3   clk_exp                clk_eng          T0 events                            async_fifo
-X4   clk_eng                clk_exp          retired tags                         async_fifo
-X5   clk_exp                clk_eng          engine hit buffer (write, read)      dual-clock EBR
-X6   clk_exp                clk_eng          engine window-closed events          async_fifo
-X7   clk_eng                clk_exp          engine page releases                 async_fifo
-X8   clk_exp                clk_eng          exp alive toggle, PLL T lock         sync_bits
-X9   clk_exp, clk_eng       each other       flush request and acknowledge        sync_bits (level)
-X10  clk_eng                sclk_out         record words                         async_fifo
-X11  clk_eth                every domain     register bus bridges                 handshake_word
-X12  clk_eng or clk_exp     clk_sdram        spy source words                     async_fifo
-X13  clk_sdram              clk_eth          spy readout words                    async_fifo
-X14  clk_eth_rx             clk_eth          received bytes                       async_fifo
-X15  every domain           clk_eth          reset and clock-alive status         sync_bits
-===  =====================  ===============  ==================================  =====================
+===  ==================  ============  ===================================  =================
+#    From                To            What                                 Cell
+===  ==================  ============  ===================================  =================
+X1   sclk_l, sclk_r      clk_exp       lane words (16 FIFOs, one EBR each)  async_fifo
+X2   sclk_l, sclk_r      clk_exp       lane error and state counts          sync_bits (gray)
+X3   clk_exp             clk_eng       T0 events                            async_fifo
+X4   clk_eng             clk_exp       retired tags                         async_fifo
+X5   clk_exp             clk_eng       engine hit buffer (write, read)      dual-clock EBR
+X6   clk_exp             clk_eng       engine window-closed events          async_fifo
+X7   clk_eng             clk_exp       engine page releases                 async_fifo
+X8   clk_exp             clk_eng       exp alive toggle, PLL T lock         sync_bits
+X9   clk_exp, clk_eng    each other    flush request and acknowledge        sync_bits (level)
+X10  clk_eng             sclk_out      record words                         async_fifo
+X11  clk_eth             every domain  register bus bridges                 handshake_word
+X12  clk_eng or clk_exp  clk_sdram     spy source words                     async_fifo
+X13  clk_sdram           clk_eth       spy readout words                    async_fifo
+X14  clk_eth_rx          clk_eth       received bytes                       async_fifo
+X15  every domain        clk_eth       reset and clock-alive status         sync_bits
+===  ==================  ============  ===================================  =================
 
 Resets
 ------
@@ -99,30 +99,30 @@ on both sides when either side resets. No port accepts a transfer while the
 logic behind it is in reset: every ready, credit or acknowledge output is low
 during reset, and a register bridge answers an error at once.
 
-==========  ================================================================
-Domain      A reset of this domain alone
-==========  ================================================================
-sclk_l/r    The lanes of that side lose training and retrain. Their FIFOs are
-            flushed. The window builder sees the lanes as untrained, so they
-            do not hold back window close.
-clk_exp     The experiment time becomes invalid, window slots and the tag ring
-            are cleared, and every lane is flushed and held until the first
-            time-sync. The flush handshake (below) then removes every window
-            from the core and completes every live record with the RESYNC flag
-            before a T0 is accepted again.
-clk_eng     Engines and the merger forget every window. The flush handshake
-            releases all hit pages on the exp side, and the T0 scheduler
-            replays every outstanding tag to the merger as a complete record
-            with the ENG_RESET flag. Records in the output FIFO are lost, and
-            the output lanes send idle.
-sclk_out    The output framer restarts at idle. A record being sent is cut
-            and the receiver sees no EOF. The merger holds records until the
-            FIFO accepts again.
-clk_eth     The MAC and register master restart. Bridges abandon no transfer
-            in another domain, because each bridge finishes its handshake.
-clk_sdram   The spy buffer restarts empty. Its input FIFO drops whole records
-            or lane words while it is in reset.
-==========  ================================================================
+=========  ==================================================================
+Domain     A reset of this domain alone
+=========  ==================================================================
+sclk_l/r   The lanes of that side lose training and retrain. Their FIFOs are
+           flushed. The window builder sees the lanes as untrained, so they
+           do not hold back window close.
+clk_exp    The experiment time becomes invalid, window slots and the tag ring
+           are cleared, and every lane is flushed and held until the first
+           time-sync. The flush handshake (below) then removes every window
+           from the core and completes every live record with the RESYNC flag
+           before a T0 is accepted again.
+clk_eng    Engines and the merger forget every window. The flush handshake
+           releases all hit pages on the exp side, and the T0 scheduler
+           replays every outstanding tag to the merger as a complete record
+           with the ENG_RESET flag. Records in the output FIFO are lost, and
+           the output lanes send idle.
+sclk_out   The output framer restarts at idle. A record being sent is cut
+           and the receiver sees no EOF. The merger holds records until the
+           FIFO accepts again.
+clk_eth    The MAC and register master restart. Bridges abandon no transfer
+           in another domain, because each bridge finishes its handshake.
+clk_sdram  The spy buffer restarts empty. Its input FIFO drops whole records
+           or lane words while it is in reset.
+=========  ==================================================================
 
 Flush handshake
 ^^^^^^^^^^^^^^^
@@ -181,24 +181,24 @@ four. A slot is either a hit word (four data characters) or a control slot (a
 K character followed by three data characters). A K character only ever stands
 first in a slot, so the comma sets both the symbol and the slot boundary.
 
-=========  ==========  ============================================================
-Slot       First       Bytes 1 to 3
-=========  ==========  ============================================================
-Hit word   data        the word's bytes, most significant first
-Idle       K28.5       0x00 0x00 0x00
-Time mark  K28.1       ``{6'b0, time[17:0]}``, most significant byte first
-=========  ==========  ============================================================
+=========  =====  ===================================================
+Slot       First  Bytes 1 to 3
+=========  =====  ===================================================
+Hit word   data   the word's bytes, most significant first
+Idle       K28.5  0x00 0x00 0x00
+Time mark  K28.1  ``{6'b0, time[17:0]}``, most significant byte first
+=========  =====  ===================================================
 
 A hit word is 32 bits:
 
-=======  ========  ======================================
-Bits     Field     Meaning
-=======  ========  ======================================
-31:29    sector    0 to 5
-28:24    layer     0 to 26
-23:18    tube      0 to 63
-17:0     time      hit time in ns, modulo 2^18
-=======  ========  ======================================
+=====  ======  ===========================
+Bits   Field   Meaning
+=====  ======  ===========================
+31:29  sector  0 to 5
+28:24  layer   0 to 26
+23:18  tube    0 to 63
+17:0   time    hit time in ns, modulo 2^18
+=====  ======  ===========================
 
 Bits 31 to 18 form the 14-bit tube ID. A lane delivers its hits in time order,
 and a time mark says that no later word on the lane is older than its time. A
@@ -225,13 +225,13 @@ Timing link
 The timing link sends 8b/10b at 250 Mb/s on the data pair, sampled by IDDRX1F
 on clk_exp. Messages are four symbols long and start with a K character.
 
-=========  ======  ==============================================
-Message    First   Bytes 1 to 3
-=========  ======  ==============================================
-Idle       K28.5   0x00 0x00 0x00
-T0 mark    K28.1   ``{6'b0, t0[17:0]}``
-Time-sync  K28.3   ``{6'b0, time[17:0]}``
-=========  ======  ==============================================
+=========  =====  ======================
+Message    First  Bytes 1 to 3
+=========  =====  ======================
+Idle       K28.5  0x00 0x00 0x00
+T0 mark    K28.1  ``{6'b0, t0[17:0]}``
+Time-sync  K28.3  ``{6'b0, time[17:0]}``
+=========  =====  ======================
 
 The experiment time counter counts ns in steps of 8 per clk_exp cycle. A
 time-sync gives the experiment time at which its K character was sent. The
@@ -293,18 +293,18 @@ record left is dropped and counted, and only marks the core's part done.
 Shell-internal messages
 -----------------------
 
-============  ===========  ================================================================
-Message       Crossing     Contents
-============  ===========  ================================================================
-T0 event      X3           ``{flags[3:0], tag[6:0], sequence[15:0], t0[17:0]}``, 45 bits.
-                           Flags: bit 0 OVERFLOW, bit 1 RESYNC, bit 2 T0_LOST, bit 3
-                           ENG_RESET. An entry with any of bits 0 or 3 set is complete
-                           on arrival and has no window in the core.
-Retire        X4           ``tag[6:0]``, in tag order, once the record has left and the
-                           core's part is done
-Flush         X9           ``flush_req`` (exp), ``flush_ack`` (eng), and
-                           ``resume_sequence[15:0]`` (eng, stable while ``flush_ack``)
-============  ===========  ================================================================
+========  ========  ==============================================================
+Message   Crossing  Contents
+========  ========  ==============================================================
+T0 event  X3        ``{flags[3:0], tag[6:0], sequence[15:0], t0[17:0]}``, 45 bits.
+                    Flags: bit 0 OVERFLOW, bit 1 RESYNC, bit 2 T0_LOST, bit 3
+                    ENG_RESET. An entry with any of bits 0 or 3 set is complete
+                    on arrival and has no window in the core.
+Retire    X4        ``tag[6:0]``, in tag order, once the record has left and the
+                    core's part is done
+Flush     X9        ``flush_req`` (exp), ``flush_ack`` (eng), and
+                    ``resume_sequence[15:0]`` (eng, stable while ``flush_ack``)
+========  ========  ==============================================================
 
 Inside clk_exp the T0 scheduler and the window builder exchange an open
 (``slot[4:0], tag[6:0], t0[17:0]``) and a close (``slot[4:0]``, flags), one
@@ -312,15 +312,15 @@ each per cycle at most, and the scheduler counts live windows from its opens
 and the retires.
 
 Rules settled by the protocol models
------------------------------------
+------------------------------------
 
 The two protocol models (doc/protocol.rst) needed these rules. Each has a
 counterexample without it, and each counterexample is a directed testbench
 case.
 
-===  ==========================================================================
+===  =========================================================================
 #    Rule
-===  ==========================================================================
+===  =========================================================================
 D1   The core answers the abort of a window that is still collecting only at
      its close.
 D2   The merger retires a tag only after the core has taken its abort.
@@ -342,7 +342,7 @@ D11  ``resume_sequence`` follows only T0 events without ENG_RESET.
 D12  A result is accepted only if the slack left after counting its full size
      is at least the 8-cycle expiry margin. A rejected result gets no abort,
      because the core has already answered.
-===  ==========================================================================
+===  =========================================================================
 
 T0 events that arrive while the oldest entry is near its limit can take the
 slack below zero. That expires the oldest entry at most 9 cycles early per
@@ -359,23 +359,23 @@ The window bus runs from the shell to the core in clk_exp. Each cycle carries
 up to two hit beats and one event. Every signal is registered on both sides of
 the boundary.
 
-===================  =====  ===================================================
-Signal               Bits   Meaning
-===================  =====  ===================================================
-wb_hit_valid         2      beat 0 and beat 1 valid
-wb_hit_id            2x14   tube ID
-wb_hit_time          2x18   hit time, ns
-wb_hit_x, wb_hit_y   2x24   wire position at z = 0, arithmetic document format
-wb_hit_stereo        2x2    stereo code: 0 axial, 1 stereo+, 2 stereo-
-wb_hit_mask          2x32   collecting slots that the hit belongs to
-wb_evt_valid         1      an event is present
-wb_evt_kind          1      0 open, 1 close
-wb_evt_slot          5      collecting slot
-wb_evt_tag           7      window tag
-wb_evt_t0            18     T0 time, ns (open only)
-wb_evt_flags         4      close flags: bit 0 COLLECT_LIMIT
-wb_hold              1      core to shell: stop sending
-===================  =====  ===================================================
+==================  ====  ==================================================
+Signal              Bits  Meaning
+==================  ====  ==================================================
+wb_hit_valid        2     beat 0 and beat 1 valid
+wb_hit_id           2x14  tube ID
+wb_hit_time         2x18  hit time, ns
+wb_hit_x, wb_hit_y  2x24  wire position at z = 0, arithmetic document format
+wb_hit_stereo       2x2   stereo code: 0 axial, 1 stereo+, 2 stereo-
+wb_hit_mask         2x32  collecting slots that the hit belongs to
+wb_evt_valid        1     an event is present
+wb_evt_kind         1     0 open, 1 close
+wb_evt_slot         5     collecting slot
+wb_evt_tag          7     window tag
+wb_evt_t0           18    T0 time, ns (open only)
+wb_evt_flags        4     close flags: bit 0 COLLECT_LIMIT
+wb_hold             1     core to shell: stop sending
+==================  ====  ==================================================
 
 An open for a slot comes before any hit whose mask has that slot's bit. The
 events of a cycle apply after its hits, so a close in cycle n follows the last
@@ -415,17 +415,17 @@ The record bus runs from the core to the shell in clk_eng, as a word stream
 with valid and ready. A result message is a header word followed by the
 window's track entries in record format (``TRACK_WORDS`` words per track).
 
-===========  =====  ==================================================
-Signal       Bits   Meaning
-===========  =====  ==================================================
-rb_valid     1      word valid
-rb_ready     1      shell to core: word accepted
-rb_data      32     header or track word
-rb_last      1      last word of the message
-ab_valid     1      shell to core: abort request
-ab_tag       7      tag to abort
-ab_ready     1      core to shell: abort accepted
-===========  =====  ==================================================
+========  ====  =============================
+Signal    Bits  Meaning
+========  ====  =============================
+rb_valid  1     word valid
+rb_ready  1     shell to core: word accepted
+rb_data   32    header or track word
+rb_last   1     last word of the message
+ab_valid  1     shell to core: abort request
+ab_tag    7     tag to abort
+ab_ready  1     core to shell: abort accepted
+========  ====  =============================
 
 The header word is ``{tag[6:0], status[7:0], track_count[4:0], 12'b0}``.
 The status bits are the core's record flags: bit 0 ABORTED (abort
@@ -437,23 +437,23 @@ Records and deadline
 
 A record is a sequence of 32-bit words, sent most significant byte first.
 
-======  =========================================================================
-Word    Contents
-======  =========================================================================
-0       ``{sequence[15:0], flags[15:0]}``
-1       ``{t0[17:0], track_count[4:0], pass_count[4:0], decision, variant, 2'b0}``
-2..     track entries, ``TRACK_WORDS`` words each
-last    ``{crc16[15:0], 16'b0}``
-======  =========================================================================
+====  ==========================================================================
+Word  Contents
+====  ==========================================================================
+0     ``{sequence[15:0], flags[15:0]}``
+1     ``{t0[17:0], track_count[4:0], pass_count[4:0], decision, variant, 2'b0}``
+2..   track entries, ``TRACK_WORDS`` words each
+last  ``{crc16[15:0], 16'b0}``
+====  ==========================================================================
 
 ``variant`` is 0 for A and 1 for B. The CRC is CRC-16/CCITT-FALSE (polynomial
 0x1021, initial value 0xFFFF, no reflection, no final XOR) over every byte of
 the words before it. A record without tracks is 12 bytes. A variant A record
 with 16 tracks is 268 bytes.
 
-=====  ======================================================================
+=====  =============================================================================
 Flag   Meaning
-=====  ======================================================================
+=====  =============================================================================
 0      TIMEOUT: the deadline expired before the result, no tracks
 1      OVERFLOW: no window was opened (collecting or live limit)
 2      COLLECT_LIMIT: closed by the collect limit
@@ -466,18 +466,18 @@ Flag   Meaning
 9      SHARED: the window shared an engine with an overlapping window
 10     STORE_FULL: the merger's record store was full, tracks dropped
 15:11  zero
-=====  ======================================================================
+=====  =============================================================================
 
 Track entries are four words in variant A and three in B.
 
-======  ==============================================  ==============================
-Word    Variant A                                       Variant B
-======  ==============================================  ==============================
-0       ``{a[23:0], track_flags[7:0]}``                 same
-1       ``{b[23:0], axial_hits[3:0], stereo_hits[3:0]}`` same
-2       ``{pt[15:0], k[15:0]}``                         ``{pt[15:0], residual[15:0]}``
-3       ``{phi0[15:0], residual[15:0]}``                (none)
-======  ==============================================  ==============================
+====  =====================================================  ==============================
+Word  Variant A                                              Variant B
+====  =====================================================  ==============================
+0     ``{a[23:0], track_flags[7:0]}``                        same
+1     ``{b[23:0], axial_hits[3:0], stereo_hits[3:0]}`` same
+2     ``{pt[15:0], k[15:0]}``                                ``{pt[15:0], residual[15:0]}``
+3     ``{phi0[15:0], residual[15:0]}``                       (none)
+====  =====================================================  ==============================
 
 The formats are those of the arithmetic document: a and b in 2^-8 cm, pt in
 MeV/c, k in 2^-16 rad/cm and phi0 in 2^-12 rad, all two's complement except pt.
@@ -542,31 +542,31 @@ factor of 1 + rate x 200 ns, so an A window holds about 180 hits and a B window
 about 105. The model's rated-load runs (runs/, 2,000 windows each) give the
 figures marked "model" below.
 
-=========================  ===========================  ====================================  ==========
-Quantity                   Capacity                     Load                                  Margin
-=========================  ===========================  ====================================  ==========
-Lane payload               199.2 M hits/s (16 lanes,    150 M hits/s                          25%
-                           idle slot every 256)
-Window-bus beats           250 M hits/s (2 a cycle)     150 M hits/s; overlap copies ride     40%
-                                                        in the masks
-Stamp-to-board delay       (closed in band)             model: median 1.35 µs (A), 1.0 µs
-                                                        (B); 99.9th percentile 8.0 and 7.5 µs
-Close time after T0        collect limit 10 µs          model: median 2.8 µs (A), 2.3 µs (B);
-                                                        99th percentile 8.5 and 7.8 µs
-Collecting windows         32 slots                     model peak 11 (A), 21 (B)             34%
-Windows in the core        40 (A), 56 (B)               model peak 24 (A), 41 (B)             27%
-Tags awaiting records      128                          at most 125 marks in 20 µs            2%
-Hit pages                  32 pages of 64 an engine     3 (A) or 2 (B) pages a window,
-                                                        up to 8 windows
-Engine cycles per window   450 (A), 315 (B)             model estimate: mean 333 (A), 179     26%, 43%
-                                                        (B)
-Deadline                   1,638 clk_eng cycles         see the deadline rule
-Output lanes               200 MB/s (word every 20 ns)  A 100, B 100 MB/s with start and      2x
-                                                        end symbols
-SDRAM                      about 185 MB/s with          100 MB/s, 142 MB/s with records as    1.3x
-                           256-byte bursts              the spy source in A
-Ethernet readout           about 118 MB/s UDP payload   50 MB/s                               2.4x
-=========================  ===========================  ====================================  ==========
+========================  ===========================  =====================================  ========
+Quantity                  Capacity                     Load                                   Margin
+========================  ===========================  =====================================  ========
+Lane payload              199.2 M hits/s (16 lanes,    150 M hits/s                           25%
+                          idle slot every 256)
+Window-bus beats          250 M hits/s (2 a cycle)     150 M hits/s; overlap copies ride      40%
+                                                       in the masks
+Stamp-to-board delay      (closed in band)             model: median 1.35 µs (A), 1.0 µs
+                                                       (B); 99.9th percentile 8.0 and 7.5 µs
+Close time after T0       collect limit 10 µs          model: median 2.8 µs (A), 2.3 µs (B);
+                                                       99th percentile 8.5 and 7.8 µs
+Collecting windows        32 slots                     model peak 11 (A), 21 (B)              34%
+Windows in the core       40 (A), 56 (B)               model peak 24 (A), 41 (B)              27%
+Tags awaiting records     128                          at most 125 marks in 20 µs             2%
+Hit pages                 32 pages of 64 an engine     3 (A) or 2 (B) pages a window,
+                                                       up to 8 windows
+Engine cycles per window  450 (A), 315 (B)             model estimate: mean 333 (A), 179      26%, 43%
+                                                       (B)
+Deadline                  1,638 clk_eng cycles         see the deadline rule
+Output lanes              200 MB/s (word every 20 ns)  A 100, B 100 MB/s with start and       2x
+                                                       end symbols
+SDRAM                     about 185 MB/s with          100 MB/s, 142 MB/s with records as     1.3x
+                          256-byte bursts              the spy source in A
+Ethernet readout          about 118 MB/s UDP payload   50 MB/s                                2.4x
+========================  ===========================  =====================================  ========
 
 The output figures count a record's bytes plus two word times for its start
 and end symbols: an A record with 5 tracks is 23 words (92 bytes) plus 2, at
@@ -584,22 +584,22 @@ has a bridge. A transfer is ``{write, address[23:0], data[31:0]}``, and the
 answer is ``{error, data[31:0]}``. Addresses are byte addresses of 32-bit
 registers.
 
-==========  ==========  ==============================
-Base        Domain      Block
-==========  ==========  ==============================
-0x000000    clk_eth     system, soft resets, status
-0x010000    clk_exp     timing receiver, T0 scheduler
-0x020000    clk_exp     lanes (0x100 each)
-0x030000    clk_exp     window builder
-0x040000    clk_exp     geometry table (8 bytes an entry)
-0x050000    clk_exp     geometry base table
-0x080000    clk_eng     engines (0x1000 each)
-0x0F0000    clk_eng     drift table
-0x100000    clk_eng     merger and decision
-0x110000    sclk_out    output framer
-0x120000    clk_sdram   spy buffer
-0x130000    clk_eth     Ethernet MAC
-==========  ==========  ==============================
+========  =========  =================================
+Base      Domain     Block
+========  =========  =================================
+0x000000  clk_eth    system, soft resets, status
+0x010000  clk_exp    timing receiver, T0 scheduler
+0x020000  clk_exp    lanes (0x100 each)
+0x030000  clk_exp    window builder
+0x040000  clk_exp    geometry table (8 bytes an entry)
+0x050000  clk_exp    geometry base table
+0x080000  clk_eng    engines (0x1000 each)
+0x0F0000  clk_eng    drift table
+0x100000  clk_eng    merger and decision
+0x110000  sclk_out   output framer
+0x120000  clk_sdram  spy buffer
+0x130000  clk_eth    Ethernet MAC
+========  =========  =================================
 
 The geometry tables are written only while ingest is stopped (the window
 builder's ``ingest_enable`` is clear). A write while ingest runs is refused with

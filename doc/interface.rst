@@ -1,3 +1,70 @@
+=========================
+Ports and registers
+=========================
+
+This document says what is seen at the board's ports and registers, enough to
+verify the design from. The pins, their banks and I/O standards are in the
+pin plan (doc/pin_plan.rst). The hit lanes, the timing link and the output
+lanes carry the formats of the specification (doc/specification.rst, sections
+Hit lanes, Timing link, Records and deadline, Output lanes). Ethernet carries
+the register bus and the spy readout, as below.
+
+Register map
+============
+
+Every register is 32 bits wide at a byte address. Bits 23:16 of the address
+select a block, and each block lives in one clock domain. A block's registers,
+their fields, access and reset values are listed in the Registers section of
+the unit document named here, and nowhere else.
+
+==========  ==========  ===========================  ===========================================
+Base        Domain      Block                        Registers
+==========  ==========  ===========================  ===========================================
+0x000000    clk_eth     system                       this document, System block
+0x010000    clk_exp     timing receiver (0x000),     doc/units/timing.rst
+                        T0 scheduler (0x100)
+0x020000    clk_exp     lanes, 0x100 each            doc/units/lanes.rst
+0x030000    clk_exp     window builder               doc/units/window_builder.rst
+0x040000    clk_exp     geometry table, 8 bytes an   doc/units/window_builder.rst
+                        entry
+0x050000    clk_exp     geometry base table          doc/units/window_builder.rst
+0x080000    clk_eng     engines, 0x1000 each         doc/units/core.rst
+0x0F0000    clk_eng     drift table, 256 words       doc/arithmetic.rst, Drift table
+0x100000    clk_eng     merger and decision          doc/units/merger.rst
+0x110000    sclk_out    output framer                doc/units/output_framer.rst
+0x120000    clk_sdram   spy buffer                   doc/units/spy_buffer.rst
+0x130000    clk_eth     Ethernet MAC                 this document, MAC block
+==========  ==========  ===========================  ===========================================
+
+Where requests meet
+===================
+
+Where two requests can meet on one register, table entry or memory word, the
+outcome is fixed as follows, or the order is stated to be free.
+
+===================================================  ===================================================
+Requests                                             Outcome
+===================================================  ===================================================
+A register write to a counter and a hardware event   The write wins and the event of that cycle is lost
+in the same cycle (system and MAC blocks)            (other blocks say it in their documents).
+A geometry-table write and a lookup                  Cannot meet: a table write while ingest runs is
+                                                     refused with an error.
+A drift-table write and a fit reading the same       The fit reads an undefined value. Write the table
+entry                                                only while no window is in the engines.
+Two results for one window                           Cannot happen: the core answers every opened window
+                                                     exactly once (specification, window life cycle).
+                                                     A result after the window's timeout record is
+                                                     dropped and counted as late.
+An abort and a result for the same tag in one        The result wins if the core sent it first; the
+cycle                                                abort is then ignored (rule D3).
+An SDRAM read and write at the same address          The order is free. The readout returns either the
+                                                     old or the new word.
+A repeated sequence number while the first request   It waits and is answered with the stored reply; it
+is still executing                                   is not executed again.
+A register operation and hardware events in another  No order is defined within the few cycles of the
+domain during its crossing                           crossing.
+===================================================  ===================================================
+
 UDP register protocol
 =====================
 
