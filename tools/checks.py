@@ -20,6 +20,7 @@ CHECKS = [
     ("ecp5-models",       "make ecp5-test",                                600, "fast"),
     ("model",             "python3 -m pytest -q -p no:cacheprovider model/tests", 900, "fast"),
     ("lint",              "make lint",                                     900, "fast"),
+    ("docs",              "python3 tools/check_docs.py",                   120, "fast"),
     ("common-cells",      "tb/unit/common/run.sh",                         600, "unit"),
     ("unit-lane_rx",      "tb/unit/lane_rx/run.sh",                        900, "unit"),
     ("unit-timing_rx",    "tb/unit/timing_rx/run.sh",                      900, "unit"),
