@@ -490,7 +490,8 @@ from the vertex at z0.
 The decision counts tracks with ``pt >= pt_threshold`` (MeV/c) and, in variant
 A, ``16 * |phi0| <= z_window * |k|`` with ``z_window`` in cm (that is
 ``|z0| <= z_window``). Tracks with FIT_FAIL never count, and in A neither do
-tracks with PHIZ_FAIL. All three thresholds are registers.
+tracks with PHIZ_FAIL. All three thresholds are registers, with reset values
+``pt_threshold`` 400 MeV/c, ``z_window`` 20 cm and ``pass_threshold`` 1.
 The record's decision bit is set when that count reaches ``pass_threshold``.
 
 Deadline rule

@@ -82,8 +82,10 @@ record without an accepted result has no tracks, pass count 0 and decision 0.
 Decision
 --------
 
-A track passes when ``pt >= pt_threshold`` (unsigned) and, with four track
-words, ``|phi0| <= (z_window * |k|) >> Z_SHIFT`` (parameter, default 16). The
+A track passes when its FIT_FAIL flag is clear and ``pt >= pt_threshold``
+(unsigned) and, with four track words, its PHIZ_FAIL flag is clear and
+``|phi0| <= (z_window * |k|) >> Z_SHIFT``. The top level sets ``Z_SHIFT`` to
+4, which is the specification's ``16 * |phi0| <= z_window * |k|``. The
 product is formed four bits of ``|k|`` per cycle from the multiples 0 to 3 of
 ``z_window``, without multiplier blocks. The decision bit is set when the
 pass count reaches ``pass_threshold``. Track flags other than PASS are passed
@@ -142,8 +144,8 @@ it; a write to STATUS or to an unknown offset answers ``csr_error``.
 Offset  Name            Fields                                      Access  Reset
 ======  ==============  ==========================================  ======  =========
 0x00    DEADLINE        [11:0] deadline_cycles                      RW      1638
-0x04    PT_THRESHOLD    [15:0] pt_threshold                         RW      0
-0x08    Z_WINDOW        [15:0] z_window                             RW      0xFFFF
+0x04    PT_THRESHOLD    [15:0] pt_threshold                         RW      400
+0x08    Z_WINDOW        [15:0] z_window                             RW      20
 0x0C    PASS_THRESHOLD  [4:0] pass_threshold                        RW      1
 0x10    STATUS          [2:0] mode, [3] fresh, [4] flush_ack,       RO      -
                         [5] core_flush, [15:8] entries, [31:16]

@@ -62,8 +62,8 @@ class TrackFields:
 
 @dataclass
 class DecisionConfig:
-    pt_threshold: int = 0
-    z_window: int = 0
+    pt_threshold: int = 400
+    z_window: int = 20
     pass_threshold: int = 1
 
 
@@ -112,7 +112,8 @@ def passes(variant, track, config):
     if variant == 'A':
         if track.flags & PHIZ_FAIL:
             return False
-        return abs(track.phi0) <= config.z_window * abs(track.k)
+        # phi0 in 2^-12 rad and k in 2^-16 rad/cm: |z0| <= z_window cm
+        return 16 * abs(track.phi0) <= config.z_window * abs(track.k)
     return True
 
 

@@ -57,10 +57,11 @@ def test_crc_catches_a_flipped_bit():
 
 def test_decision():
     config = records.DecisionConfig(pt_threshold=500, z_window=10, pass_threshold=2)
-    tracks = [TrackFields(pt=600, k=4, phi0=30),
-              TrackFields(pt=600, k=4, phi0=50),
+    # 16 |phi0| <= z_window |k|: 32 <= 40 passes, 48 > 40 does not
+    tracks = [TrackFields(pt=600, k=4, phi0=2),
+              TrackFields(pt=600, k=4, phi0=3),
               TrackFields(pt=400, k=4, phi0=0),
-              TrackFields(pt=900, k=-2, phi0=-20),
+              TrackFields(pt=900, k=-2, phi0=-1),
               TrackFields(pt=900, flags=records.FIT_FAIL),
               TrackFields(pt=900, flags=records.PHIZ_FAIL)]
     record = records.decide(Record(1, 0, 0, 'A', tracks), config)

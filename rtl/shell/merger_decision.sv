@@ -1,5 +1,6 @@
-// Track decision of the record merger. A track passes when pt >= pt_threshold
-// and, with four track words (variant A), |phi0| <= (z_window * |k|) >> Z_SHIFT.
+// Track decision of the record merger. A track passes when its fit did not
+// fail, pt >= pt_threshold and, with four track words (variant A), its phi-z
+// fit did not fail and |phi0| <= (z_window * |k|) >> Z_SHIFT.
 // The product is formed four bits of |k| per cycle, most significant first,
 // from the multiples 0, 1, 2 and 3 of z_window, so it takes no multiplier
 // block. A track takes at least as many cycles as it has words, so one
@@ -37,6 +38,7 @@ module merger_decision #(
   logic        pass_b;
 
   logic [15:0] k_word, phi_word;
+  logic        fit_fail, phiz_fail;
 
   assign k_word   = track_data[15:0];
   assign phi_word = track_data[31:16];
@@ -94,8 +96,14 @@ module merger_decision #(
           pt_ok_product <= pt_ok;
       end
 
+      // word 0 brings the track flags: bit 0 FIT_FAIL, bit 1 PHIZ_FAIL
+      if (track_valid && track_word == 2'd0) begin
+        fit_fail  <= track_data[0];
+        phiz_fail <= track_data[1];
+      end
+
       if (track_valid && track_word == 2'd2) begin
-        pt_ok <= track_data[31:16] >= pt_threshold;
+        pt_ok <= track_data[31:16] >= pt_threshold && !fit_fail && !(four_words && phiz_fail);
         k_abs <= k_word[15] ? 16'(-k_word) : k_word;
         if (four_words)
           step <= 3'd4;

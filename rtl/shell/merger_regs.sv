@@ -67,8 +67,8 @@ module merger_regs (
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       deadline_cycles <= 12'd1638;
-      pt_threshold    <= 16'h0000;
-      z_window        <= 16'hFFFF;
+      pt_threshold    <= 16'd400;
+      z_window        <= 16'd20;
       pass_threshold  <= 5'd1;
     end else if (write) begin
       case (csr_addr)

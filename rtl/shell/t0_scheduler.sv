@@ -34,6 +34,10 @@ module t0_scheduler
   input  wire logic [SLOT_BITS-1:0] close_slot,
   output logic             flush_active,
 
+  // Core. The default keeps instances that do not name the port at the
+  // register's own limit.
+  input  wire logic [6:0]  window_capacity = 7'(MAX_LIVE),
+
   // Merger, clk_eng
   output logic             t0evt_valid,
   output logic [T0EVT_BITS-1:0] t0evt_data,
@@ -126,6 +130,8 @@ module t0_scheduler
 
   logic [SEQUENCE_BITS-1:0] next_sequence;
   logic [TAG_BITS-1:0]      head, tail;
+  logic [6:0]               live_bound;
+  logic                     strays_possible;
   logic [7:0]               outstanding, replay_left;
   logic [6:0]               live;
   logic [N_SLOTS-1:0]       busy;
@@ -171,15 +177,38 @@ module t0_scheduler
       window_open[flag_tag] <= flag_value;
   end
 
+  // Retires. A tag is freed in the cycle it leaves X4, and its window
+  // leaves the live count two cycles later. Until the first retire in tag
+  // order after a clk_exp reset, a retire of another tag is dropped, because
+  // it can only belong to the ring from before the reset.
+  logic retire_seen, retire_in_order, retiring, retire_dropped;
+  logic retire_looked_up, retire_window_late, retired_window;
+
+  assign retired_ready   = 1'b1;
+  assign retire_seen     = retired_valid && state != FLUSH_WAIT_ACK && state != FLUSH_WAIT_DROP;
+  assign retire_in_order = retired_tag == tail;
+  assign retiring        = retire_seen && outstanding != '0 && (retire_in_order || !strays_possible);
+  assign retire_dropped  = retire_seen && !retiring;
+
+  always_ff @(posedge clk_exp) begin
+    if (rst_exp) begin
+      retire_looked_up   <= 1'b0;
+      retire_window_late <= 1'b0;
+    end else begin
+      retire_looked_up   <= retiring && window_open[tail];
+      retire_window_late <= retire_looked_up;
+    end
+  end
+
+  assign retired_window = retire_window_late && state != FLUSH_WAIT_ACK && state != FLUSH_WAIT_DROP;
+
   // Decisions on a T0 mark
   logic taking, accept, overflow, lost, opening;
   logic [TIME_BITS-1:0] t0_held;
-  logic retiring, retire_looked_up, retired_window;
-  logic [TAG_BITS-1:0] retiring_tag;
 
   // A T0 mark is checked in the cycle it arrives and taken in the next
   assign taking   = t0_valid && state == RUN && !rst_eng_s && t0_enable && exp_time_valid
-                 && outstanding != 8'(N_TAGS) && event_ready && !event_valid;
+                 && (outstanding != 8'(N_TAGS) || retiring) && event_ready && !event_valid;
   assign lost     = t0_valid && !taking;
 
   always_ff @(posedge clk_exp) begin
@@ -194,24 +223,6 @@ module t0_scheduler
 
   assign overflow = !room;
   assign opening  = accept && !overflow;
-
-  assign retired_ready  = 1'b1;
-
-  // Retires are taken a cycle after they leave the FIFO, and the live count
-  // drops a cycle after that
-  always_ff @(posedge clk_exp) begin
-    if (rst_exp) begin
-      retiring         <= 1'b0;
-      retiring_tag     <= '0;
-      retire_looked_up <= 1'b0;
-    end else begin
-      retiring         <= retired_valid && state != FLUSH_WAIT_ACK && state != FLUSH_WAIT_DROP;
-      retiring_tag     <= retired_tag;
-      retire_looked_up <= retiring && window_open[retiring_tag];
-    end
-  end
-
-  assign retired_window = retire_looked_up && state != FLUSH_WAIT_ACK && state != FLUSH_WAIT_DROP;
 
   // The replay walks from the oldest outstanding tag up to the head
   logic [TAG_BITS-1:0]      replay_tag;
@@ -274,10 +285,14 @@ module t0_scheduler
       replay_sequence <= '0;
       live            <= '0;
       busy            <= '0;
+      live_bound      <= '0;
       room            <= 1'b0;
+      strays_possible <= 1'b1;
       resync_pending  <= 1'b1;
       lost_pending    <= 1'b0;
-      flush_req       <= 1'b1;
+      // Low while in reset, so the merger sees it fall before it rises again
+      // in the first cycle after the reset (rule D8)
+      flush_req       <= 1'b0;
       flush_active    <= 1'b1;
       open_valid      <= 1'b0;
       open_slot       <= '0;
@@ -299,11 +314,14 @@ module t0_scheduler
       // Slots and live windows
       busy <= (busy | (opening ? lowest_free : '0)) & ~closing;
       live <= live + 7'(opening) - 7'(retired_window);
-      room <= free_next != '0 && live < live_limit;
+      live_bound <= (window_capacity < live_limit) ? window_capacity : live_limit;
+      room       <= free_next != '0 && live < live_bound;
 
       // Tag ring
       if (retiring)
         tail <= tail + 1'b1;
+      if (retiring && retire_in_order)
+        strays_possible <= 1'b0;
       outstanding <= outstanding + 8'(accept) - 8'(retiring);
 
       case (state)
@@ -394,7 +412,7 @@ module t0_scheduler
   logic [15:0]         count [COUNTERS];
   logic                retire_mismatch, flush_started;
 
-  assign retire_mismatch = retiring && retiring_tag != tail;
+  assign retire_mismatch = retire_dropped || (retiring && !retire_in_order);
   assign flush_started   = rst_eng_s && state != FLUSH_WAIT_ACK;
 
   assign events = {

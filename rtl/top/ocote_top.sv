@@ -81,8 +81,14 @@ module ocote_top #(
   assign rst_eth_rx = !rst_eth_rx_n;
   assign rst_sdram  = !rst_sdram_n;
 
+  // The monitor has a reset of its own, from PLL E alone. Under rst_eng it
+  // would report the clock lost for 1 ms and take clk_exp down with clk_eng.
+  logic rst_monitor_n;
+
+  reset_sync monitor_reset (.clk(clk_eng), .arst_n(lock_e), .rst_n(rst_monitor_n));
+
   tclk_monitor tclk_monitor (
-    .clk_exp(clk_exp), .clk_eng(clk_eng), .rst_eng(rst_eng), .lock_t(lock_t),
+    .clk_exp(clk_exp), .clk_eng(clk_eng), .rst_eng(!rst_monitor_n), .lock_t(lock_t),
     .tclk_lost(tclk_lost)
   );
 
@@ -455,7 +461,9 @@ module ocote_top #(
   logic        rec_valid, rec_ready, rec_first, rec_last;
   logic [31:0] rec_data;
 
-  record_merger record_merger (
+  // Z_SHIFT 4: phi0 is in 2^-12 rad and k in 2^-16 rad/cm, so |z0| <= z_window
+  // (cm) reads 16 |phi0| <= z_window |k|
+  record_merger #(.Z_SHIFT(4)) record_merger (
     .clk_eng(clk_eng), .rst_eng(rst_eng),
     .t0evt_valid(t0evt_valid), .t0evt_data(t0evt_data), .t0evt_ready(t0evt_ready),
     .retire_valid(retire_valid), .retire_tag(retire_tag), .retire_ready(retire_ready),
