@@ -1,0 +1,501 @@
+============
+Verification
+============
+
+The top-level testbench drives every input pin of ``ocote_top`` at bit level
+and checks every record that leaves on the output lanes against the bit-exact
+model. It builds the whole design with the behavioural ECP5 cells of
+``sim/ecp5`` in Verilator 5 (``--timing``, 1 ps resolution), so the PLLs, edge
+clocks, dividers, input delays and gearing cells run as they do on the board.
+A short four-state run in Icarus checks the control outputs for unknowns after
+reset.
+
+The testbench lives in ``tb/top``. We keep the stimulus out of the repository:
+each case is a short description in ``tests/cases/top_short.json`` or
+``tests/cases/top_full.json``, and the model turns it into pin-level stimulus
+and expected records under ``build/tbtop`` on every run.
+
+How a run works
+===============
+
+Stimulus from the model
+-----------------------
+
+``tb/top/stimulus.py`` runs the model's generator, lanes, window builder,
+engines and merger for each case and writes the model's four output files
+(lane symbols, timing-link symbols, records and windows, as the model
+document describes them) plus a ``case.cfg`` with the disturbances the
+testbench adds on its own. A case is a list of T0 segments (Poisson at a rate,
+or listed T0s repeated at a period), optionally with heavier events. Some
+cases change the model's stream before the model's builder sees it, so that the
+expected records already account for the change:
+
+* a lane falls silent for a while (its words are removed),
+* one hit stamp has bit 16 flipped, so the hit looks 65.5 µs in the future,
+* one time-sync message carries a time 5 µs off.
+
+The model is run with the release and engine rules of the specification
+(``word`` and ``windows``).
+
+Clocks and pins
+---------------
+
+Experiment time in the model maps to simulation time through a timebase whose
+frequency wanders by ±40 ppm over a 300 µs period. The timing-link clock
+(125 MHz), the timing-link data (250 Mb/s) and all sixteen hit lanes
+(500 Mb/s) follow that timebase, because the concentrators sit on the same
+timing system. The oscillator runs 35 ppm fast and the PHY receive clock
+25 ppm slow, and each of them wanders by a further ±10 ppm on its own.
+
+Each hit lane has a fixed phase offset drawn between 0 and 2 ns, a slow
+sinusoidal wander of ±150 ps with a period between 150 and 400 µs, and ±100 ps
+of random jitter on every edge. The jitter gives the lane receiver a real eye
+to find, about 1.8 ns wide. The timing-link data changes midway between the
+link clock edges.
+
+Before the model's stream starts, every lane and the link send idle for a
+training prefix of 4.5 ms. At power-up the timing-clock monitor counts the
+clock as lost until it has run for 1 ms, and only then do the lanes leave
+reset and sweep their 128 taps. In a trial build that wired the lane receivers
+to the pins, all sixteen lanes trained between 1.88 and 2.21 ms after their
+reset ended, and every hit word and time mark of the model's lane streams came
+out of their FIFOs unchanged. The prefix has an even number of idle slots, so
+the model's stream starts at negative running disparity as the model's encoder
+assumes. Past the end of the model's files the testbench keeps sending idle
+slots with a time mark every 960 ns on each lane, and idle messages with a
+time-sync every 16 µs on the link.
+
+The design is trained once. The testbench then forks one process per case from
+the trained state, so every case starts from the same trained design and the
+cases run side by side (``TB_TOP_JOBS``, default 4).
+
+Register access
+---------------
+
+The testbench plays the PHY on the RGMII pins. It sends UDP register requests
+from its own MAC and IP address to the board's defaults (as the system
+interface document gives them), with the receive data changing 2 ns after each
+edge of the receive clock so that both nibbles sit centred on the edges that
+capture them, and reads the transmit pins in the middle of each half of the
+transmit clock. Every reply frame is checked for preamble, FCS, addresses,
+ports and the request's sequence number and length. At the start of every
+case it reads the system ID and writes the decision thresholds that the model
+uses (pt threshold 400, z window 20, pass threshold 1) into the merger. A
+request without a reply, a malformed frame or an unexpected error answer fails
+the case.
+
+Receiving and checking records
+------------------------------
+
+The four output lanes are sampled 1 ns after every edge of the forwarded clock,
+which is the middle of each bit. The receiver aligns on K28.5 in the same bit
+position on all four lanes, decodes 8b/10b with running disparity, and frames a
+record from K27.7 to K29.7 with byte 3 of each word on lane 0. A record ends when
+the last bit of its K29.7 has left the pin, and its latency is measured from
+its T0 on the experiment timebase to that point.
+
+Every received record is checked in this order:
+
+1. Form: CRC-16, word count against the track count, reserved bits, variant bit.
+2. Order: its sequence number is one more than that of the record before.
+3. Match: it is paired with the model's record of the same T0, searching forward
+   from the last match. Model records passed over are missing.
+4. Deadline: it left at most 20 µs after its T0.
+5. Content: it equals the model's record bit for bit, or, where the model marks
+   the record as timing-dependent, its sequence number and T0 equal the model's.
+
+The model marks a record as timing-dependent when it carries TIMEOUT,
+OVERFLOW, COLLECT_LIMIT, PAGE_FULL, SHARED or T0_LOST, or when hits were lost
+as late or early. A case can declare some of these flags deterministic, and
+then such records are compared bit for bit too (the six-T0 case does this for
+SHARED). Power-up counts as a clk_exp reset, so the design's first record
+carries RESYNC, which the model's records do not show. The testbench adds
+RESYNC to the model's first record before it compares. Differing records are
+printed with the sequence number and every differing field by name, for
+example ``track 0 a got 4472, expected 4473``.
+
+A run fails on any error, on a record that matches nothing (extra), on a model
+record that never arrives (missing), on any late record, and when the
+simulation ends before every expected record has arrived. A missing input file,
+a crash of a case process or a case without a verdict also fails the run.
+
+Disturbances
+------------
+
+Around a reset or a clock loss the design cannot follow the model exactly, so
+the testbench checks invariants there instead. For records whose T0 lies from
+20 µs before a disturbance to the end of its recovery time, records may be
+missing and are compared by T0 only. Outside that interval every rule above
+applies, including bit-for-bit content. Everywhere the testbench still checks:
+
+* one record per accepted T0, with consecutive sequence numbers,
+* every record well formed and within the 20 µs deadline,
+* no record whose T0 the model does not know,
+* the flag that the specification gives to live windows (RESYNC for a clk_exp
+  reset, ENG_RESET for a clk_eng reset, CLOCK_LOSS for a clock loss) on every
+  record that was still live 4 µs after the disturbance began,
+* RESYNC on the first record whose T0 follows a clk_exp or clk_eng reset or
+  the return of the timing clock.
+
+After a disturbance the design may number records at a new offset from the
+model, because it never saw the T0s that arrived during it. The offset may
+change only at a disturbance. An output record cut by an out reset and a
+realignment of the output lanes are accepted only within 25 µs of a
+disturbance.
+
+=========  ======================  ==========================================
+Domain     Recovery time           Live flag
+=========  ======================  ==========================================
+exp        40 µs                   RESYNC
+sclk_l/r   3 ms (retraining)       none
+out        25 µs                   none
+eng        25 µs                   ENG_RESET
+eth        none                    none
+eth_rx     none                    none
+sdram      none                    none
+clock      1 ms + 3 ms + 40 µs     CLOCK_LOSS, then RESYNC
+=========  ======================  ==========================================
+
+A reset of eth, eth_rx or sdram must not disturb a single record.
+
+Resets are applied through the soft reset register when the top contains the
+register bus (the build looks for ``csr_master`` and ``eth_mac`` in it), and
+otherwise by forcing the soft reset inputs of the clock block, which feed the
+reset synchronizers directly. Over the register bus the testbench sets the
+domain's bit in ``SOFT_RESET`` at the start of the reset and clears it at the
+end, and the request that clears it goes on with 24 reads of a register in
+that domain (the timing receiver's status for clk_exp, lane 0 or lane 8
+control for the lane sides, the merger's status for clk_eng, the framer's
+record count for sclk_out, the spy buffer's control for clk_sdram). The reads
+answer errors while the domain's bridge still sees the reset, and once one has
+succeeded every later one must succeed too. The clk_eth bit clears itself and
+acts 16,384 cycles after its write, so it is written that much before the
+reset is due, after a write of ``SCRATCH``, and ``SCRATCH`` must read zero in
+the first request after the reset. clk_eth_rx has no bit of its own and is
+always forced, following the clk_eth bit as well. Verilator 5.046 neither
+follows a force whose right-hand side changes nor restores a constant driver
+on release, so the harness repeats the force statement on every change and
+never releases it, which is only correct while nothing else drives those
+inputs. The hit lanes and the timing
+link keep running through every reset, so lane words and T0 marks reach each
+domain in its first cycles after a reset too.
+
+Cases
+=====
+
+The short set runs in CI. The full set repeats it with four times the windows
+and follows the lane-side resets and the clock loss through retraining, so the
+records after recovery are compared bit for bit again.
+
+================  ===========================================================  ====================
+Case              What it shows                                                Covers
+================  ===========================================================  ====================
+rated             40 windows at the rated load of A (1 MHz, about 150 hits     rated load, R1, R4
+                  per event), every record bit for bit, no late hits
+stall_errors      two lanes stall (1.6 and 2 µs of idle), three single-bit     stalls, code errors
+                  errors on each of two lanes in idle slots, records
+                  unchanged
+mark_latency      isolated T0s whose mark arrives 1 µs after the T0            R2
+overlap_pairs     ten pairs of T0s 120 ns apart, no hit lost, no SHARED        R5
+six_t0s           six T0s within 175 ns, four times, SHARED records compared   S5
+                  bit for bit
+future_stamp      a hit 65.5 µs in the future on two lanes and a time-sync 5   R7
+                  µs off, records unchanged
+heavy_burst       twelve events of ten tracks 400 ns apart, then rated load:   R8, S1, S2
+                  timeouts with large records queued behind them
+silent_lane       lane 5 silent for 16 µs during a 3.5 MHz T0 burst: collect   S3
+                  limit closes and overflow records in T0 order
+reset_exp         clk_exp reset for 2 µs in mid-traffic                        reset exp, R7
+reset_eng         clk_eng reset three times in mid-traffic                     reset eng, S4
+reset_out         sclk_out reset in mid-traffic                                reset out
+reset_eth         clk_eth reset, no record may change                          reset eth
+reset_eth_rx      clk_eth_rx reset, no record may change                       reset eth_rx
+reset_sdram       clk_sdram reset, no record may change                        reset sdram
+reset_sclk_l      left lanes reset, records keep leaving while they retrain    reset sclk_l
+reset_sclk_r      right lanes reset, likewise                                  reset sclk_r
+clock_loss        timing clock stopped for 20 µs in mid-traffic and returned   R6, clock loss
+proto_t5          clk_eng reset, then clk_exp reset 1.5 µs later during the    T5
+                  replay
+proto_t8          clk_eng reset, then two resets of 45 ns (four clk_eng        T8
+                  cycles) 5 and 11 µs later
+proto_t10         eight heavy events, clk_eng reset while their records queue  T10
+                  for the output lanes
+proto_t11         clk_eng reset, then clk_exp reset 1.2 µs later               T11
+proto_t16         lane 5 silent for 20 µs while 72 T0s arrive 160 ns apart:    T16, S3
+                  32 windows collecting, overflow records in T0 order
+proto_t1          ``deadline_cycles`` 40 over the register bus, a silent lane  T1
+                  keeps windows collecting, 150 T0s at 2 MHz reuse the tag
+                  ring: one record per T0 in order
+proto_t3          ``deadline_cycles`` 20, so entries expire before their open  T3
+                  reaches the engines: one record per T0 in order
+================  ===========================================================  ====================
+
+The review rows S1 and S2 cannot be aimed at from the pins: a result that
+arrives one cycle before its window expires, and an abort after the window's
+slot was reused, depend on engine timing inside the core. The heavy burst
+produces timeouts while later windows reuse slots and finish, and every record
+behind a timeout is checked for its deadline and content, which is the closest
+the pins allow.
+
+The protocol document turns each counterexample of its models into a directed
+case (T1 to T16). The cases that the pins can reach are in the table above. In
+``proto_t1`` and ``proto_t3`` the outcome of every window depends on cycle
+timing, so their records are compared by sequence number and T0 only.
+Two more rules from the protocol decisions apply in every case: the first T0
+after any flush, a clk_eng reset included, carries RESYNC (D10), and a window
+whose T0 follows the end of a disturbance must not time out unless the model's
+record does (T4). The others are left to the units' testbenches:
+
+=====================  =====================================================================
+Protocol cases         Why not at the top level
+=====================  =====================================================================
+T2, T9                 need ``ab_ready`` or a page release held inside the shell
+T4                     the T0 cannot be aimed at the first cycle after ``flush_req`` falls;
+                       ``reset_exp`` and the T4 rule above come closest
+T6                     covered by ``reset_eng``, whose resets fall in mid-traffic
+T7, T12 to T15         merger cases, driven at the merger's own ports
+=====================  =====================================================================
+
+Checker self-test
+=================
+
+``make -f tb/top/top.mk tb-top-selftest`` builds the checker without the design
+and feeds it the model's records of the ``rated`` case through a record
+transmitter of its own, at the model's send times. It corrupts one thing at a
+time and requires the run to fail with the matching message, then restores the
+records and requires a pass.
+
+==========  ====================================================  ====================================
+Check       Corruption                                            Message required
+==========  ====================================================  ====================================
+field       bit 8 of the first track word of an expected record   ``differs from the model``
+extra       one expected record removed                           ``matches no expected record``
+missing     one expected record added after the last              ``never arrived``
+crc         CRC of one sent record changed                        ``CRC word``
+deadline    one record sent 20 µs later than the model's time     ``after its T0 (limit 20 us)``
+restored    none                                                  pass
+==========  ====================================================  ====================================
+
+Four-state run
+==============
+
+``make -f tb/top/top.mk tb-top-xcheck`` runs the top in Icarus with the same
+ECP5 models. Icarus does not accept every construct of the RTL (packed array
+parameters, for one), so Yosys first elaborates the top with its simulation
+branches (``SYNTHESIS`` undefined) and the testbench's parameters, keeps the
+hierarchy, and writes it out as Verilog after ``proc``. Internal wire names are
+dropped on the way, because the element names of unpacked arrays collide in
+the written file. The elaboration only maps processes to registers and
+multiplexers, so every register without a reset still starts unknown.
+
+The run waits until the clk_eng, sclk_out, clk_eth, clk_eth_rx and clk_sdram
+resets have been released, waits 1 µs more, and then samples 15 control
+outputs every nanosecond for 3 µs: the four output lanes and the forwarded
+clock, the SDRAM clock, CKE, CS, RAS, CAS, WE and byte masks, the RGMII
+transmit clock and control, MDC and the PHY reset. Any X or Z on them fails the
+run. The SDRAM bank and address and the RGMII transmit data are sampled too and
+reported, but do not fail the run. clk_exp and the lane sides stay in reset
+for the first millisecond, until the timing-clock monitor has seen the clock
+for that long, which is more than Icarus can simulate here in reasonable time.
+None of the checked outputs comes from them. MDIO has its pull-up as in the
+pin plan. No SDRAM model is attached, so the SDRAM data bus floats.
+
+Running it
+==========
+
+==================================================  =============================================
+Command                                             What it does
+==================================================  =============================================
+``make -f tb/top/top.mk tb-top-short``              self-test, short cases, four-state run,
+                                                    coverage report (CI)
+``make -f tb/top/top.mk tb-top-full``               the same with the full cases, coverage must
+                                                    reach 90%
+``make -f tb/top/top.mk tb-top-selftest``           checker self-test only
+``make -f tb/top/top.mk tb-top-xcheck``             four-state run only
+``make -f tb/top/top.mk tb-top-xcheck-selftest``    four-state run on a copy of the SDRAM
+                                                    controller without a CKE reset, must fail
+==================================================  =============================================
+
+``tb/top/run.py --only NAME`` runs single cases from a built stimulus folder.
+Each run writes one log per case and ``coverage.txt`` into
+``build/tbtop/<set>-run``. Useful variables: ``TB_TOP_JOBS``, ``TB_TOP_SEED``
+(lane phases and jitter), ``TB_TOP_PREFIX`` (training prefix in µs),
+``TB_TOP_BUILD`` (the build folder, so that two runs can share a machine) and
+``TB_TOP_EXTRA`` (files that replace units by module name, for trials only).
+
+``tb/top/configure.py`` reads the top's parameter list before every build and
+sets those it knows (``VARIANT``, the geometry and drift table files, written
+by the model's table generators into ``build/tbtop/cfg/tables``). Parameters it
+does not know keep their defaults and are named in the build output. It also
+looks for the register bus master in the top.
+
+Results
+=======
+
+The runs below used variant A, seed 1 and three cases side by side
+(``TB_TOP_JOBS=3``) on the shared 15-core machine.
+
+Design as it stands
+-------------------
+
+``make -f tb/top/top.mk tb-top-short`` on the integrated top (all shell units,
+the core and the register bus wired) fails. The checker self-test passes (6 of
+6), the four-state run passes, and all 22 cases of the set at that time fail
+the same way: no record ever leaves the board (``proto_t1`` and ``proto_t3``
+were added later and fail the same way in a separate run). The first error of
+every case is
+``expected record 0000 (T0 ...) never arrived``, for example in ``rated``:
+
+::
+
+   ERROR expected record 0000 (T0 20230 ns) never arrived
+   summary rated: 0 records received, 40 expected, 0 compared bit for bit, 0 by sequence and T0
+
+The register bus works in the same run. Every case reads the system ID and
+writes the decision thresholds, every soft reset is set and cleared over
+Ethernet, and the reads after each reset answer as they should (for example
+``register access after the exp reset: read 1 of 24 is the first to succeed``).
+
+The cause is the flush handshake at power-up (fault F1 below). The RTL line
+coverage of this run is 61.5% (3,844 of 6,253 lines), below the 90% target,
+because no window is ever opened.
+
+``make -f tb/top/top.mk tb-top-full`` on the same design also receives no
+record in any of its 24 cases. Its cases took 699 s with three side by side,
+the longest being the clock loss (5.8 ms simulated in 357 s) and the two
+lane-side resets (4.4 and 5.0 ms). Its coverage report failed the run at
+61.5%.
+
+Trial with the flush handshake bypassed
+---------------------------------------
+
+To see past F1 we ran the same cases on a copy of the top (not committed) in
+which the merger's ``flush_req`` input is held low while clk_exp is in reset,
+as the specification describes the level. Records then leave, and every
+finder and fitter field of every record that completed (a, b, pt, k, phi0 and
+the hit counts) equals the model's bit for bit. Two cases pass and 22 fail:
+
+================  ==================  ==========================================================
+Case              Records (expected)  First mismatch
+================  ==================  ==========================================================
+rated             40 (40)             record 0000: track 0 track_flags got 0, expected 4 (F3)
+stall_errors      40 (40)             record 0001: track 0 track_flags got 0, expected 4 (F3)
+mark_latency      12 (12)             record 0000: track 1 track_flags got 0, expected 4 (F3)
+overlap_pairs     20 (20)             record 0000: flags got TIMEOUT|RESYNC, expected RESYNC (F4)
+six_t0s           24 (24)             record 0000: flags got TIMEOUT|RESYNC (F4)
+future_stamp      40 (40)             record 0000: flags got TIMEOUT|RESYNC (F4)
+heavy_burst       32 (32)             record 0000: track 0 track_flags got 0, expected 4 (F3)
+silent_lane       80 (80)             record 0000: TIMEOUT (F4); record 0042 (T0 53,057 ns):
+                                      COLLECT_LIMIT, model none (F5)
+reset_exp         40 (60)             record 0000: TIMEOUT (F4)
+reset_eng         4 (80)              expected record 0044 (T0 107,130 ns) never arrived (F2)
+reset_out         59 (60)             record 0000: track 0 track_flags got 0, expected 4 (F3)
+reset_eth         170 (170)           record 0000: TIMEOUT (F4)
+reset_eth_rx      50 (50)             record 0001: TIMEOUT (F4)
+reset_sdram       50 (50)             record 0000: track 2 track_flags got 0, expected 4 (F3)
+reset_sclk_l      48 (48)             record 0000: track 0 track_flags got 0, expected 4 (F3)
+reset_sclk_r      48 (48)             record 0000: track 0 track_flags got 0, expected 4 (F3)
+clock_loss        34 (100)            record 0000: track 0 track_flags got 0, expected 4 (F3)
+proto_t1          150 (150)           passes, every window times out in order
+proto_t3          60 (60)             passes, every window times out in order
+proto_t5          4 (60)              record 0000: TIMEOUT (F4), later T0s lost (F2)
+proto_t8          5 (60)              record 0000: TIMEOUT (F4), later T0s lost (F2)
+proto_t10         0 (38)              expected record 0021 never arrived (F2)
+proto_t11         7 (60)              record 0000: TIMEOUT (F4), later T0s lost (F2)
+proto_t16         102 (102)           record 0000: TIMEOUT (F4)
+================  ==================  ==========================================================
+
+No record of the trial left later than 20 µs after its T0. The latest took
+19.70 µs, so the merger's deadline rule holds even with most windows timing
+out. The clock-loss case sent 13 records with CLOCK_LOSS and the first record
+after the return carried RESYNC. The lanes stayed trained through the stalls
+and the injected code errors. The trial's line coverage is 88.7% (5,561 of
+6,267 lines). The worst-covered files are ``eth_registers`` (47.8%),
+``spy_control`` (51.1%), ``geometry_lookup`` (55.4%, the table write ports),
+``eth_protocol`` (57.1%, ARP, echo and readout), ``sdram_controller`` (59.4%)
+and ``window_registers`` (60.3%).
+
+Speed
+-----
+
+The training prefix of 4.5 ms took 212 s (21 µs of simulated time per second).
+The cases ran at 11 to 19 µs/s each with three side by side. The whole short
+target took about 8 minutes: 95 s to build, 20 s for the stimulus, 300 s for
+the cases and 76 s for the four-state run.
+
+Checks seen to fail
+-------------------
+
+Besides the checker self-test above, the four-state run was seen to fail on a
+copy of the SDRAM controller whose CKE register has no reset value
+(``make -f tb/top/top.mk tb-top-xcheck-selftest``), and the coverage report
+failed the full run at 61.5%. On the placeholder top that preceded the
+integration, the four-state run failed on the SDRAM address pins, which then
+looped back the floating data bus.
+
+Faults found
+------------
+
+===  ================================================================  ====================================
+#    Fault                                                             Failing case
+===  ================================================================  ====================================
+F1   Flush handshake deadlock. ``t0_scheduler`` holds ``flush_req``    every case; ``rated``: 0 of 40
+     high throughout a clk_exp reset, while ``record_merger`` leaves   records, ``flush_req`` high from
+     its clock-loss mode only after it has seen ``flush_req`` low. At  0.36 µs, ``flush_ack`` never rises
+     power-up the timing-clock monitor starts with the clock lost, so
+     the merger waits for ever and no T0 is accepted. The same
+     happens after every clock loss. The specification has
+     ``flush_req`` rise as clk_exp leaves reset.
+F2   A clk_eng reset holds clk_exp and both lane sides in reset for 1  ``reset_eng`` (trial): 4 of 80
+     ms. ``tclk_monitor`` is reset by ``rst_eng`` and then reports     records; ``proto_t5``: all 24 reads
+     the timing clock lost until it has run for 1 ms, so the lanes     of the timing receiver after its
+     retrain and every T0 in that time is lost. The specification's    reset answer errors
+     clk_eng reset touches neither clk_exp nor the lanes.
+F3   The z-window test differs in three places: the specification has  ``rated`` (trial), record 0000,
+     ``16 * |phi0| <= z_window * |k|``, the model ``|phi0| <=          track 0: PASS got 0, expected 1
+     z_window * |k|`` and the merger ``|phi0| <= (z_window * |k|) >>
+     16``. With the model's thresholds (400, 20, 1) no track passes
+     in the design. The merger's reset values (pt 0, z window 0xFFFF)
+     also differ from the model's, and the specification gives none.
+F4   Engine time. A four-track window takes about 1,280 clk_eng        ``rated`` (trial), record 0002:
+     cycles from its close to its last track (each circle fit 120 to   TIMEOUT, the model has 7 tracks;
+     190 cycles, the phi-z fit after it), against the budget of 450    ``mark_latency``: T0s 3 µs apart
+     and the target of 300. Most windows time out even with isolated   still time out
+     T0s.
+F5   After a silent lane resumes, the design closed three windows by   ``silent_lane`` (trial), record 0042
+     the collect limit that the model closes in band. Not analysed     (T0 53,057 ns)
+     further.
+F6   The SDRAM bank and address outputs are unknown after reset (no    four-state run, note only
+     reset value). They are not control outputs and do not fail the
+     run.
+F7   The model's stream tool defaults to the release rule ``mark``     none; the testbench passes the
+     and the engine rule ``pages``, which its document still calls     specification's rules
+     the specification's, while the specification now has the last
+     word taken and the fewest unfinished windows.
+===  ================================================================  ====================================
+
+No fault was found in the ECP5 models. Verilator 5.046 neither follows a force
+with a non-constant right-hand side nor restores a constant driver on release,
+which the testbench works around (see Disturbances).
+
+Not covered
+===========
+
+* The register map beyond the few registers above, the spy buffer and its
+  readout, ARP and echo, and the MAC counters. No SDRAM model is attached, so
+  the spy buffer runs against a floating data bus.
+* An access in exactly the first cycle after a reset: the reads that follow
+  the clearing write land a few cycles after the reset ends, depending on the
+  bridge's synchronizers.
+* Variant B. The cases run variant A only.
+* Lane training loss: the injected code errors stay below the error limit, so
+  no lane drops training in mid-traffic.
+* A time-sync that really moves the experiment time (two agreeing moved
+  messages), and a T0 mark later than 1 µs.
+* Lines that Verilator does not instrument. Files made only of continuous
+  assignments and instances (the top, ``spy_buffer``, ``hit_buffer``) carry
+  no coverage points and are listed separately by the report.
+* Records after retraining in the full set: the design has not yet sent any,
+  so the exact comparison after a lane-side reset or a clock loss has not been
+  seen to pass or fail.
+* The smoke test on the synthesized netlist.

@@ -1,0 +1,82 @@
+// Harness around ocote_top for the Verilator testbench
+
+`timescale 1ns / 1ps
+`default_nettype none
+
+module tb_top (
+  input  wire  [15:0] lane_p,
+  input  wire         tlink_clk_p,
+  input  wire         tlink_dat_p,
+  output logic [3:0]  out_dat_p,
+  output logic        out_clk_p,
+  input  wire         osc_25m,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [1:0]  sdram_dqm,
+
+  output logic        rgmii_txc,
+  output logic        rgmii_tx_ctl,
+  output logic [3:0]  rgmii_txd,
+  input  wire         rgmii_rxc,
+  input  wire         rgmii_rx_ctl,
+  input  wire  [3:0]  rgmii_rxd,
+  output logic        mdc,
+
+  output logic        phy_rst_n,
+  input  wire         phy_int_n,
+
+  // exp, sclk_l, sclk_r, out, eng, eth, eth_rx, sdram
+  input  wire  [7:0]  force_reset,
+  output logic [7:0]  domain_reset_n
+);
+
+  // No SDRAM or PHY management model is attached
+  wire [15:0] sdram_dq;
+  wire        mdio;
+
+  `include "tb_defines.svh"
+  `include "ocote_top_instance.svh"
+    dut (
+    .lane_p(lane_p), .tlink_clk_p(tlink_clk_p), .tlink_dat_p(tlink_dat_p),
+    .out_dat_p(out_dat_p), .out_clk_p(out_clk_p), .osc_25m(osc_25m),
+    .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+    .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
+    .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
+    .mdc(mdc), .mdio(mdio), .phy_rst_n(phy_rst_n), .phy_int_n(phy_int_n)
+  );
+
+  assign domain_reset_n = {dut.rst_sdram_n, dut.rst_eth_rx_n, dut.rst_eth_n, dut.rst_eng_n,
+                           dut.rst_out_n, dut.rst_sclk_r_n, dut.rst_sclk_l_n, dut.rst_exp_n};
+
+  // Forced domain resets on the soft reset inputs of the clock block, which
+  // feed the reset synchronizers directly. Verilator 5 neither follows a
+  // non-constant force nor restores a constant driver on release, so each
+  // force statement runs again on every change and never releases. With the
+  // register bus in the top the soft resets come from SOFT_RESET instead.
+`ifndef TB_REGISTER_BUS
+  always @(force_reset[0]) force dut.clocks.soft_reset_exp    = force_reset[0];
+  always @(force_reset[1]) force dut.clocks.soft_reset_sclk_l = force_reset[1];
+  always @(force_reset[2]) force dut.clocks.soft_reset_sclk_r = force_reset[2];
+  always @(force_reset[3]) force dut.clocks.soft_reset_out    = force_reset[3];
+  always @(force_reset[4]) force dut.clocks.soft_reset_eng    = force_reset[4];
+  always @(force_reset[5]) force dut.clocks.soft_reset_eth    = force_reset[5];
+  always @(force_reset[6]) force dut.clocks.soft_reset_eth_rx = force_reset[6];
+  always @(force_reset[7]) force dut.clocks.soft_reset_sdram  = force_reset[7];
+`else
+  // clk_eth_rx has no soft reset bit of its own and follows the clk_eth bit
+  always @(force_reset[6] or dut.clocks.soft_reset_eth)
+    force dut.clocks.soft_reset_eth_rx = force_reset[6] || dut.clocks.soft_reset_eth;
+`endif
+
+endmodule
+
+`default_nettype wire
