@@ -35,7 +35,9 @@ A candidate arrives as a stream of hits in layer order, axial and stereo, and
 ``cand_last`` marks its last hit. The fitter keeps four track contexts in a
 ring. Each context owns a bank of 32 entries in the hit store, and the hits of
 a candidate go to the context under the fill pointer. Only axial hits are
-stored, as ``{drift, Y, X}`` with ``X = x[22:5]`` and ``Y = y[22:5]``. Stereo
+stored, with ``X = x[22:5]`` and ``Y = y[22:5]``. The positions ``{Y, X}`` go
+to a DP16KD (128 of its 512 words of 36 bits) and the drift times to a 128 by
+8 distributed RAM, because the 44 bits of a hit do not fit one DP16KD. Stereo
 hits are taken and dropped. When the last hit is taken the context waits for
 the sweep unit, or it is finished at once with RANGE when the candidate has no
 axial hit, more than 32 axial hits, or an axial hit with ``x[23] != x[22]`` or
@@ -65,8 +67,10 @@ Sweep unit
 ==========
 
 The sweep unit issues one beat per cycle into a pipeline of 19 stages. A beat
-reads one hit from the hit store (stage 1) and its drift table word (stage 2),
-and the products follow at fixed stages. There are three kinds of beat:
+reads one hit from the hit store (stage 1, the read register of the position
+RAM) and its drift table word (stage 2), and the products follow at fixed
+stages. The point store is read into a register of its own at stage 1, and the
+second pass takes its positions from there. There are three kinds of beat:
 
 * accumulation beats, one per hit, for the first pass (positions from the hit
   store) and the second pass (positions from the point store),
@@ -100,8 +104,9 @@ M12   Y * wr low           8      f1 * inv (f2)               14
 ====  ===================  =====  ==========================  =====
 
 The correction forms ``xx + yy`` again rather than keeping rho from the first
-pass. Sxx, Syy and Sxy are accumulated at stage 7 and held at stage 8, Sxr and
-Syr at stage 11, and the five sums leave at stage 12 of the last beat.
+pass. Every term enters its 45-bit accumulator without its low 12 bits. Sxx,
+Syy and Sxy are accumulated at stage 7 and held at stage 8, Sxr and Syr at
+stage 11, and the five sums leave at stage 12 of the last beat.
 
 Because a correction beat uses M7, M9 to M12 later in the pipeline than an
 accumulation beat, the issue logic keeps these gaps:
@@ -121,18 +126,30 @@ pipeline cannot stall.
 Solve, divide, radius
 =====================
 
-``circle_solve`` copies the five sums, finds the common shift from the bit
-length of ``(Sxx | Syy | |Sxr| | |Syr|) >> 34`` and passes the sums one per
-cycle through a single shifter. The six s35 products are then formed in eight
-cycles on M13, M14 and M15, which accumulate D, Na and Nb in 70-bit registers.
-Steps 0 to 3 add ``Sxx*Syy``, ``Sxy*Syr`` and ``Sxy*Sxr``, steps 4 to 7
-subtract ``Sxy*Sxy``, ``Syy*Sxr`` and ``Sxx*Syr``. Each step is one partial
-product (high by high, high by low, low by high, low by low) placed at bit 34,
-17, 17 or 0.
+``circle_solve`` works on the head entry of the sums buffer in place. It
+finds the common shift from the bit length of
+``(Sxx | Syy | |Sxr| | |Syr|) >> 27`` and passes the sums one per cycle
+through a single shifter, and it releases the entry once the last sum has
+entered the shifter. The magnitudes of Sxr and Syr are formed from their top
+18 bits, inverted for a negative sum and incremented only when the low 27 bits
+are zero. The six s28 products are then formed in eight cycles on M13, M14 and
+M15, which accumulate D, Na and Nb in 56-bit registers. Each operand is split
+into a high s18 (bits 27 to 10) and a low u10. Step ``2p`` adds part p of
+``Sxx*Syy``, ``Sxy*Syr`` and ``Sxy*Sxr`` and step ``2p + 1`` subtracts part p
+of ``Sxy*Sxy``, ``Syy*Sxr`` and ``Sxx*Syr``, for the parts high by high, high
+by low, low by high and low by low in that order. The accumulators are
+shifted left by 10 bits before steps 2 and 6, where the weight of the parts
+drops, so no partial product needs to be placed.
 
 ``circle_divide`` runs two ``fit_divider`` cells side by side, each forming
-``(|N| << 23) // D`` in 32 quotient bits, two bits per cycle. A quotient that
+``(|N| << 23) // D`` in 32 quotient bits, one bit per cycle. The dividers
+load ``|N|`` and D straight from the solve's accumulators. A quotient that
 does not fit 32 bits, or is all ones, means ``|a|`` or ``|b|`` reaches 2^31.
+Rounding and sign take one adder, because ``-((q + 1) >> 1)`` equals
+``(~q + 1) >>> 1``: the quotient, inverted for a negative N, plus one, shifted
+right by one. The two dividers are the busiest unit of the fitter (70 cycles
+per track for both passes), so they set the interval between tracks of up to
+12 axial hits.
 
 ``circle_radius`` uses M13 to M15 for two cycles (``ah*ah``, ``ah*al``,
 ``al*al`` for a, then for b, with ``ah = a >>> 17`` and ``al = a[16:0]``) and
@@ -166,30 +183,31 @@ is taken to the cycle in which ``res_valid`` rises, for one track alone:
 ===========  =======
 Axial hits   Latency
 ===========  =======
-3            215
-8            225
-12           233
-16           245
-19           254
+3            243
+8            253
+12           261
+16           273
+19           282
 ===========  =======
 
 For 16 axial hits the first pass issues 16 beats and the second pass 33 (one
 setup beat and 16 beats of each kind), with a gap of 8 cycles between
-correction and second pass. Solve takes 22 cycles, divide 21, radius 26 and
+correction and second pass. Solve takes 22 cycles, divide 35, radius 26 and
 inverse 14 (first pass) or 3 (second pass).
 
-With candidates back to back and ``res_ready`` held high, the initiation
-interval is set by the four contexts and this latency. A stream of identical
-candidates gave these intervals between results:
+With candidates back to back and ``res_ready`` held high, the interval is set
+by the dividers up to 12 axial hits and by the four contexts and the latency
+above that. A stream of identical candidates gave these intervals between
+results:
 
 ===========  ===================
 Axial hits   Cycles per track
 ===========  ===================
-3            58.3
-8            62.6
-12           66.7
-16           74.5
-19           81.2
+3            72.4
+8            72.4
+12           73.0
+16           80.2
+19           87.0
 ===========  ===================
 
 Stereo hits add one cycle each to a candidate's intake only.
@@ -272,8 +290,8 @@ For a larger ``d`` the model stops with an overflow and the fitter wraps.
 Resources and timing
 ====================
 
-The fitter uses 16 MULT18X18D (13 in the sweep unit, 3 shared), one DP16KD
-for the drift table, and distributed RAM for the hit store (128 by 44 bits),
-the point store (32 by 36 bits) and the context fields. Place and route
-results out of context at 120 MHz, with LUT and flip-flop counts, are kept in
-the run record of the circle fitter.
+The fitter uses 16 MULT18X18D (13 in the sweep unit, 3 shared), two DP16KD
+(the drift table and the hit positions), and distributed RAM for the drift
+times (128 by 8 bits), the point store (32 by 36 bits) and the context fields.
+Place and route results out of context at 120 MHz, with LUT and flip-flop
+counts, are kept in the run record of the circle fitter.

@@ -9,7 +9,7 @@
 
 module circle_divide #(
   parameter int CONTEXT_W = 2,
-  parameter int STEP_BITS = 2
+  parameter int STEP_BITS = 1
 ) (
   input  logic                 clk_eng,
   input  logic                 rst_eng,
@@ -19,9 +19,9 @@ module circle_divide #(
   input  logic [CONTEXT_W-1:0] in_context,
   input  logic                 in_second,
   input  logic [2:0]           in_flags,
-  input  logic signed [69:0]   in_det,
-  input  logic signed [69:0]   in_num_a,
-  input  logic signed [69:0]   in_num_b,
+  input  logic signed [55:0]   in_det,
+  input  logic signed [55:0]   in_num_a,
+  input  logic signed [55:0]   in_num_b,
 
   output logic                 out_valid,
   input  logic                 out_ready,
@@ -33,22 +33,24 @@ module circle_divide #(
 );
 
   localparam int FLAG_OVERFLOW = 1;
-  localparam int NUM_W = 92;
-  localparam int DEN_W = 69;
+  localparam int NUM_W = 78;
+  localparam int DEN_W = 55;
   localparam int QUO_W = 32;
 
   typedef enum logic [2:0] {
     IDLE,
-    START,
     WAIT,
     ROUND,
-    SIGN,
     OUTPUT
   } state_t;
 
   state_t state;
 
-  logic [68:0] magnitude_a, magnitude_b, det;
+  // the dividers load the magnitudes straight from the solve's accumulators
+  logic [54:0] magnitude_a, magnitude_b;
+
+  assign magnitude_a = 55'(in_num_a[55] ? -in_num_a : in_num_a);
+  assign magnitude_b = 55'(in_num_b[55] ? -in_num_b : in_num_b);
   logic        negative_a, negative_b;
 
   logic             start;
@@ -69,7 +71,7 @@ module circle_divide #(
     .rst_eng,
     .start       (start),
     .numerator   ({magnitude_a, 23'd0}),
-    .denominator (det),
+    .denominator (in_det[54:0]),
     .busy        (),
     .done        (done_a),
     .quotient    (quotient_a),
@@ -87,7 +89,7 @@ module circle_divide #(
     .rst_eng,
     .start       (start),
     .numerator   ({magnitude_b, 23'd0}),
-    .denominator (det),
+    .denominator (in_det[54:0]),
     .busy        (),
     .done        (done_b),
     .quotient    (quotient_b),
@@ -96,10 +98,17 @@ module circle_divide #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign start = (state == START);
+  assign start = (state == IDLE) && in_valid && in_flags == '0;
 
-  // rounding, then the sign in the next cycle
-  logic [31:0] rounded_a, rounded_b;
+  // rounding and sign in one adder
+  // For a negative N, -((q + 1) >> 1) equals (~q + 1) >>> 1, so both signs
+  // take the quotient, inverted when negative, plus one, shifted right.
+  function automatic logic signed [31:0] signed_round(input logic [31:0] quotient,
+                                                      input logic negative);
+    logic signed [32:0] sum;
+    sum = $signed({1'b0, quotient} ^ {33{negative}}) + 33'sd1;
+    return 32'(sum >>> 1);
+  endfunction
 
   logic too_big;
 
@@ -124,18 +133,12 @@ module circle_divide #(
             out_flags   <= in_flags;
             out_a       <= '0;
             out_b       <= '0;
-            magnitude_a <= 69'(in_num_a[69] ? -in_num_a : in_num_a);
-            magnitude_b <= 69'(in_num_b[69] ? -in_num_b : in_num_b);
-            negative_a  <= in_num_a[69];
-            negative_b  <= in_num_b[69];
-            det         <= in_det[68:0];
-            state       <= (in_flags != '0) ? OUTPUT : START;
+            negative_a  <= in_num_a[55];
+            negative_b  <= in_num_b[55];
+            finished_a  <= 1'b0;
+            finished_b  <= 1'b0;
+            state       <= (in_flags != '0) ? OUTPUT : WAIT;
           end
-        end
-        START: begin
-          finished_a <= 1'b0;
-          finished_b <= 1'b0;
-          state      <= WAIT;
         end
         WAIT: begin
           if (done_a)
@@ -146,18 +149,12 @@ module circle_divide #(
             state <= ROUND;
         end
         ROUND: begin
-          rounded_a <= 32'((33'(quotient_a) + 33'd1) >> 1);
-          rounded_b <= 32'((33'(quotient_b) + 33'd1) >> 1);
           if (too_big) begin
             out_flags[FLAG_OVERFLOW] <= 1'b1;
-            state                    <= OUTPUT;
           end else begin
-            state <= SIGN;
+            out_a <= signed_round(quotient_a, negative_a);
+            out_b <= signed_round(quotient_b, negative_b);
           end
-        end
-        SIGN: begin
-          out_a <= negative_a ? -rounded_a : rounded_a;
-          out_b <= negative_b ? -rounded_b : rounded_b;
           state <= OUTPUT;
         end
         OUTPUT: begin
@@ -174,7 +171,7 @@ module circle_divide #(
 
   // D is positive here, so its sign bit carries nothing
   logic unused_sign;
-  assign unused_sign = in_det[69];
+  assign unused_sign = in_det[55];
 
 endmodule
 

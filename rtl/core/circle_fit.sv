@@ -95,12 +95,18 @@ module circle_fit
   assign unused_grid_bits = ^{cand_x[4:0], cand_y[4:0]};
 
   // hit store, written one cycle after the hit is taken
-  logic [43:0]                store [CONTEXTS * MAX_HITS];
+  // Positions go to block RAM with a registered read and drift times to
+  // distributed RAM, because 44 bits do not fit one DP16KD.
+  (* ram_style = "block" *)
+  logic [35:0]                position_store [CONTEXTS * MAX_HITS];
+  (* ram_style = "distributed" *)
+  logic [7:0]                 drift_store [CONTEXTS * MAX_HITS];
   logic                       store_write;
   logic [CONTEXT_W+HIT_W-1:0] store_write_address;
   logic [43:0]                store_write_data;
   logic [CONTEXT_W+HIT_W-1:0] store_read_address;
-  logic [43:0]                store_read_data;
+  logic [35:0]                store_position;
+  logic [7:0]                 store_drift;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -119,11 +125,14 @@ module circle_fit
   end
 
   always_ff @(posedge clk_eng) begin
-    if (store_write)
-      store[store_write_address] <= store_write_data;
+    if (store_write) begin
+      position_store[store_write_address] <= store_write_data[35:0];
+      drift_store[store_write_address]    <= store_write_data[43:36];
+    end
+    store_position <= position_store[store_read_address];
   end
 
-  assign store_read_data = store[store_read_address];
+  assign store_drift = drift_store[store_read_address];
 
   // drift table
   logic [7:0]  table_address;
@@ -224,7 +233,7 @@ module circle_fit
 
   logic                 sums_valid, sums_second, sums_range;
   logic [CONTEXT_W-1:0] sums_context;
-  logic signed [56:0]   sum_xx, sum_yy, sum_xy, sum_xr, sum_yr;
+  logic signed [44:0]   sum_xx, sum_yy, sum_xy, sum_xr, sum_yr;
 
   circle_sweep #(
     .CONTEXT_W (CONTEXT_W),
@@ -242,7 +251,8 @@ module circle_fit
     .job_shift,
     .job_inverse,
     .store_address (store_read_address),
-    .store_data    (store_read_data),
+    .store_position,
+    .store_drift,
     .table_address,
     .table_data,
     .sums_valid,
@@ -258,12 +268,13 @@ module circle_fit
 
   // sums buffer
   // Two entries, and a sweep job starts only while fewer than two jobs hold
-  // or will hold an entry, because the sweep pipeline cannot stall.
+  // or will hold an entry, because the sweep pipeline cannot stall. The solve
+  // reads the head entry in place and releases it after the fifth sum.
   typedef struct packed {
     logic [CONTEXT_W-1:0] context_id;
     logic                 second;
     logic                 range;
-    logic signed [56:0]   xx, yy, xy, xr, yr;
+    logic signed [44:0]   xx, yy, xy, xr, yr;
   } sums_t;
 
   sums_t sums_entry_0, sums_entry_1;
@@ -346,7 +357,7 @@ module circle_fit
   logic [CONTEXT_W-1:0] solve_context;
   logic                 solve_second;
   logic [2:0]           solve_flags;
-  logic signed [69:0]   solve_det, solve_num_a, solve_num_b;
+  logic signed [55:0]   solve_det, solve_num_a, solve_num_b;
 
   circle_solve #(
     .CONTEXT_W (CONTEXT_W)

@@ -1,10 +1,12 @@
 // Determinant and numerators of the circle fit
 //
-// The five moment sums are copied in and brought to s35 with one common shift,
-// one sum per cycle through a single shifter. The six s35 products are then
-// formed as 24 partial products on the three shared multipliers, one
-// accumulator each for D, Na and Nb, in eight cycles. A job whose sums carry
-// RANGE passes through without products.
+// The five moment sums are read from the head of the sums buffer and brought
+// to s28 with one common shift, one sum per cycle through a single shifter,
+// and the entry is released after the last one. The six s28 products are then
+// formed as 24 partial products on the three shared multipliers in eight
+// cycles, high parts first, and each of D, Na and Nb is accumulated in Horner
+// form, shifting the accumulator by 10 bits where the part weight drops. A job
+// whose sums carry RANGE passes through without products.
 
 `default_nettype none
 
@@ -20,11 +22,11 @@ module circle_solve #(
   input  logic [CONTEXT_W-1:0] in_context,
   input  logic                 in_second,
   input  logic                 in_range,
-  input  logic signed [56:0]   in_xx,
-  input  logic signed [56:0]   in_yy,
-  input  logic signed [56:0]   in_xy,
-  input  logic signed [56:0]   in_xr,
-  input  logic signed [56:0]   in_yr,
+  input  logic signed [44:0]   in_xx,
+  input  logic signed [44:0]   in_yy,
+  input  logic signed [44:0]   in_xy,
+  input  logic signed [44:0]   in_xr,
+  input  logic signed [44:0]   in_yr,
 
   // shared multipliers
   output logic                 product_request,
@@ -39,10 +41,16 @@ module circle_solve #(
   output logic [CONTEXT_W-1:0] out_context,
   output logic                 out_second,
   output logic [2:0]           out_flags,
-  output logic signed [69:0]   out_det,
-  output logic signed [69:0]   out_num_a,
-  output logic signed [69:0]   out_num_b
+  output logic signed [55:0]   out_det,
+  output logic signed [55:0]   out_num_a,
+  output logic signed [55:0]   out_num_b
 );
+
+  // s28 operands, each split as a high s18 and a low u10
+  localparam int OPERAND_W = 28;
+  localparam int LOW_W     = OPERAND_W - 18;
+  localparam int ACC_W     = 2 * OPERAND_W;
+  localparam int TOP_W     = 45 - (OPERAND_W - 1);
 
   localparam int FLAG_SINGULAR = 0;
   localparam int FLAG_RANGE    = 2;
@@ -64,15 +72,21 @@ module circle_solve #(
 
   localparam int XX = 0, YY = 1, XY = 2, XR = 3, YR = 4;
 
-  logic signed [56:0] sums [5];
+  logic signed [44:0] sums [5];
+
+  assign sums[XX] = in_xx;
+  assign sums[YY] = in_yy;
+  assign sums[XY] = in_xy;
+  assign sums[XR] = in_xr;
+  assign sums[YR] = in_yr;
 
   // normalization
-  logic [22:0]        magnitude_xr, magnitude_yr;
+  logic [TOP_W-1:0]   magnitude_xr, magnitude_yr;
   logic [4:0]         shift_top;
   logic               shift_nonzero;
-  logic signed [34:0] norm [5];
-  logic signed [56:0] shift_in;
-  logic signed [34:0] shift_out;
+  logic signed [OPERAND_W-1:0] norm [5];
+  logic signed [44:0] shift_in;
+  logic signed [OPERAND_W-1:0] shift_out;
 
   // Index of the highest set bit, from nibble flags and a three-level
   // priority, with no carry chain on the way.
@@ -91,28 +105,37 @@ module circle_solve #(
     return {nibble, position[nibble]};
   endfunction
 
-  // max(0, bitlen(m) - 34) is the bit length of m >> 34, zero or the
+  // max(0, bitlen(m) - 27) is the bit length of m >> 27, zero or the
   // leading one's index plus one
-  logic [22:0] largest_bits;
+  logic [TOP_W-1:0] largest_bits;
   logic [4:0]  largest_top;
   logic        largest_nonzero;
 
   assign largest_top     = leading_one(32'(largest_bits));
   assign largest_nonzero = |largest_bits;
 
+  // |S| >> 27 from the top bits alone: -S = ~S + 1 carries into bit 27 only
+  // when the low 27 bits of S are zero
+  function automatic logic [TOP_W-1:0] magnitude_top(input logic signed [44:0] value);
+    if (!value[44])
+      return value[44 -: TOP_W];
+    return ~value[44 -: TOP_W] + TOP_W'(value[OPERAND_W-2:0] == '0);
+  endfunction
+
   // one sum is picked a cycle ahead of its shift
   always_ff @(posedge clk_eng)
     shift_in <= sums[(step > 3'd4) ? 3'd4 : step];
 
-  assign shift_out = shift_nonzero ? 35'((shift_in >>> 1) >>> shift_top) : 35'(shift_in);
+  assign shift_out = shift_nonzero ? OPERAND_W'((shift_in >>> 1) >>> shift_top)
+                                   : OPERAND_W'(shift_in);
 
   // partial product schedule
-  // Steps 0 to 3 form the positive products and steps 4 to 7 the negative
-  // ones, each as high*high, high*low, low*high and low*low parts.
+  // Steps 2p and 2p+1 form part p of the positive and the negative products,
+  // the parts being high*high, high*low, low*high and low*low.
   logic [35:0] parts [5];
 
   for (genvar i = 0; i < 5; i++) begin : g_parts
-    assign parts[i] = {norm[i][34:17], 1'b0, norm[i][16:0]};
+    assign parts[i] = {norm[i][OPERAND_W-1 -: 18], (18 - LOW_W)'(0), norm[i][LOW_W-1:0]};
   end
 
   function automatic logic signed [17:0] pick(input logic [35:0] value, input logic high);
@@ -123,9 +146,9 @@ module circle_solve #(
   logic high_a, high_b;
 
   always_comb begin
-    high_a = !step[1];
-    high_b = !step[0];
-    if (!step[2]) begin
+    high_a = !step[2];
+    high_b = !step[1];
+    if (!step[0]) begin
       product_a[0] = pick(parts[XX], high_a);  product_b[0] = pick(parts[YY], high_b);
       product_a[1] = pick(parts[XY], high_a);  product_b[1] = pick(parts[YR], high_b);
       product_a[2] = pick(parts[XY], high_a);  product_b[2] = pick(parts[XR], high_b);
@@ -141,57 +164,44 @@ module circle_solve #(
 
   // product pipeline control, two cycles to the product
   typedef struct packed {
-    logic       valid;
-    logic       first;
-    logic       negative;
-    logic [1:0] part;
+    logic valid;
+    logic first;
+    logic negative;
+    logic shift;
   } term_t;
 
-  term_t issue_term, term_1, term_2;
-  logic  term_3_valid, term_3_first, term_3_negative;
+  term_t issue_term, term_1, term_2, term_3;
 
   always_comb begin
     issue_term.valid    = issuing;
     issue_term.first    = (step == 3'd0);
-    issue_term.negative = step[2];
-    issue_term.part     = step[1:0];
+    issue_term.negative = step[0];
+    issue_term.shift    = !step[0] && step[1];
   end
 
   // accumulate
-  logic signed [69:0] term [3];
-  logic signed [69:0] accumulator [3];
-
-  function automatic logic signed [69:0] place(input logic signed [35:0] product,
-                                               input logic [1:0] part);
-    case (part)
-      2'd0:    return 70'(product) <<< 34;
-      2'd3:    return 70'(product);
-      default: return 70'(product) <<< 17;
-    endcase
-  endfunction
+  logic signed [35:0]      term [3];
+  logic signed [ACC_W-1:0] accumulator [3];
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      term_1          <= '0;
-      term_2          <= '0;
-      term_3_valid    <= 1'b0;
-      term_3_first    <= 1'b0;
-      term_3_negative <= 1'b0;
+      term_1 <= '0;
+      term_2 <= '0;
+      term_3 <= '0;
     end else begin
-      term_1          <= issue_term;
-      term_2          <= term_1;
-      term_3_valid    <= term_2.valid;
-      term_3_first    <= term_2.first;
-      term_3_negative <= term_2.negative;
+      term_1 <= issue_term;
+      term_2 <= term_1;
+      term_3 <= term_2;
     end
 
     // subtract as an inverted term plus carry, so each accumulator is one chain
     for (int m = 0; m < 3; m++) begin
       if (term_2.valid)
-        term[m] <= place(product_p[m], term_2.part) ^ {70{term_2.negative}};
-      if (term_3_valid)
-        accumulator[m] <= (term_3_first ? '0 : accumulator[m]) + term[m] +
-                          70'(term_3_negative);
+        term[m] <= product_p[m] ^ {36{term_2.negative}};
+      if (term_3.valid)
+        accumulator[m] <= (term_3.first ? '0 :
+                           term_3.shift ? accumulator[m] <<< LOW_W : accumulator[m]) +
+                          ACC_W'(term[m]) + ACC_W'(term_3.negative);
     end
   end
 
@@ -218,22 +228,18 @@ module circle_solve #(
           if (in_valid) begin
             out_context <= in_context;
             out_second  <= in_second;
-            sums[XX]    <= in_xx;
-            sums[YY]    <= in_yy;
-            sums[XY]    <= in_xy;
-            sums[XR]    <= in_xr;
-            sums[YR]    <= in_yr;
             flags       <= in_range ? 3'(1 << FLAG_RANGE) : '0;
             state       <= in_range ? OUTPUT : MAGNITUDE;
           end
         end
         MAGNITUDE: begin
-          magnitude_xr <= 23'((sums[XR][56] ? -sums[XR] : sums[XR]) >>> 34);
-          magnitude_yr <= 23'((sums[YR][56] ? -sums[YR] : sums[YR]) >>> 34);
+          magnitude_xr <= magnitude_top(sums[XR]);
+          magnitude_yr <= magnitude_top(sums[YR]);
           state        <= LARGEST;
         end
         LARGEST: begin
-          largest_bits <= sums[XX][56:34] | sums[YY][56:34] | magnitude_xr | magnitude_yr;
+          largest_bits <= sums[XX][44 -: TOP_W] | sums[YY][44 -: TOP_W] | magnitude_xr |
+                          magnitude_yr;
           state        <= LEADING;
         end
         LEADING: begin
@@ -265,7 +271,7 @@ module circle_solve #(
             state <= CHECK;
         end
         CHECK: begin
-          if (accumulator[0][69] || accumulator[0] == '0)
+          if (accumulator[0][ACC_W-1] || accumulator[0] == '0)
             flags[FLAG_SINGULAR] <= 1'b1;
           state <= OUTPUT;
         end
@@ -278,7 +284,8 @@ module circle_solve #(
     end
   end
 
-  assign in_ready = (state == IDLE);
+  // the entry is released once the last sum has been read into the shifter
+  assign in_ready = (state == IDLE && in_range) || (state == SHIFT && step == 3'd5);
 
   assign out_valid = (state == OUTPUT);
   assign out_flags = flags;

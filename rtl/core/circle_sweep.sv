@@ -31,7 +31,8 @@ module circle_sweep #(
 
   // hit store and drift table
   output logic [CONTEXT_W+HIT_W-1:0] store_address,
-  input  logic [43:0]                store_data,
+  input  logic [35:0]                store_position,
+  input  logic [7:0]                 store_drift,
   output logic [7:0]                 table_address,
   input  logic [31:0]                table_data,
 
@@ -40,11 +41,11 @@ module circle_sweep #(
   output logic [CONTEXT_W-1:0] sums_context,
   output logic                 sums_second,
   output logic                 sums_range,
-  output logic signed [56:0]   sum_xx,
-  output logic signed [56:0]   sum_yy,
-  output logic signed [56:0]   sum_xy,
-  output logic signed [56:0]   sum_xr,
-  output logic signed [56:0]   sum_yr
+  output logic signed [44:0]   sum_xx,
+  output logic signed [44:0]   sum_yy,
+  output logic signed [44:0]   sum_xy,
+  output logic signed [44:0]   sum_xr,
+  output logic signed [44:0]   sum_yr
 );
 
   localparam int DEPTH = 20;
@@ -226,14 +227,21 @@ module circle_sweep #(
   assign beat[0] = issue_beat;
 
   // stage 1: hit
+  // The positions come from block RAM, whose read register is stage 1, so
+  // the point store is read into a register of its own and the choice follows.
   logic signed [17:0] x_1, y_1;
   logic [7:0]         drift_1;
+  logic [35:0]        point_1;
+  logic               from_points_1;
 
   always_ff @(posedge clk_eng) begin
-    x_1     <= from_points ? point_read[17:0]  : store_data[17:0];
-    y_1     <= from_points ? point_read[35:18] : store_data[35:18];
-    drift_1 <= store_data[43:36];
+    point_1       <= point_read;
+    from_points_1 <= from_points;
+    drift_1       <= store_drift;
   end
+
+  assign x_1 = from_points_1 ? point_1[17:0]  : store_position[17:0];
+  assign y_1 = from_points_1 ? point_1[35:18] : store_position[35:18];
 
   assign table_address = drift_1;
 
@@ -400,8 +408,8 @@ module circle_sweep #(
   // accumulation, stages 5 to 12
   logic signed [35:0] rho_5;
   logic signed [51:0] wxx_7, wyy_7, xwy_7, xwr_11, ywr_11;
-  logic signed [56:0] acc_xx, acc_yy, acc_xy, acc_xr, acc_yr;
-  logic signed [56:0] hold_xx, hold_yy, hold_xy;
+  logic signed [44:0] acc_xx, acc_yy, acc_xy, acc_xr, acc_yr;
+  logic signed [44:0] hold_xx, hold_yy, hold_xy;
   logic               range_sticky;
 
   function automatic logic signed [51:0] join_parts(input logic signed [35:0] high,
@@ -421,9 +429,9 @@ module circle_sweep #(
     ywr_11 <= join_parts(mult_p[11], mult_p[12]);
 
     if (beat[7].valid && beat[7].kind == BEAT_ACC) begin
-      acc_xx <= (beat[7].first ? '0 : acc_xx) + 57'(wxx_7);
-      acc_yy <= (beat[7].first ? '0 : acc_yy) + 57'(wyy_7);
-      acc_xy <= (beat[7].first ? '0 : acc_xy) + 57'(xwy_7);
+      acc_xx <= (beat[7].first ? '0 : acc_xx) + 45'(wxx_7 >>> 12);
+      acc_yy <= (beat[7].first ? '0 : acc_yy) + 45'(wyy_7 >>> 12);
+      acc_xy <= (beat[7].first ? '0 : acc_xy) + 45'(xwy_7 >>> 12);
     end
     if (beat[8].valid && beat[8].kind == BEAT_ACC && beat[8].last) begin
       hold_xx <= acc_xx;
@@ -431,8 +439,8 @@ module circle_sweep #(
       hold_xy <= acc_xy;
     end
     if (beat[11].valid && beat[11].kind == BEAT_ACC) begin
-      acc_xr       <= (beat[11].first ? '0 : acc_xr) + 57'(xwr_11);
-      acc_yr       <= (beat[11].first ? '0 : acc_yr) + 57'(ywr_11);
+      acc_xr       <= (beat[11].first ? '0 : acc_xr) + 45'(xwr_11 >>> 12);
+      acc_yr       <= (beat[11].first ? '0 : acc_yr) + 45'(ywr_11 >>> 12);
       range_sticky <= (beat[11].first ? 1'b0 : range_sticky) | beat[11].range;
     end
   end

@@ -121,3 +121,131 @@ Three other sizes were measured by synthesis, packing and simulation:
   latency (245 cycles after the last hit for 16 hits).
 - Hold timing and the routed delay of individual paths other than the worst
   were not examined. Only two seeds were run.
+
+## Area reduction
+
+The first full synthesis of variant A needed 223% of the device's logic, and
+the circle fitter alone took 8,969 LUT positions (LUT4 + 2 CCU2C + 6
+TRELLIS_DPR16X4, Yosys `stat` of `circle_fit` alone) against about 4,000
+wanted. We took six steps, each checked for bit-exactness against the model
+before the next. The fitter now takes 6,794 positions and 4,954 flip-flops.
+That is 24% less, but still far above 4,000.
+
+1. Solve operands s28 instead of s35. The pT bar passes with 6 of 1,886
+   tracks beyond 1% (99.7%), against 2 at s35. D and the numerators shrink
+   from 70 to 56 bits, and with them the solve accumulators and both
+   dividers. The vectors in `tests/cases/fit_circle_vectors.txt` were
+   regenerated. The "nearly straight" edge case became SINGULAR at s28, so it
+   was replaced by a line with a bend of 2e-5 per cm, which still overflows.
+2. Hit positions in a DP16KD. The 44-bit hit store does not fit one block,
+   so `{Y, X}` went to block RAM and the drift times stayed in distributed
+   RAM. The block's read register takes the place of the stage 1 flops, so
+   the latency did not change.
+3. Dividers at one quotient bit per cycle. This costs 16 cycles per
+   division. The dividers are now the busiest unit (74 cycles per track), so
+   they set the interval up to 12 axial hits.
+4. Solve reworked. It reads the head entry of the sums buffer in place
+   instead of copying it, it forms the magnitudes of Sxr and Syr from their
+   top bits, and it accumulates in Horner form, so the 3:1 placement
+   multiplexers in front of the accumulators are gone.
+5. Every per-hit term drops its low 12 bits before it is added, which
+   narrows the five accumulators, the sums buffer and the solve's input
+   from 57 to 45 bits. The bar is unchanged (6 misses), and the 10,000-track
+   scan has 46 misses instead of 44.
+6. The dividers load the magnitudes of the numerators and D straight from
+   the solve's accumulators, and rounding and sign take one adder, since
+   `-((q + 1) >> 1)` equals `(~q + 1) >>> 1`. This saves two cycles per
+   division and 231 flip-flops, and hardly any logic.
+
+| Step | LUT4 | CCU2C | DPR16X4 | Positions | FF | DP16KD |
+|---|---|---|---|---|---|---|
+| before | 5,387 | 1,320 | 157 | 8,969 | 6,116 | 1 |
+| 1. s28 solve | 5,130 | 1,222 | 157 | 8,516 | 5,864 | 1 |
+| 2. positions in DP16KD | 4,952 | 1,222 | 85 | 7,906 | 5,941 | 2 |
+| 3. dividers one bit per cycle | 4,728 | 1,078 | 85 | 7,394 | 5,831 | 2 |
+| 4. solve in place, Horner | 4,509 | 1,050 | 85 | 7,119 | 5,485 | 2 |
+| 5. terms without 12 low bits | 4,278 | 1,008 | 85 | 6,804 | 5,185 | 2 |
+| 6. divider load and rounding | 4,334 | 975 | 85 | 6,794 | 4,954 | 2 |
+
+Per block, from a synthesis that keeps the hierarchy (`read_slang
+--keep-hierarchy`, `synth_ecp5 -noflatten`), in positions and flip-flops.
+This synthesis gives 9,362 and 7,031 positions in total, because it cannot
+merge logic across the module boundaries:
+
+| Block | Positions before | after | FF before | after |
+|---|---|---|---|---|
+| `circle_sweep` | 2,492 | 2,368 | 2,417 | 2,281 |
+| `circle_solve` | 1,747 | 1,196 | 1,044 | 552 |
+| `circle_divide` with both dividers | 1,973 | 982 | 1,033 | 538 |
+| `circle_radius` with square root | 752 | 752 | 519 | 519 |
+| `circle_inverse` with divider | 546 | 546 | 296 | 296 |
+| `circle_fit` (hit store, contexts, sums buffer) | 1,852 | 1,187 | 811 | 772 |
+
+Place and route of the last step, as before (`--85k --package CABGA554
+--speed 8 --out-of-context --freq 120 --placer static`), seeds 1 and 2 one
+after the other, in `build/arcircle/s6`:
+
+    seed 1: Info: Max frequency for clock 'clk_eng': 141.78 MHz (PASS at 120.00 MHz)
+    seed 2: Info: Max frequency for clock 'clk_eng': 122.84 MHz (PASS at 120.00 MHz)
+    Info:         TRELLIS_COMB:    7052/  83640     8%
+    Info:           TRELLIS_FF:    4954/  83640     5%
+
+On both seeds the worst path is one step of the square root in
+`circle_radius`, from the radicand bits still to be consumed through the
+trial subtractions into the kept copy of 3 * root + 1 (7.05 ns on seed 1,
+8.14 ns on seed 2, 4.30 ns of it routing). The `fit_sqrt` cell did not
+change, so its margin depends on placement only. Step 5 had given 136.71 and
+137.68 MHz, with the drift table's read into the operand of M2 (4.26 ns clock
+to output, 7.32 ns) and the path from the sums buffer's head pointer through
+the magnitude increment of Syr (7.26 ns) as worst paths.
+
+After each step a Verilator simulation of the RTL against the model gave 0
+mismatches on the 761 tracks of the quick vector set. After steps 1, 4, 5 and
+6 it was also run with random stalls and gaps and with a reset in mid-traffic,
+and on the 229 tracks of `tests/cases/fit_circle_vectors.txt`, all with 0
+mismatches. The step 1 build run against vectors of the s35 model reported 569
+of 761 tracks wrong, and the step 5 and 6 builds against vectors with whole
+terms 64. The intervals for identical candidates and the latencies for one
+track alone are:
+
+| Axial hits | Interval before | Interval after | Latency before | Latency after |
+|---|---|---|---|---|
+| 3 | 58.3 | 72.4 | 215 | 243 |
+| 8 | 62.6 | 72.4 | 225 | 253 |
+| 12 | 66.7 | 73.0 | 233 | 261 |
+| 16 | 74.5 | 80.2 | 245 | 273 |
+| 19 | 81.2 | 87.0 | 254 | 282 |
+
+### Measured but not adopted
+
+- Eight contexts with the one-bit dividers took 7,759 positions at step 3
+  (365 more), for an interval of 76.9 cycles at 16 axial hits. The drift
+  times then need a 256-deep store, which Yosys put in a third DP16KD
+  unless told otherwise.
+- Rotating each track into the azimuth of its outermost axial wire before
+  the fit does not let the solve operands shrink. With one common shift the
+  bar gives 21.6% at s18, 86.3% at s22 and 96.8% at s24 (the arithmetic
+  document has the details).
+- Rounding xx, yy and wy (to 2^-18 of their full scale) so that each term
+  takes one multiplier fails completely (4% within 1%), because a hit at
+  20 cm keeps only 13 bits of xx.
+- The inverse divider at one bit per cycle raised the interval at 16 axial
+  hits from 81.2 to 83.5 cycles at step 5. We did not synthesize it.
+
+### Not met or not checked
+
+- LUTs. 6,794 positions against about 4,000, and 4,954 flip-flops against
+  about 3,000. What is left is mostly exact wide arithmetic. The sweep unit
+  (2,368) holds five 45-bit accumulators, seven 52-bit join and residual
+  adders, the multiplexers that share 13 multipliers between the
+  accumulation and correction beats, and 33-bit and 52-bit shifters by k.
+  The solve (1,196) holds the sums shifter and three 56-bit accumulators,
+  and the radius and inverse stages (about 1,300) hold a 64-bit square root
+  and an 18-bit divider. Getting near 4,000 needs fewer, more heavily
+  used arithmetic units, not further trimming.
+- Throughput. The interval at 16 axial hits rose from 74.5 to 80.2 cycles,
+  and for 3 to 12 axial hits from 58 to 67 to about 73, where the dividers
+  set it.
+- The quick testbench and its vectors live in `build/arcircle/tb`, outside
+  the repository. No gate-level simulation was run after these changes.
+  Hold timing was not examined, and only two seeds were run.
