@@ -10,16 +10,16 @@ and writes every hit word and time mark into an elastic FIFO of 512 entries of
 34 bits, one EBR. The FIFO's read side, the lane's registers and its trained
 flag are in clk_exp.
 
-=================  ==================================================================
-Module             Contents
-=================  ==================================================================
-``lane_rx``        top of one lane, elastic FIFO, crossings into clk_exp
-``lane_gearbox``   4-to-10 gearbox, comma search, symbol alignment
-``lane_symbols``   8b/10b decode, slot position, slot assembly, one-slot hold
-``lane_control``   eye sweep, training, error limit, drift tracking, delay steps
-``lane_counter``   4-bit gray event count in sclk
-``lane_registers`` control and status registers, 16-bit counter totals in clk_exp
-=================  ==================================================================
+==================  ===============================================================
+Module              Contents
+==================  ===============================================================
+``lane_rx``         top of one lane, elastic FIFO, crossings into clk_exp
+``lane_gearbox``    4-to-10 gearbox, comma search, symbol alignment
+``lane_symbols``    8b/10b decode, slot position, slot assembly, one-slot hold
+``lane_control``    eye sweep, training, error limit, drift tracking, delay steps
+``lane_counter``    1- to 3-bit gray event count in sclk
+``lane_registers``  control and status registers, counter totals in distributed RAM
+==================  ===============================================================
 
 The shared cells ``async_fifo``, ``sync_bits`` and ``dec8b10b`` come from
 ``rtl/common``.
@@ -31,14 +31,17 @@ Samples and symbols
 -------------------
 
 ``sample[0]`` is the first bit in time of the four, ``sample[3]`` the last.
-The gearbox shifts the samples into a 20-bit history and cuts a symbol out of
+The gearbox shifts the samples into a 13-bit history and cuts a symbol out of
 it whenever ten bits of the next symbol are there, which is twice every five
-cycles. Symbol bit 0 is bit a of the code group, the first on the line.
+cycles. A symbol therefore lasts 2.5 cycles on average, and the delay control
+counts its time in symbols. Symbol bit 0 is bit a of the code group, the first
+on the line.
 
-Every bit position of the history passes a comma window once. A comma
-(``0011111`` or ``1100000``, a first) that does not start where the current
-alignment expects a symbol is registered, and while alignment is enabled the
-next symbol is cut at the comma. While the lane is trained alignment is
+Every bit position of the history passes a comma window once. The windows are
+evaluated a cycle ahead, on the bits that the history will hold next. While
+alignment is enabled, a comma (``0011111`` or ``1100000``, a first) that does
+not start where the current alignment expects a symbol is cut out as a symbol
+at once, and the alignment follows it. While the lane is trained alignment is
 frozen, and such a comma is reported as misaligned instead.
 
 The decoder keeps the running disparity across symbols. A symbol that is a
@@ -67,9 +70,10 @@ when a control character other than K28.1 or K28.5 stands first, or when any
 control character stands in symbols 1 to 3. A bit error can turn one valid code
 group into another and show as a disparity error only at a later character, so
 each entry is held for one slot and dropped if the following slot is not
-clean. Entries are written only while the lane is trained.
+clean. The held entry goes into the FIFO straight from its register when the
+following slot ends. Entries are written only while the lane is trained.
 
-A slot reaches ``fifo_rd_valid`` about 18 sclk cycles after the last bit of the
+A slot reaches ``fifo_rd_valid`` about 17 sclk cycles after the last bit of the
 slot entered ``sample``, with the FIFO empty and ``fifo_rd_ready`` high. Ten of
 these cycles are the one-slot hold.
 
@@ -79,22 +83,24 @@ Eye search and training
 After reset, when ``ENABLE`` is set, and after ``RETRAIN``, the lane sweeps the
 input delay. It pulses ``delay_loadn`` low for one cycle, which returns DELAYF
 to tap 0, and then steps one tap at a time up to tap 127, or until
-``delay_cflag`` is high. At each tap it waits 16 cycles, aligns on the first
-comma (it gives up after 4,096 cycles), and then watches for 4,096 cycles. A tap
-is clean when no code error, disparity error, misaligned comma or comma out of
-slot position is seen. The longest run of clean taps is the eye. If it is
-shorter than 4 taps the sweep starts again. Otherwise the delay moves back to
-the middle of the run.
+``delay_cflag`` is high. At each tap it waits 8 symbols (20 cycles), aligns on
+the first comma (it gives up after 2^11 symbols, 5,120 cycles), and then
+watches for 2^11 symbols. A tap is clean when no code error, disparity error,
+misaligned comma or comma out of slot position is seen. The longest run of
+clean taps is the eye. If it is shorter than 4 taps the sweep starts again.
+Otherwise the delay walks back to the last tap of the run and then back by half
+the run's length, which puts it in the middle of the run.
 
 A tap with errors is left as soon as the first error shows, and a clean tap
-takes about 4,120 cycles plus the wait for a comma. A sweep therefore takes at
-most 128 x 8,250 cycles (8.5 ms), and about 3 ms when commas are frequent.
+takes about 5,160 cycles plus the wait for a comma. A sweep therefore takes at
+most 128 x 10,300 cycles (10.5 ms), and about 4 ms when commas are frequent.
 
 At the eye centre the lane counts commas. Each comma in slot position 0 adds
 one, a comma in another position restarts the count at 1, and an error or a
 misaligned comma sets it to 0. At 64 the lane is trained. If it does not train
-within 2^18 cycles (2.1 ms) the sweep runs again. With only the concentrator's
-idle every 256 slots, 64 commas take at most 163,840 cycles (1.3 ms).
+within 2^17 symbols (327,680 cycles, 2.6 ms) the sweep runs again. With only
+the concentrator's idle every 256 slots, 64 commas take at most 163,840 cycles
+(1.3 ms).
 
 Training drops
 --------------
@@ -108,8 +114,10 @@ A trained lane drops training on any of these:
 Errors are counted in two sets of blocks of 256 slots, the second set offset by
 128 slots from the first, and a block that reaches eight errors drops training.
 So eight errors within any 128 slots always drop the lane, and no drop happens
-unless eight errors fell within 256 slots. After a drop the lane goes back to
-counting commas at the same delay, and sweeps again if that fails.
+unless eight errors fell within 256 slots. The blocks are counted in symbols
+(1,024 a block), which is exact while the lane is trained. After a drop the
+lane goes back to counting commas at the same delay, and sweeps again if that
+fails.
 
 Drift tracking
 --------------
@@ -117,21 +125,23 @@ Drift tracking
 A lane is mesochronous with clk_exp, so only its phase wanders, slowly, with
 temperature. With one sample per bit there is no edge sampler to show which way
 the eye moves, so we look at the eye edges with the one sampler we have. Every
-2^17 cycles (1 ms) the delay moves out by a quarter of the eye width found at
-training (at least one tap), alternately later and earlier, stays there for
-4,096 cycles, and moves back. A probe that sees an error or a comma off place
-ends at once. It means that the edge on that side has moved to within a
-quarter eye of the centre, so after moving back the delay takes one more step
-away from that edge, and ``DRIFT_STEPS`` counts it. A probe that would leave
-the tap range is skipped.
+2^16 symbols (163,840 cycles, 1.3 ms) the delay moves out by a quarter of the
+eye width found at training (at least one tap, as the eye has at least four),
+alternately later and earlier, stays there for 2^11 symbols, and moves back. A
+probe that sees an error or a comma off place ends at once. It means that the
+edge on that side has moved to within a quarter eye of the centre, so after
+moving back the delay takes one more step away from that edge, and
+``DRIFT_STEPS`` counts it. A probe or a step that would leave the tap range is
+skipped.
 
 A probe inside a healthy eye costs nothing. A probe that fails loses the few
 slots in which errors were seen, and the one-slot hold catches most words that
 an error turned into another valid word. Probes fail only while the eye is
-moving, at most once per probe period. Errors during a probe do not count
-towards the error limit, but they are counted in the error counters. The
-tracking follows up to one tap per two probe periods, about 12 ps/ms for 25 ps
-taps, which is far faster than thermal drift. ``TRACK`` turns it off.
+moving, at most once per probe period. Errors during a probe, and while the
+delay steps, do not count towards the error limit, but they are counted in the
+error counters. The tracking follows up to one tap per two probe periods, about
+9 ps/ms for 25 ps taps, which is far faster than thermal drift. ``TRACK`` turns
+it off.
 
 Delay control
 -------------
@@ -142,60 +152,72 @@ adds one tap of delay, 1 removes one, as DELAYF counts them. ``delay_loadn`` is
 a one-cycle low pulse at the start of each sweep. ``delay_cflag`` is only used
 to end a sweep early.
 
+The delay walks towards a target tap, one step every 8 symbols, or every 4
+symbols while the lane is trained, when the symbols come in a fixed pattern and
+4 of them take at least 9 cycles. A new target is set only while the delay
+stands still.
+
 Elastic FIFO
 ------------
 
 The FIFO is written from sclk and read in clk_exp, first word fall through.
 An entry that finds it full or flushing is dropped and counted in
-``FIFO_DROPS``. A reset of
-either domain flushes it, and ``fifo_rd_valid`` stays low until both sides are
-out of reset and the flush is done. The window builder can empty it at any
-rate; an entry arrives at most once every 10 sclk cycles.
+``FIFO_DROPS``. A reset of either domain flushes it, and ``fifo_rd_valid``
+stays low until both sides are out of reset and the flush is done. The window
+builder can empty it at any rate. An entry arrives at most once every 10 sclk
+cycles.
 
 Resets
 ------
 
-``rst_sclk`` returns the lane to its reset state: untrained, delay control idle,
-all sclk counts at zero and the FIFO flushed. ``rst_exp`` resets
-the registers and the counter totals and flushes the FIFO. It does not stop
-training. After ``rst_sclk`` the sweep starts within a few cycles, once the
-synchronized ``ENABLE`` is seen. ``lane_trained_exp`` and the status bits are the sclk values two
-clk_exp cycles late.
+``rst_sclk`` returns the lane side to its reset state: untrained, delay
+control idle and the FIFO flushed. It leaves the counter totals alone, because
+the gray event counts in sclk carry no reset, and a count that jumped back to
+zero would be added to the totals as a burst of events. ``rst_exp`` resets the
+registers and the counter totals and flushes the FIFO. It does not stop
+training, and it leaves the ``RETRAIN`` toggle as it is, because a change of
+that toggle starts a sweep. After ``rst_sclk`` the sweep starts within a few
+cycles, once the synchronized ``ENABLE`` is seen. ``lane_trained_exp`` and the
+status bits are the sclk values two clk_exp cycles late.
 
 Ports
 =====
 
-===================  =====  =======  =========================================================
-Port                 Bits   Clock    Meaning
-===================  =====  =======  =========================================================
-``sclk``             1               lane side clock, sclk_l or sclk_r
-``rst_sclk``         1      sclk     reset of the lane side
-``sample``           4      sclk     bits from the IDDRX2F, bit 0 first in time
-``delay_loadn``      1      sclk     DELAYF LOADN, low for one cycle at each sweep
-``delay_move``       1      sclk     DELAYF MOVE, one-cycle pulse per tap
-``delay_direction``  1      sclk     DELAYF DIRECTION, 0 adds delay
-``delay_cflag``      1      sclk     DELAYF CFLAG
-``clk_exp``          1               experiment clock
-``rst_exp``          1      clk_exp  reset of the read side and the registers
-``fifo_rd_valid``    1      clk_exp  FIFO head valid
-``fifo_rd_data``     34     clk_exp  ``{kind[1:0], data[31:0]}``
-``fifo_rd_ready``    1      clk_exp  head taken when valid and ready
-``lane_trained_exp`` 1      clk_exp  lane trained
-``csr_*``            various clk_exp  register port
-===================  =====  =======  =========================================================
+====================  =======  =======  =============================================
+Port                  Bits     Clock    Meaning
+====================  =======  =======  =============================================
+``sclk``              1                 lane side clock, sclk_l or sclk_r
+``rst_sclk``          1        sclk     reset of the lane side
+``sample``            4        sclk     bits from the IDDRX2F, bit 0 first in time
+``delay_loadn``       1        sclk     DELAYF LOADN, low for one cycle at each sweep
+``delay_move``        1        sclk     DELAYF MOVE, one-cycle pulse per tap
+``delay_direction``   1        sclk     DELAYF DIRECTION, 0 adds delay
+``delay_cflag``       1        sclk     DELAYF CFLAG
+``clk_exp``           1                 experiment clock
+``rst_exp``           1        clk_exp  reset of the read side and the registers
+``fifo_rd_valid``     1        clk_exp  FIFO head valid
+``fifo_rd_data``      34       clk_exp  ``{kind[1:0], data[31:0]}``
+``fifo_rd_ready``     1        clk_exp  head taken when valid and ready
+``lane_trained_exp``  1        clk_exp  lane trained
+``csr_*``             various  clk_exp  register port
+====================  =======  =======  =============================================
 
 Parameters ``TAPS`` (128), ``ACQUIRE_LOG2`` (18) and ``TRACK_LOG2`` (17) set
-the tap range, the training time-out and the probe period. A testbench can
-shorten the last two.
+the tap range, the training time-out and the probe period. The time-out is
+2^(``ACQUIRE_LOG2`` - 1) symbols and the period 2^(``TRACK_LOG2`` - 1) symbols,
+which is 1.25 x 2^N cycles in both cases. A testbench can shorten the last two,
+but ``TRACK_LOG2`` must be at least 11, because a probe period must be longer
+than an error block.
 
 Registers
 =========
 
 Each lane has a block of 0x100 bytes at 0x020000 + 0x100 x lane. The register
 port answers with ``csr_ready`` high for one cycle, the cycle after a cycle in
-which ``csr_valid`` is high and ``csr_ready`` is low. A write to a read-only
-register or an unused address answers with ``csr_error``. Counters are 16 bits,
-wrap around, and are cleared only by ``rst_exp``.
+which ``csr_valid`` is high and ``csr_ready`` is low. ``csr_rdata`` is valid
+only in that cycle. A write to a read-only register or an unused address
+answers with ``csr_error``. Counters are 16 bits, wrap around, and are cleared
+only by ``rst_exp``.
 
 ======  ==================  ======  ==========  ==================================================
 Offset  Name                Access  Reset       Fields
@@ -213,10 +235,24 @@ Offset  Name                Access  Reset       Fields
 0x34    DRIFT_STEPS         RO      0           failed probes that moved the delay
 ======  ==================  ======  ==========  ==================================================
 
-The events are counted in sclk as 4-bit gray codes, and one adder in clk_exp
-visits the six counters in turn and adds what each gained. A counter register
-therefore trails its events by up to 12 clk_exp cycles. This works while sclk
-and clk_exp run at the same frequency, as they do from PLL T.
+STATUS shows the tap of the moment, which during a probe is the probe's tap.
+
+The events are counted in sclk as small gray codes, each as wide as the events
+that can fall between two reads of it need: 3 bits for code and disparity
+errors (one a symbol), 2 bits for FIFO drops (one a slot), and 1 bit for comma
+errors, training drops and drift steps, of which at most one comes between two
+trainings or two probes. In clk_exp the 16-bit totals and the last count seen
+of each counter are kept in one word of a 16-word distributed RAM. One counter
+is visited each cycle in turn: its word is read, and the total plus what the
+count gained is written back in the next cycle. A register request takes the
+RAM's read port, and the visit waits for that cycle, so a counter is visited at
+least once every 16 cycles even under back-to-back requests. A counter
+register trails its events by up to 12 clk_exp cycles without requests. This
+works while sclk and clk_exp run at the same frequency, as they do from PLL T.
+
+Only the lower eight words of the RAM are written. The upper eight keep their
+zeros from configuration, and after ``rst_exp`` every total is read from there
+until each counter has been visited once.
 
 Observable behaviour
 ====================
@@ -227,19 +263,25 @@ Observable behaviour
 * Every event counter in the table above can be checked against injected
   errors, counting only while trained.
 * ``STATUS`` shows the tap, so a testbench with a delay model can check that
-  the tap lies in the middle of its eye after training.
+  the tap lies in the middle of its eye after training. A check of the tap
+  while ``TRACK`` is set must allow for a probe under way.
 
 Out of context
 ==============
 
-nextpnr-ecp5 ``--85k --package CABGA554 --speed 8``, 166 MHz on both clocks,
-seed 1:
+nextpnr-ecp5 ``--85k --package CABGA554 --speed 8``, 166 MHz on both clocks.
+Cell counts are Yosys ``synth_ecp5 -nowidelut`` of ``lane_rx`` alone, and the
+LUT positions count a CCU2C as two and a TRELLIS_DPR16X4 (DPR16) as six. Fmax
+is in MHz.
 
-=========  =====  =====  ======  =====  ======  ==================================
-Unit       LUT4   CCU2C  DPR16   FF     DP16KD  Fmax
-=========  =====  =====  ======  =====  ======  ==================================
-lane_rx    711    68     8       598    1       sclk 172.9 MHz, clk_exp 208.8 MHz
-=========  =====  =====  ======  =====  ======  ==================================
+=========  =====  =====  ======  =====  ======  =========  =============================================
+Unit       LUT4   CCU2C  DPR16   FF     DP16KD  Positions  Fmax, seed 1 and seed 2
+=========  =====  =====  ======  =====  ======  =========  =============================================
+lane_rx    490    38     5       423    1       596        sclk 177.4 and 169.1, clk_exp 212.6 and 213.7
+=========  =====  =====  ======  =====  ======  =========  =============================================
 
-The sclk limit is in the delay control (tap step count to the timer) and in
-the 8b/10b decoder, the clk_exp limit in the counter adder.
+Of these, the elastic FIFO (``async_fifo``) takes about 92 positions and 130 FF
+and the 8b/10b decoder (``dec8b10b``) about 125 positions. The sclk limit is
+the decoder, from the symbol register to the held decoder outputs, with seed 1
+and the range check of the delay control with seed 2. The clk_exp limit is the
+counter add into the distributed RAM.

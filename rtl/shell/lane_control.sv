@@ -1,23 +1,22 @@
 // Training and delay control of a hit lane. After reset the input delay is
-// swept over every tap. At each tap the lane aligns on a comma and watches
-// for errors during 4,096 cycles, and the longest run of clean taps is the
-// eye. The delay goes to the eye centre and the lane trains on 64 commas in
-// the same slot position. While trained, the delay is probed every
-// 2^TRACK_LOG2 cycles at a quarter of the eye width, early and late in turn.
-// Errors at a probe mean that edge has drifted in, so the delay moves one tap
-// away from it.
+// swept over every tap. At each tap the lane aligns on a comma and watches for
+// errors for 2^11 symbols, and the longest run of clean taps is the eye. The
+// delay goes to the eye centre and the lane trains on 64 commas in the same
+// slot position. While trained, the delay is probed every 2^(TRACK_LOG2-1)
+// symbols at a quarter of the eye width, later and earlier in turn. Errors at a
+// probe mean that edge has drifted in, so the delay moves one tap away from it.
+//
+// One timer counts symbols (2.5 cycles each) and restarts with every state
+// change and every delay step. The delay walks one tap every 8 symbols towards
+// a target, and one adder serves the steps, the sweep, the centre, the probe
+// targets and their range checks.
 
 `default_nettype none
 
 module lane_control #(
-  parameter int TAPS           = 128,
-  parameter int SETTLE_LOG2    = 4,
-  parameter int ALIGN_LOG2     = 12,
-  parameter int MEASURE_LOG2   = 12,
-  parameter int MIN_EYE_TAPS   = 4,
-  parameter int ACQUIRE_LOG2   = 18,
-  parameter int TRACK_LOG2     = 17,
-  parameter int MOVE_GAP       = 8
+  parameter int TAPS         = 128,
+  parameter int ACQUIRE_LOG2 = 18,
+  parameter int TRACK_LOG2   = 17
 ) (
   input  wire logic       sclk,
   input  wire logic       rst_sclk,
@@ -25,12 +24,11 @@ module lane_control #(
   input  wire logic       track_enable,
   input  wire logic       retrain,
 
+  input  wire logic       symbol_valid,
   input  wire logic       symbol_error,
   input  wire logic       comma,
   input  wire logic       comma_in_place,
-  input  wire logic       comma_misplaced,
   input  wire logic       comma_misaligned,
-  input  wire logic       slot_tick,
 
   output logic            align_enable,
   output logic            trained,
@@ -48,281 +46,262 @@ module lane_control #(
   import ocote_pkg::TRAIN_COMMAS;
   import ocote_pkg::ERROR_LIMIT;
 
-  localparam int TIMER_BITS = ACQUIRE_LOG2 + 1;
+  // Timer bits, in symbols
+  localparam int STEP_BIT    = 3;
+  localparam int MEASURE_BIT = 11;
+  localparam int ACQUIRE_BIT = ACQUIRE_LOG2 - 1;
+  localparam int TRACK_BIT   = TRACK_LOG2 - 1;
+  localparam int LONG_BIT    = (ACQUIRE_BIT > TRACK_BIT) ? ACQUIRE_BIT : TRACK_BIT;
+  localparam int TIMER_BITS  = 1 + ((LONG_BIT > MEASURE_BIT) ? LONG_BIT : MEASURE_BIT);
+
   localparam logic [6:0] LAST_TAP = 7'(TAPS - 1);
 
-  typedef enum logic [2:0] {
-    IDLE, SWEEP, ALIGN, MEASURE, EVALUATE, CENTER, ACQUIRE, LOCKED
-  } state_t;
-
-  typedef enum logic [1:0] {
-    PROBE_WAIT, PROBE_OUT, PROBE_MEASURE, PROBE_BACK
-  } probe_t;
-
-  state_t state;
-  probe_t probe_state;
-
-  logic [TIMER_BITS-1:0] timer;
-  logic                  bad;
-  logic [6:0]            commas;
-
-  // Delay steps, one every MOVE_GAP cycles with the direction set a cycle
-  // ahead of the move
-  logic [6:0] moves;
-  logic [3:0] move_gap;
-  logic       move_down, moving, settled;
-
-  assign moving  = moves != '0 || move_gap != '0;
-  assign settled = !moving && timer[SETTLE_LOG2];
-
-  // Eye: the longest run of clean taps ends at best_end
-  logic [6:0] run_length, best_length, best_end, probe_offset;
-  logic       late_fits, early_fits;
-  logic       probe_late, probe_failed;
-
-  // Probe room, a cycle behind the tap
-  always_ff @(posedge sclk) begin
-    probe_offset <= (best_length < 7'd8) ? 7'd1 : best_length >> 2;
-    late_fits    <= 8'(tap) + 8'(probe_offset) <= 8'(LAST_TAP);
-    early_fits   <= tap >= probe_offset;
+  // A skipped probe clears the timer from bit 10 up
+  if (TRACK_LOG2 < 11) begin : track_check
+    $error("lane_control: TRACK_LOG2 must be at least 11");
   end
 
-  // Error limit, counted in two block sets of 256 slots staggered by 128
-  logic [7:0] slot_number;
+  // Sweep states have bit 2 set (TO_MIDDLE aside), trained states bit 3
+  typedef enum logic [3:0] {
+    IDLE       = 4'b0000,
+    ACQUIRE    = 4'b0001,
+    TO_MIDDLE  = 4'b0010,
+    SETTLE     = 4'b0100,
+    ALIGN      = 4'b0101,
+    MEASURE    = 4'b0110,
+    TO_END     = 4'b0111,
+    WATCH      = 4'b1000,
+    PROBE_OUT  = 4'b1001,
+    PROBE      = 4'b1010,
+    PROBE_BACK = 4'b1011
+  } state_t;
+
+  state_t                state, state_next;
+  logic [TIMER_BITS-1:0] timer, elapsed;
+  logic                  fresh;
+  logic [6:0]            target, count, best_length, best_end;
+  logic                  bad, probe_early;
+
+  assign elapsed = fresh ? '0 : timer;
+
+  // Faults that spoil a sweep tap or a probe
+  logic comma_off, fault;
+  assign comma_off = comma && !comma_in_place;
+  assign fault     = symbol_error || comma_misaligned || comma_off;
+
+  // Delay steps towards the target
+  // While trained the symbols come in a fixed pattern, so 4 symbols are at
+  // least 9 cycles. While aligning, a cut at a comma can add a symbol, so
+  // steps wait 8 symbols there. moving is a cycle late, which the timer
+  // covers, because every step clears the timer.
+  logic moving, step, settled;
+  assign step    = moving && (trained ? elapsed[STEP_BIT-1] : elapsed[STEP_BIT]) && state != IDLE;
+  assign settled = !moving && elapsed[STEP_BIT];
+
+  // Shared adder, tap plus or minus one, a half or a quarter of the eye. The
+  // direction register gives the sign, and the top bit of the sum the range.
+  // The range check is registered, so the probe and drift steps that use it
+  // start only on a standing delay.
+  logic [6:0] operand;
+  logic [7:0] sum;
+  logic       fits, below_end, room;
+
+  always_comb begin
+    if (moving)
+      operand = 7'd1;
+    else if (state == TO_END)
+      operand = {1'b0, best_length[6:1]};
+    else if (state == WATCH || state == PROBE)
+      operand = {2'b00, best_length[6:2]};
+    else
+      operand = 7'd1;
+    sum  = {1'b0, tap} + {1'b0, delay_direction ? ~operand : operand} + 8'(delay_direction);
+    fits = delay_direction ? sum[7] : !sum[7] && below_end;
+  end
+
+  if (TAPS < 128) begin : short_range
+    assign below_end = sum[6:0] <= LAST_TAP;
+  end else begin : full_range
+    assign below_end = 1'b1;
+  end
+
+  // Error limit, counted in two block sets of 256 slots (1,024 symbols)
+  // staggered by 128. A block starts when timer bit 8 falls, and timer bit 9
+  // tells which set.
+  logic       watching, counted_error, half_start, half_bit, error_limit;
+  logic [1:0] block_start, block_full;
   logic [2:0] block_errors [2];
-  logic       counted_error, error_limit;
 
-  assign counted_error = symbol_error && state == LOCKED && probe_state == PROBE_WAIT;
-  assign error_limit   = counted_error
-                      && (block_errors[0] == 3'(ERROR_LIMIT - 1) || block_errors[1] == 3'(ERROR_LIMIT - 1));
+  assign watching      = state == WATCH && !moving;
+  assign counted_error = symbol_error && watching;
+  assign half_start    = half_bit && !timer[8];
+  assign error_limit   = counted_error && block_full != '0;
 
-  always_ff @(posedge sclk) begin
-    if (rst_sclk) begin
-      slot_number     <= '0;
-      block_errors[0] <= '0;
-      block_errors[1] <= '0;
-    end else begin
-      if (slot_tick)
-        slot_number <= slot_number + 1'b1;
-      for (int i = 0; i < 2; i++) begin
-        if (state != LOCKED || (slot_tick && slot_number[6:0] == 7'h7F && slot_number[7] == 1'(i)))
-          block_errors[i] <= '0;
-        else if (counted_error)
-          block_errors[i] <= block_errors[i] + 1'b1;
-      end
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      block_start[i] = !watching || (half_start && timer[9] == 1'(i));
+      block_full[i]  = !block_start[i] && block_errors[i] == 3'(ERROR_LIMIT - 1);
     end
   end
 
   always_ff @(posedge sclk) begin
+    half_bit <= timer[8];
+    for (int i = 0; i < 2; i++) begin
+      if (block_start[i])
+        block_errors[i] <= 3'(counted_error);
+      else if (counted_error)
+        block_errors[i] <= block_errors[i] + 1'b1;
+    end
+  end
+
+  // Sequence
+  logic measure_done, sweep_done, narrow, drop, probe_due, probe_done, back;
+  assign measure_done = state == MEASURE && (elapsed[MEASURE_BIT] || bad);
+  assign narrow       = best_length[6:2] == '0;
+  assign drop         = comma_off || comma_misaligned || error_limit;
+  assign probe_due    = state == WATCH && elapsed[TRACK_BIT];
+  assign probe_done   = state == PROBE && (elapsed[MEASURE_BIT] || bad);
+  assign back         = state == PROBE_BACK && settled;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE:       if (enable) state_next = SETTLE;
+      SETTLE:     if (settled) state_next = ALIGN;
+      ALIGN:      if (comma || elapsed[MEASURE_BIT]) state_next = MEASURE;
+      MEASURE:    if (measure_done) state_next = sweep_done ? TO_END : SETTLE;
+      TO_END:     if (narrow) state_next = IDLE; else if (settled) state_next = TO_MIDDLE;
+      TO_MIDDLE:  if (settled) state_next = ACQUIRE;
+      ACQUIRE:    if (count == 7'(TRAIN_COMMAS)) state_next = WATCH;
+                  else if (elapsed[ACQUIRE_BIT]) state_next = IDLE;
+      WATCH:      if (drop) state_next = ACQUIRE;
+                  else if (probe_due && track_enable && room) state_next = PROBE_OUT;
+      PROBE_OUT:  if (settled) state_next = PROBE;
+      PROBE:      if (probe_done) state_next = PROBE_BACK;
+      PROBE_BACK: if (settled) state_next = WATCH;
+      default:    state_next = IDLE;
+    endcase
+    if (retrain || !enable)
+      state_next = IDLE;
+  end
+
+  logic start;
+  assign start = state == IDLE && enable && !retrain;
+
+  always_ff @(posedge sclk) begin
     if (rst_sclk) begin
-      state           <= IDLE;
-      probe_state     <= PROBE_WAIT;
-      timer           <= '0;
-      bad             <= 1'b0;
-      commas          <= '0;
+      state       <= IDLE;
+      trained     <= 1'b0;
+      sweeping    <= 1'b0;
+      bad         <= 1'b0;
+      room        <= 1'b0;
+      sweep_done  <= 1'b0;
+      moving      <= 1'b0;
+      probe_early <= 1'b0;
+      drop_event  <= 1'b0;
+      drift_event <= 1'b0;
+      delay_loadn <= 1'b1;
+      delay_move  <= 1'b0;
+    end else begin
+      state       <= state_next;
+      trained     <= state_next[3];
+      sweeping    <= state_next[2] || state_next == TO_MIDDLE;
+      drop_event  <= state == WATCH && state_next == ACQUIRE;
+      drift_event <= back && bad && room;
+      delay_loadn <= !start;
+      delay_move  <= step;
+      room        <= fits;
+      sweep_done  <= tap == LAST_TAP || (delay_cflag && tap != '0);
+      moving      <= (tap ^ target) != '0;
+
+      if (state == ALIGN)
+        bad <= elapsed[MEASURE_BIT];
+      else if (state == MEASURE || state == PROBE)
+        bad <= bad || fault;
+      else if (state != PROBE_BACK)
+        bad <= 1'b0;
+
+      if (probe_due)
+        probe_early <= !probe_early;
+    end
+  end
+
+  // The timer restarts a cycle after a step or a state change, and reads as
+  // zero in that cycle. A probe that is not made (TRACK clear, or no room)
+  // clears only the top of the timer, so the error halves keep their phase.
+  always_ff @(posedge sclk) begin
+    if (rst_sclk)
+      fresh <= 1'b1;
+    else
+      fresh <= step || state_next != state;
+  end
+
+  always_ff @(posedge sclk) begin
+    if (rst_sclk || fresh) begin
+      timer <= '0;
+    end else begin
+      if (symbol_valid)
+        timer <= timer + 1'b1;
+      if (probe_due)
+        timer[TIMER_BITS-1:10] <= '0;
+    end
+  end
+
+  // Delay position and target
+  always_ff @(posedge sclk) begin
+    if (rst_sclk || start) begin
       tap             <= '0;
-      moves           <= '0;
-      move_gap        <= '0;
-      move_down       <= 1'b0;
-      run_length      <= '0;
-      best_length     <= '0;
-      best_end        <= '0;
-      probe_late      <= 1'b0;
-      probe_failed    <= 1'b0;
-      align_enable    <= 1'b1;
-      trained         <= 1'b0;
-      sweeping        <= 1'b0;
-      drop_event      <= 1'b0;
-      drift_event     <= 1'b0;
-      delay_loadn     <= 1'b1;
-      delay_move      <= 1'b0;
+      target          <= '0;
       delay_direction <= 1'b0;
     end else begin
-      drop_event      <= 1'b0;
-      drift_event     <= 1'b0;
-      delay_loadn     <= 1'b1;
-      delay_move      <= 1'b0;
-      delay_direction <= move_down;
-      timer           <= moving ? '0 : timer + 1'b1;
+      if (step)
+        tap <= sum[6:0];
 
-      if (move_gap != '0) begin
-        move_gap <= move_gap - 1'b1;
-      end else if (moves != '0 && delay_direction == move_down) begin
-        delay_move <= 1'b1;
-        tap        <= move_down ? tap - 1'b1 : tap + 1'b1;
-        moves      <= moves - 1'b1;
-        move_gap   <= 4'(MOVE_GAP - 1);
+      if (measure_done && sweep_done)
+        target <= best_end;
+      else if (measure_done || (state == TO_END && settled)
+               || (state == WATCH && state_next == PROBE_OUT) || probe_done || (back && bad && room))
+        target <= sum[6:0];
+
+      // The direction changes only while the delay stands still
+      if (measure_done && sweep_done)
+        delay_direction <= 1'b1;
+      else if (state == WATCH && settled && !probe_due)
+        delay_direction <= probe_early;
+      else if (state == PROBE_OUT && settled)
+        delay_direction <= !delay_direction;
+    end
+  end
+
+  // Run length during the sweep, comma count during training
+  always_ff @(posedge sclk) begin
+    if (rst_sclk || start) begin
+      count       <= '0;
+      best_length <= '0;
+      best_end    <= '0;
+    end else begin
+      if (measure_done && !bad && !(count < best_length)) begin
+        best_length <= count + 1'b1;
+        best_end    <= tap;
       end
 
       case (state)
-        IDLE: begin
-          trained      <= 1'b0;
-          sweeping     <= 1'b0;
-          align_enable <= 1'b1;
-          if (enable) begin
-            // Delay back to tap 0
-            delay_loadn <= 1'b0;
-            tap         <= '0;
-            moves       <= '0;
-            move_gap    <= 4'(MOVE_GAP - 1);
-            run_length  <= '0;
-            best_length <= '0;
-            sweeping    <= 1'b1;
-            state       <= SWEEP;
-          end
-        end
-
-        // Eye search, one tap at a time
-        SWEEP: begin
-          align_enable <= 1'b1;
-          if (settled) begin
-            timer <= '0;
-            state <= ALIGN;
-          end
-        end
-
-        ALIGN: begin
-          bad <= 1'b0;
-          if (comma) begin
-            align_enable <= 1'b0;
-            timer        <= '0;
-            state        <= MEASURE;
-          end else if (timer[ALIGN_LOG2]) begin
-            bad   <= 1'b1;
-            timer <= '0;
-            state <= MEASURE;
-          end
-        end
-
-        MEASURE: begin
-          if (symbol_error || comma_misaligned || (comma && !comma_in_place))
-            bad <= 1'b1;
-          if (timer[MEASURE_LOG2] || bad) begin
-            if (bad) begin
-              run_length <= '0;
-            end else begin
-              run_length <= run_length + 1'b1;
-              if (run_length >= best_length) begin
-                best_length <= run_length + 1'b1;
-                best_end    <= tap;
-              end
-            end
-            align_enable <= 1'b1;
-            timer        <= '0;
-            if (tap == LAST_TAP || (delay_cflag && tap != '0)) begin
-              state <= EVALUATE;
-            end else begin
-              moves     <= 7'd1;
-              move_down <= 1'b0;
-              state     <= SWEEP;
-            end
-          end
-        end
-
-        EVALUATE: begin
-          moves     <= tap - best_end + (best_length >> 1);
-          move_down <= 1'b1;
-          state     <= CENTER;
-        end
-
-        CENTER: begin
-          commas <= '0;
-          if (best_length < 7'(MIN_EYE_TAPS))
-            state <= IDLE;
-          else if (settled)
-            state <= ACQUIRE;
-        end
-
-        // Training on commas in one slot position
-        ACQUIRE: begin
-          sweeping     <= 1'b0;
-          align_enable <= 1'b1;
+        SETTLE, ALIGN: ;
+        MEASURE:
+          if (measure_done)
+            count <= bad ? '0 : count + 1'b1;
+        ACQUIRE:
           if (symbol_error || comma_misaligned)
-            commas <= '0;
+            count <= '0;
           else if (comma)
-            commas <= comma_in_place ? commas + 1'b1 : 7'd1;
-
-          if (commas == 7'(TRAIN_COMMAS)) begin
-            trained      <= 1'b1;
-            align_enable <= 1'b0;
-            probe_state  <= PROBE_WAIT;
-            timer        <= '0;
-            state        <= LOCKED;
-          end else if (timer[ACQUIRE_LOG2]) begin
-            state <= IDLE;
-          end
-        end
-
-        LOCKED: begin
-          // A probe that reaches the edge of the eye may slip a bit, so
-          // misplaced commas during a probe count against the probe only
-          if (probe_state == PROBE_WAIT && (comma_misplaced || comma_misaligned || error_limit)) begin
-            trained      <= 1'b0;
-            drop_event   <= 1'b1;
-            align_enable <= 1'b1;
-            timer        <= '0;
-            commas       <= '0;
-            state        <= ACQUIRE;
-          end else begin
-            case (probe_state)
-              PROBE_WAIT: begin
-                if (timer[TRACK_LOG2]) begin
-                  timer      <= '0;
-                  probe_late <= !probe_late;
-                  moves      <= probe_offset;
-                  move_down  <= !probe_late;
-                  probe_failed <= 1'b0;
-                  if (track_enable && (probe_late ? late_fits : early_fits))
-                    probe_state <= PROBE_OUT;
-                  else
-                    moves <= '0;
-                end
-              end
-
-              PROBE_OUT: begin
-                if (settled) begin
-                  timer       <= '0;
-                  probe_state <= PROBE_MEASURE;
-                end
-              end
-
-              // The first error ends the probe, to lose as little as
-              // possible
-              PROBE_MEASURE: begin
-                if (symbol_error || comma_misplaced || comma_misaligned)
-                  probe_failed <= 1'b1;
-                if (timer[MEASURE_LOG2] || probe_failed) begin
-                  moves       <= probe_offset;
-                  move_down   <= !move_down;
-                  probe_state <= PROBE_BACK;
-                end
-              end
-
-              default: begin
-                if (!moving) begin
-                  // One tap away from the edge that failed
-                  probe_state <= PROBE_WAIT;
-                  timer       <= '0;
-                  if (probe_failed) begin
-                    drift_event <= 1'b1;
-                    moves       <= 7'd1;
-                  end
-                end
-              end
-            endcase
-          end
-        end
-
-        default: state <= IDLE;
+            count <= comma_in_place ? count + 1'b1 : 7'd1;
+        default:
+          count <= '0;
       endcase
-
-      if (retrain || !enable) begin
-        trained  <= 1'b0;
-        sweeping <= 1'b0;
-        state    <= IDLE;
-      end
     end
   end
+
+  assign align_enable = !(state == MEASURE || trained);
 
 endmodule
 

@@ -1,10 +1,9 @@
-// 4-to-10 gearbox of a hit lane with comma search. Samples shift through a
-// 20-bit history, oldest bit lowest, and a symbol is cut out at the position
-// of the next symbol start whenever ten bits are there. Every bit position
-// passes the comma window (positions 10 to 13) exactly once. A comma found
-// there off the symbol start is registered, and in the next cycle, four
-// positions lower, it moves the symbol start onto itself while align_enable
-// is set. Otherwise it is reported as misaligned.
+// 4-to-10 gearbox of a hit lane with comma search. Samples shift into a
+// 13-bit history (positions 7 to 19, oldest bit lowest), and a symbol is cut
+// at positions 7 to 10 as soon as all ten of its bits are there. Every bit
+// position passes the comma windows at 7 to 10 once. While align_enable is set
+// a comma off the expected symbol start is cut at once and the symbol count
+// restarts there. Otherwise it is reported as misaligned.
 
 `default_nettype none
 
@@ -18,59 +17,68 @@ module lane_gearbox (
   output logic            comma_misaligned
 );
 
-  logic [19:0] history;
-  logic [4:0]  start;
+  // history[k] holds position 7 + k
+  logic [12:0] history;
 
-  // Comma search, both polarities, a first
+  // Start of the next symbol, as position - 7 (0 to 9)
+  logic [3:0] start;
+
+  // Comma windows, both polarities, found a cycle ahead: the next cycle's
+  // positions 7 to 16 are positions 11 to 19 now and the first new sample.
+  // Bits 3 to 6 of a window must be equal, and bits 0 to 3 read 0011 or 1100.
+  logic [9:0] ahead;
   logic [3:0] comma_at;
+  logic [1:0] comma_first;
+  assign ahead = {sample[0], history[12:4]};
+
   always_comb begin
     for (int i = 0; i < 4; i++)
-      comma_at[i] = history[10 + i +: 7] == 7'b1111100 || history[10 + i +: 7] == 7'b0000011;
-  end
-
-  logic       comma_found;
-  logic [4:0] comma_start;
-  always_comb begin
-    comma_found = |comma_at;
-    comma_start = 5'd10;
-    for (int i = 3; i >= 0; i--)
+      comma_at[i] = (ahead[i+3 +: 4] == 4'b0000 || ahead[i+3 +: 4] == 4'b1111)
+                 && ahead[i] == ahead[i+1] && ahead[i+1] != ahead[i+2]
+                 && ahead[i+2] == ahead[i+3];
+    comma_first = 2'd3;
+    for (int i = 2; i >= 0; i--)
       if (comma_at[i])
-        comma_start = 5'(10 + i);
+        comma_first = 2'(i);
   end
 
-  logic       comma_held;
-  logic [4:0] comma_next;
+  logic       comma_found, comma_off, realign, cut;
+  logic [1:0] comma_start, cut_at;
 
-  // Symbol start, in history positions, after a possible realignment
-  logic [4:0] start_now;
-  assign start_now = (align_enable && comma_held) ? comma_next : start;
+  assign comma_off = comma_found && start != {2'b00, comma_start};
+  assign realign   = align_enable && comma_off;
+  assign cut       = realign || start < 4'd4;
+  assign cut_at    = realign ? comma_start : start[1:0];
+
+  // Symbol cut in two steps, odd offset first
+  logic [11:0] shifted;
+  logic [9:0]  cut_bits;
+  always_comb begin
+    for (int k = 0; k < 12; k++)
+      shifted[k] = cut_at[0] ? history[k + 1] : history[k];
+    for (int j = 0; j < 10; j++)
+      cut_bits[j] = cut_at[1] ? shifted[j + 2] : shifted[j];
+  end
+
+  // Valid only with symbol_valid
+  always_ff @(posedge sclk)
+    symbol <= cut_bits;
 
   always_ff @(posedge sclk) begin
     if (rst_sclk) begin
       history          <= '0;
-      start            <= 5'd10;
-      comma_held       <= 1'b0;
-      comma_next       <= '0;
+      comma_found      <= 1'b0;
+      comma_start      <= '0;
+      start            <= '0;
       symbol_valid     <= 1'b0;
-      symbol           <= '0;
       comma_misaligned <= 1'b0;
     end else begin
-      history <= {sample, history[19:4]};
-
-      comma_held <= comma_found && comma_start != start;
-      comma_next <= comma_start - 5'd4;
-
-      symbol_valid <= start_now <= 5'd10;
-      case (start_now)
-        5'd6:    symbol <= history[6 +: 10];
-        5'd7:    symbol <= history[7 +: 10];
-        5'd8:    symbol <= history[8 +: 10];
-        5'd9:    symbol <= history[9 +: 10];
-        default: symbol <= history[10 +: 10];
-      endcase
-      start <= (start_now <= 5'd10) ? start_now + 5'd6 : start_now - 5'd4;
-
-      comma_misaligned <= comma_found && comma_start != start && !align_enable;
+      history          <= {sample, history[12:4]};
+      comma_found      <= comma_at != '0;
+      comma_start      <= comma_first;
+      start            <= cut ? {2'b01, cut_at} + 4'd2 : start - 4'd4;
+      symbol_valid     <= cut;
+      comma_misaligned <= comma_off && !align_enable;
     end
   end
 

@@ -1,13 +1,14 @@
 // Registers of one hit lane in clk_exp. The lane's event counts arrive as
-// small gray codes. One adder visits the counters in turn and adds what each
-// gained since its last visit to a 16-bit total held in distributed RAM, so
-// the small codes only have to outrun the events of a few cycles.
+// small gray codes, and their 16-bit totals live in a distributed RAM. One
+// counter is visited each cycle in turn: its word is read, and the total plus
+// what the count gained since the last visit is written back a cycle later.
 
 `default_nettype none
 
 module lane_registers #(
   parameter int COUNTERS   = 6,
-  parameter int EVENT_BITS = 4
+  parameter int EVENT_BITS = 3,
+  parameter int WIDTHS [COUNTERS] = '{3, 3, 1, 1, 2, 1}
 ) (
   input  wire logic        clk_exp,
   input  wire logic        rst_exp,
@@ -33,6 +34,7 @@ module lane_registers #(
   localparam logic [15:0] REG_CONTROL = 16'h00;
   localparam logic [15:0] REG_STATUS  = 16'h04;
   localparam logic [15:0] REG_COUNT0  = 16'h20;
+  localparam int          WORD_BITS   = 16 + EVENT_BITS;
 
   function automatic logic [EVENT_BITS-1:0] event_binary(input logic [EVENT_BITS-1:0] gray);
     logic [EVENT_BITS-1:0] bin;
@@ -44,103 +46,127 @@ module lane_registers #(
 
   function automatic logic [6:0] tap_binary(input logic [6:0] gray);
     logic [6:0] bin;
-    bin[6] = gray[6];
-    for (int i = 5; i >= 0; i--)
-      bin[i] = bin[i+1] ^ gray[i];
+    for (int i = 0; i < 7; i++)
+      bin[i] = ^(gray >> i);
     return bin;
   endfunction
 
   // Register port decode
-  logic       request, count_address, count_read;
+  logic       request, control_address, status_address, count_address;
+  logic       read_count, read_control;
   logic [2:0] count_index;
   logic       wdata_unused;
 
-  assign request       = csr_valid && !csr_ready;
-  assign count_index   = csr_addr[4:2];
-  assign count_address = csr_addr[15:5] == REG_COUNT0[15:5] && csr_addr[1:0] == 2'b00
-                      && count_index < 3'(COUNTERS);
-  assign count_read    = request && count_address && !csr_write;
-  assign wdata_unused  = ^{csr_wdata[31:9], csr_wdata[7:2]};
+  assign request         = csr_valid && !csr_ready;
+  assign count_index     = csr_addr[4:2];
+  assign control_address = csr_addr == REG_CONTROL;
+  assign status_address  = csr_addr == REG_STATUS;
+  assign count_address   = csr_addr[15:5] == REG_COUNT0[15:5] && csr_addr[1:0] == 2'b00
+                        && count_index < 3'(COUNTERS);
+  assign wdata_unused    = ^{csr_wdata[31:9], csr_wdata[7:2]};
 
-  // Counter totals, in three steps: the gain of one counter since its last
-  // visit, the read of its total, and the write of the sum. The totals are
-  // kept twice so that a register read never waits for the adder. The first
-  // visit after reset only takes the count as its starting point.
-  logic [15:0]           total [8];
-  logic [15:0]           total_copy [8];
-  logic [COUNTERS-1:0]   total_valid;
-  logic [2:0]            visit, read_index, write_index;
-  logic [EVENT_BITS-1:0] seen [COUNTERS];
-  logic [EVENT_BITS-1:0] now, last, gain, gain_held;
-  logic [15:0]           total_held, total_read;
+  // Counter totals. Each word holds {total, count at the last visit}. A
+  // visit reads the word and takes the count in one cycle, and writes the
+  // total plus the gain in the next. A register request takes the RAM's only
+  // read port for its cycle, and the visit waits.
+  //
+  // Only the lower eight words are written, so the upper eight keep their
+  // power-up zeros. Until every counter has been visited once after rst_exp
+  // the totals are read from there.
+  logic [WORD_BITS-1:0]  totals [16];
+  logic                  primed, adding;
+  logic [2:0]            visit, read_index, add_index;
+  logic [WORD_BITS-1:0]  word, visited;
+  logic [EVENT_BITS-1:0] gray, now, mask, width_mask, gain;
 
-  assign now        = event_binary(event_gray[visit*EVENT_BITS +: EVENT_BITS]);
-  assign last       = total_valid[visit] ? seen[visit] : now;
-  assign total_read = total_valid[count_index] ? total_copy[count_index] : 16'h0000;
-
-  always_ff @(posedge clk_exp) begin
-    total[write_index]      <= total_held + 16'(gain_held);
-    total_copy[write_index] <= total_held + 16'(gain_held);
+  initial begin
+    for (int i = 0; i < 16; i++)
+      totals[i] = '0;
   end
 
-  for (genvar i = 0; i < COUNTERS; i++) begin : counter
-    always_ff @(posedge clk_exp) begin
-      if (visit == 3'(i))
-        seen[i] <= now;
-    end
-  end
-
-  always_ff @(posedge clk_exp) begin
-    if (rst_exp) begin
-      visit       <= '0;
-      read_index  <= '0;
-      write_index <= '0;
-      gain        <= '0;
-      gain_held   <= '0;
-      total_held  <= '0;
-      total_valid <= '0;
-    end else begin
-      visit       <= (visit == 3'(COUNTERS - 1)) ? '0 : visit + 1'b1;
-      read_index  <= visit;
-      gain        <= now - last;
-      write_index <= read_index;
-      gain_held   <= gain;
-      total_held  <= total_valid[read_index] ? total[read_index] : 16'h0000;
-      total_valid[write_index] <= 1'b1;
-    end
-  end
-
-  // Register port
-  always_ff @(posedge clk_exp) begin
-    if (rst_exp) begin
-      enable         <= 1'b1;
-      track_enable   <= 1'b1;
-      retrain_toggle <= 1'b0;
-      csr_ready      <= 1'b0;
-      csr_rdata      <= '0;
-      csr_error      <= 1'b0;
-    end else begin
-      csr_ready <= request;
-      csr_error <= 1'b0;
-      csr_rdata <= '0;
-      if (request) begin
-        if (csr_addr == REG_CONTROL) begin
-          if (csr_write) begin
-            enable       <= csr_wdata[0];
-            track_enable <= csr_wdata[1];
-            if (csr_wdata[8])
-              retrain_toggle <= !retrain_toggle;
-          end
-          csr_rdata <= {30'b0, track_enable, enable};
-        end else if (csr_addr == REG_STATUS && !csr_write) begin
-          csr_rdata <= {17'b0, tap_binary(tap_gray), 6'b0, sweeping, trained};
-        end else if (count_read) begin
-          csr_rdata <= {16'b0, total_read};
-        end else begin
-          csr_error <= 1'b1;
-        end
+  // Narrow counts are zero-extended, and their gain is taken modulo their width
+  always_comb begin
+    gray       = '0;
+    width_mask = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (visit == 3'(i)) begin
+        gray       = event_gray[i*EVENT_BITS +: EVENT_BITS];
+        width_mask = EVENT_BITS'((1 << WIDTHS[i]) - 1);
       end
     end
+  end
+
+  assign read_index = request ? count_index : visit;
+  assign word       = totals[{!primed, read_index}];
+  assign gain       = (now - visited[EVENT_BITS-1:0]) & mask;
+
+  always_ff @(posedge clk_exp) begin
+    if (adding)
+      totals[{1'b0, add_index}] <= {visited[WORD_BITS-1:EVENT_BITS] + 16'(gain), now};
+  end
+
+  always_ff @(posedge clk_exp) begin
+    visited   <= word;
+    add_index <= visit;
+    now       <= event_binary(gray);
+    mask      <= primed ? width_mask : '0;
+  end
+
+  always_ff @(posedge clk_exp) begin
+    if (rst_exp) begin
+      visit  <= '0;
+      adding <= 1'b0;
+      primed <= 1'b0;
+    end else begin
+      adding <= !request;
+      if (!request) begin
+        visit <= visit + 1'b1;
+        if (visit == 3'd7)
+          primed <= 1'b1;
+      end
+    end
+  end
+
+  // Register port. The retrain toggle keeps its value through rst_exp,
+  // because a change of it starts a sweep in sclk.
+  initial retrain_toggle = 1'b0;
+
+  always_ff @(posedge clk_exp) begin
+    if (request && csr_write && control_address && csr_wdata[8])
+      retrain_toggle <= !retrain_toggle;
+  end
+
+  always_ff @(posedge clk_exp) begin
+    if (rst_exp) begin
+      enable       <= 1'b1;
+      track_enable <= 1'b1;
+      csr_ready    <= 1'b0;
+      csr_error    <= 1'b0;
+      read_count   <= 1'b0;
+      read_control <= 1'b0;
+    end else begin
+      csr_ready <= request;
+      csr_error <= request && !(control_address || (!csr_write && (status_address || count_address)));
+      if (request && csr_write && control_address) begin
+        enable       <= csr_wdata[0];
+        track_enable <= csr_wdata[1];
+      end
+      if (request) begin
+        read_count   <= count_address;
+        read_control <= control_address;
+      end
+    end
+  end
+
+  // Read data in the answer cycle. A counter comes from the word that the
+  // request read into the visit pipeline.
+  always_comb begin
+    if (read_count)
+      csr_rdata = {16'b0, visited[WORD_BITS-1:EVENT_BITS]};
+    else if (read_control)
+      csr_rdata = {30'b0, track_enable, enable};
+    else
+      csr_rdata = {17'b0, tap_binary(tap_gray), 6'b0, sweeping, trained};
   end
 
 endmodule

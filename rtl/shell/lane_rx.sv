@@ -71,8 +71,7 @@ module lane_rx
   );
 
   logic trained, sweeping;
-  logic code_error, disparity_error;
-  logic comma, comma_in_place, comma_misplaced, slot_tick;
+  logic code_error, disparity_error, comma, comma_in_place;
   logic entry_valid;
   logic [LANE_ENTRY_BITS-1:0] entry;
 
@@ -86,8 +85,6 @@ module lane_rx
     .disparity_error (disparity_error),
     .comma           (comma),
     .comma_in_place  (comma_in_place),
-    .comma_misplaced (comma_misplaced),
-    .slot_tick       (slot_tick),
     .entry_valid     (entry_valid),
     .entry           (entry)
   );
@@ -106,12 +103,11 @@ module lane_rx
     .enable           (enable_s),
     .track_enable     (track_s),
     .retrain          (retrain_s != retrain_last),
+    .symbol_valid     (symbol_valid),
     .symbol_error     (code_error || disparity_error),
     .comma            (comma),
     .comma_in_place   (comma_in_place),
-    .comma_misplaced  (comma_misplaced),
     .comma_misaligned (comma_misaligned),
-    .slot_tick        (slot_tick),
     .align_enable     (align_enable),
     .trained          (trained),
     .sweeping         (sweeping),
@@ -143,28 +139,33 @@ module lane_rx
     .rd_count (fifo_rd_level_unused)
   );
 
-  // Event counts, errors only while trained
-  localparam int COUNTERS = 6;
-  localparam int EVENT_BITS = 4;
+  // Event counts, errors only while trained. A count is only as wide as the
+  // events between two visits of the reader need. Code and disparity errors
+  // come once a symbol, FIFO drops once a slot, and the others at most once a
+  // training or a probe.
+  localparam int COUNTERS   = 6;
+  localparam int EVENT_BITS = 3;
+  localparam int GRAY_BITS  = 11;
+  localparam int WIDTHS  [COUNTERS] = '{3, 3, 1, 1, 2, 1};
+  localparam int OFFSETS [COUNTERS] = '{0, 3, 6, 7, 8, 10};
 
   logic [COUNTERS-1:0] events;
   assign events = {
     drift_event,
     entry_valid && !fifo_wr_ready,
     drop_event,
-    trained && (comma_misplaced || comma_misaligned),
+    trained && ((comma && !comma_in_place) || comma_misaligned),
     trained && disparity_error,
     trained && code_error
   };
 
-  logic [COUNTERS*EVENT_BITS-1:0] event_gray;
+  logic [GRAY_BITS-1:0] event_gray, event_gray_exp;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : counter
-    lane_counter #(.WIDTH(EVENT_BITS)) event_count (
+    lane_counter #(.WIDTH(WIDTHS[i])) event_count (
       .clk         (sclk),
-      .rst         (rst_sclk),
       .event_pulse (events[i]),
-      .gray        (event_gray[i*EVENT_BITS +: EVENT_BITS])
+      .gray        (event_gray[OFFSETS[i] +: WIDTHS[i]])
     );
   end
 
@@ -177,23 +178,27 @@ module lane_rx
   end
 
   // Status into clk_exp
-  logic [COUNTERS*EVENT_BITS-1:0] event_gray_exp;
   logic [6:0] tap_gray_exp;
   logic       sweeping_exp;
 
-  sync_bits #(.WIDTH(COUNTERS * EVENT_BITS + 9)) status_sync (
+  sync_bits #(.WIDTH(GRAY_BITS + 9)) status_sync (
     .clk (clk_exp),
     .d   ({event_gray, tap_gray, sweeping, trained}),
     .q   ({event_gray_exp, tap_gray_exp, sweeping_exp, lane_trained_exp})
   );
 
-  lane_registers #(.COUNTERS(COUNTERS), .EVENT_BITS(EVENT_BITS)) registers (
+  logic [COUNTERS*EVENT_BITS-1:0] event_slots;
+  for (genvar i = 0; i < COUNTERS; i++) begin : slot
+    assign event_slots[i*EVENT_BITS +: EVENT_BITS] = EVENT_BITS'(event_gray_exp[OFFSETS[i] +: WIDTHS[i]]);
+  end
+
+  lane_registers #(.COUNTERS(COUNTERS), .EVENT_BITS(EVENT_BITS), .WIDTHS(WIDTHS)) registers (
     .clk_exp        (clk_exp),
     .rst_exp        (rst_exp),
     .enable         (control_enable),
     .track_enable   (control_track),
     .retrain_toggle (retrain_toggle),
-    .event_gray     (event_gray_exp),
+    .event_gray     (event_slots),
     .tap_gray       (tap_gray_exp),
     .sweeping       (sweeping_exp),
     .trained        (lane_trained_exp),

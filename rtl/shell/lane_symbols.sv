@@ -1,10 +1,9 @@
-// 8b/10b decode and slot assembly of a hit lane. Before training, every
-// comma character restarts the slot count, and the control is told whether
-// it fell where the count expected it. Once trained the count runs freely,
-// and each complete hit or time-mark slot without errors becomes one
-// {kind, data} entry for the elastic FIFO. An entry is held for one slot and
-// dropped if the next slot has an error, because a bit error can turn one
-// valid code group into another and show only at a later character.
+// 8b/10b decode and slot assembly of a hit lane. Before training, every comma
+// character restarts the slot count. Once trained the count runs freely, and
+// each complete hit or time-mark slot without errors becomes one
+// {kind, data} entry. An entry is held for one slot and written into the FIFO
+// only if the next slot is clean too, because a bit error can turn one valid
+// code group into another and show only at a later character.
 
 `default_nettype none
 
@@ -21,8 +20,6 @@ module lane_symbols
   output logic             disparity_error,
   output logic             comma,
   output logic             comma_in_place,
-  output logic             comma_misplaced,
-  output logic             slot_tick,
 
   output logic             entry_valid,
   output logic [LANE_ENTRY_BITS-1:0] entry
@@ -46,106 +43,89 @@ module lane_symbols
   logic       held_valid, held_k, held_code_error, held_disparity_error;
   logic [7:0] held_data;
 
+  // The decoder is the slowest path in sclk, so its outputs are taken every
+  // cycle without an enable and used only with held_valid
+  always_ff @(posedge sclk) begin
+    held_k               <= decoder_k;
+    held_data            <= decoder_data;
+    held_code_error      <= decoder_code_error;
+    held_disparity_error <= decoder_disparity_error;
+  end
+
   always_ff @(posedge sclk) begin
     if (rst_sclk) begin
-      running_disparity    <= 1'b0;
-      held_valid           <= 1'b0;
-      held_k               <= 1'b0;
-      held_data            <= '0;
-      held_code_error      <= 1'b0;
-      held_disparity_error <= 1'b0;
+      running_disparity <= 1'b0;
+      held_valid        <= 1'b0;
     end else begin
       held_valid <= symbol_valid;
-      if (symbol_valid) begin
-        running_disparity    <= decoder_rd;
-        held_k               <= decoder_k;
-        held_data            <= decoder_data;
-        held_code_error      <= decoder_code_error;
-        held_disparity_error <= decoder_disparity_error;
-      end
+      if (symbol_valid)
+        running_disparity <= decoder_rd;
     end
   end
 
   // Character classes. K28.1, K28.5 and K28.7 carry the comma.
   logic is_comma, is_idle, is_mark, is_bad;
-  assign is_comma = held_k && held_data[4:0] == 5'd28
-                 && (held_data[7:5] == 3'd1 || held_data[7:5] == 3'd5 || held_data[7:5] == 3'd7);
+  assign is_comma = held_k && held_data[4:0] == 5'd28 && held_data[5]
+                 && !(held_data[6] && !held_data[7]);
   assign is_idle  = held_k && held_data == K28_5;
   assign is_mark  = held_k && held_data == K28_1;
   assign is_bad   = held_code_error || held_disparity_error;
 
   // Slot position and assembly
   logic [1:0]  position;
-  logic [1:0]  kind;
+  logic        mark, write_slot, slot_bad, slot_clean, slot_end;
   logic [23:0] bytes;
-  logic        write_slot, slot_bad, slot_clean;
   logic        pending_valid;
-  logic [LANE_ENTRY_BITS-1:0] pending;
 
-  assign slot_clean = !(slot_bad || is_bad || held_k);
+  assign slot_clean  = !(slot_bad || is_bad || held_k);
+  assign slot_end    = held_valid && position == 2'd3 && trained;
+  assign entry_valid = slot_end && pending_valid && slot_clean;
+
+  // A time mark's first byte is stored as zero
+  always_ff @(posedge sclk) begin
+    if (held_valid)
+      bytes <= {bytes[15:0], held_k ? 8'h00 : held_data};
+    if (slot_end)
+      entry <= {1'b0, mark, bytes, held_data};
+  end
 
   always_ff @(posedge sclk) begin
     if (rst_sclk) begin
       position        <= '0;
-      kind            <= '0;
-      bytes           <= '0;
+      mark            <= 1'b0;
       write_slot      <= 1'b0;
       slot_bad        <= 1'b0;
-      code_error      <= 1'b0;
-      disparity_error <= 1'b0;
-      comma           <= 1'b0;
-      comma_in_place  <= 1'b0;
-      comma_misplaced <= 1'b0;
-      slot_tick       <= 1'b0;
-      entry_valid     <= 1'b0;
-      entry           <= '0;
       pending_valid   <= 1'b0;
-      pending         <= '0;
-    end else begin
       code_error      <= 1'b0;
       disparity_error <= 1'b0;
       comma           <= 1'b0;
       comma_in_place  <= 1'b0;
-      comma_misplaced <= 1'b0;
-      slot_tick       <= 1'b0;
-      entry_valid     <= 1'b0;
-      if (!trained)
-        pending_valid <= 1'b0;
+    end else begin
+      // A control character other than a comma counts as a code error
+      code_error      <= held_valid && (held_code_error || (held_k && !is_comma));
+      disparity_error <= held_valid && held_disparity_error;
+      comma           <= held_valid && is_comma;
+      comma_in_place  <= held_valid && is_comma && position == 2'd0;
 
       if (held_valid) begin
-        // A control character other than a comma in the wrong place counts
-        // as a code error
-        code_error      <= held_code_error
-                        || (held_k && !is_comma && (position != 2'd0 || !(is_idle || is_mark)));
-        disparity_error <= held_disparity_error;
-        comma           <= is_comma;
-        comma_in_place  <= is_comma && position == 2'd0;
-        comma_misplaced <= is_comma && position != 2'd0 && trained;
-        slot_tick       <= position == 2'd3;
-
         if (is_comma && !trained)
           position <= 2'd1;
         else
           position <= position + 2'd1;
 
         if (position == 2'd0 || (is_comma && !trained)) begin
-          kind       <= is_mark ? KIND_TIME_MARK : KIND_HIT;
+          mark       <= is_mark;
           write_slot <= !is_idle;
           slot_bad   <= is_bad || (held_k && !(is_idle || is_mark));
-          bytes      <= {16'h0000, held_data};
         end else begin
-          bytes    <= {bytes[15:0], held_data};
-          slot_bad <= slot_bad || is_bad || held_k;
-        end
-
-        if (position == 2'd3 && trained) begin
-          entry_valid   <= pending_valid && slot_clean;
-          entry         <= pending;
-          pending_valid <= write_slot && slot_clean;
-          pending       <= {kind, (kind == KIND_TIME_MARK) ? 8'h00 : bytes[23:16],
-                            bytes[15:0], held_data};
+          slot_bad   <= slot_bad || is_bad || held_k;
         end
       end
+
+      if (slot_end)
+        pending_valid <= write_slot && slot_clean;
+      else if (!trained)
+        pending_valid <= 1'b0;
     end
   end
 
