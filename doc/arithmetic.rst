@@ -92,7 +92,9 @@ the s18 value ``{1'b0, ql}``, and ``qh = q[34:17]``. Then::
     p * q = ((p * qh) << 17) + p * ql
 
 is exact. An s35 by s35 product splits both operands and takes four
-multipliers. The weight w and other unsigned 17-bit values are fed as
+multipliers. The s28 operands of the circle solve are split the same way, with
+``qh = q[27:10]`` and a 10-bit low part ``ql = q[9:0]``, so that
+``p * q = ((p * qh) << 10) + p * ql``. The weight w and other unsigned 17-bit values are fed as
 ``{1'b0, w}``. Every product in this document is kept whole unless a shift is
 written, so the only rounding is where a shift or a division appears.
 
@@ -117,37 +119,39 @@ Value                         Width   Multipliers   Depends on
 ============================  ======  ============  ==========
 
 That is 13 multipliers per hit. A hit with ``rho >= 2^34`` (radius 64 cm or
-more) sets RANGE. The five sums are accumulated exactly::
+more) sets RANGE. Each term drops its low 12 bits before it is added::
 
-    Sxx += wxx    Syy += wyy    Sxy += xwy    Sxr += xwr    Syr += ywr
+    Sxx += wxx >>> 12    Syy += wyy >>> 12    Sxy += xwy >>> 12
+    Sxr += xwr >>> 12    Syr += ywr >>> 12
 
-Each term is below 2^51 in magnitude, so with at most 32 hits every sum fits
-s57. No rounding happens here, so the order of accumulation is free. Note that
-``Sxr`` and ``Syr`` stand for the reference's ``Sxxx + Sxyy`` and
-``Sxxy + Syyy``, which are only ever used as these sums.
+``wr`` is formed from the whole ``wxx`` and ``wyy``. Each shifted term is
+below 2^39 in magnitude, so with at most 32 hits every sum fits s45. The
+rounding is per term, so the order of accumulation is free. Note that ``Sxr``
+and ``Syr`` stand for the reference's ``Sxxx + Sxyy`` and ``Sxxy + Syyy``,
+which are only ever used as these sums.
 
-In real units ``Sxx`` is in 2^-22 cm^2 and ``Sxr`` in 2^-16 cm^3, both times the
+In real units ``Sxx`` is in 2^-10 cm^2 and ``Sxr`` in 2^-4 cm^3, both times the
 weight unit.
 
 Solve
 =====
 
-The sums are brought to s35 with one common shift, found from the largest
+The sums are brought to s28 with one common shift, found from the largest
 magnitude among four of them (``|Sxy|`` cannot exceed the larger of ``Sxx`` and
 ``Syy``, because the sums are exact)::
 
     m  = max(Sxx, Syy, |Sxr|, |Syr|)
-    sh = max(0, bitlen(m) - 34)
+    sh = max(0, bitlen(m) - 27)
     S' = S >>> sh            for each of the five sums
 
-Then, with six s35 by s35 products (24 multipliers), all kept whole::
+Then, with six s28 by s28 products (24 multipliers), all kept whole::
 
-    D  = Sxx' * Syy' - Sxy' * Sxy'          s70
-    Na = Sxy' * Syr' - Syy' * Sxr'          s70
-    Nb = Sxy' * Sxr' - Sxx' * Syr'          s70
+    D  = Sxx' * Syy' - Sxy' * Sxy'          s56
+    Na = Sxy' * Syr' - Syy' * Sxr'          s56
+    Nb = Sxy' * Sxr' - Sxx' * Syr'          s56
 
 For a stiff track through the origin D is a thousandth or less of either of its
-products, which is why the operands are s35 and not the 18 bits of one
+products, which is why the operands are s28 and not the 18 bits of one
 multiplier (see Precision below).
 
 If ``D <= 0`` the fit sets SINGULAR. Otherwise each parameter is a rounded
@@ -281,10 +285,11 @@ smeared by 150 um and rounded to whole ns. A track is accepted when both fits
 succeed and it has at least 3 axial and 2 stereo hits. The committed settings
 regenerate the same tracks, and the test checks their digest.
 
-The only setting we varied is the width of the solve operands (the normalized
+The settings we varied are the width of the solve operands (the normalized
 sums that enter D and the numerators), because that is where the 18-bit fit
-of the design review (R3) lost its precision. Before the solve only ``wr``
-drops bits (17 of them).
+of the design review (R3) lost its precision, and the bits each term drops
+before the sums. Apart from these only ``wr`` drops bits (17 of them). With
+whole terms the solve operands give:
 
 ===============  ========  ===================  ==================
 Solve operands   Accepted  Beyond 1% in pT      Within 1%
@@ -292,25 +297,63 @@ Solve operands   Accepted  Beyond 1% in pT      Within 1%
 s18              1,839     1,340                27.1%
 s24              1,886     49                   97.4%
 s27              1,886     13                   99.3%
+s28 (adopted)    1,886     6                    99.7%
 s30              1,886     2                    99.9%
-s35 (adopted)    1,886     2                    99.9%
+s35              1,886     2                    99.9%
 ===============  ========  ===================  ==================
 
-At s27, 10 of the 13 misses come from a second-pass side that differs from
-the double-precision fit, because a slightly different first circle puts a
-wire on the other side. From s30 on no side differs. The two remaining misses
-are tracks of 1.6 and 1.8 GeV/c that run along a sector gap, with one inner
-hit and the rest beyond 33 cm. Both fits put them near 0.35 GeV/c, and at
-residuals that large the first-order normalization of the second pass no
-longer follows the exact one. We keep s35 because the multipliers cost the
-same as for s27.
+Below s30 most misses come from a second-pass side that differs from the
+double-precision fit, because a slightly different first circle puts a wire on
+the other side. At s28 this is so for 4 of the 6 misses, and from s30 on no
+side differs. The two misses left at s30 are tracks of 1.6 and 1.8 GeV/c that
+run along a sector gap, with one inner hit and the rest beyond 33 cm. Both
+fits put them near 0.35 GeV/c, and at residuals that large the first-order
+normalization of the second pass no longer follows the exact one.
+
+We adopt s28 because it is the narrowest width that keeps a clear margin on
+the bar. Every s28 product still takes four multipliers, but D and the
+numerators shrink from 70 to 56 bits, and with them the accumulators and both
+dividers.
+
+The terms then lose little when their low bits are dropped, because the
+common shift drops 15 or more bits from the sums of every track of the scan.
+With s28 operands:
+
+=============  ===================  ==================
+Bits dropped   Beyond 1% in pT      Within 1%
+=============  ===================  ==================
+0              6                    99.7%
+8              6                    99.7%
+12 (adopted)   6                    99.7%
+16             10                   99.5%
+20             17                   99.1%
+=============  ===================  ==================
+
+We drop 12, which narrows the five accumulators and the sums buffer from 57
+to 45 bits at no cost on the bar.
+
+We also tried rotating each track into the azimuth of its outermost axial
+wire (a 256-entry cos and sin table in 2^-16, positions rounded back to the
+2^-11 cm grid) ahead of the same fit. With one common shift the rotation does
+not help, because the sums across the track are then far smaller than those
+along it and keep few bits, and ``x`` and ``x^2`` along the track are still
+strongly correlated. This trial counted a failed fixed-point fit as a miss:
+
+===============  ==================
+Solve operands   Within 1%, rotated
+===============  ==================
+s18              21.6%
+s20              50.5%
+s22              86.3%
+s24              96.8%
+===============  ==================
 
 The test also runs the scan with s18 solve operands and requires it to miss
 the bar, so the comparison is seen to catch the precision loss. Setting
 ``OCOTE_PTBAR_COUNT`` runs a longer scan from the same seed outside CI. With
-10,000 tracks, 10 of the 9,369 accepted are beyond 1% (99.89% within), and
-with s18 operands 6,774 of 9,125 are. Eight of those ten are tracks that both
-fits put at less than 60% of their true pT.
+10,000 tracks, 46 of the 9,369 accepted are beyond 1% (99.51% within), and
+with s18 operands 6,774 of 9,125 are. In 38 of those 46 a second-pass side
+differs from the double-precision fit.
 
 For reference, against the true pT the fit (fixed and double alike) has these
 median offsets and half widths of the central 68%:
@@ -346,6 +389,12 @@ pick the sides (half width of cot theta 3.1 and of z0 85 cm, against 0.49 and
 14 cm with the first line through the origin, double precision, 946 tracks).
 The ellipse is taken as untilted, so the point keeps its phase.
 
+The arithmetic is sized for a small fitter in every engine. The crossing
+works in units that scale with the radius, so that rw has 24 bits for every
+circle, the phase comes from an eight-step CORDIC finished by one product,
+and the second line is solved on 18-bit sums centred on the heaviest hit, so
+one multiplier forms each product.
+
 Each stereo layer lies in the plane of its sector, and its wires lean along
 the layer by 2.9 degrees. We therefore work in the sector frame, with normal
 ``n`` and lateral direction ``u``:
@@ -361,8 +410,8 @@ Sector       n = (cos, sin)                        rule on the grid position X, 
 5            (1/2, -sqrt(3)/2)                     ``3 Y^2 >= X^2``, ``Y <= 0``, ``X >= 0``
 ===========  ===================================  ====================================
 
-``u = (-sin, cos)``. The constants are kept in 2^-34 as s35, so ``sqrt(3)/2``
-is 14878203147, and ``1/2`` and ``1`` are shifts.
+``u = (-sin, cos)``. ``sqrt(3)/2`` is kept in 2^-34 as two 17-bit halves,
+``H_HIGH = 113511`` and ``H_LOW = 89355``.
 
 Formats
 -------
@@ -380,116 +429,173 @@ phi0 rec    s16       2^-12 rad     ``sat16(phi0 >>> 10)`` in the track entry
 
 ``pi`` is 13176795 and ``2 pi`` is 26353589 in 2^-22 rad, ``1/tan(2.9 deg)``
 is ``INV_TAN = 80856`` in 2^-12, and ``sat16`` limits to -32768..32767.
+``v >> s`` with a negative s means ``v << -s``.
+
+Per track
+---------
+
+A circle that failed, or whose root is below 2^19 (R below 4 cm, too small to
+reach a stereo layer), sets CIRCLE. Otherwise, with a, b and root from the
+circle fit::
+
+    sh     = bitlen(root) - 24                   -4..8
+    rw     = root >> sh                          2^23..2^24-1
+    aw     = a >> sh,  bw = b >> sh               the centre offset in work units
+    scale  = 652039506 // (rw >> 10)             u17
+    origin = cordic(bw, aw)
+
+A work unit is 2^(sh-17) cm. 652039506 is ``floor(2^40 / G) >> 10`` with
+``G`` the gain of the eight CORDIC steps, 1.6467435, so scale is about
+``2^40 / (G rw)`` to 14 bits.
+
+The CORDIC takes (y, x), whose length must be close to rw, drops two bits, and
+returns the angle of (x, y) in 2^-22 rad::
+
+    x = x >>> 2,  y = y >>> 2,  angle = 0
+    if x < 0 and y >= 0:  (x, y, angle) = (y, -x, pi >> 1)
+    if x < 0 and y < 0:   (x, y, angle) = (-y, x, -(pi >> 1))
+    for i in 0..7:
+        if y >= 0:  (x, y, angle) = (x + (y >>> i), y - (x >>> i), angle + ATAN[i])
+        else:       (x, y, angle) = (x - (y >>> i), y + (x >>> i), angle - ATAN[i])
+    angle = angle + ((y * scale + 2^15) >>> 16)
+
+with ``ATAN[i] = floor(atan(2^-i) * 2^22 + 0.5)``. x and y stay within s24, and
+the last y, the residual, fits s18. The last step replaces the remaining
+angle, below atan(2^-7), by the residual over ``G rw / 4``, which is the length
+x has reached. The error of this is below 2^-19 rad.
 
 Crossing
 --------
 
-Per track, with a, b and root from the circle fit::
+Per stereo hit, with X and Y as in the circle fit:
 
-    sh     = max(0, bitlen(root) - 24)
-    rw     = root >> sh                                    u24
-    origin = cordic(b, a)                                  angle of (a, b)
+==========================================================================================  ======  ============
+Step                                                                                        Width   Multipliers
+==========================================================================================  ======  ============
+sector from ``X * X`` and ``Y * Y``                                                                 1 + 1
+``ex = ((X << 6) >> sh) + aw``,  ``ey = ((Y << 6) >> sh) + bw``, dropped beyond s26         s26     1 + 1
+``exh = ex * sqrt(3)/2``, ``eyh`` alike, see below                                          s27     3 + 3
+q and p from the table below, dropped unless ``-2^24 <= q < 2^24``                          s25
+``W = isqrt(rw * rw - q * q)``, dropped if negative                                         u24     3
+``L  = W`` if ``p >= 0`` else ``-W``
+``zeta = (((L - p) << (sh + 4)) + 64) >> 7``, dropped beyond s18                            s18     2
+``z  = (zeta * (+-INV_TAN) + 2^16) >> 17``, minus for code 2, dropped if ``|z| > 40960``    s18     1
+``phi = wrap(cordic(L, q) + SECTOR_ANGLE[s] - origin)``                                     s25     1
+``ratio = min(((rw >> 10) << 12) // (|L| >> 10), 16383)``, 16383 if ``|L| >> 10`` is 0      u14
+==========================================================================================  ======  ============
 
-For ``origin`` both a and b are shifted by the same amount so that the larger
-magnitude has bitlen 28 (left if it is smaller) before the CORDIC.
+The product with ``sqrt(3)/2`` leaves out its low by low part, so with
+``eh = ex >> 17`` and ``el = ex & (2^17 - 1)``::
 
-Per stereo hit, with X and Y as in the circle fit and the sector's constants:
+    exh = eh * H_HIGH + ((el * H_HIGH + eh * H_LOW) >> 17)
 
-========================================================================  ======  ============
-Step                                                                      Width   Multipliers
-========================================================================  ======  ============
-sector from ``X * X`` and ``Y * Y``                                               1 + 1
-``ex = (X << 6) + a``,  ``ey = (Y << 6) + b``                             s34
-``q  = (ex * cos + ey * sin) >>> 34``                                     s35     4
-``p  = (ey * cos - ex * sin) >>> 34``                                     s35     4
-``qw = q >>> sh``,  ``pw = p >>> sh``
-``W  = isqrt(rw * rw - qw * qw)``, hit dropped if negative                u24     4
-``L  = W`` if ``pw >= 0`` else ``-W``
-``zeta = L - pw``                                                         s28
-``P  = zeta * INV_TAN``, negated for stereo code 2                        s45     2
-``z  = (P + 2^(19 - sh)) >>> (20 - sh)``, dropped if ``|z| > 40960``      s18
-``phi = wrap(cordic(L << 4, qw << 4) + SECTOR_ANGLE[s] - origin)``        s25
-``ratio = min((rw << 15) // |L|, 131071)``, 131071 if L is 0              u17
-========================================================================  ======  ============
+q and p are formed for sectors 0 to 2 and mirrored for 3 to 5, with a ones'
+complement (``~v = -v - 1``) where the sign turns:
+
+======  ========================  ========================
+Sector  q                         p
+======  ========================  ========================
+0       ex                        ey
+1       (ex >> 1) + eyh           (ey >> 1) - exh
+2       ~((ex >> 1) - eyh)        ~((ey >> 1) + exh)
+3       ~ex                       ~ey
+4       ~((ex >> 1) + eyh)        ~((ey >> 1) - exh)
+5       (ex >> 1) - eyh           (ey >> 1) + exh
+======  ========================  ========================
 
 ``(q, L)`` is the crossing point relative to the circle centre in the sector
-frame, so ``zeta`` is how far along ``u`` the wire has moved at the crossing,
-and z is ``zeta / tan(2.9 deg)`` with the sign of the stereo code.
-``SECTOR_ANGLE`` is 0, 4392265, 8784530, 13176795, -8784530 and -4392265 for
-sectors 0 to 5, and ``wrap(v) = ((v + pi) mod 2 pi) - pi`` with a non-negative
-remainder. ``ratio`` is R over the lateral distance ``|L|`` in 2^-15, the
-factor by which a lateral drift distance grows along the layer. The sums below
-use z and phi as they are.
+frame, in work units, so ``L - p`` is how far along ``u`` the wire has moved
+at the crossing. zeta is that distance in 2^-14 cm, and z is ``zeta /
+tan(2.9 deg)`` with the sign of the stereo code. ``SECTOR_ANGLE`` is 0,
+4392265, 8784530, 13176795, -8784530 and -4392265 for sectors 0 to 5, and
+``wrap(v) = ((v + pi) mod 2 pi) - pi`` with a non-negative remainder.
+``ratio`` is R over the lateral distance ``|L|`` in 2^-12, the factor by which
+a lateral drift distance grows along the layer, taken from the top 14 bits of
+both.
 
-The CORDIC in vectoring mode takes (y, x) and returns the angle of (x, y)::
-
-    angle = 0
-    if x < 0 and y >= 0:  (x, y, angle) = (y, -x, pi >> 1)
-    if x < 0 and y < 0:   (x, y, angle) = (-y, x, -(pi >> 1))
-    for i in 0..23:
-        if y >= 0:  (x, y, angle) = (x + (y >>> i), y - (x >>> i), angle + ATAN[i])
-        else:       (x, y, angle) = (x - (y >>> i), y + (x >>> i), angle - ATAN[i])
-
-with ``ATAN[i] = floor(atan(2^-i) * 2^22 + 0.5)``. The inputs are s29 and x
-and y stay within s31. The angle accumulator is s26.
+The product with ``sqrt(3)/2`` needs its 34 bits. With a 17-bit constant the
+frame is off by 2^-18 of the radius, which moved z by up to 3 LSB and doubled
+the median difference of K from double precision.
 
 First pass
 ----------
 
-With the drift table's w for each kept hit::
+With the drift table's w and d for each kept hit::
 
-    wz  = w * z                  s35   1 multiplier
-    Szz += wz * z                s56   2
-    Szf += wz * phi              s63   4
+    wz   = w * z                           s35   1 multiplier
+    phs  = phi >> 7                        s18, phi in 2^-15 rad
+    Szz1 += wz * z                         s56   2
+    Szf1 += wz * phs                       s56   2
 
-Then ``sh1 = max(0, bitlen(Szz) - 34)`` and::
+and the ellipse shift of the second pass::
 
-    K1 = round((Szf >>> sh1) * 2^11 / (Szz >>> sh1))
-
-where ``round(N * 2^E / D)`` is ``q = floor(|N| * 2^(E+1) / D)``,
-``|result| = (q + 1) >> 1`` with the sign of N, the same half-away-from-zero
-rounding as in the circle fit. A result reaching 2^31 sets OVERFLOW, and
-``Szz <= 0`` sets SINGULAR.
-
-Second pass
------------
-
-Per hit::
-
-    shift = ((((d * ratio) >> 15) * INV_TAN) + 2^17) >> 18    u15, 2 multipliers
-    r     = phi - ((K1 * z) >>> 11)                             2 multipliers
-    side  = +1 if (r >= 0) == (K1 >= 0) else -1
-    z2    = z + side * shift
+    shift = ((((d * ratio) >> 12) * INV_TAN) + 2^17) >> 18      u16, 2 multipliers
 
 ``shift`` is the half major axis of the drift ellipse, ``d / tan(2.9 deg)``
 grown by ``ratio``, in 2^-9 cm.
 
-With ``zr`` the z of the first kept hit (from the first pass) and
-``zc = z2 - zr`` (s18)::
+Fewer than 2 kept hits set FEW_HITS, and ``Szz1 <= 0`` sets SINGULAR. Szz1 and
+Szf1 are then shifted right together, one bit at a time, until Szz1 is below
+2^17 and Szf1 lies in -2^17..2^17-1, which gives A and B (s18). The first line
+is ``phi = K1 z`` with ``K1 = B / A``, which is never formed.
+
+The second line is centred on the kept hit of the largest w, the first of
+them on a tie, with its z before the move (zm) and its phi (phim).
+
+Second pass
+-----------
+
+Per kept hit::
+
+    r    = phs * A - z * B                                   2 multipliers
+    side = +1 if (r >= 0) == (B >= 0) else -1
+    zc   = z + side * shift - zm                             s18
+    phc  = (phi - phim) >> 5                                 s18, phi in 2^-17 rad
+
+A ``phc`` outside s18 (a phase more than 1 rad from the centre) sets OVERFLOW.
+Then::
 
     wz  = w * zc                 s35   1 multiplier
     Sw  += w                     u21
     Sz  += wz                    s39
+    Sf  += w * phc               s39   1
     Szz += wz * zc               s56   2
-    Sf  += w * phi               s46   2
-    Szf += wz * phi              s63   4
+    Szf += wz * phc              s56   2
 
-The sums are exact and bounded for 16 hits. They are normalized with one shift
-for each power of z and one for phi::
+The sums are exact. They are brought to 18 bits, one bit at a time in this
+order::
 
-    shz = max(0, (bitlen(Szz) - 33) >> 1)
-    shf = max(0, bitlen(max(|Sf|, |Szf >>> shz|)) - 34)
-    Szz' = Szz >>> 2 shz    Sz' = Sz >>> shz    Sf' = Sf >>> shf    Szf' = Szf >>> (shz + shf)
+    while Sw >= 2^17:                 all five >>= 1
+    while Szz >= 2^17:                Szz >>= 2, Sz >>= 1, Szf >>= 1, shz += 1
+    while Sf or Szf is outside s18:   Sf >>= 1, Szf >>= 1, shf += 1
 
-    D  = Sw * Szz' - Sz' * Sz'          s70
-    Nk = Sw * Szf' - Sz' * Sf'          s70
-    N0 = Szz' * Sf' - Sz' * Szf'        s70
+and Sz must then lie in s18, or OVERFLOW is set. With these values::
 
-    K    = round(Nk * 2^(11 + shf - shz) / D)
-    phic = round(N0 * 2^shf / D)
-    phi0 = phic - ((K * zr) >>> 11)
+    T  = Sw * Szz
+    D  = T - Sz * Sz                   s37
+    Nk = Sw * Szf - Sz * Sf            s37
+    N0 = Szz * Sf - Sz * Szf           s37
 
-``D <= 0`` sets SINGULAR, and K, phic or phi0 reaching 2^31 sets OVERFLOW.
+If ``D < 2^16`` or ``D <= T >> 14`` the fit sets SINGULAR, because the reduced
+sums then no longer determine the line. Centring on the heaviest hit keeps D
+near T for real tracks, about as well as the weighted means would without
+their two divisions. With the first kept hit as the centre instead, the
+18-bit sums raised the median difference of K from double precision from
+0.078% to 0.108%, and left only 91% of the tracks within 1%.
+
+D is shifted right to 2^16..2^17-1 (``D' = D >> e``). Nk and N0 are shifted
+right, or left, until their magnitude is in 2^16..2^17, that is until they lie
+in -2^17..-2^16-1 or 2^16..2^17-1 (zero stays zero), which gives ``Nk' = Nk >>
+ek`` and ``N0' = N0 >> e0`` with ek and e0 counting right shifts. Then::
+
+    rec  = (2^33 - 1) // D'                                          u17
+    K    = scaled(Nk' * rec, ek - e + shf - shz - 17)
+    phic = scaled(N0' * rec, e0 - e + shf - 28)
+    phi0 = phim + phic - ((K * zm) >>> 11)                           2 multipliers
+
+where ``scaled(v, x)`` is 0 for v = 0, fails for ``x >= 0``, and is otherwise
+``((v >>> (-x - 1)) + 1) >>> 1``, rounded half up. K, phic or phi0 outside s32
+sets OVERFLOW, as does a failing ``scaled``.
 
 Flags
 -----
@@ -498,48 +604,49 @@ Flags
 Bit     Name        Meaning
 ======  ==========  ==================================================
 0       FAIL        no result, k and phi0 are zero (PHIZ_FAIL)
-1       CIRCLE      the circle fit failed, or its root is below 2^15
+1       CIRCLE      the circle fit failed, or its root is below 2^19
 2       FEW_HITS    fewer than 2 hits kept, or more than 16 given
-3       SINGULAR    a determinant was not positive
-4       OVERFLOW    K, phi0 or a partial result reached 2^31
+3       SINGULAR    Szz1 not positive, or D too small
+4       OVERFLOW    K, phi0 or a partial result out of range
 ======  ==========  ==================================================
 
 A hit is dropped, and counted, when its layer does not meet the circle, when
-its crossing is more than 80 cm out, or when it is more than 64 cm out in x or
-y.
+its crossing is more than 80 cm out, when it is more than 64 cm out in x or
+y, or when one of the range checks of the crossing table fails.
 
 Schedule
 --------
 
-Per hit the fitter needs 23 multiplier products in the first pass (sector 2,
-q and p 8, ``qw * qw`` 4, z 2, sums 7) and 13 in the second (shift 2, side 2,
-sums 9), which is about 6 cycles per hit on its 6 multipliers. Per track it
-adds ``rw * rw`` (4) and the second solve (24).
+Per hit the fitter needs 24 multiplier products in the first pass (sector 2,
+work units 2, ``sqrt(3)/2`` 6, ``q * q`` 3, zeta and z 3, CORDIC 1, sums 5,
+shift 2) and 8 in the second (side 2, sums 6). Per track the second solve
+takes 6 products and K, phic and phi0 4. On six multipliers this is about
+5.3 cycles per hit.
 
-The iterative parts are the isqrt (24 result bits), the CORDIC (24 steps) and
-the ratio divider (17 quotient bits) per hit, and the CORDIC for ``origin`` and
-three divisions (K1, K and phic, 32 quotient bits each) per track. At one step
-per cycle a hit takes 24 cycles of each unit, so a candidate with 8 stereo
-hits needs about 200 cycles. To fit the engine's budget of about 75 cycles per
-candidate in variant A, the isqrt and the CORDIC must retire three steps per
-cycle, or be duplicated and take hits in turn.
+The iterative parts are the isqrt (24 result bits), the CORDIC (8 steps) and
+the ratio divider (14 quotient bits) per hit, at one step a cycle, and per
+track the CORDIC for ``origin``, the division for ``scale`` (17 bits) and the
+reciprocal (17 bits). A hit every 8 cycles then needs three isqrt units, two
+ratio dividers and one CORDIC, and a candidate with 8 stereo hits takes 72
+cycles.
 
 Phi-z precision
 ---------------
 
-On the same scan (1,877 tracks with both phi-z fits successful), the
-fixed-point K is within 0.067% of the double-precision K at the median and
-within 1% on 97.1% of the tracks. The sides agree on every track. Against the
-truth the fit is weak, as expected from eight stereo layers 7 cm deep:
+On the same scan (1,875 tracks with both phi-z fits successful), the
+fixed-point K is within 0.078% of the double-precision K at the median and
+within 1% on 96.4% of the tracks. The sides agree on all but one track. Against
+the truth the fit is weak, as expected from eight stereo layers 7 cm deep:
 
 =============  ======  ========================  ========================  ==================
 pT (GeV/c)     Tracks  cot theta, half width      pz, half width            z0, half width
 =============  ======  ========================  ========================  ==================
-0.2 to 0.9     477     0.46                      240 MeV/c                 13 cm
-0.9 to 1.6     469     0.58                      720 MeV/c                 16 cm
-1.6 to 2.3     462     0.58                      1.1 GeV/c                 16 cm
-2.3 to 3.0     469     0.64                      1.8 GeV/c                 17 cm
+0.2 to 0.9     476     0.455                     226 MeV/c                 12.8 cm
+0.9 to 1.6     468     0.614                     629 MeV/c                 16.5 cm
+1.6 to 2.3     462     0.588                     864 MeV/c                 15.2 cm
+2.3 to 3.0     469     0.636                     1,252 MeV/c               16.8 cm
 =============  ======  ========================  ========================  ==================
 
-Half widths are of the central 68% of fixed-point results less the truth,
-with pz from pT and cot theta.
+Half widths are of the central 68% of fixed-point results less the truth.
+cot theta is ``-q / (R K)`` with the true charge q and the fitted radius, z0 is
+``-phi0 / K``, and pz is the fitted pT times cot theta.

@@ -10,7 +10,7 @@ from .float_fit import fit_circle_float  # noqa: F401  (double-precision twin)
 MAX_HITS = 32
 GRID_SHIFT = 5
 RHO_LIMIT = 1 << 34
-OPERAND_BITS = 35
+OPERAND_BITS = 28
 SOLVE_SHIFT = 22
 AB_LIMIT = 1 << 31
 PT_MAX = 0xFFFF
@@ -22,8 +22,10 @@ FLAG_PASS2 = 0x08
 FLAG_PT_SATURATED = 0x10
 FAILED = FLAG_SINGULAR | FLAG_OVERFLOW | FLAG_RANGE
 
-# accumulator width, checked on every addition
-SUM_BITS = 57
+# low bits dropped from every term, and the accumulator width, checked on
+# every addition
+TERM_SHIFT = 12
+SUM_BITS = 45
 
 
 @dataclass
@@ -93,11 +95,14 @@ def accumulate(points, weights):
         wxx = check(w * xx, 52, 'wxx')
         wyy = check(w * yy, 52, 'wyy')
         wr = check((wxx + wyy) >> 17, 35, 'wr')
-        sums.sxx = check(sums.sxx + wxx, SUM_BITS, 'Sxx')
-        sums.syy = check(sums.syy + wyy, SUM_BITS, 'Syy')
-        sums.sxy = check(sums.sxy + check(x * wy, 52, 'xwy'), SUM_BITS, 'Sxy')
-        sums.sxr = check(sums.sxr + check(x * wr, 52, 'xwr'), SUM_BITS, 'Sxr')
-        sums.syr = check(sums.syr + check(y * wr, 52, 'ywr'), SUM_BITS, 'Syr')
+        xwy = check(x * wy, 52, 'xwy')
+        xwr = check(x * wr, 52, 'xwr')
+        ywr = check(y * wr, 52, 'ywr')
+        sums.sxx = check(sums.sxx + (wxx >> TERM_SHIFT), SUM_BITS, 'Sxx')
+        sums.syy = check(sums.syy + (wyy >> TERM_SHIFT), SUM_BITS, 'Syy')
+        sums.sxy = check(sums.sxy + (xwy >> TERM_SHIFT), SUM_BITS, 'Sxy')
+        sums.sxr = check(sums.sxr + (xwr >> TERM_SHIFT), SUM_BITS, 'Sxr')
+        sums.syr = check(sums.syr + (ywr >> TERM_SHIFT), SUM_BITS, 'Syr')
         rhos.append(rho)
     return sums, rhos
 

@@ -80,7 +80,11 @@ def test_fixed_follows_double():
 def test_singular_and_overflow():
     line = [(on_grid(16.0 + 2 * i), 0, 50, 0) for i in range(6)]
     assert fit_circle_fixed(line).flags == FLAG_SINGULAR
-    nearly = [(on_grid(16.0 + 3 * i), 32 * (i % 2), 3 + 40 * (i % 3), 0) for i in range(8)]
+    # a bend of 2e-5 / cm puts the centre beyond 32,768 cm
+    phi = 0.3
+    nearly = [(on_grid(r * math.cos(phi) - 2e-5 * r * r * math.sin(phi)),
+               on_grid(r * math.sin(phi) + 2e-5 * r * r * math.cos(phi)), 150, 0)
+              for r in range(16, 42, 2)]
     assert fit_circle_fixed(nearly).flags == FLAG_OVERFLOW
 
 
@@ -120,7 +124,7 @@ def test_widest_sums_fit():
 def test_width_check_catches_a_narrow_accumulator(monkeypatch):
     edge = (1 << 17) - 1
     points = [(edge * 7 // 10, -(edge * 7 // 10))] * 32
-    monkeypatch.setattr(circle_fit, 'SUM_BITS', 54)
+    monkeypatch.setattr(circle_fit, 'SUM_BITS', circle_fit.SUM_BITS - 3)
     with pytest.raises(OverflowError):
         circle_fit.accumulate(points, [drift.WEIGHT_MAX] * 32)
 

@@ -2,6 +2,7 @@
 """Write the circle and phi-z fit vectors for the RTL unit testbenches."""
 
 import argparse
+import math
 import os
 import sys
 
@@ -37,7 +38,8 @@ PHIZ_FORMAT = '''\
 #   hit <x> <y> <t> <code>                   stereo inputs in finder order
 #   cross <z> <phi> <ratio> <sector>         per hit, or "cross dropped"
 #   point <z2> <side>                        second-pass point per kept hit
-#   result <k1> <k> <phi0> <flags> <dropped>
+#   result <k1> <k> <phi0> <flags> <dropped> k1 is the first line's slope B / A, which the
+#                                            RTL does not form
 #   end
 '''
 
@@ -70,7 +72,10 @@ def edge_cases(tracks):
     line = [(on_grid(16.0 + 2 * i), 0, 50, 0) for i in range(6)]
     cases.append(('collinear with the origin, D = 0', line))
 
-    nearly = [(on_grid(16.0 + 3 * i), 32 * (i % 2), 3 + 40 * (i % 3), 0) for i in range(8)]
+    bend, phi = 2e-5, 0.3
+    nearly = [(on_grid(r * math.cos(phi) - bend * r * r * math.sin(phi)),
+               on_grid(r * math.sin(phi) + bend * r * r * math.cos(phi)), 150, 0)
+              for r in range(16, 42, 2)]
     cases.append(('nearly straight, D too small', nearly))
 
     far = list(longest['hits'])

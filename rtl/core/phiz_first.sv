@@ -1,8 +1,8 @@
 // First line of the phi-z fit, phi = K1 z through the origin
 //
-// Checks the kept count and Szz, brings Szz and Szf to 34 bits with one
-// shift, one bit a cycle, and divides. K1 is the rounded quotient of
-// |Szf| * 2^12 by Szz, with the sign of Szf.
+// Checks the kept count and Szz, then brings Szz and Szf to 18 bits with one
+// shift, one bit a cycle. The side of a point is then the sign of A phi - B z
+// against the sign of B, so K1 = B / A is never formed.
 
 `default_nettype none
 
@@ -17,45 +17,29 @@ module phiz_first #(
   input  logic [INFO_W-1:0]   in_info,
   input  logic [4:0]          in_flags,
   input  logic [4:0]          in_kept,
-  input  logic signed [17:0]  in_first_z,
   input  logic signed [55:0]  in_szz,
-  input  logic signed [62:0]  in_szf,
+  input  logic signed [55:0]  in_szf,
 
   output logic                out_valid,
   input  logic                out_ready,
   output logic [INFO_W-1:0]   out_info,
   output logic [4:0]          out_flags,
   output logic [4:0]          out_kept,
-  output logic signed [17:0]  out_first_z,
-  output logic signed [31:0]  out_k1
+  output logic signed [17:0]  out_slope_den,    // A, Szz reduced
+  output logic signed [17:0]  out_slope_num     // B, Szf reduced
 );
 
-  localparam int FAIL = 0, FEW_HITS = 2, SINGULAR = 3, OVERFLOW = 4;
+  localparam int FAIL = 0, FEW_HITS = 2, SINGULAR = 3;
 
-  typedef enum logic [2:0] {IDLE, CHECK, SHIFT, DIVIDE, WAIT, ROUND, DONE} state_t;
+  typedef enum logic [1:0] {IDLE, CHECK, SHIFT, DONE} state_t;
   state_t state;
 
-  logic signed [55:0] szz;
-  logic signed [62:0] szf;
-  logic               start, divider_done, divider_overflow;
-  logic [31:0]        quotient;
-  logic [62:0]        magnitude;
+  logic signed [55:0] szz, szf;
+  logic               reduced;
 
   assign in_ready  = (state == IDLE) && !rst_eng;
   assign out_valid = (state == DONE);
-  assign magnitude = szf[62] ? 63'(-szf) : 63'(szf);
-  assign start     = (state == DIVIDE);
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  fit_divider #(.NUM_W(75), .DEN_W(34), .QUO_W(32), .STEP_BITS(2)) divider (
-    .clk_eng, .rst_eng,
-    .start,
-    .numerator({magnitude, 12'd0}),
-    .denominator(szz[33:0]),
-    .busy(), .done(divider_done), .quotient, .remainder(),
-    .overflow(divider_overflow)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  assign reduced   = szz[55:17] == '0 && szf[55:17] == {39{szf[55]}};
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -64,14 +48,10 @@ module phiz_first #(
       case (state)
         IDLE:
           if (in_valid) begin
-            out_info    <= in_info;
-            out_flags   <= in_flags;
-            out_kept    <= in_kept;
-            out_first_z <= in_first_z;
-            szz         <= in_szz;
-            szf         <= in_szf;
-            out_k1      <= '0;
-            state       <= CHECK;
+            out_info  <= in_info;
+            out_flags <= in_flags;
+            out_kept  <= in_kept;
+            state     <= CHECK;
           end
         CHECK:
           if (out_flags[FAIL]) begin
@@ -85,30 +65,9 @@ module phiz_first #(
           end else begin
             state <= SHIFT;
           end
-        // Szz is positive here, so shifting until it is below 2^34 shifts by
-        // exactly max(0, bitlen(Szz) - 34)
         SHIFT:
-          if (szz[55:34] == '0) begin
-            state <= DIVIDE;
-          end else begin
-            szz <= szz >>> 1;
-            szf <= szf >>> 1;
-          end
-        DIVIDE:
-          state <= WAIT;
-        WAIT:
-          if (divider_done)
-            state <= ROUND;
-        ROUND: begin
-          if (divider_overflow || quotient == '1) begin
-            out_flags <= 5'b1 << FAIL | 5'b1 << OVERFLOW;
-          end else begin
-            logic [31:0] rounded;
-            rounded = 32'((33'(quotient) + 33'd1) >> 1);
-            out_k1  <= szf[62] ? -$signed(rounded) : $signed(rounded);
-          end
-          state <= DONE;
-        end
+          if (reduced)
+            state <= DONE;
         DONE:
           if (out_ready)
             state <= IDLE;
@@ -116,7 +75,18 @@ module phiz_first #(
           state <= IDLE;
       endcase
     end
+
+    if (state == IDLE) begin
+      szz <= in_szz;
+      szf <= in_szf;
+    end else if (state == SHIFT && !reduced) begin
+      szz <= szz >>> 1;
+      szf <= szf >>> 1;
+    end
   end
+
+  assign out_slope_den = 18'(szz);
+  assign out_slope_num = 18'(szf);
 
 endmodule
 

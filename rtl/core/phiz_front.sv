@@ -1,12 +1,11 @@
-// Crossing and first pass of the phi-z fit, one stereo hit every 6 cycles
+// Crossing and first pass of the phi-z fit, one stereo hit every 8 cycles
 //
-// A token (a track head or a hit) enters every period of 6 cycles and moves
-// through eleven phases, one period each, so eleven tokens are in flight.
-// Each of the four multipliers has a fixed task in every cycle of the period.
-// The head carries the per-track values into the track registers of each
-// phase as it passes, so the hits of the next track can follow it without a
-// gap. Kept points go to the point store, and the first-pass sums are handed
-// on when the last token of a track leaves.
+// A token (a track head or a hit) enters every period of 8 cycles and moves
+// through eight phases, one period each, and each of the four multipliers has
+// a fixed task in every slot of the period. The head carries the per-track
+// values into the track registers of each phase as it passes. It enters as a
+// hit at x = y = 0 in sector 0, so its q and p are the scaled centre (aw, bw),
+// and on its way it squares rw and finds the origin angle.
 
 `default_nettype none
 
@@ -15,11 +14,11 @@ module phiz_front #(
 ) (
   input  logic                clk_eng,
   input  logic                rst_eng,
-  input  logic [2:0]          slot,             // cycle in the period, 5 ends it
-  input  logic [1:0]          period,           // counts periods
-  input  logic [1:0]          third,            // counts periods modulo 3
+  input  logic [2:0]          slot,             // cycle in the period, 7 ends it
+  input  logic                parity,           // period number modulo 2
+  input  logic [1:0]          third,            // period number modulo 3
 
-  // token, presented in slot 5
+  // token, presented in slot 7
   input  logic                in_valid,
   input  logic                in_head,
   input  logic                in_last,
@@ -29,32 +28,32 @@ module phiz_front #(
   input  logic                in_minus,
 
   // track values, taken with a head
-  input  logic signed [31:0]  track_a,
-  input  logic signed [31:0]  track_b,
-  input  logic signed [65:0]  track_ah,
-  input  logic signed [65:0]  track_bh,
   input  logic [23:0]         track_rw,
-  input  logic [3:0]          track_shift,
-  input  logic signed [28:0]  track_origin_x,
-  input  logic signed [28:0]  track_origin_y,
+  input  logic signed [25:0]  track_aw,
+  input  logic signed [25:0]  track_bw,
+  input  logic [16:0]         track_scale,
+  input  logic [16:0]         track_xscale,
+  input  logic                track_xhigh,
+  input  logic [12:0]         track_zscale,
   input  logic [INFO_W-1:0]   track_info,
 
   // drift table read in slot 0, word in slot 1
   output logic [7:0]          drift_addr,
   input  logic [31:0]         drift_word,
 
-  // point store write in slots 1 and 2
+  // point store write in slots 4 and 5
   output logic                point_we,
   output logic [3:0]          point_index,
   output logic [35:0]         point_word,
 
-  // first-pass sums of a finished track
+  // first-pass sums and the heaviest hit of a finished track, in slot 7
   output logic                done_valid,
   output logic [INFO_W-1:0]   done_info,
   output logic [4:0]          done_kept,
-  output logic signed [17:0]  done_first_z,
   output logic signed [55:0]  done_szz,
-  output logic signed [62:0]  done_szf
+  output logic signed [55:0]  done_szf,
+  output logic signed [17:0]  done_z_ref,
+  output logic signed [24:0]  done_phi_ref
 );
 
   localparam logic signed [17:0] H_HIGH  = 18'sd113511;   // sqrt(3)/2 in 2^-34, bits 33:17
@@ -76,745 +75,494 @@ module phiz_front #(
   logic signed [35:0] mul_p [4];
 
   for (genvar m = 0; m < 4; m++) begin : g_mul
-    fit_mult18 multiplier (.clk_eng, .a(mul_a[m]), .b(mul_b[m]), .product(mul_p[m]));
+    phiz_mult18 multiplier (.clk_eng, .a(mul_a[m]), .b(mul_b[m]), .product(mul_p[m]));
   end
+
+  wire period_end = (slot == 3'd7);
 
   //--------------------------------------------------------------------------
   // phase registers
 
-  // q or p before the final shift, see fold
   typedef struct packed {
-    logic signed [36:0] high;
-    logic               low_zero;
-    logic               negate;
-  } folded_t;
+    logic valid;
+    logic head;
+    logic last;
+    logic drop;
+    logic [7:0] drift;
+    logic minus;
+    logic [2:0] sector;
+  } common_t;
 
-
-  typedef struct packed {
-    logic               valid;
-    logic               head;
-    logic               last;
-    logic signed [17:0] x;
-    logic signed [17:0] y;
-    logic [7:0]         drift;
-    logic               minus;
-  } phase0_t;
-
-  typedef struct packed {
-    logic               valid;
-    logic               head;
-    logic               last;
-    logic [7:0]         drift;
-    logic               minus;
-    logic [2:0]         sector;
-    logic signed [33:0] ey;
-    folded_t            q_fold;
-    logic signed [51:0] xh;
-  } phase1_t;
-
-  typedef struct packed {
-    logic               valid;
-    logic               head;
-    logic               last;
-    logic               drop;
-    logic [7:0]         drift;
-    logic               minus;
-    logic [2:0]         sector;
-    logic signed [24:0] qw;
-    logic signed [28:0] pw;
-    logic signed [35:0] qq_high;
-    logic signed [35:0] qq_mid;
-    logic signed [49:0] partial;    // rw^2 - qw^2 without its low product
-  } phase2_t;
-
-  typedef struct packed {
-    logic               valid;
-    logic               head;
-    logic               last;
-    logic               drop;
-    logic [7:0]         drift;
-    logic               minus;
-    logic [2:0]         sector;
-    logic signed [24:0] qw;
-    logic signed [28:0] pw;
-  } phase3_t;
-
-  typedef struct packed {
-    logic               valid;
-    logic               head;
-    logic               last;
-    logic               drop;
-    logic [7:0]         drift;
-    logic               minus;
-    logic [2:0]         sector;
-    logic signed [35:0] pz_high;
-  } phase5_t;
-
-  typedef struct packed {
-    logic               valid;
-    logic               head;
-    logic               last;
-    logic               drop;
-    logic [7:0]         drift;
-    logic [2:0]         sector;
-    logic signed [17:0] z;
-    logic [14:0]        d;
-  } phase6_t;
-
-  typedef struct packed {
-    logic               valid;
-    logic               head;
-    logic               last;
-    logic               drop;
-    logic [7:0]         drift;
-    logic [2:0]         sector;
-    logic signed [17:0] z;
-    logic signed [34:0] wz;
-    logic [16:0]        m1;
-  } phase7_t;
-
-  typedef struct packed {
-    logic               valid;
-    logic               head;
-    logic               last;
-    logic               drop;
-    logic [7:0]         drift;
-    logic [2:0]         sector;
-    logic signed [17:0] z;
-    logic signed [34:0] wz;
-    logic [15:0]        shift;
-  } phase8_t;
-
-  typedef struct packed {
-    logic               valid;
-    logic               head;
-    logic               last;
-    logic               drop;
-    logic [7:0]         drift;
-    logic signed [17:0] z;
-    logic signed [34:0] wz;
-    logic [15:0]        shift;
-    logic signed [24:0] phi;
-  } phase9_t;
-
-  typedef struct packed {
-    logic               valid;
-    logic               head;
-    logic               last;
-    logic               drop;
-    logic [7:0]         drift;
-    logic signed [17:0] z;
-    logic signed [24:0] phi;
-    logic [15:0]        shift;
-    logic signed [51:0] wzz;
-    logic signed [35:0] wzf_high;
-    logic signed [36:0] wzf_mid;
-  } phase10_t;
-
-  phase0_t p0;
-  phase1_t p1;
-  phase2_t p2;
-  phase3_t p3;
-  phase3_t p4;
-  phase5_t p5;
-  phase6_t p6;
-  phase7_t p7;
-  phase8_t p8;
-  phase9_t p9;
-  phase10_t p10;
-
-  wire period_end = (slot == 3'd5);
-  wire parity     = period[0];
+  common_t            c0, c1, c2, c3, c4, c5, c6;
+  // the last phase keeps the whole set, though minus and sector are done with
+  /* verilator lint_off UNUSEDSIGNAL */
+  common_t            c7;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               x_positive, x_not_negative, y_positive;
+  logic signed [24:0] q1, q2, q3, q4;
+  logic signed [26:0] p1, p2, p3, p4;
+  logic signed [17:0] zeta5;
+  logic signed [17:0] z6, z7;
+  logic [16:0]        w6;
+  logic [14:0]        d6;
+  logic signed [34:0] wz6;
+  logic signed [24:0] gamma6;
+  logic signed [24:0] phi7;
+  logic [16:0]        m1_7;
 
   //--------------------------------------------------------------------------
   // track registers, taken from the head as it enters each phase
 
-  logic signed [31:0] t0_a, t0_b;
-  logic signed [65:0] t0_ah, t0_bh, t1_ah;
-  logic [23:0]        t0_rw, t1_rw, t2_rw, t3_rw, t4_rw;
-  logic [3:0]         t0_shift, t1_shift, t2_shift, t3_shift, t4_shift, t5_shift;
-  logic signed [28:0] t0_ox, t1_ox, t2_ox, t3_ox, t4_ox;
-  logic signed [28:0] t0_oy, t1_oy, t2_oy, t3_oy, t4_oy;
-  logic [INFO_W-1:0]  t0_info, t1_info, t2_info, t3_info, t4_info, t5_info, t6_info,
-                      t7_info, t8_info, t9_info, t10_info;
-  logic [47:0]        t2_rw2;
-  logic signed [25:0] t8_origin;
+  logic signed [25:0] t0_aw, t0_bw;
+  logic [16:0]        t0_xscale;
+  logic               t0_xhigh;
+  logic [23:0]        t0_rw, t1_rw;
+  logic [23:10]       t2_rw, t3_rw, t4_rw;
+  logic [12:0]        t0_zscale, t1_zscale, t2_zscale, t3_zscale, t4_zscale;
+  logic [16:0]        t0_scale, t1_scale, t2_scale, t3_scale, t4_scale, t5_scale;
+  logic [47:0]        t1_rw2;
+  logic signed [24:0] t6_origin;
+  logic [INFO_W-1:0]  t0_info, t1_info, t2_info, t3_info, t4_info, t5_info, t6_info, t7_info;
 
   always_ff @(posedge clk_eng) begin
     if (period_end) begin
       if (in_valid && in_head) begin
-        t0_a <= track_a;  t0_b <= track_b;  t0_ah <= track_ah;  t0_bh <= track_bh;
-        t0_rw <= track_rw;  t0_shift <= track_shift;
-        t0_ox <= track_origin_x;  t0_oy <= track_origin_y;  t0_info <= track_info;
+        t0_aw <= track_aw;  t0_bw <= track_bw;  t0_xscale <= track_xscale;
+        t0_xhigh <= track_xhigh;  t0_rw <= track_rw;  t0_zscale <= track_zscale;
+        t0_scale <= track_scale;  t0_info <= track_info;
       end
-      if (p0.valid && p0.head) begin
-        t1_ah <= t0_ah;  t1_rw <= t0_rw;  t1_shift <= t0_shift;
-        t1_ox <= t0_ox;  t1_oy <= t0_oy;  t1_info <= t0_info;
+      if (c0.valid && c0.head) begin
+        t1_rw <= t0_rw;  t1_zscale <= t0_zscale;  t1_scale <= t0_scale;  t1_info <= t0_info;
       end
-      if (p1.valid && p1.head) begin
-        t2_rw <= t1_rw;  t2_shift <= t1_shift;  t2_ox <= t1_ox;  t2_oy <= t1_oy;
-        t2_info <= t1_info;
+      if (c1.valid && c1.head) begin
+        t2_rw <= t1_rw[23:10];  t2_zscale <= t1_zscale;  t2_scale <= t1_scale;  t2_info <= t1_info;
       end
-      if (p2.valid && p2.head) begin
-        t3_rw <= t2_rw;  t3_shift <= t2_shift;  t3_ox <= t2_ox;  t3_oy <= t2_oy;
-        t3_info <= t2_info;
+      if (c2.valid && c2.head) begin
+        t3_rw <= t2_rw;  t3_zscale <= t2_zscale;  t3_scale <= t2_scale;  t3_info <= t2_info;
       end
-      if (p3.valid && p3.head) begin
-        t4_rw <= t3_rw;  t4_shift <= t3_shift;  t4_ox <= t3_ox;  t4_oy <= t3_oy;
-        t4_info <= t3_info;
+      if (c3.valid && c3.head) begin
+        t4_rw <= t3_rw;  t4_zscale <= t3_zscale;  t4_scale <= t3_scale;  t4_info <= t3_info;
       end
-      if (p4.valid && p4.head) begin
-        t5_shift <= t4_shift;  t5_info <= t4_info;
+      if (c4.valid && c4.head) begin
+        t5_scale <= t4_scale;  t5_info <= t4_info;
       end
-      if (p5.valid && p5.head)
+      if (c5.valid && c5.head)
         t6_info <= t5_info;
-      if (p6.valid && p6.head)
+      if (c6.valid && c6.head)
         t7_info <= t6_info;
-      if (p7.valid && p7.head)
-        t8_info <= t7_info;
-      if (p8.valid && p8.head)
-        t9_info <= t8_info;
-      if (p9.valid && p9.head)
-        t10_info <= t9_info;
     end
   end
 
   //--------------------------------------------------------------------------
-  // phase 0: sector, x*h and y*h
-
-  always_ff @(posedge clk_eng) begin
-    if (period_end)
-      p0 <= '{valid: in_valid, head: in_head, last: in_last, x: in_x, y: in_y,
-              drift: in_drift, minus: in_minus};
-    if (rst_eng)
-      p0.valid <= 1'b0;
-  end
-
-  logic signed [33:0] ex, ey;
-  logic signed [35:0] y_hh, x_hh;
-  logic signed [52:0] yh;
-  logic signed [67:0] fh;
-  logic [2:0]         sector;
-  logic signed [35:0] xx;
-  logic signed [36:0] yy3;
-
-  always_ff @(posedge clk_eng) begin
-    if (slot == 3'd0) begin
-      ex <= (34'(p0.x) <<< 6) + 34'(t0_a);
-      ey <= (34'(p0.y) <<< 6) + 34'(t0_b);
-    end
-    if (slot == 3'd2) begin
-      y_hh <= mul_p[0];
-      xx   <= mul_p[1];
-    end
-    if (slot == 3'd3) begin
-      yh  <= (53'(y_hh) <<< 17) + 53'(mul_p[0]);
-      yy3 <= 37'(mul_p[1]) + (37'(mul_p[1]) <<< 1);
-    end
-    if (slot == 3'd4) begin
-      // 3 y^2 < x^2 by exact products
-      if (yy3 < 37'(xx))
-        sector <= (p0.x > 0) ? 3'd0 : 3'd3;
-      else if (p0.y > 0)
-        sector <= (p0.x >= 0) ? 3'd1 : 3'd2;
-      else
-        sector <= (p0.x >= 0) ? 3'd5 : 3'd4;
-    end
-    if (slot == 3'd4) begin
-      x_hh <= mul_p[0];
-      fh   <= (68'(yh) <<< 6) + 68'(t0_bh);
-    end
-  end
-
-  // q and p before their final shift. With W = F + s * e * 2^33 (or e * 2^34
-  // in sectors 0 and 3, where F is not used) the value is W >>> 34, or
-  // -ceil(W / 2^34) when the sector negates it. Only W >>> 33 needs an adder.
-  // bit 0 of the sum only carries the carry-in
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic folded_t fold(input logic signed [67:0] f, input logic signed [33:0] e,
-                                   input logic add, input logic negate, input logic axis);
-    folded_t r;
-    logic signed [36:0] base, term;
-    logic [37:0]        sum;
-    base       = axis ? 37'sd0 : 37'(f >>> 33);
-    term       = axis ? (37'(e) <<< 1) : 37'(e);
-    sum        = {base, 1'b1} + {term ^ {37{!add}}, !add};
-    r.high     = sum[37:1];
-    r.low_zero = axis || (f[32:0] == '0);
-    r.negate   = negate;
-    return r;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  function automatic logic signed [35:0] unfold(input folded_t r);
-    logic signed [35:0] floor_value;
-    floor_value = 36'(r.high >>> 1);
-    if (!r.negate)
-      return floor_value;
-    return ~floor_value + 36'((r.low_zero && !r.high[0]) ? 1 : 0);
-  endfunction
-
-  // sign of the e term and of the result for q and p, by sector
-  localparam logic [5:0] Q_ADD    = 6'b010011;
-  localparam logic [5:0] Q_NEGATE = 6'b110000;
-  localparam logic [5:0] P_ADD    = 6'b100101;
-  localparam logic [5:0] P_NEGATE = 6'b000110;
-  localparam logic [5:0] AXIS     = 6'b001001;
+  // phase 0: sector, centre offset ex and ey, their products with sqrt(3)/2
 
   always_ff @(posedge clk_eng) begin
     if (period_end) begin
-      folded_t q_fold;
-      q_fold = fold(fh, ex, Q_ADD[sector], Q_NEGATE[sector], AXIS[sector]);
-      p1.valid      <= p0.valid;
-      p1.head       <= p0.head;
-      p1.last       <= p0.last;
-      p1.drift      <= p0.drift;
-      p1.minus      <= p0.minus;
-      p1.sector     <= sector;
-      p1.ey         <= ey;
-      p1.q_fold     <= q_fold;
-      p1.xh         <= (52'(x_hh) <<< 17) + 52'(mul_p[0]);
+      c0             <= '{valid: in_valid, head: in_head, last: in_last, drop: 1'b0,
+                          drift: in_drift, minus: in_minus, sector: '0};
+      x_positive     <= in_x > 0;
+      x_not_negative <= in_x >= 0;
+      y_positive     <= in_y > 0;
     end
     if (rst_eng)
-      p1.valid <= 1'b0;
+      c0.valid <= 1'b0;
   end
 
-  //--------------------------------------------------------------------------
-  // phase 1: q, p and their scaled values, qw * qw
+  logic signed [36:0] yy3;
+  logic signed [35:0] xx;
+  logic signed [25:0] ex, ey;
+  logic               e_far;
+  logic [2:0]         sector;
+  logic signed [26:0] exh_high, eyh_high;
+  logic signed [36:0] exh_inner, eyh_inner;
+  logic signed [26:0] exh, eyh;
 
-  logic signed [67:0] eh;
-  folded_t            p_fold;
-  logic signed [24:0] qw;
-  logic               far;
-  logic signed [28:0] pw;
-
-  // one unfold and one shifter serve q (slots 0 and 1) and p (slots 2 and 3)
-  logic signed [35:0] unfolded, scaled;
-
-  assign scaled = unfolded >>> t1_shift;
+  function automatic logic signed [27:0] scaled(input logic signed [35:0] product, input logic high);
+    return high ? 28'(product >>> 17) : 28'(product);
+  endfunction
 
   always_ff @(posedge clk_eng) begin
-    if (slot == 3'd0) begin
-      unfolded <= unfold(p1.q_fold);
-      eh       <= (68'(p1.xh) <<< 6) + 68'(t1_ah);
-    end
     if (slot == 3'd1) begin
-      qw     <= p1.head ? 25'(t1_rw) : scaled[24:0];
-      far    <= !p1.head && (scaled[35:24] != '0 && scaled[35:24] != '1);
-      p_fold <= fold(eh, p1.ey, P_ADD[p1.sector], P_NEGATE[p1.sector], AXIS[p1.sector]);
+      logic signed [27:0] ex_full, ey_full;
+      ex_full = scaled(mul_p[2], t0_xhigh) + 28'(t0_aw);
+      ey_full = scaled(mul_p[3], t0_xhigh) + 28'(t0_bw);
+      xx    <= mul_p[0];
+      yy3   <= 37'(mul_p[1]) + (37'(mul_p[1]) <<< 1);
+      ex    <= 26'(ex_full);
+      ey    <= 26'(ey_full);
+      e_far <= ex_full[27:25] != {3{ex_full[27]}} || ey_full[27:25] != {3{ey_full[27]}};
     end
-    if (slot == 3'd2)
-      unfolded <= unfold(p_fold);
-    if (slot == 3'd3)
-      pw <= scaled[28:0];
+    if (slot == 3'd2) begin
+      // 3 y^2 < x^2 by exact products
+      if (c0.head)
+        sector <= 3'd0;
+      else if (yy3 < 37'(xx))
+        sector <= x_positive ? 3'd0 : 3'd3;
+      else if (y_positive)
+        sector <= x_not_negative ? 3'd1 : 3'd2;
+      else
+        sector <= x_not_negative ? 3'd5 : 3'd4;
+    end
+    if (slot == 3'd4) begin
+      exh_high  <= 27'(mul_p[0]);
+      exh_inner <= 37'(mul_p[1]) + 37'(mul_p[2]);
+      eyh_high  <= 27'(mul_p[3]);
+    end
+    if (slot == 3'd5) begin
+      eyh_inner <= 37'(mul_p[0]) + 37'(mul_p[1]);
+      exh       <= exh_high + 27'(exh_inner >>> 17);
+    end
+    if (slot == 3'd6)
+      eyh <= eyh_high + 27'(eyh_inner >>> 17);
   end
 
-  // qw = qh * 2^17 + ql, and qw^2 = qh^2 * 2^34 + qh * ql * 2^18 + ql^2
-  logic signed [17:0] qw_high, qw_low;
-  logic signed [35:0] qq_high;
+  // q and p in the sector frame, ones' complement for sector 2, its mirror
+  // 5 and those past pi
+  logic [1:0]         group;
+  logic               complement;
+  logic signed [26:0] q_sum, p_sum;
 
   always_comb begin
-    qw_high = 18'($signed(qw[24:17]));
-    qw_low  = low_part(qw[16:0]);
+    logic signed [26:0] half_x, half_y;
+    group      = (sector >= 3'd3) ? 2'(sector - 3'd3) : sector[1:0];
+    complement = (group == 2'd2) != (sector >= 3'd3);
+    half_x     = 27'(ex >>> 1);
+    half_y     = 27'(ey >>> 1);
+    if (group == 2'd0) begin
+      q_sum = 27'(ex);
+      p_sum = 27'(ey);
+    end else if (group == 2'd1) begin
+      q_sum = half_x + eyh;
+      p_sum = half_y - exh;
+    end else begin
+      q_sum = half_x - eyh;
+      p_sum = half_y + exh;
+    end
+    if (complement) begin
+      q_sum = ~q_sum;
+      p_sum = ~p_sum;
+    end
   end
 
-  // rw^2 - qw^2 one product at a time, one subtraction a slot
-  logic signed [49:0] square_high;
-
   always_ff @(posedge clk_eng) begin
-    if (slot == 3'd4) begin
-      qq_high     <= mul_p[1];
-      square_high <= $signed({2'b00, t2_rw2}) - (50'(mul_p[1]) <<< 34);
-    end
     if (period_end) begin
-      p2.valid   <= p1.valid;
-      p2.head    <= p1.head;
-      p2.last    <= p1.last;
-      p2.drop    <= far;
-      p2.drift   <= p1.drift;
-      p2.minus   <= p1.minus;
-      p2.sector  <= p1.sector;
-      p2.qw      <= qw;
-      p2.pw      <= pw;
-      p2.qq_high <= qq_high;
-      p2.qq_mid  <= mul_p[1];
-      p2.partial <= square_high - (50'(mul_p[1]) <<< 18);
+      c1        <= c0;
+      c1.sector <= sector;
+      c1.drop   <= e_far || q_sum[26:24] != {3{q_sum[26]}};
+      q1        <= 25'(q_sum);
+      p1        <= p_sum;
     end
     if (rst_eng)
-      p2.valid <= 1'b0;
+      c1.valid <= 1'b0;
   end
 
   //--------------------------------------------------------------------------
-  // phase 2: the square and the root
+  // phase 1: rw^2 - q^2, root start (the head squares rw instead)
 
-  logic signed [49:0] square;
+  logic signed [24:0] square_of;
+  logic signed [33:0] square_part;
+  logic signed [35:0] square_low;
+  logic signed [48:0] radicand;
 
-  always_ff @(posedge clk_eng) begin
-    if (slot == 3'd0) begin
-      square <= p2.partial - 50'(mul_p[1]);
-      if (p2.valid && p2.head)
-        t2_rw2 <= 48'((50'(p2.qq_high) <<< 34) + (50'(p2.qq_mid) <<< 18) + 50'(mul_p[1]));
-    end
-  end
-
-  // Three root units take the hits in turn, so each has 18 cycles. A root
-  // started in slot 1 of phase 2 is ready in slot 2 of phase 4.
-  logic [23:0] root [3];
-  logic [2:0]  root_start;
-  logic [1:0]  root_unit;
-
-  always_ff @(posedge clk_eng)
-    root_start <= (slot == 3'd0) ? 3'b1 << third : '0;
-
-  assign root_unit = (third == 2'd2) ? 2'd0 : third + 1'b1;
-
-  for (genvar u = 0; u < 3; u++) begin : g_root
-    /* verilator lint_off PINCONNECTEMPTY */
-    fit_sqrt #(.IN_W(48), .STEP_BITS(2)) unit (
-      .clk_eng, .rst_eng,
-      .start(root_start[u]),
-      .radicand(square[47:0]),
-      .busy(), .done(), .root(root[u]), .remainder()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-  end
-
-  always_ff @(posedge clk_eng) begin
-    if (period_end) begin
-      p3.valid  <= p2.valid;
-      p3.head   <= p2.head;
-      p3.last   <= p2.last;
-      p3.drop   <= p2.drop || square < 0;
-      p3.drift  <= p2.drift;
-      p3.minus  <= p2.minus;
-      p3.sector <= p2.sector;
-      p3.qw     <= p2.qw;
-      p3.pw     <= p2.pw;
-      p4        <= p3;
-    end
-    if (rst_eng) begin
-      p3.valid <= 1'b0;
-      p4.valid <= 1'b0;
-    end
-  end
-
-  //--------------------------------------------------------------------------
-  // phase 4: lateral offset, zeta * INV_TAN, CORDIC and ratio start
-
-  logic [23:0]        lateral_abs;
-  logic signed [27:0] zeta;
-  logic signed [28:0] cordic_x, cordic_y;
-  logic signed [25:0] gamma;
+  assign square_of = c1.head ? 25'(t1_rw) : q1;
 
   always_ff @(posedge clk_eng) begin
     if (slot == 3'd2) begin
-      logic signed [24:0] l;
-      l           = p4.pw >= 0 ? 25'(root[root_unit]) : -25'(root[root_unit]);
-      lateral_abs <= root[root_unit];
-      zeta        <= 28'(29'(l) - p4.pw);
-      cordic_x    <= p4.head ? t4_ox : 29'(p4.qw) <<< 4;
-      cordic_y    <= p4.head ? t4_oy : 29'(l) <<< 4;
+      square_part <= (34'(mul_p[0]) <<< 16) + 34'(mul_p[1]);
+      square_low  <= mul_p[2];
+    end
+    if (slot == 3'd3) begin
+      logic signed [48:0] square;
+      square = (49'(square_part) <<< 18) + 49'(square_low);
+      if (c1.valid && c1.head)
+        t1_rw2 <= 48'(square);
+      radicand <= $signed({1'b0, t1_rw2}) - square;
     end
   end
 
-  // every third and fourth start of four is a cycle late, see phiz_cordic
+  // Three root units take the hits in turn. A root started in slot 4 of
+  // phase 1 is complete in slot 4 of phase 4, in the same unit's next start.
+  logic [23:0] root [3];
+
+  for (genvar u = 0; u < 3; u++) begin : g_root
+    phiz_sqrt #(.ROOT_W(24)) unit (
+      .clk_eng, .start(slot == 3'd4 && third == 2'(u)), .radicand(radicand[47:0]), .root(root[u])
+    );
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (period_end) begin
+      c2      <= c1;
+      c2.drop <= c1.drop || radicand < 0;
+      q2      <= q1;
+      p2      <= p1;
+      c3      <= c2;
+      q3      <= q2;
+      p3      <= p2;
+      c4      <= c3;
+      q4      <= q3;
+      p4      <= p3;
+    end
+    if (rst_eng) begin
+      c2.valid <= 1'b0;
+      c3.valid <= 1'b0;
+      c4.valid <= 1'b0;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // phase 4: lateral offset L, zeta, CORDIC and ratio start
+
+  logic [13:0]        lateral_top;
+  logic signed [24:0] lateral;
+  logic signed [27:0] zeta_work;
+  logic signed [24:0] angle;
+  logic signed [17:0] residual;
+
+  always_ff @(posedge clk_eng) begin
+    if (slot == 3'd4) begin
+      lateral_top <= root[third][23:10];
+      lateral     <= p4 >= 0 ? 25'(root[third]) : -25'(root[third]);
+    end
+    if (slot == 3'd5)
+      zeta_work <= 28'(lateral) - 28'(p4);
+  end
+
+  // the head's vector is the scaled centre, (aw, bw) in q and p
   phiz_cordic cordic (
-    .clk_eng,
-    .start(slot == (period[1] ? 3'd4 : 3'd3)),
-    .x_in(cordic_x), .y_in(cordic_y), .angle(gamma)
+    .clk_eng, .start(slot == 3'd5),
+    .x_in(23'(q4 >>> 2)), .y_in(c4.head ? 23'(p4 >>> 2) : 23'(lateral >>> 2)),
+    .angle, .residual
   );
 
-  logic [17:0] quotient [2];
+  logic [13:0] quotient [2];
   logic [1:0]  ratio_overflow;
 
   for (genvar u = 0; u < 2; u++) begin : g_ratio
     /* verilator lint_off PINCONNECTEMPTY */
-    fit_divider #(.NUM_W(39), .DEN_W(24), .QUO_W(18), .STEP_BITS(2)) unit (
-      .clk_eng, .rst_eng,
-      .start(slot == 3'd3 && parity == u[0]),
-      .numerator({t4_rw, 15'd0}),
-      .denominator(lateral_abs),
-      .busy(), .done(), .quotient(quotient[u]), .remainder(),
-      .overflow(ratio_overflow[u])
+    phiz_divider #(.NUM_W(26), .DEN_W(14), .QUO_W(14)) unit (
+      .clk_eng, .rst_eng, .start(slot == 3'd5 && parity == u[0]),
+      .numerator({t4_rw, 12'd0}), .denominator(lateral_top),
+      .done(), .quotient(quotient[u]), .overflow(ratio_overflow[u])
     );
     /* verilator lint_on PINCONNECTEMPTY */
   end
 
   always_ff @(posedge clk_eng) begin
     if (period_end) begin
-      p5.valid   <= p4.valid;
-      p5.head    <= p4.head;
-      p5.last    <= p4.last;
-      p5.drop    <= p4.drop;
-      p5.drift   <= p4.drift;
-      p5.minus   <= p4.minus;
-      p5.sector  <= p4.sector;
-      p5.pz_high <= mul_p[2];
+      c5 <= c4;
     end
     if (rst_eng)
-      p5.valid <= 1'b0;
+      c5.valid <= 1'b0;
   end
 
   //--------------------------------------------------------------------------
-  // phase 5: z, drift table
+  // phase 5: z, drift table, w * z, phase from the CORDIC
 
-  logic signed [44:0] zeta_product;
-  logic signed [33:0] halved;
+  logic               zeta_far, z_far;
   logic signed [17:0] z;
-  logic               z_far;
   logic [16:0]        weight;
   logic [14:0]        radius;
+  logic signed [24:0] angle_held;
 
-  assign drift_addr = p5.drift;
+  assign drift_addr = c5.drift;
 
   always_ff @(posedge clk_eng) begin
     if (slot == 3'd0) begin
-      logic signed [44:0] product;
-      product      = (45'(p5.pz_high) <<< 17) + 45'(mul_p[2]);
-      zeta_product <= p5.minus ? -product : product;
+      // zeta in 2^-14 cm, rounded
+      logic signed [40:0] full;
+      full      = ((41'(mul_p[2]) <<< 17) + 41'(mul_p[3]) + 41'sd64) >>> 7;
+      zeta5    <= 18'(full);
+      zeta_far <= full[40:17] != {24{full[40]}};
     end
-    // z = (P + 2^(19-sh)) >>> (20-sh) = ((P >>> (19-sh)) + 1) >>> 1
     if (slot == 3'd1) begin
-      halved <= 34'((zeta_product >>> 11) >>> (4'd8 - t5_shift));
       weight <= drift_word[31:15];
       radius <= drift_word[14:0];
     end
-    if (slot == 3'd2) begin
-      logic signed [33:0] rounded;
-      rounded = (halved + 34'sd1) >>> 1;
-      z       <= rounded[17:0];
-      z_far   <= rounded > 34'sd40960 || rounded < -34'sd40960;
+    if (slot == 3'd3) begin
+      logic signed [35:0] rounded;
+      logic signed [17:0] low;
+      rounded = (mul_p[3] + 36'sd65536) >>> 17;
+      low     = 18'(rounded);
+      z     <= low;
+      z_far <= rounded[35:17] != {19{rounded[35]}} || low > 18'sd40960 || low < -18'sd40960;
+    end
+    if (slot == 3'd5)
+      angle_held <= angle;
+    // both go straight into the phase 6 registers
+    if (slot == 3'd7) begin
+      wz6    <= 35'(mul_p[3]);
+      gamma6 <= angle_held + 25'((mul_p[2] + 36'sd32768) >>> 16);
     end
   end
 
   always_ff @(posedge clk_eng) begin
     if (period_end) begin
-      p6.valid  <= p5.valid;
-      p6.head   <= p5.head;
-      p6.last   <= p5.last;
-      p6.drop   <= p5.drop || z_far;
-      p6.drift  <= p5.drift;
-      p6.sector <= p5.sector;
-      p6.z      <= z;
-      p6.d      <= radius;
+      c6      <= c5;
+      c6.drop <= c5.drop || zeta_far || z_far;
+      z6      <= z;
+      w6      <= weight;
+      d6      <= radius;
     end
     if (rst_eng)
-      p6.valid <= 1'b0;
+      c6.valid <= 1'b0;
   end
 
   //--------------------------------------------------------------------------
-  // phase 6: w*z and d*ratio
+  // phase 6: phi, products of the sums, d * ratio
 
-  logic signed [34:0] wz;
-  logic [16:0]        ratio;
+  logic signed [25:0] sector_offset;
+  logic signed [26:0] phase;
+  logic signed [24:0] phi;
+  logic signed [51:0] wzz;
+  logic signed [51:0] wzf;
   logic [16:0]        m1;
+  logic [13:0]        ratio;
 
-  always_comb begin
-    ratio = (ratio_overflow[parity] || quotient[parity] >= 18'd131071) ? 17'd131071
-                                                                       : quotient[parity][16:0];
-  end
+  assign ratio = ratio_overflow[parity] ? 14'd16383 : quotient[parity];
 
   always_ff @(posedge clk_eng) begin
+    // the head leaves its own angle as the origin of its track
+    if (slot == 3'd0) begin
+      sector_offset <= 26'(SECTOR_ANGLE[c6.sector]) - 26'(t6_origin);
+      if (c6.valid && c6.head)
+        t6_origin <= gamma6;
+    end
     if (slot == 3'd1)
-      wz <= 35'(mul_p[2]);
+      phase <= 27'(gamma6) + 27'(sector_offset);
+    if (slot == 3'd2) begin
+      // wrapped to -pi..pi
+      if (phase < -PI)
+        phi <= 25'(phase + TWO_PI);
+      else if (phase < TWO_PI - PI)
+        phi <= 25'(phase);
+      else if (phase < TWO_PI + TWO_PI - PI)
+        phi <= 25'(phase - TWO_PI);
+      else
+        phi <= 25'(phase - TWO_PI - TWO_PI);
+    end
     if (slot == 3'd3)
-      m1 <= mul_p[2][31:15];
+      wzz <= (52'(mul_p[0]) <<< 17) + 52'(mul_p[1]);
+    if (slot == 3'd6) begin
+      wzf <= (52'(mul_p[1]) <<< 17) + 52'(mul_p[2]);
+      m1  <= 17'(mul_p[3] >>> 12);
+    end
+  end
+
+  // The first-pass sums take the hit at the end of this phase, and the
+  // first hit of the largest weight becomes the centre of the second line.
+  logic signed [55:0] szz, szf;
+  logic [16:0]        w_ref;
+  logic signed [17:0] z_ref;
+  logic signed [24:0] phi_ref;
+  logic               any_kept;
+
+  always_ff @(posedge clk_eng) begin
     if (period_end) begin
-      p7.valid  <= p6.valid;
-      p7.head   <= p6.head;
-      p7.last   <= p6.last;
-      p7.drop   <= p6.drop;
-      p7.drift  <= p6.drift;
-      p7.sector <= p6.sector;
-      p7.z      <= p6.z;
-      p7.wz     <= wz;
-      p7.m1     <= m1;
+      if (c6.valid && c6.head) begin
+        szz      <= '0;
+        szf      <= '0;
+        any_kept <= 1'b0;
+      end else if (c6.valid && !c6.drop) begin
+        szz      <= szz + 56'(wzz);
+        szf      <= szf + 56'(wzf);
+        any_kept <= 1'b1;
+        if (!any_kept || w6 > w_ref) begin
+          w_ref   <= w6;
+          z_ref   <= z6;
+          phi_ref <= phi;
+        end
+      end
+      c7   <= c6;
+      z7   <= z6;
+      phi7 <= phi;
+      m1_7 <= m1;
     end
     if (rst_eng)
-      p7.valid <= 1'b0;
+      c7.valid <= 1'b0;
   end
 
   //--------------------------------------------------------------------------
-  // phase 7: ellipse shift
+  // phase 7: the point store
 
+  logic        kept;
+  logic [4:0]  count;
   logic [15:0] shift;
 
-  always_ff @(posedge clk_eng) begin
-    if (slot == 3'd2)
-      shift <= 16'((34'(mul_p[2]) + 34'd131072) >> 18);
-    if (period_end) begin
-      p8.valid  <= p7.valid;
-      p8.head   <= p7.head;
-      p8.last   <= p7.last;
-      p8.drop   <= p7.drop;
-      p8.drift  <= p7.drift;
-      p8.sector <= p7.sector;
-      p8.z      <= p7.z;
-      p8.wz     <= p7.wz;
-      p8.shift  <= shift;
-    end
-    if (rst_eng)
-      p8.valid <= 1'b0;
-  end
-
-  //--------------------------------------------------------------------------
-  // phase 8: CORDIC result and phase
-
-  logic signed [26:0] sector_offset, phase;
-  logic signed [24:0] phi;
+  assign kept = c7.valid && !c7.head && !c7.drop;
 
   always_ff @(posedge clk_eng) begin
-    if (slot == 3'd0)
-      sector_offset <= 27'(SECTOR_ANGLE[p8.sector]) - 27'(t8_origin);
-    if (slot == 3'd4) begin
-      phase <= 27'(gamma) + sector_offset;
-      if (p8.valid && p8.head)
-        t8_origin <= gamma;
-    end
-  end
-
-  // phase wrapped to -pi..pi
-  always_comb begin
-    if (phase < -PI)
-      phi = 25'(phase + TWO_PI);
-    else if (phase < TWO_PI - PI)
-      phi = 25'(phase);
-    else if (phase < TWO_PI + TWO_PI - PI)
-      phi = 25'(phase - TWO_PI);
-    else
-      phi = 25'(phase - TWO_PI - TWO_PI);
-  end
-
-  always_ff @(posedge clk_eng) begin
-    if (period_end) begin
-      p9.valid <= p8.valid;
-      p9.head  <= p8.head;
-      p9.last  <= p8.last;
-      p9.drop  <= p8.drop;
-      p9.drift <= p8.drift;
-      p9.z     <= p8.z;
-      p9.wz    <= p8.wz;
-      p9.shift <= p8.shift;
-      p9.phi   <= phi;
-    end
-    if (rst_eng)
-      p9.valid <= 1'b0;
-  end
-
-  //--------------------------------------------------------------------------
-  // phase 9: w*z*z and w*z*phi
-
-  logic signed [35:0] wzz_high, wzf_high, wzf_cross;
-  logic signed [51:0] wzz;
-
-  always_ff @(posedge clk_eng) begin
-    if (slot == 3'd1)
-      wzz_high <= mul_p[3];
-    if (slot == 3'd2)
-      wzz <= (52'(wzz_high) <<< 17) + 52'(mul_p[3]);
     if (slot == 3'd3)
-      wzf_high <= mul_p[3];
-    if (slot == 3'd4)
-      wzf_cross <= mul_p[3];
-    if (period_end) begin
-      p10.valid    <= p9.valid;
-      p10.head     <= p9.head;
-      p10.last     <= p9.last;
-      p10.drop     <= p9.drop;
-      p10.drift    <= p9.drift;
-      p10.z        <= p9.z;
-      p10.phi      <= p9.phi;
-      p10.shift    <= p9.shift;
-      p10.wzz      <= wzz;
-      p10.wzf_high <= wzf_high;
-      p10.wzf_mid  <= 37'(wzf_cross) + 37'(mul_p[3]);
-    end
-    if (rst_eng)
-      p10.valid <= 1'b0;
-  end
-
-  //--------------------------------------------------------------------------
-  // phase 10: sums and the point store
-
-  logic signed [58:0] wzf;
-  logic               kept;
-  logic [4:0]         count;
-  logic signed [17:0] first_z;
-  logic signed [55:0] szz;
-  logic signed [62:0] szf;
-
-  assign kept = p10.valid && !p10.head && !p10.drop;
-
-  always_ff @(posedge clk_eng) begin
-    if (slot == 3'd0)
-      wzf <= (59'(p10.wzf_high) <<< 34) + (59'(p10.wzf_mid) <<< 17) + 59'(mul_p[3]);
-    if (slot == 3'd2) begin
-      if (p10.valid && p10.head) begin
+      shift <= 16'((mul_p[2] + 36'sd131072) >>> 18);
+    if (slot == 3'd6) begin
+      if (c7.valid && c7.head)
         count <= '0;
-        szz   <= '0;
-        szf   <= '0;
-      end else if (kept) begin
-        if (count == '0)
-          first_z <= p10.z;
+      else if (kept)
         count <= count + 1'b1;
-        szz   <= szz + 56'(p10.wzz);
-        szf   <= szf + 63'(wzf);
-      end
     end
   end
 
-  assign point_we    = kept && (slot == 3'd1 || slot == 3'd2);
+  assign point_we    = kept && (slot == 3'd4 || slot == 3'd5);
   assign point_index = count[3:0];
-  assign point_word  = (slot == 3'd1) ? {p10.z, p10.shift, 2'b00} : {p10.phi, p10.drift, 3'b000};
+  assign point_word  = (slot == 3'd4) ? {z7, shift, 2'b00} : {phi7, c7.drift, 3'b000};
 
-  assign done_valid   = p10.valid && p10.last && slot == 3'd5;
-  assign done_info    = t10_info;
+  assign done_valid = c7.valid && c7.last && period_end;
+  assign done_info  = t7_info;
   assign done_kept    = count;
-  assign done_first_z = first_z;
   assign done_szz     = szz;
   assign done_szf     = szf;
+  assign done_z_ref   = z_ref;
+  assign done_phi_ref = phi_ref;
 
   //--------------------------------------------------------------------------
   // multiplier schedule
 
   always_comb begin
-    logic signed [17:0] zeta_high, phi_high;
-    zeta_high = 18'($signed(zeta[27:17]));
-    phi_high  = 18'($signed(p9.phi[24:17]));
+    logic signed [17:0] phi_side, zeta_slope;
+    phi_side   = 18'(phi >>> 7);
+    zeta_slope = c5.minus ? -INV_TAN : INV_TAN;
     mul_a = '{default: '0};
     mul_b = '{default: '0};
     case (slot)
       3'd0: begin
-        mul_a[0] = p0.y;                   mul_b[0] = H_HIGH;
-        mul_a[1] = p0.x;                   mul_b[1] = p0.x;
-        mul_a[2] = low_part(p7.m1);        mul_b[2] = INV_TAN;
-        mul_a[3] = low_part(p9.wz[16:0]);  mul_b[3] = p9.z;
+        mul_a[0] = 18'(square_of >>> 17);       mul_b[0] = 18'(square_of >>> 17);
+        mul_a[1] = 18'(square_of >>> 17);       mul_b[1] = low_part(square_of[16:0]);
+        mul_a[2] = low_part(square_of[16:0]);   mul_b[2] = low_part(square_of[16:0]);
       end
       3'd1: begin
-        mul_a[0] = p0.y;                   mul_b[0] = H_LOW;
-        mul_a[1] = p0.y;                   mul_b[1] = p0.y;
-        mul_a[2] = 18'(p6.d);              mul_b[2] = low_part(ratio);
-        mul_a[3] = p9.wz[34:17];       mul_b[3] = phi_high;
+        mul_a[0] = 18'(wz6 >>> 17);             mul_b[0] = z6;
+        mul_a[1] = low_part(wz6[16:0]);         mul_b[1] = z6;
+        mul_a[2] = low_part(m1_7);              mul_b[2] = INV_TAN;
+        mul_a[3] = zeta5;                       mul_b[3] = zeta_slope;
       end
       3'd2: begin
-        mul_a[0] = p0.x;                   mul_b[0] = H_HIGH;
-        mul_a[1] = qw_high;                mul_b[1] = qw_high;
-        mul_a[3] = p9.wz[34:17];       mul_b[3] = low_part(p9.phi[16:0]);
+        mul_a[0] = 18'(ex >>> 17);              mul_b[0] = H_HIGH;
+        mul_a[1] = low_part(ex[16:0]);          mul_b[1] = H_HIGH;
+        mul_a[2] = 18'(ex >>> 17);              mul_b[2] = H_LOW;
+        mul_a[3] = 18'(ey >>> 17);              mul_b[3] = H_HIGH;
       end
       3'd3: begin
-        mul_a[0] = p0.x;                   mul_b[0] = H_LOW;
-        mul_a[1] = qw_high;                mul_b[1] = qw_low;
-        mul_a[2] = zeta_high;              mul_b[2] = INV_TAN;
-        mul_a[3] = low_part(p9.wz[16:0]);  mul_b[3] = phi_high;
+        mul_a[0] = low_part(ey[16:0]);          mul_b[0] = H_HIGH;
+        mul_a[1] = 18'(ey >>> 17);              mul_b[1] = H_LOW;
       end
       3'd4: begin
-        mul_a[1] = qw_low;                 mul_b[1] = qw_low;
-        mul_a[2] = low_part(zeta[16:0]);   mul_b[2] = INV_TAN;
-        mul_a[3] = low_part(p9.wz[16:0]);  mul_b[3] = low_part(p9.phi[16:0]);
+        mul_a[1] = 18'(wz6 >>> 17);             mul_b[1] = phi_side;
+        mul_a[2] = low_part(wz6[16:0]);         mul_b[2] = phi_side;
+        mul_a[3] = 18'(d6);                     mul_b[3] = 18'(ratio);
+      end
+      3'd5: begin
+        mul_a[2] = residual;                    mul_b[2] = low_part(t5_scale);
+        mul_a[3] = low_part(weight);            mul_b[3] = z;
+      end
+      3'd6: begin
+        mul_a[2] = 18'(zeta_work >>> 17);       mul_b[2] = 18'(t4_zscale);
+        mul_a[3] = low_part(zeta_work[16:0]);   mul_b[3] = 18'(t4_zscale);
       end
       default: begin
-        mul_a[2] = low_part(weight);       mul_b[2] = z;
-        mul_a[3] = p8.wz[34:17];       mul_b[3] = p8.z;
+        mul_a[0] = in_x;                        mul_b[0] = in_x;
+        mul_a[1] = in_y;                        mul_b[1] = in_y;
+        mul_a[2] = in_x;                        mul_b[2] = low_part(t0_xscale);
+        mul_a[3] = in_y;                        mul_b[3] = low_part(t0_xscale);
       end
     endcase
   end

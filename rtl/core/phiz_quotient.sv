@@ -1,11 +1,11 @@
 // Slope and intercept of the second phi-z line
 //
-// K = round(Nk * 2^(11 + shf - shz) / D) and phic = round(N0 * 2^shf / D) on
-// two restoring dividers, then phi0 = phic - (K * zr >>> 11) with the product
-// formed serially over the 18 bits of zr. Each numerator magnitude is shifted
-// left one bit a cycle into a 90-bit register whose top bit is sticky, which
-// is all a divider needs to see an overflow. The shift, the division and the
-// finish each hold one track, so three tracks can be in this stage.
+// D is shifted right into 2^16..2^17 and Nk and N0 right or left into the
+// same range of magnitude, one bit a cycle, and a divider forms the
+// reciprocal (2^33 - 1) // D. The two products with it are shifted right by
+// their exponents, one bit a cycle, and rounded half up to K and phic. Last,
+// phi0 = phi_ref + phic - (K z_ref >>> 11). The products use the back's
+// multipliers in slot 6.
 
 `default_nettype none
 
@@ -14,17 +14,24 @@ module phiz_quotient #(
 ) (
   input  logic                clk_eng,
   input  logic                rst_eng,
+  input  logic [2:0]          slot,
 
   input  logic                in_valid,
   output logic                in_ready,
   input  logic [TAG_W-1:0]    in_tag,
-  input  logic signed [17:0]  in_first_z,
+  input  logic signed [17:0]  in_z_ref,
+  input  logic signed [24:0]  in_phi_ref,
   input  logic [4:0]          in_flags,
-  input  logic [4:0]          in_shift_f,
-  input  logic [3:0]          in_shift_z,
-  input  logic signed [69:0]  in_det,
-  input  logic signed [69:0]  in_num_k,
-  input  logic signed [69:0]  in_num_0,
+  input  logic [5:0]          in_shift_f,
+  input  logic [4:0]          in_shift_z,
+  input  logic signed [36:0]  in_det,
+  input  logic signed [36:0]  in_num_k,
+  input  logic signed [36:0]  in_num_0,
+
+  // multipliers in slot 6
+  output logic signed [17:0]  service_a [2],
+  output logic signed [17:0]  service_b [2],
+  input  logic signed [35:0]  service_p [2],
 
   output logic                out_valid,
   input  logic                out_ready,
@@ -34,220 +41,187 @@ module phiz_quotient #(
   output logic signed [31:0]  out_phi0
 );
 
-  localparam int FAIL = 0, SINGULAR = 3, OVERFLOW = 4;
+  localparam int FAIL = 0, OVERFLOW = 4;
 
-  // Three steps, each holding one track: shift, divide, finish.
+  typedef enum logic [2:0] {IDLE, NORMALIZE, DIVIDE, PRODUCT, SHIFT, PHI0, RANGE, DONE} state_t;
+  state_t state;
 
-  //--------------------------------------------------------------------------
-  // shift
-
-  typedef enum logic [1:0] {IDLE, SHIFT, FULL} shift_state_t;
-  shift_state_t shift_state;
-
-  logic [TAG_W-1:0]   a_tag;
-  logic signed [17:0] a_first_z;
-  logic [4:0]         a_flags;
-  logic [54:0]        a_det;
-  logic               a_negative_k, a_negative_0;
-  logic [89:0]        shifted_k, shifted_0;
+  logic signed [17:0] z_ref;
+  logic signed [24:0] phi_ref;
+  logic signed [36:0] det, num_k, num_0;
+  logic signed [7:0]  exp_k, exp_0;
+  logic signed [35:0] value_k, value_0;
   logic [5:0]         left_k, left_0;
-  logic               a_take;
+  logic               issued, divide_done;
+  logic [16:0]        reciprocal;
+  logic signed [32:0] phi0;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic               divide_overflow;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  function automatic logic [89:0] shift_sticky(input logic [89:0] value);
-    return {value[89] | value[88], value[87:0], 1'b0};
+  assign in_ready  = (state == IDLE) && !rst_eng;
+  assign out_valid = (state == DONE);
+
+  // magnitude in 2^16..2^17: -2^17 <= v < -2^16 or 2^16 <= v < 2^17, from the
+  // bits above 16 and whether the value is zero
+  function automatic logic too_wide(input logic [36:17] high);
+    return high != {20{high[36]}};
   endfunction
 
-  assign in_ready = (shift_state == IDLE) && !rst_eng;
+  function automatic logic too_narrow(input logic [36:16] high, input logic zero);
+    return !zero && high == {21{high[36]}};
+  endfunction
+
+  wire det_ready  = det[36:17] == '0;
+  wire nums_ready = !too_wide(num_k[36:17]) && !too_narrow(num_k[36:16], num_k == '0)
+                    && !too_wide(num_0[36:17]) && !too_narrow(num_0[36:16], num_0 == '0);
+  logic divide_start;
+
+  // round half up after the shift, and check that it fits 32 bits
+  function automatic logic [32:0] finish(input logic signed [35:0] v);
+    logic signed [35:0] rounded;
+    rounded = (v + 36'sd1) >>> 1;
+    return {rounded[35:31] != {5{rounded[35]}}, rounded[31:0]};
+  endfunction
+
+  logic [32:0] result_k, result_0;
+
+  assign result_k = finish(value_k);
+  assign result_0 = finish(value_0);
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      shift_state <= IDLE;
+      state <= IDLE;
     end else begin
-      case (shift_state)
+      case (state)
         IDLE:
           if (in_valid) begin
-            a_tag        <= in_tag;
-            a_first_z    <= in_first_z;
-            a_flags      <= in_flags;
-            a_det        <= in_det[54:0];
-            a_negative_k <= in_num_k < 0;
-            a_negative_0 <= in_num_0 < 0;
-            shifted_k    <= 90'($unsigned(in_num_k < 0 ? -in_num_k : in_num_k));
-            shifted_0    <= 90'($unsigned(in_num_0 < 0 ? -in_num_0 : in_num_0));
-            left_k       <= 6'(5'd12 + in_shift_f - 5'(in_shift_z));
-            left_0       <= 6'(5'd1 + in_shift_f);
-            if (!in_flags[FAIL] && in_det <= 0)
-              a_flags <= 5'b1 << FAIL | 5'b1 << SINGULAR;
-            shift_state <= (in_flags[FAIL] || in_det <= 0) ? FULL : SHIFT;
+            out_tag   <= in_tag;
+            out_flags <= in_flags;
+            out_k     <= '0;
+            out_phi0  <= '0;
+            z_ref    <= in_z_ref;
+            phi_ref  <= in_phi_ref;
+            det       <= in_det;
+            num_k     <= in_num_k;
+            num_0     <= in_num_0;
+            exp_k     <= 8'($signed({2'b0, in_shift_f})) - 8'($signed({3'b0, in_shift_z})) - 8'sd17;
+            exp_0     <= 8'($signed({2'b0, in_shift_f})) - 8'sd28;
+            state     <= in_flags[FAIL] ? DONE : NORMALIZE;
+          end
+        NORMALIZE: begin
+          if (!det_ready) begin
+            det   <= det >>> 1;
+            exp_k <= exp_k - 1'b1;
+            exp_0 <= exp_0 - 1'b1;
+          end
+          if (too_wide(num_k[36:17])) begin
+            num_k <= num_k >>> 1;
+            exp_k <= exp_k + 1'b1 - 8'(!det_ready);
+          end else if (too_narrow(num_k[36:16], num_k == '0)) begin
+            num_k <= num_k <<< 1;
+            exp_k <= exp_k - 1'b1 - 8'(!det_ready);
+          end
+          if (too_wide(num_0[36:17])) begin
+            num_0 <= num_0 >>> 1;
+            exp_0 <= exp_0 + 1'b1 - 8'(!det_ready);
+          end else if (too_narrow(num_0[36:16], num_0 == '0)) begin
+            num_0 <= num_0 <<< 1;
+            exp_0 <= exp_0 - 1'b1 - 8'(!det_ready);
+          end
+          if (det_ready && nums_ready)
+            state <= DIVIDE;
+        end
+        DIVIDE:
+          if (divide_done)
+            state <= PRODUCT;
+        PRODUCT:
+          if (issued && slot == 3'd0) begin
+            value_k <= service_p[0];
+            value_0 <= service_p[1];
+            // a right shift of 36 leaves 0 or -1, which round to 0
+            left_k  <= (exp_k >= 0) ? 6'd0 : (exp_k < -8'sd37) ? 6'd36 : 6'(-exp_k - 8'sd1);
+            left_0  <= (exp_0 >= 0) ? 6'd0 : (exp_0 < -8'sd37) ? 6'd36 : 6'(-exp_0 - 8'sd1);
+            if ((exp_k >= 0 && service_p[0] != '0) || (exp_0 >= 0 && service_p[1] != '0)) begin
+              out_flags <= 5'b1 << FAIL | 5'b1 << OVERFLOW;
+              state     <= DONE;
+            end else begin
+              state <= SHIFT;
+            end
           end
         SHIFT: begin
           if (left_k != '0) begin
-            shifted_k <= shift_sticky(shifted_k);
-            left_k    <= left_k - 1'b1;
+            value_k <= value_k >>> 1;
+            left_k  <= left_k - 1'b1;
           end
           if (left_0 != '0) begin
-            shifted_0 <= shift_sticky(shifted_0);
-            left_0    <= left_0 - 1'b1;
+            value_0 <= value_0 >>> 1;
+            left_0  <= left_0 - 1'b1;
           end
-          if (left_k <= 6'd1 && left_0 <= 6'd1)
-            shift_state <= FULL;
-        end
-        FULL:
-          if (a_take)
-            shift_state <= IDLE;
-        default:
-          shift_state <= IDLE;
-      endcase
-    end
-  end
-
-  //--------------------------------------------------------------------------
-  // divide
-
-  typedef enum logic [1:0] {EMPTY, WAIT, HELD} divide_state_t;
-  divide_state_t divide_state;
-
-  logic [TAG_W-1:0]   b_tag;
-  logic signed [17:0] b_first_z;
-  logic [4:0]         b_flags;
-  logic               b_negative_k, b_negative_0;
-  logic               done_k, done_0, seen_k, seen_0, overflow_k, overflow_0;
-  logic [31:0]        quotient_k, quotient_0;
-  logic               b_take;
-
-  assign a_take = (shift_state == FULL) && (divide_state == EMPTY);
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  fit_divider #(.NUM_W(90), .DEN_W(55), .QUO_W(32), .STEP_BITS(1)) divider_k (
-    .clk_eng, .rst_eng, .start(a_take && !a_flags[FAIL]),
-    .numerator(shifted_k), .denominator(a_det),
-    .busy(), .done(done_k), .quotient(quotient_k), .remainder(), .overflow(overflow_k)
-  );
-
-  fit_divider #(.NUM_W(90), .DEN_W(55), .QUO_W(32), .STEP_BITS(1)) divider_0 (
-    .clk_eng, .rst_eng, .start(a_take && !a_flags[FAIL]),
-    .numerator(shifted_0), .denominator(a_det),
-    .busy(), .done(done_0), .quotient(quotient_0), .remainder(), .overflow(overflow_0)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  always_ff @(posedge clk_eng) begin
-    if (rst_eng) begin
-      divide_state <= EMPTY;
-    end else begin
-      case (divide_state)
-        EMPTY:
-          if (a_take) begin
-            b_tag        <= a_tag;
-            b_first_z    <= a_first_z;
-            b_flags      <= a_flags;
-            b_negative_k <= a_negative_k;
-            b_negative_0 <= a_negative_0;
-            seen_k       <= 1'b0;
-            seen_0       <= 1'b0;
-            divide_state <= a_flags[FAIL] ? HELD : WAIT;
-          end
-        WAIT: begin
-          seen_k <= seen_k | done_k;
-          seen_0 <= seen_0 | done_0;
-          if ((seen_k | done_k) && (seen_0 | done_0))
-            divide_state <= HELD;
-        end
-        HELD:
-          if (b_take)
-            divide_state <= EMPTY;
-        default:
-          divide_state <= EMPTY;
-      endcase
-    end
-  end
-
-  //--------------------------------------------------------------------------
-  // finish: round, then phi0 = phic - (K * zr >>> 11)
-
-  typedef enum logic [2:0] {FREE, PRODUCT, FINISH, RANGE, DONE} finish_state_t;
-  finish_state_t finish_state;
-
-  logic signed [31:0] phic;
-  logic signed [40:0] phi0;
-  logic [4:0]         step;
-  logic signed [17:0] scan;
-  logic signed [33:0] acc;
-  logic [17:0]        low;
-
-  assign b_take    = (divide_state == HELD) && (finish_state == FREE);
-  assign out_valid = (finish_state == DONE);
-
-  // (q + 1) >> 1 with the sign
-  function automatic logic signed [31:0] rounded(input logic [31:0] value, input logic negative);
-    logic [31:0] magnitude;
-    magnitude = 32'((33'(value) + 33'd1) >> 1);
-    return negative ? -$signed(magnitude) : $signed(magnitude);
-  endfunction
-
-  logic signed [33:0] sum;
-  always_comb begin
-    sum = acc;
-    if (scan[0])
-      sum = (step == 5'd17) ? acc - 34'(out_k) : acc + 34'(out_k);
-  end
-
-  always_ff @(posedge clk_eng) begin
-    if (rst_eng) begin
-      finish_state <= FREE;
-    end else begin
-      case (finish_state)
-        FREE:
-          if (b_take) begin
-            out_tag  <= b_tag;
-            out_flags <= b_flags;
-            out_k    <= '0;
-            out_phi0 <= '0;
-            step     <= '0;
-            scan     <= b_first_z;
-            acc      <= '0;
-            if (b_flags[FAIL]) begin
-              finish_state <= DONE;
-            end else if (overflow_k || overflow_0 || quotient_k == '1 || quotient_0 == '1) begin
-              out_flags    <= 5'b1 << FAIL | 5'b1 << OVERFLOW;
-              finish_state <= DONE;
+          if (left_k == '0 && left_0 == '0) begin
+            if (result_k[32] || result_0[32]) begin
+              out_flags <= 5'b1 << FAIL | 5'b1 << OVERFLOW;
+              state     <= DONE;
             end else begin
-              out_k        <= rounded(quotient_k, b_negative_k);
-              phic         <= rounded(quotient_0, b_negative_0);
-              finish_state <= PRODUCT;
+              out_k <= $signed(result_k[31:0]);
+              phi0  <= 33'(phi_ref) + 33'($signed(result_0[31:0]));
+              state <= PHI0;
             end
           end
-        PRODUCT: begin
-          step <= step + 1'b1;
-          scan <= scan >>> 1;
-          acc  <= sum >>> 1;
-          low  <= {sum[0], low[17:1]};
-          if (step == 5'd17)
-            finish_state <= FINISH;
         end
-        FINISH: begin
-          logic signed [51:0] product;
-          product      = {acc, low};
-          phi0         <= 41'(phic) - 41'(product >>> 11);
-          finish_state <= RANGE;
-        end
+        PHI0:
+          if (issued && slot == 3'd0) begin
+            logic signed [49:0] kz;
+            kz    = (50'(service_p[0]) <<< 17) + 50'(service_p[1]);
+            phi0  <= phi0 - 33'(kz >>> 11);
+            state <= RANGE;
+          end
         RANGE: begin
-          if (phi0 < -41'sd2147483648 || phi0 > 41'sd2147483647) begin
+          if (phi0[32] != phi0[31]) begin
             out_flags <= 5'b1 << FAIL | 5'b1 << OVERFLOW;
             out_k     <= '0;
           end else begin
-            out_phi0 <= 32'(phi0);
+            out_phi0 <= phi0[31:0];
           end
-          finish_state <= DONE;
+          state <= DONE;
         end
         DONE:
           if (out_ready)
-            finish_state <= FREE;
+            state <= IDLE;
         default:
-          finish_state <= FREE;
+          state <= IDLE;
       endcase
     end
   end
+
+  // products are taken two slots after a slot 6 in the same state
+  always_ff @(posedge clk_eng)
+    if (state != PRODUCT && state != PHI0)
+      issued <= 1'b0;
+    else if (slot == 3'd6)
+      issued <= 1'b1;
+
+  // the division starts in the first cycle of DIVIDE, off the shift checks
+  always_ff @(posedge clk_eng)
+    divide_start <= state == NORMALIZE && det_ready && nums_ready;
+
+  always_comb begin
+    service_a = '{default: '0};
+    service_b = '{default: '0};
+    if (state == PHI0) begin
+      service_a[0] = 18'(out_k >>> 17);       service_b[0] = z_ref;
+      service_a[1] = {1'b0, out_k[16:0]};     service_b[1] = z_ref;
+    end else begin
+      service_a[0] = 18'(num_k);              service_b[0] = {1'b0, reciprocal};
+      service_a[1] = 18'(num_0);              service_b[1] = {1'b0, reciprocal};
+    end
+  end
+
+  phiz_divider #(.NUM_W(34), .DEN_W(17), .QUO_W(17)) divider (
+    .clk_eng, .rst_eng, .start(divide_start),
+    .numerator(34'h1FFFFFFFF), .denominator(det[16:0]), .done(divide_done),
+    .quotient(reciprocal), .overflow(divide_overflow)
+  );
 
 endmodule
 

@@ -1,9 +1,10 @@
 // Per-track values of the phi-z fit, from the circle of the second pass
 //
-// Takes a, b and root and forms, in about 34 cycles, the scaled radius rw and
-// its shift, the origin CORDIC operands and the products a*h and b*h with
-// h = sqrt(3)/2 in 2^-34. The products are formed serially (h is a constant),
-// so they cost no multiplier. A failed circle passes through at once.
+// Takes a, b and root shifted left by 4, shifts them right together one bit
+// a cycle until root is in 2^23..2^24-1 (the work shift sh, -4 to 8, is the
+// count less 4), then divides the CORDIC constant by the top 14 bits of the
+// scaled radius rw. About 31 cycles. A failed circle, or one with root below 2^19, passes
+// through at once.
 
 `default_nettype none
 
@@ -20,49 +21,29 @@ module phiz_setup (
 
   output logic                out_valid,
   input  logic                out_ready,
-  output logic                out_circle,       // fit failed or root below 2^15
+  output logic                out_circle,       // fit failed or root below 2^19
   output logic                out_fit_fail,
-  output logic signed [31:0]  out_a,
-  output logic signed [31:0]  out_b,
-  output logic signed [65:0]  out_ah,
-  output logic signed [65:0]  out_bh,
   output logic [23:0]         out_rw,
-  output logic [3:0]          out_shift,
-  output logic signed [28:0]  out_origin_x,
-  output logic signed [28:0]  out_origin_y
+  output logic signed [25:0]  out_aw,
+  output logic signed [25:0]  out_bw,
+  output logic [16:0]         out_scale,        // (CORDIC_SCALE >> 10) // (rw >> 10)
+  output logic [16:0]         out_xscale,       // 2^(6 - sh), or 2^(23 - sh) above sh = 6
+  output logic                out_xhigh,        // sh above 6, the X product is shifted by 17
+  output logic [12:0]         out_zscale        // 2^(sh + 4)
 );
 
-  localparam logic [33:0] HALF_SQRT3 = 34'd14878203147;
+  localparam logic [29:0] CORDIC_SCALE = 30'd652039506;   // floor(2^40 / CORDIC gain) >> 10
 
-  typedef enum logic [1:0] {IDLE, BUSY, DONE} state_t;
+  typedef enum logic [1:0] {IDLE, SHIFT, DIVIDE, DONE} state_t;
   state_t state;
 
-  logic [5:0]         count;
-  logic signed [31:0] scan_a, scan_b;
-  logic signed [35:0] high_a, high_b;
-  logic [31:0]        low_a, low_b;
-  logic signed [44:0] origin_a, origin_b;
-  logic [31:0]        root_work;
-  logic [3:0]         shift;
-
-  // Origin scale: (a << 13) and (b << 13) are shifted right while the
-  // larger magnitude, shifted alongside, is at or above 2^15, which leaves it
-  // with 28 bits. The radius is shifted while it is at or above 2^24.
-  logic [31:0] magnitude;
-
-  // one step of each serial product, a bit of the scanned operand per cycle
-  logic signed [36:0] sum_a, sum_b;
-  logic               last;
-
-  always_comb begin
-    last  = (count == 6'd31);
-    sum_a = 37'(high_a);
-    sum_b = 37'(high_b);
-    if (scan_a[0])
-      sum_a = last ? sum_a - 37'(HALF_SQRT3) : sum_a + 37'(HALF_SQRT3);
-    if (scan_b[0])
-      sum_b = last ? sum_b - 37'(HALF_SQRT3) : sum_b + 37'(HALF_SQRT3);
-  end
+  logic [35:0]        root;
+  logic signed [35:0] a, b;
+  logic signed [4:0]  shift;
+  logic               divide_start, divide_done;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic               divide_overflow;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign in_ready  = (state == IDLE) && !rst_eng;
   assign out_valid = (state == DONE);
@@ -75,13 +56,14 @@ module phiz_setup (
         IDLE:
           if (in_valid) begin
             out_fit_fail <= in_fit_fail;
-            out_circle   <= in_fit_fail || in_root < 32'd32768;
-            out_a        <= in_a;
-            out_b        <= in_b;
-            state        <= (in_fit_fail || in_root < 32'd32768) ? DONE : BUSY;
+            out_circle   <= in_fit_fail || in_root < 32'd524288;
+            state        <= (in_fit_fail || in_root < 32'd524288) ? DONE : SHIFT;
           end
-        BUSY:
-          if (last)
+        SHIFT:
+          if (root[35:24] == '0)
+            state <= DIVIDE;
+        DIVIDE:
+          if (divide_done)
             state <= DONE;
         DONE:
           if (out_ready)
@@ -92,42 +74,40 @@ module phiz_setup (
     end
 
     if (state == IDLE) begin
-      count       <= '0;
-      scan_a      <= in_a;
-      scan_b      <= in_b;
-      high_a      <= '0;
-      high_b      <= '0;
-      origin_a    <= 45'(in_a) <<< 13;
-      origin_b    <= 45'(in_b) <<< 13;
-      magnitude   <= (in_a[31] ? -in_a : in_a) | (in_b[31] ? -in_b : in_b);
-      root_work   <= in_root;
-      shift       <= '0;
-    end else if (state == BUSY) begin
-      count  <= count + 1'b1;
-      scan_a <= scan_a >>> 1;
-      scan_b <= scan_b >>> 1;
-      high_a <= 36'(sum_a >>> 1);
-      high_b <= 36'(sum_b >>> 1);
-      low_a  <= {sum_a[0], low_a[31:1]};
-      low_b  <= {sum_b[0], low_b[31:1]};
-      if (magnitude[31:15] != '0) begin
-        origin_a  <= origin_a >>> 1;
-        origin_b  <= origin_b >>> 1;
-        magnitude <= magnitude >> 1;
-      end
-      if (root_work[31:24] != '0) begin
-        root_work <= root_work >> 1;
-        shift     <= shift + 1'b1;
-      end
+      root  <= {in_root, 4'd0};
+      a     <= {in_a, 4'd0};
+      b     <= {in_b, 4'd0};
+      shift <= -5'sd4;
+    end else if (state == SHIFT && root[35:24] != '0) begin
+      root  <= root >> 1;
+      a     <= a >>> 1;
+      b     <= b >>> 1;
+      shift <= shift + 1'b1;
     end
   end
 
-  assign out_ah       = {high_a[33:0], low_a};
-  assign out_bh       = {high_b[33:0], low_b};
-  assign out_rw       = root_work[23:0];
-  assign out_shift    = shift;
-  assign out_origin_x = 29'(origin_a);
-  assign out_origin_y = 29'(origin_b);
+  // root is at least 2^23 here, because the circle had root >= 2^19
+  assign divide_start = (state == SHIFT) && root[35:24] == '0;
+
+  logic [16:0] scale;
+
+  phiz_divider #(.NUM_W(30), .DEN_W(14), .QUO_W(17)) divider (
+    .clk_eng, .rst_eng, .start(divide_start), .numerator(CORDIC_SCALE),
+    .denominator(root[23:10]), .done(divide_done), .quotient(scale),
+    .overflow(divide_overflow)
+  );
+
+  assign out_rw     = root[23:0];
+  assign out_aw     = 26'(a);
+  assign out_bw     = 26'(b);
+  assign out_scale  = scale;
+  assign out_xhigh  = shift > 5'sd6;
+  always_comb begin
+    logic signed [5:0] wide;
+    wide       = 6'(shift);
+    out_xscale = 17'd1 << ((shift > 5'sd6) ? 5'(6'sd23 - wide) : 5'(6'sd6 - wide));
+  end
+  assign out_zscale = 13'(13'd1 << (shift + 5'sd4));
 
 endmodule
 

@@ -1,10 +1,10 @@
 // Determinant and numerators of the second phi-z line
 //
-// The sums are first brought to 35 bits, one bit a cycle: Szz by 2 shz, Sz
-// and Szf by shz, then Sf and Szf by shf. The three s70 results D, Nk and N0
-// are then formed by serial multiplication over 35 cycles, each step adding
-// two shifted multiples selected by one bit of Sw, Sz' or Szz'. No
-// multiplier block is used. A failed track passes through.
+// The five sums are brought to 18 bits, one bit a cycle: all of them while
+// Sw is too wide, then Szz by two and Sz and Szf by one bit (shz), then Sf
+// and Szf (shf). D, Nk and N0 are then formed on the back's multipliers in
+// slots 4 and 5 of two periods. A determinant below 2^16, or below 2^-14 of
+// Sw Szz, counts as singular.
 
 `default_nettype none
 
@@ -13,195 +13,157 @@ module phiz_solve #(
 ) (
   input  logic                clk_eng,
   input  logic                rst_eng,
+  input  logic [2:0]          slot,
 
   input  logic                in_valid,
   output logic                in_ready,
   input  logic [TAG_W-1:0]    in_tag,
   input  logic [4:0]          in_flags,
+  input  logic                in_overflow,
   input  logic [20:0]         in_sw,
   input  logic signed [38:0]  in_sz,
+  input  logic signed [38:0]  in_sf,
   input  logic signed [55:0]  in_szz,
-  input  logic signed [45:0]  in_sf,
-  input  logic signed [62:0]  in_szf,
+  input  logic signed [55:0]  in_szf,
+
+  // multipliers in slots 4 and 5
+  output logic signed [17:0]  service_a [2],
+  output logic signed [17:0]  service_b [2],
+  input  logic signed [35:0]  service_p [2],
 
   output logic                out_valid,
   input  logic                out_ready,
   output logic [TAG_W-1:0]    out_tag,
   output logic [4:0]          out_flags,
-  output logic [4:0]          out_shift_f,
-  output logic [3:0]          out_shift_z,
-  output logic signed [69:0]  out_det,
-  output logic signed [69:0]  out_num_k,
-  output logic signed [69:0]  out_num_0
+  output logic [5:0]          out_shift_f,
+  output logic [4:0]          out_shift_z,
+  output logic signed [36:0]  out_det,
+  output logic signed [36:0]  out_num_k,
+  output logic signed [36:0]  out_num_0
 );
 
-  //--------------------------------------------------------------------------
-  // normalization
+  localparam int FAIL = 0, SINGULAR = 3, OVERFLOW = 4;
 
-  typedef enum logic [2:0] {IDLE, SHIFT_Z, MAGNITUDE, SHIFT_F, HAND} norm_state_t;
-  norm_state_t norm_state;
+  typedef enum logic [2:0] {IDLE, SHIFT_W, SHIFT_Z, SHIFT_F, PRODUCTS, DONE} state_t;
+  state_t state;
 
-  logic [TAG_W-1:0]   tag;
-  logic [4:0]         flags;
   logic [20:0]        sw;
-  logic signed [38:0] sz;
-  logic signed [55:0] szz;
-  logic signed [45:0] sf;
-  logic signed [62:0] szf;
-  logic [3:0]         shift_z;
-  logic [4:0]         shift_f;
-  logic               hand;
+  logic signed [38:0] sz, sf;
+  logic signed [55:0] szz, szf;
+  logic [1:0]         round;
+  logic               issue;
+  logic signed [35:0] product;
 
-  logic [62:0] magnitude_f;
+  assign in_ready  = (state == IDLE) && !rst_eng;
+  assign out_valid = (state == DONE);
 
-  assign in_ready = (norm_state == IDLE) && !rst_eng;
-
-  always_ff @(posedge clk_eng) begin
-    if (rst_eng) begin
-      norm_state <= IDLE;
-    end else begin
-      case (norm_state)
-        IDLE:
-          if (in_valid) begin
-            tag        <= in_tag;
-            flags      <= in_flags;
-            sw         <= in_sw;
-            sz         <= in_sz;
-            szz        <= in_szz;
-            sf         <= in_sf;
-            szf        <= in_szf;
-            shift_z    <= '0;
-            shift_f    <= '0;
-            norm_state <= in_flags[0] ? HAND : SHIFT_Z;
-          end
-        // Szz is not negative, and shifting it by two while it is at or above
-        // 2^34 gives shz = max(0, (bitlen(Szz) - 33) >> 1)
-        SHIFT_Z:
-          if (szz[55:34] == '0) begin
-            norm_state <= MAGNITUDE;
-          end else begin
-            szz     <= szz >>> 2;
-            sz      <= sz >>> 1;
-            szf     <= szf >>> 1;
-            shift_z <= shift_z + 1'b1;
-          end
-        MAGNITUDE: begin
-          magnitude_f <= (sf[45] ? 63'(-sf) : 63'(sf)) | (szf[62] ? 63'(-szf) : 63'(szf));
-          norm_state  <= SHIFT_F;
-        end
-        // shf counts on the magnitudes, which floor division would disturb
-        SHIFT_F:
-          if (magnitude_f[62:34] == '0) begin
-            norm_state <= HAND;
-          end else begin
-            magnitude_f <= magnitude_f >> 1;
-            sf          <= sf >>> 1;
-            szf         <= szf >>> 1;
-            shift_f     <= shift_f + 1'b1;
-          end
-        HAND:
-          if (hand)
-            norm_state <= IDLE;
-        default:
-          norm_state <= IDLE;
-      endcase
-    end
-  end
-
-  //--------------------------------------------------------------------------
-  // serial products
-
-  typedef enum logic [1:0] {FREE, RUN, DONE} product_state_t;
-  product_state_t product_state;
-
-  logic [5:0]         step;
-  logic [20:0]        scan_w;
-  logic signed [34:0] scan_z;
-  logic [33:0]        scan_zz;
-  logic signed [34:0] zz_n, z_n, f_n, zf_n;
-  logic signed [37:0] acc_d, acc_k, acc_0;
-  logic [34:0]        low_d, low_k, low_0;
-
-  assign hand      = (norm_state == HAND) && (product_state == FREE);
-  assign out_valid = (product_state == DONE);
-
-  function automatic logic signed [37:0] term(input logic take, input logic signed [34:0] value);
-    return take ? 38'(value) : '0;
+  // the bits above 17 all equal the sign
+  function automatic logic fits18(input logic [55:17] high);
+    return high == {39{high[55]}};
   endfunction
 
-  logic signed [37:0] next_d, next_k, next_0;
-  logic               z_bit;
-
-  always_comb begin
-    // the top bit of Sz' has negative weight
-    z_bit  = scan_z[0];
-    next_d = acc_d + term(scan_w[0], zz_n);
-    next_k = acc_k + term(scan_w[0], zf_n);
-    next_0 = acc_0 + term(scan_zz[0], f_n);
-    if (step == 6'd34) begin
-      next_d = next_d + term(z_bit, z_n);
-      next_k = next_k + term(z_bit, f_n);
-      next_0 = next_0 + term(z_bit, zf_n);
-    end else begin
-      next_d = next_d - term(z_bit, z_n);
-      next_k = next_k - term(z_bit, f_n);
-      next_0 = next_0 - term(z_bit, zf_n);
-    end
-  end
-
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      product_state <= FREE;
+      state <= IDLE;
     end else begin
-      case (product_state)
-        FREE:
-          if (hand) begin
-            out_tag       <= tag;
-            out_shift_f   <= shift_f;
-            out_shift_z   <= shift_z;
-            product_state <= flags[0] ? DONE : RUN;
+      case (state)
+        IDLE:
+          if (in_valid) begin
+            out_tag     <= in_tag;
+            out_flags   <= in_flags;
+            out_shift_z <= '0;
+            out_shift_f <= '0;
+            sw          <= in_sw;
+            sz          <= in_sz;
+            sf          <= in_sf;
+            szz         <= in_szz;
+            szf         <= in_szf;
+            round       <= '0;
+            if (!in_flags[FAIL] && in_overflow)
+              out_flags <= 5'b1 << FAIL | 5'b1 << OVERFLOW;
+            state <= (in_flags[FAIL] || in_overflow) ? DONE : SHIFT_W;
           end
-        RUN:
-          if (step == 6'd34)
-            product_state <= DONE;
+        SHIFT_W:
+          if (sw[20:17] != '0) begin
+            sw  <= sw >> 1;
+            sz  <= sz >>> 1;
+            sf  <= sf >>> 1;
+            szz <= szz >>> 1;
+            szf <= szf >>> 1;
+          end else begin
+            state <= SHIFT_Z;
+          end
+        SHIFT_Z:
+          if (szz[55:17] != '0) begin
+            szz         <= szz >>> 2;
+            sz          <= sz >>> 1;
+            szf         <= szf >>> 1;
+            out_shift_z <= out_shift_z + 1'b1;
+          end else begin
+            state <= SHIFT_F;
+          end
+        SHIFT_F:
+          if (!fits18(39'(sf >>> 17)) || !fits18(szf[55:17])) begin
+            sf          <= sf >>> 1;
+            szf         <= szf >>> 1;
+            out_shift_f <= out_shift_f + 1'b1;
+          end else if (!fits18(39'(sz >>> 17))) begin
+            out_flags <= 5'b1 << FAIL | 5'b1 << OVERFLOW;
+            state     <= DONE;
+          end else begin
+            state <= PRODUCTS;
+          end
+        // Sw Szz and Sz Sz in slot 4, Sw Szf and Sz Sf in slot 5, Szz Sf and
+        // Sz Szf in slot 4 of the next period, each pair two slots later
+        PRODUCTS: begin
+          if (issue && slot == 3'd6 && round == 2'd0) begin
+            product <= service_p[0];
+            out_det <= 37'(service_p[0]) - 37'(service_p[1]);
+          end
+          if (issue && slot == 3'd7 && round == 2'd0) begin
+            out_num_k <= 37'(service_p[0]) - 37'(service_p[1]);
+            round     <= 2'd1;
+          end
+          if (issue && slot == 3'd6 && round == 2'd1) begin
+            out_num_0 <= 37'(service_p[0]) - 37'(service_p[1]);
+            round     <= 2'd2;
+          end
+          if (round == 2'd2) begin
+            if (out_det < 37'sd65536 || out_det <= 37'(product >>> 14))
+              out_flags <= 5'b1 << FAIL | 5'b1 << SINGULAR;
+            state <= DONE;
+          end
+        end
         DONE:
           if (out_ready)
-            product_state <= FREE;
+            state <= IDLE;
         default:
-          product_state <= FREE;
+          state <= IDLE;
       endcase
-    end
-
-    if (product_state == FREE) begin
-      out_flags <= flags;
-      step      <= '0;
-      scan_w    <= sw;
-      scan_z    <= 35'(sz);
-      scan_zz   <= 34'(szz);
-      zz_n      <= 35'(szz);
-      z_n       <= 35'(sz);
-      f_n       <= 35'(sf);
-      zf_n      <= 35'(szf);
-      acc_d     <= '0;
-      acc_k     <= '0;
-      acc_0     <= '0;
-    end else if (product_state == RUN) begin
-      step    <= step + 1'b1;
-      scan_w  <= scan_w >> 1;
-      scan_z  <= scan_z >>> 1;
-      scan_zz <= scan_zz >> 1;
-      acc_d   <= next_d >>> 1;
-      acc_k   <= next_k >>> 1;
-      acc_0   <= next_0 >>> 1;
-      low_d   <= {next_d[0], low_d[34:1]};
-      low_k   <= {next_k[0], low_k[34:1]};
-      low_0   <= {next_0[0], low_0[34:1]};
     end
   end
 
-  assign out_det   = 70'({acc_d, low_d});
-  assign out_num_k = 70'({acc_k, low_k});
-  assign out_num_0 = 70'({acc_0, low_0});
+  // products count only from the first slot 4 after the shifts
+  always_ff @(posedge clk_eng)
+    if (state != PRODUCTS)
+      issue <= 1'b0;
+    else if (slot == 3'd3)
+      issue <= 1'b1;
+
+  always_comb begin
+    service_a = '{default: '0};
+    service_b = '{default: '0};
+    if (slot == 3'd4 && round == 2'd0) begin
+      service_a[0] = 18'(sw);   service_b[0] = 18'(szz);
+      service_a[1] = 18'(sz);   service_b[1] = 18'(sz);
+    end else if (slot == 3'd5) begin
+      service_a[0] = 18'(sw);   service_b[0] = 18'(szf);
+      service_a[1] = 18'(sz);   service_b[1] = 18'(sf);
+    end else if (slot == 3'd4) begin
+      service_a[0] = 18'(szz);  service_b[0] = 18'(sf);
+      service_a[1] = 18'(sz);   service_b[1] = 18'(szf);
+    end
+  end
 
 endmodule
 
