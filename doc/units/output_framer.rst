@@ -18,10 +18,21 @@ A symbol per lane takes 2.5 sclk_out cycles (4 bits per cycle at 125 MHz for
 
 1. choice: K28.5, K27.7, the four bytes of the word at the head of X10, or
    K29.7, from a small state machine (idle, data, end);
-2. encoding: every lane's byte is encoded by two ``enc8b10b`` cells, one for
-   each running disparity;
+2. lookup: every lane's byte and the K flag index a code table, which gives
+   the code for each running disparity and whether the code flips the
+   disparity;
 3. selection: the code that matches the lane's running disparity is kept and
-   the disparity advances.
+   the disparity is inverted if the code flips it.
+
+The code table has 512 entries of 21 bits, ``{code for RD-, code for RD+,
+flip}``, indexed by ``{k, byte}``. It is computed at elaboration by the same
+steps as ``enc8b10b``, from the sub-block tables of ``code8b10b_pkg``, and is
+kept in LUTs. One flip bit is enough because every code group either is
+balanced or flips the disparity from both sides. For example K28.5 gives
+``0011111010`` from RD- and ``1100000101`` from RD+ (bit a first), and flips,
+while D21.5 gives ``1010101010`` from both and does not. Only the two-way
+select and the flip of the disparity remain in the loop from one symbol to the
+next, so the encoding depth no longer limits sclk_out.
 
 Each step moves on when the next one is empty or empties in the same cycle,
 so the choice for symbol k+2 can be made while symbol k is still going out. A
@@ -31,9 +42,12 @@ One bit count, shared by the lanes, decides when a symbol enters the
 gearboxes: whenever fewer than four bits are left. The count runs 0, 6, 2, 8,
 4 and repeats, so a symbol always lands on 0 or 2 held bits, and every lane
 loads its symbol in the same cycle. Each gearbox hands 4 bits per cycle to the
-ODDRX2F cell of its lane (``out_io``), bit 0 first in time. After a reset the
-lanes send zeros for a few cycles until the first K28.5 is ready; the
-receiver then aligns on K28.5.
+ODDRX2F cell of its lane (``out_io``), bit 0 first in time.
+
+A reset loads K28.5 into the choice step, so the first symbol after a reset
+is always K28.5 in its RD- form, even when a record is already waiting in X10.
+The lanes send zeros for the few cycles before it, and the receiver aligns on
+it. No word is taken from X10 while ``rst_out`` is asserted.
 
 The forwarded clock output is the constant ``4'b0101``: high in bit times 0 and
 2 of every cycle, so it has the data's bit rate pattern and its edges line up
@@ -102,8 +116,15 @@ Observables
 Resources and timing
 ====================
 
-Out of context (``make ooc UNIT=output_framer FREQ=166``, nextpnr-ecp5 0.11.1,
-seed 1) the unit uses 734 LUT4 and 349 flip-flops, no RAM and no multiplier,
-and reaches 126 MHz against the 166 MHz target (sclk_out runs at 125 MHz). The
-worst path lies inside ``enc8b10b``, from the chosen byte to the encoded
-running disparity (7.9 ns, 23 logic steps).
+Out of context (``make ooc UNIT=output_framer FREQ=166``, nextpnr-ecp5 0.11.1)
+the unit uses 813 LUT4 and 316 flip-flops, no RAM and no multiplier. It
+reaches 201.1 MHz with seed 1 and 200.8 MHz with seed 2 against the 166 MHz
+target (sclk_out runs at 125 MHz). The worst path runs from the chosen byte
+through the code table into the code registers (5.0 ns, five LUT levels).
+With two ``enc8b10b`` cells per lane in place of the table, the unit reached
+only 126 and 112 MHz on the same seeds, and that path was about ten logic
+levels deep.
+
+Without the ``rom_style`` attribute Yosys maps the table into one block RAM
+per lane. Its clock-to-output time (4.3 ns) then lies in front of the
+disparity select, so the table is kept in LUTs.

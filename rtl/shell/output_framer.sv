@@ -2,8 +2,8 @@
 // byte 3 on lane 0, framed by K27.7 and K29.7 on every lane in the same
 // symbol time, with K28.5 between records. One symbol per lane takes 2.5
 // sclk_out cycles. The symbols pass three registered steps before the
-// gearboxes: choice, encoding for both running disparities, and selection by
-// the running disparity, which keeps the disparity loop down to a mux. A word
+// gearboxes: choice, a table lookup of both code words, and selection by the
+// running disparity, which keeps the disparity loop down to a mux. A word
 // missing inside a record is replaced by K28.5 filler, and a first word
 // arriving inside a record cuts the old one without K29.7.
 
@@ -11,6 +11,7 @@
 
 module output_framer
   import ocote_pkg::*;
+  import code8b10b_pkg::*;
 (
   input  wire logic             sclk_out,
   input  wire logic             rst_out,
@@ -49,10 +50,10 @@ module output_framer
   logic            chosen_k;
   logic            choose;
 
-  // encoding step, both disparities
+  // lookup step, both disparities
   logic            coded;
   logic [3:0][9:0] code_neg, code_pos;
-  logic [3:0]      rd_after_neg, rd_after_pos;
+  logic [3:0]      flip;        // the code is unbalanced and flips the disparity
   logic            move_code;
 
   // selection step
@@ -111,36 +112,71 @@ module output_framer
     end
   end
 
-  assign rec_ready = pop;
+  // no word is taken while in reset
+  assign rec_ready = pop && !rst_out;
 
-  // two encoders per lane, lane 0 carries byte 3
+  // Code table indexed by {k, byte}, each entry {code for RD-, code for RD+,
+  // flip}. It is the enc8b10b logic run once per index at elaboration, so
+  // synthesis sees a flat 9-input table per bit instead of the encoder's ten
+  // logic levels. Every code group is balanced or flips the disparity from
+  // either side, so one flip bit serves both columns. A change to enc8b10b
+  // must be repeated here.
+  function automatic logic [20:0] table_entry(input logic [8:0] index);
+    logic [4:0]      x;
+    logic [2:0]      y;
+    logic            k28, kx7, rd6, flips;
+    logic [6:0]      entry6;
+    logic [4:0]      entry4;
+    logic [5:0]      six;
+    logic [3:0]      four;
+    logic [1:0][9:0] code;
+
+    x     = index[4:0];
+    y     = index[7:5];
+    k28   = index[8] && x == 5'd28;
+    kx7   = index[8] && y == 3'd7 && k_x7(x);
+    flips = 1'b0;
+
+    // as in enc8b10b, once from each running disparity
+    for (int start = 0; start < 2; start++) begin
+      entry6 = k28 ? {K28_RD_MINUS, 1'b1} : code6(x);
+      six    = (start[0] && entry6[0]) ? ~entry6[6:1] : entry6[6:1];
+      rd6    = rd_after6(six, start[0]);
+
+      entry4 = code4(y);
+      if (y == 3'd7 && (kx7 || k28 || needs_a7(x, rd6)))
+        entry4 = {A7_RD_MINUS, 1'b1};
+      else if (k28 && entry4[0] == 1'b0)
+        entry4 = {~entry4[4:1], 1'b1};
+      four = (rd6 && entry4[0]) ? ~entry4[4:1] : entry4[4:1];
+
+      code[start] = {four[0], four[1], four[2], four[3],
+                     six[0], six[1], six[2], six[3], six[4], six[5]};
+      if (start == 0)
+        flips = rd_after4(four, rd6);
+    end
+
+    return {code[0], code[1], flips};
+  endfunction
+
+  typedef logic [20:0] table_t [512];
+  function automatic table_t build_table();
+    table_t result;
+    for (int index = 0; index < 512; index++)
+      result[index] = table_entry(9'(index));
+    return result;
+  endfunction
+
+  // Kept in LUTs on purpose. As a block RAM its 4.3 ns clock-to-output would
+  // sit in front of the disparity select.
+  (* rom_style = "logic" *)
+  logic [20:0] code_table [512] = build_table();
+
+  // lookup and selection per lane, lane 0 carries byte 3
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [9:0] neg, pos;
-    logic       after_neg, after_pos;
-
-    enc8b10b encoder_neg (
-      .data   (chosen_byte[3 - lane]),
-      .k      (chosen_k),
-      .rd_in  (1'b0),
-      .code   (neg),
-      .rd_out (after_neg)
-    );
-
-    enc8b10b encoder_pos (
-      .data   (chosen_byte[3 - lane]),
-      .k      (chosen_k),
-      .rd_in  (1'b1),
-      .code   (pos),
-      .rd_out (after_pos)
-    );
-
     always_ff @(posedge sclk_out) begin
-      if (move_code) begin
-        code_neg[lane]     <= neg;
-        code_pos[lane]     <= pos;
-        rd_after_neg[lane] <= after_neg;
-        rd_after_pos[lane] <= after_pos;
-      end
+      if (move_code)
+        {code_neg[lane], code_pos[lane], flip[lane]} <= code_table[{chosen_k, chosen_byte[3 - lane]}];
       if (move_select)
         next_code[lane] <= rd[lane] ? code_pos[lane] : code_neg[lane];
     end
@@ -160,10 +196,14 @@ module output_framer
       frame      <= F_IDLE;
       sent_first <= 1'b0;
       held       <= '0;
-      chosen     <= 1'b0;
+      chosen     <= 1'b1;
       coded      <= 1'b0;
       ready      <= 1'b0;
       rd         <= '0;
+      // the first symbol after a reset is K28.5, even with a record waiting,
+      // so that the receiver can align before the record starts
+      chosen_byte <= {4{K28_5}};
+      chosen_k    <= 1'b1;
     end else begin
       // after a reset the lanes send zeros until the first symbol is ready
       if (load)
@@ -174,7 +214,7 @@ module output_framer
       if (move_select) begin
         ready <= 1'b1;
         for (int lane = 0; lane < 4; lane++)
-          rd[lane] <= rd[lane] ? rd_after_pos[lane] : rd_after_neg[lane];
+          rd[lane] <= rd[lane] ^ flip[lane];
       end else if (load) begin
         ready <= 1'b0;
       end
