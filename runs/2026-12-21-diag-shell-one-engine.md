@@ -47,3 +47,33 @@ select. The floorplan of the plan (shell ring, core in the centre) has not
 been applied yet.
 
 ![placement, seed 2](2026-12-21-diag-shell-one-engine-placement.png)
+
+## Second run, with the first shell fixes
+
+The same run was repeated with the shell at commit ca28bd0 (registered
+register-splitter requests and answers, a reset copy per lane, a register after
+the spy readout RAM) and the same core netlist as the first run, so that only
+the shell changed. The framer's table encoder came later and is not in it.
+
+| Clock | Target MHz | First run, seeds 1 / 2 | Second run, seeds 1 / 2 |
+|---|---|---|---|
+| clk_eng | 90 | 86.69 / 84.80 | 73.07 / 83.73 |
+| clk_exp | 125 | 90.56 / 92.64 | 99.28 / 101.37 |
+| clk_eth | 125 | 96.38 / 91.79 | 96.39 / 110.13 |
+| sclk_l | 125 | 102.57 / 107.79 | 106.79 / 109.91 |
+| sclk_out | 125 | 119.49 / 116.47 | 118.27 / 117.55 |
+| clk_sdram | 100 | 144.59 / 132.91 | 144.74 / 136.17 |
+| rgmii_rxc | 125 | 184.84 / 203.92 | 207.47 / 221.68 |
+
+clk_exp gained about 9 MHz, but its worst path is now the splitter's
+registered address fanned out to the lanes' register decode (1.66 ns logic,
+8.21 ns routing), so the requests need a second register stage near the lanes.
+clk_eth's worst path moved to the MAC's read request into the readout RAM's
+address (2.39 / 6.70 ns). sclk_l still loses 7 ns to routing inside a lane,
+from the gearbox to the symbol decoder, because the lane logic is spread over
+the die. The clk_eng path that nextpnr prints, from the merger's emitter to a
+synchronizer flop of the sclk_out register bridge with 85 ns in total, crosses
+clock domains and has not been analysed yet. Without a floorplan none of these
+clocks will close; the plan's region constraints come next.
+
+![placement, second run, seed 2](2026-12-21-diag2-shell-one-engine-placement.png)
