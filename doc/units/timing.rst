@@ -1,6 +1,6 @@
-===============================
+================================
 Timing receiver and T0 scheduler
-===============================
+================================
 
 The timing receiver ``timing_rx`` decodes the timing link in clk_exp. It keeps
 the experiment time counter, checks it against the link's time-sync messages,
@@ -74,25 +74,27 @@ offset beyond 8 ns otherwise               held, and a held one before it is dro
                                            counted in ``SYNC_REJECTED``
 =========================================  ================================================
 
-A move or the first setting takes effect four cycles after the message ends,
-and the counter never stops in between. ``STATUS`` shows whether a time-sync
-is held.
+The first setting takes effect in the cycle after the message is decoded, so
+``exp_time_valid`` rises in cycle k + 24, give or take a cycle for the bit
+phase. A later time-sync is compared with the counter and the held offset over
+three more cycles, so a move takes effect three cycles later (k + 27). The counter never
+stops in between. ``STATUS`` shows whether a time-sync is held.
 
 Ports
 -----
 
-===================  =====  ===========================================================
-Port                 Bits   Meaning
-===================  =====  ===========================================================
-``clk_exp``          1      experiment clock
-``rst_exp``          1      reset, synchronous
-``tlink_bits``       2      bits from the IDDRX1F, bit 0 first in time
-``exp_time``         18     experiment time, ns
-``exp_time_valid``   1      the counter has been set since reset
-``t0_valid``         1      one-cycle pulse per T0 mark
-``t0_time``          18     T0 time, valid with ``t0_valid``
-``csr_*``            various register port
-===================  =====  ===========================================================
+===================  =======  ===========================================================
+Port                 Bits     Meaning
+===================  =======  ===========================================================
+``clk_exp``          1        experiment clock
+``rst_exp``          1        reset, synchronous
+``tlink_bits``       2        bits from the IDDRX1F, bit 0 first in time
+``exp_time``         18       experiment time, ns
+``exp_time_valid``   1        the counter has been set since reset
+``t0_valid``         1        one-cycle pulse per T0 mark
+``t0_time``          18       T0 time, valid with ``t0_valid``
+``csr_*``            various  register port
+===================  =======  ===========================================================
 
 Registers
 ---------
@@ -111,7 +113,7 @@ Offset  Name                Access  Reset       Fields
 0x14    SYNC_IN             RO      0           time-syncs within 8 ns
 0x18    SYNC_MOVED          RO      0           confirmed moves
 0x1C    SYNC_REJECTED       RO      0           held time-syncs dropped
-0x20    CODE_ERRORS         RO      0           symbols with a code or disparity error
+0x20    CODE_ERRORS         RO      0           symbols with a code or disparity error while locked
 0x24    LOCK_LOSSES         RO      0           losses of lock
 ======  ==================  ======  ==========  ==============================================
 
@@ -123,16 +125,18 @@ Accepting a T0
 
 A T0 mark in cycle a is accepted when the scheduler is running (no flush), no
 clk_eng reset is seen, ``T0_ENABLE`` is set, ``exp_time_valid`` is high, fewer
-than 128 tags are outstanding, and the X3 FIFO has room. Otherwise it is lost:
-it is counted in ``T0_LOST`` and the next T0 event carries T0_LOST.
+than 128 tags are outstanding (a tag that leaves X4 in cycle a counts as free),
+and the X3 FIFO has room. Otherwise it is lost: it is counted in ``T0_LOST``
+and the next T0 event carries T0_LOST.
 
 An accepted T0 takes the next sequence number, whose low seven bits are its
-tag, and its T0 time is stored by tag for a later replay. It opens a window when
-a collecting slot below ``SLOT_LIMIT`` is free and fewer than ``LIVE_LIMIT``
-windows are live. The lowest free slot is taken, ``open_valid`` is high for one
-cycle in cycle a + 2 with the slot, tag and T0 time, and the live count goes
-up. Otherwise the T0 overflows. Either way a T0 event
-``{flags, tag, sequence, t0}`` is written into X3 at the end of cycle a + 2.
+tag, and its T0 time is stored by tag for a later replay. It opens a window
+when a collecting slot below ``SLOT_LIMIT`` is free and the live windows are
+fewer than both ``window_capacity`` and ``LIVE_LIMIT``. The lowest free slot is
+taken, ``open_valid`` is high for one cycle in cycle a + 2 with the slot, tag
+and T0 time, and the live count goes up. Otherwise the T0 overflows. Either way
+a T0 event ``{flags, tag, sequence, t0}`` is written into X3 at the end of
+cycle a + 2.
 
 ==========  ==========================================================
 Flag        Set on a T0 event when
@@ -144,20 +148,27 @@ ENG_RESET   it is a replay after a clk_eng reset (below)
 ==========  ==========================================================
 
 A close with ``close_valid`` in cycle c frees its slot for T0 marks from cycle c
-on. A retired tag that leaves the X4 FIFO in cycle r frees its tag at once and,
-if it had a window, lowers the live count for T0 marks from cycle r + 3 on.
-These delays are safe because T0 marks are at least 20 cycles apart. A close
-for a slot that is not open is ignored. Retires are expected in tag order,
-and one that is not the oldest outstanding tag is counted in
-``RETIRE_ERRORS`` and handled as if it were.
+on. A retired tag that leaves the X4 FIFO in cycle r frees its tag for T0 marks
+from cycle r on and, if it had a window, lowers the live count for T0 marks
+from cycle r + 3 on. These delays are safe because T0 marks are at least 20
+cycles apart. A close for a slot that is not open is ignored.
+
+Retires are expected in tag order. One that is not the oldest outstanding tag
+is counted in ``RETIRE_ERRORS`` and handled as if it were the oldest, so the
+live count drops by the oldest tag's window. After a clk_exp reset the old
+ring's entries send no retire, but a stray one could still free the tag of a
+new window. So from a clk_exp reset until the first retire in tag order, a
+retire of any other tag is dropped and counted instead. A retire with no tag
+outstanding is also dropped and counted.
 
 Flush
 -----
 
-``flush_req`` rises in the reset of clk_exp and whenever the synchronized
-``rst_eng`` is high. ``flush_active`` is high from the same moment until the
-scheduler runs again. While it is high no T0 is accepted and every slot is
-free.
+``flush_req`` is low during a clk_exp reset and rises in the first cycle after
+it, so the merger sees it fall and rise again (rule D8 of the specification).
+It also rises whenever the synchronized ``rst_eng`` is high. ``flush_active`` is
+high during the reset and from the rise of ``flush_req`` until the scheduler
+runs again. While it is high no T0 is accepted and every slot is free.
 
 After a clk_exp reset:
 
@@ -186,34 +197,35 @@ lost, because its tag is outstanding and is replayed.
 Ports
 -----
 
-=====================  =====  =======  ===================================================
-Port                   Bits   Clock    Meaning
-=====================  =====  =======  ===================================================
-``clk_exp``            1               experiment clock
-``rst_exp``            1      clk_exp  reset of the exp side
-``clk_eng``            1               engine clock
-``rst_eng``            1      clk_eng  reset of the eng side, also seen by the exp side
-``exp_time_valid``     1      clk_exp  from the timing receiver
-``t0_valid``           1      clk_exp  T0 mark
-``t0_time``            18     clk_exp  T0 time
-``open_valid``         1      clk_exp  open a window
-``open_slot``          5      clk_exp  collecting slot
-``open_tag``           7      clk_exp  window tag
-``open_t0``            18     clk_exp  T0 time
-``close_valid``        1      clk_exp  a window closed
-``close_slot``         5      clk_exp  its slot
-``flush_active``       1      clk_exp  flush in progress
-``t0evt_valid``        1      clk_eng  X3 read side
-``t0evt_data``         45     clk_eng  ``{flags[3:0], tag[6:0], sequence[15:0], t0[17:0]}``
-``t0evt_ready``        1      clk_eng  event taken
-``retire_valid``       1      clk_eng  X4 write side
-``retire_tag``         7      clk_eng  retired tag
-``retire_ready``       1      clk_eng  low while X4 is full or flushing
-``flush_req``          1      clk_exp  flush request level
-``flush_ack``          1      clk_eng  flush acknowledge level
-``resume_sequence``    16     clk_eng  next sequence number, stable while ``flush_ack``
-``csr_*``              various clk_exp register port
-=====================  =====  =======  ===================================================
+=====================  =======  =======  ===================================================
+Port                   Bits     Clock    Meaning
+=====================  =======  =======  ===================================================
+``clk_exp``            1                 experiment clock
+``rst_exp``            1        clk_exp  reset of the exp side
+``clk_eng``            1                 engine clock
+``rst_eng``            1        clk_eng  reset of the eng side, also seen by the exp side
+``exp_time_valid``     1        clk_exp  from the timing receiver
+``t0_valid``           1        clk_exp  T0 mark
+``t0_time``            18       clk_exp  T0 time
+``open_valid``         1        clk_exp  open a window
+``open_slot``          5        clk_exp  collecting slot
+``open_tag``           7        clk_exp  window tag
+``open_t0``            18       clk_exp  T0 time
+``close_valid``        1        clk_exp  a window closed
+``close_slot``         5        clk_exp  its slot
+``flush_active``       1        clk_exp  flush in progress
+``window_capacity``    7        clk_exp  windows the core can hold, a constant (40 in A, 56 in B)
+``t0evt_valid``        1        clk_eng  X3 read side
+``t0evt_data``         45       clk_eng  ``{flags[3:0], tag[6:0], sequence[15:0], t0[17:0]}``
+``t0evt_ready``        1        clk_eng  event taken
+``retire_valid``       1        clk_eng  X4 write side
+``retire_tag``         7        clk_eng  retired tag
+``retire_ready``       1        clk_eng  low while X4 is full or flushing
+``flush_req``          1        clk_exp  flush request level
+``flush_ack``          1        clk_eng  flush acknowledge level
+``resume_sequence``    16       clk_eng  next sequence number, stable while ``flush_ack``
+``csr_*``              various  clk_exp  register port
+=====================  =======  =======  ===================================================
 
 X3 and X4 are ``async_fifo`` cells of 16 entries in distributed RAM. The
 ``rst_eng`` pulse must last at least three clk_exp cycles to be seen.
@@ -221,10 +233,10 @@ X3 and X4 are ``async_fifo`` cells of 16 entries in distributed RAM. The
 Registers
 ---------
 
-Offsets are in the block at 0x010000. Counters are 16 bits, wrap around and
-clear only on reset. A write to a read-only register or an unused address in
-0x100 to 0x1FF answers with ``csr_error``. Limits above the design's sizes are
-stored as the sizes.
+Offsets are in the block at 0x010000. Counters are 16 bits, wrap around,
+clear only on reset, and show an event two cycles after it. A write to a
+read-only register or an unused address in 0x100 to 0x1FF answers with
+``csr_error``. Limits above the design's sizes are stored as the sizes.
 
 ======  ==================  ======  ==========  ==============================================
 Offset  Name                Access  Reset       Fields
@@ -258,6 +270,6 @@ seed 1:
 ==============  =====  =====  ======  =====  ======  =================================
 Unit            LUT4   CCU2C  DPR16   FF     DP16KD  Fmax
 ==============  =====  =====  ======  =====  ======  =================================
-timing_rx       432    106    0       362    0       clk_exp 195.2 MHz
-t0_scheduler    754    131    30      761    1       clk_exp 183.3, clk_eng 217.5 MHz
+timing_rx       489    131    0       377    0       clk_exp 191.3 MHz
+t0_scheduler    792    134    30      769    1       clk_exp 175.1, clk_eng 228.7 MHz
 ==============  =====  =====  ======  =====  ======  =================================

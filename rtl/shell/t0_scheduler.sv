@@ -34,9 +34,8 @@ module t0_scheduler
   input  wire logic [SLOT_BITS-1:0] close_slot,
   output logic             flush_active,
 
-  // Core. The default keeps instances that do not name the port at the
-  // register's own limit.
-  input  wire logic [6:0]  window_capacity = 7'(MAX_LIVE),
+  // Core, a constant
+  input  wire logic [6:0]  window_capacity,
 
   // Merger, clk_eng
   output logic             t0evt_valid,
@@ -136,6 +135,12 @@ module t0_scheduler
   logic [6:0]               live;
   logic [N_SLOTS-1:0]       busy;
   logic                     resync_pending, lost_pending;
+  logic                     flush_request;
+
+  // flush_req is held low through a clk_exp reset and rises in the first
+  // cycle after it, so the merger always sees it fall and rise again. The
+  // gate cannot glitch because flush_request stays high across the release.
+  assign flush_req = flush_request && !rst_exp;
 
   assign head = next_sequence[TAG_BITS-1:0];
 
@@ -181,20 +186,28 @@ module t0_scheduler
   // leaves the live count two cycles later. Until the first retire in tag
   // order after a clk_exp reset, a retire of another tag is dropped, because
   // it can only belong to the ring from before the reset.
-  logic retire_seen, retire_in_order, retiring, retire_dropped;
+  logic retire_seen, retire_in_order, retiring, retire_dropped, retired_last;
   logic retire_looked_up, retire_window_late, retired_window;
+  logic ring_empty, ring_full;
+
+  // The outstanding count takes a retire a cycle late, to keep the X4 read
+  // port off its adder, so the ring tests correct for it
+  assign ring_empty = outstanding == '0 || (outstanding == 8'd1 && retired_last);
+  assign ring_full  = outstanding == 8'(N_TAGS) && !retired_last;
 
   assign retired_ready   = 1'b1;
   assign retire_seen     = retired_valid && state != FLUSH_WAIT_ACK && state != FLUSH_WAIT_DROP;
   assign retire_in_order = retired_tag == tail;
-  assign retiring        = retire_seen && outstanding != '0 && (retire_in_order || !strays_possible);
+  assign retiring        = retire_seen && !ring_empty && (retire_in_order || !strays_possible);
   assign retire_dropped  = retire_seen && !retiring;
 
   always_ff @(posedge clk_exp) begin
     if (rst_exp) begin
+      retired_last       <= 1'b0;
       retire_looked_up   <= 1'b0;
       retire_window_late <= 1'b0;
     end else begin
+      retired_last       <= retiring;
       retire_looked_up   <= retiring && window_open[tail];
       retire_window_late <= retire_looked_up;
     end
@@ -208,7 +221,7 @@ module t0_scheduler
 
   // A T0 mark is checked in the cycle it arrives and taken in the next
   assign taking   = t0_valid && state == RUN && !rst_eng_s && t0_enable && exp_time_valid
-                 && (outstanding != 8'(N_TAGS) || retiring) && event_ready && !event_valid;
+                 && (!ring_full || retiring) && event_ready && !event_valid;
   assign lost     = t0_valid && !taking;
 
   always_ff @(posedge clk_exp) begin
@@ -290,9 +303,7 @@ module t0_scheduler
       strays_possible <= 1'b1;
       resync_pending  <= 1'b1;
       lost_pending    <= 1'b0;
-      // Low while in reset, so the merger sees it fall before it rises again
-      // in the first cycle after the reset (rule D8)
-      flush_req       <= 1'b0;
+      flush_request   <= 1'b1;
       flush_active    <= 1'b1;
       open_valid      <= 1'b0;
       open_slot       <= '0;
@@ -322,16 +333,16 @@ module t0_scheduler
         tail <= tail + 1'b1;
       if (retiring && retire_in_order)
         strays_possible <= 1'b0;
-      outstanding <= outstanding + 8'(accept) - 8'(retiring);
+      outstanding <= outstanding + 8'(accept) - 8'(retired_last);
 
       case (state)
         FLUSH_WAIT_ACK: begin
-          flush_req    <= 1'b1;
-          flush_active <= 1'b1;
-          busy         <= '0;
+          flush_request <= 1'b1;
+          flush_active  <= 1'b1;
+          busy          <= '0;
           if (flush_ack_s) begin
-            flush_req <= 1'b0;
-            state     <= FLUSH_WAIT_DROP;
+            flush_request <= 1'b0;
+            state         <= FLUSH_WAIT_DROP;
             // After an exp reset the ring starts again where the merger
             // stands. After an eng reset it keeps its own place.
             if (!after_eng_reset) begin
@@ -398,7 +409,7 @@ module t0_scheduler
       if (rst_eng_s) begin
         state           <= FLUSH_WAIT_ACK;
         after_eng_reset <= 1'b1;
-        flush_req       <= 1'b1;
+        flush_request   <= 1'b1;
         flush_active    <= 1'b1;
         live            <= '0;
         busy            <= '0;
@@ -406,9 +417,10 @@ module t0_scheduler
     end
   end
 
-  // Counters
+  // Counters. Events are registered first to keep the X4 read port off the
+  // counter enables.
   localparam int COUNTERS = 7;
-  logic [COUNTERS-1:0] events;
+  logic [COUNTERS-1:0] events, events_seen;
   logic [15:0]         count [COUNTERS];
   logic                retire_mismatch, flush_started;
 
@@ -429,9 +441,11 @@ module t0_scheduler
     if (rst_exp) begin
       for (int i = 0; i < COUNTERS; i++)
         count[i] <= '0;
+      events_seen <= '0;
     end else begin
+      events_seen <= events;
       for (int i = 0; i < COUNTERS; i++)
-        if (events[i])
+        if (events_seen[i])
           count[i] <= count[i] + 1'b1;
     end
   end

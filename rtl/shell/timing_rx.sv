@@ -175,13 +175,18 @@ module timing_rx
     end
   end
 
-  // Time-sync pipeline. The offset of a time-sync from the counter does not
-  // change while both run on, so it is worked out over three cycles after
-  // the message completes and applied in the fourth.
+  // Time-sync pipeline. The first time-sync sets the counter in the cycle
+  // after it is decoded. A later one is compared over three cycles and
+  // applied in the fourth, which is safe because its offset from the counter
+  // does not change while both run on.
   logic [TIME_BITS-1:0] tsync_latency;
   logic [2:0]           sync_stage;
   logic [TIME_BITS-1:0] sync_target, offset, offset_bias, confirm_bias, held_offset;
   logic                 held_present, offset_small, offset_confirms;
+  logic                 sync_decoded;
+
+  assign sync_decoded = message_done && kind == K28_3;
+  assign confirm_bias = offset_bias - held_offset;
 
   // Events for the counters
   logic event_in_sync, event_moved, event_rejected;
@@ -194,7 +199,6 @@ module timing_rx
       sync_target     <= '0;
       offset          <= '0;
       offset_bias     <= '0;
-      confirm_bias    <= '0;
       offset_small    <= 1'b0;
       offset_confirms <= 1'b0;
       exp_time        <= '0;
@@ -207,27 +211,29 @@ module timing_rx
     end else begin
       t0_valid       <= message_done && kind == K28_1;
       t0_time        <= message_time;
-      sync_stage     <= {sync_stage[1:0], message_done && kind == K28_3};
+      sync_stage     <= {sync_stage[1:0], sync_decoded && exp_time_valid};
       event_in_sync  <= 1'b0;
       event_moved    <= 1'b0;
       event_rejected <= 1'b0;
 
-      // The counter a cycle on, plus the 8 ns tolerance
-      sync_target  <= message_time + tsync_latency + RECEIVE_NS + 2 * STEP;
+      // Target for the counter in the cycle after the decode, plus the 8 ns
+      // tolerance
+      sync_target     <= message_time + tsync_latency + RECEIVE_NS + STEP;
 
-      // Offset with the tolerance added, so that within tolerance is 0 to 16
-      offset_bias  <= sync_target - exp_time;
-      offset       <= offset_bias - STEP;
-      confirm_bias <= offset_bias - held_offset;
+      // Offsets with the tolerance added, so that within tolerance is 0 to 16
+      offset_bias     <= sync_target - exp_time;
+      offset          <= offset_bias - STEP;
       offset_small    <= offset_bias <= 2 * STEP;
       offset_confirms <= confirm_bias <= 2 * STEP;
 
       exp_time <= exp_time + STEP;
+      if (sync_decoded && !exp_time_valid) begin
+        exp_time       <= message_time + tsync_latency + RECEIVE_NS;
+        exp_time_valid <= 1'b1;
+      end
+
       if (sync_stage[2]) begin
-        if (!exp_time_valid) begin
-          exp_time       <= exp_time + offset + STEP;
-          exp_time_valid <= 1'b1;
-        end else if (offset_small) begin
+        if (offset_small) begin
           event_in_sync  <= 1'b1;
           event_rejected <= held_present;
           held_present   <= 1'b0;
@@ -244,7 +250,8 @@ module timing_rx
     end
   end
 
-  // Counters
+  // Counters. Code errors count only while locked, because every symbol cut
+  // at the wrong boundary before lock is one.
   localparam int COUNTERS = 6;
   logic [COUNTERS-1:0] events;
   logic [15:0]         count [COUNTERS];
@@ -252,7 +259,7 @@ module timing_rx
 
   assign events = {
     lock_lost,
-    held_valid && held_error,
+    held_valid && held_error && locked,
     event_rejected,
     event_moved,
     event_in_sync,
@@ -280,13 +287,13 @@ module timing_rx
   localparam logic [15:0] REG_T0_MARKS      = 16'h10;
 
   logic       request, count_address;
-  logic [2:0] count_index;
+  logic [3:0] count_index;
   logic       wdata_unused;
 
   assign request       = csr_valid && !csr_ready;
-  assign count_index   = csr_addr[4:2] - REG_T0_MARKS[4:2];
-  assign count_address = csr_addr[15:5] == '0 && csr_addr[1:0] == 2'b00
-                      && csr_addr >= REG_T0_MARKS && count_index < 3'(COUNTERS);
+  assign count_index   = csr_addr[5:2] - REG_T0_MARKS[5:2];
+  assign count_address = csr_addr[15:6] == '0 && csr_addr[1:0] == 2'b00
+                      && csr_addr >= REG_T0_MARKS && count_index < 4'(COUNTERS);
   assign wdata_unused  = ^csr_wdata[31:TIME_BITS];
 
   always_ff @(posedge clk_exp) begin
@@ -311,7 +318,7 @@ module timing_rx
         end else if (csr_addr == REG_EXP_TIME) begin
           csr_rdata <= 32'(exp_time);
         end else if (count_address) begin
-          csr_rdata <= (count_index == '0) ? {t0_count_high, count[0]} : {16'b0, count[count_index]};
+          csr_rdata <= (count_index == '0) ? {t0_count_high, count[0]} : {16'b0, count[count_index[2:0]]};
         end else begin
           csr_error <= 1'b1;
         end

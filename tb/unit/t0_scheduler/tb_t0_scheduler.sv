@@ -49,6 +49,7 @@ module tb_t0_scheduler;
   logic        retire_valid = 1'b0, retire_ready;
   logic [6:0]  retire_tag = '0;
   logic        flush_req, flush_ack = 1'b0;
+  logic [6:0]  window_capacity = 7'd64;
   logic [15:0] resume_sequence = '0;
   logic        csr_valid = 1'b0, csr_write = 1'b0;
   logic [15:0] csr_addr = '0;
@@ -266,8 +267,9 @@ module tb_t0_scheduler;
     if (rst_exp) begin
       model_reset();
       builder_open = '0;
+      // flush_req stays low through the reset (rule D8), flush_active high
       if (exp_reset_cycles > 1)
-        check(flush_req && flush_active, "flush_req or flush_active low during rst_exp");
+        check(!flush_req && flush_active, "flush_req high or flush_active low during rst_exp");
     end else begin
       // Closes of this cycle, then retires, then the T0 decision
       if (close_valid)
