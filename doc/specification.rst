@@ -261,8 +261,9 @@ next record carries T0_LOST.
 An accepted T0 either opens a window or overflows:
 
 * It opens a window when one of the 32 collecting slots is free and fewer
-  windows are in the core than it can hold. The core ties its capacity on
-  ``window_capacity`` (8 windows an engine: 40 in A, 56 in B), and the
+  windows are in the core than it can hold: 8 windows an engine, 40 in A and
+  56 in B. The top level derives that ``window_capacity`` from the core's
+  ``track_words``, so the core's port list stays the same, and the
   scheduler's ``live_limit`` register (default 64) can only lower it. The lowest free slot is taken. The slot only
   selects the window's bit in the hit mask. The tag names the window
   everywhere else.

@@ -88,8 +88,8 @@ module circle_inverse #(
     logic [2:0] nibble;
     for (int i = 1; i < 8; i++)
       nonzero[i] = |value[4*i +: 4];
-    for (int i = 0; i < 8; i++)
-      position[i] = value[4*i+3] ? 2'd3 : value[4*i+2] ? 2'd2 : value[4*i+1] ? 2'd1 : 2'd0;
+    for (int j = 0; j < 8; j++)
+      position[j] = value[4*j+3] ? 2'd3 : value[4*j+2] ? 2'd2 : value[4*j+1] ? 2'd1 : 2'd0;
     nibble[2] = |nonzero[7:4];
     nibble[1] = nibble[2] ? |nonzero[7:6] : |nonzero[3:2];
     nibble[0] = nibble[2] ? (nibble[1] ? nonzero[7] : nonzero[5])

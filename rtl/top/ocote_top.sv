@@ -369,8 +369,16 @@ module ocote_top #(
   logic        flush_req, flush_ack;
   logic [15:0] resume_sequence;
 
+  // Eight windows an engine. The core's track_words names the variant, so the
+  // core's port list stays as it is: 5 engines in A, 7 in B.
+  logic [6:0] window_capacity;
+  logic [2:0] track_words;
+
+  assign window_capacity = (track_words == 3'd4) ? 7'd40 : 7'd56;
+
   t0_scheduler t0_scheduler (
     .clk_exp(clk_exp), .rst_exp(rst_exp), .clk_eng(clk_eng), .rst_eng(rst_eng),
+    .window_capacity(window_capacity),
     .exp_time_valid(exp_time_valid), .t0_valid(t0_valid), .t0_time(t0_time),
     .open_valid(open_valid), .open_slot(open_slot), .open_tag(open_tag), .open_t0(open_t0),
     .close_valid(close_valid), .close_slot(close_slot), .flush_active(flush_active),
@@ -430,7 +438,6 @@ module ocote_top #(
   logic [31:0] rb_data;
   logic        ab_valid, ab_ready;
   logic [6:0]  ab_tag;
-  logic [2:0]  track_words;
   logic        core_flush, core_idle;
 
 `ifdef OCOTE_SHELL_SYNTH
