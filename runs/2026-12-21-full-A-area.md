@@ -46,3 +46,26 @@ the fitters by sharing their wide adders over more cycles instead of
 unrolling, the lane receivers by sharing one delay sweep a side. Until then a
 diagnostic run places the full shell with one engine, to get the timing of
 every clock with real I/O; it is not the full-count run.
+
+## After the first cuts
+
+The whole of variant A was synthesized again (shell and core from the
+tree at commit 70085fa with the engine control and finder from the working tree of that hour),
+with `make synth VARIANT=A` and checked with `flow/fit_check.py`:
+
+| | First synthesis | After the cuts |
+|---|---|---|
+| LUT positions (LUT4 + 2 CCU2C + 6 DPR16X4) | 178,465 (213%) | 136,093 (163%) |
+| TRELLIS_FF | 119,307 (143%) | 91,691 (110%) |
+| DP16KD | 136 | 140 |
+| MULT18X18D | 110 | 110 |
+| of which the shell, LUT positions | about 31,000 | 24,952 |
+
+The circle fitter went from 8,969 to 6,794 LUT positions, the phi-z fitter from
+12,419 to 6,839 and the lane receiver from 895 to 596 a lane, each bit-exact
+with the model and at its clock with a third of margin out of context. An
+engine is still about 22,000 LUT positions against the requirements' 7,200,
+so variant A still does not fit. What remains in the fitters is exact wide
+arithmetic done once per hit per cycle; the next step is fewer, more heavily
+used arithmetic units (a shared multiply-add path per fitter), and the finder,
+maps and engine control, which have not been cut yet.
