@@ -94,9 +94,14 @@ lines saying that it is generated and by which script.
 File                Depth    Width    Word
 ==================  =======  =======  =====================================================
 geometry_table.hex  4,096    51       ``{valid, stereo[1:0], y[23:0], x[23:0]}`` per dense number
-geometry_base.hex   256      12       dense base at ``sector * 32 + layer``, 0xFFF for an absent row
+geometry_base.hex   256      18       ``{row length mod 64, base[11:0]}`` at ``sector * 32 + layer``
 ==================  =======  =======  =====================================================
 
+The base is the dense number of tube 0 of the row. Layer 1 of sector 0, for
+example, holds 0x1000F, 16 straws from dense number 15. An absent row (every
+layer of sectors 6 and 7, and layers 27 to 31 of the others) holds 0x00FFF. A
+row of 64 tubes would be written with length 0.
+
 Rows of the geometry table beyond the last straw (4,056 to 4,095) are zero, so
-their valid bit is clear. For example, dense number 7 (tube 7 of layer 0 in
-sector 0) holds 0x4000000100000: valid, axial, y = 0 and x = 16 cm.
+their valid bit is clear. Dense number 7 (tube 7 of layer 0 in sector 0), for
+example, holds 0x4000000100000: valid, axial, y = 0 and x = 16 cm.

@@ -77,16 +77,17 @@ is sent.
 Geometry lookup
 ---------------
 
-The hit word's bits 31 to 24 (sector and layer) address the base table. The row
-entry holds a 12-bit base and a 6-bit row length. The dense straw number is
-base plus tube, and it addresses the geometry table, whose entry is
+The hit word's bits 31 to 24 (sector and layer) address the base table. Its
+18-bit entry is ``{row length mod 64, base[11:0]}``, so a row of 64 tubes is
+stored with length 0, and a base of 0xFFF marks an absent row. The dense straw
+number is base plus tube, and it addresses the geometry table, whose entry is
 ``{valid, stereo[1:0], y[23:0], x[23:0]}``. Pipe 0 uses port A and pipe 1 port B
 of both tables, which gives two lookups every cycle.
 
 A hit is a table miss, dropped and counted in ``table_misses``, when:
 
 * its row base is 0xFFF (absent row),
-* its tube is not below the row length (a row length of 0 stands for 64, so no
+* its tube is not below the row length (a length of 0 stands for 64, so no
   tube is refused),
 * base plus tube passes 4,095, or
 * the geometry entry has its valid bit clear.
@@ -95,8 +96,8 @@ Both tables are loaded at configuration from the ``$readmemh`` files named by
 the parameters ``GEOMETRY_TABLE_FILE`` and ``GEOMETRY_BASE_FILE``, which the
 geometry generator writes (``model/tools/gen_geometry.py OUTDIR``). An empty
 name leaves a table at zero, which makes every geometry entry invalid. The
-generator writes 12-bit base entries, so the row lengths read as 0 and only the
-other three checks apply.
+generator writes the real row lengths, so a tube past the end of its row is a
+miss. Tube 20 of layer 0, which has 15 straws, is an example.
 
 Matching
 --------
@@ -134,7 +135,11 @@ yes, and it closes with the COLLECT_LIMIT flag when ``exp_time - T0 >= collect_l
 first, because some lane has fallen silent. A close is reported to the scheduler
 on ``close_valid`` and queued as a close event for the window bus. The next
 window in the queue is checked from the fourth cycle after a close, so closes
-come at most one every four cycles.
+come at most one every four cycles. When two windows are ready together,
+their ``close_valid`` pulses are exactly four cycles apart on a moving
+pipeline. Opens take precedence, so ``close_valid`` is never high two cycles
+after ``open_valid``, and a close that falls due then waits one cycle for each
+such open. A close also waits while the event queue lacks room (below).
 
 The close must not overtake a hit of the same window that is still in the lookup
 pipeline. Say the last lane to pass the window has its bound updated in cycle
@@ -166,14 +171,19 @@ gives the ordering that the core needs:
 * a slot can be opened again in the cycle after ``close_valid``, and its new
   open follows its close on the bus.
 
-Opens cannot be refused. A close is only fired while two event entries are free,
+Opens cannot wait. A close is only fired while two event entries are free,
 which leaves one for an open arriving in the next cycle. If the queue is full
 anyway (only under a ``wb_hold`` lasting hundreds of cycles), the open is
 counted in ``events_lost`` and the window becomes silent. It still closes and is
 returned to the scheduler, but neither its open nor its close goes on the bus,
 and its hits find no slot. An open that finds 32 windows already collecting is
 dropped and counted in ``events_lost`` as well, which only a scheduler fault
-can cause.
+can cause. The collecting windows are those in the open-order queue plus the
+one under the close check, which is the count that status reports.
+
+An open event carries flags 0. A close event carries the slot and tag of its
+window, the COLLECT_LIMIT flag in bit 0 of its flags, and a T0 field of 0,
+because the window bus defines T0 for opens only.
 
 Window bus and hold
 -------------------
@@ -183,10 +193,13 @@ Either beat can be valid alone, and beat 1 does not move into an empty beat 0.
 ``wb_hit_mask`` is never zero on a valid beat.
 
 ``wb_hold`` is registered on entry, and the whole pipeline stops one cycle later.
-When ``wb_hold`` is high in cycle n, nothing is sent in cycle n + 3 or later
-until it falls, and the last traffic can appear in cycle n + 2. While stopped,
-lane heads still load, drop and check words, but no hit is granted, no time mark
-is consumed and no lane bound or close vote moves. A table access (below) also
+The bus therefore follows ``wb_hold`` three cycles late. A beat or event can be
+valid in cycle n only when ``wb_hold`` was low in cycle n - 3. When ``wb_hold``
+is high in cycle n, the last traffic can appear in cycle n + 2, and when it is
+low again from cycle m, traffic can resume in cycle m + 3. ``close_valid``
+follows the same rule. While stopped, lane heads still load, drop and check
+words, but no hit is granted, no time mark is consumed and no lane bound or
+close vote moves. A table access (below) also
 waits for a moving pipeline.
 
 Flush, reset and ingest stop
@@ -194,9 +207,12 @@ Flush, reset and ingest stop
 
 While ``flush_active`` is high, every lane word is dropped as idle, the pipeline,
 the open-order queue, the event queue and the slot table are cleared, and opens
-are ignored. When ``flush_active`` is high in cycle n, the window bus and
-``close_valid`` are quiet from cycle n + 1 until it falls. Lane bounds are kept,
-because they remain true bounds.
+are ignored. The window bus and ``close_valid`` are low in every cycle that
+follows a cycle with ``flush_active`` high. An open in the first cycle in which
+``flush_active`` is low again is taken and reaches the bus with the usual
+latency. The builder is running again from the cycle after that, so lane words
+in that first cycle are still dropped as idle. Lane bounds are kept, because
+they remain true bounds.
 
 ``rst_exp`` is synchronous in every submodule. During reset ``fifo_rd_ready``,
 ``close_valid``, every window bus valid and every ``csr_ready`` are low, and no
@@ -242,7 +258,9 @@ The three register ports follow the local register port convention
 (``valid, write, addr[15:0], wdata[31:0]`` in and ``ready, rdata[31:0], error``
 out). A request is taken when ``valid`` is high and the port is not busy, so
 ``valid`` can be a pulse or be held until ``ready``. ``ready`` is a one-cycle
-pulse. The low two address bits are ignored.
+pulse. The low two address bits are ignored. Bits that no table below lists
+read as 0 and are ignored on writes, and write and error answers carry
+``rdata`` 0.
 
 Registers
 =========
@@ -274,8 +292,13 @@ Offset  Name                      Access  Reset      Fields
 ======  ========================  ======  =========  ===============================================
 
 Counters are 32 bits wide and wrap. The clear bit zeroes every counter,
-``future_lanes`` and ``peak_collecting``. A write to a read-only offset or any
-access to an offset not listed answers an error. Limits of 2^17 ns or more break
+``future_lanes`` and ``peak_collecting`` at the end of the cycle in which the
+write is answered. The clear wins over a count in that cycle, and the events
+that reach the counters in it are lost. A beat on the window bus is counted in
+``hits_matched`` in the cycle it is on the bus, so a beat in the answer cycle is
+lost and a beat in the next cycle is counted. A read that follows the answer
+counts from the clear. A write to a read-only offset or any access to an offset
+not listed answers an error. Limits of 2^17 ns or more break
 the modular compares and must not be used. Without a flush,
 ``hits_in = hits_matched + hits_unmatched + hits_late + table_misses`` once the
 pipeline is empty. A flush discards the hits in flight, which are counted in
@@ -291,8 +314,15 @@ Word    Offset  Fields
                 entry with the x staged last.
 ======  ======  ======================================================================
 
+A read of word 0 returns the x stored in the table, never the staged x. The
+staged x belongs to the port, not to an entry. It is zero after reset, is kept
+after a word 1 write, and goes into every word 1 write until the next word 0
+write, whichever entry that names. A host that writes word 0 and then reads it
+back therefore sees the old x until it writes word 1.
+
 Block 0x050000 holds the base table. Row r = sector * 32 + layer (0 to 255) is
-at offset 4r, with the base in bits 11:0 and the row length in bits 17:12.
+at offset 4r, with the base in bits 11:0 (0xFFF for an absent row) and the row
+length mod 64 in bits 17:12 (0 for a row of 64 tubes).
 
 Writes to either table answer an error while ``ingest_enable`` is set, and so
 does any offset past the table (0x8000 and up, or 0x400 and up). Reads are
@@ -328,47 +358,49 @@ first word past the window taken on the last lane   ``close_valid`` in cycle 6, 
 Implementation
 ==============
 
-The unit was synthesized with ``synth_ecp5`` at its default settings, with the
-generator's table files as initial contents, and placed and routed out of
-context with nextpnr-ecp5 for the LFE5U-85F-8BG554 at a 166 MHz target, which
-is the 125 MHz of clk_exp with a third of margin. Hold timing is not reported by
-this nextpnr and was not checked.
+The unit was synthesized alone with ``synth_ecp5 -nowidelut``, as in the
+project's out-of-context flow, without table contents, and placed and routed
+out of context with nextpnr-ecp5 for the LFE5U-85F-8BG554 at a 166 MHz target,
+which is the 125 MHz of clk_exp with a third of margin. Hold timing is not
+reported by this nextpnr and was not checked.
 
 ====================  ==========  =====================================================
 Resource              Used        Main users
 ====================  ==========  =====================================================
-LUT4                  5,368       matcher 1,690, lane heads 1,250, registers 940
-Flip-flops            3,247       matcher 1,010, lane heads 960, lookup 550
+LUT4                  2,058       plus 1,261 carry cells (4,580 LUT positions in all)
+Flip-flops            3,253       matcher 1,012, lane heads 960, lookup 555
 EBR (DP16KD)          13          geometry table 12, base table 1
 Distributed RAM       25          open-order queue 16, event queue 9
 ====================  ==========  =====================================================
 
-The LUT figure counts both halves of every carry cell, and the split by module
-comes from a synthesis run that keeps the hierarchy. The total is well above
-the 3,000 LUTs that the requirements estimate for this unit. The matcher needs
-its 64 range compares (two hits against 32 slots, an 18-bit subtraction each)
-for two hits a cycle, every lane needs its release, future and bound compares,
-and the nine 32-bit counters with their read mux take most of the registers
-block.
+A carry cell takes two LUT positions, and nextpnr places the unit in 5,304
+logic cells. Synthesized one by one, the submodules take these LUT positions:
+matcher 1,702, the sixteen lane heads 1,200, registers and counters 783, lookup
+261, window close 233 and the two lane selects 80, and the word select and
+time lines of the top level take the rest. This is half again the 3,000 LUTs
+that the requirements estimate for the unit, and most of it follows from the
+behaviour described above. The matcher needs 64 range compares (two hits
+against 32 slots), every lane needs its release, future and bound compares,
+and each of these is an 18-bit carry chain of nine cells, 2,016 positions
+between them. The nine 32-bit counters take another 288. Rewrites of the register
+read mux and of the lane word select changed the total by no more than the
+variation of about 50 positions that Yosys shows between equivalent netlists,
+so they were not kept.
 
 The geometry table is inferred as 4,096 x 51 and Yosys builds it from 2,048 x 9
 blocks, with a LUT mux after the two block rows. The EBR clock-to-output of
 4.1 ns plus that mux and the route to the next flop is the worst path on most
 runs, and it is why no logic follows the table in the same cycle.
 
-The timing below comes from the default nextpnr placer on one netlist.
+The static placer of the ``make ooc`` target does not finish on this unit. On
+seed 1 the EBRs were still 46% overlapped after 3,600 iterations and six
+minutes, and the run was stopped, so the figures below come from nextpnr's
+default placer on the same netlist.
 
 ====  ==========  ================================================================
 Seed  Fmax, MHz   Worst path
 ====  ==========  ================================================================
-1     167.8       hit time in the lookup to the range-compare register
-2     172.5       geometry table port B through the block-row mux to ``out_y``
-3     173.0       geometry table port B through the block-row mux to ``out_y``
+1     168.5       geometry table port B through the block-row mux to ``out_y``
+2     172.5       row base through the dense-number adder to the geometry table address
+3     172.0       geometry table port B through the block-row mux to ``out_stereo``
 ====  ==========  ================================================================
-
-With the project's ``make ooc`` target (``-nowidelut`` and the static placer)
-an earlier netlist of the unit reached 155.9 MHz on seed 1, with the collecting
-count feeding the peak register as its worst path, which was then registered.
-On the final netlist the static placer did not finish at seeds 1 and 2. Six of
-the 13 EBRs stayed overlapped for more than seven minutes, and the runs were
-stopped, so the final netlist has no result from that flow.

@@ -55,7 +55,7 @@ module window_close (
   // Order entries are {silent, slot, tag, t0}. A silent window was opened while the
   // event queue was full, so neither its open nor its close goes on the bus, but
   // the slot is still handed back to the scheduler.
-  logic        order_empty, order_full;
+  logic        order_empty, queue_full;
   logic [5:0]  order_count;
   logic [30:0] order_front;
   logic        order_pop;
@@ -65,6 +65,9 @@ module window_close (
   logic        event_push;
   logic [34:0] event_push_data;
 
+  // The head register holds one collecting window besides the queue, so the
+  // limit of 32 is taken from the collecting count, not from the queue.
+  wire order_full  = collecting[5];
   wire open_take   = open_q_valid && !order_full;
   wire open_silent = events_full;
 
@@ -77,7 +80,7 @@ module window_close (
     .pop       (order_pop),
     .front     (order_front),
     .empty     (order_empty),
-    .full      (order_full),
+    .full      (queue_full),
     .count     (order_count)
   );
 
@@ -190,9 +193,15 @@ module window_close (
     close_flags <= {3'b0, !all_passed};
   end
 
-  assign collecting = order_count + {5'b0, head_valid};
+  // Collecting count, the queue plus the head. Opens and closes never meet in
+  // one cycle, because a close waits while an open is registered.
+  always_ff @(posedge clk_exp) begin
+    if (rst_exp || clear)  collecting <= '0;
+    else if (open_take)    collecting <= collecting + 6'd1;
+    else if (fire)         collecting <= collecting - 6'd1;
+  end
 
-  wire unused_bits = &{1'b0, overdue[16:0]};
+  wire unused_bits = &{1'b0, overdue[16:0], queue_full, order_count};
 
 endmodule
 
