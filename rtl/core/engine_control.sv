@@ -1,0 +1,423 @@
+// Window control of one engine in clk_eng. Events from the write side build
+// the window table and each window's page chain. Closed windows are marked
+// into whichever map is free, in close order, while the finder searches the
+// other map. A map is cleared as soon as the finder's seeds are done with
+// it. Pages go back to clk_exp once a window's candidates have been read out
+// of the buffer, and the window entry once it is answered.
+
+`default_nettype none
+
+module engine_control (
+  input  wire logic         clk_eng,
+  input  wire logic         rst_eng,
+  input  wire logic         core_flush,
+
+  // events from clk_exp: {page valid, page window, page, event valid, close,
+  // window, payload}
+  input  wire logic         event_valid,
+  input  wire logic [27:0]  event_data,
+  output logic              event_ready,
+
+  // releases to clk_exp: {free window, window, free its pages}
+  output logic              release_valid,
+  output logic [4:0]        release_data,
+  input  wire logic         release_ready,
+
+  // hit buffer reads for marking, granted unless the stream takes the bank
+  output logic              build_read,
+  output logic              build_bank,
+  output logic [9:0]        build_addr,
+  input  wire logic         build_grant,
+  input  wire logic [1:0][71:0] hit_data,
+
+  output logic              mark_valid,
+  output logic              mark_map,
+  output logic [10:0]       mark_hit,
+  output logic [13:0]       mark_id,
+  output logic [1:0]        clear_start,
+  input  wire logic [1:0]   clear_busy,
+
+  output logic              find_start,
+  output logic              find_map,
+  output logic              find_stop,
+  input  wire logic         find_ready,
+  input  wire logic         find_search_done,
+  input  wire logic         find_search_map,
+  input  wire logic         find_done,
+  input  wire logic [4:0]   find_tracks,
+  input  wire logic         find_track_limit,
+
+  input  wire logic         stream_info,
+
+  output logic              result_window,
+  output logic [2:0]        result_id,
+  output logic [6:0]        result_tag,
+  output logic [4:0]        result_tracks,
+  output logic [4:0]        result_status,
+  output logic [2:0]        current_window,
+  input  wire logic         answered,
+  input  wire logic         answered_abort,
+  input  wire logic [2:0]   answered_window,
+  input  wire logic         completed,
+  input  wire logic [2:0]   completed_window,
+  output logic              window_clear,
+  output logic [2:0]        window_clear_id,
+
+  input  wire logic         abort_valid,
+  input  wire logic [6:0]   abort_tag,
+  output logic              abort_match,
+  output logic [2:0]        abort_window,
+
+  output logic              idle,
+  output logic [5:0][31:0]  counters
+);
+
+  // Window table
+  logic [7:0]        live, closed, answered_flag, pages_freed, in_backend, aborted;
+  logic [7:0]        free_pages_pending;
+  logic [7:0]        shared, page_full, collect_limit;
+  logic [7:0][6:0]   tag;
+  logic [7:0][11:0]  hit_count;
+  logic [7:0]        has_page;
+  logic [7:0][4:0]   first_page, last_page;
+  logic [4:0]        next_page [32];
+
+  // Close queue
+  logic [7:0][2:0]   close_queue;
+  logic [3:0]        close_count;
+  logic              close_pop;
+
+  // Event word fields
+  logic        page_valid, window_event, close_event;
+  logic [2:0]  page_window, event_window;
+  logic [4:0]  page_number;
+
+  assign event_ready  = !core_flush;
+  assign page_valid   = event_valid && event_ready && event_data[27];
+  assign page_window  = event_data[26:24];
+  assign page_number  = event_data[23:19];
+  assign window_event = event_valid && event_ready && event_data[18];
+  assign close_event  = event_data[17];
+  assign event_window = event_data[16:14];
+
+  // Page chains, in LUT RAM: the page after each page of a window
+  logic chain_page;
+  assign chain_page = page_valid && has_page[page_window]
+                      && !(window_event && !close_event && event_window == page_window);
+
+  always_ff @(posedge clk_eng) begin
+    if (chain_page)
+      next_page[last_page[page_window]] <= page_number;
+  end
+
+  // Maps
+  typedef enum logic [2:0] {MAP_CLEARING, MAP_FREE, MAP_BUILDING, MAP_BUILT, MAP_SEARCH} map_state_t;
+  map_state_t      map_state [2];
+  logic [1:0][2:0] map_window;
+  logic [1:0][3:0] map_order;
+  logic [3:0]      build_order;
+
+  // Marking
+  logic        building;
+  logic        build_map;
+  logic [11:0] build_k, build_count;
+  logic [4:0]  build_page;
+  logic [2:0]  build_drain;
+  logic        read_bank_q;
+  logic [10:0] read_hit_q;
+  logic        read_valid_q;
+
+  logic       build_map_free;
+  logic       free_map;
+  assign build_map_free = map_state[0] == MAP_FREE || map_state[1] == MAP_FREE;
+  assign free_map       = map_state[0] == MAP_FREE ? 1'b0 : 1'b1;
+  assign close_pop      = !building && close_count != '0 && build_map_free && !core_flush;
+
+  assign build_read = building && build_k != build_count;
+  assign build_bank = build_k[0];
+  assign build_addr = {build_page, build_k[5:1]};
+
+  // The hit buffer's output is registered before the marking uses it
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng || core_flush) begin
+      read_valid_q <= 1'b0;
+      mark_valid   <= 1'b0;
+    end else begin
+      read_valid_q <= build_read && build_grant;
+      mark_valid   <= read_valid_q;
+    end
+    read_bank_q <= build_bank;
+    read_hit_q  <= {build_page, build_k[5:0]};
+    mark_hit    <= read_hit_q;
+    mark_id     <= hit_data[read_bank_q][71:58];
+  end
+
+  assign mark_map = build_map;
+
+  // Search: the finder seeds one window at a time and retires them in order
+  logic       search_pick;
+  logic       search_ready;
+  logic       seeding;
+  logic [2:0] seed_window;
+  logic       seed_map;
+  logic [1:0][2:0] finder_queue;
+  logic [1:0]      finder_count;
+
+  always_comb begin
+    search_ready = 1'b1;
+    search_pick  = 1'b0;
+    if (map_state[0] == MAP_BUILT && map_state[1] == MAP_BUILT)
+      search_pick = signed'(map_order[1] - map_order[0]) < 0;
+    else if (map_state[1] == MAP_BUILT)
+      search_pick = 1'b1;
+    else if (map_state[0] != MAP_BUILT)
+      search_ready = 1'b0;
+  end
+
+  assign find_start     = search_ready && find_ready && !core_flush;
+  assign find_map       = search_pick;
+  assign find_stop      = seeding && aborted[seed_window];
+  assign current_window = finder_queue[0];
+
+  // Windows whose candidates are still being read from the buffer, at most
+  // the eight an engine holds
+  logic [7:0][7:0] drain_queue;
+  logic [3:0]      drain_count;
+  logic [4:0]      drain_streamed;
+  logic            drain_done;
+
+  assign drain_done = drain_count != '0
+                      && drain_streamed + 5'(stream_info) == drain_queue[0][4:0];
+
+  // Aborts
+  always_comb begin
+    abort_match  = 1'b0;
+    abort_window = '0;
+    for (int w = 7; w >= 0; w--)
+      if (abort_valid && live[w] && !answered_flag[w] && !aborted[w] && tag[w] == abort_tag) begin
+        abort_match  = 1'b1;
+        abort_window = 3'(w);
+      end
+  end
+
+  // Releases: pages once read out, the window once answered and done
+  logic [7:0] window_done;
+  logic [7:0] release_any;
+  logic [2:0] release_pick;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++)
+      window_done[w] = live[w] && closed[w] && answered_flag[w] && pages_freed[w] && !in_backend[w];
+    release_any  = window_done | free_pages_pending;
+    release_pick = '0;
+    for (int w = 7; w >= 0; w--)
+      if (release_any[w])
+        release_pick = 3'(w);
+  end
+
+  assign release_valid = release_any != '0 && !core_flush;
+  assign release_data  = {window_done[release_pick], release_pick, free_pages_pending[release_pick]};
+  assign window_clear    = release_valid && release_ready && window_done[release_pick];
+  assign window_clear_id = release_pick;
+
+  assign idle = live == '0;
+
+  // Per-window timing for the counters
+  logic [15:0]      search_start;
+  logic [15:0]      cycle;
+
+  always_ff @(posedge clk_eng) begin
+    result_window <= 1'b0;
+
+    if (rst_eng || core_flush) begin
+      live               <= '0;
+      free_pages_pending <= '0;
+      close_count        <= '0;
+      building           <= 1'b0;
+      seeding            <= 1'b0;
+      finder_count       <= '0;
+      drain_count        <= '0;
+      drain_streamed     <= '0;
+      build_order        <= '0;
+      map_state[0]       <= MAP_CLEARING;
+      map_state[1]       <= MAP_CLEARING;
+    end else begin
+
+      // Events from the write side. A word's window event comes before its
+      // page grant, which is then the window's first page.
+      if (window_event && !close_event) begin
+        live[event_window]          <= 1'b1;
+        closed[event_window]        <= 1'b0;
+        answered_flag[event_window] <= 1'b0;
+        pages_freed[event_window]   <= 1'b0;
+        in_backend[event_window]    <= 1'b0;
+        aborted[event_window]       <= 1'b0;
+        has_page[event_window]      <= 1'b0;
+        tag[event_window]           <= event_data[7:1];
+        shared[event_window]        <= event_data[0];
+      end
+
+      if (page_valid) begin
+        last_page[page_window] <= page_number;
+        has_page[page_window]  <= 1'b1;
+        if (!chain_page)
+          first_page[page_window] <= page_number;
+      end
+
+      if (window_event && close_event && live[event_window]) begin
+        closed[event_window]        <= 1'b1;
+        hit_count[event_window]     <= event_data[13:2];
+        page_full[event_window]     <= event_data[1];
+        collect_limit[event_window] <= event_data[0];
+      end
+
+      close_count <= close_count + 4'(window_event && close_event && live[event_window])
+                                 - 4'(close_pop);
+      if (close_pop)
+        for (int i = 0; i < 7; i++)
+          close_queue[i] <= close_queue[i+1];
+      if (window_event && close_event && live[event_window])
+        close_queue[close_count[2:0] - 3'(close_pop)] <= event_window;
+
+      // Start marking the oldest closed window, or skip it if it was aborted
+      if (close_pop) begin
+        if (aborted[close_queue[0]]) begin
+          free_pages_pending[close_queue[0]] <= 1'b1;
+        end else begin
+          building     <= 1'b1;
+          build_map    <= free_map;
+          build_k      <= '0;
+          build_count  <= hit_count[close_queue[0]];
+          build_page   <= first_page[close_queue[0]];
+          build_drain  <= '0;
+          map_state[free_map]  <= MAP_BUILDING;
+          map_window[free_map] <= close_queue[0];
+          map_order[free_map]  <= build_order;
+          build_order          <= build_order + 4'd1;
+        end
+      end
+
+      if (build_read && build_grant) begin
+        build_k <= build_k + 12'd1;
+        if (build_k[5:0] == 6'd63)
+          build_page <= next_page[build_page];
+      end
+
+      // Seven cycles for the last marks to reach the map
+      if (building && build_k == build_count) begin
+        build_drain <= build_drain + 3'd1;
+        if (build_drain == 3'd7) begin
+          building             <= 1'b0;
+          map_state[build_map] <= MAP_BUILT;
+        end
+      end
+
+      // Search
+      if (find_start) begin
+        seeding                <= 1'b1;
+        search_start           <= cycle;
+        seed_window            <= map_window[search_pick];
+        seed_map               <= search_pick;
+        map_state[search_pick] <= MAP_SEARCH;
+        in_backend[map_window[search_pick]] <= 1'b1;
+      end
+      if (find_search_done)
+        map_state[find_search_map] <= MAP_CLEARING;
+      if (find_search_done && find_search_map == seed_map)
+        seeding <= 1'b0;
+
+      if (find_done) begin
+        finder_queue[0] <= finder_queue[1];
+        result_window   <= 1'b1;
+        result_id       <= finder_queue[0];
+        result_tag      <= tag[finder_queue[0]];
+        result_tracks   <= find_tracks;
+        result_status   <= {collect_limit[finder_queue[0]], shared[finder_queue[0]],
+                            find_track_limit, page_full[finder_queue[0]], 1'b0};
+      end
+      finder_count <= finder_count + 2'(find_start) - 2'(find_done);
+      if (find_start)
+        finder_queue[finder_count - 2'(find_done)] <= map_window[search_pick];
+
+      // Pages of a window go back once all its candidates were read out
+      drain_count <= drain_count + 4'(find_done) - 4'(drain_done);
+      if (drain_done) begin
+        drain_streamed <= '0;
+        for (int i = 0; i < 7; i++)
+          drain_queue[i] <= drain_queue[i+1];
+        free_pages_pending[drain_queue[0][7:5]] <= 1'b1;
+      end else if (stream_info)
+        drain_streamed <= drain_streamed + 5'd1;
+      if (find_done)
+        drain_queue[3'(drain_count - 4'(drain_done))] <= {finder_queue[0], find_tracks};
+
+      for (int m = 0; m < 2; m++)
+        if (map_state[m] == MAP_CLEARING && !clear_busy[m] && !clear_start[m])
+          map_state[m] <= MAP_FREE;
+
+      // Answers and completions from the result side
+      if (answered)
+        answered_flag[answered_window] <= 1'b1;
+      if (completed)
+        in_backend[completed_window] <= 1'b0;
+
+      if (abort_match)
+        aborted[abort_window] <= 1'b1;
+
+      if (release_valid && release_ready) begin
+        if (free_pages_pending[release_pick]) begin
+          free_pages_pending[release_pick] <= 1'b0;
+          pages_freed[release_pick]        <= 1'b1;
+        end
+        if (window_done[release_pick])
+          live[release_pick] <= 1'b0;
+      end
+    end
+  end
+
+  // Clearing: a map restarts clearing while the flush lasts, so that no
+  // mark in flight is left behind
+  always_comb begin
+    clear_start = '0;
+    if (core_flush)
+      clear_start = 2'b11;
+    else if (find_search_done)
+      clear_start[find_search_map] = 1'b1;
+  end
+
+  // Counters
+  logic [31:0] count_results, count_aborts, count_tracks, count_full, count_busy;
+  logic [15:0] last_cycles;
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      cycle         <= '0;
+      count_results <= '0;
+      count_aborts  <= '0;
+      count_tracks  <= '0;
+      count_full    <= '0;
+      count_busy    <= '0;
+      last_cycles   <= '0;
+    end else begin
+      cycle <= cycle + 16'd1;
+      if (answered && !answered_abort)
+        count_results <= count_results + 32'd1;
+      if (answered && answered_abort)
+        count_aborts <= count_aborts + 32'd1;
+      if (find_done)
+        count_tracks <= count_tracks + 32'(find_tracks);
+      if (window_event && close_event && event_data[1])
+        count_full <= count_full + 32'd1;
+      if (find_search_done)
+        last_cycles <= cycle - search_start;
+      if (building || seeding || in_backend != '0)
+        count_busy <= count_busy + 32'd1;
+    end
+  end
+
+  assign counters = {count_busy, 16'd0, last_cycles, count_full, count_tracks,
+                     count_aborts, count_results};
+
+endmodule
+
+`default_nettype wire
