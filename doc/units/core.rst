@@ -80,15 +80,15 @@ two hits of one bus cycle are hits k and k+1 of the window, so they always
 fall in different banks, and the engine takes both in one cycle. The hit
 number used everywhere in clk_eng is ``{page, k[5:0]}``.
 
-============  ====  =======================================================
-Bits          Name  Meaning
-============  ====  =======================================================
-71:58         id    tube ID
-57:50         drift ``t - T0`` modulo 256, 0 to 199 for a hit in its window
-49:26         x     wire x, as on the window bus
-25:2          y     wire y
-1:0           code  stereo code
-============  ====  =======================================================
+=====  =============================================================  ============================
+Bits   Name                                                           Meaning
+=====  =============================================================  ============================
+71:58  id                                                             tube ID
+57:50  drift ``t - T0`` modulo 256, 0 to 199 for a hit in its window
+49:26  x                                                              wire x, as on the window bus
+25:2   y                                                              wire y
+1:0    code                                                           stereo code
+=====  =============================================================  ============================
 
 When a window needs a page and none is free, it keeps the hits it has, drops
 this hit and every later one, and its answer carries PAGE_FULL. Of a pair of
@@ -140,9 +140,9 @@ Running seeds live in a ring of six pipeline stages, one seed per stage, and
 the ring turns every cycle, so each seed reads one map row per turn of six
 cycles and no stage has to pick one seed out of many:
 
-=====  ==============================================================
+=====  =================================================================
 Stage  Work
-=====  ==============================================================
+=====  =================================================================
 0      target and reach of a fresh layer, read of its own row or of the
        next neighbour row
 1      the target in tube units of the row being read, and whether a
@@ -152,7 +152,7 @@ Stage  Work
 4      the best straw of the layer's rows, move into a neighbour's frame
 5      slope from the longest lever, stereo offset, candidate entry,
        step to the next layer, end of the seed, or a new seed
-=====  ==============================================================
+=====  =================================================================
 
 A layer whose window reaches a neighbour sector's first tube reads that row
 one turn later. A seed thus takes six cycles per layer, about 150 cycles for
@@ -236,26 +236,26 @@ both sides by either reset.
 Ports
 =====
 
-==================  =====  ========  ===========================================
-Port                Bits   Clock     Meaning
-==================  =====  ========  ===========================================
-clk_exp, rst_exp    1      clk_exp   clock and reset of the write side
-clk_eng, rst_eng    1      clk_eng   clock and reset of the engines
-wb_*                       clk_exp   window bus, as in the specification
-wb_hold             1      clk_exp   stop sending, see Dispatch
-rb_valid            1      clk_eng   record word valid
-rb_ready            1      clk_eng   shell takes the word
-rb_data             32     clk_eng   header or track word
-rb_last             1      clk_eng   last word of the answer
-ab_valid, ab_tag    1, 7   clk_eng   abort request from the merger
-ab_ready            1      clk_eng   abort taken
-flush_active        1      clk_exp   clear the write side, drop the window bus
-core_flush          1      clk_eng   drop every window in the engines
-core_idle           1      clk_eng   no engine holds a window
-track_words         3      none      words per track, 4 (A) or 3 (B)
-csr_*                      clk_eng   engine registers, block 0x080000
-drift_csr_*                clk_eng   drift table, block 0x0F0000
-==================  =====  ========  ===========================================
+================  ====  =======  =========================================
+Port              Bits  Clock    Meaning
+================  ====  =======  =========================================
+clk_exp, rst_exp  1     clk_exp  clock and reset of the write side
+clk_eng, rst_eng  1     clk_eng  clock and reset of the engines
+wb_*                    clk_exp  window bus, as in the specification
+wb_hold           1     clk_exp  stop sending, see Dispatch
+rb_valid          1     clk_eng  record word valid
+rb_ready          1     clk_eng  shell takes the word
+rb_data           32    clk_eng  header or track word
+rb_last           1     clk_eng  last word of the answer
+ab_valid, ab_tag  1, 7  clk_eng  abort request from the merger
+ab_ready          1     clk_eng  abort taken
+flush_active      1     clk_exp  clear the write side, drop the window bus
+core_flush        1     clk_eng  drop every window in the engines
+core_idle         1     clk_eng  no engine holds a window
+track_words       3     none     words per track, 4 (A) or 3 (B)
+csr_*                   clk_eng  engine registers, block 0x080000
+drift_csr_*             clk_eng  drift table, block 0x0F0000
+================  ====  =======  =========================================
 
 Registers
 =========
@@ -265,9 +265,9 @@ read-only, reset to zero and wrap. A write, an unaligned address, an engine
 number above ``N_ENGINES - 1`` or an offset above 0x14 answers with
 ``csr_error``. ``csr_ready`` answers a request in the next cycle.
 
-======  ===========  ==========================================================
+======  ===========  =======================================================
 Offset  Name         Contents
-======  ===========  ==========================================================
+======  ===========  =======================================================
 0x00    WINDOWS      results sent (answers that are not acknowledgments)
 0x04    ABORTS       abort acknowledgments sent
 0x08    TRACKS       candidates sent to the fitters
@@ -276,7 +276,7 @@ Offset  Name         Contents
                      window to the end of its seeds
 0x14    BUSY         cycles with a window being marked, searched, or waiting
                      for its answer
-======  ===========  ==========================================================
+======  ===========  =======================================================
 
 The drift table block takes a write of entry n at offset ``4 * n`` (n from 0 to
 255) and gives it to the ``drift_*`` port of every fitter in the next cycle. It
@@ -301,15 +301,15 @@ stand-ins that take the cycle counts of the arithmetic document (busy
 ``2M + 60`` for the phi-z fit) and with stand-ins that answer at once, on
 windows from the model's generator at rated load:
 
-==============================================  ==========  ==========
-Per window, mean                                A           B
-==============================================  ==========  ==========
-hits in the window                              171         91
-marking, cycles                                 185         105
-seeding (finder start to seeds done), cycles    72          35
-retirement busy, cycles                         209         89
-finder start to finder done, cycles             383         257
-==============================================  ==========  ==========
+============================================  ===  ===
+Per window, mean                              A    B
+============================================  ===  ===
+hits in the window                            171  91
+marking, cycles                               185  105
+seeding (finder start to seeds done), cycles  72   35
+retirement busy, cycles                       209  89
+finder start to finder done, cycles           383  257
+============================================  ===  ===
 
 Retirement and the fitters set the engine's rate. With the stand-in fitters
 the finder keeps the fitters fed.

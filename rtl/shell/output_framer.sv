@@ -129,7 +129,7 @@ module output_framer
     logic [4:0]      entry4;
     logic [5:0]      six;
     logic [3:0]      four;
-    logic [1:0][9:0] code;
+    logic [1:0][9:0] words;
 
     x     = index[4:0];
     y     = index[7:5];
@@ -150,13 +150,13 @@ module output_framer
         entry4 = {~entry4[4:1], 1'b1};
       four = (rd6 && entry4[0]) ? ~entry4[4:1] : entry4[4:1];
 
-      code[start] = {four[0], four[1], four[2], four[3],
+      words[start] = {four[0], four[1], four[2], four[3],
                      six[0], six[1], six[2], six[3], six[4], six[5]};
       if (start == 0)
         flips = rd_after4(four, rd6);
     end
 
-    return {code[0], code[1], flips};
+    return {words[0], words[1], flips};
   endfunction
 
   typedef logic [20:0] table_t [512];

@@ -50,6 +50,8 @@ def main():
         sources = [str(HERE / f"{name}.sv")] + [str(ROOT / extra) for extra in EXTRA_SOURCES.get(name, [])]
 
         work = build / "verilator" / name
+        # Verilator makes only the last level of --Mdir
+        work.mkdir(parents=True, exist_ok=True)
         code, output = run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal",
                             "-j", "2", "--top-module", name, "-y", str(MODELS), *sources,
                             "--Mdir", str(work), "-o", name], build / f"{name}.verilator.build.log")
