@@ -335,8 +335,23 @@ Results
 The runs below used variant A, seed 1 and three cases side by side
 (``TB_TOP_JOBS=3``) on the shared 15-core machine.
 
-Design as it stands
--------------------
+Latest run
+----------
+
+``make tb-top-short`` at commit 74278bc (the flush fault F1, the clock
+monitor's reset F2 and the decision rule F3 fixed, the window capacity wired)
+with ``TB_TOP_JOBS=4``: the checker self-test passes 6 of 6, the four-state run
+passes, and 2 of 24 cases pass (``proto_t1`` and ``proto_t3``). Records now
+leave in order and every fitted track field but one in all 24 cases equals
+the model. The failures are 473 records with TIMEOUT where the model has a
+result (the engines are too slow, F4), 126 windows closed by the collect limit
+where the model closes them in band (F5), and the reset and clock-loss cases
+that follow from them. Line coverage is 89.3% (5,514 of 6,173 lines), below
+the 90% target. The sections below record the first run and the trial that
+found F1 to F5.
+
+First run
+---------
 
 ``make -f tb/top/top.mk tb-top-short`` on the integrated top (all shell units,
 the core and the register bus wired) fails. The checker self-test passes (6 of
