@@ -211,9 +211,10 @@ T10  Records lost in X10 (D10)                   clk_eng reset while X10 holds r
                                                  retired tags
 T11  Partial replay then clk_exp reset (D11)     clk_eng reset, clk_exp reset after half the   resume_sequence equals the last new sequence
                                                  replay                                        plus one; no number reused without RESYNC
-T12  Large result at the limit (Merger, D12,     variant A, one T0, a 16-track result whose    rejected: TIMEOUT record started 1,622 cycles
-     case 1)                                     last word comes 30 cycles before the entry    after the event, first word in X10 4 cycles
-                                                 would expire                                  later; late counter +1
+T12  Large result at the limit (Merger, D12,     variant A, one T0, a 16-track result whose    rejected at its last word: the TIMEOUT record
+     case 1)                                     last word comes 30 cycles before the entry    starts then, never later than 1,622 cycles after
+                                                 would expire                                  the event (first word in X10 4 cycles later);
+                                                                                               late counter +1
 T13  Large result with margin (Merger, D12)      as T12, last word 200 cycles earlier          accepted: record with 16 tracks, no TIMEOUT
 T14  Large result behind an older window         T0 A (no result), T0 B 160 ns later with a    A expires, B's record follows; B leaves by its
      (Merger, case 1)                            16-track result early                         own deadline (line counter)

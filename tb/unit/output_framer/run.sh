@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# Builds the output_framer testbench and runs its cases. RTL_DIR points it at
+# another copy of the RTL, BUILD_DIR moves the output, JOBS sets how many
+# cases run at once, and CASES picks some of the cases.
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root" || exit 1
+rtl=$(cd "${RTL_DIR:-rtl}" && pwd) || { echo "FAIL no RTL folder ${RTL_DIR:-rtl}"; echo "0 passed, 1 failed"; exit 1; }
+out=${BUILD_DIR:-build/ut}/output_framer
+tb=$root/tb/unit/output_framer
+jobs=${JOBS:-3}
+mkdir -p "$out/coverage"
+out=$(cd "$out" && pwd)
+
+all_cases="idle records gaps filler cut discard reset reset_short counters"
+cases=${CASES:-$all_cases}
+
+for tool in verilator verilator_coverage timeout; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "FAIL $tool not found"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+sources="$rtl/common/ocote_pkg.sv $rtl/common/code8b10b_pkg.sv $rtl/common/enc8b10b.sv
+         $rtl/shell/framer_regs.sv $rtl/shell/framer_gearbox.sv $rtl/shell/output_framer.sv"
+
+# Build
+rm -rf "$out/obj" "$out"/coverage/*.dat "$out"/*.status
+if ! timeout 900 verilator --binary --timing --timescale 1ns/1ps --coverage-line \
+     -Wno-lint -Wno-style -j 2 -MAKEFLAGS "OPT_FAST=-O1" --top-module tb_output_framer -Mdir "$out/obj" -I"$tb" \
+     $sources "$tb/tb_output_framer.sv" >"$out/build.log" 2>&1; then
+  echo "FAIL build (log in $out/build.log)"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Cases, each in its own process
+run_case() {
+  local name=$1
+  timeout 300 "$out/obj/Vtb_output_framer" +case="$name" +seed="${SEED:-1}" \
+    +verilator+coverage+file+"$out/coverage/$name.dat" >"$out/$name.log" 2>&1
+  echo $? >"$out/$name.status"
+}
+
+for name in $cases; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  run_case "$name" &
+done
+wait
+
+passed=0
+failed=0
+for name in $cases; do
+  status=$(cat "$out/$name.status" 2>/dev/null || echo 1)
+  if [ "$status" -eq 0 ] && grep -qx "1 passed, 0 failed" "$out/$name.log"; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    [ "$status" -eq 124 ] && echo "  time-out" >>"$out/$name.log"
+    echo "FAIL $name (log in $out/$name.log)"
+    grep -m 10 "FAIL\|time-out\|%Error" "$out/$name.log" | sed 's/^/  /'
+  fi
+done
+
+# Line coverage of the unit's own files
+if verilator_coverage --write-info "$out/coverage.info" "$out"/coverage/*.dat >"$out/coverage.log" 2>&1; then
+  awk -v rtl="$rtl/" '
+    /^SF:/ {
+      file = substr($0, 4)
+      keep = file == rtl "shell/output_framer.sv" || file == rtl "shell/framer_regs.sv" ||
+             file == rtl "shell/framer_gearbox.sv"
+    }
+    keep && /^DA:/ { split(substr($0, 4), f, ","); total[file]++; if (f[2] > 0) hit[file]++ }
+    END {
+      for (file in total) {
+        name = file; sub(".*/", "", name)
+        printf "coverage %-20s %4d of %4d lines\n", name, hit[file], total[file]
+        all += total[file]; got += hit[file]
+      }
+      if (all > 0) printf "coverage output_framer total   %4d of %4d lines (%.1f%%)\n", got, all, 100 * got / all
+    }' "$out/coverage.info" | sort
+else
+  echo "coverage data could not be read (log in $out/coverage.log)"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
