@@ -35,10 +35,12 @@ The test command, which CI (`.ci/run`) calls:
 
     make check
 
-It runs every check listed in `tools/checks.py` (lint, model tests, ECP5 model
-tests, unit testbenches, the short top-level testbench, the planted faults,
-synthesis of variant A and its fit check), writes each log to `build/checks/`,
-and ends with a line `checks: N passed, N failed`. A failure of a check listed
+It runs every check listed in `tools/checks.py` (lint, document check, model
+tests, ECP5 model tests, unit testbenches, the short top-level testbench, the
+planted faults, synthesis of variant A and its fit check), writes each log to
+`build/checks/`, and ends with a line `checks: N passed, N failed`. It takes
+about 40 minutes from an empty build folder on the 15-core machine, twice the
+20 minutes aimed at, because synthesizing variant A alone takes about 20. A failure of a check listed
 in `tools/known_misses.txt` is reported with its reason and does not fail the
 run; any other failure does, and so does a listed check that passes.
 
