@@ -42,8 +42,8 @@ for the plan as written, and the specification was changed.
 ==  ============================================================  ========  ==============================================================  ==============================================
 ID  Failing case                                                  Severity  Fix                                                             Test or run
 ==  ============================================================  ========  ==============================================================  ==============================================
-S1  A 16-track result (268 bytes, 1.34 µs) accepted one cycle     high      One invariant: now plus the word times of everything queued,    merger protocol model; testbench result one
-    before its window expired left near T0 + 21.3 µs, and a                 unfinished entries counted as timeout records, stays within     cycle before expiry (not yet run)
+S1  A 16-track result (268 bytes, 1.34 µs) accepted one cycle     high      One invariant: now plus the word times of everything queued,    merger protocol model; merger unit testbench
+    before its window expired left near T0 + 21.3 µs, and a                 unfinished entries counted as timeout records, stays within     cases T12 to T14 (pass)
     large result behind an unfinished older window did the same             the oldest entry's deadline. A result is accepted only if the
                                                                             invariant holds with its full size
 S2  32 slots cannot name 64 live windows: in B a slot is reused   high      A 7-bit tag, separate from the slot, names the window on open,  life-cycle protocol model; testbench abort of a
@@ -58,8 +58,8 @@ S4  Resetting clk_eng alone left the exp side's pages taken and   medium    Flus
 S5  Six T0s within 175 ns leave no engine in A free of            medium    The window shares the least-loaded engine, its record carries   testbench directed case (not yet run)
     overlapping windows (about twice a second at 1 MHz), and                SHARED, and the core holds the window bus for the extra writes
     the extra writes were lost without a flag
-S6  The record stream (92 MB/s in A) exceeds a spy write path     medium    Spy write path sized for 92 MB/s. A full input FIFO drops and   spy buffer testbench at record rate (not yet
-    built for 50 MB/s, and the plan said nothing of a full FIFO             counts whole records and never stalls the merger                run)
+S6  The record stream (92 MB/s in A) exceeds a spy write path     medium    Spy write path sized for 92 MB/s. A full input FIFO drops and   spy buffer unit testbench, cases records and
+    built for 50 MB/s, and the plan said nothing of a full FIFO             counts whole records and never stalls the merger                record_overflow (pass)
 ==  ============================================================  ========  ==============================================================  ==============================================
 
 Review of the changed architecture

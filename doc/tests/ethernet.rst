@@ -1,0 +1,363 @@
+==============================================
+Ethernet unit and register bus testbench
+==============================================
+
+The testbench ``tb/unit/ethernet/tb_ethernet.sv`` runs ``eth_mac`` with the
+whole register bus as the top level wires it: ``csr_master`` with six ports,
+``csr_port`` for the system block (``csr_system`` with its ``csr_counters``)
+and the MAC block, and three ``csr_bridge`` into domains of the bench's own.
+The bench drives GMII receive bytes in clk_eth_rx, which runs 250 ppm fast
+against clk_eth, and rebuilds every transmitted frame in clk_eth.
+
+The register blocks behind the bus are ours, ``tb_register_block`` in
+``tb/unit/ethernet/tb_ethernet_blocks.sv``:
+
+========  ==============  =========  ==========================================
+Domain    Clock           Blocks     Behind the bridge or port
+========  ==============  =========  ==========================================
+exp       125 MHz, other  0x01-0x05  ``csr_split`` to blocks 0x01 and 0x03
+          phase
+eng       90 MHz, can     0x08-0x10  ``csr_split`` to blocks 0x08 and 0x10
+          stop
+sdram     100 MHz         0x12       a model of the spy buffer's readout
+                                     registers and readout FIFO
+clk_eth   125 MHz         0x20       one block behind a third ``csr_port``
+========  ==============  =========  ==========================================
+
+Each block has SCRATCH (reset ``0x5C000000`` plus its block number), TOTAL
+(a write adds its data, so a repeated write shows), DELAY and SLOW (SLOW
+answers DELAY cycles late, for the time-outs), FAULT (always an error) and
+SERVED (requests taken). It logs every request with its time and checks the
+local port's protocol. The spy model takes READOUT_ADDRESS and
+READOUT_LENGTH with the spy buffer's length checks and then queues the
+range's words, each a hash of its byte address, with the request's tag, at
+one word every ``pace`` clk_eth cycles. It can put words of a stale tag in
+front and stop after a given number of words.
+
+The resets of the four domains and of clk_eth and clk_eth_rx each come from
+a two-flop synchronizer fed by the bench or by the system block's soft reset
+outputs, so SOFT_RESET acts as it does on the board. The bench's steps and
+cases are methods of a class declared in the module, so that Verilator
+keeps them out of line.
+
+Checks
+======
+
+These checks run on every frame and every cycle:
+
+* Every transmitted frame starts with seven 0x55 and 0xD5, is at least 64
+  bytes with its FCS, has a correct FCS, and follows the one before after at
+  least 13 cycles of ``gmii_tx_en`` low. ``gmii_tx_er`` is never high.
+* Every answer goes to the requester's MAC address from the station's.
+  Every IP answer has a 20-byte header with DF, TTL 64, a correct checksum,
+  the station's and the requester's addresses, an identification one above
+  the last (after the first since a clk_eth reset) and zero padding. UDP
+  answers come from the station port to the request's port with checksum
+  zero.
+* On the bus, one operation at a time, at most one port claims an address,
+  and every local port sees exactly one ``csr_valid`` per request with
+  address and data held until its answer.
+* At the end of a case no answer is left that the case did not expect.
+
+Register replies are compared field by field with the operations sent:
+status, address, and read or write data. Counters are read in one request
+and compared with the bench's own count of the frames it sent. REQUESTS may
+include the request that reads it or not, so n and n + 1 both pass there.
+
+Running
+=======
+
+``tb/unit/ethernet/run.sh`` builds the bench in Verilator 5.046 with line
+coverage, runs each case in its own process and ends with ``N passed, N
+failed``. ``RTL_DIR``, ``BUILD_DIR``, ``JOBS`` and ``CASES`` work as in the
+other unit benches. The build takes about 25 s and a full run took 48 s on
+two cores, 23 s of it ``readout_timeout``, which waits twice for 2^20
+cycles. ``tb/unit/lane_rx/mutate.py tb/unit/ethernet`` plants the faults of
+``tb/unit/ethernet/mutants.txt``.
+
+Cases
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 38 8
+
+   * - Case
+     - Stimulus
+     - Checked
+     - Result
+   * - arp
+     - ARP requests broadcast, unicast and from a second host; for another
+       address, an ARP reply, to another MAC, hardware type 6, protocol
+       0x86DD, protocol size 16, operation 3
+     - the three replies field by field and 60 bytes long, no answer to the
+       other seven, counters
+     - pass
+   * - echo
+     - echo requests with 0, 18, 100, 1,400, 1,472 and 2,002 data bytes and
+       a short padded one; bad IP checksum, MF, fragment offset, IP options,
+       type 0, code 1, another IP, broadcast MAC, IP length beyond the frame
+     - type 0, identifier, number and data echoed, ICMP checksum, only the
+       IP length's data, no answer to the nine bad ones, counters
+     - pass
+   * - registers
+     - 24 operations across exp, eng, system, MAC and clk_eth blocks, with
+       an unclaimed block, blocks 0x02 and 0x09 that no splitter knows, a
+       FAULT register, an unknown offset and a write to ID; flag bits 7:1
+       set; 183 operations; 184 operations, none, 4 + 8n + 3 bytes, command
+       3, a 13-byte readout, another port and a 3-byte datagram
+     - every reply field, operations on the bus in request order and on the
+       blocks in request order across two domains, unclaimed address
+       answered two cycles after ``bus_start``, splitter errors within 100
+       cycles, malformed requests dropped and counted (6), nothing reaches
+       a block
+     - fail (miss 1)
+   * - system
+     - every system register, ``variant`` 0 and 1, each STATUS input and
+       domain reset alone, six unlisted offsets, writes to the four
+       read-only registers, address bits 1:0 set
+     - reset values, SCRATCH, STATUS bit by bit, errors and no change
+     - pass
+   * - mac_block
+     - MAC block reset values and unlisted offsets; new IP address, UDP port
+       and both halves of the MAC address, each written by a request; a
+       clk_eth reset
+     - the reply to each write comes from the new address or port, old
+       addresses and port get no answer, ARP replies carry the new MAC,
+       defaults after the reset
+     - pass
+   * - repeat
+     - a request adding 5 to TOTAL, its repeat, the same number with a write
+       of 100, a readout with the stored number, the number again, a clk_eth
+       reset and the last number once more
+     - repeats get the stored reply byte for byte and reach no block, the
+       readout leaves the stored reply alone, REPEATS 3, the number is
+       executed after the reset
+     - pass
+   * - repeat_busy
+     - a request with a slow write and a write to TOTAL, its repeat right
+       behind it; a request with three slow writes followed by an ARP and an
+       echo request, then the host's retry
+     - the waiting repeat gets the stored reply after the first reply and
+       TOTAL is added once, the ARP request waits and is answered, the echo
+       request is dropped and counted, the retry gets the stored reply
+     - pass
+   * - fcs
+     - bad FCS, ``gmii_rx_er``, a 63-byte frame, a runt with a bad FCS, a
+       64-byte frame, preambles of 2 and 12 bytes, frames of 2,048 and 2,049
+       bytes, 2,049 bytes to another address
+     - FCS_ERRORS 2, FRAMES_DROPPED 3, FRAMES_IN counts the long frame to
+       another address, answers only to the good ones
+     - pass
+   * - bridge_reset
+     - eng domain held in reset; twelve requests of 40 writes with the reset
+       released at a different point of each; a slow read whose domain
+       enters reset after 100 cycles
+     - errors within 2 cycles of ``bus_start`` and no request reaches a
+       block in reset, each write refused or done once and in order with
+       every refusal before the first success, the waiting read answered
+       within 12 cycles of the reset
+     - pass
+   * - bridge_clock
+     - clk_eng stopped; a slow read whose clock stops after 100 cycles; the
+       clock restarted
+     - errors within 2 cycles, the waiting read answered within 24 cycles
+       of the stop, registers intact after the clock returns
+     - pass
+   * - timeout
+     - a slow write of 1,500 clk_eng cycles followed by a write to the same
+       bridge and a read in another domain; the same on the clk_eth port
+     - error after 1,024 to 1,032 cycles, the write behind it refused at
+       once and never done, the late answer dropped and the next read
+       correct, the timed-out write done
+     - fail (miss 2)
+   * - soft_reset
+     - SOFT_RESET bits 0 to 5 one at a time with operations into each
+       domain; bit 6, with requests in the 131 µs before the reset and an
+       ARP request spanning it
+     - each bit drives its reset alone, STATUS, errors from the bridges into
+       held domains, blocks back at reset values; bit 6 reads one until the
+       reset, the reset starts 16,384 to 16,392 cycles after the write and
+       lasts 16 to 20, the ARP request is lost, registers at reset values,
+       the last number is executed again
+     - pass
+   * - rx_reset
+     - a receive reset that cuts an echo request, an ARP request 4 cycles
+       after it; seven more receive resets without traffic, each followed
+       by an ARP request whose first preamble byte is 0, 1, 2, 3, 5, 8 or
+       16 cycles after the reset (measured by the driver)
+     - every ARP request answered, the cut frame counted in FRAMES_DROPPED
+       and nothing in FCS_ERRORS
+     - fail (miss 3)
+   * - eth_reset
+     - clk_eth reset for 6 cycles while a slow write waits on the eng
+       bridge, then an ARP request and the same request number
+     - no answer to the cut request, the eng block sees a clean handshake,
+       the ARP request answered, the number executed, the slow write done
+     - pass
+   * - readout
+     - readouts of 2,600, 4, 1,024 bytes, 512 bytes across the end of the
+       buffer, 4,096 bytes behind 7 stale words; refused for an unaligned
+       start, 0, 6 and 32 MiB + 4 bytes and with the spy domain in reset; a
+       16 KB readout at 50 MB/s with an ARP and an echo request behind it
+     - the spy registers written, frames of 1,024 bytes and the rest, offsets,
+       data, refusals with status 1 and no data, frames at 50 MB/s, both
+       waiting requests answered after the readout, counters
+     - pass
+   * - readout_timeout
+     - a readout whose data stops after 300 words, one with no data, then a
+       normal one
+     - a time-out frame with status 2 about 2^20 cycles after the last
+       frame and offset 1,024, no frame after it, a time-out frame at offset
+       0, the next readout correct
+     - pass
+   * - full_rate
+     - 150 frames back to back at line rate (ARP, echo and register
+       requests in turn) with 15 frames to another MAC among them
+     - answers in request order, answered plus FRAMES_DROPPED equals the
+       answerable frames sent (97 and 53 seen), no underrun
+     - pass
+   * - counters
+     - two ARP and an echo request, a bad FCS, a runt, a bad command, a
+       request and its repeat, a readout of two frames; then a clear and a
+       read of every counter in one request; then sixteen requests that
+       clear FRAMES_IN with an ARP request behind each at a later point
+     - every counter and every event output, reads in the clear's time
+       return zero, counts after the clear; an event before the clear's
+       write is cleared and one more than 12 cycles after it counts
+     - pass
+
+Coverage
+========
+
+Line coverage of the unit from one run of every case, by Verilator's
+``--coverage-line``:
+
+=======================  ===========
+File                     Lines hit
+=======================  ===========
+csr_bridge.sv            61 of 62
+csr_counters.sv          32 of 32
+csr_master.sv            34 of 35
+csr_port.sv              31 of 31
+csr_split.sv             27 of 27
+csr_system.sv            45 of 45
+eth_compose.sv           130 of 171
+eth_crc32.sv             4 of 4
+eth_mac.sv               1 of 1
+eth_protocol.sv          244 of 245
+eth_registers.sv         23 of 23
+eth_rx.sv                168 of 174
+eth_tx.sv                55 of 64
+total                    855 of 914 (93.5%)
+=======================  ===========
+
+Verilator counts the lines of two lookup functions as never hit
+(``header_table`` in ``eth_compose.sv``, 40 lines, and ``arp_expected`` in
+``eth_rx.sv``, 5 lines), although every answer's header and every ARP check
+passes through them. A fault planted in one of them (``compose_arp_operation``
+below) fails the ``arp`` case. Without those 45 lines the coverage is 855
+of 869 (98.4%). The other 14 lines not hit are the ``default`` arms of five
+state machines, the transmit underrun path (8 lines), which the unit
+document calls a design fault that should never be seen, and a receive byte
+refused by the X14 FIFO.
+
+Misses
+======
+
+1. **An unclaimed address is answered one cycle after ``bus_start``.** The
+   unit document (section Register bus) says two cycles after the start.
+   ``csr_master`` answers from the state it enters with ``bus_start``. The
+   reply is right, so either the figure in the document or the master
+   should change.
+2. **A request behind a timed-out one is not refused and is executed
+   later.** With the eng block still busy on a write that timed out, the
+   next request to that bridge is not answered at once. The bridge hands it
+   to its request crossing, whose handshake is free again, and answers an
+   error only after a second full time-out (1,026 cycles). The block then
+   carries out the refused write (``0xDEAD0001`` reached SCRATCH). The unit
+   document says such a request is answered with an error in the next
+   cycle. The bridge has no flag for a word still in the block, so the
+   host is told a write failed that is then done.
+3. **The frame after one cut by a receive reset is lost.** A receive reset
+   in the middle of a frame leaves clk_eth's receive side expecting more of
+   it, and the next frame is appended and counted in FCS_ERRORS, not
+   answered. The interface document (section System block) counts the cut
+   frame in FRAMES_DROPPED, which it is, and says nothing of the next
+   frame. Frames after a receive reset that cut nothing are answered from
+   the first cycle.
+
+Documents
+=========
+
+These points were too vague to test as written:
+
+* Whether REQUESTS counts the request that reads it. Both are accepted.
+* The readout time-out runs 2^20 cycles "of the previous frame". The RTL
+  counts from about the start of that frame (the time-out frame came
+  1,047,565 cycles after the end of the one before), and the bench accepts
+  any point from its start to its end.
+* The offset of "the first missing byte" in a time-out frame could be the
+  first byte not sent (1,024) or the first byte the spy buffer did not
+  deliver (1,200). The RTL sends 1,024, and both are accepted.
+* The first IP identification after a clk_eth reset is not given. Only the
+  steps of one are checked.
+* What MAC_HIGH and UDP_PORT read back in bits 31:16 is not given and is not
+  checked.
+* A counter clear and a count that meet inside the clear's 12 cycles may go
+  either way, so only events outside that window are checked.
+
+Not covered: the timing figures of the unit document's section What a
+testbench sees (about 40 cycles per request and 10 per operation), a
+register request of 183 operations that fails on every one, and the 32-bit
+wrap of the counters.
+
+Planted faults
+==============
+
+All 37 faults of ``mutants.txt`` were caught, each by the case named for it.
+``registers``, ``timeout`` and ``rx_reset`` fail on the unchanged RTL
+(misses 1 to 3), and the tool counts only messages that the unchanged RTL
+does not print.
+
+================================  ===============  ===============================================
+Fault                             Case             First failing check
+================================  ===============  ===============================================
+unclaimed address never answered  registers        no reply to the request
+bus errors reported as ok         registers        status of an operation on block 0x02
+port time-out at 512              timeout          port time-out after 514 cycles
+bridge time-out at 512            timeout          time-out after 514 cycles
+bridge ignores domain reset       bridge_reset     waiting read answered after 1,026 cycles
+bridge ignores stopped clock      bridge_clock     answered after 1,026 cycles
+splitter silent on unknown block  registers        an operation after the unknown block
+splitter compares 3 bits          registers        read of block 0x10 returns block 0x08's SCRATCH
+SCRATCH bit 31 lost               system           SCRATCH read back
+ID writable                       system           write to ID answers ok
+variant bit lost from ID          system           ID with variant 1
+timing clock present inverted     system           STATUS
+clk_eth reset after 8,192 cycles  soft_reset       soft reset timing
+SOFT_RESET bits rotated           soft_reset       bit 0 drives the resets
+counter clear ignored             counters         read after the clear
+counter events kept one cycle     counters         counter values
+63-byte frame accepted            fcs              answer to the 63-byte frame
+2,049-byte frame accepted         fcs              answer to the 2,049-byte frame
+FCS not checked                   fcs              answer to the bad FCS
+gmii_rx_er not checked            fcs              answer to the frame with gmii_rx_er
+echo reply answered               echo             answer to type 0
+IP length limit one high          echo             answer to the IP length beyond the frame
+MF not checked                    echo             answer to MF set
+ARP target not checked            arp              answer to the ARP for another address
+cut frame not counted             rx_reset         FRAMES_DROPPED
+repeats executed                  repeat           repeat's reply differs from the stored one
+184 operations accepted           registers        answer to 184 operations
+readout frames of 512 bytes       readout          data bytes of the first frame
+refusal sent as ok                readout          status of the unaligned readout
+time-out sent as refusal          readout_timeout  status of the time-out frame
+interframe gap of 9               readout          gmii_tx_en low for 12 cycles
+no padding                        arp              frame of 46 bytes sent
+preamble of 6 bytes               arp              transmit preamble byte 6
+identification steps by 2         echo             IP identification
+IP header checksum bit flipped    echo             IP header checksum
+ARP reply operation 1             arp              ARP fields
+UDP_PORT bit 0 flipped            mac_block        UDP source port of the reply
+================================  ===============  ===============================================

@@ -1,0 +1,313 @@
+===========================
+Spy buffer unit testbench
+===========================
+
+The testbench ``tb/unit/spy_buffer/tb_spy_buffer.sv`` runs one
+``spy_buffer`` with its ``sdram_controller`` in four clocks: clk_eng at
+90 MHz, clk_exp and clk_eth at 125 MHz with different phases, and clk_sdram
+at 100 MHz. The bench plays the merger's copy port, the sixteen lane FIFOs,
+the register port and the UDP engine's side of the readout FIFO. Its steps
+and cases are methods of a class declared inside the module, because
+Verilator inlines a module task at every call and the first, module-level
+version took 110 s to compile.
+
+The SDRAM is a model of our own, ``tb/unit/spy_buffer/sdram_model.sv``,
+written from the timing table and the power-up sequence of the spy buffer
+unit document (sections SDRAM controller and Read data). It holds the whole
+32 MiB, filled with a pattern of the address so that a word never written
+still reads back as a known value. It sees the commands as they leave the
+controller and returns read data ``READ_LATENCY`` (4) cycles after each READ.
+
+Sources
+=======
+
+A record is 3 to 67 words. Its first word carries a marker, its length and
+its number, and every later word its index and number, so that any word in
+the SDRAM tells which record it belongs to. The source sends a word in a
+cycle when a fractional rate allows it (23 of 90 clk_eng cycles is 92 MB/s,
+1 of 1 is 360 MB/s), never waits, and abandons its record when clk_eng
+resets, as the merger would.
+
+Each lane sends words of kind 0 to 3 at its own rate (1 of 10 clk_exp cycles
+is 12.5 M words/s). The bench keeps what each lane sent, already converted
+to the stored form (a time mark reads as sector 7).
+
+The readout consumer pops a word when its credit allows (every 10 clk_eth
+cycles is 50 MB/s, every cycle is full speed). It drops words of other tags,
+as the UDP engine does, and compares every word of the current tag with the
+SDRAM model at its address.
+
+Checks
+======
+
+These checks run in every cycle of every case:
+
+* Every command meets the model's timing: power-up wait of 20,000 cycles
+  with CKE and DQM high, PRECHARGE ALL, eight AUTO REFRESH, LOAD MODE
+  (burst length 1, sequential, CAS 2, bank 0), then tRCD, tRP, tRAS, tRC,
+  tWR, tRFC and tMRD as in the unit document. No READ or WRITE without an
+  open row, no auto precharge, no REFRESH or LOAD MODE with a row open, no
+  command during the wait, CKE never low, DQM low on every READ, ``sd_dq_oe``
+  high on every WRITE and low while read data is on the bus, and never more
+  than 900 cycles (9 µs) between two refreshes.
+* Every burst is one run of consecutive words in one 64-word block, high
+  half first, and each write burst starts at the word after the last one
+  the previous write burst wrote (zero after a reset or a restart).
+* Every readout word of the current tag equals the SDRAM word at its
+  address, no word of a finished readout arrives, ``readout_count`` never
+  exceeds 512 and ``readout_valid`` is low from the second cycle of a
+  clk_eth reset.
+* The register port answers only a request, and once.
+
+At the end of a case the bench reads the capture from the model. A record
+capture must be whole records in order, each one the bench sent whole, and
+missing records are compared with ``DROPPED_RECORDS``. A lane capture must
+be an ordered subsequence of what the selected lane sent, and the words it
+skips are compared with ``OVERRUNS``.
+
+Running
+=======
+
+``tb/unit/spy_buffer/run.sh`` builds the bench in Verilator 5.046 with line
+coverage, runs each case in its own process and ends with ``N passed, N
+failed``. ``RTL_DIR`` points it at another copy of the RTL, ``BUILD_DIR``
+moves the output (default ``build/ut``), and ``JOBS``, ``CASES`` and
+``SEED`` set the parallel runs, the cases and the record lengths. The build
+takes about 20 s. ``pointer_wrap`` writes the whole 32 MiB, 182 ms of
+simulated time, and takes about 170 s, so it starts first and the other
+cases run beside it. Full runs took 1 min 42 s to 2 min 26 s on two cores,
+depending on the load of the machine.
+
+``tb/unit/lane_rx/mutate.py tb/unit/spy_buffer`` plants the faults of
+``tb/unit/spy_buffer/mutants.txt`` one at a time in a copy of the RTL under
+``build/``.
+
+Cases
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 38 8
+
+   * - Case
+     - Stimulus
+     - Checked
+     - Result
+   * - init
+     - reset released with a STATUS read in its first cycle, every register,
+       offsets 0x24 to 0x40 and 0x100, writes to the read-only registers,
+       150 µs idle
+     - reset values, errors, power-up sequence ends 20,000 to 20,200 cycles
+       after reset, 20 refreshes in 150 µs, no gap above 760 cycles
+     - pass
+   * - registers
+     - CONTROL writes with enable clear, set and cleared, READOUT_ADDRESS,
+       eight bad READOUT_LENGTH values, a 32 MiB readout replaced by one of
+       64 bytes, restart with nothing written
+     - source and lane kept while enable stays set, refused lengths start
+       nothing, remaining bytes and tag, STATUS busy, restart bit clears
+     - pass
+   * - records
+     - records of 3 to 43 words at 92 MB/s for about 380 µs, a 4 KB readout of the
+       newest data at 50 MB/s after another (review S6)
+     - every readout takes at most 1,023 × 10 + 40 clk_eth cycles, refresh
+       count, no record dropped, the capture is every record whole and in
+       order, WRITE_POINTER and WORDS_WRITTEN
+     - pass
+   * - record_overflow
+     - records of 50 to 67 words at 360 MB/s for 40 µs, a readout waiting
+       behind them
+     - capture of whole records only, kept plus DROPPED_RECORDS equals sent,
+       each record dropped only with the FIFO within 8 words of the 69-word
+       limit and kept only below it, the readout completes afterwards
+     - pass
+   * - lane_rate
+     - all sixteen lanes at 12.5 M words/s, lane 5 then lane 12 selected,
+       three readouts at 50 MB/s
+     - every word of the lane in order with no gap, kinds 1 to 3 stored as
+       sector 7, OVERRUNS 0, WORDS_WRITTEN, readout rate
+     - pass
+   * - lane_overrun
+     - lane 3 at 125 M words/s for 20 µs
+     - capture is an ordered subsequence, OVERRUNS equals the words missing
+       (1,092), clear
+     - pass
+   * - flush_timer
+     - one record of 5 words, one of 7 followed by disable, one of 52 that
+       fills its block, two of 67
+     - partial block written 1,014 to 1,064 cycles after its words, written
+       within 60 cycles of disable, the 52 words in one burst at word 12,
+       WRITE_POINTER, bursts split at block ends
+     - pass
+   * - readout
+     - 36 KB of records, readouts at full speed: 4 KB at 0, 1,000 bytes at
+       0x104, 768 bytes across the end of the buffer, 64 bytes at 0x1003,
+       one word, 16 KB with the consumer stalled 60 µs, 8 KB replaced after
+       20 µs by 2 KB
+     - data of every word against the SDRAM, STATUS busy, low address bits
+       ignored, reads stop with 444 to 512 words waiting and the level equal
+       to the words read, nothing lost, the replacing readout complete
+     - pass
+   * - sdram_load
+     - records at 360 MB/s for 200 µs, then records at 92 MB/s with four
+       32 KB readouts at full speed
+     - write bursts alone move at least 175 MB/s (185 seen), records and
+       readout together at least 142 MB/s with no record dropped (92.4 and
+       93.2 MB/s seen), refresh count
+     - pass
+   * - pointer_wrap
+     - records at 360 MB/s until 8 M + 4,096 words are written, then a
+       16 KB readout across the end of the buffer, restart
+     - WRITE_POINTER and its wrap bits, WRAP_COUNT 1, WORDS_WRITTEN, whole
+       records across the end of the buffer up to the newest, restart
+       clears both
+     - pass
+   * - source_switch
+     - lane 2 at 125 M words/s as the source while records run, then the
+       source changed to records with enable cleared
+     - lane words first, then whole records with none missing, no lane word
+       after the first record
+     - pass
+   * - counters
+     - five records with the source disabled, ten with it enabled, a clear of
+       OVERRUNS while lane 9 overruns
+     - DROPPED_RECORDS 5, WORDS_WRITTEN and its clear, OVERRUNS below 40
+       just after the clear and counting again
+     - fail (miss 1)
+   * - reset_sdram
+     - records at 92 MB/s and a readout, clk_sdram reset for 12 cycles
+       during a write burst and a record, WRITE_POINTER read in the first
+       cycle after it
+     - registers back at reset values, a second power-up sequence of at
+       least 20,000 cycles, the capture after it starts with a whole record
+       sent after the reset, none missing, a new readout correct
+     - pass
+   * - reset_eng
+     - records of 30 to 67 words at 240 MB/s, clk_eng reset for 12 cycles
+       in mid-record while a write burst runs, a record word in the first
+       cycle after it, then restart
+     - the burst ends within 36 cycles of its last word, one partial record
+       at most, every record after the reset whole, the cut record never
+       whole, restart clears the pointer
+     - fail (miss 2)
+   * - reset_exp
+     - lane 7 at 12.5 M words/s, clk_exp reset for 12 cycles, a lane word
+       in the first cycle after it
+     - capture ordered, words after the reset all present, at most 70 words
+       lost (52 seen, the partial block in the FIFO)
+     - pass
+   * - reset_eth
+     - a 16 KB readout at 50 MB/s, clk_eth reset for 12 cycles in the
+       middle, a pop in the first cycle after it, then a new 4 KB readout
+     - ``readout_valid`` low in reset, the new readout complete and correct
+     - pass
+
+Coverage
+========
+
+Line coverage of the unit from one run of every case, by Verilator's
+``--coverage-line``:
+
+=======================  ===========
+File                     Lines hit
+=======================  ===========
+sdram_controller.sv      127 of 128
+spy_control.sv           179 of 180
+spy_lane_input.sv        16 of 16
+spy_record_input.sv      15 of 15
+total                    337 of 339 (99.4%)
+=======================  ===========
+
+The two lines not hit are the ``default`` arms of the two state machines.
+``spy_buffer.sv`` has no line of its own.
+
+Misses
+======
+
+1. **Records that arrive while the record source is off are not counted.**
+   With CONTROL enable clear, five records on the copy port leave
+   ``DROPPED_RECORDS`` at 0. The unit document (section Records) says a
+   record is kept when the source is enabled and the FIFO has room, and
+   otherwise dropped and counted. The record input counts a refusal only
+   while its enable is set. Either the counter or the document should
+   change.
+2. **A clk_eng reset between the two halves of a word leaves a lone WRITE.**
+   The controller issues the WRITE of a word's high half while the word is
+   still in the FIFO and takes it with the low half. When a clk_eng reset
+   flushes the FIFO in between, the burst waits 33 cycles and ends with a
+   PRECHARGE after the high half alone. The pointer does not count the
+   word and the next burst writes it again, so no data is wrong, but the
+   burst has 2n + 1 commands where the unit document (section SDRAM
+   controller) gives 2n and a stall only before a late word.
+
+Documents
+=========
+
+These points were too vague to test as written:
+
+* Whether records removed from the FIFO by a reset flush, and lane words
+  lost to one, count as dropped or as overruns is not given. Neither is
+  checked.
+* The unit document says write bursts go before read bursts. At 360 MB/s of
+  records the FIFO stays full, and a readout then gets no word for as long
+  as that lasts (20 µs in ``record_overflow``). A readout stalled that way
+  for 8.4 ms would end in the UDP time-out. The order is as documented, so
+  the bench only checks that the readout completes afterwards.
+* tRRD is not in the timing table and is not checked.
+* What READOUT_ADDRESS reads back in bits 1:0 is not given, and only bits
+  31:2 are checked. ``readout_count`` "two cycles late" is checked only at
+  rest.
+* The outcome of a counter clear that meets a count step is given only for
+  the step in the clear's own cycle. The bench brackets OVERRUNS after a
+  clear during overruns.
+
+Not covered: a WRAP_COUNT above 1, the 32-bit wrap of the counters, and a
+lane select change racing the enable (the sync of the lane number is not
+visible at the ports).
+
+Planted faults
+==============
+
+All 31 faults of ``mutants.txt`` were caught, each by the case named for it.
+``counters`` and ``reset_eng`` fail on the unchanged RTL (misses 1 and 2),
+and the tool counts only messages that the unchanged RTL does not print.
+Two faults were first given to cases that could not see them: a restart of
+an empty buffer (``registers``) and bursts that ignore the block end at 92
+MB/s, where every burst is a whole block (``records``). They are caught by
+``reset_eng`` and ``flush_timer``.
+
+===================================  ===============  ==================================================
+Fault                                Case             First failing check
+===================================  ===============  ==================================================
+tRAS ignored at PRECHARGE            readout          PRECHARGE 4 cycles after ACTIVE (one-word readout)
+tWR one cycle short                  records          PRECHARGE 1 cycle after the last WRITE
+waits before Idle cut short          records          ACTIVE 5 cycles after REFRESH
+refresh every 950 cycles             init             no REFRESH for 901 cycles
+refresh waits for bursts             sdram_load       no REFRESH for 901 cycles
+power-up wait halved                 init             PRECHARGE ALL 10,000 cycles after reset
+seven power-up refreshes             init             LOAD MODE after 7 refreshes
+mode register burst length 2         init             mode register 0x0021
+DQM left at 01                       records          READ with DQM 01
+write halves swapped                 records          capture word 0 is not a record header
+read data one cycle early            readout          readout word against the SDRAM
+stalled write burst never ends       reset_eng        no REFRESH for 901 cycles
+bank from address bits 11:10         records          write burst not at the write pointer
+record room 8 words                  record_overflow  record in the capture with 21 of its 65 words
+refused records not counted          record_overflow  kept plus DROPPED_RECORDS against sent
+time mark stored as sector 6         lane_rate        captured word not the next word of the lane
+overruns counted twice               lane_overrun     OVERRUNS against the words missing
+bursts ignore the block end          flush_timer      full block written late
+flush after 512 cycles               flush_timer      partial block written early
+no flush on disable                  flush_timer      words written late after disable
+readout room without the block       readout          readout word against the SDRAM (FIFO overrun)
+wrap count steps by 2                pointer_wrap     WRITE_POINTER wrap bits
+WRITE_POINTER in words               flush_timer      WRITE_POINTER after 5 words
+length bits 27:26 not checked        registers        READOUT_LENGTH 0x04000004 accepted
+restart ignored                      reset_eng        WRITE_POINTER after restart
+source and lane taken while enabled  registers        CONTROL after a write that keeps enable set
+OVERRUNS clear ignored               lane_overrun     OVERRUNS after a clear
+STATUS initialized at once           init             STATUS in the first cycle after reset
+WORDS_WRITTEN one high per burst     records          WORDS_WRITTEN against the words sent
+readout tag zero                     readout          readout never completes
+record enable tied on                counters         WORDS_WRITTEN after records sent while disabled
+===================================  ===============  ==================================================
