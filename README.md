@@ -78,7 +78,7 @@ distance. Variant B has not been built beyond its core's parameters.
 | Out-of-context timing | every unit at a third of margin over its clock (the window builder with nextpnr's default placer) |
 | Fit on the device | not met: 163% of the LUT positions (`runs/2026-12-21-full-A-area.md`) |
 | Full place and route | not run; a diagnostic run of the shell with one engine misses every clock but two (`runs/2026-12-21-diag-shell-one-engine.md`) |
-| Unit testbenches | eleven units, results in `doc/tests/` |
+| Unit testbenches | ten units and the common cells, results in `doc/tests/` and `make check` |
 | Top-level testbench | runs; 2 of 24 short cases pass (`doc/verification.rst`) |
 | Planted faults | 17 rows, CI subset caught (`doc/mutation.rst`) |
 
@@ -164,5 +164,16 @@ Each entry says what is missed or not built, and why.
 14. **External timing budgets.** The RGMII and SDRAM budgets in
     `doc/pin_plan.rst` rest on assumed figures marked there; nextpnr has no
     I/O timing, so they are not checked.
-15. **Not built yet:** the per-track residual sum (the record keeps its field
+15. **Unit testbench misses.** Ethernet and register bus: a write refused
+    after a bridge time-out is still carried out later, the frame after a
+    receive reset that cut one is lost, and an unclaimed address is answered
+    a cycle early (`doc/tests/ethernet.rst`). Spy buffer: records dropped
+    while the spy source is off are not counted, and a clk_eng reset between
+    the halves of a word closes a burst on one half (`doc/tests/spy_buffer.rst`).
+    Lane receiver: two drift cases read the delay tap during a drift probe
+    (`doc/tests/lane_rx.rst`). The test documents of the lane receiver, timing
+    receiver, T0 scheduler and window builder record their first runs; the
+    faults they found have since been fixed, and the latest results are those
+    of `make check`. The core has no unit testbench yet.
+16. **Not built yet:** the per-track residual sum (the record keeps its field
     at zero).
