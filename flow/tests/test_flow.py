@@ -180,3 +180,60 @@ def test_stage_reports_failure(tmp_path):
     result = run("stage.py", "broken", "--", "false", env=env)
     assert result.returncode != 0
     assert not (tmp_path / "stamps" / "broken.sha256").exists()
+
+
+# Shell placement lock
+
+def routed(path, sites):
+    cells = {name: {"type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": bel}} for name, bel in sites.items()}
+    path.write_text(json.dumps({"modules": {"ocote_top": {"attributes": {"top": "1"}, "cells": cells}}}))
+    return path
+
+
+def test_shell_lock_writes_shell_cells_only(tmp_path):
+    source = routed(tmp_path / "a.json", {"lane.x": "X2/Y40/SLICEA", "core.e.y": "X50/Y30/SLICEB"})
+    lock = tmp_path / "lock.json"
+    result = run("shell_lock.py", "write", source, lock)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert json.loads(lock.read_text())["cells"] == {"lane.x": "X2/Y40/SLICEA"}
+
+
+def test_shell_lock_compare(tmp_path):
+    first = routed(tmp_path / "a.json", {"lane.x": "X2/Y40/SLICEA", "core.e.y": "X50/Y30/SLICEB"})
+    same = routed(tmp_path / "b.json", {"lane.x": "X2/Y40/SLICEA", "core.e.y": "X60/Y31/SLICEC"})
+    moved = routed(tmp_path / "c.json", {"lane.x": "X3/Y40/SLICEA", "core.e.y": "X50/Y30/SLICEB"})
+    assert run("shell_lock.py", "compare", first, same).returncode == 0
+    result = run("shell_lock.py", "compare", first, moved)
+    assert result.returncode != 0 and "moved lane.x" in result.stdout
+
+
+# Seeds side by side
+
+def seed_folder(tmp_path, seed, exp_mhz):
+    folder = tmp_path / f"seed{seed}"
+    folder.mkdir()
+    content = json.loads(json.dumps(GOOD_REPORT))
+    content["fmax"]["$glbnet$clk_exp"]["achieved"] = exp_mhz
+    (folder / "report.json").write_text(json.dumps(content))
+    (folder / "nextpnr.log").write_text(GOOD_LOG)
+    return folder
+
+
+def test_seeds_report_needs_committed_and_one_more(tmp_path):
+    folders = [seed_folder(tmp_path, 1, 130.0), seed_folder(tmp_path, 2, 120.0), seed_folder(tmp_path, 3, 126.0)]
+    out = tmp_path / "seeds.md"
+    result = run("seeds_report.py", "--variant", "A", "--committed", "1", "--out", out, *folders)
+    text = out.read_text()
+    assert "| clk_exp | 125 | 130.00 | 120.00 | 126.00 | yes |" in text
+    # hold is never reported by this nextpnr, so the rule can never pass in full
+    assert result.returncode != 0 and "hold slack is not reported" in text
+
+
+def test_seeds_report_fails_on_missing_seed(tmp_path):
+    folders = [seed_folder(tmp_path, 1, 130.0), tmp_path / "seed2"]
+    out = tmp_path / "seeds.md"
+    result = run("seeds_report.py", "--variant", "A", "--committed", "2", "--out", out, *folders)
+    text = out.read_text()
+    assert result.returncode != 0
+    assert "seed 2: no usable report" in text and "committed seed 2 has no report" in text
+    assert "clk_exp meets on seeds [1]" in text
