@@ -42,6 +42,7 @@ cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
 names = [name for name, cell in cells.items() if str(cell.type) in PLACEABLE]
+stale = []
 for region, x0, y0, x1, y1, prefixes in read_regions(table):
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     used = set()
@@ -54,9 +55,11 @@ for region, x0, y0, x1, y1, prefixes in read_regions(table):
             count += 1
     # A prefix that matches nothing is a stale table
     missing = sorted(set(prefixes) - used)
-    if missing:
-        fail(f"region {region}: no cell under {', '.join(missing)}")
+    stale += [f"{region}: {prefix}" for prefix in missing]
     print(f"floorplan: region {region} ({x0},{y0})-({x1},{y1}) holds {count} cells")
+
+if stale:
+    fail(f"no placeable cell under {'; '.join(stale)}")
 
 lock_path = os.environ.get("SHELL_LOCK")
 if lock_path:

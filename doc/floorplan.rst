@@ -1,0 +1,42 @@
+Floorplan
+=========
+
+The shell is placed in a ring of strips near its pins, and the core takes the
+centre of the die with all three DSP rows and the middle of the EBR rows 22,
+46 and 70. The strips are region constraints that ``flow/floorplan.py`` applies
+before placement, from the table in ``constraints/floorplan.csv``. The core has
+no region of its own, so it may also use whatever the strips leave free.
+
+Device coordinates run from x = 0 (left I/O column) to 126 and from y = 0 (top
+I/O row) to 95. Logic tiles fill x = 2 to 124 and y = 2 to 93, except the EBR
+rows (22, 46, 70, 82) and the DSP rows (10, 34, 58).
+
+============  ==============  ==========================================================
+Region        Tiles (x, y)    Contents
+============  ==============  ==========================================================
+timing_left   2-15, 2-38      timing receiver and its register splitter, clock monitor
+lanes_left    2-15, 40-88     hit lanes 0 to 7 (pins at y = 47 to 80)
+lanes_right   111-124, 40-88  hit lanes 8 to 15, the lanes' register splitter
+output_right  111-124, 2-38   output framer and its register bridge (pins at y = 14 to 38)
+sdram_top     16-110, 2-9     spy buffer, SDRAM controller and bridge
+bottom_band   16-124, 72-93   window builder, T0 scheduler, record merger, Ethernet,
+                              register master and the exp and eng bridges
+============  ==============  ==========================================================
+
+Only logic, distributed RAM, EBR and DSP cells are constrained. Pads, I/O
+registers, PLLs and clock cells sit on the sites that the pin plan and the
+clock plan fix. A region entry that matches no cell stops the run, so a
+renamed instance cannot leave a unit unconstrained without notice.
+
+Shell placement lock
+--------------------
+
+After a full run of variant A, ``make shell-lock`` writes the site of every
+shell cell of the committed seed's routed netlist to
+``constraints/shell_lock_A.json`` (``flow/shell_lock.py write``). Given
+``SHELL_LOCK=<file>``, ``make pnr`` places those cells on their recorded sites
+before the placer starts, and the core is placed around them.
+``flow/shell_lock.py compare`` checks that every shell cell of two routed
+netlists sits on the same site. The lock covers the cells that the packer adds
+(carry halves, global buffers), because the packer names them the same way
+for the same shell netlist.
