@@ -32,8 +32,8 @@ Shell placement lock
 --------------------
 
 After a full run of variant A, ``make shell-lock`` writes the site of every
-shell cell of the committed seed's routed netlist to
-``constraints/shell_lock_A.json`` (``flow/shell_lock.py write``). Given
+shell cell of the committed seed's routed netlist to a lock file of the
+variant in ``constraints/`` (``flow/shell_lock.py write``). Given
 ``SHELL_LOCK=<file>``, ``make pnr`` places those cells on their recorded sites
 before the placer starts, and the core is placed around them.
 ``flow/shell_lock.py compare`` checks that every shell cell of two routed
