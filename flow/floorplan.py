@@ -42,24 +42,47 @@ cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
 names = [name for name, cell in cells.items() if str(cell.type) in PLACEABLE]
-stale = []
-for region, x0, y0, x1, y1, prefixes in read_regions(table):
+regions = read_regions(table)
+
+# Sites of each kind inside each region: the static placer's legaliser never
+# ends when a region holds fewer sites of a kind than cells constrained to it
+sites = {region[0]: {} for region in regions}
+for bel in ctx.getBels():
+    kind = str(ctx.getBelType(bel))
+    if kind not in PLACEABLE:
+        continue
+    loc = ctx.getBelLocation(bel)
+    for region, x0, y0, x1, y1, _ in regions:
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            sites[region][kind] = sites[region].get(kind, 0) + 1
+
+stale, short = [], []
+for region, x0, y0, x1, y1, prefixes in regions:
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     used = set()
     count = 0
+    kinds = {}
     for name in names:
         prefix = instance_of(name, prefixes)
         if prefix:
             ctx.constrainCellToRegion(name, region)
             used.add(prefix)
             count += 1
+            kind = str(cells[name].type)
+            kinds[kind] = kinds.get(kind, 0) + 1
+    fill = ", ".join(f"{kind} {need}/{sites[region].get(kind, 0)}" for kind, need in sorted(kinds.items()))
+    print(f"floorplan: region {region} ({x0},{y0})-({x1},{y1}): {fill}")
+    for kind, need in sorted(kinds.items()):
+        if need > sites[region].get(kind, 0):
+            short.append(f"{region} needs {need} {kind} and has {sites[region].get(kind, 0)}")
     # A prefix that matches nothing is a stale table
     missing = sorted(set(prefixes) - used)
     stale += [f"{region}: {prefix}" for prefix in missing]
-    print(f"floorplan: region {region} ({x0},{y0})-({x1},{y1}) holds {count} cells")
 
 if stale:
     fail(f"no placeable cell under {'; '.join(stale)}")
+if short:
+    fail("; ".join(short))
 
 lock_path = os.environ.get("SHELL_LOCK")
 if lock_path:
