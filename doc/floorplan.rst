@@ -14,19 +14,24 @@ rows (22, 46, 70, 82) and the DSP rows (10, 34, 58).
 ============  ==============  ==========================================================
 Region        Tiles (x, y)    Contents
 ============  ==============  ==========================================================
-timing_left   2-15, 2-38      timing receiver and its register splitter, clock monitor
-lanes_left    2-15, 40-88     hit lanes 0 to 7 (pins at y = 47 to 80)
-lanes_right   111-124, 40-88  hit lanes 8 to 15, the lanes' register splitter
-output_right  111-124, 2-38   output framer and its register bridge (pins at y = 14 to 38)
-sdram_top     16-110, 2-9     spy buffer, SDRAM controller and bridge
-bottom_band   16-124, 72-93   window builder, T0 scheduler, record merger, Ethernet,
+timing_left   2-23, 2-38      timing receiver and its register splitter, clock monitor
+lanes_left    2-23, 40-93     hit lanes 0 to 7 (pins at y = 47 to 80)
+lanes_right   103-124, 40-93  hit lanes 8 to 15, the lanes' register splitter
+output_right  103-124, 2-38   output framer and its register bridge (pins at y = 14 to 38)
+sdram_top     24-102, 2-23    spy buffer, SDRAM controller and bridge, with EBR row 22
+bottom_band   24-102, 64-93   window builder, T0 scheduler, record merger, Ethernet,
                               register master and the exp and eng bridges
 ============  ==============  ==========================================================
 
 Only logic, distributed RAM, EBR and DSP cells are constrained. Pads, I/O
 registers, PLLs and clock cells sit on the sites that the pin plan and the
 clock plan fix. A region entry that matches no cell stops the run, so a
-renamed instance cannot leave a unit unconstrained without notice.
+renamed instance cannot leave a unit unconstrained without notice. The script
+also counts the sites of each kind in every region and stops when a region
+holds fewer sites than the cells constrained to it, because the static
+placer's legaliser never ends in that case. It prints the use of every kind
+in every region, and the strips are sized to keep each below about two thirds
+with the shell as it stands.
 
 Shell placement lock
 --------------------
