@@ -30,6 +30,7 @@ CHECKS = [
     ("unit-output_framer", "tb/unit/output_framer/run.sh",                 900, "unit"),
     ("unit-circle_fit",   "tb/unit/circle_fit/run.sh",                     900, "unit"),
     ("unit-phiz_fit",     "tb/unit/phiz_fit/run.sh",                       900, "unit"),
+    ("unit-engine",       "tb/unit/engine/run.sh",                         600, "unit"),
     ("unit-ethernet",     "tb/unit/ethernet/run.sh",                       900, "unit"),
     ("unit-spy_buffer",   "tb/unit/spy_buffer/run.sh",                    1200, "unit"),
     ("top-short",         "make tb-top-short",                            1800, "top"),
