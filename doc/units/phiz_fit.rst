@@ -11,19 +11,19 @@ is ``rtl/core/phiz_fit.sv`` with these submodules:
 Module             Contents
 =================  ==============================================================
 ``phiz_intake``    two banks of 16 stereo hits, counts, hit store read port
-``phiz_setup``     per-track values from the circle: sh, rw, aw, bw, the CORDIC
-                   scale and the multiplier constants for sh
+``phiz_setup``     per-track values from the circle: sh, rw, aw, bw and the
+                   CORDIC scale
 ``phiz_front``     crossing, phase, ellipse shift and first-pass sums, 4
                    multipliers
-``phiz_sqrt``      isqrt, one root bit a cycle (three in the front)
+``phiz_sqrt``      isqrt, two root bits a cycle (two in the front)
 ``phiz_cordic``    vectoring CORDIC, eight steps on one step unit
-``phiz_divider``   restoring divider, one quotient bit a cycle (two ratio
-                   dividers in the front, one in setup and one in quotient)
+``phiz_divider``   restoring divider, one or two quotient bits a cycle (the
+                   ratio divider in the front takes two, the ones in setup and
+                   quotient one)
 ``phiz_first``     first line, reduction of Szz1 and Szf1 to A and B
 ``phiz_back``      side, moved point and second-pass sums, 2 multipliers
 ``phiz_solve``     reduction of the five sums, D, Nk and N0
 ``phiz_quotient``  reciprocal of D, K, phic and phi0
-``phiz_queue``     small register queue
 ``phiz_ram``       the block RAM, without read-during-write logic
 ``phiz_mult18``    the multiplier block with its own registers
 =================  ==============================================================
@@ -39,23 +39,26 @@ the setup stage, which needs about 31 cycles (one for a failed circle).
 
 The front runs on a period of 8 cycles. In every period it takes one token,
 either the head of a track or one stored hit, and every token moves through
-eight phases of one period each. The head comes first. It enters as a hit at
-x = y = 0 in sector 0, so its q and p are the scaled centre (aw, bw), and on
-its way it squares rw and runs the CORDIC for the origin angle. It also leaves
-the per-track values in the track registers of each phase, so the hits of the
-next track follow without a gap. A candidate with N stored hits occupies the
-front for N + 1 periods. A candidate that fails before the crossing (circle
-failed or root below 2^19, more than 16 stereo hits, fewer than 2 stored) is
-sent as a head alone, which carries its flags through every later stage.
+six phases of one period each. The head comes first. It enters as a hit at
+x = y = 0 in sector 0 (the intake reads zeros for it), so its q and p are the
+scaled centre (aw, bw), and on its way it squares rw and runs the CORDIC for
+the origin angle. It also leaves the per-track values in the track registers
+of each phase, so the hits of the next track follow without a gap. A
+candidate with N stored hits occupies the front for N + 1 periods. A
+candidate that fails before the crossing (circle failed or root below 2^19,
+more than 16 stereo hits, fewer than 2 stored) is sent as a head alone, which
+carries its flags through every later stage.
 
 The front writes each kept point (z, ellipse shift, phi, drift time) into one
 of four point banks in the block RAM, keeps the first hit of the largest
-weight as the centre of the second line, and hands the two first-pass sums to
-the first stage. The back then takes the kept points again, on the same
-period, with a head token carrying A, B and the centre. Its five sums go to
-the solve stage (reduction to 18 bits, then D, Nk and N0 on the back's
-multipliers) and on to the quotient stage (reciprocal, K, phic, phi0). Results
-leave in candidate order.
+weight as the centre of the second line, and holds the two first-pass sums
+until the first stage takes them. The first stage reduces them to A and B and
+leaves them in its output registers for the back. The back then takes the
+kept points again, on the same period, with a head token carrying A and B,
+and reads the centre from the track table. It holds its five sums until the solve stage takes them (reduction
+to 18 bits, then D, Nk and N0 on the back's multipliers), and the quotient
+stage forms the reciprocal, K, phic and phi0. Results leave in candidate
+order.
 
 Front phases
 ------------
@@ -63,20 +66,29 @@ Front phases
 =====  ====================================================================
 Phase  Work for a hit (for the head)
 =====  ====================================================================
-0      the sector, ex and ey, their products with ``sqrt(3)/2``, q and p
-1      ``rw^2 - q^2`` (the head squares rw), root start
-2, 3   square root
-4      L and ``L - p``, CORDIC start, ratio division start (the head starts
-       the CORDIC on aw and bw)
-5      zeta, z, drift table read, ``w * z``, the CORDIC's last product
-6      phi (the head keeps its angle as the origin), products of the sums,
-       ``d * ratio``; the sums and the centre take the hit at the end
-7      ellipse shift, point store write
+0      the sector (``3 Y^2 < X^2`` from the products in slot 1), ex and ey,
+       their products with ``sqrt(3)/2``, q and p
+1      ``rw^2 - q^2`` (the head squares rw), root start in slot 4
+2      square root
+3      L and ``L - p``, CORDIC start, ratio division start (the head starts
+       the CORDIC on aw and bw, which it carries in place of L)
+4      zeta, z, drift table read, ``w * z``, the CORDIC's last product, the
+       ellipse shift (``d * ratio``, then ``m1 * INV_TAN``)
+5      phi, the products of the two sums, which take each part as it
+       arrives, the centre of the second line, point store write
 =====  ====================================================================
 
-Three square root units take the hits in turn (period number modulo 3), so
-each has 24 cycles for its 24 bits. Two ratio dividers take them in even and
-odd periods. The CORDIC does one step a cycle and is free again after 8.
+Two square root units take the hits in turn (even and odd periods). Each
+does two root bits a cycle, so a root started in slot 4 of phase 1 is
+complete in slot 1 of phase 3 and held there until the same unit starts
+again. The ratio divider does two quotient bits a cycle and is complete in
+slot 4 of phase 4, where ``d * ratio`` is issued. The CORDIC does one step a
+cycle and is free again after 8.
+
+The phase is wrapped on one adder. Phase 4 forms the sector offset plus pi,
+and phase 5 adds the CORDIC angle in slot 0, adds or removes 2 pi in slot 1,
+removes 2 pi once more if needed in slot 2 and removes pi in slot 3, which
+gives the same phi as the arithmetic document's wrap.
 
 Multiplier schedule
 -------------------
@@ -84,38 +96,42 @@ Multiplier schedule
 Every multiplier has a fixed task in each slot of the period. The result of a
 product issued in slot s is used in slot s + 2. The phase is the phase of the
 token that issues the product, and -1 is the period in which the token is
-presented.
+presented. A free slot drives zeros.
 
 ====  ======================  ======================  ======================  ======================
 Slot  M0                      M1                      M2                      M3
 ====  ======================  ======================  ======================  ======================
 0     qh * qh (1)             qh * ql (1)             ql * ql (1)
-1     wzh * z (6)             wzl * z (6)             m1 * INV_TAN (7)        zeta * slope (5)
-2     exh * H_HIGH (0)        exl * H_HIGH (0)        exh * H_LOW (0)         eyh * H_HIGH (0)
-3     eyl * H_HIGH (0)        eyh * H_LOW (0)
-4                             wzh * phs (6)           wzl * phs (6)           d * ratio (6)
-5                                                     residual * scale (5)    w * z (5)
-6                                                     dh * 2^(sh+4) (4)       dl * 2^(sh+4) (4)
+1                             wzl * z (5)                                     zeta * slope (4)
+2     eyl * H_HIGH (0)        exl * H_HIGH (0)        exh * H_LOW (0)         eyh * H_LOW (0)
+3     wzh * z (5)                                     exh * H_HIGH (0)        eyh * H_HIGH (0)
+4     d * ratio (4)                                   wzl * phs (5)
+5                             wzh * phs (5)           residual * scale (4)    w * z (4)
+6     m1 * INV_TAN (4)                                dh * 2^(sh+4) (3)       dl * 2^(sh+4) (3)
 7     X * X (-1)              Y * Y (-1)              X * xscale (-1)         Y * xscale (-1)
 ====  ======================  ======================  ======================  ======================
 
-That is 24 products per hit on 32 slots. The back uses its two multipliers in
-slots 0 to 3, and lends them to the solve stage in slots 4 and 5 and to the
-quotient stage in slots 6 and 7:
+That is 24 products per hit on 32 slots. Szz1 takes ``wzl * z`` in slot 3 and
+``wzh * z`` shifted by 17 in slot 5, and Szf1 the two products with phs in
+slots 6 and 7, so no product of a whole term is formed. The back uses its two
+multipliers in slots 0 to 3, and lends them to the solve stage in slots 4 and
+5 and to the quotient stage in slots 6 and 7:
 
 ====  ======================  ======================
 Slot  M4                      M5
 ====  ======================  ======================
 0     w * zc (1)              w * phc (1)
 1     phs * A (0)             z * B (0)
-2     wzh * zc (1)            wzl * zc (1)
-3     wzh * phc (1)           wzl * phc (1)
+2     wzl * zc (1)            wzl * phc (1)
+3     wzh * zc (1)            wzh * phc (1)
 ====  ======================  ======================
 
 The back's phases are 0 (side and moved point, with both ``z + shift - zm``
 and ``z - shift - zm`` formed before the side is known) and 1 (products and
-the five sums). Its point is fetched from the block RAM in the period before
-phase 0.
+the five sums). Sw, Sz and Sf take their terms in slot 2, Szz and Szf the low
+parts in slot 4 and the high parts in slot 5. The point of a token is read
+from the block RAM straight into the phase 0 registers in slots 2 and 3 of the
+period before phase 0, once the token ahead has used them.
 
 Block RAM
 ---------
@@ -129,13 +145,13 @@ Its ports follow the period:
 =====  ===================================  ==============================
 Slot   Read                                 Write
 =====  ===================================  ==============================
-0      drift table, front (phase 5)         held drift table write
+0      drift table, front (phase 4)         held drift table write
 1      point word 0, back                   held drift table write
 2      point word 1, back                   held drift table write
 3      drift table, back                    held drift table write
-4                                           point word 0, front (phase 7)
-5                                           point word 1, front (phase 7)
-6, 7                                        held drift table write
+4, 5                                        held drift table write
+6                                           point word 1, front (phase 5)
+7                                           point word 0, front (phase 5)
 =====  ===================================  ==============================
 
 A write on ``drift_*`` is held in one register and written in the next slot
@@ -145,58 +161,85 @@ cycle as a read of the same entry leaves that read undefined, so the table is
 meant to be written while the engine holds no candidate. Point store reads and
 writes never meet, because a bank is reused only after the back has read it.
 
+Track table
+-----------
+
+Candidates pass every stage in order, so each stage counts the candidates it
+has taken and finds its own entry in a table of 16 entries in LUT RAM, more
+than the eight candidates that the unit holds between the front and the
+result port. The flags are written when the front takes the candidate and
+read by the first stage, the stereo count and FIT_FAIL are written at the same
+time and read for the result word, and the centre (z and phi of the heaviest
+hit) is written when the front finishes. The back reads the centre in slot 1
+for its phase 0 token, which belongs to the last candidate it took, and the
+quotient stage reads it in slot 6.
+
 Per-track stages
 ----------------
 
 All of them are sequential and hold one track at a time. The first stage
-shifts Szz1 and Szf1 one bit a cycle, at most 39 shifts. The solve stage
-shifts the five sums in up to 4 + 20 + 39 cycles and then forms D, Nk and N0
-in the back's slots 4 and 5 of two periods. The quotient stage shifts D, Nk
-and N0 (up to about 20 cycles), divides in 17, multiplies in slot 6, shifts
-the two products right by their exponents (at most 36 cycles), and forms phi0
-in slot 6 of the next period.
+shifts Szz1 and Szf1 two bits a cycle while two more are needed and one at the
+end, at most 20 cycles, and moves A, B, the count and the flags to its output
+registers, where they wait for the back. The solve stage shifts the five sums
+in up to 4 + 20 + 39 cycles and then forms D, Nk and N0 in the back's slots 4
+and 5 of two periods. The quotient stage shifts D, Nk and N0 (up to about 20
+cycles), divides in 17, multiplies in slot 6, shifts the two products right
+by their exponents in the registers of Nk and N0 (at most 36 cycles), adds
+phi_ref in slot 6 and forms phi0 in slot 0 of the next period.
 
 Flow control
 ------------
 
-The front takes a new candidate only with a free point bank (four) and while
-fewer than three candidates are in the front or waiting for the first stage. The
-back takes one only while fewer than two are in the back or waiting for the
-solve stage. The quotient stage holds its result on the result port until
-``res_ready``, and back-pressure reaches the candidate stream through the
-stages without dropping a result.
+There are no queues between the stages. The front holds its sums, the kept
+count and the centre until the first stage takes them, and the next head
+clears the sums in slot 3 of its phase 5. So the front takes a new candidate
+only with a free point bank (four), and then only when no candidate in the
+front is still to be taken by the first stage, or when one is and the first
+stage is idle, which then takes it as soon as it is finished. The back and the
+solve stage follow the same rule: the back holds its sums and flags until the
+solve stage takes them, the next head clears them in its phase 1 (slots 2 to
+5), and the back takes a candidate from the first stage only when none is
+waiting for the solve stage, or one is and the solve stage is idle. The solve
+stage holds its result until the quotient stage takes it, and the quotient
+stage holds its result on the result port until ``res_ready``, so
+back-pressure reaches the candidate stream through the stages without
+dropping a result.
 
 Latency and throughput
 ----------------------
 
-These figures are from the Verilator check over vectors generated from the
-model, with the candidate stream and circles offered as fast as the unit takes
-them.
+These figures are from the unit testbench (``tb/unit/phiz_fit/run.sh``) over
+vectors generated from the model, with the candidate stream and circles
+offered as fast as the unit takes them.
 
 * With 8 stereo hits a candidate occupies the front and the back for 9 periods
-  each, 72 cycles, and the mean interval between results over 231 scan tracks
-  was 72.0 cycles. A candidate with N stored hits takes ``8 (N + 1)`` cycles in
+  each, 72 cycles, and the mean interval between results of identical 8-hit
+  candidates was 72.0 cycles. Over the 219 scan tracks the mean interval was
+  70.8 cycles. A candidate with N stored hits takes ``8 (N + 1)`` cycles in
   each, and short candidates are held to the slowest per-track stage: runs of
-  candidates with 2 and with 4 stereo hits took 63 and 67 cycles per
+  candidates with 2 and with 4 stereo hits took 62.7 and 66.9 cycles per
   candidate.
 * From the circle result being taken to the phi-z result, an 8-hit candidate
-  took 363 to 394 cycles (median 375) when the unit was otherwise idle. A
-  candidate that fails at dispatch took 96 to 117.
-* Up to two candidates are held in the intake, three in the front and its
-  queue, one in the first stage, two in the back and its queue, and one in
-  each of the solve and quotient stages.
+  took 338 to 363 cycles when the unit was otherwise idle. A candidate with a
+  failed circle took 81.
+* Up to two candidates are held in the intake, two in the front (one of them
+  finished and waiting for the first stage), two in the first stage (one in
+  its output registers), two in the back, and one in each of the solve and
+  quotient stages. The testbench saw at most 8 in flight.
 
 Resources
 ---------
 
-Out of context Yosys maps the unit to about 3,800 LUT4, 1,130 CCU2C, 134
-TRELLIS_DPR16X4 (the two queues and the intake store) and 4,560 flip-flops,
-with 6 MULT18X18D and one DP16KD, about 6,840 LUT positions when a carry cell
-counts as two LUTs and a RAM cell as six. Of these the front takes about 3,100
-(the CORDIC 670, the three square roots 300, the two ratio dividers 220), the
-back 670, the setup and first stages 420, the solve and quotient stages 1,530,
-the intake 260 and the two queues 690. The run record of the out-of-context
-timing gives the figures of each run.
+Out of context Yosys maps the unit to 3,994 LUT4, 993 CCU2C, 38
+TRELLIS_DPR16X4 (the intake store and the track table) and 3,335 flip-flops,
+with 6 MULT18X18D and one DP16KD, 6,208 LUT positions when a carry cell counts
+as two LUTs and a RAM cell as six. Synthesized with its hierarchy kept (6,500
+positions, because no logic is shared across the module boundaries), the
+front takes about 1,850 of them, its CORDIC 640, its two square roots 320 and
+its ratio divider 170, the back 720, the setup stage 250, the first stage 270,
+the solve stage 660, the quotient stage 1,000, the intake 260 and the top
+level 370. The run record of the out-of-context area reduction gives the
+figures of each run and the timing.
 
 Results
 =======
@@ -266,7 +309,7 @@ Observables for a testbench
 * Results come in candidate order, one per candidate, and stay on the port
   until ``res_ready``. K and phi0 at full width are the quotient stage's
   ``out_k`` and ``out_phi0``, which the vectors give as ``result <k1> <k>
-  <phi0>``. The crossing z and phi of each kept hit are in the front's phase 7
+  <phi0>``. The crossing z and phi of each kept hit are in the front's phase 5
   registers and in the point store, and match the vectors' ``cross`` lines
   after phi is wrapped around the origin angle.
 * The fitter has no control registers and no counters. Dropped hits are not

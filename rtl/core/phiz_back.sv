@@ -9,37 +9,39 @@
 
 `default_nettype none
 
-module phiz_back #(
-  parameter int INFO_W = 10
-) (
+module phiz_back (
   input  logic                clk_eng,
   input  logic                rst_eng,
   input  logic [2:0]          slot,
 
-  // token, presented in slot 7
+  // token, presented in slot 7, with its point words read in slots 2 and 3
+  // and its weight held from slot 4
   input  logic                in_valid,
   input  logic                in_head,
   input  logic                in_last,
-  input  logic signed [17:0]  in_z,
-  input  logic [15:0]         in_shift,
-  input  logic signed [24:0]  in_phi,
+  // the low bits of the point words are padding
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [35:0]         in_point,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [16:0]         in_w,
 
   // track values, taken with a head
   input  logic signed [17:0]  track_slope_den,
   input  logic signed [17:0]  track_slope_num,
-  input  logic signed [17:0]  track_z_ref,
-  input  logic signed [24:0]  track_phi_ref,
-  input  logic [INFO_W-1:0]   track_info,
+  // the centre of the track in phase 0, read in slot 1
+  input  logic signed [17:0]  centre_z,
+  input  logic signed [24:0]  centre_phi,
+  input  logic [4:0]          track_flags,
 
   // multipliers in slots 4 to 7, products two cycles later
   input  logic signed [17:0]  service_a [2],
   input  logic signed [17:0]  service_b [2],
   output logic signed [35:0]  service_p [2],
 
-  // second-pass sums of a finished track, in slot 7
+  // second-pass sums of a finished track, from slot 7 until the next head
+  // clears them in its phase 1
   output logic                done_valid,
-  output logic [INFO_W-1:0]   done_info,
+  output logic [4:0]          done_flags,
   output logic                done_overflow,    // a phase too far from the centre
   output logic [20:0]         done_sw,
   output logic signed [38:0]  done_sz,
@@ -65,9 +67,8 @@ module phiz_back #(
   wire period_end = (slot == 3'd7);
 
   // track registers
-  logic signed [17:0] slope_den, slope_num, z_ref;
-  logic signed [24:0] phi_ref;
-  logic [INFO_W-1:0]  info_0, info_1;
+  logic signed [17:0] slope_den, slope_num;
+  logic [4:0]         flags_0, flags_1;
 
   // phase registers
   logic               valid_0, head_0, last_0, valid_1, head_1, last_1, far_1;
@@ -82,21 +83,20 @@ module phiz_back #(
       if (in_valid && in_head) begin
         slope_den <= track_slope_den;
         slope_num <= track_slope_num;
-        z_ref    <= track_z_ref;
-        phi_ref  <= track_phi_ref;
-        info_0    <= track_info;
+        flags_0   <= track_flags;
       end
-      if (valid_0 && head_0)
-        info_1 <= info_0;
     end
+    // the sums and flags of the track ahead stay until its head's phase 1
+    if (slot == 3'd2 && valid_1 && head_1)
+      flags_1 <= flags_0;
   end
 
   //--------------------------------------------------------------------------
   // phase 0: side and moved point
 
   logic signed [17:0] zc_up, zc_down;
-  logic signed [25:0] phi_centred;
-  logic signed [36:0] residual;
+  logic signed [17:0] phc_0;
+  logic               far_0;
   logic               side_up;
 
   always_ff @(posedge clk_eng) begin
@@ -104,26 +104,38 @@ module phiz_back #(
       valid_0 <= in_valid;
       head_0  <= in_head;
       last_0  <= in_last;
-      z_0     <= in_z;
-      shift_0 <= in_shift;
-      phi_0   <= in_phi;
       w_0     <= in_w;
     end
     if (rst_eng)
       valid_0 <= 1'b0;
   end
 
+  // the point of the next token is read straight into the phase 0
+  // registers, which the current token no longer needs after slot 1
+  always_ff @(posedge clk_eng) begin
+    if (slot == 3'd2) begin
+      z_0     <= in_point[35:18];
+      shift_0 <= in_point[17:2];
+    end
+    if (slot == 3'd3)
+      phi_0 <= in_point[35:11];
+  end
+
   // both moved points first, the side picks one at the end of the phase
   always_ff @(posedge clk_eng) begin
     if (slot == 3'd1) begin
-      zc_up       <= 18'(19'(z_0) + 19'($signed({1'b0, shift_0})) - 19'(z_ref));
-      zc_down     <= 18'(19'(z_0) - 19'($signed({1'b0, shift_0})) - 19'(z_ref));
-      phi_centred <= 26'(phi_0) - 26'(phi_ref);
+      logic signed [25:0] phi_centred;
+      zc_up       <= 18'(19'(z_0) + 19'($signed({1'b0, shift_0})) - 19'(centre_z));
+      zc_down     <= 18'(19'(z_0) - 19'($signed({1'b0, shift_0})) - 19'(centre_z));
+      phi_centred  = 26'(phi_0) - 26'(centre_phi);
+      phc_0       <= 18'(phi_centred >>> 5);
+      far_0       <= phi_centred[25:22] != {4{phi_centred[25]}};
     end
-    if (slot == 3'd3)
-      residual <= 37'(mul_p[0]) - 37'(mul_p[1]);
-    if (slot == 3'd4)
+    if (slot == 3'd3) begin
+      logic signed [36:0] residual;
+      residual = 37'(mul_p[0]) - 37'(mul_p[1]);
       side_up <= (residual >= 0) == (slope_num >= 0);
+    end
   end
 
   always_ff @(posedge clk_eng) begin
@@ -133,8 +145,8 @@ module phiz_back #(
       last_1  <= last_0;
       w_1     <= w_0;
       zc_1    <= side_up ? zc_up : zc_down;
-      phc_1   <= 18'(phi_centred >>> 5);
-      far_1   <= phi_centred[25:22] != {4{phi_centred[25]}};
+      phc_1   <= phc_0;
+      far_1   <= far_0;
     end
     if (rst_eng)
       valid_1 <= 1'b0;
@@ -143,46 +155,46 @@ module phiz_back #(
   //--------------------------------------------------------------------------
   // phase 1: products and sums
 
-  logic signed [34:0] wzc_held, wzc;
-  logic signed [34:0] wf;
-  logic signed [51:0] wzz, wzf;
+  // Each sum takes its term as the product arrives. Szz and Szf take the
+  // low part of w zc times zc or phc in slot 4 and the high part in slot 5.
+  logic signed [17:0] wzc_high;
   logic [20:0]        sw;
   logic signed [38:0] sz, sf;
   logic signed [55:0] szz, szf;
+  logic signed [55:0] szz_term, szf_term;
   logic               overflow;
 
-  assign wzc = (slot == 3'd2) ? 35'(mul_p[0]) : wzc_held;
+  assign szz_term = (slot == 3'd4) ? 56'(mul_p[0]) : 56'(mul_p[0]) <<< 17;
+  assign szf_term = (slot == 3'd4) ? 56'(mul_p[1]) : 56'(mul_p[1]) <<< 17;
 
   always_ff @(posedge clk_eng) begin
     if (slot == 3'd2) begin
-      wzc_held <= 35'(mul_p[0]);
-      wf       <= 35'(mul_p[1]);
-    end
-    if (slot == 3'd4)
-      wzz <= (52'(mul_p[0]) <<< 17) + 52'(mul_p[1]);
-    if (slot == 3'd5)
-      wzf <= (52'(mul_p[0]) <<< 17) + 52'(mul_p[1]);
-    if (slot == 3'd6) begin
+      wzc_high <= 18'(mul_p[0] >>> 17);
       if (valid_1 && head_1) begin
         sw       <= '0;
         sz       <= '0;
         sf       <= '0;
-        szz      <= '0;
-        szf      <= '0;
         overflow <= 1'b0;
       end else if (valid_1) begin
         sw       <= sw + 21'(w_1);
-        sz       <= sz + 39'(wzc_held);
-        sf       <= sf + 39'(wf);
-        szz      <= szz + 56'(wzz);
-        szf      <= szf + 56'(wzf);
+        sz       <= sz + 39'(mul_p[0]);
+        sf       <= sf + 39'(mul_p[1]);
         overflow <= overflow || far_1;
+      end
+    end
+    if (slot == 3'd4 || slot == 3'd5) begin
+      if (valid_1 && head_1) begin
+        szz <= '0;
+        szf <= '0;
+      end else if (valid_1) begin
+        szz <= szz + szz_term;
+        szf <= szf + szf_term;
       end
     end
   end
 
   assign done_valid    = valid_1 && last_1 && period_end;
-  assign done_info     = info_1;
+  assign done_flags    = flags_1;
   assign done_overflow = overflow;
   assign done_sw       = sw;
   assign done_sz       = sz;
@@ -206,12 +218,12 @@ module phiz_back #(
         mul_a[1] = z_0;                        mul_b[1] = slope_num;
       end
       3'd2: begin
-        mul_a[0] = 18'(wzc >>> 17);            mul_b[0] = zc_1;
-        mul_a[1] = low_part(wzc[16:0]);        mul_b[1] = zc_1;
+        mul_a[0] = low_part(mul_p[0][16:0]);   mul_b[0] = zc_1;
+        mul_a[1] = low_part(mul_p[0][16:0]);   mul_b[1] = phc_1;
       end
       3'd3: begin
-        mul_a[0] = 18'(wzc >>> 17);            mul_b[0] = phc_1;
-        mul_a[1] = low_part(wzc[16:0]);        mul_b[1] = phc_1;
+        mul_a[0] = wzc_high;                   mul_b[0] = zc_1;
+        mul_a[1] = wzc_high;                   mul_b[1] = phc_1;
       end
       default: begin
         mul_a = service_a;

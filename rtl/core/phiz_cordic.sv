@@ -45,7 +45,7 @@ module phiz_cordic (
     logic up;
     up = !sy[23];
     return {add_sub(sx, sy >>> i, !up), add_sub(sy, sx >>> i, up),
-            up ? sa + ATAN[i] : sa - ATAN[i]};
+            sa + (up ? ATAN[i] : -ATAN[i])};
   endfunction
 
   // pre-rotation

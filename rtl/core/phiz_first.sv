@@ -1,20 +1,19 @@
 // First line of the phi-z fit, phi = K1 z through the origin
 //
 // Checks the kept count and Szz, then brings Szz and Szf to 18 bits with one
-// shift, one bit a cycle. The side of a point is then the sign of A phi - B z
-// against the sign of B, so K1 = B / A is never formed.
+// shift, two bits a cycle while two more are needed and one bit at the end.
+// The side of a point is then the sign of A phi - B z against the sign of B,
+// so K1 = B / A is never formed. The sums are read from the front's registers,
+// which keep them until this stage has taken them.
 
 `default_nettype none
 
-module phiz_first #(
-  parameter int INFO_W = 10
-) (
+module phiz_first (
   input  logic                clk_eng,
   input  logic                rst_eng,
 
   input  logic                in_valid,
   output logic                in_ready,
-  input  logic [INFO_W-1:0]   in_info,
   input  logic [4:0]          in_flags,
   input  logic [4:0]          in_kept,
   input  logic signed [55:0]  in_szz,
@@ -22,7 +21,6 @@ module phiz_first #(
 
   output logic                out_valid,
   input  logic                out_ready,
-  output logic [INFO_W-1:0]   out_info,
   output logic [4:0]          out_flags,
   output logic [4:0]          out_kept,
   output logic signed [17:0]  out_slope_den,    // A, Szz reduced
@@ -35,11 +33,14 @@ module phiz_first #(
   state_t state;
 
   logic signed [55:0] szz, szf;
-  logic               reduced;
+  logic [4:0]         flags, kept;
+  logic               reduced, reduced_next;
 
+  // a finished line waits in the output registers, so that the next can start
   assign in_ready  = (state == IDLE) && !rst_eng;
-  assign out_valid = (state == DONE);
   assign reduced   = szz[55:17] == '0 && szf[55:17] == {39{szf[55]}};
+  // whether one more shift is enough, else two are taken
+  assign reduced_next = szz[55:18] == '0 && szf[55:18] == {38{szf[55]}};
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -48,20 +49,19 @@ module phiz_first #(
       case (state)
         IDLE:
           if (in_valid) begin
-            out_info  <= in_info;
-            out_flags <= in_flags;
-            out_kept  <= in_kept;
-            state     <= CHECK;
+            flags <= in_flags;
+            kept  <= in_kept;
+            state <= CHECK;
           end
         CHECK:
-          if (out_flags[FAIL]) begin
+          if (flags[FAIL]) begin
             state <= DONE;
-          end else if (out_kept < 5'd2) begin
-            out_flags <= 5'b1 << FAIL | 5'b1 << FEW_HITS;
-            state     <= DONE;
+          end else if (kept < 5'd2) begin
+            flags <= 5'b1 << FAIL | 5'b1 << FEW_HITS;
+            state <= DONE;
           end else if (szz <= 0) begin
-            out_flags <= 5'b1 << FAIL | 5'b1 << SINGULAR;
-            state     <= DONE;
+            flags <= 5'b1 << FAIL | 5'b1 << SINGULAR;
+            state <= DONE;
           end else begin
             state <= SHIFT;
           end
@@ -69,24 +69,34 @@ module phiz_first #(
           if (reduced)
             state <= DONE;
         DONE:
-          if (out_ready)
+          if (!out_valid || out_ready)
             state <= IDLE;
         default:
           state <= IDLE;
       endcase
     end
 
+    if (rst_eng)
+      out_valid <= 1'b0;
+    else if (state == DONE && (!out_valid || out_ready))
+      out_valid <= 1'b1;
+    else if (out_ready)
+      out_valid <= 1'b0;
+    if (state == DONE && (!out_valid || out_ready)) begin
+      out_flags     <= flags;
+      out_kept      <= kept;
+      out_slope_den <= 18'(szz);
+      out_slope_num <= 18'(szf);
+    end
+
     if (state == IDLE) begin
       szz <= in_szz;
       szf <= in_szf;
     end else if (state == SHIFT && !reduced) begin
-      szz <= szz >>> 1;
-      szf <= szf >>> 1;
+      szz <= reduced_next ? szz >>> 1 : szz >>> 2;
+      szf <= reduced_next ? szf >>> 1 : szf >>> 2;
     end
   end
-
-  assign out_slope_den = 18'(szz);
-  assign out_slope_num = 18'(szf);
 
 endmodule
 

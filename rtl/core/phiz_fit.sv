@@ -3,11 +3,11 @@
 // Stereo hits wait in the intake until the circle of their candidate
 // arrives. The front then takes one hit every period of 8 cycles (crossing,
 // phase and first-pass sums), the first stage reduces the first line, the
-// back takes the kept points again (side and
-// second-pass sums), and the solve and quotient stages form K and phi0. Tracks
-// overlap in every stage and results leave in candidate order. The drift
-// table and the point store share the unit's one block RAM, on a fixed port
-// schedule within the period.
+// back takes the kept points again (side and second-pass sums), and the
+// solve and quotient stages form K and phi0. Tracks overlap in every stage,
+// each stage holds its sums until the next one takes them, and results leave
+// in candidate order. The drift table and the point store share the unit's
+// one block RAM, on a fixed port schedule within the period.
 
 `default_nettype none
 
@@ -51,41 +51,27 @@ module phiz_fit
 
   localparam int FAIL = 0, CIRCLE = 1, FEW_HITS = 2;
 
-  // per-track info: {bank, given, flags, fit_fail}
-  localparam int INFO_W = 13;
-
-  typedef struct packed {
-    logic [1:0] bank;
-    logic [4:0] given;
-    logic [4:0] flags;
-    logic       fit_fail;
-  } info_t;
-
   //--------------------------------------------------------------------------
   // period
 
   logic [2:0] slot;
   logic       parity;
-  logic [1:0] third;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       slot   <= '0;
       parity <= '0;
-      third  <= '0;
     end else begin
       slot <= slot + 1'b1;
-      if (slot == 3'd7) begin
+      if (slot == 3'd7)
         parity <= !parity;
-        third  <= (third == 2'd2) ? 2'd0 : third + 1'b1;
-      end
     end
   end
 
   //--------------------------------------------------------------------------
   // intake and per-track setup
 
-  logic        head_valid, head_release;
+  logic        head_valid, head_release, front_busy;
   logic [4:0]  head_stored, head_given;
   logic [3:0]  read_index;
   logic [44:0] read_data;
@@ -93,14 +79,15 @@ module phiz_fit
   phiz_intake intake (
     .clk_eng, .rst_eng,
     .cand_valid, .cand_ready, .cand_last, .cand_x, .cand_y, .cand_drift, .cand_stereo,
-    .head_valid, .head_stored, .head_given, .head_release, .read_index, .read_data
+    .head_valid, .head_stored, .head_given, .head_release, .read_index,
+    .read_clear(!front_busy), .read_data
   );
 
-  logic               setup_valid, setup_ready, setup_circle, setup_fit_fail, setup_xhigh;
+  logic               setup_valid, setup_ready, setup_circle, setup_fit_fail;
   logic [23:0]        setup_rw;
   logic signed [25:0] setup_aw, setup_bw;
-  logic [16:0]        setup_scale, setup_xscale;
-  logic [12:0]        setup_zscale;
+  logic [16:0]        setup_scale;
+  logic [3:0]         setup_shift;
 
   phiz_setup setup (
     .clk_eng, .rst_eng,
@@ -110,68 +97,126 @@ module phiz_fit
     .out_valid(setup_valid), .out_ready(setup_ready),
     .out_circle(setup_circle), .out_fit_fail(setup_fit_fail),
     .out_rw(setup_rw), .out_aw(setup_aw), .out_bw(setup_bw), .out_scale(setup_scale),
-    .out_xscale(setup_xscale), .out_xhigh(setup_xhigh), .out_zscale(setup_zscale)
+    .out_shift(setup_shift)
   );
 
   //--------------------------------------------------------------------------
   // front dispatch: a head, then the stored hits, one token a period
 
-  logic        front_busy;
   logic [3:0]  front_index, front_count;
-  logic [1:0]  front_credit;   // candidates in the front or queue F
-  logic [1:0]  bank_next;
+  logic [1:0]  front_pending;  // started in the front, not yet taken by the first stage
+  logic        front_room, front_held, front_done, first_take, first_ready;
   logic [2:0]  banks_free;
-  logic        bank_release, queue_f_pop;
-  info_t       front_info;
+  logic        bank_release;
+  logic [4:0]  front_flags;
   logic        front_start;
   logic        token_valid, token_head, token_last;
 
   always_comb begin
-    front_info.bank     = bank_next;
-    front_info.given    = head_given;
-    front_info.fit_fail = setup_fit_fail;
-    front_info.flags    = '0;
+    front_flags = '0;
     if (setup_circle)
-      front_info.flags = 5'b1 << FAIL | 5'b1 << CIRCLE;
+      front_flags = 5'b1 << FAIL | 5'b1 << CIRCLE;
     else if (head_given > 5'd16 || head_stored < 5'd2)
-      front_info.flags = 5'b1 << FAIL | 5'b1 << FEW_HITS;
+      front_flags = 5'b1 << FAIL | 5'b1 << FEW_HITS;
   end
 
+  // The front holds its sums until the first stage takes them, and the next
+  // head clears them in its last phase. A candidate may follow another into
+  // the front only while the first stage is idle, so that the one ahead is
+  // taken at its end.
+  assign front_room  = front_pending == 2'd0 || (front_pending == 2'd1 && first_ready);
   assign front_start = slot == 3'd7 && !front_busy && head_valid && setup_valid
-                       && banks_free != '0 && front_credit != 2'd3;
+                       && banks_free != '0 && front_room;
   assign setup_ready = front_start;
   assign read_index  = front_index;
 
   always_comb begin
     token_valid  = front_start || (slot == 3'd7 && front_busy);
     token_head   = !front_busy;
-    token_last   = front_busy ? front_index == front_count : front_info.flags[FAIL];
-    head_release = (front_start && front_info.flags[FAIL])
+    token_last   = front_busy ? front_index == front_count : front_flags[FAIL];
+    head_release = (front_start && front_flags[FAIL])
                    || (slot == 3'd7 && front_busy && front_index == front_count);
   end
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      front_busy   <= 1'b0;
-      front_index  <= '0;
-      front_credit <= '0;
-      bank_next    <= '0;
-      banks_free   <= 3'd4;
+      front_busy    <= 1'b0;
+      front_index   <= '0;
+      front_pending <= '0;
+      front_held    <= 1'b0;
+      banks_free    <= 3'd4;
     end else begin
       if (front_start) begin
-        front_busy  <= !front_info.flags[FAIL];
+        front_busy  <= !front_flags[FAIL];
         front_index <= '0;
         front_count <= 4'(head_stored - 1'b1);
-        bank_next   <= bank_next + 1'b1;
       end else if (slot == 3'd7 && front_busy) begin
         front_index <= front_index + 1'b1;
         if (front_index == front_count)
           front_busy <= 1'b0;
       end
-      front_credit <= front_credit + 2'(front_start) - 2'(queue_f_pop);
-      banks_free   <= banks_free - 3'(front_start) + 3'(bank_release);
+      front_pending <= front_pending + 2'(front_start) - 2'(first_take);
+      if (front_done)
+        front_held <= 1'b1;
+      else if (first_take)
+        front_held <= 1'b0;
+      banks_free    <= banks_free - 3'(front_start) + 3'(bank_release);
     end
   end
+
+  //--------------------------------------------------------------------------
+  // track table
+
+  // Candidates pass every stage in order, so each stage counts them to find
+  // its own entry. Sixteen entries are more than the eight candidates the unit
+  // holds between the front and the result port.
+  logic [3:0]  start_seq, done_seq, first_seq, back_seq, result_seq;
+  logic [4:0]  flags_table [16];
+  logic [5:0]  count_table [16];    // {given, fit_fail}
+  logic [42:0] centre_table [16];   // {z_ref, phi_ref}
+  logic [42:0] centre;
+  logic        back_start, back_done;
+  logic signed [17:0] front_z_ref;
+  logic signed [24:0] front_phi_ref;
+
+  always_ff @(posedge clk_eng) begin
+    if (front_start) begin
+      flags_table[start_seq] <= front_flags;
+      count_table[start_seq] <= {head_given, setup_fit_fail};
+    end
+    if (front_done)
+      centre_table[done_seq] <= {front_z_ref, front_phi_ref};
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      start_seq  <= '0;
+      done_seq   <= '0;
+      first_seq  <= '0;
+      back_seq   <= '0;
+      result_seq <= '0;
+    end else begin
+      start_seq  <= start_seq + 4'(front_start);
+      done_seq   <= done_seq + 4'(front_done);
+      first_seq  <= first_seq + 4'(first_take);
+      back_seq   <= back_seq + 4'(back_start);
+      result_seq <= result_seq + 4'(res_valid && res_ready);
+    end
+  end
+
+  // The back reads the centre of its phase 0 token in slot 1, and that token
+  // is of the last candidate it took. The quotient stage reads in slot 6. The
+  // select is registered to keep the slot decode off the read path.
+  logic       centre_for_back;
+  logic [3:0] back_track;
+
+  always_ff @(posedge clk_eng) begin
+    centre_for_back <= slot == 3'd0;
+    if (back_start)
+      back_track <= back_seq;
+  end
+
+  assign centre = centre_table[centre_for_back ? back_track : result_seq];
 
   //--------------------------------------------------------------------------
   // front
@@ -181,24 +226,19 @@ module phiz_fit
   logic               point_we;
   logic [3:0]         point_index;
   logic [35:0]        point_word;
-  logic               front_done;
-  info_t              front_done_info;
   logic [4:0]         front_kept;
   logic signed [55:0] front_szz, front_szf;
-  logic signed [17:0] front_z_ref;
-  logic signed [24:0] front_phi_ref;
 
-  phiz_front #(.INFO_W(INFO_W)) front (
-    .clk_eng, .rst_eng, .slot, .parity, .third,
+  phiz_front front (
+    .clk_eng, .rst_eng, .slot, .parity,
     .in_valid(token_valid), .in_head(token_head), .in_last(token_last),
-    .in_x(token_head ? '0 : read_data[44:27]), .in_y(token_head ? '0 : read_data[26:9]),
+    .in_x(read_data[44:27]), .in_y(read_data[26:9]),
     .in_drift(read_data[8:1]), .in_minus(read_data[0]),
     .track_rw(setup_rw), .track_aw(setup_aw), .track_bw(setup_bw),
-    .track_scale(setup_scale), .track_xscale(setup_xscale), .track_xhigh(setup_xhigh),
-    .track_zscale(setup_zscale), .track_info(front_info),
+    .track_scale(setup_scale), .track_shift(setup_shift),
     .drift_addr(front_drift_addr), .drift_word(front_drift_word),
     .point_we, .point_index, .point_word,
-    .done_valid(front_done), .done_info(front_done_info), .done_kept(front_kept),
+    .done_valid(front_done), .done_kept(front_kept),
     .done_szz(front_szz), .done_szf(front_szf),
     .done_z_ref(front_z_ref), .done_phi_ref(front_phi_ref)
   );
@@ -206,52 +246,21 @@ module phiz_fit
   //--------------------------------------------------------------------------
   // first line
 
-  localparam int QUEUE_F_W = INFO_W + 5 + 56 + 56 + 18 + 25;
-
-  logic                 queue_f_valid, first_ready;
-  logic [QUEUE_F_W-1:0] queue_f_data;
-  info_t                queue_f_info;
-  logic [4:0]           queue_f_kept;
-  logic signed [55:0]   queue_f_szz, queue_f_szf;
-  logic signed [17:0]   queue_f_z_ref;
-  logic signed [24:0]   queue_f_phi_ref;
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  phiz_queue #(.WIDTH(QUEUE_F_W), .DEPTH(3)) queue_f (
-    .clk_eng, .rst_eng,
-    .in_valid(front_done), .in_ready(),
-    .in_data({front_done_info, front_kept, front_szz, front_szf, front_z_ref, front_phi_ref}),
-    .out_valid(queue_f_valid), .out_ready(first_ready), .out_data(queue_f_data)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  assign {queue_f_info, queue_f_kept, queue_f_szz, queue_f_szf, queue_f_z_ref,
-          queue_f_phi_ref} = queue_f_data;
-  assign queue_f_pop = queue_f_valid && first_ready;
+  assign first_take = front_held && first_ready;
 
   logic               first_valid, first_taken;
-  logic [7:0]         first_info;     // {bank, given, fit_fail}
   logic [4:0]         first_flags, first_kept;
-  logic signed [17:0] first_slope_den, first_slope_num, first_z_ref;
-  logic signed [24:0] first_phi_ref;
+  logic signed [17:0] first_slope_den, first_slope_num;
 
-  phiz_first #(.INFO_W(8)) first (
+  phiz_first first (
     .clk_eng, .rst_eng,
-    .in_valid(queue_f_valid), .in_ready(first_ready),
-    .in_info({queue_f_info.bank, queue_f_info.given, queue_f_info.fit_fail}),
-    .in_flags(queue_f_info.flags), .in_kept(queue_f_kept),
-    .in_szz(queue_f_szz), .in_szf(queue_f_szf),
+    .in_valid(front_held), .in_ready(first_ready),
+    .in_flags(flags_table[first_seq]), .in_kept(front_kept),
+    .in_szz(front_szz), .in_szf(front_szf),
     .out_valid(first_valid), .out_ready(first_taken),
-    .out_info(first_info), .out_flags(first_flags), .out_kept(first_kept),
+    .out_flags(first_flags), .out_kept(first_kept),
     .out_slope_den(first_slope_den), .out_slope_num(first_slope_num)
   );
-
-  // the centre of the second line, held while the first stage works
-  always_ff @(posedge clk_eng)
-    if (queue_f_pop) begin
-      first_z_ref   <= queue_f_z_ref;
-      first_phi_ref <= queue_f_phi_ref;
-    end
 
   //--------------------------------------------------------------------------
   // back dispatch: fetch a point a period, slots 1 to 4
@@ -259,15 +268,18 @@ module phiz_fit
   logic         back_busy;
   logic [3:0]   back_index, back_count;
   logic [1:0]   back_bank;
-  logic [1:0]   back_credit;
-  logic         back_start, queue_b_pop;
+  logic [1:0]   back_pending;   // started in the back, not yet taken by the solve stage
+  logic         back_held, solve_take, solve_ready;
   logic         back_valid, back_head, back_last;
-  logic [35:2]  fetched_0;
-  logic [35:11] fetched_1;
   logic [16:0]  fetched_w;
   logic [35:0]  ram_rdata;
 
-  assign back_start  = slot == 3'd7 && !back_busy && first_valid && back_credit != 2'd2;
+  // The back holds its sums until the solve stage takes them, and the next
+  // head clears them in its phase 1. A candidate may follow another into the
+  // back only while the solve stage is idle, so that the one ahead is taken
+  // at its end.
+  assign back_start  = slot == 3'd7 && !back_busy && first_valid
+                       && (back_pending == 2'd0 || (back_pending == 2'd1 && solve_ready));
   assign first_taken = back_start;
 
   always_comb begin
@@ -280,26 +292,27 @@ module phiz_fit
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      back_busy   <= 1'b0;
-      back_index  <= '0;
-      back_credit <= '0;
+      back_busy    <= 1'b0;
+      back_index   <= '0;
+      back_pending <= '0;
+      back_held    <= 1'b0;
     end else begin
       if (back_start) begin
         back_busy  <= !first_flags[FAIL];
         back_index <= '0;
         back_count <= 4'(first_kept - 1'b1);
-        back_bank  <= first_info[7:6];
+        back_bank  <= back_seq[1:0];
       end else if (slot == 3'd7 && back_busy) begin
         back_index <= back_index + 1'b1;
         if (back_index == back_count)
           back_busy <= 1'b0;
       end
-      back_credit <= back_credit + 2'(back_start) - 2'(queue_b_pop);
+      back_pending <= back_pending + 2'(back_start) - 2'(solve_take);
+      if (back_done)
+        back_held <= 1'b1;
+      else if (solve_take)
+        back_held <= 1'b0;
     end
-    if (slot == 3'd2)
-      fetched_0 <= ram_rdata[35:2];
-    if (slot == 3'd3)
-      fetched_1 <= ram_rdata[35:11];
     if (slot == 3'd4)
       fetched_w <= ram_rdata[31:15];
   end
@@ -316,7 +329,7 @@ module phiz_fit
   logic [8:0]  ram_waddr, ram_raddr;
   logic [35:0] ram_wdata;
 
-  assign table_write = table_pending && !(slot == 3'd4 || slot == 3'd5);
+  assign table_write = table_pending && !(slot == 3'd6 || slot == 3'd7);
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng)
@@ -335,9 +348,9 @@ module phiz_fit
     ram_we    = table_write;
     ram_waddr = {1'b0, table_addr};
     ram_wdata = {4'b0, table_data};
-    if (slot == 3'd4 || slot == 3'd5) begin
+    if (slot == 3'd6 || slot == 3'd7) begin
       ram_we    = point_we;
-      ram_waddr = {2'b10, front_done_info.bank, point_index, slot == 3'd5};
+      ram_waddr = {2'b10, done_seq[1:0], point_index, slot == 3'd6};
       ram_wdata = point_word;
     end
     case (slot)
@@ -358,11 +371,8 @@ module phiz_fit
   //--------------------------------------------------------------------------
   // back
 
-  // {phi_ref, z_ref, given, flags, fit_fail}
-  localparam int BACK_TAG_W = 25 + 18 + 11;
-
-  logic                  back_done, back_overflow;
-  logic [BACK_TAG_W-1:0] back_done_tag;
+  logic                  back_overflow;
+  logic [4:0]            back_done_flags;
   logic [20:0]           back_sw;
   logic signed [38:0]    back_sz, back_sf;
   logic signed [55:0]    back_szz, back_szf;
@@ -370,16 +380,14 @@ module phiz_fit
   logic signed [17:0]    service_b [2];
   logic signed [35:0]    service_p [2];
 
-  phiz_back #(.INFO_W(BACK_TAG_W)) back (
+  phiz_back back (
     .clk_eng, .rst_eng, .slot,
     .in_valid(back_valid), .in_head(back_head), .in_last(back_last),
-    .in_z(fetched_0[35:18]), .in_shift(fetched_0[17:2]), .in_phi(fetched_1[35:11]),
-    .in_w(fetched_w),
+    .in_point(ram_rdata), .in_w(fetched_w),
     .track_slope_den(first_slope_den), .track_slope_num(first_slope_num),
-    .track_z_ref(first_z_ref), .track_phi_ref(first_phi_ref),
-    .track_info({first_phi_ref, first_z_ref, first_info[5:1], first_flags, first_info[0]}),
+    .centre_z(centre[42:25]), .centre_phi(centre[24:0]), .track_flags(first_flags),
     .service_a, .service_b, .service_p,
-    .done_valid(back_done), .done_info(back_done_tag), .done_overflow(back_overflow),
+    .done_valid(back_done), .done_flags(back_done_flags), .done_overflow(back_overflow),
     .done_sw(back_sw), .done_sz(back_sz), .done_sf(back_sf), .done_szz(back_szz),
     .done_szf(back_szf)
   );
@@ -387,34 +395,9 @@ module phiz_fit
   //--------------------------------------------------------------------------
   // solve and quotient
 
-  localparam int QUEUE_B_W = BACK_TAG_W + 1 + 21 + 39 + 39 + 56 + 56;
-
-  logic                  queue_b_valid, solve_ready;
-  logic [QUEUE_B_W-1:0]  queue_b_data;
-  logic [BACK_TAG_W-1:0] queue_b_tag;
-  logic                  queue_b_overflow;
-  logic [20:0]           queue_b_sw;
-  logic signed [38:0]    queue_b_sz, queue_b_sf;
-  logic signed [55:0]    queue_b_szz, queue_b_szf;
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  phiz_queue #(.WIDTH(QUEUE_B_W), .DEPTH(2)) queue_b (
-    .clk_eng, .rst_eng,
-    .in_valid(back_done), .in_ready(),
-    .in_data({back_done_tag, back_overflow, back_sw, back_sz, back_sf, back_szz, back_szf}),
-    .out_valid(queue_b_valid), .out_ready(solve_ready), .out_data(queue_b_data)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  assign {queue_b_tag, queue_b_overflow, queue_b_sw, queue_b_sz, queue_b_sf, queue_b_szz,
-          queue_b_szf} = queue_b_data;
-  assign queue_b_pop = queue_b_valid && solve_ready;
-
-  // {phi_ref, z_ref, given, fit_fail}
-  localparam int SOLVE_TAG_W = 25 + 18 + 6;
+  assign solve_take = back_held && solve_ready;
 
   logic                   solve_valid, quotient_ready;
-  logic [SOLVE_TAG_W-1:0] solve_tag;
   logic [4:0]             solve_flags, solve_shift_z;
   logic [5:0]             solve_shift_f;
   logic signed [36:0]     solve_det, solve_num_k, solve_num_0;
@@ -423,34 +406,34 @@ module phiz_fit
   logic signed [17:0]     quotient_service_a [2];
   logic signed [17:0]     quotient_service_b [2];
 
-  phiz_solve #(.TAG_W(SOLVE_TAG_W)) solver (
+  phiz_solve solver (
     .clk_eng, .rst_eng, .slot,
-    .in_valid(queue_b_valid), .in_ready(solve_ready),
-    .in_tag({queue_b_tag[53:6], queue_b_tag[0]}), .in_flags(queue_b_tag[5:1]),
-    .in_overflow(queue_b_overflow),
-    .in_sw(queue_b_sw), .in_sz(queue_b_sz), .in_sf(queue_b_sf), .in_szz(queue_b_szz),
-    .in_szf(queue_b_szf),
+    .in_valid(back_held), .in_ready(solve_ready),
+    .in_flags(back_done_flags), .in_overflow(back_overflow),
+    .in_sw(back_sw), .in_sz(back_sz), .in_sf(back_sf), .in_szz(back_szz), .in_szf(back_szf),
     .service_a(solve_service_a), .service_b(solve_service_b), .service_p,
-    .out_valid(solve_valid), .out_ready(quotient_ready), .out_tag(solve_tag),
+    .out_valid(solve_valid), .out_ready(quotient_ready),
     .out_flags(solve_flags), .out_shift_f(solve_shift_f), .out_shift_z(solve_shift_z),
     .out_det(solve_det), .out_num_k(solve_num_k), .out_num_0(solve_num_0)
   );
 
   logic               quotient_valid, result_ready;
-  logic [5:0]         quotient_tag;
+  logic [5:0]         quotient_tag;     // {given, fit_fail}
   logic [4:0]         quotient_flags;
   logic signed [31:0] quotient_k, quotient_phi0;
 
-  phiz_quotient #(.TAG_W(6)) quotient (
+  phiz_quotient quotient (
     .clk_eng, .rst_eng, .slot,
-    .in_valid(solve_valid), .in_ready(quotient_ready), .in_tag(solve_tag[5:0]),
-    .in_z_ref(solve_tag[23:6]), .in_phi_ref(solve_tag[48:24]), .in_flags(solve_flags),
+    .in_valid(solve_valid), .in_ready(quotient_ready), .in_flags(solve_flags),
     .in_shift_f(solve_shift_f), .in_shift_z(solve_shift_z),
     .in_det(solve_det), .in_num_k(solve_num_k), .in_num_0(solve_num_0),
+    .track_z_ref(centre[42:25]), .track_phi_ref(centre[24:0]),
     .service_a(quotient_service_a), .service_b(quotient_service_b), .service_p,
-    .out_valid(quotient_valid), .out_ready(result_ready), .out_tag(quotient_tag),
+    .out_valid(quotient_valid), .out_ready(result_ready),
     .out_flags(quotient_flags), .out_k(quotient_k), .out_phi0(quotient_phi0)
   );
+
+  assign quotient_tag = count_table[result_seq];
 
   // the back's multipliers: solve in slots 4 and 5, quotient in 6 and 7
   assign service_a = slot[1] ? quotient_service_a : solve_service_a;
@@ -459,11 +442,10 @@ module phiz_fit
   //--------------------------------------------------------------------------
   // result
 
+  // out of range when the bits above 15 differ from the sign
   function automatic logic [15:0] saturate16(input logic signed [31:0] value);
-    if (value > 32'sd32767)
-      return 16'h7FFF;
-    if (value < -32'sd32768)
-      return 16'h8000;
+    if (value[31:15] != {17{value[31]}})
+      return value[31] ? 16'h8000 : 16'h7FFF;
     return value[15:0];
   endfunction
 

@@ -1,7 +1,7 @@
 // Crossing and first pass of the phi-z fit, one stereo hit every 8 cycles
 //
 // A token (a track head or a hit) enters every period of 8 cycles and moves
-// through eight phases, one period each, and each of the four multipliers has
+// through six phases, one period each, and each of the four multipliers has
 // a fixed task in every slot of the period. The head carries the per-track
 // values into the track registers of each phase as it passes. It enters as a
 // hit at x = y = 0 in sector 0, so its q and p are the scaled centre (aw, bw),
@@ -9,14 +9,11 @@
 
 `default_nettype none
 
-module phiz_front #(
-  parameter int INFO_W = 12
-) (
+module phiz_front (
   input  logic                clk_eng,
   input  logic                rst_eng,
   input  logic [2:0]          slot,             // cycle in the period, 7 ends it
   input  logic                parity,           // period number modulo 2
-  input  logic [1:0]          third,            // period number modulo 3
 
   // token, presented in slot 7
   input  logic                in_valid,
@@ -32,23 +29,20 @@ module phiz_front #(
   input  logic signed [25:0]  track_aw,
   input  logic signed [25:0]  track_bw,
   input  logic [16:0]         track_scale,
-  input  logic [16:0]         track_xscale,
-  input  logic                track_xhigh,
-  input  logic [12:0]         track_zscale,
-  input  logic [INFO_W-1:0]   track_info,
+  input  logic [3:0]          track_shift,      // sh + 4
 
   // drift table read in slot 0, word in slot 1
   output logic [7:0]          drift_addr,
   input  logic [31:0]         drift_word,
 
-  // point store write in slots 4 and 5
+  // point store write in slots 6 and 7
   output logic                point_we,
   output logic [3:0]          point_index,
   output logic [35:0]         point_word,
 
-  // first-pass sums and the heaviest hit of a finished track, in slot 7
+  // first-pass sums and the heaviest hit of a finished track, from slot 0
+  // after its last phase until the next head clears them
   output logic                done_valid,
-  output logic [INFO_W-1:0]   done_info,
   output logic [4:0]          done_kept,
   output logic signed [55:0]  done_szz,
   output logic signed [55:0]  done_szf,
@@ -61,8 +55,9 @@ module phiz_front #(
   localparam logic signed [17:0] INV_TAN = 18'sd80856;
   localparam logic signed [26:0] PI      = 27'sd13176795;
   localparam logic signed [26:0] TWO_PI  = 27'sd26353589;
-  localparam logic signed [25:0] SECTOR_ANGLE [6] = '{
-    26'sd0, 26'sd4392265, 26'sd8784530, 26'sd13176795, -26'sd8784530, -26'sd4392265
+  // s * pi/3 wrapped, plus pi, so that the wrap below tests signs
+  localparam logic signed [26:0] SECTOR_PLUS_PI [6] = '{
+    27'sd13176795, 27'sd17569060, 27'sd21961325, 27'sd26353590, 27'sd4392265, 27'sd8784530
   };
 
   function automatic logic signed [17:0] low_part(input logic [16:0] value);
@@ -93,63 +88,58 @@ module phiz_front #(
     logic [2:0] sector;
   } common_t;
 
-  common_t            c0, c1, c2, c3, c4, c5, c6;
+  common_t            c0, c1, c2, c3, c4;
   // the last phase keeps the whole set, though minus and sector are done with
   /* verilator lint_off UNUSEDSIGNAL */
-  common_t            c7;
+  common_t            c5;
   /* verilator lint_on UNUSEDSIGNAL */
   logic               x_positive, x_not_negative, y_positive;
-  logic signed [24:0] q1, q2, q3, q4;
-  logic signed [26:0] p1, p2, p3, p4;
-  logic signed [17:0] zeta5;
-  logic signed [17:0] z6, z7;
-  logic [16:0]        w6;
-  logic [14:0]        d6;
-  logic signed [34:0] wz6;
-  logic signed [24:0] gamma6;
-  logic signed [24:0] phi7;
-  logic [16:0]        m1_7;
+  logic signed [24:0] q1, q2, q3;
+  logic signed [26:0] p1, p2, p3;
+  logic signed [17:0] zeta4;
+  logic signed [17:0] z5;
+  logic [16:0]        w5;
+  logic signed [34:0] wz5;
+  logic signed [24:0] gamma5;
 
   //--------------------------------------------------------------------------
   // track registers, taken from the head as it enters each phase
 
   logic signed [25:0] t0_aw, t0_bw;
-  logic [16:0]        t0_xscale;
-  logic               t0_xhigh;
   logic [23:0]        t0_rw, t1_rw;
-  logic [23:10]       t2_rw, t3_rw, t4_rw;
-  logic [12:0]        t0_zscale, t1_zscale, t2_zscale, t3_zscale, t4_zscale;
-  logic [16:0]        t0_scale, t1_scale, t2_scale, t3_scale, t4_scale, t5_scale;
+  logic [23:10]       t2_rw, t3_rw;
+  logic [3:0]         t0_shift, t1_shift, t2_shift, t3_shift;
+  logic [16:0]        t0_scale, t1_scale, t2_scale, t3_scale, t4_scale;
   logic [47:0]        t1_rw2;
-  logic signed [24:0] t6_origin;
-  logic [INFO_W-1:0]  t0_info, t1_info, t2_info, t3_info, t4_info, t5_info, t6_info, t7_info;
+  logic signed [24:0] t5_origin;
+
+  // powers of two from the work shift: 2^(6 - sh), or 2^(23 - sh) with the
+  // X product taken 17 bits down when sh is above 6, and 2^(sh + 4)
+  logic        t0_xhigh;
+  logic [16:0] t0_xscale;
+  logic [12:0] t3_zscale;
+
+  assign t0_xhigh  = t0_shift > 4'd10;
+  assign t0_xscale = 17'd1 << (t0_xhigh ? 5'd27 - 5'(t0_shift) : 5'd10 - 5'(t0_shift));
+  assign t3_zscale = 13'd1 << t3_shift;
 
   always_ff @(posedge clk_eng) begin
     if (period_end) begin
       if (in_valid && in_head) begin
-        t0_aw <= track_aw;  t0_bw <= track_bw;  t0_xscale <= track_xscale;
-        t0_xhigh <= track_xhigh;  t0_rw <= track_rw;  t0_zscale <= track_zscale;
-        t0_scale <= track_scale;  t0_info <= track_info;
+        t0_aw <= track_aw;  t0_bw <= track_bw;  t0_rw <= track_rw;  t0_shift <= track_shift;
+        t0_scale <= track_scale;
       end
       if (c0.valid && c0.head) begin
-        t1_rw <= t0_rw;  t1_zscale <= t0_zscale;  t1_scale <= t0_scale;  t1_info <= t0_info;
+        t1_rw <= t0_rw;  t1_shift <= t0_shift;  t1_scale <= t0_scale;
       end
       if (c1.valid && c1.head) begin
-        t2_rw <= t1_rw[23:10];  t2_zscale <= t1_zscale;  t2_scale <= t1_scale;  t2_info <= t1_info;
+        t2_rw <= t1_rw[23:10];  t2_shift <= t1_shift;  t2_scale <= t1_scale;
       end
       if (c2.valid && c2.head) begin
-        t3_rw <= t2_rw;  t3_zscale <= t2_zscale;  t3_scale <= t2_scale;  t3_info <= t2_info;
+        t3_rw <= t2_rw;  t3_shift <= t2_shift;  t3_scale <= t2_scale;
       end
-      if (c3.valid && c3.head) begin
-        t4_rw <= t3_rw;  t4_zscale <= t3_zscale;  t4_scale <= t3_scale;  t4_info <= t3_info;
-      end
-      if (c4.valid && c4.head) begin
-        t5_scale <= t4_scale;  t5_info <= t4_info;
-      end
-      if (c5.valid && c5.head)
-        t6_info <= t5_info;
-      if (c6.valid && c6.head)
-        t7_info <= t6_info;
+      if (c3.valid && c3.head)
+        t4_scale <= t3_scale;
     end
   end
 
@@ -168,13 +158,10 @@ module phiz_front #(
       c0.valid <= 1'b0;
   end
 
-  logic signed [36:0] yy3;
-  logic signed [35:0] xx;
   logic signed [25:0] ex, ey;
   logic               e_far;
   logic [2:0]         sector;
-  logic signed [26:0] exh_high, eyh_high;
-  logic signed [36:0] exh_inner, eyh_inner;
+  logic signed [19:0] exh_inner, eyh_inner;
   logic signed [26:0] exh, eyh;
 
   function automatic logic signed [27:0] scaled(input logic signed [35:0] product, input logic high);
@@ -186,34 +173,30 @@ module phiz_front #(
       logic signed [27:0] ex_full, ey_full;
       ex_full = scaled(mul_p[2], t0_xhigh) + 28'(t0_aw);
       ey_full = scaled(mul_p[3], t0_xhigh) + 28'(t0_bw);
-      xx    <= mul_p[0];
-      yy3   <= 37'(mul_p[1]) + (37'(mul_p[1]) <<< 1);
       ex    <= 26'(ex_full);
       ey    <= 26'(ey_full);
       e_far <= ex_full[27:25] != {3{ex_full[27]}} || ey_full[27:25] != {3{ey_full[27]}};
     end
-    if (slot == 3'd2) begin
+    if (slot == 3'd1) begin
       // 3 y^2 < x^2 by exact products
       if (c0.head)
         sector <= 3'd0;
-      else if (yy3 < 37'(xx))
+      else if (37'(mul_p[1]) + (37'(mul_p[1]) <<< 1) < 37'(mul_p[0]))
         sector <= x_positive ? 3'd0 : 3'd3;
       else if (y_positive)
         sector <= x_not_negative ? 3'd1 : 3'd2;
       else
         sector <= x_not_negative ? 3'd5 : 3'd4;
     end
+    // the two inner products first, then the high ones
     if (slot == 3'd4) begin
-      exh_high  <= 27'(mul_p[0]);
-      exh_inner <= 37'(mul_p[1]) + 37'(mul_p[2]);
-      eyh_high  <= 27'(mul_p[3]);
+      exh_inner <= 20'((37'(mul_p[1]) + 37'(mul_p[2])) >>> 17);
+      eyh_inner <= 20'((37'(mul_p[0]) + 37'(mul_p[3])) >>> 17);
     end
     if (slot == 3'd5) begin
-      eyh_inner <= 37'(mul_p[0]) + 37'(mul_p[1]);
-      exh       <= exh_high + 27'(exh_inner >>> 17);
+      exh <= 27'(mul_p[2]) + 27'(exh_inner);
+      eyh <= 27'(mul_p[3]) + 27'(eyh_inner);
     end
-    if (slot == 3'd6)
-      eyh <= eyh_high + 27'(eyh_inner >>> 17);
   end
 
   // q and p in the sector frame, ones' complement for sector 2, its mirror
@@ -280,13 +263,14 @@ module phiz_front #(
     end
   end
 
-  // Three root units take the hits in turn. A root started in slot 4 of
-  // phase 1 is complete in slot 4 of phase 4, in the same unit's next start.
-  logic [23:0] root [3];
+  // Two root units take the hits in turn. A root started in slot 4 of
+  // phase 1 is complete in slot 1 of phase 3 and held until slot 4, in the
+  // same unit's next start.
+  logic [23:0] root [2];
 
-  for (genvar u = 0; u < 3; u++) begin : g_root
+  for (genvar u = 0; u < 2; u++) begin : g_root
     phiz_sqrt #(.ROOT_W(24)) unit (
-      .clk_eng, .start(slot == 3'd4 && third == 2'(u)), .radicand(radicand[47:0]), .root(root[u])
+      .clk_eng, .start(slot == 3'd4 && parity == u[0]), .radicand(radicand[47:0]), .root(root[u])
     );
   end
 
@@ -299,19 +283,16 @@ module phiz_front #(
       c3      <= c2;
       q3      <= q2;
       p3      <= p2;
-      c4      <= c3;
-      q4      <= q3;
-      p4      <= p3;
     end
     if (rst_eng) begin
       c2.valid <= 1'b0;
       c3.valid <= 1'b0;
-      c4.valid <= 1'b0;
     end
   end
 
   //--------------------------------------------------------------------------
-  // phase 4: lateral offset L, zeta, CORDIC and ratio start
+  // phase 3: lateral offset L, zeta, CORDIC and ratio start (phase 2 waits
+  // for the root)
 
   logic [13:0]        lateral_top;
   logic signed [24:0] lateral;
@@ -321,58 +302,63 @@ module phiz_front #(
 
   always_ff @(posedge clk_eng) begin
     if (slot == 3'd4) begin
-      lateral_top <= root[third][23:10];
-      lateral     <= p4 >= 0 ? 25'(root[third]) : -25'(root[third]);
+      lateral_top <= root[parity][23:10];
+      // the head has no root and takes the centre's p instead, so that the
+      // CORDIC input needs no select
+      if (c3.head)
+        lateral <= 25'(p3);
+      else
+        lateral <= p3 >= 0 ? 25'(root[parity]) : -25'(root[parity]);
     end
     if (slot == 3'd5)
-      zeta_work <= 28'(lateral) - 28'(p4);
+      zeta_work <= 28'(lateral) - 28'(p3);
   end
 
   // the head's vector is the scaled centre, (aw, bw) in q and p
   phiz_cordic cordic (
     .clk_eng, .start(slot == 3'd5),
-    .x_in(23'(q4 >>> 2)), .y_in(c4.head ? 23'(p4 >>> 2) : 23'(lateral >>> 2)),
+    .x_in(23'(q3 >>> 2)), .y_in(23'(lateral >>> 2)),
     .angle, .residual
   );
 
-  logic [13:0] quotient [2];
-  logic [1:0]  ratio_overflow;
+  // the ratio is complete in slot 4 of the next phase, where d * ratio is issued
+  logic [13:0] quotient;
+  logic        ratio_overflow;
 
-  for (genvar u = 0; u < 2; u++) begin : g_ratio
-    /* verilator lint_off PINCONNECTEMPTY */
-    phiz_divider #(.NUM_W(26), .DEN_W(14), .QUO_W(14)) unit (
-      .clk_eng, .rst_eng, .start(slot == 3'd5 && parity == u[0]),
-      .numerator({t4_rw, 12'd0}), .denominator(lateral_top),
-      .done(), .quotient(quotient[u]), .overflow(ratio_overflow[u])
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-  end
+  /* verilator lint_off PINCONNECTEMPTY */
+  phiz_divider #(.NUM_W(26), .DEN_W(14), .QUO_W(14), .STEP_BITS(2)) ratio_unit (
+    .clk_eng, .rst_eng, .start(slot == 3'd5),
+    .numerator({t3_rw, 12'd0}), .denominator(lateral_top),
+    .done(), .quotient(quotient), .overflow(ratio_overflow)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk_eng) begin
     if (period_end) begin
-      c5 <= c4;
+      c4 <= c3;
     end
     if (rst_eng)
-      c5.valid <= 1'b0;
+      c4.valid <= 1'b0;
   end
 
   //--------------------------------------------------------------------------
-  // phase 5: z, drift table, w * z, phase from the CORDIC
+  // phase 4: z, drift table, w * z, phase from the CORDIC, ellipse shift
 
   logic               zeta_far, z_far;
   logic signed [17:0] z;
   logic [16:0]        weight;
   logic [14:0]        radius;
   logic signed [24:0] angle_held;
+  logic signed [26:0] sector_offset;
 
-  assign drift_addr = c5.drift;
+  assign drift_addr = c4.drift;
 
   always_ff @(posedge clk_eng) begin
     if (slot == 3'd0) begin
       // zeta in 2^-14 cm, rounded
       logic signed [40:0] full;
       full      = ((41'(mul_p[2]) <<< 17) + 41'(mul_p[3]) + 41'sd64) >>> 7;
-      zeta5    <= 18'(full);
+      zeta4    <= 18'(full);
       zeta_far <= full[40:17] != {24{full[40]}};
     end
     if (slot == 3'd1) begin
@@ -389,69 +375,101 @@ module phiz_front #(
     end
     if (slot == 3'd5)
       angle_held <= angle;
-    // both go straight into the phase 6 registers
+    // the head of this track has left its origin in phase 5 by slot 1
+    if (slot == 3'd1)
+      sector_offset <= SECTOR_PLUS_PI[c4.sector] - 27'(t5_origin);
+    // both go straight into the phase 5 registers
     if (slot == 3'd7) begin
-      wz6    <= 35'(mul_p[3]);
-      gamma6 <= angle_held + 25'((mul_p[2] + 36'sd32768) >>> 16);
+      wz5    <= 35'(mul_p[3]);
+      gamma5 <= angle_held + 25'((mul_p[2] + 36'sd32768) >>> 16);
     end
   end
+
+  // Ellipse shift: d * ratio is issued in slot 4, m1 * INV_TAN in slot 6, and
+  // the shift is taken in slot 0 of the next phase.
+  logic [13:0] ratio;
+  logic [16:0] m1;
+  logic [15:0] shift;
+
+  assign ratio = ratio_overflow ? 14'd16383 : quotient;
+  assign m1    = 17'(mul_p[0] >>> 12);
+
+  always_ff @(posedge clk_eng)
+    if (slot == 3'd0)
+      shift <= 16'((mul_p[0] + 36'sd131072) >>> 18);
 
   always_ff @(posedge clk_eng) begin
     if (period_end) begin
-      c6      <= c5;
-      c6.drop <= c5.drop || zeta_far || z_far;
-      z6      <= z;
-      w6      <= weight;
-      d6      <= radius;
+      c5      <= c4;
+      c5.drop <= c4.drop || zeta_far || z_far;
+      z5      <= z;
+      w5      <= weight;
     end
     if (rst_eng)
-      c6.valid <= 1'b0;
+      c5.valid <= 1'b0;
   end
 
   //--------------------------------------------------------------------------
-  // phase 6: phi, products of the sums, d * ratio
+  // phase 5: phi, first-pass sums, centre of the second line, point store
 
-  logic signed [25:0] sector_offset;
   logic signed [26:0] phase;
+  logic signed [26:0] wrap_sum;
   logic signed [24:0] phi;
-  logic signed [51:0] wzz;
-  logic signed [51:0] wzf;
-  logic [16:0]        m1;
-  logic [13:0]        ratio;
 
-  assign ratio = ratio_overflow[parity] ? 14'd16383 : quotient[parity];
+  // phase + pi is brought into 0..2 pi on one adder: slot 1 adds 2 pi to a
+  // negative value or takes 2 pi off one above, slot 2 takes 2 pi off again,
+  // slot 3 takes pi off
+  always_comb begin
+    logic signed [26:0] step;
+    if (slot == 3'd3)
+      step = -PI;
+    else if (slot == 3'd1 && phase < 0)
+      step = TWO_PI;
+    else
+      step = -TWO_PI;
+    wrap_sum = phase + step;
+  end
 
   always_ff @(posedge clk_eng) begin
     // the head leaves its own angle as the origin of its track
     if (slot == 3'd0) begin
-      sector_offset <= 26'(SECTOR_ANGLE[c6.sector]) - 26'(t6_origin);
-      if (c6.valid && c6.head)
-        t6_origin <= gamma6;
+      phase <= 27'(gamma5) + sector_offset;
+      if (c5.valid && c5.head)
+        t5_origin <= gamma5;
     end
-    if (slot == 3'd1)
-      phase <= 27'(gamma6) + 27'(sector_offset);
-    if (slot == 3'd2) begin
-      // wrapped to -pi..pi
-      if (phase < -PI)
-        phi <= 25'(phase + TWO_PI);
-      else if (phase < TWO_PI - PI)
-        phi <= 25'(phase);
-      else if (phase < TWO_PI + TWO_PI - PI)
-        phi <= 25'(phase - TWO_PI);
-      else
-        phi <= 25'(phase - TWO_PI - TWO_PI);
-    end
+    if (slot == 3'd1 && (phase < 0 || wrap_sum >= 0))
+      phase <= wrap_sum;
+    if (slot == 3'd2 && wrap_sum >= 0)
+      phase <= wrap_sum;
     if (slot == 3'd3)
-      wzz <= (52'(mul_p[0]) <<< 17) + 52'(mul_p[1]);
-    if (slot == 3'd6) begin
-      wzf <= (52'(mul_p[1]) <<< 17) + 52'(mul_p[2]);
-      m1  <= 17'(mul_p[3] >>> 12);
+      phi <= 25'(wrap_sum);
+  end
+
+  // The first-pass sums take the low part of w z times z in slot 3 and its
+  // high part in slot 5, and the same times phi in slots 6 and 7. The head
+  // clears them from slot 3, after the first stage has taken the track ahead.
+  logic signed [55:0] szz, szf;
+  logic               sum_clear, sum_take;
+
+  assign sum_clear = c5.valid && c5.head;
+  assign sum_take  = c5.valid && !c5.head && !c5.drop;
+
+  always_ff @(posedge clk_eng) begin
+    if (slot == 3'd3 || slot == 3'd5) begin
+      if (sum_clear)
+        szz <= '0;
+      else if (sum_take)
+        szz <= szz + ((slot == 3'd3) ? 56'(mul_p[1]) : 56'(mul_p[0]) <<< 17);
+    end
+    if (slot == 3'd6 || slot == 3'd7) begin
+      if (sum_clear)
+        szf <= '0;
+      else if (sum_take)
+        szf <= szf + ((slot == 3'd6) ? 56'(mul_p[2]) : 56'(mul_p[1]) <<< 17);
     end
   end
 
-  // The first-pass sums take the hit at the end of this phase, and the
-  // first hit of the largest weight becomes the centre of the second line.
-  logic signed [55:0] szz, szf;
+  // the first hit of the largest weight becomes the centre of the second line
   logic [16:0]        w_ref;
   logic signed [17:0] z_ref;
   logic signed [24:0] phi_ref;
@@ -459,55 +477,44 @@ module phiz_front #(
 
   always_ff @(posedge clk_eng) begin
     if (period_end) begin
-      if (c6.valid && c6.head) begin
-        szz      <= '0;
-        szf      <= '0;
+      if (c5.valid && c5.head) begin
         any_kept <= 1'b0;
-      end else if (c6.valid && !c6.drop) begin
-        szz      <= szz + 56'(wzz);
-        szf      <= szf + 56'(wzf);
+      end else if (c5.valid && !c5.drop) begin
         any_kept <= 1'b1;
-        if (!any_kept || w6 > w_ref) begin
-          w_ref   <= w6;
-          z_ref   <= z6;
+        if (!any_kept || w5 > w_ref) begin
+          w_ref   <= w5;
+          z_ref   <= z5;
           phi_ref <= phi;
         end
       end
-      c7   <= c6;
-      z7   <= z6;
-      phi7 <= phi;
-      m1_7 <= m1;
     end
-    if (rst_eng)
-      c7.valid <= 1'b0;
   end
 
-  //--------------------------------------------------------------------------
-  // phase 7: the point store
-
-  logic        kept;
+  // the point store
+  logic        kept, done_next;
   logic [4:0]  count;
-  logic [15:0] shift;
 
-  assign kept = c7.valid && !c7.head && !c7.drop;
+  assign kept = c5.valid && !c5.head && !c5.drop;
 
   always_ff @(posedge clk_eng) begin
-    if (slot == 3'd3)
-      shift <= 16'((mul_p[2] + 36'sd131072) >>> 18);
-    if (slot == 3'd6) begin
-      if (c7.valid && c7.head)
+    if (period_end) begin
+      done_next <= c5.valid && c5.last;
+      if (c5.valid && c5.head)
         count <= '0;
       else if (kept)
         count <= count + 1'b1;
     end
+    if (rst_eng)
+      done_next <= 1'b0;
   end
 
-  assign point_we    = kept && (slot == 3'd4 || slot == 3'd5);
+  // word 1 in slot 6, word 0 in slot 7
+  assign point_we    = kept && (slot == 3'd6 || slot == 3'd7);
   assign point_index = count[3:0];
-  assign point_word  = (slot == 3'd4) ? {z7, shift, 2'b00} : {phi7, c7.drift, 3'b000};
+  assign point_word  = (slot == 3'd7) ? {z5, shift, 2'b00} : {phi, c5.drift, 3'b000};
 
-  assign done_valid = c7.valid && c7.last && period_end;
-  assign done_info  = t7_info;
+  // the sums hold the last hit from the end of the phase
+  assign done_valid = done_next && slot == 3'd0;
   assign done_kept    = count;
   assign done_szz     = szz;
   assign done_szf     = szf;
@@ -520,7 +527,7 @@ module phiz_front #(
   always_comb begin
     logic signed [17:0] phi_side, zeta_slope;
     phi_side   = 18'(phi >>> 7);
-    zeta_slope = c5.minus ? -INV_TAN : INV_TAN;
+    zeta_slope = c4.minus ? -INV_TAN : INV_TAN;
     mul_a = '{default: '0};
     mul_b = '{default: '0};
     case (slot)
@@ -530,33 +537,33 @@ module phiz_front #(
         mul_a[2] = low_part(square_of[16:0]);   mul_b[2] = low_part(square_of[16:0]);
       end
       3'd1: begin
-        mul_a[0] = 18'(wz6 >>> 17);             mul_b[0] = z6;
-        mul_a[1] = low_part(wz6[16:0]);         mul_b[1] = z6;
-        mul_a[2] = low_part(m1_7);              mul_b[2] = INV_TAN;
-        mul_a[3] = zeta5;                       mul_b[3] = zeta_slope;
+        mul_a[1] = low_part(wz5[16:0]);         mul_b[1] = z5;
+        mul_a[3] = zeta4;                       mul_b[3] = zeta_slope;
       end
       3'd2: begin
-        mul_a[0] = 18'(ex >>> 17);              mul_b[0] = H_HIGH;
+        mul_a[0] = low_part(ey[16:0]);          mul_b[0] = H_HIGH;
         mul_a[1] = low_part(ex[16:0]);          mul_b[1] = H_HIGH;
         mul_a[2] = 18'(ex >>> 17);              mul_b[2] = H_LOW;
-        mul_a[3] = 18'(ey >>> 17);              mul_b[3] = H_HIGH;
+        mul_a[3] = 18'(ey >>> 17);              mul_b[3] = H_LOW;
       end
       3'd3: begin
-        mul_a[0] = low_part(ey[16:0]);          mul_b[0] = H_HIGH;
-        mul_a[1] = 18'(ey >>> 17);              mul_b[1] = H_LOW;
+        mul_a[0] = 18'(wz5 >>> 17);             mul_b[0] = z5;
+        mul_a[2] = 18'(ex >>> 17);              mul_b[2] = H_HIGH;
+        mul_a[3] = 18'(ey >>> 17);              mul_b[3] = H_HIGH;
       end
       3'd4: begin
-        mul_a[1] = 18'(wz6 >>> 17);             mul_b[1] = phi_side;
-        mul_a[2] = low_part(wz6[16:0]);         mul_b[2] = phi_side;
-        mul_a[3] = 18'(d6);                     mul_b[3] = 18'(ratio);
+        mul_a[0] = 18'(radius);                 mul_b[0] = 18'(ratio);
+        mul_a[2] = low_part(wz5[16:0]);         mul_b[2] = phi_side;
       end
       3'd5: begin
-        mul_a[2] = residual;                    mul_b[2] = low_part(t5_scale);
+        mul_a[1] = 18'(wz5 >>> 17);             mul_b[1] = phi_side;
+        mul_a[2] = residual;                    mul_b[2] = low_part(t4_scale);
         mul_a[3] = low_part(weight);            mul_b[3] = z;
       end
       3'd6: begin
-        mul_a[2] = 18'(zeta_work >>> 17);       mul_b[2] = 18'(t4_zscale);
-        mul_a[3] = low_part(zeta_work[16:0]);   mul_b[3] = 18'(t4_zscale);
+        mul_a[0] = low_part(m1);                mul_b[0] = INV_TAN;
+        mul_a[2] = 18'(zeta_work >>> 17);       mul_b[2] = 18'(t3_zscale);
+        mul_a[3] = low_part(zeta_work[16:0]);   mul_b[3] = 18'(t3_zscale);
       end
       default: begin
         mul_a[0] = in_x;                        mul_b[0] = in_x;

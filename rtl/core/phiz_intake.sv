@@ -26,6 +26,7 @@ module phiz_intake (
   output logic [4:0]  head_given,
   input  logic        head_release,
   input  logic [3:0]  read_index,
+  input  logic        read_clear,       // read zeros instead, for a track head
   output logic [44:0] read_data         // {x, y, drift, minus}, one cycle after the index
 );
 
@@ -48,7 +49,7 @@ module phiz_intake (
     if (take && stereo && in_range && stored[fill] != 5'd16)
       store[{fill, stored[fill][3:0]}] <= {cand_x[22:5], cand_y[22:5], cand_drift,
                                            cand_stereo == 2'd2};
-    read_data <= store[{drain, read_index}];
+    read_data <= read_clear ? '0 : store[{drain, read_index}];
   end
 
   always_ff @(posedge clk_eng) begin

@@ -4,23 +4,21 @@
 // same range of magnitude, one bit a cycle, and a divider forms the
 // reciprocal (2^33 - 1) // D. The two products with it are shifted right by
 // their exponents, one bit a cycle, and rounded half up to K and phic. Last,
-// phi0 = phi_ref + phic - (K z_ref >>> 11). The products use the back's
-// multipliers in slot 6.
+// phi0 = phic + phi_ref - (K z_ref >>> 11). The products use the back's
+// multipliers in slot 6. The centre (z_ref, phi_ref) comes from the unit's
+// track table, which this stage reads in slot 6 only.
 
 `default_nettype none
 
-module phiz_quotient #(
-  parameter int TAG_W = 32
-) (
+module phiz_quotient (
   input  logic                clk_eng,
   input  logic                rst_eng,
   input  logic [2:0]          slot,
 
   input  logic                in_valid,
   output logic                in_ready,
-  input  logic [TAG_W-1:0]    in_tag,
-  input  logic signed [17:0]  in_z_ref,
-  input  logic signed [24:0]  in_phi_ref,
+  input  logic signed [17:0]  track_z_ref,
+  input  logic signed [24:0]  track_phi_ref,
   input  logic [4:0]          in_flags,
   input  logic [5:0]          in_shift_f,
   input  logic [4:0]          in_shift_z,
@@ -35,7 +33,6 @@ module phiz_quotient #(
 
   output logic                out_valid,
   input  logic                out_ready,
-  output logic [TAG_W-1:0]    out_tag,
   output logic [4:0]          out_flags,
   output logic signed [31:0]  out_k,
   output logic signed [31:0]  out_phi0
@@ -46,11 +43,8 @@ module phiz_quotient #(
   typedef enum logic [2:0] {IDLE, NORMALIZE, DIVIDE, PRODUCT, SHIFT, PHI0, RANGE, DONE} state_t;
   state_t state;
 
-  logic signed [17:0] z_ref;
-  logic signed [24:0] phi_ref;
   logic signed [36:0] det, num_k, num_0;
   logic signed [7:0]  exp_k, exp_0;
-  logic signed [35:0] value_k, value_0;
   logic [5:0]         left_k, left_0;
   logic               issued, divide_done;
   logic [16:0]        reciprocal;
@@ -61,6 +55,8 @@ module phiz_quotient #(
 
   assign in_ready  = (state == IDLE) && !rst_eng;
   assign out_valid = (state == DONE);
+  // phi0 is zero from the start until it is formed, and again on overflow
+  assign out_phi0  = phi0[31:0];
 
   // magnitude in 2^16..2^17: -2^17 <= v < -2^16 or 2^16 <= v < 2^17, from the
   // bits above 16 and whether the value is zero
@@ -86,8 +82,9 @@ module phiz_quotient #(
 
   logic [32:0] result_k, result_0;
 
-  assign result_k = finish(value_k);
-  assign result_0 = finish(value_0);
+  // the products take the place of Nk and N0 once issued
+  assign result_k = finish(36'(num_k));
+  assign result_0 = finish(36'(num_0));
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -96,12 +93,9 @@ module phiz_quotient #(
       case (state)
         IDLE:
           if (in_valid) begin
-            out_tag   <= in_tag;
             out_flags <= in_flags;
             out_k     <= '0;
-            out_phi0  <= '0;
-            z_ref    <= in_z_ref;
-            phi_ref  <= in_phi_ref;
+            phi0      <= '0;
             det       <= in_det;
             num_k     <= in_num_k;
             num_0     <= in_num_0;
@@ -137,8 +131,8 @@ module phiz_quotient #(
             state <= PRODUCT;
         PRODUCT:
           if (issued && slot == 3'd0) begin
-            value_k <= service_p[0];
-            value_0 <= service_p[1];
+            num_k   <= 37'(service_p[0]);
+            num_0   <= 37'(service_p[1]);
             // a right shift of 36 leaves 0 or -1, which round to 0
             left_k  <= (exp_k >= 0) ? 6'd0 : (exp_k < -8'sd37) ? 6'd36 : 6'(-exp_k - 8'sd1);
             left_0  <= (exp_0 >= 0) ? 6'd0 : (exp_0 < -8'sd37) ? 6'd36 : 6'(-exp_0 - 8'sd1);
@@ -151,11 +145,11 @@ module phiz_quotient #(
           end
         SHIFT: begin
           if (left_k != '0) begin
-            value_k <= value_k >>> 1;
+            num_k   <= num_k >>> 1;
             left_k  <= left_k - 1'b1;
           end
           if (left_0 != '0) begin
-            value_0 <= value_0 >>> 1;
+            num_0   <= num_0 >>> 1;
             left_0  <= left_0 - 1'b1;
           end
           if (left_k == '0 && left_0 == '0) begin
@@ -164,13 +158,15 @@ module phiz_quotient #(
               state     <= DONE;
             end else begin
               out_k <= $signed(result_k[31:0]);
-              phi0  <= 33'(phi_ref) + 33'($signed(result_0[31:0]));
+              phi0  <= 33'($signed(result_0[31:0]));
               state <= PHI0;
             end
           end
         end
         PHI0:
-          if (issued && slot == 3'd0) begin
+          if (!issued && slot == 3'd6) begin
+            phi0 <= phi0 + 33'(track_phi_ref);
+          end else if (issued && slot == 3'd0) begin
             logic signed [49:0] kz;
             kz    = (50'(service_p[0]) <<< 17) + 50'(service_p[1]);
             phi0  <= phi0 - 33'(kz >>> 11);
@@ -180,8 +176,7 @@ module phiz_quotient #(
           if (phi0[32] != phi0[31]) begin
             out_flags <= 5'b1 << FAIL | 5'b1 << OVERFLOW;
             out_k     <= '0;
-          end else begin
-            out_phi0 <= phi0[31:0];
+            phi0      <= '0;
           end
           state <= DONE;
         end
@@ -209,8 +204,8 @@ module phiz_quotient #(
     service_a = '{default: '0};
     service_b = '{default: '0};
     if (state == PHI0) begin
-      service_a[0] = 18'(out_k >>> 17);       service_b[0] = z_ref;
-      service_a[1] = {1'b0, out_k[16:0]};     service_b[1] = z_ref;
+      service_a[0] = 18'(out_k >>> 17);       service_b[0] = track_z_ref;
+      service_a[1] = {1'b0, out_k[16:0]};     service_b[1] = track_z_ref;
     end else begin
       service_a[0] = 18'(num_k);              service_b[0] = {1'b0, reciprocal};
       service_a[1] = 18'(num_0);              service_b[1] = {1'b0, reciprocal};

@@ -2,9 +2,9 @@
 //
 // Takes a, b and root shifted left by 4, shifts them right together one bit
 // a cycle until root is in 2^23..2^24-1 (the work shift sh, -4 to 8, is the
-// count less 4), then divides the CORDIC constant by the top 14 bits of the
-// scaled radius rw. About 31 cycles. A failed circle, or one with root below 2^19, passes
-// through at once.
+// count less 4, and the count is passed on), then divides the CORDIC constant
+// by the top 14 bits of the scaled radius rw. About 31 cycles. A failed
+// circle, or one with root below 2^19, passes through at once.
 
 `default_nettype none
 
@@ -27,9 +27,7 @@ module phiz_setup (
   output logic signed [25:0]  out_aw,
   output logic signed [25:0]  out_bw,
   output logic [16:0]         out_scale,        // (CORDIC_SCALE >> 10) // (rw >> 10)
-  output logic [16:0]         out_xscale,       // 2^(6 - sh), or 2^(23 - sh) above sh = 6
-  output logic                out_xhigh,        // sh above 6, the X product is shifted by 17
-  output logic [12:0]         out_zscale        // 2^(sh + 4)
+  output logic [3:0]          out_shift         // sh + 4
 );
 
   localparam logic [29:0] CORDIC_SCALE = 30'd652039506;   // floor(2^40 / CORDIC gain) >> 10
@@ -39,7 +37,7 @@ module phiz_setup (
 
   logic [35:0]        root;
   logic signed [35:0] a, b;
-  logic signed [4:0]  shift;
+  logic [3:0]         shift;
   logic               divide_start, divide_done;
   /* verilator lint_off UNUSEDSIGNAL */
   logic               divide_overflow;
@@ -77,7 +75,7 @@ module phiz_setup (
       root  <= {in_root, 4'd0};
       a     <= {in_a, 4'd0};
       b     <= {in_b, 4'd0};
-      shift <= -5'sd4;
+      shift <= '0;
     end else if (state == SHIFT && root[35:24] != '0) begin
       root  <= root >> 1;
       a     <= a >>> 1;
@@ -101,13 +99,7 @@ module phiz_setup (
   assign out_aw     = 26'(a);
   assign out_bw     = 26'(b);
   assign out_scale  = scale;
-  assign out_xhigh  = shift > 5'sd6;
-  always_comb begin
-    logic signed [5:0] wide;
-    wide       = 6'(shift);
-    out_xscale = 17'd1 << ((shift > 5'sd6) ? 5'(6'sd23 - wide) : 5'(6'sd6 - wide));
-  end
-  assign out_zscale = 13'(13'd1 << (shift + 5'sd4));
+  assign out_shift  = shift;
 
 endmodule
 

@@ -8,16 +8,13 @@
 
 `default_nettype none
 
-module phiz_solve #(
-  parameter int TAG_W = 32
-) (
+module phiz_solve (
   input  logic                clk_eng,
   input  logic                rst_eng,
   input  logic [2:0]          slot,
 
   input  logic                in_valid,
   output logic                in_ready,
-  input  logic [TAG_W-1:0]    in_tag,
   input  logic [4:0]          in_flags,
   input  logic                in_overflow,
   input  logic [20:0]         in_sw,
@@ -33,7 +30,6 @@ module phiz_solve #(
 
   output logic                out_valid,
   input  logic                out_ready,
-  output logic [TAG_W-1:0]    out_tag,
   output logic [4:0]          out_flags,
   output logic [5:0]          out_shift_f,
   output logic [4:0]          out_shift_z,
@@ -52,7 +48,7 @@ module phiz_solve #(
   logic signed [55:0] szz, szf;
   logic [1:0]         round;
   logic               issue;
-  logic signed [35:0] product;
+  logic signed [21:0] product;      // Sw Szz >>> 14
 
   assign in_ready  = (state == IDLE) && !rst_eng;
   assign out_valid = (state == DONE);
@@ -69,7 +65,6 @@ module phiz_solve #(
       case (state)
         IDLE:
           if (in_valid) begin
-            out_tag     <= in_tag;
             out_flags   <= in_flags;
             out_shift_z <= '0;
             out_shift_f <= '0;
@@ -117,7 +112,7 @@ module phiz_solve #(
         // Sz Szf in slot 4 of the next period, each pair two slots later
         PRODUCTS: begin
           if (issue && slot == 3'd6 && round == 2'd0) begin
-            product <= service_p[0];
+            product <= 22'(service_p[0] >>> 14);
             out_det <= 37'(service_p[0]) - 37'(service_p[1]);
           end
           if (issue && slot == 3'd7 && round == 2'd0) begin
@@ -129,7 +124,7 @@ module phiz_solve #(
             round     <= 2'd2;
           end
           if (round == 2'd2) begin
-            if (out_det < 37'sd65536 || out_det <= 37'(product >>> 14))
+            if (out_det < 37'sd65536 || out_det <= 37'(product))
               out_flags <= 5'b1 << FAIL | 5'b1 << SINGULAR;
             state <= DONE;
           end

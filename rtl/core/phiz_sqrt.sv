@@ -1,9 +1,9 @@
-// Integer square root of the phi-z fitter, one root bit a cycle
+// Integer square root of the phi-z fitter, two root bits a cycle
 //
-// The first step is taken with the load, so the root is complete ROOT_W
-// cycles after start, in the cycle in which the next start may come. It is
-// not held: the unit keeps stepping, so the root must be taken in that cycle. The remainder never exceeds twice the root, so every trial
-// difference fits ROOT_W + 3 bits and its top bit is the borrow.
+// A start loads the radicand, and the root is complete ROOT_W / 2 + 1 cycles
+// after start. It is then held until the next start. The remainder never
+// exceeds twice the root, so every trial difference fits ROOT_W + 3 bits and
+// its top bit is the borrow.
 
 `default_nettype none
 
@@ -16,8 +16,12 @@ module phiz_sqrt #(
   output logic [ROOT_W-1:0]   root
 );
 
+  localparam int STEPS   = ROOT_W / 2;
+  localparam int COUNT_W = $clog2(STEPS + 1);
+
   logic [2*ROOT_W-1:0] bits;
   logic [ROOT_W:0]     partial;
+  logic [COUNT_W-1:0]  left;
 
   // {remainder, root} after one more root bit
   function automatic logic [2*ROOT_W:0] step(input logic [ROOT_W:0] remainder,
@@ -31,18 +35,21 @@ module phiz_sqrt #(
     return {difference[ROOT_W:0], so_far[ROOT_W-2:0], 1'b1};
   endfunction
 
-  logic [2*ROOT_W:0] first, next;
+  logic [2*ROOT_W:0] high, low;
 
-  assign first = step('0, '0, radicand[2*ROOT_W-1 -: 2]);
-  assign next  = step(partial, root, bits[2*ROOT_W-1 -: 2]);
+  assign high = step(partial, root, bits[2*ROOT_W-1 -: 2]);
+  assign low  = step(high[2*ROOT_W:ROOT_W], high[ROOT_W-1:0], bits[2*ROOT_W-3 -: 2]);
 
   always_ff @(posedge clk_eng) begin
     if (start) begin
-      {partial, root} <= first;
-      bits            <= radicand << 2;
-    end else begin
-      {partial, root} <= next;
-      bits            <= bits << 2;
+      partial <= '0;
+      root    <= '0;
+      bits    <= radicand;
+      left    <= COUNT_W'(STEPS);
+    end else if (left != '0) begin
+      {partial, root} <= low;
+      bits            <= bits << 4;
+      left            <= left - 1'b1;
     end
   end
 
