@@ -64,14 +64,16 @@ Clock crossings
 Every crossing goes through one of three cells in ``rtl/common``: a dual-clock
 FIFO with gray-coded pointers (``async_fifo``), a two-flop synchronizer for a
 level or a gray-coded count (``sync_bits``), or a request and acknowledge
-handshake that moves a word (``handshake_word``). A crossing path's routed
+handshake that moves a word (``handshake_word``). The lane receiver keeps a
+FIFO of its own that writes each decoded byte straight into its block RAM
+word, with the same gray-coded pointers crossing through ``sync_bits``. A crossing path's routed
 delay must stay below the faster of its two periods. That bound is read from
 nextpnr's cross-domain report, because nextpnr ignores ``set_false_path``.
 
 ===  ==================  ============  ===================================  =================
 #    From                To            What                                 Cell
 ===  ==================  ============  ===================================  =================
-X1   sclk_l, sclk_r      clk_exp       lane words (16 FIFOs, one EBR each)  async_fifo
+X1   sclk_l, sclk_r      clk_exp       lane words (16 FIFOs, one EBR each)  sync_bits
 X2   sclk_l, sclk_r      clk_exp       lane error and state counts          sync_bits (gray)
 X3   clk_exp             clk_eng       T0 events                            async_fifo
 X4   clk_eng             clk_exp       retired tags                         async_fifo

@@ -13,16 +13,18 @@ flag are in clk_exp.
 ==================  ===============================================================
 Module              Contents
 ==================  ===============================================================
-``lane_rx``         top of one lane, elastic FIFO, crossings into clk_exp
+``lane_rx``         top of one lane, elastic FIFO with the one-slot hold, crossings
+                    into clk_exp
 ``lane_gearbox``    4-to-10 gearbox, comma search, symbol alignment
-``lane_symbols``    8b/10b decode, slot position, slot assembly, one-slot hold
+``lane_symbols``    slot position, character classes, byte writes into the FIFO word
+``lane_decoder``    8b/10b decode, in ``lane_symbols.sv``
 ``lane_control``    eye sweep, training, error limit, drift tracking, delay steps
 ``lane_counter``    1- to 3-bit gray event count in sclk
 ``lane_registers``  control and status registers, counter totals in distributed RAM
 ==================  ===============================================================
 
-The shared cells ``async_fifo``, ``sync_bits`` and ``dec8b10b`` come from
-``rtl/common``.
+The shared cell ``sync_bits`` and the code tables of ``code8b10b_pkg`` come
+from ``rtl/common``.
 
 Operation
 =========
@@ -49,6 +51,20 @@ valid code group only for the other running disparity counts as a disparity
 error, anything else invalid as a code error, and the running disparity
 follows the sub-block rule of the standard in both cases.
 
+``lane_decoder`` gives exactly the outputs of the common ``dec8b10b`` (a
+Yosys miter and SAT proof over all 2,048 inputs shows it), but it looks the 6b
+sub-block up in one table of 64 entries. An entry holds the validity, x, K28,
+the disparity the block demands and leaves, and what the 4b sub-block asks of
+x: whether it makes a Kx.7 and whether it needs A7 after RD- or RD+. This
+maps into fewer LUTs and levels (111 LUTs in 5 levels against 132 in 6, each
+synthesized alone). The table is written as a tree of multiplexers, because
+Yosys turns an indexed constant into a ROM and moves the symbol register
+behind it, which costs 10 flip-flops. The comparison of a forced sub-block
+with the running disparity is made after the decoder's output register, from
+the forced flag, the demanded disparity and the running disparity that the
+symbol met. A control character is held as its class (comma, idle, time mark)
+with a zero byte.
+
 Slots and entries
 -----------------
 
@@ -70,8 +86,10 @@ when a control character other than K28.1 or K28.5 stands first, or when any
 control character stands in symbols 1 to 3. A bit error can turn one valid code
 group into another and show as a disparity error only at a later character, so
 each entry is held for one slot and dropped if the following slot is not
-clean. The held entry goes into the FIFO straight from its register when the
-following slot ends. Entries are written only while the lane is trained.
+clean. The entry is held in the FIFO's own RAM: every byte is written into its
+lane of the next free FIFO word as it is decoded, and the write pointer passes
+the word to the read side only when the following slot ends clean. Entries
+are committed only while the lane is trained.
 
 A slot reaches ``fifo_rd_valid`` about 17 sclk cycles after the last bit of the
 slot entered ``sample``, with the FIFO empty and ``fifo_rd_ready`` high. Ten of
@@ -160,23 +178,50 @@ stands still.
 Elastic FIFO
 ------------
 
-The FIFO is written from sclk and read in clk_exp, first word fall through.
-An entry that finds it full or flushing is dropped and counted in
-``FIFO_DROPS``. A reset of either domain flushes it, and ``fifo_rd_valid``
-stays low until both sides are out of reset and the flush is done. The window
-builder can empty it at any rate. An entry arrives at most once every 10 sclk
+The FIFO is written from sclk and read in clk_exp, first word fall through,
+in one DP16KD of 512 words of 36 bits. A word holds the four bytes of a slot,
+each in its own 9-bit lane with its own write enable, and the kind bit beside
+the first byte. Bit 33 of ``fifo_rd_data`` is always 0.
+
+Both pointers count to 1,024 and are kept only in gray code. The RAM address
+of pointer value p is the 9-bit gray code of p modulo 512, which is the
+pointer's lower nine bits with bit 8 replaced by bit 8 xor bit 9, so the same
+word is reused every 512 entries. Each pointer crosses to the other side
+through two flip-flops.
+
+On the write side the word being filled lies at the write pointer, or one
+place further while an entry is held there. At the start of each slot the
+write side checks that this place is not 512 ahead of the read pointer seen in
+sclk, and bytes are written only while there is room. An entry whose slot
+started without room is dropped and counted in ``FIFO_DROPS`` when the
+following slot ends clean, that is, when it would have been committed. The
+room is checked when the slot starts, so an entry is lost even if the reader
+frees a place before its commit.
+
+On the read side the RAM reads the word at the next read pointer in every
+cycle, so ``fifo_rd_data`` always shows the head. The window builder can
+empty the FIFO at any rate. An entry arrives at most once every 10 sclk
 cycles.
+
+Neither pointer is ever reset, so the other side never sees one jump. A reset
+flushes the FIFO from the read side instead: while ``rst_exp`` is high, or
+the synchronized ``rst_sclk`` is, the read pointer steps to the write pointer
+one entry a cycle, and it goes on until the FIFO is empty. ``fifo_rd_valid``
+stays low until then. Entries flushed this way are not counted in
+``FIFO_DROPS``. The level of ``rst_sclk`` crosses without a handshake, so it
+must last at least two clk_exp cycles. The reset synchronizer of the top
+holds it for at least three sclk cycles.
 
 Resets
 ------
 
 ``rst_sclk`` returns the lane side to its reset state: untrained, delay
-control idle and the FIFO flushed. It leaves the counter totals alone, because
-the gray event counts in sclk carry no reset, and a count that jumped back to
-zero would be added to the totals as a burst of events. ``rst_exp`` resets the
-registers and the counter totals and flushes the FIFO. It does not stop
-training, and it leaves the ``RETRAIN`` toggle as it is, because a change of
-that toggle starts a sweep. After ``rst_sclk`` the sweep starts within a few
+control idle, no entry held and the FIFO flushed. It leaves the counter totals
+alone, because the gray event counts in sclk carry no reset, and a count that
+jumped back to zero would be added to the totals as a burst of events.
+``rst_exp`` resets the registers and the counter totals and flushes the FIFO.
+It does not stop training, and it leaves the ``RETRAIN`` toggle as it is,
+because a change of that toggle starts a sweep. After ``rst_sclk`` the sweep starts within a few
 cycles, once the synchronized ``ENABLE`` is seen. ``lane_trained_exp`` and the
 status bits are the sclk values two clk_exp cycles late.
 
@@ -244,11 +289,14 @@ errors, training drops and drift steps, of which at most one comes between two
 trainings or two probes. In clk_exp the 16-bit totals and the last count seen
 of each counter are kept in one word of a 16-word distributed RAM. One counter
 is visited each cycle in turn: its word is read, and the total plus what the
-count gained is written back in the next cycle. A register request takes the
-RAM's read port, and the visit waits for that cycle, so a counter is visited at
-least once every 16 cycles even under back-to-back requests. A counter
-register trails its events by up to 12 clk_exp cycles without requests. This
-works while sclk and clk_exp run at the same frequency, as they do from PLL T.
+count gained is written back at the end of the same cycle. The count and the
+width of the next counter are taken a cycle ahead. The answer cycle of a
+register read takes the RAM's read port, so the request points the visit at
+the register's word and saves the next visit, which follows the answer. A
+counter is therefore visited at least once every 16 cycles even under
+back-to-back requests. A counter register trails its events by up to 13
+clk_exp cycles without requests. This works while sclk and clk_exp run at the
+same frequency, as they do from PLL T.
 
 Only the lower eight words of the RAM are written. The upper eight keep their
 zeros from configuration, and after ``rst_exp`` every total is read from there
@@ -269,19 +317,23 @@ Observable behaviour
 Out of context
 ==============
 
-nextpnr-ecp5 ``--85k --package CABGA554 --speed 8``, 166 MHz on both clocks.
-Cell counts are Yosys ``synth_ecp5 -nowidelut`` of ``lane_rx`` alone, and the
-LUT positions count a CCU2C as two and a TRELLIS_DPR16X4 (DPR16) as six. Fmax
-is in MHz.
+nextpnr-ecp5 ``--85k --package CABGA554 --speed 8 --placer static``, 166 MHz
+on both clocks. Cell counts are Yosys ``synth_ecp5 -nowidelut`` of
+``lane_rx`` alone, and the LUT positions count a CCU2C as two and a
+TRELLIS_DPR16X4 (DPR16) as six. Fmax is in MHz. The figures come from
+``make ooc UNIT=lane_rx FREQ=166 SEED=1`` and ``SEED=2`` on the working tree
+of 21 December 2026, with ``OOC_SOURCES`` set to the lane's own files and
+the packages it imports.
 
 =========  =====  =====  ======  =====  ======  =========  =============================================
 Unit       LUT4   CCU2C  DPR16   FF     DP16KD  Positions  Fmax, seed 1 and seed 2
 =========  =====  =====  ======  =====  ======  =========  =============================================
-lane_rx    490    38     5       423    1       596        sclk 177.4 and 169.1, clk_exp 212.6 and 213.7
+lane_rx    523    28     5       288    1       609        sclk 189.7 and 179.9, clk_exp 177.9 and 184.2
 =========  =====  =====  ======  =====  ======  =========  =============================================
 
-Of these, the elastic FIFO (``async_fifo``) takes about 92 positions and 130 FF
-and the 8b/10b decoder (``dec8b10b``) about 125 positions. The sclk limit is
-the decoder, from the symbol register to the held decoder outputs, with seed 1
-and the range check of the delay control with seed 2. The clk_exp limit is the
-counter add into the distributed RAM.
+Of the flip-flops, the elastic FIFO with its crossings takes 68, the delay
+control 77, the gray event counts with their synchronizers 33, and the tap and
+status crossing 25. The sclk limit is the range check of the delay control
+with seed 1, and the decoder's control flag into the reset of the held byte
+with seed 2. The clk_exp limit is the counter visit, from the RAM's upper
+address bit through the add into its write data.

@@ -111,7 +111,7 @@ module lane_control #(
       operand = 7'd1;
     else if (state == TO_END)
       operand = {1'b0, best_length[6:1]};
-    else if (state == WATCH || state == PROBE)
+    else if (state == WATCH || state == PROBE_OUT || state == PROBE)
       operand = {2'b00, best_length[6:2]};
     else
       operand = 7'd1;
@@ -188,6 +188,21 @@ module lane_control #(
   logic start;
   assign start = state == IDLE && enable && !retrain;
 
+  // The sweep flag taken from the present state, because no way out of WATCH
+  // leads into a sweep, and so the error limit stays off its path
+  logic sweeping_next;
+  always_comb begin
+    case (state)
+      IDLE:                   sweeping_next = enable;
+      SETTLE, ALIGN, MEASURE: sweeping_next = 1'b1;
+      TO_END:                 sweeping_next = !narrow;
+      TO_MIDDLE:              sweeping_next = !settled;
+      default:                sweeping_next = 1'b0;
+    endcase
+    if (retrain || !enable)
+      sweeping_next = 1'b0;
+  end
+
   always_ff @(posedge sclk) begin
     if (rst_sclk) begin
       state       <= IDLE;
@@ -205,7 +220,7 @@ module lane_control #(
     end else begin
       state       <= state_next;
       trained     <= state_next[3];
-      sweeping    <= state_next[2] || state_next == TO_MIDDLE;
+      sweeping    <= sweeping_next;
       drop_event  <= state == WATCH && state_next == ACQUIRE;
       drift_event <= back && bad && room;
       delay_loadn <= !start;
@@ -226,6 +241,28 @@ module lane_control #(
     end
   end
 
+  // A state change, written out per state so that it need not wait for the
+  // whole of state_next
+  logic leaving;
+  always_comb begin
+    case (state)
+      IDLE:       leaving = enable;
+      SETTLE:     leaving = settled;
+      ALIGN:      leaving = comma || elapsed[MEASURE_BIT];
+      MEASURE:    leaving = measure_done;
+      TO_END:     leaving = narrow || settled;
+      TO_MIDDLE:  leaving = settled;
+      ACQUIRE:    leaving = count == 7'(TRAIN_COMMAS) || elapsed[ACQUIRE_BIT];
+      WATCH:      leaving = drop || (probe_due && track_enable && room);
+      PROBE_OUT:  leaving = settled;
+      PROBE:      leaving = probe_done;
+      PROBE_BACK: leaving = settled;
+      default:    leaving = 1'b1;
+    endcase
+    if (retrain || !enable)
+      leaving = state != IDLE;
+  end
+
   // The timer restarts a cycle after a step or a state change, and reads as
   // zero in that cycle. A probe that is not made (TRACK clear, or no room)
   // clears only the top of the timer, so the error halves keep their phase.
@@ -233,7 +270,7 @@ module lane_control #(
     if (rst_sclk)
       fresh <= 1'b1;
     else
-      fresh <= step || state_next != state;
+      fresh <= step || leaving;
   end
 
   always_ff @(posedge sclk) begin
@@ -245,6 +282,18 @@ module lane_control #(
       if (probe_due)
         timer[TIMER_BITS-1:10] <= '0;
     end
+  end
+
+  // The probe target is set in the first cycle of PROBE_OUT rather than with
+  // the transition, which keeps the error limit out of the target's enable.
+  // The first step comes only after 4 symbols, so the delay moves as early.
+  logic probe_start;
+
+  always_ff @(posedge sclk) begin
+    if (rst_sclk)
+      probe_start <= 1'b0;
+    else
+      probe_start <= state == WATCH && state_next == PROBE_OUT;
   end
 
   // Delay position and target
@@ -260,7 +309,7 @@ module lane_control #(
       if (measure_done && sweep_done)
         target <= best_end;
       else if (measure_done || (state == TO_END && settled)
-               || (state == WATCH && state_next == PROBE_OUT) || probe_done || (back && bad && room))
+               || probe_start || probe_done || (back && bad && room))
         target <= sum[6:0];
 
       // The direction changes only while the delay stands still

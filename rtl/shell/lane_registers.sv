@@ -1,7 +1,8 @@
 // Registers of one hit lane in clk_exp. The lane's event counts arrive as
 // small gray codes, and their 16-bit totals live in a distributed RAM. One
 // counter is visited each cycle in turn: its word is read, and the total plus
-// what the count gained since the last visit is written back a cycle later.
+// what the count gained since the last visit is written back in the same
+// cycle.
 
 `default_nettype none
 
@@ -66,17 +67,18 @@ module lane_registers #(
   assign wdata_unused    = ^{csr_wdata[31:9], csr_wdata[7:2]};
 
   // Counter totals. Each word holds {total, count at the last visit}. A
-  // visit reads the word and takes the count in one cycle, and writes the
-  // total plus the gain in the next. A register request takes the RAM's only
-  // read port for its cycle, and the visit waits.
+  // visit reads the word and writes back the total plus the gain at the end
+  // of the same cycle. The answer cycle of a register read takes the RAM's
+  // only read port: the request points the visit at the register's word and
+  // saves the next visit, which follows the answer.
   //
   // Only the lower eight words are written, so the upper eight keep their
   // power-up zeros. Until every counter has been visited once after rst_exp
   // the totals are read from there.
   logic [WORD_BITS-1:0]  totals [16];
-  logic                  primed, adding;
-  logic [2:0]            visit, read_index, add_index;
-  logic [WORD_BITS-1:0]  word, visited;
+  logic                  unprimed, visiting;
+  logic [2:0]            visit, visit_next, visit_saved;
+  logic [WORD_BITS-1:0]  word;
   logic [EVENT_BITS-1:0] gray, now, mask, width_mask, gain;
 
   initial begin
@@ -84,47 +86,58 @@ module lane_registers #(
       totals[i] = '0;
   end
 
-  // Narrow counts are zero-extended, and their gain is taken modulo their width
+  assign visiting = !csr_ready;
+
+  always_comb begin
+    if (rst_exp)
+      visit_next = '0;
+    else if (request)
+      visit_next = count_index;
+    else if (csr_ready)
+      visit_next = visit_saved;
+    else
+      visit_next = visit + 1'b1;
+  end
+
+  // The count and the width of the next visit are taken a cycle ahead. An
+  // answer cycle makes no visit, so what a request selects here is never used.
+  // Narrow counts are zero-extended, and their gain is taken modulo their
+  // width.
+  logic [2:0] visit_ahead;
+  assign visit_ahead = rst_exp ? '0 : csr_ready ? visit_saved : visit + 1'b1;
+
   always_comb begin
     gray       = '0;
     width_mask = '0;
     for (int i = 0; i < COUNTERS; i++) begin
-      if (visit == 3'(i)) begin
+      if (visit_ahead == 3'(i)) begin
         gray       = event_gray[i*EVENT_BITS +: EVENT_BITS];
         width_mask = EVENT_BITS'((1 << WIDTHS[i]) - 1);
       end
     end
   end
 
-  assign read_index = request ? count_index : visit;
-  assign word       = totals[{!primed, read_index}];
-  assign gain       = (now - visited[EVENT_BITS-1:0]) & mask;
+  assign word = totals[{unprimed, visit}];
+  assign gain = (now - word[EVENT_BITS-1:0]) & mask;
 
   always_ff @(posedge clk_exp) begin
-    if (adding)
-      totals[{1'b0, add_index}] <= {visited[WORD_BITS-1:EVENT_BITS] + 16'(gain), now};
+    if (visiting)
+      totals[{1'b0, visit}] <= {word[WORD_BITS-1:EVENT_BITS] + 16'(gain), now};
   end
 
-  always_ff @(posedge clk_exp) begin
-    visited   <= word;
-    add_index <= visit;
-    now       <= event_binary(gray);
-    mask      <= primed ? width_mask : '0;
-  end
+  // Kept inverted, because it is the RAM's upper address bit
+  logic primed_next;
+  assign primed_next = !rst_exp && (!unprimed || (visiting && visit == 3'd7));
+
+  initial unprimed = 1'b1;
 
   always_ff @(posedge clk_exp) begin
-    if (rst_exp) begin
-      visit  <= '0;
-      adding <= 1'b0;
-      primed <= 1'b0;
-    end else begin
-      adding <= !request;
-      if (!request) begin
-        visit <= visit + 1'b1;
-        if (visit == 3'd7)
-          primed <= 1'b1;
-      end
-    end
+    visit    <= visit_next;
+    now      <= event_binary(gray);
+    mask     <= primed_next ? width_mask : '0;
+    unprimed <= !primed_next;
+    if (request)
+      visit_saved <= visit + 1'b1;
   end
 
   // Register port. The retrain toggle keeps its value through rst_exp,
@@ -158,11 +171,10 @@ module lane_registers #(
     end
   end
 
-  // Read data in the answer cycle. A counter comes from the word that the
-  // request read into the visit pipeline.
+  // Read data in the answer cycle, a counter straight from the RAM
   always_comb begin
     if (read_count)
-      csr_rdata = {16'b0, visited[WORD_BITS-1:EVENT_BITS]};
+      csr_rdata = {16'b0, word[WORD_BITS-1:EVENT_BITS]};
     else if (read_control)
       csr_rdata = {30'b0, track_enable, enable};
     else

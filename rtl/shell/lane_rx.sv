@@ -3,6 +3,11 @@
 // centre, decodes slots, and writes hit words and time marks into the
 // elastic FIFO. The clk_exp side reads the FIFO and holds the control and
 // status registers, with every counter brought over gray-coded.
+//
+// The FIFO word of a slot is filled byte by byte at the free place after the
+// committed entries, and it is committed only when the next slot is clean.
+// Its pointers stay in gray code, and a reset on either side never moves
+// them: the read side drains up to the write pointer instead.
 
 `default_nettype none
 
@@ -13,9 +18,6 @@ module lane_rx
   parameter int ACQUIRE_LOG2 = 18,
   parameter int TRACK_LOG2   = 17
 ) (
-  // The FIFO clears its handshake flags asynchronously while this module
-  // resets synchronously, so both resets feed both kinds of flop.
-  /* verilator lint_off SYNCASYNCNET */
   // Lane side
   input  wire logic        sclk,
   input  wire logic        rst_sclk,
@@ -28,7 +30,6 @@ module lane_rx
   // Experiment side
   input  wire logic        clk_exp,
   input  wire logic        rst_exp,
-  /* verilator lint_on SYNCASYNCNET */
   output logic             fifo_rd_valid,
   output logic [LANE_ENTRY_BITS-1:0] fifo_rd_data,
   input  wire logic        fifo_rd_ready,
@@ -70,10 +71,11 @@ module lane_rx
     .comma_misaligned (comma_misaligned)
   );
 
-  logic trained, sweeping;
-  logic code_error, disparity_error, comma, comma_in_place;
-  logic entry_valid;
-  logic [LANE_ENTRY_BITS-1:0] entry;
+  logic       trained, sweeping;
+  logic       code_error, disparity_error, comma, comma_in_place;
+  logic [3:0] byte_write;
+  logic [8:0] byte_data;
+  logic       slot_first, slot_end, slot_clean, slot_entry;
 
   lane_symbols symbols (
     .sclk            (sclk),
@@ -85,8 +87,12 @@ module lane_rx
     .disparity_error (disparity_error),
     .comma           (comma),
     .comma_in_place  (comma_in_place),
-    .entry_valid     (entry_valid),
-    .entry           (entry)
+    .byte_write      (byte_write),
+    .byte_data       (byte_data),
+    .slot_first      (slot_first),
+    .slot_end        (slot_end),
+    .slot_clean      (slot_clean),
+    .slot_entry      (slot_entry)
   );
 
   // Training and delay
@@ -121,23 +127,121 @@ module lane_rx
   );
 
   // Elastic FIFO
-  logic       fifo_wr_ready;
-  logic [LANE_FIFO_DEPTH_LOG2:0] fifo_rd_level_unused, fifo_wr_level_unused;
+  // The one pointer bit that changes on the next count. With even parity that
+  // is bit 0, otherwise the bit above the lowest one.
+  function automatic logic [9:0] gray_flip(input logic [9:0] gray);
+    logic odd;
+    odd = ^gray;
+    gray_flip[0] = !odd;
+    for (int i = 1; i < 10; i++)
+      gray_flip[i] = odd && gray[i-1] && (gray & 10'((1 << (i - 1)) - 1)) == '0;
+    gray_flip[9] = gray_flip[9] || (odd && gray[8:0] == '0);
+  endfunction
 
-  async_fifo #(.WIDTH(LANE_ENTRY_BITS), .DEPTH_LOG2(LANE_FIFO_DEPTH_LOG2)) fifo (
-    .wr_clk   (sclk),
-    .wr_rst   (rst_sclk),
-    .wr_valid (entry_valid),
-    .wr_data  (entry),
-    .wr_ready (fifo_wr_ready),
-    .wr_count (fifo_wr_level_unused),
-    .rd_clk   (clk_exp),
-    .rd_rst   (rst_exp),
-    .rd_valid (fifo_rd_valid),
-    .rd_data  (fifo_rd_data),
-    .rd_ready (fifo_rd_ready),
-    .rd_count (fifo_rd_level_unused)
+  // The RAM address of pointer value p is gray9(p mod 512), which is the
+  // gray code's lower nine bits with bit 8 taken from bit 8 xor bit 9
+  function automatic logic [8:0] ram_address(input logic [9:0] gray);
+    return {gray[9] ^ gray[8], gray[7:0]};
+  endfunction
+
+  logic [3:0][8:0] fifo_ram [2**LANE_FIFO_DEPTH_LOG2];
+  logic [3:0][8:0] fifo_word;
+
+  // Write side. The slot being assembled goes to the place after a held entry.
+  logic [9:0] write_gray, write_flip, slot_gray, read_gray_sclk;
+  logic       held, held_lost, slot_room, room, commit;
+
+  initial write_gray = '0;
+
+  assign write_flip = gray_flip(write_gray);
+  assign slot_gray  = held ? write_gray ^ write_flip : write_gray;
+  assign commit     = slot_end && slot_clean && held;
+
+  // The room flag is a cycle old. The slot's place moves forward only at a
+  // slot end while trained, when the next byte is at least two cycles away.
+  // Otherwise it only moves back, and the read pointer only adds room, so a
+  // stale flag errs on the safe side.
+  always_ff @(posedge sclk)
+    room <= slot_gray != {~read_gray_sclk[9:8], read_gray_sclk[7:0]};
+
+  always_ff @(posedge sclk) begin
+    for (int lane = 0; lane < 4; lane++)
+      if (byte_write[lane] && room)
+        fifo_ram[ram_address(slot_gray)][lane] <= byte_data;
+  end
+
+  // No reset on the pointer, so the read side never sees it jump
+  always_ff @(posedge sclk) begin
+    if (commit)
+      write_gray <= write_gray ^ write_flip;
+  end
+
+  // An entry without room is counted as dropped only when it would have been
+  // committed
+  always_ff @(posedge sclk) begin
+    if (rst_sclk) begin
+      held      <= 1'b0;
+      held_lost <= 1'b0;
+      slot_room <= 1'b0;
+    end else begin
+      if (slot_first)
+        slot_room <= room;
+      if (slot_end) begin
+        held      <= slot_entry && slot_clean && slot_room;
+        held_lost <= slot_entry && slot_clean && !slot_room;
+      end else if (!trained) begin
+        held      <= 1'b0;
+        held_lost <= 1'b0;
+      end
+    end
+  end
+
+  // Read side, first word fall through. The RAM reads the word at the next
+  // pointer every cycle.
+  logic [9:0] read_gray, read_flip, read_next, write_gray_exp;
+  logic       stored, draining, advance, flush_exp;
+
+  initial begin
+    read_gray = '0;
+    stored    = 1'b0;
+    draining  = 1'b0;
+  end
+
+  sync_bits #(.WIDTH(10)) read_pointer_sync (
+    .clk (sclk),
+    .d   (read_gray),
+    .q   (read_gray_sclk)
   );
+
+  // rst_sclk comes from a reset synchronizer and lasts at least three cycles,
+  // so its level crosses without a handshake. It also flushes the FIFO.
+  sync_bits #(.WIDTH(11)) write_pointer_sync (
+    .clk (clk_exp),
+    .d   ({write_gray, rst_sclk}),
+    .q   ({write_gray_exp, flush_exp})
+  );
+
+  assign read_flip     = gray_flip(read_gray);
+  assign fifo_rd_valid = stored && !draining && !flush_exp && !rst_exp;
+  assign advance       = (fifo_rd_valid && fifo_rd_ready) || (draining && stored);
+  assign read_next     = advance ? read_gray ^ read_flip : read_gray;
+
+  always_ff @(posedge clk_exp)
+    fifo_word <= fifo_ram[ram_address(read_next)];
+
+  assign fifo_rd_data = {1'b0, fifo_word[0], fifo_word[1][7:0], fifo_word[2][7:0], fifo_word[3][7:0]};
+
+  // A flush drains every entry the read side knows of and ends on an empty
+  // FIFO. Both outcomes of the compare are ready before advance, which comes
+  // late.
+  always_ff @(posedge clk_exp) begin
+    read_gray  <= read_next;
+    stored     <= advance ? (read_gray ^ read_flip) != write_gray_exp : read_gray != write_gray_exp;
+    if (rst_exp || flush_exp)
+      draining <= 1'b1;
+    else if (!stored)
+      draining <= 1'b0;
+  end
 
   // Event counts, errors only while trained. A count is only as wide as the
   // events between two visits of the reader need. Code and disparity errors
@@ -152,7 +256,7 @@ module lane_rx
   logic [COUNTERS-1:0] events;
   assign events = {
     drift_event,
-    entry_valid && !fifo_wr_ready,
+    slot_end && slot_clean && held_lost,
     drop_event,
     trained && ((comma && !comma_in_place) || comma_misaligned),
     trained && disparity_error,
