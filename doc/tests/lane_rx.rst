@@ -74,7 +74,7 @@ Cases
      - pass
    * - drift_late, drift_early
      - phase drift of 24 taps (600 ps) at one tap per four probe periods, one case each way, probes on
-     - lane stays trained, DRIFT_STEPS equals the tap move, tap ends inside the eye, under 1% of entries lost and under 0.1% corrupted
+     - lane stays trained, DRIFT_STEPS equals the tap move, tap ends inside the eye, under 1% of entries lost and under 0.1% corrupted; TRACK is cleared and the last probe let finish before the final STATUS read, because STATUS shows a probe's tap
      - pass
    * - errors_below
      - 7 code faults, 7 disparity faults, 7 mixed, and 8 code faults 40 slots apart, bursts 300 slots apart

@@ -637,6 +637,12 @@ module tb_lane_rx;
     drift_ps = 0.0;
     repeat (5 * (1 << TRACK_LOG2)) @(posedge sclk);
     drain();
+
+    // STATUS shows a probe's tap while TRACK is set, so tracking is stopped
+    // and any probe under way (2^11 symbols) is let finish before the read
+    write_register(CONTROL, 32'h1);
+    repeat (3 * 2048 * 5 / 2) @(posedge sclk);
+    drain();
     read_status(trained, sweeping, tap_after);
     read_counter(5, steps);
     read_counter(0, code);
