@@ -1,7 +1,7 @@
 // Quotients a = Na / D and b = Nb / D of the circle fit
 //
-// Two dividers run side by side on the magnitudes, each giving
-// q = (|N| << 23) // D in 32 bits. The parameter is (q + 1) >> 1 with the
+// Two dividers run side by side on the magnitudes and share one copy of D,
+// each giving q = (|N| << 23) // D in 32 bits. The parameter is (q + 1) >> 1 with the
 // sign of N, which rounds half away from zero. A quotient that does not fit
 // 32 bits, or is all ones, means |a| or |b| reaches 2^31 and sets OVERFLOW.
 
@@ -37,10 +37,9 @@ module circle_divide #(
   localparam int DEN_W = 55;
   localparam int QUO_W = 32;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     WAIT,
-    ROUND,
     OUTPUT
   } state_t;
 
@@ -49,51 +48,72 @@ module circle_divide #(
   // the dividers load the magnitudes straight from the solve's accumulators
   logic [54:0] magnitude_a, magnitude_b;
 
-  assign magnitude_a = 55'(in_num_a[55] ? -in_num_a : in_num_a);
-  assign magnitude_b = 55'(in_num_b[55] ? -in_num_b : in_num_b);
-  logic        negative_a, negative_b;
+  fit_addsub #(
+    .W (55)
+  ) negate_a (
+    .a        ('0),
+    .b        (in_num_a[54:0]),
+    .subtract (in_num_a[55]),
+    .sum      (magnitude_a)
+  );
+
+  fit_addsub #(
+    .W (55)
+  ) negate_b (
+    .a        ('0),
+    .b        (in_num_b[54:0]),
+    .subtract (in_num_b[55]),
+    .sum      (magnitude_b)
+  );
+
+  logic negative_a, negative_b;
 
   logic             start;
-  logic             done_a, done_b, overflow_a, overflow_b;
-  logic             finished_a, finished_b;
+  logic             done_a, overflow_a, overflow_b;
   logic [QUO_W-1:0] quotient_a, quotient_b;
 
-  // The quotients are truncated and rounded from their own bits, so the
-  // remainders are not needed, and the state machine keeps its own busy state.
+  // both dividers share one copy of D
+  logic [DEN_W-1:0] divisor;
+
+  always_ff @(posedge clk_eng)
+    if (start)
+      divisor <= in_det[DEN_W-1:0];
+
+  // the state machine keeps its own busy state
   /* verilator lint_off PINCONNECTEMPTY */
   fit_divider #(
-    .NUM_W     (NUM_W),
-    .DEN_W     (DEN_W),
-    .QUO_W     (QUO_W),
-    .STEP_BITS (STEP_BITS)
+    .NUM_W        (NUM_W),
+    .DEN_W        (DEN_W),
+    .QUO_W        (QUO_W),
+    .STEP_BITS    (STEP_BITS),
+    .HELD_DIVISOR (1'b1)
   ) divider_a (
     .clk_eng,
     .rst_eng,
     .start       (start),
     .numerator   ({magnitude_a, 23'd0}),
-    .denominator (in_det[54:0]),
+    .denominator (divisor),
     .busy        (),
     .done        (done_a),
     .quotient    (quotient_a),
-    .remainder   (),
     .overflow    (overflow_a)
   );
 
   fit_divider #(
-    .NUM_W     (NUM_W),
-    .DEN_W     (DEN_W),
-    .QUO_W     (QUO_W),
-    .STEP_BITS (STEP_BITS)
+    .NUM_W        (NUM_W),
+    .DEN_W        (DEN_W),
+    .QUO_W        (QUO_W),
+    .STEP_BITS    (STEP_BITS),
+    .HELD_DIVISOR (1'b1)
   ) divider_b (
     .clk_eng,
     .rst_eng,
     .start       (start),
     .numerator   ({magnitude_b, 23'd0}),
-    .denominator (in_det[54:0]),
+    .denominator (divisor),
     .busy        (),
-    .done        (done_b),
+    .done        (),
     .quotient    (quotient_b),
-    .remainder   (),
     .overflow    (overflow_b)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -101,29 +121,38 @@ module circle_divide #(
   assign start = (state == IDLE) && in_valid && in_flags == '0;
 
   // rounding and sign in one adder
-  // For a negative N, -((q + 1) >> 1) equals (~q + 1) >>> 1, so both signs
-  // take the quotient, inverted when negative, plus one, shifted right.
-  function automatic logic signed [31:0] signed_round(input logic [31:0] quotient,
-                                                      input logic negative);
-    logic signed [32:0] sum;
-    sum = $signed({1'b0, quotient} ^ {33{negative}}) + 33'sd1;
-    return 32'(sum >>> 1);
-  endfunction
+  // For a negative N, -((q + 1) >> 1) equals -q >>> 1, so the adder forms
+  // 1 + q, or 0 - q when negative, and the result is shifted right by one.
+  logic [32:0] rounded_a, rounded_b;
+
+  fit_addsub #(
+    .W (33)
+  ) round_a (
+    .a        (33'(!negative_a)),
+    .b        ({1'b0, quotient_a}),
+    .subtract (negative_a),
+    .sum      (rounded_a)
+  );
+
+  fit_addsub #(
+    .W (33)
+  ) round_b (
+    .a        (33'(!negative_b)),
+    .b        ({1'b0, quotient_b}),
+    .subtract (negative_b),
+    .sum      (rounded_b)
+  );
 
   logic too_big;
 
   assign too_big = overflow_a || overflow_b || (&quotient_a) || (&quotient_b);
 
+  // The dividers start together and take the same number of steps, so one
+  // done stands for both. a and b of a failed fit are left as they are,
+  // because no later stage keeps them.
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      state       <= IDLE;
-      out_context <= '0;
-      out_second  <= 1'b0;
-      out_flags   <= '0;
-      out_a       <= '0;
-      out_b       <= '0;
-      finished_a  <= 1'b0;
-      finished_b  <= 1'b0;
+      state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
@@ -131,31 +160,21 @@ module circle_divide #(
             out_context <= in_context;
             out_second  <= in_second;
             out_flags   <= in_flags;
-            out_a       <= '0;
-            out_b       <= '0;
             negative_a  <= in_num_a[55];
             negative_b  <= in_num_b[55];
-            finished_a  <= 1'b0;
-            finished_b  <= 1'b0;
             state       <= (in_flags != '0) ? OUTPUT : WAIT;
           end
         end
         WAIT: begin
-          if (done_a)
-            finished_a <= 1'b1;
-          if (done_b)
-            finished_b <= 1'b1;
-          if ((finished_a || done_a) && (finished_b || done_b))
-            state <= ROUND;
-        end
-        ROUND: begin
-          if (too_big) begin
-            out_flags[FLAG_OVERFLOW] <= 1'b1;
-          end else begin
-            out_a <= signed_round(quotient_a, negative_a);
-            out_b <= signed_round(quotient_b, negative_b);
+          if (done_a) begin
+            if (too_big) begin
+              out_flags[FLAG_OVERFLOW] <= 1'b1;
+            end else begin
+              out_a <= 32'($signed(rounded_a) >>> 1);
+              out_b <= 32'($signed(rounded_b) >>> 1);
+            end
+            state <= OUTPUT;
           end
-          state <= OUTPUT;
         end
         OUTPUT: begin
           if (out_ready)

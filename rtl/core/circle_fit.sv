@@ -64,10 +64,23 @@ module circle_fit
   logic signed [31:0] first_b    [CONTEXTS];
   logic [4:0]         shift_k    [CONTEXTS];
   logic [16:0]        inverse    [CONTEXTS];
-  logic signed [31:0] result_a   [CONTEXTS];
-  logic signed [31:0] result_b   [CONTEXTS];
-  logic [31:0]        result_root[CONTEXTS];
-  logic [15:0]        result_pt  [CONTEXTS];
+
+  // Results are written to the lower half of their stores. The upper half
+  // is never written and reads as zero, which gives the zero result of a
+  // failed fit without gating the outputs.
+  logic signed [31:0] result_a   [2*CONTEXTS];
+  logic signed [31:0] result_b   [2*CONTEXTS];
+  logic [31:0]        result_root[2*CONTEXTS];
+  logic [15:0]        result_pt  [2*CONTEXTS];
+
+  initial begin
+    for (int c = 0; c < 2 * CONTEXTS; c++) begin
+      result_a[c]    = '0;
+      result_b[c]    = '0;
+      result_root[c] = '0;
+      result_pt[c]   = '0;
+    end
+  end
 
   logic [CONTEXT_W-1:0] fill_pointer, out_pointer;
 
@@ -189,9 +202,6 @@ module circle_fit
   logic                 job_valid, job_ready, job_second;
   logic [CONTEXT_W-1:0] job_context;
   logic [HIT_W:0]       job_count;
-  logic signed [31:0]   job_a, job_b;
-  logic [4:0]           job_shift;
-  logic [16:0]          job_inverse;
 
   // The register refills only when empty, to keep the sweep unit's gap checks
   // off the load path.
@@ -224,14 +234,13 @@ module circle_fit
       job_second  <= selected_second;
       job_context <= selected_context;
       job_count   <= hit_count[selected_context];
-      job_a       <= first_a[selected_context];
-      job_b       <= first_b[selected_context];
-      job_shift   <= shift_k[selected_context];
-      job_inverse <= inverse[selected_context];
     end
   end
 
-  logic                 sums_valid, sums_second, sums_range;
+  // the sweep reads a, b, k and the inverse radius of its own context
+  logic [CONTEXT_W-1:0] param_context;
+
+  logic                 sums_early, sums_valid, sums_second, sums_range;
   logic [CONTEXT_W-1:0] sums_context;
   logic signed [44:0]   sum_xx, sum_yy, sum_xy, sum_xr, sum_yr;
 
@@ -246,15 +255,17 @@ module circle_fit
     .job_second,
     .job_context,
     .job_count,
-    .job_a,
-    .job_b,
-    .job_shift,
-    .job_inverse,
+    .param_context,
+    .param_a       (first_a[param_context]),
+    .param_b       (first_b[param_context]),
+    .shift_k       (shift_k[param_context]),
+    .inverse       (inverse[param_context]),
     .store_address (store_read_address),
     .store_position,
     .store_drift,
     .table_address,
     .table_data,
+    .sums_early,
     .sums_valid,
     .sums_context,
     .sums_second,
@@ -268,8 +279,11 @@ module circle_fit
 
   // sums buffer
   // Two entries, and a sweep job starts only while fewer than two jobs hold
-  // or will hold an entry, because the sweep pipeline cannot stall. The solve
-  // reads the head entry in place and releases it after the fifth sum.
+  // or will hold an entry, because the sweep pipeline cannot stall. The sweep
+  // writes the tail entry, Sxx, Syy and Sxy four cycles ahead of the others,
+  // and a complete tail moves to the head as soon as the head is free. The
+  // solve reads the head in place and releases it after the fifth sum. Only
+  // the head feeds the solve, so no multiplexer picks between the entries.
   typedef struct packed {
     logic [CONTEXT_W-1:0] context_id;
     logic                 second;
@@ -277,39 +291,39 @@ module circle_fit
     logic signed [44:0]   xx, yy, xy, xr, yr;
   } sums_t;
 
-  sums_t sums_entry_0, sums_entry_1;
-  logic  sums_head, sums_tail;
-  logic  sums_full [2];
+  sums_t sums_tail_entry, sums_head_entry;
+  logic  sums_tail_full, sums_head_full, sums_release, sums_move;
   logic  solve_in_ready;
-  sums_t sums_head_entry;
 
-  // two flop entries, which take fewer cells than a 16-deep distributed RAM
-  assign sums_head_entry = sums_head ? sums_entry_1 : sums_entry_0;
+  assign sums_release = sums_head_full && solve_in_ready;
+  assign sums_move    = sums_tail_full && (!sums_head_full || sums_release);
+
+  always_ff @(posedge clk_eng) begin
+    if (sums_early)
+      {sums_tail_entry.xx, sums_tail_entry.yy, sums_tail_entry.xy} <= {sum_xx, sum_yy, sum_xy};
+    if (sums_valid)
+      {sums_tail_entry.context_id, sums_tail_entry.second, sums_tail_entry.range,
+       sums_tail_entry.xr, sums_tail_entry.yr} <= {sums_context, sums_second, sums_range,
+                                                   sum_xr, sum_yr};
+    if (sums_move)
+      sums_head_entry <= sums_tail_entry;
+  end
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      sums_head        <= 1'b0;
-      sums_tail        <= 1'b0;
-      sums_full[0]     <= 1'b0;
-      sums_full[1]     <= 1'b0;
+      sums_tail_full   <= 1'b0;
+      sums_head_full   <= 1'b0;
       sums_outstanding <= '0;
     end else begin
-      if (sums_valid) begin
-        if (sums_tail)
-          sums_entry_1 <= '{sums_context, sums_second, sums_range,
-                            sum_xx, sum_yy, sum_xy, sum_xr, sum_yr};
-        else
-          sums_entry_0 <= '{sums_context, sums_second, sums_range,
-                            sum_xx, sum_yy, sum_xy, sum_xr, sum_yr};
-        sums_full[sums_tail]  <= 1'b1;
-        sums_tail             <= !sums_tail;
-      end
-      if (sums_full[sums_head] && solve_in_ready) begin
-        sums_full[sums_head] <= 1'b0;
-        sums_head            <= !sums_head;
-      end
-      sums_outstanding <= sums_outstanding + 2'(job_load)
-                          - 2'(sums_full[sums_head] && solve_in_ready);
+      if (sums_valid)
+        sums_tail_full <= 1'b1;
+      else if (sums_move)
+        sums_tail_full <= 1'b0;
+      if (sums_move)
+        sums_head_full <= 1'b1;
+      else if (sums_release)
+        sums_head_full <= 1'b0;
+      sums_outstanding <= sums_outstanding + 2'(job_load) - 2'(sums_release);
     end
   end
 
@@ -364,7 +378,7 @@ module circle_fit
   ) solver (
     .clk_eng,
     .rst_eng,
-    .in_valid        (sums_full[sums_head]),
+    .in_valid        (sums_head_full),
     .in_ready        (solve_in_ready),
     .in_context      (sums_head_entry.context_id),
     .in_second       (sums_head_entry.second),
@@ -421,7 +435,6 @@ module circle_fit
   logic [CONTEXT_W-1:0] radius_context;
   logic                 radius_second;
   logic [2:0]           radius_flags;
-  logic signed [31:0]   radius_a, radius_b;
   logic [31:0]          radius_root;
 
   circle_radius #(
@@ -446,8 +459,6 @@ module circle_fit
     .out_context     (radius_context),
     .out_second      (radius_second),
     .out_flags       (radius_flags),
-    .out_a           (radius_a),
-    .out_b           (radius_b),
     .out_root        (radius_root)
   );
 
@@ -455,8 +466,6 @@ module circle_fit
   logic [CONTEXT_W-1:0] final_context;
   logic                 final_second;
   logic [4:0]           final_flags;
-  logic signed [31:0]   final_a, final_b;
-  logic [31:0]          final_root;
   logic [4:0]           final_shift;
   logic [16:0]          final_inverse;
   logic [15:0]          final_pt;
@@ -471,16 +480,11 @@ module circle_fit
     .in_context  (radius_context),
     .in_second   (radius_second),
     .in_flags    (radius_flags),
-    .in_a        (radius_a),
-    .in_b        (radius_b),
     .in_root     (radius_root),
     .out_valid   (final_valid),
     .out_context (final_context),
     .out_second  (final_second),
     .out_flags   (final_flags),
-    .out_a       (final_a),
-    .out_b       (final_b),
-    .out_root    (final_root),
     .out_shift   (final_shift),
     .out_inverse (final_inverse),
     .out_pt      (final_pt)
@@ -517,7 +521,22 @@ module circle_fit
     end
   end
 
+  // a and b are kept as they leave the divide stage and the root as it
+  // leaves the radius stage, also for a fit that fails later, because a
+  // failed result is read from the zero half of the stores
   always_ff @(posedge clk_eng) begin
+    if (divide_valid && radius_ready) begin
+      if (!divide_second) begin
+        first_a[divide_context] <= divide_a;
+        first_b[divide_context] <= divide_b;
+      end else begin
+        result_a[{1'b0, divide_context}] <= divide_a;
+        result_b[{1'b0, divide_context}] <= divide_b;
+      end
+    end
+    if (radius_valid && inverse_ready && radius_second)
+      result_root[{1'b0, radius_context}] <= radius_root;
+
     if (accept && cand_last) begin
       hit_count[fill_pointer] <= next_count;
       flags[fill_pointer]     <= fill_failed ? 5'(1 << FLAG_RANGE) : '0;
@@ -527,36 +546,32 @@ module circle_fit
       if (final_failed) begin
         flags[final_context] <= final_flags | (final_second ? 5'(1 << FLAG_PASS2) : '0);
       end else if (!final_second) begin
-        first_a[final_context] <= final_a;
-        first_b[final_context] <= final_b;
         shift_k[final_context] <= final_shift;
         inverse[final_context] <= final_inverse;
       end else begin
         flags[final_context]       <= final_flags;
-        result_a[final_context]    <= final_a;
-        result_b[final_context]    <= final_b;
-        result_root[final_context] <= final_root;
-        result_pt[final_context]   <= final_pt;
+        result_pt[{1'b0, final_context}] <= final_pt;
       end
     end
   end
 
   // result
-  logic [4:0] out_flags;
-  logic       out_failed;
+  logic [4:0]           out_flags;
+  logic                 out_failed;
+  logic [CONTEXT_W:0]   out_slot;
 
   always_comb begin
     out_flags      = flags[out_pointer];
     out_failed     = (out_flags & FAILED) != '0;
+    out_slot       = {out_failed, out_pointer};
     res_valid      = !rst_eng && state[out_pointer] == DONE;
-    res_a          = out_failed ? '0 : result_a[out_pointer][31:8];
-    res_b          = out_failed ? '0 : result_b[out_pointer][31:8];
-    res_pt         = out_failed ? '0 : result_pt[out_pointer];
+    res_a          = result_a[out_slot][31:8];
+    res_b          = result_b[out_slot][31:8];
+    res_pt         = result_pt[out_slot];
     res_flags      = {out_flags, 2'b00, out_failed};
     res_axial_hits = (hit_count[out_pointer] > (HIT_W+1)'(15)) ? 4'd15
                                                               : hit_count[out_pointer][3:0];
-    res_extra      = out_failed ? '0 : {result_root[out_pointer], result_a[out_pointer][7:0],
-                                    result_b[out_pointer][7:0]};
+    res_extra      = {result_root[out_slot], result_a[out_slot][7:0], result_b[out_slot][7:0]};
   end
 
 endmodule

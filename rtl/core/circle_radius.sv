@@ -2,7 +2,8 @@
 //
 // a^2 + b^2 is formed from six partial products on the shared multipliers
 // (the cross terms once, doubled by the shift) and its square root is R in
-// 2^-17 cm. The root goes on to circle_inverse with a and b.
+// 2^-17 cm. The root stays on out_root, the square root's own register, for
+// circle_inverse and the context.
 
 `default_nettype none
 
@@ -33,8 +34,6 @@ module circle_radius #(
   output logic [CONTEXT_W-1:0] out_context,
   output logic                 out_second,
   output logic [2:0]           out_flags,
-  output logic signed [31:0]   out_a,
-  output logic signed [31:0]   out_b,
   output logic [31:0]          out_root
 );
 
@@ -44,7 +43,6 @@ module circle_radius #(
     DRAIN,
     SUM_LOW,
     SUM,
-    ROOT_START,
     ROOT,
     OUTPUT
   } state_t;
@@ -54,10 +52,13 @@ module circle_radius #(
   logic [1:0] drain;
 
   // squares
+  // a and b are not copied. The divide stage keeps them on its outputs until
+  // its next rounding, at least 33 cycles after the handoff, and both
+  // products are issued within one solve burst of it.
   logic [35:0] a_parts, b_parts, parts;
 
-  assign a_parts = {18'(out_a >>> 17), 1'b0, out_a[16:0]};
-  assign b_parts = {18'(out_b >>> 17), 1'b0, out_b[16:0]};
+  assign a_parts = {18'(in_a >>> 17), 1'b0, in_a[16:0]};
+  assign b_parts = {18'(in_b >>> 17), 1'b0, in_b[16:0]};
   assign parts   = step ? b_parts : a_parts;
 
   always_comb begin
@@ -68,32 +69,41 @@ module circle_radius #(
 
   assign product_request = (state == PRODUCTS);
 
-  logic issuing, valid_1, valid_2, first_1, first_2;
-  logic signed [36:0] square [3];
+  logic issuing, valid_1, valid_2;
+  // |a| < 2^31, so ah^2 + bh^2 < 2^30, |ah al + bh bl| < 2^32 and
+  // al^2 + bl^2 < 2^35
+  logic [29:0]        square_high;
+  logic signed [33:0] square_cross;
+  logic [35:0]        square_low;
   logic signed [63:0] radicand_low, radicand;
+  logic               clear_squares;
 
   assign issuing = (state == PRODUCTS) && product_grant;
+
+  // the squares are cleared while the stage waits, so the sums need no clear
+  assign clear_squares = (state == IDLE);
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
-      first_1 <= 1'b0;
-      first_2 <= 1'b0;
     end else begin
       valid_1 <= issuing;
       valid_2 <= valid_1;
-      first_1 <= !step;
-      first_2 <= first_1;
     end
-    for (int m = 0; m < 3; m++)
-      if (valid_2)
-        square[m] <= (first_2 ? '0 : square[m]) + 37'(product_p[m]);
+    if (clear_squares) begin
+      square_high  <= '0;
+      square_cross <= '0;
+      square_low   <= '0;
+    end else if (valid_2) begin
+      square_high  <= square_high + product_p[0][29:0];
+      square_cross <= square_cross + 34'(product_p[1]);
+      square_low   <= square_low + product_p[2][35:0];
+    end
   end
 
   // square root
-  logic        root_start, root_done;
-  logic [31:0] root;
+  logic root_start, root_done;
 
   // The root is a floor, so the remainder is not needed, and the state
   // machine keeps its own busy state.
@@ -108,25 +118,21 @@ module circle_radius #(
     .radicand  (radicand),
     .busy      (),
     .done      (root_done),
-    .root      (root),
+    .root      (out_root),
     .remainder ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign root_start = (state == ROOT_START);
+  // The last sum goes straight into the square root. The root stays on
+  // out_root until the next start, and a failed fit's root is not used.
+  assign radicand   = radicand_low + (64'(square_cross) <<< 18);
+  assign root_start = (state == SUM);
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      state       <= IDLE;
-      step        <= 1'b0;
-      drain       <= '0;
-      out_context <= '0;
-      out_second  <= 1'b0;
-      out_flags   <= '0;
-      out_a       <= '0;
-      out_b       <= '0;
-      out_root    <= '0;
-      radicand    <= '0;
+      state <= IDLE;
+      step  <= 1'b0;
+      drain <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -135,9 +141,6 @@ module circle_radius #(
             out_context <= in_context;
             out_second  <= in_second;
             out_flags   <= in_flags;
-            out_a       <= in_a;
-            out_b       <= in_b;
-            out_root    <= '0;
             state       <= (in_flags != '0) ? OUTPUT : PRODUCTS;
           end
         end
@@ -152,25 +155,19 @@ module circle_radius #(
         end
         DRAIN: begin
           drain <= drain + 1'b1;
-          if (drain == 2'd2)
+          if (drain == 2'd1)
             state <= SUM_LOW;
         end
         SUM_LOW: begin
-          radicand_low <= (64'(square[0]) <<< 34) + 64'(square[2]);
+          radicand_low <= (64'(square_high) << 34) + 64'(square_low);
           state        <= SUM;
         end
         SUM: begin
-          radicand <= radicand_low + (64'(square[1]) <<< 18);
-          state    <= ROOT_START;
-        end
-        ROOT_START: begin
           state <= ROOT;
         end
         ROOT: begin
-          if (root_done) begin
-            out_root <= root;
-            state    <= OUTPUT;
-          end
+          if (root_done)
+            state <= OUTPUT;
         end
         OUTPUT: begin
           if (out_ready)

@@ -59,7 +59,6 @@ module circle_solve #(
     IDLE,
     MAGNITUDE,
     LARGEST,
-    LEADING,
     SHIFT,
     PRODUCTS,
     DRAIN,
@@ -82,8 +81,7 @@ module circle_solve #(
 
   // normalization
   logic [TOP_W-1:0]   magnitude_xr, magnitude_yr;
-  logic [4:0]         shift_top;
-  logic               shift_nonzero;
+  logic [4:0]         shift_amount;
   logic signed [OPERAND_W-1:0] norm [5];
   logic signed [44:0] shift_in;
   logic signed [OPERAND_W-1:0] shift_out;
@@ -108,11 +106,21 @@ module circle_solve #(
   // max(0, bitlen(m) - 27) is the bit length of m >> 27, zero or the
   // leading one's index plus one
   logic [TOP_W-1:0] largest_bits;
-  logic [4:0]  largest_top;
+  logic [4:0]  largest_top, largest_length;
   logic        largest_nonzero;
 
+  assign largest_bits    = sums[XX][44 -: TOP_W] | sums[YY][44 -: TOP_W] | magnitude_xr |
+                           magnitude_yr;
   assign largest_top     = leading_one(32'(largest_bits));
   assign largest_nonzero = |largest_bits;
+
+  // the index plus one in gates, because a five-bit adder would start a
+  // carry chain at the end of this path
+  assign largest_length = {largest_top[4] ^ (&largest_top[3:0]),
+                           largest_top[3] ^ (&largest_top[2:0]),
+                           largest_top[2] ^ (&largest_top[1:0]),
+                           largest_top[1] ^ largest_top[0],
+                           !largest_top[0]};
 
   // |S| >> 27 from the top bits alone: -S = ~S + 1 carries into bit 27 only
   // when the low 27 bits of S are zero
@@ -126,8 +134,18 @@ module circle_solve #(
   always_ff @(posedge clk_eng)
     shift_in <= sums[(step > 3'd4) ? 3'd4 : step];
 
-  assign shift_out = shift_nonzero ? OPERAND_W'((shift_in >>> 1) >>> shift_top)
-                                   : OPERAND_W'(shift_in);
+  // largest shift first, so each later level is narrower
+  function automatic logic signed [OPERAND_W-1:0] shift_sum(input logic signed [44:0] value,
+                                                            input logic [4:0] amount);
+    logic signed [44:0] shifted;
+    shifted = value;
+    for (int level = 4; level >= 0; level--)
+      if (amount[level])
+        shifted = shifted >>> (1 << level);
+    return shifted[OPERAND_W-1:0];
+  endfunction
+
+  assign shift_out = shift_sum(shift_in, shift_amount);
 
   // partial product schedule
   // Steps 2p and 2p+1 form part p of the positive and the negative products,
@@ -165,43 +183,43 @@ module circle_solve #(
   // product pipeline control, two cycles to the product
   typedef struct packed {
     logic valid;
-    logic first;
     logic negative;
     logic shift;
   } term_t;
 
-  term_t issue_term, term_1, term_2, term_3;
+  term_t issue_term, term_1, term_2;
 
   always_comb begin
     issue_term.valid    = issuing;
-    issue_term.first    = (step == 3'd0);
     issue_term.negative = step[0];
     issue_term.shift    = !step[0] && step[1];
   end
 
   // accumulate
-  logic signed [35:0]      term [3];
+  // The accumulators hold D, Na and Nb until the divide stage has loaded
+  // them, and they are cleared while the next sums are shifted.
   logic signed [ACC_W-1:0] accumulator [3];
+  logic                    clear;
+
+  assign clear = (state == SHIFT);
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       term_1 <= '0;
       term_2 <= '0;
-      term_3 <= '0;
     end else begin
       term_1 <= issue_term;
       term_2 <= term_1;
-      term_3 <= term_2;
     end
 
-    // subtract as an inverted term plus carry, so each accumulator is one chain
+    // subtract as an inverted product plus carry, so each accumulator is one
+    // chain straight from the multiplier's output register
     for (int m = 0; m < 3; m++) begin
-      if (term_2.valid)
-        term[m] <= product_p[m] ^ {36{term_2.negative}};
-      if (term_3.valid)
-        accumulator[m] <= (term_3.first ? '0 :
-                           term_3.shift ? accumulator[m] <<< LOW_W : accumulator[m]) +
-                          ACC_W'(term[m]) + ACC_W'(term_3.negative);
+      if (clear)
+        accumulator[m] <= '0;
+      else if (term_2.valid)
+        accumulator[m] <= (term_2.shift ? accumulator[m] <<< LOW_W : accumulator[m]) +
+                          ACC_W'($signed(product_p[m] ^ {36{term_2.negative}})) + ACC_W'(term_2.negative);
     end
   end
 
@@ -213,8 +231,7 @@ module circle_solve #(
     if (rst_eng) begin
       state         <= IDLE;
       step          <= '0;
-      shift_top     <= '0;
-      shift_nonzero <= 1'b0;
+      shift_amount  <= '0;
       flags         <= '0;
       drain         <= '0;
       out_context   <= '0;
@@ -238,15 +255,9 @@ module circle_solve #(
           state        <= LARGEST;
         end
         LARGEST: begin
-          largest_bits <= sums[XX][44 -: TOP_W] | sums[YY][44 -: TOP_W] | magnitude_xr |
-                          magnitude_yr;
-          state        <= LEADING;
-        end
-        LEADING: begin
-          shift_top     <= largest_top;
-          shift_nonzero <= largest_nonzero;
-          step          <= 3'd1;
-          state         <= SHIFT;
+          shift_amount <= largest_nonzero ? largest_length : 5'd0;
+          step         <= 3'd1;
+          state        <= SHIFT;
         end
         SHIFT: begin
           norm[step - 1'b1] <= shift_out;
@@ -267,7 +278,7 @@ module circle_solve #(
         end
         DRAIN: begin
           drain <= drain + 1'b1;
-          if (drain == 2'd3)
+          if (drain == 2'd1)
             state <= CHECK;
         end
         CHECK: begin

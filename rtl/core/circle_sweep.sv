@@ -5,7 +5,8 @@
 // positions. A second-pass job sends a setup beat that squares the inverse
 // radius, moves every wire onto its drift circle (correction beats, written
 // to the point store) and then accumulates the sums again over the moved
-// points. The sums leave on sums_valid once the last beat is accumulated.
+// points. The sums leave straight from the accumulating adders of the last
+// beat, Sxx, Syy and Sxy on sums_early and Sxr and Syr on sums_valid.
 // Correction and accumulation beats use some multipliers at different depths,
 // so the issue logic keeps the gaps that stop them colliding.
 
@@ -24,10 +25,13 @@ module circle_sweep #(
   input  logic                 job_second,
   input  logic [CONTEXT_W-1:0] job_context,
   input  logic [HIT_W:0]       job_count,
-  input  logic signed [31:0]   job_a,
-  input  logic signed [31:0]   job_b,
-  input  logic [4:0]           job_shift,
-  input  logic [16:0]          job_inverse,
+
+  // first-pass results of the job's context, read from the context store
+  output logic [CONTEXT_W-1:0] param_context,
+  input  logic signed [31:0]   param_a,
+  input  logic signed [31:0]   param_b,
+  input  logic [4:0]           shift_k,
+  input  logic [16:0]          inverse,
 
   // hit store and drift table
   output logic [CONTEXT_W+HIT_W-1:0] store_address,
@@ -36,7 +40,8 @@ module circle_sweep #(
   output logic [7:0]                 table_address,
   input  logic [31:0]                table_data,
 
-  // sums
+  // sums, Sxx, Syy and Sxy four cycles ahead of the others
+  output logic                 sums_early,
   output logic                 sums_valid,
   output logic [CONTEXT_W-1:0] sums_context,
   output logic                 sums_second,
@@ -59,9 +64,7 @@ module circle_sweep #(
   typedef struct packed {
     logic                 valid;
     beat_kind_t           kind;
-    logic                 first;
     logic                 last;
-    logic [HIT_W-1:0]     index;
     logic                 range;
     logic [CONTEXT_W-1:0] context_id;
     logic                 second;
@@ -82,9 +85,6 @@ module circle_sweep #(
   logic [HIT_W:0]       count;
   logic [HIT_W:0]       issued;
   logic [HIT_W:0]       written;
-  logic signed [31:0]   param_a, param_b;
-  logic [4:0]           shift_k;
-  logic [16:0]          inverse;
   logic [16:0]          inverse_sq;
   logic [3:0]           since_acc, since_corr;
   logic                 points_range;
@@ -96,17 +96,15 @@ module circle_sweep #(
   // gaps between beat kinds
   // An accumulation beat uses M7 at stage 4 and M9 to M12 at stage 8, where a
   // correction beat uses them at stages 9 to 16, so accumulation waits nine
-  // cycles after the last correction beat. The early sums are held from stage
-  // 8 to stage 12, so the last beats of two accumulation jobs must be four
-  // cycles apart at least.
+  // cycles after the last correction beat. The sums buffer moves a complete
+  // tail entry a cycle after Sxr and Syr arrive, so the last beats of two
+  // accumulation jobs must be five cycles apart at least.
   logic acc_gap_ok, corr_gap_ok;
 
-  always_comb begin
-    acc_gap_ok  = since_corr >= 4'd9 &&
-                  (since_acc >= 4'd4 || job_count >= (HIT_W+1)'(4) ||
-                   {1'b0, since_acc[1:0]} + {1'b0, job_count[1:0]} >= 3'd5);
-    corr_gap_ok = since_acc >= 4'd2;
-  end
+  assign acc_gap_ok  = since_corr >= 4'd9 &&
+                       (since_acc >= 4'd5 || job_count >= (HIT_W+1)'(5) ||
+                        {1'b0, since_acc[2:0]} + {1'b0, job_count[2:0]} >= 4'd5);
+  assign corr_gap_ok = since_acc >= 4'd2;
 
   assign job_ready = (state == IDLE) && !rst_eng &&
                      (job_second ? corr_gap_ok : acc_gap_ok);
@@ -123,17 +121,15 @@ module circle_sweep #(
     issue_beat            = '0;
     issue_beat.valid      = issue_setup || issue_corr || issue_acc;
     issue_beat.kind       = issue_setup ? BEAT_SETUP : (issue_corr ? BEAT_CORR : BEAT_ACC);
-    issue_beat.first      = (issued == '0);
     issue_beat.last       = (issued == count - 1'b1) && !issue_setup;
-    issue_beat.index      = HIT_W'(issued);
     issue_beat.range      = issue_acc && from_points && points_range;
     issue_beat.context_id = context_id;
     issue_beat.second     = second;
   end
 
-  // The job parameters change only when a job is taken. A second-pass job
-  // issues its last beat after its last point is written at stage 19, so no
-  // correction beat still reads a, b, k or the inverse radius by then.
+  // The context, and with it a, b, k and the inverse radius, changes only when
+  // a job is taken. A second-pass job issues its last beat after its last
+  // point is written at stage 19, so no correction beat still reads them then.
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       state       <= IDLE;
@@ -142,10 +138,6 @@ module circle_sweep #(
       context_id  <= '0;
       count       <= '0;
       issued      <= '0;
-      param_a     <= '0;
-      param_b     <= '0;
-      shift_k     <= '0;
-      inverse     <= '0;
       since_acc   <= 4'hF;
       since_corr  <= 4'hF;
     end else begin
@@ -166,10 +158,6 @@ module circle_sweep #(
             context_id  <= job_context;
             count       <= job_count;
             issued      <= '0;
-            param_a     <= job_a;
-            param_b     <= job_b;
-            shift_k     <= job_shift;
-            inverse     <= job_inverse;
             state       <= job_second ? SETUP : ACCUMULATE;
           end
         end
@@ -197,6 +185,7 @@ module circle_sweep #(
   end
 
   assign store_address = {context_id, HIT_W'(issued)};
+  assign param_context = context_id;
 
   // point store
   logic [35:0]      points [2**HIT_W];
@@ -246,17 +235,34 @@ module circle_sweep #(
   assign table_address = drift_1;
 
   // position delay line
-  logic signed [17:0] x_d [2:18];
-  logic signed [17:0] y_d [2:18];
+  // Flops up to stage 8, which feeds multipliers. The positions of stages 12
+  // and 18 and the drift radius of stage 12 are read back from rings in
+  // distributed RAM, written every cycle at a free-running slot, because a
+  // ring of 16 takes far fewer cells than the flops it replaces.
+  logic signed [17:0] x_d [2:8];
+  logic signed [17:0] y_d [2:8];
+  logic signed [17:0] x_12, y_12, x_18, y_18;
+  logic [3:0]         slot;
+
+  (* ram_style = "distributed" *)
+  logic [35:0] position_ring [16];
 
   always_ff @(posedge clk_eng) begin
     x_d[2] <= x_1;
     y_d[2] <= y_1;
-    for (int s = 3; s <= 18; s++) begin
+    for (int s = 3; s <= 8; s++) begin
       x_d[s] <= x_d[s-1];
       y_d[s] <= y_d[s-1];
     end
+    position_ring[slot] <= {y_d[8], x_d[8]};
+    if (rst_eng)
+      slot <= '0;
+    else
+      slot <= slot + 1'b1;
   end
+
+  assign {y_12, x_12} = position_ring[slot - 4'd4];
+  assign {y_18, x_18} = position_ring[slot - 4'd10];
 
   // drift table word
   logic [16:0] weight_2;
@@ -266,15 +272,18 @@ module circle_sweep #(
   assign radius_2 = table_data[14:0];
 
   logic [16:0] weight_3, weight_4;
-  logic [14:0] radius_d [3:12];
+  logic [14:0] radius_12;
+
+  (* ram_style = "distributed" *)
+  logic [14:0] radius_ring [16];
 
   always_ff @(posedge clk_eng) begin
-    weight_3    <= weight_2;
-    weight_4    <= weight_3;
-    radius_d[3] <= radius_2;
-    for (int s = 4; s <= 12; s++)
-      radius_d[s] <= radius_d[s-1];
+    weight_3          <= weight_2;
+    weight_4          <= weight_3;
+    radius_ring[slot] <= radius_2;
   end
+
+  assign radius_12 = radius_ring[slot - 4'd10];
 
   // multipliers
   logic signed [17:0] mult_a [13];
@@ -390,7 +399,7 @@ module circle_sweep #(
       mult_b[10] = wr_parts[17:0];
     end
     if (beat[12].kind == BEAT_CORR) begin
-      mult_a[11] = {3'b000, radius_d[12]};
+      mult_a[11] = {3'b000, radius_12};
       mult_b[11] = unsigned_operand(g_12);
     end else begin
       mult_a[11] = y_d[8];
@@ -405,11 +414,13 @@ module circle_sweep #(
     end
   end
 
-  // accumulation, stages 5 to 12
+  // accumulation, stages 5 to 11
+  // The sums leave straight from the adders with the last beat, and the
+  // accumulators clear at that beat, so no sum is held and no first beat
+  // needs a clear.
   logic signed [35:0] rho_5;
   logic signed [51:0] wxx_7, wyy_7, xwy_7, xwr_11, ywr_11;
   logic signed [44:0] acc_xx, acc_yy, acc_xy, acc_xr, acc_yr;
-  logic signed [44:0] hold_xx, hold_yy, hold_xy;
   logic               range_sticky;
 
   function automatic logic signed [51:0] join_parts(input logic signed [35:0] high,
@@ -428,50 +439,109 @@ module circle_sweep #(
     xwr_11 <= join_parts(mult_p[9], mult_p[10]);
     ywr_11 <= join_parts(mult_p[11], mult_p[12]);
 
-    if (beat[7].valid && beat[7].kind == BEAT_ACC) begin
-      acc_xx <= (beat[7].first ? '0 : acc_xx) + 45'(wxx_7 >>> 12);
-      acc_yy <= (beat[7].first ? '0 : acc_yy) + 45'(wyy_7 >>> 12);
-      acc_xy <= (beat[7].first ? '0 : acc_xy) + 45'(xwy_7 >>> 12);
+  end
+
+  assign sum_xx = acc_xx + 45'(wxx_7 >>> 12);
+  assign sum_yy = acc_yy + 45'(wyy_7 >>> 12);
+  assign sum_xy = acc_xy + 45'(xwy_7 >>> 12);
+  assign sum_xr = acc_xr + 45'(xwr_11 >>> 12);
+  assign sum_yr = acc_yr + 45'(ywr_11 >>> 12);
+
+  logic early_beat, late_beat, early_clear, late_clear;
+
+  assign early_beat  = beat[7].valid && beat[7].kind == BEAT_ACC;
+  assign late_beat   = beat[11].valid && beat[11].kind == BEAT_ACC;
+  assign early_clear = rst_eng || (early_beat && beat[7].last);
+  assign late_clear  = rst_eng || (late_beat && beat[11].last);
+
+  always_ff @(posedge clk_eng) begin
+    if (early_clear) begin
+      acc_xx <= '0;
+      acc_yy <= '0;
+      acc_xy <= '0;
+    end else if (early_beat) begin
+      acc_xx <= sum_xx;
+      acc_yy <= sum_yy;
+      acc_xy <= sum_xy;
     end
-    if (beat[8].valid && beat[8].kind == BEAT_ACC && beat[8].last) begin
-      hold_xx <= acc_xx;
-      hold_yy <= acc_yy;
-      hold_xy <= acc_xy;
-    end
-    if (beat[11].valid && beat[11].kind == BEAT_ACC) begin
-      acc_xr       <= (beat[11].first ? '0 : acc_xr) + 45'(xwr_11 >>> 12);
-      acc_yr       <= (beat[11].first ? '0 : acc_yr) + 45'(ywr_11 >>> 12);
-      range_sticky <= (beat[11].first ? 1'b0 : range_sticky) | beat[11].range;
+    if (late_clear) begin
+      acc_xr       <= '0;
+      acc_yr       <= '0;
+      range_sticky <= 1'b0;
+    end else if (late_beat) begin
+      acc_xr       <= sum_xr;
+      acc_yr       <= sum_yr;
+      range_sticky <= range_sticky || beat[11].range;
     end
   end
 
   // correction, stages 5 to 19
   logic signed [51:0] ax_5, by_5, axby_6, residual_7;
   logic signed [35:0] rho_6;
-  logic signed [51:0] residual_8;
+  logic signed [17:0] residual_window_8;
+  logic               residual_fits_8;
   logic               outward_d [8:15];
   logic signed [34:0] t_full_11;
   logic signed [32:0] offset_x_13, offset_y_13, shifted_x_14, shifted_y_14;
   logic signed [17:0] limited_x_15, limited_y_15;
+  logic signed [17:0] direction_x_15, direction_y_15;
   logic signed [24:0] moved_x_19, moved_y_19;
 
-  function automatic logic signed [17:0] sat18(input logic signed [51:0] value);
-    if (value > 52'sd131071)
-      return 18'sd131071;
-    if (value < -52'sd131071)
-      return -18'sd131071;
-    return value[17:0];
+  // residual over R^2
+  // Only the 18 bits that are left after the shift by 2k + 6 are formed, with
+  // the largest shift first so that each level is narrower. Whether the
+  // shifted value fits s18 is found apart from them: bits 2k + 23 to 50 must
+  // all repeat the sign.
+  function automatic logic signed [17:0] residual_window(input logic signed [45:0] value,
+                                                         input logic [4:0] k);
+    logic signed [45:0] shifted;
+    shifted = value;
+    for (int level = 4; level >= 0; level--)
+      if (k[level])
+        shifted = shifted >>> (2 << level);
+    return shifted[17:0];
   endfunction
 
+  function automatic logic residual_fits(input logic signed [51:0] value, input logic [4:0] k);
+    logic [17:0] above;
+    above[17] = 1'b1;
+    for (int j = 16; j >= 0; j--)
+      above[j] = above[j+1] &&
+                 (2*j + 23 > 50 || value[2*j + 23] == value[51]) &&
+                 (2*j + 24 > 50 || value[2*j + 24] == value[51]);
+    return above[k];
+  endfunction
+
+  // Limits against constants are tested on the bits, because Yosys gives
+  // each comparison a carry chain.
   function automatic logic signed [17:0] sat18_offset(input logic signed [32:0] value);
-    if (value > 33'sd131071)
-      return 18'sd131071;
-    if (value < -33'sd131071)
+    if (value[32:17] != {16{value[32]}})
+      return value[32] ? -18'sd131071 : 18'sd131071;
+    if (value[17:0] == 18'h20000)
       return -18'sd131071;
     return value[17:0];
   endfunction
 
   assign t_full_11 = 35'(mult_p[7] >>> 17);
+
+  // direction towards the centre unless outward
+  fit_addsub #(
+    .W (18)
+  ) negate_x (
+    .a        ('0),
+    .b        (limited_x_15),
+    .subtract (!outward_d[15]),
+    .sum      (direction_x_15)
+  );
+
+  fit_addsub #(
+    .W (18)
+  ) negate_y (
+    .a        ('0),
+    .b        (limited_y_15),
+    .subtract (!outward_d[15]),
+    .sum      (direction_y_15)
+  );
 
   always_ff @(posedge clk_eng) begin
     if (beat[4].kind == BEAT_SETUP)
@@ -485,43 +555,49 @@ module circle_sweep #(
     residual_7 <= axby_6 + (52'(rho_6) <<< 5);
 
     // residual over R^2, stages 8 and 9
-    residual_8   <= residual_7 >>> {shift_k, 1'b0};
+    residual_window_8 <= residual_window(residual_7[51:6], shift_k);
+    residual_fits_8   <= residual_fits(residual_7, shift_k);
     outward_d[8] <= residual_7[51];
     for (int s = 9; s <= 15; s++)
       outward_d[s] <= outward_d[s-1];
-    residual_scaled_9 <= sat18(residual_8 >>> 6);
+    if (!residual_fits_8)
+      residual_scaled_9 <= outward_d[8] ? -18'sd131071 : 18'sd131071;
+    else if (residual_window_8 == -18'sd131072)
+      residual_scaled_9 <= -18'sd131071;
+    else
+      residual_scaled_9 <= residual_window_8;
 
     // t and g, stage 12
-    if (t_full_11 > 35'sd16384)
+    if (!t_full_11[34] && (|t_full_11[33:15] || (t_full_11[14] && |t_full_11[13:0])))
       g_12 <= 17'(65536 - 8192);
-    else if (t_full_11 < -35'sd16384)
+    else if (t_full_11[34] && !(&t_full_11[33:14]))
       g_12 <= 17'(65536 + 8192);
     else
       g_12 <= 17'(65536 - (t_full_11 >>> 1));
 
     // direction, stages 13 to 16
-    offset_x_13  <= (33'(x_d[12]) <<< 6) + 33'(param_a);
-    offset_y_13  <= (33'(y_d[12]) <<< 6) + 33'(param_b);
+    offset_x_13  <= (33'(x_12) <<< 6) + 33'(param_a);
+    offset_y_13  <= (33'(y_12) <<< 6) + 33'(param_b);
     shifted_x_14 <= offset_x_13 >>> shift_k;
     shifted_y_14 <= offset_y_13 >>> shift_k;
     limited_x_15 <= sat18_offset(shifted_x_14);
     limited_y_15 <= sat18_offset(shifted_y_14);
-    ex_16        <= outward_d[15] ? limited_x_15 : -limited_x_15;
-    ey_16        <= outward_d[15] ? limited_y_15 : -limited_y_15;
+    ex_16        <= direction_x_15;
+    ey_16        <= direction_y_15;
 
     // moved point, stage 19
     // adding 32 to X << 6 only sets bit 5
-    moved_x_19 <= 25'((36'($signed({x_d[18], 6'b100000})) + (mult_p[9] >>> 15)) >>> 6);
-    moved_y_19 <= 25'((36'($signed({y_d[18], 6'b100000})) + (mult_p[10] >>> 15)) >>> 6);
+    moved_x_19 <= 25'((36'($signed({x_18, 6'b100000})) + (mult_p[9] >>> 15)) >>> 6);
+    moved_y_19 <= 25'((36'($signed({y_18, 6'b100000})) + (mult_p[10] >>> 15)) >>> 6);
   end
 
   // point write-back
   logic moved_range_19;
 
-  assign moved_range_19 = (moved_x_19 < -25'sd131072) || (moved_x_19 > 25'sd131071) ||
-                          (moved_y_19 < -25'sd131072) || (moved_y_19 > 25'sd131071);
+  assign moved_range_19 = (moved_x_19[24:17] != {8{moved_x_19[24]}}) ||
+                          (moved_y_19[24:17] != {8{moved_y_19[24]}});
   assign point_write = beat[19].valid && beat[19].kind == BEAT_CORR;
-  assign point_index = beat[19].index;
+  assign point_index = HIT_W'(written);
   assign point_data  = {moved_y_19[17:0], moved_x_19[17:0]};
 
   always_ff @(posedge clk_eng) begin
@@ -537,18 +613,12 @@ module circle_sweep #(
     end
   end
 
-  // sums out, stage 12
-  always_comb begin
-    sums_valid   = beat[12].valid && beat[12].kind == BEAT_ACC && beat[12].last;
-    sums_context = beat[12].context_id;
-    sums_second  = beat[12].second;
-    sums_range   = range_sticky;
-    sum_xx       = hold_xx;
-    sum_yy       = hold_yy;
-    sum_xy       = hold_xy;
-    sum_xr       = acc_xr;
-    sum_yr       = acc_yr;
-  end
+  // sums out, stages 7 and 11
+  assign sums_early   = early_beat && beat[7].last;
+  assign sums_valid   = late_beat && beat[11].last;
+  assign sums_context = beat[11].context_id;
+  assign sums_second  = beat[11].second;
+  assign sums_range   = range_sticky || beat[11].range;
 
 endmodule
 

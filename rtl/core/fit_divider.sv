@@ -1,19 +1,29 @@
-// Unsigned restoring divider, one or two quotient bits per cycle
+// Unsigned divider, one or two quotient bits per cycle
 //
-// The dividend is split into a high part and the low QUO_W bits. The high
-// part must be below the divisor or the quotient does not fit, and that test
-// is made on the registered operands during the first step, so a zero
-// divisor always reports overflow. With STEP_BITS = 2 each step compares the
-// shifted remainder with one, two and three times the divisor in parallel.
-// The quotient is truncated and the remainder kept, so the caller can round.
+// The dividend is split into a high part, which starts the partial remainder,
+// and the low QUO_W bits, which are shifted in from a register that takes the
+// quotient bits at its other end. With one bit per cycle the divider is
+// non-restoring, so each step is a single add or subtract chosen by the sign
+// of the partial remainder. With two bits per cycle it is restoring and
+// compares the shifted remainder with one, two and three times the divisor in
+// parallel.
+//
+// With OVERFLOW_STEP a first step ahead of the QUO_W quotient bits divides
+// the high part itself, so its digit is not zero exactly when the high part
+// reaches the divisor and the quotient does not fit. That sets overflow, also
+// for a zero divisor. Without it the caller keeps the high part below the
+// divisor and overflow stays low. With HELD_DIVISOR the divisor is not
+// registered here, and the caller keeps it stable from start until done.
 
 `default_nettype none
 
 module fit_divider #(
-  parameter int NUM_W     = 48,
-  parameter int DEN_W     = 32,
-  parameter int QUO_W     = 24,
-  parameter int STEP_BITS = 1
+  parameter int NUM_W         = 48,
+  parameter int DEN_W         = 32,
+  parameter int QUO_W         = 24,
+  parameter int STEP_BITS     = 1,
+  parameter bit HELD_DIVISOR  = 1'b0,
+  parameter bit OVERFLOW_STEP = 1'b1
 ) (
   input  logic             clk_eng,
   input  logic             rst_eng,
@@ -23,109 +33,126 @@ module fit_divider #(
   output logic             busy,
   output logic             done,
   output logic [QUO_W-1:0] quotient,
-  output logic [DEN_W-1:0] remainder,
   output logic             overflow
 );
 
-  localparam int HIGH_W  = (NUM_W > QUO_W) ? NUM_W - QUO_W : 1;
-  localparam int CMP_W   = (HIGH_W > DEN_W) ? HIGH_W : DEN_W;
-  localparam int STEPS   = QUO_W / STEP_BITS;
+  localparam int HIGH_W  = NUM_W - QUO_W;
+  localparam int FIRST_W = OVERFLOW_STEP ? STEP_BITS : 0;
+  localparam int BITS_W  = QUO_W + FIRST_W;
+  localparam int STEPS   = BITS_W / STEP_BITS;
   localparam int COUNT_W = $clog2(STEPS + 1);
-  localparam int WIDE_W  = DEN_W + STEP_BITS + 1;
+  localparam int PART_W  = DEN_W + 1;
+  localparam int WIDE_W  = PART_W + STEP_BITS;
 
   initial begin
     if (STEP_BITS < 1 || STEP_BITS > 2 || QUO_W % STEP_BITS != 0 || QUO_W < 2 * STEP_BITS)
       $error("fit_divider: unsupported STEP_BITS %0d for QUO_W %0d", STEP_BITS, QUO_W);
+    if (HIGH_W <= FIRST_W || HIGH_W > DEN_W)
+      $error("fit_divider: the dividend's high part of %0d bits must fit the divisor", HIGH_W);
   end
 
-  logic [HIGH_W-1:0]  high;
-  logic [QUO_W-1:0]   low;
   logic [DEN_W-1:0]   divisor;
-  logic [DEN_W+1:0]   divisor_x3;
-  logic [DEN_W-1:0]   partial;
+  logic [PART_W-1:0]  partial;
+  logic [BITS_W-1:0]  bits;
   logic [COUNT_W-1:0] steps_left;
-  logic               first;
 
-  // split dividend
-  logic [HIGH_W-1:0] numerator_high;
-  logic [QUO_W-1:0]  numerator_low;
-
-  always_comb begin
-    numerator_high = '0;
-    if (NUM_W > QUO_W)
-      numerator_high = HIGH_W'(numerator >> QUO_W);
-    numerator_low = QUO_W'(numerator);
-  end
-
-  // trial subtractions
-  // The partial remainder stays below the divisor, so every difference that
-  // fits is below the divisor and the top bit of each difference is a borrow.
+  // one step
+  // The partial remainder lies in -D..D-1 (non-restoring) or 0..D-1
+  // (restoring), so every difference fits WIDE_W bits and its top bit is the
+  // sign. After an overflowing first step the bits no longer matter.
   logic [WIDE_W-1:0]    shifted;
-  logic [WIDE_W-1:0]    minus_1, minus_2, minus_3;
   logic [STEP_BITS-1:0] digit;
-  logic [DEN_W-1:0]     next_partial;
+  logic [PART_W-1:0]    next_partial;
 
-  always_comb begin
-    shifted = {{(WIDE_W - DEN_W - STEP_BITS){1'b0}}, partial, low[QUO_W-1 -: STEP_BITS]};
-    minus_1 = shifted - WIDE_W'(divisor);
-    minus_2 = shifted - (WIDE_W'(divisor) << 1);
-    minus_3 = shifted - WIDE_W'(divisor_x3);
-    if (STEP_BITS == 1) begin
-      digit        = STEP_BITS'(!minus_1[WIDE_W-1]);
-      next_partial = minus_1[WIDE_W-1] ? DEN_W'(shifted) : DEN_W'(minus_1);
-    end else if (!minus_3[WIDE_W-1]) begin
-      digit        = STEP_BITS'(3);
-      next_partial = DEN_W'(minus_3);
-    end else if (!minus_2[WIDE_W-1]) begin
-      digit        = STEP_BITS'(2);
-      next_partial = DEN_W'(minus_2);
-    end else if (!minus_1[WIDE_W-1]) begin
-      digit        = STEP_BITS'(1);
-      next_partial = DEN_W'(minus_1);
-    end else begin
-      digit        = '0;
-      next_partial = DEN_W'(shifted);
-    end
-  end
+  assign shifted = {partial, bits[BITS_W-1 -: STEP_BITS]};
 
-  assign remainder = partial;
+  if (STEP_BITS == 1) begin : g_radix2
+    logic [WIDE_W-1:0] stepped;
 
-  always_ff @(posedge clk_eng) begin
-    done <= 1'b0;
-    if (rst_eng) begin
-      busy       <= 1'b0;
-      steps_left <= '0;
-      first      <= 1'b0;
-      overflow   <= 1'b0;
-      quotient   <= '0;
-      high       <= '0;
-      low        <= '0;
-      divisor    <= '0;
-      divisor_x3 <= '0;
-      partial    <= '0;
-    end else if (start && !busy) begin
-      busy       <= 1'b1;
-      first      <= 1'b1;
-      steps_left <= COUNT_W'(STEPS);
-      high       <= numerator_high;
-      low        <= numerator_low;
-      divisor    <= denominator;
-      divisor_x3 <= (DEN_W+2)'(denominator) + ((DEN_W+2)'(denominator) << 1);
-      partial    <= DEN_W'(numerator_high);
-      overflow   <= 1'b0;
-    end else if (busy) begin
-      first <= 1'b0;
-      if (first)
-        overflow <= CMP_W'(high) >= CMP_W'(divisor);
-      partial    <= next_partial;
-      low        <= low << STEP_BITS;
-      quotient   <= {quotient[QUO_W-STEP_BITS-1:0], digit};
-      steps_left <= steps_left - 1'b1;
-      if (steps_left == COUNT_W'(1)) begin
-        busy <= 1'b0;
-        done <= 1'b1;
+    fit_addsub #(
+      .W (WIDE_W)
+    ) step (
+      .a        (shifted),
+      .b        (WIDE_W'(divisor)),
+      .subtract (!partial[PART_W-1]),
+      .sum      (stepped)
+    );
+
+    assign digit        = !stepped[WIDE_W-1];
+    assign next_partial = PART_W'(stepped);
+  end else begin : g_radix4
+    logic [DEN_W+1:0]  divisor_x3;
+    logic [WIDE_W-1:0] minus_1, minus_2, minus_3;
+
+    always_ff @(posedge clk_eng)
+      if (start && !busy)
+        divisor_x3 <= (DEN_W+2)'(denominator) + ((DEN_W+2)'(denominator) << 1);
+
+    always_comb begin
+      minus_1 = shifted - WIDE_W'(divisor);
+      minus_2 = shifted - (WIDE_W'(divisor) << 1);
+      minus_3 = shifted - WIDE_W'(divisor_x3);
+      if (!minus_3[WIDE_W-1]) begin
+        digit        = 2'd3;
+        next_partial = PART_W'(minus_3);
+      end else if (!minus_2[WIDE_W-1]) begin
+        digit        = 2'd2;
+        next_partial = PART_W'(minus_2);
+      end else if (!minus_1[WIDE_W-1]) begin
+        digit        = 2'd1;
+        next_partial = PART_W'(minus_1);
+      end else begin
+        digit        = 2'd0;
+        next_partial = PART_W'(shifted);
       end
     end
+  end
+
+  assign quotient = bits[QUO_W-1:0];
+  if (OVERFLOW_STEP) begin : g_overflow
+    assign overflow = bits[BITS_W-1 -: STEP_BITS] != '0;
+  end else begin : g_no_overflow
+    assign overflow = 1'b0;
+  end
+
+  // sequence
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      busy       <= 1'b0;
+      done       <= 1'b0;
+      steps_left <= '0;
+    end else begin
+      done <= 1'b0;
+      if (start && !busy) begin
+        busy       <= 1'b1;
+        steps_left <= COUNT_W'(STEPS);
+      end else if (busy) begin
+        steps_left <= steps_left - 1'b1;
+        if (steps_left == COUNT_W'(1)) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // datapath
+  always_ff @(posedge clk_eng) begin
+    if (start && !busy) begin
+      partial <= PART_W'(numerator[NUM_W-1 : BITS_W]);
+      bits    <= numerator[BITS_W-1:0];
+    end else if (busy) begin
+      partial <= next_partial;
+      bits    <= {bits[BITS_W-STEP_BITS-1:0], digit};
+    end
+  end
+
+  if (HELD_DIVISOR) begin : g_held
+    assign divisor = denominator;
+  end else begin : g_register
+    always_ff @(posedge clk_eng)
+      if (start && !busy)
+        divisor <= denominator;
   end
 
 endmodule

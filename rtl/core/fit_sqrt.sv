@@ -81,34 +81,41 @@ module fit_sqrt #(
 
   assign remainder = partial;
 
+  // sequence
   always_ff @(posedge clk_eng) begin
-    done <= 1'b0;
     if (rst_eng) begin
       busy       <= 1'b0;
+      done       <= 1'b0;
       steps_left <= '0;
-      bits       <= '0;
-      partial    <= '0;
-      root         <= '0;
-      root_x3_plus <= '0;
-    end else if (start && !busy) begin
-      busy       <= 1'b1;
-      steps_left <= COUNT_W'(STEPS);
-      bits       <= radicand;
-      partial    <= '0;
+    end else begin
+      done <= 1'b0;
+      if (start && !busy) begin
+        busy       <= 1'b1;
+        steps_left <= COUNT_W'(STEPS);
+      end else if (busy) begin
+        steps_left <= steps_left - 1'b1;
+        if (steps_left == COUNT_W'(1)) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // datapath
+  always_ff @(posedge clk_eng) begin
+    if (start && !busy) begin
+      bits         <= radicand;
+      partial      <= '0;
       root         <= '0;
       root_x3_plus <= (ROOT_W+2)'(1);
     end else if (busy) begin
-      bits       <= bits << (2 * STEP_BITS);
-      partial    <= next_partial;
-      root       <= {root[ROOT_W-STEP_BITS-1:0], digit};
+      bits         <= bits << (2 * STEP_BITS);
+      partial      <= next_partial;
+      root         <= {root[ROOT_W-STEP_BITS-1:0], digit};
       // 3r' + 1 = 4 (3r + 1) + 3d - 3
       root_x3_plus <= (root_x3_plus << STEP_BITS) + (ROOT_W+2)'({digit, 1'b0}) + (ROOT_W+2)'(digit)
                       - (ROOT_W+2)'(3);
-      steps_left <= steps_left - 1'b1;
-      if (steps_left == COUNT_W'(1)) begin
-        busy <= 1'b0;
-        done <= 1'b1;
-      end
     end
   end
 
