@@ -40,6 +40,10 @@ in the buffer but is never a seed and never attached. Both hits of a straw come
 from the same lane, so the first one is always the one with the earlier stamp,
 whatever the arrival order across lanes.
 
+A tube ID that names no straw (sector 6 or 7, layer 27 to 31, or a tube past
+the last of its layer) is not marked in the RTL. The model marks it, but the
+search below never looks at such a straw, so the candidates are the same.
+
 The seeds are the marked straws of layer 0, taken by ascending tube ID (sector
 0 to 5, tube 0 upwards), which is the order in which a scan of the six layer-0
 rows finds them. The seed order is not the hit-buffer order, because the
@@ -195,10 +199,12 @@ neighbour row it reads. It visits at most 26 layers, so a seed costs at most
 after reading layers 1 and 2.
 
 The prediction for layer L+1 depends on the result of layer L, so one seed
-cannot issue a read every cycle. With a registered EBR read (2 cycles), the
-nearest-straw selection and the state update, the loop is about 4 clk_eng
-cycles, so 4 seeds interleaved keep one map port busy. Both ports of the map
-being read can serve the finder while the other map fills.
+cannot issue a read every cycle. The registered map read (2 cycles), the
+nearest-straw selection, the best of the layer's rows and the state update
+make a loop of 6 clk_eng cycles, so the RTL runs up to 6 seeds interleaved on
+one map read port, one read per cycle. A seed thus takes 6 cycles per row it
+reads, and a layer that needs a neighbour row takes 12. The six layer-0 rows
+are read first, which adds six reads to the counts below.
 
 In the model's rated-load runs of 2,000 windows per variant (with overlap
 copies, records in ``runs/``):
@@ -211,8 +217,12 @@ Map-row reads, mean / max     121 / 436    67 / 296
 Kept candidates, mean / max   5.05 / 15    2.83 / 12
 ============================  ===========  ===========
 
-On two map ports the reads take 61 (A) and 34 (B) cycles per window on
-average. The same runs matched 81.4% (A) and 89.5% (B) of the findable tracks
+On the one read port the reads alone take 121 (A) and 67 (B) cycles per
+window on average. A window takes longer than that, because a long track
+keeps its seed for 26 turns of the ring while the few other seeds stop early
+and leave places empty. The run record of the finder area work
+(``runs/2026-12-21-finder-area.md``) gives the cycles measured in simulation.
+The same runs matched 81.4% (A) and 89.5% (B) of the findable tracks
 with a candidate holding at least 70% of their hits, with 0.37 and 0.15 fakes
 per window, using the lane release rule that does not stall the close (the
 model document explains both rules).

@@ -1,11 +1,13 @@
 // Track finder of one engine. Seeds are the marked layer-0 straws of a
 // window's map in tube-ID order. Running seeds live in a ring of six pipeline
 // stages, one seed per stage, so each seed issues one map-row read per turn
-// and no stage picks one seed out of many. Finished seeds retire in seed
-// order: short and duplicate candidates are dropped, and the hits of the
-// first 16 kept ones leave as hit numbers in layer order. A window's map is
-// free once its seeds have finished, and the next window may start seeding
-// while the last one is still retiring.
+// and no stage picks one seed out of many. The ring carries only each seed's
+// control bits; its positions, slope and history stay in small distributed
+// RAMs addressed by the ring place. Finished seeds retire in seed order:
+// short and duplicate candidates are dropped, and the hits of the first 16
+// kept ones leave as hit numbers in layer order. A window's map is free once
+// its seeds have finished, and the next window may start seeding while the
+// last one is still retiring.
 
 `default_nettype none
 
@@ -71,49 +73,57 @@ module finder (
     return 73 + 4 * layer;
   endfunction
 
-  // kind 0: edge, 1: corner, 2: edge - corner, 3: edge + corner,
-  // 4: corner of the layer (k + 1) below, 5: edge - corner + k, 6: its negative
+  // kind 0: edge + k, 1: corner, 3: edge + corner + k, 4: corner of the
+  // layer (k + 1) below, 5: edge - corner + k, 6: its negative, 7: minus the
+  // corner, 8: minus the corner of the layer (k + 1) below
   function automatic logic [31:0][15:0] layer_table(input int kind, input int k);
     for (int l = 0; l < 32; l++) begin
       int half_width;
       half_width = 2 * (tubes_of(l) - 1);
       case (kind)
-        0:       layer_table[l] = 16'(half_width);
+        0:       layer_table[l] = 16'(half_width + k);
         1:       layer_table[l] = 16'(corner_of(l));
-        2:       layer_table[l] = 16'(half_width - corner_of(l));
-        3:       layer_table[l] = 16'(half_width + corner_of(l));
+        3:       layer_table[l] = 16'(half_width + corner_of(l) + k);
         5:       layer_table[l] = 16'(half_width - corner_of(l) + k);
         6:       layer_table[l] = 16'(corner_of(l) - half_width - k);
+        7:       layer_table[l] = 16'(-corner_of(l));
+        8:       layer_table[l] = 16'(-corner_of(l - k - 1));
         default: layer_table[l] = 16'(corner_of(l - k - 1));
       endcase
     end
   endfunction
 
-  function automatic logic [31:0][35:0] mask_table();
-    for (int l = 0; l < 32; l++)
-      mask_table[l] = 36'((64'd1 << tubes_of(l)) - 64'd1);
-  endfunction
-
+  // u is the target plus the edge plus 32 in the frame of the row being
+  // read, so that u / 4 is the tube below the target plus 8, and 0 to 50
+  // when the window can hold a tube
   localparam logic [31:0][15:0] EDGE           = layer_table(0, 0);
+  localparam logic [31:0][15:0] U_OWN          = layer_table(0, 32);
+  localparam logic [31:0][15:0] U_UP           = layer_table(5, 32);
+  localparam logic [31:0][15:0] U_DOWN         = layer_table(3, 32);
   localparam logic [31:0][15:0] CORNER         = layer_table(1, 0);
-  localparam logic [31:0][15:0] EDGE_MINUS     = layer_table(2, 0);
-  localparam logic [31:0][15:0] EDGE_PLUS      = layer_table(3, 0);
+  localparam logic [31:0][15:0] CORNER_NEG     = layer_table(7, 0);
   localparam logic [31:0][15:0] CORNER_BELOW_1 = layer_table(4, 0);
   localparam logic [31:0][15:0] CORNER_BELOW_2 = layer_table(4, 1);
   localparam logic [31:0][15:0] CORNER_BELOW_3 = layer_table(4, 2);
   localparam logic [31:0][15:0] CORNER_BELOW_4 = layer_table(4, 3);
-  localparam logic [31:0][35:0] TUBE_MASK      = mask_table();
+  localparam logic [31:0][15:0] BELOW_NEG_1    = layer_table(8, 0);
+  localparam logic [31:0][15:0] BELOW_NEG_2    = layer_table(8, 1);
+  localparam logic [31:0][15:0] BELOW_NEG_3    = layer_table(8, 2);
+  localparam logic [31:0][15:0] BELOW_NEG_4    = layer_table(8, 3);
   localparam logic [31:0][15:0] LOW_NORMAL     = layer_table(5, 6);
   localparam logic [31:0][15:0] LOW_WIDE       = layer_table(5, 24);
   localparam logic [31:0][15:0] HIGH_NORMAL    = layer_table(6, 6);
   localparam logic [31:0][15:0] HIGH_WIDE      = layer_table(6, 24);
 
-  function automatic logic signed [15:0] corner_below(input logic [4:0] layer, input int k);
+  // the corner of layer (k + 1) below, added when the frame moves down a
+  // sector and subtracted when it moves up
+  function automatic logic signed [15:0] corner_below(input logic [4:0] layer, input int k,
+                                                     input logic up);
     case (k)
-      0:       return CORNER_BELOW_1[layer];
-      1:       return CORNER_BELOW_2[layer];
-      2:       return CORNER_BELOW_3[layer];
-      default: return CORNER_BELOW_4[layer];
+      0:       return up ? BELOW_NEG_1[layer] : CORNER_BELOW_1[layer];
+      1:       return up ? BELOW_NEG_2[layer] : CORNER_BELOW_2[layer];
+      2:       return up ? BELOW_NEG_3[layer] : CORNER_BELOW_3[layer];
+      default: return up ? BELOW_NEG_4[layer] : CORNER_BELOW_4[layer];
     endcase
   endfunction
 
@@ -126,77 +136,110 @@ module finder (
     return is_stereo(layer) && layer[1];
   endfunction
 
-  // Nearest-straw order for target fraction f: offsets k from tube floor(u/4)
-  // sorted by |4k - f| and then by k (the lower position wins a tie)
-  localparam logic [12:0][3:0] ORDER_0 = {4'd6, -4'sd6, 4'd5, -4'sd5, 4'd4, -4'sd4, 4'd3,
-                                          -4'sd3, 4'd2, -4'sd2, 4'd1, -4'sd1, 4'd0};
-  localparam logic [12:0][3:0] ORDER_1 = {-4'sd6, 4'd6, -4'sd5, 4'd5, -4'sd4, 4'd4, -4'sd3,
-                                          4'd3, -4'sd2, 4'd2, -4'sd1, 4'd1, 4'd0};
-  localparam logic [12:0][3:0] ORDER_3 = {4'd7, -4'sd5, 4'd6, -4'sd4, 4'd5, -4'sd3, 4'd4,
-                                          -4'sd2, 4'd3, -4'sd1, 4'd2, 4'd0, 4'd1};
-
-  function automatic logic signed [3:0] order_k(input logic [1:0] f, input int i);
-    case (f)
-      2'd0:    return ORDER_0[i];
-      2'd3:    return ORDER_3[i];
-      default: return ORDER_1[i];
-    endcase
-  endfunction
-
-  function automatic logic [5:0] order_distance(input logic [1:0] f, input int i);
-    int d;
-    d = 4 * int'(order_k(f, i)) - int'(f);
-    return 6'(d < 0 ? -d : d);
-  endfunction
-
-  // Per fraction and rank: {rank key 2|delta| + (delta > 0), delta}, as a
-  // table so that nothing is added after the priority encoder
-  function automatic logic [63:0][12:0] straw_table();
-    for (int f = 0; f < 4; f++)
-      for (int i = 0; i < 16; i++) begin
-        int k, d;
-        k = (i < 13) ? int'(order_k(2'(f), i)) : 0;
-        d = 4 * k - f;
-        straw_table[f * 16 + i] = {6'(2 * (d < 0 ? -d : d) + (d > 0 ? 1 : 0)), 7'(d)};
-      end
-  endfunction
-
-  localparam logic [63:0][12:0] STRAW = straw_table();
-
-  // Seed state in the ring
+  // Seed control in the ring. The place never changes and addresses the
+  // seed's words in the context RAMs.
   typedef struct packed {
     logic                busy;
     logic                running;
     logic                fresh;
     logic                reading;
     logic                map;
+    logic [2:0]          place;
     logic [2:0]          slot;
     logic [2:0]          sector;
     logic [4:0]          layer;
-    logic signed [15:0]  q;
-    logic signed [15:0]  slope;
-    logic signed [7:0]   offset;
-    logic                has_offset;
-    logic                outer;
     logic                missed;
-    logic [3:0]          hist_valid;
-    logic [3:0][11:0]    hist;
     logic [2:0]          rows;
     logic                rows_known;
-    logic                wide;
-    logic signed [15:0]  target;
     logic [1:0]          dir;
     logic                last;
     logic                found;
-    logic [1:0]          best_dir;
-    logic [5:0]          best_key;
-    logic [5:0]          best_tube;
-    logic [11:0]         best_ref;
-    logic signed [15:0]  here;
   } seed_t;
 
   seed_t ring [STAGES];
   seed_t next [STAGES];
+
+  // Track state of a seed, written when a layer is done or a seed starts.
+  // The stereo offset is kept as measured, P - Q, with the sign of the layer
+  // it was measured in, and a target applies the product of the two signs.
+  typedef struct packed {
+    logic signed [15:0]  q;
+    logic signed [15:0]  slope;
+    logic signed [7:0]   offset;
+    logic                offset_minus;
+    logic                has_offset;
+    logic                outer;
+    logic [3:0]          hist_valid;
+    logic [3:0][11:0]    hist;
+    logic [4:0]          count;
+    logic [4:0]          axial;
+    logic [3:0]          stereo;
+  } track_t;
+
+  // Best straw of the layer so far, written in stage 4
+  typedef struct packed {
+    logic [5:0]          key;
+    logic [1:0]          dir;
+  } best_key_t;
+
+  typedef struct packed {
+    logic [5:0]          tube;
+    logic [11:0]         ref_hit;
+  } best_t;
+
+  // Context RAMs, a word per ring place, in distributed RAM. The track state
+  // is written in stage 5 and read in stage 4, the best straw written in
+  // stage 4 and read a stage early. The seed in stage 0 left stage 5 a cycle
+  // ago, so stage 0 takes its fields from a register.
+  track_t     track_ram [8];
+  logic signed [15:0] q_ram [8];
+  best_key_t  best_key_ram [8];
+  best_t      best_ram [8];
+
+  logic       track_we, track_we_0;
+  logic [2:0] track_waddr;
+  track_t     track_wdata;
+  logic       best_we;
+  best_key_t  best_key_wdata;
+  best_t      best_wdata;
+
+  // stage 0 reads only the fields of the target
+  /* verilator lint_off UNUSEDSIGNAL */
+  track_t     track_0;
+  /* verilator lint_on UNUSEDSIGNAL */
+  track_t     track_4, track_5;
+  best_t      best_4, best_5;
+  logic [1:0] best_dir_4;
+  logic [5:0] best_key_3;
+
+  // The projection q is the last result of stage 5, so it is written a
+  // cycle later from the stage 0 register, into a RAM of its own
+  always_ff @(posedge clk_eng) begin
+    if (track_we)
+      track_ram[track_waddr] <= {16'd0, track_wdata[$bits(track_t)-17:0]};
+    track_we_0 <= track_we;
+    if (track_we_0)
+      q_ram[ring[0].place] <= track_0.q;
+    if (best_we) begin
+      best_key_ram[ring[4].place] <= best_key_wdata;
+      best_ram[ring[4].place]     <= best_wdata;
+    end
+  end
+
+  always_comb begin
+    track_4   = track_ram[ring[4].place];
+    track_4.q = q_ram[ring[4].place];
+  end
+
+  // The best straw so far is read a stage early, to keep the RAMs out of
+  // the paths from the key comparison to the frame move and from the
+  // position to stage 5. A seed's entry was written five cycles before.
+  assign best_key_3 = best_key_ram[ring[3].place].key;
+
+  always_ff @(posedge clk_eng) begin
+    best_dir_4 <= best_key_ram[ring[3].place].dir;
+    best_4     <= best_ram[ring[3].place];
+  end
 
   function automatic logic signed [15:0] hist_value(input logic [3:0][11:0] hist, input int k);
     return 16'($signed(hist[k]));
@@ -209,6 +252,7 @@ module finder (
   logic [5:0]  seeds_issued;
   logic        seed_limit;
   logic [6:0]  seed_seq;
+  logic [6:0]  ret_seq;
   logic [1:0][3:0] running;
 
   // Windows in the finder, oldest first: {map, seeds all launched, search
@@ -220,46 +264,67 @@ module finder (
   logic            kept_limit;
 
   // Finished candidates wait in slots, by sequence number modulo 8, until
-  // they retire, so a ring context is free as soon as its seed stops
-  typedef enum logic [1:0] {SLOT_FREE, SLOT_RUNNING, SLOT_FINISHED} slot_state_t;
-  slot_state_t  slot_state  [SLOTS];
-  logic [4:0]   slot_axial  [SLOTS];
-  logic [4:0]   slot_stereo [SLOTS];
-  logic [SLOTS-1:0] slot_few_axial, slot_few_stereo;   // below 3 axial, 2 stereo
-  logic [26:0]  slot_layers [SLOTS];
+  // they retire, so a ring context is free as soon as its seed stops. Slots
+  // are taken and freed in sequence order, so a slot is free when fewer than
+  // eight seeds are between launch and retirement.
+  logic [SLOTS-1:0] slot_finished;
+  logic [3:0]       slots_used;
+  logic             slot_retired;
 
-  // Seed scan of the six layer-0 rows
+  // The hit counts of a finished candidate, read by the retirement at
+  // slot ret_seq modulo 8
+  logic [8:0]   slot_counts [SLOTS];
+  logic [4:0]   slot_axial;
+  logic [3:0]   slot_stereo;
+
+  // Seed scan of the six layer-0 rows, whose words {entries, tubes} are kept
+  // in distributed RAM
   logic              scan_issuing;
   logic [2:0]        scan_issue;
   logic [1:0]        scan_valid;
   logic [1:0][2:0]   scan_sector;
   logic [2:0]        scan_returned;
-  logic [5:0][14:0]  seed_bits;
-  logic [35:0]       seed_entries [6];
   logic              seeds_ready;
-  logic              seed_valid;
+  logic [50:0]       seed_words [8];
   logic [2:0]        seed_sector;
 
-  // Stage 0: target and reach of a fresh layer, and the read of its own row
-  // or of the next neighbour row
+  always_ff @(posedge clk_eng) begin
+    if (scan_valid[1])
+      seed_words[scan_sector[1]] <= {read_data[71:36], read_data[14:0]};
+  end
+
+  // Stage 0: target and reach, and the read of the layer's own row or of
+  // the next neighbour row. Target and reach are worked out on every turn of
+  // a layer, from state that only changes when the layer is done.
   logic signed [15:0] prep_target;
   logic               prep_wide;
   logic [2:0]         issue_sector;
   logic               issue;
   logic [1:0]         issue_dir;
+  logic signed [15:0] target_1;
+  logic               wide_1, wide_2, wide_3;
+
+  logic               prep_negate;
+  logic signed [15:0] prep_offset;
+  // sums with a carry in: the low bit is dropped
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]        prep_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     next[0]     = ring[0];
-    prep_target = ring[0].q;
-    if (is_stereo(ring[0].layer) && ring[0].has_offset)
-      prep_target = stereo_minus(ring[0].layer) ? ring[0].q - 16'(ring[0].offset)
-                                                : ring[0].q + 16'(ring[0].offset);
-    prep_wide = is_stereo(ring[0].layer) ? !ring[0].has_offset
-                                         : (ring[0].layer >= 5'd16 && !ring[0].outer);
+    prep_negate = stereo_minus(ring[0].layer) != track_0.offset_minus;
+    prep_offset = '0;
+    if (is_stereo(ring[0].layer) && track_0.has_offset)
+      prep_offset = 16'(track_0.offset) ^ {16{prep_negate}};
+    else
+      prep_negate = 1'b0;
+    prep_sum    = {track_0.q, 1'b1} + {prep_offset, prep_negate};
+    prep_target = prep_sum[16:1];
+    prep_wide = is_stereo(ring[0].layer) ? !track_0.has_offset
+                                         : (ring[0].layer >= 5'd16 && !track_0.outer);
     if (ring[0].fresh) begin
       next[0].fresh      = 1'b0;
-      next[0].target     = prep_target;
-      next[0].wide       = prep_wide;
       next[0].found      = 1'b0;
       next[0].rows       = 3'b001;
       next[0].rows_known = 1'b0;
@@ -292,11 +357,9 @@ module finder (
     end
   end
 
-  // Stage 1: the target in tube units of the row being read, and the base
-  // that turns a straw's delta into its position in the frame the seed ends
-  // up in
+  // Stage 1: the target in tube units of the row being read
   logic signed [15:0] u_1, u_2;
-  logic signed [15:0] base_1, base_2, base_3, base_4;
+  logic signed [15:0] u_shift;
 
   // A neighbour's row is read when target and reach get past its first
   // tube, on the next turn
@@ -305,11 +368,11 @@ module finder (
 
   always_comb begin
     next[1] = ring[1];
-    threshold_low  = ring[1].wide ? LOW_WIDE[ring[1].layer] : LOW_NORMAL[ring[1].layer];
-    threshold_high = ring[1].wide ? HIGH_WIDE[ring[1].layer] : HIGH_NORMAL[ring[1].layer];
-    neighbours = {ring[1].target <= $signed(threshold_low),
-                  ring[1].target >= $signed(threshold_high)};
-    if (!ring[1].rows_known) begin
+    threshold_low  = wide_1 ? LOW_WIDE[ring[1].layer] : LOW_NORMAL[ring[1].layer];
+    threshold_high = wide_1 ? HIGH_WIDE[ring[1].layer] : HIGH_NORMAL[ring[1].layer];
+    neighbours = {target_1 <= $signed(threshold_low),
+                  target_1 >= $signed(threshold_high)};
+    if (!ring[1].rows_known && ring[1].busy) begin
       next[1].rows_known = 1'b1;
       next[1].rows[2:1]  = neighbours;
       if (ring[1].reading && ring[1].dir == 2'd0)
@@ -317,67 +380,94 @@ module finder (
     end
 
     case (ring[1].dir)
-      2'd1:    base_1 = ring[1].target - $signed(CORNER[ring[1].layer]);
-      2'd2:    base_1 = ring[1].target + $signed(CORNER[ring[1].layer]);
-      default: base_1 = ring[1].target;
+      2'd1:    u_shift = U_UP[ring[1].layer];
+      2'd2:    u_shift = U_DOWN[ring[1].layer];
+      default: u_shift = U_OWN[ring[1].layer];
     endcase
-    case (ring[1].dir)
-      2'd1:    u_1 = ring[1].target + $signed(EDGE_MINUS[ring[1].layer]);
-      2'd2:    u_1 = ring[1].target + $signed(EDGE_PLUS[ring[1].layer]);
-      default: u_1 = ring[1].target + $signed(EDGE[ring[1].layer]);
-    endcase
+    u_1 = target_1 + u_shift;
   end
 
-  // Stage 2: the row's tubes around the target
+  // Stage 2: the row's tubes around the target. The map marks only straws
+  // that exist, so the row needs no mask.
   logic [35:0]         row_tubes;
   logic [63:0]         row_padded;
-  logic signed [15:0]  tube_floor;
-  logic [13:0]         window_bits, window_3;
+  logic [5:0]          tube_index;
+  logic [12:0]         window_bits, window_3;
   logic [1:0]          fraction_3;
   logic [5:0]          floor_3;
   logic [35:0]         entries_3;
 
   always_comb begin
     next[2]    = ring[2];
-    row_tubes  = read_data[35:0] & TUBE_MASK[ring[2].layer];
+    row_tubes  = read_data[35:0];
+    tube_index = u_2[7:2];
+    // Written out as a shifter with the longest shift first, which Yosys
+    // maps into a third fewer LUTs than the indexed part select. A straw 7
+    // tubes above the floor is beyond the wide reach, so 13 bits do.
     row_padded = {14'd0, row_tubes, 14'd0};
-    tube_floor = u_2 >>> 2;
+    for (int b = 5; b >= 0; b--)
+      if (tube_index[b])
+        row_padded = row_padded >> (1 << b);
     window_bits = '0;
-    if (tube_floor >= -16'sd8 && tube_floor <= 16'sd42)
-      window_bits = row_padded[6'(tube_floor + 16'sd8) +: 14];
+    if (u_2[15:8] == '0 && u_2[7:0] < 8'd204)
+      window_bits = row_padded[12:0];
   end
 
-  // Stage 3: nearest marked straw within reach, by its rank in the order
-  logic [12:0]       ordered;
-  logic              found_4;
-  logic [3:0]        rank;
+  // Stage 3: nearest marked straw within reach. Window bit k + 6 is the
+  // tube k above the floor, at distance |4k - f| from the target. The
+  // nearest tube at or below the floor and the nearest one above are found
+  // apart, and the lower one wins a tie. The key, 2|4k - f| plus one above
+  // the target, orders the straws of all rows read for the layer.
+  logic              better_4;
+  logic [5:0]        key_3;
+  logic [2:0]        span_3;
+  logic [2:0]        below_index, above_index, below_span, above_span;
+  logic [4:0]        below_distance, above_distance, reach_3;
+  logic              below_ok, above_ok, pick_below;
   logic [5:0]        floor_4;
   logic [35:0]       entries_4;
 
   always_comb begin
     next[3] = ring[3];
-    for (int i = 0; i < 13; i++)
-      ordered[i] = window_3[order_k(fraction_3, i) + 6]
-                   && order_distance(fraction_3, i) <= (ring[3].wide ? 6'd24 : 6'd6);
-    rank = '0;
-    for (int i = 12; i >= 0; i--)
-      if (ordered[i])
-        rank = 4'(i);
+    below_index = '0;
+    for (int i = 0; i <= 6; i++)
+      if (window_3[i])
+        below_index = 3'(i);
+    above_index = '0;
+    for (int i = 12; i >= 7; i--)
+      if (window_3[i])
+        above_index = 3'(i - 7);
+    below_span     = 3'd6 - below_index;
+    above_span     = above_index + 3'd1;
+    below_distance = {below_span, fraction_3};
+    above_distance = 5'({above_span, 2'b00} - 5'(fraction_3));
+    reach_3        = wide_3 ? 5'd24 : 5'd6;
+    below_ok       = window_3[6:0] != '0 && below_distance <= reach_3;
+    above_ok       = window_3[12:7] != '0 && above_distance <= reach_3;
+    pick_below     = below_ok && (!above_ok || below_distance <= above_distance);
+    key_3          = pick_below ? {below_distance, 1'b0} : {above_distance, 1'b1};
+    span_3         = pick_below ? below_span : above_span;
   end
 
-  // Stage 4: best of the layer's rows, and the move into a neighbour's frame.
-  // A straw's rank is 2|delta| plus one above the target, so the lower rank
-  // wins and a tie goes to the lower position.
+  // Stage 4: best of the layer's rows, compared by key in stage 3, and the
+  // move into a neighbour's frame
   logic               better;
   logic [1:0]         final_dir;
-  logic signed [15:0] corner_4, here_4;
+  logic signed [15:0] corner_4;
   logic [11:0]        ref_4;
-  logic signed [3:0]  k_4;
-  logic signed [6:0]  delta_4;
+  // the straw is span tubes below or above the floor
+  logic               below_4;
+  logic [2:0]         span_4;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0]         tube_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]         key_4, tube_4;
+  best_t              best_next;
 
-  always_comb
-    tube_4 = floor_4 + 6'(k_4);
+  always_comb begin
+    tube_sum = {floor_4, 1'b1} + {6'(span_4) ^ {6{below_4}}, below_4};
+    tube_4   = tube_sum[6:1];
+  end
 
   // the straw's hit, when it is one of the row's two newest first hits
   always_comb begin
@@ -389,175 +479,246 @@ module finder (
       ref_4 = {1'b0, entries_4[34:24]};
   end
 
+  track_t track_moved;
+  logic   move_up, move_down;
+
+  // The position of the layer's straw and the history entry of the longest
+  // lever go to stage 5 in registers, which keeps stage 5 to a subtraction,
+  // a shift and an addition. The straw sits in the sector the seed ends up
+  // in, so its position there is 4 tube - edge whichever row it came from.
+  logic signed [15:0] here_5, lever_base_5;
+  logic [1:0]         lever_shift_5;
+  logic               lever_valid_5;
+
   always_comb begin
     next[4]  = ring[4];
     corner_4 = CORNER[ring[4].layer];
-    here_4   = base_4 + 16'(delta_4);
-    better   = ring[4].reading && found_4 && (!ring[4].found || key_4 < ring[4].best_key);
-    if (better) begin
-      next[4].found     = 1'b1;
-      next[4].best_dir  = ring[4].dir;
-      next[4].best_key  = key_4;
-      next[4].best_tube = tube_4;
-      next[4].best_ref  = ref_4;
-      next[4].here      = here_4;
-    end
-    final_dir = next[4].best_dir;
+    better   = better_4;
+    best_we        = better;
+    best_key_wdata = {key_4, ring[4].dir};
+    best_wdata     = {tube_4, ref_4};
+    best_next      = better ? best_wdata : best_4;
+    if (better)
+      next[4].found = 1'b1;
+    final_dir = better ? ring[4].dir : best_dir_4;
 
+    move_up   = 1'b0;
+    move_down = 1'b0;
     if (ring[4].reading) begin
       next[4].reading = 1'b0;
       if (ring[4].last && next[4].found) begin
-        if (final_dir == 2'd1) begin
-          next[4].sector = (ring[4].sector == 3'd5) ? 3'd0 : ring[4].sector + 3'd1;
-          next[4].q      = ring[4].q - corner_4;
-          next[4].slope  = ring[4].slope - 16'sd4;
-          for (int k = 0; k < 4; k++)
-            next[4].hist[k] = 12'(hist_value(ring[4].hist, k) - corner_below(ring[4].layer, k));
-        end else if (final_dir == 2'd2) begin
-          next[4].sector = (ring[4].sector == 3'd0) ? 3'd5 : ring[4].sector - 3'd1;
-          next[4].q      = ring[4].q + corner_4;
-          next[4].slope  = ring[4].slope + 16'sd4;
-          for (int k = 0; k < 4; k++)
-            next[4].hist[k] = 12'(hist_value(ring[4].hist, k) + corner_below(ring[4].layer, k));
-        end
+        move_up   = final_dir == 2'd1;
+        move_down = final_dir == 2'd2;
       end
+    end
+    if (move_up)
+      next[4].sector = (ring[4].sector == 3'd5) ? 3'd0 : ring[4].sector + 3'd1;
+    if (move_down)
+      next[4].sector = (ring[4].sector == 3'd0) ? 3'd5 : ring[4].sector - 3'd1;
+
+    track_moved       = track_4;
+    track_moved.q     = track_4.q + (move_up ? CORNER_NEG[ring[4].layer]
+                                             : (move_down ? corner_4 : 16'sd0));
+    track_moved.slope = track_4.slope + (move_up ? -16'sd4 : (move_down ? 16'sd4 : 16'sd0));
+    for (int k = 0; k < 4; k++)
+      track_moved.hist[k] = track_4.hist[k]
+                            + ((move_up || move_down) ? 12'(corner_below(ring[4].layer, k, move_up))
+                                                      : 12'd0);
+  end
+
+  always_ff @(posedge clk_eng) begin
+    here_5        <= 16'({best_next.tube, 2'b00}) - EDGE[ring[4].layer];
+    best_5        <= best_next;
+    lever_valid_5 <= ring[4].busy && (track_moved.hist_valid[3] || track_moved.hist_valid[1]
+                                      || track_moved.hist_valid[0]);
+    if (track_moved.hist_valid[3]) begin
+      lever_base_5  <= hist_value(track_moved.hist, 3);
+      lever_shift_5 <= 2'd2;
+    end else if (track_moved.hist_valid[1]) begin
+      lever_base_5  <= hist_value(track_moved.hist, 1);
+      lever_shift_5 <= 2'd1;
+    end else begin
+      lever_base_5  <= hist_value(track_moved.hist, 0);
+      lever_shift_5 <= 2'd0;
     end
   end
 
   // Stage 5: slope from the longest lever, stereo offset, candidate entry,
   // step to the next layer or stop, or take a new seed
   logic               layer_done, finish, launch;
-  logic signed [15:0] lever;
+  logic signed [15:0] lever, lever_span;
+  logic               attach_axial, attach_stereo;
+  logic [11:0]        here_next;
   logic               seed_available;
   logic [3:0]         seed_tube;
   logic signed [15:0] seed_position;
   logic [11:0]        seed_ref;
 
-  // The next seed is looked up ahead in two steps: the lowest sector with a
-  // marked layer-0 tube, then its first tube and that tube's hit from the
-  // scanned row word
-  logic [5:0]         sector_any;
-  logic [2:0]         find_sector;
-  logic               seed_row_valid;
-  logic [14:0]        seed_row;
-  logic [35:0]        seed_row_entries;
-  logic [3:0]         find_tube;
+  // Seeds are taken a sector at a time: the sector's tubes are loaded from
+  // the scanned words, and the lowest one left is the next seed
+  logic               seed_load;
+  logic [14:0]        seed_row, seed_lowest, seed_left;
+  logic               seed_advance;
+  logic               seeds_done;
   logic [17:0]        find_entry_0, find_entry_1;
 
   always_comb begin
-    for (int i = 0; i < 6; i++)
-      sector_any[i] = seed_bits[i] != '0;
-    find_sector = '0;
-    for (int i = 5; i >= 0; i--)
-      if (sector_any[i])
-        find_sector = 3'(i);
-    find_tube = '0;
+    seed_lowest = '0;
     for (int t = 14; t >= 0; t--)
       if (seed_row[t])
-        find_tube = 4'(t);
-    find_entry_0 = seed_row_entries[17:0];
-    find_entry_1 = seed_row_entries[35:18];
+        seed_lowest = 15'(1) << t;
+    seed_tube   = '0;
+    for (int t = 14; t >= 0; t--)
+      if (seed_row[t])
+        seed_tube = 4'(t);
+    seed_position = 16'($signed({1'b0, seed_tube, 2'b00}) - 8'sd28);
+    {find_entry_1, find_entry_0} = seed_words[seed_sector][50:15];
+    if (find_entry_0[17] && find_entry_0[5:0] == 6'(seed_tube))
+      seed_ref = {1'b1, find_entry_0[16:6]};
+    else if (find_entry_1[17] && find_entry_1[5:0] == 6'(seed_tube))
+      seed_ref = {1'b1, find_entry_1[16:6]};
+    else
+      seed_ref = {1'b0, find_entry_1[16:6]};
+    seeds_done = !seed_load && seed_row == '0 && seed_sector == 3'd5;
   end
 
   always_comb begin
-    seed_available = launching && seeds_ready && seed_valid && !seeds_stopped && !seed_limit;
+    seed_left    = launch ? seed_row & ~seed_lowest : seed_row;
+    seed_advance = launching && !seed_load && seed_left == '0 && seed_sector != 3'd5
+                   && !seeds_stopped;
+  end
+
+  always_comb begin
+    seed_available = launching && !seed_load && seed_row != '0 && !seeds_stopped && !seed_limit;
     layer_done = ring[5].busy && ring[5].running && !ring[5].fresh && !ring[5].reading
                  && ring[5].rows == '0;
     finish     = layer_done && (ring[5].layer == 5'd26 || (!ring[5].found && ring[5].missed));
     launch     = !ring[5].busy && seed_available && seeds_issued != 6'(MAX_SEEDS)
-                 && slot_state[seed_seq[2:0]] == SLOT_FREE;
+                 && !slots_used[3];
 
-    lever = ring[5].slope;
-    if (ring[5].hist_valid[3])
-      lever = (ring[5].here - hist_value(ring[5].hist, 3)) >>> 2;
-    else if (ring[5].hist_valid[1])
-      lever = (ring[5].here - hist_value(ring[5].hist, 1)) >>> 1;
-    else if (ring[5].hist_valid[0])
-      lever = ring[5].here - hist_value(ring[5].hist, 0);
+    lever_span = here_5 - lever_base_5;
+    case (lever_shift_5)
+      2'd2:    lever = lever_span >>> 2;
+      2'd1:    lever = lever_span >>> 1;
+      default: lever = lever_span;
+    endcase
+    if (!lever_valid_5)
+      lever = track_5.slope;
 
-    next[5] = ring[5];
+    next[5]     = ring[5];
+    track_we    = layer_done || launch;
+    track_waddr = ring[5].place;
+    // The state after the layer, written only when the layer is done. A
+    // history entry is written every layer and its valid bit tells.
+    attach_axial           = (ring[5].found && !is_stereo(ring[5].layer)) || launch;
+    attach_stereo          = ring[5].found && is_stereo(ring[5].layer) && !launch;
+    here_next              = launch ? seed_position[11:0] : here_5[11:0];
+    track_wdata            = track_5;
+    track_wdata.hist_valid = {track_5.hist_valid[2:0], attach_axial};
+    track_wdata.hist       = {track_5.hist[2:0], here_next};
+    // the seed position joins after the adder, which keeps the seed logic
+    // out of the projection's path
+    track_wdata.q          = launch ? seed_position
+                                    : (attach_axial ? here_5 + lever : track_5.q + track_5.slope);
+    track_wdata.count      = track_5.count + 5'(ring[5].found || launch);
+    if (attach_stereo) begin
+      track_wdata.stereo       = track_5.stereo + 4'd1;
+      track_wdata.has_offset   = 1'b1;
+      track_wdata.offset       = 8'(here_5 - track_5.q);
+      track_wdata.offset_minus = stereo_minus(ring[5].layer);
+    end
+    if (attach_axial) begin
+      track_wdata.axial = track_5.axial + 5'd1;
+      track_wdata.slope = lever;
+      if (ring[5].layer >= 5'd16 && !launch)
+        track_wdata.outer = 1'b1;
+    end
 
     if (layer_done) begin
-      next[5].layer      = ring[5].layer + 5'd1;
-      next[5].fresh      = 1'b1;
-      next[5].hist_valid = {ring[5].hist_valid[2:0], 1'b0};
-      next[5].hist       = {ring[5].hist[2:0], 12'd0};
-      next[5].q          = ring[5].q + ring[5].slope;
-      next[5].missed     = !ring[5].found;
-      if (ring[5].found) begin
-        if (is_stereo(ring[5].layer)) begin
-          next[5].has_offset = 1'b1;
-          next[5].offset     = 8'(stereo_minus(ring[5].layer) ? ring[5].q - ring[5].here
-                                                               : ring[5].here - ring[5].q);
-        end else begin
-          next[5].slope      = lever;
-          next[5].q          = ring[5].here + lever;
-          next[5].hist_valid = {ring[5].hist_valid[2:0], 1'b1};
-          next[5].hist       = {ring[5].hist[2:0], ring[5].here[11:0]};
-          if (ring[5].layer >= 5'd16)
-            next[5].outer = 1'b1;
-        end
-      end
+      next[5].layer  = ring[5].layer + 5'd1;
+      next[5].fresh  = 1'b1;
+      next[5].missed = !ring[5].found;
       if (finish) begin
         next[5].busy    = 1'b0;
         next[5].running = 1'b0;
       end
     end
 
+    // A new seed takes an empty place, whose state is zero in stage 5, so
+    // the seed straw is written as an attached axial straw at the seed's
+    // position. Its offset and older history are never read before they are
+    // written.
     if (launch) begin
-      next[5]            = '0;
-      next[5].busy       = 1'b1;
-      next[5].running    = 1'b1;
-      next[5].fresh      = 1'b1;
-      next[5].slot       = seed_seq[2:0];
-      next[5].map        = launch_map;
-      next[5].sector     = seed_sector;
-      next[5].layer      = 5'd1;
-      next[5].q          = seed_position;
-      next[5].hist_valid = 4'b0001;
-      next[5].hist[0]    = seed_position[11:0];
+      next[5]         = '0;
+      next[5].place   = ring[5].place;
+      next[5].busy    = 1'b1;
+      next[5].running = 1'b1;
+      next[5].fresh   = 1'b1;
+      next[5].slot    = seed_seq[2:0];
+      next[5].map     = launch_map;
+      next[5].sector  = seed_sector;
+      next[5].layer   = 5'd1;
     end
   end
 
-  // Candidate entries {tube, resolved, hit} by slot and layer
+  // Candidate entries {tube, resolved, hit} by slot, in layer order. A
+  // launching context attaches nothing in the same cycle, so the seed's
+  // entry shares the write port. A slot's entries are read only after its
+  // seed has finished, so no read meets a write.
+  (* no_rw_check *) logic [17:0] entries [256];
   logic [7:0]  entry_waddr, entry_raddr;
   logic [17:0] entry_rdata;
   logic        entry_we;
 
-  // A launching context attaches nothing in the same cycle, so the seed's
-  // entry shares the write port
   assign entry_we    = (layer_done && ring[5].found) || launch;
-  assign entry_waddr = launch ? {seed_seq[2:0], 5'd0} : {ring[5].slot, ring[5].layer};
+  assign entry_waddr = launch ? {seed_seq[2:0], 5'd0} : {ring[5].slot, track_5.count};
 
-  sdp_ram #(.WIDTH(18), .DEPTH_LOG2(8)) entries (
-    .wclk(clk_eng), .we(entry_we), .waddr(entry_waddr),
-    .wdata(launch ? {2'b0, seed_tube, seed_ref} : {ring[5].best_tube, ring[5].best_ref}),
-    .rclk(clk_eng), .re(1'b1), .raddr(entry_raddr), .rdata(entry_rdata)
-  );
+  always_ff @(posedge clk_eng) begin
+    if (entry_we)
+      entries[entry_waddr] <= launch ? {2'b0, seed_tube, seed_ref} : {best_5.tube, best_5.ref_hit};
+  end
+
+  always_ff @(posedge clk_eng)
+    entry_rdata <= entries[entry_raddr];
 
   // Ring and token registers
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      for (int s = 0; s < STAGES; s++)
-        ring[s] <= '0;
+      for (int s = 0; s < STAGES; s++) begin
+        ring[s]       <= '0;
+        ring[s].place <= 3'(s);
+      end
     end else begin
       for (int s = 0; s < STAGES; s++)
         ring[(s + 1) % STAGES] <= next[s];
     end
 
+    target_1 <= prep_target;
+    wide_1   <= prep_wide;
+    wide_2   <= wide_1;
+    wide_3   <= wide_2;
+    // an empty place enters stage 5 with a zero state, from which a new seed
+    // starts as if its seed straw were attached
+    if (ring[4].busy)
+      track_5 <= track_moved;
+    else
+      track_5 <= '0;
+    track_0  <= track_we ? track_wdata : track_5;
+
     u_2        <= u_1;
-    base_2     <= base_1;
-    base_3     <= base_2;
-    base_4     <= base_3;
     window_3   <= window_bits;
     fraction_3 <= u_2[1:0];
-    floor_3    <= 6'(tube_floor);
+    floor_3    <= tube_index - 6'd8;
     entries_3  <= read_data[71:36];
-    found_4    <= ordered != '0;
-    // the straw from its rank: offset k, delta 4k - f, and the rank 2|delta|
-    // plus one above the target
-    k_4        <= order_k(fraction_3, int'(rank));
-    {key_4, delta_4} <= STRAW[{fraction_3, rank}];
+    key_4      <= key_3;
+    below_4    <= pick_below;
+    span_4     <= span_3;
+    // the comparison with the layer's best so far is made here, a stage
+    // early, so that the frame move starts from a register
+    better_4   <= ring[3].reading
+                  && (pick_below ? (!ring[3].found || {below_distance, 1'b0} < best_key_3)
+                                 : (above_ok && (!ring[3].found
+                                                 || {above_distance, 1'b1} < best_key_3)));
     floor_4    <= floor_3;
     entries_4  <= entries_3;
   end
@@ -570,27 +731,31 @@ module finder (
   typedef enum logic [1:0] {RET_IDLE, RET_PASS, RET_UNDO} ret_state_t;
   ret_state_t           ret;
   logic [2:0]           ret_id;
-  logic [6:0]           ret_seq;
-  logic [4:0]           ret_layer;
-  logic [26:0]          ret_remaining;
+  logic [4:0]           ret_index;
+  logic [4:0]           ret_end;
   logic [4:0]           ret_shared;
-  logic [5:0]           ret_hits;   // hits - 1
   logic                 ret_pick_any;
   logic [2:0]           ret_pick;
   logic                 ret_short;
 
   assign ret_pick     = ret_seq[2:0];
-  assign ret_pick_any = slot_state[ret_pick] == SLOT_FINISHED;
-  assign ret_short    = slot_few_axial[ret_pick] || slot_few_stereo[ret_pick];
+  assign ret_pick_any = slot_finished[ret_pick];
+  assign {slot_axial, slot_stereo} = slot_counts[ret_pick];
+  assign ret_short    = slot_axial < 5'd3 || slot_stereo < 4'd2;
+
+  always_ff @(posedge clk_eng) begin
+    if (finish)
+      slot_counts[ring[5].slot] <= {track_wdata.axial, track_wdata.stereo};
+  end
 
   // Pass pipeline: entry read, entry register, hit number and claim. An
-  // entry that needs a walk sends the pass back to the layer after it, and
+  // entry that needs a walk sends the pass back to the entry after it, and
   // the entry already read behind it is dropped.
   logic        pass_step, pass_read, pass_empty;
   logic        read_valid_1, read_first_1, read_last_1;
-  logic [26:0] read_rest_1;
+  logic [4:0]  read_index_1;
   logic        entry_valid, entry_first, entry_last;
-  logic [26:0] entry_rest;
+  logic [4:0]  entry_index;
   logic [17:0] entry;
   logic        walk_start;
   logic        claim_valid, claim_first, claim_last;
@@ -607,19 +772,11 @@ module finder (
   logic        walk_first, walk_last, walk_found;
 
   assign walk_start  = entry_valid && !entry[11];
-  assign pass_step   = ret == RET_PASS && ret_remaining != '0 && !ref_full
+  assign pass_step   = ret == RET_PASS && ret_index != ret_end && !ref_full
                        && walk == WALK_IDLE && !walk_start;
   assign pass_read   = pass_step;
   assign pass_empty  = !read_valid_1 && !entry_valid && walk == WALK_IDLE && !claim_valid;
-  assign entry_raddr = {ret_id, ret_layer};
-
-  // The pass visits the attached layers only
-  always_comb begin
-    ret_layer = '0;
-    for (int l = 26; l >= 0; l--)
-      if (ret_remaining[l])
-        ret_layer = 5'(l);
-  end
+  assign entry_raddr = {ret_id, ret_index};
 
   // A walk ends on the straw's entry, or on the list end, which cannot
   // happen for a marked straw
@@ -674,46 +831,47 @@ module finder (
 
   assign claim_old = claim_rdata;
 
-  // Reference queue with a speculative tail: {last, newly claimed, hit,
-  // axial and stereo counts}
-  logic [22:0]         ref_mem [2**REF_LOG2];
+  // Reference queue with a speculative tail, {last, hit, axial and stereo
+  // counts}. The undo pass reads its own copy of {newly claimed, hit}.
+  logic [20:0]         ref_mem [2**REF_LOG2];
+  logic [11:0]         undo_mem [2**REF_LOG2];
   logic [REF_LOG2:0]   ref_write, ref_commit, ref_read, undo_read;
   logic                ref_push;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [22:0]         undo_word;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [20:0]         ref_word;
+  logic [11:0]         undo_word;
 
   assign ref_full  = (ref_write - ref_read) >= (REF_LOG2 + 1)'(2**REF_LOG2 - 4);
   assign ref_push  = claim_valid;
-  assign undo_word = ref_mem[undo_read[REF_LOG2-1:0]];
-  assign undo_write = ret == RET_UNDO && undo_read != ref_write && undo_word[21];
-  assign undo_hit   = undo_word[20:10];
+
+  assign undo_word  = undo_mem[undo_read[REF_LOG2-1:0]];
+  assign undo_write = ret == RET_UNDO && undo_read != ref_write && undo_word[11];
+  assign undo_hit   = undo_word[10:0];
 
   always_ff @(posedge clk_eng) begin
-    if (ref_push)
-      ref_mem[ref_write[REF_LOG2-1:0]] <= {claim_last, !claim_old, claim_hit,
-                                           slot_axial[ret_id], slot_stereo[ret_id]};
+    if (ref_push) begin
+      ref_mem[ref_write[REF_LOG2-1:0]]  <= {claim_last, claim_hit, slot_axial, slot_stereo};
+      undo_mem[ref_write[REF_LOG2-1:0]] <= {!claim_old, claim_hit};
+    end
   end
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [22:0] ref_word;
-  /* verilator lint_on UNUSEDSIGNAL */
   assign ref_word   = ref_mem[ref_read[REF_LOG2-1:0]];
   assign ref_valid  = ref_read != ref_commit;
-  assign ref_last   = ref_word[22];
-  assign ref_hit    = ref_word[20:10];
-  assign ref_axial  = ref_word[9:5];
-  assign ref_stereo = ref_word[4:0];
+  assign ref_last   = ref_word[20];
+  assign ref_hit    = ref_word[19:9];
+  assign ref_axial  = ref_word[8:4];
+  assign ref_stereo = 5'(ref_word[3:0]);
 
   // Window control, seeds, slot records and retirement
   logic ret_duplicate, launch_over, window_retired;
   logic search_pick_any, search_pick;
   logic newest;
 
-  assign ret_duplicate  = {ret_shared, 1'b0} > ret_hits;
+  // more than half of the hits after the seed are shared: 2 * shared > hits - 1
+  assign ret_duplicate  = {ret_shared, 1'b0} >= 6'(ret_end);
+  assign slot_retired   = (ret == RET_IDLE && ret_pick_any && ret_short)
+                          || (ret == RET_PASS && ret_index == ret_end && pass_empty);
   assign launch_over    = launching && seeds_ready && !launch
-                          && (seeds_stopped || seed_limit
-                              || (sector_any == '0 && !seed_valid && !seed_row_valid));
+                          && (seeds_stopped || seed_limit || seeds_done);
   assign window_retired = window_count != '0 && window_launched[0] && window_reported[0]
                           && ret_seq == window_end[0] && ret == RET_IDLE;
   assign ready          = !launching && window_count != 2'd2;
@@ -737,16 +895,16 @@ module finder (
 
     if (rst_eng) begin
       launching      <= 1'b0;
-      seeds_ready    <= 1'b0;
       scan_issuing   <= 1'b0;
       scan_valid     <= '0;
+      seeds_ready    <= 1'b0;
       seed_seq       <= '0;
       running        <= '0;
       window_count   <= '0;
       kept           <= '0;
       kept_limit     <= 1'b0;
-      for (int i = 0; i < SLOTS; i++)
-        slot_state[i] <= SLOT_FREE;
+      slot_finished  <= '0;
+      slots_used     <= '0;
       ret            <= RET_IDLE;
       ret_seq        <= '0;
       read_valid_1   <= 1'b0;
@@ -763,12 +921,13 @@ module finder (
       if (start && ready) begin
         launching     <= 1'b1;
         launch_map    <= start_map;
-        seeds_ready   <= 1'b0;
         seeds_stopped <= 1'b0;
         seeds_issued  <= '0;
         seed_limit    <= 1'b0;
-        seed_valid    <= 1'b0;
-        seed_row_valid <= 1'b0;
+        seed_sector   <= '0;
+        seed_load     <= 1'b1;
+        seed_row      <= '0;
+        seeds_ready   <= 1'b0;
         scan_issuing  <= 1'b1;
         scan_issue    <= '0;
         scan_returned <= '0;
@@ -783,8 +942,6 @@ module finder (
       scan_valid  <= {scan_valid[0], scan_issuing};
       scan_sector <= {scan_sector[0], scan_issue};
       if (scan_valid[1]) begin
-        seed_bits[scan_sector[1]]    <= read_data[14:0];
-        seed_entries[scan_sector[1]] <= read_data[71:36];
         scan_returned <= scan_returned + 3'd1;
         if (scan_returned == 3'd5)
           seeds_ready <= 1'b1;
@@ -797,56 +954,27 @@ module finder (
         stat_reads <= stat_reads + 16'd1;
 
       // Seeds: tube-ID order, at most 32
-      seed_row_valid <= 1'b0;
-      seed_valid     <= 1'b0;
-      if (!launch && !seed_valid && !seed_row_valid && launching && seeds_ready
-          && sector_any != '0) begin
-        seed_row_valid   <= 1'b1;
-        seed_sector      <= find_sector;
-        seed_row         <= seed_bits[find_sector];
-        seed_row_entries <= seed_entries[find_sector];
+      // a sector's word is loaded once the scan has returned it
+      if (launching && seed_load && scan_returned > seed_sector) begin
+        seed_row  <= seed_words[seed_sector][14:0];
+        seed_load <= 1'b0;
       end
-      if (seed_valid && !launch && launching && !launch_over)
-        seed_valid <= 1'b1;
-      if (seed_row_valid) begin
-        seed_valid    <= 1'b1;
-        seed_tube     <= find_tube;
-        seed_position <= 16'(4 * int'(find_tube)) - 16'sd28;
-        if (find_entry_0[17] && find_entry_0[5:0] == 6'(find_tube))
-          seed_ref <= {1'b1, find_entry_0[16:6]};
-        else if (find_entry_1[17] && find_entry_1[5:0] == 6'(find_tube))
-          seed_ref <= {1'b1, find_entry_1[16:6]};
-        else
-          seed_ref <= {1'b0, find_entry_1[16:6]};
+      if (seed_advance) begin
+        seed_sector <= seed_sector + 3'd1;
+        seed_load   <= 1'b1;
       end
       if (seed_available && seeds_issued == 6'(MAX_SEEDS))
         seed_limit <= 1'b1;
 
       if (launch) begin
-        seed_bits[seed_sector][seed_tube] <= 1'b0;
+        seed_row                       <= seed_row & ~seed_lowest;
         seeds_issued                   <= seeds_issued + 6'd1;
         seed_seq                       <= seed_seq + 7'd1;
-        slot_state[seed_seq[2:0]]      <= SLOT_RUNNING;
-        slot_axial[seed_seq[2:0]]      <= 5'd1;
-        slot_stereo[seed_seq[2:0]]     <= 5'd0;
-        slot_few_axial[seed_seq[2:0]]  <= 1'b1;
-        slot_few_stereo[seed_seq[2:0]] <= 1'b1;
-        slot_layers[seed_seq[2:0]]     <= 27'd1;
-      end
-
-      if (layer_done && ring[5].found) begin
-        slot_layers[ring[5].slot][ring[5].layer] <= 1'b1;
-        if (is_stereo(ring[5].layer)) begin
-          slot_stereo[ring[5].slot]     <= slot_stereo[ring[5].slot] + 5'd1;
-          slot_few_stereo[ring[5].slot] <= slot_stereo[ring[5].slot] == 5'd0;
-        end else begin
-          slot_axial[ring[5].slot]     <= slot_axial[ring[5].slot] + 5'd1;
-          slot_few_axial[ring[5].slot] <= slot_axial[ring[5].slot] <= 5'd1;
-        end
       end
 
       if (finish)
-        slot_state[ring[5].slot] <= SLOT_FINISHED;
+        slot_finished[ring[5].slot] <= 1'b1;
+      slots_used <= slots_used + 4'(launch) - 4'(slot_retired);
 
       for (int m = 0; m < 2; m++)
         running[m] <= running[m] + 4'(launch && launch_map == 1'(m))
@@ -893,19 +1021,18 @@ module finder (
 
       if (launch_over) begin
         launching   <= 1'b0;
-        seeds_ready <= 1'b0;
       end
 
       // Retirement in seed order
       read_valid_1 <= pass_read;
-      read_first_1 <= ret_layer == 5'd0;
-      read_last_1  <= (ret_remaining & (ret_remaining - 27'd1)) == '0;
-      read_rest_1  <= ret_remaining & (ret_remaining - 27'd1);
+      read_first_1 <= ret_index == 5'd0;
+      read_last_1  <= ret_index + 5'd1 == ret_end;
+      read_index_1 <= ret_index;
       entry_valid  <= read_valid_1 && !walk_start;
       entry        <= entry_rdata;
       entry_first  <= read_first_1;
       entry_last   <= read_last_1;
-      entry_rest   <= read_rest_1;
+      entry_index  <= read_index_1;
       claim_valid <= resolved_valid;
       claim_hit   <= resolved_hit;
       claim_first <= resolved_first;
@@ -942,29 +1069,29 @@ module finder (
         RET_IDLE: begin
           if (ret_pick_any) begin
             if (ret_short) begin
-              slot_state[ret_pick] <= SLOT_FREE;
+              slot_finished[ret_pick] <= 1'b0;
               ret_seq              <= ret_seq + 7'd1;
             end else begin
               ret        <= RET_PASS;
               ret_id     <= ret_pick;
-              ret_remaining <= slot_layers[ret_pick];
+              ret_index     <= '0;
+              ret_end       <= slot_axial + 5'(slot_stereo);
               ret_shared    <= '0;
-              ret_hits      <= 6'(slot_axial[ret_pick]) + 6'(slot_stereo[ret_pick]) - 6'd1;
             end
           end
         end
         RET_PASS: begin
           // shared claims only grow, so a duplicate is known early
           if (ret_duplicate)
-            ret_remaining <= '0;
+            ret_index <= ret_end;
           else if (walk_start)
-            ret_remaining <= entry_rest;
+            ret_index <= entry_index + 5'd1;
           else if (pass_step)
-            ret_remaining <= ret_remaining & (ret_remaining - 27'd1);
+            ret_index <= ret_index + 5'd1;
 
           // the last claim has landed once the pipeline is empty
-          if (ret_remaining == '0 && pass_empty) begin
-            slot_state[ret_id] <= SLOT_FREE;
+          if (ret_index == ret_end && pass_empty) begin
+            slot_finished[ret_id] <= 1'b0;
             ret_seq            <= ret_seq + 7'd1;
             if (ret_duplicate || kept == 5'(MAX_KEPT)) begin
               if (!ret_duplicate)

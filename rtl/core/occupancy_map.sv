@@ -3,8 +3,9 @@
 // layer) and the row's two most recent first hits, {valid, hit, tube} each.
 // Older first hits hang off a link table indexed by hit, shared by both maps
 // because hit numbers are unique in the engine. Marking is a
-// read-modify-write at one hit per cycle with forwarding, and a map is
-// cleared by rewriting the 162 rows the finder can read.
+// read-modify-write at one hit per cycle, with the word written last
+// forwarded to the two marks behind it, and a map is cleared by rewriting
+// the 162 rows the finder can read.
 
 `default_nettype none
 
@@ -33,12 +34,36 @@ module occupancy_map (
   output logic      [17:0]  link_data
 );
 
-  // Marking pipeline: address, RAM, register, update
+  // Tubes per layer, from the geometry document, and none past layer 26
+  function automatic logic [5:0] tubes_of(input int layer);
+    case (layer)
+      21:      return 6'd36;
+      22:      return 6'd33;
+      23:      return 6'd30;
+      24:      return 6'd25;
+      25:      return 6'd18;
+      26:      return 6'd9;
+      default: return layer > 26 ? 6'd0 : 6'(15 + layer);
+    endcase
+  endfunction
+
+  function automatic logic [31:0][5:0] tubes_table();
+    for (int l = 0; l < 32; l++)
+      tubes_table[l] = tubes_of(l);
+  endfunction
+
+  localparam logic [31:0][5:0] TUBES = tubes_table();
+
+  // Marking pipeline: read, old word, update and write. A tube ID that names
+  // no straw is not marked: the finder then needs no tube mask, and no row
+  // that clearing skips is ever written, so no stale entry there can be
+  // pushed into the link table over a live one.
   logic        mark_valid_1, mark_valid_2;
   logic        mark_map_1, mark_map_2;
   logic [10:0] mark_hit_1, mark_hit_2;
   logic [7:0]  mark_row_1, mark_row_2;
   logic [5:0]  mark_tube_1, mark_tube_2;
+  logic        mark_exists_1, mark_exists_2;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -48,103 +73,78 @@ module occupancy_map (
       mark_valid_1 <= mark_valid;
       mark_valid_2 <= mark_valid_1;
     end
-    mark_map_1  <= mark_map;
-    mark_hit_1  <= mark_hit;
-    mark_row_1  <= mark_id[13:6];
-    mark_tube_1 <= mark_id[5:0];
-    mark_map_2  <= mark_map_1;
-    mark_hit_2  <= mark_hit_1;
-    mark_row_2  <= mark_row_1;
-    mark_tube_2 <= mark_tube_1;
+    mark_map_1    <= mark_map;
+    mark_hit_1    <= mark_hit;
+    mark_row_1    <= mark_id[13:6];
+    mark_tube_1   <= mark_id[5:0];
+    mark_exists_1 <= mark_id[13:11] < 3'd6 && mark_id[5:0] < TUBES[mark_id[10:6]];
+    mark_map_2    <= mark_map_1;
+    mark_hit_2    <= mark_hit_1;
+    mark_row_2    <= mark_row_1;
+    mark_tube_2   <= mark_tube_1;
+    mark_exists_2 <= mark_exists_1;
   end
 
+  // The row read of a mark misses the writes of the two marks ahead of it.
+  // The word written last is kept: it goes into the old word of the mark two
+  // behind as that word leaves the RAM, and of the next mark in its update.
+  // The row comparisons are made a cycle early.
   logic [1:0][71:0] ram_rdata;
-  logic [71:0]      mark_old_ram;
-
-  always_ff @(posedge clk_eng)
-    mark_old_ram <= ram_rdata[mark_map_1];
-
-  // The three writes before this one have not reached the word read for
-  // it, the newest of them wins. The row comparisons are made a cycle
-  // early, and the tube bit is picked from each word before the choice.
-  logic          forward_valid [3];
-  logic [8:0]    forward_key [3];
-  logic [71:0]   forward_word [3];
-  logic [2:0]    forward_match;
-  logic [71:0]   mark_old, mark_new;
-  logic          mark_write, marked;
-  logic [17:0]   entry_0, entry_1;
+  logic [71:0]      written;
+  logic             written_valid;
+  logic             match_1, match_2;
+  logic [71:0]      mark_old_ram, mark_old, mark_new;
+  logic             mark_write;
+  logic [63:0]      mark_bits;
+  logic [17:0]      entry_0, entry_1;
 
   always_ff @(posedge clk_eng) begin
-    forward_match[0] <= {mark_map_1, mark_row_1} == {mark_map_2, mark_row_2};
-    forward_match[1] <= {mark_map_1, mark_row_1} == forward_key[0];
-    forward_match[2] <= {mark_map_1, mark_row_1} == forward_key[1];
+    match_1 <= {mark_map, mark_id[13:6]} == {mark_map_2, mark_row_2};
+    match_2 <= {mark_map_1, mark_row_1} == {mark_map_2, mark_row_2};
+    mark_old_ram <= (match_1 && written_valid) ? written : ram_rdata[mark_map_1];
   end
 
   always_comb begin
-    mark_old = mark_old_ram;
-    marked   = mark_old_ram[7'(mark_tube_2)];
-    for (int i = 2; i >= 0; i--)
-      if (forward_valid[i] && forward_match[i]) begin
-        mark_old = forward_word[i];
-        marked   = forward_word[i][7'(mark_tube_2)];
-      end
-
+    mark_old   = (match_2 && written_valid) ? written : mark_old_ram;
     entry_0    = mark_old[53:36];
     entry_1    = mark_old[71:54];
-    mark_write = mark_valid_2 && mark_tube_2 < 6'd36 && !marked;
-    mark_new   = {entry_0, 1'b1, mark_hit_2, mark_tube_2,
-                  mark_old[35:0] | (36'd1 << mark_tube_2)};
+    // the straw's bit, by a shifter with the longest shift first, which
+    // Yosys maps smaller than an indexed select
+    mark_bits  = {28'd0, mark_old[35:0]};
+    for (int b = 5; b >= 0; b--)
+      if (mark_tube_2[b])
+        mark_bits = mark_bits >> (1 << b);
+    mark_write = mark_valid_2 && mark_exists_2 && !mark_bits[0];
+    mark_new   = {entry_0, 1'b1, mark_hit_2, mark_tube_2, mark_old[35:0]};
+    for (int t = 0; t < 36; t++)
+      if (mark_tube_2 == 6'(t))
+        mark_new[t] = 1'b1;
   end
-
-  // Writes leave from registers, a cycle after the update
-  logic        write_valid, write_map, write_link;
-  logic [7:0]  write_row;
-  logic [71:0] write_word;
-  logic [10:0] write_link_hit;
-  logic [17:0] write_link_entry;
 
   always_ff @(posedge clk_eng) begin
-    if (rst_eng) begin
-      write_valid <= 1'b0;
-      for (int i = 0; i < 3; i++)
-        forward_valid[i] <= 1'b0;
-    end else begin
-      write_valid      <= mark_write;
-      forward_valid[0] <= mark_write;
-      forward_valid[1] <= forward_valid[0];
-      forward_valid[2] <= forward_valid[1];
-    end
-    write_map        <= mark_map_2;
-    write_row        <= mark_row_2;
-    write_word       <= mark_new;
-    write_link       <= mark_write && entry_0[17];
-    write_link_hit   <= entry_0[16:6];
-    write_link_entry <= entry_1;
-    forward_key[0]   <= {mark_map_2, mark_row_2};
-    forward_word[0]  <= mark_new;
-    forward_key[1]   <= forward_key[0];
-    forward_word[1]  <= forward_word[0];
-    forward_key[2]   <= forward_key[1];
-    forward_word[2]  <= forward_word[1];
+    if (rst_eng)
+      written_valid <= 1'b0;
+    else
+      written_valid <= mark_write;
+    written <= mark_new;
   end
 
-  // Link table: the entry pushed out of the row word's second place
+  // Link table: the entry pushed out of the row word's second place. The
+  // RAMs here never read a word in the cycle it is written, or do not use
+  // what they read then, so no_rw_check spares the read-first emulation.
+  (* no_rw_check *) logic [17:0] links [2048];
   logic [17:0] link_data_ram;
 
-  sdp_ram #(.WIDTH(18), .DEPTH_LOG2(11)) links (
-    .wclk  (clk_eng),
-    .we    (write_valid && write_link),
-    .waddr (write_link_hit),
-    .wdata (write_link_entry),
-    .rclk  (clk_eng),
-    .re    (link_valid),
-    .raddr (link_hit),
-    .rdata (link_data_ram)
-  );
+  always_ff @(posedge clk_eng) begin
+    if (mark_write && entry_0[17])
+      links[entry_0[16:6]] <= entry_1;
+  end
 
-  always_ff @(posedge clk_eng)
+  always_ff @(posedge clk_eng) begin
+    if (link_valid)
+      link_data_ram <= links[link_hit];
     link_data <= link_data_ram;
+  end
 
   // Clearing sweeps sectors 0 to 5 and layers 0 to 26, the rows the finder
   // reads. After reset both maps are swept, because the RAMs keep their data.
@@ -173,25 +173,29 @@ module occupancy_map (
   logic read_map_q;
 
   for (genvar m = 0; m < 2; m++) begin : g_map
+    (* no_rw_check *) logic [71:0] rows [256];
     logic       we, re, marking;
     logic [7:0] waddr, raddr;
 
     assign marking = mark_valid && mark_map == 1'(m);
-    assign we      = clear_busy[m] | (write_valid && write_map == 1'(m));
-    assign waddr   = clear_busy[m] ? {clear_sector[m], clear_layer[m]} : write_row;
+    assign we      = clear_busy[m] | (mark_write && mark_map_2 == 1'(m));
+    assign waddr   = clear_busy[m] ? {clear_sector[m], clear_layer[m]} : mark_row_2;
     assign re      = (read_valid && read_map == 1'(m)) || marking;
     assign raddr   = marking ? mark_id[13:6] : read_row;
 
-    sdp_ram #(.WIDTH(72), .DEPTH_LOG2(8)) rows (
-      .wclk  (clk_eng),
-      .we    (we),
-      .waddr (waddr),
-      .wdata (clear_busy[m] ? '0 : write_word),
-      .rclk  (clk_eng),
-      .re    (re),
-      .raddr (raddr),
-      .rdata (ram_rdata[m])
-    );
+    // Clearing zeroes the tube bits and the two valid bits only. The
+    // rest of an entry is never used while its valid bit is clear.
+    always_ff @(posedge clk_eng) begin
+      if (we)
+        rows[waddr] <= {mark_new[71] & !clear_busy[m], mark_new[70:54],
+                        mark_new[53] & !clear_busy[m], mark_new[52:36],
+                        mark_new[35:0] & {36{!clear_busy[m]}}};
+    end
+
+    always_ff @(posedge clk_eng) begin
+      if (re)
+        ram_rdata[m] <= rows[raddr];
+    end
   end
 
   always_ff @(posedge clk_eng) begin
