@@ -1,8 +1,8 @@
 // Window bus front end of the core. Bus cycles are queued, each opened window
 // is given to an engine, and every hit beat becomes a write command for the
 // engines whose windows it belongs to. An engine writes one window per cycle,
-// so a beat wanted by two windows of one engine (a shared window) takes extra
-// cycles, and the queue raises wb_hold well before it can overflow.
+// so a beat wanted by two windows of one engine (a shared window) is sent one
+// slot per cycle, and the queue raises wb_hold well before it can overflow.
 
 `default_nettype none
 
@@ -31,7 +31,8 @@ module dispatch #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                             wb_hold,
 
-  // write commands, one window per engine and cycle
+  // write commands, one window per engine and cycle; the hit data comes
+  // straight from the queue's block RAM
   output logic [N_ENGINES-1:0]             cmd_valid,
   output logic [N_ENGINES-1:0][2:0]        cmd_window,
   output logic [N_ENGINES-1:0][1:0]        cmd_beats,
@@ -59,67 +60,120 @@ module dispatch #(
 
   localparam int QUEUE_LOG2 = 4;
   localparam int HOLD_LEVEL = 6;
-
-  // A bus cycle: what the dispatch decides on, and the hit data it passes on
-  typedef struct packed {
-    logic [1:0]       hit_valid;
-    logic [1:0][31:0] mask;
-    logic             evt_valid;
-    logic             evt_kind;
-    logic [4:0]       evt_slot;
-    logic [6:0]       evt_tag;
-    logic [17:0]      evt_t0;
-    logic             evt_collect_limit;
-  } bus_control_t;
-
-  typedef struct packed {
-    logic [1:0][13:0] id;
-    logic [1:0][17:0] time_ns;
-    logic [1:0][23:0] x;
-    logic [1:0][23:0] y;
-    logic [1:0][1:0]  stereo;
-  } bus_payload_t;
-
-  typedef struct packed {
-    bus_control_t ctl;
-    bus_payload_t pay;
-  } bus_record_t;
+  localparam int PAYLOAD_W  = 164;
 
   logic clear;
   assign clear = rst_exp | flush_active;
 
   // Boundary registers
-  bus_record_t in_record;
-  logic        in_valid;
+  logic [1:0]           in_hit_valid;
+  logic [1:0][31:0]     in_mask;
+  logic                 in_evt_valid, in_evt_kind, in_collect_limit;
+  logic [4:0]           in_slot;
+  logic [6:0]           in_tag;
+  logic [17:0]          in_t0;
+  logic [PAYLOAD_W-1:0] in_payload;
+  logic                 in_valid;
 
   always_ff @(posedge clk_exp) begin
-    in_record.ctl <= '{hit_valid: wb_hit_valid, mask: wb_hit_mask,
-                       evt_valid: wb_evt_valid, evt_kind: wb_evt_kind, evt_slot: wb_evt_slot,
-                       evt_tag: wb_evt_tag, evt_t0: wb_evt_t0, evt_collect_limit: wb_evt_flags[0]};
-    in_record.pay <= '{id: wb_hit_id, time_ns: wb_hit_time, x: wb_hit_x, y: wb_hit_y,
-                       stereo: wb_hit_stereo};
+    in_hit_valid     <= wb_hit_valid;
+    in_mask          <= wb_hit_mask;
+    in_evt_valid     <= wb_evt_valid;
+    in_evt_kind      <= wb_evt_kind;
+    in_slot          <= wb_evt_slot;
+    in_tag           <= wb_evt_tag;
+    in_t0            <= wb_evt_t0;
+    in_collect_limit <= wb_evt_flags[0];
+    in_payload       <= {wb_hit_id, wb_hit_time, wb_hit_x, wb_hit_y, wb_hit_stereo};
     if (clear)
       in_valid <= 1'b0;
     else
       in_valid <= (|wb_hit_valid) | wb_evt_valid;
   end
 
-  // Bus cycle queue, in LUT RAM. The hold level leaves room for the six
-  // cycles that can still arrive after wb_hold rises.
-  bus_record_t           queue [2**QUEUE_LOG2];
+  // Bus cycle queue. Each part of a bus cycle sits in its own RAM and is
+  // read where it is needed: the slots and event when the cycle leaves the
+  // queue, the masks when it is decoded, and the hit data with an open's tag
+  // and T0, in block RAM, as it goes on. An entry stays in use until its
+  // cycle leaves stage 1, and the hold level counts every entry in use, so
+  // that the six cycles that can still arrive after wb_hold rises find room.
+  typedef struct packed {
+    logic [31:0] slots;
+    logic        evt_valid;
+    logic        evt_kind;
+    logic [4:0]  slot;
+    logic        collect_limit;
+  } head_t;
+
+  typedef struct packed {
+    logic [1:0]       hit_valid;
+    logic [1:0][31:0] mask;
+  } masks_t;
+
   logic [QUEUE_LOG2-1:0] queue_wr, queue_rd;
-  logic [QUEUE_LOG2:0]   queue_count;
-  logic                  queue_push, queue_pop;
-  logic                  wb_hold_q;
+  logic [QUEUE_LOG2:0]   queue_count, queue_used;
+  logic                  queue_push, queue_pop, wb_hold_q;
+  logic                  push_q;
+  logic [QUEUE_LOG2-1:0] push_entry;
+  logic [3:0][3:0]       push_bytes;
+  logic [5:0]            push_count;
+  logic                  d1_go, d1_load, d1_valid;
+  logic [31:0]           in_slots;
+  head_t                 in_head;
 
   // high through a reset, which is asserted asynchronously
   assign wb_hold = wb_hold_q || rst_exp;
 
-  assign queue_push = in_valid & (queue_count != (QUEUE_LOG2 + 1)'(2**QUEUE_LOG2));
+  assign queue_push = in_valid && queue_used != (QUEUE_LOG2 + 1)'(2**QUEUE_LOG2);
+  assign in_slots   = (in_hit_valid[0] ? in_mask[0] : '0) | (in_hit_valid[1] ? in_mask[1] : '0);
+  assign in_head    = '{slots: in_slots, evt_valid: in_evt_valid, evt_kind: in_evt_kind, slot: in_slot,
+                        collect_limit: in_collect_limit};
+
+  head_t                head_ram  [2**QUEUE_LOG2];
+  logic [5:0]           count_ram [2**QUEUE_LOG2];
+  masks_t               masks_ram [2**QUEUE_LOG2];
+  (* ram_style = "block", no_rw_check *)
+  logic [PAYLOAD_W+24:0] payload_ram [2**QUEUE_LOG2];
 
   always_ff @(posedge clk_exp) begin
-    if (queue_push)
-      queue[queue_wr] <= in_record;
+    if (queue_push) begin
+      head_ram[queue_wr]    <= in_head;
+      masks_ram[queue_wr]   <= '{hit_valid: in_hit_valid, mask: in_mask};
+      payload_ram[queue_wr] <= {in_tag, in_t0, in_payload};
+    end
+  end
+
+  // The pop comes late in the cycle, so both outcomes are ready before it
+  logic [QUEUE_LOG2-1:0] queue_rd_next;
+  logic [QUEUE_LOG2:0]   queue_count_stay, queue_count_pop;
+
+  assign queue_rd_next    = queue_rd + 1'b1;
+  assign queue_count_stay = queue_count + (QUEUE_LOG2 + 1)'(push_q);
+  assign queue_count_pop  = queue_count_stay - 1'b1;
+
+  // The number of slots of each cycle is summed in two steps, and written a
+  // cycle after the rest; the cycle counts in the queue from then on.
+  always_comb
+    push_count = (6'(push_bytes[0]) + 6'(push_bytes[1])) + (6'(push_bytes[2]) + 6'(push_bytes[3]));
+
+  function automatic logic [3:0] byte_ones(input logic [7:0] bits);
+    logic [3:0] sum;
+    sum = '0;
+    for (int i = 0; i < 8; i++)
+      sum += 4'(bits[i]);
+    return sum;
+  endfunction
+
+  always_ff @(posedge clk_exp) begin
+    for (int b = 0; b < 4; b++)
+      push_bytes[b] <= byte_ones(in_slots[8*b +: 8]);
+    push_entry <= queue_wr;
+    if (clear)
+      push_q <= 1'b0;
+    else
+      push_q <= queue_push;
+    if (push_q)
+      count_ram[push_entry] <= push_count;
   end
 
   always_ff @(posedge clk_exp) begin
@@ -127,482 +181,472 @@ module dispatch #(
       queue_wr    <= '0;
       queue_rd    <= '0;
       queue_count <= '0;
+      queue_used  <= '0;
       wb_hold_q   <= 1'b1;
     end else begin
       queue_wr    <= queue_wr + QUEUE_LOG2'(queue_push);
-      queue_rd    <= queue_rd + QUEUE_LOG2'(queue_pop);
-      queue_count <= queue_count + (QUEUE_LOG2 + 1)'(queue_push) - (QUEUE_LOG2 + 1)'(queue_pop);
-      wb_hold_q   <= queue_count >= (QUEUE_LOG2 + 1)'(HOLD_LEVEL);
+      queue_rd    <= queue_pop ? queue_rd_next : queue_rd;
+      queue_count <= queue_pop ? queue_count_pop : queue_count_stay;
+      queue_used  <= queue_used + (QUEUE_LOG2 + 1)'(queue_push) - (QUEUE_LOG2 + 1)'(d1_go);
+      wb_hold_q   <= queue_used >= (QUEUE_LOG2 + 1)'(HOLD_LEVEL);
     end
   end
 
-  // Slot and engine tables
-  logic [31:0]                slot_open;
-  logic [31:0][2:0]           slot_engine;
-  logic [31:0][2:0]           slot_window;
+  // Slot and engine tables. Each slot's engine and window are kept in LUT
+  // RAM, one copy for every reader, and the members of every engine in
+  // registers for the decode.
   logic [N_ENGINES-1:0][31:0] member;
   logic [N_ENGINES-1:0][3:0]  collecting;
-  logic [N_ENGINES-1:0][17:0] last_t0;
   logic [N_ENGINES-1:0][7:0]  window_used;
+  // {open, engine, window} of each slot
+  logic [6:0]                 close_ram [32];
+  logic [6:0]                 shared_ram [32];
+  logic [17:0]                last_t0_ram [8];
 
-  // Pending open. The engine choice takes six cycles, so an open leaves its
+  // Pending open. The engine choice takes a few cycles, so an open leaves its
   // bus cycle and waits while later hits go on. Only a later event or a hit
   // for the pending slot has to wait for it.
-  logic        pend_valid;
-  logic [2:0]  pend_phase;
+  logic        pend_valid, pend_inject, pend_armed, pend_load, room_q;
+  logic [PAYLOAD_W+24:0] payload_q;
   logic [4:0]  pend_slot;
-  logic [31:0] pend_onehot;
   logic [6:0]  pend_tag;
   logic [17:0] pend_t0;
-  logic        pend_inject, pend_armed, room_q;
   logic [2:0]  choice_engine, choice_window;
-  logic [N_ENGINES-1:0] choice_onehot;
-  logic        choice_shared, choice_ok;
+  logic        choice_shared;
 
-  // Stage 0: two entries behind the queue, so that the queue pops on
-  // registered state alone. The beats' slot masks are gated and merged.
-  // The hit data waits in a small RAM of its own until stage 2 takes it.
-  (* ram_style = "logic" *) bus_control_t d0 [2];
-  logic [1:0][31:0]  d0_any;
-  logic [1:0]        d0_count;
-  logic              d0_wr, d0_rd;
-  bus_control_t      d0_head;
-  logic [31:0]       d0_head_any;
-  bus_control_t      d1;
-  logic              d1_valid;
-  logic [31:0]       d1_slot_onehot;
-  logic [N_ENGINES-1:0][31:0] d0_touch, d1_touch;
-  logic                       d1_multi;
-  logic                       d1_close;
-  logic [2:0]                 d1_close_engine, d1_close_window;
-  logic                       close_found, close_injected, close_wait;
-  logic [2:0]                 close_engine, close_window;
-  // per engine and slot byte: {two or more, any} of the cycle's slots
-  logic [N_ENGINES-1:0][3:0][1:0] d1_bytes;
-  // kept apart, so that the choice between them is the last logic level
-  (* keep *) logic [N_ENGINES-1:0][31:0]     patched;
-  (* keep *) logic [N_ENGINES-1:0][3:0][1:0] patched_bytes, d0_bytes;
-  logic              d1_go, d1_load, d2_free;
-  logic              d1_pend_hit, d1_open;
-  bus_record_t       queue_head;
-  logic [31:0]       queue_any;
+  // Stage 0: one bus cycle behind the queue
+  typedef struct packed {
+    head_t                 head;
+    logic [5:0]            slot_count;
+    logic [QUEUE_LOG2-1:0] entry;
+  } stage_t;
 
-  assign queue_head = queue[queue_rd];
-  assign queue_any  = (queue_head.ctl.hit_valid[0] ? queue_head.ctl.mask[0] : '0)
-                    | (queue_head.ctl.hit_valid[1] ? queue_head.ctl.mask[1] : '0);
-  assign queue_pop  = (queue_count != '0) && d0_count != 2'd2;
-  // no load while an open takes effect, so that the decode below sees it
-  assign d1_load    = d0_count != '0 && (!d1_valid || d1_go) && !pend_inject;
+  stage_t d0;
+  logic   d0_valid;
 
-  // Hit data of the cycles in stages 0 and 1, at most three
-  bus_payload_t payload [4];
-  logic [1:0]   payload_wr, payload_rd;
+  assign queue_pop = queue_count != '0 && (!d0_valid || d1_load);
 
   always_ff @(posedge clk_exp) begin
+    if (clear)
+      d0_valid <= 1'b0;
+    else if (queue_pop)
+      d0_valid <= 1'b1;
+    else if (d1_load)
+      d0_valid <= 1'b0;
     if (queue_pop)
-      payload[payload_wr] <= queue_head.pay;
-    if (clear) begin
-      payload_wr <= '0;
-      payload_rd <= '0;
-    end else begin
-      payload_wr <= payload_wr + 2'(queue_pop);
-      payload_rd <= payload_rd + 2'(d1_go);
+      d0 <= '{head: head_ram[queue_rd], slot_count: count_ram[queue_rd], entry: queue_rd};
+  end
+
+  // Decode, as a cycle enters stage 1: for each engine the beats it takes,
+  // as four bytes of slots that stage 1 joins, and the number of its slot.
+  // An engine holds two or more of the cycle's slots when the cycle has
+  // more slots than engines that take a beat.
+  masks_t                         decode_masks;
+  logic [N_ENGINES-1:0][31:0]     touch;
+  logic [N_ENGINES-1:0][1:0][3:0] decode_parts;
+  logic [N_ENGINES-1:0][4:0]      decode_slot;
+
+  // stage 1 has the slot count only as compared in stage 0
+  /* verilator lint_off UNUSEDSIGNAL */
+  stage_t     d1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  masks_t     d1_masks;
+  logic       d1_open, d1_close;
+  logic       d1_wait_pend, d1_hold, d1_pend_hit, d1_serial;
+  // kept apart, so that d1_go only enters the last logic level
+  (* keep *) logic wait_pending, wait_leaving;
+  logic       d0_hit_pending, d0_hit_leaving;
+  logic [N_ENGINES-1:0][1:0][3:0] d1_parts;
+  logic [N_ENGINES-1:0][1:0]      d1_beats;
+  logic [2:0]                     engine_count;
+  logic [N_ENGINES-1:0]           engine_touched, d1_touched;
+  logic [7:0]                     d1_more_than;
+  logic [N_ENGINES-1:0][4:0]      d1_slot;
+  logic       d1_multi, d1_found;
+  logic [2:0] d1_close_engine, d1_close_window;
+  logic       d2_free;
+
+  assign decode_masks = masks_ram[d0.entry];
+
+  always_comb begin
+    for (int e = 0; e < N_ENGINES; e++) begin
+      touch[e] = d0.head.slots & member[e];
+      for (int b = 0; b < 2; b++)
+        for (int k = 0; k < 4; k++)
+          decode_parts[e][b][k] = decode_masks.hit_valid[b]
+                                  && (decode_masks.mask[b][8*k +: 8] & member[e][8*k +: 8]) != '0;
+      decode_slot[e] = '0;
+      for (int s = 0; s < 32; s++)
+        if (touch[e][s])
+          decode_slot[e] |= 5'(s);
     end
   end
 
-  // Whether the cycle hits the pending slot, against the pending open as
-  // it stands or against the open leaving stage 1 in this cycle
-  logic d0_hit_pending, d0_hit_leaving;
-  assign d0_head        = d0[d0_rd];
-  assign d0_head_any    = d0_any[d0_rd];
-  assign d0_hit_pending = (d0_head_any & pend_onehot) != '0;
-  assign d0_hit_leaving = (d0_head_any & d1_slot_onehot) != '0;
+  always_comb begin
+    for (int e = 0; e < N_ENGINES; e++)
+      engine_touched[e] = touch[e] != '0;
+    engine_count = '0;
+    for (int e = 0; e < N_ENGINES; e++) begin
+      engine_count += 3'(d1_touched[e]);
+      for (int b = 0; b < 2; b++)
+        d1_beats[e][b] = d1_parts[e][b] != '0;
+    end
+    d1_multi = d1_serial || d1_more_than[engine_count];
+  end
 
+  assign d0_hit_pending = d0.head.slots[pend_slot];
+  assign d0_hit_leaving = d0.head.slots[d1.head.slot];
+
+  // Why stage 1 cannot go, kept in registers: an event or a hit on the
+  // pending slot waits for the pending open. An open only leaves stage 1
+  // while no other open is pending.
+  assign wait_pending = pend_valid && (d0.head.evt_valid || d0_hit_pending);
+  assign wait_leaving = d1_open && (d0.head.evt_valid || d0_hit_leaving);
+
+  // A cycle with a hit for the pending open was decoded without it, or with
+  // the slot still on the engine of its last window if that close has not
+  // reached the tables. It is sent one slot at a time from the tables as
+  // they stand then. Its close, if it closes that slot, takes the open's
+  // engine and window.
   always_ff @(posedge clk_exp) begin
     if (clear) begin
-      d0_count <= '0;
-      d0_wr    <= 1'b0;
-      d0_rd    <= 1'b0;
-      d1_valid <= 1'b0;
+      d1_valid     <= 1'b0;
+      d1_wait_pend <= 1'b0;
+      d1_hold      <= 1'b0;
     end else begin
-      d0_count <= d0_count + 2'(queue_pop) - 2'(d1_load);
-      d0_wr    <= d0_wr ^ queue_pop;
-      d0_rd    <= d0_rd ^ d1_load;
       if (d1_load)
         d1_valid <= 1'b1;
       else if (d1_go)
         d1_valid <= 1'b0;
-    end
 
-    if (queue_pop) begin
-      d0[d0_wr]     <= queue_head.ctl;
-      d0_any[d0_wr] <= queue_any;
+      if (d1_load) begin
+        d1_wait_pend <= wait_pending || (d1_go && wait_leaving);
+        d1_hold      <= wait_pending || (d1_go && wait_leaving);
+      end else if (pend_inject) begin
+        d1_wait_pend <= 1'b0;
+        d1_hold      <= 1'b0;
+      end
     end
-
-    // A close is looked up in the cycle after it loads, and waits that
-    // cycle. Its slot can only change later if its open is pending, and then
-    // the injection takes over.
-    close_found  <= slot_open[d1.evt_slot];
-    close_engine <= slot_engine[d1.evt_slot];
-    close_window <= slot_window[d1.evt_slot];
-    close_wait   <= d1_load && d0_head.evt_valid && d0_head.evt_kind;
-    if (d1_load)
-      close_injected <= 1'b0;
-    else if (pend_inject && d1.evt_slot == pend_slot)
-      close_injected <= 1'b1;
 
     if (d1_load) begin
-      d1             <= d0_head;
-      d1_slot_onehot <= 32'd1 << d0_head.evt_slot;
-      d1_pend_hit    <= (d1_go && d1_open) ? d0_hit_leaving : d0_hit_pending;
-      d1_touch       <= d0_touch;
-      d1_bytes       <= d0_bytes;
-    end else if (pend_inject && d1_pend_hit) begin
-      d1_touch <= patched;
-      d1_bytes <= patched_bytes;
-    end
-  end
-
-  // A cycle waiting for the pending open sees its slot at the injection, on
-  // the new engine only: the slot's close may not have reached the tables
-  // when the cycle was decoded
-  always_comb begin
-    for (int e = 0; e < N_ENGINES; e++) begin
-      patched[e] = (d1_touch[e] & ~pend_onehot) | (choice_onehot[e] ? pend_onehot : '0);
-      for (int b = 0; b < 4; b++)
-        patched_bytes[e][b] = byte_count(patched[e][8*b +: 8]);
-    end
-  end
-
-  // Stage 1: decoded against the tables as they stand, which already hold
-  // every earlier event. The cycle goes on unless it has to wait for the
-  // pending open.
-
-  // Whether a byte of slot bits has any, and two or more, set: a tree of
-  // pairs, where a node has two when either half has two or both have one
-  function automatic logic [1:0] byte_count(input logic [7:0] bits);
-    logic [3:0] any_1, two_1;
-    logic [1:0] any_2, two_2;
-    for (int i = 0; i < 4; i++) begin
-      any_1[i] = bits[2*i] | bits[2*i+1];
-      two_1[i] = bits[2*i] & bits[2*i+1];
-    end
-    for (int i = 0; i < 2; i++) begin
-      any_2[i] = any_1[2*i] | any_1[2*i+1];
-      two_2[i] = two_1[2*i] | two_1[2*i+1] | (any_1[2*i] & any_1[2*i+1]);
-    end
-    return {two_2[0] | two_2[1] | (any_2[0] & any_2[1]), any_2[0] | any_2[1]};
-  endfunction
-
-  // The cycle's slots on each engine are decoded a stage early; a later
-  // close cannot matter, and an open stops the stage for a cycle
-  always_comb begin
-    d1_multi = 1'b0;
-    for (int e = 0; e < N_ENGINES; e++) begin
-      d0_touch[e] = d0_head_any & member[e];
-      for (int b = 0; b < 4; b++)
-        d0_bytes[e][b] = byte_count(d0_touch[e][8*b +: 8]);
-      d1_multi   |= (d1_bytes[e][0][1] | d1_bytes[e][1][1] | d1_bytes[e][2][1] | d1_bytes[e][3][1])
-                    | (d1_bytes[e][0][0] & (d1_bytes[e][1][0] | d1_bytes[e][2][0] | d1_bytes[e][3][0]))
-                    | (d1_bytes[e][1][0] & (d1_bytes[e][2][0] | d1_bytes[e][3][0]))
-                    | (d1_bytes[e][2][0] & d1_bytes[e][3][0]);
+      d1          <= d0;
+      d1_masks    <= decode_masks;
+      d1_parts    <= decode_parts;
+      d1_slot     <= decode_slot;
+      // the engines are counted in stage 1, against the slot count
+      // compared with every possible engine count here
+      d1_touched <= engine_touched;
+      for (int k = 0; k < 8; k++)
+        d1_more_than[k] <= d0.slot_count[5:3] != '0 || d0.slot_count[2:0] > 3'(k);
+      {d1_found, d1_close_engine, d1_close_window} <= close_ram[d0.head.slot];
+      d1_pend_hit <= (d1_go && d1_open) ? d0_hit_leaving : d0_hit_pending;
+      d1_serial   <= 1'b0;
+    end else if (pend_inject && d1_wait_pend) begin
+      d1_serial <= d1_pend_hit;
+      if (d1.head.slot == pend_slot)
+        {d1_found, d1_close_engine, d1_close_window} <= {1'b1, choice_engine, choice_window};
     end
   end
 
   always_comb begin
-    d1_open         = d1.evt_valid && !d1.evt_kind;
-    d1_close        = d1.evt_valid && d1.evt_kind && (close_found || close_injected);
-    d1_close_engine = close_injected ? choice_engine : close_engine;
-    d1_close_window = close_injected ? choice_window : close_window;
+    d1_open  = d1.head.evt_valid && !d1.head.evt_kind;
+    d1_close = d1.head.evt_valid && d1.head.evt_kind && d1_found;
   end
 
-  assign d1_go = d1_valid && !(pend_valid && (d1.evt_valid || d1_pend_hit)) && !close_wait
-                 && !pend_inject && d2_free && room_q;
+  // no load while an open takes effect
+  assign d1_load = d0_valid && (!d1_valid || d1_go) && !pend_inject;
+  assign d1_go   = d1_valid && !d1_hold && !pend_inject && d2_free && room_q;
 
-  // Engine choice for the pending open: engines holding no collecting window
-  // within 200 ns first, then the most free pages, then the lowest index. An
-  // engine with all eight window entries in use never wins.
-  logic [7:0][7:0] key, key_q;
-  logic [17:0]     t0_distance [N_ENGINES];
+  // Engine choice for the pending open, one engine per cycle: engines
+  // holding no collecting window within 200 ns first, then the fewest
+  // unfinished windows, then the most free pages, then the lowest index. An
+  // engine with all eight window entries in use never wins. Each key carries
+  // the engine's lowest free window.
+  localparam int SCAN_W = $clog2(N_ENGINES + 1);
 
-  always_comb begin
-    key = '0;
-    for (int e = 0; e < N_ENGINES; e++) begin
-      t0_distance[e] = pend_t0 - last_t0[e];
-      if (window_used[e] != 8'hFF)
-        key[e] = {(collecting[e] == '0) || (t0_distance[e] >= 18'd200), 1'b1, free_pages[e]};
-    end
-  end
-
-  // Argmax tree, ties to the lower index
-  logic [3:0][7:0] pair_key, pair_key_q;
-  logic [3:0][2:0] pair_engine, pair_engine_q;
-  logic [7:0]      quad_key [2], quad_key_q [2];
-  logic [2:0]      quad_engine [2], quad_engine_q [2];
+  logic [SCAN_W-1:0] scan;
+  logic              scanning, key_valid, key_first;
+  logic              read_valid, read_first, read_near_free;
+  logic [7:0]        read_used;
+  logic [5:0]        read_pages;
+  logic [2:0]        read_engine;
+  logic [11:0]       key, key_q, best_key;
+  logic [3:0]        read_unused;
+  // only the free-entry bit of the running best is looked at
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0]      best_key;
+  logic [11:0]       best_next;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0]      best_engine;
+  logic [2:0]        key_window, key_window_q, key_engine_q, best_engine, best_window;
+  logic [17:0]       t0_distance;
+  logic [7:0]        scan_used;
+  logic              best_take;
 
+  // The engine's state is read in one cycle and made into a key in the next
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (key_q[2*i+1] > key_q[2*i]) begin
-        pair_key[i]    = key_q[2*i+1];
-        pair_engine[i] = 3'(2*i+1);
-      end else begin
-        pair_key[i]    = key_q[2*i];
-        pair_engine[i] = 3'(2*i);
-      end
-    end
-
-    for (int i = 0; i < 2; i++) begin
-      if (pair_key_q[2*i+1] > pair_key_q[2*i]) begin
-        quad_key[i]    = pair_key_q[2*i+1];
-        quad_engine[i] = pair_engine_q[2*i+1];
-      end else begin
-        quad_key[i]    = pair_key_q[2*i];
-        quad_engine[i] = pair_engine_q[2*i];
-      end
-    end
-
-    if (quad_key_q[1] > quad_key_q[0]) begin
-      best_key    = quad_key_q[1];
-      best_engine = quad_engine_q[1];
-    end else begin
-      best_key    = quad_key_q[0];
-      best_engine = quad_engine_q[0];
-    end
-  end
-
-  logic [7:0] choice_free;
-  logic [2:0] free_window;
-
-  always_comb begin
-    choice_free = ~window_used[choice_engine];
-    free_window = '0;
+    scan_used   = window_used[3'(scan)];
+    t0_distance = pend_t0 - last_t0_ram[3'(scan)];
+    key         = '0;
+    read_unused = '0;
+    for (int w = 0; w < 8; w++)
+      read_unused = read_unused + 4'(!read_used[w]);
+    if (read_used != 8'hFF)
+      key = {read_near_free, 1'b1, read_unused, read_pages};
+    key_window = '0;
     for (int w = 7; w >= 0; w--)
-      if (choice_free[w])
-        free_window = 3'(w);
+      if (!read_used[w])
+        key_window = 3'(w);
+    best_take = key_valid && (key_first || key_q > best_key);
+    best_next = best_take ? key_q : best_key;
   end
 
   // the event FIFOs' room is a cycle old, well within their margin
   always_ff @(posedge clk_exp)
     room_q <= &event_room;
 
-  // armed: the open is in its last phase with an engine chosen
-  always_ff @(posedge clk_exp) begin
-    if (clear || pend_inject)
-      pend_armed <= 1'b0;
-    else if (pend_valid && pend_phase == 3'd4 && choice_ok)
-      pend_armed <= 1'b1;
-  end
-
   assign pend_inject = pend_armed && d2_free && room_q;
 
   always_ff @(posedge clk_exp) begin
-    key_q         <= key;
-    pair_key_q    <= pair_key;
-    pair_engine_q <= pair_engine;
-    quad_key_q    <= quad_key;
-    quad_engine_q <= quad_engine;
-
-    if (clear)
-      pend_phase <= '0;
-    else if (!pend_valid || (pend_phase == 3'd5 && !choice_ok))
-      pend_phase <= '0;
-    else if (pend_phase != 3'd5)
-      pend_phase <= pend_phase + 3'd1;
-
-    if (pend_phase == 3'd3) begin
-      choice_engine <= best_engine;
-      for (int e = 0; e < N_ENGINES; e++)
-        choice_onehot[e] <= best_engine == 3'(e);
-      choice_shared <= ~best_key[7];
-      choice_ok     <= best_key[6];
-    end
-    // a window entry taken now stays free, because only an open takes one
-    if (pend_phase == 3'd4)
-      choice_window <= free_window;
-
-    if (clear)
-      pend_valid <= 1'b0;
-    else if (d1_go && d1_open)
-      pend_valid <= 1'b1;
-    else if (pend_inject)
-      pend_valid <= 1'b0;
-    if (d1_go && d1_open) begin
-      pend_slot   <= d1.evt_slot;
-      pend_onehot <= d1_slot_onehot;
-      pend_tag    <= d1.evt_tag;
-      pend_t0     <= d1.evt_t0;
-    end
-  end
-
-  // Table updates as a close leaves stage 1 or the pending open is taken
-  logic        closing;
-  logic [4:0]  closing_slot;
-  logic [31:0] closing_onehot;
-  logic [2:0]  closing_engine;
-
-  always_ff @(posedge clk_exp) begin
     if (clear) begin
-      slot_open   <= '0;
-      member      <= '0;
-      collecting  <= '0;
-      window_used <= '0;
+      pend_valid <= 1'b0;
+      pend_armed <= 1'b0;
+      scanning   <= 1'b0;
+      read_valid <= 1'b0;
+      key_valid  <= 1'b0;
     end else begin
-      for (int e = 0; e < N_ENGINES; e++)
-        if (release_valid[e])
-          window_used[e][release_window[e]] <= 1'b0;
+      if (d1_go && d1_open)
+        pend_valid <= 1'b1;
+      else if (pend_inject)
+        pend_valid <= 1'b0;
 
-      if (pend_inject) begin
-        slot_open[pend_slot]                      <= 1'b1;
-        slot_engine[pend_slot]                    <= choice_engine;
-        slot_window[pend_slot]                    <= choice_window;
-        member[choice_engine]                     <= member[choice_engine] | pend_onehot;
-        collecting[choice_engine]                 <= collecting[choice_engine] + 4'd1;
-        last_t0[choice_engine]                    <= pend_t0;
-        window_used[choice_engine][choice_window] <= 1'b1;
-      end
+      // a new scan starts with the open, and again after one that found
+      // no engine with a free window entry
+      read_valid <= scanning;
+      key_valid  <= read_valid;
+      if (pend_load || (key_valid && !scanning && !read_valid && !pend_armed && !best_next[10]))
+        scanning <= 1'b1;
+      else if (scan == SCAN_W'(N_ENGINES - 1))
+        scanning <= 1'b0;
 
-      // A close reaches the tables a cycle after it leaves stage 1. A later
-      // hit on the slot belongs to a new window whose open is pending, and
-      // the open's injection corrects it.
-      if (closing) begin
-        slot_open[closing_slot]           <= 1'b0;
-        member[closing_engine]            <= member[closing_engine] & ~closing_onehot;
-        collecting[closing_engine]        <= collecting[closing_engine] - 4'd1;
-      end
+      if (pend_inject)
+        pend_armed <= 1'b0;
+      else if (key_valid && !scanning && !read_valid && best_next[10])
+        pend_armed <= 1'b1;
     end
-  end
 
-  always_ff @(posedge clk_exp) begin
-    if (clear)
-      closing <= 1'b0;
+    if (!scanning)
+      scan <= '0;
     else
-      closing <= d1_go && d1_close;
-    closing_slot   <= d1.evt_slot;
-    closing_onehot <= 32'd1 << d1.evt_slot;
-    closing_engine <= d1_close_engine;
+      scan <= scan + 1'b1;
+    read_used      <= scan_used;
+    read_pages     <= free_pages[3'(scan)];
+    read_near_free <= collecting[3'(scan)] == '0 || t0_distance >= 18'd200;
+    read_engine    <= 3'(scan);
+    read_first     <= scan == '0;
+    key_q        <= key;
+    key_window_q <= key_window;
+    key_engine_q <= read_engine;
+    key_first    <= read_first;
+    if (best_take) begin
+      best_key    <= key_q;
+      best_engine <= key_engine_q;
+      best_window <= key_window_q;
+    end
+
+    // the open's tag and T0 come out of the block RAM a cycle after it goes
+    pend_load <= !clear && d1_go && d1_open;
+    if (d1_go && d1_open)
+      pend_slot <= d1.head.slot;
+    if (pend_load)
+      {pend_tag, pend_t0} <= payload_q[PAYLOAD_W +: 25];
   end
 
-  // Stage 2: one cycle per bus cycle. A shared engine's cycle takes nine: an
-  // idle first one, then one window per engine and cycle for at most eight
-  // windows. The slots written after the first cycle are picked a cycle
-  // ahead, and whether the stage is free is known a cycle ahead.
-  /* verilator lint_off UNUSEDSIGNAL */
-  bus_control_t               d2;
-  bus_payload_t               d2_pay;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic                       d2_valid, d2_first, d2_multi, d2_free_q;
-  logic [3:0]                 d2_count;
-  logic [N_ENGINES-1:0][31:0] d2_touch, d2_rem, d2_pick, select, remaining;
-  logic                       d2_evt_valid, d2_evt_close;
-  logic [2:0]                 d2_evt_engine, d2_evt_window;
-  logic                       d2_evt_shared;
-  logic                       d2_last;
-  logic [N_ENGINES-1:0][31:0] pick_next, rem_next;
+  // a window entry taken now stays free, because only an open takes one
+  assign choice_engine = best_engine;
+  assign choice_window = best_window;
+  assign choice_shared = ~best_key[11];
 
-  assign d2_last = d2_count == '0;
-  assign d2_free = d2_free_q;
+  // Stage 2 and the commands. A cycle goes out the cycle after it leaves
+  // stage 1. A cycle with two or more slots on one engine spends three idle
+  // cycles, then sends one slot per cycle to that slot's engine: the lowest
+  // remaining slot is picked as a one-hot bit, turned into its number in the
+  // next cycle, and its engine and window are read in the one after.
+  logic                  d2_busy, d2_last, d2_pick_valid, d2_slot_valid, d2_emit_valid;
+  logic                  d2_emit_open;
+  logic [2:0]            d2_emit_engine, d2_emit_window;
+  logic [1:0]            d2_emit_beats;
+  logic [31:0]           d2_remain, d2_lowest, d2_pick;
+  logic [4:0]            d2_slot, d2_pick_slot;
+  logic [1:0]            d2_slot_beats;
+  masks_t                d2_masks;
+  logic                  d2_close, d2_collect_limit;
+  logic [2:0]            d2_close_engine, d2_close_window, shared_engine, shared_window;
+  logic                  shared_open;
+  logic [4:0]            d2_close_slot;
+
+  assign d2_free   = !d2_busy;
+  assign d2_last   = d2_emit_valid && !d2_slot_valid && !d2_pick_valid;
+  assign d2_lowest = d2_remain & (~d2_remain + 32'd1);
+  assign {shared_open, shared_engine, shared_window} = shared_ram[d2_slot];
 
   always_comb begin
-    for (int e = 0; e < N_ENGINES; e++) begin
-      if (d2_first) begin
-        select[e]    = d2_multi ? '0 : d2_touch[e];
-        remaining[e] = d2_multi ? d2_touch[e] : '0;
-      end else begin
-        select[e]    = d2_pick[e];
-        remaining[e] = d2_rem[e];
-      end
-      pick_next[e] = remaining[e] & (~remaining[e] + 32'd1);
-      rem_next[e]  = remaining[e] & ~pick_next[e];
-    end
+    d2_pick_slot = '0;
+    for (int s = 0; s < 32; s++)
+      if (d2_pick[s])
+        d2_pick_slot |= 5'(s);
   end
 
   always_ff @(posedge clk_exp) begin
     if (clear) begin
-      d2_valid  <= 1'b0;
-      d2_free_q <= 1'b1;
-      d2_count  <= '0;
-    end else if (d1_go || pend_inject) begin
-      d2_valid  <= 1'b1;
-      d2_free_q <= !(d1_go && d1_multi);
-      d2_count  <= (d1_go && d1_multi) ? 4'd8 : 4'd0;
-    end else if (d2_valid && !d2_last) begin
-      d2_free_q <= d2_count == 4'd1;
-      d2_count  <= d2_count - 4'd1;
-    end else begin
-      d2_valid  <= 1'b0;
-      d2_free_q <= 1'b1;
-    end
-
-    d2_first <= d1_go || pend_inject;
-    d2_rem   <= rem_next;
-    d2_pick  <= pick_next;
-
-    if (pend_inject) begin
-      d2.hit_valid  <= '0;
-      d2.evt_tag    <= pend_tag;
-      d2.evt_t0     <= pend_t0;
-      d2_touch      <= '0;
-      d2_multi      <= 1'b0;
-      d2_evt_valid  <= 1'b1;
-      d2_evt_close  <= 1'b0;
-      d2_evt_engine <= choice_engine;
-      d2_evt_window <= choice_window;
-      d2_evt_shared <= choice_shared;
+      d2_busy       <= 1'b0;
+      d2_pick_valid <= 1'b0;
+      d2_slot_valid <= 1'b0;
+      d2_emit_valid <= 1'b0;
     end else if (d1_go) begin
-      d2            <= d1;
-      d2_pay        <= payload[payload_rd];
-      d2_touch      <= d1_touch;
-      d2_multi      <= d1_multi;
-      d2_evt_valid  <= d1_close;
-      d2_evt_close  <= 1'b1;
-      d2_evt_engine <= d1_close_engine;
-      d2_evt_window <= d1_close_window;
-      d2_evt_shared <= 1'b0;
+      d2_busy       <= d1_multi;
+      d2_pick_valid <= 1'b0;
+      d2_slot_valid <= 1'b0;
+      d2_emit_valid <= 1'b0;
+    end else if (d2_busy) begin
+      d2_pick_valid <= d2_remain != '0;
+      d2_slot_valid <= d2_pick_valid;
+      d2_emit_valid <= d2_slot_valid;
+      if (d2_last)
+        d2_busy <= 1'b0;
+    end
+
+    if (d1_go) begin
+      d2_remain        <= d1.head.slots;
+      d2_masks         <= d1_masks;
+      d2_close         <= d1_close;
+      d2_close_engine  <= d1_close_engine;
+      d2_close_window  <= d1_close_window;
+      d2_close_slot    <= d1.head.slot;
+      d2_collect_limit <= d1.head.collect_limit;
+    end else if (d2_busy) begin
+      d2_pick   <= d2_lowest;
+      d2_slot   <= d2_pick_slot;
+      for (int b = 0; b < 2; b++)
+        d2_slot_beats[b] <= d2_masks.hit_valid[b] && (d2_masks.mask[b] & d2_pick) != '0;
+      {d2_emit_open, d2_emit_engine, d2_emit_window} <= {shared_open, shared_engine, shared_window};
+      d2_emit_beats <= d2_slot_beats;
+      d2_remain <= d2_remain & ~d2_lowest;
     end
   end
 
-  // Commands to the engines
-  logic [N_ENGINES-1:0][2:0] window_of;
-  logic [N_ENGINES-1:0][1:0] beats_of;
+  // Hit data: read from the block RAM as the cycle goes on, and held while
+  // a shared cycle is sent
 
-  always_comb begin
-    for (int e = 0; e < N_ENGINES; e++) begin
-      window_of[e] = '0;
-      for (int s = 0; s < 32; s++)
-        if (select[e][s])
-          window_of[e] |= slot_window[s];
-      beats_of[e] = {(d2.mask[1] & select[e]) != '0 && d2.hit_valid[1],
-                     (d2.mask[0] & select[e]) != '0 && d2.hit_valid[0]};
-    end
+  always_ff @(posedge clk_exp) begin
+    if (d1_go)
+      payload_q <= payload_ram[d1.entry];
   end
+
+  assign {cmd_id, cmd_time, cmd_x, cmd_y, cmd_stereo} = payload_q[PAYLOAD_W-1:0];
+
+  // The window of each engine's slot, read as the cycle goes on
+  logic [N_ENGINES-1:0][2:0] slot_window;
+
+  for (genvar e = 0; e < N_ENGINES; e++) begin : g_window
+    logic [2:0] window_ram [32];
+
+    always_ff @(posedge clk_exp) begin
+      if (pend_inject)
+        window_ram[pend_slot] <= choice_window;
+    end
+
+    assign slot_window[e] = window_ram[d1_slot[e]];
+  end
+
+  logic       closing;
+  logic [4:0] closing_slot;
 
   always_ff @(posedge clk_exp) begin
     if (clear) begin
       cmd_valid <= '0;
       evt_valid <= 1'b0;
-    end else begin
+    end else if (pend_inject) begin
+      cmd_valid <= '0;
+      evt_valid <= 1'b1;
+    end else if (d1_go) begin
       for (int e = 0; e < N_ENGINES; e++)
-        cmd_valid[e] <= d2_valid && select[e] != '0;
-      evt_valid <= d2_valid & d2_last & d2_evt_valid;
+        cmd_valid[e] <= !d1_multi && d1_beats[e] != '0;
+      evt_valid <= !d1_multi && d1_close;
+    end else if (d2_busy && d2_emit_valid) begin
+      for (int e = 0; e < N_ENGINES; e++)
+        cmd_valid[e] <= d2_emit_open && d2_emit_engine == 3'(e);
+      evt_valid <= d2_last && d2_close;
+    end else begin
+      cmd_valid <= '0;
+      evt_valid <= 1'b0;
     end
-    cmd_window        <= window_of;
-    cmd_beats         <= beats_of;
-    cmd_id            <= d2_pay.id;
-    cmd_time          <= d2_pay.time_ns;
-    cmd_x             <= d2_pay.x;
-    cmd_y             <= d2_pay.y;
-    cmd_stereo        <= d2_pay.stereo;
-    evt_close         <= d2_evt_close;
-    evt_engine        <= d2_evt_engine;
-    evt_window        <= d2_evt_window;
-    evt_tag           <= d2.evt_tag;
-    evt_t0            <= d2.evt_t0;
-    evt_shared        <= d2_evt_shared;
-    evt_collect_limit <= d2.evt_collect_limit;
+
+    if (pend_inject) begin
+      evt_close  <= 1'b0;
+      evt_engine <= choice_engine;
+      evt_window <= choice_window;
+      evt_shared <= choice_shared;
+    end else if (d1_go) begin
+      cmd_window        <= slot_window;
+      cmd_beats         <= d1_beats;
+      evt_close         <= 1'b1;
+      evt_engine        <= d1_close_engine;
+      evt_window        <= d1_close_window;
+      evt_shared        <= 1'b0;
+      evt_collect_limit <= d1.head.collect_limit;
+      closing_slot      <= d1.head.slot;
+    end else begin
+      for (int e = 0; e < N_ENGINES; e++) begin
+        cmd_window[e] <= d2_emit_window;
+        cmd_beats[e]  <= d2_emit_beats;
+      end
+      evt_close         <= 1'b1;
+      evt_engine        <= d2_close_engine;
+      evt_window        <= d2_close_window;
+      evt_shared        <= 1'b0;
+      evt_collect_limit <= d2_collect_limit;
+      closing_slot      <= d2_close_slot;
+    end
+    evt_tag <= pend_tag;
+    evt_t0  <= pend_t0;
+  end
+
+  // A close reaches the tables in the cycle after it is sent. A later hit on
+  // the slot belongs to a new window whose open is pending, and waits for it.
+  assign closing = evt_valid && evt_close;
+
+  always_ff @(posedge clk_exp) begin
+    if (clear) begin
+      member      <= '0;
+      collecting  <= '0;
+      window_used <= '0;
+    end else begin
+      for (int e = 0; e < N_ENGINES; e++) begin
+        if (release_valid[e])
+          window_used[e][release_window[e]] <= 1'b0;
+        collecting[e] <= collecting[e] + 4'(pend_inject && choice_engine == 3'(e))
+                                       - 4'(closing && evt_engine == 3'(e));
+      end
+
+      if (pend_inject) begin
+        member[choice_engine][pend_slot]          <= 1'b1;
+        window_used[choice_engine][choice_window] <= 1'b1;
+      end
+
+      // an open and a close never reach the tables in the same cycle
+      if (closing)
+        member[evt_engine][closing_slot] <= 1'b0;
+    end
+
+    // the slot tables are not cleared: a flush ends every window, and the
+    // shell opens a slot again before it sends hits for it
+    if (pend_inject) begin
+      close_ram[pend_slot]       <= {1'b1, choice_engine, choice_window};
+      shared_ram[pend_slot]      <= {1'b1, choice_engine, choice_window};
+      last_t0_ram[choice_engine] <= pend_t0;
+    end else if (closing) begin
+      close_ram[closing_slot]    <= {1'b0, evt_engine, evt_window};
+      shared_ram[closing_slot]   <= {1'b0, evt_engine, evt_window};
+    end
   end
 
 endmodule

@@ -67,7 +67,7 @@ module engine
   logic             event_wr_valid, event_wr_ready;
   logic [27:0]      event_wr_data;
   logic [5:0]       event_wr_count;
-  logic             release_rd_valid;
+  logic             release_rd_valid, release_rd_ready;
   logic [4:0]       release_rd_data;
 
   engine_write write_side (
@@ -78,6 +78,7 @@ module engine
     .event_valid(event_wr_valid), .event_data(event_wr_data), .event_ready(event_wr_ready),
     .event_count(event_wr_count), .event_room,
     .release_in_valid(release_rd_valid), .release_in_data(release_rd_data),
+    .release_in_ready(release_rd_ready),
     .release_valid, .release_window,
     .free_pages
   );
@@ -114,7 +115,7 @@ module engine
     .wr_clk(clk_eng), .wr_rst(release_fifo_reset), .wr_valid(release_wr_valid),
     .wr_data(release_wr_data), .wr_ready(release_wr_ready), .wr_count(release_wr_count),
     .rd_clk(clk_exp), .rd_rst(rst_exp), .rd_valid(release_rd_valid),
-    .rd_data(release_rd_data), .rd_ready(1'b1), .rd_count(release_rd_count)
+    .rd_data(release_rd_data), .rd_ready(release_rd_ready), .rd_count(release_rd_count)
   );
 
   // The finder, stream, fitters and result side restart on a core flush
@@ -179,6 +180,7 @@ module engine
   logic [2:0]  answered_window, completed_window, window_clear_id;
   logic        abort_match;
   logic [2:0]  abort_window;
+  logic [6:0]  abort_match_tag;
 
   engine_control control (
     .clk_eng, .rst_eng, .core_flush,
@@ -194,7 +196,7 @@ module engine
     .result_window, .result_id, .result_tag, .result_tracks, .result_status, .current_window,
     .answered, .answered_abort, .answered_window, .completed, .completed_window,
     .window_clear, .window_clear_id,
-    .abort_valid, .abort_tag, .abort_match, .abort_window,
+    .abort_valid, .abort_tag, .abort_match, .abort_window, .abort_match_tag,
     .idle, .counters
   );
 
@@ -229,17 +231,29 @@ module engine
   logic [23:0] cand_x, cand_y;
   logic [7:0]  cand_drift;
   logic [1:0]  cand_stereo;
+  logic        phiz_cand_ready;
+  // the phi-z words go nowhere without the phi-z fitter
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        phiz_cand_valid, phiz_cand_last;
+  logic [23:0] phiz_cand_x, phiz_cand_y;
+  logic [7:0]  phiz_cand_drift;
+  logic [1:0]  phiz_cand_stereo;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  engine_stream stream (
+  engine_stream #(.PHIZ_ENABLE(PHIZ_ENABLE)) stream (
     .clk_eng, .rst_eng(rst_back),
     .ref_valid, .ref_ready, .ref_last, .ref_hit, .ref_axial, .ref_stereo,
     .hit_read(stream_read), .hit_number(stream_hit), .hit_data(rd_data[stream_bank_q]),
     .cand_valid, .cand_ready, .cand_last, .cand_x, .cand_y, .cand_drift, .cand_stereo,
+    .phiz_valid(phiz_cand_valid), .phiz_ready(phiz_cand_ready), .phiz_last(phiz_cand_last),
+    .phiz_x(phiz_cand_x), .phiz_y(phiz_cand_y), .phiz_drift(phiz_cand_drift),
+    .phiz_stereo(phiz_cand_stereo),
     .info_valid(stream_info), .info_axial(stream_axial), .info_stereo(stream_stereo)
   );
 
-  // Fitters. The candidate word moves when every fitter takes it.
-  logic                      circle_cand_ready, phiz_cand_ready;
+  // Fitters. The circle fitter takes the stream, and the phi-z fitter the
+  // same words from the stream's queue for it.
+  logic                      circle_cand_ready;
   logic                      circle_valid, circle_ready;
   logic [23:0]               circle_a, circle_b;
   logic [15:0]               circle_pt;
@@ -256,11 +270,11 @@ module engine
   logic cand_room, counts_full;
 
   assign cand_room  = !(cand_last && counts_full);
-  assign cand_ready = circle_cand_ready && phiz_cand_ready && cand_room;
+  assign cand_ready = circle_cand_ready && cand_room;
 
   circle_fit #(.DRIFT_TABLE_FILE(DRIFT_TABLE_FILE)) circle (
     .clk_eng, .rst_eng(rst_back),
-    .cand_valid(cand_valid && phiz_cand_ready && cand_room), .cand_ready(circle_cand_ready),
+    .cand_valid(cand_valid && cand_room), .cand_ready(circle_cand_ready),
     .cand_last, .cand_x, .cand_y, .cand_drift, .cand_stereo,
     .res_valid(circle_valid), .res_ready(circle_ready),
     .res_a(circle_a), .res_b(circle_b), .res_pt(circle_pt), .res_flags(circle_flags),
@@ -318,8 +332,9 @@ module engine
 
     phiz_fit #(.DRIFT_TABLE_FILE(DRIFT_TABLE_FILE)) phiz (
       .clk_eng, .rst_eng(rst_back),
-      .cand_valid(cand_valid && circle_cand_ready && cand_room), .cand_ready(phiz_cand_ready),
-      .cand_last, .cand_x, .cand_y, .cand_drift, .cand_stereo,
+      .cand_valid(phiz_cand_valid), .cand_ready(phiz_cand_ready),
+      .cand_last(phiz_cand_last), .cand_x(phiz_cand_x), .cand_y(phiz_cand_y),
+      .cand_drift(phiz_cand_drift), .cand_stereo(phiz_cand_stereo),
       .circ_valid(circle_valid && held_count != 3'd4), .circ_ready(phiz_circ_ready),
       .circ_a(circle_a), .circ_b(circle_b), .circ_flags(circle_flags), .circ_extra(circle_extra),
       .res_valid(phiz_valid), .res_ready(track_ready && held_count != '0 && counts_fill != '0),
@@ -374,7 +389,7 @@ module engine
     .window_tracks(result_tracks), .window_status(result_status), .current_window,
     .track_valid, .track_ready, .track_a, .track_b, .track_pt, .track_k, .track_phi0,
     .track_flags, .track_axial, .track_stereo,
-    .abort_valid(abort_match), .abort_window, .abort_tag, .abort_room,
+    .abort_valid(abort_match), .abort_window, .abort_tag(abort_match_tag), .abort_room,
     .msg_valid, .msg_ready, .msg_data, .msg_last,
     .answered, .answered_abort, .answered_window, .completed, .completed_window,
     .window_clear, .window_clear_id

@@ -67,25 +67,36 @@ module engine_control (
   input  wire logic [6:0]   abort_tag,
   output logic              abort_match,
   output logic [2:0]        abort_window,
+  output logic [6:0]        abort_match_tag,
 
   output logic              idle,
   output logic [5:0][31:0]  counters
 );
 
-  // Window table
+  // Window table. The tags are compared all at once for aborts, the hit
+  // counts and page chains are read one window at a time from LUT RAM.
   logic [7:0]        live, closed, answered_flag, pages_freed, in_backend, aborted;
   logic [7:0]        free_pages_pending;
-  logic [7:0]        shared, page_full, collect_limit;
+  logic              shared_ram [8];
+  logic [1:0]        close_flags_ram [8];
   logic [7:0][6:0]   tag;
-  logic [7:0][11:0]  hit_count;
+  logic [11:0]       hit_count [8];
   logic [7:0]        has_page;
-  logic [7:0][4:0]   first_page, last_page;
+  logic [4:0]        first_page [8];
+  logic [4:0]        last_page [8];
   logic [4:0]        next_page [32];
 
+  // Aborts of windows still collecting, acknowledged after their close, and
+  // the tags they came with
+  logic              abort_now;
+  logic [7:0]        ack_wait;
+  logic [6:0]        ack_tag [8];
+
   // Close queue
-  logic [7:0][2:0]   close_queue;
+  logic [2:0]        close_queue [8];
+  logic [2:0]        close_write, close_read, close_head;
   logic [3:0]        close_count;
-  logic              close_pop;
+  logic              close_pop, close_push;
 
   // Event word fields
   logic        page_valid, window_event, close_event;
@@ -108,7 +119,23 @@ module engine_control (
   always_ff @(posedge clk_eng) begin
     if (chain_page)
       next_page[last_page[page_window]] <= page_number;
+    if (page_valid) begin
+      last_page[page_window] <= page_number;
+      if (!chain_page)
+        first_page[page_window] <= page_number;
+    end
+    if (close_push) begin
+      hit_count[event_window]       <= event_data[13:2];
+      close_flags_ram[event_window] <= event_data[1:0];
+    end
+    if (window_event && !close_event)
+      shared_ram[event_window] <= event_data[0];
+    if (close_push)
+      close_queue[close_write] <= event_window;
   end
+
+  assign close_push = window_event && close_event && live[event_window];
+  assign close_head = close_queue[close_read];
 
   // Maps
   typedef enum logic [2:0] {MAP_CLEARING, MAP_FREE, MAP_BUILDING, MAP_BUILT, MAP_SEARCH} map_state_t;
@@ -131,7 +158,10 @@ module engine_control (
   logic       free_map;
   assign build_map_free = map_state[0] == MAP_FREE || map_state[1] == MAP_FREE;
   assign free_map       = map_state[0] == MAP_FREE ? 1'b0 : 1'b1;
-  assign close_pop      = !building && close_count != '0 && build_map_free && !core_flush;
+  // a waiting acknowledgment leaves with its window, but not in a cycle with
+  // an abort, which may need the path to the result side
+  assign close_pop      = !building && close_count != '0 && build_map_free && !core_flush
+                          && !(abort_valid && ack_wait[close_head]);
 
   assign build_read = building && build_k != build_count;
   assign build_bank = build_k[0];
@@ -181,23 +211,51 @@ module engine_control (
 
   // Windows whose candidates are still being read from the buffer, at most
   // the eight an engine holds
-  logic [7:0][7:0] drain_queue;
+  logic [7:0]      drain_queue [8];
+  logic [2:0]      drain_write, drain_read;
+  logic [7:0]      drain_head;
   logic [3:0]      drain_count;
   logic [4:0]      drain_streamed;
   logic            drain_done;
 
+  assign drain_head = drain_queue[drain_read];
   assign drain_done = drain_count != '0
-                      && drain_streamed + 5'(stream_info) == drain_queue[0][4:0];
+                      && drain_streamed + 5'(stream_info) == drain_head[4:0];
 
-  // Aborts
+  always_ff @(posedge clk_eng) begin
+    if (find_done)
+      drain_queue[drain_write] <= {finder_queue[0], find_tracks};
+  end
+
+  // Aborts, matched against the window table and registered before the
+  // result side sees them. A window still collecting is acknowledged only
+  // after its close, when it leaves the close queue unmarked.
+  logic       abort_hit, ack_pop;
+  logic [2:0] abort_hit_window;
+
   always_comb begin
-    abort_match  = 1'b0;
-    abort_window = '0;
+    abort_hit        = 1'b0;
+    abort_now        = 1'b0;
+    abort_hit_window = '0;
     for (int w = 7; w >= 0; w--)
       if (abort_valid && live[w] && !answered_flag[w] && !aborted[w] && tag[w] == abort_tag) begin
-        abort_match  = 1'b1;
-        abort_window = 3'(w);
+        abort_hit        = 1'b1;
+        abort_now        = closed[w];
+        abort_hit_window = 3'(w);
       end
+  end
+
+  assign ack_pop = close_pop && ack_wait[close_head];
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng || core_flush)
+      abort_match <= 1'b0;
+    else
+      abort_match <= abort_now || ack_pop;
+    abort_window    <= abort_now ? abort_hit_window : close_head;
+    abort_match_tag <= abort_now ? abort_tag : ack_tag[close_head];
+    if (abort_hit && !abort_now)
+      ack_tag[abort_hit_window] <= abort_tag;
   end
 
   // Releases: pages once read out, the window once answered and done
@@ -223,16 +281,20 @@ module engine_control (
   assign idle = live == '0;
 
   // Per-window timing for the counters
-  logic [15:0]      search_start;
-  logic [15:0]      cycle;
+  logic [15:0]      search_cycles;
 
   always_ff @(posedge clk_eng) begin
     result_window <= 1'b0;
 
     if (rst_eng || core_flush) begin
       live               <= '0;
+      ack_wait           <= '0;
       free_pages_pending <= '0;
       close_count        <= '0;
+      close_write        <= '0;
+      close_read         <= '0;
+      drain_write        <= '0;
+      drain_read         <= '0;
       building           <= 1'b0;
       seeding            <= 1'b0;
       finder_count       <= '0;
@@ -254,44 +316,32 @@ module engine_control (
         aborted[event_window]       <= 1'b0;
         has_page[event_window]      <= 1'b0;
         tag[event_window]           <= event_data[7:1];
-        shared[event_window]        <= event_data[0];
       end
 
-      if (page_valid) begin
-        last_page[page_window] <= page_number;
-        has_page[page_window]  <= 1'b1;
-        if (!chain_page)
-          first_page[page_window] <= page_number;
-      end
+      if (page_valid)
+        has_page[page_window] <= 1'b1;
 
-      if (window_event && close_event && live[event_window]) begin
+      if (close_push) begin
         closed[event_window]        <= 1'b1;
-        hit_count[event_window]     <= event_data[13:2];
-        page_full[event_window]     <= event_data[1];
-        collect_limit[event_window] <= event_data[0];
       end
 
-      close_count <= close_count + 4'(window_event && close_event && live[event_window])
-                                 - 4'(close_pop);
-      if (close_pop)
-        for (int i = 0; i < 7; i++)
-          close_queue[i] <= close_queue[i+1];
-      if (window_event && close_event && live[event_window])
-        close_queue[close_count[2:0] - 3'(close_pop)] <= event_window;
+      close_count <= close_count + 4'(close_push) - 4'(close_pop);
+      close_write <= close_write + 3'(close_push);
+      close_read  <= close_read + 3'(close_pop);
 
       // Start marking the oldest closed window, or skip it if it was aborted
       if (close_pop) begin
-        if (aborted[close_queue[0]]) begin
-          free_pages_pending[close_queue[0]] <= 1'b1;
+        if (aborted[close_head]) begin
+          free_pages_pending[close_head] <= 1'b1;
         end else begin
           building     <= 1'b1;
           build_map    <= free_map;
           build_k      <= '0;
-          build_count  <= hit_count[close_queue[0]];
-          build_page   <= first_page[close_queue[0]];
+          build_count  <= hit_count[close_head];
+          build_page   <= first_page[close_head];
           build_drain  <= '0;
           map_state[free_map]  <= MAP_BUILDING;
-          map_window[free_map] <= close_queue[0];
+          map_window[free_map] <= close_head;
           map_order[free_map]  <= build_order;
           build_order          <= build_order + 4'd1;
         end
@@ -315,7 +365,6 @@ module engine_control (
       // Search
       if (find_start) begin
         seeding                <= 1'b1;
-        search_start           <= cycle;
         seed_window            <= map_window[search_pick];
         seed_map               <= search_pick;
         map_state[search_pick] <= MAP_SEARCH;
@@ -332,8 +381,8 @@ module engine_control (
         result_id       <= finder_queue[0];
         result_tag      <= tag[finder_queue[0]];
         result_tracks   <= find_tracks;
-        result_status   <= {collect_limit[finder_queue[0]], shared[finder_queue[0]],
-                            find_track_limit, page_full[finder_queue[0]], 1'b0};
+        result_status   <= {close_flags_ram[finder_queue[0]][0], shared_ram[finder_queue[0]],
+                            find_track_limit, close_flags_ram[finder_queue[0]][1], 1'b0};
       end
       finder_count <= finder_count + 2'(find_start) - 2'(find_done);
       if (find_start)
@@ -341,15 +390,13 @@ module engine_control (
 
       // Pages of a window go back once all its candidates were read out
       drain_count <= drain_count + 4'(find_done) - 4'(drain_done);
+      drain_write <= drain_write + 3'(find_done);
+      drain_read  <= drain_read + 3'(drain_done);
       if (drain_done) begin
         drain_streamed <= '0;
-        for (int i = 0; i < 7; i++)
-          drain_queue[i] <= drain_queue[i+1];
-        free_pages_pending[drain_queue[0][7:5]] <= 1'b1;
+        free_pages_pending[drain_head[7:5]] <= 1'b1;
       end else if (stream_info)
         drain_streamed <= drain_streamed + 5'd1;
-      if (find_done)
-        drain_queue[3'(drain_count - 4'(drain_done))] <= {finder_queue[0], find_tracks};
 
       for (int m = 0; m < 2; m++)
         if (map_state[m] == MAP_CLEARING && !clear_busy[m] && !clear_start[m])
@@ -361,8 +408,14 @@ module engine_control (
       if (completed)
         in_backend[completed_window] <= 1'b0;
 
-      if (abort_match)
+      if (abort_match && !answered_flag[abort_window])
         aborted[abort_window] <= 1'b1;
+      if (abort_hit && !abort_now) begin
+        aborted[abort_hit_window]  <= 1'b1;
+        ack_wait[abort_hit_window] <= 1'b1;
+      end
+      if (ack_pop)
+        ack_wait[close_head] <= 1'b0;
 
       if (release_valid && release_ready) begin
         if (free_pages_pending[release_pick]) begin
@@ -391,7 +444,7 @@ module engine_control (
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      cycle         <= '0;
+      search_cycles <= '0;
       count_results <= '0;
       count_aborts  <= '0;
       count_tracks  <= '0;
@@ -399,7 +452,9 @@ module engine_control (
       count_busy    <= '0;
       last_cycles   <= '0;
     end else begin
-      cycle <= cycle + 16'd1;
+      // cycles since the last finder start, the same as the difference of
+      // two cycle counts, and wrapping the same way
+      search_cycles <= find_start ? 16'd1 : search_cycles + 16'd1;
       if (answered && !answered_abort)
         count_results <= count_results + 32'd1;
       if (answered && answered_abort)
@@ -409,7 +464,7 @@ module engine_control (
       if (window_event && close_event && event_data[1])
         count_full <= count_full + 32'd1;
       if (find_search_done)
-        last_cycles <= cycle - search_start;
+        last_cycles <= search_cycles;
       if (building || seeding || in_backend != '0)
         count_busy <= count_busy + 32'd1;
     end

@@ -112,7 +112,9 @@ module engine_result #(
   logic                 word_room, window_full, dropping, packing, last_word;
   logic [31:0]          track_word;
 
-  assign collect_window = (order_count != '0) ? head_window : current_window;
+  // a window on its way into the order queue already owns the tracks
+  assign collect_window = (order_count != '0) ? head_window
+                        : window_valid ? window_id : current_window;
   assign window_full    = order_count != '0 && collected == head_tracks;
   assign word_room      = (word_write - word_read) <= (WORDS_LOG2 + 1)'(2**WORDS_LOG2 - TRACK_WORDS);
   // a track already started is finished, so that the skip count holds
@@ -166,7 +168,7 @@ module engine_result #(
   logic [24:0]          head_word;
   logic                 abort_push;
 
-  assign abort_room = (head_write - head_read) < (HEADS_LOG2 + 1)'(2**HEADS_LOG2 - 2);
+  assign abort_room = (head_write - head_read) < (HEADS_LOG2 + 1)'(2**HEADS_LOG2 - 3);
 
   // An abort takes the queue first, and a completing window waits a cycle
   assign abort_push = abort_valid && !aborted[abort_window] && !committed[abort_window]

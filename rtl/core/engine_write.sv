@@ -47,6 +47,7 @@ module engine_write (
   // releases from clk_eng: {free window, window, free its pages}
   input  wire logic              release_in_valid,
   input  wire logic [4:0]        release_in_data,
+  output logic                   release_in_ready,
   output logic                   release_valid,
   output logic [2:0]             release_window,
 
@@ -59,11 +60,20 @@ module engine_write (
   /* verilator lint_on SYNCASYNCNET */
   assign clear = rst_exp | flush_active;
 
-  // Window state, read in stage 1 and written in stage 2
-  logic [7:0][7:0]  window_t0;
-  logic [7:0][11:0] window_count;
-  logic [7:0][4:0]  window_page;
-  logic [7:0]       window_full;
+  // Window state in LUT RAM, read in stage 1 and written in stage 2. The
+  // close reads the hit count and PAGE_FULL from a copy of its own.
+  typedef struct packed {
+    logic [7:0]  t0;
+    logic [11:0] count;
+    logic [4:0]  page;
+    logic        full;
+  } window_state_t;
+
+  window_state_t    state_ram [8];
+  logic [12:0]      close_ram [8];
+  window_state_t    state_read, state_write;
+  logic [2:0]       state_address;
+  logic             state_we;
 
   // Stage 1 registers
   logic              s_valid, s_open, s_close;
@@ -88,6 +98,8 @@ module engine_write (
   logic [4:0]  page_next;
   logic        full_next;
 
+  assign state_read = state_ram[cmd_window];
+
   always_ff @(posedge clk_exp) begin
     if (clear) begin
       s_valid <= 1'b0;
@@ -111,12 +123,12 @@ module engine_write (
     s_shared        <= evt_shared;
     s_collect_limit <= evt_collect_limit;
 
-    s_count     <= window_count[cmd_window];
-    s_low0      <= window_count[cmd_window][5:0] == 6'd0;
-    s_low63     <= window_count[cmd_window][5:0] == 6'd63;
-    s_page      <= window_page[cmd_window];
-    s_full      <= window_full[cmd_window];
-    s_window_t0 <= window_t0[cmd_window];
+    s_count     <= state_read.count;
+    s_low0      <= state_read.count[5:0] == 6'd0;
+    s_low63     <= state_read.count[5:0] == 6'd63;
+    s_page      <= state_read.page;
+    s_full      <= state_read.full;
+    s_window_t0 <= state_read.t0;
     if (s_valid && s_window == cmd_window) begin
       s_count <= count_next;
       s_low0  <= low0_next;
@@ -137,14 +149,12 @@ module engine_write (
   // the priority encoder. The lowest free page is found a cycle ahead, and a
   // refill waits a cycle for the next one.
   logic [31:0]     free_mask;
-  logic [31:0]     owned;
-  logic [31:0][2:0] owner;
   logic [1:0][4:0] spare;
   logic [1:0]      spare_count;
   logic            take;
   logic [4:0]      lowest_free;
   logic            refill;
-  logic [31:0]     released;
+  logic [5:0]      free_count;
 
   logic [3:0][2:0] byte_first;
   logic [3:0]      byte_any;
@@ -176,26 +186,52 @@ module engine_write (
       default: lowest_index = {2'd3, byte_first[3]};
     endcase
     refill = spare_count != 2'd2 && lowest_valid;
-    for (int p = 0; p < 32; p++)
-      released[p] = release_in_valid && !flush_active && release_in_data[0]
-                    && owned[p] && owner[p] == release_in_data[3:1];
+  end
+
+  // The pages of a released window are found by a scan of the owner table,
+  // one page a cycle, and the release FIFO waits meanwhile. A page is in use
+  // when it is neither free nor a spare.
+  logic [2:0] owner_ram [32];
+  logic       scanning, scan_match, scan_free;
+  logic [4:0] scan_page, scan_free_page;
+  logic [2:0] scan_window;
+
+  assign release_in_ready = !scanning;
+  assign scan_match = scanning && !free_mask[scan_page] && owner_ram[scan_page] == scan_window
+                      && !(spare_count != 2'd0 && spare[0] == scan_page)
+                      && !(spare_count == 2'd2 && spare[1] == scan_page);
+
+  always_ff @(posedge clk_exp) begin
+    if (take)
+      owner_ram[spare[0]] <= s_window;
+    if (clear)
+      scanning <= 1'b0;
+    else if (!scanning)
+      scanning <= release_in_valid && release_in_data[0];
+    else if (scan_page == 5'd31)
+      scanning <= 1'b0;
+    if (!scanning) begin
+      scan_page   <= '0;
+      scan_window <= release_in_data[3:1];
+    end else
+      scan_page <= scan_page + 5'd1;
+    // a page found is freed in the next cycle
+    scan_free      <= !clear && scan_match;
+    scan_free_page <= scan_page;
   end
 
   always_ff @(posedge clk_exp) begin
     if (clear) begin
       free_mask    <= '1;
-      owned        <= '0;
+      free_count   <= 6'd32;
       spare_count  <= '0;
       lowest_valid <= 1'b0;
     end else begin
-      free_mask <= (refill ? free_mask & ~(32'd1 << lowest_free) : free_mask) | released;
+      free_mask <= (refill ? free_mask & ~(32'd1 << lowest_free) : free_mask)
+                   | (scan_free ? 32'd1 << scan_free_page : '0);
+      free_count   <= free_count + 6'(scan_free) - 6'(take);
       lowest_valid <= free_mask != '0 && !refill;
       lowest_free  <= lowest_index;
-      owned     <= owned & ~released;
-      if (take) begin
-        owned[spare[0]] <= 1'b1;
-        owner[spare[0]] <= s_window;
-      end
       case ({refill, take})
         2'b10: begin
           spare[spare_count[0]] <= lowest_free;
@@ -212,30 +248,15 @@ module engine_write (
     end
   end
 
-  // Free page count in two steps: bytes, then their sum
-  logic [3:0][3:0] byte_count, free_bytes;
-  logic [1:0]      spare_count_q;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      byte_count[b] = '0;
-      for (int p = 0; p < 8; p++)
-        byte_count[b] += 4'(free_mask[8*b+p]);
-    end
-  end
-
-  always_ff @(posedge clk_exp) begin
-    free_bytes    <= byte_count;
-    spare_count_q <= spare_count;
-    free_pages    <= 6'(free_bytes[0]) + 6'(free_bytes[1]) + 6'(free_bytes[2]) + 6'(free_bytes[3])
-                     + 6'(spare_count_q);
-  end
+  // free pages, spares included
+  always_ff @(posedge clk_exp)
+    free_pages <= free_count;
 
   always_ff @(posedge clk_exp) begin
     if (clear)
       release_valid <= 1'b0;
     else
-      release_valid <= release_in_valid & release_in_data[4];
+      release_valid <= release_in_valid && release_in_ready && release_in_data[4];
     release_window <= release_in_data[3:1];
   end
 
@@ -266,7 +287,8 @@ module engine_write (
     full_next  = s_full || (s_valid && need_page && !have_page);
   end
 
-  // Beats in window order, placed on the banks by the parity of their position
+  // Beats in window order, placed on the banks by the parity of their
+  // position, and written straight from this stage
   logic [1:0][71:0] entry;
   logic [1:0][7:0]  drift;
   logic             lone_beat;
@@ -278,38 +300,30 @@ module engine_write (
       drift[i] = s_time[i] - s_window_t0;
       entry[i] = {s_id[i], drift[i], s_x[i], s_y[i], s_stereo[i]};
     end
-  end
-
-  always_ff @(posedge clk_exp) begin
     for (int b = 0; b < 2; b++) begin
       // the hit at an even position goes to bank 0
       logic first_here;
-      first_here = s_count[0] == 1'(b);
-      bank_we[b]   <= !clear && (first_here ? write[0] : write[1]);
-      bank_addr[b] <= first_here ? {first_needs ? spare[0] : s_page, s_count[5:1]}
-                                 : {(first_needs || second_needs) ? spare[0] : s_page,
-                                    5'((s_count[5:0] + 6'd1) >> 1)};
-      bank_data[b] <= (first_here ? lone_beat : !lone_beat) ? entry[1] : entry[0];
+      first_here   = s_count[0] == 1'(b);
+      bank_we[b]   = !clear && (first_here ? write[0] : write[1]);
+      bank_addr[b] = first_here ? {first_needs ? spare[0] : s_page, s_count[5:1]}
+                                : {(first_needs || second_needs) ? spare[0] : s_page,
+                                   5'((s_count[5:0] + 6'd1) >> 1)};
+      bank_data[b] = (first_here ? lone_beat : !lone_beat) ? entry[1] : entry[0];
     end
   end
 
-  always_ff @(posedge clk_exp) begin
-    if (clear)
-      window_full <= '0;
-    else begin
-      if (s_valid)
-        window_full[s_window] <= full_next;
-      if (s_open)
-        window_full[s_evt_window] <= 1'b0;
-    end
+  // An open and a write never come in the same cycle
+  always_comb begin
+    state_we      = s_valid || s_open;
+    state_address = s_open ? s_evt_window : s_window;
+    state_write   = s_open ? '{t0: s_t0, count: '0, page: s_page, full: 1'b0}
+                           : '{t0: s_window_t0, count: count_next, page: page_next, full: full_next};
+  end
 
-    if (s_valid) begin
-      window_count[s_window] <= count_next;
-      window_page[s_window]  <= page_next;
-    end
-    if (s_open) begin
-      window_t0[s_evt_window]    <= s_t0;
-      window_count[s_evt_window] <= '0;
+  always_ff @(posedge clk_exp) begin
+    if (state_we) begin
+      state_ram[state_address] <= state_write;
+      close_ram[state_address] <= {state_write.count, state_write.full};
     end
   end
 
@@ -347,7 +361,7 @@ module engine_write (
     event_data[18]    <= e_open | e_close;
     event_data[17]    <= e_close;
     event_data[16:14] <= e_window;
-    event_data[13:0]  <= e_close ? {window_count[e_window], window_full[e_window], e_collect_limit}
+    event_data[13:0]  <= e_close ? {close_ram[e_window], e_collect_limit}
                                  : {6'b0, e_tag, e_shared};
   end
 
