@@ -104,9 +104,10 @@ Core and merger
 ===============
 
 Each opened window goes to an engine at once. With ``--engine-rule pages``
-(the default, as specified) it is the engine with the most free pages among
-those holding no collecting window within 200 ns of the new T0. With
-``windows`` it is the engine with the fewest unfinished windows. An engine
+(the default, kept so that the recorded runs can be repeated) it is the engine
+with the most free pages among those holding no collecting window within
+200 ns of the new T0. With ``windows``, the specification's rule, it is the
+engine with the fewest unfinished windows. An engine
 has 32 pages of 64 hits and takes up to 8 windows. It processes its closed
 windows one at a time, in close order, starting 100 ns after the close.
 
