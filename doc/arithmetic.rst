@@ -452,8 +452,8 @@ The CORDIC takes (y, x), whose length must be close to rw, drops two bits, and
 returns the angle of (x, y) in 2^-22 rad::
 
     x = x >>> 2,  y = y >>> 2,  angle = 0
-    if x < 0 and y >= 0:  (x, y, angle) = (y, -x, pi >> 1)
-    if x < 0 and y < 0:   (x, y, angle) = (-y, x, -(pi >> 1))
+    if x < 0 and y >= 0:  (x, y, angle) = (y, ~x, pi >> 1)
+    if x < 0 and y < 0:   (x, y, angle) = (~y, x, -(pi >> 1))
     for i in 0..7:
         if y >= 0:  (x, y, angle) = (x + (y >>> i), y - (x >>> i), angle + ATAN[i])
         else:       (x, y, angle) = (x - (y >>> i), y + (x >>> i), angle - ATAN[i])
@@ -462,7 +462,8 @@ returns the angle of (x, y) in 2^-22 rad::
 with ``ATAN[i] = floor(atan(2^-i) * 2^22 + 0.5)``. x and y stay within s24, and
 the last y, the residual, fits s18. The last step replaces the remaining
 angle, below atan(2^-7), by the residual over ``G rw / 4``, which is the length
-x has reached. The error of this is below 2^-19 rad.
+x has reached. The error of this is below 2^-19 rad. The quarter turn negates
+by ones' complement, which is one LSB off and needs no adder.
 
 Crossing
 --------
@@ -477,11 +478,11 @@ sector from ``X * X`` and ``Y * Y``                                             
 ``exh = ex * sqrt(3)/2``, ``eyh`` alike, see below                                          s27     3 + 3
 q and p from the table below, dropped unless ``-2^24 <= q < 2^24``                          s25
 ``W = isqrt(rw * rw - q * q)``, dropped if negative                                         u24     3
-``L  = W`` if ``p >= 0`` else ``-W``
+``L  = W`` if ``p >= 0`` else ``~W``
 ``zeta = (((L - p) << (sh + 4)) + 64) >> 7``, dropped beyond s18                            s18     2
 ``z  = (zeta * (+-INV_TAN) + 2^16) >> 17``, minus for code 2, dropped if ``|z| > 40960``    s18     1
 ``phi = wrap(cordic(L, q) + SECTOR_ANGLE[s] - origin)``                                     s25     1
-``ratio = min(((rw >> 10) << 12) // (|L| >> 10), 16383)``, 16383 if ``|L| >> 10`` is 0      u14
+``ratio = min(((rw >> 10) << 12) // (W >> 10), 16383)``, 16383 if ``W >> 10`` is 0            u14
 ==========================================================================================  ======  ============
 
 The product with ``sqrt(3)/2`` leaves out its low by low part, so with
@@ -509,9 +510,10 @@ at the crossing. zeta is that distance in 2^-14 cm, and z is ``zeta /
 tan(2.9 deg)`` with the sign of the stereo code. ``SECTOR_ANGLE`` is 0,
 4392265, 8784530, 13176795, -8784530 and -4392265 for sectors 0 to 5, and
 ``wrap(v) = ((v + pi) mod 2 pi) - pi`` with a non-negative remainder.
-``ratio`` is R over the lateral distance ``|L|`` in 2^-12, the factor by which
-a lateral drift distance grows along the layer, taken from the top 14 bits of
-both.
+``ratio`` is R over the lateral distance W in 2^-12, the factor by which a
+lateral drift distance grows along the layer, taken from the top 14 bits of
+both. L takes ``-W`` as its ones' complement, one work unit off, for the same
+reason as the CORDIC.
 
 The product with ``sqrt(3)/2`` needs its 34 bits. With a 17-bit constant the
 frame is off by 2^-18 of the radius, which moved z by up to 3 LSB and doubled
@@ -522,17 +524,19 @@ First pass
 
 With the drift table's w and d for each kept hit::
 
-    wz   = w * z                           s35   1 multiplier
+    wz   = (w * z + 2^15) >> 16            s18   1 multiplier
     phs  = phi >> 7                        s18, phi in 2^-15 rad
-    Szz1 += wz * z                         s56   2
-    Szf1 += wz * phs                       s56   2
+    Szz1 += wz * z                         s37   1
+    Szf1 += wz * phs                       s38   1
 
 and the ellipse shift of the second pass::
 
     shift = ((((d * ratio) >> 12) * INV_TAN) + 2^17) >> 18      u16, 2 multipliers
 
 ``shift`` is the half major axis of the drift ellipse, ``d / tan(2.9 deg)``
-grown by ``ratio``, in 2^-9 cm.
+grown by ``ratio``, in 2^-9 cm. wz is rounded to 18 bits, so that each term of
+the two sums is one product. Only the ratio of the sums is used, for the
+sides, so the scale of wz does not matter, and Szz1 is never negative.
 
 Fewer than 2 kept hits set FEW_HITS, and ``Szz1 <= 0`` sets SINGULAR. Szz1 and
 Szf1 are then shifted right together, one bit at a time, until Szz1 is below
@@ -555,16 +559,22 @@ Per kept hit::
 A ``phc`` outside s18 (a phase more than 1 rad from the centre) sets OVERFLOW.
 Then::
 
-    wz  = w * zc                 s35   1 multiplier
-    Sw  += w                     u21
-    Sz  += wz                    s39
-    Sf  += w * phc               s39   1
-    Szz += wz * zc               s56   2
-    Szf += wz * phc              s56   2
+    wz  = w * zc                                         s35   1 multiplier
+    Sw  += w                                             u21
+    Sz  += wz                                            s39
+    Sf  += w * phc                                       s39   1
+    Szz += 2 (wh * zc) + ((wl * zc + 2^15) >> 16)        s41   2
+    Szf += 2 (wh * phc) + ((wl * phc + 2^15) >> 16)      s41   2
 
-The sums are exact. They are brought to 18 bits, one bit at a time in this
-order::
+with ``wh = wz >> 17`` and ``wl = wz & (2^17 - 1)``. Szz and Szf are thus kept
+in 2^-16 of the exact sums, with the low part of each term rounded. Sw, Sz and
+Sf are exact. A single rounding of wz to 18 bits, as in the first pass, loses
+too much here because the centred zc is small. With wz rounded to a multiple
+of 2^16 the median difference of K from double precision rose to 0.23%, and to
+0.75% with a multiple of 2^18. The sums are brought to 18 bits, one bit at a
+time in this order::
 
+    Sz >>= 8,  Sf >>= 8               to the scale of Szz and Szf
     while Sw >= 2^17:                 all five >>= 1
     while Szz >= 2^17:                Szz >>= 2, Sz >>= 1, Szf >>= 1, shz += 1
     while Sf or Szf is outside s18:   Sf >>= 1, Szf >>= 1, shf += 1
@@ -580,8 +590,8 @@ If ``D < 2^16`` or ``D <= T >> 14`` the fit sets SINGULAR, because the reduced
 sums then no longer determine the line. Centring on the heaviest hit keeps D
 near T for real tracks, about as well as the weighted means would without
 their two divisions. With the first kept hit as the centre instead, the
-18-bit sums raised the median difference of K from double precision from
-0.078% to 0.108%, and left only 91% of the tracks within 1%.
+18-bit sums raise the median difference of K from double precision from
+0.076% to 0.108%, and leave only 93% of the tracks within 1%.
 
 D is shifted right to 2^16..2^17-1 (``D' = D >> e``). Nk and N0 are shifted
 right, or left, until their magnitude is in 2^16..2^17, that is until they lie
@@ -590,12 +600,13 @@ ek`` and ``N0' = N0 >> e0`` with ek and e0 counting right shifts. Then::
 
     rec  = (2^33 - 1) // D'                                          u17
     K    = scaled(Nk' * rec, ek - e + shf - shz - 17)
-    phic = scaled(N0' * rec, e0 - e + shf - 28)
+    phic = scaled(N0' * rec, e0 - e + shf - 20)
     phi0 = phim + phic - ((K * zm) >>> 11)                           2 multipliers
 
 where ``scaled(v, x)`` is 0 for v = 0, fails for ``x >= 0``, and is otherwise
-``((v >>> (-x - 1)) + 1) >>> 1``, rounded half up. K, phic or phi0 outside s32
-sets OVERFLOW, as does a failing ``scaled``.
+``v >>> -x``, rounded down. The 8 bits dropped from Sz and Sf come back in the
+exponent of phic. K, phic or phi0 outside s32 sets OVERFLOW, as does a failing
+``scaled``.
 
 Flags
 -----
@@ -617,11 +628,11 @@ y, or when one of the range checks of the crossing table fails.
 Schedule
 --------
 
-Per hit the fitter needs 24 multiplier products in the first pass (sector 2,
-work units 2, ``sqrt(3)/2`` 6, ``q * q`` 3, zeta and z 3, CORDIC 1, sums 5,
+Per hit the fitter needs 22 multiplier products in the first pass (sector 2,
+work units 2, ``sqrt(3)/2`` 6, ``q * q`` 3, zeta and z 3, CORDIC 1, sums 3,
 shift 2) and 8 in the second (side 2, sums 6). Per track the second solve
-takes 6 products and K, phic and phi0 4. On six multipliers this is about
-5.3 cycles per hit.
+takes 6 products and K, phic and phi0 4. On six multipliers this is 5 cycles
+per hit.
 
 The iterative parts are the isqrt (24 result bits), the CORDIC (8 steps) and
 the ratio divider (14 quotient bits) per hit, at one step a cycle, and per
@@ -634,9 +645,33 @@ Phi-z precision
 ---------------
 
 On the same scan (1,875 tracks with both phi-z fits successful), the
-fixed-point K is within 0.078% of the double-precision K at the median and
-within 1% on 96.4% of the tracks. The sides agree on all but one track. Against
-the truth the fit is weak, as expected from eight stereo layers 7 cm deep:
+fixed-point K is within 0.076% of the double-precision K at the median and
+within 1% on 96.5% of the tracks (1,809). The sides agree on all but two
+tracks.
+
+The narrower arithmetic of the first-pass sums, the second-pass Szz and Szf,
+``scaled``, the CORDIC's quarter turn and L moved these figures, one change at
+a time in this order:
+
+=============================================  ========  =========  ===========
+Arithmetic                                     Median    Within 1%  Sides apart
+=============================================  ========  =========  ===========
+exact sums, ``scaled`` rounded half up         0.0778%   1,808      1
+first-pass terms from wz in 18 bits            0.0778%   1,807      2
+Szz and Szf in 2^-16, low parts rounded        0.0777%   1,806      2
+``scaled`` rounded down                        0.0777%   1,806      2
+CORDIC quarter turn by ones' complement        0.0778%   1,806      2
+``L = ~W``                                     0.0755%   1,809      2
+=============================================  ========  =========  ===========
+
+The figures come from the model of this working tree, with the command given
+in the run record of the phi-z arithmetic. The model test takes the first 600
+tracks of the scan, of which 567 have both fits. There the median went from
+0.0687% to 0.0686% and the share within 1% from 95.4% to 95.2%, close to the
+test's limit of 95%.
+
+Against the truth the fit is weak, as expected from eight stereo layers 7 cm
+deep:
 
 =============  ======  ========================  ========================  ==================
 pT (GeV/c)     Tracks  cot theta, half width      pz, half width            z0, half width
@@ -649,4 +684,7 @@ pT (GeV/c)     Tracks  cot theta, half width      pz, half width            z0, 
 
 Half widths are of the central 68% of fixed-point results less the truth.
 cot theta is ``-q / (R K)`` with the true charge q and the fitted radius, z0 is
-``-phi0 / K``, and pz is the fitted pT times cot theta.
+``-phi0 / K``, and pz is the fitted pT times cot theta. The table was made
+before the changes above. A rerun of the arithmetic before and after them,
+with the same selection, moved no half width by more than 0.001 in cot theta,
+1 MeV/c in pz or 0.1 cm in z0.

@@ -74,8 +74,8 @@ Phase  Work for a hit (for the head)
        the CORDIC on aw and bw, which it carries in place of L)
 4      zeta, z, drift table read, ``w * z``, the CORDIC's last product, the
        ellipse shift (``d * ratio``, then ``m1 * INV_TAN``)
-5      phi, the products of the two sums, which take each part as it
-       arrives, the centre of the second line, point store write
+5      phi, the products of the two sums, the centre of the second line,
+       point store write
 =====  ====================================================================
 
 Two square root units take the hits in turn (even and odd periods). Each
@@ -102,20 +102,22 @@ presented. A free slot drives zeros.
 Slot  M0                      M1                      M2                      M3
 ====  ======================  ======================  ======================  ======================
 0     qh * qh (1)             qh * ql (1)             ql * ql (1)
-1                             wzl * z (5)                                     zeta * slope (4)
+1                             wz * z (5)              ql * ql (1)             zeta * slope (4)
 2     eyl * H_HIGH (0)        exl * H_HIGH (0)        exh * H_LOW (0)         eyh * H_LOW (0)
-3     wzh * z (5)                                     exh * H_HIGH (0)        eyh * H_HIGH (0)
-4     d * ratio (4)                                   wzl * phs (5)
-5                             wzh * phs (5)           residual * scale (4)    w * z (4)
+3                                                     exh * H_HIGH (0)        eyh * H_HIGH (0)
+4     d * ratio (4)                                   wz * phs (5)
+5                                                     residual * scale (4)    w * z (4)
 6     m1 * INV_TAN (4)                                dh * 2^(sh+4) (3)       dl * 2^(sh+4) (3)
 7     X * X (-1)              Y * Y (-1)              X * xscale (-1)         Y * xscale (-1)
 ====  ======================  ======================  ======================  ======================
 
-That is 24 products per hit on 32 slots. Szz1 takes ``wzl * z`` in slot 3 and
-``wzh * z`` shifted by 17 in slot 5, and Szf1 the two products with phs in
-slots 6 and 7, so no product of a whole term is formed. The back uses its two
-multipliers in slots 0 to 3, and lends them to the solve stage in slots 4 and
-5 and to the quotient stage in slots 6 and 7:
+That is 23 products per hit on 32 slots. ``w * z`` is rounded to 18 bits
+(wz) as it is taken in slot 7, Szz1 takes ``wz * z`` in slot 3 and Szf1
+``wz * phs`` in slot 6. ``ql * ql`` is issued a second time in slot 1, so that
+its product is still on the multiplier output in slot 3, where ``q * q`` is
+completed, and need not be held. The back uses its two multipliers in slots 0
+to 3, and lends them to the solve stage in slots 4 and 5 and to the quotient
+stage in slots 6 and 7:
 
 ====  ======================  ======================
 Slot  M4                      M5
@@ -128,10 +130,11 @@ Slot  M4                      M5
 
 The back's phases are 0 (side and moved point, with both ``z + shift - zm``
 and ``z - shift - zm`` formed before the side is known) and 1 (products and
-the five sums). Sw, Sz and Sf take their terms in slot 2, Szz and Szf the low
-parts in slot 4 and the high parts in slot 5. The point of a token is read
-from the block RAM straight into the phase 0 registers in slots 2 and 3 of the
-period before phase 0, once the token ahead has used them.
+the five sums). Sw, Sz and Sf take their terms in slot 2, Szz and Szf the
+rounded low parts in slot 4 and the high parts, doubled, in slot 5. The point
+of a token is read from the block RAM straight into the phase 0 registers in
+slots 2 and 3 of the period before phase 0, once the token ahead has used
+them.
 
 Block RAM
 ---------
@@ -178,11 +181,11 @@ Per-track stages
 ----------------
 
 All of them are sequential and hold one track at a time. The first stage
-shifts Szz1 and Szf1 two bits a cycle while two more are needed and one at the
-end, at most 20 cycles, and moves A, B, the count and the flags to its output
-registers, where they wait for the back. The solve stage shifts the five sums
-in up to 4 + 20 + 39 cycles and then forms D, Nk and N0 in the back's slots 4
-and 5 of two periods. The quotient stage shifts D, Nk and N0 (up to about 20
+shifts Szz1 and Szf1 one bit a cycle, at most 20 cycles, and moves A, B, the
+count and the flags to its output registers, where they wait for the back. The
+solve stage takes Sz and Sf without their low 8 bits, shifts the five sums in
+up to 4 + 12 + 23 cycles and then forms D, Nk and N0 in the back's slots 4 and
+5 of two periods. The quotient stage shifts D, Nk and N0 (up to about 20
 cycles), divides in 17, multiplies in slot 6, shifts the two products right
 by their exponents in the registers of Nk and N0 (at most 36 cycles), adds
 phi_ref in slot 6 and forms phi0 in slot 0 of the next period.
@@ -199,11 +202,13 @@ stage is idle, which then takes it as soon as it is finished. The back and the
 solve stage follow the same rule: the back holds its sums and flags until the
 solve stage takes them, the next head clears them in its phase 1 (slots 2 to
 5), and the back takes a candidate from the first stage only when none is
-waiting for the solve stage, or one is and the solve stage is idle. The solve
-stage holds its result until the quotient stage takes it, and the quotient
-stage holds its result on the result port until ``res_ready``, so
-back-pressure reaches the candidate stream through the stages without
-dropping a result.
+waiting for the solve stage, or one is and the solve stage is idle. A head
+keeps its flags in a register of its own as it enters phase 1, because a
+failed candidate is a head alone and the next head may already have replaced
+the flags of phase 0. The solve stage holds its result until the quotient
+stage takes it, and the quotient stage holds its result on the result port
+until ``res_ready``, so back-pressure reaches the candidate stream through the
+stages without dropping a result.
 
 Latency and throughput
 ----------------------
@@ -215,12 +220,12 @@ offered as fast as the unit takes them.
 * With 8 stereo hits a candidate occupies the front and the back for 9 periods
   each, 72 cycles, and the mean interval between results of identical 8-hit
   candidates was 72.0 cycles. Over the 219 scan tracks the mean interval was
-  70.8 cycles. A candidate with N stored hits takes ``8 (N + 1)`` cycles in
+  70.4 cycles. A candidate with N stored hits takes ``8 (N + 1)`` cycles in
   each, and short candidates are held to the slowest per-track stage: runs of
-  candidates with 2 and with 4 stereo hits took 62.7 and 66.9 cycles per
+  candidates with 2 and with 4 stereo hits took 59.7 and 65.9 cycles per
   candidate.
 * From the circle result being taken to the phi-z result, an 8-hit candidate
-  took 338 to 363 cycles when the unit was otherwise idle. A candidate with a
+  took 321 to 347 cycles when the unit was otherwise idle. A candidate with a
   failed circle took 81.
 * Up to two candidates are held in the intake, two in the front (one of them
   finished and waiting for the first stage), two in the first stage (one in
@@ -230,16 +235,36 @@ offered as fast as the unit takes them.
 Resources
 ---------
 
-Out of context Yosys maps the unit to 3,994 LUT4, 993 CCU2C, 38
-TRELLIS_DPR16X4 (the intake store and the track table) and 3,335 flip-flops,
-with 6 MULT18X18D and one DP16KD, 6,208 LUT positions when a carry cell counts
-as two LUTs and a RAM cell as six. Synthesized with its hierarchy kept (6,500
-positions, because no logic is shared across the module boundaries), the
-front takes about 1,850 of them, its CORDIC 640, its two square roots 320 and
-its ratio divider 170, the back 720, the setup stage 250, the first stage 270,
-the solve stage 660, the quotient stage 1,000, the intake 260 and the top
-level 370. The run record of the out-of-context area reduction gives the
-figures of each run and the timing.
+Out of context Yosys maps the unit to 3,510 LUT4, 923 CCU2C, 38
+TRELLIS_DPR16X4 (the intake store and the track table) and 3,137 flip-flops,
+with 6 MULT18X18D and one DP16KD, 5,584 LUT positions when a carry cell counts
+as two LUTs and a RAM cell as six. nextpnr places it at 133.6 MHz with seed 1
+and 129.3 MHz with seed 2 (``--placer static``), and both worst paths run
+through a step of a square root unit. The figures are from ``make ooc
+UNIT=phiz_fit FREQ=120`` with ``SEED=1`` and ``SEED=2``, on the phi-z sources
+of the working tree.
+
+Synthesized with its hierarchy kept (5,789 positions and 3,153 flip-flops,
+because no logic is shared across the module boundaries), the blocks take:
+
+=====================  =========  ===========
+Block                  Positions  Flip-flops
+=====================  =========  ===========
+front, own logic       1,633      1,252
+CORDIC                 480        76
+two square roots       318        202
+ratio divider          167        58
+setup with divider     245        185
+intake                 261        69
+first stage            127        136
+back                   695        443
+solve                  557        324
+quotient with divider  938        292
+top level              368        116
+=====================  =========  ===========
+
+The run record of the phi-z arithmetic gives the figures before and after each
+change.
 
 Results
 =======

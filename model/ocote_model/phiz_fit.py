@@ -34,6 +34,8 @@ CORDIC_GAIN = math.prod(math.sqrt(1.0 + 4.0 ** -i) for i in range(CORDIC_STEPS))
 CORDIC_SCALE = int(math.floor(2.0 ** (38 + CORDIC_DROP) / CORDIC_GAIN))
 
 PHI_SIDE_SHIFT = 7         # phi in 2^-15 rad for the first line and the side
+FIRST_WZ_SHIFT = 16        # w z rounded to 18 bits for the first line
+SECOND_SHIFT = 8           # Szz and Szf of the second line in 2^-16, Sz and Sf in 2^-8
 PHI_CENTRED_SHIFT = 5      # phi - phi_r in 2^-17 rad for the second line
 RECIPROCAL_ONE = (1 << 33) - 1
 
@@ -109,11 +111,12 @@ def cordic_angle(y, x, scale):
     x >>= CORDIC_DROP
     y >>= CORDIC_DROP
     angle = 0
+    # the quarter turn negates by ones' complement, one LSB off
     if x < 0:
         if y >= 0:
-            x, y, angle = y, -x, PI >> 1
+            x, y, angle = y, ~x, PI >> 1
         else:
-            x, y, angle = -y, x, -(PI >> 1)
+            x, y, angle = ~y, x, -(PI >> 1)
     for i in range(CORDIC_STEPS):
         if y >= 0:
             x, y, angle = x + (y >> i), y - (x >> i), angle + ATAN[i]
@@ -180,9 +183,9 @@ def crossing(x, y, code, track):
     square = track.rw * track.rw - q * q
     if square < 0:
         return None
-    lateral = check_unsigned(isqrt(square), WORK_BITS, 'W')
-    if p < 0:
-        lateral = -lateral
+    root = check_unsigned(isqrt(square), WORK_BITS, 'W')
+    # L = -W by ones' complement, one work unit off
+    lateral = root if p >= 0 else ~root
     # zeta in 2^-14 cm, rounded
     zeta = (((lateral - p) << (track.shift + 4)) + 64) >> 7
     if not -(1 << 17) <= zeta < (1 << 17):
@@ -193,8 +196,8 @@ def crossing(x, y, code, track):
         return None
 
     gamma = cordic_angle(lateral, q, track.scale)
-    # R / |L| from the top 14 bits of both
-    top = abs(lateral) >> 10
+    # R / W from the top 14 bits of both
+    top = root >> 10
     ratio = RATIO_MAX if top == 0 else min(((track.rw >> 10) << RATIO_FRAC) // top, RATIO_MAX)
     return Crossing(z, gamma + SECTOR_ANGLE[sector], ratio, sector)
 
@@ -211,9 +214,10 @@ def first_line(points, weights):
     """Sums of the line phi = K1 z through the origin. Returns (A, B, flags), K1 = B / A."""
     szz = szf = 0
     for (z, phi), w in zip(points, weights):
-        wz = check(w * z, 35, 'wz')
-        szz = check(szz + check(wz * z, 52, 'wzz'), 56, 'Szz1')
-        szf = check(szf + check(wz * (phi >> PHI_SIDE_SHIFT), 52, 'wzf'), 56, 'Szf1')
+        # w z in 2^-16, so that each term is one product
+        wz = check((w * z + (1 << (FIRST_WZ_SHIFT - 1))) >> FIRST_WZ_SHIFT, 18, 'wz1')
+        szz = check(szz + wz * z, 37, 'Szz1')
+        szf = check(szf + wz * (phi >> PHI_SIDE_SHIFT), 38, 'Szf1')
     if szz <= 0:
         return 0, 0, FLAG_SINGULAR
     szz, szf = normalize_first(szz, szf)
@@ -235,12 +239,12 @@ def side_of(z, phi, slope_den, slope_num):
 
 
 def scaled(value, exponent):
-    """round(value * 2^exponent), half up, or None when it cannot fit 32 bits."""
+    """floor(value * 2^exponent), or None when it cannot fit 32 bits."""
     if value == 0:
         return 0
     if exponent >= 0:
         return None
-    result = ((value >> (-exponent - 1)) + 1) >> 1
+    result = value >> -exponent
     return result if -RESULT_LIMIT <= result < RESULT_LIMIT else None
 
 
@@ -256,6 +260,13 @@ def normalize_signed(value):
         value <<= 1
         shift -= 1
     return value, shift
+
+
+def second_term(wz, value):
+    """wz * value in 2^-16: the product with the high part of wz exact, the one with its low part rounded."""
+    high, low = wz >> 17, wz & 0x1FFFF
+    shift = 2 * SECOND_SHIFT
+    return ((high * value) << (17 - shift)) + ((low * value + (1 << (shift - 1))) >> shift)
 
 
 def reduce_sums(sw, sz, szz, sf, szf):
@@ -284,10 +295,14 @@ def solve(points, weights, z_ref, phi_ref):
         wz = check(w * zc, 35, 'wz')
         sw = check_unsigned(sw + w, 21, 'Sw')
         sz = check(sz + wz, 39, 'Sz')
-        szz = check(szz + check(wz * zc, 52, 'wzz'), 56, 'Szz')
+        szz = check(szz + second_term(wz, zc), 41, 'Szz')
         sf = check(sf + check(w * phc, 35, 'wf'), 39, 'Sf')
-        szf = check(szf + check(wz * phc, 52, 'wzf'), 56, 'Szf')
+        szf = check(szf + second_term(wz, phc), 41, 'Szf')
 
+    # Szz and Szf are in 2^-16, so Sz and Sf drop 8 bits to keep the scales
+    # of the products in D, Nk and N0 alike
+    sz >>= SECOND_SHIFT
+    sf >>= SECOND_SHIFT
     sw, sz, szz, sf, szf, shift_z, shift_f = reduce_sums(sw, sz, szz, sf, szf)
     if not -(1 << 17) <= sz < (1 << 17):
         return 0, 0, FLAG_OVERFLOW
@@ -306,7 +321,7 @@ def solve(points, weights, z_ref, phi_ref):
     num_k, k_shift = normalize_signed(num_k)
     num_0, phic_shift = normalize_signed(num_0)
     k = scaled(num_k * reciprocal, k_shift - det_shift + shift_f - shift_z - 17)
-    phic = scaled(num_0 * reciprocal, phic_shift - det_shift + shift_f - 28)
+    phic = scaled(num_0 * reciprocal, phic_shift - det_shift + shift_f + SECOND_SHIFT - 28)
     if k is None or phic is None:
         return 0, 0, FLAG_OVERFLOW
     phi0 = phi_ref + phic - ((k * z_ref) >> 11)

@@ -30,6 +30,16 @@ def test_cordic_matches_atan2():
     assert worst < 2 ** -19
 
 
+def test_second_term_is_the_product_in_2_16():
+    # wz * value / 2^16 rounded half up, for the full ranges of the second pass
+    rng = random.Random(5)
+    for _ in range(20000):
+        wz = rng.randrange(-(1 << 34), 1 << 34)
+        value = rng.randrange(-(1 << 17), 1 << 17)
+        error = (phiz_fit.second_term(wz, value) << 16) - wz * value
+        assert -(1 << 15) < error <= 1 << 15
+
+
 def test_sector_rule_matches_geometry():
     for straw in default_geometry().straws:
         assert sector_of(straw.x_fixed >> 5, straw.y_fixed >> 5) == straw.sector

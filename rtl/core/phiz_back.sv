@@ -46,8 +46,8 @@ module phiz_back (
   output logic [20:0]         done_sw,
   output logic signed [38:0]  done_sz,
   output logic signed [38:0]  done_sf,
-  output logic signed [55:0]  done_szz,
-  output logic signed [55:0]  done_szf
+  output logic signed [40:0]  done_szz,
+  output logic signed [40:0]  done_szf
 );
 
   function automatic logic signed [17:0] low_part(input logic [16:0] value);
@@ -68,7 +68,7 @@ module phiz_back (
 
   // track registers
   logic signed [17:0] slope_den, slope_num;
-  logic [4:0]         flags_0, flags_1;
+  logic [4:0]         flags_0, flags_head, flags_1;
 
   // phase registers
   logic               valid_0, head_0, last_0, valid_1, head_1, last_1, far_1;
@@ -85,10 +85,14 @@ module phiz_back (
         slope_num <= track_slope_num;
         flags_0   <= track_flags;
       end
+      // a failed head may be followed at once by the next head, which
+      // replaces flags_0 as this one enters phase 1
+      if (valid_0 && head_0)
+        flags_head <= flags_0;
     end
     // the sums and flags of the track ahead stay until its head's phase 1
     if (slot == 3'd2 && valid_1 && head_1)
-      flags_1 <= flags_0;
+      flags_1 <= flags_head;
   end
 
   //--------------------------------------------------------------------------
@@ -155,17 +159,18 @@ module phiz_back (
   //--------------------------------------------------------------------------
   // phase 1: products and sums
 
-  // Each sum takes its term as the product arrives. Szz and Szf take the
-  // low part of w zc times zc or phc in slot 4 and the high part in slot 5.
+  // Each sum takes its term as the product arrives. Szz and Szf are kept in
+  // 2^-16 and take the low part of w zc times zc or phc, rounded, in slot 4
+  // and the high part in slot 5.
   logic signed [17:0] wzc_high;
   logic [20:0]        sw;
   logic signed [38:0] sz, sf;
-  logic signed [55:0] szz, szf;
-  logic signed [55:0] szz_term, szf_term;
+  logic signed [40:0] szz, szf;
+  logic signed [40:0] szz_term, szf_term;
   logic               overflow;
 
-  assign szz_term = (slot == 3'd4) ? 56'(mul_p[0]) : 56'(mul_p[0]) <<< 17;
-  assign szf_term = (slot == 3'd4) ? 56'(mul_p[1]) : 56'(mul_p[1]) <<< 17;
+  assign szz_term = (slot == 3'd4) ? 41'((41'(mul_p[0]) + 41'sd32768) >>> 16) : 41'(mul_p[0]) <<< 1;
+  assign szf_term = (slot == 3'd4) ? 41'((41'(mul_p[1]) + 41'sd32768) >>> 16) : 41'(mul_p[1]) <<< 1;
 
   always_ff @(posedge clk_eng) begin
     if (slot == 3'd2) begin

@@ -48,7 +48,7 @@ module phiz_cordic (
             sa + (up ? ATAN[i] : -ATAN[i])};
   endfunction
 
-  // pre-rotation
+  // pre-rotation, negating by ones' complement, which needs no adder
   logic signed [23:0] entry_x, entry_y;
   logic signed [24:0] entry_angle;
 
@@ -59,10 +59,10 @@ module phiz_cordic (
     if (x_in < 0) begin
       if (y_in >= 0) begin
         entry_x     = 24'(y_in);
-        entry_y     = -24'(x_in);
+        entry_y     = ~24'(x_in);
         entry_angle = HALF_PI;
       end else begin
-        entry_x     = -24'(y_in);
+        entry_x     = ~24'(y_in);
         entry_y     = 24'(x_in);
         entry_angle = -HALF_PI;
       end

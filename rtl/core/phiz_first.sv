@@ -1,10 +1,10 @@
 // First line of the phi-z fit, phi = K1 z through the origin
 //
-// Checks the kept count and Szz, then brings Szz and Szf to 18 bits with one
-// shift, two bits a cycle while two more are needed and one bit at the end.
-// The side of a point is then the sign of A phi - B z against the sign of B,
-// so K1 = B / A is never formed. The sums are read from the front's registers,
-// which keep them until this stage has taken them.
+// Checks the kept count and Szz, then shifts Szz and Szf together, one bit a
+// cycle, until both fit 18 bits. The side of a point is then the sign of
+// A phi - B z against the sign of B, so K1 = B / A is never formed. The sums
+// are read from the front's registers, which keep them until this stage has
+// taken them.
 
 `default_nettype none
 
@@ -16,8 +16,8 @@ module phiz_first (
   output logic                in_ready,
   input  logic [4:0]          in_flags,
   input  logic [4:0]          in_kept,
-  input  logic signed [55:0]  in_szz,
-  input  logic signed [55:0]  in_szf,
+  input  logic signed [36:0]  in_szz,
+  input  logic signed [37:0]  in_szf,
 
   output logic                out_valid,
   input  logic                out_ready,
@@ -32,15 +32,14 @@ module phiz_first (
   typedef enum logic [1:0] {IDLE, CHECK, SHIFT, DONE} state_t;
   state_t state;
 
-  logic signed [55:0] szz, szf;
+  logic signed [36:0] szz;
+  logic signed [37:0] szf;
   logic [4:0]         flags, kept;
-  logic               reduced, reduced_next;
+  logic               reduced;
 
   // a finished line waits in the output registers, so that the next can start
   assign in_ready  = (state == IDLE) && !rst_eng;
-  assign reduced   = szz[55:17] == '0 && szf[55:17] == {39{szf[55]}};
-  // whether one more shift is enough, else two are taken
-  assign reduced_next = szz[55:18] == '0 && szf[55:18] == {38{szf[55]}};
+  assign reduced   = szz[36:17] == '0 && szf[37:17] == {21{szf[37]}};
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -93,8 +92,8 @@ module phiz_first (
       szz <= in_szz;
       szf <= in_szf;
     end else if (state == SHIFT && !reduced) begin
-      szz <= reduced_next ? szz >>> 1 : szz >>> 2;
-      szf <= reduced_next ? szf >>> 1 : szf >>> 2;
+      szz <= szz >>> 1;
+      szf <= szf >>> 1;
     end
   end
 

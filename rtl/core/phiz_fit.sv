@@ -227,7 +227,8 @@ module phiz_fit
   logic [3:0]         point_index;
   logic [35:0]        point_word;
   logic [4:0]         front_kept;
-  logic signed [55:0] front_szz, front_szf;
+  logic signed [36:0] front_szz;
+  logic signed [37:0] front_szf;
 
   phiz_front front (
     .clk_eng, .rst_eng, .slot, .parity,
@@ -375,7 +376,7 @@ module phiz_fit
   logic [4:0]            back_done_flags;
   logic [20:0]           back_sw;
   logic signed [38:0]    back_sz, back_sf;
-  logic signed [55:0]    back_szz, back_szf;
+  logic signed [40:0]    back_szz, back_szf;
   logic signed [17:0]    service_a [2];
   logic signed [17:0]    service_b [2];
   logic signed [35:0]    service_p [2];

@@ -44,8 +44,8 @@ module phiz_front (
   // after its last phase until the next head clears them
   output logic                done_valid,
   output logic [4:0]          done_kept,
-  output logic signed [55:0]  done_szz,
-  output logic signed [55:0]  done_szf,
+  output logic signed [36:0]  done_szz,
+  output logic signed [37:0]  done_szf,
   output logic signed [17:0]  done_z_ref,
   output logic signed [24:0]  done_phi_ref
 );
@@ -99,7 +99,7 @@ module phiz_front (
   logic signed [17:0] zeta4;
   logic signed [17:0] z5;
   logic [16:0]        w5;
-  logic signed [34:0] wz5;
+  logic signed [17:0] wz5;
   logic signed [24:0] gamma5;
 
   //--------------------------------------------------------------------------
@@ -244,7 +244,6 @@ module phiz_front (
 
   logic signed [24:0] square_of;
   logic signed [33:0] square_part;
-  logic signed [35:0] square_low;
   logic signed [48:0] radicand;
 
   assign square_of = c1.head ? 25'(t1_rw) : q1;
@@ -252,11 +251,11 @@ module phiz_front (
   always_ff @(posedge clk_eng) begin
     if (slot == 3'd2) begin
       square_part <= (34'(mul_p[0]) <<< 16) + 34'(mul_p[1]);
-      square_low  <= mul_p[2];
     end
+    // ql * ql is issued again in slot 1, so that it need not be held
     if (slot == 3'd3) begin
       logic signed [48:0] square;
-      square = (49'(square_part) <<< 18) + 49'(square_low);
+      square = (49'(square_part) <<< 18) + 49'(mul_p[2]);
       if (c1.valid && c1.head)
         t1_rw2 <= 48'(square);
       radicand <= $signed({1'b0, t1_rw2}) - square;
@@ -304,11 +303,11 @@ module phiz_front (
     if (slot == 3'd4) begin
       lateral_top <= root[parity][23:10];
       // the head has no root and takes the centre's p instead, so that the
-      // CORDIC input needs no select
+      // CORDIC input needs no select. -W is taken as ~W.
       if (c3.head)
         lateral <= 25'(p3);
       else
-        lateral <= p3 >= 0 ? 25'(root[parity]) : -25'(root[parity]);
+        lateral <= p3 >= 0 ? 25'(root[parity]) : ~25'(root[parity]);
     end
     if (slot == 3'd5)
       zeta_work <= 28'(lateral) - 28'(p3);
@@ -380,7 +379,7 @@ module phiz_front (
       sector_offset <= SECTOR_PLUS_PI[c4.sector] - 27'(t5_origin);
     // both go straight into the phase 5 registers
     if (slot == 3'd7) begin
-      wz5    <= 35'(mul_p[3]);
+      wz5    <= 18'((mul_p[3] + 36'sd32768) >>> 16);
       gamma5 <= angle_held + 25'((mul_p[2] + 36'sd32768) >>> 16);
     end
   end
@@ -445,27 +444,28 @@ module phiz_front (
       phi <= 25'(wrap_sum);
   end
 
-  // The first-pass sums take the low part of w z times z in slot 3 and its
-  // high part in slot 5, and the same times phi in slots 6 and 7. The head
-  // clears them from slot 3, after the first stage has taken the track ahead.
-  logic signed [55:0] szz, szf;
+  // The first-pass sums take w z times z in slot 3 and w z times phi in
+  // slot 6. The head clears them from slot 3, after the first stage has
+  // taken the track ahead.
+  logic signed [36:0] szz;
+  logic signed [37:0] szf;
   logic               sum_clear, sum_take;
 
   assign sum_clear = c5.valid && c5.head;
   assign sum_take  = c5.valid && !c5.head && !c5.drop;
 
   always_ff @(posedge clk_eng) begin
-    if (slot == 3'd3 || slot == 3'd5) begin
+    if (slot == 3'd3) begin
       if (sum_clear)
         szz <= '0;
       else if (sum_take)
-        szz <= szz + ((slot == 3'd3) ? 56'(mul_p[1]) : 56'(mul_p[0]) <<< 17);
+        szz <= szz + 37'(mul_p[1]);
     end
-    if (slot == 3'd6 || slot == 3'd7) begin
+    if (slot == 3'd6) begin
       if (sum_clear)
         szf <= '0;
       else if (sum_take)
-        szf <= szf + ((slot == 3'd6) ? 56'(mul_p[2]) : 56'(mul_p[1]) <<< 17);
+        szf <= szf + 38'(mul_p[2]);
     end
   end
 
@@ -537,7 +537,8 @@ module phiz_front (
         mul_a[2] = low_part(square_of[16:0]);   mul_b[2] = low_part(square_of[16:0]);
       end
       3'd1: begin
-        mul_a[1] = low_part(wz5[16:0]);         mul_b[1] = z5;
+        mul_a[1] = wz5;                         mul_b[1] = z5;
+        mul_a[2] = low_part(square_of[16:0]);   mul_b[2] = low_part(square_of[16:0]);
         mul_a[3] = zeta4;                       mul_b[3] = zeta_slope;
       end
       3'd2: begin
@@ -547,16 +548,14 @@ module phiz_front (
         mul_a[3] = 18'(ey >>> 17);              mul_b[3] = H_LOW;
       end
       3'd3: begin
-        mul_a[0] = 18'(wz5 >>> 17);             mul_b[0] = z5;
         mul_a[2] = 18'(ex >>> 17);              mul_b[2] = H_HIGH;
         mul_a[3] = 18'(ey >>> 17);              mul_b[3] = H_HIGH;
       end
       3'd4: begin
         mul_a[0] = 18'(radius);                 mul_b[0] = 18'(ratio);
-        mul_a[2] = low_part(wz5[16:0]);         mul_b[2] = phi_side;
+        mul_a[2] = wz5;                         mul_b[2] = phi_side;
       end
       3'd5: begin
-        mul_a[1] = 18'(wz5 >>> 17);             mul_b[1] = phi_side;
         mul_a[2] = residual;                    mul_b[2] = low_part(t4_scale);
         mul_a[3] = low_part(weight);            mul_b[3] = z;
       end

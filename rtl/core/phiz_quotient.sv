@@ -3,7 +3,7 @@
 // D is shifted right into 2^16..2^17 and Nk and N0 right or left into the
 // same range of magnitude, one bit a cycle, and a divider forms the
 // reciprocal (2^33 - 1) // D. The two products with it are shifted right by
-// their exponents, one bit a cycle, and rounded half up to K and phic. Last,
+// their exponents, one bit a cycle, which gives K and phic. Last,
 // phi0 = phic + phi_ref - (K z_ref >>> 11). The products use the back's
 // multipliers in slot 6. The centre (z_ref, phi_ref) comes from the unit's
 // track table, which this stage reads in slot 6 only.
@@ -73,11 +73,9 @@ module phiz_quotient (
                     && !too_wide(num_0[36:17]) && !too_narrow(num_0[36:16], num_0 == '0);
   logic divide_start;
 
-  // round half up after the shift, and check that it fits 32 bits
+  // whether the shifted product fits 32 bits
   function automatic logic [32:0] finish(input logic signed [35:0] v);
-    logic signed [35:0] rounded;
-    rounded = (v + 36'sd1) >>> 1;
-    return {rounded[35:31] != {5{rounded[35]}}, rounded[31:0]};
+    return {v[35:31] != {5{v[35]}}, v[31:0]};
   endfunction
 
   logic [32:0] result_k, result_0;
@@ -100,7 +98,7 @@ module phiz_quotient (
             num_k     <= in_num_k;
             num_0     <= in_num_0;
             exp_k     <= 8'($signed({2'b0, in_shift_f})) - 8'($signed({3'b0, in_shift_z})) - 8'sd17;
-            exp_0     <= 8'($signed({2'b0, in_shift_f})) - 8'sd28;
+            exp_0     <= 8'($signed({2'b0, in_shift_f})) - 8'sd20;
             state     <= in_flags[FAIL] ? DONE : NORMALIZE;
           end
         NORMALIZE: begin
@@ -133,9 +131,9 @@ module phiz_quotient (
           if (issued && slot == 3'd0) begin
             num_k   <= 37'(service_p[0]);
             num_0   <= 37'(service_p[1]);
-            // a right shift of 36 leaves 0 or -1, which round to 0
-            left_k  <= (exp_k >= 0) ? 6'd0 : (exp_k < -8'sd37) ? 6'd36 : 6'(-exp_k - 8'sd1);
-            left_0  <= (exp_0 >= 0) ? 6'd0 : (exp_0 < -8'sd37) ? 6'd36 : 6'(-exp_0 - 8'sd1);
+            // a right shift of 36 leaves 0 or -1, as any longer one would
+            left_k  <= (exp_k >= 0) ? 6'd0 : (exp_k < -8'sd36) ? 6'd36 : 6'(-exp_k);
+            left_0  <= (exp_0 >= 0) ? 6'd0 : (exp_0 < -8'sd36) ? 6'd36 : 6'(-exp_0);
             if ((exp_k >= 0 && service_p[0] != '0) || (exp_0 >= 0 && service_p[1] != '0)) begin
               out_flags <= 5'b1 << FAIL | 5'b1 << OVERFLOW;
               state     <= DONE;

@@ -2,7 +2,8 @@
 //
 // The five sums are brought to 18 bits, one bit a cycle: all of them while
 // Sw is too wide, then Szz by two and Sz and Szf by one bit (shz), then Sf
-// and Szf (shf). D, Nk and N0 are then formed on the back's multipliers in
+// and Szf (shf). Szz and Szf come in 2^-16, so Sz and Sf are taken without
+// their low 8 bits. D, Nk and N0 are then formed on the back's multipliers in
 // slots 4 and 5 of two periods. A determinant below 2^16, or below 2^-14 of
 // Sw Szz, counts as singular.
 
@@ -20,8 +21,8 @@ module phiz_solve (
   input  logic [20:0]         in_sw,
   input  logic signed [38:0]  in_sz,
   input  logic signed [38:0]  in_sf,
-  input  logic signed [55:0]  in_szz,
-  input  logic signed [55:0]  in_szf,
+  input  logic signed [40:0]  in_szz,
+  input  logic signed [40:0]  in_szf,
 
   // multipliers in slots 4 and 5
   output logic signed [17:0]  service_a [2],
@@ -44,8 +45,8 @@ module phiz_solve (
   state_t state;
 
   logic [20:0]        sw;
-  logic signed [38:0] sz, sf;
-  logic signed [55:0] szz, szf;
+  logic signed [30:0] sz, sf;
+  logic signed [40:0] szz, szf;
   logic [1:0]         round;
   logic               issue;
   logic signed [21:0] product;      // Sw Szz >>> 14
@@ -54,8 +55,8 @@ module phiz_solve (
   assign out_valid = (state == DONE);
 
   // the bits above 17 all equal the sign
-  function automatic logic fits18(input logic [55:17] high);
-    return high == {39{high[55]}};
+  function automatic logic fits18(input logic [40:17] high);
+    return high == {24{high[40]}};
   endfunction
 
   always_ff @(posedge clk_eng) begin
@@ -69,8 +70,8 @@ module phiz_solve (
             out_shift_z <= '0;
             out_shift_f <= '0;
             sw          <= in_sw;
-            sz          <= in_sz;
-            sf          <= in_sf;
+            sz          <= 31'(in_sz >>> 8);
+            sf          <= 31'(in_sf >>> 8);
             szz         <= in_szz;
             szf         <= in_szf;
             round       <= '0;
@@ -89,7 +90,7 @@ module phiz_solve (
             state <= SHIFT_Z;
           end
         SHIFT_Z:
-          if (szz[55:17] != '0) begin
+          if (szz[40:17] != '0) begin
             szz         <= szz >>> 2;
             sz          <= sz >>> 1;
             szf         <= szf >>> 1;
@@ -98,11 +99,11 @@ module phiz_solve (
             state <= SHIFT_F;
           end
         SHIFT_F:
-          if (!fits18(39'(sf >>> 17)) || !fits18(szf[55:17])) begin
+          if (!fits18(24'(sf >>> 17)) || !fits18(szf[40:17])) begin
             sf          <= sf >>> 1;
             szf         <= szf >>> 1;
             out_shift_f <= out_shift_f + 1'b1;
-          end else if (!fits18(39'(sz >>> 17))) begin
+          end else if (!fits18(24'(sz >>> 17))) begin
             out_flags <= 5'b1 << FAIL | 5'b1 << OVERFLOW;
             state     <= DONE;
           end else begin
