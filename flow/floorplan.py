@@ -57,6 +57,7 @@ for bel in ctx.getBels():
             sites[region][kind] = sites[region].get(kind, 0) + 1
 
 stale, short = [], []
+region_of = {}
 for region, x0, y0, x1, y1, prefixes in regions:
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     used = set()
@@ -66,6 +67,7 @@ for region, x0, y0, x1, y1, prefixes in regions:
         prefix = instance_of(name, prefixes)
         if prefix:
             ctx.constrainCellToRegion(name, region)
+            region_of[name] = region
             used.add(prefix)
             count += 1
             kind = str(cells[name].type)
@@ -78,6 +80,39 @@ for region, x0, y0, x1, y1, prefixes in regions:
     # A prefix that matches nothing is a stale table
     missing = sorted(set(prefixes) - used)
     stale += [f"{region}: {prefix}" for prefix in missing]
+
+# The packer adds cells of its own at the ends of carry chains. A chain must
+# lie in one region, so such a cell takes the region of the chain it feeds.
+def port_net(cell, port):
+    for name, info in cell.ports:
+        if str(name) == port:
+            return info.net
+    return None
+
+
+def next_in_chain(cell):
+    net = port_net(cell, "FCO")
+    if net is None:
+        return None
+    for user in net.users:
+        if str(user.port) == "FCI":
+            return user.cell
+    return None
+
+
+added = 0
+for name, cell in cells.items():
+    if name in region_of or not name.startswith("$nextpnr") or str(cell.type) != "TRELLIS_COMB":
+        continue
+    member = next_in_chain(cell)
+    steps = 0
+    while member is not None and member.name not in region_of and steps < 4096:
+        member = next_in_chain(member)
+        steps += 1
+    if member is not None and member.name in region_of:
+        ctx.constrainCellToRegion(name, region_of[member.name])
+        added += 1
+print(f"floorplan: {added} carry cells added by the packer follow their chains")
 
 if stale:
     fail(f"no placeable cell under {'; '.join(stale)}")
