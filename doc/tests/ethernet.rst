@@ -111,7 +111,7 @@ Cases
        answered two cycles after ``bus_start``, splitter errors within 100
        cycles, malformed requests dropped and counted (6), nothing reaches
        a block
-     - fail (miss 1)
+     - pass
    * - system
      - every system register, ``variant`` 0 and 1, each STATUS input and
        domain reset alone, six unlisted offsets, writes to the four
@@ -170,7 +170,7 @@ Cases
      - error after 1,024 to 1,032 cycles, the write behind it refused at
        once and never done, the late answer dropped and the next read
        correct, the timed-out write done
-     - fail (miss 2)
+     - pass
    * - soft_reset
      - SOFT_RESET bits 0 to 5 one at a time with operations into each
        domain; bit 6, with requests in the 131 µs before the reset and an
@@ -188,7 +188,7 @@ Cases
        16 cycles after the reset (measured by the driver)
      - every ARP request answered, the cut frame counted in FRAMES_DROPPED
        and nothing in FCS_ERRORS
-     - fail (miss 3)
+     - pass
    * - eth_reset
      - clk_eth reset for 6 cycles while a slow write waits on the eng
        bridge, then an ARP request and the same request number
@@ -231,61 +231,55 @@ Coverage
 ========
 
 Line coverage of the unit from one run of every case, by Verilator's
-``--coverage-line``:
+``--coverage-line`` (``tb/unit/ethernet/run.sh`` on the working tree of
+2026-12-21):
 
 =======================  ===========
 File                     Lines hit
 =======================  ===========
-csr_bridge.sv            61 of 62
-csr_counters.sv          32 of 32
-csr_master.sv            34 of 35
+csr_bridge.sv            65 of 66
+csr_counters.sv          29 of 29
+csr_master.sv            36 of 36
 csr_port.sv              31 of 31
 csr_split.sv             27 of 27
-csr_system.sv            45 of 45
-eth_compose.sv           130 of 171
+csr_system.sv            46 of 47
+eth_compose.sv           186 of 190
 eth_crc32.sv             4 of 4
 eth_mac.sv               1 of 1
-eth_protocol.sv          244 of 245
-eth_registers.sv         23 of 23
-eth_rx.sv                168 of 174
+eth_protocol.sv          252 of 253
+eth_registers.sv         18 of 18
+eth_rx.sv                173 of 179
 eth_tx.sv                55 of 64
-total                    855 of 914 (93.5%)
+total                    923 of 945 (97.7%)
 =======================  ===========
 
-Verilator counts the lines of two lookup functions as never hit
-(``header_table`` in ``eth_compose.sv``, 40 lines, and ``arp_expected`` in
-``eth_rx.sv``, 5 lines), although every answer's header and every ARP check
-passes through them. A fault planted in one of them (``compose_arp_operation``
-below) fails the ``arp`` case. Without those 45 lines the coverage is 855
-of 869 (98.4%). The other 14 lines not hit are the ``default`` arms of five
-state machines, the transmit underrun path (8 lines), which the unit
-document calls a design fault that should never be seen, and a receive byte
-refused by the X14 FIFO.
+The lines not hit are the ``default`` arms of four state machines, three lines
+of ``header_entry`` in ``eth_compose.sv``, which only runs in the initial
+block that fills the header table (a fault planted there,
+``compose_arp_operation`` below, fails the ``arp`` case), the five lines of
+``arp_expected`` in ``eth_rx.sv``, which Verilator counts as never hit
+although every ARP check passes through them, the transmit underrun path (8
+lines), which the unit document calls a design fault that should never be
+seen, a receive byte refused by the X14 FIFO, and the zeroing of a counter
+read in ``csr_system.sv``. No case reads a counter while its clear is still
+pending, so that path is not covered.
 
 Misses
 ======
 
-1. **An unclaimed address is answered one cycle after ``bus_start``.** The
-   unit document (section Register bus) says two cycles after the start.
-   ``csr_master`` answers from the state it enters with ``bus_start``. The
-   reply is right, so either the figure in the document or the master
-   should change.
-2. **A request behind a timed-out one is not refused and is executed
-   later.** With the eng block still busy on a write that timed out, the
-   next request to that bridge is not answered at once. The bridge hands it
-   to its request crossing, whose handshake is free again, and answers an
-   error only after a second full time-out (1,026 cycles). The block then
-   carries out the refused write (``0xDEAD0001`` reached SCRATCH). The unit
-   document says such a request is answered with an error in the next
-   cycle. The bridge has no flag for a word still in the block, so the
-   host is told a write failed that is then done.
-3. **The frame after one cut by a receive reset is lost.** A receive reset
-   in the middle of a frame leaves clk_eth's receive side expecting more of
-   it, and the next frame is appended and counted in FCS_ERRORS, not
-   answered. The interface document (section System block) counts the cut
-   frame in FRAMES_DROPPED, which it is, and says nothing of the next
-   frame. Frames after a receive reset that cut nothing are answered from
-   the first cycle.
+None on the current RTL. The three faults found by the first run of the bench
+were fixed in the RTL:
+
+1. An unclaimed address was answered one cycle after ``bus_start``.
+   ``csr_master`` now waits a cycle in a state of its own and answers two
+   cycles after the start, as the unit document gives.
+2. A request behind a timed-out one was not refused and was carried out
+   later. ``csr_bridge`` now keeps a word in flight until the answer with its
+   tag has come back or the domain has entered reset, and refuses every
+   request meanwhile.
+3. The frame after one cut by a receive reset was lost. ``eth_rx`` now starts
+   the byte position and the FCS over when the FIFO shows a start mark, not
+   only after an end mark.
 
 Documents
 =========
@@ -315,10 +309,25 @@ wrap of the counters.
 Planted faults
 ==============
 
-All 37 faults of ``mutants.txt`` were caught, each by the case named for it.
-``registers``, ``timeout`` and ``rx_reset`` fail on the unchanged RTL
-(misses 1 to 3), and the tool counts only messages that the unchanged RTL
-does not print.
+The faults of ``mutants.txt`` were planted one at a time in the RTL of the
+working tree of 2026-12-21 (``tb/unit/lane_rx/mutate.py tb/unit/ethernet``).
+34 of the 37 were caught, each by the case named for it (the last table of
+this section). The other three could not be planted, because the RTL text they
+change is gone: ``protocol_repeat_executed``, ``compose_arp_operation`` and
+``registers_port_bit``. The same three faults, written against the new text,
+were planted with the same tool from a list of their own and were caught:
+
+================================  ===============  ===============================================
+Fault                             Case             First failing check
+================================  ===============  ===============================================
+repeat test never true            repeat           repeat's reply differs from the stored one
+ARP table entry of byte 21 is 1   arp              ARP fields (operation 1)
+UDP_PORT bit 0 flipped            mac_block        UDP source port of the reply
+================================  ===============  ===============================================
+
+The new texts are the ``is_repeat`` assignment in ``eth_protocol.sv``, the
+table entry of byte 21 in ``eth_compose.sv`` and the UDP_PORT write in
+``eth_registers.sv``.
 
 ================================  ===============  ===============================================
 Fault                             Case             First failing check

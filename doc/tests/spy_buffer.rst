@@ -173,7 +173,7 @@ Cases
        OVERRUNS while lane 9 overruns
      - DROPPED_RECORDS 5, WORDS_WRITTEN and its clear, OVERRUNS below 40
        just after the clear and counting again
-     - fail (miss 1)
+     - pass
    * - reset_sdram
      - records at 92 MB/s and a readout, clk_sdram reset for 12 cycles
        during a write burst and a record, WRITE_POINTER read in the first
@@ -189,7 +189,7 @@ Cases
      - the burst ends within 36 cycles of its last word, one partial record
        at most, every record after the reset whole, the cut record never
        whole, restart clears the pointer
-     - fail (miss 2)
+     - pass
    * - reset_exp
      - lane 7 at 12.5 M words/s, clk_exp reset for 12 cycles, a lane word
        in the first cycle after it
@@ -206,16 +206,17 @@ Coverage
 ========
 
 Line coverage of the unit from one run of every case, by Verilator's
-``--coverage-line``:
+``--coverage-line`` (``tb/unit/spy_buffer/run.sh`` on the working tree of
+2026-12-21):
 
 =======================  ===========
 File                     Lines hit
 =======================  ===========
-sdram_controller.sv      127 of 128
-spy_control.sv           179 of 180
-spy_lane_input.sv        16 of 16
+sdram_controller.sv      135 of 136
+spy_control.sv           176 of 177
+spy_lane_input.sv        20 of 20
 spy_record_input.sv      15 of 15
-total                    337 of 339 (99.4%)
+total                    346 of 348 (99.4%)
 =======================  ===========
 
 The two lines not hit are the ``default`` arms of the two state machines.
@@ -224,21 +225,20 @@ The two lines not hit are the ``default`` arms of the two state machines.
 Misses
 ======
 
-1. **Records that arrive while the record source is off are not counted.**
-   With CONTROL enable clear, five records on the copy port leave
-   ``DROPPED_RECORDS`` at 0. The unit document (section Records) says a
-   record is kept when the source is enabled and the FIFO has room, and
-   otherwise dropped and counted. The record input counts a refusal only
-   while its enable is set. Either the counter or the document should
-   change.
-2. **A clk_eng reset between the two halves of a word leaves a lone WRITE.**
-   The controller issues the WRITE of a word's high half while the word is
-   still in the FIFO and takes it with the low half. When a clk_eng reset
-   flushes the FIFO in between, the burst waits 33 cycles and ends with a
-   PRECHARGE after the high half alone. The pointer does not count the
-   word and the next burst writes it again, so no data is wrong, but the
-   burst has 2n + 1 commands where the unit document (section SDRAM
-   controller) gives 2n and a stall only before a late word.
+None on the current RTL. The two faults found by the first run of the bench
+were fixed in the RTL:
+
+1. Records that arrived while the record source was off were not counted.
+   ``spy_record_input`` now counts every record it refuses at its first
+   word, whatever the reason, as the unit document (section Records) gives.
+2. A clk_eng reset between the two halves of a word left a lone WRITE.
+   ``sdram_controller`` now takes a word from the FIFO with the WRITE of its
+   high half and sends the low half from a register in the next cycle, so a
+   burst of ``n`` words is always ``2n`` WRITEs.
+
+With the second fix a burst that stalls waits for the next whole word. In
+``reset_eng`` it reaches the stall limit once and ends, as it should, but a
+planted fault that never ends a stalled burst is missed (below).
 
 Documents
 =========
@@ -268,13 +268,43 @@ visible at the ports).
 Planted faults
 ==============
 
-All 31 faults of ``mutants.txt`` were caught, each by the case named for it.
-``counters`` and ``reset_eng`` fail on the unchanged RTL (misses 1 and 2),
-and the tool counts only messages that the unchanged RTL does not print.
-Two faults were first given to cases that could not see them: a restart of
-an empty buffer (``registers``) and bursts that ignore the block end at 92
-MB/s, where every burst is a whole block (``records``). They are caught by
-``reset_eng`` and ``flush_timer``.
+The faults of ``mutants.txt`` were planted one at a time in the RTL of the
+working tree of 2026-12-21 (``tb/unit/lane_rx/mutate.py tb/unit/spy_buffer``).
+24 of the 31 were caught, each by the case named for it (the last table of
+this section). Six could not be planted, because the RTL text they change is
+gone: ``sdram_halves_swapped``, ``sdram_stall_endless``,
+``control_wrap_double``, ``control_pointer_words``,
+``control_overrun_clear_ignored`` and ``control_words_plus_one``. One was
+missed:
+
+* ``sdram_refresh_starved`` (a refresh waits while a burst is offered). Under
+  ``sdram_load`` the longest gap between refreshes with this fault is 832
+  cycles, below the 900 of the check, because the burst choice leaves a few
+  cycles between bursts in which the refresh gets in. The fault is real, but
+  this case no longer shows it.
+
+The six faults that could not be planted were written against the new text and
+planted with the same tool from a list of their own:
+
+===================================  ===============  ==================================================
+Fault                                Case             First failing check
+===================================  ===============  ==================================================
+write low half sent first            records          capture word 0 is not a record header
+stalled write burst never ends       reset_eng        missed
+wrap step of 2                       pointer_wrap     WRITE_POINTER wrap bits
+WRITE_POINTER in words               flush_timer      WRITE_POINTER after 5 words
+OVERRUNS clear ignored               lane_overrun     OVERRUNS after a clear
+WORDS_WRITTEN one high per burst     records          WORDS_WRITTEN against the words sent
+===================================  ===============  ==================================================
+
+The stalled burst is missed because, with the fault, the burst simply goes on
+when the records come back after the reset, and the case only measures the
+gap between the last WRITE and the PRECHARGE of a burst. A check that no WRITE
+follows the one before it by more than 32 cycles within a burst would catch
+it. Two faults were first given to cases that could not see them:
+a restart of an empty buffer (``registers``) and bursts that ignore the block
+end at 92 MB/s, where every burst is a whole block (``records``). They are
+caught by ``reset_eng`` and ``flush_timer``.
 
 ===================================  ===============  ==================================================
 Fault                                Case             First failing check

@@ -45,14 +45,14 @@ Receive
 The GMII-like receive interface comes from the RGMII cells in ``clk_eth_rx``.
 While ``gmii_rx_dv`` is high, bytes up to the first 0xD5 are taken as
 preamble and SFD, and every byte after it belongs to the frame, FCS included.
-Each byte crosses to ``clk_eth`` through a 32-entry ``async_fifo`` with a start
+Each byte crosses to ``clk_eth`` through a 16-entry ``async_fifo`` with a start
 and an end mark. The end mark carries an error flag, set when ``gmii_rx_er``
 was high during the frame. Both clocks run at 125 MHz, and the reader takes a
 byte every cycle, so the FIFO never holds more than a few bytes.
 
 In ``clk_eth`` each frame is written into one of two receive slots of 2,048
 bytes (one receive buffer of two EBRs), and its headers are checked on the fly.
-The end of a frame is decided two cycles after its last byte. A frame is
+The end of a frame is decided three cycles after its last byte. A frame is
 committed to its slot, and later answered, when all of these hold:
 
 * it is 64 to 2,048 bytes long, FCS included, its FCS is good and it had no
@@ -76,8 +76,15 @@ UDP     the same IPv4 conditions with protocol 17, destination port equal to the
         less 20
 ======  ========================================================================
 
+The byte position and the FCS start over when the FIFO shows the start mark of
+the next frame. A frame cut by a receive reset never gets its end mark, and
+this way it does not spoil the frame after it. The cut frame is counted in
+``FRAMES_DROPPED`` when that next frame starts.
+
 IP options, fragments, multicast and every other protocol are not answered.
-The UDP checksum is not checked, because the FCS already covers the frame.
+The UDP checksum is not checked, because the FCS already covers the frame. Of
+the IP and UDP lengths only 12 bits and a flag for anything above 4,095 are
+kept, because no longer length can fit a frame.
 
 Slots are taken and released in order, so frames are answered in the order
 they arrived. A frame that finds both slots taken is dropped and counted. The
@@ -109,8 +116,21 @@ source port, with the UDP checksum zero. The source addresses and port are the
 register values at the time the answer is composed, so a write that changes
 them also changes the source of its own reply.
 
-The composer builds a frame in three pipeline stages and writes it into a
-16-byte queue. The MAC starts a frame when the queue holds its first byte, and
+The answer engine keeps every field of a job in its own registers until the
+composer is idle again, and the composer reads them from there. It builds a
+frame in three pipeline stages and writes it into a 16-byte queue. The header
+bytes come from a table in a block RAM, one 32-bit entry for each kind of
+answer and byte position: a constant byte and one select bit for each field
+byte (station MAC byte 0 to 5, IP length, identification and so on). The byte
+sent is the OR of the constant and the selected field bytes. The peer MAC
+address, IP address and port are sent from their top byte and rotated by a
+byte each time, so they are back in place after every use (an ARP reply uses
+the peer MAC address twice). Before an IP answer is sent, its IP header bytes
+16 to 19 and 26 to 33 run once through the same pipeline, and their one's
+complement sum, started with the constant words of the header, gives the header
+checksum. That pass takes 12 cycles, and the frame follows right behind it, so
+answers can still leave at the minimum interframe gap. The MAC starts a frame
+when the queue holds its first byte, and
 the preamble gives the queue time to fill, so the MAC takes a byte every cycle
 to the end of the frame. Should a byte be missing (underrun), the MAC ends the
 frame with ``gmii_tx_er``, drops the rest of it and counts it in
@@ -145,11 +165,17 @@ request is answered with an error in the next cycle when:
   and the block has not answered it yet.
 
 Otherwise the request crosses in a ``handshake_word``, the bridge drives the
-block's local port, and the answer crosses back in a second one. The bridge
-answers an error when no answer has come after 1,024 ``clk_eth`` cycles
-(8.2 µs), or at once when the domain enters reset or its clock stops while it
-waits. Each request carries a tag bit, so an answer that arrives after its
-time-out is recognized and dropped. A ``csr_port`` has the same time-out.
+block's local port, and the answer crosses back in a second one. The request
+stays in the crossing's destination register until its answer has left, and
+the block reads it from there. The bridge answers an error when no answer has
+come after 1,024 ``clk_eth`` cycles (8.2 µs), or at once when the domain enters
+reset or its clock stops while it waits. Each request carries a tag bit, so an
+answer that arrives after its time-out is recognized and dropped. A word stays
+in flight from its request until the answer with its tag has come back or the
+domain has entered reset, also past a time-out, and no request is sent while
+one is in flight. A ``clk_eth`` reset clears this record, so a request right
+after such a reset can still wait behind a slow one that the reset cut. A
+``csr_port`` has the same time-out.
 
 Local register port
 -------------------
@@ -172,6 +198,10 @@ csr_error      1     error, valid with csr_ready
 A bridge also gives ``csr_block`` (address bits 23:16), and ``csr_split``
 uses it to route the request to the unit whose block number matches. An
 unknown block is answered with an error by the split.
+
+The MAC block (``eth_registers``) answers in the cycle of ``csr_valid``, from
+the held address, and its read data is defined only for a read that is not
+refused.
 
 Hookup
 ------
@@ -238,27 +268,41 @@ Parameter                  Default
 Resources and timing
 ====================
 
-Each unit was placed and routed out of context (``make ooc``, nextpnr seed 1)
-at 166 MHz, the third of margin over 125 MHz. ``csr_split`` is combinational
-apart from one flop and has no figure of its own.
+Each unit was synthesized and placed and routed out of context at 166 MHz, the
+third of margin over 125 MHz, with ``make ooc UNIT=<unit> FREQ=166
+OOC_SOURCES="<the unit's files and the common cells it uses>"`` (nextpnr
+``--placer static``, seed 1) on the working tree of 2026-12-21. A LUT position
+is a LUT4, half a CCU2C or a sixth of a TRELLIS_DPR16X4, as the fit check
+counts them. ``csr_split`` is combinational apart from one flop and has no
+figure of its own.
 
-===============  =====  =====  ===  ===========================  ====================
-Unit             LUT4   FF     EBR  fmax                         Worst path
-===============  =====  =====  ===  ===========================  ====================
-eth_mac          2,658  1,843  3    clk_eth 169.8 MHz,           answer engine state,
-                                    clk_eth_rx 245.5 MHz         5.89 ns
-csr_system       356    207    0    227.4 MHz                    counter bank read
-csr_bridge       61     354    0    clk_eth 266.2 MHz,           time-out counter
-                                    block clock 290.3 MHz
-csr_port         32     95     0    362.7 MHz                    time-out counter
-csr_master       11     95     0    395.4 MHz                    answer data
-===============  =====  =====  ===  ===========================  ====================
+===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
+Unit         LUT4   CCU2C  DPR  LUT pos.   FF     EBR  fmax                        Worst path
+===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
+eth_mac      1,514  216    6    1,982      1,209  4    clk_eth 179.8 MHz,          job kind to last
+                                                       clk_eth_rx 237.9 MHz        position, 5.56 ns
+csr_system   200    24     8    296        174    0    209.3 MHz                   counter read, 4.78 ns
+csr_bridge   45     5      0    55         297    0    clk_eth 291.0 MHz,          request pop, 2.69 ns
+                                                       block clock 371.9 MHz
+csr_port     16     5      0    26         95     0    362.7 MHz                   time-out counter
+csr_master   11     0      0    11         96     0    359.3 MHz                   answer data
+===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
+
+Against the first version, ``eth_mac`` and ``csr_system`` together went from
+2,826 to 2,278 LUT positions and from 2,050 to 1,383 flip-flops, for one more
+EBR (the header table). The savings came from the composer (job fields no
+longer copied, the header built from a table instead of a 57-word multiplexer,
+the checksum taken by the header pipeline), from the answer engine (register
+bus and reply RAM outputs driven from the operation register), from narrower
+receive lengths and checks, from the answers of the MAC block and the counter
+bank, and from the bridge reading its request from the crossing.
 
 With the hookup above (two ports, four bridges, two splits) the Ethernet unit
-and the register bus come to about 3,400 LUT4 and 3 EBRs, against an estimate
-of 3,000 LUTs and 8 RAMs for the Ethernet MAC, register bus and readout. The
-readout FIFO is counted with the spy buffer. The X14 crossing paths are
-0.95 ns (clk_eth to clk_eth_rx) and 1.12 ns (clk_eth_rx to clk_eth).
+and the register bus come to about 2,560 LUT positions, 2,860 flip-flops and 4
+EBRs, against an estimate of 3,000 LUTs and 8 RAMs for the Ethernet MAC,
+register bus and readout. The readout FIFO is counted with the spy buffer. The
+X14 crossing paths are 0.91 ns (clk_eth to clk_eth_rx) and 0.93 ns (clk_eth_rx
+to clk_eth).
 
 What a testbench sees
 =====================
@@ -269,6 +313,8 @@ What a testbench sees
   takes about 40 cycles to read its fields, about 10 cycles to read each
   operation, the bus time of each operation (two cycles for an unclaimed
   address, a few cycles of each clock for a bridge, up to 1,024 cycles for a
-  time-out) and then the reply frame.
+  time-out) and then the reply frame. The first byte of an IP answer reaches
+  the transmit queue about 16 cycles after its job reaches the composer, 12
+  of them for the checksum pass.
 * Counters are in the system block (doc/interface.rst).
 * ``gmii_tx_er`` is never high in normal operation.

@@ -65,12 +65,12 @@ Lanes
 
 ``lane_valid[i]`` and ``lane_data[i]`` (``{kind[1:0], data[31:0]}``) carry
 every word that lane ``i``'s FIFO gives to the window builder. The input takes
-the selected lane's words. It takes the lane number only while its copy of the
-enable is clear, so the lane never changes while words are written. A hit word
-(kind 0) is written as it is. Any other kind is written as
-``{3'b111, 9'b0, kind[1:0], data[17:0]}``, so a time mark reads as sector 7,
-which no hit uses. A word that finds the FIFO full is lost and counted in
-``OVERRUNS``.
+the selected lane's words. It takes the lane number, as a one-hot select of 16
+bits, only while its copy of the enable is clear, so the lane never changes
+while words are written. A hit word (kind 0) is written as it is. Any other
+kind is written as ``{3'b111, 9'b0, kind[1:0], data[17:0]}``, so a time mark
+reads as sector 7, which no hit uses. A word that finds the FIFO full is lost
+and counted in ``OVERRUNS``.
 
 Bursts
 ------
@@ -107,7 +107,10 @@ before the end of its block, while the readout FIFO has room for a whole block
 (64 words plus 4). The range wraps at the end of the SDRAM. Every word goes
 into the readout FIFO as ``{tag, word}``, and the UDP engine drops words whose
 tag is not that of its current readout. A new ``READOUT_LENGTH`` replaces a
-readout in progress once the read burst in flight has delivered its data.
+readout in progress once the read burst in flight has delivered its data. The
+write that starts a readout is answered only then, when the burst choice takes
+it (after at most one burst and its data, well within the bridge time-out), so
+no copy of the length, tag and address is kept.
 
 Who goes first
 --------------
@@ -131,8 +134,11 @@ The controller assumes a 256 Mbit x16 SDR SDRAM with 4 banks, 8,192 rows and
 length of one and sequential bursts. A burst of ``n`` words is an ACTIVE, then
 ``2n`` READ or WRITE commands in consecutive cycles, the high half of each
 word first, and a PRECHARGE of the bank once tRAS and tWR allow it. A write
-burst waits in NOP cycles if a word is late, and ends after ``STALL_LIMIT``
-(32) cycles without one. Auto precharge is not used.
+burst takes a word from its FIFO with the WRITE of the high half and keeps the
+low half in a register for the next cycle, so the two WRITEs of a word are
+never split, even when a reset flushes the FIFO between them. It waits in NOP
+cycles if the next word is late, and ends after ``STALL_LIMIT`` (32) cycles
+without one. Auto precharge is not used.
 
 Address bits of a word address ``w[22:0]``: row ``w[22:10]``, bank ``w[9:8]``,
 column ``{w[7:0], half}``. A 256-byte block is within one row.
@@ -202,6 +208,17 @@ Offset  Name               Access  Reset      Fields
 W0: a write of any value clears the counter. A count step in the same cycle is
 lost.
 
+The register port answers in the cycle of ``csr_valid``, except for reads of
+the four counters and of WRITE_POINTER, which take up to three cycles more,
+and a READOUT_LENGTH write that starts a readout (section Readout).
+The counters DROPPED_RECORDS, OVERRUNS, WORDS_WRITTEN and WRAP_COUNT are kept
+in a small distributed RAM with one adder, and each is visited once every four
+cycles. A visit adds the steps that came in since the one before, and a read
+is answered at the visit of its counter with the sum written there (the
+WRAP_COUNT visit for WRITE_POINTER). A clear takes effect at once: the steps
+seen so far are dropped and the next visit writes zero plus the steps after
+the clear. The read data is defined only for a read that is not refused.
+
 CONTROL: source and lane are taken only by a write that finds enable clear or
 clears it. A write that keeps enable set leaves them as they are. The restart
 bit sets the write pointer and the wrap count to zero once the burst in
@@ -258,25 +275,35 @@ The lane number is held whenever the lane enable is set, and the enable
 follows it by eight cycles, so the lane input never sees a changing number
 with its enable set. The gray counts run free and have no reset, so a reset of
 the source domain never looks like a jump. ``spy_control`` adds their steps to
-its 32-bit counters.
+its counter bank (section Registers).
 
 Resources and timing
 ====================
 
-The unit was placed and routed out of context (``make ooc``, nextpnr seed 1)
-at 133 MHz, the third of margin over 100 MHz, and once more at 166 MHz for its
-``clk_exp`` and ``clk_eth`` parts, which gave the same placement and figures.
+The unit was synthesized and placed and routed out of context at 133 MHz, the
+third of margin over 100 MHz, with ``make ooc UNIT=spy_buffer FREQ=133
+OOC_SOURCES="<the unit's files and the common cells it uses>"`` (nextpnr
+``--placer static``, seed 1) on the working tree of 2026-12-21, and once more
+at 166 MHz for its ``clk_exp`` and ``clk_eth`` parts, which gave the same
+placement and figures. ``sdram_controller`` was run alone in the same way. A
+LUT position is a LUT4, half a CCU2C or a sixth of a TRELLIS_DPR16X4, as the
+fit check counts them.
 
-====================  =====  =====  ===  =========================================
-Unit                  LUT4   FF     EBR  fmax
-====================  =====  =====  ===  =========================================
-spy_buffer            2,132  1,266  4    clk_sdram 147.0 MHz, clk_exp 187.8 MHz,
-                                         clk_eng 208.2 MHz, clk_eth 208.6 MHz
-sdram_controller      238    159    0    220.7 MHz
-====================  =====  =====  ===  =========================================
+====================  =====  =====  ===  =========  =====  ===  =========================================
+Unit                  LUT4   CCU2C  DPR  LUT pos.   FF     EBR  fmax
+====================  =====  =====  ===  =========  =====  ===  =========================================
+spy_buffer            1,383  203    8    1,837      1,081  4    clk_sdram 151.2 MHz, clk_exp 219.8 MHz,
+                                                                clk_eng 213.0 MHz, clk_eth 216.8 MHz
+sdram_controller      172    31     0    234        181    0    199.1 MHz
+====================  =====  =====  ===  =========  =====  ===  =========================================
 
-The worst ``clk_sdram`` path (6.80 ns) runs from the lane FIFO's flush flag
-through the source select to the record FIFO's read address. The estimate for
-the spy buffer is 1,800 LUTs and 6 RAMs. The 16-to-1 lane select of 34 bits
-takes about 470 of the LUTs. Every crossing path is between 1.02 ns and
-1.17 ns, well below the faster period of each pair.
+Against the first version the unit went from 1,978 to 1,837 LUT positions and
+from 1,266 to 1,081 flip-flops. The counter bank replaced four 32-bit counters
+and their adders, the lane select became an AND-OR of a one-hot select, the
+register answers and the burst address are no longer registered, and the
+pending readout start is no longer copied. The worst ``clk_sdram`` path
+(6.61 ns) runs from a counter's zero flag through the counter adder to the
+write data of the counter RAM. The three FIFOs (``async_fifo``) take about
+440 LUT positions and the 16-to-1 lane select of 34 bits about 410. The
+estimate for the spy buffer is 1,800 LUTs and 6 RAMs. Every crossing path is
+between 1.02 ns and 1.24 ns, well below the faster period of each pair.

@@ -65,8 +65,11 @@ module csr_bridge #(
 
   block_state_t block_state;
 
-  assign request_ready_b = block_state == BlockIdle;
+  // The request stays in the crossing until its answer leaves, so the block
+  // reads it from there
+  assign {tag_b, csr_write, csr_block, csr_addr, csr_wdata} = request_b;
   assign answer_valid_b  = block_state == BlockAnswer;
+  assign request_ready_b = answer_valid_b && answer_ready_b;
 
   always_ff @(posedge clk_block) begin
     if (rst_block) begin
@@ -77,7 +80,6 @@ module csr_bridge #(
       case (block_state)
         BlockIdle: begin
           if (request_valid_b) begin
-            {tag_b, csr_write, csr_block, csr_addr, csr_wdata} <= request_b;
             csr_valid   <= 1'b1;
             block_state <= BlockBusy;
           end
@@ -147,20 +149,32 @@ module csr_bridge #(
   // The tag has no reset, so an answer still in flight across a clk_eth reset
   // cannot match the next request
   logic                       tag_e;
-  logic                       waiting;
+  logic                       waiting, in_flight;
   logic [$clog2(TIMEOUT)-1:0] timer;
 
   initial tag_e = 1'b0;
 
   wire usable = !block_in_reset && block_alive;
+  wire sent   = request_valid_e && request_ready_e;
+  wire echoed = answer_valid_e && answer_e[AnswerBits-1] == tag_e;
 
   assign bus_claim       = bus_address[23:16] >= BLOCK_FIRST && bus_address[23:16] <= BLOCK_LAST;
-  assign request_valid_e = bus_start && bus_claim && !waiting && usable;
+  assign request_valid_e = bus_start && bus_claim && !waiting && !in_flight && usable;
   assign request_e       = {~tag_e, bus_write, bus_address, bus_wdata};
 
   always_ff @(posedge clk_eth) begin
-    if (request_valid_e && request_ready_e)
+    if (sent)
       tag_e <= ~tag_e;
+  end
+
+  // A word stays in flight from its send until its answer returns, also past
+  // a time-out, so that no request queues behind a block that is still busy.
+  // A block reset drops the word.
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth || block_in_reset || echoed)
+      in_flight <= 1'b0;
+    else if (sent)
+      in_flight <= 1'b1;
   end
 
   always_ff @(posedge clk_eth) begin
@@ -176,7 +190,7 @@ module csr_bridge #(
 
       if (!waiting) begin
         if (bus_start && bus_claim) begin
-          if (usable && request_ready_e) begin
+          if (usable && !in_flight && request_ready_e) begin
             waiting <= 1'b1;
             timer   <= '0;
           end else begin
@@ -186,7 +200,7 @@ module csr_bridge #(
         end
       end else begin
         timer <= timer + 1'b1;
-        if (answer_valid_e && answer_e[AnswerBits-1] == tag_e) begin
+        if (echoed) begin
           waiting   <= 1'b0;
           bus_done  <= 1'b1;
           bus_error <= answer_e[32];

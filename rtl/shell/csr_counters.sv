@@ -19,7 +19,8 @@ module csr_counters #(
   input  wire logic                        clear,
   input  wire logic [$clog2(COUNTERS)-1:0] index,
   output logic                             read_done,
-  output logic      [31:0]                 read_data
+  output logic      [31:0]                 read_data,
+  output logic                             read_cleared
 );
 
   localparam int IndexBits = $clog2(COUNTERS);
@@ -32,10 +33,15 @@ module csr_counters #(
 
   wire [IndexBits-1:0] address = read ? index : scan;
 
+  // A counter being cleared is read as zero and written back unchanged, so
+  // the clear needs no multiplexer of its own
   always_ff @(posedge clk) begin
-    value <= counts[address];
+    if (!read && clearing[scan])
+      value <= '0;
+    else
+      value <= counts[address];
     if (service)
-      counts[service_index] <= service_clear ? 32'd0 : value + 1'b1;
+      counts[service_index] <= value + {31'b0, !service_clear};
   end
 
   // After reset every counter is cleared by the first scan round
@@ -46,12 +52,10 @@ module csr_counters #(
       clearing  <= '1;
       service   <= 1'b0;
       reading   <= 1'b0;
-      read_done <= 1'b0;
     end else begin
       pending   <= pending | events;
       service   <= 1'b0;
       reading   <= read;
-      read_done <= reading;
       if (read) begin
         service_index <= index;
       end else begin
@@ -67,10 +71,11 @@ module csr_counters #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reading)
-      read_data <= clearing[service_index] ? 32'd0 : value;
-  end
+  // The value is valid in the cycle after the read, and the caller registers
+  // it, as zero when read_cleared is set
+  assign read_done    = reading;
+  assign read_data    = value;
+  assign read_cleared = clearing[service_index];
 
 endmodule
 

@@ -1,8 +1,8 @@
 // Register bus master. Takes one operation at a time from the UDP engine,
 // puts it on the bus for one cycle and waits for the answer of the port that
 // claims the address. An address that no port claims is answered with an
-// error at once. Every port answers within its own time-out, so the master
-// needs none.
+// error two cycles after the start. Every port answers within its own
+// time-out, so the master needs none.
 
 `default_nettype none
 
@@ -31,7 +31,7 @@ module csr_master #(
   input  wire logic [PORTS-1:0][31:0] port_rdata
 );
 
-  typedef enum logic [1:0] {Idle, Start, Wait} state_t;
+  typedef enum logic [1:0] {Idle, Start, Wait, Refuse} state_t;
 
   state_t state;
 
@@ -68,13 +68,17 @@ module csr_master #(
 
         Start: begin
           if (port_claim == '0) begin
-            answer_valid <= 1'b1;
-            answer_error <= 1'b1;
-            answer_rdata <= '0;
-            state        <= Idle;
+            state <= Refuse;
           end else begin
             state <= Wait;
           end
+        end
+
+        Refuse: begin
+          answer_valid <= 1'b1;
+          answer_error <= 1'b1;
+          answer_rdata <= '0;
+          state        <= Idle;
         end
 
         Wait: begin
@@ -85,8 +89,6 @@ module csr_master #(
             state        <= Idle;
           end
         end
-
-        default: state <= Idle;
       endcase
     end
   end

@@ -85,14 +85,15 @@ module csr_system #(
 
   wire [3:0]  counter_index   = csr_addr[5:2];
   wire        counter_address = csr_addr[15:6] == AddrCountersBase[15:6] && counter_index < 4'(Counters);
-  logic       counter_done;
+  logic       counter_done, counter_cleared;
   logic [31:0] counter_value;
 
   csr_counters #(.COUNTERS(Counters)) counters (
     .clk(clk_eth), .rst(rst_eth), .events,
     .read(csr_valid && !csr_write && counter_address),
     .clear(csr_valid && csr_write && counter_address),
-    .index(counter_index), .read_done(counter_done), .read_data(counter_value)
+    .index(counter_index), .read_done(counter_done), .read_data(counter_value),
+    .read_cleared(counter_cleared)
   );
 
   // The clk_eth soft reset waits RESET_DELAY cycles, so that the reply to the
@@ -166,6 +167,10 @@ module csr_system #(
           end
         endcase
       end
+
+      // A counter that waits for its clear reads as zero
+      if (counter_done && counter_cleared)
+        csr_rdata <= '0;
     end
   end
 

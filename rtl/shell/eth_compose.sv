@@ -1,11 +1,12 @@
 // Builds the answer frames byte by byte for the transmit MAC: ARP reply, echo
-// reply, register reply and spy readout. A job latches every field it needs,
-// the IP header checksum is summed over a few cycles, and then one byte is
-// issued per cycle. It reaches a 16-byte queue in front of the MAC three
-// cycles later. Headers come from the job fields, the payload from the receive
-// buffer (echo data), the reply RAM or the readout FIFO. Issue stops while the
-// queue and the pipeline hold 16 bytes, and the MAC drains the queue at one
-// byte a cycle, so it never runs dry in mid-frame.
+// reply, register reply and spy readout. The job fields stay in the answer
+// engine's registers while a frame is built, the IP header checksum is summed
+// over a few cycles, and then one byte is issued per cycle. It reaches a
+// 16-byte queue in front of the MAC three cycles later. Header bytes are chosen
+// by a small code per position, the payload comes from the receive buffer
+// (echo data), the reply RAM or the readout FIFO. Issue stops while the queue
+// and the pipeline hold 16 bytes, and the MAC drains the queue at one byte a
+// cycle, so it never runs dry in mid-frame.
 
 `default_nettype none
 
@@ -24,15 +25,18 @@ module eth_compose #(
   input  wire logic                  job_valid,
   output logic                       job_ready,
   input  wire logic [1:0]            job_kind,
-  input  wire logic [47:0]           job_peer_mac,
-  input  wire logic [31:0]           job_peer_ip,
-  input  wire logic [15:0]           job_peer_port,
+  input  wire logic [7:0]            peer_mac_byte,
+  input  wire logic [7:0]            peer_ip_byte,
+  input  wire logic [7:0]            peer_port_byte,
   input  wire logic [SLOTS_LOG2-1:0] job_slot,
   input  wire logic [10:0]           job_length,
   input  wire logic [15:0]           job_checksum,
   input  wire logic [15:0]           job_sequence,
-  input  wire logic [7:0]            job_status,
-  input  wire logic [31:0]           job_offset,
+  input  wire logic [1:0]            job_status,
+  input  wire logic [25:10]          job_offset,
+  output logic                       rotate_peer_mac,
+  output logic                       rotate_peer_ip,
+  output logic                       rotate_peer_port,
 
   output logic [SLOTS_LOG2+SLOT_BYTES_LOG2-1:0] buffer_raddr,
   input  wire logic [7:0]                       buffer_rdata,
@@ -58,34 +62,39 @@ module eth_compose #(
   localparam logic [1:0] FromReply  = 2'd2;
   localparam logic [1:0] FromFifo   = 2'd3;
 
-  typedef enum logic [1:0] {Idle, Prepare, Stream, Drain} state_t;
+  typedef enum logic [2:0] {Idle, Sum, Stream, Drain} state_t;
 
   state_t state;
 
-  // Job fields
-  logic [1:0]            kind;
-  logic [47:0]           peer_mac;
-  logic [31:0]           peer_ip;
-  logic [15:0]           peer_port;
-  logic [SLOTS_LOG2-1:0] slot;
-  logic [10:0]           length;
-  logic [15:0]           icmp_checksum;
-  logic [15:0]           sequence_number;
-  logic [7:0]            status;
-  logic [31:0]           offset;
-  logic [15:0]           identification;
+  // Header table entry: a constant byte in bits 7:0 and one select bit for
+  // each field byte above it. A 16-bit field has one bit for both of its bytes.
+  localparam int SelectPeerMac  = 8;
+  localparam int SelectPeerIp   = 9;
+  localparam int SelectPeerPort = 10;
+  localparam int SelectMac      = 11;  // 11 to 16, one for each byte
+  localparam int SelectIp       = 17;  // 17 to 20
+  localparam int SelectPort     = 21;
+  localparam int SelectLength   = 22;
+  localparam int SelectId       = 23;
+  localparam int SelectSum      = 24;
+  localparam int SelectUdp      = 25;
+  localparam int SelectIcmp     = 26;
+  localparam int SelectSequence = 27;
+  localparam int SelectStatus   = 28;
+  localparam int SelectOffset   = 29;  // 29 to 31
 
-  wire        is_ip       = kind != JobArp;
-  wire [7:0]  protocol    = kind == JobIcmp ? 8'd1 : 8'd17;
+  wire is_ip = job_kind != JobArp;
 
-  // Lengths, registered in the first step of Prepare
+  // Lengths, registered when the job is taken
   logic [15:0] ip_length, udp_length;
+  logic [15:0] identification;
 
-  logic [10:0] last_position;
+  logic [10:0] penultimate;
+  logic        at_last;
   logic [10:0] payload_start;
 
   always_comb begin
-    case (kind)
+    case (job_kind)
       JobArp:     payload_start = 11'd42;
       JobIcmp:    payload_start = 11'd38;
       JobReply:   payload_start = 11'd42;
@@ -93,37 +102,31 @@ module eth_compose #(
     endcase
   end
 
-  // IP header checksum, one term a cycle, each registered before it is added
-  logic [3:0]  step;
-  logic [19:0] sum;
+  // IP header checksum. Before a frame is sent, its IP header bytes 16 to 19
+  // and 26 to 33 run once through the header pipeline, and each is added with
+  // the carry of the last addition. The sum starts with the constant words
+  // 0x4500, 0x4000 and TTL with protocol, and the checksum field itself is
+  // left out, so the pass is short enough for frames to follow each other at
+  // the minimum gap. The sum never reaches 0x1FFFF, so one fold at the end is enough. The
+  // frame itself follows right behind the pass, because the checksum is
+  // folded long before byte 24 needs it.
+  logic [16:0] sum;
   logic [15:0] header_checksum;
-  logic [15:0] term, term_q;
-
-  always_comb begin
-    case (step)
-      4'd1:    term = 16'h4500;
-      4'd2:    term = ip_length;
-      4'd3:    term = identification;
-      4'd4:    term = 16'h4000;
-      4'd5:    term = {8'd64, protocol};
-      4'd6:    term = station_ip[31:16];
-      4'd7:    term = station_ip[15:0];
-      4'd8:    term = peer_ip[31:16];
-      4'd9:    term = peer_ip[15:0];
-      default: term = 16'h0000;
-    endcase
-  end
+  logic        sum_done;
 
   // Issue stage
   logic [10:0] position;
   logic [10:0] payload_index;
   logic        in_payload;
-  logic        issue;
-  logic [4:0]  queue_count;
+  logic        issue, sum_issue;
+  logic [4:0]  queue_count, filled;
   logic        stage1_valid, stage2_valid, stage3_valid;
+  logic        stage1_dry, stage2_dry, stage3_dry;
 
-  assign issue = state == Stream
-                 && queue_count + 5'(stage1_valid) + 5'(stage2_valid) + 5'(stage3_valid) < 5'd16;
+  // Bytes in the pipeline and the queue together, kept in a register of its
+  // own to keep the sum out of the issue path
+  assign issue     = state == Stream && !filled[4];
+  assign sum_issue = state == Sum;
 
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
@@ -133,52 +136,36 @@ module eth_compose #(
       case (state)
         Idle: begin
           if (job_valid) begin
-            kind            <= job_kind;
-            peer_mac        <= job_peer_mac;
-            peer_ip         <= job_peer_ip;
-            peer_port       <= job_peer_port;
-            slot            <= job_slot;
-            length          <= job_length;
-            icmp_checksum   <= job_checksum;
-            sequence_number <= job_sequence;
-            status          <= job_status;
-            offset          <= job_offset;
-            step            <= '0;
-            sum             <= '0;
-            state           <= Prepare;
+            udp_length    <= {5'b0, job_length} + (job_kind == JobReadout ? 16'd16 : 16'd8);
+            ip_length     <= {5'b0, job_length}
+                             + (job_kind == JobIcmp ? 16'd20 : job_kind == JobReadout ? 16'd36 : 16'd28);
+            penultimate   <= (job_kind == JobArp ? 11'd42 : (job_kind == JobIcmp ? 11'd34 : payload_start)
+                              + job_length) - 11'd2;
+            at_last       <= 1'b0;
+            payload_index <= '0;
+            in_payload    <= 1'b0;
+            position      <= is_ip ? 11'd16 : 11'd0;
+            state         <= is_ip ? Sum : Stream;
           end
         end
 
-        Prepare: begin
-          step <= step + 1'b1;
-          if (step == 4'd0) begin
-            udp_length <= {5'b0, length} + (kind == JobReadout ? 16'd16 : 16'd8);
-            ip_length  <= {5'b0, length} + (kind == JobIcmp ? 16'd20 : kind == JobReadout ? 16'd36 : 16'd28);
-          end
-          term_q <= term;
-          if (step >= 4'd2 && step < 4'd11)
-            sum <= sum + {4'b0, term_q};
-          if (step == 4'd11)
-            sum <= {4'b0, sum[15:0]} + {16'b0, sum[19:16]};
-          if (step == 4'd12) begin
-            header_checksum <= ~(sum[15:0] + {15'b0, sum[16]});
-            last_position   <= (kind == JobArp ? 11'd42 : (kind == JobIcmp ? 11'd34 : payload_start) + length)
-                               - 11'd1;
-            position        <= '0;
-            payload_index   <= '0;
-            in_payload      <= 1'b0;
-            state           <= Stream;
+        Sum: begin
+          position <= position == 11'd19 ? 11'd26 : position + 1'b1;
+          if (position == 11'd33) begin
+            position <= '0;
+            state    <= Stream;
           end
         end
 
         Stream: begin
           if (issue) begin
             position <= position + 1'b1;
+            at_last  <= position == penultimate;
             if (position == payload_start - 11'd1)
               in_payload <= 1'b1;
             if (in_payload)
               payload_index <= payload_index + 1'b1;
-            if (position == last_position) begin
+            if (at_last) begin
               state <= Drain;
               if (is_ip)
                 identification <= identification + 1'b1;
@@ -198,68 +185,113 @@ module eth_compose #(
 
   assign job_ready = state == Idle;
 
-  // UDP ports, or the echo reply's type, code and checksum
-  logic [31:0] udp_or_icmp;
+  // Header table, one entry for each kind and position, in a block RAM. The
+  // peer fields rotate by one byte each time a byte of theirs is sent, so
+  // every use starts at their first byte.
+  function automatic logic [31:0] header_entry(input logic [1:0] kind, input logic [5:0] index);
+    logic [31:0] entry;
 
-  always_ff @(posedge clk_eth)
-    udp_or_icmp <= kind == JobIcmp ? {16'h0000, icmp_checksum} : {udp_port, peer_port};
-
-  // Header, one 16-bit word per two bytes. ARP and IP frames use separate
-  // halves of the table, and the readout header follows the UDP header.
-  function automatic logic [15:0] header_table(input logic [5:0] index);
+    entry = '0;
     case (index)
-      6'd0, 6'd32:  return peer_mac[47:32];
-      6'd1, 6'd33:  return peer_mac[31:16];
-      6'd2, 6'd34:  return peer_mac[15:0];
-      6'd3, 6'd35:  return station_mac[47:32];
-      6'd4, 6'd36:  return station_mac[31:16];
-      6'd5, 6'd37:  return station_mac[15:0];
-      6'd6:  return 16'h0806;
-      6'd7:  return 16'h0001;
-      6'd8:  return 16'h0800;
-      6'd9:  return 16'h0604;
-      6'd10: return 16'h0002;
-      6'd11: return station_mac[47:32];
-      6'd12: return station_mac[31:16];
-      6'd13: return station_mac[15:0];
-      6'd14: return station_ip[31:16];
-      6'd15: return station_ip[15:0];
-      6'd16: return peer_mac[47:32];
-      6'd17: return peer_mac[31:16];
-      6'd18: return peer_mac[15:0];
-      6'd19: return peer_ip[31:16];
-      6'd20: return peer_ip[15:0];
-      6'd38: return 16'h0800;
-      6'd39: return 16'h4500;
-      6'd40: return ip_length;
-      6'd41: return identification;
-      6'd42: return 16'h4000;
-      6'd43: return {8'd64, protocol};
-      6'd44: return header_checksum;
-      6'd45: return station_ip[31:16];
-      6'd46: return station_ip[15:0];
-      6'd47: return peer_ip[31:16];
-      6'd48: return peer_ip[15:0];
-      6'd49: return udp_or_icmp[31:16];
-      6'd50: return udp_or_icmp[15:0];
-      6'd51: return udp_length;
-      6'd53: return sequence_number;
-      6'd54: return {8'h02, status};
-      6'd55: return offset[31:16];
-      6'd56: return offset[15:0];
-      default: return 16'h0000;
+      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: entry[SelectPeerMac] = 1'b1;
+      6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11: entry[SelectMac + int'(index) - 6] = 1'b1;
+      6'd12: entry[7:0] = 8'h08;
+      6'd13: entry[7:0] = kind == JobArp ? 8'h06 : 8'h00;
+      default: ;
     endcase
+
+    if (kind == JobArp) begin
+      case (index)
+        6'd15: entry[7:0] = 8'h01;
+        6'd16: entry[7:0] = 8'h08;
+        6'd18: entry[7:0] = 8'h06;
+        6'd19: entry[7:0] = 8'h04;
+        6'd21: entry[7:0] = 8'h02;
+        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: entry[SelectMac + int'(index) - 22] = 1'b1;
+        6'd28, 6'd29, 6'd30, 6'd31: entry[SelectIp + int'(index) - 28] = 1'b1;
+        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: entry[SelectPeerMac] = 1'b1;
+        6'd38, 6'd39, 6'd40, 6'd41: entry[SelectPeerIp] = 1'b1;
+        default: ;
+      endcase
+      return entry;
+    end
+
+    case (index)
+      6'd14: entry[7:0] = 8'h45;
+      6'd16, 6'd17: entry[SelectLength] = 1'b1;
+      6'd18, 6'd19: entry[SelectId] = 1'b1;
+      6'd20, 6'd22: entry[7:0] = 8'h40;
+      6'd23: entry[7:0] = kind == JobIcmp ? 8'd1 : 8'd17;
+      6'd24, 6'd25: entry[SelectSum] = 1'b1;
+      6'd26, 6'd27, 6'd28, 6'd29: entry[SelectIp + int'(index) - 26] = 1'b1;
+      6'd30, 6'd31, 6'd32, 6'd33: entry[SelectPeerIp] = 1'b1;
+      default: ;
+    endcase
+
+    if (kind == JobIcmp) begin
+      if (index == 6'd36 || index == 6'd37)
+        entry[SelectIcmp] = 1'b1;
+      return entry;
+    end
+
+    case (index)
+      6'd34, 6'd35: entry[SelectPort] = 1'b1;
+      6'd36, 6'd37: entry[SelectPeerPort] = 1'b1;
+      6'd38, 6'd39: entry[SelectUdp] = 1'b1;
+      default: ;
+    endcase
+    if (kind == JobReadout) begin
+      case (index)
+        6'd42, 6'd43: entry[SelectSequence] = 1'b1;
+        6'd44: entry[7:0] = 8'h02;
+        6'd45: entry[SelectStatus] = 1'b1;
+        6'd46, 6'd47, 6'd48: entry[SelectOffset + int'(index) - 46] = 1'b1;
+        default: ;
+      endcase
+    end
+    return entry;
   endfunction
 
-  // The table is read in two registered steps to keep the mux out of one
-  // cycle: eight candidates by the low index bits, then one of them.
-  wire [5:0] header_index = {is_ip, position[5:1]};
-  logic [7:0][15:0] header_candidates;
+  logic [31:0] header_table [256];
+  logic [31:0] header_read;
 
-  always_ff @(posedge clk_eth) begin
-    for (int group = 0; group < 8; group++)
-      header_candidates[group] <= header_table({3'(group), header_index[2:0]});
+  initial begin
+    for (int entry = 0; entry < 256; entry++)
+      header_table[entry] = header_entry(2'(entry >> 6), 6'(entry));
   end
+
+  always_ff @(posedge clk_eth)
+    header_read <= header_table[{job_kind, position[5:0]}];
+
+  function automatic logic [7:0] half(input logic [15:0] word, input logic low);
+    return low ? word[7:0] : word[15:8];
+  endfunction
+
+  // A header byte is the OR of the selected field bytes and the constant
+  function automatic logic [7:0] header_byte(input logic [31:0] select, input logic odd);
+    logic [7:0] value;
+
+    value = select[7:0];
+    if (select[SelectPeerMac])  value |= peer_mac_byte;
+    if (select[SelectPeerIp])   value |= peer_ip_byte;
+    if (select[SelectPeerPort]) value |= peer_port_byte;
+    for (int i = 0; i < 6; i++)
+      if (select[SelectMac + i]) value |= station_mac[47 - 8 * i -: 8];
+    for (int i = 0; i < 4; i++)
+      if (select[SelectIp + i]) value |= station_ip[31 - 8 * i -: 8];
+    if (select[SelectPort])     value |= half(udp_port, odd);
+    if (select[SelectLength])   value |= half(ip_length, odd);
+    if (select[SelectId])       value |= half(identification, odd);
+    if (select[SelectSum])      value |= half(header_checksum, odd);
+    if (select[SelectUdp])      value |= half(udp_length, odd);
+    if (select[SelectIcmp])     value |= half(job_checksum, odd);
+    if (select[SelectSequence]) value |= half(job_sequence, odd);
+    if (select[SelectStatus])   value |= {6'b0, job_status};
+    if (select[SelectOffset])   value |= {6'b0, job_offset[25:24]};
+    if (select[SelectOffset+1]) value |= job_offset[23:16];
+    if (select[SelectOffset+2]) value |= {job_offset[15:10], 2'b00};
+    return value;
+  endfunction
 
   // Payload sources. The echo reply keeps the request's byte positions, and
   // its code byte at 35 is copied from the request.
@@ -267,31 +299,36 @@ module eth_compose #(
 
   always_comb begin
     if (!in_payload)
-      source = (kind == JobIcmp && position == 11'd35) ? FromBuffer : FromHeader;
-    else if (kind == JobIcmp)
+      source = (job_kind == JobIcmp && position == 11'd35) ? FromBuffer : FromHeader;
+    else if (job_kind == JobIcmp)
       source = FromBuffer;
-    else if (kind == JobReply)
+    else if (job_kind == JobReply)
       source = FromReply;
     else
       source = FromFifo;
   end
 
-  assign buffer_raddr  = {slot, position[SLOT_BYTES_LOG2-1:0]};
+  assign buffer_raddr  = {job_slot, position[SLOT_BYTES_LOG2-1:0]};
   assign reply_raddr   = payload_index[REPLY_WORDS_LOG2+1:2];
   assign readout_ready = issue && source == FromFifo && payload_index[1:0] == 2'd3;
 
   wire unused_readout = &{1'b0, readout_valid};
 
-  // Stage 1: header candidates and the FIFO byte registered, RAM reads in
-  // flight. Stage 2: RAM data registered, because the block RAM output is
-  // slow. Stage 3: the byte for the queue.
-  logic       stage1_last, stage2_last, stage3_last;
-  logic [1:0] stage1_source, stage2_source;
-  logic [1:0] stage1_lane, stage2_lane;
-  logic [2:0] stage1_group;
-  logic       stage1_odd;
-  logic [7:0] stage1_fifo_byte, stage2_byte, stage2_buffer_byte, stage3_byte;
-  logic [31:0] stage2_reply_word;
+  // Stage 1: header table entry and the FIFO byte registered, RAM reads in
+  // flight. Stage 2: table entry and RAM data registered, because the block
+  // RAM output is slow. Stage 3: the byte for the queue.
+  logic        stage1_last, stage2_last, stage3_last;
+  logic [1:0]  stage1_source, stage2_source;
+  logic [1:0]  stage1_lane, stage2_lane;
+  logic        stage1_odd, stage2_odd, stage3_odd;
+  logic [7:0]  stage1_fifo_byte, stage2_fifo_byte, stage2_buffer_byte, stage3_byte;
+  logic [31:0] stage2_reply_word, stage2_select;
+
+  wire header_taken = stage2_valid && stage2_source == FromHeader;
+
+  assign rotate_peer_mac  = header_taken && stage2_select[SelectPeerMac];
+  assign rotate_peer_ip   = header_taken && stage2_select[SelectPeerIp];
+  assign rotate_peer_port = header_taken && stage2_select[SelectPeerPort];
 
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
@@ -299,43 +336,65 @@ module eth_compose #(
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
     end else begin
-      stage1_valid <= issue;
+      stage1_valid <= issue || sum_issue;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
     end
 
-    stage1_last      <= position == last_position;
+    // Bytes of the checksum pass go to the sum, not to the queue
+    stage1_dry <= sum_issue;
+    stage2_dry <= stage1_dry;
+    stage3_dry <= stage2_dry;
+    stage3_odd <= stage2_odd;
+
+    stage1_last      <= sum_issue ? position == 11'd33 : at_last;
     stage1_source    <= source;
     stage1_lane      <= payload_index[1:0];
-    stage1_group     <= header_index[5:3];
     stage1_odd       <= position[0];
     stage1_fifo_byte <= readout_data[8 * (3 - int'(payload_index[1:0])) +: 8];
 
     stage2_last        <= stage1_last;
     stage2_source      <= stage1_source;
     stage2_lane        <= stage1_lane;
+    stage2_odd         <= stage1_odd;
     stage2_buffer_byte <= buffer_rdata;
     stage2_reply_word  <= reply_rdata;
-    if (stage1_source == FromFifo)
-      stage2_byte <= stage1_fifo_byte;
-    else
-      stage2_byte <= stage1_odd ? header_candidates[stage1_group][7:0]
-                                : header_candidates[stage1_group][15:8];
+    stage2_select      <= header_read;
+    stage2_fifo_byte   <= stage1_fifo_byte;
 
     stage3_last <= stage2_last;
     case (stage2_source)
       FromBuffer: stage3_byte <= stage2_buffer_byte;
       FromReply:  stage3_byte <= stage2_reply_word[8 * (3 - int'(stage2_lane)) +: 8];
-      default:    stage3_byte <= stage2_byte;
+      FromFifo:   stage3_byte <= stage2_fifo_byte;
+      default:    stage3_byte <= header_byte(stage2_select, stage2_odd);
     endcase
+  end
+
+  // Checksum sum
+  always_ff @(posedge clk_eth) begin
+    sum_done <= stage3_valid && stage3_dry && stage3_last;
+    if (state == Idle)
+      sum <= job_kind == JobIcmp ? 17'h0C501 : 17'h0C511;
+    else if (stage3_valid && stage3_dry)
+      sum <= {1'b0, sum[15:0]} + {16'b0, sum[16]}
+             + (stage3_odd ? {9'b0, stage3_byte} : {1'b0, stage3_byte, 8'b0});
+
+    if (sum_done)
+      header_checksum <= ~(sum[15:0] + {15'b0, sum[16]});
   end
 
   // Byte queue in front of the MAC
   logic [8:0] queue [16];
   logic [3:0] queue_write, queue_read;
+  logic       queue_used;
+
+  wire       queue_in  = stage3_valid && !stage3_dry;
+  wire       queue_out = tx_valid && tx_ready;
+  wire [4:0] queue_next = queue_count + 5'(queue_in) - 5'(queue_out);
 
   always_ff @(posedge clk_eth) begin
-    if (stage3_valid)
+    if (queue_in)
       queue[queue_write] <= {stage3_last, stage3_byte};
   end
 
@@ -344,16 +403,21 @@ module eth_compose #(
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
+      queue_used  <= 1'b0;
+      filled      <= '0;
     end else begin
-      if (stage3_valid)
+      if (queue_in)
         queue_write <= queue_write + 1'b1;
-      if (tx_valid && tx_ready)
+      if (queue_out)
         queue_read <= queue_read + 1'b1;
-      queue_count <= queue_count + 5'(stage3_valid) - 5'(tx_valid && tx_ready);
+      queue_count <= queue_next;
+      queue_used  <= queue_next != '0;
+      filled      <= filled + 5'(issue) - 5'(queue_out);
     end
   end
 
-  assign tx_valid = queue_count != '0;
+  // The valid flag is a register of its own, to start the MAC's paths at a flop
+  assign tx_valid = queue_used;
   assign {tx_last, tx_data} = queue[queue_read];
 
 endmodule

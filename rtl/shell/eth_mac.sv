@@ -97,13 +97,13 @@ module eth_mac #(
 
   logic                  job_valid, job_ready;
   logic [1:0]            job_kind;
-  logic [47:0]           job_peer_mac;
-  logic [31:0]           job_peer_ip;
-  logic [15:0]           job_peer_port, job_checksum, job_sequence;
+  logic [7:0]            peer_mac_byte, peer_ip_byte, peer_port_byte;
+  logic [15:0]           job_checksum, job_sequence;
   logic [SLOTS_LOG2-1:0] job_slot;
   logic [10:0]           job_length;
-  logic [7:0]            job_status;
-  logic [31:0]           job_offset;
+  logic [1:0]            job_status;
+  logic [25:10]          job_offset;
+  logic                  rotate_peer_mac, rotate_peer_ip, rotate_peer_port;
 
   logic readout_discard, readout_take;
 
@@ -121,8 +121,9 @@ module eth_mac #(
     .csr_request_wdata(request_wdata), .csr_answer_valid(answer_valid),
     .csr_answer_error(answer_error), .csr_answer_rdata(answer_rdata),
     .readout_valid, .readout_tag(readout_data[35:32]), .readout_count, .readout_discard,
-    .job_valid, .job_ready, .job_kind, .job_peer_mac, .job_peer_ip, .job_peer_port,
+    .job_valid, .job_ready, .job_kind, .peer_mac_byte, .peer_ip_byte, .peer_port_byte,
     .job_slot, .job_length, .job_checksum, .job_sequence, .job_status, .job_offset,
+    .rotate_peer_mac, .rotate_peer_ip, .rotate_peer_port,
     .event_arp, .event_echo, .event_request, .event_repeat, .event_bad_request,
     .event_readout_frame
   );
@@ -144,8 +145,9 @@ module eth_mac #(
     .SLOTS_LOG2(SLOTS_LOG2), .SLOT_BYTES_LOG2(SlotBytesLog2), .REPLY_WORDS_LOG2(ReplyWordsLog2)
   ) compose (
     .clk_eth, .rst_eth, .station_mac, .station_ip, .udp_port,
-    .job_valid, .job_ready, .job_kind, .job_peer_mac, .job_peer_ip, .job_peer_port,
+    .job_valid, .job_ready, .job_kind, .peer_mac_byte, .peer_ip_byte, .peer_port_byte,
     .job_slot, .job_length, .job_checksum, .job_sequence, .job_status, .job_offset,
+    .rotate_peer_mac, .rotate_peer_ip, .rotate_peer_port,
     .buffer_raddr(compose_raddr), .buffer_rdata, .reply_raddr, .reply_rdata,
     .readout_valid, .readout_data(readout_data[31:0]), .readout_ready(readout_take),
     .tx_valid, .tx_data, .tx_last, .tx_ready

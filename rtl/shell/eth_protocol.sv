@@ -50,15 +50,18 @@ module eth_protocol #(
   output logic                       job_valid,
   input  wire logic                  job_ready,
   output logic [1:0]                 job_kind,
-  output logic [47:0]                job_peer_mac,
-  output logic [31:0]                job_peer_ip,
-  output logic [15:0]                job_peer_port,
+  output logic [7:0]                 peer_mac_byte,
+  output logic [7:0]                 peer_ip_byte,
+  output logic [7:0]                 peer_port_byte,
   output logic [SLOTS_LOG2-1:0]      job_slot,
   output logic [10:0]                job_length,
   output logic [15:0]                job_checksum,
   output logic [15:0]                job_sequence,
-  output logic [7:0]                 job_status,
-  output logic [31:0]                job_offset,
+  output logic [1:0]                 job_status,
+  output logic [25:10]               job_offset,
+  input  wire logic                  rotate_peer_mac,
+  input  wire logic                  rotate_peer_ip,
+  input  wire logic                  rotate_peer_port,
 
   output logic             event_arp,
   output logic             event_echo,
@@ -79,9 +82,9 @@ module eth_protocol #(
   localparam logic [7:0] CommandRegisters = 8'h01;
   localparam logic [7:0] CommandReadout   = 8'h02;
 
-  localparam logic [7:0] StatusOk      = 8'h00;
-  localparam logic [7:0] StatusRefused = 8'h01;
-  localparam logic [7:0] StatusTimeout = 8'h02;
+  localparam logic [1:0] StatusOk      = 2'd0;
+  localparam logic [1:0] StatusRefused = 2'd1;
+  localparam logic [1:0] StatusTimeout = 2'd2;
 
   localparam int MaxOperations = 183;
   localparam int ChunkBytes    = 1024;
@@ -90,13 +93,12 @@ module eth_protocol #(
     Idle, Fetch, Classify, Dispatch, SendJob, WaitCompose, Release,
     ExecuteStart, ReadOperation, Request, Answer, WriteData, Finish,
     ReadArguments, ReadoutCheck, ReadoutAddress, ReadoutAddressAnswer, ReadoutLength,
-    ReadoutLengthAnswer, ReadoutRefused, ReadoutWait, ReadoutSend
+    ReadoutLengthAnswer, ReadoutRefused, ReadoutWait, ReadoutChunk, ReadoutSend
   } state_t;
 
   state_t state, after_job;
 
   // Frame being served
-  logic [SLOTS_LOG2-1:0] slot;
   logic [1:0]            kind;
   logic [15:0]           length_field;
   logic [15:0]           checksum_field;
@@ -104,28 +106,34 @@ module eth_protocol #(
   logic [7:0]            command;
 
   // A register request carries 4 + 8n bytes, so n is the payload length
-  // divided by 8
-  logic [15:0] payload_bytes;
+  // divided by 8. The receive checks keep every length below 2,048, so only
+  // 11 bits of the length are kept.
+  logic [10:0] payload_bytes;
   logic        request_shape;
 
   // Last register reply
   logic        last_valid;
   logic [15:0] last_sequence;
+  logic        is_repeat;
   logic [10:0] last_length;
 
   // Operation being executed
-  logic [7:0]  operation_count, operation_index;
+  logic [7:0]  operation_index;
   logic [3:0]  byte_count;
   logic [63:0] operation;
-  logic [REPLY_WORDS_LOG2-1:0] reply_word;
 
-  // Readout
+  // Readout. Every frame but the last carries 1,024 bytes, so the offset is a
+  // multiple of 1,024.
   logic [3:0]  tag;
-  logic [31:0] readout_start;
-  logic [25:0] readout_bytes;
-  logic [25:0] remaining, offset;
+  logic [25:0] remaining;
+  logic [25:10] offset;
   logic [READOUT_TIMEOUT_LOG2-1:0] wait_cycles;
+  logic                            waited_out;
   logic [2:0]  settle;
+
+  // Registered, to keep the wide AND out of the job field enables
+  always_ff @(posedge clk_eth)
+    waited_out <= state == ReadoutWait && &wait_cycles;
 
   // The chunk and its test are registered. The wait below lets them settle.
   logic [10:0] chunk;
@@ -137,26 +145,103 @@ module eth_protocol #(
     chunk_ready <= readout_valid && readout_tag == tag && 11'(readout_count) >= {2'b0, chunk[10:2]};
   end
 
-  // Echo reply checksum: the type changes from 8 to 0
-  logic [16:0] echo_sum;
-  assign echo_sum = {1'b0, ~checksum_field} + 17'h0F7FF;
+  // Echo reply checksum: the type changes from 8 to 0. The sum is taken in
+  // Classify and its carry added back in Dispatch, in the register of the
+  // request's checksum.
+  logic echo_carry;
 
   // Byte reads from the receive slot. The RAM output is registered once more
   // for timing, so the byte at read_position arrives two cycles later, and
-  // data_position says which it is.
-  logic [SLOT_BYTES_LOG2-1:0] read_position, next_position, data_position;
+  // data_position says which it is. The fields lie below position 64, so six
+  // bits of it are enough.
+  logic [SLOT_BYTES_LOG2-1:0] read_position;
+  logic [5:0]                 next_position, data_position;
   logic [7:0]                 buffer_byte;
   logic                       fetch_next, fetch_data;
 
   always_ff @(posedge clk_eth) begin
     buffer_byte   <= buffer_rdata;
-    next_position <= read_position;
+    next_position <= read_position[5:0];
     data_position <= next_position;
     fetch_next    <= state == Fetch;
     fetch_data    <= fetch_next;
   end
 
-  assign buffer_raddr = {slot, read_position};
+  assign buffer_raddr = {job_slot, read_position};
+
+  // Peer fields, shifted in from the request and rotated a byte at a time by
+  // the composer as it sends them from their top byte. The ARP sender address is at 28 to 31,
+  // the IPv4 source at 26 to 29. fetch_data stays high for two cycles after
+  // Fetch, at positions 45 and 46, so it needs no test of the state.
+  wire take_mac  = fetch_data && data_position >= 6'd6 && data_position < 6'd12;
+  wire take_port = fetch_data && data_position[5:1] == 5'd17;
+  wire take_ip   = fetch_data && (kind == KindArp ? data_position[5:2] == 4'd7
+                                  : data_position >= 6'd26 && data_position < 6'd30);
+
+  logic [47:0] job_peer_mac;
+  logic [31:0] job_peer_ip;
+  logic [15:0] job_peer_port;
+
+  assign peer_mac_byte  = job_peer_mac[47:40];
+  assign peer_ip_byte   = job_peer_ip[31:24];
+  assign peer_port_byte = job_peer_port[15:8];
+
+  always_ff @(posedge clk_eth) begin
+    if (take_mac || rotate_peer_mac)
+      job_peer_mac <= {job_peer_mac[39:0], take_mac ? buffer_byte : job_peer_mac[47:40]};
+    if (take_ip || rotate_peer_ip)
+      job_peer_ip <= {job_peer_ip[23:0], take_ip ? buffer_byte : job_peer_ip[31:24]};
+    if (take_port || rotate_peer_port)
+      job_peer_port <= {job_peer_port[7:0], take_port ? buffer_byte : job_peer_port[15:8]};
+  end
+
+  // Reply words: the header, then the status word and the data word of each
+  // operation, written in the states that make them
+  always_comb begin
+    reply_we    = 1'b0;
+    reply_waddr = REPLY_WORDS_LOG2'({operation_index, 1'b1});
+    reply_wdata = {csr_answer_error ? 8'h01 : 8'h00, operation[55:32]};
+    case (state)
+      ExecuteStart: begin
+        reply_we    = 1'b1;
+        reply_waddr = '0;
+        reply_wdata = {sequence_number, CommandRegisters, 8'h00};
+      end
+      Answer: reply_we = csr_answer_valid;
+      WriteData: begin
+        reply_we    = 1'b1;
+        reply_waddr = REPLY_WORDS_LOG2'({operation_index + 1'b1, 1'b0});
+        reply_wdata = operation[31:0];
+      end
+      default: ;
+    endcase
+  end
+
+  // Bus operations come straight from the operation register, which holds
+  // still until the master has taken them
+  always_comb begin
+    case (state)
+      ReadoutAddress: begin
+        csr_request_write   = 1'b1;
+        csr_request_address = SPY_READOUT_ADDRESS;
+        csr_request_wdata   = operation[63:32];
+      end
+      ReadoutLength: begin
+        csr_request_write   = 1'b1;
+        csr_request_address = SPY_READOUT_LENGTH;
+        csr_request_wdata   = {tag, 2'b00, operation[25:0]};
+      end
+      default: begin
+        csr_request_write   = operation[56];
+        csr_request_address = operation[55:32];
+        csr_request_wdata   = operation[31:0];
+      end
+    endcase
+  end
+
+  // Job fields that are the request's own
+  assign job_sequence = sequence_number;
+  assign job_checksum = checksum_field;
 
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
@@ -164,7 +249,6 @@ module eth_protocol #(
       frame_release       <= 1'b0;
       job_valid           <= 1'b0;
       csr_request_valid   <= 1'b0;
-      reply_we            <= 1'b0;
       readout_discard     <= 1'b0;
       last_valid          <= 1'b0;
       tag                 <= '0;
@@ -176,7 +260,6 @@ module eth_protocol #(
       event_readout_frame <= 1'b0;
     end else begin
       frame_release       <= 1'b0;
-      reply_we            <= 1'b0;
       readout_discard     <= 1'b0;
       event_arp           <= 1'b0;
       event_echo          <= 1'b0;
@@ -190,7 +273,6 @@ module eth_protocol #(
           // The composer may still read the reply RAM or a receive slot, and
           // a released slot leaves frame_valid a cycle later
           if (frame_valid && job_ready && !frame_release) begin
-            slot          <= frame_slot;
             kind          <= frame_kind;
             job_slot      <= frame_slot;
             job_status    <= StatusOk;
@@ -204,28 +286,20 @@ module eth_protocol #(
         Fetch: begin
           read_position <= read_position + 1'b1;
           if (fetch_data) begin
-            case (data_position[5:0])
-              6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:
-                job_peer_mac <= {job_peer_mac[39:0], buffer_byte};
+            case (data_position)
               6'd16, 6'd17:
-                if (kind == KindIcmp) length_field <= {length_field[7:0], buffer_byte};
-              6'd26, 6'd27, 6'd28, 6'd29:
-                if (kind != KindArp) job_peer_ip <= {job_peer_ip[23:0], buffer_byte};
-              6'd34, 6'd35:
-                job_peer_port <= {job_peer_port[7:0], buffer_byte};
+                if (kind == KindIcmp) length_field <= {5'b0, length_field[2:0], buffer_byte};
               6'd36, 6'd37:
                 checksum_field <= {checksum_field[7:0], buffer_byte};
               6'd38, 6'd39:
-                if (kind != KindIcmp) length_field <= {length_field[7:0], buffer_byte};
+                if (kind != KindIcmp) length_field <= {5'b0, length_field[2:0], buffer_byte};
               6'd42, 6'd43:
                 sequence_number <= {sequence_number[7:0], buffer_byte};
               6'd44:
                 command <= buffer_byte;
               default: ;
             endcase
-            if (kind == KindArp && data_position >= SLOT_BYTES_LOG2'(28) && data_position < SLOT_BYTES_LOG2'(32))
-              job_peer_ip <= {job_peer_ip[23:0], buffer_byte};
-            if (data_position == SLOT_BYTES_LOG2'(44)) begin
+            if (data_position == 6'd44) begin
               read_position <= SLOT_BYTES_LOG2'(46);
               state         <= Classify;
             end
@@ -233,15 +307,16 @@ module eth_protocol #(
         end
 
         Classify: begin
-          job_checksum  <= ~(echo_sum[15:0] + {15'b0, echo_sum[16]});
-          job_sequence  <= sequence_number;
-          payload_bytes <= length_field - 16'd8;
+          {echo_carry, checksum_field} <= {1'b0, ~checksum_field} + 17'h0F7FF;
+          payload_bytes <= 11'(length_field) - 11'd8;
+          is_repeat     <= last_valid && sequence_number == last_sequence;
           request_shape <= length_field[2:0] == 3'd4 && length_field >= 16'd20
                            && length_field <= 16'(8 + 4 + 8 * MaxOperations);
           state         <= Dispatch;
         end
 
         Dispatch: begin
+          checksum_field  <= ~(checksum_field + {15'b0, echo_carry});
           operation_index <= '0;
           byte_count      <= '0;
           if (kind == KindArp) begin
@@ -252,23 +327,22 @@ module eth_protocol #(
             state      <= SendJob;
           end else if (kind == KindIcmp) begin
             job_kind   <= JobIcmp;
-            job_length <= 11'(length_field - 16'd20);
+            job_length <= 11'(length_field) - 11'd20;
             after_job  <= WaitCompose;
             event_echo <= 1'b1;
             state      <= SendJob;
           end else if (command == CommandRegisters && request_shape) begin
-            if (last_valid && sequence_number == last_sequence) begin
+            if (is_repeat) begin
               job_kind     <= JobReply;
               job_length   <= last_length;
               after_job    <= Release;
               event_repeat <= 1'b1;
               state        <= SendJob;
             end else begin
-              operation_count <= payload_bytes[10:3];
               event_request   <= 1'b1;
               state           <= ExecuteStart;
             end
-          end else if (command == CommandReadout && payload_bytes == 16'd12) begin
+          end else if (command == CommandReadout && payload_bytes == 11'd12) begin
             state <= ReadArguments;
           end else begin
             event_bad_request <= 1'b1;
@@ -298,11 +372,7 @@ module eth_protocol #(
 
         // Register request
         ExecuteStart: begin
-          reply_we    <= 1'b1;
-          reply_waddr <= '0;
-          reply_wdata <= {sequence_number, CommandRegisters, 8'h00};
-          reply_word  <= REPLY_WORDS_LOG2'(1);
-          state       <= ReadOperation;
+          state <= ReadOperation;
         end
 
         ReadOperation: begin
@@ -319,9 +389,6 @@ module eth_protocol #(
 
         Request: begin
           csr_request_valid   <= 1'b1;
-          csr_request_write   <= operation[56];
-          csr_request_address <= operation[55:32];
-          csr_request_wdata   <= operation[31:0];
           if (csr_request_valid && csr_request_ready) begin
             csr_request_valid <= 1'b0;
             state             <= Answer;
@@ -330,9 +397,6 @@ module eth_protocol #(
 
         Answer: begin
           if (csr_answer_valid) begin
-            reply_we    <= 1'b1;
-            reply_waddr <= reply_word;
-            reply_wdata <= {csr_answer_error ? 8'h01 : 8'h00, operation[55:32]};
             if (!csr_request_write)
               operation[31:0] <= csr_answer_error ? 32'd0 : csr_answer_rdata;
             state       <= WriteData;
@@ -340,20 +404,16 @@ module eth_protocol #(
         end
 
         WriteData: begin
-          reply_we        <= 1'b1;
-          reply_waddr     <= reply_word + 1'b1;
-          reply_wdata     <= operation[31:0];
-          reply_word      <= reply_word + REPLY_WORDS_LOG2'(2);
           operation_index <= operation_index + 1'b1;
-          state           <= (operation_index + 1'b1 == operation_count) ? Finish : ReadOperation;
+          state           <= (operation_index + 1'b1 == payload_bytes[10:3]) ? Finish : ReadOperation;
         end
 
         Finish: begin
           last_valid    <= 1'b1;
           last_sequence <= sequence_number;
-          last_length   <= 11'(payload_bytes);
+          last_length   <= payload_bytes;
           job_kind      <= JobReply;
-          job_length    <= 11'(payload_bytes);
+          job_length    <= payload_bytes;
           after_job     <= Release;
           state         <= SendJob;
         end
@@ -373,8 +433,6 @@ module eth_protocol #(
         end
 
         ReadoutCheck: begin
-          readout_start <= operation[63:32];
-          readout_bytes <= operation[25:0];
           remaining     <= operation[25:0];
           offset        <= '0;
           wait_cycles   <= '0;
@@ -392,9 +450,6 @@ module eth_protocol #(
 
         ReadoutAddress: begin
           csr_request_valid   <= 1'b1;
-          csr_request_write   <= 1'b1;
-          csr_request_address <= SPY_READOUT_ADDRESS;
-          csr_request_wdata   <= readout_start;
           if (csr_request_valid && csr_request_ready) begin
             csr_request_valid <= 1'b0;
             state             <= ReadoutAddressAnswer;
@@ -408,8 +463,6 @@ module eth_protocol #(
 
         ReadoutLength: begin
           csr_request_valid   <= 1'b1;
-          csr_request_address <= SPY_READOUT_LENGTH;
-          csr_request_wdata   <= {tag, 2'b00, readout_bytes};
           if (csr_request_valid && csr_request_ready) begin
             csr_request_valid <= 1'b0;
             state             <= ReadoutLengthAnswer;
@@ -439,25 +492,31 @@ module eth_protocol #(
           end else if (settle != 3'd4) begin
             settle <= settle + 1'b1;
           end else if (chunk_ready) begin
-            job_length  <= chunk;
-            job_offset  <= {6'b0, offset};
-            job_status  <= StatusOk;
-            after_job   <= ReadoutSend;
-            state       <= SendJob;
+            state <= ReadoutChunk;
           end
-          if (&wait_cycles) begin
+          if (waited_out && job_ready) begin
             job_length <= '0;
-            job_offset <= {6'b0, offset};
+            job_offset <= offset;
             job_status <= StatusTimeout;
             after_job  <= Idle;
             state      <= SendJob;
           end
         end
 
+        // The job fields are set in a state of their own, to keep the tests
+        // above out of their enables
+        ReadoutChunk: begin
+          job_length <= chunk;
+          job_offset <= offset;
+          job_status <= StatusOk;
+          after_job  <= ReadoutSend;
+          state      <= SendJob;
+        end
+
         ReadoutSend: begin
           event_readout_frame <= 1'b1;
-          remaining   <= remaining - 26'(chunk);
-          offset      <= offset + 26'(chunk);
+          remaining[25:10] <= remaining[25:10] - 1'b1;
+          offset           <= offset + 1'b1;
           wait_cycles <= '0;
           settle      <= '0;
           state       <= (remaining == 26'(chunk)) ? Idle : ReadoutWait;

@@ -23,10 +23,12 @@ module eth_registers #(
   output logic      [15:0] udp_port
 );
 
-  localparam logic [15:0] AddrMacHigh = 16'h0000;
-  localparam logic [15:0] AddrMacLow  = 16'h0004;
-  localparam logic [15:0] AddrIp      = 16'h0008;
-  localparam logic [15:0] AddrPort    = 16'h000C;
+  // The answer is combinational, because the port holds the address until it
+  // has taken the answer. The read data only matters for a read that is not
+  // refused, so it is chosen by the two offset bits alone.
+  wire       listed = csr_addr[15:4] == '0;
+  wire [3:0] select = listed ? 4'b0001 << csr_addr[3:2] : 4'b0000;
+  wire [3:0] write  = csr_valid && csr_write ? select : 4'b0000;
 
   wire unused_address = &{1'b0, csr_addr[1:0]};
 
@@ -35,27 +37,23 @@ module eth_registers #(
       station_mac <= DEFAULT_MAC;
       station_ip  <= DEFAULT_IP;
       udp_port    <= DEFAULT_PORT;
-      csr_ready   <= 1'b0;
-      csr_error   <= 1'b0;
-      csr_rdata   <= '0;
     end else begin
-      csr_ready <= csr_valid;
-      if (csr_valid) begin
-        csr_error <= 1'b0;
-        csr_rdata <= '0;
-        case ({csr_addr[15:2], 2'b00})
-          AddrMacHigh: if (csr_write) station_mac[47:32] <= csr_wdata[15:0];
-                       else csr_rdata <= {16'b0, station_mac[47:32]};
-          AddrMacLow:  if (csr_write) station_mac[31:0] <= csr_wdata;
-                       else csr_rdata <= station_mac[31:0];
-          AddrIp:      if (csr_write) station_ip <= csr_wdata;
-                       else csr_rdata <= station_ip;
-          AddrPort:    if (csr_write) udp_port <= csr_wdata[15:0];
-                       else csr_rdata <= {16'b0, udp_port};
-          default:     csr_error <= 1'b1;
-        endcase
-      end
+      if (write[0]) station_mac[47:32] <= csr_wdata[15:0];
+      if (write[1]) station_mac[31:0] <= csr_wdata;
+      if (write[2]) station_ip <= csr_wdata;
+      if (write[3]) udp_port <= csr_wdata[15:0];
     end
+  end
+
+  assign csr_ready = csr_valid;
+  assign csr_error = !listed;
+  always_comb begin
+    case (csr_addr[3:2])
+      2'd0:    csr_rdata = {16'b0, station_mac[47:32]};
+      2'd1:    csr_rdata = station_mac[31:0];
+      2'd2:    csr_rdata = station_ip;
+      default: csr_rdata = {16'b0, udp_port};
+    endcase
   end
 
 endmodule

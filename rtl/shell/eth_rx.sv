@@ -119,7 +119,7 @@ module eth_rx #(
   logic [10:0] fifo_rd_data;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(11), .DEPTH_LOG2(5)) rx_bytes (
+  async_fifo #(.WIDTH(11), .DEPTH_LOG2(4)) rx_bytes (
     .wr_clk(clk_eth_rx), .wr_rst(rst_eth_rx), .wr_valid(fifo_wr_valid),
     .wr_data(fifo_wr_data), .wr_ready(fifo_wr_ready), .wr_count(),
     .rd_clk(clk_eth), .rd_rst(rst_eth), .rd_valid(fifo_rd_valid),
@@ -157,8 +157,15 @@ module eth_rx #(
   logic [SLOTS_LOG2:0]   full_slots;
   logic                  commit;
   logic                  ending, ending_error;
-  logic                  deciding;
-  wire                   slot_free = full_slots < (SLOTS_LOG2 + 1)'(SLOTS) && !ending && !deciding;
+  logic                  settling, deciding;
+  wire                   slot_free = full_slots < (SLOTS_LOG2 + 1)'(SLOTS) && !ending && !settling
+                                     && !deciding;
+
+  // The position and the CRC start over in the cycle before a first byte,
+  // because a receive reset can cut a frame without its end mark. The FIFO
+  // never delivers that byte right behind the last one of a frame, because
+  // the interframe gap and the preamble keep at least 16 cycles between them.
+  wire next_first = fifo_rd_valid && fifo_rd_data[10];
 
   eth_crc32 crc_step (
     .crc  (crc),
@@ -166,27 +173,30 @@ module eth_rx #(
     .next (crc_next)
   );
 
-  // The position and the CRC start over while the end of a frame is decided,
-  // well before the next frame arrives. A frame that follows a cut one starts
-  // at the wrong position and is lost with it.
   wire       in_header = position[11:6] == '0;
   wire [5:0] header    = position[5:0];
   wire       take_byte = in_valid && (word_first || active);
 
   // Parsed fields
   logic        to_station, to_broadcast;
-  logic [15:0] ether_type;
+  logic        type_high, type_ip, type_arp;
   logic [15:0] ip_length, udp_length;
+  logic        ip_length_big, udp_length_big;
   logic        arp_fixed, arp_request, arp_target;
   logic        ip_version, ip_unfragmented, ip_to_station;
   logic [7:0]  ip_protocol;
   logic [7:0]  ip_sum_high;
-  logic [19:0] ip_sum;
+  logic [16:0] ip_sum;
   logic        icmp_echo, udp_to_port;
 
   function automatic logic [7:0] byte_of(input logic [47:0] value, input int index);
     return value[8 * index +: 8];
   endfunction
+
+  // The station IP address is at positions 38 to 41 in ARP and 30 to 33 in
+  // IPv4, both 6, 7, 0 and 1 in their low three bits
+  wire [1:0] ip_byte_index = 2'd1 - header[1:0];
+  wire       ip_byte_match = byte_in == station_ip[8 * ip_byte_index +: 8];
 
   // Positions 14 to 19 are 6, 7, 0, 1, 2 and 3 in their low three bits
   function automatic logic [7:0] arp_expected(input logic [2:0] low);
@@ -224,8 +234,12 @@ module eth_rx #(
             if (byte_in != 8'hFF)
               to_broadcast <= 1'b0;
           end
-          6'd12, 6'd13:
-            ether_type <= {ether_type[7:0], byte_in};
+          6'd12:
+            type_high <= byte_in == 8'h08;
+          6'd13: begin
+            type_ip  <= type_high && byte_in == 8'h00;
+            type_arp <= type_high && byte_in == 8'h06;
+          end
           default: ;
         endcase
 
@@ -237,7 +251,7 @@ module eth_rx #(
           6'd20: if (byte_in != 8'h00) arp_request <= 1'b0;
           6'd21: if (byte_in != 8'h01) arp_request <= 1'b0;
           6'd38, 6'd39, 6'd40, 6'd41:
-            if (byte_in != station_ip[8 * (41 - int'(header)) +: 8])
+            if (!ip_byte_match)
               arp_target <= 1'b0;
           default: ;
         endcase
@@ -245,18 +259,28 @@ module eth_rx #(
         // IPv4 header without options, then ICMP or UDP and the request start
         case (header)
           6'd14: if (byte_in != 8'h45) ip_version <= 1'b0;
-          6'd16, 6'd17: ip_length <= {ip_length[7:0], byte_in};
           6'd20: if (byte_in[5:0] != 6'd0) ip_unfragmented <= 1'b0;
           6'd21: if (byte_in != 8'd0) ip_unfragmented <= 1'b0;
           6'd23: ip_protocol <= byte_in;
           6'd30, 6'd31, 6'd32, 6'd33:
-            if (byte_in != station_ip[8 * (33 - int'(header)) +: 8])
+            if (!ip_byte_match)
               ip_to_station <= 1'b0;
           6'd34: if (byte_in != 8'h08) icmp_echo <= 1'b0;
           6'd35: if (byte_in != 8'h00) icmp_echo <= 1'b0;
           6'd36: if (byte_in != udp_port[15:8]) udp_to_port <= 1'b0;
           6'd37: if (byte_in != udp_port[7:0]) udp_to_port <= 1'b0;
-          6'd38, 6'd39: udp_length <= {udp_length[7:0], byte_in};
+          default: ;
+        endcase
+
+        // A length above 4,095 never fits a frame, so only a flag of it is kept
+        case (header)
+          6'd16: ip_length_big <= byte_in[7:4] != '0;
+          6'd38: udp_length_big <= byte_in[7:4] != '0;
+          default: ;
+        endcase
+        case (header)
+          6'd16, 6'd17: ip_length <= {4'b0, ip_length[3:0], byte_in};
+          6'd38, 6'd39: udp_length <= {4'b0, udp_length[3:0], byte_in};
           default: ;
         endcase
 
@@ -264,53 +288,47 @@ module eth_rx #(
           if (!header[0])
             ip_sum_high <= byte_in;
           else
-            ip_sum <= ip_sum + {4'b0, ip_sum_high, byte_in};
+            ip_sum <= {1'b0, ip_sum[15:0]} + {16'b0, ip_sum[16]} + {1'b0, ip_sum_high, byte_in};
         end
       end
     end
   end
 
-  // IP header sum, folded once the header has passed
-  logic [16:0] ip_fold;
-  logic        ip_sum_ok;
+  // IP header sum with the carry added back at each step. The last carry is
+  // still in bit 16, so a good sum reads 0x0FFFF or 0x1FFFE.
+  logic ip_sum_ok;
 
-  always_ff @(posedge clk_eth) begin
-    ip_fold   <= {1'b0, ip_sum[15:0]} + {13'b0, ip_sum[19:16]};
-    ip_sum_ok <= (ip_fold[15:0] + {15'b0, ip_fold[16]}) == 16'hFFFF;
-  end
+  always_ff @(posedge clk_eth)
+    ip_sum_ok <= ip_sum == 17'h0FFFF || ip_sum == 17'h1FFFE;
 
-  // Frame position, FCS and buffer write
+  // Frame position and FCS
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
-      active    <= 1'b0;
-      buffer_we <= 1'b0;
-      position  <= '0;
-      crc       <= 32'hFFFFFFFF;
-    end else begin
-      buffer_we <= 1'b0;
-      if (deciding) begin
-        position <= '0;
-        crc      <= 32'hFFFFFFFF;
-      end
-      if (take_byte) begin
-        active       <= !word_last;
-        position     <= (&position) ? position : position + 12'd1;
-        crc          <= crc_next;
-        crc_ok       <= crc_next == CrcResidue;
-        buffer_we    <= (word_first ? slot_free && position == '0 : have_slot)
-                        && position < 12'(SLOT_BYTES);
-        buffer_waddr <= {word_first ? write_slot : frame_slot_w, position[SLOT_BYTES_LOG2-1:0]};
-        buffer_wdata <= byte_in;
-      end
+      active   <= 1'b0;
+      position <= '0;
+      crc      <= 32'hFFFFFFFF;
+    end else if (next_first) begin
+      position <= '0;
+      crc      <= 32'hFFFFFFFF;
+    end else if (take_byte) begin
+      active   <= !word_last;
+      position <= (&position) ? position : position + 12'd1;
+      crc      <= crc_next;
+      crc_ok   <= crc_next == CrcResidue;
     end
   end
 
-  // A frame that starts within two cycles of the end of the previous one
+  // Buffer write, straight from the byte register
+  assign buffer_we    = take_byte && (word_first ? slot_free : have_slot) && position < 12'(SLOT_BYTES);
+  assign buffer_waddr = {word_first ? write_slot : frame_slot_w, position[SLOT_BYTES_LOG2-1:0]};
+  assign buffer_wdata = byte_in;
+
+  // A frame that starts within three cycles of the end of the previous one
   // gets no slot. The FIFO never delivers frames that close, because the
   // interframe gap and the preamble keep at least 16 cycles between them.
   always_ff @(posedge clk_eth) begin
     if (word_first) begin
-      have_slot    <= slot_free && position == '0;
+      have_slot    <= slot_free;
       frame_slot_w <= write_slot;
     end
   end
@@ -325,22 +343,23 @@ module eth_rx #(
     end
   end
 
-  // End of frame, decided in two registered steps after the last byte
+  // End of frame, decided in three registered steps after the last byte. The
+  // IP test has a step of its own, because the length test is two carry
+  // chains long.
   wire [15:0] length = {4'b0, position};
-  logic       long_enough, fits, frame_ok, want_arp, want_icmp, want_udp;
-
-  wire ip_ok  = ether_type == 16'h0800 && to_station && ip_version && ip_unfragmented
-                && ip_to_station && ip_sum_ok && ip_length <= length - 16'd18;
+  logic       ip_ok, long_enough, fits, frame_ok, want_arp, want_icmp, want_udp;
 
   always_ff @(posedge clk_eth) begin
+    ip_ok       <= type_ip && !ip_length_big && to_station && ip_version && ip_unfragmented
+                   && ip_to_station && ip_sum_ok && ip_length <= length - 16'd18;
     long_enough <= position >= 12'(MinFrame);
     fits        <= position <= 12'(SLOT_BYTES);
     frame_ok    <= !ending_error && crc_ok;
-    want_arp    <= ether_type == 16'h0806 && (to_station || to_broadcast)
+    want_arp    <= type_arp && (to_station || to_broadcast)
                    && arp_fixed && arp_request && arp_target;
     want_icmp   <= ip_ok && ip_protocol == 8'd1 && icmp_echo && ip_length >= 16'd28;
     want_udp    <= ip_ok && ip_protocol == 8'd17 && udp_to_port
-                   && udp_length >= 16'd8 && udp_length <= ip_length - 16'd20;
+                   && !udp_length_big && udp_length >= 16'd8 && udp_length <= ip_length - 16'd20;
   end
 
   wire good   = deciding && frame_ok && long_enough;
@@ -350,12 +369,14 @@ module eth_rx #(
 
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
+      settling        <= 1'b0;
       deciding        <= 1'b0;
       event_frame_in  <= 1'b0;
       event_fcs_error <= 1'b0;
       event_dropped   <= 1'b0;
     end else begin
-      deciding        <= ending;
+      settling        <= ending;
+      deciding        <= settling;
       event_frame_in  <= good;
       event_fcs_error <= deciding && long_enough && !frame_ok;
       event_dropped   <= (deciding && !long_enough) || (good && wanted && !(fits && have_slot))

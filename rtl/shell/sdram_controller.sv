@@ -86,7 +86,7 @@ module sdram_controller #(
   logic [$clog2(STALL_LIMIT)-1:0] stall;
   logic                 half;
   logic [6:0]           words_left;
-  logic [22:0]          address;
+  logic [7:0]           column_word;
   logic                 refresh_due;
   logic [$clog2(REFRESH_INTERVAL)-1:0] refresh_timer;
 
@@ -101,9 +101,15 @@ module sdram_controller #(
 
   wire [1:0]  burst_bank = burst_address[9:8];
   wire [12:0] burst_row  = burst_address[22:10];
-  wire [12:0] column     = {4'b0000, address[7:0], half};
+  // A burst stays within its 64-word block, so only the word in the block
+  // counts up
+  wire [12:0] column     = {4'b0000, column_word, half};
 
-  assign write_ready = state == Write && write_valid && half;
+  // A word is taken with its high half, and the low half follows in the next
+  // cycle from a register, so a FIFO flush never splits a word
+  logic [15:0] write_low;
+
+  assign write_ready = state == Write && write_valid && !half;
 
   // Refresh interval
   always_ff @(posedge clk_sdram) begin
@@ -185,7 +191,7 @@ module sdram_controller #(
             command      <= CmdActive;
             bank         <= burst_bank;
             row_column   <= burst_row;
-            address      <= burst_address;
+            column_word  <= burst_address[7:0];
             words_left   <= burst_words;
             half         <= 1'b0;
             stall        <= '0;
@@ -198,23 +204,30 @@ module sdram_controller #(
         end
 
         Write: begin
-          stall <= stall + 1'b1;
-          if (!write_valid && stall == $clog2(STALL_LIMIT)'(STALL_LIMIT - 1))
-            state <= Recover;
-          if (write_valid) begin
+          if (half) begin
+            command          <= CmdWrite;
+            row_column       <= column;
+            sd_dq_out        <= write_low;
+            sd_dq_oe         <= 1'b1;
+            since_write      <= 4'd1;
+            half             <= 1'b0;
+            column_word[5:0] <= column_word[5:0] + 1'b1;
+            words_left       <= words_left - 1'b1;
+            if (words_left == 7'd1)
+              state <= Recover;
+          end else if (write_valid) begin
             stall       <= '0;
             command     <= CmdWrite;
             row_column  <= column;
-            sd_dq_out   <= half ? write_data[15:0] : write_data[31:16];
+            sd_dq_out   <= write_data[31:16];
+            write_low   <= write_data[15:0];
             sd_dq_oe    <= 1'b1;
             since_write <= 4'd1;
-            half        <= ~half;
-            if (half) begin
-              address    <= address + 1'b1;
-              words_left <= words_left - 1'b1;
-              if (words_left == 7'd1)
-                state <= Recover;
-            end
+            half        <= 1'b1;
+          end else begin
+            stall <= stall + 1'b1;
+            if (stall == $clog2(STALL_LIMIT)'(STALL_LIMIT - 1))
+              state <= Recover;
           end
         end
 
@@ -223,8 +236,8 @@ module sdram_controller #(
           row_column <= column;
           half       <= ~half;
           if (half) begin
-            address    <= address + 1'b1;
-            words_left <= words_left - 1'b1;
+            column_word[5:0] <= column_word[5:0] + 1'b1;
+            words_left       <= words_left - 1'b1;
             if (words_left == 7'd1)
               state <= Recover;
           end

@@ -62,15 +62,23 @@ module spy_control #(
   localparam int BlockWords = 64;
   localparam int Margin     = 4;
 
-  localparam logic [15:0] AddrControl        = 16'h0000;
-  localparam logic [15:0] AddrStatus         = 16'h0004;
-  localparam logic [15:0] AddrWritePointer   = 16'h0008;
-  localparam logic [15:0] AddrWrapCount      = 16'h000C;
-  localparam logic [15:0] AddrDropped        = 16'h0010;
-  localparam logic [15:0] AddrOverruns       = 16'h0014;
-  localparam logic [15:0] AddrReadoutAddress = 16'h0018;
-  localparam logic [15:0] AddrReadoutLength  = 16'h001C;
-  localparam logic [15:0] AddrWordsWritten   = 16'h0020;
+  // Register offsets 0x00 to 0x20, one bit each: CONTROL, STATUS,
+  // WRITE_POINTER, WRAP_COUNT, DROPPED_RECORDS, OVERRUNS, READOUT_ADDRESS,
+  // READOUT_LENGTH and WORDS_WRITTEN
+  wire       listed = csr_addr[15:6] == '0 && csr_addr[5:2] <= 4'd8;
+  wire [8:0] select = listed ? 9'(1) << csr_addr[5:2] : 9'b0;
+
+  // A write to a counter clears it, and a step in the same cycle is lost
+  wire clear_dropped  = csr_valid && csr_write && select[4];
+  wire clear_overruns = csr_valid && csr_write && select[5];
+  wire clear_words    = csr_valid && csr_write && select[8];
+
+  // A length of 1 to the buffer size, in whole words
+  wire [ADDRESS_WORDS_LOG2+2:0] length_bytes = csr_wdata[ADDRESS_WORDS_LOG2+2:0];
+  wire [ADDRESS_WORDS_LOG2+2:0] buffer_bytes = {1'b1, (ADDRESS_WORDS_LOG2 + 2)'(0)};
+  wire        length_usable = length_bytes != '0 && length_bytes[1:0] == 2'b00
+                              && (!length_bytes[ADDRESS_WORDS_LOG2+2] || length_bytes == buffer_bytes)
+                              && csr_wdata[27:ADDRESS_WORDS_LOG2+3] == '0;
 
   wire unused_bits = &{1'b0, readout_ready};
 
@@ -120,37 +128,15 @@ module spy_control #(
     return binary;
   endfunction
 
-  logic [7:0]  dropped_seen, overruns_seen, dropped_now, overruns_now;
-  logic [31:0] dropped_records, overruns, words_written;
+  logic [7:0] dropped_now, overruns_now;
 
   always_ff @(posedge clk_sdram) begin
     dropped_now  <= gray_to_binary(dropped_gray);
     overruns_now <= gray_to_binary(overrun_gray);
   end
 
-  wire clear_dropped  = csr_valid && csr_write && {csr_addr[15:2], 2'b00} == AddrDropped;
-  wire clear_overruns = csr_valid && csr_write && {csr_addr[15:2], 2'b00} == AddrOverruns;
-  wire clear_words    = csr_valid && csr_write && {csr_addr[15:2], 2'b00} == AddrWordsWritten;
-  wire [7:0] dropped_step  = dropped_now - dropped_seen;
-  wire [7:0] overruns_step = overruns_now - overruns_seen;
-
-  // A write to a counter clears it, and a step in the same cycle is lost
-  always_ff @(posedge clk_sdram) begin
-    dropped_seen  <= dropped_now;
-    overruns_seen <= overruns_now;
-    if (rst_sdram || clear_dropped)
-      dropped_records <= '0;
-    else
-      dropped_records <= dropped_records + {24'b0, dropped_step};
-    if (rst_sdram || clear_overruns)
-      overruns <= '0;
-    else
-      overruns <= overruns + {24'b0, overruns_step};
-  end
-
   // Write side
   logic [ADDRESS_WORDS_LOG2-1:0] write_pointer;
-  logic [31:0]                   wrap_count;
   logic [$clog2(FLUSH_CYCLES):0] age;
 
   // The burst choice is computed in two registered steps from the pointers
@@ -175,11 +161,9 @@ module spy_control #(
   wire [ADDRESS_WORDS_LOG2:0] pointer_sum = {1'b0, write_pointer} + (ADDRESS_WORDS_LOG2 + 1)'(words_taken);
 
   // Readout
-  logic [ADDRESS_WORDS_LOG2-1:0] readout_address, readout_next;
+  logic [ADDRESS_WORDS_LOG2-1:0] readout_address;
   logic [ADDRESS_WORDS_LOG2:0]   readout_left;
-  logic [3:0]                    readout_tag, readout_tag_next;
-  logic                          readout_start;
-  logic [ADDRESS_WORDS_LOG2:0]   readout_length_words;
+  logic [3:0]                    readout_tag;
   logic [7:0]                    in_flight;
   logic [31:0]                   readout_address_register;
 
@@ -197,11 +181,29 @@ module spy_control #(
                        && readout_used <= (READOUT_LOG2 + 1)'(2 ** READOUT_LOG2 - BlockWords - Margin);
   end
 
-  // Burst choice
   typedef enum logic [1:0] {Free, Issue, Busy, Settle} burst_state_t;
 
   burst_state_t burst_state;
   logic [1:0]   settle;
+
+  // A READOUT_LENGTH write that starts a readout is answered when the burst
+  // choice takes it, once the data of the read burst in flight has arrived.
+  // The port holds the length and tag until then.
+  logic length_waiting;
+  wire  length_pending = (csr_valid || length_waiting) && csr_write && select[7] && length_usable;
+  wire  starting       = length_pending && burst_state == Free && active_source == source && !restart
+                         && in_flight == '0;
+
+  always_ff @(posedge clk_sdram) begin
+    if (rst_sdram)
+      length_waiting <= 1'b0;
+    else
+      length_waiting <= length_pending && !starting;
+  end
+
+  // Burst choice. Both pointers hold still from the choice to the end of the
+  // burst, so the address is not registered again.
+  assign burst_address = burst_write ? 23'(write_pointer) : 23'(readout_address);
 
   always_ff @(posedge clk_sdram) begin
     if (rst_sdram) begin
@@ -209,12 +211,10 @@ module spy_control #(
       burst_valid   <= 1'b0;
       active_source <= 1'b0;
       write_pointer <= '0;
-      wrap_count    <= '0;
       age           <= '0;
       readout_left  <= '0;
       readout_tag   <= '0;
       in_flight     <= '0;
-      words_written <= '0;
     end else begin
       if (selected_count == '0 || (burst_state == Issue && burst_ready && burst_write))
         age <= '0;
@@ -223,9 +223,6 @@ module spy_control #(
 
       in_flight <= in_flight + ((burst_state == Issue && burst_ready && !burst_write) ? 8'(burst_words) : 8'd0)
                    - 8'(read_valid);
-
-      if (clear_words)
-        words_written <= '0;
 
       case (burst_state)
         Free: begin
@@ -236,23 +233,20 @@ module spy_control #(
             burst_state   <= Settle;
           end else if (restart) begin
             write_pointer <= '0;
-            wrap_count    <= '0;
             burst_state   <= Settle;
-          end else if (readout_start && in_flight == '0) begin
-            readout_address <= readout_next;
-            readout_left    <= readout_length_words;
-            readout_tag     <= readout_tag_next;
+          end else if (starting) begin
+            readout_address <= ADDRESS_WORDS_LOG2'(readout_address_register >> 2);
+            readout_left    <= length_bytes[ADDRESS_WORDS_LOG2+2:2];
+            readout_tag     <= csr_wdata[31:28];
             burst_state     <= Settle;
           end else if (init_done && write_due) begin
             burst_valid   <= 1'b1;
             burst_write   <= 1'b1;
-            burst_address <= 23'(write_pointer);
             burst_words   <= write_words;
             burst_state   <= Issue;
-          end else if (init_done && read_due && !readout_start) begin
+          end else if (init_done && read_due && !length_pending) begin
             burst_valid   <= 1'b1;
             burst_write   <= 1'b0;
-            burst_address <= 23'(readout_address);
             burst_words   <= read_words;
             burst_state   <= Issue;
           end
@@ -273,10 +267,6 @@ module spy_control #(
             burst_state <= Settle;
             if (burst_write) begin
               write_pointer <= pointer_sum[ADDRESS_WORDS_LOG2-1:0];
-              if (pointer_sum[ADDRESS_WORDS_LOG2])
-                wrap_count <= wrap_count + 1'b1;
-              if (!clear_words)
-                words_written <= words_written + 32'(words_taken);
             end else begin
               readout_address <= readout_address + ADDRESS_WORDS_LOG2'(burst_words);
               readout_left    <= readout_left - (ADDRESS_WORDS_LOG2 + 1)'(burst_words);
@@ -296,18 +286,91 @@ module spy_control #(
     end
   end
 
+  // Counter bank: DROPPED_RECORDS, OVERRUNS, WORDS_WRITTEN and WRAP_COUNT in
+  // a small distributed RAM with one adder. The counters are visited in turn,
+  // one a cycle, and a visit adds what has come in since the one before. A
+  // clear drops the steps seen so far and marks the counter, so its next
+  // visit writes zero plus the steps after the clear. A read of a counter is
+  // answered at its visit, with the sum written there. The step of a counter
+  // is taken and registered in the cycle before its visit, to keep the
+  // subtraction out of the adder path.
+  localparam int CounterDropped  = 0;
+  localparam int CounterOverruns = 1;
+  localparam int CounterWords    = 2;
+  localparam int CounterWraps    = 3;
+
+  logic [31:0] counts [4];
+  logic [1:0]  visit;
+  logic [3:0]  zeroed;
+  logic [7:0]  dropped_seen, overruns_seen;
+  logic [6:0]  words_pending;
+  logic        wrap_pending;
+  logic [7:0]  step, step_taken;
+  logic [31:0] count_sum;
+  wire  [1:0]  next_visit = visit + 1'b1;
+
+  wire restarting = burst_state == Free && active_source == source && restart;
+  wire wrapped    = burst_state == Busy && burst_done && burst_write && pointer_sum[ADDRESS_WORDS_LOG2];
+  wire words_done = burst_state == Busy && burst_done && burst_write;
+
+  wire [3:0] clear_now = {restarting, clear_words, clear_overruns, clear_dropped};
+
+  always_comb begin
+    case (next_visit)
+      2'd0:    step = dropped_now - dropped_seen;
+      2'd1:    step = overruns_now - overruns_seen;
+      2'd2:    step = {1'b0, words_pending};
+      default: step = {7'b0, wrap_pending};
+    endcase
+    count_sum = (zeroed[visit] ? 32'd0 : counts[visit]) + {24'b0, step_taken};
+  end
+
+  always_ff @(posedge clk_sdram) begin
+    counts[visit] <= clear_now[visit] ? 32'd0 : count_sum;
+    visit         <= visit + 1'b1;
+  end
+
+  always_ff @(posedge clk_sdram) begin
+    if (rst_sdram) begin
+      zeroed        <= '1;
+      dropped_seen  <= dropped_now;
+      overruns_seen <= overruns_now;
+      words_pending <= '0;
+      wrap_pending  <= 1'b0;
+      step_taken    <= '0;
+    end else begin
+      zeroed     <= (zeroed & ~(4'b0001 << visit)) | (clear_now & ~(4'b0001 << visit));
+      step_taken <= clear_now[next_visit] ? 8'd0 : step;
+
+      if (next_visit == 2'(CounterDropped) || clear_dropped)
+        dropped_seen <= dropped_now;
+      if (next_visit == 2'(CounterOverruns) || clear_overruns)
+        overruns_seen <= overruns_now;
+
+      if (clear_words)
+        words_pending <= '0;
+      else if (words_done)
+        words_pending <= words_taken;
+      else if (next_visit == 2'(CounterWords))
+        words_pending <= '0;
+
+      if (restarting)
+        wrap_pending <= 1'b0;
+      else if (wrapped)
+        wrap_pending <= 1'b1;
+      else if (next_visit == 2'(CounterWraps))
+        wrap_pending <= 1'b0;
+    end
+  end
+
   // Readout data, tagged with the request it belongs to
   assign readout_valid = read_valid;
   assign readout_data  = {readout_tag, read_data};
 
-  // Registers
-
-  // A length of 1 to the buffer size, in whole words
-  wire [ADDRESS_WORDS_LOG2+2:0] length_bytes = csr_wdata[ADDRESS_WORDS_LOG2+2:0];
-  wire [ADDRESS_WORDS_LOG2+2:0] buffer_bytes = {1'b1, (ADDRESS_WORDS_LOG2 + 2)'(0)};
-  wire        length_usable = length_bytes != '0 && length_bytes[1:0] == 2'b00
-                              && (!length_bytes[ADDRESS_WORDS_LOG2+2] || length_bytes == buffer_bytes)
-                              && csr_wdata[27:ADDRESS_WORDS_LOG2+3] == '0;
+  // Registers. The port holds the address and data until it has taken the
+  // answer, so the answer is combinational, and a counter read or a readout
+  // start can wait for its turn.
+  wire csr_take = csr_valid && csr_write;
   wire unused_address = &{1'b0, csr_addr[1:0]};
 
   always_ff @(posedge clk_sdram) begin
@@ -316,73 +379,60 @@ module spy_control #(
       source                   <= 1'b0;
       lane_select              <= '0;
       restart                  <= 1'b0;
-      readout_start            <= 1'b0;
       readout_address_register <= '0;
-      csr_ready                <= 1'b0;
-      csr_error                <= 1'b0;
-      csr_rdata                <= '0;
     end else begin
-      if (burst_state == Free && restart)
+      if (restarting)
         restart <= 1'b0;
-      if (burst_state == Free && !restart && readout_start && in_flight == '0)
-        readout_start <= 1'b0;
 
-      csr_ready <= csr_valid;
-      if (csr_valid) begin
-        csr_error <= 1'b0;
-        csr_rdata <= '0;
-        case ({csr_addr[15:2], 2'b00})
-          AddrControl: begin
-            if (csr_write) begin
-              enable <= csr_wdata[0];
-              if (!enable || !csr_wdata[0]) begin
-                source      <= csr_wdata[1];
-                lane_select <= csr_wdata[7:4];
-              end
-              if (csr_wdata[8])
-                restart <= 1'b1;
-            end else begin
-              csr_rdata <= {23'b0, restart, lane_select, 2'b00, source, enable};
-            end
-          end
-          AddrStatus: begin
-            if (csr_write) csr_error <= 1'b1;
-            else csr_rdata <= {23'b0, readout_left != '0 || in_flight != '0 || readout_start,
-                               7'b0, init_done};
-          end
-          AddrWritePointer: begin
-            if (csr_write) csr_error <= 1'b1;
-            else csr_rdata <= {wrap_count[6:0], 25'(write_pointer) << 2};
-          end
-          AddrWrapCount: begin
-            if (csr_write) csr_error <= 1'b1;
-            else csr_rdata <= wrap_count;
-          end
-          AddrDropped:      if (!csr_write) csr_rdata <= dropped_records;
-          AddrOverruns:     if (!csr_write) csr_rdata <= overruns;
-          AddrWordsWritten: if (!csr_write) csr_rdata <= words_written;
-          AddrReadoutAddress: begin
-            if (csr_write) readout_address_register <= csr_wdata;
-            else csr_rdata <= readout_address_register;
-          end
-          AddrReadoutLength: begin
-            if (csr_write) begin
-              if (length_usable) begin
-                readout_start        <= 1'b1;
-                readout_next         <= ADDRESS_WORDS_LOG2'(readout_address_register >> 2);
-                readout_length_words <= length_bytes[ADDRESS_WORDS_LOG2+2:2];
-                readout_tag_next     <= csr_wdata[31:28];
-              end else begin
-                csr_error <= 1'b1;
-              end
-            end else begin
-              csr_rdata <= {readout_tag, 2'b00, 26'(readout_left) << 2};
-            end
-          end
-          default: csr_error <= 1'b1;
-        endcase
+      if (csr_take && select[0]) begin
+        enable <= csr_wdata[0];
+        if (!enable || !csr_wdata[0]) begin
+          source      <= csr_wdata[1];
+          lane_select <= csr_wdata[7:4];
+        end
+        if (csr_wdata[8])
+          restart <= 1'b1;
       end
+
+      if (csr_take && select[6])
+        readout_address_register <= csr_wdata;
+
     end
+  end
+
+  wire [31:0] status_word = {23'b0, readout_left != '0 || in_flight != '0,
+                             7'b0, init_done};
+
+  // A read of a counter, or of WRITE_POINTER with its wrap bits, waits for
+  // the visit of the counter
+  logic      read_waiting;
+  wire       counter_read = !csr_write && (select[2] || select[3] || select[4] || select[5] || select[8]);
+  wire [1:0] wanted       = select[4] ? 2'(CounterDropped) : select[5] ? 2'(CounterOverruns)
+                            : select[8] ? 2'(CounterWords) : 2'(CounterWraps);
+  wire       read_now     = (csr_valid || read_waiting) && counter_read && visit == wanted;
+
+  always_ff @(posedge clk_sdram) begin
+    if (rst_sdram)
+      read_waiting <= 1'b0;
+    else
+      read_waiting <= (csr_valid || read_waiting) && counter_read && !read_now;
+  end
+
+  assign csr_ready = (csr_valid && !counter_read && !length_pending) || read_now || starting;
+  assign csr_error = !listed || (csr_write && (select[1] || select[2] || select[3]))
+                     || (csr_write && select[7] && !length_usable);
+
+  // The read data only matters for a read that is not refused, so it is
+  // chosen by the offset bits alone
+  always_comb begin
+    case (csr_addr[5:2])
+      4'd0:    csr_rdata = {23'b0, restart, lane_select, 2'b00, source, enable};
+      4'd1:    csr_rdata = status_word;
+      4'd2:    csr_rdata = {count_sum[6:0], 25'(write_pointer) << 2};
+      4'd6:    csr_rdata = readout_address_register;
+      4'd7:    csr_rdata = {readout_tag, 2'b00, 26'(readout_left) << 2};
+      default: csr_rdata = count_sum;
+    endcase
   end
 
 endmodule

@@ -21,22 +21,28 @@ module spy_lane_input (
   output logic      [7:0]        overrun_gray
 );
 
-  logic [3:0] lane;
+  logic [15:0] lane;
 
   always_ff @(posedge clk_exp) begin
     if (!enable)
-      lane <= lane_select;
+      lane <= 16'b1 << lane_select;
   end
 
   // A hit word is kept as it is. Other entries get sector 7, which no hit
   // uses, with the kind in bits 19:18 and the stamp in bits 17:0.
-  wire [33:0] entry = lane_data[lane];
+  logic [33:0] entry;
+
+  always_comb begin
+    entry = '0;
+    for (int i = 0; i < 16; i++)
+      entry = entry | (lane[i] ? lane_data[i] : 34'b0);
+  end
 
   always_ff @(posedge clk_exp) begin
     if (rst_exp) begin
       fifo_valid <= 1'b0;
     end else begin
-      fifo_valid <= enable && lane_valid[lane];
+      fifo_valid <= enable && (lane_valid & lane) != '0;
       fifo_data  <= entry[33:32] == 2'd0 ? entry[31:0] : {3'b111, 9'b0, entry[33:32], entry[17:0]};
     end
   end

@@ -35,7 +35,7 @@ module spy_record_input #(
   wire room     = 32'(fifo_count) + 32'(Room) <= 32'(2 ** FIFO_LOG2);
   wire take     = at_start ? enable && fifo_ready && room : keeping;
   wire lost     = take && !fifo_ready;
-  wire refused  = record_valid && at_start && enable && !take;
+  wire refused  = record_valid && at_start && !take;
 
   assign fifo_valid = record_valid && take;
   assign fifo_data  = record_data;
