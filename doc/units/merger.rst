@@ -33,8 +33,21 @@ tag state          LUT RAM, 128 x 3              complete, result written, core 
 record store       16 slots of 64 words          track words of accepted results
 =================  ============================  ===========================================
 
-The tag table is one DP16KD, the store two. X10, outside the unit, is the
-fourth RAM. A result with tracks needs a free slot at its header. When all 16
+The tag table is one DP16KD, the store two. No word of either is read in the
+cycle it is written, so both are built without read-during-write logic. X10,
+outside the unit, is the fourth RAM.
+
+The tag state has one read port, which fills three registered copies: the
+state of the tag whose header is being taken, the state of the head and the
+state of the next tag to retire. Every copy also takes each write to its own
+tag, so it needs a read only after its tag has moved. The header has the
+port first, then a head that has just started, then a retire. A head that has
+started is read again within two cycles, before the next head can be
+checked, and a retire that finds its copy out of date waits a cycle or two.
+The result word is likewise taken into a register before the start decision
+uses it.
+
+A result with tracks needs a free slot at its header. When all 16
 are in use it is still received, its decision is still made, and its record
 keeps its header and carries STORE_FULL without tracks. Sixteen slots hold the
 records that complete behind one unfinished window at 1 MHz for 16 µs, and
@@ -86,10 +99,11 @@ A track passes when its FIT_FAIL flag is clear and ``pt >= pt_threshold``
 (unsigned) and, with four track words, its PHIZ_FAIL flag is clear and
 ``|phi0| <= (z_window * |k|) >> Z_SHIFT``. The top level sets ``Z_SHIFT`` to
 4, which is the specification's ``16 * |phi0| <= z_window * |k|``. The
-product is formed four bits of ``|k|`` per cycle from the multiples 0 to 3 of
-``z_window``, without multiplier blocks. The decision bit is set when the
-pass count reaches ``pass_threshold``. Track flags other than PASS are passed
-through as the core sent them.
+product ``z_window * |k|`` takes one MULT18X18D in the cycle after the k word,
+and the compare is made four cycles after the k word, which sets the
+record-bus timing below. The decision bit is set when the pass count reaches
+``pass_threshold``. Track flags other than PASS are passed through as the core
+sent them.
 
 Flushes and clock loss
 ----------------------
@@ -171,16 +185,17 @@ Latencies and observables
   the start.
 * A message takes one cycle for its header before its track words are taken,
   and ``rb_ready`` is low from the last track word until the decision unit has
-  judged the last track and the acceptance check has run. The check waits one
-  cycle when a T0 event arrives in the same cycle, and while the head's slack
-  is being reloaded after the head has moved on.
+  judged the last track and the acceptance check has run. The check waits in
+  every cycle in which a T0 event is offered, taken or dropped, and while the
+  head's slack is being reloaded after the head has moved on.
 * A header for a tag whose T0 event has not yet arrived is taken, and then
   ``rb_ready`` stays low until the event arrives.
 * The record of a complete head starts a few cycles after the previous record
-  has been issued, one cycle later when it has a result word to read. Words
+  has been issued, two cycles later when it has a result word to read. Words
   follow at one per cycle while ``rec_ready`` is high.
 * A retire is offered once the record's last word has been taken by X10, the
-  core has answered and no abort for the tag is waiting.
+  core has answered and no abort for the tag is waiting. Retires come at most
+  every other cycle, because the next tag's state is read after each one.
 * An abort acknowledgment (status ABORTED) for an entry that did not expire, a
   second answer for one window, a header whose ``rb_last`` does not match its
   track count, and a T0 event with the wrong tag or sequence are counted in
@@ -189,10 +204,35 @@ Latencies and observables
 Resources and timing
 ====================
 
-Out of context (``make ooc UNIT=record_merger FREQ=120``, nextpnr-ecp5 0.11.1,
-seed 1) the unit uses 2,550 LUT4, 987 flip-flops, 3 DP16KD, 35 DPR16X4 and no
-MULT18X18D, and reaches 109 MHz against the 120 MHz target. clk_eng runs at
-90 MHz. The worst path runs from the head's tag state through the start
-decision to the tag table's read address. The requirement's table allows
-1,500 LUTs for the merger, the decision and the output lanes together, so the
-unit is over that figure.
+The unit was synthesized alone (``make ooc UNIT=record_merger FREQ=120``,
+Yosys ``synth_ecp5 -nowidelut``) and placed and routed out of context with
+nextpnr-ecp5 0.11.1 and ``--placer static``, seeds 1 and 2, on the working
+tree described in the run record "Area and timing cut of the record merger and
+the window builder". clk_eng runs at 90 MHz, and the target of 120 MHz keeps a
+third of margin.
+
+==================  ==========  =====================================================
+Resource            Used        Main users
+==================  ==========  =====================================================
+LUT positions       1,888       1,246 LUT4, 264 carry cells, 19 DPR16X4
+Flip-flops          798         counters 128, emitter record and pipeline 150
+DP16KD              3           tag table 1, record store 2
+DPR16X4             19          tag state 8, output buffer 9, abort queue 2
+MULT18X18D          1           decision product
+==================  ==========  =====================================================
+
+A LUT position is counted as LUT4 + 2 x CCU2C + 6 x DPR16X4. Synthesized with
+the hierarchy kept, the counters and register read-back take about 330
+positions, the emitter 250 and its CRC 96, the decision 125, and the queue,
+intake and deadline logic the rest.
+
+====  ==========  ==============================================================
+Seed  Fmax, MHz   Worst path
+====  ==========  ==============================================================
+1     129.65      ``slack`` through the acceptance compare to ``slot_busy``
+2     125.05      ``ret`` through the ring-position check and the tag-state write to ``st_r``
+====  ==========  ==============================================================
+
+The requirements' table allows 1,500 LUTs for the merger, the decision and
+the output lanes together, so the unit is still over that figure. The run
+record of the cut lists what was changed and what is left.

@@ -22,7 +22,7 @@ Module                 Contents
 ``window_match``       slot table, range compare, window bus registers
 ``window_close``       open-order queue, close decision, event queue
 ``window_queue``       small first-word-fall-through queue in distributed RAM
-``window_registers``   control registers, status and counters
+``window_registers``   control registers, status, counters in distributed RAM
 =====================  ==========================================================
 
 Operation
@@ -73,6 +73,11 @@ which is 80% of a pipe, and the split never holds a lane below its line rate.
 The selection order does not matter to the close. A hit that waits in its head
 keeps its lane's bound at its own stamp, and its windows cannot close before it
 is sent.
+
+The mask of the lanes after the last grant is kept in flops, and the select
+enables come from flops of their own, one a copy of the hold and one that also
+holds the low pipe for a table access. The request-to-grant-to-lane loop is
+one of the longest paths in the unit, and none of these is then on it.
 
 Geometry lookup
 ---------------
@@ -358,49 +363,81 @@ first word past the window taken on the last lane   ``close_valid`` in cycle 6, 
 Implementation
 ==============
 
+The counters of ``window_registers`` live in a 16 x 32 distributed RAM. Each
+counter gathers its events in a small accumulator (5 to 9 bits), and one adder
+moves one accumulator into its RAM word per cycle, the counters in turn. A
+move takes the RAM word and the accumulator in one cycle and writes their sum
+back in the next, when the accumulator restarts. A register read takes its
+counter as the request arrives, so the sum is ready as the answer two cycles
+after the request, which is the value the counter would hold in that cycle.
+If the counter just taken is taken again in the next cycle, the second take
+supersedes the first and nothing is counted twice. Requests come at most one
+in three cycles, so every counter is taken at least once in 15 cycles, and an
+accumulator never holds more than 17 steps, half of what its width allows. A
+flag per counter marks a RAM word
+cleared since its last move, which is how the clear bit takes effect in one
+cycle.
+
 The unit was synthesized alone with ``synth_ecp5 -nowidelut``, as in the
 project's out-of-context flow, without table contents, and placed and routed
-out of context with nextpnr-ecp5 for the LFE5U-85F-8BG554 at a 166 MHz target,
-which is the 125 MHz of clk_exp with a third of margin. Hold timing is not
-reported by this nextpnr and was not checked.
+out of context with nextpnr-ecp5 0.11.1 for the LFE5U-85F-8BG554 at a 166 MHz
+target, which is the 125 MHz of clk_exp with a third of margin. The commands
+and the working tree are given in the run record "Area and timing cut of the
+record merger and the window builder". Hold timing is not reported by this
+nextpnr and was not checked.
 
 ====================  ==========  =====================================================
 Resource              Used        Main users
 ====================  ==========  =====================================================
-LUT4                  2,058       plus 1,261 carry cells (4,580 LUT positions in all)
-Flip-flops            3,253       matcher 1,012, lane heads 960, lookup 555
+LUT positions         4,499       1,993 LUT4, 1,154 carry cells, 33 DPR16X4
+Flip-flops            3,085       matcher 1,012, lane heads 960, lookup 553
 EBR (DP16KD)          13          geometry table 12, base table 1
-Distributed RAM       25          open-order queue 16, event queue 9
+Distributed RAM       33          open-order queue 16, event queue 9, counters 8
 ====================  ==========  =====================================================
 
-A carry cell takes two LUT positions, and nextpnr places the unit in 5,304
-logic cells. Synthesized one by one, the submodules take these LUT positions:
-matcher 1,702, the sixteen lane heads 1,200, registers and counters 783, lookup
-261, window close 233 and the two lane selects 80, and the word select and
-time lines of the top level take the rest. This is half again the 3,000 LUTs
-that the requirements estimate for the unit, and most of it follows from the
-behaviour described above. The matcher needs 64 range compares (two hits
-against 32 slots), every lane needs its release, future and bound compares,
-and each of these is an 18-bit carry chain of nine cells, 2,016 positions
-between them. The nine 32-bit counters take another 288. Rewrites of the register
-read mux and of the lane word select changed the total by no more than the
-variation of about 50 positions that Yosys shows between equivalent netlists,
-so they were not kept.
+A LUT position is LUT4 + 2 x CCU2C + 6 x DPR16X4. Synthesized one by one, the
+submodules take these LUT positions: matcher 1,703, the sixteen lane heads
+1,184, registers and counters about 600, lookup and tables 262, window close and its
+queues 393 and the two lane selects 90, and the word select and time lines of
+the top level take the rest.
+
+The requirements estimate 3,000 for the unit, and most of what is left follows
+from the behaviour described above. The matcher needs 64 range compares (two
+hits against 32 slots), each an 18-bit carry chain of nine cells and about six
+LUTs for the range test, about 1,530 positions between them. Every lane head needs
+its release, future and bound compares, another 864. The two 32-bit word
+selects from eight lanes take about 320 LUTs. These three alone come to about
+2,700, and their timing is fixed by the latencies above. Reaching 3,000 would
+need a change of behaviour, such as fewer slots compared per hit or a
+release check shared between lanes, which changes the latencies.
 
 The geometry table is inferred as 4,096 x 51 and Yosys builds it from 2,048 x 9
 blocks, with a LUT mux after the two block rows. The EBR clock-to-output of
-4.1 ns plus that mux and the route to the next flop is the worst path on most
-runs, and it is why no logic follows the table in the same cycle.
+4.1 ns plus that mux and the route to the next flop was the worst path on most
+runs before this cut, and it is why no logic follows the table in the same
+cycle.
 
-The static placer of the ``make ooc`` target does not finish on this unit. On
-seed 1 the EBRs were still 46% overlapped after 3,600 iterations and six
-minutes, and the run was stopped, so the figures below come from nextpnr's
-default placer on the same netlist.
+The static placer of the ``make ooc`` target does not always finish on this
+unit. When it stalls, the EBRs stay 46.2% overlapped, which is 6 of the 13
+blocks. The two blocks that hold the same columns of the two table rows have
+the same address, data and control nets and feed the same row mux, so most
+likely the placer has no force that separates them once they sit on each other. Whether
+it happens depends on small changes of the netlist: of the runs of this cut,
+four finished and six stalled. On the final netlist seed 1 stalled and was
+stopped after ten minutes, and seed 2 finished at 158.76 MHz, with the
+geometry table through the row mux to ``out_y`` as the worst path (6.30 ns).
+The figures below come from nextpnr's default placer.
 
 ====  ==========  ================================================================
 Seed  Fmax, MHz   Worst path
 ====  ==========  ================================================================
-1     168.5       geometry table port B through the block-row mux to ``out_y``
-2     172.5       row base through the dense-number adder to the geometry table address
-3     172.0       geometry table port B through the block-row mux to ``out_stereo``
+1     160.49      a lane request through the round-robin grant to the lane's
+                  ``head_valid``
+2     162.34      the register address decode through the read multiplexer to
+                  ``csr_rdata``
 ====  ==========  ================================================================
+
+Both miss the 166 MHz target by 2 to 4%. The paths that were removed on the
+way, and how, are listed in the run record of the cut. What is left is logic
+of four to five LUT levels whose routes take two thirds of the time, so the
+result moves by several percent with the placement.

@@ -28,6 +28,7 @@ module geometry_lookup #(
   output logic      [1:0][1:0]  out_stereo,
 
   output logic                  table_busy,
+  output logic                  table_busy_next,
 
   input  wire logic             geometry_csr_valid,
   input  wire logic             geometry_csr_write,
@@ -273,6 +274,16 @@ module geometry_lookup #(
       end
     end
   end
+
+  // table_busy of the next cycle, so that the lane select can take it from
+  // its own flop
+  wire geometry_start = geometry_csr_valid && !geometry_busy && !geometry_csr_addr[15]
+                        && !(geometry_csr_write && (ingest_enable || !geometry_csr_addr[2]));
+  wire base_start     = base_csr_valid && !base_busy && base_csr_addr[15:10] == 6'd0
+                        && !(base_csr_write && ingest_enable);
+
+  assign table_busy_next = !rst_exp && ((geometry_pending ? !geometry_op : geometry_start)
+                                        || (base_pending ? !base_op : base_start));
 
 endmodule
 

@@ -1,10 +1,8 @@
 // Track decision of the record merger. A track passes when its fit did not
 // fail, pt >= pt_threshold and, with four track words (variant A), its phi-z
 // fit did not fail and |phi0| <= (z_window * |k|) >> Z_SHIFT.
-// The product is formed four bits of |k| per cycle, most significant first,
-// from the multiples 0, 1, 2 and 3 of z_window, so it takes no multiplier
-// block. A track takes at least as many cycles as it has words, so one
-// product finishes before the next starts.
+// The product takes one multiplier block. Its result is judged four cycles
+// after the k word, which the record-bus timing of the unit document counts on.
 
 `default_nettype none
 
@@ -27,54 +25,24 @@ module merger_decision #(
   output logic             busy
 );
 
-  logic [17:0] z1, z3;
   logic        pt_ok, pt_ok_product;
   logic [15:0] k_abs;
   logic [15:0] phi_abs;
-  logic [31:0] product;
-  logic [19:0] partial;
-  logic [2:0]  step;          // 4..1 while forming, 0 idle
+  logic [31:0] product, scaled;
+  logic [2:0]  step;          // 4..1 while waiting, 0 idle
   logic        compare;
   logic        pass_b;
 
   logic [15:0] k_word, phi_word;
   logic        fit_fail, phiz_fail;
 
+  assign scaled   = product >> Z_SHIFT;
   assign k_word   = track_data[15:0];
   assign phi_word = track_data[31:16];
 
-  // multiples of z_window
-  always_ff @(posedge clk_eng) begin
-    z1 <= {2'b00, z_window};
-    z3 <= {2'b00, z_window} + {1'b0, z_window, 1'b0};
-  end
-
-  function automatic logic [17:0] multiple(input logic [1:0] digit,
-                                           input logic [17:0] one,
-                                           input logic [17:0] three);
-    case (digit)
-      2'd0:    return '0;
-      2'd1:    return one;
-      2'd2:    return {one[16:0], 1'b0};
-      default: return three;
-    endcase
-  endfunction
-
-  logic [3:0] nibble;
-  always_comb begin
-    case (step)
-      3'd4:    nibble = k_abs[15:12];
-      3'd3:    nibble = k_abs[11:8];
-      3'd2:    nibble = k_abs[7:4];
-      default: nibble = k_abs[3:0];
-    endcase
-    partial = {2'b00, multiple(nibble[1:0], z1, z3)}
-            + {multiple(nibble[3:2], z1, z3), 2'b00};
-  end
-
   // word 2 brings pt and k, word 3 brings phi0. A new track's word 2 can
-  // come in the cycle of the last product step, so the start is written last
-  // and pt_ok is kept with the product.
+  // come in the cycle of the last step, so the product is taken at the
+  // first step and pt_ok is kept with it.
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       step       <= '0;
@@ -87,13 +55,13 @@ module merger_decision #(
       pass_b     <= 1'b0;
       compare    <= 1'b0;
 
-      // product, one nibble per cycle
       if (step != 3'd0) begin
-        product <= (step == 3'd4) ? 32'(partial) : {product[27:0], 4'b0000} + 32'(partial);
         step    <= step - 3'd1;
         compare <= step == 3'd1;
-        if (step == 3'd4)
+        if (step == 3'd4) begin
+          product       <= z_window * k_abs;
           pt_ok_product <= pt_ok;
+        end
       end
 
       // word 0 brings the track flags: bit 0 FIT_FAIL, bit 1 PHIZ_FAIL
@@ -118,7 +86,7 @@ module merger_decision #(
         pass       <= pt_ok;
       end else if (compare) begin
         pass_valid <= 1'b1;
-        pass       <= pt_ok_product && ({16'b0, phi_abs} <= (product >> Z_SHIFT));
+        pass       <= pt_ok_product && (scaled[31:16] != 16'd0 || phi_abs <= scaled[15:0]);
       end
     end
   end

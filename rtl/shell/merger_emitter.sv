@@ -59,7 +59,6 @@ module merger_emitter (
   // issue stage to data stage
   logic        s2_valid;
   word_kind_t  s2_kind;
-  logic [31:0] s2_word;
   logic        s2_pass;
   logic        s2_word0;
 
@@ -84,7 +83,9 @@ module merger_emitter (
   assign push = s3_valid;
 
   // two words may be on their way, so issue only with room for them
-  assign issue = active && (32'(buffer_count) + 32'(s2_valid) + 32'(s3_valid) - 32'(pop) < 4);
+  logic [2:0] in_flight;
+  assign in_flight = buffer_count + 3'(s2_valid) + 3'(s3_valid);
+  assign issue     = active && (in_flight < 3'd4 || (in_flight == 3'd4 && pop));
 
   assign idle = !active;
 
@@ -122,12 +123,10 @@ module merger_emitter (
         s2_pass  <= r_mask[track_index[3:0]];
         case (kind)
           W_HEADER0: begin
-            s2_word <= {r_sequence, r_flags};
-            kind    <= W_HEADER1;
+            kind <= W_HEADER1;
           end
           W_HEADER1: begin
-            s2_word <= {r_t0, r_count, r_pass_count, r_decision, r_variant, 2'b00};
-            kind    <= (r_count != 5'd0) ? W_TRACK : W_CRC;
+            kind <= (r_count != 5'd0) ? W_TRACK : W_CRC;
           end
           W_TRACK: begin
             store_index <= store_index + 6'd1;
@@ -155,16 +154,19 @@ module merger_emitter (
   assign slot_freed  = r_slot;
 
   // data stage
+  // The header fields are built here from the record registers, which hold
+  // until the CRC word has been issued.
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       s3_valid <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
       s3_kind  <= s2_kind;
-      if (s2_kind == W_TRACK)
-        s3_word <= s2_word0 ? {store_rdata[31:3], s2_pass, store_rdata[1:0]} : store_rdata;
-      else
-        s3_word <= s2_word;
+      case (s2_kind)
+        W_HEADER0: s3_word <= {r_sequence, r_flags};
+        W_HEADER1: s3_word <= {r_t0, r_count, r_pass_count, r_decision, r_variant, 2'b00};
+        default:   s3_word <= s2_word0 ? {store_rdata[31:3], s2_pass, store_rdata[1:0]} : store_rdata;
+      endcase
     end
   end
 

@@ -29,18 +29,19 @@ module merger_regs (
   input  wire logic        count_protocol_error
 );
 
-  localparam logic [15:0] ADDR_DEADLINE       = 16'h0000;
-  localparam logic [15:0] ADDR_PT_THRESHOLD   = 16'h0004;
-  localparam logic [15:0] ADDR_Z_WINDOW       = 16'h0008;
-  localparam logic [15:0] ADDR_PASS_THRESHOLD = 16'h000C;
-  localparam logic [15:0] ADDR_STATUS         = 16'h0010;
-  localparam logic [15:0] ADDR_RECORDS        = 16'h0014;
-  localparam logic [15:0] ADDR_TIMEOUTS       = 16'h0018;
-  localparam logic [15:0] ADDR_LATE           = 16'h001C;
-  localparam logic [15:0] ADDR_OVERFLOWS      = 16'h0020;
-  localparam logic [15:0] ADDR_STORE_FULL     = 16'h0024;
-  localparam logic [15:0] ADDR_ABORTS_DROPPED = 16'h0028;
-  localparam logic [15:0] ADDR_PROTOCOL       = 16'h002C;
+  // register index, offset / 4
+  localparam logic [3:0] REG_DEADLINE       = 4'd0;
+  localparam logic [3:0] REG_PT_THRESHOLD   = 4'd1;
+  localparam logic [3:0] REG_Z_WINDOW       = 4'd2;
+  localparam logic [3:0] REG_PASS_THRESHOLD = 4'd3;
+  localparam logic [3:0] REG_STATUS         = 4'd4;
+  localparam logic [3:0] REG_RECORDS        = 4'd5;
+  localparam logic [3:0] REG_TIMEOUTS       = 4'd6;
+  localparam logic [3:0] REG_LATE           = 4'd7;
+  localparam logic [3:0] REG_OVERFLOWS      = 4'd8;
+  localparam logic [3:0] REG_STORE_FULL     = 4'd9;
+  localparam logic [3:0] REG_ABORTS_DROPPED = 4'd10;
+  localparam logic [3:0] REG_PROTOCOL       = 4'd11;
 
   logic [31:0] records;
   logic [15:0] timeouts, late, overflows, store_full, aborts_dropped, protocol_errors;
@@ -52,16 +53,21 @@ module merger_regs (
   logic unused_wdata;
   assign unused_wdata = ^csr_wdata[31:16];
 
-  assign write = csr_valid && csr_write;
+  logic       in_block;
+  logic [3:0] index;
+
+  assign in_block = csr_addr[15:6] == 10'd0 && csr_addr[1:0] == 2'd0;
+  assign index    = csr_addr[5:2];
+  assign write    = csr_valid && csr_write && in_block;
 
   // a write to a counter clears it
-  assign clear_records        = write && csr_addr == ADDR_RECORDS;
-  assign clear_timeouts       = write && csr_addr == ADDR_TIMEOUTS;
-  assign clear_late           = write && csr_addr == ADDR_LATE;
-  assign clear_overflows      = write && csr_addr == ADDR_OVERFLOWS;
-  assign clear_store_full     = write && csr_addr == ADDR_STORE_FULL;
-  assign clear_aborts_dropped = write && csr_addr == ADDR_ABORTS_DROPPED;
-  assign clear_protocol       = write && csr_addr == ADDR_PROTOCOL;
+  assign clear_records        = write && index == REG_RECORDS;
+  assign clear_timeouts       = write && index == REG_TIMEOUTS;
+  assign clear_late           = write && index == REG_LATE;
+  assign clear_overflows      = write && index == REG_OVERFLOWS;
+  assign clear_store_full     = write && index == REG_STORE_FULL;
+  assign clear_aborts_dropped = write && index == REG_ABORTS_DROPPED;
+  assign clear_protocol       = write && index == REG_PROTOCOL;
 
   // settings
   always_ff @(posedge clk_eng) begin
@@ -71,11 +77,11 @@ module merger_regs (
       z_window        <= 16'd20;
       pass_threshold  <= 5'd1;
     end else if (write) begin
-      case (csr_addr)
-        ADDR_DEADLINE:       deadline_cycles <= csr_wdata[11:0];
-        ADDR_PT_THRESHOLD:   pt_threshold    <= csr_wdata[15:0];
-        ADDR_Z_WINDOW:       z_window        <= csr_wdata[15:0];
-        ADDR_PASS_THRESHOLD: pass_threshold  <= csr_wdata[4:0];
+      case (index)
+        REG_DEADLINE:       deadline_cycles <= csr_wdata[11:0];
+        REG_PT_THRESHOLD:   pt_threshold    <= csr_wdata[15:0];
+        REG_Z_WINDOW:       z_window        <= csr_wdata[15:0];
+        REG_PASS_THRESHOLD: pass_threshold  <= csr_wdata[4:0];
         default: ;
       endcase
     end
@@ -129,24 +135,26 @@ module merger_regs (
       csr_ready <= csr_valid;
       csr_error <= 1'b0;
       csr_rdata <= '0;
-      if (csr_valid) begin
-        case (csr_addr)
-          ADDR_DEADLINE:       csr_rdata <= {20'b0, deadline_cycles};
-          ADDR_PT_THRESHOLD:   csr_rdata <= {16'b0, pt_threshold};
-          ADDR_Z_WINDOW:       csr_rdata <= {16'b0, z_window};
-          ADDR_PASS_THRESHOLD: csr_rdata <= {27'b0, pass_threshold};
-          ADDR_STATUS:         begin
-                                 csr_rdata <= status;
-                                 csr_error <= csr_write;
-                               end
-          ADDR_RECORDS:        csr_rdata <= records;
-          ADDR_TIMEOUTS:       csr_rdata <= {16'b0, timeouts};
-          ADDR_LATE:           csr_rdata <= {16'b0, late};
-          ADDR_OVERFLOWS:      csr_rdata <= {16'b0, overflows};
-          ADDR_STORE_FULL:     csr_rdata <= {16'b0, store_full};
-          ADDR_ABORTS_DROPPED: csr_rdata <= {16'b0, aborts_dropped};
-          ADDR_PROTOCOL:       csr_rdata <= {16'b0, protocol_errors};
-          default:             csr_error <= 1'b1;
+      if (csr_valid && !in_block) begin
+        csr_error <= 1'b1;
+      end else if (csr_valid) begin
+        case (index)
+          REG_DEADLINE:       csr_rdata <= {20'b0, deadline_cycles};
+          REG_PT_THRESHOLD:   csr_rdata <= {16'b0, pt_threshold};
+          REG_Z_WINDOW:       csr_rdata <= {16'b0, z_window};
+          REG_PASS_THRESHOLD: csr_rdata <= {27'b0, pass_threshold};
+          REG_STATUS:         begin
+                                csr_rdata <= status;
+                                csr_error <= csr_write;
+                              end
+          REG_RECORDS:        csr_rdata <= records;
+          REG_TIMEOUTS:       csr_rdata <= {16'b0, timeouts};
+          REG_LATE:           csr_rdata <= {16'b0, late};
+          REG_OVERFLOWS:      csr_rdata <= {16'b0, overflows};
+          REG_STORE_FULL:     csr_rdata <= {16'b0, store_full};
+          REG_ABORTS_DROPPED: csr_rdata <= {16'b0, aborts_dropped};
+          REG_PROTOCOL:       csr_rdata <= {16'b0, protocol_errors};
+          default:            csr_error <= 1'b1;
         endcase
       end
     end

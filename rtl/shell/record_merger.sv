@@ -84,15 +84,6 @@ module record_merger
     return four ? COST_A[tracks] : COST_B[tracks];
   endfunction
 
-  // tag in [low, high) on the ring
-  function automatic logic live(input logic [6:0] t, input logic [7:0] low, input logic [7:0] high);
-    logic [6:0] offset;
-    logic [7:0] span;
-    offset = t - low[6:0];
-    span   = high - low;
-    return {1'b0, offset} < span;
-  endfunction
-
   //--------------------------------------------------------------------------
   // registers
 
@@ -160,7 +151,8 @@ module record_merger
   logic [6:0]   state_waddr;
 
   logic signed [15:0] slack;
-  logic [15:0]  line;
+  logic [15:0]  line_down;   // line cycles still needed after this one
+  logic         line_idle;   // no line cycles needed in this one
   logic [7:0]   line_add;    // a started record's cost, added a cycle late
   logic [12:0]  since;
   logic [15:0]  tail_seq;
@@ -168,10 +160,14 @@ module record_merger
   logic         hr_valid;    // head register loaded, slack current
   logic         hr_read;     // event word read for the head returns this cycle
   logic         hr_cap;      // its gap is registered and goes into the slack now
-  logic [12:0]  hr_gap;
+  logic [15:0]  hr_gap_less;  // arrival gap less one
   logic [17:0]  hr_t0;
   logic [3:0]   hr_flags;
-  logic         fetched;     // result word of the head returns this cycle
+  logic         fetching;    // result word of the head is being read
+  logic         fetched;     // and is registered in res_word this cycle
+  logic [35:0]  res_word;
+  tag_state_t   h_state;     // tag state of the head, registered
+  logic         h_stale, ret_stale;
 
   logic [15:0]  slot_busy;
 
@@ -187,16 +183,18 @@ module record_merger
   logic [7:0]  table_waddr, table_raddr;
   logic [35:0] table_wdata, table_rdata;
 
-  sdp_ram #(.WIDTH(36), .DEPTH_LOG2(8)) tag_table (
-    .wclk  (clk_eng),
-    .we    (table_we),
-    .waddr (table_waddr),
-    .wdata (table_wdata),
-    .rclk  (clk_eng),
-    .re    (table_re),
-    .raddr (table_raddr),
-    .rdata (table_rdata)
-  );
+  // A word is never read in the cycle it is written, so the RAM needs no
+  // read-during-write logic. Without the attribute Yosys adds a bypass of
+  // about a hundred LUTs and eighty flip-flops around each block.
+  (* no_rw_check *)
+  logic [35:0] tag_table [256];
+
+  always_ff @(posedge clk_eng) begin
+    if (table_we)
+      tag_table[table_waddr] <= table_wdata;
+    if (table_re)
+      table_rdata <= tag_table[table_raddr];
+  end
 
   // event word fields
   logic [12:0] rd_gap;
@@ -212,7 +210,7 @@ module record_merger
   logic        res_decision;
   logic [4:0]  res_pass_count;
   logic [15:0] res_mask;
-  assign {res_store, res_slot, res_status, res_count, res_decision, res_pass_count, res_mask} = table_rdata;
+  assign {res_store, res_slot, res_status, res_count, res_decision, res_pass_count, res_mask} = res_word;
 
   //--------------------------------------------------------------------------
   // record store: 16 slots of 64 words
@@ -221,16 +219,16 @@ module record_merger
   logic [9:0]  store_waddr, store_raddr;
   logic [31:0] store_rdata;
 
-  sdp_ram #(.WIDTH(32), .DEPTH_LOG2(10)) store (
-    .wclk  (clk_eng),
-    .we    (store_we),
-    .waddr (store_waddr),
-    .wdata (rb_data),
-    .rclk  (clk_eng),
-    .re    (store_re),
-    .raddr (store_raddr),
-    .rdata (store_rdata)
-  );
+  // A slot is written only while its record is not being read
+  (* no_rw_check *)
+  logic [31:0] store [1024];
+
+  always_ff @(posedge clk_eng) begin
+    if (store_we)
+      store[store_waddr] <= rb_data;
+    if (store_re)
+      store_rdata <= store[store_raddr];
+  end
 
   //--------------------------------------------------------------------------
   // T0 event intake
@@ -247,7 +245,9 @@ module record_merger
   // The tag and the free ring place gate the event. A wrong sequence number
   // is only counted, to keep the 16-bit compare out of the intake path.
   logic ev_seq_wrong;
-  assign ev_ok        = !order_valid || (ev.tag == tail[6:0] && 8'(tail - ret) < 8'd128);
+  // The ring never holds more than 128 entries, so it is full exactly when
+  // tail and ret differ only in the wrap bit.
+  assign ev_ok        = !order_valid || (ev.tag == tail[6:0] && tail != {!ret[7], ret[6:0]});
   assign ev_seq_wrong = order_valid && ev.sequence_number != tail_seq;
 
   assign arr      = ev_take && !fresh && ev_ok;
@@ -317,20 +317,34 @@ module record_merger
   // finish: one comparison
 
   logic        fin, late_pre, accept, reject, late;
-  logic        hdr_late;
-  logic [4:0]  r_tracks_kept;
-  logic [7:0]  r_cost;
+  logic        hdr_late, hdr_keep;
+  logic        r_cost_ok;
+  logic [7:0]  table_cost;
+
+  // One cost table serves the record start, in the cycle its result word
+  // is registered, and the intake in every other cycle. The intake takes
+  // its cost at the header, or a cycle later when the two meet.
+  assign table_cost = cost_of(fetched ? res_count : r_count, four_words);
+  assign hdr_keep   = r_count != 5'd0 && free_slot_found;
 
   // r_live: the entry of the result being received has not started yet
-  assign r_tracks_kept = r_store ? r_count : 5'd0;
-  assign r_cost        = cost_of(r_tracks_kept, four_words);
-
   assign fin      = !flushing && r_st == R_FINISH && !decision_busy && !pass_valid
-                    && !arr && (hr_valid || !r_live);
+                    && !ev_take && (hr_valid || !r_live) && r_cost_ok;
   // only this result's own acceptance marks its entry complete
   assign late_pre = !r_live;
+  // Ring position of the result's tag: in [ret, tail) it has an entry, and
+  // below head that entry has already started or expired.
+  logic [6:0] r_offset;
+  logic [7:0] ring_used, ring_started;
+  logic       r_in_ring;
+
+  assign r_offset     = r_tag - ret[6:0];
+  assign ring_used    = tail - ret;
+  assign ring_started = head - ret;
+  assign r_in_ring    = {1'b0, r_offset} < ring_used;
+
   // at the header: the entry has already started or expired
-  assign hdr_late = !live(r_tag, head, tail) || st_r.complete;
+  assign hdr_late = {1'b0, r_offset} < ring_started || st_r.complete;
   // keep the expiry margin after counting the full size
   assign accept   = fin && !late_pre && slack >= $signed({8'b0, r_need});
 
@@ -348,12 +362,11 @@ module record_merger
   logic        record_left;
 
   assign h           = head[6:0];
-  assign st_r        = tag_state[r_tag];
-  assign ret_done    = tag_state[ret[6:0]].core_done;
-  assign h_complete  = tag_state[h].complete;
-  assign h_has_res   = tag_state[h].has_res;
+  assign h_complete  = h_state.complete;
+  wire unused_head_state = h_state.core_done;
+  assign h_has_res   = h_state.has_res;
   assign h_no_window = hr_flags[T0EVT_OVERFLOW] || hr_flags[T0EVT_ENG_RESET];
-  assign can_head    = order_valid && emitter_idle && hr_valid && head != tail;
+  assign can_head    = order_valid && emitter_idle && hr_valid && head != tail && !h_stale;
 
   always_comb begin
     start       = 1'b0;
@@ -362,7 +375,7 @@ module record_merger
     if (can_head) begin
       if (h_complete) begin
         if (h_has_res && !fetched)
-          fetch_issue = 1'b1;
+          fetch_issue = !fetching;
         else
           start = 1'b1;
       end else if (flushing) begin
@@ -383,7 +396,7 @@ module record_merger
 
   always_comb begin
     start_tracks = (h_complete && h_has_res && res_store) ? res_count : 5'd0;
-    start_cost   = cost_of(start_tracks, four_words);
+    start_cost   = (h_complete && h_has_res && res_store) ? table_cost : 8'(COST_EMPTY);
 
     start_flags = '0;
     start_flags[FLAG_TIMEOUT]       = expire || (h_complete && !h_has_res && !h_no_window);
@@ -448,36 +461,33 @@ module record_merger
   //--------------------------------------------------------------------------
   // slack and line
 
-  logic [15:0]        line_next, line_down;
-  // Only the low 16 bits are kept: while no entry waits the slack may drift
-  // and wrap, and the next arrival into the empty queue sets it exactly.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [17:0] slack_next;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]        line_next;
+  // Only 16 bits are kept: while no entry waits the slack may drift and
+  // wrap, and the next arrival into the empty queue sets it exactly.
+  logic [15:0]        slack_next;
   logic [7:0]         r_cost_extra;
+  logic signed [12:0] deadline_base;
 
-  assign r_cost_extra = r_cost - 8'(COST_EMPTY);
-  assign line_down    = (line != 16'd0) ? line - 16'd1 : 16'd0;
-  assign line_next    = line_down + {8'b0, line_add};
+  // The line count is kept one cycle ahead, as line_down and line_idle, so
+  // that the direct slack load takes one adder after the registers.
+  assign line_next = line_down + {8'b0, line_add};
 
   // The slack of the oldest waiting entry. T0 events, accepted results and
   // an idle line take it down, and the next head's arrival gap puts it up.
   // While no entry waits it is not used and may drift. T0 events and
   // acceptances never meet, and the acceptance only picks the last sum.
-  logic signed [17:0] slack_gap, slack_event, slack_accept;
+  logic [15:0]        slack_gap;
 
+  // slack + gap - idle in one carry chain, with the gap less one and the
+  // idle cycle as the carry in
   always_comb begin
-    slack_gap    = 18'(slack) - 18'(line == 16'd0)
-                   + (hr_cap ? $signed({5'b0, hr_gap}) : 18'sd0);
-    slack_event  = slack_gap - 18'(COST_EMPTY);
-    slack_accept = slack_gap - $signed({10'b0, r_cost_extra});
+    slack_gap  = slack + (hr_cap ? hr_gap_less : 16'hFFFF) + 16'(!line_idle);
     if (load_direct)
-      slack_next = $signed({6'b0, deadline_cycles}) - $signed({2'b0, line_next})
-                   - 18'(COST_EMPTY + 1);
+      slack_next = 16'(deadline_base) - line_next;
     else if (arr && !empty)
-      slack_next = slack_event;
+      slack_next = slack_gap - 16'(COST_EMPTY);
     else if (accept)
-      slack_next = slack_accept;
+      slack_next = slack_gap - {8'b0, r_cost_extra};
     else
       slack_next = slack_gap;
   end
@@ -493,7 +503,7 @@ module record_merger
 
   logic abort_pending;
   assign abort_pending = ab_count != 3'd0 && ab_queue[ab_rd] == ret[6:0];
-  assign retire_valid  = mode == M_RUN && order_valid && ret != left && ret_done
+  assign retire_valid  = mode == M_RUN && order_valid && ret != left && ret_done && !ret_stale
                          && !abort_pending;
   assign retire_tag    = ret[6:0];
 
@@ -529,8 +539,10 @@ module record_merger
 
   logic hdr_classify, late_write;
 
-  assign hdr_classify = r_st == R_HDR && !arr && order_valid && live(r_tag, ret, tail);
-  assign late_write   = r_st == R_LATE && !arr;
+  // Intake writes wait while a T0 event is offered, taken or not, which
+  // keeps the event check off their path.
+  assign hdr_classify = r_st == R_HDR && !ev_take && order_valid && r_in_ring;
+  assign late_write   = r_st == R_LATE && !ev_take;
 
   always_comb begin
     state_we    = 1'b0;
@@ -561,6 +573,62 @@ module record_merger
     if (state_we)
       tag_state[state_waddr] <= state_wdata;
 
+  // The EBR output goes through a fabric register before the start decision,
+  // because its clock-to-output leaves too little of the cycle.
+  always_ff @(posedge clk_eng) begin
+    res_word      <= table_rdata;
+    deadline_base <= $signed({1'b0, deadline_cycles}) - 13'(COST_EMPTY + 1);
+  end
+
+  // One read port of the tag state serves three registered copies: the
+  // state of the result's tag, read as its header is taken, the state of
+  // the head and that of the next tag to retire. Each copy follows the
+  // writes to its own tag, so it is read again only after its tag moves.
+  // The head's copy is read within two cycles of a start, before the next
+  // head can start, and a retire waits for its copy.
+  logic       hdr_take, read_st, read_h, read_ret;
+  logic       ret_moves;
+  logic [6:0] state_raddr, r_tag_next;
+  tag_state_t state_rdata;
+
+  assign hdr_take    = r_st == R_IDLE && rb_valid && !flushing;
+  assign r_tag_next  = hdr_take ? rb_data[31:25] : r_tag;
+  // the read port does not wait for the flush state, the copy is only used
+  // after a header has been taken
+  assign read_st     = r_st == R_IDLE && rb_valid;
+  assign read_h      = !read_st && (h_stale || !ret_stale);
+  assign read_ret    = !read_st && !h_stale && ret_stale;
+  assign state_raddr = read_st ? rb_data[31:25] : (read_h ? head_now[6:0] : ret[6:0]);
+  assign state_rdata = tag_state[state_raddr];
+  assign ret_moves   = (retire_valid && retire_ready) || (arr && !order_valid);
+
+  always_ff @(posedge clk_eng) begin
+    if (state_we && state_waddr == r_tag_next)
+      st_r <= state_wdata;
+    else if (read_st)
+      st_r <= state_rdata;
+
+    if (state_we && state_waddr == head_now[6:0])
+      h_state <= state_wdata;
+    else if (read_h)
+      h_state <= state_rdata;
+
+    if (state_we && state_waddr == ret[6:0])
+      ret_done <= state_wdata.core_done;
+    else if (read_ret)
+      ret_done <= state_rdata.core_done;
+
+    if (rst_eng || start)
+      h_stale <= 1'b1;
+    else if (read_h || (state_we && state_waddr == head_now[6:0]))
+      h_stale <= 1'b0;
+
+    if (rst_eng || ret_moves)
+      ret_stale <= 1'b1;
+    else if (read_ret || (state_we && state_waddr == ret[6:0]))
+      ret_stale <= 1'b0;
+  end
+
   //--------------------------------------------------------------------------
   // sequential state
 
@@ -584,17 +652,20 @@ module record_merger
       tail            <= '0;
       tail_seq        <= '0;
       slack           <= '0;
-      line            <= '0;
+      line_down       <= '0;
+      line_idle       <= 1'b1;
       line_add        <= '0;
       since           <= '1;
       hr_valid        <= 1'b0;
       hr_read         <= 1'b0;
       hr_cap          <= 1'b0;
+      fetching        <= 1'b0;
       fetched         <= 1'b0;
       slot_busy       <= '0;
       ab_rd           <= '0;
       ab_count        <= '0;
       r_st            <= R_IDLE;
+      r_cost_ok       <= 1'b1;
       r_store         <= 1'b0;
       r_live          <= 1'b0;
     end else begin
@@ -678,11 +749,12 @@ module record_merger
       end
 
       // head register, two cycles from the read to a current slack
-      hr_read <= hr_issue;
-      hr_cap  <= hr_read;
-      fetched <= fetch_issue;
+      hr_read  <= hr_issue;
+      hr_cap   <= hr_read;
+      fetching <= fetch_issue;
+      fetched  <= fetching;
       if (hr_read) begin
-        hr_gap   <= rd_gap;
+        hr_gap_less <= {3'b0, rd_gap} - 16'd1;
         hr_t0    <= rd_t0;
         hr_flags <= rd_flags;
       end
@@ -693,9 +765,10 @@ module record_merger
         head_seq <= head_seq + 16'd1;
       end
 
-      line     <= line_next;
+      line_idle <= line_next == 16'd0;
+      line_down <= (line_next == 16'd0) ? 16'd0 : line_next - 16'd1;
       line_add <= start ? start_cost : 8'd0;
-      slack    <= slack_next[15:0];
+      slack    <= slack_next;
 
       // record-bus intake
       if (pass_valid) begin
@@ -731,8 +804,9 @@ module record_merger
               r_live  <= 1'b1;
               r_store <= r_count != 5'd0 && free_slot_found;
               r_slot  <= free_slot;
-              r_need  <= cost_of((r_count != 5'd0 && free_slot_found) ? r_count : 5'd0,
-                                 four_words) - 8'd1;
+              r_cost_ok    <= !hdr_keep || !fetched;
+              r_need       <= hdr_keep ? table_cost - 8'd1 : 8'(COST_EMPTY - 1);
+              r_cost_extra <= hdr_keep ? table_cost - 8'(COST_EMPTY) : 8'd0;
               if (r_count != 5'd0 && free_slot_found)
                 slot_busy[free_slot] <= 1'b1;
               r_st <= (r_count != 5'd0 && !r_error) ? R_TRACKS : R_FINISH;
@@ -764,6 +838,12 @@ module record_merger
           end
         end
       endcase
+
+      if (!r_cost_ok && !fetched && r_st != R_IDLE && r_st != R_HDR) begin
+        r_cost_ok    <= 1'b1;
+        r_need       <= table_cost - 8'd1;
+        r_cost_extra <= table_cost - 8'(COST_EMPTY);
+      end
 
       if (start && h == r_tag)
         r_live <= 1'b0;
@@ -828,7 +908,7 @@ module record_merger
                                 || (hdr_classify
                                     && (r_error || st_r.core_done || (r_aborted && !hdr_late)));
 
-  assign status = {slot_busy, 8'(tail - ret), 2'b00, core_flush, flush_ack, fresh, mode};
+  assign status = {slot_busy, ring_used, 2'b00, core_flush, flush_ack, fresh, mode};
 
 endmodule
 

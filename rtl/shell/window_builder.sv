@@ -98,6 +98,18 @@ module window_builder #(
 
   wire advance = !hold_active;
 
+  // The lane selects take their enables from their own flops, because the
+  // advance net reaches most of the unit and is slow. select_advance is
+  // formed so that Yosys does not merge it with hold_active.
+  logic select_advance, low_enable;
+  logic table_busy, table_busy_next;
+  wire  unused_table_busy = table_busy;
+
+  always_ff @(posedge clk_exp) begin
+    select_advance <= rst_exp || !hold_seen;
+    low_enable     <= (rst_exp || !hold_seen) && !table_busy_next;
+  end
+
   always_ff @(posedge clk_exp) begin
     if (rst_exp) begin
       hold_seen   <= 1'b0;
@@ -145,12 +157,11 @@ module window_builder #(
   end
 
   // Lane selection
-  logic table_busy;
 
   window_select #(.LANES(8)) select_low (
     .clk_exp (clk_exp),
     .rst_exp (rst_exp),
-    .enable  (advance && !table_busy),
+    .enable  (low_enable),
     .request (want_hit[7:0]),
     .grant   (pick[7:0])
   );
@@ -158,7 +169,7 @@ module window_builder #(
   window_select #(.LANES(8)) select_high (
     .clk_exp (clk_exp),
     .rst_exp (rst_exp),
-    .enable  (advance),
+    .enable  (select_advance),
     .request (want_hit[15:8]),
     .grant   (pick[15:8])
   );
@@ -217,6 +228,7 @@ module window_builder #(
     .out_y              (looked_y),
     .out_stereo         (looked_stereo),
     .table_busy         (table_busy),
+    .table_busy_next    (table_busy_next),
     .geometry_csr_valid (geometry_csr_valid),
     .geometry_csr_write (geometry_csr_write),
     .geometry_csr_addr  (geometry_csr_addr),

@@ -29,6 +29,10 @@ module window_queue #(
   wire do_push = push;
   wire do_pop  = pop && !empty;
 
+  // both counts are formed from the register, and push and pop only select
+  wire [DEPTH_LOG2:0] count_up   = count + 1'b1;
+  wire [DEPTH_LOG2:0] count_down = count - 1'b1;
+
   assign front = memory[read_pointer];
   assign empty = count == '0;
   assign full  = count == (DEPTH_LOG2+1)'(Depth);
@@ -45,8 +49,8 @@ module window_queue #(
     end else begin
       if (do_push) write_pointer <= write_pointer + 1'b1;
       if (do_pop)  read_pointer  <= read_pointer + 1'b1;
-      if (do_push && !do_pop)      count <= count + 1'b1;
-      else if (do_pop && !do_push) count <= count - 1'b1;
+      if (do_push && !do_pop)      count <= count_up;
+      else if (do_pop && !do_push) count <= count_down;
     end
   end
 

@@ -1,6 +1,14 @@
 `default_nettype none
 
-// Window builder control registers, status and counters
+// Window builder control registers, status and counters. The nine counters
+// live in distributed RAM. Every counter gathers its events in a small
+// accumulator, and one adder moves one accumulator into the RAM each cycle,
+// in turn or the one being read, whose sum is then the answer. A move takes
+// two cycles: the RAM word, the accumulator and the step are taken in the
+// first, and their sum is written back and the accumulator restarted in the
+// second. A take of the same counter in that second cycle reads the RAM word
+// from before the write and keeps its accumulator, so its own write, a cycle
+// later, replaces the first one and holds every step once.
 module window_registers (
   input  wire logic        clk_exp,
   input  wire logic        rst_exp,
@@ -44,7 +52,6 @@ module window_registers (
   localparam logic [15:0] AddrStatus         = 16'h0010;
   localparam logic [15:0] AddrFutureLanes    = 16'h0014;
   localparam logic [15:0] AddrPeakCollecting = 16'h0018;
-  localparam logic [15:0] AddrCountersBase   = 16'h0020;
 
   // Event inputs, registered and summed before counting
   logic [15:0] future_q, idle_q;
@@ -82,24 +89,28 @@ module window_registers (
 
   // Request
   logic        request_valid;
+  logic        request_take;
+  logic        take_read;
+  logic        request_counter;
   logic        request_write;
   logic [15:0] request_addr;
   logic [31:0] request_data;
-  logic [3:0]  request_index;
   logic        clear_counters;
 
   wire unused_bits = &{1'b0, csr_addr[1:0], request_data[31:17]};
+
+  assign request_take = csr_valid && !request_valid && !csr_ready;
 
   always_ff @(posedge clk_exp) begin
     if (rst_exp) begin
       request_valid <= 1'b0;
     end else begin
-      request_valid <= csr_valid && !request_valid && !csr_ready;
+      request_valid <= request_take;
     end
-    if (csr_valid && !request_valid && !csr_ready) begin
+    if (request_take) begin
       request_write <= csr_write;
       request_addr  <= {csr_addr[15:2], 2'b00};
-      request_index <= csr_addr[5:2] - 4'd8;
+      request_counter <= take_read;
       request_data  <= csr_wdata;
     end
   end
@@ -112,21 +123,84 @@ module window_registers (
   end
 
   // Counters
-  logic [31:0] counter [Counters];
-  logic [15:0] future_lanes;
-  logic [5:0]  peak_collecting;
+  // Every counter is taken at least once in 15 cycles, because requests come
+  // at most one in three cycles, so an accumulator holds at most 17 steps.
+  // A flag marks a RAM word cleared since its last move.
+  function automatic logic [8:0] accumulator_mask(input int index);
+    case (index)
+      5, 6:    return 9'h1FF;
+      7, 8:    return 9'h01F;
+      default: return 9'h03F;
+    endcase
+  endfunction
+
+  logic [31:0]         counter_ram [16];
+  logic [8:0]          accumulator [Counters];
+  logic [8:0]          accumulated [Counters];
+  logic [Counters-1:0] cleared;
+  logic [3:0]          turn;
+  logic [3:0]          take_index, read_index;
+  logic                base_zero;
+  logic                move_valid;
+  logic [3:0]          move_index;
+  logic [31:0]         move_base;
+  logic [8:0]          move_count;
+  logic [4:0]          move_step;
+  logic [31:0]         move_sum;
+  logic [15:0]         future_lanes;
+  logic [5:0]          peak_collecting;
+
+  // A counter read is taken from the request as it arrives, so that its sum
+  // is ready in the cycle after, as the answer.
+  assign take_read  = request_take && !csr_write && csr_addr[15:7] == 9'd0
+                      && csr_addr[6:2] >= 5'd8 && csr_addr[6:2] < 5'(8 + Counters);
+  assign read_index = csr_addr[5:2] - 4'd8;
+  assign take_index = take_read ? read_index : turn;
+  assign move_sum   = move_base + {23'd0, move_count} + {27'd0, move_step};
+
+  // take_read comes late from the request, so the candidates for the turn
+  // and for a read are formed side by side and take_read only selects.
+  assign base_zero = take_read ? cleared[read_index] : cleared[turn];
 
   always_ff @(posedge clk_exp) begin
     if (rst_exp || clear_counters) begin
-      for (int index = 0; index < Counters; index++) counter[index] <= '0;
+      move_base  <= '0;
+      move_count <= '0;
+      move_step  <= '0;
+    end else begin
+      move_base  <= base_zero ? 32'd0 : counter_ram[take_index];
+      move_count <= take_read ? accumulator[read_index] : accumulator[turn];
+      move_step  <= take_read ? step[read_index] : step[turn];
+    end
+    move_index <= take_index;
+    if (move_valid && !clear_counters) counter_ram[move_index] <= move_sum;
+  end
+
+  always_comb begin
+    for (int index = 0; index < Counters; index++)
+      accumulated[index] = (accumulator[index] + {4'b0, step[index]}) & accumulator_mask(index);
+  end
+
+  always_ff @(posedge clk_exp) begin
+    if (rst_exp || clear_counters) begin
+      for (int index = 0; index < Counters; index++) accumulator[index] <= '0;
+      cleared         <= '1;
+      move_valid      <= 1'b0;
       future_lanes    <= '0;
       peak_collecting <= '0;
     end else begin
       for (int index = 0; index < Counters; index++)
-        counter[index] <= counter[index] + {27'b0, step[index]};
+        accumulator[index] <= (move_valid && move_index == 4'(index)) ? {4'b0, step[index]} : accumulated[index];
+      move_valid <= 1'b1;
+      if (move_valid) cleared[move_index] <= 1'b0;
       future_lanes <= future_lanes | future_q;
       if (collecting_q > peak_collecting) peak_collecting <= collecting_q;
     end
+  end
+
+  always_ff @(posedge clk_exp) begin
+    if (rst_exp)                                     turn <= '0;
+    else if (!take_read || take_index == turn) turn <= (turn == 4'(Counters - 1)) ? 4'd0 : turn + 4'd1;
   end
 
   // Control registers and answers
@@ -163,9 +237,8 @@ module window_registers (
             AddrFutureLanes:    csr_rdata <= {16'b0, future_lanes};
             AddrPeakCollecting: csr_rdata <= {26'b0, peak_collecting};
             default: begin
-              if (request_addr >= AddrCountersBase
-                  && request_addr < AddrCountersBase + 16'(4 * Counters))
-                csr_rdata <= counter[request_index];
+              if (request_counter)
+                csr_rdata <= move_sum;
               else
                 csr_error <= 1'b1;
             end

@@ -11,18 +11,18 @@ module window_select #(
   output logic      [LANES-1:0] grant
 );
 
-  // The last grant is kept one-hot, so the mask of lanes after it comes from
-  // flops and stays off the request-to-grant path.
-  logic [LANES-1:0] last;
+  // The mask of lanes after the last grant is kept in flops, so that it stays
+  // off the request-to-grant path.
   logic [LANES-1:0] after_last;
+  logic [LANES-1:0] after_grant;
   logic [LANES-1:0] upper_request;
   logic             found_upper;
   logic             found_any;
 
   always_comb begin
-    after_last = '0;
+    after_grant = '0;
     for (int lane = 1; lane < LANES; lane++) begin
-      after_last[lane] = after_last[lane-1] | last[lane-1];
+      after_grant[lane] = after_grant[lane-1] | grant[lane-1];
     end
   end
 
@@ -51,9 +51,9 @@ module window_select #(
 
   always_ff @(posedge clk_exp) begin
     if (rst_exp) begin
-      last <= LANES'(1) << (LANES - 1);
+      after_last <= '0;
     end else if (enable && |request) begin
-      last <= grant;
+      after_last <= after_grant;
     end
   end
 
