@@ -142,7 +142,7 @@ cycle a + 2.
 Flag        Set on a T0 event when
 ==========  ==========================================================
 OVERFLOW    no window was opened
-RESYNC      it is the first event after a clk_exp reset
+RESYNC      it is the first event after a flush (a clk_exp or clk_eng reset)
 T0_LOST     a T0 was lost since the previous event
 ENG_RESET   it is a replay after a clk_eng reset (below)
 ==========  ==========================================================

@@ -405,10 +405,12 @@ module t0_scheduler
         default: ;
       endcase
 
-      // A clk_eng reset forgets every window in the core, at any point
+      // A clk_eng reset forgets every window in the core, at any point, and
+      // the first T0 after its flush carries RESYNC as after any other flush
       if (rst_eng_s) begin
         state           <= FLUSH_WAIT_ACK;
         after_eng_reset <= 1'b1;
+        resync_pending  <= 1'b1;
         flush_request   <= 1'b1;
         flush_active    <= 1'b1;
         live            <= '0;

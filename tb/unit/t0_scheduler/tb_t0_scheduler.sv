@@ -602,6 +602,8 @@ module tb_t0_scheduler;
     t0_generate = 1'b0;
     repeat (30) @(posedge clk_exp);
     after_eng_reset = 1'b1;
+    // rule D10: the first T0 event after any flush carries RESYNC
+    resync_pending = 1'b1;
     counts[5]++;
     @(posedge clk_eng);
     #1 rst_eng = 1'b1;
@@ -870,6 +872,8 @@ module tb_t0_scheduler;
       repeat (20) @(posedge clk_exp);
       either_window = 1'b0;
       resolve_either($sformatf("offset %0d", offset), 1'b0, 1'b0);
+      // rule D10, once a mark near the edge has been taken or lost
+      resync_pending = 1'b1;
       @(posedge clk_eng);
       #1 rst_eng = 1'b0;
       wait_running("after the reset");
