@@ -81,8 +81,6 @@ for region, x0, y0, x1, y1, prefixes in regions:
     missing = sorted(set(prefixes) - used)
     stale += [f"{region}: {prefix}" for prefix in missing]
 
-# The packer adds cells of its own at the ends of carry chains. A chain must
-# lie in one region, so such a cell takes the region of the chain it feeds.
 def port_net(cell, port):
     for name, info in cell.ports:
         if str(name) == port:
@@ -90,6 +88,37 @@ def port_net(cell, port):
     return None
 
 
+# A LUT that feeds a flip-flop's data input directly is placed in that
+# flip-flop's slice, so the pair must share a region. At a boundary between
+# units the flip-flop's region wins, and a free flip-flop takes its LUT's.
+def driver_of(cell, port):
+    net = port_net(cell, port)
+    if net is None or net.driver.cell is None:
+        return None, None
+    return net.driver.cell, str(net.driver.port)
+
+
+paired = 0
+for name, cell in cells.items():
+    if str(cell.type) != "TRELLIS_FF":
+        continue
+    lut, port = driver_of(cell, "DI")
+    if lut is None or str(lut.type) != "TRELLIS_COMB" or port not in ("F", "OFX"):
+        continue
+    mine, theirs = region_of.get(name), region_of.get(lut.name)
+    if mine == theirs:
+        continue
+    if mine is not None:
+        ctx.constrainCellToRegion(lut.name, mine)
+        region_of[lut.name] = mine
+    else:
+        ctx.constrainCellToRegion(name, theirs)
+        region_of[name] = theirs
+    paired += 1
+print(f"floorplan: {paired} LUT and flip-flop pairs across a region edge take one region")
+
+# The packer adds cells of its own at the ends of carry chains. A chain must
+# lie in one region, so such a cell takes the region of the chain it feeds.
 def next_in_chain(cell):
     net = port_net(cell, "FCO")
     if net is None:
