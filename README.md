@@ -49,7 +49,9 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth VARIANT=A` | shell, core and joined netlists in `build/flow/` |
-| `make pnr pack VARIANT=A SEED=1` | nextpnr-ecp5 with `--placer static`, report, placement picture, bitstream |
+| `make pnr pack VARIANT=A SEED=1` | nextpnr-ecp5 with the floorplan and `--placer static`, report, placement picture, bitstream |
+| `make full VARIANT=A` | the full-size run: synthesis, seeds 1 to 4 side by side, their figures side by side (`flow/seeds_report.py`), the committed seed's bitstream |
+| `make shell-lock VARIANT=A` | the shell placement lock from the committed seed's routed netlist (`doc/floorplan.rst`) |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
 | `make shell-diff` | compares the shell cells of the two variants' netlists |
 | `make model` | the protocol models (needs the Debian package `rumur`), outside CI |
@@ -62,79 +64,94 @@ of its inputs, so a fresh checkout rebuilds what changed and nothing else.
 ## Status
 
 The figures below come from the runs recorded in `runs/`, each of which names
-the commit it was made from, and from the check run described under Known
-issues. In short: every unit of variant A exists in RTL at full count and the
-whole design synthesizes, but it does not fit the device, so variant A has not
-been placed and routed at full count, and no clock is yet met at full-chip
-distance. Variant B has not been built beyond its core's parameters.
+the commit it was made from, and from the check runs described under Known
+issues (made on the tree of commit cd3b1aa or earlier, as each entry says).
+In short: every unit of variant A exists in RTL at full count and the whole
+design synthesizes, but it needs 130% of the device's LUT positions, so
+variant A has not been placed and routed at full count, and no clock has been
+met at full-chip distance. Variant B has not been built beyond its core's
+parameters.
 
 | Item | State |
 |---|---|
-| Specification, interface, arithmetic, finder, geometry, pin plan | written (`doc/`) |
+| Specification, interface, arithmetic, finder, geometry, pin plan, floorplan | written (`doc/`) |
 | Design review | three reviews, 26 findings, each with its fix (`doc/design_review.rst`) |
 | Bit-exact model | geometry, fits, finder, stream, records; pT bar met on the CI scan (99.7%), missed on the rated-load stream (see below) |
 | Protocol models | both pass at the smallest colliding sizes (`runs/2026-12-21-protocol-models.md`) |
 | RTL, variant A | every unit at full count; lint clean in Verilator and slang |
-| Out-of-context timing | every unit at a third of margin over its clock (the window builder with nextpnr's default placer) |
-| Fit on the device | not met: 163% of the LUT positions (`runs/2026-12-21-full-A-area.md`) |
-| Full place and route | not run; a diagnostic run of the shell with one engine misses every clock but two (`runs/2026-12-21-diag-shell-one-engine.md`) |
-| Unit testbenches | ten units and the common cells, results in `doc/tests/` and `make check` |
-| Top-level testbench | runs; 2 of 24 short cases pass (`doc/verification.rst`) |
+| Out-of-context timing | every unit at a third of margin over its clock but the window builder (table below) |
+| Fit on the device | not met: 108,516 LUT positions, 130% (`runs/2026-12-21-full-A-area.md`, commit fe7978f) |
+| Full place and route | not run; diagnostic runs of the shell with one engine (`runs/2026-12-21-diag-shell-one-engine.md`) |
+| Unit testbenches | eleven units and the common cells; every case passes but one cycle-budget case of the engine |
+| Top-level testbench | runs; 2 of 24 short cases pass, line coverage 90.6% (`doc/verification.rst`) |
 | Planted faults | 17 rows, CI subset caught (`doc/mutation.rst`) |
 
 Out-of-context results at the plan's margin (nextpnr-ecp5 0.11.1, `--placer
-static` unless noted, two seeds):
+static` unless noted, seeds 1 / 2), from the unit documents and run records:
 
-| Unit | Clock target MHz | fmax MHz | Record |
-|---|---|---|---|
-| lane_rx | 166 | sclk 177.4 / 169.1, clk_exp 212.6 / 213.7 | `doc/units/lanes.rst` |
-| timing_rx | 166 | 191.3 | `doc/units/timing.rst` |
-| t0_scheduler | 166 | clk_exp 175.1, clk_eng 228.7 | `doc/units/timing.rst` |
-| window_builder | 166 | 168.5 / 172.5 (default placer) | `doc/units/window_builder.rst` |
-| record_merger | 120 | 109.1 (not met) | `doc/units/merger.rst` |
-| output_framer | 166 | 201.1 / 200.8 | `doc/units/output_framer.rst` |
-| circle_fit | 120 | 141.8 / 122.8 | `runs/2026-12-21-ooc-circle-fit.md` |
-| phiz_fit | 120 | 131.4 / 129.9 | `runs/2026-12-21-ooc-phiz-fit.md` |
-| eth_mac | 166 | 169.8 | `doc/units/ethernet.rst` |
-| spy_buffer | 133 | 147.0 | `doc/units/spy_buffer.rst` |
+| Unit | Clock target MHz | fmax MHz | LUT positions | Record |
+|---|---|---|---|---|
+| lane_rx | 166 | sclk 189.7 / 179.9, clk_exp 177.9 / 184.2 | 609 | `runs/2026-12-21-lane-rx-area.md` |
+| timing_rx | 166 | 191.3 | 751 | `doc/units/timing.rst` |
+| t0_scheduler | 166 | clk_exp 175.1, clk_eng 228.7 | 1,240 | `doc/units/timing.rst` |
+| window_builder | 166 | 160.5 / 162.3 (default placer, not met) | 4,499 | `runs/2026-12-21-shell-area.md` |
+| record_merger | 120 | 129.7 / 125.1 | 1,888 | `runs/2026-12-21-shell-area.md` |
+| output_framer | 166 | 201.1 / 200.8 | 795 | `doc/units/output_framer.rst` |
+| dispatch | 166 | 172.2 | 1,977 | `runs/2026-12-21-engine-area.md` |
+| engine glue (write, control, result, stream) | 166 / 120 | 190.2, 126.4, 148.0, 192.6 | 2,231 | `runs/2026-12-21-engine-area.md` |
+| finder | 120 | 137.0 / 137.7 | 1,874 | `runs/2026-12-21-finder-area.md` |
+| occupancy_map | 120 | 145.7 / 146.9 | 566 | `runs/2026-12-21-finder-area.md` |
+| circle_fit | 120 | 127.8 / 137.2 | 5,391 | `runs/2026-12-21-circle-fit-area.md` |
+| phiz_fit | 120 | 133.6 / 129.3 | 5,584 | `runs/2026-12-21-phiz-fit-arithmetic.md` |
+| eth_mac | 166 | 179.8 | 1,982 | `doc/units/ethernet.rst` |
+| spy_buffer | 133 | 151.2 | 1,837 | `doc/units/spy_buffer.rst` |
 
 ## Known issues
 
 Each entry says what is missed or not built, and why.
 
-1. **Variant A does not fit the device.** The whole design needs 136,093 LUT
-   positions (163%) and 91,691 flip-flops (110%) after the first cuts, down
-   from 213% and 143% (`runs/2026-12-21-full-A-area.md`). An engine is about
-   22,000 LUT positions against the requirements' 7,200: the fitters do exact
-   28- to 56-bit arithmetic once per hit per cycle, and the finder, maps and
-   engine control have not been cut yet. The shell is 24,952 against about
-   16,000. The next step is fewer, more heavily used arithmetic units. The
-   check `fit-A` fails for this reason.
+1. **Variant A does not fit the device.** After three attempts (the first
+   cuts, a structural cut of every unit, and narrower phi-z arithmetic in the
+   model and the RTL) the whole design needs 108,516 LUT positions (130%),
+   down from 213% and 163%, and 60,017 flip-flops (72%), at commit fe7978f
+   (`runs/2026-12-21-full-A-area.md`). The core alone needs 85,130. An engine
+   is about 15,700 LUT positions against the requirements' 7,200, and its two
+   fitters take 11,000: 28- to 56-bit sums at one hit a cycle and iterative
+   divides, square roots and CORDIC twice a candidate, at the widths the pT
+   bar requires and the throughput the window rate requires. Variant A fits
+   only with an engine of about 10,000 positions, which needs a different
+   formulation of the fits. The check `fit-A` fails for this reason.
 2. **No full place and route, no bitstream.** Because of item 1, variant A has
    not been placed and routed at full count, and CI's `pnr-A` (place, route
-   and pack) does not run. The flow itself places, routes and packs: the
-   provisional top did, on two seeds (`runs/2026-12-21-clock-trial.md`).
-3. **No clock met at full-chip distance.** The diagnostic run of the whole
-   shell with one engine gives clk_exp 99.3 / 101.4 MHz, clk_eth 96.4 / 110.1,
-   sclk_l 106.8 / 109.9, sclk_out 118.3 / 117.6 (before the framer's fix) and
-   clk_eng 73.1 / 83.7 against 125, 125, 125, 125 and 90 MHz; clk_sdram and
-   the RGMII receive clock are met. Routing takes 70 to 85% of each path,
-   because no floorplan is applied yet. The clk_eng path that nextpnr prints
-   crosses clock domains and has not been analysed.
+   and pack) does not run. `make full` (synthesis, four seeds side by side,
+   their summary, the committed seed's bitstream) exists and has not been run
+   at full count. The flow places, routes and packs: the provisional top did,
+   on two seeds (`runs/2026-12-21-clock-trial.md`).
+3. **No clock met at full-chip distance.** The last complete diagnostic run
+   of the whole shell with one engine, without a floorplan, gave clk_exp
+   99.3 / 101.4 MHz, clk_eth 96.4 / 110.1, sclk_l 106.8 / 109.9, sclk_out
+   118.3 / 117.6 and clk_eng 73.1 / 83.7 against 125, 125, 125, 125 and 90
+   MHz (`runs/2026-12-21-diag-shell-one-engine.md`).
 4. **Hold timing is unchecked.** nextpnr-ecp5 0.11.1 reports no hold slack,
-   so no hold figure exists for any run.
-5. **Engines are too slow.** In the top-level testbench a window of about
-   four tracks takes about 1,280 clk_eng cycles against the 450 available in
-   A, so most windows time out. The model's own estimate is 333 cycles on
-   average and already times out 4% of A windows at rated load, against the
-   0.1% limit.
+   so no hold figure exists for any run, and `flow/seeds_report.py` fails the
+   release rule for that reason.
+5. **Engines are too slow for the deadline.** The engine testbench measures a
+   mean of about 1,290 clk_eng cycles from a rated window's close to its
+   answer, against the 450 of the budget. The engine's throughput is close to
+   the budget (a result every 430 to 480 cycles with windows back to back),
+   but the two fitters take about 680 cycles for one track (circle about 317,
+   phi-z about 368 after it), so a window of four to six tracks is answered
+   about 14 µs after its close and many windows time out.
 6. **Top-level testbench: 2 of 24 short cases pass.** Every fitted track
-   field matches the model; the failures are timeouts (item 5), windows
-   closed by the collect limit where the model closes them in band, and the
-   resets and clock-loss cases that follow from them. Line coverage is 89.3%
-   against the 90% target. A register access is made a few cycles after each
-   reset, not in exactly the first cycle. The netlist smoke test and the
-   full-length rate runs have not been done.
+   field that arrives matches the model; most failures are timeouts (item 5).
+   After a clk_eng reset the records live at the reset are lost instead of
+   replayed with ENG_RESET, and later records take their sequence numbers
+   (case reset_eng, review S4). In proto_t5, proto_t8 and proto_t11, which
+   reset clk_eng, records left up to 22.3 µs after their T0. In proto_t10 the
+   first record after power-up lacks RESYNC. Line coverage is 90.6%. A
+   register access is made a few cycles after each reset, not in exactly the
+   first cycle. The netlist smoke test and the full-length rate runs have not
+   been done.
 7. **pT bar on the rated-load stream.** The fixed-point fit meets the bar on
    the CI scan (99.7% of 1,886 accepted tracks, 99.51% of 9,369 on the longer
    scan), but on the rated-load stream, with finder candidates that include
@@ -144,36 +161,34 @@ Each entry says what is missed or not built, and why.
    its T0, queueing included. In the model the link's own queueing at Poisson
    rates alone reaches about 0.8 µs, so the assumption needs the timing
    system to send marks within about 0.2 µs of T0.
-9. **Units over the requirements' LUT estimates.** Lane receiver 596 LUT
-   positions against 350, window builder 4,580 against 3,000, circle fitter
-   6,794 against 3,000, phi-z fitter 6,839 against 1,800, merger and framer
-   about 3,300 against 1,500, Ethernet and register bus about 3,400 against
-   3,000, spy buffer 2,132 against 1,800. The estimates are not targets, but
-   item 1 is.
-10. **Record merger timing.** 109.1 MHz out of context against the 120 MHz
-    margin target (its clock is 90 MHz).
+9. **Units over the requirements' LUT estimates**, as the table above shows:
+   the fitters most of all (item 1), the lane receiver (609 against 350) and
+   the window builder (4,499 against 3,000, whose 64 range compares and 48
+   lane time compares alone take about 2,400). The estimates are not targets,
+   but item 1 is.
+10. **Window builder timing.** 160.5 / 162.3 MHz out of context with the
+    default placer, below the 166 MHz margin since its area cut; the static
+    placer stalls on it in some runs, with the geometry table's block RAM
+    pairs overlapped.
 11. **Variant B** is built only as parameters of the same source. Its lint
     runs; its synthesis, the shell comparison between the two real variants
     and the shell placement lock have not been run (the comparison has only
     been run with stand-in cores).
 12. **Planted faults.** Row M012 survives: no test reads the T0 scheduler's
     STATUS in the first cycle after rst_exp. Row M004 is equivalent and was
-    replaced by M017.
+    replaced by M017. The unit testbenches' own fault lists (`mutants.txt`
+    of the lane receiver, circle fitter, phi-z fitter, Ethernet and spy
+    buffer) name lines that the area work rewrote, so some of their faults
+    no longer apply, and one spy buffer fault (refresh starved) is not caught.
 13. **Protocol model.** The life-cycle model does not yet model the rule that
     a clk_eng reset keeps the exp side's tag ring (review C5).
 14. **External timing budgets.** The RGMII and SDRAM budgets in
     `doc/pin_plan.rst` rest on assumed figures marked there; nextpnr has no
     I/O timing, so they are not checked.
-15. **Unit testbench misses.** Ethernet and register bus: a write refused
-    after a bridge time-out is still carried out later, the frame after a
-    receive reset that cut one is lost, and an unclaimed address is answered
-    a cycle early (`doc/tests/ethernet.rst`). Spy buffer: records dropped
-    while the spy source is off are not counted, and a clk_eng reset between
-    the halves of a word closes a burst on one half (`doc/tests/spy_buffer.rst`).
-    Lane receiver: two drift cases read the delay tap during a drift probe
-    (`doc/tests/lane_rx.rst`). The test documents of the lane receiver, timing
-    receiver, T0 scheduler and window builder record their first runs; the
-    faults they found have since been fixed, and the latest results are those
-    of `make check`. The core has no unit testbench yet.
+15. **Unit testbench misses.** The engine testbench's rated_single case fails
+    on the cycle budget (item 5, `doc/tests/engine.rst`). The test documents
+    of the lane receiver, timing receiver, T0 scheduler and window builder
+    record their first runs; the faults they found have since been fixed, and
+    the latest results are those of `make check`.
 16. **Not built yet:** the per-track residual sum (the record keeps its field
     at zero).
