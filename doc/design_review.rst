@@ -13,24 +13,26 @@ First review
 ==  ============================================================  ========  ==============================================================  ==============================================
 ID  Failing case                                                  Severity  Fix                                                             Test or run
 ==  ============================================================  ========  ==============================================================  ==============================================
-R1  Windows closed at a fixed time after T0 lost 67% of an        high      Close in band once every trained lane's release point has       model rated-load runs (late hits, close times,
-    isolated A window's hits, and 72% to 87% of hit copies                  passed T0 + 200 ns and no older hit is in the lookup pipeline;  peak collecting windows); testbench rated-load
-    under Poisson T0s, because hits wait behind the previous                10 µs collect limit as a backstop; 32 collecting windows        frame (not yet run)
+R1  Windows closed at a fixed time after T0 lost 67% of an        high      Close in band once every trained lane's release point has       model rated-load runs (done); testbench case
+    isolated A window's hits, and 72% to 87% of hit copies                  passed T0 + 200 ns and no older hit is in the lookup pipeline;  rated (fails on timeouts, listed)
+    under Poisson T0s, because hits wait behind the previous                10 µs collect limit as a backstop; 32 collecting windows
     window on the lanes
-R2  With a 1 µs T0 hold and a 1 µs T0-mark latency, the first     high      T0 hold (1.5 µs default) exceeds the mark latency plus the      testbench case with a T0 mark at 1 µs latency
-    hits of a late-marked window were released before it opened             open path                                                       (not yet run)
-R3  18-bit fitter operands put 27% to 79% of 1 and 2 GeV/c        high      Wider chained and solve operands, formats fixed in the model    model pT-bar test; circle fitter out-of-context
-    tracks beyond 1% in pT                                                  first, 16 multipliers per circle fitter                         run
-R4  The engine budget left out overlap copies (180 and 105 hits   high      Paged hit buffer (2,048 hits in pages of 64, up to 8 windows    full-length Verilator run per variant (not yet
-    per window, not 150 and 75), and fixed banks ran out                    per engine); cycle targets 300 (A) and 220 (B)                  run)
-R5  Two overlapping windows on one engine needed four writes per  medium    Overlapping windows go to different engines (see S5 for the     testbench directed case (not yet run)
-    cycle against two                                                       case where none is free)
-R6  Losing the timing clock stopped the output lanes, so the      medium    Output lanes on PLL S and eclk_out, outside the loss reset      testbench clock loss and return in mid-traffic
-    flagged records never left                                                                                                              (not yet run)
-R7  A future stamp or a bad time-sync blocked a lane for up to    medium    Drop future stamps, flush lanes until the first time-sync,      testbench stamp and time-sync corruption cases
-    131 µs                                                                  confirm a time-sync that moves a running counter                (not yet run)
-R8  A fixed drain allowance let records queued behind a timeout   medium    Deadline rule on the sum of queued word times (see S1)          merger protocol model; testbench stalled window
-    leave after 20 µs                                                                                                                       followed by large records (not yet run)
+R2  With a 1 µs T0 hold and a 1 µs T0-mark latency, the first     high      T0 hold (1.5 µs default) exceeds the mark latency plus the      testbench case mark_latency (fails on
+    hits of a late-marked window were released before it opened             open path                                                       timeouts, listed)
+R3  18-bit fitter operands put 27% to 79% of 1 and 2 GeV/c        high      Wider chained and solve operands, formats fixed in the model    model pT-bar test (passes in CI); circle
+    tracks beyond 1% in pT                                                  first, 16 multipliers per circle fitter                         fitter out-of-context runs (met)
+R4  The engine budget left out overlap copies (180 and 105 hits   high      Paged hit buffer (2,048 hits in pages of 64, up to 8 windows    engine testbench rated cases (about 1,290
+    per window, not 150 and 75), and fixed banks ran out                    per engine); cycle targets 300 (A) and 220 (B)                  cycles a window against 450, listed);
+                                                                                                                                            full-length run not done
+R5  Two overlapping windows on one engine needed four writes per  medium    Overlapping windows go to different engines (see S5 for the     testbench case overlap_pairs (fails on
+    cycle against two                                                       case where none is free)                                        timeouts, listed); engine testbench shared
+                                                                                                                                            (passes)
+R6  Losing the timing clock stopped the output lanes, so the      medium    Output lanes on PLL S and eclk_out, outside the loss reset      testbench case clock_loss (one record times
+    flagged records never left                                                                                                              out, listed)
+R7  A future stamp or a bad time-sync blocked a lane for up to    medium    Drop future stamps, flush lanes until the first time-sync,      testbench case future_stamp (fails on
+    131 µs                                                                  confirm a time-sync that moves a running counter                timeouts, listed)
+R8  A fixed drain allowance let records queued behind a timeout   medium    Deadline rule on the sum of queued word times (see S1)          merger protocol model (passes); testbench case
+    leave after 20 µs                                                                                                                       heavy_burst (fails on timeouts, listed)
 ==  ============================================================  ========  ==============================================================  ==============================================
 
 Second review
@@ -46,17 +48,17 @@ S1  A 16-track result (268 bytes, 1.34 µs) accepted one cycle     high      One
     before its window expired left near T0 + 21.3 µs, and a                 unfinished entries counted as timeout records, stays within     cases T12 to T14 (pass)
     large result behind an unfinished older window did the same             the oldest entry's deadline. A result is accepted only if the
                                                                             invariant holds with its full size
-S2  32 slots cannot name 64 live windows: in B a slot is reused   high      A 7-bit tag, separate from the slot, names the window on open,  life-cycle protocol model; testbench abort of a
-    while its first window is still fitting, so an abort or a               close, result and abort. Tags come from a ring of 128 and are   long fit after slot reuse (not yet run)
+S2  32 slots cannot name 64 live windows: in B a slot is reused   high      A 7-bit tag, separate from the slot, names the window on open,  life-cycle protocol model (passes); engine
+    while its first window is still fitting, so an abort or a               close, result and abort. Tags come from a ring of 128 and are   testbench abort cases (pass)
     late result lands on the wrong window                                   reused only after the record left and the core answered
-S3  An overflow T0 must get an immediate record, yet records      medium    The tag ring is the T0-order queue. An overflow T0 takes a      life-cycle protocol model; testbench silent
-    leave in T0 order and a 65th live window has no entry                   tag, enters complete, and its record leaves in turn. The 32     lane with a T0 burst (not yet run)
-                                                                            and 64 limits apply only to windows given to the core
-S4  Resetting clk_eng alone left the exp side's pages taken and   medium    Flush handshake between clk_exp and clk_eng after either        life-cycle protocol model; testbench clk_eng
-    the live windows without records                                        reset: pages and slots cleared, outstanding tags replayed as    reset in mid-traffic, three times (not yet run)
-                                                                            records with ENG_RESET
-S5  Six T0s within 175 ns leave no engine in A free of            medium    The window shares the least-loaded engine, its record carries   testbench directed case (not yet run)
-    overlapping windows (about twice a second at 1 MHz), and                SHARED, and the core holds the window bus for the extra writes
+S3  An overflow T0 must get an immediate record, yet records      medium    The tag ring is the T0-order queue. An overflow T0 takes a      life-cycle protocol model (passes); testbench
+    leave in T0 order and a 65th live window has no entry                   tag, enters complete, and its record leaves in turn. The 32     cases silent_lane and proto_t16 (fail on
+                                                                            and 64 limits apply only to windows given to the core           timeouts, listed)
+S4  Resetting clk_eng alone left the exp side's pages taken and   medium    Flush handshake between clk_exp and clk_eng after either        life-cycle protocol model; engine testbench
+    the live windows without records                                        reset: pages and slots cleared, outstanding tags replayed as    reset_eng (passes); testbench case reset_eng
+                                                                            records with ENG_RESET                                          (fails: live records lost, listed)
+S5  Six T0s within 175 ns leave no engine in A free of            medium    The window shares the least-loaded engine, its record carries   engine testbench shared (passes); testbench
+    overlapping windows (about twice a second at 1 MHz), and                SHARED, and the core holds the window bus for the extra writes  case six_t0s (fails on timeouts, listed)
     the extra writes were lost without a flag
 S6  The record stream (92 MB/s in A) exceeds a spy write path     medium    Spy write path sized for 92 MB/s. A full input FIFO drops and   spy buffer unit testbench, cases records and
     built for 50 MB/s, and the plan said nothing of a full FIFO             counts whole records and never stalls the merger                record_overflow (pass)
@@ -77,7 +79,7 @@ C1   41 T0s 160 ns apart with long fits: the scheduler opens a     high      The
 C2   Eight 16-track records fill X10 faster than the lanes drain   high      X10 is 16 words deep and its backlog is in the deadline         merger testbench with back-pressure (not yet
      it; 238 words wait unseen by ``queued`` and a record leaves             allowance (default 1,638 cycles)                                run)
      3.9 µs late
-C3   A 16-track result accepted at its header takes 64 more        high      The acceptance check is made at the result's last word; until   merger testbench T12 and T13 (not yet run)
+C3   A 16-track result accepted at its header takes 64 more        high      The acceptance check is made at the result's last word; until   merger testbench T12 and T13 (pass)
      cycles to arrive, and the records behind it leave 0.63 µs               then the entry counts as unfinished
      late
 C4   The clock-loss toggle sat under the reset it drives, so       high      The toggle's counter has no reset                               testbench clock stop and restart (not yet run)
