@@ -338,17 +338,25 @@ The runs below used variant A, seed 1 and three cases side by side
 Latest run
 ----------
 
-``make tb-top-short`` at commit 74278bc (the flush fault F1, the clock
-monitor's reset F2 and the decision rule F3 fixed, the window capacity wired)
-with ``TB_TOP_JOBS=4``: the checker self-test passes 6 of 6, the four-state run
-passes, and 2 of 24 cases pass (``proto_t1`` and ``proto_t3``). Records now
-leave in order and every fitted track field but one in all 24 cases equals
-the model. The failures are 473 records with TIMEOUT where the model has a
-result (the engines are too slow, F4), 126 windows closed by the collect limit
-where the model closes them in band (F5), and the reset and clock-loss cases
-that follow from them. Line coverage is 89.3% (5,514 of 6,173 lines), below
-the 90% target. The sections below record the first run and the trial that
-found F1 to F5.
+``make tb-top-short`` on the tree of commit fe7978f (every unit cut for area,
+the engine choice by unfinished windows, the scheduler's RESYNC after a
+clk_eng flush), through ``tools/checks.py --only top-short``: the checker
+self-test passes 6 of 6, the four-state run passes, and 2 of 24 cases pass
+(``proto_t1`` and ``proto_t3``). Every track field that arrives equals the
+model. Most failures are records with TIMEOUT where the model has a result:
+an engine answers a rated window about 1,290 cycles after its close (F4).
+The collect-limit closes of F5 are gone with the new dispatcher. In
+``reset_eng`` the four records live at the clk_eng reset are lost instead of
+replayed with ENG_RESET, and the later records take their sequence numbers
+(review S4). In ``proto_t5``, ``proto_t8`` and ``proto_t11``, which reset
+clk_eng, records left up to 22.3 µs after their T0, and in ``proto_t10`` the
+first record after power-up lacks RESYNC; these have not been analysed yet.
+Line coverage is 90.6% (5,774 of 6,372 lines), above the 90% target.
+
+The earlier run at commit 74278bc gave the same two passing cases, with 126
+windows closed by the collect limit where the model closes them in band, and
+89.3% line coverage. The sections below record the first run and the trial
+that found F1 to F5.
 
 First run
 ---------
