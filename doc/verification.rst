@@ -346,9 +346,11 @@ self-test passes 6 of 6, the four-state run passes, and 2 of 24 cases pass
 model. Most failures are records with TIMEOUT where the model has a result:
 an engine answers a rated window about 1,290 cycles after its close (F4).
 The collect-limit closes of F5 are gone with the new dispatcher. In
-``reset_eng`` the four records live at the clk_eng reset are lost instead of
-replayed with ENG_RESET, and the later records take their sequence numbers
-(review S4). In ``proto_t5``, ``proto_t8`` and ``proto_t11``, which reset
+``reset_eng`` (review S4) the T0s that arrive around a clk_eng reset get no
+record, the later records carry sequence numbers lower than the testbench
+expects, and the first of them lacks RESYNC. Whether these are the T0s that
+the specification counts as lost during the flush, so that the testbench's
+numbering is at fault, has not been analysed. In ``proto_t5``, ``proto_t8`` and ``proto_t11``, which reset
 clk_eng, records left up to 22.3 µs after their T0, and in ``proto_t10`` the
 first record after power-up lacks RESYNC; these have not been analysed yet.
 Line coverage is 90.6% (5,774 of 6,372 lines), above the 90% target.

@@ -144,9 +144,11 @@ Each entry says what is missed or not built, and why.
    about 14 µs after its close and many windows time out.
 6. **Top-level testbench: 2 of 24 short cases pass.** Every fitted track
    field that arrives matches the model; most failures are timeouts (item 5).
-   After a clk_eng reset the records live at the reset are lost instead of
-   replayed with ENG_RESET, and later records take their sequence numbers
-   (case reset_eng, review S4). In proto_t5, proto_t8 and proto_t11, which
+   In case reset_eng (review S4) the T0s that arrive around a clk_eng reset
+   get no record, the later records carry sequence numbers lower than the
+   testbench expects, and the first of them lacks RESYNC. Whether these T0s
+   are the ones the specification counts as lost during the flush, so that
+   the testbench's numbering is at fault, has not been analysed. In proto_t5, proto_t8 and proto_t11, which
    reset clk_eng, records left up to 22.3 µs after their T0. In proto_t10 the
    first record after power-up lacks RESYNC. Line coverage is 90.6%. A
    register access is made a few cycles after each reset, not in exactly the
