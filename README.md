@@ -38,11 +38,13 @@ The test command, which CI (`.ci/run`) calls:
 It runs every check listed in `tools/checks.py` (lint, document check, model
 tests, ECP5 model tests, unit testbenches, the short top-level testbench, the
 planted faults, synthesis of variant A and its fit check), writes each log to
-`build/checks/`, and ends with a line `checks: N passed, N failed`. It takes
-about 40 minutes from an empty build folder on the 15-core machine, twice the
-20 minutes aimed at, because synthesizing variant A alone takes about 20. A failure of a check listed
-in `tools/known_misses.txt` is reported with its reason and does not fail the
-run; any other failure does, and so does a listed check that passes.
+`build/checks/`, and ends with a line `checks: N passed, N failed`. A
+failure of a check listed in `tools/known_misses.txt` is reported with its
+reason and does not fail the run; any other failure does, and so does a
+listed check that passes. From a fresh clone with an empty build folder and
+an empty HOME, `.ci/run` took 25 minutes on the 15-core machine at commit
+bbae32d, above the 20 minutes aimed at, because synthesizing variant A alone
+takes about 14.
 
 Other targets:
 
@@ -127,11 +129,15 @@ Each entry says what is missed or not built, and why.
    their summary, the committed seed's bitstream) exists and has not been run
    at full count. The flow places, routes and packs: the provisional top did,
    on two seeds (`runs/2026-12-21-clock-trial.md`).
-3. **No clock met at full-chip distance.** The last complete diagnostic run
-   of the whole shell with one engine, without a floorplan, gave clk_exp
-   99.3 / 101.4 MHz, clk_eth 96.4 / 110.1, sclk_l 106.8 / 109.9, sclk_out
-   118.3 / 117.6 and clk_eng 73.1 / 83.7 against 125, 125, 125, 125 and 90
-   MHz (`runs/2026-12-21-diag-shell-one-engine.md`).
+3. **No clock met at full-chip distance.** Diagnostic runs of the whole
+   shell with one engine gave, without a floorplan, clk_exp 99.3 / 101.4
+   MHz, clk_eth 96.4 / 110.1, sclk_l 106.8 / 109.9, sclk_out 118.3 / 117.6
+   and clk_eng 73.1 / 83.7 (`runs/2026-12-21-diag-shell-one-engine.md`), and
+   with the floorplan clk_exp 76.2, clk_eth 103.4, sclk_l 111.7, sclk_out
+   95.2 and clk_eng 85.3 (`runs/2026-12-21-diag3-floorplan.md`), against 125,
+   125, 125, 125 and 90 MHz. The floorplanned run shows the shell changes
+   that come next: a register splitter per lane strip, and the record FIFO
+   and the spy readout FIFO read sides next to their readers.
 4. **Hold timing is unchecked.** nextpnr-ecp5 0.11.1 reports no hold slack,
    so no hold figure exists for any run, and `flow/seeds_report.py` fails the
    release rule for that reason.
@@ -173,9 +179,10 @@ Each entry says what is missed or not built, and why.
     placer stalls on it in some runs, with the geometry table's block RAM
     pairs overlapped.
 11. **Variant B** is built only as parameters of the same source. Its lint
-    runs; its synthesis, the shell comparison between the two real variants
-    and the shell placement lock have not been run (the comparison has only
-    been run with stand-in cores).
+    runs, and its core alone synthesizes to 76,701 LUT positions (92% of the
+    device) at commit fe7978f, so with the shell it does not fit either. The
+    shell comparison between the two real variants has not been run (only
+    with stand-in cores).
 12. **Planted faults.** Row M012 survives: no test reads the T0 scheduler's
     STATUS in the first cycle after rst_exp. Row M004 is equivalent and was
     replaced by M017. The unit testbenches' own fault lists (`mutants.txt`

@@ -128,3 +128,8 @@ one: fewer or narrower operations per hit, or the DSP blocks' own adders
 (ALU54B) for the wide sums, which the flow does not infer and whose use in
 nextpnr-ecp5 has not been tried. Until then there is no full place and
 route of variant A.
+
+Variant B's core was synthesized from the same commit (`flow/synth_core.tcl`
+with `VARIANT=B`, seven engines without the phi-z fitter): 76,701 LUT
+positions (92%), 40,050 flip-flops, 139 DP16KD and 119 MULT18X18D, so with
+the shell of 23,386 positions variant B does not fit either.
