@@ -26,23 +26,26 @@ handled in `flow/floorplan.py`:
 
 With these the static placer placed and routed seed 1 in 21 minutes.
 
-## Result, seed 1 (static placer)
+## Result
 
-| Clock | Target MHz | No floorplan, seeds 1 / 2 (earlier run) | Floorplan, seed 1 |
+Seed 1 used the static placer, seed 2 HeAP (it was started while the static
+placer still stalled, and is kept as a second placement).
+
+| Clock | Target MHz | No floorplan, seeds 1 / 2 (earlier run) | Floorplan, seed 1 static / seed 2 HeAP |
 |---|---|---|---|
-| clk_eng | 90 | 73.07 / 83.73 | 85.34 |
-| clk_exp | 125 | 99.28 / 101.37 | 76.23 |
-| clk_eth | 125 | 96.39 / 110.13 | 103.44 |
-| sclk_l (= sclk_r) | 125 | 106.79 / 109.91 | 111.66 |
-| sclk_out | 125 | 118.27 / 117.55 | 95.21 |
-| clk_sdram | 100 | 144.74 / 136.17 | 118.71 |
-| rgmii_rxc | 125 | 207.47 / 221.68 | 258.26 |
+| clk_eng | 90 | 73.07 / 83.73 | 85.34 / 77.96 |
+| clk_exp | 125 | 99.28 / 101.37 | 76.23 / 75.42 |
+| clk_eth | 125 | 96.39 / 110.13 | 103.44 / 109.93 |
+| sclk_l (= sclk_r) | 125 | 106.79 / 109.91 | 111.66 / 110.00 |
+| sclk_out | 125 | 118.27 / 117.55 | 95.21 / 88.56 |
+| clk_sdram | 100 | 144.74 / 136.17 | 118.71 / 133.94 |
+| rgmii_rxc | 125 | 207.47 / 221.68 | 258.26 / 229.67 |
 
-Every crossing's routed delay stayed below the faster period (worst 7.15 ns,
-clk_eth to clk_exp, against 8 ns). Hold is not reported by this nextpnr.
+On seed 1 every crossing's routed delay stayed below the faster period
+(worst 7.15 ns, clk_eth to clk_exp, against 8 ns). Hold is not reported by this nextpnr.
 
 The floorplan alone did not help, because it pulls apart logic that the shell
-connects across the die:
+connects across the die (worst paths of seed 1):
 
 | Clock | Worst path | Logic / routing ns | Cause, and the fix it points to |
 |---|---|---|---|
