@@ -15,13 +15,22 @@ rows (22, 46, 70, 82) and the DSP rows (10, 34, 58).
 Region        Tiles (x, y)    Contents
 ============  ==============  ==========================================================
 timing_left   2-23, 2-38      timing receiver and its register splitter, clock monitor
-lanes_left    2-23, 40-93     hit lanes 0 to 7 (pins at y = 47 to 80)
-lanes_right   103-124, 40-93  hit lanes 8 to 15, the lanes' register splitter
+lanes_left    2-23, 40-93     hit lanes 0 to 7 (pins at y = 47 to 80), their splitter
+lanes_right   103-124, 40-93  hit lanes 8 to 15, their splitter
 output_right  103-124, 2-38   output framer and its register bridge (pins at y = 14 to 38)
-sdram_top     24-102, 2-23    spy buffer, SDRAM controller and bridge, with EBR row 22
-bottom_band   24-102, 64-93   window builder, T0 scheduler, record merger, Ethernet,
+sdram_top     24-102, 2-23    spy buffer but its readout FIFO, SDRAM controller and
+                              bridge, with EBR row 22
+bottom_band   24-102, 64-93   window builder, T0 scheduler, lane-side splitter, Ethernet,
                               register master and the exp and eng bridges
 ============  ==============  ==========================================================
+
+A path in the table with a leading minus takes a sub-instance out of its
+region. The spy buffer's readout FIFO is left free, so that its read side can
+sit near the MAC that reads it. The record merger and the record FIFO are
+left free too: the merger runs in clk_eng next to the core, and the FIFO joins
+it to the framer. The lanes have one register splitter per strip, behind a
+splitter that picks the side, so every hop of a register access is
+registered near its strip.
 
 Only logic, distributed RAM, EBR and DSP cells are constrained. Pads, I/O
 registers, PLLs and clock cells sit on the sites that the pin plan and the
@@ -32,6 +41,12 @@ holds fewer sites than the cells constrained to it, because the static
 placer's legaliser never ends in that case. It prints the use of every kind
 in every region, and the strips are sized to keep each below about two thirds
 with the shell as it stands.
+
+Two kinds of cell must share a region with a neighbour, or the placer cannot
+legalise them. A LUT that feeds a flip-flop's data input directly is placed
+in that flip-flop's slice, so at a unit boundary the LUT takes the
+flip-flop's region (and a free flip-flop takes its LUT's). The cells that
+the packer adds at the head of a carry chain take the region of the chain.
 
 Shell placement lock
 --------------------

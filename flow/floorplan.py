@@ -23,10 +23,17 @@ def read_regions(path):
     return regions
 
 
+def under(name, prefix):
+    return name == prefix or name.startswith(prefix + ".")
+
+
+# A prefix written with a leading minus takes a sub-instance out of the region
 def instance_of(cell_name, prefixes):
     name = cell_name.lstrip("\\")
+    if any(under(name, prefix[1:]) for prefix in prefixes if prefix.startswith("-")):
+        return None
     for prefix in prefixes:
-        if name == prefix or name.startswith(prefix + "."):
+        if not prefix.startswith("-") and under(name, prefix):
             return prefix
     return None
 
@@ -78,7 +85,7 @@ for region, x0, y0, x1, y1, prefixes in regions:
         if need > sites[region].get(kind, 0):
             short.append(f"{region} needs {need} {kind} and has {sites[region].get(kind, 0)}")
     # A prefix that matches nothing is a stale table
-    missing = sorted(set(prefixes) - used)
+    missing = sorted(set(prefix for prefix in prefixes if not prefix.startswith("-")) - used)
     stale += [f"{region}: {prefix}" for prefix in missing]
 
 def port_net(cell, port):

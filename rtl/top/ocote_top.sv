@@ -209,26 +209,48 @@ module ocote_top #(
 
   // Block 0x02 holds the lanes, 0x100 each
   logic [15:0]       lane_port_valid, lane_port_ready, lane_port_error;
-  logic              lane_port_write;
-  logic [15:0]       lane_port_addr;
-  logic [31:0]       lane_port_wdata;
+  logic [1:0]        lane_port_write_side;
+  logic [1:0][15:0]  lane_port_addr_side;
+  logic [1:0][31:0]  lane_port_wdata_side;
   logic [15:0][31:0] lane_port_rdata;
 
-  localparam logic [15:0][7:0] LANE_BLOCKS = {
-    8'd15, 8'd14, 8'd13, 8'd12, 8'd11, 8'd10, 8'd9, 8'd8,
-    8'd7,  8'd6,  8'd5,  8'd4,  8'd3,  8'd2,  8'd1, 8'd0
-  };
+  // One splitter per lane strip, behind a splitter that picks the side, so
+  // that every hop of a register request and answer is registered near its
+  // strip. A single splitter for both strips crossed the die in one cycle.
+  logic [1:0]        side_port_valid, side_port_ready, side_port_error;
+  logic              side_port_write;
+  logic [15:0]       side_port_addr;
+  logic [31:0]       side_port_wdata;
+  logic [1:0][31:0]  side_port_rdata;
 
-  csr_split #(.PORTS(16), .BLOCKS(LANE_BLOCKS)) split_lanes (
+  csr_split #(.PORTS(2), .BLOCKS({8'd1, 8'd0})) split_lanes (
     .clk(clk_exp), .rst(rst_exp),
     .csr_valid(exp_port_valid[1]), .csr_write(exp_port_write),
-    .csr_block({4'b0, exp_port_addr[11:8]}), .csr_addr({8'b0, exp_port_addr[7:0]}),
+    .csr_block({7'b0, exp_port_addr[11]}), .csr_addr({5'b0, exp_port_addr[10:0]}),
     .csr_wdata(exp_port_wdata), .csr_ready(exp_port_ready[1]), .csr_rdata(exp_port_rdata[1]),
     .csr_error(exp_port_error[1]),
-    .port_valid(lane_port_valid), .port_write(lane_port_write), .port_addr(lane_port_addr),
-    .port_wdata(lane_port_wdata), .port_ready(lane_port_ready),
-    .port_rdata(lane_port_rdata), .port_error(lane_port_error)
+    .port_valid(side_port_valid), .port_write(side_port_write), .port_addr(side_port_addr),
+    .port_wdata(side_port_wdata), .port_ready(side_port_ready),
+    .port_rdata(side_port_rdata), .port_error(side_port_error)
   );
+
+  wire unused_side_addr = &{1'b0, side_port_addr[15:11]};
+
+  localparam logic [7:0][7:0] SIDE_BLOCKS = {8'd7, 8'd6, 8'd5, 8'd4, 8'd3, 8'd2, 8'd1, 8'd0};
+
+  for (genvar side = 0; side < 2; side++) begin : gen_lane_split
+    csr_split #(.PORTS(8), .BLOCKS(SIDE_BLOCKS)) split (
+      .clk(clk_exp), .rst(rst_exp),
+      .csr_valid(side_port_valid[side]), .csr_write(side_port_write),
+      .csr_block({5'b0, side_port_addr[10:8]}), .csr_addr({8'b0, side_port_addr[7:0]}),
+      .csr_wdata(side_port_wdata), .csr_ready(side_port_ready[side]),
+      .csr_rdata(side_port_rdata[side]), .csr_error(side_port_error[side]),
+      .port_valid(lane_port_valid[8*side +: 8]), .port_write(lane_port_write_side[side]),
+      .port_addr(lane_port_addr_side[side]), .port_wdata(lane_port_wdata_side[side]),
+      .port_ready(lane_port_ready[8*side +: 8]), .port_rdata(lane_port_rdata[8*side +: 8]),
+      .port_error(lane_port_error[8*side +: 8])
+    );
+  end
 
   // Bridge into clk_eng: blocks 0x08 to 0x10
   logic        eng_csr_valid, eng_csr_write, eng_csr_ready, eng_csr_error;
@@ -329,8 +351,8 @@ module ocote_top #(
       .clk_exp(clk_exp), .rst_exp(rst_exp),
       .fifo_rd_valid(lane_fifo_valid[lane]), .fifo_rd_data(lane_fifo_data[lane]),
       .fifo_rd_ready(lane_fifo_ready[lane]), .lane_trained_exp(lane_trained[lane]),
-      .csr_valid(lane_port_valid[lane]), .csr_write(lane_port_write),
-      .csr_addr(lane_port_addr), .csr_wdata(lane_port_wdata),
+      .csr_valid(lane_port_valid[lane]), .csr_write(lane_port_write_side[lane / 8]),
+      .csr_addr(lane_port_addr_side[lane / 8]), .csr_wdata(lane_port_wdata_side[lane / 8]),
       .csr_ready(lane_port_ready[lane]), .csr_rdata(lane_port_rdata[lane]),
       .csr_error(lane_port_error[lane])
     );
