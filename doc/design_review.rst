@@ -56,8 +56,8 @@ S3  An overflow T0 must get an immediate record, yet records      medium    The 
                                                                             and 64 limits apply only to windows given to the core           timeouts, listed)
 S4  Resetting clk_eng alone left the exp side's pages taken and   medium    Flush handshake between clk_exp and clk_eng after either        life-cycle protocol model; engine testbench
     the live windows without records                                        reset: pages and slots cleared, outstanding tags replayed as    reset_eng (passes); testbench case reset_eng
-                                                                            records with ENG_RESET                                          (fails: records around the reset missing and
-                                                                                                                                            renumbered, not analysed, listed)
+                                                                            records with ENG_RESET                                          (fails on timeouts only, listed)
+
 S5  Six T0s within 175 ns leave no engine in A free of            medium    The window shares the least-loaded engine, its record carries   engine testbench shared (passes); testbench
     overlapping windows (about twice a second at 1 MHz), and                SHARED, and the core holds the window bus for the extra writes  case six_t0s (fails on timeouts, listed)
     the extra writes were lost without a flag

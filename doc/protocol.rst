@@ -143,8 +143,8 @@ D8   clk_exp sees a clk_eng reset, and restarts its side of the   stale ``flush_
      handshake, before clk_eng leaves reset.                      complete a handshake nobody started
 D9   A page release names the window's pages or buffer, not its   the release of an old window frees the pages of
      tag.                                                         the next window with the tag
-D10  The first T0 event after any flush, including a clk_eng      a sequence gap without a flag (records lost in X10)
-     reset, carries RESYNC.
+D10  The first T0 accepted after any flush, including a clk_eng   a sequence gap without a flag (records lost in X10)
+     reset, carries RESYNC; a replay keeps its tag's flags.
 D11  ``resume_sequence`` follows only events without ENG_RESET.   sequence numbers reused after a partial replay
 D12  A result is accepted only if the slack left after counting   a record leaves after its deadline
      its full size is still at least the expiry margin.

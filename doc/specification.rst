@@ -141,15 +141,17 @@ an exp reset, ENG_RESET after an eng reset), sends those records, and raises
 X9 (it is stable while ``flush_ack`` is high), restarts its tag ring there, and
 drops ``flush_req``. The eng side drops ``flush_ack`` when ``flush_req``
 falls. A T0 that arrives during the flush is counted as lost, and the first
-record after the flush carries T0_LOST.
+T0 accepted after the flush carries T0_LOST.
 
 Only a clk_exp reset restarts the tag ring from ``resume_sequence``, which
 crosses X9 in a ``handshake_word`` so that it is never torn. After a clk_eng
 reset alone the exp side keeps its ring and its next sequence number, replays
 every outstanding tag as an ENG_RESET entry, and those tags retire in the
-normal way. Entries that the merger completes in a flush after a clk_exp reset
-send no retire, and the exp side drops any retire whose tag is not its oldest
-outstanding tag and counts it.
+normal way. A replay keeps the RESYNC and T0_LOST of the tag's own T0 event,
+because that tag's record may be the only one that marks an earlier flush or
+earlier lost T0s. Entries that the merger completes in a flush after a clk_exp
+reset send no retire, and the exp side drops any retire whose tag is not its
+oldest outstanding tag and counts it.
 
 The release of ``rst_eng`` waits until clk_exp has seen it asserted: a copy of
 the reset goes through a synchronizer into clk_exp and back, and the reset is
@@ -340,7 +342,8 @@ D8   clk_exp sees a clk_eng reset, and restarts its side of the handshake,
      before clk_eng leaves reset. A clk_exp reset lasts until clk_eng has seen
      ``flush_req`` low. ``rst_eng`` is held for at least 3 clk_exp cycles.
 D9   An engine's page release names pages, never a tag.
-D10  The first T0 event after any flush carries RESYNC.
+D10  The first T0 accepted after any flush carries RESYNC. Replays sent
+     before it carry ENG_RESET, and a replay keeps the RESYNC of its tag.
 D11  ``resume_sequence`` follows only T0 events without ENG_RESET.
 D12  A result is accepted only if the slack left after counting its full size
      is at least the 8-cycle expiry margin. A rejected result gets no abort,
@@ -351,9 +354,9 @@ T0 events that arrive while the oldest entry is near its limit can take the
 slack below zero. That expires the oldest entry at most 9 cycles early per
 event and never makes a record late, because each new entry's deadline is
 later by at least its own gap. Records in X10 whose tags have already retired
-are lost at a clk_eng reset, and the next record carries RESYNC. A record may
-then repeat with ENG_RESET. A sclk_out reset loses the records in X10 in the
-same way.
+are lost at a clk_eng reset, and the next record carries RESYNC, or ENG_RESET
+when it is a replay. A record may then repeat with ENG_RESET. A sclk_out reset
+loses the records in X10 in the same way.
 
 Window bus
 ==========
@@ -462,7 +465,8 @@ Flag   Meaning
 2      COLLECT_LIMIT: closed by the collect limit
 3      PAGE_FULL: hits lost for lack of pages
 4      CLOCK_LOSS: the timing clock was lost while the window was live
-5      RESYNC: first record after any flush (clock return, clk_exp or clk_eng reset)
+5      RESYNC: first T0 accepted after any flush (clock return, clk_exp or clk_eng reset),
+       or still live at a clk_exp reset
 6      TRACK_LIMIT: more than 16 candidates, the rest dropped
 7      ENG_RESET: the window was lost to a clk_eng reset
 8      T0_LOST: at least one T0 before this one got no record

@@ -133,9 +133,19 @@ applies, including bit-for-bit content. Everywhere the testbench still checks:
 * no record whose T0 the model does not know,
 * the flag that the specification gives to live windows (RESYNC for a clk_exp
   reset, ENG_RESET for a clk_eng reset, CLOCK_LOSS for a clock loss) on every
-  record that was still live 4 µs after the disturbance began,
-* RESYNC on the first record whose T0 follows a clk_exp or clk_eng reset or
-  the return of the timing clock.
+  record whose T0 mark came before the disturbance began and that left more
+  than 4 µs after it began,
+* RESYNC on the first record whose T0 mark came after a clk_exp or clk_eng
+  reset or a clock loss began (rule D10), because every such mark is either
+  lost or taken after the flush,
+* T0_LOST on the first record after T0s lost to a clk_eng reset, when the
+  design numbered none of them.
+
+The checks compare T0 mark times with the start of the disturbance, because a
+T0 before a short reset can have its mark taken after the flush. Marks within
+100 ns of the start are left out, since they may still have been taken before
+the scheduler saw the reset. A reset's start and end are those of the domain's
+reset as the design sees it, not the times of the case description.
 
 After a disturbance the design may number records at a new offset from the
 model, because it never saw the T0s that arrived during it. The offset may
@@ -176,9 +186,17 @@ always forced, following the clk_eth bit as well. Verilator 5.046 neither
 follows a force whose right-hand side changes nor restores a constant driver
 on release, so the harness repeats the force statement on every change and
 never releases it, which is only correct while nothing else drives those
-inputs. The hit lanes and the timing
-link keep running through every reset, so lane words and T0 marks reach each
-domain in its first cycles after a reset too.
+inputs.
+
+One register request waits for the reply to the one before. A reset over the
+register bus therefore takes effect about 1.15 µs after its time in the case
+and lasts at least one round trip, about 3.5 µs, and the request that clears
+it keeps the bus for about 12 µs with its reads. A reset that lies within 15
+µs of another reset of its case (``proto_t5``, ``proto_t8`` and
+``proto_t11``) is forced on the clock block's soft reset input instead, on
+top of its ``SOFT_RESET`` bit, and gets no probe reads. The hit lanes and the
+timing link keep running through every reset, so lane words and T0 marks
+reach each domain in its first cycles after a reset too.
 
 Cases
 =====
@@ -338,22 +356,68 @@ The runs below used variant A, seed 1 and three cases side by side
 Latest run
 ----------
 
-``make tb-top-short`` on the tree of commit fe7978f (every unit cut for area,
-the engine choice by unfinished windows, the scheduler's RESYNC after a
-clk_eng flush), through ``tools/checks.py --only top-short``: the checker
-self-test passes 6 of 6, the four-state run passes, and 2 of 24 cases pass
-(``proto_t1`` and ``proto_t3``). Every track field that arrives equals the
-model. Most failures are records with TIMEOUT where the model has a result:
-an engine answers a rated window about 1,290 cycles after its close (F4).
-The collect-limit closes of F5 are gone with the new dispatcher. In
-``reset_eng`` (review S4) the T0s that arrive around a clk_eng reset get no
-record, the later records carry sequence numbers lower than the testbench
-expects, and the first of them lacks RESYNC. Whether these are the T0s that
-the specification counts as lost during the flush, so that the testbench's
-numbering is at fault, has not been analysed. In ``proto_t5``, ``proto_t8`` and ``proto_t11``, which reset
-clk_eng, records left up to 22.3 µs after their T0, and in ``proto_t10`` the
-first record after power-up lacks RESYNC; these have not been analysed yet.
-Line coverage is 90.6% (5,774 of 6,372 lines), above the 90% target.
+``make -f tb/top/top.mk tb-top-short TB_TOP_JOBS=2`` on the working tree
+after commit d85a83a, with the replay flags of F8 and the testbench fixes of
+F9 and F10: the checker self-test passes 6 of 6, the four-state run passes,
+and 2 of 24 cases pass (``proto_t1`` and ``proto_t3``), as before. Every
+remaining error of the five clk_eng cases is a record with TIMEOUT where the
+model has a result (F4). No record of the run left later than 19.93 µs after
+its T0. Line coverage is 90.7% (5,784 of 6,374 lines).
+
+================  ====================================  ====================================
+Case              Commit fe7978f                        Working tree
+================  ====================================  ====================================
+``reset_eng``     103 errors, record 000b lacks         37 errors, all TIMEOUT (F4), worst
+                  RESYNC (F8), worst 19.93 µs           19.93 µs
+``proto_t5``      59 errors, 3 late records (up to      28 errors, all TIMEOUT (F4), worst
+                  20.81 µs) and 15 "lacks RESYNC" (F9)  19.76 µs
+``proto_t8``      16 errors, 3 late (up to 21.04 µs),   12 errors, all TIMEOUT (F4), worst
+                  3 "lacks RESYNC" (F9)                 18.89 µs
+``proto_t10``     23 errors, record 0000 lacks the      19 errors, all TIMEOUT (F4), worst
+                  power-up RESYNC (F8)                  19.55 µs
+``proto_t11``     42 errors, 4 late (up to 22.25 µs),   36 errors, all TIMEOUT (F4), worst
+                  10 "lacks RESYNC" (F9)                19.64 µs
+================  ====================================  ====================================
+
+In ``reset_eng`` the T0s whose marks came during a clk_eng reset or its flush
+(four, five and two at the three resets) are lost, as the specification says,
+and take no sequence number, so the design's numbers run below the model's
+after each reset. The first T0 taken after each flush carries RESYNC and
+T0_LOST. The second reset found that T0 of the first reset (tag 11) still
+outstanding, and its replay carried ENG_RESET alone until F8 was fixed. The
+late records of ``proto_t5``, ``proto_t8`` and ``proto_t11`` were replays of
+windows whose deadline fell inside a reset that the register bus had stretched
+to 3.5 µs. Record 0007 of ``proto_t11`` was 18.22 µs old when the reset began,
+and 3.47 µs of reset, 0.33 µs from its end to the replay's start and 0.23 µs to
+the pins made 22.25 µs. With the resets forced at their times they last 1 µs
+and 45 ns, and no record is late, but F11 stays open. The checker used to
+report a window that timed out after a reset once for every disturbance of its
+case, and now reports it once, so the 103 errors of ``reset_eng`` counted most
+of its timeouts three times.
+
+Three other cases lost errors with the observed reset times: two in
+``reset_sclk_l``, five in ``reset_out`` and three in ``reset_sdram``. Each was
+a TIMEOUT record of a window whose T0 lay after the reset's time in the case
+but inside the reset as the design saw it, so the rule that such a window keeps
+its whole deadline did not apply to it.
+
+The new checks were seen to fail. With the scheduler of commit fe7978f,
+``reset_eng`` fails with "record 000b is the first whose T0 mark follows the
+start of the reset but lacks RESYNC" and "... lacks T0_LOST", and
+``proto_t10`` with "record 0000 is the first after power-up but lacks
+RESYNC". With a scheduler whose replays lack ENG_RESET, ``reset_eng`` fails
+with "record 0004 was live at the reset of eng but lacks ENG_RESET". Both
+trials replaced the unit through ``TB_TOP_EXTRA`` and were not committed.
+
+In ``proto_t5`` and ``proto_t11`` the clk_exp reset now meets the clk_eng
+flush as the protocol cases intend. The merger has forgotten its entries, the
+exp side forgets its ring, and the windows still outstanding at the clk_eng
+reset (12 in each case) get no record. Numbering restarts at 0 with RESYNC,
+which the protocol model allows, and the testbench notes these records as
+missing inside the disturbance.
+
+The run before, at commit fe7978f, had the same two passing cases and 90.6%
+line coverage (5,774 of 6,372 lines).
 
 The earlier run at commit 74278bc gave the same two passing cases, with 126
 windows closed by the collect limit where the model closes them in band, and
@@ -497,6 +561,31 @@ F7   The model's stream tool defaults to the release rule ``mark``     none; the
      and the engine rule ``pages``, which its document still calls     specification's rules
      the specification's, while the specification now has the last
      word taken and the fewest unfinished windows.
+F8   A replay after a clk_eng reset dropped the RESYNC and T0_LOST of  ``reset_eng``: record 000b (T0
+     its tag's own event. A tag taken first after one flush and        45,724 ns) lacks RESYNC and
+     still outstanding at the next reset was sent again with           T0_LOST; ``proto_t10``: record
+     ENG_RESET alone, which hid the flush and the T0s lost in it.      0000 lacks the power-up RESYNC
+     Design fault in ``t0_scheduler``, fixed: the flags are stored
+     with the T0 time and replayed.
+F9   Resets over the register bus did not come at the case's times.    ``proto_t5``, ``proto_t8``,
+     Each request waits for the reply to the one before, so a 1 µs     ``proto_t11``: replays left up to
+     reset lasted 3.5 µs, the 45 ns resets of ``proto_t8`` 3.5 µs,     22.3 µs after their T0; "live at
+     and the clk_exp resets of ``proto_t5`` and ``proto_t11`` came     the reset of exp but lacks RESYNC"
+     about 12 µs late, after the replay they were meant to meet.       for records that left before it
+     Testbench fault, fixed: crowded resets are forced, and the
+     checker takes every reset's times from the domain's reset.
+F10  The checker asked for RESYNC on the first record whose T0         ``proto_t8`` after F9: records
+     followed the reset's end and for the live flag on every record    0018 and 0019 "live at the reset
+     whose T0 preceded its start. A T0 shortly before a short reset    of eng but lacks ENG_RESET"
+     has its mark taken after the flush, and a T0 inside a 1 µs
+     reset can be the first after it. Testbench fault, fixed: both
+     checks use the T0 mark time (rule D10).
+F11  No record leaves while clk_eng is in reset, and a replay gets a   open; seen as F9's late replays
+     new deadline from its arrival after the flush. A window whose
+     remaining time is shorter than the reset plus about 0.33 µs of
+     flush and 0.23 µs to the pins gets a late record. The
+     specification is silent on the deadline across a clk_eng reset,
+     and the testbench keeps the 20 µs check for every record.
 ===  ================================================================  ====================================
 
 No fault was found in the ECP5 models. Verilator 5.046 neither follows a force

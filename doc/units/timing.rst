@@ -130,7 +130,7 @@ and the X3 FIFO has room. Otherwise it is lost: it is counted in ``T0_LOST``
 and the next T0 event carries T0_LOST.
 
 An accepted T0 takes the next sequence number, whose low seven bits are its
-tag, and its T0 time is stored by tag for a later replay. It opens a window
+tag, and its T0 time, RESYNC and T0_LOST are stored by tag for a later replay. It opens a window
 when a collecting slot below ``SLOT_LIMIT`` is free and the live windows are
 fewer than both ``window_capacity`` and ``LIVE_LIMIT``. The lowest free slot is
 taken, ``open_valid`` is high for one cycle in cycle a + 2 with the slot, tag
@@ -142,8 +142,8 @@ cycle a + 2.
 Flag        Set on a T0 event when
 ==========  ==========================================================
 OVERFLOW    no window was opened
-RESYNC      it is the first event after a flush (a clk_exp or clk_eng reset)
-T0_LOST     a T0 was lost since the previous event
+RESYNC      its T0 is the first accepted after a flush (a clk_exp or clk_eng reset)
+T0_LOST     a T0 was lost between the previous accepted T0 and this one
 ENG_RESET   it is a replay after a clk_eng reset (below)
 ==========  ==========================================================
 
@@ -186,9 +186,27 @@ After a clk_eng reset:
    ``resume_sequence``, because the merger has just forgotten its state.
 3. When ``flush_ack`` is seen low, it replays every outstanding tag, oldest
    first, as a T0 event with ENG_RESET, its own sequence number and its stored
-   T0 time. OVERFLOW is set on a replay when the tag had no window. A replay
-   takes three cycles.
-4. It then runs again.
+   T0 time. OVERFLOW is set on a replay when the tag had no window, and RESYNC
+   and T0_LOST are set as they were on the tag's own event. A replay takes
+   three cycles.
+4. It then runs again. The first T0 it accepts carries RESYNC, and T0_LOST
+   when a mark came during the flush.
+
+A replay keeps RESYNC and T0_LOST because the tag's own record may never have
+left. For example, in the top-level case ``reset_eng`` the second clk_eng
+reset finds tag 11 still outstanding, the first T0 taken after the first
+reset:
+
+=================================  =============================================
+T0 event                           Flags
+=================================  =============================================
+tags 4 to 10, replays of reset 1   ENG_RESET
+tag 11, first after the flush      RESYNC, T0_LOST (four marks lost in the flush)
+tag 11, replay of reset 2          ENG_RESET, RESYNC, T0_LOST
+=================================  =============================================
+
+Without the two flags the record of tag 11 would hide both the flush and the
+four lost T0s, because a lost T0 takes no sequence number.
 
 Retired tags are discarded while ``flush_req`` or ``flush_ack`` is seen high.
 A T0 event that the X3 FIFO refuses because clk_eng went into reset is not

@@ -4,7 +4,8 @@
 // event over X3, and tags come back over X4 once retired. The exp side of
 // the flush handshake runs after every reset of either domain. After a
 // clk_eng reset every outstanding tag is replayed to the merger as a
-// complete ENG_RESET entry, with its T0 time from a RAM indexed by tag.
+// complete ENG_RESET entry, with its T0 time and its RESYNC and T0_LOST
+// flags from a RAM indexed by tag.
 
 `default_nettype none
 
@@ -166,8 +167,8 @@ module t0_scheduler
         lowest_index |= SLOT_BITS'(i);
   end
 
-  // Per tag: T0 time for the replay, and whether a window was opened
-  logic [TIME_BITS-1:0] time_read;
+  // Per tag: T0 time and flags for the replay, and whether a window was opened
+  logic [TIME_BITS+1:0] replay_read;
   logic                 window_open [N_TAGS];
   logic                 flag_write, flag_value;
   logic [TAG_BITS-1:0]  flag_tag;
@@ -243,15 +244,18 @@ module t0_scheduler
   logic                     replay_push;
   assign replay_push = state == REPLAY_PUSH && event_ready && !event_valid;
 
-  sdp_ram #(.WIDTH(TIME_BITS), .DEPTH_LOG2(TAG_BITS)) t0_times (
+  // A replay keeps the RESYNC and T0_LOST of the tag's own event. Without
+  // them a tag accepted first after a flush, or after lost T0s, would be
+  // sent again with neither flag and the gap it marked would vanish.
+  sdp_ram #(.WIDTH(TIME_BITS + 2), .DEPTH_LOG2(TAG_BITS)) t0_times (
     .wclk  (clk_exp),
     .we    (accept),
     .waddr (head),
-    .wdata (t0_held),
+    .wdata ({resync_pending, lost_pending, t0_held}),
     .rclk  (clk_exp),
     .re    (1'b1),
     .raddr (replay_tag),
-    .rdata (time_read)
+    .rdata (replay_read)
   );
 
   always_comb begin
@@ -382,9 +386,11 @@ module t0_scheduler
           replay_word                        <= '0;
           replay_word.flags[T0EVT_ENG_RESET] <= 1'b1;
           replay_word.flags[T0EVT_OVERFLOW]  <= !window_open[replay_tag];
+          replay_word.flags[T0EVT_RESYNC]    <= replay_read[TIME_BITS+1];
+          replay_word.flags[T0EVT_T0_LOST]   <= replay_read[TIME_BITS];
           replay_word.tag                    <= replay_tag;
           replay_word.sequence_number        <= replay_sequence;
-          replay_word.t0                     <= time_read;
+          replay_word.t0                     <= replay_read[TIME_BITS-1:0];
         end
 
         REPLAY_PUSH: begin

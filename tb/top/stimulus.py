@@ -32,6 +32,11 @@ RETRAIN_NS = 3000000
 EXEMPT_NS = {'exp': 40000, 'sclk_l': RETRAIN_NS, 'sclk_r': RETRAIN_NS, 'out': 25000, 'eng': 25000,
              'eth': 0, 'eth_rx': 0, 'sdram': 0}
 LIVE_FLAG = {'exp': 'RESYNC', 'eng': 'ENG_RESET'}
+# One register request waits for the reply of the one before, so a reset over
+# the register bus lasts at least one round trip (about 3.5 us), and the
+# request that clears it keeps the bus for about 12 us with its reads. Resets
+# closer than this to another reset of the case are forced instead.
+REGISTER_SPACING_NS = 15000
 DECISION = StreamConfig().decision
 MERGER_DEADLINE = 0x100000
 
@@ -161,13 +166,17 @@ def write_config(case, variant, outdir, end_ns):
         lines.append(f'stall {lane} {start} {length}')
     for lane, start, count in case.get('errors', []):
         lines.append(f'errors {lane} {start} {count}')
-    for item in case.get('reset', []):
+    resets = case.get('reset', [])
+    for item in resets:
         domain = item['domain']
         exempt = item.get('exempt_ns', EXEMPT_NS[domain])
         # The first T0 after any flush carries RESYNC, a clk_eng reset included
         resync = int(domain in ('exp', 'eng'))
+        crowded = any(other is not item and abs(other['at_ns'] - item['at_ns']) < REGISTER_SPACING_NS
+                      for other in resets)
+        path = 'force' if crowded and domain not in ('eth', 'eth_rx') else 'register'
         lines.append(f"reset {domain} {item['at_ns']} {item['length_ns']} {exempt} "
-                     f"{LIVE_FLAG.get(domain, 'none')} {resync}")
+                     f"{LIVE_FLAG.get(domain, 'none')} {resync} {path}")
     for item in case.get('clock_loss', []):
         exempt = item.get('exempt_ns', 1000000 + RETRAIN_NS + 40000)
         lines.append(f"clock_loss {item['at_ns']} {item['length_ns']} {exempt} CLOCK_LOSS 1")

@@ -52,6 +52,7 @@ constexpr uint32_t MERGER_PT_THRESHOLD = 0x100004;
 constexpr uint32_t MERGER_Z_WINDOW = 0x100008;
 constexpr uint32_t MERGER_PASS_THRESHOLD = 0x10000C;
 constexpr int ETH = 5;
+constexpr int ENG = 4;
 constexpr uint64_t ETH_RESET_DELAY_PS = 16384ull * 8000ull;
 // SOFT_RESET bit of each domain (exp, sclk_l, sclk_r, out, eng, eth, eth_rx,
 // sdram); eth_rx has none of its own
@@ -100,6 +101,12 @@ class Timebase {
         return origin_ps_ + 1000.0 * (since + amplitude_ * (1.0 - std::cos(2 * PI * since / period_ns_)));
     }
     double prefix_ns() const { return prefix_ns_; }
+    // Experiment time of a simulation time, by Newton steps on ps()
+    double ns(double time_ps) const {
+        double e = (time_ps - origin_ps_) / 1000.0 - prefix_ns_;
+        for (int step = 0; step < 4; step++) e -= (ps(e) - time_ps) / 1000.0;
+        return e;
+    }
 
   private:
     double origin_ps_ = 100000.0;
@@ -322,13 +329,26 @@ class FreeClock {
 };
 
 // Case description written by stimulus.py
+// A reset's own start and end are taken from the domain's reset as the
+// design sees it, because a reset over the register bus lands a few
+// microseconds after the request and lasts at least one round trip.
 struct Disturbance {
     std::string kind;  // reset or clock_loss
     int domain = -1;
     double start_ns = 0, length_ns = 0, exempt_ns = 0;
     unsigned live_flag = 0;
     bool resync_after = false;
-    bool released_seen = false;
+    bool resync_checked = false;
+    bool forced = false;
+    bool start_seen = false, end_seen = false;
+    double seen_start_ns = 0, seen_end_ns = 0;
+
+    bool begun() const { return kind != "reset" || start_seen; }
+    double start() const { return start_seen ? seen_start_ns : start_ns; }
+    double end() const {
+        if (end_seen) return seen_end_ns;
+        return start_seen ? INFINITY : start_ns + length_ns;
+    }
 };
 
 struct CaseConfig {
@@ -388,9 +408,10 @@ CaseConfig read_case(const std::string &dir) {
                     if (domain == DOMAINS[index]) disturbance.domain = index;
                 if (disturbance.domain < 0) fatal("unknown reset domain " + domain);
             }
-            std::string flag;
+            std::string flag, path;
             int resync = 0;
-            words >> disturbance.start_ns >> disturbance.length_ns >> disturbance.exempt_ns >> flag >> resync;
+            words >> disturbance.start_ns >> disturbance.length_ns >> disturbance.exempt_ns >> flag >> resync >> path;
+            disturbance.forced = path == "force";
             for (int bit = 0; bit < 11; bit++)
                 if (flag == records::flag_name(bit)) disturbance.live_flag = 1u << bit;
             disturbance.resync_after = resync;
@@ -427,6 +448,7 @@ struct Expected {
     bool exact = false;
     std::vector<uint32_t> words;
     long long t0_ns = 0;
+    long long mark_ns = 0;
     long long sent_ns = 0;
     int lost_hits = 0;
     bool received = false;
@@ -451,13 +473,13 @@ std::vector<Expected> read_expected(const std::string &dir) {
     }
     std::ifstream windows(dir + "/windows.txt");
     if (!windows) fatal("missing " + dir + "/windows.txt");
-    std::map<unsigned, std::array<long long, 3>> times;
+    std::map<unsigned, std::array<long long, 4>> times;
     while (std::getline(windows, line)) {
         if (line.empty() || line[0] == '#') continue;
         std::istringstream words(line);
         long long sequence, t0, mark, close, hits, late, engine, cycles, done, sent;
         words >> sequence >> t0 >> mark >> close >> hits >> late >> engine >> cycles >> done >> sent;
-        times[unsigned(sequence) & 0xFFFF] = {t0, sent, late};
+        times[unsigned(sequence) & 0xFFFF] = {t0, sent, late, mark};
     }
     for (auto &record : out) {
         auto found = times.find(record.sequence);
@@ -465,6 +487,7 @@ std::vector<Expected> read_expected(const std::string &dir) {
         record.t0_ns = found->second[0];
         record.sent_ns = found->second[1];
         record.lost_hits = int(found->second[2]);
+        record.mark_ns = found->second[3];
     }
     return out;
 }
@@ -489,8 +512,7 @@ class Checker {
     bool exempt(long long t0_ns) const {
         for (auto &disturbance : config_->disturbances) {
             if (disturbance.exempt_ns <= 0) continue;
-            if (t0_ns >= disturbance.start_ns - 20000.0 &&
-                t0_ns < disturbance.start_ns + disturbance.length_ns + disturbance.exempt_ns)
+            if (t0_ns >= disturbance.start() - 20000.0 && t0_ns < disturbance.end() + disturbance.exempt_ns)
                 return true;
         }
         return false;
@@ -505,8 +527,8 @@ class Checker {
 
     bool in_disturbance(uint64_t time_ps) const {
         for (auto &disturbance : config_->disturbances)
-            if (time_ps >= timebase.ps(disturbance.start_ns) &&
-                time_ps < timebase.ps(disturbance.start_ns + disturbance.length_ns + 25000.0))
+            if (time_ps >= timebase.ps(disturbance.start()) &&
+                (!std::isfinite(disturbance.end()) || time_ps < timebase.ps(disturbance.end() + 25000.0)))
                 return true;
         return false;
     }
@@ -526,6 +548,7 @@ class Checker {
 
         // The design's numbering has no gaps unless records were lost on the
         // way out, and never goes back without RESYNC
+        bool numbering_continues = have_last_ && sequence == ((last_sequence_ + 1) & 0xFFFF);
         if (have_last_ && sequence != ((last_sequence_ + 1) & 0xFFFF)) {
             unsigned step = (sequence - last_sequence_) & 0xFFFF;
             bool backwards = step == 0 || step >= 0x8000;
@@ -553,7 +576,9 @@ class Checker {
             snprintf(text, sizeof text, "expected record %04x (T0 %lld ns) is missing", lost.sequence, lost.t0_ns);
             if (exempt(lost.t0_ns)) {
                 note(text);
+                if (!skipped_in_disturbance_) skipped_eng_only_ = true;
                 skipped_in_disturbance_ = true;
+                skipped_eng_only_ = skipped_eng_only_ && lost_to_eng_reset(lost);
             } else {
                 error(text);
             }
@@ -574,34 +599,50 @@ class Checker {
         }
 
         // Flags the disturbances call for
+        bool timeout_reported = false;
         for (auto &disturbance : config_->disturbances) {
-            double start_ps = timebase.ps(disturbance.start_ns);
-            // Records already in the output FIFO may still leave without the flag
-            if (disturbance.live_flag && want.t0_ns < disturbance.start_ns && end_ps > start_ps + 4e6 &&
+            if (!disturbance.begun()) continue;
+            double start_ps = timebase.ps(disturbance.start());
+            // A window is live when its T0 mark came before the disturbance.
+            // A later mark of an earlier T0 is lost or taken after the flush.
+            // Records already in the output FIFO may still leave without the flag.
+            if (disturbance.live_flag && want.mark_ns < disturbance.start() - 100.0 && end_ps > start_ps + 4e6 &&
                 !(flags & disturbance.live_flag)) {
                 snprintf(text, sizeof text, "record %04x was live at the %s of %s but lacks %s", sequence,
                          disturbance.kind.c_str(), disturbance.domain >= 0 ? DOMAINS[disturbance.domain] : "timing clock",
                          records::flag_name(__builtin_ctz(disturbance.live_flag)));
                 error(text);
             }
-            if (disturbance.resync_after && !disturbance.released_seen &&
-                want.t0_ns >= disturbance.start_ns + disturbance.length_ns) {
+            // Every T0 mark from the start of the disturbance on is either
+            // lost or taken after the flush, so the first of them that has a
+            // record is the first T0 after the flush (rule D10). Marks
+            // within 100 ns of the start may still have been taken before.
+            if (disturbance.resync_after && !disturbance.resync_checked &&
+                want.mark_ns >= disturbance.start() + 100.0) {
                 disturbance_resync_checked(disturbance, sequence, flags);
             }
 
             // A window that opens after the disturbance has the whole deadline
-            if (want.t0_ns >= disturbance.start_ns + disturbance.length_ns && (flags & 1u) &&
+            if (!timeout_reported && want.t0_ns >= disturbance.end() && (flags & 1u) &&
                 !(records::flags_of(want.words) & 1u)) {
                 snprintf(text, sizeof text, "record %04x (T0 %lld ns) timed out after the %s had ended", sequence,
                          want.t0_ns, disturbance.kind.c_str());
                 error(text);
+                timeout_reported = true;
             }
         }
         if (skipped_in_disturbance_) {
             skipped_in_disturbance_ = false;
-            if (!(flags & ((1u << records::FLAG_T0_LOST) | (1u << records::FLAG_RESYNC) |
-                           (1u << records::FLAG_CLOCK_LOSS) | (1u << records::FLAG_ENG_RESET))))
+            // The scheduler saw those marks and counted them lost, and the
+            // design never numbered them, so the next record must say so
+            if (skipped_eng_only_ && numbering_continues && !(flags & (1u << records::FLAG_T0_LOST))) {
+                snprintf(text, sizeof text, "record %04x is the first after T0s lost to a clk_eng reset but lacks T0_LOST",
+                         sequence);
+                error(text);
+            } else if (!(flags & ((1u << records::FLAG_T0_LOST) | (1u << records::FLAG_RESYNC) |
+                                  (1u << records::FLAG_CLOCK_LOSS) | (1u << records::FLAG_ENG_RESET)))) {
                 note("the first record after lost T0s carries neither T0_LOST nor RESYNC");
+            }
         }
 
         // Content
@@ -660,13 +701,27 @@ class Checker {
     }
 
     void disturbance_resync_checked(Disturbance &disturbance, unsigned sequence, unsigned flags) {
-        disturbance.released_seen = true;
+        disturbance.resync_checked = true;
         if (!(flags & (1u << records::FLAG_RESYNC))) {
             char text[160];
-            snprintf(text, sizeof text, "record %04x is the first after the %s ends but lacks RESYNC", sequence,
-                     disturbance.kind.c_str());
+            snprintf(text, sizeof text, "record %04x is the first whose T0 mark follows the start of the %s but lacks RESYNC",
+                     sequence, disturbance.kind.c_str());
             error(text);
         }
+    }
+
+    // A T0 whose mark came during a clk_eng reset or its flush, and during
+    // no other disturbance that could have hidden the mark from the scheduler
+    bool lost_to_eng_reset(const Expected &lost) const {
+        bool eng = false;
+        for (auto &disturbance : config_->disturbances) {
+            if (!disturbance.begun() || lost.mark_ns < disturbance.start() ||
+                lost.mark_ns >= disturbance.end() + disturbance.exempt_ns)
+                continue;
+            if (disturbance.kind == "reset" && disturbance.domain == ENG) eng = true;
+            else return false;
+        }
+        return eng;
     }
 
     // Expected records not received yet
@@ -705,6 +760,7 @@ class Checker {
     bool have_last_ = false;
     unsigned last_sequence_ = 0;
     bool skipped_in_disturbance_ = false;
+    bool skipped_eng_only_ = false;
     unsigned offset_ = 0;
     bool since_disturbance_ = false;
 };
@@ -1057,7 +1113,7 @@ class Bench {
     VerilatedContext &context() { return *context_; }
     void attach(Receiver *receiver) { receiver_ = receiver; }
 
-    std::function<void(int, uint64_t)> on_reset_release;
+    std::function<void(int, uint64_t)> on_reset_assert, on_reset_release;
     ethernet::Port ethernet;
 
   private:
@@ -1089,9 +1145,11 @@ class Bench {
         }
         unsigned resets = top_->domain_reset_n;
         if (resets != domain_resets_) {
-            for (int domain = 0; domain < 8; domain++)
-                if ((resets >> domain & 1) && !(domain_resets_ >> domain & 1) && on_reset_release)
-                    on_reset_release(domain, time_ps);
+            for (int domain = 0; domain < 8; domain++) {
+                bool now = resets >> domain & 1, before = domain_resets_ >> domain & 1;
+                if (now && !before && on_reset_release) on_reset_release(domain, time_ps);
+                if (!now && before && on_reset_assert) on_reset_assert(domain, time_ps);
+            }
             domain_resets_ = resets;
         }
     }
@@ -1291,15 +1349,35 @@ int run_case(Bench &bench, CaseConfig &config, const std::string &coverage_file)
         int domain = disturbance.domain;
         uint64_t start = uint64_t(timebase.ps(disturbance.start_ns));
         uint64_t end = uint64_t(timebase.ps(disturbance.start_ns + disturbance.length_ns));
-        if (TB_REGISTER_BUS && SOFT_RESET_BIT[domain] >= 0) registers.reset_domain(domain, start, end);
-        else force_reset(bench, domain, start, end);
+        if (TB_REGISTER_BUS && SOFT_RESET_BIT[domain] >= 0 && !disturbance.forced)
+            registers.reset_domain(domain, start, end);
+        else
+            force_reset(bench, domain, start, end);
     }
+
+    // Each reset seen in its domain belongs to the earliest disturbance of
+    // that domain that is due and not yet seen
+    bench.on_reset_assert = [&](int domain, uint64_t time_ps) {
+        for (auto &disturbance : disturbances)
+            if (disturbance.kind == "reset" && disturbance.domain == domain && !disturbance.start_seen &&
+                double(time_ps) + 1000.0 > timebase.ps(disturbance.start_ns)) {
+                disturbance.start_seen = true;
+                disturbance.seen_start_ns = timebase.ns(double(time_ps));
+                printf("reset %s began in its domain at %.3f us (T0 time %.0f ns)\n", DOMAINS[domain], time_ps * 1e-6,
+                       disturbance.seen_start_ns);
+                return;
+            }
+    };
     bench.on_reset_release = [&](int domain, uint64_t time_ps) {
         for (auto &disturbance : disturbances)
-            if (disturbance.kind == "reset" && disturbance.domain == domain &&
-                double(time_ps) > timebase.ps(disturbance.start_ns)) {
-                printf("reset %s ended in its domain at %.3f us\n", DOMAINS[domain], time_ps * 1e-6);
+            if (disturbance.kind == "reset" && disturbance.domain == domain && disturbance.start_seen &&
+                !disturbance.end_seen) {
+                disturbance.end_seen = true;
+                disturbance.seen_end_ns = timebase.ns(double(time_ps));
+                printf("reset %s ended in its domain at %.3f us (T0 time %.0f ns)\n", DOMAINS[domain], time_ps * 1e-6,
+                       disturbance.seen_end_ns);
                 registers.after_reset(domain);
+                return;
             }
     };
 

@@ -75,6 +75,22 @@ module tb_top (
   // clk_eth_rx has no soft reset bit of its own and follows the clk_eth bit
   always @(force_reset[6] or dut.clocks.soft_reset_eth)
     force dut.clocks.soft_reset_eth_rx = force_reset[6] || dut.clocks.soft_reset_eth;
+
+  // Resets that the register bus cannot place in time are forced as well, on
+  // top of the SOFT_RESET bits. The bits are read from the register itself,
+  // because the port nets may be merged with the forced input.
+  always @(force_reset[0] or dut.csr_system.soft_resets[0])
+    force dut.clocks.soft_reset_exp = force_reset[0] || dut.csr_system.soft_resets[0];
+  always @(force_reset[1] or dut.csr_system.soft_resets[1])
+    force dut.clocks.soft_reset_sclk_l = force_reset[1] || dut.csr_system.soft_resets[1];
+  always @(force_reset[2] or dut.csr_system.soft_resets[2])
+    force dut.clocks.soft_reset_sclk_r = force_reset[2] || dut.csr_system.soft_resets[2];
+  always @(force_reset[4] or dut.csr_system.soft_resets[3])
+    force dut.clocks.soft_reset_eng = force_reset[4] || dut.csr_system.soft_resets[3];
+  always @(force_reset[3] or dut.csr_system.soft_resets[4])
+    force dut.clocks.soft_reset_out = force_reset[3] || dut.csr_system.soft_resets[4];
+  always @(force_reset[7] or dut.csr_system.soft_resets[5])
+    force dut.clocks.soft_reset_sdram = force_reset[7] || dut.csr_system.soft_resets[5];
 `endif
 
 endmodule

@@ -103,6 +103,7 @@ module tb_t0_scheduler;
   bit          tag_window [128];
   logic [17:0] tag_t0 [128];
   logic [15:0] tag_sequence [128];
+  logic [1:0]  tag_flags [128];     // RESYNC and T0_LOST of the tag's own event
   longint      live_drops [$];
   int          x3_count = 0;
   int          exp_reset_cycles = 0;
@@ -189,6 +190,7 @@ module tb_t0_scheduler;
     tag_window[tag] = window;
     tag_t0[tag] = t0;
     tag_sequence[tag] = next_sequence;
+    tag_flags[tag] = {resync_pending, lost_pending};
     if (window) begin
       opens_expected.push_back('{at + 2, 5'(slot), tag, t0});
       busy[slot] = 1'b1;
@@ -226,8 +228,13 @@ module tb_t0_scheduler;
     logic [6:0]  tag;
     tag = tail;
     for (int i = 0; i < outstanding; i++) begin
+      // A replay keeps the tag's RESYNC and T0_LOST, so that the first
+      // record after a flush or after lost T0s still says so (rule D10,
+      // and the T0_LOST rule of the flush handshake)
       word = {4'b1000, tag, tag_sequence[tag], tag_t0[tag]};
       word[41 + FLAG_OVERFLOW] = !tag_window[tag];
+      word[41 + FLAG_RESYNC] = tag_flags[tag][1];
+      word[41 + FLAG_T0_LOST] = tag_flags[tag][0];
       events_expected.push_back(word);
       tag_window[tag] = 1'b0;
       tag++;
@@ -848,6 +855,25 @@ module tb_t0_scheduler;
     wait_running("after the stray retire");
     drain("stray retire");
     check_registers("stray retire");
+
+    // The first event after a flush, which also follows a lost T0, is still
+    // outstanding at the next eng reset. Its replay keeps RESYNC and T0_LOST.
+    retires_enabled = 1'b0;
+    reset_eng(3);
+    t0_generate = 1'b0;
+    repeat (8) @(posedge clk_exp);
+    t0_requests.push_back(cycle() + 2);
+    wait_running("before the flagged tag");
+    check(lost_pending && resync_pending, "no T0 lost during the flush");
+    t0_requests.push_back(cycle() + 5);
+    repeat (60) @(posedge clk_exp);
+    check(outstanding > 0 && tag_flags[7'(next_sequence - 1'b1)] == 2'b11,
+          "the tag after the flush is not outstanding with RESYNC and T0_LOST");
+    reset_eng(3);
+    wait_running("after the replay of the flagged tag");
+    retires_enabled = 1'b1;
+    drain("flagged replay");
+    check_registers("flagged replay");
   endtask
 
   task automatic case_eng_reset_sweep();
@@ -907,6 +933,7 @@ module tb_t0_scheduler;
     tag_window[tag] = builder_open_tag_seen[tag];
     tag_t0[tag] = t0_value;
     tag_sequence[tag] = next_sequence;
+    tag_flags[tag] = {resync_pending, lost_pending};
     word = {4'b0000, tag, next_sequence, t0_value};
     word[41 + FLAG_OVERFLOW] = !tag_window[tag];
     word[41 + FLAG_RESYNC] = resync_pending;

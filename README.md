@@ -149,17 +149,15 @@ Each entry says what is missed or not built, and why.
    phi-z about 368 after it), so a window of four to six tracks is answered
    about 14 µs after its close and many windows time out.
 6. **Top-level testbench: 2 of 24 short cases pass.** Every fitted track
-   field that arrives matches the model; most failures are timeouts (item 5).
-   In case reset_eng (review S4) the T0s that arrive around a clk_eng reset
-   get no record, the later records carry sequence numbers lower than the
-   testbench expects, and the first of them lacks RESYNC. Whether these T0s
-   are the ones the specification counts as lost during the flush, so that
-   the testbench's numbering is at fault, has not been analysed. In proto_t5, proto_t8 and proto_t11, which
-   reset clk_eng, records left up to 22.3 µs after their T0. In proto_t10 the
-   first record after power-up lacks RESYNC. Line coverage is 90.6%. A
-   register access is made a few cycles after each reset, not in exactly the
-   first cycle. The netlist smoke test and the full-length rate runs have not
-   been done.
+   field that arrives matches the model, and every remaining error in the
+   reset cases is a TIMEOUT where the model has a result (item 5). A clk_eng
+   reset's replays now keep their tag's RESYNC and T0_LOST. The
+   specification is silent on the deadline across a clk_eng reset: a window
+   with less time left than the reset plus about 0.56 µs always gets a late
+   record, and the testbench still checks 20 µs on every record
+   (`doc/verification.rst`, F11). Line coverage is 90.7%. A register access
+   is made a few cycles after each reset, not in exactly the first cycle. The
+   netlist smoke test and the full-length rate runs have not been done.
 7. **pT bar on the rated-load stream.** The fixed-point fit meets the bar on
    the CI scan (99.7% of 1,886 accepted tracks, 99.51% of 9,369 on the longer
    scan), but on the rated-load stream, with finder candidates that include
