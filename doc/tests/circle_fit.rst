@@ -176,16 +176,37 @@ Planted faults
 
 ``tb/unit/lane_rx/mutate.py tb/unit/circle_fit`` plants the faults of
 ``tb/unit/circle_fit/mutants.txt`` one at a time in a copy of ``rtl`` under
-``build/`` and runs the case named for each. All 23 were caught.
+``build/`` and runs the case named for each.
+
+The area rework of the fitter rewrote the lines of seven faults, so the list
+was brought up to date and each of them now changes the line that took over
+the job of its old one:
+
+* Moved point truncated, Sxy term drops 11 bits, low bytes of a and b
+  swapped, result from the fill context, root limit 2^14 and pt zero while
+  not taken make the same edit as before on the rewritten line. The sweep
+  reads ``x_18`` from its ring instead of ``x_d[18]``, Sxy is summed in the
+  ``sum_xy`` adder, ``res_extra`` and ``res_pt`` are read at ``out_slot``, and
+  the root limit is written as ``in_root[31:15] == '0``.
+* Rounding of a and b. The function that rounded both quotients is gone, and
+  each quotient now has its own round-and-sign adder in ``circle_divide``. The
+  fault sets the rounding constant of the adder of a (``33'(!negative_a)``) to
+  zero, so a positive a is rounded half down. It reaches a only, where the old
+  fault reached a and b, and the root of the second pass shows it.
+
+The figures below are from
+``BUILD_DIR=build/ut/circle_fit/mut python3 tb/unit/lane_rx/mutate.py tb/unit/circle_fit``
+on the working tree of 2026-12-21 (commit d85a83a, with the updated list). All
+23 faults were caught, in 5 min 29 s with two faults at a time.
 
 =============================  ==============  =======================================================================
 Fault                          Case            First failing check
 =============================  ==============  =======================================================================
-rounding of a and b            single          root of track 0 (a second-pass input moved)
+rounding of a                  single          root of track 15 (a second-pass input moved)
 moved point truncated          single          ``res_b`` of track 0
 Sxy term drops 11 bits         back_to_back    ``res_a`` of track 0
 flag bits 1 and 2 not zero     single          ``res_flags`` of track 0
-axial hits saturate at 16      back_to_back    ``res_axial_hits`` of a 16-hit track
+axial hits saturate at 16      back_to_back    ``res_axial_hits`` of track 11
 low bytes of a and b swapped   single          low bits of a and b in ``res_extra``
 cand_ready in reset            reset           ``cand_ready`` high during reset
 res_valid in reset             reset           ``res_valid`` high during reset
@@ -193,8 +214,6 @@ cand_ready drops in candidate  single          ``cand_ready`` low after hit 3
 three contexts                 contexts_full   3 candidates taken with ``res_ready`` low
 one track in flight            back_to_back    only 1 candidate in flight
 result from the fill context   stalls          ``res_pt`` against the model
-pt zero while not taken        stalls          result changed while ``res_ready`` was low
-res_valid low during intake    stalls          ``res_valid`` fell before the result was taken
 drift writes dropped           drift_table     ``res_a`` with the second table
 PASS2 lost                     directed        ``res_flags`` of the second pass beyond 64 cm
 PT_SAT lost                    drift_table     ``res_flags`` of the saturated track
@@ -202,12 +221,14 @@ root limit 2^14                directed        ``res_a`` of the first circle bel
 no axial hit accepted          directed        ``res_flags`` of the candidate without axial hits
 hit limit 31                   single          ``res_a`` of the 32-hit track
 y[23] ignored                  directed        ``res_a`` of the hit beyond 64 cm in y
-square root one bit a cycle    throughput      latency with 3 axial hits 275 cycles
+square root one bit a cycle    throughput      latency with 3 axial hits 273 cycles
 context 0 busy after reset     reset           first hit not taken in the first cycle after reset (idle unit)
+pt zero while not taken        stalls          result changed while ``res_ready`` was low
+res_valid low during intake    stalls          ``res_valid`` fell before the result was taken
 =============================  ==============  =======================================================================
 
 Three checks were not seen failing on the final bench: a result with no
-candidate outstanding (it caught the last fault above before the idle reset
+candidate outstanding (it caught the context 0 fault before the idle reset
 step was added to the reset case), ``cand_ready`` high and no result offered
 with four results held, and a result missing at the end of a case (seen only
 while the bench itself was being written).

@@ -309,25 +309,29 @@ wrap of the counters.
 Planted faults
 ==============
 
-The faults of ``mutants.txt`` were planted one at a time in the RTL of the
-working tree of 2026-12-21 (``tb/unit/lane_rx/mutate.py tb/unit/ethernet``).
-34 of the 37 were caught, each by the case named for it (the last table of
-this section). The other three could not be planted, because the RTL text they
-change is gone: ``protocol_repeat_executed``, ``compose_arp_operation`` and
-``registers_port_bit``. The same three faults, written against the new text,
-were planted with the same tool from a list of their own and were caught:
+``tb/unit/lane_rx/mutate.py tb/unit/ethernet`` plants the faults of
+``tb/unit/ethernet/mutants.txt`` one at a time in a copy of ``rtl`` under
+``build/`` and runs the case named for each.
 
-================================  ===============  ===============================================
-Fault                             Case             First failing check
-================================  ===============  ===============================================
-repeat test never true            repeat           repeat's reply differs from the stored one
-ARP table entry of byte 21 is 1   arp              ARP fields (operation 1)
-UDP_PORT bit 0 flipped            mac_block        UDP source port of the reply
-================================  ===============  ===============================================
+The area rework of the MAC rewrote the lines of three faults, and each now
+changes the line that took over the job of its old one:
 
-The new texts are the ``is_repeat`` assignment in ``eth_protocol.sv``, the
-table entry of byte 21 in ``eth_compose.sv`` and the UDP_PORT write in
-``eth_registers.sv``.
+* ``protocol_repeat_executed``. The repeat test moved from the ``if`` of the
+  dispatch into the ``is_repeat`` register, which is set in the classify step.
+  The fault sets ``is_repeat`` to zero, so a repeat is executed again as
+  before.
+* ``compose_arp_operation``. The header table holds bytes instead of 16-bit
+  words, so the ARP operation 2 is now the constant of byte 21 in
+  ``header_entry``. The fault makes it 1.
+* ``registers_port_bit``. The UDP_PORT write in ``eth_registers`` is now
+  selected by ``write[3]``, and the fault flips bit 0 of the written port as
+  before.
+
+The figures below are from
+``BUILD_DIR=build/ut/ethernet/mut python3 tb/unit/lane_rx/mutate.py tb/unit/ethernet``
+on the working tree of 2026-12-21 (commit d85a83a, with the updated list). All
+37 faults were caught, each by its own case, in 8 min 39 s with two faults at
+a time.
 
 ================================  ===============  ===============================================
 Fault                             Case             First failing check
@@ -338,16 +342,16 @@ port time-out at 512              timeout          port time-out after 514 cycle
 bridge time-out at 512            timeout          time-out after 514 cycles
 bridge ignores domain reset       bridge_reset     waiting read answered after 1,026 cycles
 bridge ignores stopped clock      bridge_clock     answered after 1,026 cycles
-splitter silent on unknown block  registers        an operation after the unknown block
-splitter compares 3 bits          registers        read of block 0x10 returns block 0x08's SCRATCH
+splitter silent on unknown block  registers        status of the operation after the unknown block
+splitter compares 3 bits          registers        read of SCRATCH in block 0x10
 SCRATCH bit 31 lost               system           SCRATCH read back
 ID writable                       system           write to ID answers ok
 variant bit lost from ID          system           ID with variant 1
 timing clock present inverted     system           STATUS
-clk_eth reset after 8,192 cycles  soft_reset       soft reset timing
+clk_eth reset at half its delay   soft_reset       soft reset 16,344 cycles after the write
 SOFT_RESET bits rotated           soft_reset       bit 0 drives the resets
 counter clear ignored             counters         read after the clear
-counter events kept one cycle     counters         counter values
+counter events kept one cycle     counters         FRAMES_IN after counted traffic
 63-byte frame accepted            fcs              answer to the 63-byte frame
 2,049-byte frame accepted         fcs              answer to the 2,049-byte frame
 FCS not checked                   fcs              answer to the bad FCS
@@ -367,6 +371,6 @@ no padding                        arp              frame of 46 bytes sent
 preamble of 6 bytes               arp              transmit preamble byte 6
 identification steps by 2         echo             IP identification
 IP header checksum bit flipped    echo             IP header checksum
-ARP reply operation 1             arp              ARP fields
+ARP reply operation 1             arp              ARP fields (operation 1)
 UDP_PORT bit 0 flipped            mac_block        UDP source port of the reply
 ================================  ===============  ===============================================

@@ -164,7 +164,55 @@ than one in a thousand and prints each.
 Planted faults
 ==============
 
-All 17 faults of ``mutants.txt`` were caught.
+``tb/unit/lane_rx/mutate.py tb/unit/lane_rx`` plants the faults of
+``tb/unit/lane_rx/mutants.txt`` one at a time in a copy of ``rtl`` under
+``build/`` and runs the case named for each.
+
+The two area reworks of the receiver rewrote the lines of 15 faults, which
+then no longer applied. A sixteenth still applied but could no longer fail. It removed the flush from ``rd_valid`` of ``async_fifo``, which the bench
+still compiles but which the lane has replaced with its own elastic FIFO.
+Each fault now changes the line that took over the job of its old one, with
+the same effect as before:
+
+==========================  =================================================================
+Fault                       Line it now changes
+==========================  =================================================================
+hold drop removed           The one-slot hold moved from ``lane_symbols`` into the commit of
+                            the lane FIFO, and ``commit`` no longer needs the next slot clean.
+time mark written as hit    The kind travels as bit 8 beside the first byte, and
+                            ``byte_data`` writes 0 there.
+misplaced comma ignored     The flag of a comma out of place is now ``comma_off`` in
+                            ``lane_control``, tied to 0, so the lane is not dropped. The
+                            COMMA_ERRORS count forms the same term in ``lane_rx`` and still
+                            counts it.
+error limit 7               The limit compare is made per block set in ``block_full``, with
+                            the same constant.
+error limit compare at 8    The same, on the same line.
+eye centre at a quarter     The move from the end of the eye to its centre is the ``TO_END``
+                            operand of the shared adder, a quarter of the eye instead of half.
+move gap 6                  ``MOVE_GAP`` is gone. Steps now come every ``2^STEP_BIT`` symbols
+                            while sweeping and every ``2^(STEP_BIT-1)`` while trained (at
+                            least 9 cycles). ``STEP_BIT`` is lowered from 3 to 2, so steps
+                            while trained come less than 8 cycles apart.
+eye of 1 tap accepted       ``MIN_EYE_TAPS`` is gone, and ``narrow`` tests for an eye of no
+                            tap instead of fewer than 4.
+cflag ignored               The same edit on the ``sweep_done`` register.
+no acquisition time-out     The time-out arm of the ``ACQUIRE`` transition never fires.
+drift step not counted      ``drift_event`` tied to 0.
+FIFO drops not counted      The drop event of the new FIFO tied to 0.
+TRACK resets to 0           The same edit on the rewritten reset line of ``lane_registers``.
+STATUS bits swapped         The same edit on the STATUS read, now combinational.
+FIFO valid while flushing   ``fifo_rd_valid`` of the lane FIFO without the flush terms
+                            (``!draining && !flush_exp``).
+misaligned comma ignored    The same edit on ``comma_misaligned``, now formed from
+                            ``comma_off`` in ``lane_gearbox``.
+==========================  =================================================================
+
+The figures below are from
+``BUILD_DIR=build/ut/lane_rx/mut python3 tb/unit/lane_rx/mutate.py tb/unit/lane_rx``
+on the working tree of 2026-12-21 (commit d85a83a, with the updated list).
+Every case passed on the unchanged RTL, and all 17 faults were caught, in
+11 min 26 s with two faults at a time.
 
 ==========================  =================  ===============================================================
 Fault                       Case               First failing check
@@ -176,9 +224,9 @@ error limit 7               errors_below       entries lost (the lane dropped be
 error limit compare at 8    errors_above       CODE_ERRORS against the injected count (the 3-bit compare
                                                wraps, so the lane drops on the first error)
 eye centre at a quarter     train              tap not at the centre of the longest clean run
-move gap 6                  train              delay_move 6 cycles after the previous one
-eye of 1 tap accepted       narrow_eye         entries lost (the lane trained on a 3-tap eye)
-cflag ignored               cflag              lane not trained, then moves past the end of the range
+move gap 6                  train              delay_move 7 cycles after the previous one
+eye of 1 tap accepted       narrow_eye         entries lost (the lane trained on the narrow eye)
+cflag ignored               cflag              lane not trained after 3,000,000 cycles
 no acquisition time-out     acquire_timeout    no second sweep after the acquisition time-out
 drift step not counted      drift_late         DRIFT_STEPS against the tap move
 code and disparity swapped  errors_below       DISPARITY_ERRORS against the injected count

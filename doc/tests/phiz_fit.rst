@@ -182,7 +182,19 @@ Planted faults
 
 ``tb/unit/lane_rx/mutate.py tb/unit/phiz_fit`` plants the faults of
 ``tb/unit/phiz_fit/mutants.txt`` one at a time in a copy of ``rtl`` under
-``build/`` and runs the case named for each. All 16 were caught.
+``build/`` and runs the case named for each.
+
+The shorter front of the area rework removed the credit count of the old
+queue, and with it the line of the fault "one candidate in the front"
+(``front_credit != 2'd3`` lowered to ``2'd1``). The fault now changes the rule
+that replaced it. ``front_room`` is reduced to ``front_pending == 2'd0``, so a
+candidate enters the front only when no other is waiting for the first stage,
+which is the same single candidate in the front as before.
+
+The figures below are from
+``BUILD_DIR=build/ut/phiz_fit/mut python3 tb/unit/lane_rx/mutate.py tb/unit/phiz_fit --jobs 1``
+on the working tree of 2026-12-21 (commit d85a83a, with the updated list). All
+16 faults were caught, in 6 min 14 s.
 
 =============================  ==============  =======================================================================
 Fault                          Case            First failing check
@@ -197,8 +209,8 @@ hit beyond 64 cm kept          directed        ``res_k`` of the candidate with t
 zeta truncated                 back_to_back    ``res_k`` of track 0
 last CORDIC angle off by one   single          full-width phi0 of track 1
 drift writes dropped           drift_table     ``res_k`` with the second table
-one candidate in the front     throughput      interval with 2 stereo hits 87.7 cycles
-valid low in slot 0            stalls          ``res_stereo_hits`` of a later candidate, a result was lost
+one candidate in the front     throughput      interval with 2 stereo hits 71.7 cycles (document 63.0)
+valid low in slot 0            stalls          ``res_valid`` fell before the result was taken
 valid low in slot 0, waiting   stalls          ``res_valid`` fell before the result was taken
 result zero while not taken    stalls          result changed while ``res_ready`` was low
 quotient stage not reset       reset           ``res_valid`` high during reset

@@ -52,7 +52,10 @@ These checks run in every cycle of every case:
   than 900 cycles (9 µs) between two refreshes.
 * Every burst is one run of consecutive words in one 64-word block, high
   half first, and each write burst starts at the word after the last one
-  the previous write burst wrote (zero after a reset or a restart).
+  the previous write burst wrote (zero after a reset or a restart). Each
+  WRITE of a burst follows the one before it by at most 32 cycles, because
+  the unit document (section SDRAM controller) ends a write burst after 32
+  cycles without a word.
 * Every readout word of the current tag equals the SDRAM word at its
   address, no word of a finished readout arrives, ``readout_count`` never
   exceeds 512 and ``readout_valid`` is low from the second cycle of a
@@ -237,8 +240,9 @@ were fixed in the RTL:
    burst of ``n`` words is always ``2n`` WRITEs.
 
 With the second fix a burst that stalls waits for the next whole word. In
-``reset_eng`` it reaches the stall limit once and ends, as it should, but a
-planted fault that never ends a stalled burst is missed (below).
+``reset_eng`` it reaches the stall limit once and ends, as it should. A
+planted fault that never ends a stalled burst was missed at first and is
+caught by the 32-cycle check above (below).
 
 Documents
 =========
@@ -268,61 +272,66 @@ visible at the ports).
 Planted faults
 ==============
 
-The faults of ``mutants.txt`` were planted one at a time in the RTL of the
-working tree of 2026-12-21 (``tb/unit/lane_rx/mutate.py tb/unit/spy_buffer``).
-24 of the 31 were caught, each by the case named for it (the last table of
-this section). Six could not be planted, because the RTL text they change is
-gone: ``sdram_halves_swapped``, ``sdram_stall_endless``,
-``control_wrap_double``, ``control_pointer_words``,
-``control_overrun_clear_ignored`` and ``control_words_plus_one``. One was
-missed:
+``tb/unit/lane_rx/mutate.py tb/unit/spy_buffer`` plants the faults of
+``tb/unit/spy_buffer/mutants.txt`` one at a time in a copy of the RTL under
+``build/`` and runs the case named for each.
 
-* ``sdram_refresh_starved`` (a refresh waits while a burst is offered). Under
-  ``sdram_load`` the longest gap between refreshes with this fault is 832
-  cycles, below the 900 of the check, because the burst choice leaves a few
-  cycles between bursts in which the refresh gets in. The fault is real, but
-  this case no longer shows it.
+The rework of the SDRAM controller and of the registers and counters of
+``spy_control`` rewrote the lines of six faults. Each now changes the line
+that took over the job of its old one:
 
-The six faults that could not be planted were written against the new text and
-planted with the same tool from a list of their own:
+=================================  ==============================================================
+Fault                              Line it now changes
+=================================  ==============================================================
+``sdram_halves_swapped``           The WRITE of the high half sends ``write_data[15:0]``. A word
+                                   now leaves in two lines, so one edit can no longer swap the
+                                   halves, and the low half goes out first and again second.
+``sdram_stall_endless``            The stall limit test of the ``Write`` state, now without
+                                   ``!write_valid``, never fires.
+``control_wrap_double``            WRAP_COUNT lives in the counter bank, and its step is 2 for
+                                   each wrap.
+``control_pointer_words``          The WRITE_POINTER read of the new combinational read data,
+                                   without ``<< 2``.
+``control_overrun_clear_ignored``  ``clear_overruns`` tied to 0, so the clear of OVERRUNS does
+                                   nothing.
+``control_words_plus_one``         The WORDS_WRITTEN step of a burst (``words_pending``), one
+                                   high.
+=================================  ==============================================================
+
+No check saw a stalled write burst that goes on. The unit document (section
+SDRAM controller) says a write burst ends after ``STALL_LIMIT`` (32) cycles
+without a word, and the bench only measured the gap from the last WRITE of a
+burst to its end. The burst monitor now also requires every WRITE of a burst to
+follow the one before it by at most 32 cycles. On the unchanged RTL every case
+passes with it (the 16 cases in 1 min 58 s,
+``BUILD_DIR=build/ut/spy_buffer/mut/bench JOBS=1 tb/unit/spy_buffer/run.sh``),
+and with ``sdram_stall_endless`` ``reset_eng`` fails on a WRITE 86 cycles after
+the one before it.
+
+The figures below are from
+``BUILD_DIR=build/ut/spy_buffer/mut python3 tb/unit/lane_rx/mutate.py tb/unit/spy_buffer``
+on the working tree of 2026-12-21 (commit 71a0268, whose spy buffer files are
+those of d85a83a, with the updated list and the new check). Every case passed
+on the unchanged RTL, and 30 of the 31 faults were caught, in 7 min 7 s with
+two faults at a time.
 
 ===================================  ===============  ==================================================
 Fault                                Case             First failing check
 ===================================  ===============  ==================================================
-write low half sent first            records          capture word 0 is not a record header
-stalled write burst never ends       reset_eng        missed
-wrap step of 2                       pointer_wrap     WRITE_POINTER wrap bits
-WRITE_POINTER in words               flush_timer      WRITE_POINTER after 5 words
-OVERRUNS clear ignored               lane_overrun     OVERRUNS after a clear
-WORDS_WRITTEN one high per burst     records          WORDS_WRITTEN against the words sent
-===================================  ===============  ==================================================
-
-The stalled burst is missed because, with the fault, the burst simply goes on
-when the records come back after the reset, and the case only measures the
-gap between the last WRITE and the PRECHARGE of a burst. A check that no WRITE
-follows the one before it by more than 32 cycles within a burst would catch
-it. Two faults were first given to cases that could not see them:
-a restart of an empty buffer (``registers``) and bursts that ignore the block
-end at 92 MB/s, where every burst is a whole block (``records``). They are
-caught by ``reset_eng`` and ``flush_timer``.
-
-===================================  ===============  ==================================================
-Fault                                Case             First failing check
-===================================  ===============  ==================================================
-tRAS ignored at PRECHARGE            readout          PRECHARGE 4 cycles after ACTIVE (one-word readout)
+tRAS ignored at PRECHARGE            readout          PRECHARGE 4 cycles after ACTIVE
 tWR one cycle short                  records          PRECHARGE 1 cycle after the last WRITE
 waits before Idle cut short          records          ACTIVE 5 cycles after REFRESH
 refresh every 950 cycles             init             no REFRESH for 901 cycles
-refresh waits for bursts             sdram_load       no REFRESH for 901 cycles
+refresh waits for bursts             sdram_load       missed
 power-up wait halved                 init             PRECHARGE ALL 10,000 cycles after reset
 seven power-up refreshes             init             LOAD MODE after 7 refreshes
 mode register burst length 2         init             mode register 0x0021
 DQM left at 01                       records          READ with DQM 01
-write halves swapped                 records          capture word 0 is not a record header
+low half of a write sent first       records          capture word 0 is not a record header
 read data one cycle early            readout          readout word against the SDRAM
-stalled write burst never ends       reset_eng        no REFRESH for 901 cycles
+stalled write burst never ends       reset_eng        WRITE 86 cycles after the one before it
 bank from address bits 11:10         records          write burst not at the write pointer
-record room 8 words                  record_overflow  record in the capture with 21 of its 65 words
+record room 8 words                  record_overflow  record in the capture with 20 of its 65 words
 refused records not counted          record_overflow  kept plus DROPPED_RECORDS against sent
 time mark stored as sector 6         lane_rate        captured word not the next word of the lane
 overruns counted twice               lane_overrun     OVERRUNS against the words missing
@@ -339,5 +348,20 @@ OVERRUNS clear ignored               lane_overrun     OVERRUNS after a clear
 STATUS initialized at once           init             STATUS in the first cycle after reset
 WORDS_WRITTEN one high per burst     records          WORDS_WRITTEN against the words sent
 readout tag zero                     readout          readout never completes
-record enable tied on                counters         WORDS_WRITTEN after records sent while disabled
+record enable tied on                counters         DROPPED_RECORDS after records sent while disabled
 ===================================  ===============  ==================================================
+
+The miss is ``sdram_refresh_starved``, which lets a burst go before a due
+refresh (``if (refresh_due && !burst_valid)``). It is not a missing check. The
+controller returns to ``Idle`` two cycles after its PRECHARGE, while the burst
+choice waits four cycles in ``Settle`` after ``burst_done`` before it offers
+the next burst. So a refresh that fell due during a burst always finds no
+burst offered, and the fault can only act when the refresh falls due in the
+same cycle as a burst is offered to an idle controller. No case makes that
+happen. With the fault the SDRAM command trace (``+trace``) was the same as on
+the unchanged RTL in all 16 cases, command for command (17,083,787 commands in
+``pointer_wrap``), and ``sdram_load`` gave 225 refreshes and a longest gap of
+832 cycles either way. The 832 cycles are therefore not a sign of the fault.
+Catching it needs a case that times a burst offer to the cycle in which a
+refresh falls due, against a refresh timer whose phase the ports only show
+through the refreshes of an idle controller, and no case tries that.

@@ -22,6 +22,7 @@ module tb_spy_buffer #(
   localparam int BUFFER_WORDS = 1 << ADDRESS_LOG2;
   localparam int FLUSH_CYCLES = 1024;
   localparam int INIT_CYCLES  = 20000;
+  localparam int STALL_LIMIT  = 32;
 
   // Clocks: clk_eng 90 MHz, clk_exp and clk_eth 125 MHz, clk_sdram 100 MHz
   logic clk_eng = 1'b0, clk_exp = 1'b0, clk_sdram = 1'b0, clk_eth = 1'b0;
@@ -417,6 +418,11 @@ module tb_spy_buffer #(
                          word, sd_a[0], burst_next, burst_half))
         `CHECK(word >> 6 == burst_first >> 6,
                $sformatf("burst from word 0x%06h crosses its block at 0x%06h", burst_first, word))
+        // A write burst without a word for STALL_LIMIT cycles has ended
+        if (kind == 3'b100 && (burst_words > 0 || burst_half == 1))
+          `CHECK(int'(sdram_cycle - burst_last_at) <= STALL_LIMIT,
+                 $sformatf("WRITE %0d cycles after the one before it in the same burst",
+                           sdram_cycle - burst_last_at))
         burst_last_at = sdram_cycle;
         if (burst_half == 1) begin
           burst_words++;
