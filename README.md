@@ -181,12 +181,13 @@ Each entry says what is missed or not built, and why.
     device) at commit fe7978f, so with the shell it does not fit either. The
     shell comparison between the two real variants has not been run (only
     with stand-in cores).
-12. **Planted faults.** Row M012 survives: no test reads the T0 scheduler's
-    STATUS in the first cycle after rst_exp. Row M004 is equivalent and was
-    replaced by M017. The unit testbenches' own fault lists (`mutants.txt`
-    of the lane receiver, circle fitter, phi-z fitter, Ethernet and spy
-    buffer) name lines that the area work rewrote, so some of their faults
-    no longer apply, and one spy buffer fault (refresh starved) is not caught.
+12. **Planted faults.** Row M012 of the table survives: no test reads the T0
+    scheduler's STATUS in the first cycle after rst_exp. Row M004 is
+    equivalent and was replaced by M017. Of the unit testbenches' own fault
+    lists, brought up to date after the area work, 124 of 125 faults are
+    caught; the spy buffer's refresh-starved fault is not, because no case
+    offers a burst in the cycle a refresh falls due
+    (`doc/tests/spy_buffer.rst`).
 13. **Protocol model.** The life-cycle model does not yet model the rule that
     a clk_eng reset keeps the exp side's tag ring (review C5).
 14. **External timing budgets.** The RGMII and SDRAM budgets in
