@@ -4,6 +4,7 @@
 import csv
 import json
 import os
+import re
 import sys
 
 
@@ -164,4 +165,40 @@ if lock_path:
         fail(f"{len(missing)} locked cells are not in the netlist, first {missing[0]}")
     for name, bel in lock["cells"].items():
         cells[name].setAttr("BEL", bel)
-    print(f"floorplan: {len(lock['cells'])} shell cells locked from {lock_path}")
+
+    # A carry chain's packer-added cells sit at fixed offsets from its other
+    # cells: two per slice, four slices a tile, tiles running in x
+    site = re.compile(r"X(\d+)/Y(\d+)/SLICE([ABCD])\.K([01])")
+
+    def moved(bel, offset):
+        match = site.fullmatch(bel)
+        x, y = int(match.group(1)), int(match.group(2))
+        slot = "ABCD".index(match.group(3)) * 2 + int(match.group(4)) + offset
+        x += slot // 8
+        slot %= 8
+        return f"X{x}/Y{y}/SLICE{'ABCD'[slot // 2]}.K{slot % 2}"
+
+    heads = []
+    for name, cell in cells.items():
+        if str(cell.type) != "TRELLIS_COMB" or port_net(cell, "FCO") is None:
+            continue
+        fci = port_net(cell, "FCI")
+        if fci is None or fci.driver.cell is None:
+            heads.append(cell)
+    following = 0
+    for head in heads:
+        chain, member = [], head
+        while member is not None and len(chain) < 4096:
+            chain.append(member)
+            member = next_in_chain(member)
+        anchors = [i for i, member in enumerate(chain)
+                   if member.name in lock["cells"] and site.fullmatch(lock["cells"][member.name])]
+        if not anchors:
+            continue
+        anchor = anchors[0]
+        for i, member in enumerate(chain):
+            if member.name.startswith("$nextpnr") and member.name not in lock["cells"]:
+                member.setAttr("BEL", moved(lock["cells"][chain[anchor].name], i - anchor))
+                following += 1
+    print(f"floorplan: {len(lock['cells'])} shell cells locked from {lock_path}, "
+          f"{following} packer cells placed with their chains")

@@ -14,18 +14,24 @@ def cells_of(path):
     return module["cells"]
 
 
+# The packer numbers the cells it adds (carry-chain ends, constant drivers) in
+# the order of the whole netlist, so their names differ between variants, and
+# it gives the global buffers their sites before placement. These are left out
+# of the lock; carry-chain cells are placed next to their chain when it is
+# applied.
+UNSTABLE = ("$nextpnr", "$PACKER", "$gbuf")
+
+
 def shell_sites(routed, core_prefix):
     sites = {}
     for name, cell in cells_of(routed).items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        if bel and not name.lstrip("\\").startswith(core_prefix):
+        if bel and not name.lstrip("\\").startswith(core_prefix) and not name.startswith(UNSTABLE):
             sites[name] = bel
     return sites
 
 
 def write(args):
-    # Cells that the packer adds (carry halves, global buffers) are kept too: the
-    # packer names them the same way for the same shell netlist
     sites = shell_sites(args.routed, args.core_prefix)
     if not sites:
         sys.exit("shell_lock: FAIL, no placed shell cell found")

@@ -36,15 +36,19 @@ module csr_split #(
   end
 
   // Both directions are registered, because the units of a domain sit far
-  // apart on the die and a combinational answer crossed it twice.
+  // apart on the die and a combinational answer crossed it twice. The request
+  // fields load only with a request, so that two splitters fed alike keep
+  // their own registers and Yosys does not merge them into one far away.
   always_ff @(posedge clk) begin
     if (rst)
       port_valid <= '0;
     else
       port_valid <= csr_valid ? match : '0;
-    port_write <= csr_write;
-    port_addr  <= csr_addr;
-    port_wdata <= csr_wdata;
+    if (csr_valid) begin
+      port_write <= csr_write;
+      port_addr  <= csr_addr;
+      port_wdata <= csr_wdata;
+    end
   end
 
   // Answers. Only the addressed unit answers, and only once.
