@@ -57,6 +57,17 @@ variant in ``constraints/`` (``flow/shell_lock.py write``). Given
 ``SHELL_LOCK=<file>``, ``make pnr`` places those cells on their recorded sites
 before the placer starts, and the core is placed around them.
 ``flow/shell_lock.py compare`` checks that every shell cell of two routed
-netlists sits on the same site. The lock covers the cells that the packer adds
-(carry halves, global buffers), because the packer names them the same way
-for the same shell netlist.
+netlists sits on the same site.
+
+The packer numbers the cells it adds (carry-chain ends, constant drivers) in
+the order of the whole netlist, so their names differ between variants, and
+it sites the global buffers itself. The lock leaves these out. When the lock
+is applied, each carry chain's added cells are placed at their fixed offsets
+from the chain's locked cells.
+
+The lock has been shown to work only where every cell is locked: a unit
+placed again with a second seed and its own lock took every one of its
+1,129 cells back to the same site. Placing a second netlist (the shell with
+two engines) on the lock of the shell with one engine crashed nextpnr-ecp5
+0.11.1 each time it was tried (``runs/2026-12-21-shell-lock.md``), so the
+lock is not yet usable for variant B.
