@@ -28,21 +28,37 @@ module spy_lane_input (
       lane <= 16'b1 << lane_select;
   end
 
+  // Each lane strip's eight lanes are selected and registered on their own,
+  // because a select over all sixteen block RAM outputs spanned the die in
+  // one cycle.
+  logic [1:0]       side_valid;
+  logic [1:0][33:0] side_entry;
+
+  always_ff @(posedge clk_exp) begin
+    for (int side = 0; side < 2; side++) begin
+      side_entry[side] <= '0;
+      for (int i = 8 * side; i < 8 * side + 8; i++)
+        if (lane[i])
+          side_entry[side] <= lane_data[i];
+    end
+    if (rst_exp)
+      side_valid <= '0;
+    else
+      for (int side = 0; side < 2; side++)
+        side_valid[side] <= (lane_valid[8*side +: 8] & lane[8*side +: 8]) != '0;
+  end
+
   // A hit word is kept as it is. Other entries get sector 7, which no hit
   // uses, with the kind in bits 19:18 and the stamp in bits 17:0.
   logic [33:0] entry;
 
-  always_comb begin
-    entry = '0;
-    for (int i = 0; i < 16; i++)
-      entry = entry | (lane[i] ? lane_data[i] : 34'b0);
-  end
+  assign entry = side_entry[0] | side_entry[1];
 
   always_ff @(posedge clk_exp) begin
     if (rst_exp) begin
       fifo_valid <= 1'b0;
     end else begin
-      fifo_valid <= enable && (lane_valid & lane) != '0;
+      fifo_valid <= enable && side_valid != '0;
       fifo_data  <= entry[33:32] == 2'd0 ? entry[31:0] : {3'b111, 9'b0, entry[33:32], entry[17:0]};
     end
   end
