@@ -83,7 +83,7 @@ parameters.
 | RTL, variant A | every unit at full count; lint clean in Verilator and slang |
 | Out-of-context timing | every unit at a third of margin over its clock but the window builder (table below) |
 | Fit on the device | not met: 108,516 LUT positions, 130% (`runs/2026-12-21-full-A-area.md`, commit fe7978f) |
-| Full place and route | not run; diagnostic runs of the shell with one engine (`runs/2026-12-21-diag-shell-one-engine.md`) |
+| Full place and route | not run; the current shell with one engine meets every clock but clk_exp (`runs/2026-12-21-diag5-current-shell.md`) |
 | Unit testbenches | eleven units and the common cells; every case passes but one cycle-budget case of the engine |
 | Top-level testbench | runs; 2 of 24 short cases pass, line coverage 90.6% (`doc/verification.rst`) |
 | Planted faults | 17 rows, CI subset caught (`doc/mutation.rst`) |
@@ -129,15 +129,14 @@ Each entry says what is missed or not built, and why.
    their summary, the committed seed's bitstream) exists and has not been run
    at full count. The flow places, routes and packs: the provisional top did,
    on two seeds (`runs/2026-12-21-clock-trial.md`).
-3. **No clock met at full-chip distance.** Diagnostic runs of the whole
-   shell with one engine gave, without a floorplan, clk_exp 99.3 / 101.4
-   MHz, clk_eth 96.4 / 110.1, sclk_l 106.8 / 109.9, sclk_out 118.3 / 117.6
-   and clk_eng 73.1 / 83.7 (`runs/2026-12-21-diag-shell-one-engine.md`), and
-   with the floorplan clk_exp 76.2, clk_eth 103.4, sclk_l 111.7, sclk_out
-   95.2 and clk_eng 85.3 (`runs/2026-12-21-diag3-floorplan.md`), against 125,
-   125, 125, 125 and 90 MHz. The floorplanned run shows the shell changes
-   that come next: a register splitter per lane strip, and the record FIFO
-   and the spy readout FIFO read sides next to their readers.
+3. **clk_exp not met at full-chip distance; no run at full count.** The
+   diagnostic runs of the current shell with one engine, floorplanned, meet
+   every clock but clk_exp on two seeds: clk_eng 108.0 / 103.3 MHz, clk_eth
+   133.9 / 147.5, sclk_l 148.2 / 150.0, sclk_out 161.5 / 153.4, clk_sdram
+   121.8 / 126.2, and clk_exp 100.2 / 100.5 against 125
+   (`runs/2026-12-21-diag5-current-shell.md`, commit ed6f968). clk_exp's
+   worst path runs from a lane FIFO's block RAM output through the spy
+   buffer's lane select. These figures are for one engine, not five.
 4. **Hold timing is unchecked.** nextpnr-ecp5 0.11.1 reports no hold slack,
    so no hold figure exists for any run, and `flow/seeds_report.py` fails the
    release rule for that reason.
@@ -200,3 +199,8 @@ Each entry says what is missed or not built, and why.
     the latest results are those of `make check`.
 16. **Not built yet:** the per-track residual sum (the record keeps its field
     at zero).
+17. **Shell placement lock (risk 2 of the plan).** The lock works on one
+    unit placed twice, but placing a second netlist on the shell's lock
+    crashed nextpnr-ecp5 0.11.1 in five tries with both placers
+    (`runs/2026-12-21-shell-lock.md`), so the shell of variant B cannot yet
+    be held to variant A's placement.
