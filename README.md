@@ -67,12 +67,12 @@ of its inputs, so a fresh checkout rebuilds what changed and nothing else.
 
 The figures below come from the runs recorded in `runs/`, each of which names
 the commit it was made from, and from the check runs described under Known
-issues (made on the tree of commit cd3b1aa or earlier, as each entry says).
+issues (each entry names its commit).
 In short: every unit of variant A exists in RTL at full count and the whole
 design synthesizes, but it needs 130% of the device's LUT positions, so
-variant A has not been placed and routed at full count, and no clock has been
-met at full-chip distance. Variant B has not been built beyond its core's
-parameters.
+variant A has not been placed and routed at full count. Placed with the
+floorplan and one engine, the current shell meets every clock but clk_exp.
+Variant B has not been built beyond its core's parameters.
 
 | Item | State |
 |---|---|
