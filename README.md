@@ -85,7 +85,7 @@ Variant B has not been built beyond its core's parameters.
 | Fit on the device | not met: 108,516 LUT positions, 130% (`runs/2026-12-21-full-A-area.md`, commit fe7978f) |
 | Full place and route | not run; the current shell with one engine meets every clock but clk_exp (`runs/2026-12-21-diag5-current-shell.md`) |
 | Unit testbenches | eleven units and the common cells; every case passes but one cycle-budget case of the engine |
-| Top-level testbench | runs; 2 of 24 short cases pass, line coverage 90.6% (`doc/verification.rst`) |
+| Top-level testbench | runs; 2 of 24 short cases pass, every remaining error a timeout of a slow engine, line coverage 90.7% (`doc/verification.rst`) |
 | Planted faults | 17 rows, CI subset caught (`doc/mutation.rst`) |
 
 Out-of-context results at the plan's margin (nextpnr-ecp5 0.11.1, `--placer
