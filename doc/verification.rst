@@ -362,7 +362,12 @@ F9 and F10: the checker self-test passes 6 of 6, the four-state run passes,
 and 2 of 24 cases pass (``proto_t1`` and ``proto_t3``), as before. Every
 remaining error of the five clk_eng cases is a record with TIMEOUT where the
 model has a result (F4). No record of the run left later than 19.93 µs after
-its T0. Line coverage is 90.7% (5,784 of 6,374 lines).
+its T0. Line coverage is 90.7% (5,784 of 6,374 lines). Outside the five
+clk_eng cases most errors are timeouts too, but not all: one track field
+differs from the model in ``mark_latency`` (record 0004, track 3, a), four
+records carry OVERFLOW where the model has none in ``silent_lane`` and
+``proto_t16``, and ``reset_out`` sees idle symbols between records during
+its sclk_out reset. None of these has been analysed yet.
 
 ================  ====================================  ====================================
 Case              Commit fe7978f                        Working tree

@@ -85,7 +85,7 @@ Variant B has not been built beyond its core's parameters.
 | Fit on the device | not met: 108,516 LUT positions, 130% (`runs/2026-12-21-full-A-area.md`, commit fe7978f) |
 | Full place and route | not run; the current shell with one engine meets every clock but clk_exp (`runs/2026-12-21-diag5-current-shell.md`) |
 | Unit testbenches | eleven units and the common cells; every case passes but one cycle-budget case of the engine |
-| Top-level testbench | runs; 2 of 24 short cases pass, every remaining error a timeout of a slow engine, line coverage 90.7% (`doc/verification.rst`) |
+| Top-level testbench | runs; 2 of 24 short cases pass, most errors timeouts of slow engines, line coverage 90.7% (`doc/verification.rst`) |
 | Planted faults | 17 rows, CI subset caught (`doc/mutation.rst`) |
 
 Out-of-context results at the plan's margin (nextpnr-ecp5 0.11.1, `--placer
@@ -147,9 +147,12 @@ Each entry says what is missed or not built, and why.
    but the two fitters take about 680 cycles for one track (circle about 317,
    phi-z about 368 after it), so a window of four to six tracks is answered
    about 14 µs after its close and many windows time out.
-6. **Top-level testbench: 2 of 24 short cases pass.** Every fitted track
-   field that arrives matches the model, and every remaining error in the
-   reset cases is a TIMEOUT where the model has a result (item 5). A clk_eng
+6. **Top-level testbench: 2 of 24 short cases pass.** Most errors are a
+   TIMEOUT where the model has a result (item 5), and every remaining error
+   in the reset cases is one. Not yet analysed: one track field that differs
+   from the model in mark_latency, four records with OVERFLOW where the
+   model has none in silent_lane and proto_t16, and symbols between records
+   during the sclk_out reset of reset_out. A clk_eng
    reset's replays now keep their tag's RESYNC and T0_LOST. The
    specification is silent on the deadline across a clk_eng reset: a window
    with less time left than the reset plus about 0.56 µs always gets a late
