@@ -42,9 +42,9 @@ planted faults, synthesis of variant A and its fit check), writes each log to
 failure of a check listed in `tools/known_misses.txt` is reported with its
 reason and does not fail the run; any other failure does, and so does a
 listed check that passes. From a fresh clone with an empty build folder and
-an empty HOME, `.ci/run` took 25 minutes on the 15-core machine at commit
-bbae32d, above the 20 minutes aimed at, because synthesizing variant A alone
-takes about 14.
+an empty HOME, `.ci/run` took 22 minutes on the 15-core machine at commit
+ed6f968, above the 20 minutes aimed at, because synthesizing variant A alone
+takes about 12. That run's synthesis gave 108,734 LUT positions (130%).
 
 Other targets:
 
