@@ -614,7 +614,10 @@ Flags
 ======  ==========  ==================================================
 Bit     Name        Meaning
 ======  ==========  ==================================================
-0       FAIL        no result, k and phi0 are zero (PHIZ_FAIL)
+0       FAIL        no result, k and phi0 are zero. On the track,
+                    PHIZ_FAIL means that the phi-z fit failed on a
+                    circle that did not, and it is clear when FIT_FAIL
+                    is set
 1       CIRCLE      the circle fit failed, or its root is below 2^19
 2       FEW_HITS    fewer than 2 hits kept, or more than 16 given
 3       SINGULAR    Szz1 not positive, or D too small

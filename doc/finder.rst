@@ -133,7 +133,7 @@ Sector edges
 ============
 
 The six sectors are planar, and tube numbers and sectors both increase
-counterclockwise. Near a corner, a position in the frame of sector ``s``
+counterclockwise. Sectors count modulo 6, so sector 5 continues into sector 0. Near a corner, a position in the frame of sector ``s``
 continues into sector ``s+1`` at ``P' = P - corner(L)`` and into sector
 ``s-1`` at ``P' = P + corner(L)``, with
 

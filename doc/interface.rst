@@ -236,9 +236,13 @@ Offset  Name                 Access  Reset         Fields
                                                    2,048 bytes, and frames cut by a receive reset
 0x50    ARP_REPLIES          R, W0   0             ARP replies sent
 0x54    ECHO_REPLIES         R, W0   0             echo replies sent
-0x58    REQUESTS             R, W0   0             register requests executed
+0x58    REQUESTS             R, W0   0             register requests executed, each counted as its
+                                                   execution starts, so a read includes its own
+                                                   request
 0x5C    REPEATS              R, W0   0             register requests answered from the stored reply
-0x60    BAD_REQUESTS         R, W0   0             UDP datagrams to the port that were dropped
+0x60    BAD_REQUESTS         R, W0   0             committed UDP datagrams to the port that were
+                                                   dropped. A frame that fails the UDP conditions
+                                                   of the Ethernet unit is not counted
 0x64    READOUT_FRAMES       R, W0   0             readout frames sent with status 0x00
 0x68    TX_UNDERRUNS         R, W0   0             frames cut on transmit, zero in normal operation
 ======  ===================  ======  ============  ================================================
@@ -252,7 +256,9 @@ only 16,384 ``clk_eth`` cycles (131 µs) after the write, so that the reply to
 the request that set it leaves first. The reset lasts 16 cycles. The bit reads
 as one from the write until the reset has ended, and the register block is
 then back at its reset values. A request that arrives during those 131 µs is
-served normally, and one that arrives during the reset is lost.
+served normally, and one that arrives during the reset is lost. A frame cut by
+the bit 6 reset is not counted in ``FRAMES_DROPPED``, because the counters
+restart with it.
 
 The STATUS bits are synchronized into ``clk_eth`` and are two or three cycles
 late.

@@ -90,6 +90,11 @@ X14  clk_eth_rx          clk_eth       received bytes                       asyn
 X15  every domain        clk_eth       reset and clock-alive status         sync_bits
 ===  ==================  ============  ===================================  =================
 
+Two other cells of ``rtl/common`` carry rules that their users rely on. In
+``enc8b10b``, code[0] is bit a, sent first. In ``tdp_ram``, a port that
+writes reads the old word. A read of an address that the other port writes in
+the same cycle, and two writes to one address, are undefined.
+
 Resets
 ------
 
@@ -116,7 +121,9 @@ clk_eng    Engines and the merger forget every window. The flush handshake
            releases all hit pages on the exp side, and the T0 scheduler
            replays every outstanding tag to the merger as a complete record
            with the ENG_RESET flag. Records in the output FIFO are lost, and
-           the output lanes send idle.
+           the output lanes send idle. The 20 µs deadline does not hold for
+           the windows live at the reset: their replays leave after it ends,
+           in T0 order.
 sclk_out   The output framer restarts at idle. A record being sent is cut
            and the receiver sees no EOF. The merger holds records until the
            FIFO accepts again.
@@ -469,7 +476,8 @@ Flag   Meaning
        or still live at a clk_exp reset
 6      TRACK_LIMIT: more than 16 candidates, the rest dropped
 7      ENG_RESET: the window was lost to a clk_eng reset
-8      T0_LOST: at least one T0 before this one got no record
+8      T0_LOST: at least one T0 before this one got no record. Marks that arrive
+       while clk_exp is in reset are not seen, and RESYNC marks that gap.
 9      SHARED: the window shared an engine with an overlapping window
 10     STORE_FULL: the merger's record store was full, tracks dropped
 15:11  zero
@@ -489,8 +497,10 @@ Word  Variant A                                              Variant B
 The formats are those of the arithmetic document: a and b in 2^-8 cm, pt in
 MeV/c, k in 2^-16 rad/cm and phi0 in 2^-12 rad, all two's complement except pt.
 ``axial_hits`` and ``stereo_hits`` saturate at 15. The residual field is zero in this release and is kept for the per-track residual
-sum. Track flag bit 0 is FIT_FAIL (determinant too small), bit 1 PHIZ_FAIL,
-bit 2 PASS (the track counts toward the decision). The phase phi is measured
+sum. Track flag bit 0 is FIT_FAIL (determinant too small), bit 1 PHIZ_FAIL
+(the phi-z fit failed on a circle that did not, clear when FIT_FAIL is set),
+bit 2 PASS (the track counts toward the decision). A FIT_FAIL track carries no
+valid field. The phase phi is measured
 around the circle centre from the origin, so ``phi0 = -k * z0`` for a track
 from the vertex at z0.
 

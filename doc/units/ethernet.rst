@@ -111,7 +111,8 @@ fields it needs (bytes 6 to 44) from the slot, then acts on the kind:
 Every answer goes to the Ethernet source address of its request. The unit
 keeps no ARP cache. IP headers are sent with a 20-byte header, DF set, TTL 64
 and an identification that counts up by one per IP frame sent since the last
-``clk_eth`` reset. A UDP answer is sent from the station port to the request's
+``clk_eth`` reset. The first IP frame after a ``clk_eth`` reset has
+identification 0. A UDP answer is sent from the station port to the request's
 source port, with the UDP checksum zero. The source addresses and port are the
 register values at the time the answer is composed, so a write that changes
 them also changes the source of its own reply.

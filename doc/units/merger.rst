@@ -49,7 +49,8 @@ uses it.
 
 A result with tracks needs a free slot at its header. When all 16
 are in use it is still received, its decision is still made, and its record
-keeps its header and carries STORE_FULL without tracks. Sixteen slots hold the
+keeps its header and carries STORE_FULL with track count 0, and the pass
+count and decision of its result. Sixteen slots hold the
 records that complete behind one unfinished window at 1 MHz for 16 µs, and
 the deadline rule keeps the total waiting behind the head below 920 word
 times, so the store fills only in that case or while X10 does not drain.
@@ -91,6 +92,7 @@ X10. The record flags come from the T0 event (OVERFLOW, RESYNC, T0_LOST,
 ENG_RESET), the core status (COLLECT_LIMIT, PAGE_FULL, TRACK_LIMIT, SHARED),
 and the merger (TIMEOUT, CLOCK_LOSS, RESYNC during a flush, STORE_FULL). A
 record without an accepted result has no tracks, pass count 0 and decision 0.
+A TIMEOUT record carries no core status, also when its result came too late.
 
 Decision
 --------

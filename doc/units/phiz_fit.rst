@@ -285,7 +285,8 @@ like the circle fitter:
 Bit    Name          Meaning
 =====  ============  ======================================================
 0      FIT_FAIL      copy of ``circ_flags[0]``
-1      PHIZ_FAIL     the phi-z fit failed (same as bit 3)
+1      PHIZ_FAIL     the phi-z fit failed (same as bit 3). The engine clears
+                     the track's PHIZ_FAIL when FIT_FAIL is set
 2                    zero
 3      FAIL          no result, k and phi0 are zero
 4      CIRCLE        the circle fit failed, or its root is below 2^19

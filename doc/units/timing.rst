@@ -60,7 +60,8 @@ equals V + ``tsync_latency`` + 8n, within the 4 ns of bit phase. With
 which the bits now on ``tlink_bits`` were sent.
 
 Every later time-sync is compared with the counter. Its offset is the time it
-gives less the counter, as a signed 18-bit difference.
+gives less the counter, as a signed 18-bit difference. "Within 8 ns" in the
+table means an offset of -8 to +8 ns inclusive.
 
 =========================================  ================================================
 Time-sync                                  Result
