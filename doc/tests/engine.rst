@@ -215,6 +215,18 @@ Seeds 2 and 3 gave the same verdicts on the same tree.
        alone on an idle engine; ``msg_ready`` high 15% of cycles
      - see below
      - pass
+   * - busy_reset
+     - three times four rated windows written back to back, and 400 clk_exp
+       cycles later, with at least one window closed more than 300 cycles
+       before and unanswered, a clk_eng reset in the shell's order (8
+       cycles), in the core document's order (5 cycles) and a clk_exp reset
+       (5 cycles) with ``core_flush``; after each, a window written and
+       answered
+     - BUSY rises by exactly 100 in 100 cycles before the reset; with no
+       window left, ``idle`` high and no traffic, BUSY holds still over 900
+       clk_eng cycles (10 µs) after the flush and again after the next
+       window's answer
+     - pass
 
 A reset starts at a random point of the clock period while the steps after
 it go on. Bus cycles that fall into the flush are dropped, as the dispatcher
@@ -336,11 +348,11 @@ These points were too vague to test as written:
   specification does not say which of them the budget limits. The bench
   checks the latency against the budget and reports the interval.
 
-Not checked: the counters LAST_SEARCH and BUSY, the drift-table write port
-(the table comes from the parameter file), whether ``msg_data`` holds still
-while a word is not taken (the engine ports have no such rule), variant B,
-a ``core_flush`` without any reset, and whether an aborted window's seeds and
-fits really stop (only the answers are seen).
+Not checked: the counter LAST_SEARCH, BUSY outside ``busy_reset``, the
+drift-table write port (the table comes from the parameter file), whether
+``msg_data`` holds still while a word is not taken (the engine ports have no
+such rule), variant B, a ``core_flush`` without any reset, and whether an
+aborted window's seeds and fits really stop (only the answers are seen).
 
 Planted faults
 ==============

@@ -211,6 +211,16 @@ Cases
        frame and offset 1,024, no frame after it, a time-out frame at offset
        0, the next readout correct
      - pass
+   * - readout_tags
+     - for each tag 0 to 15, a clk_eth reset, then a register request that
+       writes READOUT_ADDRESS and READOUT_LENGTH of 80 bytes with that tag,
+       then, with its 20 words waiting in the readout FIFO, a readout request
+       of 908 bytes at another address; then the same 16 pairs without the
+       resets
+     - both writes answered ok, the spy side given the length and the tag's
+       bits 2:0, the readout frame with status 0 and exactly its own range's
+       words
+     - pass
    * - full_rate
      - 150 frames back to back at line rate (ARP, echo and register
        requests in turn) with 15 frames to another MAC among them
@@ -300,6 +310,8 @@ These points were too vague to test as written:
   checked.
 * A counter clear and a count that meet inside the clear's 12 cycles may go
   either way, so only events outside that window are checked.
+* Whether the reply to a host's write to READOUT_LENGTH carries the data as
+  sent or with bit 31 cleared is not given. Both are accepted.
 
 Not covered: the timing figures of the unit document's section What a
 testbench sees (about 40 cycles per request and 10 per operation), a

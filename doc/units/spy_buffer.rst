@@ -112,6 +112,16 @@ write that starts a readout is answered only then, when the burst choice takes
 it (after at most one burst and its data, well within the bridge time-out), so
 no copy of the length, tag and address is kept.
 
+The UDP engine's own readouts take the tags 8 to 15 in turn. Bit 3 of the tag
+is set, and the low three bits count the readouts started since the last
+``clk_eth`` reset, so the first readout after that reset uses tag 8 and the
+ninth uses 8 again. A host can also start a readout by writing the two
+registers in a register request. The Ethernet unit clears bit 31 of every
+such write to ``READOUT_LENGTH`` (at any of its four byte addresses, because
+the block ignores address bits 1:0), so that readout takes a tag of 0 to 7
+whatever the host wrote, and a UDP readout discards every word it did not
+start.
+
 Who goes first
 --------------
 
@@ -200,8 +210,10 @@ Offset  Name               Access  Reset      Fields
 0x18    READOUT_ADDRESS    RW      0          byte address where the next readout starts
                                               (bits 1:0 ignored)
 0x1C    READOUT_LENGTH     RW      0          write: bits 25:0 length in bytes, bits
-                                              31:28 tag, starts a readout; read: bits
+                                              31:28 tag (bit 31 cleared in a host's
+                                              write), starts a readout; read: bits
                                               25:0 bytes not yet read, bits 31:28 tag
+                                              in use
 0x20    WORDS_WRITTEN      R, W0   0          words written into the SDRAM
 ======  =================  ======  =========  ============================================
 

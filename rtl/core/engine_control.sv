@@ -288,6 +288,12 @@ module engine_control (
 
     if (rst_eng || core_flush) begin
       live               <= '0;
+      closed             <= '0;
+      answered_flag      <= '0;
+      pages_freed        <= '0;
+      in_backend         <= '0;
+      aborted            <= '0;
+      has_page           <= '0;
       ack_wait           <= '0;
       free_pages_pending <= '0;
       close_count        <= '0;

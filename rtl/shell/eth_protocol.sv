@@ -125,6 +125,7 @@ module eth_protocol #(
   // Readout. Every frame but the last carries 1,024 bytes, so the offset is a
   // multiple of 1,024.
   logic [3:0]  tag;
+  logic [2:0]  readout_number;
   logic [25:0] remaining;
   logic [25:10] offset;
   logic [READOUT_TIMEOUT_LOG2-1:0] wait_cycles;
@@ -217,6 +218,16 @@ module eth_protocol #(
     endcase
   end
 
+  // A host's write to READOUT_LENGTH, at any of its four byte addresses, has
+  // bit 31 cleared. Its readout then takes a tag of 0 to 7 and never one of
+  // ours (8 to 15), so a UDP readout cannot take its words. The bit is
+  // registered, which is in time because the request is raised a cycle after
+  // the operation is complete.
+  logic host_data_top;
+
+  always_ff @(posedge clk_eth)
+    host_data_top <= operation[31] && !(operation[56] && operation[55:34] == SPY_READOUT_LENGTH[23:2]);
+
   // Bus operations come straight from the operation register, which holds
   // still until the master has taken them
   always_comb begin
@@ -234,7 +245,7 @@ module eth_protocol #(
       default: begin
         csr_request_write   = operation[56];
         csr_request_address = operation[55:32];
-        csr_request_wdata   = operation[31:0];
+        csr_request_wdata   = {host_data_top, operation[30:0]};
       end
     endcase
   end
@@ -251,7 +262,7 @@ module eth_protocol #(
       csr_request_valid   <= 1'b0;
       readout_discard     <= 1'b0;
       last_valid          <= 1'b0;
-      tag                 <= '0;
+      readout_number      <= '0;
       event_arp           <= 1'b0;
       event_echo          <= 1'b0;
       event_request       <= 1'b0;
@@ -443,8 +454,9 @@ module eth_protocol #(
               || operation[1:0] != 2'd0 || operation[33:32] != 2'd0) begin
             state <= ReadoutRefused;
           end else begin
-            tag   <= tag + 1'b1;
-            state <= ReadoutAddress;
+            tag            <= {1'b1, readout_number};
+            readout_number <= readout_number + 1'b1;
+            state          <= ReadoutAddress;
           end
         end
 

@@ -612,6 +612,35 @@ def case_reset_eng(rng, seed):
     return case
 
 
+def case_busy_reset(rng, seed):
+    """Windows in the back end at a reset or flush, then BUSY on an empty engine."""
+    case = Case('busy_reset', rng)
+    events = rated_events(20, seed + 900)
+    stream = iter(events)
+
+    def write():
+        event = next(stream)
+        window = case.window(event.t0_ns)
+        case.open(window)
+        case.send_hits(window, window_hits(events, event.t0_ns))
+        case.close(window)
+        return window
+
+    for order, cycles, flush in (('shell', 8, 30), ('core', 5, 30), ('exp', 5, 30)):
+        for _ in range(4):
+            write()
+        case.op('gap', 400)
+        case.op('busy_moving', 100)
+        case.op('reset', order, cycles, flush, 0)
+        case.op('wait_reset')
+        case.op('busy_still', 900)
+        window = write()
+        case.op('wait_answer', window.number)
+        case.op('wait_idle')
+        case.op('busy_still', 900)
+    return case
+
+
 CASES = {
     'rated_single': case_rated_single,
     'rated_stream': case_rated_stream,
@@ -625,6 +654,7 @@ CASES = {
     'aborts': case_aborts,
     'abort_sweep': case_abort_sweep,
     'reset_eng': case_reset_eng,
+    'busy_reset': case_busy_reset,
 }
 
 

@@ -13,7 +13,7 @@ jobs=${JOBS:-2}
 mkdir -p "$out/coverage"
 out=$(cd "$out" && pwd)
 
-all_cases="rated_single rated_stream stalls throughput edges no_candidates track_limit page_full shared aborts abort_sweep reset_eng"
+all_cases="rated_single rated_stream stalls throughput edges no_candidates track_limit page_full shared aborts abort_sweep reset_eng busy_reset"
 cases=${CASES:-$all_cases}
 
 for tool in verilator verilator_coverage python3 timeout; do

@@ -191,7 +191,7 @@ module tb_engine;
         op = new;
         op.kind = key;
         count = 0;
-        if (key == "open" || key == "wait_answer")
+        if (key == "open" || key == "wait_answer" || key == "busy_moving" || key == "busy_still")
           count = 1;
         else if (key == "close" || key == "hold")
           count = 2;
@@ -946,6 +946,42 @@ module tb_engine;
     counter_base = '0;
   endtask
 
+  // BUSY over a number of clk_eng cycles. While a closed window waits in the
+  // engine for its answer every cycle counts. With no window left and no
+  // traffic BUSY holds still. Both end on a clk_exp falling edge, because the
+  // steps that follow expect to start there.
+  task automatic busy_moving(int cycles);
+    logic [31:0] first;
+    int waiting;
+    waiting = 0;
+    for (int w = 0; w < window_count; w++)
+      if (w_closed[w] && !w_answered[w] && !w_lost[w] && eng_cycle - w_close_at[w] > 300)
+        waiting++;
+    check(waiting > 0, "no window waits in the engine more than 300 cycles after its close");
+    @(negedge clk_eng);
+    first = counters[5];
+    repeat (cycles) @(negedge clk_eng);
+    check(counters[5] - first == 32'(cycles),
+          $sformatf("BUSY rose by %0d in %0d cycles with %0d windows waiting", counters[5] - first, cycles, waiting));
+    exp_step();
+  endtask
+
+  task automatic busy_still(int cycles);
+    logic [31:0] first;
+    while (core_flush || flush_active || rst_eng || rst_exp)
+      exp_step();
+    repeat (20) @(negedge clk_eng);
+    for (int w = 0; w < window_count; w++)
+      check(!(w_opened[w] && !w_answered[w] && !w_lost[w]),
+            $sformatf("window %0d tag %0d still in the engine", w, w_tag[w]));
+    check(idle, "idle low with no window in the engine");
+    first = counters[5];
+    repeat (cycles) @(negedge clk_eng);
+    check(counters[5] == first,
+          $sformatf("BUSY %0d, then %0d after %0d cycles with no window in the engine", first, counters[5], cycles));
+    exp_step();
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
 
@@ -1022,6 +1058,10 @@ module tb_engine;
             flush_seen = 1'b1;
         end
         scramble();
+      end else if (op.kind == "busy_moving") begin
+        busy_moving(op.field[0]);
+      end else if (op.kind == "busy_still") begin
+        busy_still(op.field[0]);
       end else if (op.kind == "hold") begin
         w_hold[op.field[0]] = op.field[1];
       end else if (op.kind == "abort" || op.kind == "abort_tag") begin

@@ -1003,6 +1003,57 @@
       expect_counters(want, "after the readouts");
     endtask
 
+    // A register request writes READOUT_ADDRESS and READOUT_LENGTH of 80
+    // bytes with the given tag, and a UDP readout elsewhere follows once the
+    // request's 20 words wait in the readout FIFO
+    task automatic host_readout_then_udp(int host_tag, int number, string what);
+      bytes_t f, payload;
+      logic [31:0] length, written;
+      longint deadline;
+      length = {4'(host_tag), 28'd80};
+      ops_clear();
+      op(1'b1, {SPY, 16'h0018}, 32'h0003_0000);
+      op(1'b1, {SPY, 16'h001C}, length);
+      // Checked below: the data may come back with the host's tag or the
+      // one written on the bus
+      want_known[1] = 1'b0;
+      send(udp_frame(register_payload(number)));
+      expect_frame(100.0, f, {what, ", register request"});
+      if (f.size() == 0) return;
+      payload = check_udp(f, HOST_PORT, {what, ", register request"});
+      check_reply(payload, number, {what, ", register request"});
+      written = get32(payload, 16);
+      check(written == length || written == {1'b0, length[30:0]},
+            $sformatf("%s: READOUT_LENGTH write answered 0x%08h for 0x%08h", what, written, length));
+
+      deadline = eth_cycle + 2000;
+      while (spy.produced < 20 && eth_cycle < deadline) @(posedge clk_eth);
+      check(spy.length[25:0] == 26'd80 && spy.tag[2:0] == 3'(host_tag) && spy.produced == 20 &&
+            spy.fifo.size() >= 20,
+            $sformatf("%s: spy side took length 0x%08h, tag %0d, %0d words queued, %0d in the FIFO", what,
+                      spy.length, spy.tag, spy.produced, spy.fifo.size()));
+      readout(number + 1, 32'h0005_0000, 908, {what, ", UDP readout"});
+    endtask
+
+    // Register-started readouts with every tag never reach a UDP readout:
+    // first each after a clk_eth reset, then one after the other
+    task automatic case_readout_tags();
+      start();
+      for (int host_tag = 0; host_tag < 16; host_tag++) begin
+        @(negedge clk_eth);
+        force_eth = 1'b1;
+        eth_ticks(6);
+        force_eth = 1'b0;
+        while (rst_eth) @(posedge clk_eth);
+        ip_id_known = 1'b0;
+        eth_ticks(20);
+        host_readout_then_udp(host_tag, 1400 + 2 * host_tag,
+                              $sformatf("tag %0d after a clk_eth reset", host_tag));
+      end
+      for (int host_tag = 0; host_tag < 16; host_tag++)
+        host_readout_then_udp(host_tag, 1440 + 2 * host_tag, $sformatf("tag %0d in sequence", host_tag));
+    endtask
+
     // Readout time-out after 2^20 cycles without data
     task automatic case_readout_timeout();
       bytes_t f, payload;
@@ -1185,6 +1236,7 @@
         "eth_reset":       case_eth_reset();
         "readout":         case_readout();
         "readout_timeout": case_readout_timeout();
+        "readout_tags":    case_readout_tags();
         "full_rate":       case_full_rate();
         "counters":        case_counters();
         default: check(1'b0, $sformatf("no case %s", name));
