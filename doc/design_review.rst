@@ -99,6 +99,7 @@ C10  STORE_FULL cannot be reached with the default deadline        low       The
                                                                              stated, so a testbench can reach it                             run)
 C11  Idles between records would add 2 µs to 100 queued            low       Records leave back to back; no idle is required between them    framer testbench (not yet run)
      timeout records
-C12  The deadline text, D12 and the RESYNC flag contradicted       low       One rule each in the specification; ``resume_sequence``         review of the text
-     each other; ``resume_sequence`` could be torn                           crosses in a ``handshake_word``
+C12  The deadline text, D12 and the RESYNC flag contradicted       low       One rule each in the specification; ``resume_sequence`` is      scheduler testbench,
+     each other; ``resume_sequence`` could be torn                           held before ``flush_ack`` rises and taken two cycles after      resume_skew cases
+                                                                             ``flush_ack`` is seen
 ===  ============================================================  ========  ==============================================================  ==============================================

@@ -63,8 +63,9 @@ Clock crossings
 
 Every crossing goes through one of three cells in ``rtl/common``: a dual-clock
 FIFO with gray-coded pointers (``async_fifo``), a two-flop synchronizer for a
-level or a gray-coded count (``sync_bits``), or a request and acknowledge
-handshake that moves a word (``handshake_word``). The lane receiver keeps a
+level, a gray-coded count or a word held steady from well before the level
+that qualifies it (``sync_bits``), or a request and acknowledge handshake that
+moves a word (``handshake_word``). The lane receiver keeps a
 FIFO of its own that writes each decoded byte straight into its block RAM
 word, with the same gray-coded pointers crossing through ``sync_bits``. A crossing path's routed
 delay must stay below the faster of its two periods. That bound is read from
@@ -81,13 +82,18 @@ X5   clk_exp             clk_eng       engine hit buffer (write, read)      dual
 X6   clk_exp             clk_eng       engine window-closed events          async_fifo
 X7   clk_eng             clk_exp       engine page releases                 async_fifo
 X8   clk_exp             clk_eng       exp alive toggle, PLL T lock         sync_bits
-X9   clk_exp, clk_eng    each other    flush request and acknowledge        sync_bits (level)
+X9   clk_exp, clk_eng    each other    flush levels and resume_sequence     sync_bits (level, held word)
 X10  clk_eng             sclk_out      record words                         async_fifo
 X11  clk_eth             every domain  register bus bridges                 handshake_word
 X12  clk_eng or clk_exp  clk_sdram     spy source words                     async_fifo
 X13  clk_sdram           clk_eth       spy readout words                    async_fifo
 X14  clk_eth_rx          clk_eth       received bytes                       async_fifo
 X15  every domain        clk_eth       reset and clock-alive status         sync_bits
+X16  clk_exp             sclk_l/r      lane enable, tracking, retrain       sync_bits
+X17  clk_eng, clk_exp    each other    ``rst_eng`` and its return (D8)      sync_bits
+X18  clk_sdram           clk_exp       spy lane enable and lane number      sync_bits (level, held word)
+X19  clk_sdram           clk_eng       spy record enable                    sync_bits
+X20  clk_eng, clk_exp    clk_sdram     spy drop and overrun counts          sync_bits (gray)
 ===  ==================  ============  ===================================  =================
 
 Two other cells of ``rtl/common`` carry rules that their users rely on. In
@@ -143,22 +149,32 @@ T0 scheduler accepts no T0, the window builder sends nothing on the window
 bus, and every engine's exp side clears its page allocator and slot map. The
 eng side, once out of reset and seeing ``flush_req``, aborts every window in
 the core, completes every merger entry that has not yet left (flag RESYNC after
-an exp reset, ENG_RESET after an eng reset), sends those records, and raises
-``flush_ack``. The exp side then reads the merger's next sequence number over
-X9 (it is stable while ``flush_ack`` is high), restarts its tag ring there, and
-drops ``flush_req``. The eng side drops ``flush_ack`` when ``flush_req``
-falls. A T0 that arrives during the flush is counted as lost, and the first
-T0 accepted after the flush carries T0_LOST.
+an exp reset, ENG_RESET after an eng reset), sends those records, sets
+``resume_sequence`` to its next sequence number, and raises ``flush_ack`` four
+clk_eng cycles later. The exp side then restarts its tag ring at
+``resume_sequence`` and drops ``flush_req``. The eng side drops ``flush_ack``
+when ``flush_req`` falls. A T0 that arrives during the flush is counted as
+lost, and the first T0 accepted after the flush carries T0_LOST.
 
-Only a clk_exp reset restarts the tag ring from ``resume_sequence``, which
-crosses X9 in a ``handshake_word`` so that it is never torn. After a clk_eng
-reset alone the exp side keeps its ring and its next sequence number, replays
-every outstanding tag as an ENG_RESET entry, and those tags retire in the
-normal way. A replay keeps the RESYNC and T0_LOST of the tag's own T0 event,
-because that tag's record may be the only one that marks an earlier flush or
-earlier lost T0s. Entries that the merger completes in a flush after a clk_exp
-reset send no retire, and the exp side drops any retire whose tag is not its
-oldest outstanding tag and counts it.
+Only a clk_exp reset restarts the tag ring from ``resume_sequence``. After a
+clk_eng reset alone the exp side keeps its ring and its next sequence number,
+replays every outstanding tag as an ENG_RESET entry, and those tags retire in
+the normal way. A replay keeps the RESYNC and T0_LOST of the tag's own T0
+event, because that tag's record may be the only one that marks an earlier
+flush or earlier lost T0s. Entries that the merger completes in a flush after a
+clk_exp reset send no retire, and the exp side drops any retire whose tag is
+not its oldest outstanding tag and counts it.
+
+``resume_sequence`` crosses X9 through ``sync_bits`` beside ``flush_ack``, so
+it must never be taken while one of its bits may still be changing. The merger
+holds it for four clk_eng cycles (44 ns) before ``flush_ack`` rises, longer
+than the synchronizer's two clk_exp cycles (16 ns), and for as long as
+``flush_ack`` is high. The word has no reset, so a clk_eng reset that drops
+``flush_ack`` leaves it unchanged. The T0 scheduler drops ``flush_req``, and after a
+clk_exp reset takes ``resume_sequence``, in the third consecutive clk_exp cycle
+in which its synchronized ``flush_ack`` is high. A bit that lands a clk_exp
+cycle after ``flush_ack`` (routing skew and a metastable first stage) is then
+still taken right.
 
 The release of ``rst_eng`` waits until clk_exp has seen it asserted: a copy of
 the reset goes through a synchronizer into clk_exp and back, and the reset is

@@ -13,7 +13,12 @@ ready, keeps its entries in arrival order, and retires them in tag order once
 their window has closed and a random time has passed. It answers the flush
 handshake as the specification says: on ``flush_req`` it completes every
 entry, raises ``flush_ack`` with its next sequence number on
-``resume_sequence``, and drops ``flush_ack`` after ``flush_req`` falls.
+``resume_sequence``, and drops ``flush_ack`` after ``flush_req`` falls. A
+case can make chosen bits of ``resume_sequence`` reach the unit one clk_exp
+period (8 ns) after the rest, as unmatched routing delays across X9 would.
+The model sets ``resume_sequence`` in the cycle in which it raises
+``flush_ack``, without the merger's lead of four cycles, so those cases rest
+on the scheduler's own wait alone.
 
 A model of the exp side follows the unit document cycle by cycle. A close in
 cycle c frees its slot for a T0 mark in cycle c, a retired tag that leaves
@@ -87,11 +92,19 @@ Cases
      - SLOT_LIMIT 1 with a close and a mark in one cycle, a close of a free slot, LIVE_LIMIT 1 with a mark in r + 3, T0_ENABLE clear, exp_time_valid low, writes to every register, a retire out of tag order
      - the slot reused at once, the free close ignored, the mark at r + 3 opens, marks lost while disabled or invalid, errors on read-only and unused addresses, RETIRE_ERRORS, the retire handled as the oldest tag
      - fail (miss 2)
+   * - resume_skew
+     - first flush to 0x00FF, one mark, then an rst_exp whose flush changes ``resume_sequence`` to 0x0100 with all nine changing bits arriving 8 ns after ``flush_ack``
+     - SEQUENCE reads 0x0100 after the flush, the first T0 event carries 0x0100 and the next ones count on from it
+     - pass
+   * - resume_skew_mixed
+     - first flush to 0x0100, marks up to 0x01FF, then an rst_exp whose flush changes ``resume_sequence`` to 0x01FF with bits 0, 2, 4 and 6 late
+     - the same with 0x01FF
+     - pass
 
 Coverage
 ========
 
-``t0_scheduler.sv``: 195 of 195 lines (100%) from one run of every case.
+``t0_scheduler.sv``: 210 of 210 lines (100%) from one run of every case.
 
 Misses
 ======

@@ -113,10 +113,16 @@ Flushes and clock loss
 ``flush_req`` is synchronized in with ``sync_bits``. On ``flush_req`` the
 merger asserts ``core_flush``, drops every record-bus word, starts every
 waiting entry as a record with RESYNC, and once every record has left X10's
-write port, the core is idle and 16 cycles have passed, raises ``flush_ack``
-with ``resume_sequence`` (the sequence after the last event without
-ENG_RESET, or 0 after its own reset). It then forgets the ring position and
-lowers ``core_flush``. ``flush_ack`` falls when ``flush_req`` does. On
+write port, the core is idle and 16 cycles have passed, loads
+``resume_sequence`` (the sequence after the last event without ENG_RESET, or 0
+after its own reset) and raises ``flush_ack`` four cycles later. The word
+crosses into clk_exp through a plain synchronizer, so it must settle there
+before the level that qualifies it. If those conditions lapse within the four
+cycles, for example because a T0 event arrives, the word is loaded again when
+they next hold. ``resume_sequence`` has no reset, because a reset that changed
+it in the cycle ``flush_ack`` falls could let the exp side take it half
+changed. With ``flush_ack`` the merger forgets the ring position and lowers
+``core_flush``. ``flush_ack`` falls when ``flush_req`` does. On
 ``tclk_lost`` it does the same with CLOCK_LOSS, waits for the clock to return
 and for ``flush_req`` to have been low, and then follows the next handshake.
 From its own reset to its first ``flush_ack`` it drops T0 events and holds
@@ -142,7 +148,7 @@ core_idle              1      in   core holds no window and no message
 track_words            3      in   4 in variant A, 3 in B
 flush_req              1      in   clk_exp level, synchronized inside
 flush_ack              1      out  level
-resume_sequence        16     out  stable while ``flush_ack`` is high
+resume_sequence        16     out  set 4 cycles before ``flush_ack`` rises, stable while it is high
 tclk_lost              1      in   timing-clock loss, clk_eng level
 rec_valid/ready        1      -    X10 write side
 rec_data               32     out  record word

@@ -174,17 +174,18 @@ runs again. While it is high no T0 is accepted and every slot is free.
 After a clk_exp reset:
 
 1. ``flush_req`` is high.
-2. When ``flush_ack`` is seen high, the scheduler takes ``resume_sequence`` as
-   its next sequence number, empties its tag ring to start there, and drops
-   ``flush_req``.
+2. When ``flush_ack`` has been seen high for three cycles, the scheduler takes
+   ``resume_sequence`` as its next sequence number, empties its tag ring to
+   start there, and drops ``flush_req``.
 3. When ``flush_ack`` is seen low, it runs again. Its first T0 event carries
    RESYNC.
 
 After a clk_eng reset:
 
 1. ``flush_req`` is high, the live count is cleared, and the tag ring is kept.
-2. When ``flush_ack`` is seen high, it drops ``flush_req`` and ignores
-   ``resume_sequence``, because the merger has just forgotten its state.
+2. When ``flush_ack`` has been seen high for three cycles, it drops
+   ``flush_req`` and ignores ``resume_sequence``, because the merger has just
+   forgotten its state.
 3. When ``flush_ack`` is seen low, it replays every outstanding tag, oldest
    first, as a T0 event with ENG_RESET, its own sequence number and its stored
    T0 time. OVERFLOW is set on a replay when the tag had no window, and RESYNC
@@ -242,12 +243,18 @@ Port                   Bits     Clock    Meaning
 ``retire_ready``       1        clk_eng  low while X4 is full or flushing
 ``flush_req``          1        clk_exp  flush request level
 ``flush_ack``          1        clk_eng  flush acknowledge level
-``resume_sequence``    16       clk_eng  next sequence number, stable while ``flush_ack``
+``resume_sequence``    16       clk_eng  next sequence number, set 4 cycles before ``flush_ack`` rises and held while it is high
 ``csr_*``              various  clk_exp  register port
 =====================  =======  =======  ===================================================
 
 X3 and X4 are ``async_fifo`` cells of 16 entries in distributed RAM. The
 ``rst_eng`` pulse must last at least three clk_exp cycles to be seen.
+``flush_ack`` and ``rst_eng`` come in through one ``sync_bits`` and
+``resume_sequence`` through another, so the word is safe to take only because
+the merger sets it four clk_eng cycles before it raises ``flush_ack`` and holds
+it while ``flush_ack`` is high. The two cycles that the scheduler waits after
+it first sees ``flush_ack`` cover a bit that lands a cycle late through routing
+skew and a metastable first stage.
 
 Registers
 ---------

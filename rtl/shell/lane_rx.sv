@@ -281,7 +281,9 @@ module lane_rx
       tap_gray <= tap ^ (tap >> 1);
   end
 
-  // Status into clk_exp
+  // Status into clk_exp. The tap moves one step at a time except when
+  // training restarts, where it falls to zero at once, so a STATUS read in
+  // that cycle can show a wrong tap. Nothing but STATUS uses the copy.
   logic [6:0] tap_gray_exp;
   logic       sweeping_exp;
 

@@ -65,6 +65,7 @@ module record_merger
   localparam int EXPIRE_AHEAD = 8;
   localparam int COST_EMPTY   = 9;   // line cycles of a record without tracks
   localparam int FLUSH_DWELL  = 16;  // retires written before the flush have crossed X4
+  localparam int RESUME_LEAD  = 4;   // resume_sequence settles in clk_exp before flush_ack
 
   // line cycles of a record: ceil(9/5 * (words + 2)), words = 3 + tracks * TW
   typedef logic [16:0][7:0] cost_table_t;
@@ -117,6 +118,12 @@ module record_merger
   logic        flag_loss;      // records started now carry CLOCK_LOSS
   logic        flag_resync;    // or RESYNC
   logic        flush_done;
+  logic [2:0]  resume_age;     // cycles of flush_done with resume_sequence loaded
+
+  // resume_sequence has no reset. A reset while flush_ack is high would
+  // otherwise change the word in the same cycle as flush_ack falls, and the
+  // exp side could take it half changed.
+  initial resume_sequence = '0;
 
   sync_bits #(.WIDTH(1), .STAGES(2)) req_sync (
     .clk (clk_eng),
@@ -639,7 +646,7 @@ module record_merger
       saw_low         <= 1'b0;
       dwell           <= '0;
       flush_ack       <= 1'b0;
-      resume_sequence <= '0;
+      resume_age      <= '0;
       flag_loss       <= 1'b0;
       flag_resync     <= 1'b0;
       order_valid     <= 1'b0;
@@ -879,10 +886,21 @@ module record_merger
         end
       end
 
-      // hand the ring back
-      if (flush_done) begin
-        flush_ack       <= 1'b1;
+      // Hand the ring back. resume_sequence crosses X9 in a plain
+      // synchronizer, so it is loaded in the first cycle of flush_done and
+      // flush_ack rises RESUME_LEAD cycles later, with every bit settled on
+      // the exp side. Anything that ends flush_done, such as a T0 event that
+      // moves next_seq, starts the count again.
+      if (!flush_done)
+        resume_age <= '0;
+      else if (resume_age != 3'(RESUME_LEAD))
+        resume_age <= resume_age + 3'd1;
+
+      if (flush_done && resume_age == '0)
         resume_sequence <= next_ok ? next_seq : 16'd0;
+
+      if (flush_done && resume_age == 3'(RESUME_LEAD)) begin
+        flush_ack       <= 1'b1;
         mode            <= M_ACK;
         fresh           <= 1'b0;
         order_valid     <= 1'b0;

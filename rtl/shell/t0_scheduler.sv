@@ -60,16 +60,27 @@ module t0_scheduler
   output logic             csr_error
 );
 
-  // Crossings from clk_eng. resume_sequence is stable while flush_ack is
-  // high, so it is only taken once the synchronized flush_ack has been
-  // high for a cycle.
+  // Crossings from clk_eng
   logic                     flush_ack_s, rst_eng_s;
   logic [SEQUENCE_BITS-1:0] resume_s;
 
-  sync_bits #(.WIDTH(SEQUENCE_BITS + 2)) from_eng (
+  sync_bits #(.WIDTH(2)) levels_from_eng (
     .clk (clk_exp),
-    .d   ({resume_sequence, flush_ack, rst_eng}),
-    .q   ({resume_s, flush_ack_s, rst_eng_s})
+    .d   ({flush_ack, rst_eng}),
+    .q   ({flush_ack_s, rst_eng_s})
+  );
+
+  // The merger sets resume_sequence a few of its cycles before it raises
+  // flush_ack and holds it while flush_ack is high. The word is still taken
+  // only after flush_ack_s has been high for ACK_SETTLE more cycles, so that
+  // a bit which lands a cycle after flush_ack (routing skew and a metastable
+  // first stage) cannot be taken with its old value.
+  localparam int ACK_SETTLE = 2;
+
+  sync_bits #(.WIDTH(SEQUENCE_BITS)) resume_from_eng (
+    .clk (clk_exp),
+    .d   (resume_sequence),
+    .q   (resume_s)
   );
 
   // T0 events, X3
@@ -125,8 +136,9 @@ module t0_scheduler
     FLUSH_WAIT_ACK, FLUSH_WAIT_DROP, REPLAY_READ, REPLAY_HOLD, REPLAY_PUSH, RUN
   } state_t;
 
-  state_t state;
-  logic   after_eng_reset;
+  state_t     state;
+  logic       after_eng_reset;
+  logic [1:0] ack_age;
 
   logic [SEQUENCE_BITS-1:0] next_sequence;
   logic [TAG_BITS-1:0]      head, tail;
@@ -294,6 +306,7 @@ module t0_scheduler
     if (rst_exp) begin
       state           <= FLUSH_WAIT_ACK;
       after_eng_reset <= 1'b0;
+      ack_age         <= '0;
       next_sequence   <= '0;
       tail            <= '0;
       outstanding     <= '0;
@@ -339,12 +352,16 @@ module t0_scheduler
         strays_possible <= 1'b0;
       outstanding <= outstanding + 8'(accept) - 8'(retired_last);
 
+      ack_age <= '0;
+
       case (state)
         FLUSH_WAIT_ACK: begin
           flush_request <= 1'b1;
           flush_active  <= 1'b1;
           busy          <= '0;
-          if (flush_ack_s) begin
+          if (flush_ack_s)
+            ack_age <= ack_age + 1'b1;
+          if (flush_ack_s && ack_age == 2'(ACK_SETTLE)) begin
             flush_request <= 1'b0;
             state         <= FLUSH_WAIT_DROP;
             // After an exp reset the ring starts again where the merger
@@ -416,6 +433,7 @@ module t0_scheduler
       if (rst_eng_s) begin
         state           <= FLUSH_WAIT_ACK;
         after_eng_reset <= 1'b1;
+        ack_age         <= '0;
         resync_pending  <= 1'b1;
         flush_request   <= 1'b1;
         flush_active    <= 1'b1;

@@ -13,7 +13,7 @@ jobs=${JOBS:-2}
 mkdir -p "$out/coverage"
 out=$(cd "$out" && pwd)
 
-all_cases="normal slot_overflow live_overflow ring_full x3_full flush_exp flush_eng eng_reset_sweep boundaries"
+all_cases="normal slot_overflow live_overflow ring_full x3_full flush_exp flush_eng eng_reset_sweep boundaries resume_skew resume_skew_mixed"
 cases=${CASES:-$all_cases}
 
 for tool in verilator verilator_coverage timeout; do

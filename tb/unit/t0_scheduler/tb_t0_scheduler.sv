@@ -50,7 +50,7 @@ module tb_t0_scheduler;
   logic [6:0]  retire_tag = '0;
   logic        flush_req, flush_ack = 1'b0;
   logic [6:0]  window_capacity = 7'd64;
-  logic [15:0] resume_sequence = '0;
+  logic [15:0] resume_sequence;
   logic        csr_valid = 1'b0, csr_write = 1'b0;
   logic [15:0] csr_addr = '0;
   logic [31:0] csr_wdata = '0;
@@ -58,6 +58,23 @@ module tb_t0_scheduler;
   logic [31:0] csr_rdata;
 
   t0_scheduler dut (.*);
+
+  // resume_sequence as the merger drives it, and as it reaches the unit.
+  // Bits set in resume_late_bits arrive one clk_exp period after the rest,
+  // as with unmatched routing delays across X9.
+  logic [15:0] merger_resume = '0, resume_late = '0, resume_late_bits = '0;
+
+  always @(merger_resume) begin
+    automatic logic [15:0] value = merger_resume;
+    fork
+      begin
+        #8;
+        resume_late = value;
+      end
+    join_none
+  end
+
+  assign resume_sequence = (merger_resume & ~resume_late_bits) | (resume_late & resume_late_bits);
 
   // The moment a retired tag leaves X4 sets the timing rules of the
   // document, and it is seen only on the FIFO's read port inside the unit
@@ -336,9 +353,9 @@ module tb_t0_scheduler;
         if (after_eng_reset) begin
           start_replay();
         end else begin
-          next_sequence = resume_sequence;
+          next_sequence = merger_resume;
           sequence_known = 1'b1;
-          tail = resume_sequence[6:0];
+          tail = merger_resume[6:0];
           outstanding = 0;
         end
         ack_phase = 1'b1;
@@ -464,7 +481,7 @@ module tb_t0_scheduler;
           ack_delay = eng_cycle + $urandom_range(5, 40);
         if (eng_cycle >= ack_delay) begin
           flush_ack <= 1'b1;
-          resume_sequence <= merger_next;
+          merger_resume <= merger_next;
           ack_delay = -1;
         end
       end
@@ -908,6 +925,68 @@ module tb_t0_scheduler;
     end
   endtask
 
+  // An exp reset whose resume_sequence reaches the unit with some of its
+  // bits one clk_exp period after flush_ack
+  task automatic skewed_flush(logic [15:0] resume, logic [15:0] late_bits);
+    logic [31:0] value;
+    check(merger_next == resume, $sformatf("the merger's next sequence is 0x%04h, not 0x%04h", merger_next, resume));
+    resume_late_bits = late_bits;
+    repeat (30) @(posedge clk_exp);
+    #1 rst_exp = 1'b1;
+    repeat (5) @(posedge clk_exp);
+    #1 rst_exp = 1'b0;
+    wait_running($sformatf("flush to 0x%04h", resume));
+    check(merger_resume == resume, $sformatf("the merger sent 0x%04h, not 0x%04h", merger_resume, resume));
+    resume_late_bits = '0;
+    read_register(SEQUENCE, value);
+    check(value[15:0] == resume, $sformatf("SEQUENCE reads next 0x%04h after the flush, resume_sequence 0x%04h",
+                                           value[15:0], resume));
+    traffic(3000);
+    drain($sformatf("after the flush to 0x%04h", resume));
+    check_registers($sformatf("after the flush to 0x%04h", resume));
+  endtask
+
+  // The eng side leaves reset first, with its next sequence number set
+  task automatic start_at(logic [15:0] sequence_number);
+    rst_exp = 1'b1;
+    rst_eng = 1'b1;
+    repeat (10) @(posedge clk_exp);
+    @(posedge clk_eng);
+    #1 rst_eng = 1'b0;
+    merger_next = sequence_number;
+    repeat (10) @(posedge clk_exp);
+    #1 rst_exp = 1'b0;
+    wait_running("start");
+    check(merger_resume == sequence_number, $sformatf("first flush resumed at 0x%04h", merger_resume));
+  endtask
+
+  // From 0x00FF to 0x0100, all nine changing bits late
+  task automatic case_resume_skew();
+    start_at(16'h00FF);
+    t0_requests.push_back(cycle() + 5);
+    drain("sequence 0x00FF", 1000);
+    skewed_flush(16'h0100, 16'h01FF);
+  endtask
+
+  // From 0x0100 to 0x01FF, four of the eight changing bits late
+  task automatic case_resume_skew_mixed();
+    int waited;
+    start_at(16'h0100);
+    t0_gap_min = 20;
+    t0_gap_max = 30;
+    t0_generate = 1'b1;
+    next_t0 = cycle() + 5;
+    waited = 0;
+    while (next_sequence != 16'h01FF && waited < 100000) begin
+      @(posedge clk_exp);
+      waited++;
+    end
+    t0_generate = 1'b0;
+    check(next_sequence == 16'h01FF, $sformatf("next sequence 0x%04h, 0x01FF not reached", next_sequence));
+    drain("sequence 0x01FF");
+    skewed_flush(16'h01FF, 16'h0055);
+  endtask
+
   // A T0 mark in an either window was left out of the model. The counters
   // tell whether the unit took it, and the model follows. With must_take
   // set, the document requires it to be taken. With the eng side running,
@@ -1078,16 +1157,18 @@ module tb_t0_scheduler;
     end
 
     case (case_name)
-      "normal":          case_normal();
-      "slot_overflow":   case_slot_overflow();
-      "live_overflow":   case_live_overflow();
-      "ring_full":       case_ring_full();
-      "x3_full":         case_x3_full();
-      "flush_exp":       case_flush_exp();
-      "flush_eng":       case_flush_eng();
-      "eng_reset_sweep": case_eng_reset_sweep();
-      "boundaries":      case_boundaries();
-      default:           check(1'b0, "unknown case");
+      "normal":            case_normal();
+      "slot_overflow":     case_slot_overflow();
+      "live_overflow":     case_live_overflow();
+      "ring_full":         case_ring_full();
+      "x3_full":           case_x3_full();
+      "flush_exp":         case_flush_exp();
+      "flush_eng":         case_flush_eng();
+      "eng_reset_sweep":   case_eng_reset_sweep();
+      "boundaries":        case_boundaries();
+      "resume_skew":       case_resume_skew();
+      "resume_skew_mixed": case_resume_skew_mixed();
+      default:             check(1'b0, "unknown case");
     endcase
     finish();
   end
