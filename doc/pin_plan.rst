@@ -112,16 +112,19 @@ A hit lane delivers four bits per ``sclk`` cycle from its IDDRX2F, and
 cycle from an IDDRX1F, and ``bits[0]``, taken on the rising edge, is the older.
 An output lane takes four bits per ``sclk_out`` cycle, and ``data[lane][0]``
 leaves first. The forwarded clock is the pattern 1, 0, 1, 0 through the same
-cell. The DELAYF of each lane steps 25 ps a tap (model figure) under
-``delay_loadn``, ``delay_move`` and ``delay_direction``, and ``delay_cflag``
-rises at either end of the range.
+cell. The DELAYF of each lane and of the link data steps 25 ps a tap (model
+figure) under ``delay_loadn``, ``delay_move`` and ``delay_direction``, and
+``delay_cflag`` rises at either end of the range. The lanes drive these from
+``lane_rx`` and the link from ``timing_rx``.
 
 Interface budgets
 -----------------
 
 Figures marked (A) are assumed, not measured, and none of these budgets is
 checked by a tool, because nextpnr has no I/O timing. They must be confirmed on
-the board.
+the board. Figures marked (T) are the speed grade 8 cell delays of the Trellis
+timing database, which nextpnr also uses. They hold at the pins of the cells,
+not at the package balls.
 
 SDRAM, 100 MHz. Commands, addresses and write data leave from ODDRX1F
 registers on the rising edge, and the clock leaves inverted through the same
@@ -166,6 +169,120 @@ sampling point after the data edge           2.03 ns
 With the PHY's receive delay on, the clock would come 2 ns later, the point
 would fall 1.0 ns into the next bit, and the data would need about 120 of the
 128 taps, so we do not use it.
+
+Timing link, 250 Mb/s on a 125 MHz clock. The link clock is PLL T's reference,
+and the data is sampled on both edges of ``clk_exp`` by an IDDRX1F behind a
+DELAYF. The requirements do not say how the link's data is aligned to its
+clock. We budget a centre-aligned link (A), whose data changes midway between
+clock edges, and give the setting for an edge-aligned one as well. nextpnr
+routes PLL T's feedback from CLKOP to CLKFB over a few fabric wires beside the
+PLL, so the PLL does not take out the global network delay of ``clk_exp``, and
+the clock reaches the IDDRX1F late by about that much.
+
+==============================================================  ========  ========
+``clk_exp`` at the IDDRX1F, after a link clock edge at the pin  Min       Max
+==============================================================  ========  ========
+LVDS input buffer (T)                                           0.44 ns   0.44 ns
+dedicated route to PLL T CLKI (A)                               0.20 ns   0.40 ns
+feedback route from CLKOP to CLKFB, taken off (A)               -0.50 ns  -0.30 ns
+PLL T static phase error (A)                                    -0.20 ns  0.20 ns
+DCC and global network to bank 7 (A)                            0.70 ns   1.30 ns
+PLL T output jitter (A)                                         -0.10 ns  0.10 ns
+rising edge of ``clk_exp``                                      0.54 ns   2.14 ns
+falling edge, with a duty cycle error of 0.10 ns (A)            0.44 ns   2.24 ns
+==============================================================  ========  ========
+
+The data passes the same LVDS input buffer (0.44 ns, T) and then the DELAYF,
+25 ps a tap (A). Its edges at the pins move against the clock edges by up to
+0.50 ns, made up of the timing system's skew between data and clock (0.25 ns,
+A), its jitter (0.10 ns, A), the pair skew of cable and board (0.10 ns, A) and
+the mismatch of the two input buffers (0.05 ns, A). A centre-aligned bit is
+then stable at the pins from 1.50 ns before its clock edge to 1.50 ns after it,
+and at the IDDRX1F from 1.06 ns before to 1.94 ns after, plus the delay. The
+IDDRX1F needs 0.305 ns of setup and 0.197 ns of hold (T). The falling edge is
+the worse one, and there
+
+* setup slack = 0.44 - 0.305 + 1.06 - delay = 1.195 ns - delay,
+* hold slack = 1.94 + delay - 2.24 - 0.197 = delay - 0.497 ns.
+
+Without a delay the hold fails by 0.50 ns. The two slacks are equal at a delay
+of 0.85 ns, 34 taps, and ``LINK_DELAY`` resets to that. The 3.0 ns in which the
+bit is stable at the pins, less the 1.80 ns spread of the falling edge and the
+0.50 ns of setup and hold, leaves 0.70 ns, so 0.35 ns on either side. An
+edge-aligned link needs 2 ns more, 114 taps. The rising edge has 0.10 ns more
+on either side than the figures below.
+
+=====================================  ===================  =========  =========
+Link                                   ``LINK_DELAY``       Setup      Hold
+=====================================  ===================  =========  =========
+centre-aligned (A), no delay           0                    1.20 ns    -0.50 ns
+centre-aligned (A)                     34 (0.85 ns, reset)  0.35 ns    0.35 ns
+edge-aligned, delay at reset           34                   2.35 ns    -1.65 ns
+edge-aligned                           114 (2.85 ns)        0.35 ns    0.35 ns
+=====================================  ===================  =========  =========
+
+The clock path's assumed figures make up most of the spread, so on the board we
+find the eye instead: step ``LINK_DELAY`` over its range, read ``CODE_ERRORS``
+and ``LOCK_LOSSES`` at each step, and set the middle of the clean run. The
+delay covers 127 taps, 3.175 ns (A), which is 0.825 ns short of a bit. For a
+link whose best delay falls in that gap, the nearer end of the range is up to
+0.41 ns off the best point, and the worse slack drops to -0.06 ns. Such a link
+needs ``clk_exp`` moved by half a bit, one VCO cycle of PLL T
+(``CLKOS_CPHASE``), which is a new bitstream and has not been tried. PLL T's
+fine phase (``CLKOS_FPHASE``, 250 ps steps, A) could also move the sampling
+point, but it moves the whole ``clk_exp`` domain and is fixed in the
+bitstream, so the delay does that job at run time.
+
+Hit lanes, 500 Mb/s. Each lane is sampled on both edges of ``eclk_lanes``
+(250 MHz from PLL T) by an IDDRX2F behind its own DELAYF, and ``lane_rx``
+sweeps the delay to find the lane's eye and trains at its centre. The phase of
+a lane against ``eclk_lanes``, the skew between lanes and the trace lengths
+therefore drop out of the budget, and only what closes the eye is left.
+
+================================================================  =======
+Eye of one lane at the IDDRX2F                                    Width
+================================================================  =======
+bit at 500 Mb/s                                                   2000 ps
+concentrator transmitter, total jitter 300 ps (A)                 1700 ps
+cable and board, data-dependent jitter 200 ps (A)                 1500 ps
+LVDS input buffer, pulse width distortion 50 ps (A)               1450 ps
+``eclk_lanes`` jitter from PLL T, ±100 ps (A)                     1250 ps
+``eclk_lanes`` duty cycle error, ±50 ps (A)                       1150 ps
+IDDRX2F setup 284 ps and hold 98 ps (T)                           768 ps
+================================================================  =======
+
+The eye is then about 30 taps of 25 ps (A) wide, and a lane trains on as few as
+4. With the delay at the eye centre, within half a tap, a lane has 0.37 ns of
+margin on either side. The sweep covers 3.175 ns (A), more than a bit and an
+eye together (2.77 ns), so a whole eye always lies inside it. An eye found at
+one end of the range has its centre 384 ps from that end, which leaves room
+for a quarter-eye probe (192 ps) after an assumed thermal wander of 150 ps (A)
+towards that end. A lane whose eye wanders further loses training and sweeps
+again, and its hits are lost until it has trained, up to about 13 ms later.
+
+Output lanes, 500 Mb/s with a forwarded clock. The four data pairs and the
+clock leave from ODDRX2F cells on ``eclk_out`` (250 MHz from PLL S, ECLK0 of
+bank 2), and the clock sends 1010, so it leaves edge-aligned with the data.
+We assume (A) that the concentrator delays the clock by half a bit or finds
+the eye itself, as our lane receivers do. The jitter of PLL S and the duty
+cycle of ``eclk_out`` move clock and data alike, so they cancel at the
+receiver.
+
+==========================================================================  =======
+Data edges against the forwarded clock edge at the concentrator             Skew
+==========================================================================  =======
+ODDRX2F 973 to 977 ps, LVDS driver 957 to 959 ps, clock against data (T)    ±6 ps
+``eclk_out`` across bank 2, PR14A to PR38A (A)                              ±50 ps
+package and board, pair against pair (A)                                    ±50 ps
+cable, pair against pair (A)                                                ±100 ps
+LVDS driver and cable, data-dependent jitter of 150 ps (A)                  ±75 ps
+data edges against the clock edge                                           ±281 ps
+==========================================================================  =======
+
+The data is stable from 0.28 ns to 1.72 ns after each clock edge at the
+concentrator. With its clock delayed by 1.00 ns, give or take 0.15 ns (A), and
+250 ps of setup and 250 ps of hold (A), that leaves 1.00 - 0.15 - 0.25 - 0.28
+= 0.32 ns of setup and 1.72 - 1.15 - 0.25 = 0.32 ns of hold.
 
 Pin tables
 ----------

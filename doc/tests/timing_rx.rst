@@ -24,6 +24,19 @@ sent while locked must give one ``t0_valid`` pulse with its time, in order,
 time-sync the ``SYNC_HELD`` bit of ``STATUS`` shows whether it was held, and
 the counters are compared with the model at the end of a case.
 
+The bench also stands in for the DELAYF of ``tlink_io``. It counts the
+cell's taps from ``delay_loadn``, ``delay_move`` and ``delay_direction`` the
+way the cell does: 34 while LOADN is low, and one tap on each rising edge of
+MOVE, up when DIRECTION is low. In every case it checks that LOADN is low
+exactly through reset and high after it, that a MOVE pulse lasts one cycle,
+that every move goes towards the value last written to ``LINK_DELAY`` (34
+after a reset), that the moves of a walk come every 8 cycles, and that
+DIRECTION changes no closer than four cycles to a MOVE pulse. The first move
+must come within 16 cycles of the write. That bound is the bench's own,
+because the unit document gives none. The link bits do not pass through the
+modelled delay, so a walk leaves ``tlink_bits`` as it is and any change in
+the rest of the receiver is a fault.
+
 The adoption case checks the counter against the document's formula and the
 time at which it becomes valid. The other cases take the counter offset and
 delay that their own adoption showed as the reference for ``exp_time``, so
@@ -34,8 +47,8 @@ Running
 =======
 
 ``tb/unit/timing_rx/run.sh`` builds and runs the cases like the lane bench
-(``RTL_DIR``, ``BUILD_DIR``, ``JOBS``, ``CASES``, ``SEED``) in about 70 s,
-build included. ``tb/unit/lane_rx/mutate.py tb/unit/timing_rx`` runs the
+(``RTL_DIR``, ``BUILD_DIR``, ``JOBS``, ``CASES``, ``SEED``) in under two
+minutes, build included. ``tb/unit/lane_rx/mutate.py tb/unit/timing_rx`` runs the
 planted faults of ``mutants.txt``.
 
 Cases
@@ -78,16 +91,20 @@ Cases
      - no t0_valid in reset, TSYNC_LATENCY and counters reset, read from the first cycle after, adoption and marks again
      - pass
    * - registers
-     - reset values, writes to every register, 65,600 T0 marks and 65,600 time-syncs
+     - reset values, writes to every read-only register, to TSYNC_LATENCY and to the unused offsets 0x28, 0x2C and 0xFC, 65,600 T0 marks and 65,600 time-syncs
      - errors on read-only and unused addresses, counters unchanged by writes, T0_MARKS past 2^16, SYNC_IN wraps at 2^16
      - fail (miss 1)
+   * - link_delay
+     - reset, walks of LINK_DELAY to 3, 127 and 34, a turn at tap 50 on the way from 34 to 114 back to 20, a walk to 0, 50 written with bits 31:7 set and 5 with bits 14:8 set, a clk_exp reset halfway to 120, T0 marks and time-syncs throughout
+     - 0x2222 in the first cycle after reset, DELAYF at 34 through reset and until written, one delay_move per tap towards the setting, the tap reached against the modelled DELAYF during every walk and equal to the setting at its end, bits outside 6:0 ignored, 0x2222 and tap 34 again after the reset, T0 marks, exp_time and counters undisturbed by the walks
+     - pass
 
 Coverage
 ========
 
-``timing_rx.sv``: 157 of 160 lines (98.1%) from one run of every case. The
-three lines missed are the confirmed move, which no case reaches because of
-miss 2.
+``timing_rx.sv``: 176 of 178 lines (98.9%) from one run of every case. The
+two lines missed are the error answer to a read of an unused address, which
+no case makes.
 
 Misses
 ======
@@ -113,21 +130,33 @@ Misses
 Planted faults
 ==============
 
-All 12 faults of ``mutants.txt`` were caught.
+All 24 faults of ``mutants.txt`` were caught.
 
-=====================================  =========  ====================================================
-Fault                                  Case       First failing check
-=====================================  =========  ====================================================
-t0_time one too high                   max_rate   t0_time against the mark sent
-time-sync passed on as a T0 mark       adopt      t0_valid with no mark expected
-tolerance 12 ns                        adopt      +16 ns time-sync not held
-tolerance 4 ns                         adopt      +8 ns time-sync held
-adoption one step further off          adopt      exp_time off the time-sync's time
-lock after three commas                lock       a mark right after reset passed on
-top bits of byte 1 ignored             errors     mark with a bit above the time field passed on
-symbol errors ignored in a message     errors     faulted mark passed on
-TSYNC_LATENCY resets to 40             adopt      TSYNC_LATENCY reset value
-T0_MARKS carry one mark early          registers  T0_MARKS after 65,600 marks
-counter skips at the wrap              wrap       exp_time step
-held time-sync kept by a good one      move       a time-sync held after an in-sync one
-=====================================  =========  ====================================================
+=====================================  ==========  ====================================================
+Fault                                  Case        First failing check
+=====================================  ==========  ====================================================
+t0_time one too high                   max_rate    t0_time against the mark sent
+time-sync passed on as a T0 mark       adopt       t0_valid with no mark expected
+tolerance 12 ns                        adopt       +16 ns time-sync not held
+tolerance 4 ns                         adopt       +8 ns time-sync held
+adoption one step further off          adopt       exp_time off the time-sync's time
+confirmed move one step further off    move        exp_time against the model after the move
+lock after three commas                lock        a mark right after reset passed on
+top bits of byte 1 ignored             errors      mark with a bit above the time field passed on
+symbol errors ignored in a message     errors      faulted mark passed on
+TSYNC_LATENCY resets to 40             adopt       TSYNC_LATENCY reset value
+T0_MARKS carry one mark early          registers   T0_MARKS after 65,535 marks
+counter skips at the wrap              wrap        exp_time step
+held time-sync kept by a good one      move        a time-sync held after an in-sync one
+tap reached resets to 35               link_delay  LINK_DELAY in the first cycle after reset
+setting resets to 32                   link_delay  LINK_DELAY in the first cycle after reset
+delay_loadn high in reset              link_delay  delay_loadn in reset
+tap reached counted the wrong way      link_delay  tap reached against the DELAYF
+no move ever made                      link_delay  delay stopped on its way to the setting
+delay_direction inverted               link_delay  a move away from the setting
+direction set one cycle before a move  link_delay  delay_move 1 cycle after delay_direction changed
+bits 14:8 of a write ORed into 6:0     link_delay  setting after a write with bits 31:7 set
+a write with bit 7 set ignored         link_delay  setting after a write with bits 31:7 set
+tap reached shows the setting          link_delay  tap reached against the DELAYF
+a tap every 7 cycles                   link_delay  delay_move 7 cycles after the previous one
+=====================================  ==========  ====================================================

@@ -14,6 +14,28 @@ exp side of the flush handshake. Both units are single modules in
 Timing receiver
 ===============
 
+Link input
+----------
+
+The link data passes a DELAYF before its IDDRX1F (``tlink_io``), and the
+receiver sets the delay from ``LINK_DELAY``. Through reset it holds
+``delay_loadn`` low, which keeps the DELAYF at 34 taps, the eye centre of a
+centre-aligned link in the pin plan's budget. From then on the delay walks one
+tap every 8 cycles towards the register's value, and ``delay_direction``
+changes only four cycles away from a ``delay_move`` pulse. A walk from 34 to
+114 taps, the setting for an edge-aligned link, takes 640 cycles (5.1 µs).
+``LINK_DELAY`` shows the tap reached beside the value written. The reset value
+is the parameter ``DELAY_RESET``, which the top passes to the receiver and to
+``tlink_io`` alike, because the DELAYF's DEL_VALUE must match it.
+
+A walk moves the sampling point under a running link. While it crosses a bit
+edge, symbols are in error, and the receiver can lose lock and align again.
+The delay moves the
+capture of a bit by at most one clk_exp edge, which is the 4 ns of bit phase
+that the experiment time already allows for. A clk_exp reset, a timing-clock
+loss included, returns ``LINK_DELAY`` to 34 taps as it returns
+``TSYNC_LATENCY`` to 48, so any other setting must be written again after it.
+
 Symbols and lock
 ----------------
 
@@ -90,6 +112,9 @@ Port                 Bits     Meaning
 ``clk_exp``          1        experiment clock
 ``rst_exp``          1        reset, synchronous
 ``tlink_bits``       2        bits from the IDDRX1F, bit 0 first in time
+``delay_loadn``      1        DELAYF LOADN, low through reset
+``delay_move``       1        DELAYF MOVE, one-cycle pulse per tap
+``delay_direction``  1        DELAYF DIRECTION, 0 adds delay
 ``exp_time``         18       experiment time, ns
 ``exp_time_valid``   1        the counter has been set since reset
 ``t0_valid``         1        one-cycle pulse per T0 mark
@@ -110,6 +135,8 @@ Offset  Name                Access  Reset       Fields
 0x00    STATUS              RO      0           0 LOCKED, 1 TIME_VALID, 2 SYNC_HELD
 0x04    TSYNC_LATENCY       RW      48          17:0 link delay in ns
 0x08    EXP_TIME            RO      0           17:0 counter in the cycle of the read
+0x0C    LINK_DELAY          RW      0x2222      6:0 link input delay in taps, 14:8 tap reached
+                                                (read only)
 0x10    T0_MARKS            RO      0           31:0 T0 marks passed on
 0x14    SYNC_IN             RO      0           time-syncs within 8 ns
 0x18    SYNC_MOVED          RO      0           confirmed moves

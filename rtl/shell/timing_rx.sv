@@ -2,16 +2,20 @@
 // on commas and decoded, and every error-free four-symbol message is acted
 // on: a T0 mark is passed on, a time-sync checks or sets the experiment time
 // counter. A time-sync that would move a running counter is held, and taken
-// only when the next one shows the same offset.
+// only when the next one shows the same offset. The link's input delay
+// follows a register, one tap at a time.
 
 `default_nettype none
 
 module timing_rx
   import ocote_pkg::*;
-(
+#(parameter int DELAY_RESET = 34) (
   input  wire logic        clk_exp,
   input  wire logic        rst_exp,
   input  wire logic [1:0]  tlink_bits,
+  output logic             delay_loadn,
+  output logic             delay_move,
+  output logic             delay_direction,
 
   output logic [TIME_BITS-1:0] exp_time,
   output logic             exp_time_valid,
@@ -284,9 +288,11 @@ module timing_rx
   localparam logic [15:0] REG_STATUS        = 16'h00;
   localparam logic [15:0] REG_TSYNC_LATENCY = 16'h04;
   localparam logic [15:0] REG_EXP_TIME      = 16'h08;
+  localparam logic [15:0] REG_LINK_DELAY    = 16'h0C;
   localparam logic [15:0] REG_T0_MARKS      = 16'h10;
 
   logic       request, count_address;
+  logic [6:0] delay_target, delay_tap;
   logic [3:0] count_index;
   logic       wdata_unused;
 
@@ -299,6 +305,7 @@ module timing_rx
   always_ff @(posedge clk_exp) begin
     if (rst_exp) begin
       tsync_latency <= TIME_BITS'(48);
+      delay_target  <= 7'(DELAY_RESET);
       csr_ready     <= 1'b0;
       csr_rdata     <= '0;
       csr_error     <= 1'b0;
@@ -311,6 +318,9 @@ module timing_rx
           if (csr_write)
             tsync_latency <= csr_wdata[TIME_BITS-1:0];
           csr_rdata <= 32'(tsync_latency);
+        end else if (csr_addr == REG_LINK_DELAY) begin
+          if (csr_write) delay_target <= csr_wdata[6:0];
+          csr_rdata <= {17'b0, delay_tap, 1'b0, delay_target};
         end else if (csr_write) begin
           csr_error <= 1'b1;
         end else if (csr_addr == REG_STATUS) begin
@@ -322,6 +332,37 @@ module timing_rx
         end else begin
           csr_error <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Link input delay. Through reset DELAYF is held at its DEL_VALUE, which
+  // must equal DELAY_RESET. It then walks one tap every 8 cycles towards
+  // delay_target, with the direction set four cycles ahead of a move and held
+  // across it.
+  logic [2:0] delay_timer;
+  logic       delay_lower;
+
+  assign delay_lower = delay_target < delay_tap;
+
+  always_ff @(posedge clk_exp) begin
+    if (rst_exp) begin
+      delay_loadn     <= 1'b0;
+      delay_move      <= 1'b0;
+      delay_direction <= 1'b0;
+      delay_tap       <= 7'(DELAY_RESET);
+      delay_timer     <= '0;
+    end else begin
+      delay_loadn <= 1'b1;
+      delay_move  <= 1'b0;
+      delay_timer <= delay_timer + 1'b1;
+
+      if (delay_timer == 3'd3)
+        delay_direction <= delay_lower;
+
+      if (delay_timer == 3'd7 && delay_tap != delay_target && delay_direction == delay_lower) begin
+        delay_move <= 1'b1;
+        delay_tap  <= delay_lower ? delay_tap - 1'b1 : delay_tap + 1'b1;
       end
     end
   end

@@ -36,16 +36,33 @@ module lane_io (
 endmodule
 
 
-// Timing-link data input, two bits per clk_exp cycle
+// Timing-link data input, dynamic delay and 1:2 gearing
 // bits[0] is sampled on the rising edge and is the older bit.
 
-module tlink_io (
+module tlink_io #(
+  parameter int DELAY_RESET = 34
+) (
   input  wire        pad,
   input  wire        clk_exp,
+
+  input  wire        delay_loadn,
+  input  wire        delay_move,
+  input  wire        delay_direction,
+
   output logic [1:0] bits
 );
 
-  IDDRX1F gearing (.D(pad), .SCLK(clk_exp), .RST(1'b0), .Q0(bits[0]), .Q1(bits[1]));
+  logic delayed;
+
+  // CFLAG stays open, because the receiver counts the taps itself
+  /* verilator lint_off PINCONNECTEMPTY */
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DELAY_RESET)) delay (
+    .A(pad), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_direction),
+    .Z(delayed), .CFLAG()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  IDDRX1F gearing (.D(delayed), .SCLK(clk_exp), .RST(1'b0), .Q0(bits[0]), .Q1(bits[1]));
 
 endmodule
 

@@ -9,7 +9,9 @@ module ocote_top #(
   parameter string VARIANT             = "A",
   parameter string GEOMETRY_TABLE_FILE = "",
   parameter string GEOMETRY_BASE_FILE  = "",
-  parameter string DRIFT_TABLE_FILE    = ""
+  parameter string DRIFT_TABLE_FILE    = "",
+  // Timing-clock return wait (1 ms). Only the four-state run lowers it.
+  parameter int    TCLK_RETURN_CYCLES  = 90_000
 ) (
   input  wire  [15:0] lane_p,
   input  wire         tlink_clk_p,
@@ -87,7 +89,7 @@ module ocote_top #(
 
   reset_sync monitor_reset (.clk(clk_eng), .arst_n(lock_e), .rst_n(rst_monitor_n));
 
-  tclk_monitor tclk_monitor (
+  tclk_monitor #(.RETURN_CYCLES(TCLK_RETURN_CYCLES)) tclk_monitor (
     .clk_exp(clk_exp), .clk_eng(clk_eng), .rst_eng(!rst_monitor_n), .lock_t(lock_t),
     .tclk_lost(tclk_lost)
   );
@@ -360,15 +362,26 @@ module ocote_top #(
 
   // Timing link, T0 scheduler and window builder
   logic [1:0]  tlink_bits;
+  logic        tlink_delay_loadn, tlink_delay_move, tlink_delay_direction;
   logic [17:0] exp_time;
   logic        exp_time_valid;
   logic        t0_valid;
   logic [17:0] t0_time;
 
-  tlink_io tlink_cell (.pad(tlink_dat_p), .clk_exp(clk_exp), .bits(tlink_bits));
+  // Link delay after reset in taps, the eye centre of a centre-aligned link in
+  // the pin plan's budget
+  localparam int LINK_DELAY_RESET = 34;
 
-  timing_rx timing_rx (
+  tlink_io #(.DELAY_RESET(LINK_DELAY_RESET)) tlink_cell (
+    .pad(tlink_dat_p), .clk_exp(clk_exp),
+    .delay_loadn(tlink_delay_loadn), .delay_move(tlink_delay_move),
+    .delay_direction(tlink_delay_direction), .bits(tlink_bits)
+  );
+
+  timing_rx #(.DELAY_RESET(LINK_DELAY_RESET)) timing_rx (
     .clk_exp(clk_exp), .rst_exp(rst_exp), .tlink_bits(tlink_bits),
+    .delay_loadn(tlink_delay_loadn), .delay_move(tlink_delay_move),
+    .delay_direction(tlink_delay_direction),
     .exp_time(exp_time), .exp_time_valid(exp_time_valid),
     .t0_valid(t0_valid), .t0_time(t0_time),
     .csr_valid(timing_port_valid[0]), .csr_write(timing_port_write),

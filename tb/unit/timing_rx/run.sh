@@ -13,7 +13,7 @@ jobs=${JOBS:-2}
 mkdir -p "$out/coverage"
 out=$(cd "$out" && pwd)
 
-all_cases="adopt move max_rate wrap lock errors reset registers"
+all_cases="adopt move max_rate wrap lock errors reset registers link_delay"
 cases=${CASES:-$all_cases}
 
 for tool in verilator verilator_coverage timeout; do

@@ -11,6 +11,7 @@ module tb_timing_rx;
   localparam logic [15:0] STATUS        = 16'h00;
   localparam logic [15:0] TSYNC_LATENCY = 16'h04;
   localparam logic [15:0] EXP_TIME      = 16'h08;
+  localparam logic [15:0] LINK_DELAY    = 16'h0C;
   localparam logic [15:0] T0_MARKS      = 16'h10;
   localparam logic [15:0] SYNC_IN       = 16'h14;
   localparam logic [15:0] SYNC_MOVED    = 16'h18;
@@ -26,6 +27,7 @@ module tb_timing_rx;
 
   // Unit under test
   logic [1:0]  tlink_bits = '0;
+  logic        delay_loadn, delay_move, delay_direction;
   logic [17:0] exp_time, t0_time;
   logic        exp_time_valid, t0_valid;
   logic        csr_valid = 1'b0, csr_write = 1'b0;
@@ -288,6 +290,97 @@ module tb_timing_rx;
       check(1'b0, $sformatf("T0 mark %0d never passed on", marks_expected[0].t0));
       void'(marks_expected.pop_front());
     end
+  end
+
+  // Link input delay as the DELAYF sees it. The cell reloads DELAY_RESET
+  // while LOADN is low and steps one tap on each rising edge of MOVE, up
+  // when DIRECTION is low. Every move must go towards the value last
+  // written to LINK_DELAY, which a clk_exp reset returns to DELAY_RESET.
+  localparam int DELAY_RESET = 34;
+  localparam int DELAY_INTERVAL = 8;
+  localparam int DELAY_SETTLE = 4;
+  localparam int DELAY_FIRST = 16;
+
+  int     delay_cell = DELAY_RESET;
+  int     delay_goal = DELAY_RESET;
+  int     delay_goal_next = DELAY_RESET;
+  longint delay_goal_from = -1;
+  int     delay_walk_start = DELAY_RESET;
+  longint delay_walk_moves = 0;
+  longint delay_due = -1;
+  longint delay_moves = 0, delay_loadn_low = 0;
+  longint move_at = -100, direction_at = -100;
+  int     delay_history [16];
+  logic   move_last = 1'b0, direction_last = 1'b0, rst_last = 1'b1;
+  bit     delay_started = 1'b0;
+
+  always @(posedge clk_exp) begin
+    if (delay_started) begin
+      if (rst_last)
+        check(delay_loadn === 1'b0, "delay_loadn not low in reset");
+      else
+        check(delay_loadn === 1'b1, "delay_loadn not high out of reset");
+      if (!rst_last)
+        check(!$isunknown({delay_move, delay_direction}), "delay_move or delay_direction unknown");
+    end
+    delay_started = 1'b1;
+
+    // Register value
+    if (rst_last) begin
+      delay_goal = DELAY_RESET;
+      delay_goal_from = -1;
+      delay_due = -1;
+    end else if (delay_goal_from >= 0 && cycle() >= delay_goal_from) begin
+      delay_goal = delay_goal_next;
+      delay_goal_from = -1;
+      delay_walk_start = delay_cell;
+      delay_walk_moves = 0;
+      delay_due = cycle() + DELAY_FIRST - 2;
+    end
+
+    // Cell
+    if (delay_loadn === 1'b0) begin
+      delay_cell = DELAY_RESET;
+      if (cycle() > 1)
+        delay_loadn_low++;
+    end else if (delay_loadn === 1'b1) begin
+      if (delay_move === 1'b1 && move_last === 1'b1)
+        check(1'b0, "delay_move high for two cycles");
+      if (delay_direction !== direction_last) begin
+        if (cycle() - move_at < DELAY_SETTLE)
+          check(1'b0, $sformatf("delay_direction changed %0d cycles after a delay_move pulse", cycle() - move_at));
+        direction_at = cycle();
+      end
+      if (delay_move === 1'b1 && move_last !== 1'b1) begin
+        if (delay_cell == delay_goal)
+          check(1'b0, $sformatf("delay_move with the delay at its setting %0d", delay_goal));
+        else
+          check(delay_direction == (delay_cell > delay_goal),
+                $sformatf("delay_move with delay_direction %0d from tap %0d towards %0d", delay_direction, delay_cell, delay_goal));
+        if (cycle() - direction_at < DELAY_SETTLE)
+          check(1'b0, $sformatf("delay_move %0d cycles after delay_direction changed", cycle() - direction_at));
+        if (delay_walk_moves > 0)
+          check(cycle() - move_at == DELAY_INTERVAL, $sformatf("delay_move %0d cycles after the previous one", cycle() - move_at));
+        else
+          check(cycle() - move_at >= DELAY_INTERVAL, $sformatf("delay_move %0d cycles after the previous one", cycle() - move_at));
+        if (delay_direction == 1'b0 && delay_cell < 127)
+          delay_cell++;
+        else if (delay_direction == 1'b1 && delay_cell > 0)
+          delay_cell--;
+        move_at = cycle();
+        delay_moves++;
+        delay_walk_moves++;
+        delay_due = cycle() + DELAY_INTERVAL;
+      end
+      if (delay_due >= 0 && delay_cell != delay_goal && cycle() > delay_due) begin
+        check(1'b0, $sformatf("delay stopped at tap %0d on its way to %0d", delay_cell, delay_goal));
+        delay_due = -1;
+      end
+    end
+    delay_history[cycle() % 16] = delay_cell;
+    move_last = delay_move;
+    direction_last = delay_direction;
+    rst_last = rst_exp;
   end
 
   // Register port. Stimulus changes 1 ns after a clock edge. With now set,
@@ -723,8 +816,8 @@ module tb_timing_rx;
         check(value == previous[i], $sformatf("%s changed from %0d to %0d by a write", COUNTER_NAME[i], previous[i], value));
       end
     end
-    write_register(16'h0C, 32'h1, 1'b1);
     write_register(16'h28, 32'h1, 1'b1);
+    write_register(16'h2C, 32'h1, 1'b1);
     write_register(16'hFC, 32'h1, 1'b1);
     write_register(TSYNC_LATENCY, 32'hFFFF_FFFF);
     read_register(TSYNC_LATENCY, value);
@@ -759,6 +852,133 @@ module tb_timing_rx;
     check(count == (65600 & 16'hFFFF), $sformatf("SYNC_IN reads %0d after 65600 time-syncs", count));
   endtask
 
+  // Link input delay. A write takes effect at the clock edge that takes
+  // the request, so the monitor applies it to moves from two cycles later.
+  task automatic write_link_delay(input logic [31:0] data);
+    logic [31:0] value;
+    bit error;
+    @(posedge clk_exp);
+    #1;
+    delay_goal_next = int'(data[6:0]);
+    delay_goal_from = cycle() + 3;
+    csr_access(1'b1, LINK_DELAY, data, value, error, 1'b1);
+    check(!error, $sformatf("write of 0x%h to LINK_DELAY answered an error", data));
+  endtask
+
+  // The tap reached is read at the request's clock edge, so it must equal
+  // the cell's tap of that cycle, give or take one cycle
+  task automatic check_link_delay(string label, int tap = -1);
+    logic [31:0] value;
+    bit error, found;
+    longint request;
+    @(posedge clk_exp);
+    #1;
+    request = cycle() + 1;
+    csr_access(1'b0, LINK_DELAY, '0, value, error, 1'b1);
+    @(posedge clk_exp);
+    check(!error, $sformatf("%s: read of LINK_DELAY answered an error", label));
+    check(value[31:15] == '0 && !value[7], $sformatf("%s: LINK_DELAY 0x%h has reserved bits set", label, value));
+    check(int'(value[6:0]) == delay_goal, $sformatf("%s: LINK_DELAY setting reads %0d, written %0d", label, value[6:0], delay_goal));
+    found = 1'b0;
+    for (longint at = request - 1; at <= request + 1; at++)
+      found |= int'(value[14:8]) == delay_history[at % 16];
+    check(found, $sformatf("%s: LINK_DELAY tap reached reads %0d, the DELAYF is at %0d", label, value[14:8],
+                           delay_history[request % 16]));
+    if (tap >= 0)
+      check(int'(value[14:8]) == tap, $sformatf("%s: LINK_DELAY tap reached reads %0d, expected %0d", label, value[14:8], tap));
+  endtask
+
+  // One walk under link traffic, then the register at its end
+  longint walk_marks = 0, walk_syncs = 0;
+
+  task automatic walk(input logic [31:0] data, string label);
+    int goal;
+    longint began;
+    goal = int'(data[6:0]);
+    write_link_delay(data);
+    began = cycle();
+    while ((delay_goal_from >= 0 || delay_cell != goal) && cycle() < began + DELAY_FIRST + DELAY_INTERVAL * 128) begin
+      if (messages.size() < 2) begin
+        send_t0(18'($urandom));
+        walk_marks++;
+        if (walk_marks % 4 == 0) begin
+          send_sync(0);
+          walk_syncs++;
+        end
+      end
+      check_link_delay(label);
+      repeat (10) @(posedge clk_exp);
+    end
+    check(delay_cell == goal, $sformatf("%s: the DELAYF is at tap %0d, expected %0d", label, delay_cell, goal));
+    check(delay_walk_moves == (goal > delay_walk_start ? goal - delay_walk_start : delay_walk_start - goal),
+          $sformatf("%s: %0d delay_move pulses from tap %0d", label, delay_walk_moves, delay_walk_start));
+    repeat (3 * DELAY_INTERVAL) @(posedge clk_exp);
+    check_link_delay(label, goal);
+  endtask
+
+  task automatic case_link_delay();
+    logic [31:0] value;
+    bit error, locked, valid, held;
+    longint loadn_before, moves_before;
+
+    // Reset value in the first cycle after reset
+    rst_exp = 1'b1;
+    repeat (5) @(posedge clk_exp);
+    #1 rst_exp = 1'b0;
+    csr_access(1'b0, LINK_DELAY, '0, value, error, 1'b1);
+    check(value == 32'h2222 && !error, $sformatf("LINK_DELAY reads 0x%h, error %0d in the first cycle after reset", value, error));
+    check(delay_loadn_low == 5, $sformatf("delay_loadn low for %0d cycles of a 5-cycle reset", delay_loadn_low));
+    repeat (40) @(posedge clk_exp);
+    check(delay_cell == DELAY_RESET && delay_moves == 0, $sformatf("%0d delay_move pulses with nothing written", delay_moves));
+
+    // Walks under a running link
+    adopt("start");
+    walk(32'd3, "down to 3");
+    walk(32'd127, "up to 127");
+    walk(32'(DELAY_RESET), "back to 34");
+    write_link_delay(32'd114);
+    repeat (DELAY_FIRST + DELAY_INTERVAL * 16) begin
+      @(posedge clk_exp);
+      if (delay_cell == 50)
+        break;
+    end
+    check(delay_cell == 50, $sformatf("DELAYF at tap %0d on its way from 34 to 114", delay_cell));
+    walk(32'd20, "turned at 50");
+    walk(32'd0, "down to 0");
+
+    // Bits outside the setting
+    walk(32'hFFFF_FF80 | 32'd50, "written with bits 31:7 set");
+    walk(32'h0000_7F05, "written with the tap reached field set");
+    wait_messages();
+    note($sformatf("%0d delay_move pulses, %0d T0 marks and %0d time-syncs sent during the walks",
+                   delay_moves, walk_marks, walk_syncs));
+    expected_count[0] = walk_marks;
+    expected_count[1] = walk_syncs;
+    check_counters("after the walks");
+    read_status(locked, valid, held);
+    check(locked && valid && !held, "STATUS after the walks");
+
+    // clk_exp reset in the middle of a walk
+    write_link_delay(32'd120);
+    repeat (200) @(posedge clk_exp);
+    check(delay_cell > 20 && delay_cell < 120, $sformatf("DELAYF at tap %0d before the reset", delay_cell));
+    loadn_before = delay_loadn_low;
+    @(posedge clk_exp);
+    #1 rst_exp = 1'b1;
+    time_expected = 1'b0;
+    repeat (6) @(posedge clk_exp);
+    #1 rst_exp = 1'b0;
+    csr_access(1'b0, LINK_DELAY, '0, value, error, 1'b1);
+    check(value == 32'h2222 && !error, $sformatf("LINK_DELAY reads 0x%h, error %0d in the first cycle after a reset", value, error));
+    check(delay_loadn_low - loadn_before == 6, $sformatf("delay_loadn low for %0d cycles of a 6-cycle reset",
+                                                         delay_loadn_low - loadn_before));
+    check(delay_cell == DELAY_RESET, $sformatf("DELAYF at tap %0d after the reset", delay_cell));
+    moves_before = delay_moves;
+    repeat (200) @(posedge clk_exp);
+    check(delay_moves == moves_before, $sformatf("%0d delay_move pulses after the reset", delay_moves - moves_before));
+    check_link_delay("after the reset", DELAY_RESET);
+  endtask
+
   // Case selection and the end of the run
   longint limit = 4000000;
 
@@ -790,7 +1010,8 @@ module tb_timing_rx;
       seed = 1;
     void'($urandom(seed));
 
-    if (case_name != "adopt" && case_name != "lock" && case_name != "registers") begin
+    if (case_name != "adopt" && case_name != "lock" && case_name != "registers"
+        && case_name != "link_delay") begin
       repeat (5) @(posedge clk_exp);
       #1 rst_exp = 1'b0;
     end
@@ -804,6 +1025,7 @@ module tb_timing_rx;
       "errors":    case_errors();
       "reset":     case_reset();
       "registers": case_registers();
+      "link_delay": case_link_delay();
       default:     check(1'b0, "unknown case");
     endcase
     repeat (100) @(posedge clk_exp);
