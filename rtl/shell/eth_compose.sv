@@ -188,66 +188,82 @@ module eth_compose #(
   // Header table, one entry for each kind and position, in a block RAM. The
   // peer fields rotate by one byte each time a byte of theirs is sent, so
   // every use starts at their first byte.
+  function automatic logic [31:0] field_bit(input int field);
+    return 32'(1) << field;
+  endfunction
+
+  // One if-else chain that sets the entry once. Yosys (read_slang) built a
+  // wrong table from a form of this function with case items, variable bit
+  // selects and early returns, while simulators built the right one.
   function automatic logic [31:0] header_entry(input logic [1:0] kind, input logic [5:0] index);
     logic [31:0] entry;
+    int          i;
 
+    i     = int'(index);
     entry = '0;
-    case (index)
-      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: entry[SelectPeerMac] = 1'b1;
-      6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11: entry[SelectMac + int'(index) - 6] = 1'b1;
-      6'd12: entry[7:0] = 8'h08;
-      6'd13: entry[7:0] = kind == JobArp ? 8'h06 : 8'h00;
-      default: ;
-    endcase
-
-    if (kind == JobArp) begin
-      case (index)
-        6'd15: entry[7:0] = 8'h01;
-        6'd16: entry[7:0] = 8'h08;
-        6'd18: entry[7:0] = 8'h06;
-        6'd19: entry[7:0] = 8'h04;
-        6'd21: entry[7:0] = 8'h02;
-        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: entry[SelectMac + int'(index) - 22] = 1'b1;
-        6'd28, 6'd29, 6'd30, 6'd31: entry[SelectIp + int'(index) - 28] = 1'b1;
-        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: entry[SelectPeerMac] = 1'b1;
-        6'd38, 6'd39, 6'd40, 6'd41: entry[SelectPeerIp] = 1'b1;
-        default: ;
-      endcase
-      return entry;
-    end
-
-    case (index)
-      6'd14: entry[7:0] = 8'h45;
-      6'd16, 6'd17: entry[SelectLength] = 1'b1;
-      6'd18, 6'd19: entry[SelectId] = 1'b1;
-      6'd20, 6'd22: entry[7:0] = 8'h40;
-      6'd23: entry[7:0] = kind == JobIcmp ? 8'd1 : 8'd17;
-      6'd24, 6'd25: entry[SelectSum] = 1'b1;
-      6'd26, 6'd27, 6'd28, 6'd29: entry[SelectIp + int'(index) - 26] = 1'b1;
-      6'd30, 6'd31, 6'd32, 6'd33: entry[SelectPeerIp] = 1'b1;
-      default: ;
-    endcase
-
-    if (kind == JobIcmp) begin
-      if (index == 6'd36 || index == 6'd37)
-        entry[SelectIcmp] = 1'b1;
-      return entry;
-    end
-
-    case (index)
-      6'd34, 6'd35: entry[SelectPort] = 1'b1;
-      6'd36, 6'd37: entry[SelectPeerPort] = 1'b1;
-      6'd38, 6'd39: entry[SelectUdp] = 1'b1;
-      default: ;
-    endcase
-    if (kind == JobReadout) begin
-      case (index)
-        6'd42, 6'd43: entry[SelectSequence] = 1'b1;
-        6'd44: entry[7:0] = 8'h02;
-        6'd45: entry[SelectStatus] = 1'b1;
-        6'd46, 6'd47, 6'd48: entry[SelectOffset + int'(index) - 46] = 1'b1;
-        default: ;
-      endcase
+    if (i <= 5)
+      entry = field_bit(SelectPeerMac);
+    else if (i <= 11)
+      entry = field_bit(SelectMac + i - 6);
+    else if (i == 12)
+      entry = 32'h08;
+    else if (i == 13)
+      entry = kind == JobArp ? 32'h06 : 32'h00;
+    else if (kind == JobArp) begin
+      if (i == 15)
+        entry = 32'h01;
+      else if (i == 16)
+        entry = 32'h08;
+      else if (i == 18)
+        entry = 32'h06;
+      else if (i == 19)
+        entry = 32'h04;
+      else if (i == 21)
+        entry = 32'h02;
+      else if (i >= 22 && i <= 27)
+        entry = field_bit(SelectMac + i - 22);
+      else if (i >= 28 && i <= 31)
+        entry = field_bit(SelectIp + i - 28);
+      else if (i >= 32 && i <= 37)
+        entry = field_bit(SelectPeerMac);
+      else if (i >= 38 && i <= 41)
+        entry = field_bit(SelectPeerIp);
+    end else begin
+      if (i == 14)
+        entry = 32'h45;
+      else if (i == 16 || i == 17)
+        entry = field_bit(SelectLength);
+      else if (i == 18 || i == 19)
+        entry = field_bit(SelectId);
+      else if (i == 20 || i == 22)
+        entry = 32'h40;
+      else if (i == 23)
+        entry = kind == JobIcmp ? 32'd1 : 32'd17;
+      else if (i == 24 || i == 25)
+        entry = field_bit(SelectSum);
+      else if (i >= 26 && i <= 29)
+        entry = field_bit(SelectIp + i - 26);
+      else if (i >= 30 && i <= 33)
+        entry = field_bit(SelectPeerIp);
+      else if (kind == JobIcmp) begin
+        if (i == 36 || i == 37)
+          entry = field_bit(SelectIcmp);
+      end else if (i == 34 || i == 35)
+        entry = field_bit(SelectPort);
+      else if (i == 36 || i == 37)
+        entry = field_bit(SelectPeerPort);
+      else if (i == 38 || i == 39)
+        entry = field_bit(SelectUdp);
+      else if (kind == JobReadout) begin
+        if (i == 42 || i == 43)
+          entry = field_bit(SelectSequence);
+        else if (i == 44)
+          entry = 32'h02;
+        else if (i == 45)
+          entry = field_bit(SelectStatus);
+        else if (i >= 46 && i <= 48)
+          entry = field_bit(SelectOffset + i - 46);
+      end
     end
     return entry;
   endfunction

@@ -141,11 +141,12 @@ module lane_registers #(
   end
 
   // Register port. The retrain toggle keeps its value through rst_exp,
-  // because a change of it starts a sweep in sclk.
+  // because a change of it starts a sweep in sclk; a request seen while
+  // rst_exp is high does not change it.
   initial retrain_toggle = 1'b0;
 
   always_ff @(posedge clk_exp) begin
-    if (request && csr_write && control_address && csr_wdata[8])
+    if (!rst_exp && request && csr_write && control_address && csr_wdata[8])
       retrain_toggle <= !retrain_toggle;
   end
 

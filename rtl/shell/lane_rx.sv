@@ -170,9 +170,10 @@ module lane_rx
         fifo_ram[ram_address(slot_gray)][lane] <= byte_data;
   end
 
-  // No reset on the pointer, so the read side never sees it jump
+  // No reset on the pointer, so the read side never sees it jump; it holds
+  // while rst_sclk is high
   always_ff @(posedge sclk) begin
-    if (commit)
+    if (commit && !rst_sclk)
       write_gray <= write_gray ^ write_flip;
   end
 
