@@ -100,7 +100,10 @@ Every received record is checked in this order:
 2. Order: its sequence number is one more than that of the record before.
 3. Match: it is paired with the model's record of the same T0, searching forward
    from the last match. Model records passed over are missing.
-4. Deadline: it left at most 20 µs after its T0.
+4. Deadline: it left at most 20 µs after its T0. The specification's reset
+   table exempts the windows live at a clk_eng reset: their replays leave after
+   the reset ends. Such a record may leave up to 20 µs after the reset's end
+   plus 1 µs for the flush handshake and the replay, and is then noted.
 5. Content: it equals the model's record bit for bit, or, where the model marks
    the record as timing-dependent, its sequence number and T0 equal the model's.
 
@@ -129,7 +132,8 @@ missing and are compared by T0 only. Outside that interval every rule above
 applies, including bit-for-bit content. Everywhere the testbench still checks:
 
 * one record per accepted T0, with consecutive sequence numbers,
-* every record well formed and within the 20 µs deadline,
+* every record well formed and within the 20 µs deadline (or the replay
+  bound after a clk_eng reset),
 * no record whose T0 the model does not know,
 * the flag that the specification gives to live windows (RESYNC for a clk_exp
   reset, ENG_RESET for a clk_eng reset, CLOCK_LOSS for a clock loss) on every
@@ -198,6 +202,35 @@ top of its ``SOFT_RESET`` bit, and gets no probe reads. The hit lanes and the
 timing link keep running through every reset, so lane words and T0 marks
 reach each domain in its first cycles after a reset too.
 
+Reset bounds
+^^^^^^^^^^^^
+
+A requested reset must be seen to act, or a ``SOFT_RESET`` bit that resets
+nothing, or a domain that never leaves reset, would pass unnoticed. A domain's
+reset asserts asynchronously and is released by the three flip-flops of
+``reset_sync``. The release of clk_eng also waits for the round trip through
+clk_exp (rule D8), which makes at most about 13 clk_eng cycles in all. The
+testbench watches the clock block's soft reset inputs and the domain resets,
+and requires:
+
+* the domain's reset to assert within 100 ns of its input rising and to end
+  within 200 ns of it falling,
+* over the register bus, the input to be set when the reply to the write that
+  sets the ``SOFT_RESET`` bit arrives, and clear when the reply to the write
+  that clears it arrives, because a write has acted before its reply leaves
+  (the clk_eth bit is exempt from the first, since it acts 16,384 cycles
+  later on purpose),
+* every reset to assert within 20 µs of its time in the case and to end within
+  20 µs of its end in the case, or within 100 and 200 ns when it is forced.
+  A request waits at most for one clearing request with its 24 reads, about
+  12 µs.
+
+A reset that misses a bound fails the case. From then on it counts as having
+begun at its time in the case, so the live-flag, RESYNC and T0_LOST checks
+still apply, and as having ended at its latest allowed end, so every exempt
+interval stays finite. The simulation runs until every reset's bounds have
+passed, and a reset still open at its end fails the case too.
+
 Cases
 =====
 
@@ -246,6 +279,9 @@ proto_t1          ``deadline_cycles`` 40 over the register bus, a silent lane  T
                   ring: one record per T0 in order
 proto_t3          ``deadline_cycles`` 20, so entries expire before their open  T3
                   reaches the engines: one record per T0 in order
+engine_latency    14 isolated windows 30 µs apart, 2 to 8 tracks, two of       engine budget
+                  each, ``deadline_cycles`` 4,095: engine time against the
+                  budget (see Engine time)
 ================  ===========================================================  ====================
 
 The review rows S1 and S2 cannot be aimed at from the pins: a result that
@@ -273,6 +309,30 @@ T4                     the T0 cannot be aimed at the first cycle after ``flush_r
 T6                     covered by ``reset_eng``, whose resets fall in mid-traffic
 T7, T12 to T15         merger cases, driven at the merger's own ports
 =====================  =====================================================================
+
+Engine time
+-----------
+
+``engine_latency`` measures how long the engines take per window, seen from
+the shell. For every window the harness counts clk_eng cycles from the cycle
+in which its close leaves the window builder on the window bus to the cycle in
+which its result header is taken on the record bus. The windows lie 30 µs
+apart, so each one has the core to itself, and ``deadline_cycles`` is 4,095
+(45.5 µs) so that every window is answered instead of timing out. Their events
+come from seeds picked so that the model keeps exactly 2, 3, 4, 5, 6, 7 and 8
+tracks, two windows of each. The testbench prints every window and a table
+per track count (windows, minimum, mean and maximum in µs and in clk_eng
+cycles), and the case fails when the mean of a track count exceeds the engine
+budget of the specification, 450 clk_eng cycles a window in variant A and 315
+in B. It also fails when a window is aborted or not measured, and prints the
+cost of one more track by least squares over all windows.
+
+In this case the harness also prints the stages of every engine: the close at
+the engine, the finder's end, each candidate's last word into the circle
+fitter and into the phi-z fitter, each circle result, each track leaving the
+fitters, and the header, with the cycles in which the finder's output, a
+candidate word, a circle result and a phi-z word each waited for the next
+stage.
 
 Checker self-test
 =================
@@ -306,17 +366,63 @@ dropped on the way, because the element names of unpacked arrays collide in
 the written file. The elaboration only maps processes to registers and
 multiplexers, so every register without a reset still starts unknown.
 
-The run waits until the clk_eng, sclk_out, clk_eth, clk_eth_rx and clk_sdram
-resets have been released, waits 1 µs more, and then samples 15 control
-outputs every nanosecond for 3 µs: the four output lanes and the forwarded
-clock, the SDRAM clock, CKE, CS, RAS, CAS, WE and byte masks, the RGMII
+The timing-clock monitor holds clk_exp and the lane sides in reset until the
+timing clock has run for 1 ms, which is more than Icarus can simulate here in
+reasonable time. The top's parameter ``TCLK_RETURN_CYCLES`` (default 90,000
+clk_eng cycles) is set to 450 for this run alone, so every domain is out of
+reset about 12 µs after power-up. The device's configuration leaves every
+reset synchronizer asserted, and the run starts their chains that way too,
+because a PLL's clock only starts with its lock and a synchronizer that first
+sees its clock with the reset already released would otherwise hold an
+unknown. Every other register starts unknown.
+
+``tb/top/xcheck.py`` writes the stimulus with the model: idle and a time-sync
+every 2 µs on the timing link, eight T0 marks from 9 µs to 25 µs (the first
+while clk_exp is still in reset), the hits of eight rated events on the
+sixteen lanes, and one UDP register request. The request reads the system ID,
+writes and reads back ``SCRATCH``, and reads one register behind every bridge
+(timing receiver, lanes 0 and 8, merger, framer, spy buffer). It is sent
+0.5 µs after the last domain has left reset. The lanes do not train in the 30
+µs simulated, so the windows open and close without hits.
+
+The run fails when a domain is still in reset at 25 µs or enters reset again
+after every domain has left it. From 1 µs after that point to 30 µs it samples
+17 control outputs every nanosecond: the four output lanes and the forwarded
+clock, the SDRAM clock, CKE, CS, RAS, CAS, WE and both byte masks, the RGMII
 transmit clock and control, MDC and the PHY reset. Any X or Z on them fails the
-run. The SDRAM bank and address and the RGMII transmit data are sampled too and
-reported, but do not fail the run. clk_exp and the lane sides stay in reset
-for the first millisecond, until the timing-clock monitor has seen the clock
-for that long, which is more than Icarus can simulate here in reasonable time.
-None of the checked outputs comes from them. MDIO has its pull-up as in the
-pin plan. No SDRAM model is attached, so the SDRAM data bus floats.
+run, and each such output is named with the time of its first unknown. The
+SDRAM bank and address and the RGMII transmit data are sampled too and
+reported, but do not fail the run. The run also fails when no record leaves on
+the output lanes, and when the board's reply is missing, has an unknown bit, a
+bad FCS or wrong addresses, or answers any operation with an error or the
+wrong ID or ``SCRATCH``. The handshakes between the units (lane FIFOs, window
+bus hits and events, T0 events, record bus, merger output, framer input) are
+kept named in the elaboration, and the first unknown on each is reported to
+trace where an unknown entered. MDIO has its pull-up as in the pin plan. No
+SDRAM model is attached, so the SDRAM data bus floats.
+
+The whole target takes about 2 minutes, of which about 30 s elaborate and
+compile, against under 1 minute for the earlier 3 µs run of the idle board.
+
+On the current design the run passes: every domain leaves reset, no control
+output is unknown, records leave on the output lanes and the register reply
+passes every check (the run of Results, Latest run). It first found two faults
+(F12 and F13 under Faults found):
+
+* The lane FIFO's write pointer ``write_gray`` in ``lane_rx`` and the retrain
+  toggle of ``lane_registers`` have no reset by design. Their enables came from
+  registers whose synchronous reset had not acted at the domain's first clock
+  edge, so both took an unknown there and kept it, and the unknown spread from
+  ``lane_fifo_valid`` to the window bus and the core. Both enables are now
+  gated by their domain's reset.
+* The header table of ``eth_compose`` is filled by a function in an
+  ``initial`` loop. As ``read_slang`` elaborated an earlier form of that
+  function (case items with bit indices computed from the argument, and early
+  returns), the table differed from the function in all 256 entries, so the
+  reply's header bytes and FCS were unknown. The synthesis scripts read the
+  RTL with the same frontend. The function is now one if-else chain that sets
+  the entry once, and the table Yosys elaborates from it equals the one
+  Verilator computes, entry for entry.
 
 Running it
 ==========
@@ -332,6 +438,9 @@ Command                                             What it does
 ``make -f tb/top/top.mk tb-top-xcheck``             four-state run only
 ``make -f tb/top/top.mk tb-top-xcheck-selftest``    four-state run on a copy of the SDRAM
                                                     controller without a CKE reset, must fail
+                                                    and name ``sdram_cke``
+``make -f tb/top/top.mk tb-top-reset-selftest``     the reset bounds on a copy of the system
+                                                    registers (see Checks seen to fail)
 ==================================================  =============================================
 
 ``tb/top/run.py --only NAME`` runs single cases from a built stimulus folder.
@@ -344,8 +453,9 @@ Each run writes one log per case and ``coverage.txt`` into
 ``tb/top/configure.py`` reads the top's parameter list before every build and
 sets those it knows (``VARIANT``, the geometry and drift table files, written
 by the model's table generators into ``build/tbtop/cfg/tables``). Parameters it
-does not know keep their defaults and are named in the build output. It also
-looks for the register bus master in the top.
+does not know keep their defaults and are named in the build output, such as
+``TCLK_RETURN_CYCLES``, which only the four-state run sets. It also looks for
+the register bus master in the top.
 
 Results
 =======
@@ -355,6 +465,70 @@ The runs below used variant A, seed 1 and three cases side by side
 
 Latest run
 ----------
+
+``make tb-top-cases TB_TOP_JOBS=8``, ``make tb-top-coverage``,
+``make -f tb/top/top.mk tb-top-xcheck`` and ``tb-top-xcheck-selftest`` on the
+RTL of commit 7f90e22 with the testbench of this document: 2 of 25 cases pass
+(``proto_t1`` and ``proto_t3``). No case fails a reset bound, and no record is
+later than its bound but in ``engine_latency``. ``reset_sclk_l``,
+``reset_sclk_r`` and ``clock_loss`` fail on one record each, with TIMEOUT where
+the model has a result (F4), and every other failing case has such records
+too. Besides them, ``engine_latency`` fails on the engine budget, as expected,
+on three records later than 20 µs (its deadline is raised to let every window
+answer) and on two tracks whose fitted fields differ from the model's (record
+0001, track 2, and record 0009, track 0). ``mark_latency`` (record 0004, track 3) and ``silent_lane``
+each have one such track too, ``proto_t16`` and ``silent_lane`` records with
+OVERFLOW or COLLECT_LIMIT where the model has none, and ``reset_out`` four
+symbols between records during the sclk_out reset. These have not been
+analysed. The four-state run and its self-test pass. Line coverage is 90.8%
+(5,851 of 6,442 lines). The cases took 153 s of wall time with eight at once.
+
+Engine time
+^^^^^^^^^^^
+
+``engine_latency`` in the same run:
+
+======  =======  ======  =======  ======  ==========  ===========  ==========
+Tracks  Windows  Min µs  Mean µs  Max µs  Min cycles  Mean cycles  Max cycles
+======  =======  ======  =======  ======  ==========  ===========  ==========
+2       2        10.72   11.20    11.68   965         1,008        1,052
+3       2        11.87   12.22    12.57   1,069       1,100        1,132
+4       2        12.40   12.96    13.53   1,117       1,168        1,218
+5       2        13.79   14.51    15.23   1,241       1,306        1,371
+6       2        15.05   15.55    16.05   1,355       1,400        1,445
+7       2        15.73   16.33    16.93   1,417       1,470        1,524
+8       2        16.82   17.69    18.56   1,514       1,592        1,671
+======  =======  ======  =======  ======  ==========  ===========  ==========
+
+Every track count is about three times over the budget of 450 cycles. By
+least squares each track adds 97 cycles (1.08 µs), on top of 806 cycles at no
+track. The stage lines of the same windows, fitted the same way against the
+track count, show where the time goes:
+
+========================================================  ===============  ===========
+Interval or wait                                          Cycles a track   Mean cycles
+========================================================  ===============  ===========
+close to the first candidate's last word into circle fit  19               346
+first to last candidate into circle fit                   80               268
+last candidate into circle fit to its circle result       7                322
+last circle result to last track out (phi-z fit)          -8               347
+finder output waiting for the candidate stream            47               109
+candidate word waiting for the circle fitter              48               110
+circle result waiting for the phi-z side                  29               68
+========================================================  ===============  ===========
+
+So the cost of a track is set by the circle fitter's intake: candidates enter
+it about 80 cycles apart, and in the larger windows the finder waits for it
+about 48 cycles a track. The circle fit's own latency (about 320 cycles) and
+the phi-z fit after the last circle result (about 350 cycles) are fixed costs
+and do not grow with the track count, and the hand-over wait stays hidden
+under the circle fitter's pace. The engine testbench's ``rated_single`` on the
+same tree gives 131 cycles a track against the track count alone, and 99 a
+track plus 1.25 a hit when the hit count is fitted too (100 windows, mean
+1,286 cycles).
+
+Run after commit d85a83a
+------------------------
 
 ``make -f tb/top/top.mk tb-top-short TB_TOP_JOBS=2`` on the working tree
 after commit d85a83a, with the replay flags of F8 and the testbench fixes of
@@ -522,10 +696,39 @@ Checks seen to fail
 
 Besides the checker self-test above, the four-state run was seen to fail on a
 copy of the SDRAM controller whose CKE register has no reset value
-(``make -f tb/top/top.mk tb-top-xcheck-selftest``), and the coverage report
-failed the full run at 61.5%. On the placeholder top that preceded the
-integration, the four-state run failed on the SDRAM address pins, which then
-looped back the floating data bus.
+(``make -f tb/top/top.mk tb-top-xcheck-selftest``, which requires the run to
+name ``sdram_cke``, so that a failure for another reason does not count), and the coverage report failed the full run at 61.5%. On the
+placeholder top that preceded the integration, the four-state run failed on
+the SDRAM address pins, which then looped back the floating data bus.
+
+``make -f tb/top/top.mk tb-top-reset-selftest`` builds the testbench a second
+time with a copy of ``csr_system`` in which the clk_eng bit of ``SOFT_RESET``
+is decoded to nothing and the sclk_out bit, once set, never clears. Both
+designs run the case of ``tests/cases/top_reset_selftest.json`` (20 rated
+windows, a clk_eng reset at 30 µs and a sclk_out reset at 50 µs over the
+register bus) after a prefix of only 1.2 ms, since no lane needs to train. The
+target requires the faulty design to fail with all four messages below and the
+good one to show none of them. It takes about 5 minutes, most of it the second
+build, so it is not part of ``tb-top-short``.
+
+==========================================  ======================================================
+Planted fault                               Messages
+==========================================  ======================================================
+clk_eng bit resets nothing                  "the write of SOFT_RESET that sets the eng bit was
+                                            answered at 1232.031 us, and the clock block's reset
+                                            input of the domain is still clear", "reset of eng
+                                            requested at 1230.100 us did not assert by 1250.101 us"
+sclk_out bit never clears                   "the write of SOFT_RESET that clears the out bit was
+                                            answered at 1260.022 us, and the clock block's reset
+                                            input of the domain is still set", "reset of out
+                                            requested until 1251.101 us did not end by 1271.102 us"
+==========================================  ======================================================
+
+With the clk_eng reset missed, the RESYNC check now applies to it as well and
+adds "record 0010 is the first whose T0 mark follows the start of the reset but
+lacks RESYNC". The checker of commit 668ee17, built against the same faulty
+copy, passed the case, because a reset never seen to begin skipped its checks
+and one never seen to end exempted every later record.
 
 Faults found
 ------------
@@ -585,12 +788,24 @@ F10  The checker asked for RESYNC on the first record whose T0         ``proto_t
      has its mark taken after the flush, and a T0 inside a 1 µs
      reset can be the first after it. Testbench fault, fixed: both
      checks use the T0 mark time (rule D10).
-F11  No record leaves while clk_eng is in reset, and a replay gets a   open; seen as F9's late replays
-     new deadline from its arrival after the flush. A window whose
-     remaining time is shorter than the reset plus about 0.33 µs of
-     flush and 0.23 µs to the pins gets a late record. The
-     specification is silent on the deadline across a clk_eng reset,
-     and the testbench keeps the 20 µs check for every record.
+F11  No record leaves while clk_eng is in reset, and a replay gets a   seen as F9's late replays; the
+     new deadline from its arrival after the flush. A window whose     specification exempts them,
+     remaining time is shorter than the reset plus about 0.33 µs of    and the testbench bounds a
+     flush and 0.23 µs to the pins gets a late record. The             replay at 20 µs after the reset's
+     specification's reset table exempts the windows live at a         end plus 1 µs
+     clk_eng reset from the deadline.
+F12  Four-state only: the lane FIFO's write pointer and the lane's     four-state run: ``lane_fifo_valid``
+     retrain toggle, both without reset by design, took an unknown     unknown from 11.91 µs, no record
+     at their domain's first clock edge, because their enables came    left; fixed
+     from registers whose synchronous reset had not acted yet. On the
+     device every register starts at zero, so this showed only in
+     simulation, but it hid every later unknown of the lanes and the
+     core. Both enables are now gated by the domain's reset.
+F13  The header table of ``eth_compose`` as Yosys ``read_slang``       four-state run: reply header and FCS
+     elaborated it differed from its function in all 256 entries (see  unknown; fixed
+     Four-state run), which also reached the shell netlist. The
+     function is now written in a form the frontend elaborates
+     correctly.
 ===  ================================================================  ====================================
 
 No fault was found in the ECP5 models. Verilator 5.046 neither follows a force
@@ -618,3 +833,9 @@ Not covered
   so the exact comparison after a lane-side reset or a clock loss has not been
   seen to pass or fail.
 * The smoke test on the synthesized netlist.
+* The top's wiring from ``SOFT_RESET`` to the clock block. With the register
+  bus, the harness forces the clock block's soft reset inputs from the
+  register itself, so a fault in that wiring passes, and the reset bounds see
+  the forced inputs.
+* In the four-state run, hits in windows: the lanes do not train in the time
+  simulated, so the finder and the fitters never see a hit there.

@@ -52,6 +52,8 @@ def main():
     if verdicts != len(folders):
         print(f'FAIL only {verdicts} of {len(folders)} cases reported')
         return 1
+    passed = sum(1 for folder in folders if f'PASS {folder.name}\n' in text)
+    print(f'{passed} passed, {len(folders) - passed} failed')
     return 1 if code else 0
 
 

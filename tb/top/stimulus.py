@@ -39,6 +39,8 @@ LIVE_FLAG = {'exp': 'RESYNC', 'eng': 'ENG_RESET'}
 REGISTER_SPACING_NS = 15000
 DECISION = StreamConfig().decision
 MERGER_DEADLINE = 0x100000
+# Engine cycles a window may take from its close to its answer (specification, Rated load and budgets)
+ENGINE_BUDGET = {'A': 450, 'B': 315}
 
 
 def make_events(case, variant, geometry):
@@ -162,6 +164,8 @@ def write_config(case, variant, outdir, end_ns):
         lines.append(f"register {MERGER_DEADLINE:06x} {case['deadline_cycles']:x}")
     if case.get('compare') == 'order':
         lines.append('compare order')
+    if case.get('engine_budget'):
+        lines.append(f'engine_budget {ENGINE_BUDGET[variant]}')
     for lane, start, length in case.get('stall', []):
         lines.append(f'stall {lane} {start} {length}')
     for lane, start, count in case.get('errors', []):

@@ -37,6 +37,9 @@ constexpr int LANES = 16;
 constexpr int OUT_LANES = 4;
 constexpr uint64_t NEVER = UINT64_MAX;
 constexpr double DEADLINE_PS = 20e6;
+// From the end of a clk_eng reset to a replay's arrival at the merger: the
+// flush handshake and the replay itself take about 0.33 us
+constexpr double REPLAY_FLUSH_NS = 1000.0;
 constexpr unsigned TIME_MASK = (1u << 18) - 1;
 constexpr double PI = 3.14159265358979323846;
 // TIMEOUT, OVERFLOW, COLLECT_LIMIT, PAGE_FULL, T0_LOST and SHARED depend on timing
@@ -328,10 +331,19 @@ class FreeClock {
     int64_t edge_ = 0;
 };
 
+// Bounds on a requested reset. A domain's reset asserts asynchronously and
+// is released by its three-flop synchronizer, clk_eng's only after the round
+// trip through clk_exp. A request over the register bus waits for the reply
+// to the request before it, at worst one clearing request with its reads.
+constexpr double ASSERT_LIMIT_NS = 100.0;     // soft reset input rise to domain reset
+constexpr double RELEASE_LIMIT_NS = 200.0;    // soft reset input fall to domain release
+constexpr double REQUEST_LIMIT_NS = 20000.0;  // case time to the input's change over the register bus
+
 // Case description written by stimulus.py
 // A reset's own start and end are taken from the domain's reset as the
 // design sees it, because a reset over the register bus lands a few
-// microseconds after the request and lasts at least one round trip.
+// microseconds after the request and lasts at least one round trip. Until
+// it is seen to end, it ends at the latest time its bounds allow.
 struct Disturbance {
     std::string kind;  // reset or clock_loss
     int domain = -1;
@@ -340,14 +352,20 @@ struct Disturbance {
     bool resync_after = false;
     bool resync_checked = false;
     bool forced = false;
+    bool register_path = false;
     bool start_seen = false, end_seen = false;
     double seen_start_ns = 0, seen_end_ns = 0;
+    bool input_set = false, input_cleared = false;
 
     bool begun() const { return kind != "reset" || start_seen; }
     double start() const { return start_seen ? seen_start_ns : start_ns; }
     double end() const {
         if (end_seen) return seen_end_ns;
-        return start_seen ? INFINITY : start_ns + length_ns;
+        return start_seen ? latest_end() : start_ns + length_ns;
+    }
+    double latest_start() const { return start_ns + (register_path ? REQUEST_LIMIT_NS : ASSERT_LIMIT_NS); }
+    double latest_end() const {
+        return start_ns + length_ns + (register_path ? REQUEST_LIMIT_NS : RELEASE_LIMIT_NS);
     }
 };
 
@@ -363,6 +381,7 @@ struct CaseConfig {
     std::vector<std::array<double, 3>> errors;  // lane, start, count
     std::vector<Disturbance> disturbances;
     std::vector<std::string> covers;
+    unsigned engine_budget = 0;  // clk_eng cycles from close to result header, 0 when not measured
 };
 
 CaseConfig read_case(const std::string &dir) {
@@ -416,6 +435,8 @@ CaseConfig read_case(const std::string &dir) {
                 if (flag == records::flag_name(bit)) disturbance.live_flag = 1u << bit;
             disturbance.resync_after = resync;
             config.disturbances.push_back(disturbance);
+        } else if (key == "engine_budget") {
+            words >> config.engine_budget;
         } else if (key == "covers") {
             std::string item;
             while (words >> item) config.covers.push_back(item);
@@ -527,8 +548,7 @@ class Checker {
 
     bool in_disturbance(uint64_t time_ps) const {
         for (auto &disturbance : config_->disturbances)
-            if (time_ps >= timebase.ps(disturbance.start()) &&
-                (!std::isfinite(disturbance.end()) || time_ps < timebase.ps(disturbance.end() + 25000.0)))
+            if (time_ps >= timebase.ps(disturbance.start()) && time_ps < timebase.ps(disturbance.end() + 25000.0))
                 return true;
         return false;
     }
@@ -589,13 +609,25 @@ class Checker {
         cursor_ = match + 1;
         matched++;
 
-        // Deadline
+        // Deadline. It does not hold for a window live at a clk_eng reset:
+        // its replay leaves after the reset ends (specification, reset
+        // table), within the deadline of its arrival after the flush, which
+        // REPLAY_FLUSH_NS bounds
         double latency = double(end_ps) - timebase.ps(double(want.t0_ns));
+        double replay_limit_ps = 0;
+        for (auto &disturbance : config_->disturbances)
+            if (disturbance.begun() && disturbance.kind == "reset" && disturbance.domain == ENG &&
+                want.mark_ns < disturbance.start() && double(end_ps) > timebase.ps(disturbance.start()))
+                replay_limit_ps = std::max(replay_limit_ps,
+                                           timebase.ps(disturbance.end() + REPLAY_FLUSH_NS) + DEADLINE_PS);
         worst_latency_ps = std::max(worst_latency_ps, latency);
         if (latency > DEADLINE_PS) {
-            snprintf(text, sizeof text, "record %04x left %.3f us after its T0 (limit 20 us)", sequence,
-                     latency * 1e-6);
-            error(text);
+            bool replay_in_time = replay_limit_ps > 0 && double(end_ps) <= replay_limit_ps;
+            snprintf(text, sizeof text, "record %04x left %.3f us after its T0 (limit 20 us%s)", sequence,
+                     latency * 1e-6, replay_in_time ? ", a replay after a clk_eng reset, in time" :
+                     replay_limit_ps > 0 ? ", and later than 20 us after the clk_eng reset it was live at" : "");
+            if (replay_in_time) note(text);
+            else error(text);
         }
 
         // Flags the disturbances call for
@@ -974,6 +1006,12 @@ void apply_stimulus_changes(std::vector<SerialDriver> &lanes, const CaseConfig &
     }
 }
 
+std::string microseconds(double time_ps) {
+    char text[40];
+    snprintf(text, sizeof text, "%.3f us", time_ps * 1e-6);
+    return text;
+}
+
 double elapsed_seconds(std::chrono::steady_clock::time_point since) {
     return std::chrono::duration<double>(std::chrono::steady_clock::now() - since).count();
 }
@@ -995,6 +1033,84 @@ void print_summary(const CaseConfig &config, const Checker &checker, const Recei
                                   checker.first_error.c_str());
     else printf("PASS %s\n", config.name.c_str());
 }
+
+// Engine time of every window, from its close on the window bus to its
+// result header on the record bus
+class EngineTimes {
+  public:
+    void close(unsigned tag, uint64_t time_ps, uint32_t cycle) { closes_[tag] = {time_ps, cycle}; }
+
+    void header(uint32_t word, uint64_t time_ps, uint32_t cycle) {
+        unsigned tag = word >> 25, status = word >> 17 & 0xFF, tracks = word >> 12 & 0x1F;
+        auto found = closes_.find(tag);
+        if (found == closes_.end()) return;
+        if (status & 1u) aborted++;
+        else windows_.push_back({tag, tracks, double(time_ps - found->second.first) * 1e-3,
+                                 cycle - found->second.second});
+        closes_.erase(found);
+    }
+
+    // Table by track count, and an error for every row whose mean is over
+    // the budget, as the specification's engine budget is a mean
+    void report(Checker &checker, unsigned budget, size_t expected) {
+        printf("engine time from window close to result header, budget %u clk_eng cycles\n", budget);
+        for (auto &window : windows_)
+            printf("engine window tag %u: %u tracks, %.2f us, %u cycles\n", window.tag, window.tracks,
+                   window.ns * 1e-3, window.cycles);
+        std::map<unsigned, std::vector<const Window *>> rows;
+        for (auto &window : windows_) rows[window.tracks].push_back(&window);
+        printf("engine tracks  windows  min us  mean us  max us  min cycles  mean cycles  max cycles\n");
+        for (auto &[tracks, row] : rows) {
+            double low = INFINITY, high = 0, sum = 0, cycles_sum = 0;
+            unsigned cycles_low = UINT32_MAX, cycles_high = 0;
+            for (auto *window : row) {
+                low = std::min(low, window->ns);
+                high = std::max(high, window->ns);
+                sum += window->ns;
+                cycles_low = std::min(cycles_low, window->cycles);
+                cycles_high = std::max(cycles_high, window->cycles);
+                cycles_sum += window->cycles;
+            }
+            double mean_cycles = cycles_sum / double(row.size());
+            printf("engine %6u  %7zu  %6.2f  %7.2f  %6.2f  %10u  %11.0f  %10u\n", tracks, row.size(), low * 1e-3,
+                   sum / double(row.size()) * 1e-3, high * 1e-3, cycles_low, mean_cycles, cycles_high);
+            if (mean_cycles > double(budget)) {
+                char text[160];
+                snprintf(text, sizeof text, "windows of %u tracks take %.0f clk_eng cycles from close to result "
+                         "header on average, budget %u", tracks, mean_cycles, budget);
+                checker.error(text);
+            }
+        }
+
+        // Least squares over every window: cycles against tracks
+        double n = double(windows_.size()), sx = 0, sy = 0, sxx = 0, sxy = 0;
+        for (auto &window : windows_) {
+            sx += window.tracks;
+            sy += window.cycles;
+            sxx += double(window.tracks) * window.tracks;
+            sxy += double(window.tracks) * window.cycles;
+        }
+        if (windows_.size() >= 2 && n * sxx - sx * sx > 0) {
+            double slope = (n * sxy - sx * sy) / (n * sxx - sx * sx);
+            printf("engine each track adds %.0f clk_eng cycles (least squares over %zu windows, %.0f cycles at no "
+                   "track)\n", slope, windows_.size(), (sy - slope * sx) / n);
+        }
+        if (aborted) checker.error(std::to_string(aborted) + " windows were answered with an abort acknowledgment");
+        if (windows_.size() != expected)
+            checker.error("engine time measured for " + std::to_string(windows_.size()) + " windows, " +
+                          std::to_string(expected) + " expected");
+    }
+
+  private:
+    struct Window {
+        unsigned tag, tracks;
+        double ns;
+        uint32_t cycles;
+    };
+    std::map<unsigned, std::pair<uint64_t, uint32_t>> closes_;
+    std::vector<Window> windows_;
+    size_t aborted = 0;
+};
 
 // Checker test without the design: the records of another folder are sent
 int run_loopback(CaseConfig &config) {
@@ -1047,6 +1163,7 @@ class Bench {
         osc_.setup(25.0, options.osc_ppm, 3217.0, 470.0);
         rxc_.setup(125.0, options.rxc_ppm, 1111.0, 230.0);
         top_->force_reset = 0;
+        top_->probe_enable = 0;
         top_->phy_int_n = 1;
         top_->rgmii_rx_ctl = 0;
         top_->rgmii_rxd = 0;
@@ -1114,6 +1231,9 @@ class Bench {
     void attach(Receiver *receiver) { receiver_ = receiver; }
 
     std::function<void(int, uint64_t)> on_reset_assert, on_reset_release;
+    std::function<void(int, bool, uint64_t)> on_reset_input;
+    std::function<void(unsigned, uint64_t, uint32_t)> on_close;
+    std::function<void(uint32_t, uint64_t, uint32_t)> on_header;
     ethernet::Port ethernet;
 
   private:
@@ -1142,6 +1262,21 @@ class Bench {
             tx_clock_ = txc;
             tx_sample_time_ = time_ps + 2000;
             tx_sample_rising_ = txc;
+        }
+        unsigned inputs = top_->soft_reset_in;
+        if (inputs != reset_inputs_) {
+            for (int domain = 0; domain < 8; domain++)
+                if ((inputs ^ reset_inputs_) >> domain & 1 && on_reset_input)
+                    on_reset_input(domain, inputs >> domain & 1, time_ps);
+            reset_inputs_ = inputs;
+        }
+        if (top_->close_count != close_count_) {
+            close_count_ = top_->close_count;
+            if (on_close) on_close(top_->close_tag, time_ps, top_->eng_cycles);
+        }
+        if (top_->header_count != header_count_) {
+            header_count_ = top_->header_count;
+            if (on_header) on_header(top_->header_word, time_ps, top_->eng_cycles);
         }
         unsigned resets = top_->domain_reset_n;
         if (resets != domain_resets_) {
@@ -1175,6 +1310,8 @@ class Bench {
     bool rx_update_rising_ = false, tx_sample_rising_ = false;
     int tx_clock_ = 0;
     unsigned domain_resets_ = 0;
+    unsigned reset_inputs_ = 0;
+    unsigned close_count_ = 0, header_count_ = 0;
     Receiver *receiver_ = nullptr;
 };
 
@@ -1218,7 +1355,12 @@ class Registers {
         });
     }
 
-    void reset_domain(int domain, uint64_t start, uint64_t end) {
+    // The write that sets a bit has taken effect when its reply arrives, and
+    // the reset asserts asynchronously, so by then the clock block's input
+    // must be set (the clk_eth bit aside, which acts later on purpose). The
+    // write that clears it must likewise have cleared the input.
+    void reset_domain(Disturbance &disturbance, uint64_t start, uint64_t end) {
+        int domain = disturbance.domain;
         unsigned bit = unsigned(SOFT_RESET_BIT[domain]);
         if (domain == ETH) {
             // The clk_eth soft reset clears itself and starts 16,384 cycles
@@ -1230,17 +1372,27 @@ class Registers {
             });
             return;
         }
-        bench_.schedule(start, [this, bit, domain] {
+        Disturbance *reset = &disturbance;
+        bench_.schedule(start, [this, bit, domain, reset] {
             mask_ |= 1u << bit;
             printf("reset %s set in SOFT_RESET at %.3f us\n", DOMAINS[domain], bench_.now() * 1e-6);
-            request({{true, SYSTEM_SOFT_RESET, mask_}}, "SOFT_RESET set");
+            request({{true, SYSTEM_SOFT_RESET, mask_}}, "SOFT_RESET set", [this, domain, reset](uint64_t time_ps) {
+                if (!reset->input_set)
+                    checker_.error(std::string("the write of SOFT_RESET that sets the ") + DOMAINS[domain] +
+                                   " bit was answered at " + microseconds(time_ps) +
+                                   ", and the clock block's reset input of the domain is still clear");
+            });
         });
-        bench_.schedule(end, [this, bit, domain] {
+        bench_.schedule(end, [this, bit, domain, reset] {
             mask_ &= ~(1u << bit);
             printf("reset %s cleared in SOFT_RESET at %.3f us\n", DOMAINS[domain], bench_.now() * 1e-6);
             std::vector<ethernet::Operation> operations{{true, SYSTEM_SOFT_RESET, mask_}};
             for (int read = 0; read < 24; read++) operations.push_back({false, PROBE[domain], 0});
-            bench_.ethernet.request(sequence_++, operations, [this, domain](uint64_t time_ps, const auto &answers) {
+            bench_.ethernet.request(sequence_++, operations, [this, domain, reset](uint64_t time_ps, const auto &answers) {
+                if (reset->input_set && !reset->input_cleared)
+                    checker_.error(std::string("the write of SOFT_RESET that clears the ") + DOMAINS[domain] +
+                                   " bit was answered at " + microseconds(time_ps) +
+                                   ", and the clock block's reset input of the domain is still set");
                 probe_answers(domain, time_ps, answers);
             });
         });
@@ -1265,10 +1417,12 @@ class Registers {
     }
 
   private:
-    void request(std::vector<ethernet::Operation> operations, std::string what) {
-        bench_.ethernet.request(sequence_++, operations, [this, what](uint64_t, const auto &answers) {
+    void request(std::vector<ethernet::Operation> operations, std::string what,
+                 std::function<void(uint64_t)> then = nullptr) {
+        bench_.ethernet.request(sequence_++, operations, [this, what, then](uint64_t time_ps, const auto &answers) {
             for (auto &answer : answers)
                 if (answer.error) checker_.error("register write failed: " + what);
+            if (then) then(time_ps);
         });
     }
 
@@ -1349,11 +1503,72 @@ int run_case(Bench &bench, CaseConfig &config, const std::string &coverage_file)
         int domain = disturbance.domain;
         uint64_t start = uint64_t(timebase.ps(disturbance.start_ns));
         uint64_t end = uint64_t(timebase.ps(disturbance.start_ns + disturbance.length_ns));
-        if (TB_REGISTER_BUS && SOFT_RESET_BIT[domain] >= 0 && !disturbance.forced)
-            registers.reset_domain(domain, start, end);
+        disturbance.register_path = TB_REGISTER_BUS && SOFT_RESET_BIT[domain] >= 0 && !disturbance.forced;
+        if (disturbance.register_path)
+            registers.reset_domain(disturbance, start, end);
         else
             force_reset(bench, domain, start, end);
+
+        // A reset that never asserts or never ends fails the case, and from
+        // then on counts as having begun at its time in the case or ended at
+        // the latest time its bounds allow, so every exemption stays finite
+        Disturbance *reset = &disturbance;
+        bench.schedule(uint64_t(timebase.ps(reset->latest_start())), [&checker, reset] {
+            if (reset->start_seen) return;
+            checker.error(std::string("reset of ") + DOMAINS[reset->domain] + " requested at " +
+                          microseconds(timebase.ps(reset->start_ns)) + " did not assert by " +
+                          microseconds(timebase.ps(reset->latest_start())));
+            reset->start_seen = true;
+            reset->seen_start_ns = reset->start_ns;
+        });
+        bench.schedule(uint64_t(timebase.ps(reset->latest_end())), [&checker, reset] {
+            if (reset->end_seen) return;
+            if (reset->input_set)
+                checker.error(std::string("reset of ") + DOMAINS[reset->domain] + " requested until " +
+                              microseconds(timebase.ps(reset->start_ns + reset->length_ns)) +
+                              " did not end by " + microseconds(timebase.ps(reset->latest_end())));
+            reset->end_seen = true;
+            reset->seen_end_ns = reset->latest_end();
+        });
     }
+
+    // The clock block's reset inputs: each change belongs to the earliest
+    // reset of the domain that is due and has not made that change yet
+    bench.on_reset_input = [&](int domain, bool set, uint64_t time_ps) {
+        double now_ns = timebase.ns(double(time_ps));
+        for (auto &disturbance : disturbances) {
+            if (disturbance.kind != "reset" || disturbance.domain != domain) continue;
+            Disturbance *reset = &disturbance;
+            if (set && !reset->input_set && now_ns + 1.0 > reset->start_ns) {
+                reset->input_set = true;
+                bench.schedule(time_ps + uint64_t(ASSERT_LIMIT_NS * 1000.0), [&checker, reset, time_ps] {
+                    if (!reset->start_seen)
+                        checker.error(std::string("reset input of ") + DOMAINS[reset->domain] + " set at " +
+                                      microseconds(double(time_ps)) + ", and the domain's reset did not assert "
+                                      "within " + std::to_string(int(ASSERT_LIMIT_NS)) + " ns");
+                });
+                return;
+            }
+            if (!set && reset->input_set && !reset->input_cleared) {
+                reset->input_cleared = true;
+                bench.schedule(time_ps + uint64_t(RELEASE_LIMIT_NS * 1000.0), [&checker, reset, time_ps] {
+                    if (!reset->end_seen)
+                        checker.error(std::string("reset input of ") + DOMAINS[reset->domain] + " cleared at " +
+                                      microseconds(double(time_ps)) + ", and the domain's reset did not end "
+                                      "within " + std::to_string(int(RELEASE_LIMIT_NS)) + " ns");
+                });
+                return;
+            }
+        }
+    };
+
+    // Engine time
+    EngineTimes engine_times;
+    bench.top().probe_enable = config.engine_budget > 0;
+    bench.on_close = [&](unsigned tag, uint64_t time_ps, uint32_t cycle) { engine_times.close(tag, time_ps, cycle); };
+    bench.on_header = [&](uint32_t word, uint64_t time_ps, uint32_t cycle) {
+        engine_times.header(word, time_ps, cycle);
+    };
 
     // Each reset seen in its domain belongs to the earliest disturbance of
     // that domain that is due and not yet seen
@@ -1385,7 +1600,10 @@ int run_case(Bench &bench, CaseConfig &config, const std::string &coverage_file)
     uint64_t begin = bench.now();
     double last_t0 = 0;
     for (auto &record : checker.expected()) last_t0 = std::max(last_t0, double(record.t0_ns));
-    uint64_t stop = uint64_t(timebase.ps(std::max(config.end_ns, last_t0 + 25000.0)));
+    double stop_ns = std::max(config.end_ns, last_t0 + 25000.0);
+    for (auto &disturbance : disturbances)
+        if (disturbance.kind == "reset") stop_ns = std::max(stop_ns, disturbance.latest_end() + 1000.0);
+    uint64_t stop = uint64_t(timebase.ps(stop_ns));
     uint64_t report_every = 50000000, next_report = begin + report_every;
     bench.run(stop, [&] {
         if (bench.now() >= next_report) {
@@ -1394,10 +1612,18 @@ int run_case(Bench &bench, CaseConfig &config, const std::string &coverage_file)
                    bench.now() * 1e-6, checker.received, checker.errors, elapsed_seconds(started));
             fflush(stdout);
         }
-        return checker.outstanding() == 0 && double(bench.now()) > timebase.ps(last_t0 + 21000.0);
+        return checker.outstanding() == 0 && double(bench.now()) > timebase.ps(last_t0 + 21000.0) &&
+               std::all_of(disturbances.begin(), disturbances.end(),
+                           [](const Disturbance &item) { return item.kind != "reset" || item.end_seen; });
     });
+    for (auto &disturbance : disturbances)
+        if (disturbance.kind == "reset" && !disturbance.end_seen)
+            checker.error(std::string("reset of ") + DOMAINS[disturbance.domain] + " requested at " +
+                          microseconds(timebase.ps(disturbance.start_ns)) + " had not " +
+                          (disturbance.start_seen ? "ended" : "asserted") + " when the simulation ended");
     checker.finish();
     registers.finish();
+    if (config.engine_budget) engine_times.report(checker, config.engine_budget, checker.expected_count());
     if (checker.received < checker.expected_count())
         printf("note: simulation ended with %zu of %zu expected records received\n", checker.received,
                checker.expected_count());

@@ -34,7 +34,16 @@ module tb_top (
 
   // exp, sclk_l, sclk_r, out, eng, eth, eth_rx, sdram
   input  wire  [7:0]  force_reset,
-  output logic [7:0]  domain_reset_n
+  output logic [7:0]  domain_reset_n,
+  output logic [7:0]  soft_reset_in,
+
+  // Window closes and result headers, counted so that the bench sees each
+  input  wire         probe_enable,
+  output logic [31:0] eng_cycles,
+  output logic [15:0] close_count,
+  output logic [6:0]  close_tag,
+  output logic [15:0] header_count,
+  output logic [31:0] header_word
 );
 
   // No SDRAM or PHY management model is attached
@@ -56,6 +65,103 @@ module tb_top (
 
   assign domain_reset_n = {dut.rst_sdram_n, dut.rst_eth_rx_n, dut.rst_eth_n, dut.rst_eng_n,
                            dut.rst_out_n, dut.rst_sclk_r_n, dut.rst_sclk_l_n, dut.rst_exp_n};
+
+  // The clock block's soft reset inputs, as the synchronizers see them
+  assign soft_reset_in = {dut.clocks.soft_reset_sdram, dut.clocks.soft_reset_eth_rx, dut.clocks.soft_reset_eth,
+                          dut.clocks.soft_reset_eng, dut.clocks.soft_reset_out, dut.clocks.soft_reset_sclk_r,
+                          dut.clocks.soft_reset_sclk_l, dut.clocks.soft_reset_exp};
+
+  // Engine time: window closes on the window bus, result headers on the record bus
+  logic [31:0] cycles = '0;
+  logic [15:0] closes = '0, headers = '0;
+  logic [6:0]  last_close_tag = '0;
+  logic [31:0] last_header = '0;
+  logic        header_next = 1'b1;
+
+  assign eng_cycles   = cycles;
+  assign close_count  = closes;
+  assign close_tag    = last_close_tag;
+  assign header_count = headers;
+  assign header_word  = last_header;
+
+  always @(posedge dut.clk_eng) begin
+    cycles <= cycles + 1;
+    if (dut.rst_eng || dut.core_flush)
+      header_next <= 1'b1;
+    else if (dut.rb_valid && dut.rb_ready) begin
+      if (header_next) begin
+        headers     <= headers + 1'b1;
+        last_header <= dut.rb_data;
+      end
+      header_next <= dut.rb_last;
+    end
+  end
+
+  always @(posedge dut.clk_exp)
+    if (dut.wb_evt_valid && dut.wb_evt_kind) begin
+      closes         <= closes + 1'b1;
+      last_close_tag <= dut.wb_evt_tag;
+    end
+
+  // Stages of each engine, printed for the cases that ask for them
+  for (genvar e = 0; e < `TB_ENGINES; e++) begin : g_probe
+    logic        message_next = 1'b1;
+    logic [15:0] finder_held = '0, circle_held = '0, handover_held = '0, phiz_held = '0;
+
+    always @(posedge dut.clk_eng)
+      if (dut.rst_eng || dut.core_flush)
+        message_next <= 1'b1;
+      else if (dut.core.g_engine[e].unit.msg_valid && dut.core.g_engine[e].unit.msg_ready)
+        message_next <= dut.core.g_engine[e].unit.msg_last;
+
+    // Cycles in which a finder word waits for the candidate stream, a
+    // candidate word for the circle fitter, a circle result for the phi-z
+    // side, and a phi-z word for the phi-z fitter, from one result header to
+    // the next
+    always @(posedge dut.clk_eng)
+      if (probe_enable) begin
+        if (dut.core.g_engine[e].unit.msg_valid && dut.core.g_engine[e].unit.msg_ready && message_next) begin
+          finder_held    <= '0;
+          circle_held    <= '0;
+          handover_held  <= '0;
+          phiz_held      <= '0;
+        end else begin
+          finder_held    <= finder_held + 16'(dut.core.g_engine[e].unit.ref_valid &&
+                                              !dut.core.g_engine[e].unit.ref_ready);
+          circle_held    <= circle_held + 16'(dut.core.g_engine[e].unit.cand_valid &&
+                                              !dut.core.g_engine[e].unit.cand_ready);
+          handover_held  <= handover_held + 16'(dut.core.g_engine[e].unit.circle_valid &&
+                                                !dut.core.g_engine[e].unit.circle_ready);
+          phiz_held      <= phiz_held + 16'(dut.core.g_engine[e].unit.phiz_cand_valid &&
+                                            !dut.core.g_engine[e].unit.phiz_cand_ready);
+        end
+      end
+
+    always @(posedge dut.clk_exp)
+      if (probe_enable && dut.core.g_engine[e].unit.close_valid)
+        $display("probe %0.1f ns cycle %0d engine %0d close tag %0d", $realtime, eng_cycles, e,
+                 dut.core.g_engine[e].unit.evt_tag);
+
+    always @(posedge dut.clk_eng)
+      if (probe_enable) begin
+        if (dut.core.g_engine[e].unit.find_done)
+          $display("probe %0.1f ns cycle %0d engine %0d finder done, %0d tracks", $realtime, eng_cycles, e,
+                   dut.core.g_engine[e].unit.find_tracks);
+        if (dut.core.g_engine[e].unit.cand_valid && dut.core.g_engine[e].unit.cand_ready &&
+            dut.core.g_engine[e].unit.cand_last)
+          $display("probe %0.1f ns cycle %0d engine %0d circle input done", $realtime, eng_cycles, e);
+        if (dut.core.g_engine[e].unit.circle_valid && dut.core.g_engine[e].unit.circle_ready)
+          $display("probe %0.1f ns cycle %0d engine %0d circle result", $realtime, eng_cycles, e);
+        if (dut.core.g_engine[e].unit.phiz_cand_valid && dut.core.g_engine[e].unit.phiz_cand_ready &&
+            dut.core.g_engine[e].unit.phiz_cand_last)
+          $display("probe %0.1f ns cycle %0d engine %0d phi-z input done", $realtime, eng_cycles, e);
+        if (dut.core.g_engine[e].unit.track_valid && dut.core.g_engine[e].unit.track_ready)
+          $display("probe %0.1f ns cycle %0d engine %0d track out", $realtime, eng_cycles, e);
+        if (dut.core.g_engine[e].unit.msg_valid && dut.core.g_engine[e].unit.msg_ready && message_next)
+          $display("probe %0.1f ns cycle %0d engine %0d header, held cycles: finder output %0d, circle input %0d, circle result %0d, phi-z input %0d",
+                   $realtime, eng_cycles, e, finder_held, circle_held, handover_held, phiz_held);
+      end
+  end
 
   // Forced domain resets on the soft reset inputs of the clock block, which
   // feed the reset synchronizers directly. Verilator 5 neither follows a

@@ -21,7 +21,8 @@ TB_TOP_LIBS    := -y rtl/common -y rtl/shell -y rtl/core -y rtl/top -y sim/ecp5
 TB_TOP_RTL     := $(wildcard rtl/*/*.sv sim/ecp5/*.sv)
 TB_TOP_CXX     := tb/top/tb_top.cpp tb/top/line_code.h tb/top/records.h tb/top/ethernet.h
 
-.PHONY: tb-top-build tb-top-short tb-top-full tb-top-selftest tb-top-xcheck tb-top-xcheck-selftest
+.PHONY: tb-top-build tb-top-short tb-top-full tb-top-selftest tb-top-xcheck tb-top-xcheck-selftest \
+        tb-top-config tb-top-cases tb-top-coverage tb-top-reset-selftest
 
 ## Build
 
@@ -57,6 +58,18 @@ tb-top-selftest: $(TB_TOP_BUILD)/tb_check $(TB_TOP_BUILD)/short/stamp
 	$(PYTHON) tb/top/selftest.py --checker $(TB_TOP_BUILD)/tb_check --case $(TB_TOP_BUILD)/short/rated \
 	  --work $(TB_TOP_BUILD)/selftest
 
+# The parts of tb-top-short one at a time, as the checks run them
+tb-top-config: $(TB_TOP_CFG)/tb_config.h
+
+tb-top-cases: $(TB_TOP_BUILD)/tb_check
+	$(MAKE) -f tb/top/top.mk $(TB_TOP_BIN) $(TB_TOP_BUILD)/short/stamp
+	$(PYTHON) tb/top/run.py --bin $(TB_TOP_BIN) --cases $(TB_TOP_BUILD)/short \
+	  --out $(TB_TOP_BUILD)/short-run --jobs $(TB_TOP_JOBS) --seed $(TB_TOP_SEED) \
+	  --prefix-us $(TB_TOP_PREFIX)
+
+tb-top-coverage:
+	$(PYTHON) tb/top/coverage.py --run $(TB_TOP_BUILD)/short-run --target 90
+
 # Every part runs even when an earlier one fails, and the target fails at the end
 tb-top-short: TB_TOP_SET := short
 tb-top-full:  TB_TOP_SET := full
@@ -74,6 +87,38 @@ tb-top-short tb-top-full: $(TB_TOP_BUILD)/tb_check
 	if [ $$status = 0 ]; then echo "PASS tb-top-$(TB_TOP_SET)"; else echo "FAIL tb-top-$(TB_TOP_SET)"; fi; \
 	exit $$status
 
+# The reset bounds must fail on a SOFT_RESET bit that resets nothing (clk_eng)
+# and on one that never clears (sclk_out). The good design runs the same case
+# and must show neither. No lane needs to train, so the prefix only has to
+# outlast the timing-clock monitor's first millisecond.
+TB_TOP_RESET_BAD := $(TB_TOP_BUILD)/reset-bad
+
+tb-top-reset-selftest: $(TB_TOP_BIN) $(TB_TOP_BUILD)/reset_selftest/stamp
+	@mkdir -p $(TB_TOP_RESET_BAD)
+	sed "s/soft_resets       <= csr_wdata\[5:0\];/soft_resets       <= (csr_wdata[5:0] \& 6'b110111) | (soft_resets \& 6'b010000);/" \
+	  rtl/shell/csr_system.sv > $(TB_TOP_RESET_BAD)/csr_system.sv
+	@! cmp -s rtl/shell/csr_system.sv $(TB_TOP_RESET_BAD)/csr_system.sv \
+	  || { echo "FAIL reset self-test: SOFT_RESET is no longer written this way in csr_system"; exit 1; }
+	$(MAKE) -f tb/top/top.mk TB_TOP_BUILD=$(TB_TOP_RESET_BAD)/build TB_TOP_EXTRA=$(TB_TOP_RESET_BAD)/csr_system.sv \
+	  $(TB_TOP_RESET_BAD)/build/obj/tb_top
+	-$(PYTHON) tb/top/run.py --bin $(TB_TOP_BIN) --cases $(TB_TOP_BUILD)/reset_selftest \
+	  --out $(TB_TOP_RESET_BAD)/good-run --seed $(TB_TOP_SEED) --prefix-us 1200 > $(TB_TOP_RESET_BAD)/good.log 2>&1
+	-$(PYTHON) tb/top/run.py --bin $(TB_TOP_RESET_BAD)/build/obj/tb_top --cases $(TB_TOP_BUILD)/reset_selftest \
+	  --out $(TB_TOP_RESET_BAD)/bad-run --seed $(TB_TOP_SEED) --prefix-us 1200 > $(TB_TOP_RESET_BAD)/bad.log 2>&1
+	@status=0; \
+	for text in 'sets the eng bit was answered' 'reset of eng requested at .* did not assert by' \
+	            'clears the out bit was answered' 'reset of out requested until .* did not end by'; do \
+	  if grep -q "$$text" $(TB_TOP_RESET_BAD)/bad-run/reset_bounds.log; then echo "reset self-test: caught: $$text"; \
+	  else echo "reset self-test: not caught: $$text"; status=1; fi; \
+	done; \
+	grep -q 'summary reset_bounds' $(TB_TOP_RESET_BAD)/good-run/reset_bounds.log \
+	  || { echo "reset self-test: the good design's run did not finish"; status=1; }; \
+	if grep -E 'did not (assert|end)|is still (set|clear)|had not (asserted|ended)' \
+	  $(TB_TOP_RESET_BAD)/good-run/reset_bounds.log; then \
+	  echo "reset self-test: the good design fails a reset bound"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "PASS reset self-test"; else echo "FAIL reset self-test"; fi; \
+	exit $$status
+
 ## Four-state check in Icarus
 
 tb-top-xcheck: $(TB_TOP_CFG)/tb_config.h
@@ -88,6 +133,6 @@ tb-top-xcheck-selftest: $(TB_TOP_CFG)/tb_config.h
 	@if $(PYTHON) tb/top/xcheck.py --cfg $(TB_TOP_CFG) --out $(TB_TOP_BUILD)/xcheck-bad \
 	  --extra $(TB_TOP_BUILD)/xcheck-bad/sdram_controller.sv > $(TB_TOP_BUILD)/xcheck-bad/run.log 2>&1; \
 	then echo "FAIL xcheck self-test: an unknown CKE was not caught"; exit 1; fi
-	@grep -m 2 'unknown control output' $(TB_TOP_BUILD)/xcheck-bad/run.log \
+	@grep -m 2 'unknown control output sdram_cke' $(TB_TOP_BUILD)/xcheck-bad/run.log \
 	  || { echo "FAIL xcheck self-test: the run failed for another reason"; exit 1; }
 	@echo "PASS xcheck self-test: an unknown CKE fails the four-state run"
