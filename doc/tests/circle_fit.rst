@@ -70,7 +70,7 @@ Cases
      - Result
    * - single
      - each of the 229 committed candidates alone
-     - every result field, latency 1 (RANGE at intake) to 321 cycles
+     - every result field, latency 1 (RANGE at intake) to 319 cycles
      - pass
    * - back_to_back
      - all committed candidates with no gaps and ``res_ready`` high
@@ -104,17 +104,19 @@ Cases
 The throughput case measured these figures. Latency runs from the cycle in
 which the last hit is taken to the cycle in which ``res_valid`` rises. The
 interval is the mean over results 9 to 48 of a stream of identical
-candidates, and it must not exceed the document's figure.
+candidates, and it must not exceed the bench's limit. The unit document now
+gives the measured latencies, and the bench still prints its own limits as
+"document".
 
 ===========  ===============  ================  =================  =================
 Axial hits   Latency          Latency           Interval           Interval
-             (document)       (measured)        (document)         (measured)
+             (limit)          (measured)        (limit)            (measured)
 ===========  ===============  ================  =================  =================
-3            243              243               72.4               69.2
-8            253              253               72.4               69.2
-12           261              261               73.0               69.7
-16           273              273               80.2               76.9
-19           282              282               87.0               83.7
+3            243              241               72.4               69.2
+8            253              251               72.4               69.5
+12           261              259               73.0               71.2
+16           273              271               80.2               77.5
+19           282              280               87.0               84.4
 ===========  ===============  ================  =================  =================
 
 Coverage
@@ -126,16 +128,16 @@ Line coverage of the unit from one run of every case, by Verilator's
 =====================  ===========
 File                   Lines hit
 =====================  ===========
-circle_fit.sv          143 of 143
-circle_sweep.sv        238 of 243
-circle_solve.sv        110 of 112
-circle_divide.sv       47 of 48
-circle_radius.sv       68 of 69
-circle_inverse.sv      74 of 76
-fit_divider.sv         61 of 61
-fit_sqrt.sv            50 of 56
+circle_fit.sv          151 of 151
+circle_sweep.sv        237 of 240
+circle_solve.sv        106 of 108
+circle_divide.sv       27 of 28
+circle_radius.sv       55 of 56
+circle_inverse.sv      58 of 59
+fit_divider.sv         28 of 28
+fit_sqrt.sv            51 of 57
 fit_mult18.sv          4 of 4
-total                  795 of 812 (97.9%)
+total                  717 of 731 (98.1%)
 =====================  ===========
 
 The lines not hit are the ``default`` arms of the state machines, the
@@ -195,9 +197,9 @@ the job of its old one:
   fault reached a and b, and the root of the second pass shows it.
 
 The figures below are from
-``BUILD_DIR=build/ut/circle_fit/mut python3 tb/unit/lane_rx/mutate.py tb/unit/circle_fit``
-on the working tree of 2026-12-21 (commit d85a83a, with the updated list). All
-23 faults were caught, in 5 min 29 s with two faults at a time.
+``python3 tb/unit/lane_rx/mutate.py tb/unit/circle_fit --jobs 3`` on the RTL of
+commit 7f90e22. All 23 faults were caught, in 2 min 38 s with three faults at
+a time.
 
 =============================  ==============  =======================================================================
 Fault                          Case            First failing check

@@ -103,11 +103,11 @@ Cases
    * - reset_sclk
      - rst_sclk with entries waiting in the FIFO, after counted errors
      - FIFO flushed, fifo_rd_valid low in reset, sweep within 8 cycles, retrains, counters unchanged
-     - fail (miss 1)
+     - pass
    * - reset_exp
      - rst_exp with entries waiting, after an odd number of RETRAIN writes
      - FIFO flushed, counters read 0 in the first cycle after, training and delay untouched
-     - fail (miss 2)
+     - pass
    * - narrow_eye
      - transition zones leaving a 2-tap eye, then a wide eye but no comma at all
      - sweeps again, never trains
@@ -130,36 +130,27 @@ Line coverage of the unit from one run of every case, by Verilator's
 ==================  ===========
 File                Lines hit
 ==================  ===========
-lane_gearbox.sv     32 of 32
-lane_symbols.sv     68 of 68
-lane_control.sv     170 of 171
-lane_counter.sv     7 of 7
-lane_registers.sv   64 of 64
-lane_rx.sv          6 of 6
-total               347 of 348 (99.7%)
+lane_gearbox.sv     31 of 31
+lane_symbols.sv     59 of 59
+lane_control.sv     152 of 154
+lane_counter.sv     8 of 8
+lane_registers.sv   68 of 68
+lane_rx.sv          54 of 54
+total               372 of 374 (99.5%)
 ==================  ===========
 
-The line missed is the default branch of the state machine in
-``lane_control``, which no state reaches.
+The lines missed are the ``default`` arms of the two case statements on the
+state in ``lane_control``, which no state reaches.
 
 Misses
 ======
 
-1. **rst_sclk moves every counter.** After 3 code errors, 2 disparity errors,
-   one misplaced comma and one drop, a reset of sclk alone leaves
-   CODE_ERRORS, DISPARITY_ERRORS, COMMA_ERRORS and TRAINING_DROPS all at 16.
-   The unit document says the counters clear only on ``rst_exp``. The 4-bit
-   gray counts restart at zero in ``rst_sclk``, and the adder in clk_exp
-   takes the step back as a gain of 16 minus the old count.
-2. **rst_exp retrains the lane.** After one RETRAIN write, ``rst_exp`` alone
-   drops training and starts a sweep. The unit document says ``rst_exp`` does
-   not stop training. The reset returns the RETRAIN toggle to 0, and the sclk
-   side sees the change as a new RETRAIN.
+None. ``tb/unit/lane_rx/run.sh`` passed all 15 cases.
 
-In the drift cases 2 and 3 entries of about 61,000 arrived corrupted (an
-error that the one-slot hold did not catch). The unit document says the hold
-catches most such words and gives no figure, so the bench only requires fewer
-than one in a thousand and prints each.
+In each drift case 1 entry of about 62,900 arrived corrupted (an error that
+the one-slot hold did not catch). The unit document says the hold catches
+most such words and gives no figure, so the bench only requires fewer than
+one in a thousand and prints each.
 
 Planted faults
 ==============
@@ -209,10 +200,9 @@ misaligned comma ignored    The same edit on ``comma_misaligned``, now formed fr
 ==========================  =================================================================
 
 The figures below are from
-``BUILD_DIR=build/ut/lane_rx/mut python3 tb/unit/lane_rx/mutate.py tb/unit/lane_rx``
-on the working tree of 2026-12-21 (commit d85a83a, with the updated list).
-Every case passed on the unchanged RTL, and all 17 faults were caught, in
-11 min 26 s with two faults at a time.
+``python3 tb/unit/lane_rx/mutate.py tb/unit/lane_rx --jobs 3`` on the RTL of
+commit 7f90e22. Every case passed on the unchanged RTL, and all 17 faults were
+caught, in 5 min 35 s with three faults at a time.
 
 ==========================  =================  ===============================================================
 Fault                       Case               First failing check

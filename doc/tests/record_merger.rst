@@ -40,6 +40,11 @@ Every record written to X10 is checked as it completes:
   plus 0.4 µs after its T0 event was taken. With the assumed 1 µs mark
   latency and 0.4 µs for X3 that is the requirement's 20 µs after T0.
 
+Each entry is given the ``deadline_cycles`` written last before its arrival.
+The merger takes a new value only at an event into an empty queue, so the
+bench fails a DEADLINE write made while a record is owed or a T0 event is
+queued.
+
 A retire must come in tag order, after X10 has taken the record's last word,
 after the core's answer was taken, and after any abort for the tag was taken.
 Entries completed in a flush are never retired. An abort must name an entry
@@ -77,7 +82,7 @@ line coverage, runs each case in its own process and ends with
 ``build/ut``), ``JOBS``, ``CASES`` and ``SEED`` work as in the other unit
 benches. Verilator inlines the bench's tasks into about 5 MB of C++, so the
 script compiles it at ``-O0``. A full run took 80 to 95 s on a loaded
-machine, about 75 s of it the build. Seeds 1 to 4 gave the same results. ``tb/unit/lane_rx/mutate.py
+machine, about 75 s of it the build. ``tb/unit/lane_rx/mutate.py
 tb/unit/record_merger`` runs the planted faults of ``mutants.txt``.
 
 Cases
@@ -111,7 +116,8 @@ Cases
      - pass
    * - order_mix
      - ``deadline_cycles`` 300, 450 events with OVERFLOW, silent windows,
-       early results, then a clk_eng reset with replays, then an exp flush
+       early results, then a clk_eng reset with replays (300 written again
+       after its handshake, before the replays), then an exp flush
      - one record per event in T0 order across all of it, ENG_RESET and
        RESYNC records, deadline
      - pass
@@ -124,9 +130,9 @@ Cases
    * - t12_reject
      - T12: 16-track result, last word 30 cycles before the entry would
        expire
-     - rejected, no abort, LATE +1, TIMEOUT record started 1,622 cycles
-       after the event and offered 4 cycles later
-     - fail (miss 1)
+     - rejected, no abort, LATE +1, TIMEOUT record offered after the last
+       result word and no later than 1,626 cycles after the event
+     - pass
    * - t13_accept
      - T13: as T12, 200 cycles earlier
      - 16 tracks, no TIMEOUT, deadline
@@ -232,35 +238,38 @@ Cases
 Coverage
 ========
 
-The cases together cover 477 of 486 lines (98.1%) of the unit:
-``record_merger.sv`` 291 of 296, ``merger_emitter.sv`` 71 of 71,
-``merger_regs.sv`` 68 of 68 and ``merger_decision.sv`` 47 of 51. The lines
-left are the bodies of two functions (the cost table, evaluated at
-elaboration, and the multiple of ``z_window``), which Verilator counts
-without hits.
+The cases together cover 505 of 510 lines (99.0%) of the unit:
+``record_merger.sv`` 331 of 336, ``merger_emitter.sv`` 70 of 70,
+``merger_regs.sv`` 70 of 70 and ``merger_decision.sv`` 34 of 34. The lines
+left are the body of the cost table function, which is evaluated at
+elaboration and which Verilator counts without hits.
 
 Misses
 ======
 
-None in the latest run (27 passed, 0 failed). The first run failed T12: a
-rejected result starts its TIMEOUT record at once (1,603 cycles after the
-event, with the last track word at 1,592), where the directed-case table of
-the protocol document expected the start at the expiry, 1,622 cycles after the
-event. Starting at the rejection is the better outcome and is what the merger
-document describes, so the protocol document's T12 row was corrected to
-"never later than 1,622 cycles", and the case checks exactly that.
-
-Before the merger's decision rule was changed to the specification's,
-``decision_a`` failed on the z window (the RTL then compared ``|phi0|``
-with ``(z_window * |k|) >> 16``) and ``decision_fail`` on tracks with
-FIT_FAIL or PHIZ_FAIL, which counted. Both pass on the current RTL.
+None. ``SEED=n tb/unit/record_merger/run.sh`` passed all 27 cases for each
+seed from 1 to 12 on the RTL of commit 7f90e22.
 
 Planted faults
 ==============
 
-``mutate.py`` planted each fault below in a copy of the RTL under ``build/``.
-Every one failed its case with a message that the unchanged RTL does not
-print.
+``mutate.py`` plants each fault below in a copy of the RTL under ``build/``.
+The merger's rework for 120 MHz rewrote the lines of six faults, and each now
+changes the line that does the same job:
+
+* The empty-queue slack is loaded from ``deadline_base``, registered as
+  ``deadline_cycles - 10``, and the fault takes 9 off instead.
+* The slack adds the next head's arrival gap in ``slack_gap``, as
+  ``hr_gap_less`` in place of the idle cycle's -1, and the fault always adds
+  -1.
+* A header waits for its event through ``r_in_ring`` in ``hdr_classify``, and
+  the fault drops that term.
+* The PASS bit, the STATUS write error and the z window shift make the same
+  edit as before on lines that only moved (the shift is now in ``scaled``).
+
+``python3 tb/unit/lane_rx/mutate.py tb/unit/record_merger --jobs 3`` caught
+all 33 faults on the RTL of commit 7f90e22, in about 10 min. Every one failed its case with a message that the
+unchanged RTL does not print.
 
 ============================================  ================  ==============================================
 Fault                                         Case              First failing check
@@ -292,7 +301,7 @@ pt threshold taken as strict                  decision_b        pass count
 pass threshold taken as strict                decision_b        decision bit
 FIT_FAIL tracks counted                       decision_fail     pass count
 z window shifted one bit too far              decision_a        pass count
-X10 word dropped while ``rec_ready`` is low   backpressure      retire before the record left X10
+X10 word dropped while ``rec_ready`` is low   backpressure      X10 word withdrawn before it was taken
 RECORDS 16 bits wide                          counter_wrap      RECORDS after 65,540 records
 DEADLINE reset value 1,637                    registers         DEADLINE in the first cycle after reset
 STATUS write answered without an error        registers         STATUS write
@@ -303,9 +312,10 @@ ENG_RESET flag never set                      order_mix         record flags
 Not checked
 ===========
 
-* A counter write in the same cycle as an increment, and a DEADLINE write
-  while entries are live. The interface document leaves the first to the
-  unit document, which does not give it, and no document gives the second.
+* A counter write in the same cycle as an increment. The interface document
+  leaves it to the unit document, which does not give it.
+* A DEADLINE write while entries wait. The merger document gives the rule,
+  but no case makes such a write.
 * The acceptance check's delay after the last word is not given. The bench
   demands rejection after the specification's limit and acceptance 8 cycles
   before it. The RTL accepted at 1,499 cycles and rejected at 1,501.

@@ -71,7 +71,7 @@ Cases
    * - ring_full
      - nothing retires until 128 tags are outstanding, then one retire with a mark in the cycle after its tag leaves X4
      - marks lost and counted, T0_LOST on the next event, the mark after the retire taken
-     - fail (miss 1)
+     - pass
    * - x3_full
      - the merger stops reading
      - 16 events held, later marks lost, T0_LOST on the next event after reading resumes
@@ -91,7 +91,7 @@ Cases
    * - boundaries
      - SLOT_LIMIT 1 with a close and a mark in one cycle, a close of a free slot, LIVE_LIMIT 1 with a mark in r + 3, T0_ENABLE clear, exp_time_valid low, writes to every register, a retire out of tag order
      - the slot reused at once, the free close ignored, the mark at r + 3 opens, marks lost while disabled or invalid, errors on read-only and unused addresses, RETIRE_ERRORS, the retire handled as the oldest tag
-     - fail (miss 2)
+     - pass
    * - resume_skew
      - first flush to 0x00FF, one mark, then an rst_exp whose flush changes ``resume_sequence`` to 0x0100 with all nine changing bits arriving 8 ns after ``flush_ack``
      - SEQUENCE reads 0x0100 after the flush, the first T0 event carries 0x0100 and the next ones count on from it
@@ -109,23 +109,30 @@ Coverage
 Misses
 ======
 
-1. **A retired tag is free two cycles late.** With 128 tags outstanding, a
-   T0 mark in the cycle after a tag leaves X4 is lost and counted in
-   T0_LOST. The unit document says the tag is freed at once. The unit
-   counts the retire a cycle after the FIFO read and updates the outstanding
-   count a cycle later, so the tag is free from cycle r + 2.
-2. **An out-of-order retire moves the live count by the wrong tag.** The
-   document says a retire that is not the oldest outstanding tag is counted
-   and handled as if it were. The unit counts it and advances the ring, but
-   lowers the live count by the window flag of the tag it received. With the
-   oldest tag overflowed and the retired one holding a window, one window
-   stays counted as live with nothing outstanding, so every later live limit
-   is one lower.
+None. ``tb/unit/t0_scheduler/run.sh`` passed all 11 cases.
 
 Planted faults
 ==============
 
-All 16 faults of ``mutants.txt`` were caught.
+The reworked scheduler no longer holds the lines of six faults, and each now
+changes the line that does the same job:
+
+===========================  ===================================================================
+Fault                        Line it now changes
+===========================  ===================================================================
+live limit inclusive         ``room``, which compares ``live`` with ``live_bound``, the lower of
+                             the window capacity and LIVE_LIMIT
+RESYNC flag never set        The reset and the clk_eng reset set ``resync_pending`` with the
+                             same line, so the flag is cut where the T0 event is formed, for
+                             the flushes after a clk_exp reset
+ring of 127 tags             ``ring_full``
+X3 room not checked          ``event_ready`` left out of ``taking``
+RETIRE_ERRORS not counted    ``retire_mismatch`` tied to 0
+retires taken in the flush   ``retire_seen`` without the flush states
+===========================  ===================================================================
+
+``python3 tb/unit/lane_rx/mutate.py tb/unit/t0_scheduler --jobs 2`` caught
+all 16 faults on the RTL of commit 7f90e22, in about 8 min.
 
 ===========================================  ===============  ====================================================
 Fault                                        Case             First failing check

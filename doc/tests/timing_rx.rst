@@ -65,11 +65,11 @@ Cases
    * - adopt
      - reset, idles, a time-sync, then time-syncs 0, +8, -8, +16 and 0 ns off, T0 marks, TSYNC_LATENCY 100
      - registers read from the first cycle after reset, adoption time and value, in sync within 8 ns, +16 held and dropped by the next good one, EXP_TIME in the cycle of the read
-     - fail (miss 3)
+     - pass
    * - move
      - a time-sync 5 µs off, moves of the true time by +400, +1000 and -5000 ns, two bad ones that disagree
      - single bad time-sync rejected, a move held then taken by the next (design review R7), counter moves as the model, SYNC_IN, SYNC_MOVED and SYNC_REJECTED
-     - fail (miss 2)
+     - pass
    * - max_rate
      - 2,000 T0 marks back to back (one per 160 ns)
      - every mark once, in order, 24 to 26 cycles (24 seen), T0_MARKS
@@ -77,15 +77,15 @@ Cases
    * - wrap
      - adoption 4 µs before the counter wraps, T0 marks across the wrap, 10 time-syncs around the next wrap, a move across it
      - counter and marks across the wrap, in-sync time-syncs across it, the move
-     - fail (miss 2)
+     - pass
    * - lock
      - T0 marks right after reset, a one-bit slip, an odd bit phase, K28.0 in symbol 2
      - the first three marks after reset ignored and the next 20 passed on, relock, in sync within 4 ns at the odd phase, LOCK_LOSSES
-     - fail (miss 1)
+     - pass
    * - errors
      - T0 marks with a code fault, a disparity fault, a set bit above the time field, a data first symbol, K28.0 first
      - none of them acts, CODE_ERRORS, a faulted time-sync holds nothing
-     - fail (miss 1)
+     - pass
    * - reset
      - rst_exp in the middle of a train of T0 marks
      - no t0_valid in reset, TSYNC_LATENCY and counters reset, read from the first cycle after, adoption and marks again
@@ -93,7 +93,7 @@ Cases
    * - registers
      - reset values, writes to every read-only register, to TSYNC_LATENCY and to the unused offsets 0x28, 0x2C and 0xFC, 65,600 T0 marks and 65,600 time-syncs
      - errors on read-only and unused addresses, counters unchanged by writes, T0_MARKS past 2^16, SYNC_IN wraps at 2^16
-     - fail (miss 1)
+     - pass
    * - link_delay
      - reset, walks of LINK_DELAY to 3, 127 and 34, a turn at tap 50 on the way from 34 to 114 back to 20, a walk to 0, 50 written with bits 31:7 set and 5 with bits 14:8 set, a clk_exp reset halfway to 120, T0 marks and time-syncs throughout
      - 0x2222 in the first cycle after reset, DELAYF at 34 through reset and until written, one delay_move per tap towards the setting, the tap reached against the modelled DELAYF during every walk and equal to the setting at its end, bits outside 6:0 ignored, 0x2222 and tap 34 again after the reset, T0 marks, exp_time and counters undisturbed by the walks
@@ -109,28 +109,13 @@ no case makes.
 Misses
 ======
 
-1. **CODE_ERRORS and LOCK_LOSSES cannot be read.** Reads of 0x20 and 0x24
-   answer ``csr_error`` with data 0. The counter decode requires address bits
-   15:5 to be zero, which excludes both. Cases lock, errors and registers.
-2. **A moving time-sync is never confirmed.** Two time-syncs with the same
-   offset from the counter leave the second one held and count the first in
-   SYNC_REJECTED, so the counter never moves and SYNC_MOVED stays 0. A
-   second offset anywhere from -32 to +32 ns of the first gave the same
-   result. The comparison with the held offset seems to be one pipeline stage
-   late. This is the confirmation that the design review's fix R7 asks for.
-   Cases move and wrap.
-3. **The first setting is 8 ns high and late.** A time-sync of value V whose
-   K character starts in cycle k gives ``exp_time`` = V + TSYNC_LATENCY +
-   8n + 8 in cycle k + n, and ``exp_time_valid`` rises in cycle k + 27. The
-   unit document gives V + TSYNC_LATENCY + 8n, set four cycles after the
-   message ends (k + 23). In-sync checks behave as if the counter were
-   right, so a time-sync 8 ns early against the counter still counts as in
-   sync.
+None. ``tb/unit/timing_rx/run.sh`` passed all 9 cases.
 
 Planted faults
 ==============
 
-All 24 faults of ``mutants.txt`` were caught.
+``python3 tb/unit/lane_rx/mutate.py tb/unit/timing_rx --jobs 3`` caught all
+24 faults of ``mutants.txt`` on the RTL of commit 7f90e22, in 7 min 17 s.
 
 =====================================  ==========  ====================================================
 Fault                                  Case        First failing check

@@ -150,7 +150,7 @@ Cases
    * - events_lost
      - ``wb_hold`` held 4.5 µs while 24 windows open; then 32 windows collecting and a 33rd open
      - opens delivered form a prefix (17 of 24), the rest silent but returned on ``close_valid``, ``events_lost`` exact; the 33rd open dropped and counted, collecting stays at 32
-     - fail (miss 1)
+     - pass
    * - table_write
      - table writes while lanes 0 to 7 run at 11 M words/s, 90 table reads during that traffic; then x staged twice before word 1, a base row moved
      - writes refused and nothing changed, reads correct in 4 to 7 cycles, the last staged x stored, hits use the new entries, refused again after ingest restarts
@@ -193,30 +193,26 @@ Line coverage of the unit from one run of every case, by Verilator's
 =======================  ===========
 File                     Lines hit
 =======================  ===========
-window_builder.sv        22 of 22
+window_builder.sv        25 of 25
 window_lane.sv           37 of 37
 window_select.sv         23 of 23
 geometry_lookup.sv       101 of 101
 geometry_ram.sv          8 of 8
 window_match.sv          46 of 46
-window_close.sv          56 of 56
+window_close.sv          60 of 60
 window_queue.sv          12 of 12
-window_registers.sv      68 of 68
-total                    373 of 373 (100%)
+window_registers.sv      93 of 96
+total                    405 of 408 (99.3%)
 =======================  ===========
+
+The three lines missed are the body of ``accumulator_mask`` in
+``window_registers.sv``, a function called with constant arguments only,
+which Verilator counts without hits.
 
 Misses
 ======
 
-1. **An open that finds 32 windows collecting is taken.** With 32 windows
-   collecting (status reads 32), a 33rd open with slot 7 is not dropped.
-   Status and ``peak_collecting`` read 33, ``events_lost`` does not move, and
-   the open goes on the bus for slot 7 while slot 7 is still open. The
-   window that held slot 7 then closes on the bus under the new tag with none
-   of its hits counted, and one window never closes. The unit document says
-   such an open is dropped and counted in ``events_lost``. The open-order
-   queue holds 32 entries and the head of the close logic a 33rd, and only
-   a full queue drops an open.
+None. ``tb/unit/window_builder/run.sh`` passed all 23 cases.
 
 Documents
 =========
@@ -249,12 +245,14 @@ one word every four cycles for a lane head.
 Planted faults
 ==============
 
-All 37 faults of ``mutants.txt`` were caught, each by the case named for it.
-The fault that sends entries with the valid bit clear was first given to
-``geometry`` and missed there, because no row of the generator's tables
-reaches an invalid entry. It is caught by ``table_miss``, which writes such
-an entry. ``events_lost`` fails on the unchanged RTL (miss 1), and the tool
-counts only messages that the unchanged RTL does not print.
+``python3 tb/unit/lane_rx/mutate.py tb/unit/window_builder --jobs 3`` caught
+all 37 faults of ``mutants.txt`` on the RTL of commit 7f90e22, each by the
+case named for it, in 3 min 20 s.
+The fault that sends entries with the valid bit clear is given to
+``table_miss``, because no row of the generator's tables reaches an invalid
+entry and only that case writes one. The counters now live in LUT RAM, and a
+reset only marks every word cleared, so the fault "counters kept through
+reset" keeps that mark through the reset.
 
 ================================  =============  ========================================================================
 Fault                             Case           First failing check

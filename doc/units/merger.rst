@@ -72,6 +72,10 @@ The merger keeps two numbers for the rule of the specification:
   (stored with its event word) is added. An event into an empty queue sets the
   slack to ``deadline_cycles - 10 - line``.
 
+Because a later entry inherits its deadline from the one ahead of it, a
+DEADLINE write takes effect only at the next T0 event that finds the queue
+empty, and while the queue never empties every new entry keeps the old value.
+
 The head expires when the slack is below 8 (the specification's eight cycles
 ahead). A result is accepted when the slack is at least its cost less 1, that
 is, when after counting it the slack would still be at least 8. Its record

@@ -889,6 +889,12 @@ module tb_record_merger;
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] value;
     bit          error;
+    // The merger takes a new deadline only at a T0 event into an empty queue,
+    // and the bench gives each entry the value at its arrival, so the two
+    // agree only for writes made while no entry waits or is queued.
+    if (address == DEADLINE)
+      check(owed.size() == 0 && x3.size() == 0,
+            $sformatf("DEADLINE written with %0d records owed and %0d T0 events queued", owed.size(), x3.size()));
     csr_access(1'b1, address, data, value, error);
     check(!error, $sformatf("write of register 0x%02h answered an error", address));
     case (address)

@@ -215,7 +215,7 @@
   // Every record once and in T0 order, with every kind of entry, across an
   // eng reset and an exp flush
 
-  task automatic eng_reset_now(input int length, input string what);
+  task automatic eng_reset_now(input int length, input string what, input int deadline = -1);
     Entry   replay;
     Entry   old [$];
     Message stray;
@@ -266,6 +266,12 @@
     check(replay.dropped, {what, ": T0 event in the first cycle after the reset was not taken and dropped"});
     check(stray.index == 1, {what, ": record-bus word in the first cycle after the reset was not drained"});
     check_counters({what, ", counters after the reset"});
+
+    // a new deadline settles before the replays it applies to
+    if (deadline >= 0) begin
+      write_register(DEADLINE, 32'(deadline));
+      cycles(2);
+    end
 
     // the exp side replays every outstanding tag, oldest first
     old = ring;
@@ -323,8 +329,7 @@
     ab_permille = 800;
     traffic(150, 15, 60, 20, 120, 2, EITHER, 150, 200);
     cycles($urandom_range(0, 30));
-    eng_reset_now(6, "eng reset");
-    write_register(DEADLINE, 32'd300);
+    eng_reset_now(6, "eng reset", 300);
     traffic(150, 15, 60, 20, 120, 2, EITHER, 150, 200);
     cycles($urandom_range(0, 30));
     exp_flush("exp flush");
