@@ -99,8 +99,8 @@ Where windows queue in the engine (``rated_stream``, ``stalls`` and
 the model's answer lacks must equal the model's answer on the hits of the
 window's first m pages, for some m, and ``free_pages`` must have shown 0 while
 the window was written. The generator writes these answers next to the full
-one. With seed 1 no window ran out. With seeds 2 and 3 four and one did,
-after 64 or 128 hits, and each matched.
+one. With seeds 1, 2 and 3 one, three and one window ran out, after 64, 128
+or 256 hits, and each matched.
 
 The abort rule is read at the engine's ports as follows. Let u be the cycle
 in which the engine sees ``abort_valid`` (the core's cycle t + 1), p the
@@ -132,10 +132,8 @@ as ``unit-engine``.
 Cases
 =====
 
-The results are those of ``JOBS=2 tb/unit/engine/run.sh`` with seed 1 on the
-working tree of commit 38092e1, while the engine, finder, maps and fitters
-were being changed there. The RTL moves, so the cycle counts below will too.
-Seeds 2 and 3 gave the same verdicts on the same tree.
+The results are those of ``tb/unit/engine/run.sh`` with seed 1 on the RTL of
+commit 7d0d0e3. Seeds 2 and 3 gave the same verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +198,7 @@ Seeds 2 and 3 gave the same verdicts on the same tree.
        the last word, for a tag no window holds, for the older of two windows
        in the engine, and while a held header waits
      - the abort rule and D1; the windows after each abort bit for bit
-     - fail (D1)
+     - pass
    * - abort_sweep
      - 80 rated windows, half with an abort up to 3,000 cycles after the
        close, half with the header held 4 to 11 cycles and an abort around
@@ -262,24 +260,24 @@ over the number of results less one.
 ============================================  ===========================
 Figure (rated windows, ``rated_single``)      Measured
 ============================================  ===========================
-hits, seeds run and kept tracks a window      170.9, 5.73 and 4.84
-close to header, mean                         1,317 cycles
-close to header, median and maximum           1,289 and 2,199 cycles
-close to last word, mean                      1,336 cycles
+hits and kept tracks a window                 170.9 and 4.84
+close to header, mean                         1,286 cycles
+close to header, median and maximum           1,269 and 2,191 cycles
+close to last word, mean                      1,305 cycles
 windows within 450 cycles                     2 of 100 (the two with no
                                               track)
 budget and target                             450 and 300 cycles
 ============================================  ===========================
 
-A least-squares fit over the 100 windows gives about 614 cycles a window,
-104 a kept track and 1.2 a hit. The check on the mean fails.
+A least-squares fit over the 100 windows gives about 592 cycles a window,
+99 a kept track and 1.2 a hit. The check on the mean fails.
 
 With the engine kept busy the windows overlap inside it. In ``throughput``
-a result left every 453 cycles (close to header 3,484 cycles on average,
+a result left every 440 cycles (close to header 3,388 cycles on average,
 most of it waiting for the windows ahead), and in ``rated_stream``, whose
 windows arrive at the rated rate of one every 450 cycles on average, every
-478 cycles. Seeds 2 and 3 gave 410 and 425 cycles in ``throughput`` and a
-mean of 1,318 and 1,304 cycles in ``rated_single``. So the engine about keeps pace with its share of the rated load,
+477 cycles. Seeds 2 and 3 gave 397 and 416 cycles in ``throughput`` and a
+mean of 1,288 and 1,275 cycles in ``rated_single``. So the engine about keeps pace with its share of the rated load,
 but each window takes about three times the budget from close to answer.
 
 Coverage
@@ -291,13 +289,13 @@ Line coverage of the engine's files from one run of every case:
 File                   Lines hit
 =====================  ===========
 engine.sv              30 of 30
-engine_control.sv      190 of 190
+engine_control.sv      206 of 206
 engine_result.sv       126 of 130
 engine_stream.sv       40 of 40
 engine_write.sv        157 of 166
-finder.sv              484 of 510
-occupancy_map.sv       67 of 79
-total                  1,094 of 1,145 (95.5%)
+finder.sv              478 of 503
+occupancy_map.sv       73 of 85
+total                  1,110 of 1,160 (95.7%)
 =====================  ===========
 
 The fitters have their own benches and are not counted here. The lines not
@@ -306,16 +304,9 @@ hit were not examined one by one.
 Misses
 ======
 
-Two cases fail on the RTL as it stands.
-
-* ``rated_single``: the mean from close to header is 1,317 cycles against
-  the specification's budget of 450 (table above).
-* ``aborts``: a window aborted while it was still collecting is acknowledged
-  3 cycles after the engine sees the abort, long before its close
-  (``FAIL window 0 tag 46 acknowledged before its close``). Rule D1 of the
-  specification has the core answer such an abort only at the close. The
-  rest of the window (hits and close) is then taken without a second answer,
-  and its pages come back.
+One case fails on the RTL as it stands. In ``rated_single`` the mean from
+close to header is 1,286 cycles against the specification's budget of 450
+(table above).
 
 Documents
 =========
@@ -331,9 +322,6 @@ These points were too vague to test as written:
 * The core document frees a window entry "when the engine has answered the
   window". The engine frees it about five cycles after the header is taken,
   while the track words still leave, and the bench accepts that.
-* The core document's section on aborts does not say that a collecting
-  window's acknowledgment waits for its close, which the specification
-  requires (D1).
 * The specification has no ready or credit output high during a reset. The
   engine's ``abort_room`` is high during ``rst_eng`` (every reset, for
   example 40 cycles in ``reset_eng``). The core keeps ``ab_ready`` low
@@ -362,12 +350,8 @@ Planted faults
 build folder and runs the case named for each. A fault counts as caught when
 the case fails with a message that the unchanged RTL does not give.
 
-All twelve were caught. The RTL went on changing during the work, so each
-run planted its faults in a copy of the tree taken when the run started, and
-ran the unchanged baseline on the same copy. Nine were caught in one run.
-The line of ``duplicate_at_half`` had changed by then, so it was planted
-again in a second run on a newer copy, and the last two were added in a
-third and fourth run.
+``python3 tb/unit/lane_rx/mutate.py tb/unit/engine --jobs 3`` caught all
+twelve on the RTL of commit 7f90e22, in 2 min 33 s.
 
 ============================  ==============  ====================================================================
 Fault                         Case            First failing check

@@ -241,8 +241,8 @@ Coverage
 ========
 
 Line coverage of the unit from one run of every case, by Verilator's
-``--coverage-line`` (``tb/unit/ethernet/run.sh`` on the working tree of
-2026-12-21):
+``--coverage-line`` (``tb/unit/ethernet/run.sh`` on the RTL of commit
+7f90e22):
 
 =======================  ===========
 File                     Lines hit
@@ -251,22 +251,19 @@ csr_bridge.sv            65 of 66
 csr_counters.sv          29 of 29
 csr_master.sv            36 of 36
 csr_port.sv              31 of 31
-csr_split.sv             27 of 27
+csr_split.sv             28 of 28
 csr_system.sv            46 of 47
-eth_compose.sv           186 of 190
+eth_compose.sv           210 of 211
 eth_crc32.sv             4 of 4
 eth_mac.sv               1 of 1
-eth_protocol.sv          252 of 253
+eth_protocol.sv          255 of 256
 eth_registers.sv         18 of 18
 eth_rx.sv                173 of 179
 eth_tx.sv                55 of 64
-total                    923 of 945 (97.7%)
+total                    951 of 970 (98.0%)
 =======================  ===========
 
-The lines not hit are the ``default`` arms of four state machines, three lines
-of ``header_entry`` in ``eth_compose.sv``, which only runs in the initial
-block that fills the header table (a fault planted there,
-``compose_arp_operation`` below, fails the ``arp`` case), the five lines of
+The lines not hit are the ``default`` arms of four state machines, the five lines of
 ``arp_expected`` in ``eth_rx.sv``, which Verilator counts as never hit
 although every ARP check passes through them, the transmit underrun path (8
 lines), which the unit document calls a design fault that should never be
@@ -333,17 +330,17 @@ changes the line that took over the job of its old one:
   The fault sets ``is_repeat`` to zero, so a repeat is executed again as
   before.
 * ``compose_arp_operation``. The header table holds bytes instead of 16-bit
-  words, so the ARP operation 2 is now the constant of byte 21 in
-  ``header_entry``. The fault makes it 1.
+  words, and ``header_entry`` is one if-else chain, so the ARP operation 2 is
+  the constant of byte 21 there. The fault takes that branch away, so the
+  byte is 0.
 * ``registers_port_bit``. The UDP_PORT write in ``eth_registers`` is now
   selected by ``write[3]``, and the fault flips bit 0 of the written port as
   before.
 
 The figures below are from
-``BUILD_DIR=build/ut/ethernet/mut python3 tb/unit/lane_rx/mutate.py tb/unit/ethernet``
-on the working tree of 2026-12-21 (commit d85a83a, with the updated list). All
-37 faults were caught, each by its own case, in 8 min 39 s with two faults at
-a time.
+``python3 tb/unit/lane_rx/mutate.py tb/unit/ethernet --jobs 4`` on the RTL of
+commit 7d0d0e3. All 37 faults were caught, each by its own case, in 9 min 58 s
+with four faults at a time.
 
 ================================  ===============  ===============================================
 Fault                             Case             First failing check

@@ -126,9 +126,10 @@ document:
 Planted faults
 ==============
 
-``mutate.py`` planted each fault below in a copy of the RTL under ``build/``.
-Every one failed its case with a message that the unchanged RTL does not
-print.
+``python3 tb/unit/lane_rx/mutate.py tb/unit/output_framer --jobs 3`` planted
+each fault below in a copy of the RTL of commit 7f90e22 and caught all 15, in
+2 min. Every one failed its case with a message that the unchanged RTL
+does not print.
 
 ============================================  ===========  =================================================
 Fault                                         Case         First failing check

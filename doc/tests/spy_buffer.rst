@@ -209,17 +209,16 @@ Coverage
 ========
 
 Line coverage of the unit from one run of every case, by Verilator's
-``--coverage-line`` (``tb/unit/spy_buffer/run.sh`` on the working tree of
-2026-12-21):
+``--coverage-line`` (``tb/unit/spy_buffer/run.sh``):
 
 =======================  ===========
 File                     Lines hit
 =======================  ===========
 sdram_controller.sv      135 of 136
 spy_control.sv           176 of 177
-spy_lane_input.sv        20 of 20
+spy_lane_input.sv        26 of 26
 spy_record_input.sv      15 of 15
-total                    346 of 348 (99.4%)
+total                    352 of 354 (99.4%)
 =======================  ===========
 
 The two lines not hit are the ``default`` arms of the two state machines.
@@ -309,11 +308,9 @@ and with ``sdram_stall_endless`` ``reset_eng`` fails on a WRITE 86 cycles after
 the one before it.
 
 The figures below are from
-``BUILD_DIR=build/ut/spy_buffer/mut python3 tb/unit/lane_rx/mutate.py tb/unit/spy_buffer``
-on the working tree of 2026-12-21 (commit 71a0268, whose spy buffer files are
-those of d85a83a, with the updated list and the new check). Every case passed
-on the unchanged RTL, and 30 of the 31 faults were caught, in 7 min 7 s with
-two faults at a time.
+``python3 tb/unit/lane_rx/mutate.py tb/unit/spy_buffer --jobs 3`` on the RTL
+of commit 7f90e22. Every case passed on the unchanged RTL, and 30 of the 31
+faults were caught, in 3 min 20 s with three faults at a time.
 
 ===================================  ===============  ==================================================
 Fault                                Case             First failing check

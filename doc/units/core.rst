@@ -395,13 +395,17 @@ finder start to finder done, cycles           383  257
 Retirement and the fitters set the engine's rate. With the stand-in fitters
 the finder keeps the fitters fed.
 
-In the top-level testbench with the real fitters (cases rated and six_t0s,
-instrumented build of the working tree of 21 December 2026), a window of three
-or four tracks took about 1,220 cycles from close to answer: 138 for marking,
-164 for seeding, 118 for retirement and about 790 from the finder's end to the
-answer. A candidate's track comes about 680 cycles after its last hit left
-the stream (317 in the circle fitter, 368 from the circle result to the phi-z
-result), and the phi-z fitter takes at most one candidate in 72 cycles.
+With the real fitters an engine is slower than its budget of 450 cycles. In
+the top-level case ``engine_latency`` (RTL of commit 7f90e22), which measures
+isolated windows from the close on the window bus to the header on the record
+bus, a window took about 806 cycles plus 97 for each kept track: 1,008 cycles
+on average with two tracks, 1,168 with four, 1,400 with six and 1,592 with
+eight. The cost of a track is set by the circle fitter's intake. It takes a
+candidate about every 80 cycles, and in the larger windows the finder waits
+for it. Most of the fixed part is the latency of the fits, about 320 cycles
+from a candidate's last hit to its circle result and about 350 from the last
+circle result to the last track. The phi-z fitter keeps up with the circle
+fitter and adds no cost per track.
 
 Resources and timing
 ====================

@@ -282,14 +282,19 @@ figure of its own.
 ===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
 Unit         LUT4   CCU2C  DPR  LUT pos.   FF     EBR  fmax                        Worst path
 ===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
-eth_mac      1,514  216    6    1,982      1,209  4    clk_eth 179.8 MHz,          job kind to last
-                                                       clk_eth_rx 237.9 MHz        position, 5.56 ns
+eth_mac      1,533  216    6    2,001      1,212  4    clk_eth 165.7 MHz,          transmit length to
+                                                       clk_eth_rx 237.9 MHz        state, 6.04 ns
 csr_system   200    24     8    296        174    0    209.3 MHz                   counter read, 4.78 ns
 csr_bridge   45     5      0    55         297    0    clk_eth 291.0 MHz,          request pop, 2.69 ns
                                                        block clock 371.9 MHz
 csr_port     16     5      0    26         95     0    362.7 MHz                   time-out counter
 csr_master   11     0      0    11         96     0    359.3 MHz                   answer data
 ===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
+
+The ``eth_mac`` row is from the RTL of commit 7f90e22, whose header table
+function is one if-else chain. Seeds 2 and 3 gave 176.8 and 183.8 MHz for
+clk_eth and 220.1 and 255.3 MHz for clk_eth_rx, so seed 1 is 0.3 MHz short of
+the margin.
 
 Against the first version, ``eth_mac`` and ``csr_system`` together went from
 2,826 to 2,278 LUT positions and from 2,050 to 1,383 flip-flops, for one more

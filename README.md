@@ -38,10 +38,12 @@ The test command, which CI (`.ci/run`) calls:
 It runs every check listed in `tools/checks.py` (lint, document check, model
 tests, ECP5 model tests, unit testbenches, the short top-level testbench, the
 planted faults, synthesis of variant A and its fit check), writes each log to
-`build/checks/`, and ends with a line `checks: N passed, N failed`. A
-failure of a check listed in `tools/known_misses.txt` is reported with its
-reason and does not fail the run; any other failure does, and so does a
-listed check that passes. From a fresh clone with an empty build folder and
+`build/checks/`, and ends with a line `checks: N passed, N failed`.
+`tools/known_misses.txt` lists the known misses one case at a time (or a
+whole check where it has no cases), each with its reason. A listed case that
+fails is reported with its reason and does not fail the run. Any other
+failing case, a listed case that passes or does not run, and a check whose
+log does not account for every case it ran all fail the run. From a fresh clone with an empty build folder and
 an empty HOME, `.ci/run` took 22 minutes on the 15-core machine at commit
 ed6f968, above the 20 minutes aimed at, because synthesizing variant A alone
 takes about 12. That run's synthesis gave 108,734 LUT positions (130%).
@@ -81,12 +83,12 @@ Variant B has not been built beyond its core's parameters.
 | Bit-exact model | geometry, fits, finder, stream, records; pT bar met on the CI scan (99.7%), missed on the rated-load stream (see below) |
 | Protocol models | both pass at the smallest colliding sizes (`runs/2026-12-21-protocol-models.md`) |
 | RTL, variant A | every unit at full count; lint clean in Verilator and slang |
-| Out-of-context timing | every unit at a third of margin over its clock but the window builder (table below) |
+| Out-of-context timing | every unit at a third of margin over its clock but the window builder, and `eth_mac` on one seed of three (table below) |
 | Fit on the device | not met: 108,516 LUT positions, 130% (`runs/2026-12-21-full-A-area.md`, commit fe7978f) |
 | Full place and route | not run; the current shell with one engine meets every clock but clk_exp (`runs/2026-12-21-diag5-current-shell.md`) |
 | Unit testbenches | eleven units and the common cells; every case passes but one cycle-budget case of the engine |
-| Top-level testbench | runs; 2 of 24 short cases pass, most errors timeouts of slow engines, line coverage 90.7% (`doc/verification.rst`) |
-| Planted faults | 17 rows, CI subset caught (`doc/mutation.rst`) |
+| Top-level testbench | 2 of 25 short cases pass, every other fails on timeouts of slow engines (item 5), line coverage 90.8%; the four-state run passes (`doc/verification.rst`, commit 7f90e22) |
+| Planted faults | 17 table rows, CI subset caught (`doc/mutation.rst`); unit fault lists 260 of 261 caught (commit 7f90e22) |
 
 Out-of-context results at the plan's margin (nextpnr-ecp5 0.11.1, `--placer
 static` unless noted, seeds 1 / 2), from the unit documents and run records:
@@ -105,7 +107,7 @@ static` unless noted, seeds 1 / 2), from the unit documents and run records:
 | occupancy_map | 120 | 145.7 / 146.9 | 566 | `runs/2026-12-21-finder-area.md` |
 | circle_fit | 120 | 127.8 / 137.2 | 5,391 | `runs/2026-12-21-circle-fit-area.md` |
 | phiz_fit | 120 | 133.6 / 129.3 | 5,584 | `runs/2026-12-21-phiz-fit-arithmetic.md` |
-| eth_mac | 166 | 179.8 | 1,982 | `doc/units/ethernet.rst` |
+| eth_mac | 166 | 165.7 / 176.8 (not met on seed 1; seed 3 183.8) | 2,001 | `doc/units/ethernet.rst` |
 | spy_buffer | 133 | 151.2 | 1,837 | `doc/units/spy_buffer.rst` |
 
 ## Known issues
@@ -140,26 +142,46 @@ Each entry says what is missed or not built, and why.
 4. **Hold timing is unchecked.** nextpnr-ecp5 0.11.1 reports no hold slack,
    so no hold figure exists for any run, and `flow/seeds_report.py` fails the
    release rule for that reason.
-5. **Engines are too slow for the deadline.** The engine testbench measures a
-   mean of about 1,290 clk_eng cycles from a rated window's close to its
-   answer, against the 450 of the budget. The engine's throughput is close to
-   the budget (a result every 430 to 480 cycles with windows back to back),
-   but the two fitters take about 680 cycles for one track (circle about 317,
-   phi-z about 368 after it), so a window of four to six tracks is answered
-   about 14 µs after its close and many windows time out.
-6. **Top-level testbench: 2 of 24 short cases pass.** Most errors are a
-   TIMEOUT where the model has a result (item 5), and every remaining error
-   in the reset cases is one. Not yet analysed: one track field that differs
-   from the model in mark_latency, four records with OVERFLOW where the
-   model has none in silent_lane and proto_t16, and symbols between records
-   during the sclk_out reset of reset_out. A clk_eng
-   reset's replays now keep their tag's RESYNC and T0_LOST. The
-   specification is silent on the deadline across a clk_eng reset: a window
-   with less time left than the reset plus about 0.56 µs always gets a late
-   record, and the testbench still checks 20 µs on every record
-   (`doc/verification.rst`, F11). Line coverage is 90.7%. A register access
-   is made a few cycles after each reset, not in exactly the first cycle. The
-   netlist smoke test and the full-length rate runs have not been done.
+5. **Engines are too slow for the deadline.** The engine budget is 450
+   clk_eng cycles from a window's close to its answer (315 in B). The
+   top-level case `engine_latency` measures isolated windows, each alone in the
+   core, from the close on the window bus to the result header on the record
+   bus (`make tb-top-cases`, RTL of commit 7f90e22, two windows per track
+   count):
+
+   | Tracks kept | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+   |---|---|---|---|---|---|---|---|
+   | mean, clk_eng cycles | 1,008 | 1,100 | 1,168 | 1,306 | 1,400 | 1,470 | 1,592 |
+   | range, µs | 10.7–11.7 | 11.9–12.6 | 12.4–13.5 | 13.8–15.2 | 15.1–16.1 | 15.7–16.9 | 16.8–18.6 |
+
+   Each kept track adds about 97 cycles (1.08 µs) to about 806 at no track.
+   The per-track cost is the circle fitter's intake, which takes a candidate
+   about every 80 cycles, and the fixed part is mostly the two fits'
+   latencies (about 320 cycles for the circle, 350 for the phi-z fit after the
+   last circle result). A window closes about 1.7 µs after its T0, so a
+   window of six or more tracks is answered 16.8 µs or more after its T0,
+   close to or past the default DEADLINE of 1,638 clk_eng cycles (18.2 µs),
+   and such windows get TIMEOUT records in the rated cases. The
+   engine testbench's `rated_single` gives a mean of 1,286 cycles over 100
+   rated windows. The engine's throughput is close to its share of the rated
+   load (a result every 440 to 480 cycles with windows back to back). Meeting
+   the budget needs fits about three times faster, which has not been
+   attempted.
+6. **Top-level testbench: 2 of 25 short cases pass** (`make tb-top-cases`,
+   RTL of commit 7f90e22). Every failing case has records with TIMEOUT where
+   the model has a result (item 5), and in 18 of them nothing else fails.
+   Not yet analysed: four tracks whose fitted fields differ from the model's
+   (two in `engine_latency`, one each in `mark_latency` and `silent_lane`),
+   records with OVERFLOW or COLLECT_LIMIT where the model has none
+   (`proto_t16`, `silent_lane`), and four symbols between records during the
+   sclk_out reset of `reset_out`. No case misses a reset bound. The
+   four-state run passes with every domain out of reset, T0 marks and a
+   register request, but the lanes do not train in the 30 µs it simulates, so
+   no hit reaches a window there. Line coverage is 90.8%. A register access is made a few
+   cycles after each reset, not in exactly the first cycle, and the harness
+   drives the clock block's soft reset inputs from the register itself, so
+   the top's wiring between them is not tested. The netlist smoke test and
+   the full-length rate runs have not been done.
 7. **pT bar on the rated-load stream.** The fixed-point fit meets the bar on
    the CI scan (99.7% of 1,886 accepted tracks, 99.51% of 9,369 on the longer
    scan), but on the rated-load stream, with finder candidates that include
@@ -174,10 +196,12 @@ Each entry says what is missed or not built, and why.
    the window builder (4,499 against 3,000, whose 64 range compares and 48
    lane time compares alone take about 2,400). The estimates are not targets,
    but item 1 is.
-10. **Window builder timing.** 160.5 / 162.3 MHz out of context with the
+10. **Out-of-context margins.** Window builder: 160.5 / 162.3 MHz out of context with the
     default placer, below the 166 MHz margin since its area cut; the static
     placer stalls on it in some runs, with the geometry table's block RAM
-    pairs overlapped.
+    pairs overlapped. `eth_mac` reaches 165.7 MHz for clk_eth on seed 1,
+    0.3 MHz short of its 166 MHz margin (176.8 and 183.8 on seeds 2 and 3,
+    commit 7f90e22), on the transmitter's length-to-state path.
 11. **Variant B** is built only as parameters of the same source. Its lint
     runs, and its core alone synthesizes to 76,701 LUT positions (92% of the
     device) at commit fe7978f, so with the shell it does not fit either. The
@@ -185,21 +209,23 @@ Each entry says what is missed or not built, and why.
     with stand-in cores).
 12. **Planted faults.** Row M012 of the table survives: no test reads the T0
     scheduler's STATUS in the first cycle after rst_exp. Row M004 is
-    equivalent and was replaced by M017. Of the unit testbenches' own fault
-    lists, brought up to date after the area work, 124 of 125 faults are
-    caught; the spy buffer's refresh-starved fault is not, because no case
-    offers a burst in the cycle a refresh falls due
-    (`doc/tests/spy_buffer.rst`).
+    equivalent and was replaced by M017. The unit testbenches' own fault
+    lists (`tb/unit/lane_rx/mutate.py`, outside CI) catch 260 of their 261
+    faults on the RTL of commit 7f90e22. The spy buffer's refresh-starved
+    fault is not caught, because no case offers a burst in the cycle a
+    refresh falls due (`doc/tests/spy_buffer.rst`).
 13. **Protocol model.** The life-cycle model does not yet model the rule that
     a clk_eng reset keeps the exp side's tag ring (review C5).
-14. **External timing budgets.** The RGMII and SDRAM budgets in
-    `doc/pin_plan.rst` rest on assumed figures marked there; nextpnr has no
-    I/O timing, so they are not checked.
-15. **Unit testbench misses.** The engine testbench's rated_single case fails
-    on the cycle budget (item 5, `doc/tests/engine.rst`). The test documents
-    of the lane receiver, timing receiver, T0 scheduler and window builder
-    record their first runs; the faults they found have since been fixed, and
-    the latest results are those of `make check`.
+14. **External timing budgets are not checked by a tool.** The pin plan
+    (Interface budgets) budgets the timing link, the hit lanes, the output
+    lanes, the SDRAM and the RGMII, on figures marked there as assumed where
+    no data sheet gives them. The timing link's data passes a DELAYF whose
+    setting is the LINK_DELAY register. nextpnr has no I/O timing, so no
+    budget is checked against the placed design, and none has been measured
+    on a board.
+15. **Unit testbench misses.** The engine testbench's `rated_single` case
+    fails on the cycle budget (item 5, `doc/tests/engine.rst`). Every other
+    case of the unit testbenches passes, as their test documents record.
 16. **Not built yet:** the per-track residual sum (the record keeps its field
     at zero).
 17. **Shell placement lock (risk 2 of the plan).** The lock works on one
@@ -207,3 +233,19 @@ Each entry says what is missed or not built, and why.
     crashed nextpnr-ecp5 0.11.1 in five tries with both placers
     (`runs/2026-12-21-shell-lock.md`), so the shell of variant B cannot yet
     be held to variant A's placement.
+18. **Rule D8 is half built.** The clock block holds the clk_eng reset until
+    clk_exp has seen it, but it does not hold a clk_exp reset until clk_eng
+    has seen `flush_req` low. The second half holds only because every source
+    of a clk_exp reset lasts longer than that crossing (about three clk_eng
+    cycles): a SOFT_RESET bit is set and cleared by two register operations,
+    and a timing-clock loss holds the reset for 1 ms. No test makes a shorter
+    clk_exp reset.
+19. **Lane STATUS tap field.** The delay tap crosses from sclk to clk_exp as a
+    gray code, which is safe for its steps of one, but a new training sweep
+    returns it to 0 in one step, so a STATUS read within a few cycles of that
+    may show a wrong tap value. Training itself is not affected.
+20. **Synthesis front end.** Yosys `read_slang` elaborated an earlier form of
+    the Ethernet header table function wrongly while every simulator got it
+    right. The four-state run, which simulates the design as Yosys elaborates
+    it, is the only check that compares the two, and it covers only what it
+    exercises.
