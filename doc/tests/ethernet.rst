@@ -338,9 +338,9 @@ changes the line that took over the job of its old one:
   before.
 
 The figures below are from
-``python3 tb/unit/lane_rx/mutate.py tb/unit/ethernet --jobs 4`` on the RTL of
-commit 7d0d0e3. All 37 faults were caught, each by its own case, in 9 min 58 s
-with four faults at a time.
+``python3 tb/unit/lane_rx/mutate.py tb/unit/ethernet --jobs 3`` on the RTL of
+commit 7f90e22. All 37 faults were caught, each by its own case, in 3 min 35 s
+with three faults at a time.
 
 ================================  ===============  ===============================================
 Fault                             Case             First failing check
