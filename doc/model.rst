@@ -96,9 +96,10 @@ no older hit is in the lookup pipeline, or at the collect limit (10 µs). With
 ``--release-rule mark`` (the default, as the specification states it) a lane
 with an empty FIFO releases to its last time mark. With ``word`` it releases
 to the stamp of the last word taken from it, hit or mark, which is equally
-safe because a lane is in time order. The scheduler keeps 32 collecting slots,
-64 live windows and the 128-tag ring, and an accepted T0 that finds no slot or
-live entry overflows.
+safe because a lane is in time order. The scheduler keeps 32 collecting slots
+and the 128-tag ring, and lets no more windows live than the engines hold (8
+each, so 40 in A and 56 in B), or ``live_limit`` (64) if that is lower. An
+accepted T0 that finds no slot or live entry overflows.
 
 Core and merger
 ===============

@@ -108,8 +108,14 @@ Every received record is checked in this order:
    the record as timing-dependent, its sequence number and T0 equal the model's.
 
 The model marks a record as timing-dependent when it carries TIMEOUT,
-OVERFLOW, COLLECT_LIMIT, PAGE_FULL, SHARED or T0_LOST, or when hits were lost
-as late or early. A case can declare some of these flags deterministic, and
+OVERFLOW, COLLECT_LIMIT, PAGE_FULL, SHARED or T0_LOST, when hits were lost
+as late or early, or when its T0 mark reached the link's end more than 1 µs
+after its T0. The specification assumes every mark within 1 µs, queueing
+included, and the T0 hold rests on that, so a later mark (as in a burst of
+T0s) races the hold, and the model does not time that race to the cycle.
+Each mark leaves 520 ns after its T0 unless a case sets another figure, and
+then waits at most 159 ns for the message grid, 160 ns for a time-sync and
+160 ns for its own message, so an isolated mark arrives within 1 µs. A case can declare some of these flags deterministic, and
 then such records are compared bit for bit too (the six-T0 case does this for
 SHARED). Power-up counts as a clk_exp reset, so the design's first record
 carries RESYNC, which the model's records do not show. The testbench adds
@@ -246,7 +252,8 @@ rated             40 windows at the rated load of A (1 MHz, about 150 hits     r
 stall_errors      two lanes stall (1.6 and 2 µs of idle), three single-bit     stalls, code errors
                   errors on each of two lanes in idle slots, records
                   unchanged
-mark_latency      isolated T0s whose mark arrives 1 µs after the T0            R2
+mark_latency      isolated T0s, each mark leaving 520 ns after its T0, so      R2
+                  that those behind a time-sync arrive just under 1 µs
 overlap_pairs     ten pairs of T0s 120 ns apart, no hit lost, no SHARED        R5
 six_t0s           six T0s within 175 ns, four times, SHARED records compared   S5
                   bit for bit
@@ -466,22 +473,20 @@ The runs below used variant A, seed 1 and three cases side by side
 Latest run
 ----------
 
-``make tb-top-cases TB_TOP_JOBS=8``, ``make tb-top-coverage``,
-``make -f tb/top/top.mk tb-top-xcheck`` and ``tb-top-xcheck-selftest`` on the
-RTL of commit 7f90e22 with the testbench of this document: 2 of 25 cases pass
-(``proto_t1`` and ``proto_t3``). No case fails a reset bound, and no record is
-later than its bound but in ``engine_latency``. ``reset_sclk_l``,
-``reset_sclk_r`` and ``clock_loss`` fail on one record each, with TIMEOUT where
-the model has a result (F4), and every other failing case has such records
-too. Besides them, ``engine_latency`` fails on the engine budget, as expected,
-on three records later than 20 µs (its deadline is raised to let every window
-answer) and on two tracks whose fitted fields differ from the model's (record
-0001, track 2, and record 0009, track 0). ``mark_latency`` (record 0004, track 3) and ``silent_lane``
-each have one such track too, ``proto_t16`` and ``silent_lane`` records with
-OVERFLOW or COLLECT_LIMIT where the model has none, and ``reset_out`` four
-symbols between records during the sclk_out reset. These have not been
-analysed. The four-state run and its self-test pass. Line coverage is 90.8%
-(5,851 of 6,442 lines). The cases took 153 s of wall time with eight at once.
+``make tb-top-cases TB_TOP_JOBS=10`` and ``make tb-top-coverage`` on the RTL
+of commit 7f90e22, with the stimulus and the model as this document describes
+them (marks within 1 µs, F14, and the model's live windows bounded by the
+engines' capacity, F15), and ``make -f tb/top/top.mk tb-top-xcheck`` and
+``tb-top-xcheck-selftest`` on the same RTL: 2 of 25 cases pass (``proto_t1``
+and ``proto_t3``). No case fails a reset bound, no record is later than its
+bound but in ``engine_latency``, and no fitted field differs from the model.
+Every failing case has records with TIMEOUT where the model has a result
+(F4), and in 20 of them nothing else fails. Besides them, ``engine_latency``
+fails on the engine budget, as expected, and on three records later than 20
+µs (its deadline is raised to let every window answer), and ``proto_t16`` and
+``silent_lane`` have records with OVERFLOW or COLLECT_LIMIT where the model has
+none (F15). The four-state run and its self-test pass. Line coverage is 90.9%
+(5,854 of 6,442 lines). The cases took 163 s of wall time with ten at once.
 
 Engine time
 ^^^^^^^^^^^
@@ -760,8 +765,8 @@ F4   Engine time. A four-track window takes about 1,280 clk_eng        ``rated``
      and the target of 300. Most windows time out even with isolated   still time out
      T0s.
 F5   After a silent lane resumes, the design closed three windows by   ``silent_lane`` (trial), record 0042
-     the collect limit that the model closes in band. Not analysed     (T0 53,057 ns)
-     further.
+     the collect limit that the model closes in band. Explained by      (T0 53,057 ns)
+     F15.
 F6   The SDRAM bank and address outputs are unknown after reset (no    four-state run, note only
      reset value). They are not control outputs and do not fail the
      run.
@@ -806,6 +811,32 @@ F13  The header table of ``eth_compose`` as Yosys ``read_slang``       four-stat
      Four-state run), which also reached the shell netlist. The
      function is now written in a form the frontend elaborates
      correctly.
+F14  The stimulus sent each T0 mark 1 µs after its T0 before any       ``engine_latency`` records 0001 and
+     queueing, so a mark behind a time-sync arrived up to 1.44 µs      0009, ``mark_latency`` record
+     after its T0, past the specification's 1 µs. Hits stamped at      0004: fitted fields of one track
+     the T0 then reached the window builder before the open and were   differ; fixed
+     counted unmatched, while the model, a few cycles off on that
+     race, kept them. The track had one hit fewer, and the fitters
+     were right on what they got. Testbench fault, fixed: marks
+     leave 520 ns after their T0, and a record whose mark is later
+     than 1 µs is compared by T0 only.
+F15  The core keeps a window's entry after it has answered an abort    ``silent_lane``: OVERFLOW and
+     (``engine_control`` acknowledges at once for a closed window)     COLLECT_LIMIT where the model has
+     until the finder and fitters are done with it, while the          none, ``wb_hold`` high for 6.4 µs
+     scheduler counts the window as gone at its retire. With many      of 13; ``proto_t16`` likewise; open
+     windows timing out (F4) the core then holds all 40 entries while
+     the scheduler counts fewer, the next open waits in the
+     dispatcher, and ``wb_hold`` stops the whole window builder: no
+     close in band or by the collect limit, so later windows overflow
+     or close by the limit. Design fault, open. Separately, the model
+     let 64 windows live where the specification bounds them by the
+     engines' capacity (40 in A). Model fault, fixed. Record 0034 of
+     ``proto_t16`` is a race of a mark and a close 16 ns apart that
+     neither side gets wrong.
+F16  An sclk_out reset cleared the framer's gearboxes, so the lanes    ``reset_out`` at 7f90e22: symbols
+     cut the symbol in flight and sent zeros for the whole reset,      fc fc fc fc between records; open
+     then K28.5 in its RD- form. The specification has K28.5 between
+     records. A cut K28.5 can decode as K28.7.
 ===  ================================================================  ====================================
 
 No fault was found in the ECP5 models. Verilator 5.046 neither follows a force

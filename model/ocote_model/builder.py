@@ -113,6 +113,7 @@ class WindowBuilder:
         in_use = set()           # tags not yet retired
         live = set()             # tags of opened windows not yet retired
         pipeline = deque()       # (exit cycle, stamp, hit, mask windows)
+        live_bound = min(config.live_limit, getattr(core, 'window_capacity', config.live_limit))
         sequence = 0
         lost_pending = False
 
@@ -141,7 +142,7 @@ class WindowBuilder:
                 sequence = (sequence + 1) & 0xFFFF
                 in_use.add(tag)
                 free = [slot for slot in range(config.collecting_slots) if slot not in collecting]
-                if free and len(live) < config.live_limit:
+                if free and len(live) < live_bound:
                     window.slot = free[0]
                     window.opened_ns = now + config.open_cycles * CYCLE_NS
                     collecting[window.slot] = window

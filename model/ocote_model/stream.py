@@ -125,6 +125,7 @@ class Core:
         self.free_at = [0.0] * count
         self.free_pages = [config.pages] * count
         self.engine_windows = [[] for _ in range(count)]
+        self.window_capacity = count * config.windows_per_engine
         self.results = {}            # sequence -> WindowResult
         self.queue = []              # merger entries in T0 order
         self.busy_until = 0.0

@@ -190,6 +190,22 @@ def test_builder_close_and_late_hits():
     assert second.closed_ns - second.t0 < 3000
 
 
+def test_live_windows_stop_at_core_capacity():
+    # a core that never answers: the 41st live window of variant A overflows,
+    # below the scheduler's own limit of 64
+    t0s = [30000 + 300 * index for index in range(50)]
+    lane_list = [lanes.run_lane(0, [], lanes.LaneConfig(), 60000)]
+    timing = lanes.run_timing(t0s, lanes.TimingConfig(), 60000)
+    core = CoreStub()
+    core.window_capacity = 40
+    report = WindowBuilder(BuilderConfig()).run(lane_list, timing, core, 60000)
+
+    overflowed = [window.sequence for window in report.windows if window.overflow]
+    assert BuilderConfig().live_limit == 64
+    assert overflowed == list(range(40, 50))
+    assert report.peak_live == 40
+
+
 @pytest.mark.parametrize('rule, limited', [('mark', True), ('word', False)])
 def test_release_rule_on_a_steady_lane(rule, limited):
     # hits every 160 ns that reach the board after the hold leave the FIFO

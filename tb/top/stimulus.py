@@ -39,6 +39,13 @@ LIVE_FLAG = {'exp': 'RESYNC', 'eng': 'ENG_RESET'}
 REGISTER_SPACING_NS = 15000
 DECISION = StreamConfig().decision
 MERGER_DEADLINE = 0x100000
+# A T0 mark leaves this long after its T0 and may then wait for the slot grid
+# and a time-sync, 320 ns at most, and take its own 160 ns. 520 keeps delivery
+# within the 1 µs that the T0 hold rests on. A later mark, as in a burst of
+# T0s, races the hold, and the model does not time that race to the cycle, so
+# its record is compared by T0 only.
+MARK_LATENCY_NS = 520
+MARK_BOUND_NS = 1000
 # Engine cycles a window may take from its close to its answer (specification, Rated load and budgets)
 ENGINE_BUDGET = {'A': 450, 'B': 315}
 
@@ -107,7 +114,7 @@ def run_case(case, variant, outdir):
     geometry = default_geometry()
     config = StreamConfig(variant=variant, windows=0, seed=1,
                           lanes=LaneConfig(lead_in_ns=LEAD_IN_NS),
-                          timing=TimingConfig(mark_latency_ns=case.get('mark_latency_ns', 1000)),
+                          timing=TimingConfig(mark_latency_ns=case.get('mark_latency_ns', MARK_LATENCY_NS)),
                           builder=BuilderConfig(release_rule='word'),
                           core=CoreConfig(engine_rule='windows'))
     if 'deadline_cycles' in case:
@@ -124,6 +131,8 @@ def run_case(case, variant, outdir):
     timing = run_timing([event.t0_ns for event in events], config.timing, end_ns)
 
     notes = []
+    if timing.max_latency_ns > MARK_BOUND_NS:
+        notes.append(f'T0 marks up to {timing.max_latency_ns} ns after their T0')
     for item in case.get('silent', []):
         silence(lanes[item['lane']], item['start_ns'], item['start_ns'] + item['length_ns'])
         notes.append(f"lane {item['lane']} silent for {item['length_ns']} ns from {item['start_ns']} ns")
@@ -141,7 +150,8 @@ def run_case(case, variant, outdir):
     score(report)
 
     command = f"tb/top/stimulus.py case {case['name']}"
-    write_outputs(report, str(outdir), variant, command)
+    write_outputs(report, str(outdir), variant, command,
+                  mark_bound_ns=MARK_BOUND_NS + config.builder.mark_decode_ns)
     write_config(case, variant, outdir, end_ns)
     flags = sum(1 for result in results if result.sent_record.flags)
     return (f"{case['name']}: {len(results)} windows, {flags} with flags, "

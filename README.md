@@ -171,20 +171,19 @@ Each entry says what is missed or not built, and why.
    the budget needs fits about three times faster, which has not been
    attempted.
 6. **Top-level testbench: 2 of 25 short cases pass** (`make tb-top-cases`,
-   RTL of commit 7f90e22). Every failing case has records with TIMEOUT where
-   the model has a result (item 5), and in 18 of them nothing else fails.
-   Not yet analysed: four tracks whose fitted fields differ from the model's
-   (two in `engine_latency`, one each in `mark_latency` and `silent_lane`),
-   records with OVERFLOW or COLLECT_LIMIT where the model has none
-   (`proto_t16`, `silent_lane`), and four symbols between records during the
-   sclk_out reset of `reset_out`. No case misses a reset bound. The
-   four-state run passes with every domain out of reset, T0 marks and a
-   register request, but the lanes do not train in the 30 µs it simulates, so
-   no hit reaches a window there. Line coverage is 90.8%. A register access is made a few
-   cycles after each reset, not in exactly the first cycle, and the harness
-   drives the clock block's soft reset inputs from the register itself, so
-   the top's wiring between them is not tested. The netlist smoke test and
-   the full-length rate runs have not been done.
+   RTL of commit 7f90e22 with the stimulus and model of `doc/verification.rst`).
+   Every failing case has records with TIMEOUT where the model has a result
+   (item 5), and in 20 of them nothing else fails. `engine_latency` also fails
+   on the engine budget, and `proto_t16` and `silent_lane` on records with
+   OVERFLOW or COLLECT_LIMIT where the model has none (item 21). No case
+   misses a reset bound. The four-state run passes with every domain out of
+   reset, T0 marks and a register request, but the lanes do not train in the
+   30 µs it simulates, so no hit reaches a window there. Line coverage is
+   90.9%. A register access is made a few cycles after each reset, not in
+   exactly the first cycle, and the harness drives the clock block's soft
+   reset inputs from the register itself, so the top's wiring between them is
+   not tested. The netlist smoke test and the full-length rate runs have not
+   been done.
 7. **pT bar on the rated-load stream.** The fixed-point fit meets the bar on
    the CI scan (99.7% of 1,886 accepted tracks, 99.51% of 9,369 on the longer
    scan), but on the rated-load stream, with finder candidates that include
@@ -252,3 +251,17 @@ Each entry says what is missed or not built, and why.
     right. The four-state run, which simulates the design as Yosys elaborates
     it, is the only check that compares the two, and it covers only what it
     exercises.
+21. **Core entries outlive their windows.** The core acknowledges an abort of
+    a closed window at once but frees the window's entry only when the finder
+    and the fitters are done with it, while the T0 scheduler counts the window
+    as gone at its retire. With many windows timing out (item 5) the core
+    holds all 40 entries while the scheduler counts fewer, the next open
+    waits in the dispatcher, and the window bus hold stops the whole window
+    builder, so later windows overflow or close by the collect limit
+    (`silent_lane` and `proto_t16`, `doc/verification.rst` F15). Not fixed:
+    either the abort's acknowledgment must wait for the free entry, or the
+    scheduler must count the core's entry releases.
+22. **Output lanes during an sclk_out reset.** The framer clears its
+    gearboxes at the reset, so the lanes cut the symbol in flight and send
+    zeros for as long as the reset lasts, where the specification has K28.5
+    between records (`doc/verification.rst` F16).
