@@ -243,16 +243,18 @@ M008  top             const_off_by_one  top           not judged
 M009  output_framer   and_or            top           not judged
 M010  common          const_off_by_one  common        caught by code8b10b and lint_dec8b10b
 M011  spy_buffer      plus_minus        top           not judged
-M012  t0_scheduler    reset_value       t0_scheduler  survived, a test gap, see below
+M012  t0_scheduler    reset_value       t0_scheduler  removed: logic deleted, see below
 M013  engine          const_off_by_one  top           not judged
 M014  window_builder  plus_minus        top           not judged
 M015  finder          const_off_by_one  top           not judged
 M016  timing_rx       invert_condition  timing_rx     caught by a new message in adopt
                                                       (``TSYNC_LATENCY reads 0 after writing 100``)
 M017  common          const_off_by_one  common        caught by code8b10b and lint_dec8b10b
+M018  t0_scheduler    eq_ne             t0_scheduler  caught by eight cases (commit 5db4948)
 ====  ==============  ================  ============  =================================================
 
-That is 6 caught, 1 survivor and 9 not judged of 16 open rows. The CI rows
+On that run, 6 were caught, 1 survived (M012) and 9 were not judged of 16
+open rows. The CI rows
 (M001, M002, M003 and M017) are all caught. Their run with ``--ci --jobs 2``
 took 238 s. CI runs them four at a time, which we have not timed.
 
@@ -269,18 +271,18 @@ M004 raised ``STEREO_BITS`` in ``ocote_pkg`` from 2 to 3. No file under
 ``rtl`` or ``tb`` reads that constant, so neither a netlist nor a simulation
 can change. It stays in the table as ``equivalent``, and M017 replaced it.
 
-Survivors
----------
+Removed rows
+------------
 
-M012 sets ``retiring`` to 1 instead of 0 in the reset branch of the T0
-scheduler. In the first cycle after ``rst_exp`` ends the scheduler then retires
-a tag that was never issued, so ``tail`` steps to 1 and ``outstanding`` wraps to
-255. The flush that follows every exp reset sets both again when its
-acknowledge arrives, which is why no case of the bench fails. Until then the
-status register reports 255 outstanding tags. The fault is not equivalent, and
-the bench lacks the check that would catch it: a read of the status register in
-the first cycle after ``rst_exp`` ends, requiring zero outstanding tags and zero
-live windows.
+M012 set the reset value of the T0 scheduler's registered ``retiring`` to 1.
+It survived the run above, because no case read the status register in the
+first cycle after ``rst_exp`` ends. The scheduler's retire path was later
+reworked, and ``retiring`` is now combinational (``retire_seen`` and the ring
+tests), so the row's logic is gone and ``run.py`` reports its anchor lost. It
+is kept as ``removed: logic deleted``, and ``draw.py --seed 4 --count 1
+--units t0_scheduler`` drew M018 for it. ``run.py --ids M018`` on commit
+5db4948 caught M018 in eight cases of the scheduler's bench (85 s with its
+baseline).
 
 What was not run
 ================

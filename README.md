@@ -44,10 +44,11 @@ whole check where it has no cases), each with its reason. A listed case that
 fails is reported with its reason and does not fail the run. Any other
 failing case, a listed case that passes or does not run, and a check whose
 log does not account for every case it ran all fail the run. From a fresh clone with an empty build folder and
-an empty HOME, `.ci/run` took 7.5 minutes on the 15-core machine at commit
-4f17196 (exit 0, 25 checks passed, 4 failed as known misses), 7.3 of them
-for the synthesis of variant A, which runs beside the other checks. That
-run's synthesis gave 108,826 LUT positions (130.1%).
+an empty HOME, `.ci/run` took 8 minutes on the 15-core machine at commit
+5db4948 (exit 0, 25 checks passed, 4 failed as known misses), most of it for
+the synthesis of variant A, which runs beside the other checks. The run at
+4f17196 took 7.5 minutes and its synthesis gave 108,826 LUT positions
+(130.1%).
 
 Other targets:
 
@@ -89,7 +90,7 @@ Variant B has not been built beyond its core's parameters.
 | Full place and route | not run; the current shell with one engine meets every clock but clk_exp (`runs/2026-12-21-diag5-current-shell.md`) |
 | Unit testbenches | eleven units and the common cells; every case passes but one cycle-budget case of the engine |
 | Top-level testbench | 2 of 25 short cases pass, every other fails on timeouts of slow engines (item 5), line coverage 90.8%; the four-state run passes (`doc/verification.rst`, commit 7f90e22) |
-| Planted faults | 17 table rows, CI subset caught (`doc/mutation.rst`); unit fault lists 260 of 261 caught (commit 7f90e22) |
+| Planted faults | 18 table rows, CI subset caught, 9 rows on the top level not judged (`doc/mutation.rst`); unit fault lists 260 of 261 caught (commit 7f90e22) |
 
 Out-of-context results at the plan's margin (nextpnr-ecp5 0.11.1, `--placer
 static` unless noted, seeds 1 / 2), from the unit documents and run records:
@@ -209,9 +210,11 @@ Each entry says what is missed or not built, and why.
     device) at commit fe7978f, so with the shell it does not fit either. The
     shell comparison between the two real variants has not been run (only
     with stand-in cores).
-12. **Planted faults.** Row M012 of the table survives: no test reads the T0
-    scheduler's STATUS in the first cycle after rst_exp. Row M004 is
-    equivalent and was replaced by M017. The unit testbenches' own fault
+12. **Planted faults.** The nine rows of the table that the top-level
+    testbench must catch are not judged, because its cases fail on the
+    unchanged design (item 6). Row M004 is equivalent and was replaced by
+    M017. M012 lost its logic in the T0 scheduler's rework and was replaced by
+    M018, which is caught (`doc/mutation.rst`). The unit testbenches' own fault
     lists (`tb/unit/lane_rx/mutate.py`, outside CI) catch 260 of their 261
     faults on the RTL of commit 7f90e22. The spy buffer's refresh-starved
     fault is not caught, because no case offers a burst in the cycle a

@@ -74,3 +74,51 @@ DEADLINE write while anything is owed. Seeds 1 to 12 pass all 27 cases.
 
 Seed 1's worst path is the transmitter's length to its state, 6.04 ns. Not
 run: the full device, which variant A does not fit.
+
+## Fitted-field differences at the top level
+
+At 7f90e22, four tracks (`engine_latency` records 0001 and 0009,
+`mark_latency` 0004, `silent_lane` 0044) differed from the model in their
+fitted fields only, for example:
+
+    track 2 a got -98251, expected -103316
+    track 3 a got 35572, expected 38063
+
+Probes on the circle fitter's input showed the design's candidate one hit
+short of the model's (25 hits against 26 for record 0001, track 2), and the
+model's circle fit on the design's 25 words gave the design's result exactly.
+The missing hits had been counted unmatched by the window builder: their T0
+marks reached the board 1.44 µs after the T0, because the stimulus sent every
+mark 1 µs after its T0 before queueing, past the specification's 1 µs. With
+marks leaving 520 ns after their T0, and records whose mark is later than 1 µs
+compared by T0 only, no fitted field differs (`make tb-top-cases`, 5db4948).
+
+| Case | Errors at 7f90e22 | Errors at 5db4948 |
+|---|---|---|
+| engine_latency | 12 | 10 (budget and late records only) |
+| mark_latency | 8 | 9 (TIMEOUT records only) |
+
+The same analysis found two design faults that stay open (README, known
+issues 21 and 22): the core holds a window's entry after acknowledging its
+abort, which stops the window builder under many timeouts, and an sclk_out
+reset sends zeros on the output lanes. A trial fix of the second, which lets
+the framer's datapath run through the reset from configuration start values,
+failed the four-state run (output lanes unknown from 12.88 µs) and lint
+(PROCASSINIT), so it was not taken.
+
+## Mutation table
+
+`run.py --ids M012` reported the anchor lost: the T0 scheduler's `retiring` is
+combinational since its retire rework. M012 is now `removed: logic deleted`,
+and `draw.py --seed 4 --count 1 --units t0_scheduler` drew M018:
+
+    PASS M018 eq_ne in rtl/shell/t0_scheduler.sv (t0_scheduler): caught in 42.8 s by boundaries, eng_reset_sweep, flush_eng, flush_exp, live_overflow, normal, resume_skew, resume_skew_mixed
+
+## Fresh-clone CI
+
+`.ci/run` from a fresh clone, empty build folder and HOME:
+
+| Commit | Result | Time |
+|---|---|---|
+| 4f17196 | exit 0, 25 passed, 4 known misses | 449 s |
+| 5db4948 | exit 0, 25 passed, 4 known misses | 480 s |
