@@ -101,7 +101,9 @@ clk_sdram   PLL S unlocked, soft reset
 ==========  =================================================================
 
 Each reset is asserted asynchronously and released by a three-flop
-``reset_sync`` in its own clock. The lane gearing waits for PLL T and PLL E,
+``reset_sync`` in its own clock. The output framer's lane datapath has a
+second sclk_out reset, ``rst_out_start``, from the output gearing alone, so
+that a soft reset leaves the lanes sending K28.5. The lane gearing waits for PLL T and PLL E,
 and the output gearing for PLL S and PLL E.
 
 Lane and link bit order

@@ -131,8 +131,10 @@ clk_eng    Engines and the merger forget every window. The flush handshake
            the windows live at the reset: their replays leave after it ends,
            in T0 order.
 sclk_out   The output framer restarts at idle. A record being sent is cut
-           and the receiver sees no EOF. The merger holds records until the
-           FIFO accepts again.
+           and the receiver sees no EOF. The lanes finish the symbols
+           already chosen and send K28.5 for as long as the reset lasts,
+           with their disparity and symbol grid kept. The merger holds
+           records until the FIFO accepts again.
 clk_eth    The MAC and register master restart. Bridges abandon no transfer
            in another domain, because each bridge finishes its handshake.
 clk_sdram  The spy buffer restarts empty. Its input FIFO drops whole records

@@ -159,9 +159,11 @@ reset as the design sees it, not the times of the case description.
 
 After a disturbance the design may number records at a new offset from the
 model, because it never saw the T0s that arrived during it. The offset may
-change only at a disturbance. An output record cut by an out reset and a
-realignment of the output lanes are accepted only within 25 µs of a
-disturbance.
+change only at a disturbance. An output record cut by an out reset is
+accepted only within 25 µs of a disturbance. A code or disparity error on the
+output lanes and a realignment are never accepted, because the lanes keep
+sending K28.5 with their disparity and symbol grid through every reset,
+their own included.
 
 =========  ======================  ==========================================
 Domain     Recovery time           Live flag
@@ -834,9 +836,13 @@ F15  The core keeps a window's entry after it has answered an abort    ``silent_
      ``proto_t16`` is a race of a mark and a close 16 ns apart that
      neither side gets wrong.
 F16  An sclk_out reset cleared the framer's gearboxes, so the lanes    ``reset_out`` at 7f90e22: symbols
-     cut the symbol in flight and sent zeros for the whole reset,      fc fc fc fc between records; open
-     then K28.5 in its RD- form. The specification has K28.5 between
-     records. A cut K28.5 can decode as K28.7.
+     cut the symbol in flight and sent zeros for the whole reset,      fc fc fc fc between records, code
+     then K28.5 in its RD- form. The specification has K28.5 between   errors at the reset; fixed
+     records. A cut K28.5 can decode as K28.7. Design fault, fixed:
+     the lane datapath has a reset of its own from the output
+     gearing, and the soft reset only holds the choice at K28.5. The
+     checker now fails any code error or realignment on the output
+     lanes, in a disturbance too.
 ===  ================================================================  ====================================
 
 No fault was found in the ECP5 models. Verilator 5.046 neither follows a force

@@ -9,12 +9,23 @@ record words with ``rec_first`` and ``rec_last`` and removes a word when
 cycle, bit 0 first in time, and rebuilds the records.
 
 The receiver has its own 8b/10b tables, typed from the standard's code
-tables, so the RTL encoder is never checked against itself. After each reset
-it searches every lane for K28.5 and takes ten bits per symbol from there.
-Each code must be the code of its byte for the lane's running disparity,
-which catches a wrong code and a wrong disparity alike. Words are rebuilt
-with lane 0 as byte 3, and records are framed between K27.7 and K29.7, with
-K28.5 inside a record counted as filler.
+tables, so the RTL encoder is never checked against itself. It listens from
+the first cycle of the power-up reset, searches every lane for K28.5 once and
+takes ten bits per symbol from there. The symbol grid and every lane's
+running disparity are then kept through every later ``rst_out``, as a
+receiver on the board would keep them. Each code must be the code of its
+byte for the lane's running disparity, which catches a wrong code and a
+wrong disparity alike. Words are rebuilt with lane 0 as byte 3, and records
+are framed between K27.7 and K29.7, with K28.5 inside a record counted as
+filler.
+
+A reset cuts the record on the lanes, but the symbols chosen before it still
+go out. The bench therefore keeps, at the first cycle of each reset, every
+record whose first word has been taken from X10. Such a record may end with
+K29.7 only if its last word was taken too. The record whose first word was
+offered but not taken may show up as a K27.7 with no words, or not at all.
+Records after the reset are counted against RECORDS, CUT and FILL, and the
+ones before it are not, because the reset clears the counters.
 
 Checks
 ======
@@ -23,8 +34,21 @@ Checks
   case cuts it, in which case the words before the cut must match.
 * In every symbol time the four lanes carry the same kind of symbol (K28.5,
   K27.7, data or K29.7), and they align at the same bit.
-* The first symbol after a reset is K28.5 in its RD- form
+* The first symbol after power-up is K28.5 in its RD- form
   (``0011111010`` from bit a), and only zeros come before it.
+* From the first one after power-up, no lane sends more than five equal bits
+  in a row, so the lanes never fall silent in a reset.
+* A comma (``0011111`` or ``1100000``) starts only on the symbol grid found
+  at power-up. A reset must not move the grid.
+* The symbol whose bits had started when a reset came is a valid code on
+  every lane.
+* A symbol that starts 12 cycles or more after a reset begins, and ends
+  before the reset is released, is K28.5. The 12 cycles cover the symbols
+  chosen before the reset.
+* A record whose last word was still in X10 when the reset came has no
+  K29.7. At least one K28.5 separates it from the next K27.7, and the first
+  record offered after the reset has at least one K28.5 in front of its
+  K27.7.
 * A record of n words takes n + 2 symbol times plus its fillers. Where the
   next record waits in X10, its K27.7 follows the K29.7 with no K28.5
   between them.
@@ -40,8 +64,8 @@ Running
 
 ``tb/unit/output_framer/run.sh`` builds and runs the cases like the other
 unit benches (``RTL_DIR``, ``BUILD_DIR``, ``JOBS``, ``CASES``, ``SEED``) and
-ends with ``N passed, N failed``. A full run took about 45 s, 37 s of it the
-build. Seeds 1 to 4 gave the same results.
+ends with ``N passed, N failed``. A full run on three cores took about 22 s,
+most of it the build. Seeds 1 to 4 gave the same results.
 ``tb/unit/lane_rx/mutate.py tb/unit/output_framer`` runs the planted faults
 of ``mutants.txt``.
 
@@ -57,8 +81,8 @@ Cases
      - Checked
      - Result
    * - idle
-     - reset, register reads in the first cycle after it, unknown offsets
-       read and written, 500 idle cycles
+     - power-up reset, register reads in the first cycle after it, unknown
+       offsets read and written, 500 idle cycles
      - reset values 0, errors, first K28.5 and its bit order, K28.5 on every
        lane, disparity
      - pass
@@ -85,16 +109,20 @@ Cases
      - no symbol for them, DISCARDS, the record after them whole
      - pass
    * - reset
-     - 30 resets of 1 to 5 cycles in mid-record while X10 still offers a
-       word, then a record offered and a register read in the first cycle
-       after the reset, a third of them behind leftover words
-     - ``rec_ready`` low in reset, counters 0, zeros then K28.5 even with a
-       record waiting, the record after the reset
+     - 40 resets while X10 still offers a word: 6 of one cycle, 24 of 1 to
+       5 cycles and 10 of 16 to 40 cycles, then a record offered and a
+       register read in the first cycle after the reset, a third of them
+       behind leftover words
+     - ``rec_ready`` low in reset, counters 0, valid codes and disparity
+       through the reset, grid kept, symbol in flight finished, K28.5 for the
+       rest of a long reset, cut record without K29.7, K28.5 before the next
+       record even with it waiting, the record after the reset
      - pass
    * - reset_short
-     - 40 resets, most of one cycle, in mid-record with X10 empty around
-       them, then leftover words and a record
-     - zeros then K28.5 in RD- form, the record, DISCARDS
+     - 40 resets, 30 of one cycle and 10 of 2 to 7 cycles, in mid-record
+       with X10 empty around them, then leftover words and a record
+     - valid codes and disparity, grid kept, symbol in flight finished, cut
+       record without K29.7, K28.5 before the next record, DISCARDS
      - pass
    * - counters
      - clearing writes, 65,537 discarded words, 65,537 records of 3 words,
@@ -106,39 +134,72 @@ Coverage
 ========
 
 The cases together cover 150 of 152 lines (98.7%) of the unit:
-``output_framer.sv`` 109 of 111, ``framer_regs.sv`` 33 of 33 and
-``framer_gearbox.sv`` 8 of 8. The two lines left empty a pipeline step while
+``output_framer.sv`` 110 of 112, ``framer_regs.sv`` 33 of 33 and
+``framer_gearbox.sv`` 7 of 7. The two lines left empty a pipeline step while
 the step behind it is empty, which the full pipeline never does.
 
 Misses
 ======
 
-None on the current RTL. The earlier version of ``output_framer.sv`` failed
-``reset`` in two ways, both since fixed and both now stated in the unit
-document:
+None on the RTL of commit 4325ed9 with the change that keeps the lanes
+sending K28.5 through ``rst_out``. Before that change a reset cleared the
+gearboxes, so the lanes sent zeros for the whole reset, cut the symbol in
+flight and then restarted with K28.5 in its RD- form on a new grid. The
+bench was run on that RTL (commit 4325ed9 as it stands) with the limit of 60
+printed failures lifted. ``reset`` and ``reset_short`` failed and the other
+seven cases passed. The new checks failed as below (seed 1).
+
+==============================================================  =======  ===========
+Check                                                           reset    reset_short
+==============================================================  =======  ===========
+more than five equal bits in a row                              80       88
+comma off the symbol grid                                       499,016  499,085
+symbol in flight at the reset cut                               55       56
+symbol other than K28.5 late in a reset                         17       0
+record cut by the reset ends with K29.7                         2        5
+no K28.5 between the cut record and the next K27.7              0        1
+no K28.5 before the first record after the reset                0        1
+==============================================================  =======  ===========
+
+The first three show the old behaviour directly. ``reset_short`` has no reset
+long enough for the fourth. The last three failed only because the receiver,
+which keeps its grid, decoded the realigned stream as other symbols. On the
+changed RTL the faults ``reset_starts_with_record`` and ``end_held_in_reset``
+below make them fail for their own reasons: the first fails both K28.5
+checks, and the second fails the K29.7 check and the K28.5 before the first
+record.
+
+An earlier version of ``output_framer.sv`` failed ``reset`` in two ways, both
+since fixed and both stated in the unit document:
 
 1. ``rec_ready`` was high in the reset cycles whenever X10 offered a word,
    because it was decoded from the state without the reset.
 2. A record offered in the first cycle after a reset started with K27.7, not
-   K28.5, so a receiver aligning on K28.5 lost it and then aligned at
-   whatever disparity the record had left.
+   K28.5, so a receiver aligning on K28.5 lost it.
 
 Planted faults
 ==============
 
 ``python3 tb/unit/lane_rx/mutate.py tb/unit/output_framer --jobs 3`` planted
-each fault below in a copy of the RTL of commit 7f90e22 and caught all 15, in
-2 min. Every one failed its case with a message that the unchanged RTL
-does not print.
+each fault below in a copy of the RTL of commit 4325ed9 with the reset change
+applied and caught all 17, in 5 min on three cores. Every one failed its
+case with a message that the unchanged RTL does not print. The faults on the
+reset of the running disparity and on the gearbox clear went with the lines
+that the change removed. They were replaced by a fault on the start value of
+the disparity and one on the K28.5 held in the choice step, and two faults
+on the reset of the lanes were added. The line of
+``reset_starts_with_record`` now reads the same as the one in the choice
+branch, so its entry names the following line as well (``\n`` in
+``mutants.txt``).
 
-============================================  ===========  =================================================
+============================================  ===========  ===================================================
 Fault                                         Case         First failing check
-============================================  ===========  =================================================
+============================================  ===========  ===================================================
 bytes of a word in reverse lane order         records      record word against the word sent
 K28.5 in place of K29.7                       records      record cut although it was sent whole
 idle state kept after a K27.7                 records      record cut with no words
 RD+ and RD- codes swapped                     idle         first symbol in its RD- form
-running disparity reset to RD+                idle         first symbol in its RD- form
+running disparity starts at RD+               idle         first symbol in its RD- form
 gearbox bits in reverse time order            idle         zeros before the first K28.5
 forwarded clock ``1010``                      idle         ``clock_bits``
 no error for an unknown offset                idle         unknown offset read
@@ -146,16 +207,18 @@ fillers not counted                           filler       FILL
 cuts not counted                              cut          CUT
 discards not counted                          discard      DISCARDS
 RECORDS 16 bits wide                          counters     RECORDS after 65,537 records
-gearbox not cleared by the reset              reset_short  zeros before the first K28.5
+D28.5 held in the choice step in reset        reset_short  zeros before the first K28.5 after power-up
 ``rec_ready`` not held low in reset           reset        ``rec_ready`` in reset
-choice step empty after a reset               reset        zeros before the first K28.5
-============================================  ===========  =================================================
+choice step empty after a reset               reset        no K28.5 between the cut record and the next K27.7
+gearboxes take no symbol in reset             reset_short  comma off the symbol grid
+K29.7 held in the choice step in reset        reset        zeros before the first K28.5 after power-up
+============================================  ===========  ===================================================
 
 The check that records follow each other without an idle symbol (C11) needs
-a fault in two lines, which ``mutants.txt`` cannot hold. It was run by hand:
-a copy of the RTL whose idle state starts a record only when the last symbol
-was not K29.7 fails ``records`` with "30 idle symbols between two records
-with the next one waiting".
+a fault in two places, which ``mutants.txt`` cannot hold. It was run by hand
+on the RTL before the reset change: a copy whose idle state starts a record
+only when the last symbol was not K29.7 fails ``records`` with "30 idle
+symbols between two records with the next one waiting".
 
 Not checked
 ===========
@@ -164,5 +227,11 @@ Not checked
   allows 12.
 * After a cut, the bench takes exactly one K28.5 as the framer's return to
   idle and counts the K28.5 before it as fillers, which matches FILL.
+* The documents give no bound on how long the symbols chosen before a reset
+  keep going out. The bench allows 12 cycles and checks for K28.5 only after
+  that, so only the 10 long resets of ``reset`` reach this check.
+* A word taken from X10 just before a reset may never reach the lanes. The
+  bench accepts any cut record whose words match the start of the record
+  sent.
 * A counter write in the same cycle as an increment: the document gives no
   outcome.

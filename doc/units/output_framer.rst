@@ -44,10 +44,16 @@ gearboxes: whenever fewer than four bits are left. The count runs 0, 6, 2, 8,
 loads its symbol in the same cycle. Each gearbox hands 4 bits per cycle to the
 ODDRX2F cell of its lane (``out_io``), bit 0 first in time.
 
-A reset loads K28.5 into the choice step, so the first symbol after a reset
-is always K28.5 in its RD- form, even when a record is already waiting in X10.
-The lanes send zeros for the few cycles before it, and the receiver aligns on
-it. No word is taken from X10 while ``rst_out`` is asserted.
+``rst_out`` holds K28.5 in the choice step and resets the frame state. The
+lookup, the selection and the gearboxes keep running through it, so the
+symbols already chosen go out whole, and then every lane sends K28.5 for as
+long as the reset lasts, with its running disparity and symbol grid kept. The
+first symbol after the reset is K28.5 too, even when a record is already
+waiting in X10, and the receiver needs no realignment. No word is taken from
+X10 while ``rst_out`` is asserted. The datapath has a reset of its own,
+``rst_out_start``, which the clock block holds only until the output clock
+first runs. After it the lanes send zeros for the few cycles before the first
+K28.5, in its RD- form.
 
 The forwarded clock output is the constant ``4'b0101``: high in bit times 0 and
 2 of every cycle, so it has the data's bit rate pattern and its edges line up
@@ -66,8 +72,10 @@ Special cases
   when clk_eng resets and X10 is flushed in mid-record.
 * A word without its first word at the start of a record is dropped and
   counted. This happens after X10 has been flushed.
-* The framer runs from PLL S and is reset only by ``rst_out``, never by the
-  timing-clock-loss reset. A reset cuts the record being sent.
+* The framer runs from PLL S and is reset only by ``rst_out`` and
+  ``rst_out_start``, never by the timing-clock-loss reset. ``rst_out`` cuts
+  the record being sent: it ends without K29.7, after at most the two
+  symbols already chosen.
 
 Ports
 =====
@@ -76,6 +84,9 @@ Ports
 Port               Bits     Dir  Meaning
 =================  =======  ===  ==============================================
 sclk_out, rst_out  1        in   clock and synchronous reset
+rst_out_start      1        in   synchronous reset of the lane datapath, held
+                                 from power-up until the output clock runs,
+                                 not by ``SOFT_RESET``
 rec_valid          1        in   X10 read side, word present
 rec_data           32       in   record word
 rec_first          1        in   first word of a record
@@ -116,11 +127,12 @@ Observables
 Resources and timing
 ====================
 
-Out of context (``make ooc UNIT=output_framer FREQ=166``, nextpnr-ecp5 0.11.1)
-the unit uses 813 LUT4 and 316 flip-flops, no RAM and no multiplier. It
-reaches 201.1 MHz with seed 1 and 200.8 MHz with seed 2 against the 166 MHz
-target (sclk_out runs at 125 MHz). The worst path runs from the chosen byte
-through the code table into the code registers (5.0 ns, five LUT levels).
+Out of context (``make ooc UNIT=output_framer FREQ=166``, nextpnr-ecp5 0.11.1,
+with the datapath's own reset) the unit uses 727 LUT4 and 40 CCU2C (807 LUT
+positions) and 316 flip-flops, no RAM and no multiplier. It reaches 206.4 MHz
+with seed 1 and 210.2 MHz with seed 2 against the 166 MHz target (sclk_out
+runs at 125 MHz). The worst path runs from the chosen byte through the code
+table into the code registers (4.8 ns).
 With two ``enc8b10b`` cells per lane in place of the table, the unit reached
 only 126 and 112 MHz on the same seeds, and that path was about ten logic
 levels deep.

@@ -15,6 +15,7 @@ module output_framer
 (
   input  wire logic             sclk_out,
   input  wire logic             rst_out,
+  input  wire logic             rst_out_start,  // until the clock first runs, not by SOFT_RESET
 
   // X10 read side
   input  wire logic             rec_valid,
@@ -183,7 +184,7 @@ module output_framer
 
     framer_gearbox gearbox (
       .sclk_out,
-      .clear  (rst_out),
+      .clear  (rst_out_start),
       .load,
       .held_two (held[1]),
       .symbol (next_code[lane]),
@@ -191,21 +192,17 @@ module output_framer
     );
   end
 
+  // Lookup, selection and the gearboxes start once, with the clock, and run
+  // through rst_out, so that a soft reset finishes the symbols already chosen
+  // and keeps every lane's disparity and symbol grid. After power-up the lanes
+  // send zeros until the first symbol is ready.
   always_ff @(posedge sclk_out) begin
-    if (rst_out) begin
-      frame      <= F_IDLE;
-      sent_first <= 1'b0;
-      held       <= '0;
-      chosen     <= 1'b1;
-      coded      <= 1'b0;
-      ready      <= 1'b0;
-      rd         <= '0;
-      // the first symbol after a reset is K28.5, even with a record waiting,
-      // so that the receiver can align before the record starts
-      chosen_byte <= {4{K28_5}};
-      chosen_k    <= 1'b1;
+    if (rst_out_start) begin
+      held  <= '0;
+      coded <= 1'b0;
+      ready <= 1'b0;
+      rd    <= '0;
     end else begin
-      // after a reset the lanes send zeros until the first symbol is ready
       if (load)
         held <= held + 4'd6;
       else if (held >= 4'd4)
@@ -223,7 +220,19 @@ module output_framer
         coded <= 1'b1;
       else if (move_select)
         coded <= 1'b0;
+    end
+  end
 
+  always_ff @(posedge sclk_out) begin
+    if (rst_out) begin
+      frame      <= F_IDLE;
+      sent_first <= 1'b0;
+      // K28.5 for as long as the reset lasts and first after it, even with a
+      // record waiting, so that the receiver keeps its alignment
+      chosen      <= 1'b1;
+      chosen_byte <= {4{K28_5}};
+      chosen_k    <= 1'b1;
+    end else begin
       if (choose) begin
         chosen      <= 1'b1;
         chosen_byte <= next_byte;

@@ -90,6 +90,7 @@ module clocks (
   output logic rst_sclk_l_n,
   output logic rst_sclk_r_n,
   output logic rst_out_n,
+  output logic rst_out_start_n,
   output logic rst_eng_n,
   output logic rst_eth_n,
   output logic rst_eth_rx_n,
@@ -198,6 +199,10 @@ module clocks (
   );
   reset_sync sync_out (
     .clk(sclk_out), .arst_n(ready_out && !soft_reset_out), .rst_n(rst_out_n)
+  );
+  // the framer's lane datapath keeps running through a soft reset
+  reset_sync sync_out_start (
+    .clk(sclk_out), .arst_n(ready_out), .rst_n(rst_out_start_n)
   );
   // The eng reset is released only after clk_exp has seen it, so the exp side
   // always restarts its half of the flush handshake (rule D8). Without PLL T

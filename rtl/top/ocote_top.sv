@@ -48,7 +48,7 @@ module ocote_top #(
   logic clk_exp, eclk_lanes, sclk_l, sclk_r, eclk_out, sclk_out;
   logic clk_eng, clk_eth, clk_eth_rx, clk_sdram;
   logic gear_reset_lanes, gear_reset_out;
-  logic rst_exp_n, rst_sclk_l_n, rst_sclk_r_n, rst_out_n, rst_eng_n;
+  logic rst_exp_n, rst_sclk_l_n, rst_sclk_r_n, rst_out_n, rst_out_start_n, rst_eng_n;
   logic rst_eth_n, rst_eth_rx_n, rst_sdram_n;
   logic lock_t, lock_s, lock_e;
   logic tclk_lost;
@@ -67,17 +67,18 @@ module ocote_top #(
     .clk_sdram(clk_sdram),
     .gear_reset_lanes(gear_reset_lanes), .gear_reset_out(gear_reset_out),
     .rst_exp_n(rst_exp_n), .rst_sclk_l_n(rst_sclk_l_n), .rst_sclk_r_n(rst_sclk_r_n),
-    .rst_out_n(rst_out_n), .rst_eng_n(rst_eng_n), .rst_eth_n(rst_eth_n),
+    .rst_out_n(rst_out_n), .rst_out_start_n(rst_out_start_n), .rst_eng_n(rst_eng_n), .rst_eth_n(rst_eth_n),
     .rst_eth_rx_n(rst_eth_rx_n), .rst_sdram_n(rst_sdram_n),
     .lock_t(lock_t), .lock_s(lock_s), .lock_e(lock_e)
   );
 
-  logic rst_exp, rst_sclk_l, rst_sclk_r, rst_out, rst_eng, rst_eth, rst_eth_rx, rst_sdram;
+  logic rst_exp, rst_sclk_l, rst_sclk_r, rst_out, rst_out_start, rst_eng, rst_eth, rst_eth_rx, rst_sdram;
 
   assign rst_exp    = !rst_exp_n;
   assign rst_sclk_l = !rst_sclk_l_n;
   assign rst_sclk_r = !rst_sclk_r_n;
   assign rst_out    = !rst_out_n;
+  assign rst_out_start = !rst_out_start_n;
   assign rst_eng    = !rst_eng_n;
   assign rst_eth    = !rst_eth_n;
   assign rst_eth_rx = !rst_eth_rx_n;
@@ -545,7 +546,7 @@ module ocote_top #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   output_framer output_framer (
-    .sclk_out(sclk_out), .rst_out(rst_out),
+    .sclk_out(sclk_out), .rst_out(rst_out), .rst_out_start(rst_out_start),
     .rec_valid(out_valid), .rec_data(out_data), .rec_first(out_first), .rec_last(out_last),
     .rec_ready(out_ready),
     .lane_bits(out_lane_bits), .clock_bits(out_clock_bits),

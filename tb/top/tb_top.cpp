@@ -816,9 +816,10 @@ class Receiver {
         if (commas == OUT_LANES && (!aligned_ || (count_ - phase_) % 10 != 0)) {
             if (aligned_) {
                 char text[120];
+                // No reset or clock loss may move the symbol grid, the
+                // framer's own reset included
                 snprintf(text, sizeof text, "output lanes realigned at %.3f us", time_ps * 1e-6);
-                if (checker_.in_disturbance(time_ps)) checker_.note(text);
-                else checker_.error(text);
+                checker_.error(text);
                 if (in_record_) checker_.cut_record(time_ps);
                 in_record_ = false;
             }
@@ -846,8 +847,7 @@ class Receiver {
                 char text[120];
                 snprintf(text, sizeof text, "output lane %d code or disparity error (%03x) at %.3f us", lane, code,
                          time_ps * 1e-6);
-                if (checker_.in_disturbance(time_ps)) checker_.note(text);
-                else checker_.error(text);
+                checker_.error(text);
             }
         }
         if (!ok) {

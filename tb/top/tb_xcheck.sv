@@ -102,6 +102,7 @@ module tb_xcheck;
     dut.clocks.sync_sclk_l.chain     = '0;
     dut.clocks.sync_sclk_r.chain     = '0;
     dut.clocks.sync_out.chain        = '0;
+    dut.clocks.sync_out_start.chain  = '0;
     dut.clocks.sync_eng.chain        = '0;
     dut.clocks.sync_eth.chain        = '0;
     dut.clocks.sync_eth_rx.chain     = '0;

@@ -10,12 +10,14 @@ module tb_clocks;
   reg     osc = 1'b0;
   reg     eth_rx = 1'b0;
   reg     soft_reset_sdram = 1'b0;
+  reg     soft_reset_out = 1'b0;
   reg     monitor_lost = 1'b0;
   integer errors = 0;
 
   wire clk_exp, eclk_lanes, sclk_l, sclk_r, eclk_out, sclk_out, clk_eng, clk_eth, clk_sdram;
   wire gear_reset_lanes, gear_reset_out;
   wire rst_exp_n, rst_sclk_l_n, rst_sclk_r_n, rst_out_n, rst_eng_n, rst_eth_n, rst_eth_rx_n, rst_sdram_n;
+  wire rst_out_start_n;
   wire lock_t, lock_s, lock_e;
 
   always #4 if (tlink_on) tlink_clk = ~tlink_clk;
@@ -26,13 +28,13 @@ module tb_clocks;
     .tlink_clk(tlink_clk), .osc_25m(osc), .clk_eth_rx(eth_rx),
     .tclk_lost(monitor_lost || !lock_t),
     .soft_reset_exp(1'b0), .soft_reset_sclk_l(1'b0), .soft_reset_sclk_r(1'b0),
-    .soft_reset_out(1'b0), .soft_reset_eng(1'b0), .soft_reset_eth(1'b0),
+    .soft_reset_out(soft_reset_out), .soft_reset_eng(1'b0), .soft_reset_eth(1'b0),
     .soft_reset_eth_rx(1'b0), .soft_reset_sdram(soft_reset_sdram),
     .clk_exp(clk_exp), .eclk_lanes(eclk_lanes), .sclk_l(sclk_l), .sclk_r(sclk_r),
     .eclk_out(eclk_out), .sclk_out(sclk_out), .clk_eng(clk_eng), .clk_eth(clk_eth),
     .clk_sdram(clk_sdram), .gear_reset_lanes(gear_reset_lanes), .gear_reset_out(gear_reset_out),
     .rst_exp_n(rst_exp_n), .rst_sclk_l_n(rst_sclk_l_n), .rst_sclk_r_n(rst_sclk_r_n),
-    .rst_out_n(rst_out_n), .rst_eng_n(rst_eng_n), .rst_eth_n(rst_eth_n),
+    .rst_out_n(rst_out_n), .rst_out_start_n(rst_out_start_n), .rst_eng_n(rst_eng_n), .rst_eth_n(rst_eth_n),
     .rst_eth_rx_n(rst_eth_rx_n), .rst_sdram_n(rst_sdram_n),
     .lock_t(lock_t), .lock_s(lock_s), .lock_e(lock_e)
   );
@@ -75,6 +77,10 @@ module tb_clocks;
     // All PLLs lock within 34 detector periods, PLL E last at 6.8 us
     #9000;
     expect_resets(8'b1111_1111, "after start-up");
+    if (rst_out_start_n !== 1'b1) begin
+      $display("FAIL rst_out_start_n is %b after start-up, expected 1", rst_out_start_n);
+      errors = errors + 1;
+    end
 
     start[0] = n_exp; start[1] = n_eclk; start[2] = n_sclk_l; start[3] = n_sclk_r;
     start[4] = n_eclk_out; start[5] = n_sclk_out; start[6] = n_eng; start[7] = n_eth;
@@ -115,6 +121,18 @@ module tb_clocks;
     soft_reset_sdram = 1'b0;
     #100;
     expect_resets(8'b1111_1111, "after the SDRAM soft reset");
+
+    // The output soft reset leaves the framer's lane datapath running
+    soft_reset_out = 1'b1;
+    #100;
+    expect_resets(8'b1110_1111, "with the output soft reset");
+    if (rst_out_start_n !== 1'b1) begin
+      $display("FAIL rst_out_start_n is %b with the output soft reset, expected 1", rst_out_start_n);
+      errors = errors + 1;
+    end
+    soft_reset_out = 1'b0;
+    #100;
+    expect_resets(8'b1111_1111, "after the output soft reset");
 
     if (errors == 0) $display("PASS tb_clocks");
     else $display("FAIL tb_clocks: %0d errors", errors);

@@ -5,9 +5,10 @@ usage: tb/unit/lane_rx/mutate.py tb/unit/<unit> [--jobs N] [--only NAME ...]
 
 The faults are listed in <unit>/mutants.txt as blocks of lines "mutant NAME",
 "file PATH" (under rtl/), "case CASE", "from TEXT" and "to TEXT", where TEXT is
-the rest of the line after one space. A fault counts as caught when its
-case fails with a failure message that the case does not print on the
-unchanged RTL. Output goes to $BUILD_DIR/mutants/<unit> (default build/ut).
+the rest of the line after one space. A "\\n" in TEXT stands for a line break,
+for a line that is only unique together with the next one. A fault counts as
+caught when its case fails with a failure message that the case does not print
+on the unchanged RTL. Output goes to $BUILD_DIR/mutants/<unit> (default build/ut).
 """
 
 import argparse
@@ -32,8 +33,10 @@ def read_mutants(path):
         if key == "mutant":
             current = {"name": value}
             mutants.append(current)
-        elif key in ("file", "case", "from", "to") and current is not None:
+        elif key in ("file", "case") and current is not None:
             current[key] = value
+        elif key in ("from", "to") and current is not None:
+            current[key] = value.replace("\\n", "\n")
         else:
             sys.exit(f"{path}: cannot read line: {line}")
     for mutant in mutants:

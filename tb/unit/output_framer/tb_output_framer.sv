@@ -24,6 +24,7 @@ module tb_output_framer;
 
   // Unit under test
   logic             rst_out = 1'b1;
+  logic             rst_out_start = 1'b1;
   logic             rec_valid = 1'b0;
   logic [31:0]      rec_data = '0;
   logic             rec_first = 1'b0, rec_last = 1'b0;
@@ -37,6 +38,13 @@ module tb_output_framer;
   logic [31:0]      csr_rdata;
 
   output_framer dut (.*);
+
+  // the datapath's own reset ends with the first release of rst_out, as
+  // after power-up, and never comes again
+  initial begin
+    wait (!rst_out);
+    rst_out_start = 1'b0;
+  end
 
   //--------------------------------------------------------------------------
   // Checks
@@ -132,11 +140,18 @@ module tb_output_framer;
     logic [31:0] word [$];
     bit          cut;        // a new first word follows before its last word
     longint      offered = -1;
+    bit          at_head;    // its first word was offered to the framer
+    bit          taken_first, taken_last;
+    bit          before_reset;
+    bit          optional;   // K27.7 may have been chosen before the reset, no word taken
+    bit          after_reset;
   endclass
 
   logic [33:0] x10 [$];      // {first, last, data}
   bit          x10_enable = 1'b1;
   Record       sent [$];     // records in X10 order, the receiver's expectation
+  Record       taking;       // record whose words X10 is giving up
+  bit          mark_after_reset = 1'b0;
   longint      n_records = 0, n_cut = 0, n_fill = 0, n_discard = 0;
   longint      pops = 0;
 
@@ -151,8 +166,27 @@ module tb_output_framer;
       r.cut = 1'b1;
       r.word = r.word[0:cut_after - 1];
     end
+    r.after_reset = mark_after_reset;
+    mark_after_reset = 1'b0;
     sent.push_back(r);
     return r;
+  endfunction
+
+  function automatic Record next_untaken();
+    foreach (sent[i])
+      if (!sent[i].taken_first)
+        return sent[i];
+    return null;
+  endfunction
+
+  function automatic void word_taken(logic [33:0] word);
+    if (word[33]) begin
+      taking = next_untaken();
+      if (taking != null)
+        taking.taken_first = 1'b1;
+    end
+    if (word[32] && taking != null)
+      taking.taken_last = 1'b1;
   endfunction
 
   function automatic void push_orphans(int count);
@@ -169,6 +203,11 @@ module tb_output_framer;
   bit          aligned [4];
   bit          nonzero_seen [4];
   longint      dropped_bits [4];
+  longint      bit_count [4];
+  logic [6:0]  recent [4];    // last seven bits, newest in bit 0
+  bit          run_started [4];
+  bit          run_bit [4];
+  int          run_length [4];
   bit          rd [4];
   bit          rd_known [4];
   longint      symbols = 0;
@@ -185,21 +224,16 @@ module tb_output_framer;
   bit          first_idle_checked = 1'b0;
   bit          check_first_code = 1'b0;
   longint      idle_symbols = 0;
+  int          idle_run = 0;         // K28.5 symbol times right before this one
+  int          sof_idle_run = 0;     // the same at the open record's K27.7
 
-  function automatic void receiver_reset();
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_bit[lane].delete();
-      lane_bit_cycle[lane].delete();
-      aligned[lane] = 1'b0;
-      nonzero_seen[lane] = 1'b0;
-      dropped_bits[lane] = 0;
-      rd_known[lane] = 1'b0;
-    end
-    open = 1'b0;
-    got.delete();
-    pending_fill = 0;
-    after_eof = 1'b0;
-  endfunction
+  // sclk_out resets as the receiver sees them
+  longint      reset_began = 0;
+  longint      reset_ended = 0;
+  longint      in_flight_symbol = -1;
+  int          in_flight_bits = 0;
+  int          resets = 0, resets_mid_symbol = 0, resets_mid_record = 0;
+  localparam int RESET_DRAIN = 12;   // cycles allowed for the symbols chosen before a reset
 
   function automatic int decode(int lane, logic [0:9] code, output logic [7:0] value);
     logic [8:0] entry;
@@ -207,7 +241,8 @@ module tb_output_framer;
     value = '0;
     if (!rd_known[lane]) begin
       // the standard starts a transmitter at negative disparity
-      check(code == K_CODE[5], $sformatf("lane %0d: first symbol %b is not K28.5 in its RD- form", lane, code));
+      check(code == K_CODE[5], $sformatf("lane %0d: first symbol %b after power-up is not K28.5 in its RD- form",
+                                         lane, code));
       rd_known[lane] = 1'b1;
       rd[lane] = 1'b0;
     end
@@ -234,15 +269,23 @@ module tb_output_framer;
 
   function automatic void record_done(bit cut_seen);
     Record r;
+
+    // K27.7 of the record at the head of X10 may or may not have gone out
+    while (sent.size() != 0 && sent[0].optional && !(cut_seen && got.size() == 0))
+      void'(sent.pop_front());
     if (sent.size() == 0) begin
       check(1'b0, $sformatf("record of %0d words on the lanes, none was sent", got.size()));
       return;
     end
     r = sent.pop_front();
+
     if (cut_seen) begin
-      check(r.cut, $sformatf("record of %0d words cut, %0d were sent", got.size(), r.word.size()));
+      check(r.cut || r.before_reset, $sformatf("record of %0d words cut, %0d were sent", got.size(), r.word.size()));
     end else begin
-      check(!r.cut, "record that should have been cut ended with K29.7");
+      if (r.before_reset)
+        check(!r.cut, $sformatf("record cut by the reset after %0d words ended with K29.7", got.size()));
+      else
+        check(!r.cut, "record that should have been cut ended with K29.7");
       check(record_symbols == r.word.size() + 2 + record_fill,
             $sformatf("record of %0d words took %0d symbol times", r.word.size(), record_symbols));
     end
@@ -250,6 +293,21 @@ module tb_output_framer;
           $sformatf("record of %0d words received with %0d", r.word.size(), got.size()));
     for (int i = 0; i < got.size() && i < r.word.size(); i++)
       check(got[i] == r.word[i], $sformatf("record word %0d is %08h, sent %08h", i, got[i], r.word[i]));
+
+    // framing around a reset
+    if (r.before_reset && cut_seen)
+      check(idle_run > 0, "no K28.5 between the record cut by the reset and the next K27.7");
+    if (r.after_reset)
+      check(sof_idle_run > 0, "first record after the reset starts without a K28.5 before its K27.7");
+
+    // the framer's counters were cleared by the reset
+    if (!r.before_reset) begin
+      if (cut_seen)
+        n_cut++;
+      else
+        n_records++;
+      n_fill += record_fill;
+    end
   endfunction
 
   function automatic void symbol_time(int kind [4], logic [7:0] value [4], longint first_bit_cycle);
@@ -271,11 +329,11 @@ module tb_output_framer;
         if (open) begin
           // a cut: the framer went back to idle for one symbol, the
           // K28.5 before that were fillers
-          n_fill += pending_fill > 0 ? pending_fill - 1 : 0;
+          record_fill += pending_fill > 0 ? pending_fill - 1 : 0;
           pending_fill = 0;
           record_done(1'b1);
-          n_cut++;
         end
+        sof_idle_run = idle_run;
         if (after_eof && back_to_back)
           check(idle_since_eof == 0, $sformatf("%0d idle symbols between two records with the next one waiting",
                                                idle_since_eof));
@@ -296,7 +354,6 @@ module tb_output_framer;
       SYM_DATA: begin
         check(open, $sformatf("data symbol %02h %02h %02h %02h outside a record", value[0], value[1], value[2],
                               value[3]));
-        n_fill += pending_fill;
         record_fill += pending_fill;
         pending_fill = 0;
         got.push_back({value[0], value[1], value[2], value[3]});
@@ -304,10 +361,8 @@ module tb_output_framer;
       SYM_EOF: begin
         check(open, "K29.7 outside a record");
         if (open) begin
-          n_fill += pending_fill;
           record_fill += pending_fill;
           record_done(1'b0);
-          n_records++;
         end
         open = 1'b0;
         after_eof = 1'b1;
@@ -316,6 +371,7 @@ module tb_output_framer;
       end
       default: ;
     endcase
+    idle_run = kind[0] == SYM_IDLE ? idle_run + 1 : 0;
   endfunction
 
   function automatic void receive();
@@ -323,11 +379,36 @@ module tb_output_framer;
     logic [7:0]  value [4];
     logic [0:9]  code;
     bit          ready;
-    longint      first_bit_cycle;
+    bit          line_bit;
+    longint      first_bit_cycle, last_bit_cycle;
     for (int lane = 0; lane < 4; lane++)
       for (int i = 0; i < 4; i++) begin
-        lane_bit[lane].push_back(lane_bits[lane][i]);
+        line_bit = lane_bits[lane][i];
+        lane_bit[lane].push_back(line_bit);
         lane_bit_cycle[lane].push_back(cyc);
+        bit_count[lane]++;
+
+        // run length, from the first one after power-up
+        if (!run_started[lane]) begin
+          run_started[lane] = line_bit;
+          run_bit[lane] = line_bit;
+          run_length[lane] = 1;
+        end else if (line_bit == run_bit[lane]) begin
+          run_length[lane]++;
+          if (run_length[lane] == 6)
+            check(1'b0, $sformatf("lane %0d: run of more than five %0ds", lane, line_bit));
+        end else begin
+          run_bit[lane] = line_bit;
+          run_length[lane] = 1;
+        end
+
+        // A comma can only start on the symbol grid, because the framer sends
+        // no K28.7. One anywhere else would realign a receiver.
+        recent[lane] = {recent[lane][5:0], line_bit};
+        if (aligned[lane] && (recent[lane] == 7'b0011111 || recent[lane] == 7'b1100000))
+          check((bit_count[lane] - 7 - dropped_bits[lane]) % 10 == 0,
+                $sformatf("lane %0d: comma %0d bits off the symbol grid", lane,
+                          (bit_count[lane] - 7 - dropped_bits[lane]) % 10));
       end
 
     // comma alignment
@@ -346,16 +427,16 @@ module tb_output_framer;
             check_first_code = 1'b0;
           end
         end else begin
-          // after a reset the lanes send zeros until the first K28.5
+          // after power-up the lanes send zeros until the first K28.5
           if (lane_bit[lane][0] && !nonzero_seen[lane]) begin
-            check(1'b0, $sformatf("lane %0d: a one before the first K28.5 after a reset (first symbol is not K28.5)",
+            check(1'b0, $sformatf("lane %0d: a one before the first K28.5 after power-up (first symbol is not K28.5)",
                                   lane));
             nonzero_seen[lane] = 1'b1;
           end
           void'(lane_bit[lane].pop_front());
           void'(lane_bit_cycle[lane].pop_front());
           dropped_bits[lane]++;
-          check(dropped_bits[lane] < 200, $sformatf("lane %0d finds no K28.5 after a reset", lane));
+          check(dropped_bits[lane] < 200, $sformatf("lane %0d finds no K28.5 after power-up", lane));
         end
       end
 
@@ -367,6 +448,7 @@ module tb_output_framer;
       if (!ready)
         break;
       first_bit_cycle = lane_bit_cycle[0][0];
+      last_bit_cycle = lane_bit_cycle[0][9];
       for (int lane = 0; lane < 4; lane++) begin
         for (int i = 0; i < 10; i++) begin
           code[i] = lane_bit[lane].pop_front();
@@ -374,6 +456,20 @@ module tb_output_framer;
         end
         kind[lane] = decode(lane, code, value[lane]);
       end
+
+      // the symbol that had started when the reset came
+      if (symbols == in_flight_symbol) begin
+        for (int lane = 0; lane < 4; lane++)
+          check(kind[lane] != SYM_BAD, $sformatf("lane %0d: symbol in flight at the reset (%0d bits out) is cut", lane,
+                                                 in_flight_bits));
+        in_flight_symbol = -1;
+      end
+
+      // once the symbols chosen before the reset are out, idle until it ends
+      if (first_bit_cycle >= reset_began + RESET_DRAIN && last_bit_cycle < reset_ended)
+        check(kind[0] == SYM_IDLE, $sformatf("symbol of kind %0d %0d cycles into a reset", kind[0],
+                                             first_bit_cycle - reset_began));
+
       symbol_time(kind, value, first_bit_cycle);
     end
   endfunction
@@ -381,37 +477,76 @@ module tb_output_framer;
   //--------------------------------------------------------------------------
   // One cycle
 
-  bit     in_reset_last = 1'b0;
+  bit     in_reset_last = 1'b1;   // the power-up reset is not counted
   int     reset_cycles = 0;
   bit     reset_hold_valid = 1'b0;
+
+  // records the framer may still send after a reset starts
+  function automatic void keep_started_records();
+    Record kept [$];
+    bit    head_kept;
+    head_kept = 1'b0;
+    foreach (sent[i]) begin
+      if (sent[i].taken_first) begin
+        sent[i].before_reset = 1'b1;
+        if (!sent[i].taken_last)
+          sent[i].cut = 1'b1;
+        kept.push_back(sent[i]);
+      end else if (sent[i].at_head && !head_kept) begin
+        sent[i].before_reset = 1'b1;
+        sent[i].optional = 1'b1;
+        sent[i].cut = 1'b1;
+        kept.push_back(sent[i]);
+        head_kept = 1'b1;
+      end
+    end
+    sent = kept;
+    taking = null;
+  endfunction
 
   always @(posedge sclk_out) begin
     cyc++;
     check(clock_bits == 4'b0101, $sformatf("clock_bits %b", clock_bits));
+    receive();
     if (rst_out) begin
       reset_cycles++;
       check(!rec_ready, "rec_ready high in reset");
       if (reset_cycles > 1)
         check(!csr_ready, "csr_ready high in reset");
-      if (!in_reset_last && open) begin
-        // the record on the lanes is cut by the reset; what arrived must match
-        for (int i = 0; i < got.size() && sent.size() != 0 && i < sent[0].word.size(); i++)
-          check(got[i] == sent[0].word[i], $sformatf("cut record word %0d is %08h, sent %08h", i, got[i],
-                                                     sent[0].word[i]));
+      if (!in_reset_last) begin
+        resets++;
+        reset_began = cyc;
+        reset_ended = longint'(1) << 62;
+        if (open)
+          resets_mid_record++;
+        if (aligned[0] && lane_bit[0].size() != 0) begin
+          resets_mid_symbol++;
+          in_flight_symbol = symbols;
+          in_flight_bits = lane_bit[0].size();
+        end
+        keep_started_records();
+        mark_after_reset = 1'b1;
       end
-      receiver_reset();
+
       // X10 is flushed on both sides
       if (!reset_hold_valid)
         x10.delete();
-      sent.delete();
       n_records = 0;
       n_cut = 0;
       n_fill = 0;
       n_discard = 0;
     end else begin
+      if (in_reset_last)
+        reset_ended = cyc;
       reset_cycles = 0;
-      receive();
+      if (rec_valid && rec_first) begin
+        Record head;
+        head = next_untaken();
+        if (head != null)
+          head.at_head = 1'b1;
+      end
       if (rec_valid && rec_ready) begin
+        word_taken(x10[0]);
         void'(x10.pop_front());
         pops++;
       end
@@ -504,7 +639,7 @@ module tb_output_framer;
       rec_first = x10[0][33];
       rec_last  = x10[0][32];
       rec_data  = x10[0][31:0];
-      if (x10[0][33])
+      if (x10[0][33] && !rst_out)
         foreach (sent[i])
           if (sent[i].offered < 0) begin
             sent[i].offered = cyc + 1;
@@ -645,45 +780,60 @@ module tb_output_framer;
     check_counters("discards");
   endtask
 
+  task automatic reset_summary(input int minimum);
+    note($sformatf("%0d resets, %0d in mid-symbol, %0d in mid-record", resets, resets_mid_symbol, resets_mid_record));
+    check(resets_mid_symbol >= minimum, "too few resets in mid-symbol");
+    check(resets_mid_record >= minimum, "too few resets in mid-record");
+  endtask
+
   // sclk_out reset in mid-record, then a transfer and a register read in the
   // first cycle after it
   task automatic case_reset();
     Record r;
+    int    length;
     cycles(3);
     rst_out = 1'b0;
     cycles(20);
-    for (int i = 0; i < 30; i++) begin
+    for (int i = 0; i < 40; i++) begin
       void'(push_record(20 + $urandom_range(0, 40)));
       void'(push_record(record_size()));
       cycles($urandom_range(10, 120));
+
+      // one cycle, a few, or long enough to see idle inside the reset
+      if (i < 6)
+        length = 1;
+      else if (i % 4 == 3)
+        length = $urandom_range(16, 40);
+      else
+        length = $urandom_range(1, 5);
 
       // during the reset the X10 read side still offers a word
       reset_hold_valid = 1'b1;
       x10.delete();
       x10.push_back({i % 2 == 0, 1'b0, 32'($urandom)});
-      present_head();
       rst_out = 1'b1;
-      cycles(i < 6 ? 1 : 1 + $urandom_range(0, 4));
+      present_head();
+      cycles(length);
       x10.delete();
       reset_hold_valid = 1'b0;
-      check_first_code = 1'b1;
 
       // the merger may still write the tail of the cut record, then the next
       if (i % 3 == 0)
         push_orphans($urandom_range(1, 6));
       r = push_record(record_size());
-      present_head();
       rst_out = 1'b0;
+      present_head();
       expect_register(RECORDS, 0, "first cycle after the reset");
       while (x10.size() != 0)
         @(negedge sclk_out);
       drain($sformatf("reset %0d", i));
       check_counters($sformatf("reset %0d", i));
     end
+    reset_summary(10);
   endtask
 
-  // One-cycle resets in mid-record with X10 empty around them: zeros, then
-  // K28.5, then the next record
+  // Resets of mostly one cycle in mid-record with X10 empty around them, then
+  // leftover words and the next record
   task automatic case_reset_short();
     cycles(3);
     rst_out = 1'b0;
@@ -697,7 +847,6 @@ module tb_output_framer;
       cycles(1 + (i % 4 == 3 ? $urandom_range(1, 6) : 0));
       x10.delete();
       x10_enable = 1'b1;
-      check_first_code = 1'b1;
       rst_out = 1'b0;
       cycles($urandom_range(4, 20));
       if (i % 3 == 0)
@@ -706,6 +855,7 @@ module tb_output_framer;
       drain($sformatf("short reset %0d", i));
       check_counters($sformatf("short reset %0d", i));
     end
+    reset_summary(10);
   endtask
 
   // Counter widths and clearing writes
