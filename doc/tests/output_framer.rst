@@ -133,21 +133,20 @@ Cases
 Coverage
 ========
 
-The cases together cover 150 of 152 lines (98.7%) of the unit:
-``output_framer.sv`` 110 of 112, ``framer_regs.sv`` 33 of 33 and
-``framer_gearbox.sv`` 7 of 7. The two lines left empty a pipeline step while
+The cases together cover 153 of 155 lines (98.7%) of the unit on the RTL of
+commit 93a65f1: ``output_framer.sv`` 112 of 114, ``framer_regs.sv`` 33 of 33
+and ``framer_gearbox.sv`` 8 of 8. The two lines left empty a pipeline step while
 the step behind it is empty, which the full pipeline never does.
 
 Misses
 ======
 
-None on the RTL of commit 4325ed9 with the change that keeps the lanes
-sending K28.5 through ``rst_out``. Before that change a reset cleared the
-gearboxes, so the lanes sent zeros for the whole reset, cut the symbol in
-flight and then restarted with K28.5 in its RD- form on a new grid. The
-bench was run on that RTL (commit 4325ed9 as it stands) with the limit of 60
-printed failures lifted. ``reset`` and ``reset_short`` failed and the other
-seven cases passed. The new checks failed as below (seed 1).
+None on the RTL of commit 93a65f1, on seeds 1 to 4. Before that commit a
+reset cleared the gearboxes, so the lanes sent zeros for the whole reset, cut
+the symbol in flight and then restarted with K28.5 in its RD- form on a new
+grid. On that framer (commit 4325ed9) ``reset`` and ``reset_short`` fail and
+the other seven cases pass. With the limit of 60 printed failures lifted, the
+checks failed as below (seed 1).
 
 ==============================================================  =======  ===========
 Check                                                           reset    reset_short
@@ -180,14 +179,13 @@ since fixed and both stated in the unit document:
 Planted faults
 ==============
 
-``python3 tb/unit/lane_rx/mutate.py tb/unit/output_framer --jobs 3`` planted
-each fault below in a copy of the RTL of commit 4325ed9 with the reset change
-applied and caught all 17, in 5 min on three cores. Every one failed its
-case with a message that the unchanged RTL does not print. The faults on the
-reset of the running disparity and on the gearbox clear went with the lines
-that the change removed. They were replaced by a fault on the start value of
-the disparity and one on the K28.5 held in the choice step, and two faults
-on the reset of the lanes were added. The line of
+``python3 tb/unit/lane_rx/mutate.py tb/unit/output_framer --jobs 4`` planted
+each fault below in a copy of the RTL of commit 93a65f1 and caught all 19, in
+157 s. Every one failed its case with a message that the unchanged RTL does
+not print. The fault on the gearbox clear now makes the soft reset clear the
+gearboxes again, one more makes it reset the whole datapath, and the fault
+on the running disparity is on the datapath's own reset. Faults on the K28.5
+held in the choice step and on the lanes in reset were added. The line of
 ``reset_starts_with_record`` now reads the same as the one in the choice
 branch, so its entry names the following line as well (``\n`` in
 ``mutants.txt``).
@@ -212,6 +210,8 @@ D28.5 held in the choice step in reset        reset_short  zeros before the firs
 choice step empty after a reset               reset        no K28.5 between the cut record and the next K27.7
 gearboxes take no symbol in reset             reset_short  comma off the symbol grid
 K29.7 held in the choice step in reset        reset        zeros before the first K28.5 after power-up
+gearboxes cleared by ``rst_out``              reset        comma off the symbol grid
+datapath reset by ``rst_out``                 reset        run of more than five zeros
 ============================================  ===========  ===================================================
 
 The check that records follow each other without an idle symbol (C11) needs

@@ -102,7 +102,7 @@ static` unless noted, seeds 1 / 2), from the unit documents and run records:
 | t0_scheduler | 166 | clk_exp 175.1, clk_eng 228.7 | 1,240 | `doc/units/timing.rst` |
 | window_builder | 166 | 160.5 / 162.3 (default placer, not met) | 4,499 | `runs/2026-12-21-shell-area.md` |
 | record_merger | 120 | 129.7 / 125.1 | 1,888 | `runs/2026-12-21-shell-area.md` |
-| output_framer | 166 | 201.1 / 200.8 | 795 | `doc/units/output_framer.rst` |
+| output_framer | 166 | 206.4 / 210.2 | 807 | `doc/units/output_framer.rst` |
 | dispatch | 166 | 172.2 | 1,977 | `runs/2026-12-21-engine-area.md` |
 | engine glue (write, control, result, stream) | 166 / 120 | 190.2, 126.4, 148.0, 192.6 | 2,231 | `runs/2026-12-21-engine-area.md` |
 | finder | 120 | 137.0 / 137.7 | 1,874 | `runs/2026-12-21-finder-area.md` |
@@ -264,7 +264,3 @@ Each entry says what is missed or not built, and why.
     (`silent_lane` and `proto_t16`, `doc/verification.rst` F15). Not fixed:
     either the abort's acknowledgment must wait for the free entry, or the
     scheduler must count the core's entry releases.
-22. **Output lanes during an sclk_out reset.** The framer clears its
-    gearboxes at the reset, so the lanes cut the symbol in flight and send
-    zeros for as long as the reset lasts, where the specification has K28.5
-    between records (`doc/verification.rst` F16).

@@ -104,7 +104,10 @@ abort, which stops the window builder under many timeouts, and an sclk_out
 reset sends zeros on the output lanes. A trial fix of the second, which lets
 the framer's datapath run through the reset from configuration start values,
 failed the four-state run (output lanes unknown from 12.88 µs) and lint
-(PROCASSINIT), so it was not taken.
+(PROCASSINIT), so it was not taken. Commit 93a65f1 gives the datapath a reset
+of its own from the output gearing instead: lint, the four-state run and the
+framer bench (9 of 9 on seeds 1 to 4, 19 of 19 planted faults) pass, and no
+top-level case shows a code error or realignment on the output lanes.
 
 ## Mutation table
 
