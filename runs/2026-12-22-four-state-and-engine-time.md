@@ -125,3 +125,4 @@ and `draw.py --seed 4 --count 1 --units t0_scheduler` drew M018:
 |---|---|---|
 | 4f17196 | exit 0, 25 passed, 4 known misses | 449 s |
 | 5db4948 | exit 0, 25 passed, 4 known misses | 480 s |
+| b6c68ec | exit 0, 25 passed, 4 known misses | 620 s |
