@@ -862,7 +862,8 @@ Not covered
 * Lane training loss: the injected code errors stay below the error limit, so
   no lane drops training in mid-traffic.
 * A time-sync that really moves the experiment time (two agreeing moved
-  messages), and a T0 mark later than 1 µs.
+  messages). Records whose T0 mark came later than 1 µs, as in T0 bursts,
+  are compared by sequence number and T0 only.
 * Lines that Verilator does not instrument. Files made only of continuous
   assignments and instances (the top, ``spy_buffer``, ``hit_buffer``) carry
   no coverage points and are listed separately by the report.
