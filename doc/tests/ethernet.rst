@@ -221,6 +221,18 @@ Cases
        bits 2:0, the readout frame with status 0 and exactly its own range's
        words
      - pass
+   * - readout_cut
+     - ten rounds of a SOFT_RESET bit 6 write with a readout request of
+       262,144 bytes behind it, whose range the spy side holds after eight
+       frames so that no frame is on the wire at the reset, then, 30 µs
+       after the reset and with 512 words of the cut range waiting in the
+       readout FIFO, a readout of 4,096 bytes at another address. Rounds 2
+       to 10 begin with a SOFT_RESET bit 6 write alone, so every cut readout
+       is the first after a reset
+     - the eight frames before the reset, the four frames of the second
+       readout with status 0, offsets 0 to 3,072 and exactly their own
+       range's words, tags 8 to 15 in turn across the 20 readouts
+     - pass
    * - full_rate
      - 150 frames back to back at line rate (ARP, echo and register
        requests in turn) with 15 frames to another MAC among them

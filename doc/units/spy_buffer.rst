@@ -113,9 +113,24 @@ it (after at most one burst and its data, well within the bridge time-out), so
 no copy of the length, tag and address is kept.
 
 The UDP engine's own readouts take the tags 8 to 15 in turn. Bit 3 of the tag
-is set, and the low three bits count the readouts started since the last
-``clk_eth`` reset, so the first readout after that reset uses tag 8 and the
-ninth uses 8 again. A host can also start a readout by writing the two
+is set, and the low three bits count the UDP readouts whose ``READOUT_LENGTH``
+write has been sent. The count starts at 0 when the device is configured and
+has no reset. A ``clk_eth`` reset flushes the readout FIFO but does not stop a
+readout here, which goes on filling the FIFO with its own tag, and a count
+that restarted with the reset would hand that tag to the next UDP readout.
+
+A tag comes back after eight writes. Each write that lands replaces the
+readout before it, and the new readout discards that readout's words (or a
+``clk_eth`` reset flushes them), so a
+repeated tag can meet old words only when the seven writes before it all
+failed to land. With ``clk_sdram`` running, the write is answered within one
+burst, far inside the bridge time-out, so a write fails only when a
+``clk_eth`` reset comes in the few cycles it spends crossing into
+``clk_sdram``, or when ``clk_sdram`` stops between the address and the length
+write. A readout whose address write is refused sends no length write and
+takes no tag.
+
+A host can also start a readout by writing the two
 registers in a register request. The Ethernet unit clears bit 31 of every
 such write to ``READOUT_LENGTH`` (at any of its four byte addresses, because
 the block ignores address bits 1:0), so that readout takes a tag of 0 to 7

@@ -93,7 +93,7 @@ module eth_protocol #(
     Idle, Fetch, Classify, Dispatch, SendJob, WaitCompose, Release,
     ExecuteStart, ReadOperation, Request, Answer, WriteData, Finish,
     ReadArguments, ReadoutCheck, ReadoutAddress, ReadoutAddressAnswer, ReadoutLength,
-    ReadoutLengthAnswer, ReadoutRefused, ReadoutWait, ReadoutChunk, ReadoutSend
+    ReadoutLengthAnswer, ReadoutRefused, ReadoutWait, ReadoutTimeout, ReadoutChunk, ReadoutSend
   } state_t;
 
   state_t state, after_job;
@@ -131,6 +131,10 @@ module eth_protocol #(
   logic [READOUT_TIMEOUT_LOG2-1:0] wait_cycles;
   logic                            waited_out;
   logic [2:0]  settle;
+
+  // The readout count has no reset. A clk_eth reset leaves the spy buffer's
+  // readout running, and its words come back with the old tag.
+  initial readout_number = '0;
 
   // Registered, to keep the wide AND out of the job field enables
   always_ff @(posedge clk_eth)
@@ -262,7 +266,6 @@ module eth_protocol #(
       csr_request_valid   <= 1'b0;
       readout_discard     <= 1'b0;
       last_valid          <= 1'b0;
-      readout_number      <= '0;
       event_arp           <= 1'b0;
       event_echo          <= 1'b0;
       event_request       <= 1'b0;
@@ -454,9 +457,8 @@ module eth_protocol #(
               || operation[1:0] != 2'd0 || operation[33:32] != 2'd0) begin
             state <= ReadoutRefused;
           end else begin
-            tag            <= {1'b1, readout_number};
-            readout_number <= readout_number + 1'b1;
-            state          <= ReadoutAddress;
+            tag   <= {1'b1, readout_number};
+            state <= ReadoutAddress;
           end
         end
 
@@ -477,6 +479,7 @@ module eth_protocol #(
           csr_request_valid   <= 1'b1;
           if (csr_request_valid && csr_request_ready) begin
             csr_request_valid <= 1'b0;
+            readout_number    <= readout_number + 1'b1;
             state             <= ReadoutLengthAnswer;
           end
         end
@@ -494,6 +497,8 @@ module eth_protocol #(
 
         // Words of an earlier readout are thrown away. The FIFO level lags
         // the pops by two cycles, so it is trusted only after four quiet ones.
+        // The job fields are set in states of their own, to keep these tests
+        // out of their enables.
         ReadoutWait: begin
           wait_cycles <= wait_cycles + 1'b1;
           if (stale_word && !readout_discard) begin
@@ -506,17 +511,18 @@ module eth_protocol #(
           end else if (chunk_ready) begin
             state <= ReadoutChunk;
           end
-          if (waited_out && job_ready) begin
-            job_length <= '0;
-            job_offset <= offset;
-            job_status <= StatusTimeout;
-            after_job  <= Idle;
-            state      <= SendJob;
-          end
+          if (waited_out && job_ready)
+            state <= ReadoutTimeout;
         end
 
-        // The job fields are set in a state of their own, to keep the tests
-        // above out of their enables
+        ReadoutTimeout: begin
+          job_length <= '0;
+          job_offset <= offset;
+          job_status <= StatusTimeout;
+          after_job  <= Idle;
+          state      <= SendJob;
+        end
+
         ReadoutChunk: begin
           job_length <= chunk;
           job_offset <= offset;

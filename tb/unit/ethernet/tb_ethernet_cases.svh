@@ -1054,6 +1054,93 @@
         host_readout_then_udp(host_tag, 1440 + 2 * host_tag, $sformatf("tag %0d in sequence", host_tag));
     endtask
 
+    // Byte offset of a word within a range, or -1
+    function automatic int offset_in_range(logic [31:0] word, logic [31:0] start, int length);
+      for (int i = 0; i < length; i += 4)
+        if (spy.word_at(int'((start + 32'(i)) % 32'h0200_0000)) == word) return i;
+      return -1;
+    endfunction
+
+    // Waits for the clk_eth reset of a SOFT_RESET bit 6 write and its end
+    task automatic wait_eth_reset(string what);
+      longint deadline = $time + 200_000;
+      while (!rst_eth && $time < deadline) @(posedge clk_eth);
+      check(rst_eth, $sformatf("%s: no clk_eth reset within 200 us of the SOFT_RESET write", what));
+      while (rst_eth) @(posedge clk_eth);
+      ip_id_known = 1'b0;
+    endtask
+
+    // A long readout cut by the SOFT_RESET bit 6 reset, then a short one
+    // elsewhere while the cut range refills the readout FIFO, ten times over
+    task automatic case_readout_cut();
+      bytes_t f;
+      int readouts = 0;
+      limit_us = 5000;
+      start();
+      for (int round = 0; round < 10; round++) begin
+        logic [31:0] cut_start, next_start;
+        logic [3:0]  cut_tag;
+        int          number;
+        string       what;
+        cut_start = 32'h0100_0000 + 32'(round) * 32'h0004_0000;
+        next_start = 32'h0002_0000 + 32'(round) * 32'h0000_1000;
+        number = 1600 + 2 * round;
+
+        // An idle reset first, so that every cut readout is the first one
+        // after a reset, as the first is after the bench's own
+        if (round > 0) begin
+          write_register(SOFT_RESET, 32'h40);
+          wait_eth_reset($sformatf("round %0d, idle reset", round));
+        end
+
+        // The spy side holds the cut range after eight frames, so that the
+        // transmitter is idle when the reset comes. A frame cut on the wire
+        // would fail the monitor's FCS check.
+        spy.stall_after = 2048;
+        write_register(SOFT_RESET, 32'h40);
+        send(udp_frame(readout_payload(number, cut_start, 262144)));
+        for (int offset = 0; offset < 8192; offset += 1024) begin
+          what = $sformatf("round %0d, readout at 0x%08h, frame at %0d", round, cut_start, offset);
+          expect_frame(100.0, f, what);
+          if (f.size() == 0) break;
+          check_readout_frame(f, number, 0, offset, cut_start, 1024, what);
+        end
+        cut_tag = spy.tag;
+        check(cut_tag == 4'(8 + readouts % 8),
+              $sformatf("round %0d: readout at 0x%08h took tag %0d, expected %0d", round, cut_start, cut_tag,
+                        8 + readouts % 8));
+        readouts++;
+
+        // Reset, and the cut range goes on
+        wait_eth_reset($sformatf("round %0d", round));
+        spy.stall_after = -1;
+        wait_us(30.0);
+        check(spy.fifo.size() >= 256 && spy.fifo[0][35:32] == cut_tag,
+              $sformatf("round %0d: %0d words of the cut range in the readout FIFO", round, spy.fifo.size()));
+        if (round == 0)
+          note($sformatf("%0d words of the cut range with tag %0d wait in the readout FIFO", spy.fifo.size(),
+                         cut_tag));
+
+        // Short readout
+        send(udp_frame(readout_payload(number + 1, next_start, 4096)));
+        for (int offset = 0; offset < 4096; offset += 1024) begin
+          logic [31:0] first;
+          int at;
+          what = $sformatf("round %0d, readout at 0x%08h, frame at %0d", round, next_start, offset);
+          expect_frame(100.0, f, what);
+          if (f.size() == 0) break;
+          check_readout_frame(f, number + 1, 0, offset, next_start, 1024, what);
+          first = get32(f, 50);
+          at = first == spy.word_at(int'(next_start) + offset) ? -1 : offset_in_range(first, cut_start, 262144);
+          check(at < 0, $sformatf("%s: starts with the word at offset %0d of the cut range", what, at));
+        end
+        check(spy.tag == 4'(8 + readouts % 8),
+              $sformatf("round %0d: readout at 0x%08h took tag %0d, expected %0d", round, next_start, spy.tag,
+                        8 + readouts % 8));
+        readouts++;
+      end
+    endtask
+
     // Readout time-out after 2^20 cycles without data
     task automatic case_readout_timeout();
       bytes_t f, payload;
@@ -1237,6 +1324,7 @@
         "readout":         case_readout();
         "readout_timeout": case_readout_timeout();
         "readout_tags":    case_readout_tags();
+        "readout_cut":     case_readout_cut();
         "full_rate":       case_full_rate();
         "counters":        case_counters();
         default: check(1'b0, $sformatf("no case %s", name));
