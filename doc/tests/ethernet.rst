@@ -70,9 +70,9 @@ Running
 ``tb/unit/ethernet/run.sh`` builds the bench in Verilator 5.046 with line
 coverage, runs each case in its own process and ends with ``N passed, N
 failed``. ``RTL_DIR``, ``BUILD_DIR``, ``JOBS`` and ``CASES`` work as in the
-other unit benches. The build takes about 25 s and a full run took 48 s on
-two cores, 23 s of it ``readout_timeout``, which waits twice for 2^20
-cycles. ``tb/unit/lane_rx/mutate.py tb/unit/ethernet`` plants the faults of
+other unit benches. At commit 1531959 the build and a full run took 23 s
+together on two cores. ``readout_timeout`` waits twice for 2^20 cycles, so
+it starts first. ``tb/unit/lane_rx/mutate.py tb/unit/ethernet`` plants the faults of
 ``tb/unit/ethernet/mutants.txt``.
 
 Cases
@@ -254,7 +254,7 @@ Coverage
 
 Line coverage of the unit from one run of every case, by Verilator's
 ``--coverage-line`` (``tb/unit/ethernet/run.sh`` on the RTL of commit
-7f90e22):
+1531959):
 
 =======================  ===========
 File                     Lines hit
@@ -268,11 +268,11 @@ csr_system.sv            46 of 47
 eth_compose.sv           210 of 211
 eth_crc32.sv             4 of 4
 eth_mac.sv               1 of 1
-eth_protocol.sv          255 of 256
+eth_protocol.sv          257 of 258
 eth_registers.sv         18 of 18
 eth_rx.sv                173 of 179
 eth_tx.sv                55 of 64
-total                    951 of 970 (98.0%)
+total                    953 of 972 (98.0%)
 =======================  ===========
 
 The lines not hit are the ``default`` arms of four state machines, the five lines of
@@ -286,8 +286,8 @@ pending, so that path is not covered.
 Misses
 ======
 
-None on the current RTL. The three faults found by the first run of the bench
-were fixed in the RTL:
+None on the current RTL. These faults were found by the bench and fixed in
+the RTL:
 
 1. An unclaimed address was answered one cycle after ``bus_start``.
    ``csr_master`` now waits a cycle in a state of its own and answers two
@@ -299,6 +299,11 @@ were fixed in the RTL:
 3. The frame after one cut by a receive reset was lost. ``eth_rx`` now starts
    the byte position and the FCS over when the FIFO shows a start mark, not
    only after an end mark.
+4. The first UDP readout after a clk_eth reset took tag 8 again, the tag of
+   the readout that the reset cut, whose words the spy buffer went on
+   delivering. ``readout_cut`` failed with the second readout's frames
+   starting at offset 8,192 of the cut range. The readout count in
+   ``eth_protocol`` now has no reset.
 
 Documents
 =========
@@ -351,8 +356,7 @@ changes the line that took over the job of its old one:
 
 The figures below are from
 ``python3 tb/unit/lane_rx/mutate.py tb/unit/ethernet --jobs 3`` on the RTL of
-commit 7f90e22. All 37 faults were caught, each by its own case, in 3 min 35 s
-with three faults at a time.
+commit 1531959. All 38 faults were caught, each by its own case.
 
 ================================  ===============  ===============================================
 Fault                             Case             First failing check
@@ -394,4 +398,5 @@ identification steps by 2         echo             IP identification
 IP header checksum bit flipped    echo             IP header checksum
 ARP reply operation 1             arp              ARP fields (operation 1)
 UDP_PORT bit 0 flipped            mac_block        UDP source port of the reply
+tag count cleared by rst_eth      readout_cut      words of the second readout, round 0
 ================================  ===============  ===============================================

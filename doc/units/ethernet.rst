@@ -274,16 +274,16 @@ Resources and timing
 Each unit was synthesized and placed and routed out of context at 166 MHz, the
 third of margin over 125 MHz, with ``make ooc UNIT=<unit> FREQ=166
 OOC_SOURCES="<the unit's files and the common cells it uses>"`` (nextpnr
-``--placer static``, seed 1) on the working tree of 2026-12-21. A LUT position
-is a LUT4, half a CCU2C or a sixth of a TRELLIS_DPR16X4, as the fit check
-counts them. ``csr_split`` is combinational apart from one flop and has no
+``--placer static``, seed 1) on the working tree of 2026-12-21. The fit check
+counts a LUT4 as one LUT position, a CCU2C as two and a TRELLIS_DPR16X4 as
+six. ``csr_split`` is combinational apart from one flop and has no
 figure of its own.
 
 ===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
 Unit         LUT4   CCU2C  DPR  LUT pos.   FF     EBR  fmax                        Worst path
 ===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
-eth_mac      1,533  216    6    2,001      1,212  4    clk_eth 165.7 MHz,          transmit length to
-                                                       clk_eth_rx 237.9 MHz        state, 6.04 ns
+eth_mac      1,527  216    6    1,995      1,212  4    clk_eth 172.5 MHz,          operation index to
+                                                       clk_eth_rx 236.4 MHz        state, 5.80 ns
 csr_system   200    24     8    296        174    0    209.3 MHz                   counter read, 4.78 ns
 csr_bridge   45     5      0    55         297    0    clk_eth 291.0 MHz,          request pop, 2.69 ns
                                                        block clock 371.9 MHz
@@ -291,10 +291,12 @@ csr_port     16     5      0    26         95     0    362.7 MHz                
 csr_master   11     0      0    11         96     0    359.3 MHz                   answer data
 ===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
 
-The ``eth_mac`` row is from the RTL of commit 7f90e22, whose header table
-function is one if-else chain. Seeds 2 and 3 gave 176.8 and 183.8 MHz for
-clk_eth and 220.1 and 255.3 MHz for clk_eth_rx, so seed 1 is 0.3 MHz short of
-the margin.
+The ``eth_mac`` row is from the RTL of commit 1531959 (``make ooc
+UNIT=eth_mac FREQ=166 SEED=1``). Seeds 2 and 3 gave 179.4 and 177.6 MHz for
+clk_eth and 211.8 and 226.0 MHz for clk_eth_rx. The readout time-out sets the
+job fields in a state of its own. Before that change the worst clk_eth path
+ran from the state to the synchronous reset of ``job_status`` through the
+composer's ``job_ready``, and seed 2 reached 162.8 MHz.
 
 Against the first version, ``eth_mac`` and ``csr_system`` together went from
 2,826 to 2,278 LUT positions and from 2,050 to 1,383 flip-flops, for one more

@@ -85,12 +85,12 @@ Variant B has not been built beyond its core's parameters.
 | Bit-exact model | geometry, fits, finder, stream, records; pT bar met on the CI scan (99.7%), missed on the rated-load stream (see below) |
 | Protocol models | both pass at the smallest colliding sizes (`runs/2026-12-21-protocol-models.md`) |
 | RTL, variant A | every unit at full count; lint clean in Verilator and slang |
-| Out-of-context timing | every unit at a third of margin over its clock but the window builder, and `eth_mac` on one seed of three (table below) |
+| Out-of-context timing | every unit at a third of margin over its clock but the window builder (table below) |
 | Fit on the device | not met: 108,821 LUT positions, 130% (CI synthesis at commit b6c68ec; `runs/2026-12-21-full-A-area.md` for the attempts) |
 | Full place and route | not run; the current shell with one engine meets every clock but clk_exp (`runs/2026-12-21-diag5-current-shell.md`) |
 | Unit testbenches | eleven units and the common cells; every case passes but one cycle-budget case of the engine |
 | Top-level testbench | 2 of 25 short cases pass, every other fails on timeouts of slow engines (item 5), line coverage 90.8%; the four-state run passes (`doc/verification.rst`, commit 7f90e22) |
-| Planted faults | 18 table rows, CI subset caught, 9 rows on the top level not judged (`doc/mutation.rst`); unit fault lists 260 of 261 caught (commit 7f90e22) |
+| Planted faults | 18 table rows, CI subset caught, 9 rows on the top level not judged (`doc/mutation.rst`); unit fault lists 260 of 261 caught (commit 7f90e22), the Ethernet list's added fault caught at 1531959 |
 
 Out-of-context results at the plan's margin (nextpnr-ecp5 0.11.1, `--placer
 static` unless noted, seeds 1 / 2), from the unit documents and run records:
@@ -109,7 +109,7 @@ static` unless noted, seeds 1 / 2), from the unit documents and run records:
 | occupancy_map | 120 | 145.7 / 146.9 | 566 | `runs/2026-12-21-finder-area.md` |
 | circle_fit | 120 | 127.8 / 137.2 | 5,391 | `runs/2026-12-21-circle-fit-area.md` |
 | phiz_fit | 120 | 133.6 / 129.3 | 5,584 | `runs/2026-12-21-phiz-fit-arithmetic.md` |
-| eth_mac | 166 | 165.7 / 176.8 (not met on seed 1; seed 3 183.8) | 2,001 | `doc/units/ethernet.rst` |
+| eth_mac | 166 | 172.5 / 179.4 (seed 3 177.6, commit 1531959) | 1,995 | `doc/units/ethernet.rst` |
 | spy_buffer | 133 | 151.2 | 1,837 | `doc/units/spy_buffer.rst` |
 
 ## Known issues
@@ -202,9 +202,7 @@ Each entry says what is missed or not built, and why.
 10. **Out-of-context margins.** Window builder: 160.5 / 162.3 MHz out of context with the
     default placer, below the 166 MHz margin since its area cut; the static
     placer stalls on it in some runs, with the geometry table's block RAM
-    pairs overlapped. `eth_mac` reaches 165.7 MHz for clk_eth on seed 1,
-    0.3 MHz short of its 166 MHz margin (176.8 and 183.8 on seeds 2 and 3,
-    commit 7f90e22), on the transmitter's length-to-state path.
+    pairs overlapped.
 11. **Variant B** is built only as parameters of the same source. Its lint
     runs, and its core alone synthesizes to 76,701 LUT positions (92% of the
     device) at commit fe7978f, so with the shell it does not fit either. The
@@ -216,7 +214,8 @@ Each entry says what is missed or not built, and why.
     M017. M012 lost its logic in the T0 scheduler's rework and was replaced by
     M018, which is caught (`doc/mutation.rst`). The unit testbenches' own fault
     lists (`tb/unit/lane_rx/mutate.py`, outside CI) catch 260 of their 261
-    faults on the RTL of commit 7f90e22. The spy buffer's refresh-starved
+    faults on the RTL of commit 7f90e22, and the Ethernet list, one fault
+    longer since, catches all 38 at 1531959. The spy buffer's refresh-starved
     fault is not caught, because no case offers a burst in the cycle a
     refresh falls due (`doc/tests/spy_buffer.rst`).
 13. **Protocol model.** The life-cycle model does not yet model the rule that
@@ -264,3 +263,12 @@ Each entry says what is missed or not built, and why.
     (`silent_lane` and `proto_t16`, `doc/verification.rst` F15). Not fixed:
     either the abort's acknowledgment must wait for the free entry, or the
     scheduler must count the core's entry releases.
+22. **UDP readout tags repeat after eight.** A UDP readout's tag comes back
+    after eight `READOUT_LENGTH` writes. When the seven writes before it all
+    failed to land while the spy buffer still held words of the readout eight
+    back, the new readout takes those words as its own. A write fails to land
+    only when a clk_eth reset comes within the few cycles it spends crossing
+    into clk_sdram, or when clk_sdram stops between a readout's two writes
+    (the spy buffer document, section Readout). No test makes that sequence.
+    Closing it would need the answer engine to know which tags the readout
+    FIFO may still hold.
