@@ -44,11 +44,10 @@ whole check where it has no cases), each with its reason. A listed case that
 fails is reported with its reason and does not fail the run. Any other
 failing case, a listed case that passes or does not run, and a check whose
 log does not account for every case it ran all fail the run. From a fresh clone with an empty build folder and
-an empty HOME, `.ci/run` took 10.3 minutes on the 15-core machine at commit
-b6c68ec (exit 0, 25 checks passed, 4 failed as known misses), most of it for
+an empty HOME, `.ci/run` took 8.2 minutes on the 15-core machine at commit
+7ded310 (exit 0, 25 checks passed, 4 failed as known misses), most of it for
 the synthesis of variant A, which runs beside the other checks. Its synthesis
-gave 108,821 LUT positions (130.1%) and 60,202 flip-flops. The runs at
-4f17196 and 5db4948 took 7.5 and 8 minutes.
+gave 108,837 LUT positions (130.1%) and 60,202 flip-flops.
 
 Other targets:
 
@@ -86,7 +85,7 @@ Variant B has not been built beyond its core's parameters.
 | Protocol models | both pass at the smallest colliding sizes (`runs/2026-12-21-protocol-models.md`) |
 | RTL, variant A | every unit at full count; lint clean in Verilator and slang |
 | Out-of-context timing | every unit at a third of margin over its clock but the window builder (table below) |
-| Fit on the device | not met: 108,821 LUT positions, 130% (CI synthesis at commit b6c68ec; `runs/2026-12-21-full-A-area.md` for the attempts) |
+| Fit on the device | not met: 108,837 LUT positions, 130% (CI synthesis at commit 7ded310; `runs/2026-12-21-full-A-area.md` for the attempts) |
 | Full place and route | not run; the current shell with one engine meets every clock but clk_exp (`runs/2026-12-21-diag5-current-shell.md`) |
 | Unit testbenches | eleven units and the common cells; every case passes but one cycle-budget case of the engine |
 | Top-level testbench | 2 of 25 short cases pass, every other fails on timeouts of slow engines (item 5), line coverage 90.8%; the four-state run passes (`doc/verification.rst`, commit 7f90e22) |
@@ -120,8 +119,8 @@ Each entry says what is missed or not built, and why.
    cuts, a structural cut of every unit, and narrower phi-z arithmetic in the
    model and the RTL) the whole design needs 108,516 LUT positions (130%),
    down from 213% and 163%, and 60,017 flip-flops (72%), at commit fe7978f
-   (`runs/2026-12-21-full-A-area.md`). CI's synthesis at commit b6c68ec gives
-   108,821 LUT positions and 60,202 flip-flops. The core alone needs 85,130
+   (`runs/2026-12-21-full-A-area.md`). CI's synthesis at commit 7ded310 gives
+   108,837 LUT positions and 60,202 flip-flops. The core alone needs 85,130
    (fe7978f). An engine
    is about 15,700 LUT positions against the requirements' 7,200, and its two
    fitters take 11,000: 28- to 56-bit sums at one hit a cycle and iterative
