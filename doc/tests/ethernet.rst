@@ -30,9 +30,16 @@ answers DELAY cycles late, for the time-outs), FAULT (always an error) and
 SERVED (requests taken). It logs every request with its time and checks the
 local port's protocol. The spy model takes READOUT_ADDRESS and
 READOUT_LENGTH with the spy buffer's length checks and then queues the
-range's words, each a hash of its byte address, with the request's tag, at
-one word every ``pace`` clk_eth cycles. It can put words of a stale tag in
-front and stop after a given number of words.
+range's words, each a hash of its byte address, at one word every ``pace``
+clk_eth cycles. It chooses the tag as the spy buffer does. A write with bit
+31 set takes the next of the tags 8 to 15, from a count of its own that no
+reset clears and that moves only when a readout starts. The first such
+readout takes tag 9, as in ``spy_control``. A write without bit 31 keeps its
+bits 31:28. The answer to an accepted READOUT_LENGTH write carries the tag in
+bits 31:28 and the length in bits 25:0. The model can put words of a stale
+tag (never the new readout's) in front and stop after a given number of
+words. The bench thus checks ``eth_protocol`` against the model's tag choice,
+and ``spy_control`` itself is left to the spy buffer testbench.
 
 The resets of the four domains and of clk_eth and clk_eth_rx each come from
 a two-flop synchronizer fed by the bench or by the system block's soft reset
@@ -200,9 +207,10 @@ Cases
        buffer, 4,096 bytes behind 7 stale words; refused for an unaligned
        start, 0, 6 and 32 MiB + 4 bytes and with the spy domain in reset; a
        16 KB readout at 50 MB/s with an ARP and an echo request behind it
-     - the spy registers written, frames of 1,024 bytes and the rest, offsets,
-       data, refusals with status 1 and no data, frames at 50 MB/s, both
-       waiting requests answered after the readout, counters
+     - the spy registers written (READOUT_LENGTH with bit 31 set), frames
+       of 1,024 bytes and the rest, offsets, data, refusals with status 1
+       and no data, frames at 50 MB/s, both waiting requests answered after
+       the readout, counters
      - pass
    * - readout_timeout
      - a readout whose data stops after 300 words, one with no data, then a
@@ -233,6 +241,16 @@ Cases
        readout with status 0, offsets 0 to 3,072 and exactly their own
        range's words, tags 8 to 15 in turn across the 20 readouts
      - pass
+   * - readout_refusals
+     - four rounds of the cut readout of ``readout_cut``, each followed by
+       6, 7, 8 or 15 readout requests at aligned addresses for 33,554,436
+       to 67,108,860 bytes, which the Ethernet unit passes on and the spy
+       side refuses, then a readout of 4,096 bytes at another address
+     - one frame with status 1 and no data for each refused request and
+       nothing after the last, the cut range still waiting in the readout
+       FIFO, the four frames of the last readout with status 0 and exactly
+       their own range's words
+     - pass
    * - full_rate
      - 150 frames back to back at line rate (ARP, echo and register
        requests in turn) with 15 frames to another MAC among them
@@ -253,8 +271,8 @@ Coverage
 ========
 
 Line coverage of the unit from one run of every case, by Verilator's
-``--coverage-line`` (``tb/unit/ethernet/run.sh`` on the RTL of commit
-1531959):
+``--coverage-line`` (``tb/unit/ethernet/run.sh`` on the working tree on top
+of commit 3bbd886):
 
 =======================  ===========
 File                     Lines hit
@@ -268,11 +286,11 @@ csr_system.sv            46 of 47
 eth_compose.sv           210 of 211
 eth_crc32.sv             4 of 4
 eth_mac.sv               1 of 1
-eth_protocol.sv          257 of 258
+eth_protocol.sv          252 of 253
 eth_registers.sv         18 of 18
 eth_rx.sv                173 of 179
 eth_tx.sv                55 of 64
-total                    953 of 972 (98.0%)
+total                    948 of 967 (98.0%)
 =======================  ===========
 
 The lines not hit are the ``default`` arms of four state machines, the five lines of
@@ -286,8 +304,8 @@ pending, so that path is not covered.
 Misses
 ======
 
-None on the current RTL. These faults were found by the bench and fixed in
-the RTL:
+None on the current RTL. These faults were fixed in the RTL, each shown by a
+failing case:
 
 1. An unclaimed address was answered one cycle after ``bus_start``.
    ``csr_master`` now waits a cycle in a state of its own and answers two
@@ -303,7 +321,19 @@ the RTL:
    the readout that the reset cut, whose words the spy buffer went on
    delivering. ``readout_cut`` failed with the second readout's frames
    starting at offset 8,192 of the cut range. The readout count in
-   ``eth_protocol`` now has no reset.
+   ``eth_protocol`` was given no reset, and has since moved into the spy
+   buffer (item 5).
+5. ``eth_protocol`` still counted the tags itself and moved the count at
+   every READOUT_LENGTH write it sent, including those the spy buffer
+   refused. After a cut readout, seven refused requests brought the count
+   back to the cut readout's tag. ``readout_refusals`` was written for this
+   fault. Added alone to the bench of commit 3bbd886, it failed 12 of its
+   3,044 checks there, all in the rounds with 7 and 15 refusals. The first
+   was ``7 refusals, readout at 0x00041000, frame at 0: word at range offset
+   0 is 0x088d88a2, expected 0xcfc51630``, a word at offset 8,192 of the cut
+   range. The spy
+   buffer now chooses the tag, and ``eth_protocol`` takes it from the answer
+   to its READOUT_LENGTH write.
 
 Documents
 =========
@@ -330,7 +360,10 @@ These points were too vague to test as written:
 Not covered: the timing figures of the unit document's section What a
 testbench sees (about 40 cycles per request and 10 per operation), a
 register request of 183 operations that fails on every one, and the 32-bit
-wrap of the counters.
+wrap of the counters. No case lets a READOUT_LENGTH write time out in the
+bridge and start its readout later, which the spy buffer document (section
+Readout) gives as the one way a UDP readout can still meet old words of its
+own tag.
 
 Planted faults
 ==============
@@ -354,9 +387,11 @@ changes the line that took over the job of its old one:
   selected by ``write[3]``, and the fault flips bit 0 of the written port as
   before.
 
-The figures below are from
-``python3 tb/unit/lane_rx/mutate.py tb/unit/ethernet --jobs 3`` on the RTL of
-commit 1531959. All 38 faults were caught, each by its own case.
+The fault ``protocol_tag_fixed`` sets the readout's tag to 8 in place of
+the tag in the answer to the READOUT_LENGTH write. The figures below are from
+``python3 tb/unit/lane_rx/mutate.py tb/unit/ethernet --jobs 4`` on the working
+tree on top of commit 3bbd886. All 38 faults were caught, each by its own
+case.
 
 ================================  ===============  ===============================================
 Fault                             Case             First failing check
@@ -398,5 +433,5 @@ identification steps by 2         echo             IP identification
 IP header checksum bit flipped    echo             IP header checksum
 ARP reply operation 1             arp              ARP fields (operation 1)
 UDP_PORT bit 0 flipped            mac_block        UDP source port of the reply
-tag count cleared by rst_eth      readout_cut      words of the second readout, round 0
+readout tag fixed at 8            readout          no answer to the first readout
 ================================  ===============  ===============================================

@@ -37,6 +37,13 @@ cycles is 50 MB/s, every cycle is full speed). It drops words of other tags,
 as the UDP engine does, and compares every word of the current tag with the
 SDRAM model at its address.
 
+A case asks for one of the tags 8 to 15 by setting bit 31 of the
+``READOUT_LENGTH`` write, and the spy buffer then chooses the tag. The bench
+keeps its own copy of the buffer's count to know which tag to wait for. The
+copy gives tag 9 to the first such readout after power-up and moves on by one
+(15 to 8) at every such write that is answered without an error. No reset
+touches it.
+
 Checks
 ======
 
@@ -60,6 +67,9 @@ These checks run in every cycle of every case:
   address, no word of a finished readout arrives, ``readout_count`` never
   exceeds 512 and ``readout_valid`` is low from the second cycle of a
   clk_eth reset.
+* Every ``READOUT_LENGTH`` write that starts a readout is answered with
+  ``{tag, 2'b00, length}``, where the tag is bits 31:28 of the write or, with
+  bit 31 set, the one the bench's count gives.
 * The register port answers only a request, and once.
 
 At the end of a case the bench reads the capture from the model. A record
@@ -77,9 +87,11 @@ failed``. ``RTL_DIR`` points it at another copy of the RTL, ``BUILD_DIR``
 moves the output (default ``build/ut``), and ``JOBS``, ``CASES`` and
 ``SEED`` set the parallel runs, the cases and the record lengths. The build
 takes about 20 s. ``pointer_wrap`` writes the whole 32 MiB, 182 ms of
-simulated time, and takes about 170 s, so it starts first and the other
-cases run beside it. Full runs took 1 min 42 s to 2 min 26 s on two cores,
-depending on the load of the machine.
+simulated time, and takes far longer than any other case, so it starts first
+and the other cases run beside it. Full runs of the 16 cases took 1 min 42 s
+to 2 min 26 s on two cores, depending on the load of the machine. On the
+working tree on top of commit 3bbd886 a full run of the 17 cases took
+1 min 1 s with ``JOBS=2``, of which ``pointer_wrap`` took 48 s.
 
 ``tb/unit/lane_rx/mutate.py tb/unit/spy_buffer`` plants the faults of
 ``tb/unit/spy_buffer/mutants.txt`` one at a time in a copy of the RTL under
@@ -151,6 +163,21 @@ Cases
        ignored, reads stop with 444 to 512 words waiting and the level equal
        to the words read, nothing lost, the replacing readout complete
      - pass
+   * - readout_tag_count
+     - 13 readouts with bit 31 set (256 bytes to 16 KB, full speed), bits
+       30:28 four away from the expected tag. Between them, refused writes
+       with bit 31 set (lengths 0, 0x102, 0x2000004 and 0x3FFFFFC, bit 26
+       set, bit 27 set, then length 6 near the wrap), host readouts of 64
+       bytes with the tags 0 to 3 and 4 to 7 on either side of one, a
+       clk_sdram reset for 12 cycles, a 16 KB readout replaced while the
+       consumer stalls (448 words waiting) and another replaced at full
+       speed
+     - tags 9 to 15 and then 8 to 13 in turn, each in the write's answer with
+       the length and in every word of its readout, refused writes answer an
+       error and leave the count and the tag in use, host readouts keep their
+       own tag, the count goes on across the reset, a replaced readout's words
+       keep their tag and come before exactly the new readout's words
+     - pass
    * - sdram_load
      - records at 360 MB/s for 200 µs, then records at 92 MB/s with four
        32 KB readouts at full speed
@@ -209,16 +236,17 @@ Coverage
 ========
 
 Line coverage of the unit from one run of every case, by Verilator's
-``--coverage-line`` (``tb/unit/spy_buffer/run.sh``):
+``--coverage-line`` (``tb/unit/spy_buffer/run.sh`` on the working tree on top
+of commit 3bbd886):
 
 =======================  ===========
 File                     Lines hit
 =======================  ===========
 sdram_controller.sv      135 of 136
-spy_control.sv           176 of 177
+spy_control.sv           182 of 183
 spy_lane_input.sv        26 of 26
 spy_record_input.sv      15 of 15
-total                    352 of 354 (99.4%)
+total                    358 of 360 (99.4%)
 =======================  ===========
 
 The two lines not hit are the ``default`` arms of the two state machines.
@@ -263,10 +291,20 @@ These points were too vague to test as written:
 * The outcome of a counter clear that meets a count step is given only for
   the step in the clear's own cycle. The bench brackets OVERRUNS after a
   clear during overruns.
+* A new ``READOUT_LENGTH`` is said to wait until the read burst in flight has
+  delivered its data, and ``spy_control`` waits for ``in_flight`` to be zero.
+  With ``READ_LATENCY`` at 4, the data of a burst has always arrived before
+  the burst choice leaves ``Settle``, so that wait never decides anything. A
+  probe on ``in_flight`` in the ``Free`` state never fired in ``readout``,
+  ``readout_tag_count`` and ``sdram_load``, and a fault that drops the wait
+  was not caught by ``readout_tag_count``. It is not in the fault list.
 
-Not covered: a WRAP_COUNT above 1, the 32-bit wrap of the counters, and a
+Not covered: a WRAP_COUNT above 1, the 32-bit wrap of the counters, a
 lane select change racing the enable (the sync of the lane number is not
-visible at the ports).
+visible at the ports), and a ``READOUT_LENGTH`` write offered while
+``rst_sdram`` is asserted (the register bridge holds ``csr_valid`` low then,
+and the count does not move in reset). A write cut by a clk_eth reset on its way to the
+spy buffer belongs to the Ethernet unit and its testbench.
 
 Planted faults
 ==============
@@ -307,46 +345,69 @@ passes with it (the 16 cases in 1 min 58 s,
 and with ``sdram_stall_endless`` ``reset_eng`` fails on a WRITE 86 cycles after
 the one before it.
 
-The figures below are from
-``python3 tb/unit/lane_rx/mutate.py tb/unit/spy_buffer --jobs 3`` on the RTL
-of commit 7f90e22. Every case passed on the unchanged RTL, and 30 of the 31
-faults were caught, in 3 min 20 s with three faults at a time.
+The readout tag count (working tree on top of commit 3bbd886) rewrote the
+line that takes the readout tag and the ``READOUT_LENGTH`` answer. No earlier
+fault sat on either line, and the line of ``control_tag_zero``, which puts the
+tag on the readout words, is unchanged, so no row had to move. Seven faults
+in the count and its answer were added, all for ``readout_tag_count``. The
+case first ran its eight host readouts in a row, which bring a count that
+wrongly moves on host readouts back to the same tag. That fault then showed
+only at the host readout near the wrap, so the host readouts now come in two
+groups of four around a readout with bit 31 set.
 
-===================================  ===============  ==================================================
-Fault                                Case             First failing check
-===================================  ===============  ==================================================
-tRAS ignored at PRECHARGE            readout          PRECHARGE 4 cycles after ACTIVE
-tWR one cycle short                  records          PRECHARGE 1 cycle after the last WRITE
-waits before Idle cut short          records          ACTIVE 5 cycles after REFRESH
-refresh every 950 cycles             init             no REFRESH for 901 cycles
-refresh waits for bursts             sdram_load       missed
-power-up wait halved                 init             PRECHARGE ALL 10,000 cycles after reset
-seven power-up refreshes             init             LOAD MODE after 7 refreshes
-mode register burst length 2         init             mode register 0x0021
-DQM left at 01                       records          READ with DQM 01
-low half of a write sent first       records          capture word 0 is not a record header
-read data one cycle early            readout          readout word against the SDRAM
-stalled write burst never ends       reset_eng        WRITE 86 cycles after the one before it
-bank from address bits 11:10         records          write burst not at the write pointer
-record room 8 words                  record_overflow  record in the capture with 20 of its 65 words
-refused records not counted          record_overflow  kept plus DROPPED_RECORDS against sent
-time mark stored as sector 6         lane_rate        captured word not the next word of the lane
-overruns counted twice               lane_overrun     OVERRUNS against the words missing
-bursts ignore the block end          flush_timer      full block written late
-flush after 512 cycles               flush_timer      partial block written early
-no flush on disable                  flush_timer      words written late after disable
-readout room without the block       readout          readout word against the SDRAM (FIFO overrun)
-wrap count steps by 2                pointer_wrap     WRITE_POINTER wrap bits
-WRITE_POINTER in words               flush_timer      WRITE_POINTER after 5 words
-length bits 27:26 not checked        registers        READOUT_LENGTH 0x04000004 accepted
-restart ignored                      reset_eng        WRITE_POINTER after restart
-source and lane taken while enabled  registers        CONTROL after a write that keeps enable set
-OVERRUNS clear ignored               lane_overrun     OVERRUNS after a clear
-STATUS initialized at once           init             STATUS in the first cycle after reset
-WORDS_WRITTEN one high per burst     records          WORDS_WRITTEN against the words sent
-readout tag zero                     readout          readout never completes
-record enable tied on                counters         DROPPED_RECORDS after records sent while disabled
-===================================  ===============  ==================================================
+The new case fails on the RTL before the tag count, as it must. Run against
+a worktree of commit 3bbd886 (``RTL_DIR``), 49 of its 15,253 checks fail, the
+first being
+``READOUT_LENGTH write 0xd0000100 answers 0x00000000, expected 0x90000100``.
+
+The figures below are from
+``python3 tb/unit/lane_rx/mutate.py tb/unit/spy_buffer --jobs 4`` on the
+working tree on top of commit 3bbd886. Every case passed on the unchanged
+RTL, and 37 of the 38 faults were caught, in 3 min 29 s with four faults at a
+time.
+
+===================================  =================  ======================================================
+Fault                                Case               First failing check
+===================================  =================  ======================================================
+tRAS ignored at PRECHARGE            readout            PRECHARGE 4 cycles after ACTIVE
+tWR one cycle short                  records            PRECHARGE 1 cycle after the last WRITE
+waits before Idle cut short          records            ACTIVE 5 cycles after REFRESH
+refresh every 950 cycles             init               no REFRESH for 901 cycles
+refresh waits for bursts             sdram_load         missed
+power-up wait halved                 init               PRECHARGE ALL 10,000 cycles after reset
+seven power-up refreshes             init               LOAD MODE after 7 refreshes
+mode register burst length 2         init               mode register 0x0021
+DQM left at 01                       records            READ with DQM 01
+low half of a write sent first       records            capture word 0 is not a record header
+read data one cycle early            readout            readout word against the SDRAM
+stalled write burst never ends       reset_eng          WRITE 86 cycles after the one before it
+bank from address bits 11:10         records            write burst not at the write pointer
+record room 8 words                  record_overflow    record in the capture with 20 of its 65 words
+refused records not counted          record_overflow    kept plus DROPPED_RECORDS against sent
+time mark stored as sector 6         lane_rate          captured word not the next word of the lane
+overruns counted twice               lane_overrun       OVERRUNS against the words missing
+bursts ignore the block end          flush_timer        full block written late
+flush after 512 cycles               flush_timer        partial block written early
+no flush on disable                  flush_timer        words written late after disable
+readout room without the block       readout            readout word against the SDRAM (FIFO overrun)
+wrap count steps by 2                pointer_wrap       WRITE_POINTER wrap bits
+WRITE_POINTER in words               flush_timer        WRITE_POINTER after 5 words
+length bits 27:26 not checked        registers          READOUT_LENGTH 0x04000004 accepted
+restart ignored                      reset_eng          WRITE_POINTER after restart
+source and lane taken while enabled  registers          CONTROL after a write that keeps enable set
+OVERRUNS clear ignored               lane_overrun       OVERRUNS after a clear
+STATUS initialized at once           init               STATUS in the first cycle after reset
+WORDS_WRITTEN one high per burst     records            WORDS_WRITTEN against the words sent
+readout tag zero                     readout            readout never completes
+tag count moved by refused writes    readout_tag_count  tag 8 answered after the refused writes, 10 expected
+tag count moved by host readouts     readout_tag_count  tag 15 answered after four host readouts, 11 expected
+tag count cleared by rst_sdram       readout_tag_count  tag 9 answered after the reset, 13 expected
+first tag 8                          readout_tag_count  tag 8 answered to the first write, 9 expected
+15 followed by 0                     readout_tag_count  tag 0 answered after tag 15, 8 expected
+tag taken from bits 31:28            readout_tag_count  tag 13 answered to the first write, 9 expected
+answer carries the tag in use        readout_tag_count  tag 0 answered to the first write, 9 expected
+record enable tied on                counters           DROPPED_RECORDS after records sent while disabled
+===================================  =================  ======================================================
 
 The miss is ``sdram_refresh_starved``, which lets a burst go before a due
 refresh (``if (refresh_due && !burst_valid)``). It is not a missing check. The

@@ -226,9 +226,11 @@ clk_sdram   0x12       csr_bridge   ``spy_buffer``
 ``csr_master`` then has six ports. The answer engine writes the spy buffer's
 ``READOUT_ADDRESS`` and ``READOUT_LENGTH`` through the master, at the
 addresses given by the ``eth_mac`` parameters ``SPY_READOUT_ADDRESS`` and
-``SPY_READOUT_LENGTH``. It clears bit 31 of a host's write to
-``READOUT_LENGTH``, so that a readout a host starts with register writes never
-shares a tag with one of its own (the spy buffer document, section Readout).
+``SPY_READOUT_LENGTH``. Its ``READOUT_LENGTH`` write has bit 31 set, so the
+spy buffer chooses the tag, and the engine takes the tag from the answer to
+that write. It clears bit 31 of a host's write to ``READOUT_LENGTH``, so that
+a readout a host starts with register writes never shares a tag with one of
+its own (the spy buffer document, section Readout).
 
 Ports
 =====

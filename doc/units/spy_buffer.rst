@@ -101,8 +101,8 @@ words actually written. That keeps refresh and the readout going.
 Readout
 =======
 
-The UDP engine writes ``READOUT_ADDRESS`` and then ``READOUT_LENGTH`` with a
-4-bit tag. The readout then reads the range in read bursts, each ending at or
+The UDP engine writes ``READOUT_ADDRESS`` and then ``READOUT_LENGTH``, which
+gives the readout a 4-bit tag. The readout then reads the range in read bursts, each ending at or
 before the end of its block, while the readout FIFO has room for a whole block
 (64 words plus 4). The range wraps at the end of the SDRAM. Every word goes
 into the readout FIFO as ``{tag, word}``, and the UDP engine drops words whose
@@ -112,23 +112,34 @@ write that starts a readout is answered only then, when the burst choice takes
 it (after at most one burst and its data, well within the bridge time-out), so
 no copy of the length, tag and address is kept.
 
-The UDP engine's own readouts take the tags 8 to 15 in turn. Bit 3 of the tag
-is set, and the low three bits count the UDP readouts whose ``READOUT_LENGTH``
-write has been sent. The count starts at 0 when the device is configured and
-has no reset. A ``clk_eth`` reset flushes the readout FIFO but does not stop a
-readout here, which goes on filling the FIFO with its own tag, and a count
-that restarted with the reset would hand that tag to the next UDP readout.
+The UDP engine's own readouts take the tags 8 to 15, and the spy buffer
+chooses them. A ``READOUT_LENGTH`` write with bit 31 set starts its readout
+with the tag after the one that the last such readout took (15 is followed by
+8, and the first after configuration takes 9), whatever bits 30:28 hold. The answer to the write carries that tag in bits
+31:28 and the length in bits 25:0, and the UDP engine takes its tag from there.
+The count is kept in ``clk_sdram``, has no reset and moves only when a readout
+starts, so a refused write, or one that a ``clk_eth`` reset cuts on its way,
+leaves it as it is.
 
-A tag comes back after eight writes. Each write that lands replaces the
-readout before it, and the new readout discards that readout's words (or a
-``clk_eth`` reset flushes them), so a
-repeated tag can meet old words only when the seven writes before it all
-failed to land. With ``clk_sdram`` running, the write is answered within one
-burst, far inside the bridge time-out, so a write fails only when a
-``clk_eth`` reset comes in the few cycles it spends crossing into
-``clk_sdram``, or when ``clk_sdram`` stops between the address and the length
-write. A readout whose address write is refused sends no length write and
-takes no tag.
+A UDP readout therefore never meets old words of its own tag. When a readout
+starts, no read burst is in flight, so every word in the readout FIFO belongs
+to a readout that started earlier. The UDP engine discards such words while it
+waits for its own, and a ``clk_eth`` reset flushes the FIFO. Requests cross
+into ``clk_sdram`` one at a time and in order, so the writes of a UDP readout
+land only after the ``READOUT_LENGTH`` write of the UDP readout before it has
+started that readout or been refused. The words left in
+the FIFO when a UDP readout starts thus belong to host readouts (tags 0 to 7)
+and to at most the two UDP readouts before it, whose tags are the two before
+its own. For example, a readout with tag 9 that a ``clk_eth`` reset cuts goes
+on filling the FIFO, seven requests for 40 MiB are then refused, and the next
+UDP readout takes tag 10 and discards the words of tag 9.
+
+This holds while every ``READOUT_LENGTH`` write is answered within the bridge
+time-out of 1,024 ``clk_eth`` cycles (8.2 µs), as it is at the rated clocks.
+A ``clk_sdram`` far below its rated 100 MHz, or one that stops while a write
+waits in its crossing, can start a readout after the UDP engine has answered
+the request as refused, and the words of that readout can then reach a later
+UDP readout with the same tag.
 
 A host can also start a readout by writing the two
 registers in a register request. The Ethernet unit clears bit 31 of every
@@ -225,10 +236,12 @@ Offset  Name               Access  Reset      Fields
 0x18    READOUT_ADDRESS    RW      0          byte address where the next readout starts
                                               (bits 1:0 ignored)
 0x1C    READOUT_LENGTH     RW      0          write: bits 25:0 length in bytes, bits
-                                              31:28 tag (bit 31 cleared in a host's
-                                              write), starts a readout; read: bits
-                                              25:0 bytes not yet read, bits 31:28 tag
-                                              in use
+                                              31:28 tag, or the next of the tags 8 to
+                                              15 when bit 31 is set (bit 31 cleared in
+                                              a host's write), starts a readout and
+                                              answers its tag and length in the same
+                                              fields; read: bits 25:0 bytes not yet
+                                              read, bits 31:28 tag in use
 0x20    WORDS_WRITTEN      R, W0   0          words written into the SDRAM
 ======  =================  ======  =========  ============================================
 
@@ -244,7 +257,8 @@ cycles. A visit adds the steps that came in since the one before, and a read
 is answered at the visit of its counter with the sum written there (the
 WRAP_COUNT visit for WRITE_POINTER). A clear takes effect at once: the steps
 seen so far are dropped and the next visit writes zero plus the steps after
-the clear. The read data is defined only for a read that is not refused.
+the clear. The answer data is defined only for a read that is not refused and
+for a READOUT_LENGTH write that starts a readout.
 
 CONTROL: source and lane are taken only by a write that finds enable clear or
 clears it. A write that keeps enable set leaves them as they are. The restart

@@ -4,8 +4,9 @@
 // master and runs spy readouts. A register reply is written into the reply RAM
 // and kept there, so a request that repeats the last sequence number is
 // answered from the RAM without running its operations again. A readout
-// starts the spy buffer's readout with two register writes and sends one frame
-// for every 1,024 bytes that arrive in the readout FIFO.
+// starts the spy buffer's readout with two register writes, takes its tag
+// from the answer to the second, and sends one frame for every 1,024 bytes of
+// that tag that arrive in the readout FIFO.
 
 `default_nettype none
 
@@ -125,16 +126,11 @@ module eth_protocol #(
   // Readout. Every frame but the last carries 1,024 bytes, so the offset is a
   // multiple of 1,024.
   logic [3:0]  tag;
-  logic [2:0]  readout_number;
   logic [25:0] remaining;
   logic [25:10] offset;
   logic [READOUT_TIMEOUT_LOG2-1:0] wait_cycles;
   logic                            waited_out;
   logic [2:0]  settle;
-
-  // The readout count has no reset. A clk_eth reset leaves the spy buffer's
-  // readout running, and its words come back with the old tag.
-  initial readout_number = '0;
 
   // Registered, to keep the wide AND out of the job field enables
   always_ff @(posedge clk_eth)
@@ -244,7 +240,7 @@ module eth_protocol #(
       ReadoutLength: begin
         csr_request_write   = 1'b1;
         csr_request_address = SPY_READOUT_LENGTH;
-        csr_request_wdata   = {tag, 2'b00, operation[25:0]};
+        csr_request_wdata   = {6'b100000, operation[25:0]};
       end
       default: begin
         csr_request_write   = operation[56];
@@ -289,8 +285,6 @@ module eth_protocol #(
           if (frame_valid && job_ready && !frame_release) begin
             kind          <= frame_kind;
             job_slot      <= frame_slot;
-            job_status    <= StatusOk;
-            job_offset    <= '0;
             read_position <= SLOT_BYTES_LOG2'(6);
             state         <= Fetch;
           end
@@ -453,13 +447,12 @@ module eth_protocol #(
           settle        <= '0;
           job_kind      <= JobReadout;
           job_length    <= '0;
+          job_offset    <= '0;
           if (operation[31:0] == '0 || operation[31:26] != '0
-              || operation[1:0] != 2'd0 || operation[33:32] != 2'd0) begin
+              || operation[1:0] != 2'd0 || operation[33:32] != 2'd0)
             state <= ReadoutRefused;
-          end else begin
-            tag   <= {1'b1, readout_number};
+          else
             state <= ReadoutAddress;
-          end
         end
 
         ReadoutAddress: begin
@@ -479,12 +472,13 @@ module eth_protocol #(
           csr_request_valid   <= 1'b1;
           if (csr_request_valid && csr_request_ready) begin
             csr_request_valid <= 1'b0;
-            readout_number    <= readout_number + 1'b1;
             state             <= ReadoutLengthAnswer;
           end
         end
 
+        // The spy buffer chooses the tag and answers it
         ReadoutLengthAnswer: begin
+          tag <= csr_answer_rdata[31:28];
           if (csr_answer_valid)
             state <= csr_answer_error ? ReadoutRefused : ReadoutWait;
         end

@@ -201,6 +201,20 @@ module spy_control #(
       length_waiting <= length_pending && !starting;
   end
 
+  // A write with bit 31 set takes the next of the tags 8 to 15. The count has
+  // no reset and moves only at a start, so a new tag differs from those of
+  // the two UDP readouts before it, whose words may still be in the FIFO.
+  logic [2:0] udp_tag;
+
+  initial udp_tag = '0;
+
+  wire [3:0] start_tag = csr_wdata[31] ? {1'b1, udp_tag + 1'b1} : csr_wdata[31:28];
+
+  always_ff @(posedge clk_sdram) begin
+    if (starting && csr_wdata[31] && !rst_sdram)
+      udp_tag <= udp_tag + 1'b1;
+  end
+
   // Burst choice. Both pointers hold still from the choice to the end of the
   // burst, so the address is not registered again.
   assign burst_address = burst_write ? 23'(write_pointer) : 23'(readout_address);
@@ -237,7 +251,7 @@ module spy_control #(
           end else if (starting) begin
             readout_address <= ADDRESS_WORDS_LOG2'(readout_address_register >> 2);
             readout_left    <= length_bytes[ADDRESS_WORDS_LOG2+2:2];
-            readout_tag     <= csr_wdata[31:28];
+            readout_tag     <= start_tag;
             burst_state     <= Settle;
           end else if (init_done && write_due) begin
             burst_valid   <= 1'b1;
@@ -422,15 +436,16 @@ module spy_control #(
   assign csr_error = !listed || (csr_write && (select[1] || select[2] || select[3]))
                      || (csr_write && select[7] && !length_usable);
 
-  // The read data only matters for a read that is not refused, so it is
-  // chosen by the offset bits alone
+  // The data only matters for a read that is not refused and for the answer
+  // to a READOUT_LENGTH write, so it is chosen by the offset bits alone
   always_comb begin
     case (csr_addr[5:2])
       4'd0:    csr_rdata = {23'b0, restart, lane_select, 2'b00, source, enable};
       4'd1:    csr_rdata = status_word;
       4'd2:    csr_rdata = {count_sum[6:0], 25'(write_pointer) << 2};
       4'd6:    csr_rdata = readout_address_register;
-      4'd7:    csr_rdata = {readout_tag, 2'b00, 26'(readout_left) << 2};
+      4'd7:    csr_rdata = csr_write ? {start_tag, 2'b00, 26'(length_bytes)}
+                                     : {readout_tag, 2'b00, 26'(readout_left) << 2};
       default: csr_rdata = count_sum;
     endcase
   end

@@ -16,7 +16,8 @@ out=$(cd "$out" && pwd)
 
 # readout_timeout waits twice for 2^20 cycles, so it starts first
 all_cases="readout_timeout arp echo registers system mac_block repeat repeat_busy fcs bridge_reset
-           bridge_clock timeout soft_reset rx_reset eth_reset readout readout_tags readout_cut full_rate counters"
+           bridge_clock timeout soft_reset rx_reset eth_reset readout readout_tags readout_cut readout_refusals
+           full_rate counters"
 cases=${CASES:-$all_cases}
 
 for tool in verilator verilator_coverage timeout; do

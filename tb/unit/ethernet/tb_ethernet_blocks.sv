@@ -111,6 +111,8 @@ endmodule
 // The spy buffer's readout registers in clk_sdram and its readout FIFO in
 // clk_eth. An accepted READOUT_LENGTH queues the words of the range, each
 // {tag, word}, at one word every PACE clk_eth cycles while the FIFO has room.
+// A write with bit 31 set takes the next of the tags 8 to 15, as the spy
+// buffer chooses them, and the answer carries the tag and the length.
 module tb_spy_model (
   input  wire logic        clk_sdram,
   input  wire logic        rst_sdram,
@@ -142,6 +144,10 @@ module tb_spy_model (
   logic [3:0]  tag = '0;
   logic [35:0] fifo [$];
 
+  // Last of the tags 8 to 15 taken, kept through every reset. It starts at
+  // 0, so the first UDP readout takes tag 9, as in the spy buffer.
+  logic [2:0]  udp_count = '0;
+
   function automatic logic [31:0] word_at(int byte_address);
     logic [31:0] h;
     h = byte_address * 32'h2545F491 + 32'h9E3779B9;
@@ -168,14 +174,19 @@ module tb_spy_model (
                    csr_wdata[27:26] != 0)
             csr_error <= 1'b1;
           else begin
+            if (csr_wdata[31]) begin
+              udp_count = udp_count + 3'd1;
+              tag = {1'b1, udp_count};
+            end else
+              tag = csr_wdata[31:28];
+            csr_rdata <= {tag, 2'b00, csr_wdata[25:0]};
             length <= csr_wdata;
-            tag = csr_wdata[31:28];
             next_word = int'(address[24:2]);
             words_left = int'(csr_wdata[25:2]);
             active = 1'b1;
             produced = 0;
             for (int i = 0; i < stale_words; i++)
-              fifo.push_back({csr_wdata[31:28] ^ 4'h8, 32'hBAD0_0000 + 32'(i)});
+              fifo.push_back({tag ^ 4'h8, 32'hBAD0_0000 + 32'(i)});
           end
         default: csr_error <= 1'b1;
       endcase

@@ -956,8 +956,8 @@
       start();
       spy.pace = 2;
       readout(1200, 32'h1000, 2600, "readout of 2,600 bytes");
-      check(spy.address == 32'h1000 && spy.length == {4'(spy.tag), 28'd2600},
-            $sformatf("spy registers written 0x%08h and 0x%08h", spy.address, spy.length));
+      check(spy.address == 32'h1000 && spy.length == 32'h8000_0000 + 32'd2600 && spy.tag[3],
+            $sformatf("spy registers written 0x%08h and 0x%08h, tag %0d", spy.address, spy.length, spy.tag));
       readout(1201, 32'h0, 4, "readout of 4 bytes");
       readout(1202, 32'h2000, 1024, "readout of 1,024 bytes");
       readout(1203, 32'h01FF_FF00, 512, "readout across the end of the buffer");
@@ -1070,10 +1070,54 @@
       ip_id_known = 1'b0;
     endtask
 
+    // A SOFT_RESET bit 6 write with a readout of 262,144 bytes behind it.
+    // The spy side holds the range after eight frames, so that the
+    // transmitter is idle when the reset comes, because a frame cut on the
+    // wire would fail the monitor's FCS check. After the reset the range goes
+    // on filling the readout FIFO.
+    task automatic cut_readout(int number, logic [31:0] cut_start, string label, output logic [3:0] cut_tag);
+      bytes_t f;
+      string what;
+      spy.stall_after = 2048;
+      write_register(SOFT_RESET, 32'h40);
+      send(udp_frame(readout_payload(number, cut_start, 262144)));
+      for (int offset = 0; offset < 8192; offset += 1024) begin
+        what = $sformatf("%s, readout at 0x%08h, frame at %0d", label, cut_start, offset);
+        expect_frame(100.0, f, what);
+        if (f.size() == 0) break;
+        check_readout_frame(f, number, 0, offset, cut_start, 1024, what);
+      end
+      cut_tag = spy.tag;
+
+      wait_eth_reset(label);
+      spy.stall_after = -1;
+      wait_us(30.0);
+      check(spy.fifo.size() >= 256 && spy.fifo[0][35:32] == cut_tag,
+            $sformatf("%s: %0d words of the cut range in the readout FIFO", label, spy.fifo.size()));
+    endtask
+
+    // A readout of 4,096 bytes whose frames must hold the words at its own
+    // address, not those of the cut range waiting in the readout FIFO
+    task automatic readout_after_cut(int number, logic [31:0] start, logic [31:0] cut_start, string label);
+      bytes_t f;
+      string what;
+      send(udp_frame(readout_payload(number, start, 4096)));
+      for (int offset = 0; offset < 4096; offset += 1024) begin
+        logic [31:0] first;
+        int at;
+        what = $sformatf("%s, readout at 0x%08h, frame at %0d", label, start, offset);
+        expect_frame(100.0, f, what);
+        if (f.size() == 0) break;
+        check_readout_frame(f, number, 0, offset, start, 1024, what);
+        first = get32(f, 50);
+        at = first == spy.word_at(int'(start) + offset) ? -1 : offset_in_range(first, cut_start, 262144);
+        check(at < 0, $sformatf("%s: starts with the word at offset %0d of the cut range", what, at));
+      end
+    endtask
+
     // A long readout cut by the SOFT_RESET bit 6 reset, then a short one
     // elsewhere while the cut range refills the readout FIFO, ten times over
     task automatic case_readout_cut();
-      bytes_t f;
       int readouts = 0;
       limit_us = 5000;
       start();
@@ -1081,10 +1125,11 @@
         logic [31:0] cut_start, next_start;
         logic [3:0]  cut_tag;
         int          number;
-        string       what;
+        string       label;
         cut_start = 32'h0100_0000 + 32'(round) * 32'h0004_0000;
         next_start = 32'h0002_0000 + 32'(round) * 32'h0000_1000;
         number = 1600 + 2 * round;
+        label = $sformatf("round %0d", round);
 
         // An idle reset first, so that every cut readout is the first one
         // after a reset, as the first is after the bench's own
@@ -1093,51 +1138,53 @@
           wait_eth_reset($sformatf("round %0d, idle reset", round));
         end
 
-        // The spy side holds the cut range after eight frames, so that the
-        // transmitter is idle when the reset comes. A frame cut on the wire
-        // would fail the monitor's FCS check.
-        spy.stall_after = 2048;
-        write_register(SOFT_RESET, 32'h40);
-        send(udp_frame(readout_payload(number, cut_start, 262144)));
-        for (int offset = 0; offset < 8192; offset += 1024) begin
-          what = $sformatf("round %0d, readout at 0x%08h, frame at %0d", round, cut_start, offset);
-          expect_frame(100.0, f, what);
-          if (f.size() == 0) break;
-          check_readout_frame(f, number, 0, offset, cut_start, 1024, what);
-        end
-        cut_tag = spy.tag;
-        check(cut_tag == 4'(8 + readouts % 8),
+        // The spy model starts at tag 9 and counts on from there
+        cut_readout(number, cut_start, label, cut_tag);
+        check(cut_tag == 4'(8 + (readouts + 1) % 8),
               $sformatf("round %0d: readout at 0x%08h took tag %0d, expected %0d", round, cut_start, cut_tag,
-                        8 + readouts % 8));
+                        8 + (readouts + 1) % 8));
         readouts++;
-
-        // Reset, and the cut range goes on
-        wait_eth_reset($sformatf("round %0d", round));
-        spy.stall_after = -1;
-        wait_us(30.0);
-        check(spy.fifo.size() >= 256 && spy.fifo[0][35:32] == cut_tag,
-              $sformatf("round %0d: %0d words of the cut range in the readout FIFO", round, spy.fifo.size()));
         if (round == 0)
           note($sformatf("%0d words of the cut range with tag %0d wait in the readout FIFO", spy.fifo.size(),
                          cut_tag));
 
-        // Short readout
-        send(udp_frame(readout_payload(number + 1, next_start, 4096)));
-        for (int offset = 0; offset < 4096; offset += 1024) begin
-          logic [31:0] first;
-          int at;
-          what = $sformatf("round %0d, readout at 0x%08h, frame at %0d", round, next_start, offset);
-          expect_frame(100.0, f, what);
-          if (f.size() == 0) break;
-          check_readout_frame(f, number + 1, 0, offset, next_start, 1024, what);
-          first = get32(f, 50);
-          at = first == spy.word_at(int'(next_start) + offset) ? -1 : offset_in_range(first, cut_start, 262144);
-          check(at < 0, $sformatf("%s: starts with the word at offset %0d of the cut range", what, at));
-        end
-        check(spy.tag == 4'(8 + readouts % 8),
+        readout_after_cut(number + 1, next_start, cut_start, label);
+        check(spy.tag == 4'(8 + (readouts + 1) % 8),
               $sformatf("round %0d: readout at 0x%08h took tag %0d, expected %0d", round, next_start, spy.tag,
-                        8 + readouts % 8));
+                        8 + (readouts + 1) % 8));
         readouts++;
+      end
+    endtask
+
+    // The cut readout again, then a run of requests longer than the buffer.
+    // Each passes the Ethernet unit's own checks and reaches the spy buffer,
+    // which refuses it, and a 4,096-byte readout elsewhere follows. A tag
+    // counted per request would come back round to the cut readout's tag
+    // after seven or fifteen refusals.
+    task automatic case_readout_refusals();
+      int counts [4] = '{6, 7, 8, 15};
+      logic [31:0] lengths [5] = '{32'h0200_0004, 32'h0280_0000, 32'h0300_0100, 32'h03FF_FFFC, 32'h0380_0004};
+      start();
+      foreach (counts[round]) begin
+        logic [31:0] cut_start, next_start;
+        logic [3:0]  cut_tag;
+        int          number;
+        string       label;
+        cut_start = 32'h0180_0000 + 32'(round) * 32'h0004_0000;
+        next_start = 32'h0004_0000 + 32'(round) * 32'h0000_1000;
+        number = 1700 + 20 * round;
+        label = $sformatf("%0d refusals", counts[round]);
+        cut_readout(number, cut_start, label, cut_tag);
+
+        for (int i = 0; i < counts[round]; i++)
+          readout_refused(number + 1 + i, 32'h0060_0000 + 32'(i) * 32'h0000_0400, lengths[i % 5],
+                          $sformatf("%s, request %0d for %0d bytes", label, i + 1, lengths[i % 5]));
+        expect_silence(10.0, {label, ", last refused request"});
+        check(spy.fifo.size() >= 256 && spy.fifo[0][35:32] == cut_tag,
+              $sformatf("%s: %0d words of the cut range in the readout FIFO after the refusals", label,
+                        spy.fifo.size()));
+
+        readout_after_cut(number + 1 + counts[round], next_start, cut_start, label);
       end
     endtask
 
@@ -1307,26 +1354,27 @@
 
     task automatic run_case(string name);
       case (name)
-        "arp":             case_arp();
-        "echo":            case_echo();
-        "registers":       case_registers();
-        "system":          case_system();
-        "mac_block":       case_mac_block();
-        "repeat":          case_repeat();
-        "repeat_busy":     case_repeat_busy();
-        "fcs":             case_fcs();
-        "bridge_reset":    case_bridge_reset();
-        "bridge_clock":    case_bridge_clock();
-        "timeout":         case_timeout();
-        "soft_reset":      case_soft_reset();
-        "rx_reset":        case_rx_reset();
-        "eth_reset":       case_eth_reset();
-        "readout":         case_readout();
-        "readout_timeout": case_readout_timeout();
-        "readout_tags":    case_readout_tags();
-        "readout_cut":     case_readout_cut();
-        "full_rate":       case_full_rate();
-        "counters":        case_counters();
+        "arp":              case_arp();
+        "echo":             case_echo();
+        "registers":        case_registers();
+        "system":           case_system();
+        "mac_block":        case_mac_block();
+        "repeat":           case_repeat();
+        "repeat_busy":      case_repeat_busy();
+        "fcs":              case_fcs();
+        "bridge_reset":     case_bridge_reset();
+        "bridge_clock":     case_bridge_clock();
+        "timeout":          case_timeout();
+        "soft_reset":       case_soft_reset();
+        "rx_reset":         case_rx_reset();
+        "eth_reset":        case_eth_reset();
+        "readout":          case_readout();
+        "readout_timeout":  case_readout_timeout();
+        "readout_tags":     case_readout_tags();
+        "readout_cut":      case_readout_cut();
+        "readout_refusals": case_readout_refusals();
+        "full_rate":        case_full_rate();
+        "counters":         case_counters();
         default: check(1'b0, $sformatf("no case %s", name));
       endcase
     endtask

@@ -17,7 +17,8 @@ out=$(cd "$out" && pwd)
 # pointer_wrap writes the whole 32 MiB and takes about 3 minutes, so it
 # starts first and runs beside the others
 all_cases="pointer_wrap init registers records record_overflow lane_rate lane_overrun flush_timer
-           readout sdram_load source_switch counters reset_sdram reset_eng reset_exp reset_eth"
+           readout readout_tag_count sdram_load source_switch counters reset_sdram reset_eng reset_exp
+           reset_eth"
 cases=${CASES:-$all_cases}
 
 for tool in verilator verilator_coverage timeout; do

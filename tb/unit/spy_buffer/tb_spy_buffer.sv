@@ -297,6 +297,16 @@ module tb_spy_buffer #(
   int     closed_tag = -1;
   longint expect_first_at = -1, expect_last_at = -1;
 
+  // Tags of the words popped while tag_log_on is set
+  bit     tag_log_on = 1'b0;
+  int     popped_tags [$];
+
+  // The bench's copy of the buffer's tag count. A readout started with bit 31
+  // set takes tag 8 + (udp_count + 1) % 8, so the first one after power-up
+  // takes 9. Like the count, it has no reset.
+  int     udp_count = 0;
+  int     udp_tags_taken [$];
+
   always @(negedge clk_eth) begin
     if (pop_credit < pop_interval) pop_credit++;
     readout_ready = pop_on && !rst_eth && pop_credit >= pop_interval;
@@ -315,6 +325,7 @@ module tb_spy_buffer #(
       word = readout_data[31:0];
       popped_total++;
       pop_credit = 0;
+      if (tag_log_on) popped_tags.push_back(tag);
       if (expect_active && tag == expect_tag) begin
         stored = sdram_word((expect_word + expect_got) % BUFFER_WORDS);
         `CHECK(word == stored,
@@ -610,19 +621,53 @@ module tb_spy_buffer #(
       return lost;
     endfunction
 
+    // A tag of 8 to 15 sets bit 31, and the readout then takes the next tag
+    // of the buffer's count instead
     task automatic start_readout(int address, int length, int tag, output bit error);
-      logic [31:0] rdata;
-      int latency;
+      logic [31:0] rdata, wdata, answer;
+      int latency, taken;
+      taken = tag >= 8 ? 8 + (udp_count + 1) % 8 : tag;
+      wdata = {4'(tag), 2'b00, 26'(length)};
+      answer = {4'(taken), 2'b00, 26'(length)};
       csr_write_ok(READOUT_ADDRESS, 32'(address));
-      expect_tag = tag;
+      expect_tag = taken;
       expect_word = (address / 4) % BUFFER_WORDS;
       expect_words = length / 4;
       expect_got = 0;
       expect_first_at = -1;
-      if (closed_tag == tag) closed_tag = -1;
+      if (closed_tag == taken) closed_tag = -1;
       expect_active = 1'b1;
-      csr_access(1'b1, READOUT_LENGTH, {4'(tag), 2'b00, 26'(length)}, rdata, error, latency);
-      if (error) expect_active = 1'b0;
+      csr_access(1'b1, READOUT_LENGTH, wdata, rdata, error, latency);
+      if (error) begin
+        expect_active = 1'b0;
+      end else begin
+        if (tag >= 8) begin
+          udp_count = (udp_count + 1) % 8;
+          udp_tags_taken.push_back(int'(rdata[31:28]));
+        end
+        check(rdata == answer, $sformatf("READOUT_LENGTH write 0x%08h answers 0x%08h, expected 0x%08h",
+                                         wdata, rdata, answer));
+      end
+    endtask
+
+    // A readout into an empty readout FIFO. Every word popped until it has
+    // ended must carry its tag.
+    task automatic tagged_readout(int address, int length, int tag);
+      bit error;
+      int own = 0;
+      longint first_at, last_at;
+      popped_tags.delete();
+      tag_log_on = 1'b1;
+      start_readout(address, length, tag, error);
+      check(!error, $sformatf("readout of %0d bytes at 0x%07h refused", length, address));
+      collect_readout(50.0, first_at, last_at);
+      wait_eth(200);
+      tag_log_on = 1'b0;
+      foreach (popped_tags[i])
+        if (popped_tags[i] == expect_tag) own++;
+      check(own == length / 4 && popped_tags.size() == own,
+            $sformatf("readout of %0d words with tag %0d: %0d words popped, %0d with that tag", length / 4,
+                      expect_tag, popped_tags.size(), own));
     endtask
 
     // Waits until the current readout has delivered every word

@@ -458,6 +458,118 @@
       expect_register(READOUT_LENGTH, 32'hF3FF_FFFF, 32'h7000_0000, "READOUT_LENGTH after the readout");
     endtask
 
+    // Tags of readouts started with bit 31 set: 9 first, then in turn with 15
+    // followed by 8, through refused writes, host readouts, a clk_sdram reset
+    // and two replaced readouts
+    task automatic case_readout_tag_count();
+      logic [31:0] rdata;
+      bit error;
+      int latency, level, old_tag, old_words, new_words;
+      longint first_at, last_at;
+      logic [31:0] refused [6] = '{32'h8000_0000, 32'hF000_0102, 32'h9200_0004, 32'hC3FF_FFFC,
+                                   32'hA400_0004, 32'hB800_0004};
+      int taken [$] = '{9, 10, 11, 12, 13, 14, 15, 8, 9, 10, 11, 12, 13};
+
+      limit_us = 1500;
+      start();
+      pop_interval = 1;
+
+      // Bits 30:28 of every bit-31 write below are four away from the tag
+      // the buffer should take, so a tag copied from the write shows
+      tagged_readout('h1000, 256, 13);
+
+      // Refused writes of every kind
+      foreach (refused[i]) begin
+        csr_access(1'b1, READOUT_LENGTH, refused[i], rdata, error, latency);
+        check(error, $sformatf("READOUT_LENGTH 0x%08h answers without error", refused[i]));
+      end
+      expect_register(READOUT_LENGTH, 32'hFFFF_FFFF, 32'h9000_0000, "READOUT_LENGTH after refused writes");
+      expect_register(STATUS, 32'h0000_0100, 32'h0, "STATUS busy after refused writes");
+      tagged_readout('h1400, 256, 14);
+
+      // Host readouts with each of the tags 0 to 7, in two groups because
+      // eight steps would bring a 3-bit count back to where it was
+      for (int tag = 0; tag < 4; tag++)
+        tagged_readout('h2000 + tag * 'h100, 64, tag);
+      tagged_readout('h3000, 256, 15);
+      for (int tag = 4; tag < 8; tag++)
+        tagged_readout('h2000 + tag * 'h100, 64, tag);
+      tagged_readout('h3400, 256, 8);
+
+      // clk_sdram reset
+      rst_sdram = 1'b1;
+      sdram_ticks(12);
+      rst_sdram = 1'b0;
+      wait_initialized();
+      expect_register(READOUT_LENGTH, 32'hFFFF_FFFF, 32'h0, "READOUT_LENGTH after a clk_sdram reset");
+      tagged_readout('h3800, 256, 9);
+      tagged_readout('h3C00, 256, 10);
+      tagged_readout('h4000, 256, 11);
+
+      // Around the wrap
+      csr_access(1'b1, READOUT_LENGTH, 32'h8000_0006, rdata, error, latency);
+      check(error, "READOUT_LENGTH 0x80000006 answers without error");
+      tagged_readout('h4400, 64, 7);
+      tagged_readout('h4800, 256, 12);
+      tagged_readout('h4C00, 256, 13);
+
+      // Replaced readout. The words it left in the readout FIFO keep its tag
+      // and come before every word of the new one.
+      pop_on = 1'b0;
+      start_readout('h10000, 16384, 14, error);
+      check(!error, "readout refused");
+      old_tag = expect_tag;
+      wait_us(60.0);
+      level = int'(readout_count);
+      check(level >= 512 - 68, $sformatf("readout FIFO holds %0d words when the readout waits", level));
+      popped_tags.delete();
+      tag_log_on = 1'b1;
+      start_readout('h20000, 2048, 15, error);
+      check(!error, "replacing readout refused");
+      pop_on = 1'b1;
+      collect_readout(100.0, first_at, last_at);
+      wait_eth(300);
+      tag_log_on = 1'b0;
+      old_words = 0;
+      while (old_words < popped_tags.size() && popped_tags[old_words] == old_tag) old_words++;
+      new_words = 0;
+      foreach (popped_tags[i])
+        if (popped_tags[i] == expect_tag) new_words++;
+      note($sformatf("%0d words of the stalled readout in the FIFO when it was replaced", level));
+      check(old_words == level, $sformatf("%0d words of tag %0d first, %0d were in the FIFO", old_words,
+                                          old_tag, level));
+      check(new_words == 512 && old_words + new_words == popped_tags.size(),
+            $sformatf("%0d words of tag %0d and %0d of other tags after them, 512 expected", new_words,
+                      expect_tag, popped_tags.size() - old_words - new_words));
+      expect_register(READOUT_LENGTH, 32'hFFFF_FFFF, 32'hB000_0000, "READOUT_LENGTH after the readout");
+
+      // Replaced while read bursts run at full speed
+      start_readout('h30000, 16384, 8, error);
+      check(!error, "readout refused");
+      old_tag = expect_tag;
+      wait_us(10.0);
+      popped_tags.delete();
+      tag_log_on = 1'b1;
+      start_readout('h38000, 1024, 9, error);
+      check(!error, "replacing readout refused");
+      collect_readout(100.0, first_at, last_at);
+      wait_eth(300);
+      tag_log_on = 1'b0;
+      old_words = 0;
+      while (old_words < popped_tags.size() && popped_tags[old_words] == old_tag) old_words++;
+      new_words = 0;
+      foreach (popped_tags[i])
+        if (popped_tags[i] == expect_tag) new_words++;
+      note($sformatf("%0d words of the readout replaced at full speed popped after the write", old_words));
+      check(new_words == 256 && old_words + new_words == popped_tags.size(),
+            $sformatf("%0d words of tag %0d after %0d of tag %0d, and %0d of other tags, 256 expected", new_words,
+                      expect_tag, old_words, old_tag, popped_tags.size() - old_words - new_words));
+      expect_register(READOUT_LENGTH, 32'hFFFF_FFFF, 32'hD000_0000, "READOUT_LENGTH after the readout");
+
+      check(udp_tags_taken == taken, $sformatf("bit-31 readouts took the tags %p, expected %p",
+                                               udp_tags_taken, taken));
+    endtask
+
     // SDRAM throughput: write bursts alone at the full rate, then records at
     // 92 MB/s with the readout as fast as the SDRAM allows
     task automatic case_sdram_load();
@@ -851,22 +963,23 @@
 
     task automatic run_case(string name);
       case (name)
-        "init":            case_init();
-        "registers":       case_registers();
-        "records":         case_records();
-        "record_overflow": case_record_overflow();
-        "lane_rate":       case_lane_rate();
-        "lane_overrun":    case_lane_overrun();
-        "flush_timer":     case_flush_timer();
-        "readout":         case_readout();
-        "sdram_load":      case_sdram_load();
-        "pointer_wrap":    case_pointer_wrap();
-        "source_switch":   case_source_switch();
-        "counters":        case_counters();
-        "reset_sdram":     case_reset_sdram();
-        "reset_eng":       case_reset_eng();
-        "reset_exp":       case_reset_exp();
-        "reset_eth":       case_reset_eth();
+        "init":              case_init();
+        "registers":         case_registers();
+        "records":           case_records();
+        "record_overflow":   case_record_overflow();
+        "lane_rate":         case_lane_rate();
+        "lane_overrun":      case_lane_overrun();
+        "flush_timer":       case_flush_timer();
+        "readout":           case_readout();
+        "readout_tag_count": case_readout_tag_count();
+        "sdram_load":        case_sdram_load();
+        "pointer_wrap":      case_pointer_wrap();
+        "source_switch":     case_source_switch();
+        "counters":          case_counters();
+        "reset_sdram":       case_reset_sdram();
+        "reset_eng":         case_reset_eng();
+        "reset_exp":         case_reset_exp();
+        "reset_eth":         case_reset_eth();
         default: check(1'b0, $sformatf("no case %s", name));
       endcase
     endtask
