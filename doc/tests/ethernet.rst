@@ -271,8 +271,7 @@ Coverage
 ========
 
 Line coverage of the unit from one run of every case, by Verilator's
-``--coverage-line`` (``tb/unit/ethernet/run.sh`` on the working tree on top
-of commit 3bbd886):
+``--coverage-line`` (``tb/unit/ethernet/run.sh`` on commit a753155):
 
 =======================  ===========
 File                     Lines hit
@@ -389,9 +388,8 @@ changes the line that took over the job of its old one:
 
 The fault ``protocol_tag_fixed`` sets the readout's tag to 8 in place of
 the tag in the answer to the READOUT_LENGTH write. The figures below are from
-``python3 tb/unit/lane_rx/mutate.py tb/unit/ethernet --jobs 4`` on the working
-tree on top of commit 3bbd886. All 38 faults were caught, each by its own
-case.
+``python3 tb/unit/lane_rx/mutate.py tb/unit/ethernet --jobs 4`` at commit
+a753155. All 38 faults were caught, each by its own case.
 
 ================================  ===============  ===============================================
 Fault                             Case             First failing check

@@ -89,9 +89,8 @@ moves the output (default ``build/ut``), and ``JOBS``, ``CASES`` and
 takes about 20 s. ``pointer_wrap`` writes the whole 32 MiB, 182 ms of
 simulated time, and takes far longer than any other case, so it starts first
 and the other cases run beside it. Full runs of the 16 cases took 1 min 42 s
-to 2 min 26 s on two cores, depending on the load of the machine. On the
-working tree on top of commit 3bbd886 a full run of the 17 cases took
-1 min 1 s with ``JOBS=2``, of which ``pointer_wrap`` took 48 s.
+to 2 min 26 s on two cores, depending on the load of the machine. At commit
+a753155 a full run of the 17 cases took about 1 min with ``JOBS=3``.
 
 ``tb/unit/lane_rx/mutate.py tb/unit/spy_buffer`` plants the faults of
 ``tb/unit/spy_buffer/mutants.txt`` one at a time in a copy of the RTL under
@@ -236,8 +235,7 @@ Coverage
 ========
 
 Line coverage of the unit from one run of every case, by Verilator's
-``--coverage-line`` (``tb/unit/spy_buffer/run.sh`` on the working tree on top
-of commit 3bbd886):
+``--coverage-line`` (``tb/unit/spy_buffer/run.sh`` on commit a753155):
 
 =======================  ===========
 File                     Lines hit
@@ -345,7 +343,7 @@ passes with it (the 16 cases in 1 min 58 s,
 and with ``sdram_stall_endless`` ``reset_eng`` fails on a WRITE 86 cycles after
 the one before it.
 
-The readout tag count (working tree on top of commit 3bbd886) rewrote the
+The readout tag count (commit a753155) rewrote the
 line that takes the readout tag and the ``READOUT_LENGTH`` answer. No earlier
 fault sat on either line, and the line of ``control_tag_zero``, which puts the
 tag on the readout words, is unchanged, so no row had to move. Seven faults
@@ -361,10 +359,9 @@ first being
 ``READOUT_LENGTH write 0xd0000100 answers 0x00000000, expected 0x90000100``.
 
 The figures below are from
-``python3 tb/unit/lane_rx/mutate.py tb/unit/spy_buffer --jobs 4`` on the
-working tree on top of commit 3bbd886. Every case passed on the unchanged
-RTL, and 37 of the 38 faults were caught, in 3 min 29 s with four faults at a
-time.
+``python3 tb/unit/lane_rx/mutate.py tb/unit/spy_buffer --jobs 4`` at
+commit a753155. Every case passed on the unchanged RTL, and 37 of the 38
+faults were caught, in about 4 min with four faults at a time.
 
 ===================================  =================  ======================================================
 Fault                                Case               First failing check

@@ -284,8 +284,8 @@ figure of its own.
 ===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
 Unit         LUT4   CCU2C  DPR  LUT pos.   FF     EBR  fmax                        Worst path
 ===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
-eth_mac      1,527  216    6    1,995      1,212  4    clk_eth 172.5 MHz,          operation index to
-                                                       clk_eth_rx 236.4 MHz        state, 5.80 ns
+eth_mac      1,521  216    6    1,989      1,210  4    clk_eth 175.2 MHz,          slot byte position to
+                                                       clk_eth_rx 238.9 MHz        state, 5.71 ns
 csr_system   200    24     8    296        174    0    209.3 MHz                   counter read, 4.78 ns
 csr_bridge   45     5      0    55         297    0    clk_eth 291.0 MHz,          request pop, 2.69 ns
                                                        block clock 371.9 MHz
@@ -293,12 +293,14 @@ csr_port     16     5      0    26         95     0    362.7 MHz                
 csr_master   11     0      0    11         96     0    359.3 MHz                   answer data
 ===========  =====  =====  ===  =========  =====  ===  ==========================  ======================
 
-The ``eth_mac`` row is from the RTL of commit 1531959 (``make ooc
-UNIT=eth_mac FREQ=166 SEED=1``). Seeds 2 and 3 gave 179.4 and 177.6 MHz for
-clk_eth and 211.8 and 226.0 MHz for clk_eth_rx. The readout time-out sets the
-job fields in a state of its own. Before that change the worst clk_eth path
-ran from the state to the synchronous reset of ``job_status`` through the
-composer's ``job_ready``, and seed 2 reached 162.8 MHz.
+The ``eth_mac`` row is from the RTL of commit a753155 (``make ooc
+UNIT=eth_mac FREQ=166 SEED=1``). Seeds 2 and 3 gave 185.9 and 175.9 MHz for
+clk_eth and 211.1 and 218.3 MHz for clk_eth_rx. The answer engine sets the
+readout job fields only in states of their own and never in ``Idle``, because
+the composer reads them only for a readout. When they were also set in
+``Idle``, the worst clk_eth path ran from the state to the synchronous reset
+of ``job_status`` through the frame and composer handshakes, and one seed
+reached 164.6 MHz.
 
 Against the first version, ``eth_mac`` and ``csr_system`` together went from
 2,826 to 2,278 LUT positions and from 2,050 to 1,383 flip-flops, for one more

@@ -348,3 +348,18 @@ write data of the counter RAM. The three FIFOs (``async_fifo``) take about
 440 LUT positions and the 16-to-1 lane select of 34 bits about 410. The
 estimate for the spy buffer is 1,800 LUTs and 6 RAMs. Every crossing path is
 between 1.02 ns and 1.24 ns, well below the faster period of each pair.
+
+The same run on later RTL (``make ooc UNIT=spy_buffer FREQ=133 SEED=<n>``,
+seeds 1 and 2) gave these figures:
+
+=======  ==========  ==========  =========  =====
+Commit   clk_sdram   clk_sdram   LUT pos.   FF
+         seed 1      seed 2
+=======  ==========  ==========  =========  =====
+3bbd886  155.7 MHz   155.7 MHz   1,981      1,151
+a753155  145.4 MHz   164.3 MHz   1,993      1,154
+=======  ==========  ==========  =========  =====
+
+At a753155 the worst ``clk_sdram`` path on both seeds is still the counter
+bank's adder into the counter RAM (6.88 ns on seed 1), and the tag count
+adds 12 LUT positions.

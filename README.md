@@ -89,7 +89,7 @@ Variant B has not been built beyond its core's parameters.
 | Full place and route | not run; the current shell with one engine meets every clock but clk_exp (`runs/2026-12-21-diag5-current-shell.md`) |
 | Unit testbenches | eleven units and the common cells; every case passes but one cycle-budget case of the engine |
 | Top-level testbench | 2 of 25 short cases pass, every other fails on timeouts of slow engines (item 5), line coverage 90.8%; the four-state run passes (`doc/verification.rst`, commit 7f90e22) |
-| Planted faults | 18 table rows, CI subset caught, 9 rows on the top level not judged (`doc/mutation.rst`); unit fault lists 260 of 261 caught (commit 7f90e22), the Ethernet list's added fault caught at 1531959 |
+| Planted faults | 18 table rows, CI subset caught, 9 rows on the top level not judged (`doc/mutation.rst`); unit fault lists 260 of 261 caught (commit 7f90e22), the Ethernet and spy buffer lists 38 of 38 and 37 of 38 at a753155 |
 
 Out-of-context results at the plan's margin (nextpnr-ecp5 0.11.1, `--placer
 static` unless noted, seeds 1 / 2), from the unit documents and run records:
@@ -108,8 +108,8 @@ static` unless noted, seeds 1 / 2), from the unit documents and run records:
 | occupancy_map | 120 | 145.7 / 146.9 | 566 | `runs/2026-12-21-finder-area.md` |
 | circle_fit | 120 | 127.8 / 137.2 | 5,391 | `runs/2026-12-21-circle-fit-area.md` |
 | phiz_fit | 120 | 133.6 / 129.3 | 5,584 | `runs/2026-12-21-phiz-fit-arithmetic.md` |
-| eth_mac | 166 | 172.5 / 179.4 (seed 3 177.6, commit 1531959) | 1,995 | `doc/units/ethernet.rst` |
-| spy_buffer | 133 | 151.2 | 1,837 | `doc/units/spy_buffer.rst` |
+| eth_mac | 166 | 175.2 / 185.9 (seed 3 175.9, commit a753155) | 1,989 | `doc/units/ethernet.rst` |
+| spy_buffer | 133 | 145.4 / 164.3 (commit a753155) | 1,993 | `doc/units/spy_buffer.rst` |
 
 ## Known issues
 
@@ -213,8 +213,9 @@ Each entry says what is missed or not built, and why.
     M017. M012 lost its logic in the T0 scheduler's rework and was replaced by
     M018, which is caught (`doc/mutation.rst`). The unit testbenches' own fault
     lists (`tb/unit/lane_rx/mutate.py`, outside CI) catch 260 of their 261
-    faults on the RTL of commit 7f90e22, and the Ethernet list, one fault
-    longer since, catches all 38 at 1531959. The spy buffer's refresh-starved
+    faults on the RTL of commit 7f90e22. At commit a753155 the Ethernet list
+    catches all 38 of its faults and the spy buffer list 37 of 38, with seven
+    faults in the spy buffer's readout tag count added. The spy buffer's refresh-starved
     fault is not caught, because no case offers a burst in the cycle a
     refresh falls due (`doc/tests/spy_buffer.rst`).
 13. **Protocol model.** The life-cycle model does not yet model the rule that
@@ -262,12 +263,3 @@ Each entry says what is missed or not built, and why.
     (`silent_lane` and `proto_t16`, `doc/verification.rst` F15). Not fixed:
     either the abort's acknowledgment must wait for the free entry, or the
     scheduler must count the core's entry releases.
-22. **UDP readout tags repeat after eight.** A UDP readout's tag comes back
-    after eight `READOUT_LENGTH` writes. When the seven writes before it all
-    failed to land while the spy buffer still held words of the readout eight
-    back, the new readout takes those words as its own. A write fails to land
-    only when a clk_eth reset comes within the few cycles it spends crossing
-    into clk_sdram, or when clk_sdram stops between a readout's two writes
-    (the spy buffer document, section Readout). No test makes that sequence.
-    Closing it would need the answer engine to know which tags the readout
-    FIFO may still hold.
