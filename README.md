@@ -44,10 +44,10 @@ whole check where it has no cases), each with its reason. A listed case that
 fails is reported with its reason and does not fail the run. Any other
 failing case, a listed case that passes or does not run, and a check whose
 log does not account for every case it ran all fail the run. From a fresh clone with an empty build folder and
-an empty HOME, `.ci/run` took 8.2 minutes on the 15-core machine at commit
-7ded310 (exit 0, 25 checks passed, 4 failed as known misses), most of it for
+an empty HOME, `.ci/run` took 9.8 minutes on the 15-core machine at commit
+a753155 (exit 0, 25 checks passed, 4 failed as known misses), most of it for
 the synthesis of variant A, which runs beside the other checks. Its synthesis
-gave 108,837 LUT positions (130.1%) and 60,202 flip-flops.
+gave 108,788 LUT positions (130.1%) and 60,203 flip-flops.
 
 Other targets:
 
@@ -85,7 +85,7 @@ Variant B has not been built beyond its core's parameters.
 | Protocol models | both pass at the smallest colliding sizes (`runs/2026-12-21-protocol-models.md`) |
 | RTL, variant A | every unit at full count; lint clean in Verilator and slang |
 | Out-of-context timing | every unit at a third of margin over its clock but the window builder (table below) |
-| Fit on the device | not met: 108,837 LUT positions, 130% (CI synthesis at commit 7ded310; `runs/2026-12-21-full-A-area.md` for the attempts) |
+| Fit on the device | not met: 108,788 LUT positions, 130% (CI synthesis at commit a753155; `runs/2026-12-21-full-A-area.md` for the attempts) |
 | Full place and route | not run; the current shell with one engine meets every clock but clk_exp (`runs/2026-12-21-diag5-current-shell.md`) |
 | Unit testbenches | eleven units and the common cells; every case passes but one cycle-budget case of the engine |
 | Top-level testbench | 2 of 25 short cases pass, every other fails on timeouts of slow engines (item 5), line coverage 90.8%; the four-state run passes (`doc/verification.rst`, commit 7f90e22) |
@@ -119,8 +119,8 @@ Each entry says what is missed or not built, and why.
    cuts, a structural cut of every unit, and narrower phi-z arithmetic in the
    model and the RTL) the whole design needs 108,516 LUT positions (130%),
    down from 213% and 163%, and 60,017 flip-flops (72%), at commit fe7978f
-   (`runs/2026-12-21-full-A-area.md`). CI's synthesis at commit 7ded310 gives
-   108,837 LUT positions and 60,202 flip-flops. The core alone needs 85,130
+   (`runs/2026-12-21-full-A-area.md`). CI's synthesis at commit a753155 gives
+   108,788 LUT positions and 60,203 flip-flops. The core alone needs 85,130
    (fe7978f). An engine
    is about 15,700 LUT positions against the requirements' 7,200, and its two
    fitters take 11,000: 28- to 56-bit sums at one hit a cycle and iterative
@@ -215,9 +215,9 @@ Each entry says what is missed or not built, and why.
     lists (`tb/unit/lane_rx/mutate.py`, outside CI) catch 260 of their 261
     faults on the RTL of commit 7f90e22. At commit a753155 the Ethernet list
     catches all 38 of its faults and the spy buffer list 37 of 38, with seven
-    faults in the spy buffer's readout tag count added. The spy buffer's refresh-starved
-    fault is not caught, because no case offers a burst in the cycle a
-    refresh falls due (`doc/tests/spy_buffer.rst`).
+    faults in the spy buffer's readout tag count added. The spy buffer's
+    refresh-starved fault is not caught, because no case offers a burst in
+    the cycle a refresh falls due (`doc/tests/spy_buffer.rst`).
 13. **Protocol model.** The life-cycle model does not yet model the rule that
     a clk_eng reset keeps the exp side's tag ring (review C5).
 14. **External timing budgets are not checked by a tool.** The pin plan
@@ -263,3 +263,10 @@ Each entry says what is missed or not built, and why.
     (`silent_lane` and `proto_t16`, `doc/verification.rst` F15). Not fixed:
     either the abort's acknowledgment must wait for the free entry, or the
     scheduler must count the core's entry releases.
+22. **Spy readout not simulated end to end.** The Ethernet bench runs the
+    answer engine against a model of the spy buffer, and the spy buffer bench
+    drives the buffer's register port itself. The top-level bench attaches no
+    SDRAM model and sends no readout request (`doc/verification.rst`). The
+    readout tag handshake (bit 31 in the `READOUT_LENGTH` write, the tag in
+    its answer) is therefore checked on each side against the spy buffer
+    document, not across the two units.
