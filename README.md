@@ -88,6 +88,7 @@ Variant B has not been built beyond its core's parameters.
 | Fit on the device | not met: 108,788 LUT positions, 130% (CI synthesis at commit a753155; `runs/2026-12-21-full-A-area.md` for the attempts) |
 | Full place and route | not run; the current shell with one engine meets every clock but clk_exp (`runs/2026-12-21-diag5-current-shell.md`) |
 | Unit testbenches | eleven units and the common cells; every case passes but one cycle-budget case of the engine |
+| Spy readout tags | met: the spy buffer gives each UDP readout the next of the tags 8 to 15 when it starts, so a readout never takes words of an earlier one while every `READOUT_LENGTH` write is answered within the bridge time-out (spy buffer document, section Readout; Ethernet case `readout_refusals`, commit a753155) |
 | Top-level testbench | 2 of 25 short cases pass, every other fails on timeouts of slow engines (item 5), line coverage 90.8%; the four-state run passes (`doc/verification.rst`, commit 7f90e22) |
 | Planted faults | 18 table rows, CI subset caught, 9 rows on the top level not judged (`doc/mutation.rst`); unit fault lists 260 of 261 caught (commit 7f90e22), the Ethernet and spy buffer lists 38 of 38 and 37 of 38 at a753155 |
 
